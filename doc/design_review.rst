@@ -1,0 +1,179 @@
+==========================
+Baikonur-CPR design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults they could show, each with a failing case (R1 to R11).
+The revised plan was reviewed again, which gave S1 to S6. Every fix below is
+in the specification. The last column says whether the covering test or run
+exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Test exists
+   * - R1
+     - After an odd number of commits, a fabric reset alone drops the request
+       toggle to 0, and the dsp side takes that edge as a commit of the reset
+       values. A dsp reset during a pilot-window write clears the receiver,
+       which then carries out a write that the bus saw answered with ERROR.
+     - serious
+     - Each side sees the other's reset through a synchronizer. While it does,
+       every last-seen flop follows its synchronizer output, so a reset never
+       makes a handshake edge. After a dsp reset the fabric side resends its
+       committed copy.
+     - bench runs reset_fabric, reset_dsp, reset_min and ahb_pilot
+     - planned
+   * - R2
+     - The memories have no reset. After a dsp reset O and the fine window sum
+       subtract products from before the reset, O settles near zero and the
+       phase is lost. A change of W from 32 to 8 leaves 24 cycles of sums that
+       are never subtracted, a lasting bias of 3 times the old residual
+       (0.3 rad for 0.1 rad).
+     - serious
+     - Every sliding sum keeps a fill count, restarted by reset and by any
+       change of W, W_o, the enable mask or the reference. The fine window is
+       preloaded with 4·W·φ0 and subtracts 4·φ0 while it refills. O subtracts
+       nothing until W_o new products are in.
+     - bench run reset_dsp (phase error checked 200 pilots after the reset),
+       bench run config_change (W and W_o changed both ways)
+     - planned
+   * - R3
+     - Square QAM repeats after a quarter turn, so an estimate pushed past π/4
+       locks at the wrong quadrant and stays there. After a reset C_0 = 0 and
+       atan2(0, 0) gives an arbitrary first phase.
+     - serious
+     - Each ψ is reduced modulo π/2 into [-π/4, π/4) before it is summed. No
+       phase is sent until O holds one pilot.
+     - unit bench fine_tracker_tb (quarter-turn offset forced at its input),
+       bench run reset_dsp (first phases after the reset)
+     - planned
+   * - R4
+     - With 3 lanes a frame of 16,384 symbols starts in lane 1 or 2, the
+       window mean divides by 6W, the streams become 96 bits and every 64-bit
+       buffer needs a second macro.
+     - serious
+     - LANES = 2 is the design point. LANES = 3 is counted at trial synthesis
+       only, because the requirements fix widths, macros and frame at 2 lanes.
+     - trial synthesis report (cell counts at both settings)
+     - planned
+   * - R5
+     - Enabling subcarrier 0 while subcarrier 1 is the reference makes θ jump
+       by the offset difference, and a slope built from θ ramps every
+       subcarrier by up to π/4 across the interval.
+     - serious
+     - Each subcarrier and polarization has its own anchor θ_n + φ_n[s,p] and
+       its own slope from consecutive anchors.
+     - bench run config_change (subcarrier 0 enabled and disabled in traffic,
+       offsets of about 1 rad)
+     - planned
+   * - R6
+     - With D_wait = 56 there is one cycle to spare, so two idle cycles in one
+       interval, which the valid-only stream allows, put it on the
+       extrapolated phase.
+     - serious
+     - D_wait = 62 and a pilot path of exactly 40 cycles, so up to 6 idle
+       cycles per interval keep the interpolated phase.
+     - bench run idle_gap (6 idle cycles, and 7 with the status bit expected)
+     - planned
+   * - R7
+     - The partition was sized from synthesized area. Scan swap, memory hold
+       buffers and repair add 8 to 24%, so the routed partition would reach 58
+       to 65% against 52%, and the L is derived from it.
+     - serious
+     - The core is sized from the area after scan, hold buffers and repair,
+       about 9,600 um^2 (100 x 96 um), which gives the 354 x 236 um box.
+     - trial placement (utilization), sign-off checks (routed utilization)
+     - planned
+   * - R8
+     - A configuration taken when the marker enters the partition reaches the
+       slicer about 60 cycles before the first symbol of its frame.
+     - minor
+     - The configuration travels with the frame as an epoch tag, and each unit
+       switches when the frame's first symbol reaches it.
+     - bench run config_change (modulation changed in traffic, last symbols
+       of the old frame checked)
+     - planned
+   * - R9
+     - Building the eight products of each set in parallel, twice per pilot,
+       brings the top to about 28,000 cells.
+     - minor
+     - Each set of eight products shares one complex multiplier over the
+       pilot interval.
+     - trial synthesis report (cell count of the top)
+     - planned
+   * - R10
+     - SDFL scan flops capture on the falling edge, so swapping a rising-edge
+       flop for one moves its capture by half a cycle.
+     - minor
+     - Scan uses SDFH flops only.
+     - sign-off checks (scan target script and scan shift simulation)
+     - planned
+   * - R11
+     - A 1.0% share of the IR drop for the partition was five times a typical
+       block's own drop, while the top's point-fed mesh carries most of it.
+     - minor
+     - 2.5% for the top and 0.5% for a partition.
+     - sign-off checks (static IR at both levels)
+     - planned
+   * - S1
+     - While the window refills after a restart, subtracting the moving
+       estimate instead of the value used for the preload leaves the sum off
+       by the difference for good.
+     - serious
+     - Fixed. The preload and every subtraction during the fill use the
+       constant φ0 captured at the restart.
+     - unit bench fine_tracker_tb, and a model check that S equals the sum of
+       the last W entries after the fill
+     - planned
+   * - S2
+     - In a fabric reset alone, the toggle and the reset flag cross through
+       separate synchronizers. The cleared toggle can arrive first, and the
+       dsp side then loads reset values into the running datapath.
+     - serious
+     - Fixed. The flag goes first, and the toggles and the committed copy are
+       held for 4 more fabric cycles before they are cleared.
+     - bench runs reset_fabric and reset_min
+     - planned
+   * - S3
+     - If the four equalizer valids differ, the pilot reports of the
+       subcarriers no longer line up and the joint estimate is formed from
+       mismatched pilots.
+     - minor
+     - Fixed. Identical valids are part of the equalizer interface, a
+       mismatch sets STATUS[8], and a missing report contributes zero
+       phasors.
+     - bench run marker, or a dedicated case
+     - planned
+   * - S4
+     - The top and the partitions can apply a new enable mask up to a frame
+       apart, so the estimator mixes subcarriers under two configurations.
+     - serious
+     - Fixed. Pilot reports carry the frame's epoch and the top applies the
+       new configuration at pilot 0 of the frame that took it.
+     - bench run config_change
+     - planned
+   * - S5
+     - A commit answered with ERROR because of a dsp reset is still carried
+       out, because the resend after the reset sends the copy it had already
+       written.
+     - serious
+     - Fixed. The previous committed copy is restored when the commit ends
+       with ERROR.
+     - bench run reset_dsp
+     - planned
+   * - S6
+     - A reset asserted asynchronously into synchronous-reset logic can land
+       in the middle of a cycle and leave a pilot memory write half done.
+     - serious
+     - Fixed. Assertion is synchronized as well as release, and each minimum
+       reset length includes the synchronizer.
+     - bench runs reset_dsp, reset_fabric and reset_min
+     - planned

@@ -1,0 +1,567 @@
+======================
+Baikonur-CPR interface
+======================
+
+The block is seen from outside through ``cpr_top``: four equalizer input
+streams, four demapper output streams, an AHB-Lite register port and the scan
+ports. ``cpr_partition`` is hardened separately and its ports are given here
+as well, because the top and the partition are verified and timed on their
+own. The numerics behind the ports are in the specification, and references
+to its sections are by title.
+
+Stream word
+===========
+
+Both stream interfaces and the partition's ``in_data`` and ``out_data`` carry
+one 64-bit word per cycle, four symbols of one subcarrier:
+
+==========  ========================
+Bits        Symbol
+==========  ========================
+15:0        X lane 0 (earlier)
+31:16       X lane 1
+47:32       Y lane 0 (earlier)
+63:48       Y lane 1
+==========  ========================
+
+Each symbol is ``{I[7:0], Q[7:0]}`` in two's complement, I in the high byte.
+The equalizer delivers 16QAM at levels ±16 and ±48, and 64QAM at ±8, ±24,
+±40 and ±56. Pilots are QPSK at ±48 ± j48 in both modulations. A word with
+``valid = 0`` carries no symbols. The frame marker is set on the valid word
+whose X and Y lane 0 carry symbol 0 of a frame. It is set in the same cycle on
+every enabled subcarrier, and the enabled subcarriers must have identical
+valids.
+
+The output word has the same layout. It carries every symbol slot, pilots
+included, and repeats the input word's valid and frame marker 95 cycles
+later. A frame that runs disabled leaves with valid, frame and data at 0.
+
+Ports of cpr_top
+================
+
+``N`` is the subcarrier, 0 to 3. "In reset" gives what the port does while
+the logic behind it is in reset (specification, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 38 22
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+     - In reset
+   * - ``dsp_clk``
+     - in
+     - 1
+     -
+     - datapath clock, 1.25 ns (10 ns in shift)
+     - must run
+   * - ``dsp_rst_n``
+     - in
+     - 1
+     - async
+     - dsp domain reset, active low, synchronized inside on assertion and
+       release
+     -
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - register clock, 2.5 ns (10 ns in shift), asynchronous to ``dsp_clk``
+     - must run
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - fabric domain reset, active low, synchronized like ``dsp_rst_n``
+     -
+   * - ``eq_scN_valid``
+     - in
+     - 1
+     - dsp
+     - the word carries four symbols
+     - ignored (dsp reset)
+   * - ``eq_scN_frame``
+     - in
+     - 1
+     - dsp
+     - frame marker, only meaningful with valid
+     - ignored (dsp reset)
+   * - ``eq_scN_data``
+     - in
+     - 64
+     - dsp
+     - stream word
+     - ignored (dsp reset)
+   * - ``dm_scN_valid``
+     - out
+     - 1
+     - dsp
+     - output word valid
+     - 0 (dsp reset)
+   * - ``dm_scN_frame``
+     - out
+     - 1
+     - dsp
+     - output frame marker
+     - 0 (dsp reset)
+   * - ``dm_scN_data``
+     - out
+     - 64
+     - dsp
+     - corrected stream word
+     - 0 (dsp reset)
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fabric
+     - slave select
+     - ignored (fabric reset)
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fabric
+     - NONSEQ or SEQ starts a transfer, IDLE and BUSY are answered OKAY with
+       no wait state
+     - ignored (fabric reset)
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fabric
+     - write transfer
+     - ignored (fabric reset)
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fabric
+     - must be 2 (word), otherwise ERROR
+     - ignored (fabric reset)
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fabric
+     - byte address, bits 1:0 must be 0, otherwise ERROR
+     - ignored (fabric reset)
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - write data, in the data phase
+     - ignored (fabric reset)
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - HREADY of the bus. A transfer is taken when ``ahb_hsel``,
+       ``ahb_htrans[1]`` and ``ahb_hready`` are 1
+     - ignored (fabric reset)
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - low for wait states of dsp-side accesses and the first ERROR cycle
+     - 1 (fabric reset)
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - 1 for ERROR
+     - 0 (fabric reset)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - read data, valid in the last cycle of a read's data phase
+     - 0 (fabric reset)
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in func mode
+     - no effect
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - test enable of the clock gates, 0 in func mode
+     - no effect
+   * - ``scan_in``
+     - in
+     - 4
+     - both
+     - chains 0 to 2 on ``dsp_clk``, chain 3 on ``fabric_clk``
+     - no effect
+   * - ``scan_out``
+     - out
+     - 4
+     - both
+     - chain outputs, same order
+     - last flop of each chain
+
+During a dsp reset alone the AHB port keeps working for the fabric-side
+registers, and accesses to dsp-side resources end with ERROR (section
+Registers).
+
+A reset takes effect at the third rising edge of its clock after the port
+falls and ends at the third rising edge after it rises, or one edge later when
+the port moves inside the synchronizer's setup window. The first ``eq_`` word
+taken after a dsp reset is the one sampled at that edge. The first AHB
+transfer taken after a fabric reset is one whose address phase is sampled at
+that edge or later. Earlier transfers are ignored with ``ahb_hreadyout = 1``
+and OKAY.
+
+After a dsp reset the partitions have no lock and the reset configuration
+(all disabled), so the ``dm_`` valids stay 0 until the fabric's resend of the
+committed configuration has arrived and a frame marker has followed it, and
+then for the 95 cycles of the pipeline.
+
+Ports of cpr_partition
+======================
+
+Every port is on ``dsp_clk``. Outputs are registered. The reset is the top's
+synchronized dsp reset, so "in reset" here means ``dsp_rst_n = 0`` at a clock
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 44 24
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - In reset
+   * - ``dsp_clk``
+     - in
+     - 1
+     - clock
+     - must run
+   * - ``dsp_rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset synchronizer
+     -
+   * - ``in_valid``, ``in_frame``
+     - in
+     - 1
+     - input word valid and frame marker, as ``eq_scN_``
+     - ignored
+   * - ``in_data``
+     - in
+     - 64
+     - input stream word
+     - ignored
+   * - ``out_valid``, ``out_frame``
+     - out
+     - 1
+     - output word valid and frame marker, registered 92 cycles after the
+       word was registered from ``in_``
+     - 0
+   * - ``out_data``
+     - out
+     - 64
+     - corrected stream word
+     - 0
+   * - ``pilot_valid``
+     - out
+     - 1
+     - one-cycle pulse per pilot of an enabled, locked frame
+     - 0
+   * - ``pilot_index``
+     - out
+     - 9
+     - pilot index ``n`` (0 to 511), with ``pilot_valid``
+     - 0
+   * - ``pilot_x``, ``pilot_y``
+     - out
+     - 16
+     - received X and Y pilot symbols, with ``pilot_valid``
+     - 0
+   * - ``pilot_epoch``
+     - out
+     - 2
+     - epoch of the frame's configuration, with ``pilot_valid``
+     - 0
+   * - ``phase_valid``
+     - in
+     - 1
+     - one-cycle pulse, phase message for one interval
+     - ignored
+   * - ``phase_index``
+     - in
+     - 9
+     - interval index of the message
+     - ignored
+   * - ``phase_anchor_x``, ``phase_anchor_y``
+     - in
+     - 16
+     - anchor phase A (2π = 2^16)
+     - ignored
+   * - ``phase_slope_x``, ``phase_slope_y``
+     - in
+     - 21
+     - slope Δ, two's complement, 2^-5 phase LSB per symbol
+     - ignored
+   * - ``cfg_enable``
+     - in
+     - 1
+     - global enable and this subcarrier's mask bit, sampled at frame start
+     - ignored
+   * - ``cfg_qam64``
+     - in
+     - 1
+     - 1 for 64QAM, 0 for 16QAM, sampled at frame start
+     - ignored
+   * - ``cfg_window``
+     - in
+     - 2
+     - W code (0: 8, 1: 16, 2 and 3: 32), sampled at frame start
+     - ignored
+   * - ``cfg_epoch``
+     - in
+     - 2
+     - epoch of the snapshot, sampled at frame start
+     - ignored
+   * - ``stat_extrapolated``
+     - out
+     - 1
+     - one-cycle pulse when an interval starts on the extrapolated phase
+     - 0
+   * - ``stat_marker_error``
+     - out
+     - 1
+     - one-cycle pulse for a missing, early, misaligned or invalid marker
+     - 0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+     - no effect
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs
+     - no effect
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs
+     - last flop of each chain
+
+The ``cfg_`` inputs change only when a new snapshot arrives, all in the same
+cycle. The ``phase_`` message is registered in the partition exactly 40
+cycles after the pilot word that completes it was registered at the top's
+input. ``pilot_`` reports of the four partitions for the same pilot appear in
+the same cycle when the valids are identical.
+
+Registers
+=========
+
+The registers are on AHB-Lite, 32 bits, on ``fabric_clk``. Only word
+transfers are accepted. Fabric-side registers answer with no wait state.
+Accesses to dsp-side resources hold ``ahb_hreadyout`` low until their
+handshake with ``dsp_clk`` completes, typically 6 to 9 fabric cycles and
+never more than 12 (twice that for a COMMIT that waits for a resend), and end
+with ERROR while the fabric sees the dsp domain
+in reset. A testbench must not rely on an exact count. ERROR takes the
+two-cycle AHB-Lite response. Reserved bits read 0 and ignore writes. A write
+to a read-only register is ignored and answered OKAY with no wait state.
+Addresses not listed answer ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Side
+   * - 0x000
+     - ID
+     - RO
+     - 0x43505232
+     - fabric
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x000F2000
+     - fabric
+   * - 0x008
+     - COMMIT
+     - RW
+     - 0x00000000
+     - fabric for reads, dsp (handshake) for a write of 1 to bit 0
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x00000000
+     - dsp (handshake), the read clears the sticky bits it returns
+   * - 0x010
+     - THETA
+     - RO
+     - 0x00000000
+     - dsp (handshake)
+   * - 0x014
+     - EPOCH
+     - RO
+     - 0x00000000
+     - fabric
+   * - 0x400 to 0x7FC
+     - PILOT[w]
+     - RW
+     - not reset
+     - dsp (handshake), word ``w = (offset - 0x400) / 4``, 0 to 255
+
+CONFIG
+------
+
+===========  ==============================================================
+Bits         Field
+===========  ==============================================================
+0            global enable
+7:4          subcarrier enable mask, bit 4 for subcarrier 0
+11:8         64QAM per subcarrier (1: 64QAM, 0: 16QAM), bit 8 for
+             subcarrier 0
+13:12        W code: 0 for W = 8, 1 for 16, 2 and 3 for 32
+21:16        W_o - 1 (W_o = 1 to 64)
+===========  ==============================================================
+
+The reset value 0x000F2000 gives W = 32, W_o = 16 and all subcarriers
+disabled. CONFIG has no effect until it is committed.
+
+COMMIT
+------
+
+Writing 1 to bit 0 copies CONFIG into the committed copy and sends it to the
+dsp side as one snapshot. The write waits for the acknowledge. If the dsp
+domain is in reset, or goes into reset before the acknowledge, the write ends
+with ERROR and the previous committed copy is restored, so the resend after
+the dsp reset sends the old configuration. Writing 0 to bit 0 does nothing and
+answers with no wait state.
+
+Reading COMMIT returns bit 0 = 1 while the fabric sees the dsp domain in
+reset. It reads 0 no later than 3 ``dsp_clk`` plus 3 ``fabric_clk`` cycles
+after ``dsp_rst_n`` rises, and dsp-side accesses are accepted from then on.
+
+Each snapshot taken on the dsp side, resends included, increments a 2-bit
+epoch there. The partitions take a snapshot at their next frame start and the
+top applies the subcarrier mask and W_o at pilot 0 of that frame
+(specification, section Configuration).
+
+STATUS
+------
+
+===========  ==============================================================
+Bits         Field
+===========  ==============================================================
+3:0          extrapolated, per subcarrier, sticky
+7:4          marker error, per subcarrier, sticky
+8            valid mismatch, sticky
+9            phase valid: the estimator holds a valid θ (not sticky)
+===========  ==============================================================
+
+The sticky bits are kept on the dsp side and survive a fabric reset. A
+dsp reset clears them.
+
+THETA
+-----
+
+Bits 23:0 hold the unwrapped θ, 8 bits of whole turns and 16 bits of phase
+(2π = 2^16). The value is the one in the dsp domain in the cycle the read
+request is taken.
+
+EPOCH
+-----
+
+Bits 1:0 hold the epoch that the dsp side returned with the last acknowledge,
+of a commit or a resend. A fabric reset clears it.
+
+PILOT
+-----
+
+Word ``w`` holds pilot indices ``2w`` (bits 15:0) and ``2w + 1`` (bits
+31:16). Inside each half, subcarrier ``s`` and polarization ``p`` (0 for X,
+1 for Y) take the bit pair at ``2*(2s + p)``, so bits 1:0 are subcarrier 0
+X, bits 3:2 subcarrier 0 Y, and bits 15:14 subcarrier 3 Y. In general the
+pair for index ``2w + j`` is at bit ``2*(8j + 2s + p)``. Bit 0 of a pair set
+means the pilot's I is -1 and bit 1 set means its Q is -1.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Pilot reader and an AHB access on ``u_pilot_ram`` in the same cycle
+     - The reader goes first. The AHB access is served in the next cycle the
+       reader does not use, which is at most one cycle later. When the reader
+       reads a word that an AHB write is waiting to change, the reader gets
+       the old word and the write follows. A write therefore affects only
+       pilots read after it completes. Sequences should be changed while the
+       subcarriers concerned are disabled.
+   * - COMMIT while a commit handshake is in flight
+     - Cannot happen from the bus. ``ahb_hreadyout`` stays low until the
+       acknowledge, and AHB-Lite has one transfer in its data phase, so a
+       second commit starts only after the first has ended.
+   * - COMMIT while the resend after a dsp reset is in flight
+     - The COMMIT waits until the resend is acknowledged, then sends its own
+       snapshot with the next epoch. The order between the resend and a
+       PILOT, STATUS or THETA access is free.
+   * - COMMIT or PILOT access when the dsp domain goes into reset
+     - The access ends with ERROR. A commit restores the previous committed
+       copy. A PILOT write leaves its word undefined until it is rewritten,
+       and the other words keep their contents. A read returns undefined
+       data.
+   * - A register written and then read back
+     - Accesses take effect in bus order. A write is taken at the end of its
+       data phase and read data comes from the register in the read's own data
+       phase, so a read directly after a write to the same register returns
+       the new value, and a read directly before it returns the old value.
+       The same holds for PILOT words, whose wait states already separate the
+       two.
+   * - CONFIG written after a COMMIT
+     - The snapshot holds CONFIG as it was in the COMMIT's data phase.
+       Later writes wait for the next commit.
+   * - STATUS read while a sticky bit is being set
+     - The dsp side takes the snapshot in one cycle and clears exactly the
+       bits it returns. A bit set by an event in the snapshot cycle or later
+       is not in the snapshot, stays set and is returned by the next read.
+   * - STATUS read cut off by a fabric reset
+     - The bits the dsp side had already taken may be lost.
+   * - Commits during traffic
+     - Every partition takes the snapshot that is current at its next frame
+       start, whole, with its epoch. The top applies the mask and W_o at pilot
+       0 only when the report's epoch matches the latest snapshot. If a second
+       commit lands between a frame start and that frame's pilot 0, the top
+       keeps the old values for that frame and applies the new ones one frame
+       later. More than three commits within one frame can alias the 2-bit
+       epoch and must be avoided.
+   * - Valids of enabled subcarriers differ
+     - STATUS[8] is set. Every partition still processes its own stream, and
+       each output repeats its own input's valids. At a pilot event, an
+       enabled subcarrier without a report matching the reference's (same
+       cycle, same index) contributes zero phasors to that event.
+       Disabled subcarriers are not compared.
+   * - Frame marker missing
+     - The flywheel wraps after 8,192 valid cycles and starts a new frame
+       there, taking the configuration, and the marker error bit is set.
+       The output frame marker repeats the input, so it stays missing.
+   * - Frame marker early or misaligned
+     - The new marker wins and the count restarts from it, and the marker
+       error bit is set. A pilot event that follows the previous one by less
+       than 16 cycles is dropped, and intervals without a message run on the
+       extrapolated phase (extrapolated bit set).
+   * - Frame marker on a word without valid
+     - Ignored, and the marker error bit is set.
+   * - 6 idle cycles in one pilot interval
+     - The interval gets its interpolated phase, with no status.
+   * - 7 idle cycles in one pilot interval
+     - The interval runs on the last slope and the extrapolated bit is set.
+       The next interval gets its interpolated phase again if it has at most
+       6 idle cycles. The latency stays 95 cycles in both cases.

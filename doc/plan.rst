@@ -1,0 +1,962 @@
+==========================
+Baikonur-CPR specification
+==========================
+
+Baikonur-CPR is the carrier phase recovery block of the point-to-multipoint
+coherent DSP. It serves four digital subcarriers, each a dual-polarization
+16QAM or 64QAM stream at 1.6 GBd with one QPSK pilot in every 32 symbols of
+each polarization. The DSP instantiates four of these blocks for its 16
+subcarriers. The block sits between the equalizer and the soft demapper on
+``dsp_clk`` (800 MHz) and takes 16 symbols per cycle with no stalls.
+
+The block has two levels. Four identical partitions (``cpr_partition``,
+instances ``u_partition0`` to ``u_partition3``), one per subcarrier, do all
+per-symbol work: they hold the payload until the phase of the next pilot is
+known, rotate it by the interpolated pilot phase, track the residual phase
+with a decision-directed loop and apply a centered window estimate. The top
+(``cpr_top``) demodulates the pilots of all four subcarriers, estimates their
+common laser phase jointly, unwraps it and sends each partition an anchor
+phase and a slope for every pilot interval. Control registers sit on a 32-bit
+AHB-Lite port on ``fabric_clk`` (400 MHz, asynchronous to ``dsp_clk``).
+
+The target is ASAP7 at the SS corner (0.63 V, 100 C) with RVT and LVT cells
+only. Ports, registers and the outcome of colliding requests are given in the
+interface specification.
+
+Symbols, lanes and frames
+=========================
+
+A symbol is 16 bits, ``{I[7:0], Q[7:0]}`` in two's complement. Each cycle
+carries LANES symbols per polarization. A stream word holds the X lanes in
+its low half and the Y lanes in its high half, and lane 0 carries the earlier
+symbol. The exact bit layout and the QAM scaling that the equalizer must
+deliver are in the interface specification, section Stream word.
+
+LANES is a parameter of the RTL and 2 is the design point, which makes every
+stream word and every 64-bit memory word exactly four symbols. We keep
+LANES = 3 only as a trial synthesis setting, to count cells. It is not a
+supported configuration, because 16,384 symbols are not a whole number of
+3-symbol cycles (a frame would start in lane 1 or 2), the window mean would
+divide by 6W, the streams would grow to 96 bits and every 64-bit buffer would
+need a second macro. The requirements fix all of these at their LANES = 2
+values, so moving to 3 lanes would be a redesign with its own review. The
+rest of this document assumes LANES = 2.
+
+Symbol ``s`` of a polarization is a pilot when ``s mod 32 = 0``. The frame
+marker flags the word whose lane 0 carries symbol 0 of a frame, and a frame is
+16,384 symbols per polarization, so 8,192 valid cycles. With ``c`` counting
+valid cycles from the marker (0 to 8191), lane ``l`` carries symbol
+``s = 2c + l``. The pilot is therefore lane 0 of both X and Y in every word
+with ``c mod 16 = 0``. Its pilot index is ``n = c / 16`` (0 to 511), and
+interval ``n`` is symbols ``32n`` to ``32n + 31``, with ``k = s mod 32`` the
+position inside the interval.
+
+A cycle without valid carries no symbols but still moves through every buffer,
+so the latency is a fixed number of cycles. The valid, frame and
+configuration-epoch tags travel in flops beside the 64-bit words. The output
+carries every symbol slot, pilots included, with the valid and frame marker of
+the input word.
+
+Phase arithmetic
+================
+
+Phases are 16-bit unsigned numbers with 2π = 2^16. Slopes are 21-bit two's
+complement numbers in units of 2^-5 phase LSB per symbol. The coarse
+derotator accumulates phase in 21 bits with the same 2^-5 unit, modulo 2^21.
+
+cos/sin table
+-------------
+
+Every rotation in the block (coarse derotator, fine tracker, final corrector)
+uses one quarter-wave table and the same rounding. A phase ``phase`` selects
+a 10-bit index::
+
+   idx = ((phase + 32) >> 6) & 1023
+   q   = idx >> 8
+   r   = idx & 255
+   C(r) = round(256 * cos(2*pi*r/1024)),  r = 0..256
+   c0 = C(r),  s0 = C(256 - r)
+
+``C`` rounds half away from zero, so ``C(0) = 256`` and ``C(256) = 0``. The
+quadrant ``q`` then gives:
+
+===  ========  ========
+q    cos       sin
+===  ========  ========
+0    c0        s0
+1    -s0       c0
+2    -c0       -s0
+3    s0        -c0
+===  ========  ========
+
+Both values are 10-bit signed (-256 to 256).
+
+Derotation
+----------
+
+A symbol ``x = xI + j xQ`` is rotated by ``-phase`` (multiplied by
+``e^{-j phase}``)::
+
+   tI = xI*cos + xQ*sin
+   tQ = xQ*cos - xI*sin
+   yI = sat8((tI + 128) >> 8)
+   yQ = sat8((tQ + 128) >> 8)
+
+The shift is arithmetic (floor) and ``sat8`` clamps to -128..127. The
+products are 8 by 10 bits, which takes two pipeline stages at 800 MHz, so
+every derotator keeps the products in carry-save form in its first stage and
+finishes the additions in its second.
+
+Partition
+=========
+
+The partition takes one word per cycle from ``in_data`` and passes it through
+five units in a fixed pipeline. It reports each pilot to the top and receives
+one phase message per pilot interval.
+
+============================  ================================================  ==================
+Unit                          Function                                          Memory
+============================  ================================================  ==================
+Framer                        symbol index, pilot detection, flywheel, pilot    none
+                              reports, frame configuration
+Pilot-wait buffer             delays the raw stream by 62 cycles                ``u_pilot_wait_ram``
+Coarse derotator              rotation by the interpolated pilot phase          none
+Fine tracker                  6-cycle decision-directed loop with a sliding     ``u_history_ram``
+                              window sum
+Final corrector               rotation by the centered window estimate          ``u_coarse_ram``
+============================  ================================================  ==================
+
+Framer
+------
+
+The framer keeps a flag ``locked`` (a marker has been seen since reset) and a
+13-bit count ``c``. On every word with ``in_valid = 1``:
+
+* If ``in_frame`` is set, the word gets ``c = 0`` and ``locked`` is set. When
+  the framer was already locked and its flywheel expected some other count,
+  ``stat_marker_error`` pulses for one cycle and the new marker wins.
+* Otherwise, if locked, ``c`` advances modulo 8192. A wrap to 0 means the
+  marker went missing. The framer then pulses ``stat_marker_error`` and treats
+  the word as a frame start.
+* Otherwise (not locked) the word passes as data. There are no pilots, and
+  the coarse phase is 0.
+
+``in_frame`` on a word without valid is ignored and also pulses
+``stat_marker_error``. Words without valid do not advance ``c``.
+
+At every frame start (marker or flywheel wrap) the framer samples
+``cfg_enable``, ``cfg_qam64``, ``cfg_window`` and ``cfg_epoch`` into the frame
+configuration. That configuration travels with the frame's words as a tag, so
+each unit switches when the first symbol of the new frame reaches it, not when
+the marker enters the partition. Until the first frame start after a reset the
+frame configuration holds its reset value, which is disabled.
+
+For every pilot of an enabled, locked frame, the framer sends a pilot report:
+``pilot_valid``, ``pilot_index``, the X and Y lane 0 symbols (``pilot_x``,
+``pilot_y``) and the frame's ``pilot_epoch``. A disabled frame sends no
+reports and its words leave the partition with ``out_valid = 0``,
+``out_frame = 0`` and ``out_data = 0``. Pilot flags in the tags do not depend
+on the enable. They are set for lane 0 of X and Y in every locked word with
+``c mod 16 = 0``.
+
+Pilot-wait buffer
+-----------------
+
+``u_pilot_wait_ram`` (64x64) is written and read in every cycle, with or
+without valid. The word written at edge e is in the register that captures
+the macro's read data at edge e + 62, so D_wait = 62 and 62 of the 64 entries
+are in use. The tags of each word (valid, frame, pilot flag, ``k``, interval
+index and frame configuration) travel in flops beside the memory.
+
+Coarse derotator
+----------------
+
+Each polarization ``p`` has its own ``theta_cur`` (21 bits), ``delta_cur``
+(21 bits) and ``have_phase``. When the pilot word of interval ``n`` reaches
+the derotator:
+
+* If the phase message for interval ``n`` is usable, ``theta_cur = A_n[p] << 5``,
+  ``delta_cur = Δ_n[p]`` and ``have_phase = 1``.
+* Otherwise, if ``have_phase`` is set, the derotator extrapolates with the last
+  slope: ``theta_cur = theta_cur + (delta_cur << 5)`` modulo 2^21, the slope is
+  kept, and ``stat_extrapolated`` pulses for one cycle.
+* Otherwise there is no phase yet, and ``theta_cur = delta_cur = 0`` (the
+  symbols pass unrotated).
+
+A message is usable when its index equals the interval index in the word's
+tag and it was registered in the partition at or before edge 62 counted from
+the capture of pilot ``n`` in the top's input register. The partition keeps
+only the last message it received. This is enough, because the next message
+cannot arrive before that deadline has passed (see section Latency budget).
+``have_phase`` is cleared by reset and by a frame whose configuration is
+disabled.
+
+Symbol ``k`` of the interval (lane 0 has even ``k``) is rotated by::
+
+   phase = ((theta_cur + k*delta_cur + 16) >> 5) & 0xFFFF
+
+computed in 21-bit two's complement modulo 2^21 before the shift, and then
+derotated as in section Derotation. Words before lock, and words without valid,
+are rotated by phase 0. Their data is not used, but the result is
+deterministic.
+
+The multiplier takes its symbol operand straight from the register that
+captures the memory's read data, with no logic in between.
+
+Fine tracker
+------------
+
+The fine tracker runs every cycle, valid or not, on the coarse-corrected word
+in the coarse symbol register (CS). For each of its four lanes (X0, X1, Y0,
+Y1) it rotates the symbol by the current fine estimate φ̂, slices it, and
+measures the residual phase ``e`` against the decision. It sums
+``ψ = φ̂ + e`` over the lanes and over a sliding window of W cycles. ψ
+observes the symbol's own phase relative to the coarse phase, so the window
+mean does not depend on φ̂ while the decisions are right.
+
+φ̂(t), the estimate that rotates the word of cycle ``t``, is 14-bit signed in
+phase units (-8192 to 8191, so ±π/4). The loop takes six cycles, from the CS
+register that feeds the slicer path to the register that gives the slicer the
+estimate containing that word's residual:
+
+=====  ==========================================================================
+Cycle  Operation (registered at the end of the cycle)
+=====  ==========================================================================
+C1     Derotation of the four lanes by ``φ̂(t) & 0xFFFF``, cos and sin from the C6
+       register. Products are held in carry-save form.
+C2     Final addition, rounding and saturation to 8 bits (``y``), then the slice
+       of ``yI`` and ``yQ`` to ``d``.
+C3     Residual numerator ``num = yQ*dI - yI*dQ`` (12-bit signed) by shift and
+       add, and the scale ``R(|d|^2)`` from a table.
+C4     ``e = clamp14((num * R + 128) >> 8)``, then ``ψ = wrap14(φ̂(t) + e)``.
+       Lanes without a data symbol take ``ψ = φ̂(t)``.
+C5     ``SUM(t)`` of the four ψ, window update of S, write of ``SUM(t)`` to the
+       history memory.
+C6     ``φ̂(t + 6) = (S(t) + 2^(sh-1)) >> sh`` and its cos and sin.
+=====  ==========================================================================
+
+The details of each step:
+
+* Slice: ``d = 2*floor(y / (2a)) + 1``, clamped to ``[-(M-1), M-1]``, with
+  ``a = 16, M = 4`` for 16QAM and ``a = 8, M = 8`` for 64QAM. ``d`` is odd and
+  ``|d| <= 7``, so the products in C3 are a few shifted additions.
+* Scale: ``R(m) = round(2^24 / (2π·a·m))`` for the modulation's ``a`` and
+  ``m = dI^2 + dQ^2``. ``clamp14`` clamps to -8192..8191.
+* ``wrap14(v) = ((v + 8192) mod 16384) - 8192`` reduces ψ modulo π/2 into
+  [-π/4, π/4). Square QAM looks the same after a quarter turn, so without
+  this reduction an estimate pushed past π/4 would lock a quarter turn away
+  and stay there.
+* A lane carries a data symbol when its word is valid and the lane is not a
+  pilot. Before lock there are no pilots, so every lane of a valid word is a
+  data lane.
+* ``SUM(t)`` is 16-bit signed and S is 21-bit signed:
+  ``S(t) = S(t-1) + SUM(t) - H(t)``, where ``H(t) = SUM(t - W)`` read from the
+  history memory once the window is full, and ``4·φ0`` while it fills (see
+  below).
+* ``sh = 2 + log2(W)``, where W is the window of word ``t``'s own frame
+  configuration, the same W that produced ``S(t)``. The cfg code maps 0 to
+  W = 8, 1 to 16, and 2 or 3 to 32.
+* After a reset φ̂ is 0 until the first S exists.
+
+C4 holds the widest arithmetic of the loop, a 12 by 18 bit product. To keep it
+in one cycle, the partition may form it as ``yQ*(dI*R) - yI*(dQ*R)``, taking
+``dI*R`` and ``dQ*R`` from the table and reducing the partial products in C3,
+so that C4 only holds the final addition, the clamp and the addition of φ̂.
+The result is the same bit for bit.
+
+``SUM(t)`` goes to ``u_history_ram`` (32x46) at address ``t mod 32`` and is
+read back W cycles later for the subtraction. Only bits 15:0 of the history
+word are used. A read never meets the write of the same entry, because an
+entry is reused only after 32 cycles.
+
+**Window restart.** The history memory has no reset, so the window sum keeps
+a fill count. The window restarts after a reset and whenever W or the enable
+changes between frames. The restart cycle ``t0`` is the first fine cycle
+after a reset, or the fine cycle of the first word of the new frame. At
+``t0``, ``φ0 = φ̂(t0)`` is captured
+(0 after reset), S(t0 - 1) is replaced by ``4·W·φ0`` and the fill count is
+cleared. For the next W cycles ``H = 4·φ0`` with the constant φ0, and the
+fill count counts up to W. After those W cycles S equals the sum of the last
+W entries exactly, and the history read takes over. A moving φ̂ must not be
+used here, because the preload and the amounts subtracted would then differ
+and leave a lasting bias.
+
+Example: W changes from 32 to 8 while φ̂ = 200. S is preloaded with
+4·8·200 = 6,400, and the next eight updates subtract 800 each. After the
+eighth, S is the sum of the eight ``SUM`` values of the new frame, and
+nothing written under the old window is ever subtracted.
+
+Final corrector
+---------------
+
+The centered estimate for fine cycle ``u`` uses the window sum completed
+``W_u/2`` cycles later::
+
+   v        = u + W_u/2
+   phic(u)  = (S(v) + 2^(sh(v)-1)) >> sh(v)
+
+``W_u`` is word ``u``'s own W, and ``sh(v) = 2 + log2(W_v)`` uses the W of the
+update that produced ``S(v)``. Across a W change the centered estimate thus
+uses S and W exactly as the fine tracker had them.
+
+To keep the output latency the same for every W, S passes through a 12-stage
+delay line behind the S register, carrying its shift with it. The tap after
+``16 - W_u/2`` stages (0, 8 or 12 for W = 32, 16, 8) holds ``S(v)`` in the
+same cycle for every W. The coarse symbol of cycle ``u`` is written into
+``u_coarse_ram`` (64x64) and read back 22 cycles later, when ``phic(u)`` and
+its cos and sin are ready, and is then derotated as in section Derotation.
+The output word carries the four corrected symbols with the word's valid and
+frame tags.
+
+Top
+===
+
+Pilot demodulation
+------------------
+
+``u_pilot_ram`` (256x32 single port, on ``dsp_clk``) holds the pilot
+sequence, 512 positions per subcarrier and polarization at 2 bits each. Word
+``w`` holds pilot indices ``2w`` and ``2w + 1``. The field layout is in the
+interface specification, section Registers. Each pair gives ``b = bI + j·bQ``
+with ``bI, bQ = ±1``.
+
+The pilot reader reads one word for every pilot event and has priority over
+AHB. Each received pilot ``x`` is multiplied by ``conj(b)``, which needs only
+additions and sign changes::
+
+   zI = xI*bI + xQ*bQ
+   zQ = xQ*bI - xI*bQ
+
+``z`` is 10-bit signed. Every pilot instant gives eight phasors
+``z[s,p]`` (subcarrier ``s`` = 0..3, polarization ``p`` = X, Y).
+
+Joint estimator
+---------------
+
+The four subcarriers share one laser, so their phases differ only by slowly
+drifting offsets. The estimator aligns every subcarrier to a reference and
+weights it by its pilot quality.
+
+The active configuration is the subcarrier enable mask (combined with the
+global enable), W_o and the reference ``ref``, which is the lowest enabled
+subcarrier. A pilot event is triggered by the reference partition's pilot
+report. For every other enabled subcarrier, its report from the same cycle
+with the same index is used. If there is none, its ``z`` are taken as 0 for
+this event and the valid mismatch status is set. A pilot event that comes
+less than 16 cycles after the previous one (possible after a marker resync)
+is dropped and gives no anchors.
+
+For each pilot event:
+
+1. ``q[s,p] = z[s,p] * conj(z[ref,X])`` and ``q8 = sat8((q + 64) >> 7)`` per
+   component. Disabled subcarriers give ``q8 = 0``.
+2. The offset sums ``O[s,p]`` (14-bit signed per component) are updated with
+   ``O += q8 - q8_old``, where ``q8_old`` is the product from W_o events ago
+   once the fill count ``fill_o`` has reached W_o, and 0 before. The history
+   sits in ``u_offset_x_ram`` (X) and ``u_offset_y_ram`` (Y), one word per
+   event at address ``write pointer mod 64``, holding ``{q8[3], q8[2], q8[1],
+   q8[0]}`` with 16 bits ``{I[7:0], Q[7:0]}`` each. ``fill_o`` counts up to
+   W_o after the update.
+3. The joint phasor ``C_n = Σ z_n[s,p] * conj(O_prev[s,p])`` over the enabled
+   ``s`` and both ``p``, where ``O_prev`` is O after the previous event. Using
+   the previous O keeps the update off the latency path. Components are 28-bit
+   signed.
+4. ``θ_n = atan2(C_n)`` by the CORDIC, valid only if ``O_prev`` held at least
+   one product. The offsets ``φ[s,p] = atan2(O_prev[s,p] << 14)`` come from
+   the same CORDIC in its idle slots.
+
+The eight ``q`` products share one complex multiplier, and the eight ``C_n``
+terms another, each used once per subcarrier and polarization per event. Eight
+parallel multipliers would roughly double the top's cell count.
+
+O keeps a fill count like the fine window. At reset, and whenever the active
+(mask, ref, W_o) changes, O and ``fill_o`` are cleared, the unwrap restarts,
+and no message is sent until two valid anchors exist. The angle of O needs no
+normalization, so the offsets are valid from the first product.
+
+CORDIC
+------
+
+The CORDIC is pipelined and bit exact. Its inputs X and Y are 28-bit signed,
+and it works in 31 bits internally, with angles in 18-bit units
+(2π = 2^18)::
+
+   z = 0
+   if X < 0:  X, Y, z = -X, -Y, 2^17
+   for i in 0..15:
+       if Y >= 0:  X, Y, z = X + (Y >> i), Y - (X >> i), z + T[i]
+       else:       X, Y, z = X - (Y >> i), Y + (X >> i), z - T[i]
+   result = ((z + 2) >> 2) & 0xFFFF
+
+with ``T[i] = round(atan(2^-i) * 2^18 / (2π))``. The gain is not removed,
+because only the angle is used.
+
+Anchors, slopes and unwrap
+--------------------------
+
+Each subcarrier and polarization has its own anchor
+``A_n[s,p] = (θ_n + φ[s,p]) & 0xFFFF``, which does not depend on the choice of
+reference. Its slope comes from consecutive anchors::
+
+   Δ_{n-1}[s,p] = sext21(signed16((A_n[s,p] - A_{n-1}[s,p]) & 0xFFFF))
+
+In slope units this is the anchor difference divided by 32 symbols. A slope
+built from θ alone would carry an offset difference as a ramp across the
+interval whenever the reference changes.
+
+The message for interval ``n - 1`` is sent once pilot ``n`` has anchors,
+``A_{n-1}`` exists and pilot ``n``'s index is pilot ``n - 1``'s plus one,
+modulo 512.
+
+θ is unwrapped into a 24-bit count ``theta_u`` with 8 bits of whole turns.
+Each valid θ_n adds ``sext24(wrap16(θ_n - θ_{n-1}))``. The first valid θ after
+a restart loads ``theta_u`` with θ_n, zero-extended. ``theta_u`` can be read
+on AHB.
+
+Broadcast
+---------
+
+Each enabled partition receives ``phase_valid``, ``phase_index`` (``n - 1``),
+both anchors and both slopes of the message. The message is in the
+partition's phase register exactly 40 cycles after the pilot word of pilot
+``n`` was captured in the top's input register, for every subcarrier however
+far its partition sits from the top logic. Disabled partitions see
+``phase_valid = 0``.
+
+Configuration
+-------------
+
+Configuration is written on the fabric side and reaches ``dsp_clk`` as one
+snapshot when software commits it (interface specification, section
+Registers). Every new snapshot on the dsp side increments a 2-bit epoch. The
+top drives each partition's ``cfg_enable`` (global enable and the
+subcarrier's mask bit), ``cfg_qam64``, ``cfg_window`` and ``cfg_epoch`` from
+the snapshot register, all changing in one cycle.
+
+A partition takes the snapshot at its next frame start, so one frame has one
+modulation and one W, and sends the frame's epoch with each pilot report. The
+top applies a new (mask, ref, W_o) at the pilot report with index 0 that
+comes from the reference of the new snapshot (its lowest enabled subcarrier)
+and carries the new epoch, and only if the values differ from the active
+ones. The new configuration is applied before that event is processed, so
+pilot 0 of the frame is the first event under it. This keeps the top and the
+partitions on the same frame. A partition that is disabled by the new
+snapshot sends no reports, which is why the new reference is used.
+
+Pipeline and latency
+====================
+
+All four subcarriers have the same pipeline. The table gives the edge at
+which each register captures a word, counted from the edge that captures the
+word from the ``eq_`` pins into the top's input register (edge 0).
+
+=====  ===========================================================================
+Edge   Register
+=====  ===========================================================================
+0      top input register (the same single stage for every subcarrier)
+1      partition input register, with the framer's count and tags
+2      pilot-wait memory write, pilot report register
+62     latest edge at which the phase message for the word's interval may be
+       registered (pilot words only)
+63     coarse phase per lane (``theta_cur + k*delta_cur``)
+64     pilot-wait read-data register, coarse cos and sin
+65     coarse products (carry-save)
+66     coarse sums
+67     coarse symbol register CS (rounded and saturated)
+68     fine C1, coarse memory write
+69-73  fine C2 to C6 (S(t) at 72, φ̂(t + 6) and its cos and sin at 73)
+88     centered sum S(v) at the delay-line tap
+89     phic
+90     final cos and sin, coarse memory read-data register
+91     final products (carry-save)
+92     final sums
+93     partition output register (rounded and saturated)
+94     top output register, driving the ``dm_`` pins
+=====  ===========================================================================
+
+Per unit this gives:
+
+======================  =========================================================
+Unit                    Latency (cycles)
+======================  =========================================================
+top input register      1
+framer                  1 (partition input register)
+pilot-wait buffer       62 (edge 2 to 64)
+coarse derotator        3 (read-data register at 64 to CS at 67)
+fine tracker            6-cycle loop (68 to 73), beside the main path
+final corrector         26 (CS at 67 to the partition output register at 93), of
+                        which 22 in ``u_coarse_ram``
+top output register     1
+pilot path (P)          40 (top input register to the partition phase register)
+======================  =========================================================
+
+A word on the ``eq_`` pins in cycle ``c`` is on the ``dm_`` pins in cycle
+``c + 95``. The output latency is therefore exactly 95 cycles, for every
+subcarrier, every W and both modulations.
+
+The fine loop closes over the six registers at edges 68 to 73: φ̂ registered
+at 73 for word ``t`` rotates word ``t + 6`` in its C1 at 74. The pilot path
+runs from the pilot report register at edge 2 through the top's pilot
+register, demodulation, the shared multipliers, the CORDIC, the anchor and
+slope registers and the broadcast to the partition's phase register at edge
+40. The arithmetic takes about 33 cycles, and the top fills the rest with
+registers ahead of the broadcast so that P is exactly 40.
+
+Latency budget
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path (``dsp_clk`` cycles)
+     - Budget
+   * - Pilot ``n`` at the top input register to its message registered in
+       every partition
+     - P = 40, exactly
+   * - Idle cycles in one pilot interval that still get the interpolated
+       phase
+     - G = 6
+   * - Pilot-wait delay
+     - D_wait = 62
+   * - Output latency, ``eq_`` pins to ``dm_`` pins
+     - 95
+
+The message for interval ``n - 1`` needs pilot ``n``. It is registered in the
+partition at ``T(n) + 40``, where ``T(n)`` is the edge that captured pilot
+``n`` at the top. The pilot word of interval ``n - 1`` needs it at edge
+``T(n-1) + 62`` so that the phase register at 63 can load it. The message is
+therefore usable when::
+
+   T(n) + P <= T(n-1) + D_wait
+
+Pilot ``n`` follows pilot ``n - 1`` by 16 valid cycles plus the idle cycles
+of the interval, so the condition is ``16 + G + P <= D_wait``, and
+16 + 6 + 40 = 62. With D_wait = 62 of the 64 entries, the pilot path must
+not take more than 40 cycles, and we pad it to exactly 40 so that the rule
+holds on every subcarrier. With 7 idle cycles in one interval, that interval
+runs on the extrapolated phase and ``stat_extrapolated`` pulses.
+
+The same figures show why the partition can keep a single message register:
+the next message (interval ``n``) is registered at ``T(n+1) + 40``, which is
+at least 56 cycles after ``T(n)`` and thus after the deadline for interval
+``n - 1``.
+
+Clocking
+========
+
+=================  ==========  =========  =============  =============
+Clock              func        shift      setup          hold
+                                          uncertainty    uncertainty
+=================  ==========  =========  =============  =============
+``dsp_clk``        1.25 ns     10 ns      35 ps          8 ps
+``fabric_clk``     2.5 ns      10 ns      75 ps          8 ps
+=================  ==========  =========  =============  =============
+
+The two clocks are asynchronous and are constrained as separate clock groups.
+Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with 5% on-chip
+variation at sign-off. The fakeregfile views are typical-only, so every timing
+arc through them carries an extra 10% derate, and figures that rest on them
+are estimates.
+
+Every crossing is a toggle handshake with two-flop ``cpr_sync`` synchronizers,
+and the data it qualifies is held stable while the toggle is in flight. Each
+crossing is bounded by ``set_max_delay 1.25`` (ignoring clock latency) with
+hold false paths. The bound keeps the qualified data well inside the two
+synchronizer cycles of the receiving side.
+
+Top ports are budgeted by the requirements: 500 ps input delay on ``eq_``
+inputs (the neighbouring block abuts), 625 ps output delay to the demapper, and
+1.25 ns in and out on AHB-Lite, relative to ``fabric_clk``.
+
+``dsp_clk`` and ``dsp_rst_n`` enter on the west edge between subcarriers 0 and
+1. The top's tree drives its own registers and the four partition clock pins,
+and balances each partition pin against the partition's own insertion delay
+taken from its abstract. Port registers on both sides of a partition boundary
+then see the same edge, and sign-off checks the skew between them.
+``fabric_clk`` enters on the north edge of the west arm and serves only the
+AHB slave and the fabric side of the crossings, which sit below those pins.
+
+Partition port budget
+---------------------
+
+Every partition input comes from a top register and every partition output
+goes to one, and all partition outputs are registered. We give 40% of the
+1,250 ps period to the top's side of each boundary path (clock-to-output of
+the top register and the top's wire and repeaters) and 60% to the partition
+side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Path
+     - Partition side (60%, 750 ps)
+     - Top side (40%, 500 ps)
+   * - Input (``in_``, ``phase_``, ``cfg_``)
+     - from the pin to the register, including the 35 ps uncertainty and
+       setup
+     - from the clock edge at the top register to the pin
+   * - Output (``out_``, ``pilot_``, ``stat_``)
+     - from the clock edge to the pin
+     - from the pin to the top register, including setup and uncertainty
+
+So the partition constraints use 500 ps input and output delays, and the
+top's own paths to and from the partition pins must fit in 500 ps. The delays
+refer to the clock edge as it arrives at the port registers. For hold, the
+top side is taken as at least one register's clock-to-output and the partition
+side closes against the 8 ps hold uncertainty on its own. The longest top
+wires are the ``u_partition0`` output bus to the south strip and the pilot
+and phase buses of ``u_partition3``, each about 250 um, which fits 500 ps
+with repeaters.
+
+Resets
+======
+
+Each reset port (``dsp_rst_n``, ``fabric_rst_n``, active low) is
+asynchronous, and both its assertion and its release are synchronized by
+``cpr_reset_sync``, a chain of two plain flops that takes the raw reset as
+data. The result is used as an ordinary synchronous reset, and every flop in
+the design resets synchronously. Both clocks must run while a reset is held.
+The partitions take the synchronized ``dsp_rst_n`` from the top.
+
+Synchronizing the assertion as well as the release keeps a reset edge from
+reaching the synchronous-reset logic in the middle of a cycle, where it could
+catch a memory write half done (for example in the pilot sequence memory).
+
+Each domain tells the other that it is in reset through a synchronizer. While
+a receiver sees the other side in reset, every last-seen flop of its
+handshake receivers follows its synchronizer output, so no handshake edge can
+be taken. The side going into reset sends its flag first and holds its
+handshake toggles (and, on the fabric side, the committed copy) unchanged for
+10 ns more, which is 4 ``fabric_clk`` cycles or 8 ``dsp_clk`` cycles, before
+clearing them. The other side has then seen the flag before the toggles move.
+
+dsp reset alone
+---------------
+
+A dsp reset empties the datapath. The ``eq_`` inputs are dropped and the
+``dm_`` outputs are held at 0, every window fill restarts, the framers lose
+lock, and the dsp copy of the configuration returns to its reset value (all
+subcarriers disabled, epoch 0). The memories keep their contents. The pilot
+sequence stays in use, buffer words read before they are rewritten travel
+with valid at 0, and the window sums never subtract an entry written before
+the reset.
+
+On the fabric side, accesses to dsp-side resources (pilot sequence window,
+STATUS, THETA, COMMIT writes) end with ERROR while the fabric sees the dsp
+side in reset, and an access in flight when the reset came is ended the same
+way. A commit ended with ERROR restores the previous committed copy. When
+the dsp side leaves reset, the fabric side sends its committed copy again with
+a new toggle, without software. The partitions take it at their first frame
+marker after it arrives, so output resumes at the first frame that starts
+after the resend.
+
+fabric reset alone
+------------------
+
+A fabric reset returns the registers, the committed copy and the EPOCH
+register to their reset values. The datapath keeps the configuration it last
+took and keeps running. The dsp side keeps its sticky status bits. A commit
+or a pilot-window access that the dsp side had already taken is completed
+there and its acknowledge is absorbed. Nothing reaches the datapath until
+software commits again.
+
+Both resets
+-----------
+
+With both resets asserted, both domains return to their reset values and the
+datapath holds the reset configuration (all disabled). Whether the fabric
+side sends its (reset value) copy once more depends on which reset is
+released last: if ``fabric_rst_n`` is released first, the fabric sees the dsp
+side leave reset and resends, and EPOCH reads 1 afterwards, otherwise it
+reads 0. The datapath configuration is the same in both cases.
+
+Minimum reset lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum low time
+   * - ``dsp_rst_n`` alone
+     - 16 ``dsp_clk`` cycles and 8 ``fabric_clk`` cycles (20 ns)
+   * - ``fabric_rst_n`` alone
+     - 16 ``fabric_clk`` cycles and 8 ``dsp_clk`` cycles (40 ns)
+   * - both together
+     - the longer of the two, so both ports low for 16 ``fabric_clk`` cycles
+       and 16 ``dsp_clk`` cycles (40 ns)
+
+Each minimum must cover the synchronizer that asserts the reset, the time the
+flag holds the toggles, and the other side's synchronizer while it absorbs the
+cleared toggles, so that the reset is still applied when the last effect of a
+handshake in flight has settled. With the nominal clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - dsp reset
+     - fabric reset
+   * - Own reset synchronizer (2 cycles)
+     - 2.5 ns
+     - 5 ns
+   * - Toggles held after the flag
+     - 10 ns
+     - 10 ns
+   * - Cleared toggles through the other side's synchronizer (3 cycles, one
+       for a missed edge)
+     - 7.5 ns
+     - 3.75 ns
+   * - A pilot-window access already taken on the dsp side finishes, and the
+       fabric absorbs its acknowledge through its synchronizer
+     - none
+     - 10 ns
+   * - Total
+     - 20 ns
+     - 28.75 ns
+   * - Stated minimum
+     - 20 ns
+     - 40 ns
+
+Both minimums are given in the cycles of both clocks, so that they still hold
+when one clock runs slower (for example in a testbench). The dsp datapath
+itself is cleared by one cycle of synchronous reset, so the pipelines add
+nothing to the minimum.
+
+The edges at which a reset takes effect and ends at the ports are given in
+the interface specification, section Ports of cpr_top.
+
+Clock gating
+============
+
+Clock gates are ICG cells (RVT or LVT, never SLVT) behind ``cpr_clock_gate``,
+with the test enable driven by ``test_mode``. They gate registers that work
+only now and then:
+
+* In the partition, the pilot report registers, the phase message registers
+  and the frame configuration registers.
+* In the top, the pilot path registers and the joint estimator (enabled from
+  a pilot report until its message has gone out), the dsp configuration
+  snapshot, and the AHB register writes on the fabric side.
+
+The buffers, derotators and the fine tracker run every cycle and are not
+gated.
+
+Scan
+====
+
+Full scan with synchronous reset. Flops are swapped for SDFH scan flops after
+the floorplan and stitched by placement order after a first global placement.
+SDFL flops are not used, because they capture on the falling edge and would
+move capture by half a cycle. No chain mixes clock domains or ends on the
+first stage of a synchronizer. Chains hold about 1,200 flops at most at the
+level where they are inserted.
+
+=============  ======  =================  =======================================
+Level          Chains  Clock              Notes
+=============  ======  =================  =======================================
+partition      4       ``dsp_clk``        ``scan_in[3:0]``, ``scan_out[3:0]`` on
+                                          the east edge
+top            3       ``dsp_clk``        chains 0 to 2, each continued through
+                                          partition chains (below)
+top            1       ``fabric_clk``     chain 3, top flops only
+=============  ======  =================  =======================================
+
+At the top, each dsp chain runs through the top's own segment and then
+through partition chains in series: chain 0 through ``u_partition0`` chains 0
+to 3 and ``u_partition1`` chains 0 and 1, chain 1 through ``u_partition1``
+chains 2 and 3 and ``u_partition2`` chains 0 to 3, and chain 2 through
+``u_partition3`` chains 0 to 3. The top's own dsp flops are shared among the
+three segments, and chain 2 takes the largest share because it carries the
+fewest partition chains. A top chain is then at most about 7,500 flops long,
+75 us per load at 10 ns (an estimate until insertion reports the counts).
+
+In shift mode ``scan_en = 1`` and ``test_mode = 1``, and both clocks run at
+10 ns. In func mode both are held at 0 by case analysis. The synchronous
+resets need no special handling in shift, because the scan mux bypasses the
+reset logic.
+
+Floorplan
+=========
+
+The figures in this section are estimates derived from the requirements. The
+trial placement replaces them with measured figures.
+
+Partition
+---------
+
+The 52% utilization must hold on the routed partition, so the core is sized
+from the area after scan swap, memory hold buffers and repair, not from the
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um^2)
+   * - Standard cells after synthesis (about 27,000 instances)
+     - about 3,630
+   * - Macros: 2 x 64x64 (8.36 x 28.0 um) and 1 x 32x46 (6.08 x 16.8 um)
+     - 570
+   * - Synthesized total
+     - about 4,200
+   * - Scan swap
+     - about 300
+   * - Hold buffers on the memory inputs
+     - about 100
+   * - Repair growth, 8% of the standard cells
+     - about 350
+   * - Routed total
+     - about 4,950
+   * - Core at 52%
+     - about 9,520
+   * - Chosen core, 100 x 96 um
+     - 9,600 (51.6%)
+
+The outline is snapped to the row height (0.27 um) and the site width
+(0.054 um). The four partitions are identical and placed without rotation, so
+every copy has its pins on the same sides:
+
+=======  ===============================================================
+Edge     Pins
+=======  ===============================================================
+west     ``in_`` (66)
+south    ``out_`` (66)
+north    ``pilot_``, ``phase_``, ``cfg_``, ``stat_``, ``dsp_clk``,
+         ``dsp_rst_n`` (138)
+east     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (10)
+=======  ===============================================================
+
+Macros are placed by data flow: ``u_pilot_wait_ram`` near the west edge next
+to the framer, ``u_coarse_ram`` near the south edge with the final corrector
+and the output registers, and ``u_history_ram`` beside the fine tracker in the
+middle. The macros have their pins on one short edge (M4), so they are placed
+R0 or MY with that edge facing the logic that uses them, never turned by 90
+degrees. Each has a 2 um halo.
+
+Top
+---
+
+The top outline is an L: a 3:2 bounding box with its northeast quarter
+removed for the transmit pulse-shaping block. The box width is three
+partitions, two 12 um channels and two 15 um side margins,
+3 x 100 + 2 x 12 + 2 x 15 = 354 um, and the height is 354 / 1.5 = 236 um.
+The notch lies above y = 118 and east of x = 177. The height holds a 12 um
+south strip, a partition row, the 12 um channel with the spine, a second
+partition and a 20 um north margin (12 + 96 + 12 + 96 + 20 = 236). Die and
+core are drawn as polygons, and the notch has no rows, grid or pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Contents
+   * - South strip, y below 12
+     - output registers of every subcarrier, and the eastbound input buses
+       of subcarriers 2 and 3
+   * - Lower half, y from 12 to 108
+     - ``u_partition1``, ``u_partition2`` and ``u_partition3`` from west to
+       east, at x = 15, 127 and 239, 12 um apart
+   * - Spine, y from 108 to 118
+     - pilot, phase and configuration buses to subcarriers 2 and 3
+   * - West arm
+     - ``u_partition0`` at x = 15, y from 120 to 216, 12 um above
+       ``u_partition1``
+   * - Arm east of ``u_partition0`` (x from 115 to 177)
+     - top logic, ``u_pilot_ram``, ``u_offset_x_ram``, ``u_offset_y_ram``
+       and the AHB slave, below the AHB pins
+
+The arm east of ``u_partition0`` is about 7,300 um^2. The top's own logic
+(about 13,000 instances and three macros) comes to about 3,000 um^2 after
+the same growth as the partition, so the region is about 40% used, with the
+spine and the south strip taking the registers that sit near the partitions.
+
+=============================  ===============================================
+Edge                           Pins
+=============================  ===============================================
+west                           ``eq_sc0_`` to ``eq_sc3_`` in subcarrier order,
+                               0 at the north, with ``dsp_clk`` and
+                               ``dsp_rst_n`` between subcarriers 0 and 1
+south                          ``dm_sc0_`` to ``dm_sc3_``, west to east
+north, west arm only           ``ahb_``, ``fabric_clk``, ``fabric_rst_n``
+east, lower half               ``scan_``, ``test_mode``
+notch edges                    none
+=============================  ===============================================
+
+Subcarriers 2 and 3 reach their partitions' west pins through the south
+strip and the 12 um channels. The ``u_partition0`` output bus runs east in the
+channel above ``u_partition1`` and south through the channel between
+``u_partition1`` and ``u_partition2`` to the south strip. Every subcarrier has
+the same number of top registers on its stream, pilot and phase paths.
+
+Power
+=====
+
+Partitions route signals and supply on M1 to M6, with M1 and M2 rails and
+their supply pins on M6 straps. The top routes signals on M1 to M7 and places
+its mesh on M8 (horizontal) and M9 (vertical) over the L only, with M7 straps
+down to the partitions' M6 pins and to the top's own grid.
+
+The supply is fed at fixed points on the M9 straps at a bump pitch of 50 um
+per rail. VDD points sit at x = 25 + 50i, y = 25 + 50j and VSS points are
+shifted 25 um in x, only inside the L, about 25 points per rail. The M9 straps
+run through these points.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add: 2.5% for the top, whose point-fed mesh carries the lateral
+drop, and 0.5% inside a partition, which is fed along its M6 pins. At the
+typical corner (0.7 V) that is 17.5 mV and 3.5 mV. The memory loads are
+1.2 mW per 64x64, 0.8 mW per 32x46 and 1.0 mW for the 256x32.
+
+Memories
+========
+
+The block uses 15 macros. Read data goes into a register with no logic in
+between.
+
+======================  ===================  =========  =====  ==============  ================================================  ========
+Instance                Macro                Level      Count  Size (um)       Role                                              IR load
+======================  ===================  =========  =====  ==============  ================================================  ========
+``u_pilot_wait_ram``    fakeregfile_64x64    partition  4      8.36 x 28.0     raw payload awaiting the next pilot               1.2 mW
+``u_coarse_ram``        fakeregfile_64x64    partition  4      8.36 x 28.0     coarse-corrected symbols awaiting the window      1.2 mW
+``u_history_ram``       fakeregfile_32x46    partition  4      6.08 x 16.8     fine window-sum history                           0.8 mW
+``u_offset_x_ram``      fakeregfile_64x64    top        1      8.36 x 28.0     pilot phasor products, X                          1.2 mW
+``u_offset_y_ram``      fakeregfile_64x64    top        1      8.36 x 28.0     pilot phasor products, Y                          1.2 mW
+``u_pilot_ram``         fakeram7_256x32      top        1      8.36 x 42.0     pilot sequence                                    1.0 mW
+======================  ===================  =========  =====  ==============  ================================================  ========
+
+The macros sit behind the wrappers ``cpr_ram_64x64``, ``cpr_ram_32x46`` and
+``cpr_ram_256x32``. The fakeregfile timing views are typical-only (see
+section Clocking).
+
+Known limits
+============
+
+* The window mean of ψ is taken after the reduction into [-π/4, π/4). When
+  the true residual sits near ±π/4, samples fall on both sides of the cut and
+  the mean is pulled towards 0. The coarse correction keeps the residual well
+  inside this range in normal operation.
+* After a marker resync, a pilot event less than 16 cycles after the previous
+  one is dropped, and the intervals around it run on the extrapolated phase.
+* A message needs consecutive pilot indices, so a resync that skips indices
+  costs at least one extrapolated interval.
+* A snapshot that enables no subcarrier is never applied by the estimator,
+  because no pilot report carries its epoch. If a later commit enables the
+  same subcarriers with the same W_o, the estimator resumes with the offset
+  sums from before, which refresh over W_o pilots.
+* If the enabled subcarriers' valids differ, the estimation for a subcarrier
+  whose report is missing uses zero phasors for that event. The equalizer must
+  give identical valids to the enabled subcarriers.
+* Timing through the fakeregfile macros rests on typical-only views.
+
+Status
+======
+
+The RTL is not frozen. The floorplan and scan figures above are estimates
+until the trial synthesis and trial placement report their own.

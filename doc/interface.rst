@@ -33,8 +33,11 @@ every enabled subcarrier, and the enabled subcarriers must have identical
 valids.
 
 The output word has the same layout. It carries every symbol slot, pilots
-included, and repeats the input word's valid and frame marker 95 cycles
-later. A frame that runs disabled leaves with valid, frame and data at 0.
+included, and repeats the input word's valid 95 cycles later. The output
+frame marker is set on the first word of every frame as the framer counts it,
+so a frame that the flywheel started (marker missing) is marked too. A frame
+that runs disabled, and every word before the first marker after a reset,
+leaves with valid, frame and data at 0.
 
 Ports of cpr_top
 ================
@@ -551,7 +554,7 @@ Requests that meet
    * - Frame marker missing
      - The flywheel wraps after 8,192 valid cycles and starts a new frame
        there, taking the configuration, and the marker error bit is set.
-       The output frame marker repeats the input, so it stays missing.
+       The output frame marker is still set on the frame's first word.
    * - Frame marker early or misaligned
      - The new marker wins and the count restarts from it, and the marker
        error bit is set. A pilot event that follows the previous one by less

@@ -138,8 +138,9 @@ The framer keeps a flag ``locked`` (a marker has been seen since reset) and a
 * Otherwise, if locked, ``c`` advances modulo 8192. A wrap to 0 means the
   marker went missing. The framer then pulses ``stat_marker_error`` and treats
   the word as a frame start.
-* Otherwise (not locked) the word passes as data. There are no pilots, and
-  the coarse phase is 0.
+* Otherwise (not locked) the word belongs to no frame. The frame
+  configuration is then still the disabled reset value, so the word leaves
+  the partition with valid 0.
 
 ``in_frame`` on a word without valid is ignored and also pulses
 ``stat_marker_error``. Words without valid do not advance ``c``.
@@ -157,7 +158,8 @@ For every pilot of an enabled, locked frame, the framer sends a pilot report:
 reports and its words leave the partition with ``out_valid = 0``,
 ``out_frame = 0`` and ``out_data = 0``. Pilot flags in the tags do not depend
 on the enable. They are set for lane 0 of X and Y in every locked word with
-``c mod 16 = 0``.
+``c mod 16 = 0``. The output frame marker is set on the first word of every
+frame start, so a frame that the flywheel started is marked too.
 
 Pilot-wait buffer
 -----------------

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Self-checks of the reference model; exits non-zero on the first failed property."""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+from cpr_model import (COS_TABLE, OUTPUT_LATENCY, cordic_atan2, derotate,  # noqa: E402
+                       fine_tracker_trace, phase_error, slice_level)
+
+failures = []
+
+
+def check(condition, message):
+    print(("ok    " if condition else "FAIL  ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def check_numerics():
+    check(COS_TABLE[0] == 256 and COS_TABLE[256] == 0 and COS_TABLE[128] == 181,
+          "cos table ends and midpoint")
+    check(all(derotate(i, q, 0) == (i, q) for i in range(-128, 128, 7) for q in range(-128, 128, 5)),
+          "rotation by phase 0 is exact")
+    worst = 0.0
+    for k in range(720):
+        angle = 2 * math.pi * k / 720
+        x, y = round(1e7 * math.cos(angle)), round(1e7 * math.sin(angle))
+        measured = cordic_atan2(x, y) * 2 * math.pi / 65536
+        worst = max(worst, abs((measured - angle + math.pi) % (2 * math.pi) - math.pi))
+    check(worst < 3 * 2 * math.pi / 65536, f"CORDIC within 3 LSB of atan2 (worst {worst * 65536 / (2 * math.pi):.2f} LSB)")
+    check([slice_level(y, 16, 4) for y in (-100, -33, -32, -1, 0, 31, 32, 100)] == [-3, -3, -1, -1, 1, 1, 3, 3],
+          "16QAM slicer thresholds")
+    check([slice_level(y, 8, 8) for y in (-100, -49, -48, 0, 47, 48)] == [-7, -7, -5, 1, 5, 7],
+          "64QAM slicer thresholds")
+    # a 16QAM point (48, 16) turned by 0.05 rad and rounded to the 8-bit grid
+    y_i, y_q = round(48 * math.cos(0.05) - 16 * math.sin(0.05)), round(48 * math.sin(0.05) + 16 * math.cos(0.05))
+    turned = (math.atan2(y_q, y_i) - math.atan2(16, 48)) * 65536 / (2 * math.pi)
+    error = phase_error(y_i, y_q, 0)
+    check(abs(error - turned) < 0.05 * turned, f"residual phase error of a turned symbol ({error} LSB for {turned:.0f})")
+
+
+def check_window_sum(name, result, breaking):
+    for s in range(4):
+        rows = fine_tracker_trace(result, s)
+        if breaking and s == 0:
+            rows[len(rows) // 2]["window_sum"] += 1
+        start = 0
+        bad = 0
+        checked = 0
+        for t, row in enumerate(rows):
+            if row["restart"]:
+                start = t
+            window = row["window"]
+            if t - start + 1 >= window:
+                total = sum(rows[j]["sum"] for j in range(t - window + 1, t + 1))
+                checked += 1
+                bad += int(total != row["window_sum"])
+        check(bad == 0 and checked > 1000,
+              f"{name} sc{s}: S equals the sum of the last W lane sums ({checked} cycles, {bad} wrong)")
+
+
+def residual(result, tx, is_pilot, subcarrier, first_slot):
+    part = result.partitions[subcarrier]
+    slots = np.nonzero(part.out_valid == 1)[0]
+    slots = slots[slots >= first_slot]
+    out = (part.out_i + 1j * part.out_q)[slots]
+    sent = tx[slots, subcarrier]
+    data = ~is_pilot[slots, subcarrier]
+    return float(np.angle(np.sum(out[data] * np.conj(sent[data]))))
+
+
+def check_phase(name, result, tx, is_pilot):
+    for s in range(4):
+        error = residual(result, tx, is_pilot, s, 1000)
+        check(abs(error) < 0.05, f"{name} sc{s}: mean residual phase {error:+.4f} rad after convergence")
+
+
+def check_latency(name, result, tx, is_pilot, breaking):
+    stimulus = result.stimulus
+    valid_in = stimulus.valid[:, 0]
+    first = int(np.nonzero(stimulus.frame[:, 0])[0][0])
+    latency = OUTPUT_LATENCY + (1 if breaking else 0)
+    expect_valid = np.zeros(stimulus.slots + latency, dtype=int)
+    expect_valid[first + latency:stimulus.slots + latency] = valid_in[first:]
+    dm_valid = np.array([result.dm_word(c, 0)[0] for c in range(stimulus.slots)])
+    check(np.array_equal(dm_valid, expect_valid[:stimulus.slots]),
+          f"{name}: dm valid is the eq valid {latency} cycles later")
+
+    # the symbols on the dm pins are the ones sent 95 cycles earlier
+    cycles = [c for c in range(first + latency + 1000, stimulus.slots) if dm_valid[c]]
+    hits = total = 0
+    for c in cycles[::7]:
+        _, _, out_i, out_q = result.dm_word(c, 0)
+        for lane in range(4):
+            sent = tx[c - latency, 0, lane]
+            hits += int(abs(out_i[lane] - sent.real) < 16 and abs(out_q[lane] - sent.imag) < 16)
+            total += 1
+    check(hits > 0.99 * total, f"{name}: dm symbols match the symbols sent {latency} cycles earlier "
+          f"({hits} of {total})")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--break", dest="breaking", action="store_true",
+                        help="perturb one window sum and the latency, which must fail")
+    args = parser.parse_args()
+
+    check_numerics()
+    for name in ("workload", "qam16_noise", "qam64_noise", "config_change"):
+        case = gen_cases.CASES[name]()
+        result, tx, is_pilot = gen_cases.run_case(case)
+        check_window_sum(name, result, args.breaking)
+        if name != "config_change":
+            check_phase(name, result, tx, is_pilot)
+        if name == "workload":
+            check_latency(name, result, tx, is_pilot, args.breaking)
+
+    print(f"{len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,256 @@
+"""Register side of cpr_top: ctrl.txt commands, the dsp-side events they cause, and read values."""
+
+from dataclasses import dataclass
+
+from cpr_model import PILOT_WORDS, RESET_CONFIG, Config, Timeline
+
+ID_VALUE = 0x43505232
+CONFIG_RESET = RESET_CONFIG.register()
+CONFIG_FIELDS = 0x003F3FF1
+
+ADDR_ID = 0x000
+ADDR_CONFIG = 0x004
+ADDR_COMMIT = 0x008
+ADDR_STATUS = 0x00C
+ADDR_THETA = 0x010
+ADDR_EPOCH = 0x014
+ADDR_PILOT = 0x400
+DSP_SIDE = (ADDR_STATUS, ADDR_THETA)
+
+# Crossing delays, in dsp cycles from the start of the AHB access. The exact figures
+# depend on the clock phases and are not part of the specification, so cases keep every
+# frame start and every use of a rewritten pilot word at least GUARD cycles away.
+COMMIT_LATENCY = 12
+ACCESS_LATENCY = 12
+RESEND_LATENCY = 40
+SAMPLE_WINDOW = 80
+GUARD = 200
+RESET_SYNC = 2
+RESET_VIEW = 16          # a dsp reset is seen by the fabric side within this many cycles
+
+
+def is_pilot_address(address):
+    return ADDR_PILOT <= address < ADDR_PILOT + 4 * PILOT_WORDS
+
+
+@dataclass
+class Command:
+    cycle: object           # int, or "init"
+    op: str
+    address: int = 0
+    data: object = None
+    mask: object = None
+    length: int = 0
+
+    def line(self):
+        cycle = self.cycle if self.cycle == "init" else str(self.cycle)
+        if self.op in ("wr", "wrerr"):
+            return f"{cycle} {self.op} {self.address:03x} {self.data:08x}"
+        if self.op == "rd":
+            return f"{cycle} rd {self.address:03x} {self.data:08x} {self.mask:08x}"
+        if self.op == "rderr":
+            return f"{cycle} rderr {self.address:03x}"
+        # lengths are counts of cycles and are written in decimal
+        if self.op in ("dsp_reset", "fabric_reset", "nocompare"):
+            return f"{cycle} {self.op} {self.length}"
+        return f"{cycle} end"
+
+
+class Control:
+    def __init__(self):
+        self.commands = []
+        self.dsp_resets = []          # raw port windows, (first cycle, cycles)
+
+    # command list
+
+    def init_write(self, address, data):
+        self.commands.append(Command("init", "wr", address, data))
+
+    def write(self, cycle, address, data):
+        self.commands.append(Command(cycle, "wr", address, data))
+
+    def write_error(self, cycle, address, data):
+        self.commands.append(Command(cycle, "wrerr", address, data))
+
+    def read(self, cycle, address, data=None, mask=0xFFFFFFFF):
+        self.commands.append(Command(cycle, "rd", address, data, mask))
+
+    def read_error(self, cycle, address):
+        self.commands.append(Command(cycle, "rderr", address))
+
+    def dsp_reset(self, cycle, length):
+        self.commands.append(Command(cycle, "dsp_reset", length=length))
+        self.dsp_resets.append((cycle, length))
+
+    def fabric_reset(self, cycle, length):
+        self.commands.append(Command(cycle, "fabric_reset", length=length))
+
+    def nocompare(self, cycle, length):
+        self.commands.append(Command(cycle, "nocompare", length=length))
+
+    def end(self, cycle):
+        self.commands.append(Command(cycle, "end"))
+
+    def ordered(self):
+        init = [c for c in self.commands if c.cycle == "init"]
+        timed = sorted((c for c in self.commands if c.cycle != "init"), key=lambda c: c.cycle)
+        return init + timed
+
+    def text(self):
+        return "".join(command.line() + "\n" for command in self.ordered())
+
+    # dsp reset as the fabric side sees it
+
+    def dsp_in_reset(self, first, last):
+        """True, False, or None when the window meets an edge of the fabric's view."""
+        for start, length in self.dsp_resets:
+            if start + RESET_VIEW <= first and last <= start + length:
+                return True
+            if not (last < start or first > start + length + RESET_VIEW + 8):
+                return None
+        return False
+
+    # dsp-side events
+
+    def timeline(self):
+        """Walks the commands through the fabric registers and returns the datapath's events."""
+        config = CONFIG_RESET
+        committed = [(-10 ** 9, CONFIG_RESET)]
+        dsp_epoch = 0
+        # EPOCH counts the commits acknowledged since the last fabric reset
+        fabric_epoch = 0
+        initial_memory = [0] * PILOT_WORDS
+        memory = initial_memory
+        snapshots = []
+        pilot_writes = []
+        resends = []
+
+        for command in self.ordered():
+            cycle = -1000 if command.cycle == "init" else command.cycle
+
+            # a dsp reset ends with the fabric's committed copy sent again, which is the
+            # reset value after a fabric reset
+            while resends and resends[0] <= cycle:
+                edge = resends.pop(0)
+                dsp_epoch = (dsp_epoch + 1) & 3
+                copy = [value for when, value in committed if when <= edge][-1]
+                snapshots.append((edge, Config.from_register(copy, dsp_epoch)))
+
+            if command.op == "wr":
+                if command.address == ADDR_CONFIG:
+                    config = command.data & CONFIG_FIELDS
+                elif command.address == ADDR_COMMIT and command.data & 1:
+                    assert self.dsp_in_reset(cycle, cycle + SAMPLE_WINDOW) is False, command.line()
+                    committed.append((cycle, config))
+                    dsp_epoch = (dsp_epoch + 1) & 3
+                    fabric_epoch = (fabric_epoch + 1) & 3
+                    edge = -1 if command.cycle == "init" else cycle + COMMIT_LATENCY
+                    snapshots.append((edge, Config.from_register(config, dsp_epoch)))
+                elif is_pilot_address(command.address):
+                    word = (command.address - ADDR_PILOT) >> 2
+                    if command.cycle == "init":
+                        initial_memory[word] = command.data
+                    else:
+                        assert self.dsp_in_reset(cycle, cycle + SAMPLE_WINDOW) is False, command.line()
+                        pilot_writes.append((cycle + ACCESS_LATENCY, word, command.data))
+                        if memory is initial_memory:
+                            memory = list(initial_memory)
+                        memory[word] = command.data
+
+            elif command.op in ("wrerr", "rderr"):
+                # a defined address only answers ERROR when the dsp domain behind it is in reset
+                defined = command.address in (ADDR_ID, ADDR_CONFIG, ADDR_COMMIT, ADDR_EPOCH) \
+                    or command.address in DSP_SIDE or is_pilot_address(command.address)
+                dsp_access = command.address in DSP_SIDE or is_pilot_address(command.address) \
+                    or (command.op == "wrerr" and command.address == ADDR_COMMIT)
+                if defined:
+                    assert dsp_access and self.dsp_in_reset(cycle, cycle + 8) is True, command.line()
+
+            elif command.op == "rd":
+                if command.address == ADDR_ID:
+                    command.data = ID_VALUE
+                elif command.address == ADDR_CONFIG:
+                    command.data, command.mask = config, CONFIG_FIELDS
+                elif command.address == ADDR_EPOCH:
+                    command.data, command.mask = fabric_epoch, 0x3
+                elif command.address == ADDR_COMMIT:
+                    state = self.dsp_in_reset(cycle, cycle + 8)
+                    command.data, command.mask = int(bool(state)), (0 if state is None else 1)
+                else:
+                    assert self.dsp_in_reset(cycle, cycle + SAMPLE_WINDOW) is False, command.line()
+                    if is_pilot_address(command.address):
+                        command.data = memory[(command.address - ADDR_PILOT) >> 2]
+
+            elif command.op == "dsp_reset":
+                first = cycle + RESET_SYNC
+                last = cycle + command.length + RESET_SYNC - 1
+                snapshots.append((first, RESET_CONFIG))
+                dsp_epoch = 0
+                resends.append(last + 1 + RESEND_LATENCY)
+                resends.sort()
+
+            elif command.op == "fabric_reset":
+                config = CONFIG_RESET
+                committed.append((cycle, CONFIG_RESET))
+                fabric_epoch = 0
+
+        for edge in resends:
+            dsp_epoch = (dsp_epoch + 1) & 3
+            copy = [value for when, value in committed if when <= edge][-1]
+            snapshots.append((edge, Config.from_register(copy, dsp_epoch)))
+
+        snapshots.sort(key=lambda item: item[0])
+        resets = [(start + RESET_SYNC, start + length + RESET_SYNC - 1) for start, length in self.dsp_resets]
+        return Timeline(snapshots=snapshots, resets=resets, pilot_memory=initial_memory,
+                        pilot_writes=pilot_writes)
+
+    # dsp-side reads, once the datapath has run
+
+    def resolve(self, result):
+        events = result.status_events()
+        resets = result.timeline.resets
+        last_clear = (-10 ** 9, -10 ** 9)
+        for command in self.ordered():
+            if command.cycle == "init" or command.op != "rd":
+                continue
+            first, last = command.cycle - 4, command.cycle + SAMPLE_WINDOW + 4
+            for reset_first, reset_last in resets:
+                if last_clear[1] < reset_last < first:
+                    last_clear = (reset_last, reset_last)
+            if command.address == ADDR_STATUS:
+                value = mask = 0
+                for bit, edges in events.items():
+                    definite = any(last_clear[1] < e < first for e in edges)
+                    maybe = any(last_clear[0] <= e <= last_clear[1] or first <= e <= last for e in edges)
+                    if definite:
+                        value |= 1 << bit
+                        mask |= 1 << bit
+                    elif not maybe:
+                        mask |= 1 << bit
+                level = self._levels(result.top.phase_valid, first, last)
+                if len(level) == 1:
+                    value |= level.pop() << 9
+                    mask |= 1 << 9
+                command.data, command.mask = value, mask
+                last_clear = (first, last)
+            elif command.address == ADDR_THETA:
+                values = self._levels(result.top.theta, first, last)
+                reference = min(values)
+                mask = 0
+                for bit in range(23, -1, -1):
+                    if any(((v ^ reference) >> bit) & 1 for v in values):
+                        break
+                    mask |= 1 << bit
+                command.data, command.mask = reference & mask, mask
+
+    @staticmethod
+    def _levels(timeline, first, last):
+        values = set()
+        current = timeline[0][1]
+        for edge, level in timeline:
+            if edge <= first:
+                current = level
+            elif edge <= last:
+                values.add(level)
+        values.add(current)
+        return values

@@ -1,0 +1,194 @@
+# Back-end flow of the partition and the top
+
+include tools/backend_tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 4
+PYTHON ?= python3
+PICTURE_TOOL ?= openroad -no_init -no_splash -exit
+TECH_SETUP ?= build/tech/tech.tcl
+
+PARTITION_NETLIST ?= build/cpr_partition/synth/cpr_partition.v
+PARTITION_CONSTRAINTS ?= constraints/cpr_partition.sdc
+TOP_NETLIST ?= build/cpr_top/synth/cpr_top.v
+TOP_CONSTRAINTS ?= constraints/cpr_top.sdc
+
+FLOW_COMMON = flow/setup.tcl $(TECH_SETUP)
+FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func
+
+# One flow session in the functional mode, unless the environment names another:
+# $(call flow_session,level,stage,script,design,sdc,more environment)
+define flow_session
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	$(FLOW_ENV) LEVEL=$(1) STAGE=$(2) STAGE_DIR=build/$(1)/$(2) DESIGN_IN=$(4) SDC=$(5) $(6) \
+	    $(PNR) $(3) > build/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -n 40 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, log in build/$(1)/logs/$(2).log"; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/runtime.txt
+endef
+
+# Partition
+P = build/cpr_partition
+P_SETTINGS = flow/cpr_partition_settings.tcl
+
+$(P)/floorplan/size.tcl $(P)/floorplan/macros.tcl $(P)/floorplan/size.json &: flow/partition_floorplan.py flow/lefdef.py \
+        $(P_SETTINGS) $(PARTITION_NETLIST) $(TECH_SETUP)
+	@mkdir -p $(P)/floorplan $(P)/reports
+	$(PYTHON) flow/partition_floorplan.py --netlist $(PARTITION_NETLIST) --tech $(TECH_SETUP) \
+	    --settings $(P_SETTINGS) --out $(P)/floorplan --report $(P)/reports/floorplan.txt
+
+$(P)/floorplan/pins.tcl: flow/partition_pins.py flow/lefdef.py $(P_SETTINGS) $(PARTITION_NETLIST) \
+        $(P)/floorplan/size.tcl
+	$(PYTHON) flow/partition_pins.py --netlist $(PARTITION_NETLIST) --settings $(P_SETTINGS) \
+	    --size $(P)/floorplan/size.tcl --out $@
+
+$(P)/floorplan/cpr_partition.odb: flow/cpr_partition_floorplan.tcl $(FLOW_COMMON) $(P_SETTINGS) \
+        $(P)/floorplan/size.tcl $(P)/floorplan/macros.tcl $(P)/floorplan/pins.tcl \
+        $(PARTITION_NETLIST) $(PARTITION_CONSTRAINTS)
+	@rm -f $(P)/logs/runtime.txt
+	$(call flow_session,cpr_partition,floorplan,$<,$(PARTITION_NETLIST),$(PARTITION_CONSTRAINTS),FLOORPLAN_DIR=$(P)/floorplan)
+
+$(P)/power/cpr_partition.odb: flow/power.tcl flow/cpr_partition_grid.tcl $(P)/floorplan/cpr_partition.odb \
+        $(FLOW_COMMON) $(P_SETTINGS)
+	$(call flow_session,cpr_partition,power,$<,$(P)/floorplan/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+
+$(P)/scan/cpr_partition.odb: flow/scan_swap.tcl $(P)/power/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS)
+	$(call flow_session,cpr_partition,scan,$<,$(P)/power/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+
+$(P)/place_global/cpr_partition.odb: flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+        $(P)/scan/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS)
+	$(call flow_session,cpr_partition,place_global,$<,$(P)/scan/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+
+$(P)/place_detail/cpr_partition.odb: flow/place_detail.tcl $(P)/place_global/cpr_partition.odb \
+        $(FLOW_COMMON) $(P_SETTINGS)
+	$(call flow_session,cpr_partition,place_detail,$<,$(P)/place_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+
+$(P)/reports/place_%_ss.rpt: flow/timing.tcl $(P)/place_detail/cpr_partition.odb $(FLOW_COMMON) \
+        $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,timing_$*,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),SIGNOFF_MODE=$* REPORT=$@)
+
+$(P)/reports/ci_checks.txt: flow/ci_checks.tcl $(P)/place_global/cpr_partition.odb $(FLOW_COMMON)
+	$(call flow_session,cpr_partition,ci_checks,$<,$(P)/place_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),REPORT=$@)
+
+# Placed abstract, one corner a session. The views are written without the ports' driving
+# cell, which the timing model would otherwise count into every arc of the block.
+PARTITION_VIEWS := $(P)/abstract
+
+$(P)/abstract/cpr_partition_%.lib: flow/abstract.tcl $(P)/place_detail/cpr_partition.odb $(FLOW_COMMON) \
+        $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,abstract_$*,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),CORNER=$* ABSTRACT_DIR=$(P)/abstract)
+
+$(P)/abstract/cpr_partition.lef: $(P)/abstract/cpr_partition_SS.lib
+
+# Checks and picture
+$(P)/reports/utilization.txt: flow/utilization.py flow/lefdef.py $(P)/place_detail/cpr_partition.odb
+	$(PYTHON) flow/utilization.py --tech $(TECH_SETUP) --def $(P)/place_detail/cpr_partition.def > $@
+	@cat $@
+
+$(P)/reports/check_floorplan_%.txt: flow/check_floorplan.py flow/lefdef.py flow/utilization.py \
+        $(P)/%/cpr_partition.odb $(P_SETTINGS) $(P)/floorplan/size.json
+	$(PYTHON) flow/check_floorplan.py --level cpr_partition --tech $(TECH_SETUP) --settings $(P_SETTINGS) \
+	    --floorplan $(P)/floorplan --def $(P)/$*/cpr_partition.def > $@.partial || { cat $@.partial; exit 1; }
+	@mv $@.partial $@
+	@cat $@
+
+$(P)/picture.png: flow/picture.tcl $(P)/place_detail/cpr_partition.odb
+	DEF_IN=$(P)/place_detail/cpr_partition.def PICTURE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) flow/picture.tcl > $(P)/logs/picture.log 2>&1 || { tail -n 20 $(P)/logs/picture.log; exit 1; }
+
+.PHONY: partition-floorplan partition-power partition-scan partition-place-global partition-place \
+        partition-timing partition-abstract partition-check partition-picture partition \
+        ci-partition-gpl check-floorplan-negative
+partition-floorplan: $(P)/floorplan/cpr_partition.odb
+partition-power: $(P)/power/cpr_partition.odb
+partition-scan: $(P)/scan/cpr_partition.odb
+partition-place-global: $(P)/place_global/cpr_partition.odb
+partition-place: $(P)/place_detail/cpr_partition.odb
+partition-timing: $(P)/reports/place_func_ss.rpt $(P)/reports/place_shift_ss.rpt
+partition-abstract: $(P)/abstract/cpr_partition_SS.lib $(P)/abstract/cpr_partition_TT.lib \
+        $(P)/abstract/cpr_partition_FF.lib
+partition-check: $(P)/reports/check_floorplan_place_detail.txt $(P)/reports/utilization.txt
+partition-picture: $(P)/picture.png
+partition: partition-timing partition-abstract partition-check partition-picture
+
+# Continuous integration: the partition from synthesis through global placement, its checks,
+# and the floorplan check seen to reject a spoiled layout
+BACKEND_CI_TARGETS += ci-partition-gpl
+
+ci-partition-gpl: $(P)/reports/ci_checks.txt $(P)/reports/check_floorplan_place_global.txt check-floorplan-negative
+	@cat $(P)/logs/runtime.txt
+
+check-floorplan-negative: $(P)/place_global/cpr_partition.odb $(P)/floorplan/size.json
+	@mkdir -p $(P)/negative
+	$(PYTHON) flow/spoil_def.py $(P)/place_global/cpr_partition.def $(P)/negative/cpr_partition.def
+	@if $(PYTHON) flow/check_floorplan.py --level cpr_partition --tech $(TECH_SETUP) --settings $(P_SETTINGS) \
+	    --floorplan $(P)/floorplan --def $(P)/negative/cpr_partition.def > $(P)/negative/check.txt 2>&1; then \
+	    cat $(P)/negative/check.txt; echo "check_floorplan passed a spoiled layout"; exit 1; \
+	else \
+	    grep FAIL $(P)/negative/check.txt; echo "check_floorplan rejected the spoiled layout, as it must"; \
+	fi
+
+# Top
+T = build/cpr_top
+T_SETTINGS = flow/cpr_top_settings.tcl
+T_BLOCKS = BLOCK_LEFS=$(P)/abstract/cpr_partition.lef BLOCK_LIBS=$(P)/abstract/cpr_partition_SS.lib
+
+$(T)/floorplan/size.tcl $(T)/floorplan/macros.tcl $(T)/floorplan/size.json &: flow/top_floorplan.py \
+        flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) $(TECH_SETUP) $(P)/abstract/cpr_partition.lef
+	@mkdir -p $(T)/floorplan $(T)/reports
+	$(PYTHON) flow/top_floorplan.py --netlist $(TOP_NETLIST) --tech $(TECH_SETUP) --settings $(T_SETTINGS) \
+	    --block-lef $(P)/abstract/cpr_partition.lef --out $(T)/floorplan --report $(T)/reports/floorplan.txt
+
+$(T)/floorplan/pins.tcl: flow/top_pins.py flow/partition_pins.py flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) \
+        $(T)/floorplan/size.json
+	$(PYTHON) flow/top_pins.py --netlist $(TOP_NETLIST) --settings $(T_SETTINGS) \
+	    --floorplan $(T)/floorplan/size.json --out $@
+
+$(T)/floorplan/cpr_top.odb: flow/cpr_top_floorplan.tcl $(FLOW_COMMON) $(T_SETTINGS) $(T)/floorplan/size.tcl \
+        $(T)/floorplan/macros.tcl $(T)/floorplan/pins.tcl $(TOP_NETLIST) $(TOP_CONSTRAINTS) \
+        $(P)/abstract/cpr_partition_SS.lib
+	@rm -f $(T)/logs/runtime.txt
+	$(call flow_session,cpr_top,floorplan,$<,$(TOP_NETLIST),$(TOP_CONSTRAINTS),$(T_BLOCKS) FLOORPLAN_DIR=$(T)/floorplan)
+
+$(T)/power/cpr_top.odb: flow/power.tcl flow/cpr_top_grid.tcl $(T)/floorplan/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
+	$(call flow_session,cpr_top,power,$<,$(T)/floorplan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+
+$(T)/scan/cpr_top.odb: flow/scan_swap.tcl $(T)/power/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
+	$(call flow_session,cpr_top,scan,$<,$(T)/power/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+
+$(T)/place_global/cpr_top.odb: flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+        $(T)/scan/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
+	$(call flow_session,cpr_top,place_global,$<,$(T)/scan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+
+$(T)/place_detail/cpr_top.odb: flow/place_detail.tcl $(T)/place_global/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
+	$(call flow_session,cpr_top,place_detail,$<,$(T)/place_global/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+
+$(T)/reports/place_%_ss.rpt: flow/timing.tcl $(T)/place_detail/cpr_top.odb $(FLOW_COMMON) \
+        $(TOP_CONSTRAINTS)
+	$(call flow_session,cpr_top,timing_$*,$<,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) SIGNOFF_MODE=$* REPORT=$@)
+
+$(T)/reports/check_floorplan.txt: flow/check_floorplan.py flow/lefdef.py $(T)/place_detail/cpr_top.odb \
+        $(T_SETTINGS) $(T)/floorplan/size.json
+	$(PYTHON) flow/check_floorplan.py --level cpr_top --tech $(TECH_SETUP) --settings $(T_SETTINGS) \
+	    --floorplan $(T)/floorplan --def $(T)/place_detail/cpr_top.def \
+	    --block-lef $(P)/abstract/cpr_partition.lef > $@.partial || { cat $@.partial; exit 1; }
+	@mv $@.partial $@
+	@cat $@
+
+$(T)/picture.png: flow/picture.tcl $(T)/place_detail/cpr_top.odb
+	DEF_IN=$(T)/place_detail/cpr_top.def PICTURE=$@ PICTURE_WIDTH=2000 BLOCK_LEFS=$(P)/abstract/cpr_partition.lef \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(T)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(T)/logs/picture.log; exit 1; }
+
+.PHONY: top-floorplan top-power top-scan top-place-global top-place top-timing top-check top-picture top
+top-floorplan: $(T)/floorplan/cpr_top.odb
+top-power: $(T)/power/cpr_top.odb
+top-scan: $(T)/scan/cpr_top.odb
+top-place-global: $(T)/place_global/cpr_top.odb
+top-place: $(T)/place_detail/cpr_top.odb
+top-timing: $(T)/reports/place_func_ss.rpt $(T)/reports/place_shift_ss.rpt
+top-check: $(T)/reports/check_floorplan.txt
+top-picture: $(T)/picture.png
+top: top-timing top-check top-picture

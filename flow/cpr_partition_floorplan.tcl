@@ -1,0 +1,40 @@
+# Partition floorplan: outline, memories, keep-outs and pins
+
+source flow/setup.tcl
+source $::env(FLOORPLAN_DIR)/size.tcl
+
+# Outline and rows
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $route_min_layer-$route_max_layer
+
+# Memories
+source $::env(FLOORPLAN_DIR)/macros.tcl
+check_macros
+
+# Keep-outs around the memories. The halo is cut out of the rows. On the pin edge a soft
+# blockage keeps logic away and leaves the room to the hold buffers that every memory input
+# needs. A partial blockage would serve global placement as well, but the taps under it fail
+# the placement check.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    set strip_right [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set strip_left [expr {max([[$block getCoreArea] xMin] / double($dbu), $strip_right - $macro_pin_keepout)}]
+    create_blockage -region [list $strip_left [expr {[$box yMin] / double($dbu)}] \
+        $strip_right [expr {[$box yMax] / double($dbu)}]] -soft
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+source $::env(FLOORPLAN_DIR)/pins.tcl
+if {![all_pins_placed]} {
+    error "some ports have no pin"
+}
+
+save_stage

@@ -1,0 +1,100 @@
+# Kit, libraries, design and constraints of one flow session
+
+source build/tech/tech.tcl
+source flow/$::env(LEVEL)_settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]]
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
+set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
+
+# Libraries
+foreach lib [concat [set ::tech_libs_$corner] $::tech_macro_libs $block_libs] {
+    read_liberty $lib
+}
+
+# Design, from the netlist or from the previous stage
+set design_in $::env(DESIGN_IN)
+if {[file extension $design_in] eq ".odb"} {
+    read_db $design_in
+} else {
+    read_lef $::tech_lef
+    foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs $block_lefs] {
+        read_lef $lef
+    }
+    read_verilog $design_in
+    link_design $::env(LEVEL)
+}
+set block [ord::get_db_block]
+
+# Constraints are read strictly, so that a constraint which matches nothing stops the flow.
+proc read_constraints {sdc} {
+    with_output_to_variable messages { read_sdc $sdc }
+    puts -nonewline $messages
+    if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
+        error "constraints $sdc: $line"
+    }
+}
+read_constraints $::env(SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use [get_lib_cells -quiet $::tech_dont_use_place]
+if {[llength [$block getRows]] > 0} {
+    set_routing_layers -signal $route_min_layer-$route_max_layer
+}
+
+# Database of each stage, as ODB for the next stage and DEF for the checks and other tools
+proc save_stage {} {
+    file mkdir $::env(STAGE_DIR)
+    write_db $::env(STAGE_DIR)/$::env(LEVEL).odb
+    write_def $::env(STAGE_DIR)/$::env(LEVEL).def
+}
+
+# Supply pins without a net, which global_connect should have joined
+proc check_supply_connections {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr open
+                if {$open <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins have no net"
+    }
+}
+
+# Memories and blocks: placed, fixed, inside the core and apart
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            error "macro $name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macro $name overlaps [$other getName]"
+            }
+        }
+        lappend macros $inst
+    }
+    puts "[llength $macros] macros placed inside the core, apart"
+}

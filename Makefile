@@ -1,0 +1,175 @@
+# Baikonur-CPR build from a clean checkout: technology set-up, synthesis, equivalence and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+BUILD := build
+TECH := $(BUILD)/tech
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_RUNS := $(BUILD)/signoff_runs
+
+# A stage reruns when the content of its inputs changes, not their dates: its stamp file is
+# rewritten only when the hash of the inputs and settings differs from the last run.
+# $(call content_stamp,STAMP,FILES,SETTINGS)
+define content_stamp
+@mkdir -p $(dir $(1))
+@{ printf '%s\n' '$(strip $(3))'; sha1sum $(2); } | sha1sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1) 2>/dev/null)
+
+include tools/tools.mk
+
+.PHONY: all tech check-tech synth synth-partition synth-top synth-lanes3 check-synth \
+	equivalence-partition bench bench-partition bench-top early-partition early-top ci clean FORCE
+
+all: synth
+
+# Technology set-up
+TECH_STAMP := $(TECH)/inputs.sha1
+
+$(TECH_STAMP): FORCE
+	$(call content_stamp,$@,flow/tech/derive_cells.py,$(FLOW_HOME))
+
+$(TECH)/tech.mk: $(TECH_STAMP)
+	$(PYTHON) flow/tech/derive_cells.py --out $(TECH)
+
+include $(TECH)/tech.mk
+
+tech: $(TECH)/tech.mk check-tech
+
+# The checker must reject an SLVT master and an unlisted one, and pass a clean netlist.
+check-tech: $(TECH)/tech.mk
+	@mkdir -p $(TECH)/selftest
+	@printf '%s\n' 'module bad (input a, output y, output z);' \
+		'  INVx1_ASAP7_75t_SL u_slvt (.A(a), .Y(y));' \
+		'  INVx1_ASAP7_75t_R u_rvt (.A(a), .Y(z));' \
+		'endmodule' > $(TECH)/selftest/bad_slvt.v
+	@printf '%s\n' 'module bad (input a, output y);' \
+		'  DFFHQx4_ASAP7_75t_R u_flop (.CLK(a), .D(a), .Q(y));' \
+		'endmodule' > $(TECH)/selftest/bad_master.v
+	@printf '%s\n' 'module good (input a, output y, output z);' \
+		'  INVx1_ASAP7_75t_L u_lvt (.A(a), .Y(y));' \
+		'  BUFx2_ASAP7_75t_R u_rvt (.A(a), .Y(z));' \
+		'endmodule' > $(TECH)/selftest/good.v
+	@for bad in bad_slvt bad_master; do \
+		if $(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_cells.txt $(TECH)/selftest/$$bad.v; \
+		then echo "check-tech: $$bad.v was not rejected"; exit 1; fi; done
+	$(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_cells.txt $(TECH)/selftest/good.v
+
+# Synthesis of the partition
+PARTITION_DESIGN := designs/cpr_partition.json
+PARTITION_FILES := $(call json_list,$(PARTITION_DESIGN),["files"])
+PARTITION_SDC := constraints/cpr_partition.sdc
+PARTITION_UNITS := cpr_framer cpr_pilot_wait cpr_coarse_derotator cpr_fine_tracker cpr_final_corrector
+PARTITION_SYNTH := $(BUILD)/cpr_partition/synth
+PARTITION_NETLIST := $(PARTITION_SYNTH)/cpr_partition.v
+PARTITION_SETTINGS := SYNTH_KEEP="$(PARTITION_UNITS)" SYNTH_RESETS=dsp_rst_n
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk $(TECH)/tech.mk $(TECH)/synth_dont_use.txt flow/tech/vt_mix.py
+
+$(PARTITION_SYNTH)/inputs.sha1: FORCE
+	$(call content_stamp,$@,$(PARTITION_FILES) $(PARTITION_SDC) $(SYNTH_INPUTS),$(PARTITION_SETTINGS) $(SYNTH_THREADS) $(SYNTH_EFFORT))
+
+$(PARTITION_NETLIST): $(PARTITION_SYNTH)/inputs.sha1
+	$(call synthesize,cpr_partition,$(@D),$(PARTITION_FILES),$(PARTITION_SDC),$(PARTITION_SETTINGS))
+	cp $(PARTITION_SDC) $(@D)/cpr_partition.sdc
+	$(PYTHON) flow/tech/vt_mix.py --by-unit --json $(@D)/vt_mix.json $@ | tee $(@D)/vt_mix.txt
+
+synth-partition: $(PARTITION_NETLIST)
+
+# Trial at three lanes, for the cell count alone
+LANES3_SYNTH := $(BUILD)/cpr_partition/synth_lanes3
+
+$(LANES3_SYNTH)/inputs.sha1: FORCE
+	$(call content_stamp,$@,$(PARTITION_FILES) $(PARTITION_SDC) $(SYNTH_INPUTS),LANES=3 $(PARTITION_SETTINGS))
+
+$(LANES3_SYNTH)/cpr_partition.v: $(LANES3_SYNTH)/inputs.sha1
+	$(call synthesize,cpr_partition,$(@D),$(PARTITION_FILES),$(PARTITION_SDC),$(PARTITION_SETTINGS) SYNTH_PARAMETERS=LANES=3)
+
+synth-lanes3: $(LANES3_SYNTH)/cpr_partition.v
+
+# Synthesis of the top, with the partition as a hardened block
+TOP_DESIGN := designs/cpr_top.json
+TOP_FILES := $(call json_list,$(TOP_DESIGN),["files"])
+TOP_SDC := constraints/cpr_top.sdc
+TOP_SYNTH := $(BUILD)/cpr_top/synth
+TOP_NETLIST := $(TOP_SYNTH)/cpr_top.v
+PARTITION_LIB_SS ?= $(BUILD)/cpr_partition/abstract/cpr_partition_ss.lib
+PARTITION_LIB_USED := $(wildcard $(PARTITION_LIB_SS))
+TOP_SETTINGS := SYNTH_BLACKBOXES=cpr_partition SYNTH_MACRO_LIBS="$(TECH_MACRO_LIBS) $(PARTITION_LIB_USED)"
+
+# Back-end stages, which read one constraint file per level and name the mode in SIGNOFF_MODE
+PARTITION_SDC_func := $(PARTITION_SDC)
+PARTITION_SDC_shift := $(PARTITION_SDC)
+TOP_SDC_func := $(TOP_SDC)
+TOP_SDC_shift := $(TOP_SDC)
+-include flow/backend.mk
+
+$(TOP_SYNTH)/inputs.sha1: FORCE
+	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS) $(PARTITION_LIB_USED),$(TOP_SETTINGS) $(SYNTH_THREADS) $(SYNTH_EFFORT))
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha1
+	$(call synthesize,cpr_top,$(@D),$(TOP_FILES),$(TOP_SDC),$(TOP_SETTINGS))
+	cp $(TOP_SDC) $(@D)/cpr_top.sdc
+	$(PYTHON) flow/tech/vt_mix.py --json $(@D)/vt_mix.json $@ | tee $(@D)/vt_mix.txt
+
+synth-top: $(TOP_NETLIST)
+
+synth: synth-partition synth-top check-synth
+
+check-synth: $(PARTITION_NETLIST) $(TOP_NETLIST) check-tech
+	$(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_cpr_partition.txt $(PARTITION_NETLIST)
+	$(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_cpr_top.txt $(TOP_NETLIST)
+
+# Equivalence of the partition's netlist after global placement, or the synthesized one where
+# the back-end stages are absent
+PARTITION_PLACED_DB ?= $(if $(wildcard flow/backend.mk),$(BUILD)/cpr_partition/place_global/cpr_partition.odb)
+EQUIVALENCE_NETLIST := $(if $(PARTITION_PLACED_DB),$(PARTITION_PLACED_DB:.odb=.v),$(PARTITION_NETLIST))
+EQUIVALENCE_DIR := $(BUILD)/cpr_partition/equivalence
+
+ifneq ($(PARTITION_PLACED_DB),)
+$(PARTITION_PLACED_DB:.odb=.v): $(PARTITION_PLACED_DB) tools/db_netlist.tcl
+	$(call database_netlist,$<,$@)
+endif
+
+equivalence-partition: $(EQUIVALENCE_NETLIST) $(PARTITION_NETLIST)
+	$(call equivalence,cpr_partition,$(EQUIVALENCE_DIR),$(PARTITION_FILES),$(EQUIVALENCE_NETLIST),$(PARTITION_SYNTH)/stages,scan_out)
+
+# Function sign-off of both levels, from the sources alone
+bench: bench-partition bench-top
+
+bench-partition:
+	$(SIGNOFF) run signoff/cpr_partition.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/cpr_partition_bench
+
+bench-top:
+	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/cpr_top_bench
+
+# Early sign-off: the partition on its placed DEF, or on the synthesized netlist where the
+# back-end stages are absent; the top on its synthesized netlist.
+PARTITION_EARLY_INPUT := $(if $(PARTITION_PLACED_DB),$(PARTITION_PLACED_DB:.odb=.def),$(PARTITION_NETLIST))
+
+ifneq ($(PARTITION_PLACED_DB),)
+$(PARTITION_PLACED_DB:.odb=.def): $(PARTITION_PLACED_DB) ;
+endif
+
+early-partition: $(PARTITION_EARLY_INPUT)
+	$(SIGNOFF) run signoff/cpr_partition.toml --early $< --out $(SIGNOFF_RUNS)/cpr_partition_early
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/cpr_top.toml --early $< --out $(SIGNOFF_RUNS)/cpr_top_early
+
+# Continuous integration
+BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-floorplan-negative)
+
+ci: bench check-synth $(BACKEND_CI_TARGETS) equivalence-partition early-partition early-top
+
+clean:
+	rm -rf $(BUILD)/tech $(BUILD)/cpr_partition/synth $(BUILD)/cpr_partition/synth_lanes3 \
+		$(BUILD)/cpr_partition/equivalence $(BUILD)/cpr_top/synth $(SIGNOFF_RUNS)
+
+FORCE:

@@ -1,0 +1,61 @@
+# Baikonur-CPR partition constraints (units ps and fF)
+
+# Mode: func unless SIGNOFF_MODE names shift, as a Tcl or an environment variable
+set timing_mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set timing_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set timing_mode $::env(SIGNOFF_MODE)
+}
+
+# dsp_clk
+set shift [expr {$timing_mode eq "shift"}]
+create_clock -name dsp_clk -period [expr {$shift ? 10000 : 1250}] [get_ports dsp_clk]
+set_clock_uncertainty -setup 35 [get_clocks dsp_clk]
+set_clock_uncertainty -hold 8 [get_clocks dsp_clk]
+
+# Test controls
+# Scan enable is held at 0 for functional timing and at 1 for scan shift.
+set_case_analysis $shift [get_ports scan_en]
+# Test mode follows it, and opens every clock gate while the chains shift.
+set_case_analysis $shift [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so their arcs carry 10% either way.
+foreach macro {fakeregfile_64x64 fakeregfile_32x46} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Drivers and loads at the partition edge
+# The timing views for the top are written from a copy without the driver line, because the
+# model would otherwise fold the driver into every arc of the block.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set dsp [at_mean_arrival dsp_clk]
+
+# Port budgets
+# Every partition port meets a top register, which keeps 500 ps of the cycle for its side and
+# the wire between them. That leaves 750 ps inside the partition for an input (60% of the cycle)
+# and for the clock-to-output and buffering of an output.
+# in_* come from the top's input registers, phase_* from its broadcast registers, cfg_* and
+# dsp_rst_n from a configuration and reset register kept for each partition.
+set_input_delay {*}$dsp -max 500 [get_ports {dsp_rst_n in_* phase_* cfg_*}]
+set_input_delay {*}$dsp -min 0 [get_ports {dsp_rst_n in_* phase_* cfg_*}]
+
+# out_* go to the top's output registers, pilot_* to its demodulator, stat_* to the status registers.
+set_output_delay {*}$dsp -max 500 [get_ports {out_* pilot_* stat_*}]
+set_output_delay {*}$dsp -min 0 [get_ports {out_* pilot_* stat_*}]
+
+# Scan chains
+set_input_delay {*}$dsp -max 500 [get_ports scan_in*]
+set_input_delay {*}$dsp -min 0 [get_ports scan_in*]
+set_output_delay {*}$dsp -max 500 [get_ports scan_out*]
+set_output_delay {*}$dsp -min 0 [get_ports scan_out*]

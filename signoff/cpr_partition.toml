@@ -1,0 +1,47 @@
+# Sign-off of the partition, one subcarrier of Baikonur-CPR
+include = "signoff/cpr_partition.limits.toml"
+design = "designs/cpr_partition.json"
+
+[files]
+synth = "build/cpr_partition/synth/cpr_partition.v"
+def = "build/cpr_partition/final/cpr_partition.def"
+gds = "build/cpr_partition/final/cpr_partition.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_partition.sdc"]
+
+# Port budgets of the partition: every port meets a top register, which keeps 500 ps of the
+# dsp_clk cycle for its own side and the wire between them.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Memories, with our own models of the kit's pins
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# The top's pilot memory, met by the bench that tests the partition in place
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"

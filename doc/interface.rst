@@ -165,7 +165,7 @@ the logic behind it is in reset (specification, section Resets).
      - 1
      - fabric
      - low for wait states of dsp-side accesses and the first ERROR cycle
-     - 1 (fabric reset)
+     - 0 (fabric reset), see section Reset behaviour
    * - ``ahb_hresp``
      - out
      - 1
@@ -177,7 +177,7 @@ the logic behind it is in reset (specification, section Resets).
      - 32
      - fabric
      - read data, valid in the last cycle of a read's data phase
-     - 0 (fabric reset)
+     - holds its last value (fabric reset)
    * - ``scan_en``
      - in
      - 1
@@ -210,10 +210,13 @@ Registers).
 A reset takes effect at the third rising edge of its clock after the port
 falls and ends at the third rising edge after it rises, or one edge later when
 the port moves inside the synchronizer's setup window. The first ``eq_`` word
-taken after a dsp reset is the one sampled at that edge. The first AHB
-transfer taken after a fabric reset is one whose address phase is sampled at
-that edge or later. Earlier transfers are ignored with ``ahb_hreadyout = 1``
-and OKAY.
+taken after a dsp reset is the one sampled at that edge. The AHB slave holds
+``ahb_hreadyout`` low while the fabric logic is in reset, so a transfer that
+the master starts in the first cycle after ``fabric_rst_n`` rises is held in
+its address phase until the synchronized reset has ended, and is then carried
+out. This departs from the usual AHB convention of HREADYOUT high in reset,
+because the release is synchronized and a transfer in those cycles would
+otherwise be lost. ``ahb_hrdata`` keeps its last value during the reset.
 
 After a dsp reset the partitions have no lock and the reset configuration
 (all disabled), so the ``dm_`` valids stay 0 until the fabric's resend of the
@@ -443,7 +446,7 @@ dsp side as one snapshot. The write waits for the acknowledge. If the dsp
 domain is in reset, or goes into reset before the acknowledge, the write ends
 with ERROR and the previous committed copy is restored, so the resend after
 the dsp reset sends the old configuration. Writing 0 to bit 0 does nothing and
-answers with no wait state.
+answers OKAY after one wait state.
 
 Reading COMMIT returns bit 0 = 1 while the fabric sees the dsp domain in
 reset. It reads 0 no later than 3 ``dsp_clk`` plus 3 ``fabric_clk`` cycles

@@ -19,14 +19,12 @@ module cpr_stream_output #(
         if (!rst_n) begin
             dm_valid <= 1'b0;
             dm_frame <= 1'b0;
+            dm_data  <= '0;
         end else begin
             dm_valid <= out_valid;
             dm_frame <= out_frame;
+            dm_data  <= out_data;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        dm_data <= out_data;
     end
 
 endmodule

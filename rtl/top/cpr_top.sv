@@ -56,16 +56,18 @@ module cpr_top (
 
     input  logic        scan_en,
     input  logic        test_mode,
-    // Chains are stitched after placement, so scan_in has no load in the RTL.
+    // Chains 0 to 3 are the top's own (3 on dsp_clk, 1 on fabric_clk) and are
+    // stitched after placement, so their scan_in bits have no load in the RTL.
+    // Chains 4 to 19 are the partitions' own, four per partition.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [3:0]  scan_in,
+    input  logic [19:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [3:0]  scan_out
+    output logic [19:0] scan_out
 );
 
     localparam int LANES = 2;
 
-    assign scan_out = 4'b0000;
+    assign scan_out[3:0] = 4'b0000;
 
     // Control block
     logic        dsp_reset_n;
@@ -264,9 +266,13 @@ module cpr_top (
     logic [3:0][15:0] phase_anchor_y;
     logic [3:0][20:0] phase_slope_x;
     logic [3:0][20:0] phase_slope_y;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [3:0][3:0]  partition_scan_out;
-    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Partition chains
+    assign scan_out[7:4]   = partition_scan_out[0];
+    assign scan_out[11:8]  = partition_scan_out[1];
+    assign scan_out[15:12] = partition_scan_out[2];
+    assign scan_out[19:16] = partition_scan_out[3];
 
     cpr_partition u_partition0 (
         .dsp_clk           (dsp_clk),
@@ -296,7 +302,7 @@ module cpr_top (
         .stat_marker_error (stat_marker_error[0]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (4'b0000),
+        .scan_in           (scan_in[7:4]),
         .scan_out          (partition_scan_out[0])
     );
 
@@ -328,7 +334,7 @@ module cpr_top (
         .stat_marker_error (stat_marker_error[1]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (4'b0000),
+        .scan_in           (scan_in[11:8]),
         .scan_out          (partition_scan_out[1])
     );
 
@@ -360,7 +366,7 @@ module cpr_top (
         .stat_marker_error (stat_marker_error[2]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (4'b0000),
+        .scan_in           (scan_in[15:12]),
         .scan_out          (partition_scan_out[2])
     );
 
@@ -392,7 +398,7 @@ module cpr_top (
         .stat_marker_error (stat_marker_error[3]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (4'b0000),
+        .scan_in           (scan_in[19:16]),
         .scan_out          (partition_scan_out[3])
     );
 

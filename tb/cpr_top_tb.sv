@@ -1,0 +1,1394 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of cpr_top
+module cpr_top_tb;
+
+  localparam int CASE_LINES = 65536;
+  localparam int MAX_COMMANDS = 4096;
+  localparam int LATENCY = 95;
+  localparam int HISTORY = 128;
+  localparam int PRINT_LIMIT = 20;
+  localparam int TRANSFER_TIMEOUT = 512;
+  localparam int DSP_SIDE_WAITS = 12;
+  localparam int COMMIT_WAITS = 24;
+  localparam int MAX_TRANSFERS = 16;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_THETA = 12'h010;
+  localparam logic [11:0] ADDR_EPOCH = 12'h014;
+  localparam logic [11:0] ADDR_PILOT = 12'h400;
+
+  localparam logic [31:0] ID_VALUE = 32'h43505232;
+  localparam logic [31:0] CONFIG_RESET = 32'h000F2000;
+  localparam logic [31:0] CONFIG_FIELDS = 32'h003F3FF1;
+  localparam logic [31:0] CONFIG_ALL_ON = 32'h000F20F1;
+
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_TIMEOUT = 2;
+  localparam int RESP_ABORTED = 3;
+  localparam int RESP_CANCELLED = 4;
+
+  localparam int OP_WR = 0;
+  localparam int OP_RD = 1;
+  localparam int OP_WRERR = 2;
+  localparam int OP_RDERR = 3;
+  localparam int OP_DSP_RESET = 4;
+  localparam int OP_FABRIC_RESET = 5;
+  localparam int OP_NOCOMPARE = 6;
+  localparam int OP_END = 7;
+
+  // Minimum reset lengths of the specification, in cycles of each clock
+  localparam int DSP_RESET_MIN = 16;
+  localparam int FABRIC_RESET_MIN = 16;
+
+  // Clocks and resets
+
+  real period_ns = 1.25;
+  logic dsp_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic dsp_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  int dsp_reset_left = 0;
+  int fabric_reset_left = 0;
+  int dsp_reset_count = 0;
+
+  // Fabric edges sit 0.24 of a dsp period after dsp edges, so no edge of one
+  // clock meets an edge of the other at any period.
+  initial begin : clocks
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    half = period_ns / 2.0;
+    fork
+      forever #(half) dsp_clk = ~dsp_clk;
+      begin
+        #(0.24 * period_ns);
+        forever #(period_ns) fabric_clk = ~fabric_clk;
+      end
+    join
+  end
+
+  // Each reset is asserted between edges and held for the given number of
+  // rising edges of its own clock, then released on a falling edge.
+  function automatic void start_dsp_reset(input int cycles);
+    dsp_rst_n = 1'b0;
+    dsp_reset_left = cycles;
+    dsp_reset_count++;
+  endfunction
+
+  function automatic void start_fabric_reset(input int cycles);
+    fabric_rst_n = 1'b0;
+    fabric_reset_left = cycles;
+  endfunction
+
+  always @(posedge dsp_clk)
+    if (dsp_reset_left > 0)
+      dsp_reset_left = dsp_reset_left - 1;
+
+  always @(negedge dsp_clk)
+    if (!dsp_rst_n && dsp_reset_left == 0)
+      dsp_rst_n = 1'b1;
+
+  always @(posedge fabric_clk)
+    if (fabric_reset_left > 0)
+      fabric_reset_left = fabric_reset_left - 1;
+
+  always @(negedge fabric_clk)
+    if (!fabric_rst_n && fabric_reset_left == 0)
+      fabric_rst_n = 1'b1;
+
+  // Design
+
+  logic [3:0] eq_valid = '0;
+  logic [3:0] eq_frame = '0;
+  logic [63:0] eq_data [4] = '{default: '0};
+  logic [3:0] dm_valid;
+  logic [3:0] dm_frame;
+  logic [63:0] dm_data [4];
+
+  logic ahb_hsel = 1'b0;
+  logic ahb_hwrite = 1'b0;
+  logic [1:0] ahb_htrans = TRANS_IDLE;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [11:0] ahb_haddr = '0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic hready_hold = 1'b0;
+  logic [3:0] scan_out;
+
+  // HREADY is this slave's own HREADYOUT, except while the bench stands in
+  // for another slave that inserts wait states.
+  assign ahb_hready = ahb_hreadyout & ~hready_hold;
+
+  cpr_top dut (
+    .dsp_clk        (dsp_clk),
+    .dsp_rst_n      (dsp_rst_n),
+    .fabric_clk     (fabric_clk),
+    .fabric_rst_n   (fabric_rst_n),
+    .eq_sc0_valid   (eq_valid[0]),
+    .eq_sc0_frame   (eq_frame[0]),
+    .eq_sc0_data    (eq_data[0]),
+    .eq_sc1_valid   (eq_valid[1]),
+    .eq_sc1_frame   (eq_frame[1]),
+    .eq_sc1_data    (eq_data[1]),
+    .eq_sc2_valid   (eq_valid[2]),
+    .eq_sc2_frame   (eq_frame[2]),
+    .eq_sc2_data    (eq_data[2]),
+    .eq_sc3_valid   (eq_valid[3]),
+    .eq_sc3_frame   (eq_frame[3]),
+    .eq_sc3_data    (eq_data[3]),
+    .dm_sc0_valid   (dm_valid[0]),
+    .dm_sc0_frame   (dm_frame[0]),
+    .dm_sc0_data    (dm_data[0]),
+    .dm_sc1_valid   (dm_valid[1]),
+    .dm_sc1_frame   (dm_frame[1]),
+    .dm_sc1_data    (dm_data[1]),
+    .dm_sc2_valid   (dm_valid[2]),
+    .dm_sc2_frame   (dm_frame[2]),
+    .dm_sc2_data    (dm_data[2]),
+    .dm_sc3_valid   (dm_valid[3]),
+    .dm_sc3_frame   (dm_frame[3]),
+    .dm_sc3_data    (dm_data[3]),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hready     (ahb_hready),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (4'b0000),
+    .scan_out       (scan_out)
+  );
+
+  // Bookkeeping
+
+  bit case_running = 1'b0;
+  int case_cycle = 0;
+
+  string test_name = "";
+  int seed = 0;
+  bit seed_given = 1'b0;
+  int error_count = 0;
+  int mismatch_count = 0;
+  int mismatch_per_sc [4] = '{default: 0};
+  bit checks_on = 1'b0;
+  longint watchdog_limit = 2000;
+  int monitor_errors;
+
+  int print_limit = 2 * PRINT_LIMIT;
+
+  function automatic void fail(input string text);
+    error_count++;
+    if (error_count <= print_limit)
+      $display("ERROR at %0.3f ns%s: %s", $realtime, case_running ? $sformatf(" (cycle %0d)", case_cycle) : "", text);
+  endfunction
+
+  cpr_ahb_monitor ahb_monitor (
+    .clk         (fabric_clk),
+    .enable      (checks_on && fabric_rst_n),
+    .hsel        (ahb_hsel),
+    .htrans      (ahb_htrans),
+    .hready      (ahb_hready),
+    .hreadyout   (ahb_hreadyout),
+    .hresp       (ahb_hresp),
+    .error_count (monitor_errors)
+  );
+
+  // AHB-Lite master
+  //
+  // A list of transfers runs pipelined: the address phase of one overlaps the
+  // data phase of the one before. Entries with HSEL low stand for transfers to
+  // another slave, which may hold HREADY low for transfer_hold cycles.
+
+  logic        transfer_sel   [MAX_TRANSFERS];
+  logic [1:0]  transfer_trans [MAX_TRANSFERS];
+  logic        transfer_write [MAX_TRANSFERS];
+  logic [2:0]  transfer_size  [MAX_TRANSFERS];
+  logic [11:0] transfer_addr  [MAX_TRANSFERS];
+  logic [31:0] transfer_wdata [MAX_TRANSFERS];
+  int          transfer_hold  [MAX_TRANSFERS];
+  logic [31:0] transfer_rdata [MAX_TRANSFERS];
+  int          transfer_resp  [MAX_TRANSFERS];
+  int          transfer_waits [MAX_TRANSFERS];
+  int          transfer_count = 0;
+  bit          transfer_cancel_on_error = 1'b0;
+
+  function automatic string resp_name(input int resp);
+    case (resp)
+      RESP_OKAY:      return "OKAY";
+      RESP_ERROR:     return "ERROR";
+      RESP_TIMEOUT:   return "no response";
+      RESP_ABORTED:   return "aborted by fabric reset";
+      RESP_CANCELLED: return "cancelled";
+      default:        return "?";
+    endcase
+  endfunction
+
+  function automatic void transfer_clear();
+    transfer_count = 0;
+    transfer_cancel_on_error = 1'b0;
+  endfunction
+
+  function automatic void transfer_add(input logic sel, input logic [1:0] trans, input logic write,
+                                       input logic [2:0] size, input logic [11:0] addr,
+                                       input logic [31:0] wdata, input int hold);
+    transfer_sel[transfer_count] = sel;
+    transfer_trans[transfer_count] = trans;
+    transfer_write[transfer_count] = write;
+    transfer_size[transfer_count] = size;
+    transfer_addr[transfer_count] = addr;
+    transfer_wdata[transfer_count] = wdata;
+    transfer_hold[transfer_count] = hold;
+    transfer_rdata[transfer_count] = '0;
+    transfer_resp[transfer_count] = RESP_TIMEOUT;
+    transfer_waits[transfer_count] = 0;
+    transfer_count++;
+  endfunction
+
+  function automatic void transfer_read(input logic [11:0] addr);
+    transfer_add(1'b1, TRANS_NONSEQ, 1'b0, 3'd2, addr, '0, 0);
+  endfunction
+
+  function automatic void transfer_write_word(input logic [11:0] addr, input logic [31:0] data);
+    transfer_add(1'b1, TRANS_NONSEQ, 1'b1, 3'd2, addr, data, 0);
+  endfunction
+
+  // Bus signals change on falling fabric_clk edges only. A caller that is
+  // already between edges, for example on the edge that ends a reset, sets
+  // issue_now to start the address phase at once.
+  bit issue_now = 1'b0;
+
+  function automatic void ahb_address(input int index);
+    if (index < transfer_count) begin
+      ahb_hsel = transfer_sel[index];
+      ahb_htrans = transfer_trans[index];
+      ahb_hwrite = transfer_write[index];
+      ahb_hsize = transfer_size[index];
+      ahb_haddr = transfer_addr[index];
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = TRANS_IDLE;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      ahb_haddr = '0;
+    end
+  endfunction
+
+  // Wait states of a dsp-side access are bounded unless a dsp reset came in between.
+  function automatic void check_waits(input int index, input bit no_reset);
+    int limit;
+    limit = (transfer_write[index] && transfer_addr[index] == ADDR_COMMIT) ? COMMIT_WAITS : DSP_SIDE_WAITS;
+    if (transfer_sel[index] && no_reset && transfer_waits[index] > limit + 1)
+      fail($sformatf("%s %03h took %0d wait states, more than %0d", transfer_write[index] ? "write" : "read",
+                     transfer_addr[index], transfer_waits[index], limit));
+  endfunction
+
+  task automatic ahb_execute();
+    int address_index;
+    int data_index;
+    int stall;
+    int other_wait;
+    int resets_before;
+    bit ready;
+    bit error;
+    bit accepted;
+    bit aborted;
+    address_index = 0;
+    data_index = -1;
+    stall = 0;
+    other_wait = 0;
+    resets_before = dsp_reset_count;
+    if (!issue_now)
+      @(negedge fabric_clk);
+    issue_now = 1'b0;
+    ahb_address(0);
+
+    while (data_index >= 0 || address_index < transfer_count) begin
+      @(posedge fabric_clk);
+      ready = ahb_hready === 1'b1;
+      error = ahb_hresp === 1'b1;
+      accepted = 1'b0;
+      aborted = 1'b0;
+
+      if (!fabric_rst_n) begin
+        // master reset
+        for (int i = (data_index >= 0 ? data_index : address_index); i < transfer_count; i++)
+          if (transfer_resp[i] == RESP_TIMEOUT)
+            transfer_resp[i] = RESP_ABORTED;
+        aborted = 1'b1;
+      end else if (ready) begin
+        if (data_index >= 0) begin
+          transfer_resp[data_index] = (!error || !transfer_sel[data_index]) ? RESP_OKAY : RESP_ERROR;
+          transfer_rdata[data_index] = ahb_hrdata;
+          check_waits(data_index, resets_before == dsp_reset_count && dsp_rst_n);
+        end
+        stall = 0;
+        if (address_index < transfer_count) begin
+          data_index = address_index;
+          address_index++;
+          accepted = 1'b1;
+        end else begin
+          data_index = -1;
+        end
+      end else if (other_wait > 0) begin
+        other_wait--;
+        if (data_index >= 0)
+          transfer_waits[data_index]++;
+      end else begin
+        if (data_index >= 0)
+          transfer_waits[data_index]++;
+
+        // In the first ERROR cycle the master may drop the rest of its list.
+        if (error && transfer_cancel_on_error && address_index < transfer_count) begin
+          for (int i = address_index; i < transfer_count; i++)
+            transfer_resp[i] = RESP_CANCELLED;
+          address_index = transfer_count;
+        end
+
+        stall++;
+        if (stall > TRANSFER_TIMEOUT) begin
+          fail($sformatf("AHB transfer to %03h held HREADYOUT low for %0d fabric cycles",
+                         transfer_addr[data_index], TRANSFER_TIMEOUT));
+          aborted = 1'b1;
+        end
+      end
+
+      @(negedge fabric_clk);
+      if (aborted) begin
+        hready_hold = 1'b0;
+        ahb_address(transfer_count);
+        return;
+      end
+      if (accepted) begin
+        ahb_hwdata = transfer_wdata[data_index];
+        if (!transfer_sel[data_index] && transfer_hold[data_index] > 0) begin
+          hready_hold = 1'b1;
+          other_wait = transfer_hold[data_index];
+        end
+      end
+      if (other_wait == 0)
+        hready_hold = 1'b0;
+      ahb_address(address_index);
+    end
+  endtask
+
+  task automatic ahb_single(input logic write, input logic [11:0] addr, input logic [2:0] size,
+                            input logic [31:0] wdata, output int resp, output logic [31:0] rdata,
+                            output int waits);
+    transfer_clear();
+    transfer_add(1'b1, TRANS_NONSEQ, write, size, addr, wdata, 0);
+    ahb_execute();
+    resp = transfer_resp[0];
+    rdata = transfer_rdata[0];
+    waits = transfer_waits[0];
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data, output int resp);
+    logic [31:0] unused;
+    int waits;
+    ahb_single(1'b1, addr, 3'd2, data, resp, unused, waits);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data, output int resp);
+    int waits;
+    ahb_single(1'b0, addr, 3'd2, '0, resp, data, waits);
+  endtask
+
+  task automatic check_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+    int resp;
+    ahb_write(addr, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s: write %03h answered %s", what, addr, resp_name(resp)));
+  endtask
+
+  task automatic check_read(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                            input string what);
+    int resp;
+    logic [31:0] data;
+    ahb_read(addr, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s: read %03h answered %s", what, addr, resp_name(resp)));
+    else if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: read %03h gave %08h, expected %08h (mask %08h)", what, addr, data, value, mask));
+  endtask
+
+  task automatic check_quiet_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+    int resp;
+    int waits;
+    logic [31:0] unused;
+    ahb_single(1'b1, addr, 3'd2, data, resp, unused, waits);
+    if (resp != RESP_OKAY || waits != 0)
+      fail($sformatf("%s: write %03h answered %s after %0d wait states, expected OKAY with none", what, addr,
+                     resp_name(resp), waits));
+  endtask
+
+  // fabric-side errors come as the bare two-cycle response
+  task automatic check_error(input logic write, input logic [11:0] addr, input logic [2:0] size,
+                             input bit no_wait, input string what);
+    int resp;
+    int waits;
+    logic [31:0] data;
+    ahb_single(write, addr, size, 32'h5A5A_A5A5, resp, data, waits);
+    if (resp != RESP_ERROR)
+      fail($sformatf("%s: %s %03h size %0d answered %s, expected ERROR", what, write ? "write" : "read",
+                     addr, size, resp_name(resp)));
+    else if (no_wait && waits != 1)
+      fail($sformatf("%s: ERROR took %0d cycles with HREADYOUT low, expected 1", what, waits));
+  endtask
+
+  // The fabric view of the dsp domain reset is COMMIT bit 0.
+  task automatic wait_dsp_domain(input logic in_reset, input int tries, input string what);
+    int resp;
+    logic [31:0] data;
+    for (int i = 0; i < tries; i++) begin
+      ahb_read(ADDR_COMMIT, data, resp);
+      if (resp == RESP_OKAY && data[0] === in_reset)
+        return;
+      if (resp != RESP_OKAY) begin
+        fail($sformatf("%s: COMMIT read answered %s", what, resp_name(resp)));
+        return;
+      end
+    end
+    fail($sformatf("%s: COMMIT bit 0 did not read %0d within %0d reads", what, in_reset, tries));
+  endtask
+
+  // Stream history and output rules
+  //
+  // The flags on the eq pins are kept for every rising dsp_clk edge. A word
+  // captured at edge k must be on the dm pins between edges k + 94 and k + 95.
+
+  logic [3:0] history_valid [HISTORY] = '{default: '0};
+  logic [3:0] history_frame [HISTORY] = '{default: '0};
+  longint edge_count = 0;
+  int dsp_low_edges = 0;
+  int fabric_low_edges = 0;
+  int first_marker_latency [4] = '{default: -1};
+  bit dsp_reset_rule_failed = 1'b0;
+  bit fabric_reset_rule_failed = 1'b0;
+  bit stream_check_on = 1'b0;
+  logic [3:0] stream_mask = '0;
+  longint valid_words = 0;
+  longint first_valid_edge = -1;
+  longint last_valid_edge = -1;
+  realtime first_valid_time = 0.0;
+  realtime last_valid_time = 0.0;
+
+  always @(posedge dsp_clk) begin : input_history
+    history_valid[edge_count % HISTORY] = eq_valid;
+    history_frame[edge_count % HISTORY] = eq_frame;
+    dsp_low_edges = dsp_rst_n ? 0 : dsp_low_edges + 1;
+    edge_count++;
+  end
+
+  always @(negedge dsp_clk) begin : output_rules
+    longint source;
+    source = edge_count - LATENCY;
+    if (checks_on) begin
+      if ($isunknown(dm_valid))
+        fail($sformatf("dm valid is %b", dm_valid));
+
+      // reset reaches the outputs within three edges
+      if (dsp_low_edges >= 3 && (dm_valid !== 4'b0000 || dm_frame !== 4'b0000
+          || {dm_data[0], dm_data[1], dm_data[2], dm_data[3]} !== '0)) begin
+        if (!dsp_reset_rule_failed)
+          fail($sformatf("dm valid %b, frame %b, data %016h %016h %016h %016h, %0d edges into a dsp reset",
+                         dm_valid, dm_frame, dm_data[3], dm_data[2], dm_data[1], dm_data[0], dsp_low_edges));
+        else
+          error_count++;
+        dsp_reset_rule_failed = 1'b1;
+      end else begin
+        dsp_reset_rule_failed = 1'b0;
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        if (dm_valid[s] === 1'b1) begin
+          if (source < 0 || !history_valid[source % HISTORY][s])
+            fail($sformatf("sc%0d: dm valid without an eq word %0d cycles before", s, LATENCY));
+
+          // The latency of the first output marker is the distance to the
+          // nearest eq marker around 95 cycles back, since markers are at
+          // least 64 cycles apart. A frame that the flywheel started has no
+          // eq marker and is skipped.
+          if (dm_frame[s] === 1'b1 && first_marker_latency[s] < 0)
+            for (int step = 0; step < 60; step++) begin
+              int back;
+              back = step % 2 == 0 ? LATENCY + step / 2 : LATENCY - (step + 1) / 2;
+              if (edge_count - back >= 0 && history_valid[(edge_count - back) % HISTORY][s]
+                  && history_frame[(edge_count - back) % HISTORY][s]) begin
+                first_marker_latency[s] = back;
+                break;
+              end
+            end
+
+          valid_words++;
+          if (first_valid_edge < 0) begin
+            first_valid_edge = edge_count;
+            first_valid_time = $realtime;
+          end
+          last_valid_edge = edge_count;
+          last_valid_time = $realtime;
+        end
+
+        // Expected valid from the enable mask alone, for runs without a case file
+        if (stream_check_on && source >= 0) begin
+          logic expected;
+          expected = history_valid[source % HISTORY][s] && stream_mask[s];
+          if (dm_valid[s] !== expected)
+            fail($sformatf("sc%0d: dm valid %b, expected %b (eq valid %b, mask %b)", s, dm_valid[s], expected,
+                           history_valid[source % HISTORY][s], stream_mask));
+          else if (expected && dm_frame[s] !== history_frame[source % HISTORY][s])
+            fail($sformatf("sc%0d: dm frame %b, expected %b", s, dm_frame[s], history_frame[source % HISTORY][s]));
+        end
+      end
+    end
+  end
+
+  always @(posedge fabric_clk) begin : fabric_reset_outputs
+    if (checks_on && fabric_low_edges >= 3 && {ahb_hreadyout, ahb_hresp, ahb_hrdata} !== {1'b1, 1'b0, 32'h0}) begin
+      if (!fabric_reset_rule_failed)
+        fail($sformatf("HREADYOUT %b, HRESP %b, HRDATA %08h, %0d edges into a fabric reset",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata, fabric_low_edges));
+      else
+        error_count++;
+      fabric_reset_rule_failed = 1'b1;
+    end else begin
+      fabric_reset_rule_failed = 1'b0;
+    end
+    fabric_low_edges = fabric_rst_n ? 0 : fabric_low_edges + 1;
+  end
+
+  // Watchdog
+  always @(negedge dsp_clk)
+    if (edge_count > watchdog_limit) begin
+      $display("BENCH FAIL watchdog: no verdict after %0d dsp cycles (test %s)", edge_count, test_name);
+      $fatal(1, "watchdog");
+    end
+
+  // Case files
+
+  logic [271:0] stim_lines [CASE_LINES];
+  logic [271:0] expect_lines [CASE_LINES];
+  int command_count = 0;
+  int command_cycle [MAX_COMMANDS];
+  int command_op [MAX_COMMANDS];
+  logic [31:0] command_addr [MAX_COMMANDS];
+  logic [31:0] command_data [MAX_COMMANDS];
+  logic [31:0] command_mask [MAX_COMMANDS];
+  int init_count = 0;
+  int case_end = -1;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Lines "CYCLE OP ARGS" with the cycle in decimal or "init", values in hex.
+  // Reset and nocompare lengths are decimal and kept in the address field.
+  task automatic read_ctrl(input string path);
+    int fd;
+    int line_number;
+    string line;
+    string first;
+    string op;
+    logic [31:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    fd = $fopen(path, "r");
+    line_number = 0;
+    while (!$feof(fd)) begin
+      line = "";
+      if ($fgets(line, fd) == 0)
+        break;
+      line_number++;
+      first = "";
+      op = "";
+      void'($sscanf(line, "%s %s", first, op));
+      if (first == "" || first.substr(0, 0) == "#")
+        continue;
+      if (command_count == MAX_COMMANDS) begin
+        fail($sformatf("%s: more than %0d commands", path, MAX_COMMANDS));
+        break;
+      end
+      address = '0;
+      value = '0;
+      mask = '0;
+      if (first == "init") begin
+        command_cycle[command_count] = -1;
+        init_count++;
+      end else begin
+        void'($sscanf(first, "%d", command_cycle[command_count]));
+      end
+      case (op)
+        "wr": begin
+          void'($sscanf(line, "%s %s %h %h", first, op, address, value));
+          command_op[command_count] = OP_WR;
+        end
+        "rd": begin
+          void'($sscanf(line, "%s %s %h %h %h", first, op, address, value, mask));
+          command_op[command_count] = OP_RD;
+        end
+        "wrerr": begin
+          void'($sscanf(line, "%s %s %h %h", first, op, address, value));
+          command_op[command_count] = OP_WRERR;
+        end
+        "rderr": begin
+          void'($sscanf(line, "%s %s %h", first, op, address));
+          command_op[command_count] = OP_RDERR;
+        end
+        "dsp_reset": begin
+          void'($sscanf(line, "%s %s %d", first, op, address));
+          command_op[command_count] = OP_DSP_RESET;
+        end
+        "fabric_reset": begin
+          void'($sscanf(line, "%s %s %d", first, op, address));
+          command_op[command_count] = OP_FABRIC_RESET;
+        end
+        "nocompare": begin
+          void'($sscanf(line, "%s %s %d", first, op, address));
+          command_op[command_count] = OP_NOCOMPARE;
+        end
+        "end": begin
+          command_op[command_count] = OP_END;
+          case_end = command_cycle[command_count];
+        end
+        default: begin
+          fail($sformatf("%s line %0d: unknown command '%s'", path, line_number, op));
+          continue;
+        end
+      endcase
+      command_addr[command_count] = address;
+      command_data[command_count] = value;
+      command_mask[command_count] = mask;
+      command_count++;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(output bit ok);
+    string folder;
+    folder = {"tests/cases/", test_name, "/"};
+    ok = 1'b0;
+    if (!file_exists({folder, "stim.hex"}) || !file_exists({folder, "expect.hex"})
+        || !file_exists({folder, "ctrl.txt"})) begin
+      fail($sformatf("case %s: stim.hex, expect.hex or ctrl.txt missing under %s", test_name, folder));
+      return;
+    end
+
+    // An all-ones line marks lines that the file did not fill, since flag bits 3:2 are never set.
+    for (int i = 0; i < CASE_LINES; i++) begin
+      stim_lines[i] = '1;
+      expect_lines[i] = '1;
+    end
+    $readmemh({folder, "stim.hex"}, stim_lines);
+    $readmemh({folder, "expect.hex"}, expect_lines);
+    read_ctrl({folder, "ctrl.txt"});
+
+    if (case_end < 0 || case_end >= CASE_LINES) begin
+      fail($sformatf("case %s: no end command, or end beyond %0d lines", test_name, CASE_LINES));
+      return;
+    end
+    for (int i = 0; i <= case_end; i++)
+      if (stim_lines[i][271:256] & 16'hCCCC || expect_lines[i][271:256] & 16'hCCCC) begin
+        fail($sformatf("case %s: line %0d of stim.hex or expect.hex missing or malformed", test_name, i));
+        return;
+      end
+    ok = 1'b1;
+  endtask
+
+  // AHB commands of the case, run one after another beside the stream
+
+  int queue [MAX_COMMANDS];
+  int queue_write = 0;
+  int queue_read = 0;
+  bit ahb_busy = 1'b0;
+
+  task automatic run_ahb_command(input int index);
+    int resp;
+    logic [31:0] data;
+    string where;
+    logic [11:0] addr;
+    addr = command_addr[index][11:0];
+    where = command_cycle[index] < 0 ? "init" : $sformatf("cycle %0d", command_cycle[index]);
+    case (command_op[index])
+      OP_WR, OP_WRERR:
+        ahb_write(addr, command_data[index], resp);
+      default:
+        ahb_read(addr, data, resp);
+    endcase
+    if (resp == RESP_ABORTED) begin
+      $display("note: %s access to %03h aborted by a fabric reset", where, addr);
+      return;
+    end
+    case (command_op[index])
+      OP_WR:
+        if (resp != RESP_OKAY)
+          fail($sformatf("%s: write %03h %08h answered %s", where, addr, command_data[index], resp_name(resp)));
+      OP_RD:
+        if (resp != RESP_OKAY)
+          fail($sformatf("%s: read %03h answered %s", where, addr, resp_name(resp)));
+        else if ((data & command_mask[index]) !== command_data[index])
+          fail($sformatf("%s: read %03h gave %08h, expected %08h under mask %08h", where, addr, data,
+                         command_data[index], command_mask[index]));
+      default:
+        if (resp != RESP_ERROR)
+          fail($sformatf("%s: access to %03h answered %s, expected ERROR", where, addr, resp_name(resp)));
+    endcase
+  endtask
+
+  initial begin : ahb_worker
+    forever begin
+      wait (queue_read != queue_write);
+      ahb_busy = 1'b1;
+      run_ahb_command(queue[queue_read]);
+      queue_read++;
+      ahb_busy = 1'b0;
+    end
+  end
+
+  // Stream driver
+  //
+  // Line i of a case is driven for dsp cycle i, which runs from one falling
+  // dsp_clk edge to the next, and dm is compared with expect line i at the
+  // falling edge that starts cycle i.
+
+  bit case_done = 1'b0;
+  int command_next = 0;
+  int nocompare_until = 0;
+  bit traffic_on = 1'b0;
+  int traffic_count = 0;
+  int marker_period = 64;
+
+  function automatic void run_commands(input int cycle);
+    while (command_next < command_count && command_cycle[command_next] <= cycle) begin
+      case (command_op[command_next])
+        OP_WR, OP_RD, OP_WRERR, OP_RDERR:
+          if (command_cycle[command_next] >= 0) begin
+            queue[queue_write] = command_next;
+            queue_write++;
+          end
+        OP_DSP_RESET:
+          start_dsp_reset(command_addr[command_next]);
+        OP_FABRIC_RESET:
+          start_fabric_reset(command_addr[command_next]);
+        OP_NOCOMPARE:
+          if (cycle + int'(command_addr[command_next]) > nocompare_until)
+            nocompare_until = cycle + int'(command_addr[command_next]);
+        default: ;
+      endcase
+      command_next++;
+    end
+  endfunction
+
+  function automatic void compare_line(input int cycle);
+    logic [271:0] line;
+    logic [3:0] flags;
+    logic [63:0] data;
+    bit bad;
+    line = expect_lines[cycle];
+    if (cycle < nocompare_until)
+      return;
+    for (int s = 0; s < 4; s++) begin
+      flags = line[256 + 4 * s +: 4];
+      data = line[64 * s +: 64];
+      bad = dm_valid[s] !== flags[0];
+      if (flags[0] && (dm_frame[s] !== flags[1] || dm_data[s] !== data))
+        bad = 1'b1;
+      if (bad) begin
+        mismatch_count++;
+        mismatch_per_sc[s]++;
+        if (mismatch_count <= PRINT_LIMIT)
+          $display("MISMATCH cycle %0d sc%0d: expected valid %b frame %b data %016h, got valid %b frame %b data %016h",
+                   cycle, s, flags[0], flags[1], data, dm_valid[s], dm_frame[s], dm_data[s]);
+      end
+    end
+  endfunction
+
+  function automatic void drive_line(input logic [271:0] line);
+    for (int s = 0; s < 4; s++) begin
+      eq_valid[s] = line[256 + 4 * s];
+      eq_frame[s] = line[257 + 4 * s];
+      eq_data[s] = line[64 * s +: 64];
+    end
+  endfunction
+
+  // Random traffic: the same valid on every subcarrier, a marker every
+  // marker_period valid cycles, an idle cycle now and then.
+  function automatic void drive_random();
+    logic valid;
+    valid = ($urandom % 16) != 0;
+    eq_valid = {4{valid}};
+    eq_frame = {4{valid && traffic_count % marker_period == 0}};
+    if (valid)
+      traffic_count++;
+    for (int s = 0; s < 4; s++)
+      eq_data[s] = {$urandom, $urandom};
+  endfunction
+
+  always @(negedge dsp_clk) begin : stream_driver
+    if (case_running) begin
+      run_commands(case_cycle);
+      compare_line(case_cycle);
+      drive_line(stim_lines[case_cycle]);
+      if (case_cycle == case_end) begin
+        case_running = 1'b0;
+        case_done = 1'b1;
+      end
+      case_cycle++;
+    end else if (traffic_on) begin
+      drive_random();
+    end else begin
+      eq_valid = '0;
+      eq_frame = '0;
+    end
+  end
+
+  // Common steps
+
+  task automatic dsp_cycles(input int count);
+    repeat (count) @(posedge dsp_clk);
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic power_on_reset();
+    start_dsp_reset(2 * FABRIC_RESET_MIN + 8);
+    start_fabric_reset(FABRIC_RESET_MIN + 4);
+    wait (dsp_rst_n && fabric_rst_n);
+    fabric_cycles(4);
+    checks_on = 1'b1;
+  endtask
+
+  // Both resets at their shared minimum length, from a state left by random traffic
+  task automatic random_start();
+    logic [31:0] config_value;
+    config_value = CONFIG_ALL_ON | (($urandom % 16) << 8) | (($urandom % 3) << 12) | (($urandom % 64) << 16);
+    check_write(ADDR_CONFIG, config_value, "random start");
+    check_write(ADDR_COMMIT, 32'h1, "random start");
+    marker_period = 16 + $urandom % 112;
+    traffic_count = $urandom % 16;
+    traffic_on = 1'b1;
+    dsp_cycles(300 + $urandom % 700);
+    start_fabric_reset(FABRIC_RESET_MIN);
+    fabric_cycles($urandom % 4);
+    @(negedge fabric_clk);
+    start_dsp_reset(2 * FABRIC_RESET_MIN - 8);
+    traffic_on = 1'b0;
+    wait (dsp_rst_n && fabric_rst_n);
+    fabric_cycles(4 + $urandom % 4);
+  endtask
+
+  // Case run
+
+  task automatic run_case();
+    bit ok;
+    bit committed;
+    int figure_cycles;
+    load_case(ok);
+    if (!ok)
+      return;
+    // reset, random start, init accesses, the case and a margin for the last accesses
+    watchdog_limit = 200 + (seed_given ? 1500 : 0) + 40 * init_count + case_end + 2000;
+
+    power_on_reset();
+    if (seed_given)
+      random_start();
+    wait_dsp_domain(1'b0, 64, "after reset");
+
+    // init writes, then a commit unless the case has its own
+    committed = 1'b0;
+    for (int i = 0; i < command_count; i++)
+      if (command_cycle[i] < 0) begin
+        run_ahb_command(i);
+        if (command_op[i] == OP_WR && command_addr[i][11:0] == ADDR_COMMIT)
+          committed = 1'b1;
+      end
+    if (!committed)
+      check_write(ADDR_COMMIT, 32'h1, "init commit");
+    while (command_next < command_count && command_cycle[command_next] < 0)
+      command_next++;
+
+    // figures and markers count from cycle 0
+    @(posedge dsp_clk);
+    valid_words = 0;
+    first_valid_edge = -1;
+    last_valid_edge = -1;
+    first_marker_latency = '{default: -1};
+    case_running = 1'b1;
+    wait (case_done);
+    wait (queue_read == queue_write && !ahb_busy);
+    dsp_cycles(4);
+
+    figure_cycles = case_end + 1;
+    $display("FIGURE cycles %0d", figure_cycles);
+    if (test_name == "workload" && last_valid_edge > first_valid_edge) begin
+      real rate;
+      rate = 4.0 * valid_words / real'(last_valid_edge - first_valid_edge + 1);
+      $display("FIGURE symbols_per_cycle %0.2f", $floor(rate * 100.0) / 100.0);
+      $display("FIGURE steady_start_ns %0.3f", first_valid_time);
+      $display("FIGURE steady_end_ns %0.3f", last_valid_time);
+    end
+    if (mismatch_count > 0)
+      $display("mismatches per subcarrier: %0d %0d %0d %0d", mismatch_per_sc[0], mismatch_per_sc[1],
+               mismatch_per_sc[2], mismatch_per_sc[3]);
+  endtask
+
+  // Bench-only run: AHB-Lite corner cases, resets against the register
+  // crossings, and the stream's valid and frame against the enable mask.
+
+  task automatic stream_window(input logic [3:0] mask, input int settle, input int length);
+    stream_check_on = 1'b0;
+    dsp_cycles(settle);
+    stream_mask = mask;
+    stream_check_on = 1'b1;
+    dsp_cycles(length);
+    stream_check_on = 1'b0;
+  endtask
+
+  task automatic run_protocol();
+    int resp;
+    int waits;
+    logic [31:0] data;
+    logic [31:0] epoch;
+    logic [31:0] held;
+    logic [31:0] pilot_words [32];
+    bit pilot_known [32];
+    logic [3:0] committed_mask;
+    logic [3:0] new_mask;
+    int stream_settle;
+    realtime release_time;
+
+    watchdog_limit = 30000;
+    stream_settle = LATENCY + 2 * marker_period + 64;
+    power_on_reset();
+    wait_dsp_domain(1'b0, 64, "after reset");
+
+    // values after reset
+    ahb_single(1'b0, ADDR_ID, 3'd2, '0, resp, data, waits);
+    if (resp != RESP_OKAY || data !== ID_VALUE || waits != 0)
+      fail($sformatf("ID: %s %08h after %0d wait states", resp_name(resp), data, waits));
+    check_read(ADDR_CONFIG, CONFIG_RESET, '1, "CONFIG after reset");
+    check_read(ADDR_COMMIT, 32'h0, '1, "COMMIT after reset");
+    check_read(ADDR_STATUS, 32'h0, '1, "STATUS after reset");
+    check_read(ADDR_THETA, 32'h0, 32'hFF00_0000, "THETA after reset");
+    check_read(ADDR_EPOCH, 32'h0, 32'hFFFF_FFFC, "EPOCH after reset");
+
+    // CONFIG read-back
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] value;
+      value = $urandom & CONFIG_FIELDS;
+      check_write(ADDR_CONFIG, value, "CONFIG read-back");
+      ahb_single(1'b0, ADDR_CONFIG, 3'd2, '0, resp, data, waits);
+      if (resp != RESP_OKAY || (data & CONFIG_FIELDS) !== value || waits != 0)
+        fail($sformatf("CONFIG read-back: wrote %08h, read %s %08h after %0d wait states", value,
+                       resp_name(resp), data, waits));
+    end
+    check_write(ADDR_CONFIG, 32'hFFFF_FFFF, "CONFIG all ones");
+    check_read(ADDR_CONFIG, CONFIG_FIELDS, '1, "CONFIG all ones");
+    check_write(ADDR_CONFIG, 32'h0, "CONFIG zero");
+    check_read(ADDR_CONFIG, 32'h0, CONFIG_FIELDS, "CONFIG zero");
+
+    // read-only registers and a COMMIT of 0 answer at once
+    ahb_read(ADDR_EPOCH, epoch, resp);
+    check_quiet_write(ADDR_ID, 32'h1234_5678, "ID write");
+    check_quiet_write(ADDR_STATUS, 32'hFFFF_FFFF, "STATUS write");
+    check_quiet_write(ADDR_THETA, 32'h00FF_FFFF, "THETA write");
+    check_quiet_write(ADDR_EPOCH, 32'h0000_0003, "EPOCH write");
+    check_quiet_write(ADDR_COMMIT, 32'hFFFF_FFFE, "COMMIT write of 0");
+    check_read(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    check_read(ADDR_EPOCH, epoch, '1, "EPOCH after writes");
+    check_read(ADDR_COMMIT, 32'h0, '1, "COMMIT after writes");
+
+    // sizes other than a word
+    held = 32'h0013_2151;
+    check_write(ADDR_CONFIG, held, "size errors");
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        check_error(1'b1, ADDR_CONFIG, size, 1'b1, "write of another size");
+        check_error(1'b0, ADDR_ID, size, 1'b1, "read of another size");
+      end
+    check_error(1'b1, ADDR_COMMIT, 3'd0, 1'b1, "byte commit");
+    check_error(1'b1, ADDR_PILOT, 3'd1, 1'b1, "halfword pilot write");
+    check_read(ADDR_CONFIG, held, '1, "CONFIG after size errors");
+
+    // undefined addresses
+    check_error(1'b0, 12'h018, 3'd2, 1'b1, "undefined address");
+    check_error(1'b1, 12'h018, 3'd2, 1'b1, "undefined address");
+    check_error(1'b0, 12'h01C, 3'd2, 1'b1, "undefined address");
+    check_error(1'b1, 12'h100, 3'd2, 1'b1, "undefined address");
+    check_error(1'b0, 12'h200, 3'd2, 1'b1, "undefined address");
+    check_error(1'b1, 12'h3FC, 3'd2, 1'b1, "undefined address");
+    check_error(1'b0, 12'h3FC, 3'd2, 1'b1, "undefined address");
+    check_error(1'b0, 12'h001, 3'd2, 1'b1, "unaligned address");
+    check_error(1'b1, 12'h006, 3'd2, 1'b1, "unaligned address");
+    check_error(1'b0, 12'h403, 3'd2, 1'b1, "unaligned address");
+    check_read(ADDR_CONFIG, held, '1, "CONFIG after undefined addresses");
+
+    // back-to-back transfers
+    transfer_clear();
+    transfer_write_word(ADDR_CONFIG, 32'h0001_1071);
+    transfer_read(ADDR_CONFIG);
+    transfer_write_word(ADDR_CONFIG, 32'h0020_0E21);
+    transfer_read(ADDR_CONFIG);
+    transfer_read(ADDR_ID);
+    transfer_read(ADDR_EPOCH);
+    transfer_read(ADDR_COMMIT);
+    transfer_add(1'b1, TRANS_SEQ, 1'b0, 3'd2, ADDR_CONFIG, '0, 0);
+    transfer_write_word(ADDR_CONFIG, 32'h0003_2161);
+    transfer_add(1'b1, TRANS_SEQ, 1'b0, 3'd2, ADDR_CONFIG, '0, 0);
+    ahb_execute();
+    for (int i = 0; i < transfer_count; i++)
+      if (transfer_resp[i] != RESP_OKAY || transfer_waits[i] != 0)
+        fail($sformatf("back-to-back transfer %0d: %s after %0d wait states", i, resp_name(transfer_resp[i]),
+                       transfer_waits[i]));
+    if (transfer_rdata[1] !== 32'h0001_1071 || transfer_rdata[3] !== 32'h0020_0E21 || transfer_rdata[4] !== ID_VALUE
+        || transfer_rdata[6] !== 32'h0 || transfer_rdata[7] !== 32'h0020_0E21 || transfer_rdata[9] !== 32'h0003_2161)
+      fail($sformatf("back-to-back reads gave %08h %08h %08h %08h %08h %08h", transfer_rdata[1], transfer_rdata[3],
+                     transfer_rdata[4],
+                     transfer_rdata[6], transfer_rdata[7], transfer_rdata[9]));
+
+    // an ERROR inside a list, which the master continues
+    transfer_clear();
+    transfer_read(ADDR_ID);
+    transfer_read(12'h018);
+    transfer_write_word(ADDR_CONFIG, 32'h0005_0031);
+    transfer_read(ADDR_CONFIG);
+    transfer_add(1'b1, TRANS_NONSEQ, 1'b1, 3'd1, ADDR_CONFIG, 32'h0, 0);
+    transfer_read(ADDR_CONFIG);
+    ahb_execute();
+    if (transfer_resp[0] != RESP_OKAY || transfer_resp[1] != RESP_ERROR || transfer_resp[2] != RESP_OKAY
+        || transfer_resp[3] != RESP_OKAY || transfer_resp[4] != RESP_ERROR || transfer_resp[5] != RESP_OKAY)
+      fail($sformatf("list with errors: responses %s %s %s %s %s %s", resp_name(transfer_resp[0]),
+                     resp_name(transfer_resp[1]), resp_name(transfer_resp[2]), resp_name(transfer_resp[3]),
+                     resp_name(transfer_resp[4]), resp_name(transfer_resp[5])));
+    if (transfer_rdata[0] !== ID_VALUE || transfer_rdata[3] !== 32'h0005_0031 || transfer_rdata[5] !== 32'h0005_0031)
+      fail($sformatf("list with errors: reads gave %08h %08h %08h", transfer_rdata[0], transfer_rdata[3],
+                     transfer_rdata[5]));
+
+    // an ERROR on which the master drops the rest
+    transfer_clear();
+    transfer_cancel_on_error = 1'b1;
+    transfer_read(12'h01C);
+    transfer_write_word(ADDR_CONFIG, 32'h0000_0000);
+    transfer_read(ADDR_CONFIG);
+    ahb_execute();
+    if (transfer_resp[0] != RESP_ERROR)
+      fail($sformatf("cancelled list: first response %s", resp_name(transfer_resp[0])));
+    check_read(ADDR_CONFIG, 32'h0005_0031, '1, "CONFIG after a cancelled write");
+    if (transfer_resp[1] != RESP_CANCELLED || transfer_resp[2] != RESP_CANCELLED)
+      fail("cancelled list: the master did not drop the rest");
+
+    // IDLE and BUSY transfers, and a transfer to another slave
+    transfer_clear();
+    transfer_add(1'b1, TRANS_IDLE, 1'b1, 3'd2, ADDR_CONFIG, 32'h0000_0000, 0);
+    transfer_add(1'b1, TRANS_BUSY, 1'b1, 3'd2, ADDR_CONFIG, 32'h0000_0000, 0);
+    transfer_add(1'b1, TRANS_IDLE, 1'b1, 3'd0, 12'h018, 32'h0000_0000, 0);
+    transfer_add(1'b0, TRANS_NONSEQ, 1'b1, 3'd2, ADDR_CONFIG, 32'h0000_0000, 0);
+    transfer_add(1'b0, TRANS_NONSEQ, 1'b1, 3'd0, 12'h018, 32'h0000_0000, 2);
+    transfer_read(ADDR_CONFIG);
+    transfer_add(1'b1, TRANS_IDLE, 1'b0, 3'd2, ADDR_STATUS, 32'h0, 0);
+    ahb_execute();
+    for (int i = 0; i < transfer_count; i++)
+      if (transfer_resp[i] != RESP_OKAY || (transfer_sel[i] && transfer_waits[i] != 0))
+        fail($sformatf("IDLE list entry %0d: %s after %0d wait states", i, resp_name(transfer_resp[i]),
+                       transfer_waits[i]));
+    if (transfer_rdata[5] !== 32'h0005_0031)
+      fail($sformatf("CONFIG changed by IDLE, BUSY or unselected transfers: %08h", transfer_rdata[5]));
+
+    // a commit whose address phase waits on another slave's HREADY is taken once
+    ahb_read(ADDR_EPOCH, epoch, resp);
+    transfer_clear();
+    transfer_add(1'b0, TRANS_NONSEQ, 1'b0, 3'd2, ADDR_ID, 32'h0, 3);
+    transfer_write_word(ADDR_COMMIT, 32'h1);
+    ahb_execute();
+    if (transfer_resp[1] != RESP_OKAY)
+      fail($sformatf("commit behind another slave's wait states: %s", resp_name(transfer_resp[1])));
+    check_read(ADDR_EPOCH, epoch + 1, 32'h3, "EPOCH after one commit");
+    check_write(ADDR_COMMIT, 32'h1, "second commit");
+    check_read(ADDR_EPOCH, epoch + 2, 32'h3, "EPOCH after two commits");
+
+    // pilot window
+    foreach (pilot_words[i]) begin
+      pilot_words[i] = $urandom;
+      pilot_known[i] = 1'b1;
+      check_write(ADDR_PILOT + 4 * i, pilot_words[i], "pilot write");
+    end
+    check_write(ADDR_PILOT + 12'h3FC, 32'hC3A5_5A3C, "last pilot word");
+    for (int i = 0; i < 32; i++)
+      check_read(ADDR_PILOT + 4 * i, pilot_words[i], '1, "pilot read-back");
+    check_read(ADDR_PILOT + 12'h3FC, 32'hC3A5_5A3C, '1, "last pilot word");
+    transfer_clear();
+    transfer_write_word(ADDR_PILOT + 12'h014, 32'h8765_4321);
+    transfer_read(ADDR_PILOT + 12'h014);
+    transfer_read(ADDR_ID);
+    transfer_read(ADDR_PILOT + 12'h3FC);
+    ahb_execute();
+    pilot_words[5] = 32'h8765_4321;
+    if (transfer_resp[0] != RESP_OKAY || transfer_resp[1] != RESP_OKAY || transfer_resp[2] != RESP_OKAY
+        || transfer_resp[3] != RESP_OKAY
+        || transfer_rdata[1] !== 32'h8765_4321 || transfer_rdata[2] !== ID_VALUE || transfer_rdata[3] !== 32'hC3A5_5A3C)
+      fail($sformatf("back-to-back pilot write and reads: %s %s %08h %08h %08h", resp_name(transfer_resp[0]),
+                     resp_name(transfer_resp[1]), transfer_rdata[1], transfer_rdata[2], transfer_rdata[3]));
+
+    // traffic with every subcarrier on
+    check_write(ADDR_CONFIG, CONFIG_ALL_ON, "traffic");
+    check_write(ADDR_COMMIT, 32'h1, "traffic");
+    committed_mask = 4'hF;
+    traffic_on = 1'b1;
+    stream_window(committed_mask, stream_settle, 200);
+    check_read(ADDR_STATUS, 32'h0, 32'hFFFF_FC00, "STATUS in traffic");
+    check_read(ADDR_THETA, 32'h0, 32'hFF00_0000, "THETA in traffic");
+
+    // CONFIG written in the data phase of a COMMIT waits for the next commit
+    transfer_clear();
+    transfer_write_word(ADDR_COMMIT, 32'h1);
+    transfer_write_word(ADDR_CONFIG, {CONFIG_ALL_ON[31:8], 4'b0110, CONFIG_ALL_ON[3:0]});
+    transfer_read(ADDR_CONFIG);
+    ahb_execute();
+    if (transfer_resp[0] != RESP_OKAY || transfer_resp[1] != RESP_OKAY
+        || transfer_rdata[2] !== {CONFIG_ALL_ON[31:8], 4'b0110, CONFIG_ALL_ON[3:0]})
+      fail($sformatf("COMMIT then CONFIG: %s %s %08h", resp_name(transfer_resp[0]), resp_name(transfer_resp[1]),
+                     transfer_rdata[2]));
+    stream_window(committed_mask, stream_settle, 96);
+    check_write(ADDR_COMMIT, 32'h1, "commit of mask 0110");
+    committed_mask = 4'b0110;
+    stream_window(committed_mask, stream_settle, 96);
+    check_write(ADDR_CONFIG, CONFIG_ALL_ON, "traffic");
+    check_write(ADDR_COMMIT, 32'h1, "traffic");
+    committed_mask = 4'hF;
+    stream_window(committed_mask, stream_settle, 96);
+
+    // dsp reset: dsp-side accesses answer ERROR, fabric-side ones go on
+    @(negedge fabric_clk);
+    start_dsp_reset(200);
+    wait_dsp_domain(1'b1, 8, "dsp reset seen by the fabric side");
+    check_error(1'b0, ADDR_STATUS, 3'd2, 1'b0, "STATUS read in dsp reset");
+    check_error(1'b0, ADDR_THETA, 3'd2, 1'b0, "THETA read in dsp reset");
+    check_error(1'b0, ADDR_PILOT, 3'd2, 1'b0, "pilot read in dsp reset");
+    check_error(1'b1, ADDR_PILOT + 12'h07C, 3'd2, 1'b0, "pilot write in dsp reset");
+    pilot_known[31] = 1'b0;
+    check_error(1'b1, ADDR_COMMIT, 3'd2, 1'b0, "commit in dsp reset");
+    check_read(ADDR_ID, ID_VALUE, '1, "ID in dsp reset");
+    check_read(ADDR_CONFIG, CONFIG_ALL_ON, '1, "CONFIG in dsp reset");
+    check_read(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT in dsp reset");
+
+    // first cycle after the dsp reset ends
+    wait (dsp_rst_n);
+    issue_now = 1'b1;
+    ahb_read(ADDR_STATUS, data, resp);
+    if (resp != RESP_OKAY && resp != RESP_ERROR)
+      fail($sformatf("STATUS read as the dsp reset ends: %s", resp_name(resp)));
+    wait_dsp_domain(1'b0, 64, "end of dsp reset");
+
+    // COMMIT bit 0 falls within 3 dsp_clk and 3 fabric_clk cycles of the
+    // release. A read ends one fabric cycle after it samples the bit.
+    start_dsp_reset(DSP_RESET_MIN);
+    wait (dsp_rst_n);
+    release_time = $realtime;
+    do begin
+      ahb_read(ADDR_COMMIT, data, resp);
+      if (data[0] === 1'b1 && $realtime - release_time > 3.0 * period_ns + 4.0 * 2.0 * period_ns) begin
+        fail($sformatf("COMMIT bit 0 still 1 at %0.3f ns after the dsp reset ended", $realtime - release_time));
+        break;
+      end
+    end while (data[0] !== 1'b0 && resp == RESP_OKAY);
+    check_read(ADDR_STATUS, 32'h0, 32'h0, "STATUS as soon as COMMIT reads 0");
+    stream_window(committed_mask, stream_settle, 128);
+
+    // dsp reset at its minimum length in each cycle of a commit
+    for (int offset = 0; offset < 8; offset++) begin
+      new_mask = committed_mask ^ 4'b1000;
+      check_write(ADDR_CONFIG, {CONFIG_ALL_ON[31:8], new_mask, CONFIG_ALL_ON[3:0]}, "commit under dsp reset");
+      @(negedge fabric_clk);
+      issue_now = 1'b1;
+      fork
+        ahb_write(ADDR_COMMIT, 32'h1, resp);
+        begin
+          repeat (offset) @(negedge fabric_clk);
+          start_dsp_reset(DSP_RESET_MIN);
+        end
+      join
+      if (resp == RESP_OKAY)
+        committed_mask = new_mask;
+      else if (resp != RESP_ERROR)
+        fail($sformatf("commit with dsp reset after %0d cycles: %s", offset, resp_name(resp)));
+      wait (dsp_rst_n);
+      wait_dsp_domain(1'b0, 64, "end of dsp reset in a commit");
+      stream_window(committed_mask, stream_settle, 96);
+    end
+
+    // dsp reset at its minimum length in each cycle of a pilot access
+    for (int offset = 0; offset < 16; offset++) begin
+      int word;
+      logic [31:0] value;
+      word = 16 + offset;
+      value = $urandom;
+      @(negedge fabric_clk);
+      issue_now = 1'b1;
+      fork
+        if (offset % 2 == 0)
+          ahb_write(ADDR_PILOT + 4 * word, value, resp);
+        else
+          ahb_read(ADDR_PILOT + 4 * word, data, resp);
+        begin
+          repeat (offset / 2) @(negedge fabric_clk);
+          start_dsp_reset(DSP_RESET_MIN);
+        end
+      join
+      if (resp != RESP_OKAY && resp != RESP_ERROR)
+        fail($sformatf("pilot access with dsp reset after %0d cycles: %s", offset / 2, resp_name(resp)));
+      else if (offset % 2 == 0) begin
+        pilot_known[word] = resp == RESP_OKAY;
+        pilot_words[word] = value;
+      end else if (resp == RESP_OKAY && pilot_known[word] && data !== pilot_words[word])
+        fail($sformatf("pilot read with dsp reset after %0d cycles gave %08h, expected %08h", offset / 2, data,
+                       pilot_words[word]));
+      wait (dsp_rst_n);
+      wait_dsp_domain(1'b0, 64, "end of dsp reset in a pilot access");
+    end
+    for (int i = 0; i < 32; i++)
+      if (pilot_known[i])
+        check_read(ADDR_PILOT + 4 * i, pilot_words[i], '1, "pilot word after dsp resets");
+    check_write(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, "pilot rewrite");
+    check_read(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, '1, "pilot rewrite");
+
+    // fabric reset alone in each cycle of a commit, after one and after two
+    // commits; the datapath keeps its configuration throughout
+    check_write(ADDR_CONFIG, CONFIG_ALL_ON, "before fabric resets");
+    check_write(ADDR_COMMIT, 32'h1, "before fabric resets");
+    committed_mask = 4'hF;
+    stream_window(committed_mask, stream_settle, 32);
+    stream_check_on = 1'b1;
+    // A transfer sampled before the third fabric_clk edge after the release
+    // is ignored with OKAY, and read data is still 0 then.
+    for (int offset = 0; offset < 16; offset++) begin
+      int delay;
+      bit taken;
+      delay = offset % 4;
+      taken = delay >= 2;
+      check_write(ADDR_CONFIG, CONFIG_ALL_ON, "commit under fabric reset");
+      if (offset >= 8)
+        check_write(ADDR_COMMIT, 32'h1, "commit before a fabric reset");
+      @(negedge fabric_clk);
+      issue_now = 1'b1;
+      fork
+        ahb_write(ADDR_COMMIT, 32'h1, resp);
+        begin
+          repeat (offset % 8) @(negedge fabric_clk);
+          start_fabric_reset(FABRIC_RESET_MIN);
+        end
+      join
+      wait (fabric_rst_n);
+
+      repeat (delay) @(negedge fabric_clk);
+      issue_now = 1'b1;
+      if (offset % 8 < 4) begin
+        ahb_read(ADDR_ID, data, resp);
+        if (resp != RESP_OKAY || data !== (taken ? ID_VALUE : 32'h0))
+          fail($sformatf("ID read %0d cycles after the fabric reset: %s %08h", delay, resp_name(resp), data));
+        check_read(ADDR_CONFIG, CONFIG_RESET, '1, "CONFIG after fabric reset");
+      end else begin
+        ahb_write(ADDR_CONFIG, 32'h0000_0041, resp);
+        if (resp != RESP_OKAY)
+          fail($sformatf("CONFIG write %0d cycles after the fabric reset: %s", delay, resp_name(resp)));
+        check_read(ADDR_CONFIG, taken ? 32'h0000_0041 : CONFIG_RESET, '1, "CONFIG after fabric reset");
+      end
+      check_read(ADDR_EPOCH, 32'h0, '1, "EPOCH after fabric reset");
+      wait_dsp_domain(1'b0, 16, "after fabric reset");
+      dsp_cycles(2 * marker_period);
+    end
+    stream_check_on = 1'b0;
+
+    // both resets together at the minimum length
+    @(negedge fabric_clk);
+    start_fabric_reset(FABRIC_RESET_MIN);
+    start_dsp_reset(2 * FABRIC_RESET_MIN);
+    wait (dsp_rst_n && fabric_rst_n);
+    issue_now = 1'b1;
+    ahb_read(ADDR_COMMIT, data, resp);
+    if (resp != RESP_OKAY || data[31:1] !== '0)
+      fail($sformatf("COMMIT read as both resets end: %s %08h", resp_name(resp), data));
+    wait_dsp_domain(1'b0, 64, "after both resets");
+    check_read(ADDR_CONFIG, CONFIG_RESET, '1, "CONFIG after both resets");
+    stream_window(4'h0, stream_settle, 128);
+    check_write(ADDR_CONFIG, {CONFIG_ALL_ON[31:8], 4'b0101, CONFIG_ALL_ON[3:0]}, "after both resets");
+    check_write(ADDR_COMMIT, 32'h1, "after both resets");
+    stream_window(4'b0101, stream_settle, 128);
+
+    traffic_on = 1'b0;
+    dsp_cycles(LATENCY + 8);
+    check_read(ADDR_ID, ID_VALUE, '1, "ID at the end");
+    $display("FIGURE cycles %0d", edge_count);
+  endtask
+
+  // Verdict
+
+  task automatic report_verdict();
+    int failures;
+    failures = error_count + mismatch_count + monitor_errors;
+
+    // latency of the first frame marker on each subcarrier
+    for (int s = 0; s < 4; s++)
+      if (first_marker_latency[s] >= 0) begin
+        $display("sc%0d first marker latency %0d cycles", s, first_marker_latency[s]);
+        if (first_marker_latency[s] != LATENCY) begin
+          $display("ERROR: sc%0d latency %0d, expected %0d", s, first_marker_latency[s], LATENCY);
+          failures++;
+        end
+      end
+
+    $display("test %s: %0d dsp cycles, %0d output mismatches, %0d check errors, %0d AHB protocol errors",
+             test_name, edge_count, mismatch_count, error_count, monitor_errors);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL %0d mismatches, %0d errors, %0d protocol errors", mismatch_count, error_count,
+               monitor_errors);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("print_limit=%d", print_limit))
+      $display("printing the first %0d errors", print_limit);
+    if ($value$plusargs("seed=%d", seed)) begin
+      seed_given = 1'b1;
+      void'($urandom(seed));
+    end
+    $display("test %s, dsp_clk period %0.3f ns", test_name, period_ns);
+
+    if (test_name == "ahb_protocol")
+      run_protocol();
+    else
+      run_case();
+    report_verdict();
+  end
+
+endmodule

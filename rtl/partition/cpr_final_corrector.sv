@@ -1,0 +1,137 @@
+// Final corrector: rotates each coarse symbol by the window estimate centered on it.
+// The centered estimate of cycle u is round(S(u + W/2) / 4W), which the fine tracker
+// registers with its table values at cycle u + W/2 + 6. We delay those table values by
+// 16 - W/2 cycles, so they meet the symbol from the coarse memory at the same cycle
+// for every W and the output latency does not depend on W.
+module cpr_final_corrector (
+  input  logic               dsp_clk,
+  input  logic               dsp_rst_n,
+
+  input  logic        [63:0] coarse_data,
+  input  logic               coarse_valid,
+  input  logic               coarse_start,
+  input  logic         [1:0] coarse_window,
+
+  input  logic signed  [9:0] estimate_cos,
+  input  logic signed  [9:0] estimate_sin,
+
+  output logic               out_valid,
+  output logic               out_frame,
+  output logic        [63:0] out_data
+);
+
+  // coarse memory, written from the coarse symbol register and read 21 edges later
+  logic [5:0] write_address;
+  logic [5:0] read_address;
+  logic [63:0] read_data;
+  logic [63:0] delayed_data;
+
+  always_ff @(posedge dsp_clk) begin
+    if (!dsp_rst_n) begin
+      write_address <= 6'd0;
+    end else begin
+      write_address <= write_address + 6'd1;
+    end
+  end
+
+  assign read_address = write_address - 6'd21;
+
+  cpr_ram_64x64 u_coarse_ram (
+    .clk           (dsp_clk),
+    .write_enable  (1'b1),
+    .write_address (write_address),
+    .write_data    (coarse_data),
+    .read_enable   (1'b1),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+  // read-data register
+  always_ff @(posedge dsp_clk) begin
+    delayed_data <= read_data;
+  end
+
+  // word tags, coarse symbol register to output register
+  localparam int TagWidth = 4;
+  localparam int TagStages = 25;
+  localparam int WindowStage = 21;
+  localparam logic [TagWidth-1:0] TagReset = {2'd2, 2'd0};
+
+  logic [TagStages-1:0][TagWidth-1:0] tag_line;
+  logic [1:0] word_window;
+  logic word_valid;
+  logic word_start;
+
+  always_ff @(posedge dsp_clk) begin
+    if (!dsp_rst_n) begin
+      tag_line <= {TagStages{TagReset}};
+    end else begin
+      tag_line <= {tag_line[TagStages-2:0], {coarse_window, coarse_start, coarse_valid}};
+    end
+  end
+
+  assign word_window = tag_line[WindowStage][3:2];
+  assign {word_start, word_valid} = tag_line[TagStages-1][1:0];
+
+  // centered estimate delay line, taps at 0, 8 and 12 cycles
+  logic signed [9:0] cos_line [12];
+  logic signed [9:0] sin_line [12];
+  logic signed [9:0] cos_value;
+  logic signed [9:0] sin_value;
+
+  always_ff @(posedge dsp_clk) begin
+    if (!dsp_rst_n) begin
+      for (int i = 0; i < 12; i++) begin
+        cos_line[i] <= 10'sd256;
+        sin_line[i] <= 10'sd0;
+      end
+    end else begin
+      cos_line[0] <= estimate_cos;
+      sin_line[0] <= estimate_sin;
+      for (int i = 1; i < 12; i++) begin
+        cos_line[i] <= cos_line[i-1];
+        sin_line[i] <= sin_line[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    case (word_window)
+      2'd0: begin
+        cos_value <= cos_line[11];
+        sin_value <= sin_line[11];
+      end
+      2'd1: begin
+        cos_value <= cos_line[7];
+        sin_value <= sin_line[7];
+      end
+      default: begin
+        cos_value <= estimate_cos;
+        sin_value <= estimate_sin;
+      end
+    endcase
+  end
+
+  // final rotation into the output register
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    cpr_derotate u_derotate (
+      .dsp_clk   (dsp_clk),
+      .symbol    (delayed_data[16*lane +: 16]),
+      .cos_value (cos_value),
+      .sin_value (sin_value),
+      .clear     (!word_valid || !dsp_rst_n),
+      .rotated   (out_data[16*lane +: 16])
+    );
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    if (!dsp_rst_n) begin
+      out_valid <= 1'b0;
+      out_frame <= 1'b0;
+    end else begin
+      out_valid <= word_valid;
+      out_frame <= word_start;
+    end
+  end
+
+endmodule

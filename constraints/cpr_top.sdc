@@ -69,6 +69,18 @@ set_input_delay {*}$fabric -min 0 [get_ports scan_in[3]]
 set_output_delay {*}$fabric -max 500 [get_ports scan_out[3]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[3]]
 
+# Chains 4 to 19 belong to the partitions and shift on dsp_clk
+set partition_scan_in {}
+set partition_scan_out {}
+for {set chain 4} {$chain < 20} {incr chain} {
+    lappend partition_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend partition_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$dsp -max 500 $partition_scan_in
+set_input_delay {*}$dsp -min 0 $partition_scan_in
+set_output_delay {*}$dsp -max 500 $partition_scan_out
+set_output_delay {*}$dsp -min 0 $partition_scan_out
+
 # Resets
 # Both reset ports are asynchronous and reach only the first stage of their synchronizer.
 # The path is held to one dsp_clk period so that a release lands in a known cycle, and hold is

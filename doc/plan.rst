@@ -759,23 +759,23 @@ first stage of a synchronizer. Chains hold about 1,200 flops at most at the
 level where they are inserted.
 
 =============  ======  =================  =======================================
-Level          Chains  Clock              Notes
+Level          Chains  Clock              Pins
 =============  ======  =================  =======================================
 partition      4       ``dsp_clk``        ``scan_in[3:0]``, ``scan_out[3:0]`` on
                                           the east edge
-top            3       ``dsp_clk``        chains 0 to 2, each continued through
-                                          partition chains (below)
-top            1       ``fabric_clk``     chain 3, top flops only
+top            3       ``dsp_clk``        ``scan_in[2:0]``, ``scan_out[2:0]``,
+                                          the top's own flops
+top            1       ``fabric_clk``     ``scan_in[3]``, ``scan_out[3]``
+top            16      ``dsp_clk``        ``scan_in[19:4]``, ``scan_out[19:4]``,
+                                          the partitions' chains brought out
 =============  ======  =================  =======================================
 
-At the top, each dsp chain runs through the top's own segment and then
-through partition chains in series: chain 0 through ``u_partition0`` chains 0
-to 3 and ``u_partition1`` chains 0 and 1, chain 1 through ``u_partition1``
-chains 2 and 3 and ``u_partition2`` chains 0 to 3, and chain 2 through
-``u_partition3`` chains 0 to 3. The top's own dsp flops are shared among the
-three segments, and chain 2 takes the largest share because it carries the
-fewest partition chains. A top chain is then at most about 7,500 flops long,
-75 us per load at 10 ns (an estimate until insertion reports the counts).
+The top's scan ports carry 20 chains. Chains 0 to 3 are the top's own, and
+chains 4 to 19 are the four chains of each partition in turn
+(``u_partition0`` on chains 4 to 7, ``u_partition3`` on 16 to 19), wired
+straight from the top's pins to the partition pins. Every chain therefore
+keeps the length it has at its own level, about 730 flops in a partition and
+about 1,070 in a top dsp chain (figures from the trial placement).
 
 In shift mode ``scan_en = 1`` and ``test_mode = 1``, and both clocks run at
 10 ns. In func mode both are held at 0 by case analysis. The synchronous

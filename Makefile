@@ -91,8 +91,6 @@ $(LANES3_SYNTH)/inputs.sha1: FORCE
 $(LANES3_SYNTH)/cpr_partition.v: $(LANES3_SYNTH)/inputs.sha1
 	$(call synthesize,cpr_partition,$(@D),$(PARTITION_FILES),$(PARTITION_SDC),$(PARTITION_SETTINGS) SYNTH_PARAMETERS=LANES=3)
 
-synth-lanes3: $(LANES3_SYNTH)/cpr_partition.v
-
 # Synthesis of the top, with the partition as a hardened block
 TOP_DESIGN := designs/cpr_top.json
 TOP_FILES := $(call json_list,$(TOP_DESIGN),["files"])
@@ -119,6 +117,18 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha1
 	$(PYTHON) flow/tech/vt_mix.py --json $(@D)/vt_mix.json $@ | tee $(@D)/vt_mix.txt
 
 synth-top: $(TOP_NETLIST)
+
+# The top at three lanes has no partition timing views, since their pins are wider.
+TOP_LANES3_SYNTH := $(BUILD)/cpr_top/synth_lanes3
+TOP_LANES3_SETTINGS := SYNTH_BLACKBOXES=cpr_partition SYNTH_PARAMETERS=LANES=3
+
+$(TOP_LANES3_SYNTH)/inputs.sha1: FORCE
+	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS),$(TOP_LANES3_SETTINGS))
+
+$(TOP_LANES3_SYNTH)/cpr_top.v: $(TOP_LANES3_SYNTH)/inputs.sha1
+	$(call synthesize,cpr_top,$(@D),$(TOP_FILES),$(TOP_SDC),$(TOP_LANES3_SETTINGS))
+
+synth-lanes3: $(LANES3_SYNTH)/cpr_partition.v $(TOP_LANES3_SYNTH)/cpr_top.v
 
 synth: synth-partition synth-top check-synth
 
@@ -170,6 +180,6 @@ ci: bench check-synth $(BACKEND_CI_TARGETS) equivalence-partition early-partitio
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/cpr_partition/synth $(BUILD)/cpr_partition/synth_lanes3 \
-		$(BUILD)/cpr_partition/equivalence $(BUILD)/cpr_top/synth $(SIGNOFF_RUNS)
+		$(BUILD)/cpr_partition/equivalence $(BUILD)/cpr_top/synth $(BUILD)/cpr_top/synth_lanes3 $(SIGNOFF_RUNS)
 
 FORCE:

@@ -4,7 +4,9 @@
 // Each lane keeps an accumulator of theta + k * delta (plus the rounding half), so
 // symbol k needs only one add per word. The multipliers take the symbols straight from
 // the read-data register of the pilot-wait buffer.
-module cpr_coarse_derotator (
+module cpr_coarse_derotator #(
+  parameter int LANES = 2
+) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
   input  logic        test_mode,
@@ -15,7 +17,7 @@ module cpr_coarse_derotator (
   input  logic        wait_qam64,
   input  logic  [1:0] wait_window,
   input  logic [12:0] wait_count,
-  input  logic [63:0] wait_data,
+  input  logic [32*LANES-1:0] wait_data,
 
   input  logic        phase_valid,
   input  logic  [8:0] phase_index,
@@ -24,7 +26,7 @@ module cpr_coarse_derotator (
   input  logic [20:0] phase_slope_x,
   input  logic [20:0] phase_slope_y,
 
-  output logic [63:0] coarse_data,
+  output logic [32*LANES-1:0] coarse_data,
   output logic        coarse_valid,
   output logic        coarse_start,
   output logic        coarse_pilot,
@@ -92,19 +94,14 @@ module cpr_coarse_derotator (
   end
 
   // per polarization phase accumulators
-  logic [15:0] phase [4];
+  logic [15:0] phase [2*LANES];
 
   for (genvar p = 0; p < 2; p++) begin : g_polarization
     logic [15:0] theta;
     logic [20:0] delta;
-    logic [20:1] first_accumulator;
-    logic [20:0] second_accumulator;
     logic [15:0] theta_start;
     logic [20:0] delta_start;
     logic [20:0] first_start;
-    logic [20:0] second_start;
-    logic [20:1] first_next;
-    logic [20:0] second_next;
     logic [20:0] step;
 
     // Keep theta in whole phase units, because the anchor and every extrapolation
@@ -122,46 +119,51 @@ module cpr_coarse_derotator (
       end
     end
 
-    // Lane 0 holds even k only, so bit 0 of its sum is always zero and is not kept.
     assign first_start = {theta_start, 5'b10000};
-    assign second_start = first_start + delta_start;
-    assign step = {delta[19:0], 1'b0};
-    assign first_next = first_accumulator + delta[19:0];
-    assign second_next = second_accumulator + step;
+    assign step = 21'(LANES) * delta;
 
     always_ff @(posedge dsp_clk) begin
       if (!dsp_rst_n) begin
         theta <= 16'd0;
         delta <= 21'd0;
-        first_accumulator <= 20'd8;
-        second_accumulator <= 21'd16;
       end else if (interval_start) begin
         theta <= theta_start;
         delta <= delta_start;
-        first_accumulator <= first_start[20:1];
-        second_accumulator <= second_start;
-      end else if (wait_valid) begin
-        first_accumulator <= first_next;
-        second_accumulator <= second_next;
       end
     end
 
-    always_ff @(posedge dsp_clk) begin
-      if (interval_start) begin
-        phase[2*p] <= first_start[20:5];
-        phase[2*p+1] <= second_start[20:5];
-      end else if (wait_valid) begin
-        phase[2*p] <= first_next[20:5];
-        phase[2*p+1] <= second_next[20:5];
-      end else begin
-        phase[2*p] <= 16'd0;
-        phase[2*p+1] <= 16'd0;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_phase
+      logic [20:0] accumulator;
+      logic [20:0] lane_start;
+      logic [20:0] lane_next;
+
+      assign lane_start = first_start + 21'(lane) * delta_start;
+      assign lane_next = accumulator + step;
+
+      always_ff @(posedge dsp_clk) begin
+        if (!dsp_rst_n) begin
+          accumulator <= 21'd16;
+        end else if (interval_start) begin
+          accumulator <= lane_start;
+        end else if (wait_valid) begin
+          accumulator <= lane_next;
+        end
+      end
+
+      always_ff @(posedge dsp_clk) begin
+        if (interval_start) begin
+          phase[LANES*p+lane] <= lane_start[20:5];
+        end else if (wait_valid) begin
+          phase[LANES*p+lane] <= lane_next[20:5];
+        end else begin
+          phase[LANES*p+lane] <= 16'd0;
+        end
       end
     end
   end
 
   // table and rotation per lane
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 2*LANES; lane++) begin : g_lane
     logic [9:0] index;
     logic signed [9:0] cos_table;
     logic signed [9:0] sin_table;

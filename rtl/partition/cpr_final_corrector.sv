@@ -3,11 +3,13 @@
 // registers with its table values at cycle u + W/2 + 6. We delay those table values by
 // 16 - W/2 cycles, so they meet the symbol from the coarse memory at the same cycle
 // for every W and the output latency does not depend on W.
-module cpr_final_corrector (
+module cpr_final_corrector #(
+  parameter int LANES = 2
+) (
   input  logic               dsp_clk,
   input  logic               dsp_rst_n,
 
-  input  logic        [63:0] coarse_data,
+  input  logic [32*LANES-1:0] coarse_data,
   input  logic               coarse_valid,
   input  logic               coarse_start,
   input  logic         [1:0] coarse_window,
@@ -17,14 +19,14 @@ module cpr_final_corrector (
 
   output logic               out_valid,
   output logic               out_frame,
-  output logic        [63:0] out_data
+  output logic [32*LANES-1:0] out_data
 );
 
   // coarse memory, written from the coarse symbol register and read 21 edges later
   logic [5:0] write_address;
   logic [5:0] read_address;
-  logic [63:0] read_data;
-  logic [63:0] delayed_data;
+  logic [32*LANES-1:0] read_data;
+  logic [32*LANES-1:0] delayed_data;
 
   always_ff @(posedge dsp_clk) begin
     if (!dsp_rst_n) begin
@@ -40,11 +42,30 @@ module cpr_final_corrector (
     .clk           (dsp_clk),
     .write_enable  (1'b1),
     .write_address (write_address),
-    .write_data    (coarse_data),
+    .write_data    (coarse_data[63:0]),
     .read_enable   (1'b1),
     .read_address  (read_address),
-    .read_data     (read_data)
+    .read_data     (read_data[63:0])
   );
+
+  // second macro for a word wider than 64 bits
+  if (LANES > 2) begin : g_upper
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] upper_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    cpr_ram_64x64 u_coarse_upper_ram (
+      .clk           (dsp_clk),
+      .write_enable  (1'b1),
+      .write_address (write_address),
+      .write_data    (64'(coarse_data[32*LANES-1:64])),
+      .read_enable   (1'b1),
+      .read_address  (read_address),
+      .read_data     (upper_read_data)
+    );
+
+    assign read_data[32*LANES-1:64] = upper_read_data[32*LANES-65:0];
+  end
 
   // read-data register
   always_ff @(posedge dsp_clk) begin
@@ -113,7 +134,7 @@ module cpr_final_corrector (
   end
 
   // final rotation into the output register
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 2*LANES; lane++) begin : g_lane
     cpr_derotate u_derotate (
       .dsp_clk   (dsp_clk),
       .symbol    (delayed_data[16*lane +: 16]),

@@ -3,21 +3,23 @@
 // starts a frame when the marker is missing. The configuration is sampled at every
 // frame start and travels with the frame's words as tags. Words of a disabled frame,
 // and every word before the first marker, leave here as invalid.
-module cpr_framer (
+module cpr_framer #(
+  parameter int LANES = 2
+) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
   input  logic        test_mode,
 
   input  logic        in_valid,
   input  logic        in_frame,
-  input  logic [63:0] in_data,
+  input  logic [32*LANES-1:0] in_data,
 
   input  logic        cfg_enable,
   input  logic        cfg_qam64,
   input  logic  [1:0] cfg_window,
   input  logic  [1:0] cfg_epoch,
 
-  output logic [63:0] word_data,
+  output logic [32*LANES-1:0] word_data,
   output logic        tag_valid,
   output logic        tag_start,
   output logic        tag_enable,
@@ -139,6 +141,8 @@ module cpr_framer (
   end
 
   // pilot report, cleared in reset through its own clock gate
+  // Pilots are lane 0 of every 16th word. That spacing holds at two lanes only, and we
+  // keep it for other settings, which are counted at synthesis and never run.
   logic pilot_load;
   logic pilot_clk;
 
@@ -168,7 +172,7 @@ module cpr_framer (
     end else begin
       pilot_index <= start ? 9'd0 : count_next[12:4];
       pilot_x <= word_data[15:0];
-      pilot_y <= word_data[47:32];
+      pilot_y <= word_data[16*LANES +: 16];
       pilot_epoch <= word_epoch;
     end
   end

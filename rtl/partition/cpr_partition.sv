@@ -1,15 +1,17 @@
-// Carrier phase recovery of one subcarrier, both polarizations, four symbols per cycle
-module cpr_partition (
+// Carrier phase recovery of one subcarrier, both polarizations, LANES symbols of each per cycle
+module cpr_partition #(
+  parameter int LANES = 2
+) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
 
   input  logic        in_valid,
   input  logic        in_frame,
-  input  logic [63:0] in_data,
+  input  logic [32*LANES-1:0] in_data,
 
   output logic        out_valid,
   output logic        out_frame,
-  output logic [63:0] out_data,
+  output logic [32*LANES-1:0] out_data,
 
   output logic        pilot_valid,
   output logic  [8:0] pilot_index,
@@ -44,14 +46,16 @@ module cpr_partition (
   assign scan_out = 4'd0;
 
   // framer
-  logic [63:0] word_data;
+  logic [32*LANES-1:0] word_data;
   logic        tag_valid;
   logic        tag_start;
   logic        tag_enable;
   logic        tag_qam64;
   logic  [1:0] tag_window;
 
-  cpr_framer u_framer (
+  cpr_framer #(
+    .LANES (LANES)
+  ) u_framer (
     .dsp_clk           (dsp_clk),
     .dsp_rst_n         (dsp_rst_n),
     .test_mode         (test_mode),
@@ -77,7 +81,7 @@ module cpr_partition (
   );
 
   // pilot-wait buffer
-  logic [63:0] wait_data;
+  logic [32*LANES-1:0] wait_data;
   logic        wait_valid;
   logic        wait_start;
   logic        wait_enable;
@@ -85,7 +89,9 @@ module cpr_partition (
   logic  [1:0] wait_window;
   logic [12:0] wait_count;
 
-  cpr_pilot_wait u_pilot_wait (
+  cpr_pilot_wait #(
+    .LANES (LANES)
+  ) u_pilot_wait (
     .dsp_clk     (dsp_clk),
     .dsp_rst_n   (dsp_rst_n),
     .word_data   (word_data),
@@ -104,7 +110,7 @@ module cpr_partition (
   );
 
   // coarse derotator
-  logic [63:0] coarse_data;
+  logic [32*LANES-1:0] coarse_data;
   logic        coarse_valid;
   logic        coarse_start;
   logic        coarse_pilot;
@@ -112,7 +118,9 @@ module cpr_partition (
   logic        coarse_qam64;
   logic  [1:0] coarse_window;
 
-  cpr_coarse_derotator u_coarse_derotator (
+  cpr_coarse_derotator #(
+    .LANES (LANES)
+  ) u_coarse_derotator (
     .dsp_clk           (dsp_clk),
     .dsp_rst_n         (dsp_rst_n),
     .test_mode         (test_mode),
@@ -143,7 +151,9 @@ module cpr_partition (
   logic signed  [9:0] estimate_cos;
   logic signed  [9:0] estimate_sin;
 
-  cpr_fine_tracker u_fine_tracker (
+  cpr_fine_tracker #(
+    .LANES (LANES)
+  ) u_fine_tracker (
     .dsp_clk       (dsp_clk),
     .dsp_rst_n     (dsp_rst_n),
     .coarse_data   (coarse_data),
@@ -157,7 +167,9 @@ module cpr_partition (
   );
 
   // final corrector
-  cpr_final_corrector u_final_corrector (
+  cpr_final_corrector #(
+    .LANES (LANES)
+  ) u_final_corrector (
     .dsp_clk       (dsp_clk),
     .dsp_rst_n     (dsp_rst_n),
     .coarse_data   (coarse_data),

@@ -4,18 +4,20 @@
 // two cycles ahead of the data because the coarse phase is computed from them. The
 // symbol count is rebuilt from the delayed valid and start tags, which saves carrying
 // 13 bits through 60 stages.
-module cpr_pilot_wait (
+module cpr_pilot_wait #(
+  parameter int LANES = 2
+) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
 
-  input  logic [63:0] word_data,
+  input  logic [32*LANES-1:0] word_data,
   input  logic        tag_valid,
   input  logic        tag_start,
   input  logic        tag_enable,
   input  logic        tag_qam64,
   input  logic  [1:0] tag_window,
 
-  output logic [63:0] wait_data,
+  output logic [32*LANES-1:0] wait_data,
   output logic        wait_valid,
   output logic        wait_start,
   output logic        wait_enable,
@@ -31,7 +33,7 @@ module cpr_pilot_wait (
   // memory pointers
   logic [5:0] write_address;
   logic [5:0] read_address;
-  logic [63:0] read_data;
+  logic [32*LANES-1:0] read_data;
 
   always_ff @(posedge dsp_clk) begin
     if (!dsp_rst_n) begin
@@ -47,11 +49,30 @@ module cpr_pilot_wait (
     .clk           (dsp_clk),
     .write_enable  (1'b1),
     .write_address (write_address),
-    .write_data    (word_data),
+    .write_data    (word_data[63:0]),
     .read_enable   (1'b1),
     .read_address  (read_address),
-    .read_data     (read_data)
+    .read_data     (read_data[63:0])
   );
+
+  // second macro for a word wider than 64 bits
+  if (LANES > 2) begin : g_upper
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [63:0] upper_read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    cpr_ram_64x64 u_pilot_wait_upper_ram (
+      .clk           (dsp_clk),
+      .write_enable  (1'b1),
+      .write_address (write_address),
+      .write_data    (64'(word_data[32*LANES-1:64])),
+      .read_enable   (1'b1),
+      .read_address  (read_address),
+      .read_data     (upper_read_data)
+    );
+
+    assign read_data[32*LANES-1:64] = upper_read_data[32*LANES-65:0];
+  end
 
   // read-data register
   always_ff @(posedge dsp_clk) begin

@@ -5,7 +5,9 @@
 // reported by its partition at edge 2, registered here at 3 and starts an estimator event at 4. The
 // estimator's schedule puts the message into the broadcast registers at edge 39, and the partitions'
 // phase registers take it at edge 40.
-module cpr_top (
+module cpr_top #(
+    parameter int LANES = 2
+) (
     input  logic        dsp_clk,
     input  logic        dsp_rst_n,
     input  logic        fabric_clk,
@@ -13,35 +15,35 @@ module cpr_top (
 
     input  logic        eq_sc0_valid,
     input  logic        eq_sc0_frame,
-    input  logic [63:0] eq_sc0_data,
+    input  logic [32*LANES-1:0] eq_sc0_data,
 
     input  logic        eq_sc1_valid,
     input  logic        eq_sc1_frame,
-    input  logic [63:0] eq_sc1_data,
+    input  logic [32*LANES-1:0] eq_sc1_data,
 
     input  logic        eq_sc2_valid,
     input  logic        eq_sc2_frame,
-    input  logic [63:0] eq_sc2_data,
+    input  logic [32*LANES-1:0] eq_sc2_data,
 
     input  logic        eq_sc3_valid,
     input  logic        eq_sc3_frame,
-    input  logic [63:0] eq_sc3_data,
+    input  logic [32*LANES-1:0] eq_sc3_data,
 
     output logic        dm_sc0_valid,
     output logic        dm_sc0_frame,
-    output logic [63:0] dm_sc0_data,
+    output logic [32*LANES-1:0] dm_sc0_data,
 
     output logic        dm_sc1_valid,
     output logic        dm_sc1_frame,
-    output logic [63:0] dm_sc1_data,
+    output logic [32*LANES-1:0] dm_sc1_data,
 
     output logic        dm_sc2_valid,
     output logic        dm_sc2_frame,
-    output logic [63:0] dm_sc2_data,
+    output logic [32*LANES-1:0] dm_sc2_data,
 
     output logic        dm_sc3_valid,
     output logic        dm_sc3_frame,
-    output logic [63:0] dm_sc3_data,
+    output logic [32*LANES-1:0] dm_sc3_data,
 
     input  logic        ahb_hsel,
     input  logic        ahb_hwrite,
@@ -64,8 +66,6 @@ module cpr_top (
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [19:0] scan_out
 );
-
-    localparam int LANES = 2;
 
     assign scan_out[3:0] = 4'b0000;
 
@@ -145,10 +145,10 @@ module cpr_top (
     // Streams
     logic [3:0]       in_valid;
     logic [3:0]       in_frame;
-    logic [3:0][63:0] in_data;
+    logic [3:0][32*LANES-1:0] in_data;
     logic [3:0]       out_valid;
     logic [3:0]       out_frame;
-    logic [3:0][63:0] out_data;
+    logic [3:0][32*LANES-1:0] out_data;
 
     cpr_stream_input #(
         .LANES (LANES)
@@ -274,7 +274,9 @@ module cpr_top (
     assign scan_out[15:12] = partition_scan_out[2];
     assign scan_out[19:16] = partition_scan_out[3];
 
-    cpr_partition u_partition0 (
+    cpr_partition #(
+        .LANES (LANES)
+    ) u_partition0 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[0]),
         .in_valid          (in_valid[0]),
@@ -306,7 +308,9 @@ module cpr_top (
         .scan_out          (partition_scan_out[0])
     );
 
-    cpr_partition u_partition1 (
+    cpr_partition #(
+        .LANES (LANES)
+    ) u_partition1 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[1]),
         .in_valid          (in_valid[1]),
@@ -338,7 +342,9 @@ module cpr_top (
         .scan_out          (partition_scan_out[1])
     );
 
-    cpr_partition u_partition2 (
+    cpr_partition #(
+        .LANES (LANES)
+    ) u_partition2 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[2]),
         .in_valid          (in_valid[2]),
@@ -370,7 +376,9 @@ module cpr_top (
         .scan_out          (partition_scan_out[2])
     );
 
-    cpr_partition u_partition3 (
+    cpr_partition #(
+        .LANES (LANES)
+    ) u_partition3 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[3]),
         .in_valid          (in_valid[3]),

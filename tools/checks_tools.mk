@@ -1,0 +1,14 @@
+# Simulator and timer commands of the own checks in flow/checks.mk
+
+FOUR_STATE_SEED ?= 1
+CHECK_TIMER_TOOL ?= laypnr
+
+# $(call four_state_run,FILE LIST,MORE ARGUMENTS): the four-state bench in poppy, which starts
+# every register at X and exits 1 on $error
+four_state_run = poppy sim -f $(1) --top four_state_tb --seed $(FOUR_STATE_SEED) $(2)
+
+# The kit's cell models carry specify blocks, which the netlist run leaves out.
+FOUR_STATE_NETLIST_OPTIONS = -nospecify
+
+# Flat timing, one mode and corner a session, one thread each
+FLAT_TIMER = $(CHECK_TIMER_TOOL) -no_init -no_splash -threads 1 -exit

@@ -1,0 +1,184 @@
+# Own checks of what the sign-off command does not measure, and the full sign-off run
+
+include tools/checks_tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS := $(BUILD)/checks
+NEGATIVE := $(CHECKS)/negative
+SIGNOFF_FULL := $(BUILD)/signoff_full
+SIGNOFF_CORES ?= 4
+CHECK_THREADS ?= 4
+
+# Layouts under check: each level's final folder, or another stage's folder by name, such as
+# CHECK_STAGE_cpr_top=place_detail. A stage that writes no netlist gets one from its database.
+CHECK_STAGE_cpr_partition ?= final
+CHECK_STAGE_cpr_top ?= final
+check_file = $(BUILD)/$(1)/$(CHECK_STAGE_$(1))/$(1).$(2)
+check_netlist = $(if $(filter final,$(CHECK_STAGE_$(1))),$(call check_file,$(1),v),$(CHECKS)/$(1)/$(CHECK_STAGE_$(1)).v)
+write_check_netlist = $(if $(filter final,$(CHECK_STAGE_$(1))),,@mkdir -p $(CHECKS)/$(1) && $(call database_netlist,$(call check_file,$(1),odb),$(call check_netlist,$(1))))
+
+# $(call run_check,NAME,COMMAND,LOG): passes only on exit 0 with a PASS line from the check
+define run_check
+@mkdir -p $(dir $(3))
+@$(2) > $(3) 2>&1; status=$$?; \
+summary=$$(grep -E '(^|[: ])$(1)[ :]' $(3) | tail -n 1); \
+echo "$${summary:-$(1): FAIL: no result, log in $(3)}"; \
+[ $$status -eq 0 ] && echo "$$summary" | grep -q ': PASS'
+endef
+
+# $(call expect_failure,NAME,COMMAND,LOG): the check must run and give FAIL on a bad input
+define expect_failure
+@$(2) > $(3) 2>&1; status=$$?; \
+summary=$$(grep -E '(^|[: ])$(1)[ :]' $(3) | tail -n 1); \
+if [ $$status -eq 0 ] || ! echo "$$summary" | grep -q ': FAIL'; then \
+	echo "$(1) did not reject the bad input: exit $$status, log in $(3)"; exit 1; fi; \
+echo "rejected as it must: $$summary"
+endef
+
+.PHONY: signoff checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
+	check-utilization check-channels check-instance-count check-output-latency
+
+checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
+	check-instance-count check-output-latency
+
+# Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
+# checks. Every part runs even when one before it fails, and its exit status is kept beside the
+# runs. The recursive make stands on a line of its own, because make -n runs such a line.
+SIGNOFF_LAYOUT_TARGETS ?= partition-gds top-gds
+
+signoff: $(SIGNOFF_LAYOUT_TARGETS)
+	@mkdir -p $(SIGNOFF_FULL)
+	$(SIGNOFF) run signoff/cpr_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)/cpr_partition; \
+	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status
+	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)/cpr_top; \
+	    echo $$? > $(SIGNOFF_FULL)/cpr_top.status
+	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_FULL)/checks.status
+	@grep -H . $(SIGNOFF_FULL)/*.status
+	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
+
+# Flat timing of the top with the partition copies inside, from the sign-off runs' netlists and
+# parasitics. FLAT_PARASITICS=none times netlists from before routing with ideal clocks.
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+FLAT_PARASITICS ?= spef
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_FULL)/cpr_partition/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_FULL)/cpr_top/layout/final.v
+FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_FULL)/cpr_partition/parasitics
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_FULL)/cpr_top/parasitics
+flat_timing = FLAT_MODE=$(firstword $(subst -, ,$(1))) FLAT_CORNER=$(lastword $(subst -, ,$(1))) \
+	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_SDC=$(TOP_SDC) \
+	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(lastword $(subst -, ,$(1))).spef \
+	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(lastword $(subst -, ,$(1))).spef $(2) \
+	$(FLAT_TIMER) flow/checks/flat_timing.tcl
+
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
+
+check-flat-timing-%:
+	$(call run_check,flat_timing,$(call flat_timing,$*,FLAT_REPORT=$(CHECKS)/flat_timing/$*.rpt),$(CHECKS)/flat_timing/$*.log)
+
+# Scan shift through every chain of each level's own, in Verilator with the kit's cell models
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v
+KIT_SEQUENTIAL := $(filter %SEQ_RVT_TT_220101.v,$(KIT_CELLS))
+SHIFT_CELLS := rtl/models/ICGx1_ASAP7_75t_R.v $(CHECKS)/models/clock_gates.v $(CHECKS)/models/scan_flops.v \
+	$(filter-out $(KIT_SEQUENTIAL),$(KIT_CELLS)) $(CHECKS)/models/shift_lvt.v
+MEMORY_MODELS := $(wildcard rtl/models/fake*.v)
+
+$(CHECKS)/models/shift_lvt.v $(CHECKS)/models/scan_flops.v $(CHECKS)/models/clock_gates.v &: flow/checks/cell_models.py
+	$(PYTHON) flow/checks/cell_models.py rtl/models/ICGx1_ASAP7_75t_R.v $(filter-out $(KIT_SEQUENTIAL),$(KIT_CELLS)) \
+	    --scan-flops $(CHECKS)/models/scan_flops.v --clock-gates $(CHECKS)/models/clock_gates.v \
+	    --kit-sequential $(KIT_SEQUENTIAL) --out $(CHECKS)/models/shift_lvt.v
+
+$(CHECKS)/models/kit_lvt.v: flow/checks/cell_models.py
+	$(PYTHON) flow/checks/cell_models.py $(KIT_CELLS) --out $@
+
+# The partitions stand as stubs in the top's run, since their chains are shifted at their own level.
+scan_shift = $(PYTHON) flow/checks/scan_shift.py $(1) --top $(2) --chains 0-3 $(foreach clock,$(3),--clock $(clock)) \
+	$(5) --cells $(SHIFT_CELLS) --models $(MEMORY_MODELS) --threads $(CHECK_THREADS) --work $(4)
+
+check-scan-shift: check-scan-shift-cpr_partition check-scan-shift-cpr_top
+
+check-scan-shift-cpr_partition: $(CHECKS)/models/shift_lvt.v
+	$(call write_check_netlist,cpr_partition)
+	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_partition),cpr_partition,dsp_clk,$(CHECKS)/cpr_partition/scan_shift),$(CHECKS)/cpr_partition/scan_shift.txt)
+
+check-scan-shift-cpr_top: $(CHECKS)/models/shift_lvt.v
+	$(call write_check_netlist,cpr_top)
+	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,dsp_clk fabric_clk,$(CHECKS)/cpr_top/scan_shift,--block $(PARTITION_NETLIST)),$(CHECKS)/cpr_top/scan_shift.txt)
+
+# Four-state run of the top from an unknown start, on the RTL and on the synthesized netlists
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+$(CHECKS)/four_state/rtl.f: $(TOP_DESIGN) flow/checks.mk
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) flow/checks/four_state_tb.sv > $@
+
+$(CHECKS)/four_state/netlist.f: flow/checks.mk $(CHECKS)/models/kit_lvt.v
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_NETLIST) $(PARTITION_NETLIST) $(KIT_CELLS) $(CHECKS)/models/kit_lvt.v $(MEMORY_MODELS) \
+	    flow/checks/four_state_tb.sv > $@
+
+check-four-state-rtl: $(CHECKS)/four_state/rtl.f
+	$(call run_check,four_state,$(call four_state_run,$<),$(CHECKS)/four_state/rtl.log)
+
+check-four-state-netlist: $(CHECKS)/four_state/netlist.f
+	$(call run_check,four_state,$(call four_state_run,$<,$(FOUR_STATE_NETLIST_OPTIONS)),$(CHECKS)/four_state/netlist.log)
+
+# Vt mix on each level's DEF, and no SLVT master in its DEF or GDS
+check-vt: $(foreach level,cpr_partition cpr_top,check-vt-mix-$(level) check-slvt-def-$(level) check-slvt-gds-$(level))
+
+check-vt-mix-%:
+	$(call run_check,vt_mix,$(PYTHON) flow/tech/vt_mix.py $(call check_file,$*,def),$(CHECKS)/$*/vt_mix.txt)
+
+check-slvt-def-%:
+	$(call run_check,check_no_slvt,$(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_$*.txt $(call check_file,$*,def),$(CHECKS)/$*/slvt_def.txt)
+
+check-slvt-gds-%:
+	$(call run_check,check_no_slvt,$(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_$*.txt $(call check_file,$*,gds),$(CHECKS)/$*/slvt_gds.txt)
+
+# Floorplan figures of the routed layouts
+PARTITION_LEF ?= $(BUILD)/cpr_partition/abstract/cpr_partition.lef
+
+check-utilization:
+	$(call run_check,partition_utilization,$(PYTHON) flow/checks/partition_utilization.py --tech $(TECH)/tech.tcl \
+	    --settings flow/cpr_partition_settings.tcl --def $(call check_file,cpr_partition,def),$(CHECKS)/cpr_partition/utilization.txt)
+
+check-channels:
+	$(call run_check,channels,$(PYTHON) flow/checks/channels.py --def $(call check_file,cpr_top,def) \
+	    --block-lef $(PARTITION_LEF),$(CHECKS)/cpr_top/channels.txt)
+
+check-instance-count:
+	$(call run_check,instance_count,$(PYTHON) flow/checks/instance_count.py --partition $(call check_file,cpr_partition,def) \
+	    --top $(call check_file,cpr_top,def),$(CHECKS)/instance_count.txt)
+
+# Output latency of the four subcarriers, as the testbench printed it in the sign-off run
+LATENCY_LOGS ?= $(wildcard $(SIGNOFF_FULL)/cpr_top/bench/run.*.log)
+
+check-output-latency:
+	$(call run_check,output_latency,$(PYTHON) flow/checks/output_latency.py $(LATENCY_LOGS),$(CHECKS)/output_latency.txt)
+
+# Each check on a bad input, where it must fail
+checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f
+	@mkdir -p $(NEGATIVE)
+	@printf '%s\n' 'set_clock_uncertainty -setup 1250 [get_clocks dsp_clk]' > $(NEGATIVE)/late_clock.sdc
+	$(call expect_failure,flat_timing,$(call flat_timing,func-SS,FLAT_EXTRA_SDC=$(NEGATIVE)/late_clock.sdc),$(NEGATIVE)/flat_timing.log)
+	$(call write_check_netlist,cpr_partition)
+	$(PYTHON) flow/checks/spoil.py scan-enable $(call check_netlist,cpr_partition) $(NEGATIVE)/scan_enable.v
+	$(call expect_failure,scan_shift,$(call scan_shift,$(NEGATIVE)/scan_enable.v,cpr_partition,dsp_clk,$(NEGATIVE)/scan_shift),$(NEGATIVE)/scan_shift.txt)
+	$(call expect_failure,four_state,$(call four_state_run,$(CHECKS)/four_state/rtl.f,+reset_cycles=0),$(NEGATIVE)/four_state.log)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_L /' $(call check_file,cpr_partition,def) > $(NEGATIVE)/all_lvt.def
+	$(call expect_failure,vt_mix,$(PYTHON) flow/tech/vt_mix.py $(NEGATIVE)/all_lvt.def,$(NEGATIVE)/vt_mix.txt)
+	$(PYTHON) flow/checks/spoil.py slvt $(call check_file,cpr_partition,def) $(NEGATIVE)/one_slvt.def
+	$(call expect_failure,check_no_slvt,$(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_cpr_partition.txt \
+	    $(NEGATIVE)/one_slvt.def,$(NEGATIVE)/slvt.txt)
+	$(PYTHON) flow/checks/spoil.py thin $(call check_file,cpr_partition,def) $(NEGATIVE)/thin.def
+	$(call expect_failure,partition_utilization,$(PYTHON) flow/checks/partition_utilization.py --tech $(TECH)/tech.tcl \
+	    --settings flow/cpr_partition_settings.tcl --def $(NEGATIVE)/thin.def,$(NEGATIVE)/utilization.txt)
+	$(PYTHON) flow/checks/spoil.py move $(call check_file,cpr_top,def) $(NEGATIVE)/wide_channel.def --instance u_partition3 --dx 10
+	$(call expect_failure,channels,$(PYTHON) flow/checks/channels.py --def $(NEGATIVE)/wide_channel.def \
+	    --block-lef $(PARTITION_LEF),$(NEGATIVE)/channels.txt)
+	$(PYTHON) flow/checks/spoil.py unplace $(call check_file,cpr_top,def) $(NEGATIVE)/unplaced.def
+	$(call expect_failure,instance_count,$(PYTHON) flow/checks/instance_count.py --partition $(call check_file,cpr_partition,def) \
+	    --top $(NEGATIVE)/unplaced.def,$(NEGATIVE)/instance_count.txt)
+	cat $(LATENCY_LOGS) | sed 's/^sc2 first marker latency \([0-9]*\)/sc2 first marker latency 1\1/' > $(NEGATIVE)/latency.log
+	$(call expect_failure,output_latency,$(PYTHON) flow/checks/output_latency.py $(NEGATIVE)/latency.log,$(NEGATIVE)/output_latency.txt)

@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+"""Bad copies of a netlist or DEF, which the own checks must reject."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import strip_comments  # noqa: E402
+
+
+def scan_enable(text):
+    """The first scan flop loses its scan enable, so it captures functional data while shifting."""
+    match = re.search(r"SDFHx\d_ASAP7_75t_\w+\s+[^;]*?\.SE\(([^()]*)\)", text, re.S)
+    if not match:
+        raise ValueError("no scan flop")
+    return text[:match.start(1)] + "1'b0" + text[match.end(1):]
+
+
+def components(text, edit):
+    """Applies EDIT to each component statement of a DEF; one that gives None is dropped."""
+    start = re.search(r"^COMPONENTS\s+\d+\s*;", text, re.M).end()
+    end = text.index("END COMPONENTS", start)
+    statements = text[start:end].split(";")
+    edited = [edit(index, statement) for index, statement in enumerate(statements[:-1])]
+    kept = [statement + ";" for statement in edited if statement is not None]
+    return text[:start] + "".join(kept) + statements[-1] + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("how", choices=["scan-enable", "thin", "move", "unplace", "slvt"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--instance", help="component to move")
+    parser.add_argument("--dx", type=float, default=10.0, help="move east by this, um")
+    args = parser.parse_args()
+
+    text = Path(args.source).read_text()
+    if args.how == "scan-enable":
+        text = scan_enable(strip_comments(text))
+    elif args.how == "thin":
+        # Every second standard cell goes, which halves the utilization.
+        def thin(index, statement):
+            return None if index % 2 and "_ASAP7_75t_" in statement and "TAPCELL" not in statement else statement
+        text = components(text, thin)
+    elif args.how == "move":
+        units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+
+        def move(index, statement):
+            words = statement.split()
+            if len(words) < 2 or words[1] != args.instance:
+                return statement
+            return re.sub(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          lambda point: f"( {int(point.group(1)) + round(args.dx * units)} {point.group(2)} )", statement, count=1)
+        text = components(text, move)
+    elif args.how == "slvt":
+        # The first logic cell becomes its SLVT twin.
+        done = []
+
+        def slvt(index, statement):
+            match = re.search(r"\s(\w+_ASAP7_75t_)(R|L)\s", statement)
+            if done or not match or match.group(1).startswith(("TAPCELL", "FILLER", "DECAP")):
+                return statement
+            done.append(index)
+            return statement[:match.start(2)] + "SL" + statement[match.end(2):]
+        text = components(text, slvt)
+    else:
+        # The first standard cell loses its placement.
+        done = []
+
+        def unplace(index, statement):
+            if done or "_ASAP7_75t_" not in statement or "TAPCELL" in statement:
+                return statement
+            done.append(index)
+            return re.sub(r"\+\s+(PLACED|FIXED)\s+\([^)]*\)\s+\w+", "+ UNPLACED", statement)
+        text = components(text, unplace)
+    Path(args.target).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.target).write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

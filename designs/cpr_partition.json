@@ -68,7 +68,8 @@
       "+test=reset_fabric",
       "+test=reset_min",
       "+test=ahb_pilot",
-      "+test=ahb_protocol"
+      "+test=ahb_protocol",
+      "+test=frame_restart"
     ],
     "timescale": "1ns/1ps"
   },

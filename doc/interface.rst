@@ -165,7 +165,7 @@ the logic behind it is in reset (specification, section Resets).
      - 1
      - fabric
      - low for wait states of dsp-side accesses and the first ERROR cycle
-     - 0 (fabric reset), see section Reset behaviour
+     - 0 (fabric reset), see the section on resets below
    * - ``ahb_hresp``
      - out
      - 1
@@ -177,7 +177,7 @@ the logic behind it is in reset (specification, section Resets).
      - 32
      - fabric
      - read data, valid in the last cycle of a read's data phase
-     - holds its last value (fabric reset)
+     - not defined (fabric reset)
    * - ``scan_en``
      - in
      - 1
@@ -217,7 +217,8 @@ the master starts in the first cycle after ``fabric_rst_n`` rises is held in
 its address phase until the synchronized reset has ended, and is then carried
 out. This departs from the usual AHB convention of HREADYOUT high in reset,
 because the release is synchronized and a transfer in those cycles would
-otherwise be lost. ``ahb_hrdata`` keeps its last value during the reset.
+otherwise be lost. ``ahb_hrdata`` is not defined during the reset, because
+no read data phase can end while ``ahb_hreadyout`` is low.
 
 After a dsp reset the partitions have no lock and the reset configuration
 (all disabled), so the ``dm_`` valids stay 0 until the fabric's resend of the

@@ -385,6 +385,64 @@ def case_ahb_pilot():
     return case
 
 
+def case_frame_restart():
+    config = config_word()
+    case = new_case("frame_restart", 11, 10600, config, "Early markers 4096 down to 128 words "
+                    "apart, each read back in STATUS, while sc0 and sc2 and then sc1 and sc3 are "
+                    "disabled for a frame and enabled again. Then a misaligned marker that drops the "
+                    "pilot event carrying a new W_o, and markers 16, 32 and 64 words after the first "
+                    "marker that follows a dsp reset.",
+                    snr_db=24, linewidth_symbol=2e-5, frequency_offset=5e-5)
+    traffic = case.traffic
+    traffic.run(8, case.cycles - DRAIN)
+    control = case.control
+
+    # Each restart comes a power of two of words after the one before, so bits 7 to 12 of
+    # the frame count are each seen alone by the early-marker check. Valid is continuous here.
+    markers = [8]
+    for distance in (4096, 2048, 1024, 512, 256, 128):
+        markers.append(markers[-1] + distance)
+    for cycle in markers:
+        traffic.start_frame(cycle)
+    for cycle in markers[1:]:
+        control.read(cycle + 12, ADDR_STATUS)
+
+    # sc0 and sc2 off for the second frame, sc1 and sc3 for the third; W code 3 reads as 32
+    off_even = config_word(mask=0b1010) | (3 << 12)
+    off_odd = config_word(mask=0b0101)
+    control.write(2000, ADDR_CONFIG, off_even)
+    control.write(2020, ADDR_COMMIT, 1)
+    control.write(markers[1] + 900, ADDR_CONFIG, off_odd)
+    control.write(markers[1] + 920, ADDR_COMMIT, 1)
+    control.write(markers[2] + 300, ADDR_CONFIG, config)
+    control.write(markers[2] + 320, ADDR_COMMIT, 1)
+    control.read(markers[3] + 100, ADDR_EPOCH)
+
+    # A restart 5 words after a pilot drops the new frame's pilot 0, at which the top
+    # would apply the committed W_o.
+    shorter = config_word(wo=8)
+    control.write(markers[-1] + 230, ADDR_CONFIG, shorter)
+    control.write(markers[-1] + 250, ADDR_COMMIT, 1)
+    misaligned = markers[-1] + 16 * 30 + 5
+    traffic.start_frame(misaligned)
+    control.read(misaligned + 12, ADDR_STATUS)
+
+    # The first marker after a dsp reset only locks the framer, so the next one checks bits
+    # 4 to 6 alone. STATUS is read once phase valid has settled after the new lock.
+    cycle = misaligned + 300
+    for distance in (16, 32, 64):
+        reset_edge(control, cycle, 16)
+        lock = cycle + 16 + 260
+        traffic.start_frame(lock)
+        traffic.start_frame(lock + distance)
+        control.read(lock + distance + 60, ADDR_STATUS)
+        cycle = lock + distance + 210
+
+    case.notes["markers"] = markers + [misaligned]
+    control.end(case.cycles - 1)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "qam16_noise": case_qam16_noise,
@@ -396,6 +454,7 @@ CASES = {
     "reset_fabric": case_reset_fabric,
     "reset_min": case_reset_min,
     "ahb_pilot": case_ahb_pilot,
+    "frame_restart": case_frame_restart,
 }
 
 

@@ -45,3 +45,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "cpr_cos_sin_table"
+text = ["default: quarter_cosine = 9'd0;"]
+reason = "the table is only addressed with 0 to 256 (the offset and 256 minus the offset), and the default covers 257 to 511"
+
+[[coverage.exclude]]
+module = "cpr_slicer"
+text = ["default: scale_magnitude = 18'd0;"]
+reason = "16QAM levels fold to magnitude codes 0 and 1 only, so the default covers 16QAM codes 2 and 3, which the level clamp never gives"

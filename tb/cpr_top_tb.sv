@@ -53,6 +53,8 @@ module cpr_top_tb;
   // Clocks and resets
 
   real period_ns = 1.25;
+  real dsp_period_ns = 1.25;
+  real fabric_period_ns = 2.5;
   logic dsp_clk = 1'b0;
   logic fabric_clk = 1'b0;
   logic dsp_rst_n = 1'b0;
@@ -62,17 +64,18 @@ module cpr_top_tb;
   int dsp_reset_count = 0;
 
   // Fabric edges sit 0.24 of a dsp period after dsp edges, so no edge of one
-  // clock meets an edge of the other at any period.
+  // clock meets an edge of the other at any period. A stretched dsp period
+  // must keep its half period a multiple of 0.1 dsp periods for the same reason.
   initial begin : clocks
-    real half;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
-    half = period_ns / 2.0;
+    dsp_period_ns = period_ns;
+    fabric_period_ns = 2.0 * period_ns;
     fork
-      forever #(half) dsp_clk = ~dsp_clk;
+      forever #(dsp_period_ns / 2.0) dsp_clk = ~dsp_clk;
       begin
         #(0.24 * period_ns);
-        forever #(period_ns) fabric_clk = ~fabric_clk;
+        forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
       end
     join
   end
@@ -106,6 +109,11 @@ module cpr_top_tb;
     if (!fabric_rst_n && fabric_reset_left == 0)
       fabric_rst_n = 1'b1;
 
+  // fabric_rst_n at the last three fabric_clk edges, newest in bit 0. The
+  // reset takes effect and ends at the third edge after the port moves, so
+  // the AHB outputs sampled at an edge are in reset when bit 2 is 0.
+  logic [2:0] fabric_rst_seen = 3'b000;
+
   // Design
 
   logic [3:0] eq_valid = '0;
@@ -126,7 +134,7 @@ module cpr_top_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic hready_hold = 1'b0;
-  logic [3:0] scan_out;
+  logic [19:0] scan_out;
 
   // HREADY is this slave's own HREADYOUT, except while the bench stands in
   // for another slave that inserts wait states.
@@ -173,7 +181,7 @@ module cpr_top_tb;
     .ahb_hrdata     (ahb_hrdata),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (4'b0000),
+    .scan_in        (20'd0),
     .scan_out       (scan_out)
   );
 
@@ -202,7 +210,7 @@ module cpr_top_tb;
 
   cpr_ahb_monitor ahb_monitor (
     .clk         (fabric_clk),
-    .enable      (checks_on && fabric_rst_n),
+    .enable      (checks_on && fabric_rst_n && &fabric_rst_seen),
     .hsel        (ahb_hsel),
     .htrans      (ahb_htrans),
     .hready      (ahb_hready),
@@ -227,6 +235,7 @@ module cpr_top_tb;
   logic [31:0] transfer_rdata [MAX_TRANSFERS];
   int          transfer_resp  [MAX_TRANSFERS];
   int          transfer_waits [MAX_TRANSFERS];
+  int          transfer_address_waits [MAX_TRANSFERS];
   int          transfer_count = 0;
   bit          transfer_cancel_on_error = 1'b0;
 
@@ -259,6 +268,7 @@ module cpr_top_tb;
     transfer_rdata[transfer_count] = '0;
     transfer_resp[transfer_count] = RESP_TIMEOUT;
     transfer_waits[transfer_count] = 0;
+    transfer_address_waits[transfer_count] = 0;
     transfer_count++;
   endfunction
 
@@ -291,10 +301,14 @@ module cpr_top_tb;
     end
   endfunction
 
-  // Wait states of a dsp-side access are bounded unless a dsp reset came in between.
+  // Wait states of a dsp-side access are bounded unless a dsp reset came in
+  // between. The bound is for the nominal clocks and grows with a stretched
+  // dsp period.
   function automatic void check_waits(input int index, input bit no_reset);
     int limit;
     limit = (transfer_write[index] && transfer_addr[index] == ADDR_COMMIT) ? COMMIT_WAITS : DSP_SIDE_WAITS;
+    if (dsp_period_ns > period_ns)
+      limit = int'($ceil(limit * dsp_period_ns / period_ns));
     if (transfer_sel[index] && no_reset && transfer_waits[index] > limit + 1)
       fail($sformatf("%s %03h took %0d wait states, more than %0d", transfer_write[index] ? "write" : "read",
                      transfer_addr[index], transfer_waits[index], limit));
@@ -351,9 +365,13 @@ module cpr_top_tb;
         other_wait--;
         if (data_index >= 0)
           transfer_waits[data_index]++;
+        if (address_index < transfer_count)
+          transfer_address_waits[address_index]++;
       end else begin
         if (data_index >= 0)
           transfer_waits[data_index]++;
+        if (address_index < transfer_count)
+          transfer_address_waits[address_index]++;
 
         // In the first ERROR cycle the master may drop the rest of its list.
         if (error && transfer_cancel_on_error && address_index < transfer_count) begin
@@ -429,14 +447,15 @@ module cpr_top_tb;
       fail($sformatf("%s: read %03h gave %08h, expected %08h (mask %08h)", what, addr, data, value, mask));
   endtask
 
-  task automatic check_quiet_write(input logic [11:0] addr, input logic [31:0] data, input string what);
+  task automatic check_timed_write(input logic [11:0] addr, input logic [31:0] data, input int expected_waits,
+                                  input string what);
     int resp;
     int waits;
     logic [31:0] unused;
     ahb_single(1'b1, addr, 3'd2, data, resp, unused, waits);
-    if (resp != RESP_OKAY || waits != 0)
-      fail($sformatf("%s: write %03h answered %s after %0d wait states, expected OKAY with none", what, addr,
-                     resp_name(resp), waits));
+    if (resp != RESP_OKAY || waits != expected_waits)
+      fail($sformatf("%s: write %03h answered %s after %0d wait states, expected OKAY after %0d", what, addr,
+                     resp_name(resp), waits, expected_waits));
   endtask
 
   // fabric-side errors come as the bare two-cycle response
@@ -478,7 +497,6 @@ module cpr_top_tb;
   logic [3:0] history_frame [HISTORY] = '{default: '0};
   longint edge_count = 0;
   int dsp_low_edges = 0;
-  int fabric_low_edges = 0;
   int first_marker_latency [4] = '{default: -1};
   bit dsp_reset_rule_failed = 1'b0;
   bit fabric_reset_rule_failed = 1'b0;
@@ -560,18 +578,20 @@ module cpr_top_tb;
     end
   end
 
+  // While the fabric logic is in reset HREADYOUT and HRESP are 0. HRDATA is
+  // not defined there, since no read data phase can end, but it must be known.
   always @(posedge fabric_clk) begin : fabric_reset_outputs
-    if (checks_on && fabric_low_edges >= 3 && {ahb_hreadyout, ahb_hresp, ahb_hrdata} !== {1'b1, 1'b0, 32'h0}) begin
+    if (fabric_rst_seen[2]) begin
+      fabric_reset_rule_failed = 1'b0;
+    end else if (checks_on && ({ahb_hreadyout, ahb_hresp} !== 2'b00 || $isunknown(ahb_hrdata))) begin
       if (!fabric_reset_rule_failed)
-        fail($sformatf("HREADYOUT %b, HRESP %b, HRDATA %08h, %0d edges into a fabric reset",
-                       ahb_hreadyout, ahb_hresp, ahb_hrdata, fabric_low_edges));
+        fail($sformatf("HREADYOUT %b, HRESP %b, HRDATA %08h in a fabric reset",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
       else
         error_count++;
       fabric_reset_rule_failed = 1'b1;
-    end else begin
-      fabric_reset_rule_failed = 1'b0;
     end
-    fabric_low_edges = fabric_rst_n ? 0 : fabric_low_edges + 1;
+    fabric_rst_seen <= {fabric_rst_seen[1:0], fabric_rst_n};
   end
 
   // Watchdog
@@ -967,6 +987,60 @@ module cpr_top_tb;
     stream_check_on = 1'b0;
   endtask
 
+  // Fabric reset alone in each cycle of a commit, after one and after two
+  // commits. The datapath keeps its configuration throughout, and a transfer
+  // issued before the third fabric_clk edge after the release waits in its
+  // address phase until that edge and is then carried out.
+  task automatic fabric_resets_in_commits(input int stream_settle);
+    int resp;
+    check_write(ADDR_CONFIG, CONFIG_ALL_ON, "before fabric resets");
+    check_write(ADDR_COMMIT, 32'h1, "before fabric resets");
+    stream_window(4'hF, stream_settle, 32);
+    stream_check_on = 1'b1;
+    for (int offset = 0; offset < 16; offset++) begin
+      int delay;
+      int held;
+      string first_access;
+      delay = offset % 4;
+      held = delay < 3 ? 3 - delay : 0;
+      check_write(ADDR_CONFIG, CONFIG_ALL_ON, "commit under fabric reset");
+      if (offset >= 8)
+        check_write(ADDR_COMMIT, 32'h1, "commit before a fabric reset");
+      @(negedge fabric_clk);
+      issue_now = 1'b1;
+      fork
+        ahb_write(ADDR_COMMIT, 32'h1, resp);
+        begin
+          repeat (offset % 8) @(negedge fabric_clk);
+          start_fabric_reset(FABRIC_RESET_MIN);
+        end
+      join
+      wait (fabric_rst_n);
+
+      repeat (delay) @(negedge fabric_clk);
+      issue_now = 1'b1;
+      transfer_clear();
+      if (offset % 8 < 4) begin
+        first_access = "ID read";
+        transfer_read(ADDR_ID);
+      end else begin
+        first_access = "CONFIG write";
+        transfer_write_word(ADDR_CONFIG, 32'h0000_0041);
+      end
+      ahb_execute();
+      if (transfer_resp[0] != RESP_OKAY || transfer_address_waits[0] != held || transfer_waits[0] != 0
+          || (!transfer_write[0] && transfer_rdata[0] !== ID_VALUE))
+        fail($sformatf("%s %0d cycles after the fabric reset: %s %08h, address phase held %0d cycles, expected %0d",
+                       first_access, delay, resp_name(transfer_resp[0]), transfer_rdata[0],
+                       transfer_address_waits[0], held));
+      check_read(ADDR_CONFIG, transfer_write[0] ? 32'h0000_0041 : CONFIG_RESET, '1, "CONFIG after fabric reset");
+      check_read(ADDR_EPOCH, 32'h0, '1, "EPOCH after fabric reset");
+      wait_dsp_domain(1'b0, 16, "after fabric reset");
+      dsp_cycles(2 * marker_period);
+    end
+    stream_check_on = 1'b0;
+  endtask
+
   task automatic run_protocol();
     int resp;
     int waits;
@@ -1010,16 +1084,33 @@ module cpr_top_tb;
     check_write(ADDR_CONFIG, 32'h0, "CONFIG zero");
     check_read(ADDR_CONFIG, 32'h0, CONFIG_FIELDS, "CONFIG zero");
 
-    // read-only registers and a COMMIT of 0 answer at once
+    // read-only registers answer at once, a COMMIT of 0 after one wait state
     ahb_read(ADDR_EPOCH, epoch, resp);
-    check_quiet_write(ADDR_ID, 32'h1234_5678, "ID write");
-    check_quiet_write(ADDR_STATUS, 32'hFFFF_FFFF, "STATUS write");
-    check_quiet_write(ADDR_THETA, 32'h00FF_FFFF, "THETA write");
-    check_quiet_write(ADDR_EPOCH, 32'h0000_0003, "EPOCH write");
-    check_quiet_write(ADDR_COMMIT, 32'hFFFF_FFFE, "COMMIT write of 0");
+    check_timed_write(ADDR_ID, 32'h1234_5678, 0, "ID write");
+    check_timed_write(ADDR_STATUS, 32'hFFFF_FFFF, 0, "STATUS write");
+    check_timed_write(ADDR_THETA, 32'h00FF_FFFF, 0, "THETA write");
+    check_timed_write(ADDR_EPOCH, 32'h0000_0003, 0, "EPOCH write");
+    check_timed_write(ADDR_COMMIT, 32'hFFFF_FFFE, 1, "COMMIT write of 0");
+    check_timed_write(ADDR_COMMIT, 32'h0, 1, "COMMIT write of 0");
     check_read(ADDR_ID, ID_VALUE, '1, "ID after a write");
     check_read(ADDR_EPOCH, epoch, '1, "EPOCH after writes");
     check_read(ADDR_COMMIT, 32'h0, '1, "COMMIT after writes");
+
+    // COMMIT of 0 between back-to-back transfers
+    transfer_clear();
+    transfer_write_word(ADDR_COMMIT, 32'h0000_0002);
+    transfer_read(ADDR_CONFIG);
+    transfer_write_word(ADDR_COMMIT, 32'hFFFF_FFFE);
+    transfer_write_word(ADDR_COMMIT, 32'h0);
+    transfer_read(ADDR_EPOCH);
+    ahb_execute();
+    for (int i = 0; i < transfer_count; i++)
+      if (transfer_resp[i] != RESP_OKAY || transfer_waits[i] != (transfer_write[i] ? 1 : 0))
+        fail($sformatf("COMMIT of 0 in a list, entry %0d: %s after %0d wait states", i, resp_name(transfer_resp[i]),
+                       transfer_waits[i]));
+    if (transfer_rdata[1] !== 32'h0 || transfer_rdata[4] !== epoch)
+      fail($sformatf("COMMIT of 0 in a list: CONFIG %08h, EPOCH %08h, expected 0 and %08h", transfer_rdata[1],
+                     transfer_rdata[4], epoch));
 
     // sizes other than a word
     held = 32'h0013_2151;
@@ -1190,6 +1281,7 @@ module cpr_top_tb;
     check_error(1'b1, ADDR_PILOT + 12'h07C, 3'd2, 1'b0, "pilot write in dsp reset");
     pilot_known[31] = 1'b0;
     check_error(1'b1, ADDR_COMMIT, 3'd2, 1'b0, "commit in dsp reset");
+    check_timed_write(ADDR_COMMIT, 32'h0, 1, "COMMIT of 0 in dsp reset");
     check_read(ADDR_ID, ID_VALUE, '1, "ID in dsp reset");
     check_read(ADDR_CONFIG, CONFIG_ALL_ON, '1, "CONFIG in dsp reset");
     check_read(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT in dsp reset");
@@ -1209,13 +1301,21 @@ module cpr_top_tb;
     release_time = $realtime;
     do begin
       ahb_read(ADDR_COMMIT, data, resp);
-      if (data[0] === 1'b1 && $realtime - release_time > 3.0 * period_ns + 4.0 * 2.0 * period_ns) begin
+      if (data[0] === 1'b1 && $realtime - release_time > 3.0 * dsp_period_ns + 4.0 * fabric_period_ns) begin
         fail($sformatf("COMMIT bit 0 still 1 at %0.3f ns after the dsp reset ended", $realtime - release_time));
         break;
       end
     end while (data[0] !== 1'b0 && resp == RESP_OKAY);
     check_read(ADDR_STATUS, 32'h0, 32'h0, "STATUS as soon as COMMIT reads 0");
     stream_window(committed_mask, stream_settle, 128);
+
+    // a COMMIT as soon as COMMIT reads 0 waits for the resend, then takes the next epoch
+    start_dsp_reset(DSP_RESET_MIN);
+    wait (dsp_rst_n);
+    wait_dsp_domain(1'b0, 64, "before a commit behind the resend");
+    check_write(ADDR_COMMIT, 32'h1, "commit behind the resend");
+    check_read(ADDR_EPOCH, 32'h2, '1, "EPOCH after the resend and a commit");
+    stream_window(committed_mask, stream_settle, 96);
 
     // dsp reset at its minimum length in each cycle of a commit
     for (int offset = 0; offset < 8; offset++) begin
@@ -1274,52 +1374,12 @@ module cpr_top_tb;
     check_write(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, "pilot rewrite");
     check_read(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, '1, "pilot rewrite");
 
-    // fabric reset alone in each cycle of a commit, after one and after two
-    // commits; the datapath keeps its configuration throughout
-    check_write(ADDR_CONFIG, CONFIG_ALL_ON, "before fabric resets");
-    check_write(ADDR_COMMIT, 32'h1, "before fabric resets");
-    committed_mask = 4'hF;
-    stream_window(committed_mask, stream_settle, 32);
-    stream_check_on = 1'b1;
-    // A transfer sampled before the third fabric_clk edge after the release
-    // is ignored with OKAY, and read data is still 0 then.
-    for (int offset = 0; offset < 16; offset++) begin
-      int delay;
-      bit taken;
-      delay = offset % 4;
-      taken = delay >= 2;
-      check_write(ADDR_CONFIG, CONFIG_ALL_ON, "commit under fabric reset");
-      if (offset >= 8)
-        check_write(ADDR_COMMIT, 32'h1, "commit before a fabric reset");
-      @(negedge fabric_clk);
-      issue_now = 1'b1;
-      fork
-        ahb_write(ADDR_COMMIT, 32'h1, resp);
-        begin
-          repeat (offset % 8) @(negedge fabric_clk);
-          start_fabric_reset(FABRIC_RESET_MIN);
-        end
-      join
-      wait (fabric_rst_n);
-
-      repeat (delay) @(negedge fabric_clk);
-      issue_now = 1'b1;
-      if (offset % 8 < 4) begin
-        ahb_read(ADDR_ID, data, resp);
-        if (resp != RESP_OKAY || data !== (taken ? ID_VALUE : 32'h0))
-          fail($sformatf("ID read %0d cycles after the fabric reset: %s %08h", delay, resp_name(resp), data));
-        check_read(ADDR_CONFIG, CONFIG_RESET, '1, "CONFIG after fabric reset");
-      end else begin
-        ahb_write(ADDR_CONFIG, 32'h0000_0041, resp);
-        if (resp != RESP_OKAY)
-          fail($sformatf("CONFIG write %0d cycles after the fabric reset: %s", delay, resp_name(resp)));
-        check_read(ADDR_CONFIG, taken ? 32'h0000_0041 : CONFIG_RESET, '1, "CONFIG after fabric reset");
-      end
-      check_read(ADDR_EPOCH, 32'h0, '1, "EPOCH after fabric reset");
-      wait_dsp_domain(1'b0, 16, "after fabric reset");
-      dsp_cycles(2 * marker_period);
-    end
-    stream_check_on = 1'b0;
+    // fabric reset alone in each cycle of a commit, at the nominal clocks and
+    // with dsp_clk slower than fabric_clk
+    fabric_resets_in_commits(stream_settle);
+    dsp_period_ns = 2.2 * period_ns;
+    fabric_resets_in_commits(stream_settle);
+    dsp_period_ns = period_ns;
 
     // both resets together at the minimum length
     @(negedge fabric_clk);

@@ -274,9 +274,7 @@ module cpr_top #(
     assign scan_out[15:12] = partition_scan_out[2];
     assign scan_out[19:16] = partition_scan_out[3];
 
-    cpr_partition #(
-        .LANES (LANES)
-    ) u_partition0 (
+    cpr_partition u_partition0 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[0]),
         .in_valid          (in_valid[0]),
@@ -308,9 +306,7 @@ module cpr_top #(
         .scan_out          (partition_scan_out[0])
     );
 
-    cpr_partition #(
-        .LANES (LANES)
-    ) u_partition1 (
+    cpr_partition u_partition1 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[1]),
         .in_valid          (in_valid[1]),
@@ -342,9 +338,7 @@ module cpr_top #(
         .scan_out          (partition_scan_out[1])
     );
 
-    cpr_partition #(
-        .LANES (LANES)
-    ) u_partition2 (
+    cpr_partition u_partition2 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[2]),
         .in_valid          (in_valid[2]),
@@ -376,9 +370,7 @@ module cpr_top #(
         .scan_out          (partition_scan_out[2])
     );
 
-    cpr_partition #(
-        .LANES (LANES)
-    ) u_partition3 (
+    cpr_partition u_partition3 (
         .dsp_clk           (dsp_clk),
         .dsp_rst_n         (partition_rst_n[3]),
         .in_valid          (in_valid[3]),

@@ -151,14 +151,15 @@ endif
 equivalence-partition: $(EQUIVALENCE_NETLIST) $(PARTITION_NETLIST)
 	$(call equivalence,cpr_partition,$(EQUIVALENCE_DIR),$(PARTITION_FILES),$(EQUIVALENCE_NETLIST),$(PARTITION_SYNTH)/stages,scan_out)
 
-# Function sign-off of both levels, from the sources alone
+# Function sign-off of both levels, from the sources alone: lock, design, bench, coverage
+# and mutants
 bench: bench-partition bench-top
 
 bench-partition:
-	$(SIGNOFF) run signoff/cpr_partition.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/cpr_partition_bench
+	$(SIGNOFF) run signoff/cpr_partition.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_partition_bench
 
 bench-top:
-	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench --out $(SIGNOFF_RUNS)/cpr_top_bench
+	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_bench
 
 # Early sign-off: the partition on its placed DEF, or on the synthesized netlist where the
 # back-end stages are absent; the top on its synthesized netlist.
@@ -177,7 +178,18 @@ early-top: $(TOP_NETLIST)
 # Continuous integration
 BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-floorplan-negative)
 
-ci: bench check-synth $(BACKEND_CI_TARGETS) equivalence-partition early-partition early-top
+CI_STEPS = bench-partition bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
+	early-partition early-top
+
+# Each step runs even when an earlier one failed, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/cpr_partition/synth $(BUILD)/cpr_partition/synth_lanes3 \

@@ -70,16 +70,16 @@ set_output_delay {*}$fabric -max 500 [get_ports scan_out[3]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[3]]
 
 # Chains 4 to 19 belong to the partitions and shift on dsp_clk. Their wires cross the
-# die from the partition pins to the east edge, so the tester side gets 100 ps.
+# die from the partition pins to the east edge and need repeaters from the repair step.
 set partition_scan_in {}
 set partition_scan_out {}
 for {set chain 4} {$chain < 20} {incr chain} {
     lappend partition_scan_in [get_ports "scan_in\[$chain\]"]
     lappend partition_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$dsp -max 100 $partition_scan_in
+set_input_delay {*}$dsp -max 500 $partition_scan_in
 set_input_delay {*}$dsp -min 0 $partition_scan_in
-set_output_delay {*}$dsp -max 100 $partition_scan_out
+set_output_delay {*}$dsp -max 500 $partition_scan_out
 set_output_delay {*}$dsp -min 0 $partition_scan_out
 
 # Resets

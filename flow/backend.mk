@@ -73,14 +73,13 @@ $(P)/reports/ci_checks.txt: flow/ci_checks.tcl $(P)/place_global/cpr_partition.o
 	$(call flow_session,cpr_partition,ci_checks,$<,$(P)/place_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),REPORT=$@)
 
 # Placed abstract, one corner a session. The views are written without the ports' driving
-# cell, which the timing model would otherwise count into every arc of the block.
-PARTITION_VIEWS := $(P)/abstract
-
-$(P)/abstract/cpr_partition_%.lib: flow/abstract.tcl $(P)/place_detail/cpr_partition.odb $(FLOW_COMMON) \
+# cell, which the timing model would otherwise count into every arc of the block. They let the
+# top start before the partition is routed; the routed views below go to the top by default.
+$(P)/abstract_placed/cpr_partition_%.lib: flow/abstract.tcl $(P)/place_detail/cpr_partition.odb $(FLOW_COMMON) \
         $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,abstract_$*,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),CORNER=$* ABSTRACT_DIR=$(P)/abstract)
+	$(call flow_session,cpr_partition,abstract_$*,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),CORNER=$* ABSTRACT_DIR=$(P)/abstract_placed)
 
-$(P)/abstract/cpr_partition.lef: $(P)/abstract/cpr_partition_SS.lib
+$(P)/abstract_placed/cpr_partition.lef: $(P)/abstract_placed/cpr_partition_SS.lib
 
 # Checks and picture
 $(P)/reports/utilization.txt: flow/utilization.py flow/lefdef.py $(P)/place_detail/cpr_partition.odb
@@ -99,7 +98,7 @@ $(P)/picture.png: flow/picture.tcl $(P)/place_detail/cpr_partition.odb
 	    $(PICTURE_TOOL) flow/picture.tcl > $(P)/logs/picture.log 2>&1 || { tail -n 20 $(P)/logs/picture.log; exit 1; }
 
 .PHONY: partition-floorplan partition-power partition-scan partition-place-global partition-place \
-        partition-timing partition-abstract partition-check partition-picture partition \
+        partition-timing partition-abstract-placed partition-check partition-picture partition \
         ci-partition-gpl check-floorplan-negative
 partition-floorplan: $(P)/floorplan/cpr_partition.odb
 partition-power: $(P)/power/cpr_partition.odb
@@ -107,11 +106,11 @@ partition-scan: $(P)/scan/cpr_partition.odb
 partition-place-global: $(P)/place_global/cpr_partition.odb
 partition-place: $(P)/place_detail/cpr_partition.odb
 partition-timing: $(P)/reports/place_func_ss.rpt $(P)/reports/place_shift_ss.rpt
-partition-abstract: $(P)/abstract/cpr_partition_SS.lib $(P)/abstract/cpr_partition_TT.lib \
-        $(P)/abstract/cpr_partition_FF.lib
+partition-abstract-placed: $(P)/abstract_placed/cpr_partition_SS.lib $(P)/abstract_placed/cpr_partition_TT.lib \
+        $(P)/abstract_placed/cpr_partition_FF.lib
 partition-check: $(P)/reports/check_floorplan_place_detail.txt $(P)/reports/utilization.txt
 partition-picture: $(P)/picture.png
-partition: partition-timing partition-abstract partition-check partition-picture
+partition: partition-timing partition-abstract-placed partition-check partition-picture
 
 # Continuous integration: the partition from synthesis through global placement, its checks,
 # and the floorplan check seen to reject a spoiled layout
@@ -133,13 +132,20 @@ check-floorplan-negative: $(P)/place_global/cpr_partition.odb $(P)/floorplan/siz
 # Top
 T = build/cpr_top
 T_SETTINGS = flow/cpr_top_settings.tcl
-T_BLOCKS = BLOCK_LEFS=$(P)/abstract/cpr_partition.lef BLOCK_LIBS=$(P)/abstract/cpr_partition_SS.lib
+# The partition's routed views; PARTITION_VIEW_LEF and PARTITION_VIEW_SS, _TT and _FF may name
+# the placed ones in $(P)/abstract_placed for an early start.
+PARTITION_VIEW_LEF ?= $(P)/abstract/cpr_partition.lef
+PARTITION_VIEW_SS ?= $(P)/abstract/cpr_partition_ss.lib
+PARTITION_VIEW_TT ?= $(P)/abstract/cpr_partition_tt.lib
+PARTITION_VIEW_FF ?= $(P)/abstract/cpr_partition_ff.lib
+T_BLOCKS = BLOCK_LEFS=$(PARTITION_VIEW_LEF) BLOCK_LIBS=$(PARTITION_VIEW_SS) BLOCK_LIBS_SS=$(PARTITION_VIEW_SS) \
+    BLOCK_LIBS_TT=$(PARTITION_VIEW_TT) BLOCK_LIBS_FF=$(PARTITION_VIEW_FF)
 
 $(T)/floorplan/size.tcl $(T)/floorplan/macros.tcl $(T)/floorplan/size.json &: flow/top_floorplan.py \
-        flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) $(TECH_SETUP) $(P)/abstract/cpr_partition.lef
+        flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) $(TECH_SETUP) $(PARTITION_VIEW_LEF)
 	@mkdir -p $(T)/floorplan $(T)/reports
 	$(PYTHON) flow/top_floorplan.py --netlist $(TOP_NETLIST) --tech $(TECH_SETUP) --settings $(T_SETTINGS) \
-	    --block-lef $(P)/abstract/cpr_partition.lef --out $(T)/floorplan --report $(T)/reports/floorplan.txt
+	    --block-lef $(PARTITION_VIEW_LEF) --out $(T)/floorplan --report $(T)/reports/floorplan.txt
 
 $(T)/floorplan/pins.tcl: flow/top_pins.py flow/partition_pins.py flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) \
         $(T)/floorplan/size.json
@@ -148,7 +154,7 @@ $(T)/floorplan/pins.tcl: flow/top_pins.py flow/partition_pins.py flow/lefdef.py 
 
 $(T)/floorplan/cpr_top.odb: flow/cpr_top_floorplan.tcl $(FLOW_COMMON) $(T_SETTINGS) $(T)/floorplan/size.tcl \
         $(T)/floorplan/macros.tcl $(T)/floorplan/pins.tcl $(TOP_NETLIST) $(TOP_CONSTRAINTS) \
-        $(P)/abstract/cpr_partition_SS.lib
+        $(PARTITION_VIEW_SS)
 	@rm -f $(T)/logs/runtime.txt
 	$(call flow_session,cpr_top,floorplan,$<,$(TOP_NETLIST),$(TOP_CONSTRAINTS),$(T_BLOCKS) FLOORPLAN_DIR=$(T)/floorplan)
 
@@ -173,12 +179,12 @@ $(T)/reports/check_floorplan.txt: flow/check_floorplan.py flow/lefdef.py $(T)/pl
         $(T_SETTINGS) $(T)/floorplan/size.json
 	$(PYTHON) flow/check_floorplan.py --level cpr_top --tech $(TECH_SETUP) --settings $(T_SETTINGS) \
 	    --floorplan $(T)/floorplan --def $(T)/place_detail/cpr_top.def \
-	    --block-lef $(P)/abstract/cpr_partition.lef > $@.partial || { cat $@.partial; exit 1; }
+	    --block-lef $(PARTITION_VIEW_LEF) > $@.partial || { cat $@.partial; exit 1; }
 	@mv $@.partial $@
 	@cat $@
 
 $(T)/picture.png: flow/picture.tcl $(T)/place_detail/cpr_top.odb
-	DEF_IN=$(T)/place_detail/cpr_top.def PICTURE=$@ PICTURE_WIDTH=2000 BLOCK_LEFS=$(P)/abstract/cpr_partition.lef \
+	DEF_IN=$(T)/place_detail/cpr_top.def PICTURE=$@ PICTURE_WIDTH=2000 BLOCK_LEFS=$(PARTITION_VIEW_LEF) \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(T)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(T)/logs/picture.log; exit 1; }
 
@@ -192,3 +198,107 @@ top-timing: $(T)/reports/place_func_ss.rpt $(T)/reports/place_shift_ss.rpt
 top-check: $(T)/reports/check_floorplan.txt
 top-picture: $(T)/picture.png
 top: top-timing top-check top-picture
+
+# Clock tree, routing and GDS
+# These stages repair at the slow and the fast corner in one session, at a fixed thread count so
+# that a run repeats exactly.
+REPAIR_CORNERS ?= ss ff
+ROUTE_THREADS ?= 8
+ROUTE_ENV = FLOW_THREADS=$(ROUTE_THREADS) CORNERS="$(REPAIR_CORNERS)"
+
+$(P)/cts/cpr_partition.odb: flow/cts.tcl flow/repair.tcl $(P)/place_detail/cpr_partition.odb \
+        $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,cts,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+
+$(P)/route_global/cpr_partition.odb: flow/route_global.tcl flow/repair.tcl $(P)/cts/cpr_partition.odb \
+        $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,route_global,$<,$(P)/cts/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+
+$(P)/route_detail/cpr_partition.odb: flow/route_detail.tcl $(P)/route_global/cpr_partition.odb \
+        $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,route_detail,$<,$(P)/route_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+
+$(P)/final/cpr_partition.odb $(P)/final/cpr_partition.def $(P)/final/cpr_partition.v &: flow/finish.tcl \
+        $(P)/route_detail/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,final,$<,$(P)/route_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+
+$(P)/reports/routed_%.rpt: flow/routed_timing.tcl flow/repair.tcl $(P)/final/cpr_partition.odb \
+        $(FLOW_COMMON) $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,routed_$*,$<,$(P)/final/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV) SIGNOFF_MODE=$* REPORT=$@)
+
+# GDS: the routed DEF with the kit's cell layouts. The register files ship no layout and stay
+# empty, as black boxes.
+PYTHON_EXE ?= python3
+GDS_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY ?= fake.*
+stream_gds = $(PYTHON_EXE) flow/gds.py --def $(1) --top $(2) --tech $(GDS_TECH) \
+    $(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(4),--lef $(lef)) \
+    $(foreach gds,$(TECH_CELL_GDS) $(5),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(3)
+
+$(P)/final/cpr_partition.gds: flow/gds.py $(P)/final/cpr_partition.def
+	$(call stream_gds,$(P)/final/cpr_partition.def,cpr_partition,$@) > $(P)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(P)/logs/gds.log; exit 1; }
+	@cat $(P)/logs/gds.log
+
+# Routed abstract for the top, one corner a session, from a copy of the constraints without the
+# ports' driving cell
+$(P)/abstract/views.sdc: $(PARTITION_CONSTRAINTS)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(P)/abstract/cpr_partition_%.lib: flow/abstract_routed.tcl $(P)/final/cpr_partition.odb $(FLOW_COMMON) \
+        $(P)/abstract/views.sdc
+	$(call flow_session,cpr_partition,view_$*,$<,$(P)/final/cpr_partition.odb,$(P)/abstract/views.sdc,FLOW_THREADS=$(ROUTE_THREADS) CORNER=$* ABSTRACT_DIR=$(P)/abstract)
+
+$(P)/abstract/cpr_partition.lef: $(P)/abstract/cpr_partition_ss.lib
+
+# Partition stages from the tree on
+.PHONY: partition-cts partition-route-global partition-route partition-final partition-routed-timing \
+        partition-gds partition-views partition-routed
+partition-cts: $(P)/cts/cpr_partition.odb
+partition-route-global: $(P)/route_global/cpr_partition.odb
+partition-route: $(P)/route_detail/cpr_partition.odb
+partition-final: $(P)/final/cpr_partition.odb
+partition-routed-timing: $(P)/reports/routed_func.rpt $(P)/reports/routed_shift.rpt
+partition-gds: $(P)/final/cpr_partition.gds
+partition-views: $(P)/abstract/cpr_partition.lef $(P)/abstract/cpr_partition_ss.lib \
+        $(P)/abstract/cpr_partition_tt.lib $(P)/abstract/cpr_partition_ff.lib
+partition-routed: partition-routed-timing partition-gds partition-views
+
+# Top stages from the tree on, with the partitions' routed views at each corner
+TOP_ROUTE_ENV = $(ROUTE_ENV) $(T_BLOCKS)
+
+$(T)/cts/cpr_top.odb: flow/cts.tcl flow/repair.tcl $(T)/place_detail/cpr_top.odb \
+        $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_FF)
+	$(call flow_session,cpr_top,cts,$<,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+
+$(T)/route_global/cpr_top.odb: flow/route_global.tcl flow/repair.tcl $(T)/cts/cpr_top.odb \
+        $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
+	$(call flow_session,cpr_top,route_global,$<,$(T)/cts/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+
+$(T)/route_detail/cpr_top.odb: flow/route_detail.tcl $(T)/route_global/cpr_top.odb \
+        $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
+	$(call flow_session,cpr_top,route_detail,$<,$(T)/route_global/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+
+$(T)/final/cpr_top.odb $(T)/final/cpr_top.def $(T)/final/cpr_top.v &: flow/finish.tcl \
+        $(T)/route_detail/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
+	$(call flow_session,cpr_top,final,$<,$(T)/route_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+
+$(T)/reports/routed_%.rpt: flow/routed_timing.tcl flow/repair.tcl $(T)/final/cpr_top.odb \
+        $(FLOW_COMMON) $(TOP_CONSTRAINTS)
+	$(call flow_session,cpr_top,routed_$*,$<,$(T)/final/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV) SIGNOFF_MODE=$* REPORT=$@)
+
+# The top's GDS takes the partition's layout whole, in place of its abstract.
+$(T)/final/cpr_top.gds: flow/gds.py $(T)/final/cpr_top.def $(P)/final/cpr_partition.gds $(PARTITION_VIEW_LEF)
+	$(call stream_gds,$(T)/final/cpr_top.def,cpr_top,$@,$(PARTITION_VIEW_LEF),$(P)/final/cpr_partition.gds) \
+	    > $(T)/logs/gds.log 2>&1 || { tail -n 20 $(T)/logs/gds.log; exit 1; }
+	@cat $(T)/logs/gds.log
+
+.PHONY: top-cts top-route-global top-route top-final top-routed-timing top-gds top-routed
+top-cts: $(T)/cts/cpr_top.odb
+top-route-global: $(T)/route_global/cpr_top.odb
+top-route: $(T)/route_detail/cpr_top.odb
+top-final: $(T)/final/cpr_top.odb
+top-routed-timing: $(T)/reports/routed_func.rpt $(T)/reports/routed_shift.rpt
+top-gds: $(T)/final/cpr_top.gds
+top-routed: top-routed-timing top-gds

@@ -14,7 +14,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Memories: their M4 supply pins meet the M5 straps that cross them. The grid's halo is half
+# Memories: their M4 supply pins meet M5 straps, closer than over the rows so that a memory's
+# current does not run far along the thin M4 bars of its pins. The grid's halo is half
 # the rows' halo, so that the core straps still reach the first row beside a memory.
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

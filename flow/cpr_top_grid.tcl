@@ -18,8 +18,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Upper straps and mesh. Cuts between M6 and M7 go at a wider pitch than the default, whose
 # 34 nm spacing breaks the via rule, and so do those between M8 and M9.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $block_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {3.2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {3.2 - $mesh_width}] -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -29,9 +29,11 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells cpr_partiti
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Memories: their M4 supply pins meet M5 straps. The grid's halo is half the rows' halo, so
-# that the core straps still reach the first row beside a memory.
+# that the core straps still reach the first row beside a memory. The straps stand closer over
+# a memory than over the rows, since its current would otherwise run along the thin M4 bars of
+# its pins to two straps only, which made each memory a spot of extra drop.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
     -halo [expr {$macro_halo / 2}]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.300
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -40,12 +40,24 @@ set pin_pitch_tracks 4
 set tap_distance 20
 set rail_pitch 0.54
 set strap_pitch 5.4
+set memory_strap_pitch 0.54
 set block_strap_pitch 10.8
-set mesh_pitch 21.6
+# The supply comes in at bumps 50 um apart on each rail. At this pitch every 16 um bump pad
+# lands on a mesh strap of its own net. The straps are nearly as wide as M8 and M9 allow
+# (2 um), since the arm east of u_partition0, furthest from the bumps, is where the drop peaks.
+set mesh_pitch 10.8
+set mesh_width 1.96
 
-# Routing
+# Routing. Clock trunks keep to the upper layers, and global routing leaves a quarter of each
+# layer to the detailed router.
 set route_min_layer M2
 set route_max_layer M7
+set clock_route_min_layer M4
+set route_layer_adjustment 0.25
+
+# The platform gives M8 and M9 no resistance, which stops every analysis of the mesh. These are
+# the extraction rules' values (ohm per square).
+set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Scan
 set scan_chains {dsp_clk 3 fabric_clk 1}
@@ -58,3 +70,27 @@ set synchronizer_first_stage {*first_stage*}
 
 # Placement
 set place_density 0.6
+
+# Clock tree. The memories' clock pins leave the clock net while the tree is built, and each
+# memory then gets a buffer of its own beside the nearest leaf buffer.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set memory_masters {fakeregfile_* fakeram7_*}
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+
+# Repair after the tree and after global routing, at each corner of the session (ps, and
+# percent for slew)
+set setup_margin 5
+set hold_margin 20
+set slew_margin 10
+
+# Fill, before detailed routing so that the router sees it. Decap cells take most of the room,
+# which keeps the instance count down, and fillers close the gaps between them.
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

@@ -114,8 +114,10 @@ def main():
     (out / "size.tcl").write_text(
         f"set die_area {{0 0 {die_width:.3f} {die_height:.3f}}}\n"
         f"set core_area {{{margin:.3f} {margin:.3f} {margin + width:.3f} {margin + height:.3f}}}\n")
+    # place_macro moves each memory by less than a track so that its pins lie on the M4 tracks,
+    # or the router can't reach them.
     (out / "macros.tcl").write_text("".join(
-        f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact\n"
+        f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}\n"
         for name, x, y, orientation, _ in placements))
     figures = {
         "die_width": die_width, "die_height": die_height, "core_width": width, "core_height": height,

@@ -8,9 +8,23 @@ set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) :
 set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
 set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
 
-# Libraries
-foreach lib [concat [set ::tech_libs_$corner] $::tech_macro_libs $block_libs] {
-    read_liberty $lib
+# Libraries, of one corner, or of each corner that CORNERS names for repair at several. A block's
+# view of a corner comes from BLOCK_LIBS_<CORNER> where that is given.
+if {[info exists ::env(CORNERS)]} {
+    set corners [string tolower $::env(CORNERS)]
+    set corner [lindex $corners 0]
+    define_corners {*}$corners
+    foreach each $corners {
+        set name BLOCK_LIBS_[string toupper $each]
+        set libs_of_blocks [expr {[info exists ::env($name)] ? $::env($name) : $block_libs}]
+        foreach lib [concat [set ::tech_libs_$each] $::tech_macro_libs $libs_of_blocks] {
+            read_liberty -corner $each $lib
+        }
+    }
+} else {
+    foreach lib [concat [set ::tech_libs_$corner] $::tech_macro_libs $block_libs] {
+        read_liberty $lib
+    }
 }
 
 # Design, from the netlist or from the previous stage
@@ -28,11 +42,16 @@ if {[file extension $design_in] eq ".odb"} {
 set block [ord::get_db_block]
 
 # Constraints are read strictly, so that a constraint which matches nothing stops the flow.
+# Behind a clock tree the budgets time the design while the file is read. The warnings of that
+# timing are no fault of the constraints: the FF libraries lack some XNOR and XOR arcs
+# (STA-1122), and a block's timing model can't tell pins that one net drives (STA-3792).
 proc read_constraints {sdc} {
     with_output_to_variable messages { read_sdc $sdc }
     puts -nonewline $messages
-    if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
-        error "constraints $sdc: $line"
+    foreach line [split $messages \n] {
+        if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1122|STA-3792} $line]} {
+            error "constraints $sdc: $line"
+        }
     }
 }
 read_constraints $::env(SDC)

@@ -58,7 +58,8 @@ def main():
         height += 2 * BLOCK_STEP_Y
     width = snap_up(max(width, value["aspect_ratio"] * height), 2 * BLOCK_STEP_X)
     half_x, half_y = width / 2, height / 2
-    arm_y = snap_up(half_y + value["arm_gap"], BLOCK_STEP_Y)
+    # u_partition0 sits one channel above u_partition1, so the spine is a plain channel
+    arm_y = snap_down(lower_y + h + value["channel"], BLOCK_STEP_Y)
     margin = value["core_margin"]
     die = [(0, 0), (width, 0), (width, half_y), (half_x, half_y), (half_x, height), (0, height)]
     core = [(margin, margin), (width - margin, margin), (width - margin, half_y - margin),
@@ -107,9 +108,12 @@ def main():
     core_points = " ".join(f"{x:.3f} {y:.3f}" for x, y in core)
     (out / "size.tcl").write_text(f"set die_area {{{points}}}\nset core_area {{{core_points}}}\n"
                                   f"set notch {{{half_x:.3f} {half_y:.3f} {width:.3f} {height:.3f}}}\n")
+    # The partitions stand exactly on their steps. A memory is left to place_macro, which moves it
+    # by less than a track so that its pins lie on the M4 tracks, or the router can't reach them.
     (out / "macros.tcl").write_text("".join(
-        f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact\n"
-        for name, x, y, orientation, _ in placements))
+        f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orientation}"
+        + (" -exact\n" if master.name == "cpr_partition" else "\n")
+        for name, x, y, orientation, master in placements))
     figures = {
         "width": width, "height": height, "die": die, "core": core, "partition": [w, h],
         "channel": pitch - w, "memory_region": region,

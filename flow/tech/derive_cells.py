@@ -45,8 +45,9 @@ RULES = [
     ("TAPCELL*", ("synth", "cts"), "physical cell"),
 ]
 
-# The hold buffers are fractional-drive cells too, so they come back after the rule above
-ALLOWED_AGAIN = [("HB*xp67_ASAP7_75t_*", ("cts", "eco"))]
+# The hold buffers are fractional-drive cells too, so they come back after the rule above. So
+# does the one-site filler, without which gaps of one site stay open in the filled rows.
+ALLOWED_AGAIN = [("HB*xp67_ASAP7_75t_*", ("cts", "eco")), ("FILLERxp5_ASAP7_75t_*", ("place", "eco"))]
 
 
 def cell_vt(name):

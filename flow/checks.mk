@@ -46,11 +46,14 @@ checks: check-flat-timing check-scan-shift check-four-state check-vt check-utili
 # runs. The recursive make stands on a line of its own, because make -n runs such a line.
 SIGNOFF_LAYOUT_TARGETS ?= partition-gds top-gds
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
+
 signoff: $(SIGNOFF_LAYOUT_TARGETS)
 	@mkdir -p $(SIGNOFF_FULL)
-	$(SIGNOFF) run signoff/cpr_partition.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)/cpr_partition; \
+	$(SIGNOFF) run signoff/cpr_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status
-	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)/cpr_top; \
+	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_top.status
 	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_FULL)/checks.status
 	@grep -H . $(SIGNOFF_FULL)/*.status

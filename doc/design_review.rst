@@ -6,8 +6,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults they could show, each with a failing case (R1 to R11).
 The revised plan was reviewed again, which gave S1 to S6. Every fix below is
-in the specification. The last column says whether the covering test or run
-exists yet.
+in the specification. The last column gives the result of the covering test or run
+on the design as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ exists yet.
      - Severity
      - Fix, or reason for none
      - Covered by
-     - Test exists
+     - Result
    * - R1
      - After an odd number of commits, a fabric reset alone drops the request
        toggle to 0, and the dsp side takes that edge as a commit of the reset
@@ -30,7 +30,7 @@ exists yet.
        makes a handshake edge. After a dsp reset the fabric side resends its
        committed copy.
      - bench runs reset_fabric, reset_dsp, reset_min and ahb_pilot
-     - planned
+     - passes: runs reset_fabric, reset_dsp, reset_min (also with a random start), ahb_pilot, ahb_protocol
    * - R2
      - The memories have no reset. After a dsp reset O and the fine window sum
        subtract products from before the reset, O settles near zero and the
@@ -44,7 +44,7 @@ exists yet.
        nothing until W_o new products are in.
      - bench run reset_dsp (phase error checked 200 pilots after the reset),
        bench run config_change (W and W_o changed both ways)
-     - planned
+     - passes: runs reset_dsp and config_change equal the model bit for bit
    * - R3
      - Square QAM repeats after a quarter turn, so an estimate pushed past π/4
        locks at the wrong quadrant and stays there. After a reset C_0 = 0 and
@@ -54,7 +54,7 @@ exists yet.
        phase is sent until O holds one pilot.
      - unit bench fine_tracker_tb (quarter-turn offset forced at its input),
        bench run reset_dsp (first phases after the reset)
-     - planned
+     - passes: fine_tracker_tb quarter-turn steps, run reset_dsp
    * - R4
      - With 3 lanes a frame of 16,384 symbols starts in lane 1 or 2, the
        window mean divides by 6W, the streams become 96 bits and every 64-bit
@@ -63,7 +63,7 @@ exists yet.
      - LANES = 2 is the design point. LANES = 3 is counted at trial synthesis
        only, because the requirements fix widths, macros and frame at 2 lanes.
      - trial synthesis report (cell counts at both settings)
-     - planned
+     - done: run record Trial netlist and placement
    * - R5
      - Enabling subcarrier 0 while subcarrier 1 is the reference makes θ jump
        by the offset difference, and a slope built from θ ramps every
@@ -73,7 +73,7 @@ exists yet.
        its own slope from consecutive anchors.
      - bench run config_change (subcarrier 0 enabled and disabled in traffic,
        offsets of about 1 rad)
-     - planned
+     - passes: runs config_change and frame_restart
    * - R6
      - With D_wait = 56 there is one cycle to spare, so two idle cycles in one
        interval, which the valid-only stream allows, put it on the
@@ -82,7 +82,7 @@ exists yet.
      - D_wait = 62 and a pilot path of exactly 40 cycles, so up to 6 idle
        cycles per interval keep the interpolated phase.
      - bench run idle_gap (6 idle cycles, and 7 with the status bit expected)
-     - planned
+     - passes: run idle_gap
    * - R7
      - The partition was sized from synthesized area. Scan swap, memory hold
        buffers and repair add 8 to 24%, so the routed partition would reach 58
@@ -91,7 +91,7 @@ exists yet.
      - The core is sized from the area after scan, hold buffers and repair,
        about 9,600 um^2 (100 x 96 um), which gives the 354 x 236 um box.
      - trial placement (utilization), sign-off checks (routed utilization)
-     - planned
+     - done: 49.1% placed, 50.0% routed (sign-off placement)
    * - R8
      - A configuration taken when the marker enters the partition reaches the
        slicer about 60 cycles before the first symbol of its frame.
@@ -100,7 +100,7 @@ exists yet.
        switches when the frame's first symbol reaches it.
      - bench run config_change (modulation changed in traffic, last symbols
        of the old frame checked)
-     - planned
+     - passes: run config_change
    * - R9
      - Building the eight products of each set in parallel, twice per pilot,
        brings the top to about 28,000 cells.
@@ -108,21 +108,21 @@ exists yet.
      - Each set of eight products shares one complex multiplier over the
        pilot interval.
      - trial synthesis report (cell count of the top)
-     - planned
+     - done: 15,514 top cells, 19% over the plan (run record)
    * - R10
      - SDFL scan flops capture on the falling edge, so swapping a rising-edge
        flop for one moves its capture by half a cycle.
      - minor
      - Scan uses SDFH flops only.
      - sign-off checks (scan target script and scan shift simulation)
-     - planned
+     - passes: floorplan check and scan shift simulation at both levels
    * - R11
      - A 1.0% share of the IR drop for the partition was five times a typical
        block's own drop, while the top's point-fed mesh carries most of it.
      - minor
      - 2.5% for the top and 0.5% for a partition.
      - sign-off checks (static IR at both levels)
-     - planned
+     - passes: sign-off ir at both levels
    * - S1
      - While the window refills after a restart, subtracting the moving
        estimate instead of the value used for the preload leaves the sum off
@@ -132,7 +132,7 @@ exists yet.
        constant φ0 captured at the restart.
      - unit bench fine_tracker_tb, and a model check that S equals the sum of
        the last W entries after the fill
-     - planned
+     - passes: fine_tracker_tb, about 3,800 window checks
    * - S2
      - In a fabric reset alone, the toggle and the reset flag cross through
        separate synchronizers. The cleared toggle can arrive first, and the
@@ -141,7 +141,7 @@ exists yet.
      - Fixed. The flag goes first, and the toggles and the committed copy are
        held for 4 more fabric cycles before they are cleared.
      - bench runs reset_fabric and reset_min
-     - planned
+     - passes: runs reset_fabric and reset_min
    * - S3
      - If the four equalizer valids differ, the pilot reports of the
        subcarriers no longer line up and the joint estimate is formed from
@@ -151,7 +151,7 @@ exists yet.
        mismatch sets STATUS[8], and a missing report contributes zero
        phasors.
      - bench run marker, or a dedicated case
-     - planned
+     - passes: run marker (STATUS bit 8 read back)
    * - S4
      - The top and the partitions can apply a new enable mask up to a frame
        apart, so the estimator mixes subcarriers under two configurations.
@@ -159,7 +159,7 @@ exists yet.
      - Fixed. Pilot reports carry the frame's epoch and the top applies the
        new configuration at pilot 0 of the frame that took it.
      - bench run config_change
-     - planned
+     - passes: runs config_change and frame_restart
    * - S5
      - A commit answered with ERROR because of a dsp reset is still carried
        out, because the resend after the reset sends the copy it had already
@@ -168,7 +168,7 @@ exists yet.
      - Fixed. The previous committed copy is restored when the commit ends
        with ERROR.
      - bench run reset_dsp
-     - planned
+     - passes: run ahb_protocol (dsp reset at 8 offsets into a commit)
    * - S6
      - A reset asserted asynchronously into synchronous-reset logic can land
        in the middle of a cycle and leave a pilot memory write half done.
@@ -176,4 +176,26 @@ exists yet.
      - Fixed. Assertion is synchronized as well as release, and each minimum
        reset length includes the synchronizer.
      - bench runs reset_dsp, reset_fabric and reset_min
-     - planned
+     - partly: sign-off crossings passes; the race itself is not simulated
+
+Weaknesses found later
+======================
+
+These came up while building and testing the design. None of them breaks a requirement, but
+each is a limit of what the tests show.
+
+* The fabric side holds its toggles for 4 fabric cycles after raising its reset flag, so the
+  dsp side sees the flag first. Zero-delay simulation gives the flag and the toggle the same
+  synchronizer delay, so a hold of 2 cycles would pass the testbench too. The margin rests on
+  the synchronizer depth, not on a test.
+* Three mutants survive. Two invert a toggle or a synchronizer stage in the crossings (edge
+  detection sees the same edges either way), and one moves the reset value of the pilot-wait
+  write pointer (the read pointer follows it at a fixed distance). No test can tell them from
+  the design.
+* A slow drift of the coarse-corrected residual across ±π/4 pulls the fine estimate towards
+  0 for about 100 cycles before it recovers, because ψ is averaged after its reduction modulo
+  π/2. The coarse derotator keeps the residual well inside ±π/4, so no case drives it there.
+* The estimator's phase-valid flag (STATUS bit 9) and THETA change about 30 cycles later in the
+  RTL than in the reference model. The cases read them at least 60 cycles away from a change.
+* The AHB slave holds HREADYOUT low during a fabric reset, against the usual convention, so that
+  a transfer in the first cycle after the reset is held and not lost.

@@ -302,3 +302,19 @@ top-final: $(T)/final/cpr_top.odb
 top-routed-timing: $(T)/reports/routed_func.rpt $(T)/reports/routed_shift.rpt
 top-gds: $(T)/final/cpr_top.gds
 top-routed: top-routed-timing top-gds
+
+# Pictures of the routed levels for the documents (committed, made by make pictures)
+doc/images/cpr_partition.png: flow/picture.tcl $(P)/final/cpr_partition.def
+	@mkdir -p doc/images
+	DEF_IN=$(P)/final/cpr_partition.def PICTURE=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	    $(PICTURE_TOOL) flow/picture.tcl > $(P)/logs/final_picture.log 2>&1 \
+	    || { tail -n 20 $(P)/logs/final_picture.log; exit 1; }
+
+doc/images/cpr_top.png: flow/picture.tcl $(T)/final/cpr_top.def
+	@mkdir -p doc/images
+	DEF_IN=$(T)/final/cpr_top.def PICTURE=$@ PICTURE_WIDTH=1200 BLOCK_LEFS=$(PARTITION_VIEW_LEF) \
+	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(T)/logs/final_picture.log 2>&1 \
+	    || { tail -n 20 $(T)/logs/final_picture.log; exit 1; }
+
+.PHONY: pictures
+pictures: doc/images/cpr_partition.png doc/images/cpr_top.png

@@ -1,0 +1,105 @@
+Runs
+====
+
+Every run that decided something, oldest first. Timing is at SS in func mode with 5% derates
+and the specification's uncertainty; hold is the worst of SS and FF. A commit marked
+"working tree" was run before its scripts were committed, in the commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 16 9 8 9 8 7 17
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - trial synthesis
+     - 39b6aba
+     - both
+     - synthesis
+     - +7 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 20,286 and 15,514 cells
+   * - trial placement
+     - 1c8d436
+     - partition
+     - detailed placement
+     - +18.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - core 7,565 um2, 49.1%
+   * - trial placement
+     - 9fdd966
+     - top
+     - detailed placement
+     - -139.4
+     - -359.1
+     - n/a
+     - n/a
+     - n/a
+     - die 56,771 um2
+   * - trial placement
+     - 35d28e3
+     - top
+     - detailed placement
+     - +37.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - die 56,771 um2
+   * - first sign-off
+     - 86fc32e (working tree)
+     - partition
+     - GDS, sign-off FAIL (ir)
+     - +28.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 50.0%
+   * - first sign-off
+     - 86fc32e (working tree)
+     - top
+     - GDS, sign-off FAIL (ir 5.6%)
+     - +100
+     - 0
+     - n/a
+     - 0
+     - 0
+     - box 75,695 um2
+   * - final sign-off
+     - 05cbf94
+     - partition
+     - sign-off PASS
+     - +28.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 50.0%
+   * - final sign-off
+     - 05cbf94
+     - top
+     - sign-off PASS
+     - +53.4
+     - 0
+     - +18.7
+     - 0
+     - 0
+     - 48.2%, box 75,695 um2
+
+Records: `Trial netlist and placement <trial_netlist.rst>`_ and
+`Routing and sign-off <signoff.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+sign-off run, which the sign-off command's record check compares against.

@@ -18,13 +18,42 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-FIGURES_SOURCE
+Both levels pass the sign-off command (SIGNOFF PASS for `cpr_partition` and `cpr_top`)
+and every one of the project's own checks, in one run of `make signoff SIGNOFF_ARGS=--record`
+on commit 05cbf94, recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is frozen as it
+stands since commit ce932cf. The figures below come from that run unless the last column says
+otherwise; figures that rest on the typical-only memory views are estimates.
 
 | Target (requirements, section Targets) | Measured | Where |
 |---|---|---|
-TARGET_ROWS
+| dsp_clk 800 MHz, setup at SS 0.63 V 100 C | WNS +28.3 ps partition, +53.4 ps top, +28.2 ps flat | sign-off slack, own flat timing |
+| fabric_clk 400 MHz, asynchronous | met (inside the top's WNS above); crossings bounded at 1.25 ns | sign-off slack, crossings |
+| scan shift 100 MHz | WNS +8.78 ns partition, +0.77 ns top | sign-off slack (shift) |
+| hold at SS and FF | +17.2 ps partition, +18.7 ps top, +3.6 ps flat at FF | sign-off slack, own flat timing |
+| uncertainty 35 / 75 / 8 ps, port budgets 500 / 625 / 1,250 ps | as specified | sign-off sdc |
+| full scan, synchronous reset, clock gating | 4 chains per partition, 20 at the top pins, all shifted clean | own scan shift simulation |
+| partition utilization 52% | 50.1% after routing | sign-off placement, own utilization check |
+| channels between partitions at most 12 um | 11.88 to 11.99 um | own channel check |
+| RVT at least 25% of instances | 82.1% partition, 81.1% top | own Vt-mix check |
+| no SLVT master | 0 in both routed databases and GDS | own SLVT check |
+| static IR drop at most 3% per rail (0.5% partition, 2.5% top) | 0.32% partition, 2.36% top | sign-off ir |
+| slice-to-estimate loop at most 6 cycles | 6 cycles | unit testbench assertion (fine tracker) |
+| output latency fixed and equal | 95 cycles on all four subcarriers | testbench, own latency check |
+| 16 symbols per cycle, no stalls | 16.00 | testbench workload run |
+| about 121,000 instances plus 15 macros | 113,629 cells plus 15 macros | own instance count |
+| partition about 27,000 cells, top about 13,000 | 20,286 and 15,514 at synthesis | run record Trial netlist and placement |
 
-OPEN_ITEMS
+Open items and limits:
+
+- Flat hold at FF across the hierarchy is only +3.6 ps. It passes, but the partition views
+  read about 15 ps more hold than flat timing does.
+- The top's static drop is 2.36% against its 2.5% share, with the memories' power taken as
+  the specification's fixed loads.
+- The partition is 25% under its planned size and the top 19% over; LANES stays at 2
+  (the LANES = 3 count is in the trial run record).
+- Three mutants survive (two in the crossings, one in a pointer reset), which no test can
+  tell from the design; doc/design_review.rst lists them with other known weaknesses.
+- The kit has no antenna rules, and its DRC deck is the flow's.
 
 ## Building and testing
 

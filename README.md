@@ -12,15 +12,16 @@ RVT and LVT cells only, 16 symbols per cycle with no stalls, and has 15 SRAM mac
 
 ![Routed top level](doc/images/cpr_top.png)
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review findings with their tests are in
-[doc/design_review.rst](doc/design_review.rst).
+The documents are in doc/: the [specification](doc/plan.rst), the
+[interface specification](doc/interface.rst) with every port and register, the
+[design review](doc/design_review.rst) with the test that covers each finding, and the
+[integration notes](doc/integration.rst).
 
 ## Status
 
 Both levels pass the sign-off command (SIGNOFF PASS for `cpr_partition` and `cpr_top`)
 and every one of the project's own checks, in one run of `make signoff SIGNOFF_ARGS=--record`
-on commit 05cbf94, recorded in [runs/signoff.rst](runs/signoff.rst). The RTL is frozen as it
+on commit 05cbf94, recorded in the run record [Routing and sign-off](runs/signoff.rst). The RTL is frozen as it
 stands since commit ce932cf. The figures below come from that run unless the last column says
 otherwise; figures that rest on the typical-only memory views are estimates.
 
@@ -52,7 +53,7 @@ Open items and limits:
 - The partition is 25% under its planned size and the top 19% over; LANES stays at 2
   (the LANES = 3 count is in the trial run record).
 - Three mutants survive (two in the crossings, one in a pointer reset), which no test can
-  tell from the design; doc/design_review.rst lists them with other known weaknesses.
+  tell from the design; the design review lists them with other known weaknesses.
 - The kit has no antenna rules, and its DRC deck is the flow's.
 
 ## Building and testing

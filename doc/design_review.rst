@@ -91,7 +91,7 @@ on the design as it now stands.
      - The core is sized from the area after scan, hold buffers and repair,
        about 9,600 um^2 (100 x 96 um), which gives the 354 x 236 um box.
      - trial placement (utilization), sign-off checks (routed utilization)
-     - done: 49.1% placed, 50.0% routed (sign-off placement)
+     - done: 49.1% placed, 50.1% routed (sign-off placement)
    * - R8
      - A configuration taken when the marker enters the partition reaches the
        slicer about 60 cycles before the first symbol of its frame.

@@ -963,7 +963,7 @@ Status
 The RTL is frozen as it stands since commit ce932cf, on which both levels were routed and
 passed sign-off. From now on an RTL change names its reason in the commit message: a
 report, a review finding or a failing test. The trial synthesis and placement replaced the
-floorplan estimates above: the partition core is 88.668 by 85.320 um (50.0% utilization
+floorplan estimates above: the partition core is 88.668 by 85.320 um (50.1% utilization
 after routing), and the top's bounding box is 336.96 by 224.64 um with the notch above
 y = 112.32 um and east of x = 168.48 um. The run records give the figures and the runs that
 made them.

@@ -12,3 +12,11 @@ FOUR_STATE_NETLIST_OPTIONS = -nospecify
 
 # Flat timing, one mode and corner a session, one thread each
 FLAT_TIMER = $(CHECK_TIMER_TOOL) -no_init -no_splash -threads 1 -exit
+
+# Clock tree figures, in the same timer
+CLOCK_TREE_TIMER = $(FLAT_TIMER)
+
+# $(call bench_simulator_run,FILE LIST,TOP,TIMESCALE,PLUSARGS): the top-level testbench in poppy,
+# one thread, which compiles and runs in one call
+BENCH_SEED ?= 1
+bench_simulator_run = poppy sim -f $(1) --top $(2) --timescale $(3) --seed $(BENCH_SEED) --threads 1 $(4)

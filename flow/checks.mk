@@ -36,10 +36,11 @@ echo "rejected as it must: $$summary"
 endef
 
 .PHONY: signoff checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
-	check-utilization check-channels check-instance-count check-output-latency
+	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
+	bench-simulator handoff
 
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
-	check-instance-count check-output-latency
+	check-instance-count check-output-latency check-clock-tree
 
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
 # checks. Every part runs even when one before it fails, and its exit status is kept beside the
@@ -78,6 +79,21 @@ check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 
 check-flat-timing-%:
 	$(call run_check,flat_timing,$(call flat_timing,$*,FLAT_REPORT=$(CHECKS)/flat_timing/$*.rpt),$(CHECKS)/flat_timing/$*.log)
+
+# Clock insertion delay and skew of each level at SS and FF, from the same netlists and
+# parasitics as the flat timing. The top's run holds the four partition copies.
+CLOCK_TREE_RUNS := cpr_partition-SS cpr_partition-FF cpr_top-SS cpr_top-FF
+clock_tree = CLOCK_TREE_LEVEL=$(1) CLOCK_TREE_CORNER=$(2) \
+	CLOCK_TREE_SDC=$(if $(filter cpr_top,$(1)),$(TOP_SDC),$(PARTITION_SDC)) \
+	CLOCK_TREE_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) CLOCK_TREE_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	CLOCK_TREE_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(2).spef \
+	CLOCK_TREE_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef $(3) \
+	$(CLOCK_TREE_TIMER) flow/checks/clock_tree.tcl
+
+check-clock-tree: $(addprefix check-clock-tree-,$(CLOCK_TREE_RUNS))
+
+check-clock-tree-%:
+	$(call run_check,clock_tree,$(call clock_tree,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),CLOCK_TREE_REPORT=$(CHECKS)/clock_tree/$*.rpt),$(CHECKS)/clock_tree/$*.log)
 
 # Scan shift through every chain of each level's own, in Verilator with the kit's cell models
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -127,6 +143,45 @@ check-four-state-rtl: $(CHECKS)/four_state/rtl.f
 check-four-state-netlist: $(CHECKS)/four_state/netlist.f
 	$(call run_check,four_state,$(call four_state_run,$<,$(FOUR_STATE_NETLIST_OPTIONS)),$(CHECKS)/four_state/netlist.log)
 
+# Top-level testbench in the simulator, every run of the design's list. A run passes only when
+# its last line is BENCH PASS.
+BENCH_TOP := $(call json_list,$(TOP_DESIGN),["bench"]["top"].split())
+BENCH_FILES := $(call json_list,$(TOP_DESIGN),["bench"]["files"])
+BENCH_PLUSARGS := $(call json_list,$(TOP_DESIGN),["bench"]["plusargs"])
+BENCH_TIMESCALE := $(call json_list,$(TOP_DESIGN),["bench"]["timescale"].split())
+BENCH_PERIOD_NS ?= 1.25
+BENCH_SIMULATOR := $(CHECKS)/bench_simulator
+
+$(BENCH_SIMULATOR)/files.f: $(TOP_DESIGN) flow/checks.mk
+	@mkdir -p $(@D)
+	printf '%s\n' $(TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(BENCH_FILES) > $@
+
+bench-simulator: $(BENCH_SIMULATOR)/files.f
+	@failed=0; for plusarg in $(BENCH_PLUSARGS); do \
+		log=$(BENCH_SIMULATOR)/$${plusarg#+test=}.log; start=$$(date +%s.%N); \
+		$(call bench_simulator_run,$<,$(BENCH_TOP),$(BENCH_TIMESCALE),$$plusarg +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+		status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); last=$$(tail -n 1 $$log); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
+		printf '%-22s %s  %6.1f s  exit %d  %s\n' "$$plusarg" $$result $$seconds $$status "$$last"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "bench_simulator: PASS: $(words $(BENCH_PLUSARGS)) runs"; \
+	else echo "bench_simulator: FAIL: logs in $(BENCH_SIMULATOR)"; exit 1; fi
+
+# Hand-off views: the top's GDS, both levels' final netlists, routed parasitics and
+# constraints, and the partition's abstract, with their SHA-1 sums
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(T)/final/cpr_top.gds $(P)/final/cpr_partition.v $(T)/final/cpr_top.v \
+	$(P)/abstract/cpr_partition.lef $(P)/abstract/cpr_partition_ss.lib $(P)/abstract/cpr_partition_tt.lib \
+	$(P)/abstract/cpr_partition_ff.lib $(PARTITION_SDC) $(TOP_SDC)
+
+handoff: partition-routed top-routed
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	cp $(P)/reports/routed_func.spef $(HANDOFF)/cpr_partition.spef
+	cp $(T)/reports/routed_func.spef $(HANDOFF)/cpr_top.spef
+	cd $(HANDOFF) && sha1sum $(sort $(notdir $(HANDOFF_FILES)) cpr_partition.spef cpr_top.spef) > manifest.sha1
+	@cat $(HANDOFF)/manifest.sha1
+
 # Vt mix on each level's DEF, and no SLVT master in its DEF or GDS
 check-vt: $(foreach level,cpr_partition cpr_top,check-vt-mix-$(level) check-slvt-def-$(level) check-slvt-gds-$(level))
 
@@ -160,11 +215,22 @@ LATENCY_LOGS ?= $(wildcard $(SIGNOFF_FULL)/cpr_top/bench/run.*.log)
 check-output-latency:
 	$(call run_check,output_latency,$(PYTHON) flow/checks/output_latency.py $(LATENCY_LOGS),$(CHECKS)/output_latency.txt)
 
-# Each check on a bad input, where it must fail
+# Each check on a bad input, where it must fail. The late clocks of the clock tree check are
+# wire delays set on the net, because the timer drops a set_clock_latency on a pin once the clock
+# is propagated.
 checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f
 	@mkdir -p $(NEGATIVE)
 	@printf '%s\n' 'set_clock_uncertainty -setup 1250 [get_clocks dsp_clk]' > $(NEGATIVE)/late_clock.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func-SS,FLAT_EXTRA_SDC=$(NEGATIVE)/late_clock.sdc),$(NEGATIVE)/flat_timing.log)
+	@printf '%s\n' 'set copy_clock [get_nets u_partition3/dsp_clk]' \
+		'set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_partition3/dsp_clk]] -filter "direction == output"]' \
+		'set_assigned_delay -net -from $$driver -to [get_pins -of_objects $$copy_clock -filter "direction == input"] 200' \
+		> $(NEGATIVE)/late_partition_clock.sdc
+	$(call expect_failure,clock_tree,$(call clock_tree,cpr_top,SS,CLOCK_TREE_EXTRA_SDC=$(NEGATIVE)/late_partition_clock.sdc),$(NEGATIVE)/clock_tree_top.log)
+	@printf '%s\n' 'set register_clock [lindex [all_registers -clock dsp_clk -clock_pins] 0]' \
+		'set driver [get_pins -of_objects [get_nets -of_objects $$register_clock] -filter "direction == output"]' \
+		'set_assigned_delay -net -from $$driver -to $$register_clock 100' > $(NEGATIVE)/late_register_clock.sdc
+	$(call expect_failure,clock_tree,$(call clock_tree,cpr_partition,SS,CLOCK_TREE_EXTRA_SDC=$(NEGATIVE)/late_register_clock.sdc),$(NEGATIVE)/clock_tree_partition.log)
 	$(call write_check_netlist,cpr_partition)
 	$(PYTHON) flow/checks/spoil.py scan-enable $(call check_netlist,cpr_partition) $(NEGATIVE)/scan_enable.v
 	$(call expect_failure,scan_shift,$(call scan_shift,$(NEGATIVE)/scan_enable.v,cpr_partition,dsp_clk,$(NEGATIVE)/scan_shift),$(NEGATIVE)/scan_shift.txt)

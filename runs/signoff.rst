@@ -64,6 +64,20 @@ The project's own checks ran in the same command on the same layouts::
     instance_count: PASS: 113629 cells (4 x 22500 + 23629), 0.94 of the planned 121000, 15 macros of 15
     output_latency: PASS: 95 cycles on 4 of 4 subcarriers, from 12 logs
 
+The clock-tree check was added afterwards and run on the netlists and parasitics of the same
+sign-off runs (late rising arrivals at flip-flop clock pins, func mode)::
+
+    partition SS dsp_clk  153.9 / 165.7 / 158.4 ps min / max / mean, skew 11.9 ps (bound 62)
+    top SS dsp_clk, own 3203 flops       379.2 / 398.6 ps, skew 19.3 ps (bound 62)
+    top SS dsp_clk, all 14839 flops      346.6 / 398.6 ps, skew 52.0 ps (bound 125)
+    top FF dsp_clk, all flops            202.9 / 238.9 ps, skew 36.0 ps (bound 125)
+    top SS fabric_clk, 175 flops         102.1 / 103.5 ps, skew 1.4 ps
+
+The top's three memories are clocked 168 ps apart at SS, which the check reports without a
+bound. A later ``make handoff`` rebuilt both layouts from the same commit, and their DEF and
+GDS came out byte for byte equal to the inputs that the sign-off runs judged (equal sha256).
+All twelve testbench runs also pass in the simulator (``make bench-simulator``, 4.3 s).
+
 What these figures rest on, and what was not checked:
 
 * The fakeregfile and fakeram memories have typical views only. Paths through them carry a

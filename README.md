@@ -32,6 +32,7 @@ otherwise; figures that rest on the typical-only memory views are estimates.
 | scan shift 100 MHz | WNS +8.78 ns partition, +0.77 ns top | sign-off slack (shift) |
 | hold at SS and FF | +17.2 ps partition, +18.7 ps top, +3.6 ps flat at FF | sign-off slack, own flat timing |
 | uncertainty 35 / 75 / 8 ps, port budgets 500 / 625 / 1,250 ps | as specified | sign-off sdc |
+| clock trees (own check, bound 5% of the period per level, 10% across levels) | dsp_clk skew 11.9 ps partition, 19.3 ps top, 52.0 ps over all 14,839 flops at SS | own clock-tree check, on the sign-off netlists and parasitics |
 | full scan, synchronous reset, clock gating | 4 chains per partition, 20 at the top pins, all shifted clean | own scan shift simulation |
 | partition utilization 52% | 50.1% after routing | sign-off placement, own utilization check |
 | channels between partitions at most 12 um | 11.88 to 11.99 um | own channel check |
@@ -67,8 +68,10 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 |---|---|
 | `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
 | `make partition-routed top-routed` | both levels from RTL to routed databases, GDS and partition views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the partition and then the top, and the project's own checks (flat timing, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the partition and then the top, and the project's own checks (flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
+| `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator |
+| `make handoff` | GDS, netlists, SPEF, the partition's LEF and Liberty views and the SDC, with a checksum manifest, in build/handoff |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
 `build/` holds every result and is not committed; it may be a link to a cache folder. Stages

@@ -20,8 +20,10 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 ## Status
 
 Both levels pass the sign-off command (SIGNOFF PASS for `cpr_partition` and `cpr_top`)
-and every one of the project's own checks, in one run of `make signoff SIGNOFF_ARGS=--record`
-on commit 05cbf94, recorded in the run record [Routing and sign-off](runs/signoff.rst). The RTL is frozen as it
+and every own check of that run, in one run of `make signoff SIGNOFF_ARGS=--record` on
+commit 05cbf94, recorded in the run record [Routing and sign-off](runs/signoff.rst). The
+clock-tree check was added afterwards and passed on the netlists and parasitics of the same
+sign-off runs. The RTL is frozen as it
 stands since commit ce932cf. The figures below come from that run unless the last column says
 otherwise; figures that rest on the typical-only memory views are estimates.
 
@@ -55,6 +57,8 @@ Open items and limits:
   (the LANES = 3 count is in the trial run record).
 - Three mutants survive (two in the crossings, one in a pointer reset), which no test can
   tell from the design; the design review lists them with other known weaknesses.
+- The routed partition sits at 50.1% utilization, 1.9 points under the 52% target, because
+  repair grew the cells less than the 8% the core was sized for.
 - The kit has no antenna rules, and its DRC deck is the flow's.
 
 ## Building and testing

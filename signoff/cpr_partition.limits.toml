@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.035]
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.fakeregfile_32x46 = 0.8
+
+# Outline at RTL freeze: the die that holds the frozen design's routed cells, taps and
+# memories (3,790 um2) at the specification's 52% utilization, with a 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 7700

@@ -77,3 +77,9 @@ macro_mw.fakeram7_256x32 = 1.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 16
+
+# Outline at RTL freeze: the 3:2 bounding box of the L around partitions at 52% utilization,
+# channels of at most 12 um and the top's strips, as the sign-off command counts it (box, not L)
+[[goal]]
+figure = "die_area_um2"
+max = 73500

@@ -820,6 +820,39 @@ synthesized netlist:
    * - Chosen core, 100 x 96 um
      - 9,600 (51.6%)
 
+At RTL freeze the core was derived again from measured growth, because the
+estimate above assumed more repair than the routed partition needed. The routed
+run of commit 05cbf94 grew the scan netlist's 3,005 um^2 by 91 um^2 in placement
+(port buffers, rebuffering and the scan-enable tree) and by 77 um^2 from the
+clock tree to routing (60 um^2 of it hold buffers), and landed at 50.1%. With
+those growths, 3.0% and 2.5%, the sizing script now gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area (um^2)
+   * - Standard cells after synthesis (20,283 instances)
+     - 2,793
+   * - Scan swap of 2,909 flops
+     - 212
+   * - Placement buffers, 3.0%
+     - 90
+   * - Taps
+     - 38
+   * - Macros
+     - 570
+   * - Clock tree, hold buffers and repair, 2.5%
+     - 75
+   * - Routed total
+     - 3,779
+   * - Core at 52%, aspect 0.96, 87.048 x 83.700 um
+     - 7,286 (51.9%)
+
+The die adds the 1.08 um core margin on every side, 89.208 x 85.860 um
+(7,659 um^2). The routed utilization is held to 52% within 0.5 points.
+
 The outline is snapped to the row height (0.27 um) and the site width
 (0.054 um). The four partitions are identical and placed without rotation, so
 every copy has its pins on the same sides:

@@ -318,3 +318,19 @@ doc/images/cpr_top.png: flow/picture.tcl $(T)/final/cpr_top.def
 
 .PHONY: pictures
 pictures: doc/images/cpr_partition.png doc/images/cpr_top.png
+
+# Routing demand maps from the global routes, read before detailed routing
+$(P)/reports/congestion.png: flow/congestion_map.py $(P)/route_global/cpr_partition.odb
+	$(PYTHON) flow/congestion_map.py --guide $(P)/route_global/cpr_partition.guide --def $(P)/route_global/cpr_partition.def \
+	    --adjustment $(shell sed -n 's/^set route_layer_adjustment //p' $(P_SETTINGS)) --tile 2.5 --scale 8 --out $@ \
+	    > $(P)/reports/congestion.txt
+	@cat $(P)/reports/congestion.txt
+
+$(T)/reports/congestion.png: flow/congestion_map.py $(T)/route_global/cpr_top.odb
+	$(PYTHON) flow/congestion_map.py --guide $(T)/route_global/cpr_top.guide --def $(T)/route_global/cpr_top.def \
+	    --adjustment $(shell sed -n 's/^set route_layer_adjustment //p' $(T_SETTINGS)) --tile 5 --out $@ \
+	    > $(T)/reports/congestion.txt
+	@cat $(T)/reports/congestion.txt
+
+.PHONY: congestion-maps
+congestion-maps: $(P)/reports/congestion.png $(T)/reports/congestion.png

@@ -61,7 +61,7 @@ def check_utilization(report, layout, masters, settings, floorplan):
         return
     figures = measure(layout, masters)
     predicted = json.loads((floorplan / "size.json").read_text())["placed_utilization"]
-    band = float(settings["utilization_band"])
+    band = float(settings["placed_utilization_band"])
     target = float(settings["target_utilization"])
     low, high = predicted - band, min(predicted + band, target)
     report.result("utilization", low <= figures["utilization"] <= high,

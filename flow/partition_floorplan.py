@@ -40,7 +40,6 @@ def main():
     cell_area = macro_area = scan_area = 0.0
     flops = 0
     macros = []
-    tie_nets = set()
     for master_name, name, pins in instances:
         master = masters[master_name]
         if master.is_block:
@@ -52,17 +51,12 @@ def main():
         if twin:
             scan_area += masters[twin].area - master.area
             flops += 1
-        if master_name.startswith(("TIEHI", "TIELO")):
-            tie_nets.update(pins.values())
 
-    # Memory inputs that logic drives need hold buffers at every corner
-    memory_inputs = sum(
-        1 for _, master, pins in macros for pin, net in pins.items()
-        if master.pins.get(pin, {}).get("direction") == "INPUT"
-        and master.pins[pin]["use"] != "CLOCK" and net not in tie_nets)
-    buffer_area = masters["BUFx2_ASAP7_75t_R"].area
-    hold_area = float(settings["hold_buffers_per_memory_input"]) * memory_inputs * buffer_area
-    repair_area = float(settings["repair_growth"]) * (cell_area + scan_area)
+    # Growth of the scan netlist in placement (port buffers, rebuffering, the scan-enable tree)
+    # and after it (clock tree, hold buffers, repair), as the last routed run measured it
+    scan_netlist_area = cell_area + scan_area
+    placement_area = float(settings["placement_growth"]) * scan_netlist_area
+    routing_area = float(settings["routing_growth"]) * scan_netlist_area
 
     # Core from the routed target, taps counted on a first guess of the core
     target = float(settings["target_utilization"]) / 100
@@ -70,7 +64,7 @@ def main():
     tap_distance = float(settings["tap_distance"])
     tap_area = 0.0
     for _ in range(3):
-        core_area = (cell_area + scan_area + macro_area + hold_area + repair_area + tap_area) / target
+        core_area = (scan_netlist_area + placement_area + routing_area + macro_area + tap_area) / target
         width = snap_up(math.sqrt(core_area / aspect), SITE_WIDTH)
         rows = 2 * math.ceil(aspect * width / ROW_HEIGHT / 2)
         taps_per_row = 2 + width / (2 * tap_distance)
@@ -80,8 +74,8 @@ def main():
     margin = snap_up(float(settings["core_margin"]), ROW_HEIGHT)
     die_width = snap_up(width + 2 * margin, SITE_WIDTH)
     die_height = height + 2 * margin
-    placed_area = cell_area + scan_area + macro_area + tap_area
-    routed_area = placed_area + hold_area + repair_area
+    placed_area = scan_netlist_area + placement_area + macro_area + tap_area
+    routed_area = placed_area + routing_area
 
     # Memories by the data-flow plan
     halo = float(settings["macro_halo"])
@@ -122,10 +116,10 @@ def main():
     figures = {
         "die_width": die_width, "die_height": die_height, "core_width": width, "core_height": height,
         "core_area": core_area, "cell_area": cell_area, "macro_area": macro_area, "scan_area": scan_area,
-        "tap_area": tap_area, "hold_area": hold_area, "repair_area": repair_area,
+        "tap_area": tap_area, "placement_area": placement_area, "routing_area": routing_area,
         "placed_utilization": 100 * placed_area / core_area,
         "routed_utilization": 100 * routed_area / core_area,
-        "flops": flops, "memory_inputs": memory_inputs,
+        "flops": flops,
         "macros": {name: {"x": x, "y": y, "orient": orientation} for name, x, y, orientation, _ in placements},
     }
     (out / "size.json").write_text(json.dumps(figures, indent=2) + "\n")
@@ -133,11 +127,11 @@ def main():
     rows_text = [
         ("Synthesized cells", cell_area),
         (f"Scan swap of {flops} flops", scan_area),
+        ("Placement buffers", placement_area),
         ("Taps (estimate)", tap_area),
         ("Memories", macro_area),
         ("Placed total", placed_area),
-        (f"Hold buffers, {memory_inputs} memory inputs", hold_area),
-        ("Repair growth", repair_area),
+        ("Clock tree, hold buffers and repair", routing_area),
         ("Routed total", routed_area),
     ]
     report = [f"Partition core from a routed target of {100 * target:.0f}% utilization", ""]

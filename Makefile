@@ -108,6 +108,7 @@ TOP_SDC_func := $(TOP_SDC)
 TOP_SDC_shift := $(TOP_SDC)
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 $(TOP_SYNTH)/inputs.sha1: FORCE
 	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS) $(PARTITION_LIB_USED),$(TOP_SETTINGS) $(SYNTH_THREADS) $(SYNTH_EFFORT))

@@ -37,7 +37,7 @@ endef
 
 .PHONY: signoff checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
 	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
-	bench-simulator handoff
+	bench-simulator
 
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
 	check-instance-count check-output-latency check-clock-tree
@@ -166,21 +166,6 @@ bench-simulator: $(BENCH_SIMULATOR)/files.f
 	done; \
 	if [ $$failed -eq 0 ]; then echo "bench_simulator: PASS: $(words $(BENCH_PLUSARGS)) runs"; \
 	else echo "bench_simulator: FAIL: logs in $(BENCH_SIMULATOR)"; exit 1; fi
-
-# Hand-off views: the top's GDS, both levels' final netlists, routed parasitics and
-# constraints, and the partition's abstract, with their SHA-1 sums
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(T)/final/cpr_top.gds $(P)/final/cpr_partition.v $(T)/final/cpr_top.v \
-	$(P)/abstract/cpr_partition.lef $(P)/abstract/cpr_partition_ss.lib $(P)/abstract/cpr_partition_tt.lib \
-	$(P)/abstract/cpr_partition_ff.lib $(PARTITION_SDC) $(TOP_SDC)
-
-handoff: partition-routed top-routed
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	cp $(P)/reports/routed_func.spef $(HANDOFF)/cpr_partition.spef
-	cp $(T)/reports/routed_func.spef $(HANDOFF)/cpr_top.spef
-	cd $(HANDOFF) && sha1sum $(sort $(notdir $(HANDOFF_FILES)) cpr_partition.spef cpr_top.spef) > manifest.sha1
-	@cat $(HANDOFF)/manifest.sha1
 
 # Vt mix on each level's DEF, and no SLVT master in its DEF or GDS
 check-vt: $(foreach level,cpr_partition cpr_top,check-vt-mix-$(level) check-slvt-def-$(level) check-slvt-gds-$(level))

@@ -1,0 +1,203 @@
+# Hand-off views of both levels, from the sign-off run's routed layouts and parasitics
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+SIGNOFF_FULL ?= $(BUILD)/signoff_full
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
+
+# The placer of the place-and-route tool takes a block's whole box as occupied and ignores its
+# OVERLAP outline, so the notch check places in OpenROAD.
+NOTCH_PLACER ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+layout_def = $(SIGNOFF_FULL)/$(1)/layout/final.def
+signoff_spef = $(SIGNOFF_FULL)/$(1)/parasitics/$(call upper,$(2)).spef
+
+# $(call handoff_session,NAME,SCRIPT,ENVIRONMENT): one session of the place-and-route tool
+define handoff_session
+@mkdir -p $(HANDOFF_WORK)/logs
+@echo "handoff: $(1)"
+@$(3) $(PNR) $(2) > $(HANDOFF_WORK)/logs/$(1).log 2>&1 \
+    || { tail -n 30 $(HANDOFF_WORK)/logs/$(1).log; echo "handoff: $(1) failed, log in $(HANDOFF_WORK)/logs/$(1).log"; exit 1; }
+endef
+
+# $(call handoff_copy,TARGET,SOURCE)
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Netlists of both levels, and the top's abstract before its outline is cut
+$(HANDOFF)/cpr_partition/cpr_partition.v $(HANDOFF)/cpr_partition/cpr_partition.lvs.v &: \
+        flow/handoff/layout_views.tcl $(call layout_def,cpr_partition)
+	@mkdir -p $(@D)
+	$(call handoff_session,layout_cpr_partition,$<,LEVEL=cpr_partition LAYOUT_DEF=$(call layout_def,cpr_partition) \
+	    BLOCK_LEFS= NETLIST_SIMULATION=$(@D)/cpr_partition.v NETLIST_LVS=$(@D)/cpr_partition.lvs.v)
+
+$(HANDOFF)/cpr_top/cpr_top.v $(HANDOFF)/cpr_top/cpr_top.lvs.v $(HANDOFF_WORK)/cpr_top_box.lef &: \
+        flow/handoff/layout_views.tcl $(call layout_def,cpr_top) $(PARTITION_VIEW_LEF)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	$(call handoff_session,layout_cpr_top,$<,LEVEL=cpr_top LAYOUT_DEF=$(call layout_def,cpr_top) \
+	    BLOCK_LEFS=$(PARTITION_VIEW_LEF) NETLIST_SIMULATION=$(@D)/cpr_top.v NETLIST_LVS=$(@D)/cpr_top.lvs.v \
+	    ABSTRACT_LEF=$(HANDOFF_WORK)/cpr_top_box.lef)
+
+# The top's abstract on its L outline
+$(HANDOFF)/cpr_top/cpr_top.lef: flow/handoff/outline_lef.py $(HANDOFF_WORK)/cpr_top_box.lef $(call layout_def,cpr_top)
+	$(PYTHON) $< --lef $(HANDOFF_WORK)/cpr_top_box.lef --def $(call layout_def,cpr_top) \
+	    --layers $(HANDOFF_LAYERS) --out $@
+
+# Constraints, one file for each mode
+$(HANDOFF)/cpr_partition/cpr_partition.%.sdc: flow/handoff/mode_sdc.py $(PARTITION_SDC_func) $(PARTITION_SDC_shift)
+	@mkdir -p $(@D)
+	$(PYTHON) $< $(PARTITION_SDC_$*) --mode $* --out $@
+
+$(HANDOFF)/cpr_top/cpr_top.%.sdc: flow/handoff/mode_sdc.py $(TOP_SDC_func) $(TOP_SDC_shift)
+	@mkdir -p $(@D)
+	$(PYTHON) $< $(TOP_SDC_$*) --mode $* --out $@
+
+# Each mode's file must read as the committed constraints do with the mode named.
+sdc_written = $(call handoff_session,sdc_$(1)_$(2)_$(3),flow/handoff/sdc_written.tcl,LEVEL=$(1) \
+	LIBERTY="$(if $(filter cpr_top,$(1)),$(PARTITION_VIEW_SS))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	MODE=$(4) SDC=$(5) WRITTEN=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc)
+
+$(HANDOFF_WORK)/sdc/%.same: flow/handoff/sdc_written.tcl $(HANDOFF)/cpr_partition/cpr_partition.v \
+        $(HANDOFF)/cpr_top/cpr_top.v $(HANDOFF)/cpr_partition/cpr_partition.func.sdc \
+        $(HANDOFF)/cpr_partition/cpr_partition.shift.sdc $(HANDOFF)/cpr_top/cpr_top.func.sdc \
+        $(HANDOFF)/cpr_top/cpr_top.shift.sdc
+	@mkdir -p $(@D)
+	$(call sdc_written,$(basename $*),$(subst .,,$(suffix $*)),committed,$(subst .,,$(suffix $*)),$(if $(filter cpr_top,$(basename $*)),$(TOP_SDC),$(PARTITION_SDC)))
+	$(call sdc_written,$(basename $*),$(subst .,,$(suffix $*)),generated,,$(HANDOFF)/$(basename $*)/$*.sdc)
+	diff $(HANDOFF_WORK)/sdc/$*.committed.sdc $(HANDOFF_WORK)/sdc/$*.generated.sdc > $@
+
+# Parasitics of each corner as sign-off extracted them. The kit's extraction rules hold one
+# corner, so the three files of a level are the same extraction under the sign-off names.
+$(foreach level,cpr_partition cpr_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+    $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(call signoff_spef,$(level),$(corner))))))
+
+# Timing models of the top in the functional mode, one corner a session, from the constraints
+# without the ports' driving cell and loads, which the model would otherwise fold into its arcs
+$(HANDOFF_WORK)/cpr_top_views.sdc: $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell\|^set_load' $< > $@
+
+$(HANDOFF)/cpr_top/cpr_top_%.lib: flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF_WORK)/cpr_top_views.sdc $(PARTITION_VIEW_SS) \
+        $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
+	$(call handoff_session,views_$*,$<,CORNER=$* PARTITION_LIB=$(PARTITION_VIEW_$(call upper,$*)) \
+	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
+	    SDC=$(HANDOFF_WORK)/cpr_top_views.sdc LIBERTY=$@)
+
+# Each model against the layout: worst slack of each port group, the model in a wrapper with
+# the same port budgets
+$(HANDOFF_WORK)/cpr_top_wrapper.v: flow/handoff/wrapper.py $(HANDOFF)/cpr_top/cpr_top.v
+	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.v --module cpr_top --out $@
+
+$(HANDOFF_WORK)/cpr_top_boundary.sdc: flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.func.sdc --out $@
+
+$(HANDOFF_WORK)/compare/layout_%.tsv: flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	@mkdir -p $(@D)
+	$(call handoff_session,layout_timing_$*,$<,CORNER=$* DESIGN=cpr_top LIBERTY=$(PARTITION_VIEW_$(call upper,$*)) \
+	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
+	    SDC=$(HANDOFF)/cpr_top/cpr_top.func.sdc TABLE=$@)
+
+$(HANDOFF_WORK)/compare/model_%.tsv: flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top_%.lib \
+        $(HANDOFF_WORK)/cpr_top_wrapper.v $(HANDOFF_WORK)/cpr_top_boundary.sdc
+	@mkdir -p $(@D)
+	$(call handoff_session,model_timing_$*,$<,CORNER=$* DESIGN=cpr_top_wrapper \
+	    LIBERTY="$(PARTITION_VIEW_$(call upper,$*)) $(HANDOFF)/cpr_top/cpr_top_$*.lib" \
+	    NETLIST=$(HANDOFF_WORK)/cpr_top_wrapper.v SPEF= SDC=$(HANDOFF_WORK)/cpr_top_boundary.sdc TABLE=$@)
+
+$(HANDOFF)/reports/model_against_layout.txt: flow/handoff/compare_models.py \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv)
+	@mkdir -p $(@D)
+	$(PYTHON) $< $(foreach corner,$(HANDOFF_CORNERS),--corner $(call upper,$(corner)) \
+	    $(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv) --out $@
+
+# The partition's own views and both levels' layouts, as sign-off read them
+$(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition.lef,$(PARTITION_VIEW_LEF)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition_$(corner).lib,$(PARTITION_VIEW_$(call upper,$(corner))))))
+$(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition.gds,$(P)/final/cpr_partition.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/cpr_top/cpr_top.gds,$(T)/final/cpr_top.gds))
+
+# Power of each level per mode and corner. The functional mode takes the switching activity of
+# the sign-off run's workload, and scan shift has every signal toggling in half the cycles, as
+# random patterns do. The memories have a typical view only, so their share is an estimate.
+SHIFT_ACTIVITY ?= 0.5
+POWER_RUNS := $(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level)-$(mode)-$(corner))))
+power_part = $(word $(2),$(subst -, ,$(1)))
+
+$(HANDOFF_WORK)/power/%.rpt: flow/handoff/power.tcl $(HANDOFF)/cpr_partition/cpr_partition.v $(HANDOFF)/cpr_top/cpr_top.v \
+        $(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc) \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+        $(SIGNOFF_FULL)/$(level)/activity/activity.tcl) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
+	@mkdir -p $(@D)
+	$(call handoff_session,power_$*,$<,LEVEL=$(call power_part,$*,1) CORNER=$(call power_part,$*,3) \
+	    LIBERTY="$(if $(filter cpr_top,$(call power_part,$*,1)),$(PARTITION_VIEW_$(call upper,$(call power_part,$*,3))))" \
+	    NETLIST=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1).v \
+	    SPEF=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1)_$(call power_part,$*,3).spef \
+	    SDC=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1).$(call power_part,$*,2).sdc \
+	    ACTIVITY=$(if $(filter func,$(call power_part,$*,2)),$(SIGNOFF_FULL)/$(call power_part,$*,1)/activity/activity.tcl) \
+	    ACTIVITY_RATE=$(SHIFT_ACTIVITY) REPORT=$@)
+
+# The sign-off figures add the requirements' memory loads for IR (1.2 mW for each 64x64, 0.8 mW
+# for the 32x46 and 1.0 mW for the 256x32) to what the memories' Liberty gives: 3.4 mW at the
+# top and 3.2 mW in each partition.
+MEMORY_LOADS_MW := 16.2
+
+$(HANDOFF)/reports/power.txt: flow/handoff/power_table.py $(foreach run,$(POWER_RUNS),$(HANDOFF_WORK)/power/$(run).rpt)
+	@mkdir -p $(@D)
+	$(PYTHON) $< $(foreach run,$(POWER_RUNS),--report $(call power_part,$(run),1) $(call power_part,$(run),2) \
+	    $(call upper,$(call power_part,$(run),3)) $(HANDOFF_WORK)/power/$(run).rpt) \
+	    --voltage SS 0.63 --voltage TT 0.70 --voltage FF 0.77 --copies 4 --memory-loads $(MEMORY_LOADS_MW) --out $@
+
+# Technology set-up: the scripts and the cell lists they derived from the kit
+HANDOFF_TECH_FILES := $(wildcard flow/tech/*.py) $(TECH)/tech.tcl $(TECH)/tech.mk $(TECH)/cells.tsv $(wildcard $(TECH)/*.txt)
+
+$(HANDOFF)/tech/tech.tcl: $(HANDOFF_TECH_FILES)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_TECH_FILES) $(@D)/
+
+# Pins of the top by edge and layer, for the integration notes
+$(HANDOFF)/reports/cpr_top_pins.rst: flow/handoff/pin_table.py $(HANDOFF)/cpr_top/cpr_top.lef
+	@mkdir -p $(@D)
+	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.lef --out $@
+
+# Scan chains of the block from each level's scan shift check (make checks), for the
+# integration notes
+$(HANDOFF)/reports/scan_chains.rst: flow/handoff/scan_table.py $(CHECKS)/cpr_top/scan_shift.txt \
+        $(CHECKS)/cpr_partition/scan_shift.txt $(HANDOFF)/cpr_top/cpr_top.v
+	@mkdir -p $(@D)
+	$(PYTHON) $< --top-check $(CHECKS)/cpr_top/scan_shift.txt --partition-check $(CHECKS)/cpr_partition/scan_shift.txt \
+	    --top-settings $(T_SETTINGS) --partition-settings $(P_SETTINGS) --top-netlist $(HANDOFF)/cpr_top/cpr_top.v --out $@
+
+# The abstract in a chip with cells legalized in the notch, and the abstract that obstructs its
+# whole box, which the check must reject
+notch_check = NOTCH_BLOCK=cpr_top NOTCH_LEF=$(1) NOTCH_DEF=$(call layout_def,cpr_top) NOTCH_REPORT=$(2) \
+	$(NOTCH_PLACER) flow/handoff/check_notch.tcl
+
+$(HANDOFF)/reports/notch_placement.txt: flow/handoff/check_notch.tcl $(HANDOFF)/cpr_top/cpr_top.lef
+	$(call run_check,notch_placement,$(call notch_check,$(HANDOFF)/cpr_top/cpr_top.lef,$@.partial),$(HANDOFF_WORK)/logs/notch_placement.log)
+	@mv $@.partial $@
+
+.PHONY: check-notch-negative
+check-notch-negative: flow/handoff/check_notch.tcl $(HANDOFF_WORK)/cpr_top_box.lef
+	$(call expect_failure,notch_placement,$(call notch_check,$(HANDOFF_WORK)/cpr_top_box.lef,$(HANDOFF_WORK)/notch_box.txt),$(HANDOFF_WORK)/logs/notch_box.log)
+
+HANDOFF_VIEWS := \
+	$(foreach level,cpr_partition cpr_top,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).lvs.v \
+	    $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level).gds \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+	    $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
+	$(HANDOFF)/tech/tech.tcl $(HANDOFF)/reports/cpr_top_pins.rst $(HANDOFF)/reports/scan_chains.rst $(HANDOFF)/reports/model_against_layout.txt \
+	$(HANDOFF)/reports/notch_placement.txt $(HANDOFF)/reports/power.txt \
+	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
+
+$(HANDOFF)/MANIFEST.tsv: flow/handoff/manifest.py $(HANDOFF_VIEWS) check-notch-negative
+	$(PYTHON) $< $(HANDOFF) --out $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST.tsv

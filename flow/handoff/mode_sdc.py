@@ -1,0 +1,55 @@
+"""A level's constraints for one mode, with the mode's choices resolved."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+MODES = {"func": 0, "shift": 1}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("sdc")
+    parser.add_argument("--mode", required=True, choices=sorted(MODES))
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    shift = MODES[args.mode]
+    lines = Path(args.sdc).read_text().splitlines()
+    out = []
+    in_choice = False
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+
+        # The block that picks the mode from a Tcl or environment variable, and the flag made of it
+        if text == "set timing_mode func":
+            in_choice = True
+            continue
+        if in_choice:
+            if text == "}":
+                in_choice = False
+            continue
+        if re.fullmatch(r'set shift \[expr \{\$timing_mode eq "shift"\}\]', text):
+            continue
+        if text.startswith("# Mode:"):
+            out.append(f"# Mode: {args.mode}")
+            continue
+
+        line = re.sub(r"\[expr \{\$shift \? (\S+) : (\S+)\}\]",
+                      lambda match: match.group(1) if shift else match.group(2), line)
+        line = re.sub(r"(set_case_analysis) \$shift\b", rf"\g<1> {shift}", line)
+        if re.search(r"\$shift\b|timing_mode|SIGNOFF_MODE", line):
+            sys.exit(f"{args.sdc}:{number}: mode choice left unresolved: {text}")
+        out.append(line)
+
+    if in_choice:
+        sys.exit(f"{args.sdc}: the mode choice never ends")
+    if not any(line.startswith("# Mode:") for line in out):
+        sys.exit(f"{args.sdc}: no mode choice found")
+    Path(args.out).write_text("\n".join(out) + "\n")
+    print(f"{args.out}: {args.mode} mode of {args.sdc}")
+
+
+if __name__ == "__main__":
+    main()

@@ -75,7 +75,7 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the partition and then the top, and the project's own checks (flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
 | `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator |
-| `make handoff` | GDS, netlists, SPEF, the partition's LEF and Liberty views and the SDC, with a checksum manifest, in build/handoff |
+| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check and the model-against-layout table, with a SHA-256 manifest, in build/handoff |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
 `build/` holds every result and is not committed; it may be a link to a cache folder. Stages

@@ -59,21 +59,27 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 
-# Scan chains 0 to 2 shift on dsp_clk, chain 3 on fabric_clk
-set_input_delay {*}$dsp -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay {*}$dsp -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay {*}$dsp -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$dsp -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_input_delay {*}$fabric -max 500 [get_ports scan_in[3]]
-set_input_delay {*}$fabric -min 0 [get_ports scan_in[3]]
-set_output_delay {*}$fabric -max 500 [get_ports scan_out[3]]
-set_output_delay {*}$fabric -min 0 [get_ports scan_out[3]]
+# Scan chains 0 to 4 shift on dsp_clk, chain 5 on fabric_clk
+set dsp_scan_in {}
+set dsp_scan_out {}
+for {set chain 0} {$chain < 5} {incr chain} {
+    lappend dsp_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend dsp_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$dsp -max 500 $dsp_scan_in
+set_input_delay {*}$dsp -min 0 $dsp_scan_in
+set_output_delay {*}$dsp -max 500 $dsp_scan_out
+set_output_delay {*}$dsp -min 0 $dsp_scan_out
+set_input_delay {*}$fabric -max 500 [get_ports scan_in[5]]
+set_input_delay {*}$fabric -min 0 [get_ports scan_in[5]]
+set_output_delay {*}$fabric -max 500 [get_ports scan_out[5]]
+set_output_delay {*}$fabric -min 0 [get_ports scan_out[5]]
 
-# Chains 4 to 19 belong to the partitions and shift on dsp_clk. Their wires cross the
+# Chains 6 to 21 belong to the partitions and shift on dsp_clk. Their wires cross the
 # die from the partition pins to the east edge and need repeaters from the repair step.
 set partition_scan_in {}
 set partition_scan_out {}
-for {set chain 4} {$chain < 20} {incr chain} {
+for {set chain 6} {$chain < 22} {incr chain} {
     lappend partition_scan_in [get_ports "scan_in\[$chain\]"]
     lappend partition_scan_out [get_ports "scan_out\[$chain\]"]
 }

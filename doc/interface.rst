@@ -192,14 +192,14 @@ the logic behind it is in reset (specification, section Resets).
      - no effect
    * - ``scan_in``
      - in
-     - 20
+     - 22
      - both
-     - chains 0 to 2 on ``dsp_clk``, chain 3 on ``fabric_clk``, chains 4 to 19
+     - chains 0 to 4 on ``dsp_clk``, chain 5 on ``fabric_clk``, chains 6 to 21
        the partitions' chains on ``dsp_clk`` (four per partition, in order)
      - no effect
    * - ``scan_out``
      - out
-     - 20
+     - 22
      - both
      - chain outputs, same order
      - last flop of each chain

@@ -755,27 +755,34 @@ Full scan with synchronous reset. Flops are swapped for SDFH scan flops after
 the floorplan and stitched by placement order after a first global placement.
 SDFL flops are not used, because they capture on the falling edge and would
 move capture by half a cycle. No chain mixes clock domains or ends on the
-first stage of a synchronizer. Chains hold about 1,200 flops at most at the
-level where they are inserted.
+first stage of a synchronizer. The flops of each clock are shared evenly over
+its chains, so no chain holds more than the clock's flop count divided by its
+chains, rounded up.
 
 =============  ======  =================  =======================================
 Level          Chains  Clock              Pins
 =============  ======  =================  =======================================
 partition      4       ``dsp_clk``        ``scan_in[3:0]``, ``scan_out[3:0]`` on
                                           the east edge
-top            3       ``dsp_clk``        ``scan_in[2:0]``, ``scan_out[2:0]``,
+top            5       ``dsp_clk``        ``scan_in[4:0]``, ``scan_out[4:0]``,
                                           the top's own flops
-top            1       ``fabric_clk``     ``scan_in[3]``, ``scan_out[3]``
-top            16      ``dsp_clk``        ``scan_in[19:4]``, ``scan_out[19:4]``,
+top            1       ``fabric_clk``     ``scan_in[5]``, ``scan_out[5]``
+top            16      ``dsp_clk``        ``scan_in[21:6]``, ``scan_out[21:6]``,
                                           the partitions' chains brought out
 =============  ======  =================  =======================================
 
-The top's scan ports carry 20 chains. Chains 0 to 3 are the top's own, and
-chains 4 to 19 are the four chains of each partition in turn
-(``u_partition0`` on chains 4 to 7, ``u_partition3`` on 16 to 19), wired
+The top's scan ports carry 22 chains. Chains 0 to 5 are the top's own, and
+chains 6 to 21 are the four chains of each partition in turn
+(``u_partition0`` on chains 6 to 9, ``u_partition3`` on 18 to 21), wired
 straight from the top's pins to the partition pins. Every chain therefore
-keeps the length it has at its own level, about 730 flops in a partition and
-about 1,070 in a top dsp chain (figures from the trial placement).
+keeps the length it has at its own level.
+
+The longest chain at the top's pins sets the shift time on the tester, so no
+chain of the top's own may be longer than a partition chain. The top has about
+3,200 flops on ``dsp_clk``, and with three chains each would hold about 1,070
+against the partition's 728. Five chains bring them to about 640 (641 in the
+routed layout). A pattern then takes 728 shift cycles in place of 1,068, set
+by the partition chains.
 
 In shift mode ``scan_en = 1`` and ``test_mode = 1``, and both clocks run at
 10 ns. In func mode both are held at 0 by case analysis. The synchronous

@@ -111,19 +111,23 @@ $(CHECKS)/models/shift_lvt.v $(CHECKS)/models/scan_flops.v $(CHECKS)/models/cloc
 $(CHECKS)/models/kit_lvt.v: flow/checks/cell_models.py
 	$(PYTHON) flow/checks/cell_models.py $(KIT_CELLS) --out $@
 
-# The partitions stand as stubs in the top's run, since their chains are shifted at their own level.
-scan_shift = $(PYTHON) flow/checks/scan_shift.py $(1) --top $(2) --chains 0-3 $(foreach clock,$(3),--clock $(clock)) \
-	$(5) --cells $(SHIFT_CELLS) --models $(MEMORY_MODELS) --threads $(CHECK_THREADS) --work $(4)
+# The chains expected are those of the level's flow settings. In the top's run the partitions
+# stand as stubs, since their chains are shifted at their own level, and their stitched netlist
+# gives the length and inversion of each partition chain at the top's pins.
+# $(call scan_shift,NETLIST,LEVEL,WORK,SETTINGS,MORE OPTIONS)
+scan_shift = $(PYTHON) flow/checks/scan_shift.py $(1) --top $(2) --settings $(4) $(5) \
+	--cells $(SHIFT_CELLS) --models $(MEMORY_MODELS) --threads $(CHECK_THREADS) --work $(3)
 
 check-scan-shift: check-scan-shift-cpr_partition check-scan-shift-cpr_top
 
 check-scan-shift-cpr_partition: $(CHECKS)/models/shift_lvt.v
 	$(call write_check_netlist,cpr_partition)
-	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_partition),cpr_partition,dsp_clk,$(CHECKS)/cpr_partition/scan_shift),$(CHECKS)/cpr_partition/scan_shift.txt)
+	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_partition),cpr_partition,$(CHECKS)/cpr_partition/scan_shift,flow/cpr_partition_settings.tcl),$(CHECKS)/cpr_partition/scan_shift.txt)
 
 check-scan-shift-cpr_top: $(CHECKS)/models/shift_lvt.v
+	$(call write_check_netlist,cpr_partition)
 	$(call write_check_netlist,cpr_top)
-	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,dsp_clk fabric_clk,$(CHECKS)/cpr_top/scan_shift,--block $(PARTITION_NETLIST)),$(CHECKS)/cpr_top/scan_shift.txt)
+	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,$(CHECKS)/cpr_top/scan_shift,flow/cpr_top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(CHECKS)/cpr_top/scan_shift.txt)
 
 # Four-state run of the top from an unknown start, on the RTL and on the synthesized netlists
 check-four-state: check-four-state-rtl check-four-state-netlist
@@ -218,7 +222,10 @@ checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f
 	$(call expect_failure,clock_tree,$(call clock_tree,cpr_partition,SS,CLOCK_TREE_EXTRA_SDC=$(NEGATIVE)/late_register_clock.sdc),$(NEGATIVE)/clock_tree_partition.log)
 	$(call write_check_netlist,cpr_partition)
 	$(PYTHON) flow/checks/spoil.py scan-enable $(call check_netlist,cpr_partition) $(NEGATIVE)/scan_enable.v
-	$(call expect_failure,scan_shift,$(call scan_shift,$(NEGATIVE)/scan_enable.v,cpr_partition,dsp_clk,$(NEGATIVE)/scan_shift),$(NEGATIVE)/scan_shift.txt)
+	$(call expect_failure,scan_shift,$(call scan_shift,$(NEGATIVE)/scan_enable.v,cpr_partition,$(NEGATIVE)/scan_shift,flow/cpr_partition_settings.tcl),$(NEGATIVE)/scan_shift.txt)
+	sed 's/^set scan_chains {dsp_clk 5 /set scan_chains {dsp_clk 4 /' flow/cpr_top_settings.tcl > $(NEGATIVE)/top_settings.tcl
+	$(call write_check_netlist,cpr_top)
+	$(call expect_failure,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,$(NEGATIVE)/scan_plan,$(NEGATIVE)/top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(NEGATIVE)/scan_plan.txt)
 	$(call expect_failure,four_state,$(call four_state_run,$(CHECKS)/four_state/rtl.f,+reset_cycles=0),$(NEGATIVE)/four_state.log)
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_L /' $(call check_file,cpr_partition,def) > $(NEGATIVE)/all_lvt.def
 	$(call expect_failure,vt_mix,$(PYTHON) flow/tech/vt_mix.py $(NEGATIVE)/all_lvt.def,$(NEGATIVE)/vt_mix.txt)

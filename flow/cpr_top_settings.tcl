@@ -60,7 +60,9 @@ set route_layer_adjustment 0.25
 set upper_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Scan
-set scan_chains {dsp_clk 3 fabric_clk 1}
+# Five dsp chains keep every chain of the top's own shorter than a partition chain, since the
+# longest chain at the pins sets the shift time on the tester.
+set scan_chains {dsp_clk 5 fabric_clk 1}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out

@@ -134,7 +134,7 @@ module cpr_top_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic hready_hold = 1'b0;
-  logic [19:0] scan_out;
+  logic [21:0] scan_out;
 
   // HREADY is this slave's own HREADYOUT, except while the bench stands in
   // for another slave that inserts wait states.
@@ -181,7 +181,7 @@ module cpr_top_tb;
     .ahb_hrdata     (ahb_hrdata),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (20'd0),
+    .scan_in        (22'd0),
     .scan_out       (scan_out)
   );
 

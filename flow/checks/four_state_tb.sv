@@ -36,7 +36,7 @@ module four_state_tb;
     wire ahb_hreadyout;
     wire ahb_hresp;
     wire [31:0] ahb_hrdata;
-    wire [19:0] scan_out;
+    wire [21:0] scan_out;
 
     // A single slave, so the bus ready is its own
     assign ahb_hready = ahb_hreadyout;
@@ -82,7 +82,7 @@ module four_state_tb;
         .ahb_hrdata     (ahb_hrdata),
         .scan_en        (1'b0),
         .test_mode      (1'b0),
-        .scan_in        (20'd0),
+        .scan_in        (22'd0),
         .scan_out       (scan_out)
     );
 

@@ -58,16 +58,16 @@ module cpr_top #(
 
     input  logic        scan_en,
     input  logic        test_mode,
-    // Chains 0 to 3 are the top's own (3 on dsp_clk, 1 on fabric_clk) and are
+    // Chains 0 to 5 are the top's own (5 on dsp_clk, 1 on fabric_clk) and are
     // stitched after placement, so their scan_in bits have no load in the RTL.
-    // Chains 4 to 19 are the partitions' own, four per partition.
+    // Chains 6 to 21 are the partitions' own, four per partition.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [19:0] scan_in,
+    input  logic [21:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [19:0] scan_out
+    output logic [21:0] scan_out
 );
 
-    assign scan_out[3:0] = 4'b0000;
+    assign scan_out[5:0] = 6'b000000;
 
     // Control block
     logic        dsp_reset_n;
@@ -269,10 +269,10 @@ module cpr_top #(
     logic [3:0][3:0]  partition_scan_out;
 
     // Partition chains
-    assign scan_out[7:4]   = partition_scan_out[0];
-    assign scan_out[11:8]  = partition_scan_out[1];
-    assign scan_out[15:12] = partition_scan_out[2];
-    assign scan_out[19:16] = partition_scan_out[3];
+    assign scan_out[9:6]   = partition_scan_out[0];
+    assign scan_out[13:10] = partition_scan_out[1];
+    assign scan_out[17:14] = partition_scan_out[2];
+    assign scan_out[21:18] = partition_scan_out[3];
 
     cpr_partition u_partition0 (
         .dsp_clk           (dsp_clk),
@@ -302,7 +302,7 @@ module cpr_top #(
         .stat_marker_error (stat_marker_error[0]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[7:4]),
+        .scan_in           (scan_in[9:6]),
         .scan_out          (partition_scan_out[0])
     );
 
@@ -334,7 +334,7 @@ module cpr_top #(
         .stat_marker_error (stat_marker_error[1]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[11:8]),
+        .scan_in           (scan_in[13:10]),
         .scan_out          (partition_scan_out[1])
     );
 
@@ -366,7 +366,7 @@ module cpr_top #(
         .stat_marker_error (stat_marker_error[2]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[15:12]),
+        .scan_in           (scan_in[17:14]),
         .scan_out          (partition_scan_out[2])
     );
 
@@ -398,7 +398,7 @@ module cpr_top #(
         .stat_marker_error (stat_marker_error[3]),
         .scan_en           (scan_en),
         .test_mode         (test_mode),
-        .scan_in           (scan_in[19:16]),
+        .scan_in           (scan_in[21:18]),
         .scan_out          (partition_scan_out[3])
     );
 

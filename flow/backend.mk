@@ -246,9 +246,20 @@ $(P)/abstract/views.sdc: $(PARTITION_CONSTRAINTS)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+# The models are timed on parasitics from sign-off's extractor, because the router's own
+# extraction reads about 14% more wire capacitance and made clock-to-output arcs up to 6 ps slow
+# against flat timing. The kit has one set of extraction rules, so the corners share the file.
+VIEW_EXTRACTOR ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+$(P)/abstract/cpr_partition.spef: flow/view_parasitics.tcl $(P)/final/cpr_partition.def $(TECH_SETUP)
+	@mkdir -p $(@D) $(P)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$(P)/final/cpr_partition.def SPEF_OUT=$@ \
+	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(P)/logs/view_parasitics.log 2>&1 \
+	    || { tail -n 20 $(P)/logs/view_parasitics.log; rm -f $@; exit 1; }
+
 $(P)/abstract/cpr_partition_%.lib: flow/abstract_routed.tcl $(P)/final/cpr_partition.odb $(FLOW_COMMON) \
-        $(P)/abstract/views.sdc
-	$(call flow_session,cpr_partition,view_$*,$<,$(P)/final/cpr_partition.odb,$(P)/abstract/views.sdc,FLOW_THREADS=$(ROUTE_THREADS) CORNER=$* ABSTRACT_DIR=$(P)/abstract)
+        $(P)/abstract/views.sdc $(P)/abstract/cpr_partition.spef
+	$(call flow_session,cpr_partition,view_$*,$<,$(P)/final/cpr_partition.odb,$(P)/abstract/views.sdc,FLOW_THREADS=$(ROUTE_THREADS) CORNER=$* ABSTRACT_DIR=$(P)/abstract VIEW_PARASITICS=$(P)/abstract/cpr_partition.spef)
 
 $(P)/abstract/cpr_partition.lef: $(P)/abstract/cpr_partition_ss.lib
 

@@ -37,10 +37,10 @@ endef
 
 .PHONY: signoff checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
 	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
-	bench-simulator
+	check-view-timing bench-simulator
 
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
-	check-instance-count check-output-latency check-clock-tree
+	check-instance-count check-output-latency check-clock-tree check-view-timing
 
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
 # checks. Every part runs even when one before it fails, and its exit status is kept beside the
@@ -79,6 +79,40 @@ check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_RUNS))
 
 check-flat-timing-%:
 	$(call run_check,flat_timing,$(call flat_timing,$*,FLAT_REPORT=$(CHECKS)/flat_timing/$*.rpt),$(CHECKS)/flat_timing/$*.log)
+
+# The partition's timing views against flat timing: the worst setup and hold slack through each
+# group of partition pins, in the top timed with the views and in the flat hierarchy, on the
+# sign-off runs' netlists and parasitics, at each corner and in both modes. The views fail where
+# they read better than flat timing by more than VIEW_BOUND_PS.
+VIEW_TIMING_RUNS := $(foreach kind,views flat,$(foreach mode,func shift,$(addprefix $(kind)-$(mode)-,SS TT FF)))
+VIEW_BOUND_PS ?= 3
+VIEW_LIBS ?= $(BUILD)/cpr_partition/abstract
+VIEW_LEF ?= $(VIEW_LIBS)/cpr_partition.lef
+lower_corner = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
+view_paths = VIEW_KIND=$(word 1,$(1)) SIGNOFF_MODE=$(word 2,$(1)) VIEW_CORNER=$(word 3,$(1)) VIEW_SDC=$(TOP_SDC) \
+	VIEW_PARTITION_LIB=$(VIEW_LIBS)/cpr_partition_$(call lower_corner,$(word 3,$(1))).lib VIEW_PARTITION_LEF=$(VIEW_LEF) \
+	VIEW_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) VIEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	VIEW_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(word 3,$(1)).spef \
+	VIEW_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(word 3,$(1)).spef VIEW_RESULT=$(2).tsv VIEW_REPORT=$(2).rpt $(3) \
+	$(VIEW_TIMER) flow/checks/view_timing.tcl
+
+# $(call view_session,RUN,FOLDER,MORE ENVIRONMENT): one timing session of kind-mode-corner, which
+# leaves its results in FOLDER/RUN.tsv only when it ends with its done line
+define view_session
+@mkdir -p $(2) && rm -f $(2)/$(1).tsv
+@$(call view_paths,$(subst -, ,$(1)),$(2)/$(1),$(3)) > $(2)/$(1).log 2>&1 \
+	&& grep -q '^view_paths .*: done' $(2)/$(1).log \
+	|| { tail -n 5 $(2)/$(1).log; echo "view_paths $(1): FAIL: log in $(2)/$(1).log"; exit 1; }
+endef
+
+view_compare = $(PYTHON) flow/checks/view_timing.py --bound $(VIEW_BOUND_PS) $(1)
+
+check-view-timing: $(addprefix check-view-paths-,$(VIEW_TIMING_RUNS))
+	$(call run_check,view_timing,$(call view_compare,--table $(CHECKS)/view_timing/table.txt \
+	    $(foreach run,$(VIEW_TIMING_RUNS),$(CHECKS)/view_timing/$(run).tsv)),$(CHECKS)/view_timing/summary.log)
+
+check-view-paths-%:
+	$(call view_session,$*,$(CHECKS)/view_timing)
 
 # Clock insertion delay and skew of each level at SS and FF, from the same netlists and
 # parasitics as the flat timing. The top's run holds the four partition copies.
@@ -211,6 +245,11 @@ checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f
 	@mkdir -p $(NEGATIVE)
 	@printf '%s\n' 'set_clock_uncertainty -setup 1250 [get_clocks dsp_clk]' > $(NEGATIVE)/late_clock.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func-SS,FLAT_EXTRA_SDC=$(NEGATIVE)/late_clock.sdc),$(NEGATIVE)/flat_timing.log)
+	$(PYTHON) flow/checks/spoil.py slow-view $(VIEW_LIBS)/cpr_partition_ff.lib $(NEGATIVE)/view_timing/cpr_partition_ff.lib
+	$(call view_session,views-func-FF,$(NEGATIVE)/view_timing,VIEW_PARTITION_LIB=$(NEGATIVE)/view_timing/cpr_partition_ff.lib)
+	$(call view_session,flat-func-FF,$(NEGATIVE)/view_timing)
+	$(call expect_failure,view_timing,$(call view_compare,$(NEGATIVE)/view_timing/views-func-FF.tsv \
+	    $(NEGATIVE)/view_timing/flat-func-FF.tsv),$(NEGATIVE)/view_timing.log)
 	@printf '%s\n' 'set copy_clock [get_nets u_partition3/dsp_clk]' \
 		'set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_partition3/dsp_clk]] -filter "direction == output"]' \
 		'set_assigned_delay -net -from $$driver -to [get_pins -of_objects $$copy_clock -filter "direction == input"] 200' \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad copies of a netlist or DEF, which the own checks must reject."""
+"""Bad copies of a netlist, DEF or timing view, which the own checks must reject."""
 
 import argparse
 import re
@@ -28,18 +28,49 @@ def components(text, edit):
     return text[:start] + "".join(kept) + statements[-1] + text[end:]
 
 
+def slow_view(text, delay):
+    """Every clock-to-output arc of a Liberty view gets DELAY more, as from too much wire capacitance."""
+    found = 0
+    pieces = []
+    position = 0
+    for match in re.finditer(r"timing\s*\(\s*\)\s*\{", text):
+        if match.start() < position:
+            continue
+        depth = 0
+        for end in range(match.end() - 1, len(text)):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            if depth == 0:
+                break
+        group = text[match.start():end + 1]
+        if re.search(r"timing_type\s*:\s*rising_edge\s*;", group):
+            found += 1
+            group = re.sub(r"(cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()([^)]*)",
+                           lambda table: table.group(1) + re.sub(
+                               r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?",
+                               lambda number: f"{float(number.group(0)) + delay:.2f}", table.group(2)),
+                           group)
+        pieces.append(text[position:match.start()] + group)
+        position = end + 1
+    if not found:
+        raise ValueError("no clock-to-output arc")
+    return "".join(pieces) + text[position:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("how", choices=["scan-enable", "thin", "move", "unplace", "slvt"])
+    parser.add_argument("how", choices=["scan-enable", "thin", "move", "unplace", "slvt", "slow-view"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--instance", help="component to move")
     parser.add_argument("--dx", type=float, default=10.0, help="move east by this, um")
+    parser.add_argument("--delay", type=float, default=10.0, help="added to each clock-to-output arc, ps")
     args = parser.parse_args()
 
     text = Path(args.source).read_text()
     if args.how == "scan-enable":
         text = scan_enable(strip_comments(text))
+    elif args.how == "slow-view":
+        text = slow_view(text, args.delay)
     elif args.how == "thin":
         # Every second standard cell goes, which halves the utilization.
         def thin(index, statement):

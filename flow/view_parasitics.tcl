@@ -1,0 +1,18 @@
+# Parasitics of the routed partition for its timing views, extracted as sign-off extracts them
+
+source build/tech/tech.tcl
+read_lef $::tech_lef
+foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] {
+    read_lef $lef
+}
+
+# The platform's via resistances are given in the libraries' unit, so the libraries come first.
+foreach lib [concat $::tech_libs_ss $::tech_macro_libs] {
+    read_liberty $lib
+}
+read_def $::env(DEF_IN)
+
+# Vias take the platform's resistances, and wires the kit's extraction rules.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(SPEF_OUT)

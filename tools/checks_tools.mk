@@ -16,6 +16,9 @@ FLAT_TIMER = $(CHECK_TIMER_TOOL) -no_init -no_splash -threads 1 -exit
 # Clock tree figures, in the same timer
 CLOCK_TREE_TIMER = $(FLAT_TIMER)
 
+# Partition views against flat timing, in the same timer
+VIEW_TIMER = $(FLAT_TIMER)
+
 # $(call bench_simulator_run,FILE LIST,TOP,TIMESCALE,PLUSARGS): the top-level testbench in poppy,
 # one thread, which compiles and runs in one call
 BENCH_SEED ?= 1

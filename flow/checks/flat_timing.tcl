@@ -29,11 +29,49 @@ if {$parasitics eq "spef"} {
     }
 }
 
+# Port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# sign-off, where the partitions are blocks, and as the integration notes give it to the chip.
+# Flat, the partitions' registers would join that mean and move it about 17 ps earlier at FF,
+# so the constraints take their reference pin from this procedure instead.
+proc flat_port_reference {clock} {
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        error "flat_port_reference: the constraints' clock arrival helper is not loaded"
+    }
+    set off {}
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set own [dict filter $pins script {pin time} {
+            expr {![regexp {^u_partition[0-9]+/} [get_full_name $pin]]}
+        }]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+        dict for {pin time} $own {
+            dict lappend off $pin [expr {abs($time - $mean)}]
+        }
+        puts [format "flat_port_reference %s %s: mean arrival %.1f ps over %d of %d registers" \
+            $clock $corner $mean [dict size $own] [dict size $pins]]
+    }
+    if {![dict size $off]} {
+        return [list -clock $clock]
+    }
+    set ranked [lmap {pin gaps} $off { list [tcl::mathfunc::max {*}$gaps] [get_full_name $pin] $pin }]
+    return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+}
+
 # Constraints of the top in this mode. A netlist from before the clock tree is timed with ideal
 # clocks, since its clock nets still have thousands of loads on one driver.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built [expr {$parasitics eq "spef"}]
-read_sdc $::env(FLAT_SDC)
+set constraints [open $::env(FLAT_SDC)]
+set text [read $constraints]
+close $constraints
+if {[string first {[at_mean_arrival } $text] < 0} {
+    puts "flat_timing $mode $corner: FAIL: $::env(FLAT_SDC) sets no port budget from the mean clock arrival"
+    exit 1
+}
+set channel [file tempfile flat_sdc flat_constraints.sdc]
+puts -nonewline $channel [string map {{[at_mean_arrival } {[flat_port_reference }} $text]
+close $channel
+read_sdc $flat_sdc
+file delete $flat_sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

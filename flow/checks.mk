@@ -255,6 +255,10 @@ checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f
 		'set_assigned_delay -net -from $$driver -to [get_pins -of_objects $$copy_clock -filter "direction == input"] 200' \
 		> $(NEGATIVE)/late_partition_clock.sdc
 	$(call expect_failure,clock_tree,$(call clock_tree,cpr_top,SS,CLOCK_TREE_EXTRA_SDC=$(NEGATIVE)/late_partition_clock.sdc),$(NEGATIVE)/clock_tree_top.log)
+	@printf '%s\n' 'set memory_clock [get_pins u_pilot_ram.u_macro/clk]' \
+		'set driver [get_pins -of_objects [get_nets -of_objects $$memory_clock] -filter "direction == output"]' \
+		'set_assigned_delay -net -from $$driver -to $$memory_clock 100' > $(NEGATIVE)/late_memory_clock.sdc
+	$(call expect_failure,clock_tree,$(call clock_tree,cpr_top,SS,CLOCK_TREE_EXTRA_SDC=$(NEGATIVE)/late_memory_clock.sdc),$(NEGATIVE)/clock_tree_memory.log)
 	@printf '%s\n' 'set register_clock [lindex [all_registers -clock dsp_clk -clock_pins] 0]' \
 		'set driver [get_pins -of_objects [get_nets -of_objects $$register_clock] -filter "direction == output"]' \
 		'set_assigned_delay -net -from $$driver -to $$register_clock 100' > $(NEGATIVE)/late_register_clock.sdc

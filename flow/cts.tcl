@@ -37,11 +37,11 @@ puts "[dict size $memory_pins] memories held off the tree"
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Each memory gets a clock buffer of its own, driven from the net that feeds the nearest leaf
-# buffer of its own clock and placed beside that leaf buffer. The memories' clock pins load as
-# much as a hundred flops, and on a leaf net they would delay every register there by some
-# 30 ps. The buffer stays out of the short rows beside the memory, whose rails reach the grid
-# only far away, since its switching current there was the worst spot of the static drop.
+# Each memory gets a clock buffer of its own, driven from the input net of a buffer of its own
+# clock's tree and placed beside that buffer. The memories' clock pins load as much as a hundred
+# flops, and on a leaf net they would delay every register there by some 30 ps. The buffer stays
+# out of the short rows beside the memory, whose rails reach the grid only far away, since its
+# switching current there was the worst spot of the static drop.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -65,43 +65,33 @@ proc tree_root {net} {
     return [$net getName]
 }
 
-set register_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set register_clock_pins [get_full_name $pin] 1
-}
-set leaves {}
-foreach net [$block getNets] {
-    set driver [driver_of $net]
-    if {$driver eq "" || [lsearch -exact $clock_buffers [[$driver getMaster] getName]] < 0} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[dict exists $register_clock_pins [$iterm getName]]} {
-            lassign [$driver getLocation] x y
-            set feed [input_net_of $driver]
-            lappend leaves [list $feed [tree_root $feed] $x $y]
-            break
-        }
+set taps {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0} {
+        lassign [$inst getLocation] x y
+        set feed [input_net_of $inst]
+        lappend taps [list $feed [tree_root $feed] $x $y]
     }
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set memory_buffers {}
 dict for {inst iterms} $memory_pins {
     set source [dict get $memory_sources $inst]
     lassign [[lindex $iterms 0] getAvgXY] found x y
-    set nearest ""
-    foreach leaf $leaves {
-        lassign $leaf net root leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$root eq $source && ($nearest eq "" || $distance < $best)} {
-            set nearest $net
-            set best $distance
-            set place [list [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]]
+    set nearby {}
+    foreach tap $taps {
+        lassign $tap net root tap_x tap_y
+        if {$root eq $source} {
+            set place [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+            lappend nearby [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net $place]
         }
     }
-    if {$nearest eq ""} {
-        error "no leaf of $source found for [$inst getName]"
+    if {[llength $nearby] == 0} {
+        error "no buffer of the $source tree found for [$inst getName]"
     }
+    set nearby [lrange [lsort -real -index 0 $nearby] 0 19]
+    lassign [lindex $nearby 0] distance nearest place
     set pins {}
     foreach iterm $iterms {
         $iterm connect $nearest
@@ -110,7 +100,7 @@ dict for {inst iterms} $memory_pins {
     set name clkbuf_memory_[regsub -all {\W} [$inst getName] _]
     insert_buffer -buffer_cell $memory_clock_buffer -load_pins $pins -location $place \
         -buffer_name $name -net_name $name
-    puts "[$inst getName]: clock from [$nearest getName] through $name"
+    lappend memory_buffers [list $inst [driver_of [[lindex $iterms 0] getNet]] $nearby]
 }
 foreach iterm [concat {*}[dict values $memory_pins]] {
     if {[$iterm getNet] eq "NULL"} {
@@ -118,11 +108,68 @@ foreach iterm [concat {*}[dict values $memory_pins]] {
     }
 }
 
-# Port budgets now count from the tree's mean arrival. From here on the estimates follow the
-# extraction rules, so that repair sees what sign-off will extract.
+# Memory clock arrival. Tree buffers of every depth stand near the memories, and the memory
+# buffer drives a long wire to the memory pins, so the nearest leaf can leave a memory far from
+# its registers (168 ps between the top's memories at SS). Each memory buffer therefore moves to
+# whichever of the twenty nearest tree buffers brings the memory closest to the mean clock
+# arrival of the registers that talk to it. From here on the estimates follow the extraction
+# rules, so that this choice and the repair see what sign-off will extract.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_parasitics -placement
+foreach entry $memory_buffers {
+    lassign $entry inst buffer nearby
+    set memory [get_cells [$inst getName]]
+    set clock_pins {}
+    set data_in {}
+    set data_out {}
+    foreach pin [get_pins -of_objects $memory] {
+        if {[get_property $pin is_clock]} {
+            lappend clock_pins $pin
+        } elseif {[get_property $pin direction] eq "input"} {
+            lappend data_in $pin
+        } else {
+            lappend data_out $pin
+        }
+    }
+    set arrivals {}
+    foreach register [concat [get_fanin -to $data_in -startpoints_only -only_cells] \
+            [get_fanout -from $data_out -endpoints_only -only_cells]] {
+        if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $register -filter "is_clock==1"] {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no register talks to [$inst getName]"
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    set feed [$buffer findITerm A]
+    set best ""
+    foreach tap $nearby {
+        lassign $tap distance net place
+        $feed disconnect
+        $feed connect $net
+        $buffer setLocation {*}[lmap coordinate $place {expr {round($coordinate * $dbu)}}]
+        estimate_parasitics -placement
+        set offset [expr {[get_property [lindex $clock_pins 0] arrival_max_rise] - $target}]
+        if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+            set best [list $offset $net $place]
+        }
+    }
+    lassign $best offset net place
+    $feed disconnect
+    $feed connect $net
+    $buffer setLocation {*}[lmap coordinate $place {expr {round($coordinate * $dbu)}}]
+    puts [format "%s: clock from %s through %s, %.1f ps from its registers' mean of %.1f ps" \
+        [$inst getName] [$net getName] [$buffer getName] $offset $target]
+}
+
+# Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -141,7 +188,7 @@ report_check_types -max_slew -max_capacitance -violators
 # Timing repair
 allow_eco_cells
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -20,7 +20,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 allow_eco_cells
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt

@@ -5,8 +5,11 @@ set corner $::env(CLOCK_TREE_CORNER)
 
 # Skew bounds. A level's own tree must keep within 5% of the period (62 ps on dsp_clk), the
 # sign-off rule for port registers on ASAP7, because its port budgets leave no room for more.
-# Across the hierarchy the top's tree balances each partition pin against the abstract's
-# insertion delay, which is a mean, so there we allow 10% (125 ps on dsp_clk).
+# The level's memories must fall in the same window as its flops. A memory clocked late needs
+# hold delay on every input, since its hold time is 50 ps, and one clocked early gives up the
+# same time on its read paths. Across the hierarchy the top's tree balances each partition pin
+# against the abstract's insertion delay, which is a mean, so there we allow 10% (125 ps on
+# dsp_clk).
 set own_share 0.05
 set hierarchy_share 0.10
 
@@ -64,8 +67,8 @@ proc figures {pins} {
     return [list [llength $arrivals] $low $high $mean [expr {$high - $low}]]
 }
 
-# Register clock pins of each clock, split by owner. The memories' clock pins are left out,
-# since the skew rule is for flip-flops, and are reported on a line of their own.
+# Register clock pins of each clock, split by owner, with the flops and the memories on lines
+# of their own and the level's own flops and memories together on a third.
 set memories [lmap lib $::tech_macro_libs {file rootname [file tail $lib]}]
 set report {}
 set passed 1
@@ -94,6 +97,11 @@ foreach clock [get_clocks *] {
         }
     }
 
+    if {[dict exists $groups "$level memory"]} {
+        dict set groups "$level flop+memory" \
+            [concat [dict get $groups "$level flop"] [dict get $groups "$level memory"]]
+    }
+
     # A clock that never enters a partition has no figure across the hierarchy.
     if {[dict exists $groups "hierarchy flop"] && [dict exists $groups "$level flop"]
         && [llength [dict get $groups "hierarchy flop"]] == [llength [dict get $groups "$level flop"]]} {
@@ -105,7 +113,7 @@ foreach clock [get_clocks *] {
         lassign [figures [dict get $groups $key]] count low high mean skew
         set bound ""
         set verdict ""
-        if {$kind eq "flop" && $owner eq $level} {
+        if {$kind in {flop flop+memory} && $owner eq $level} {
             set bound $own_bound
         } elseif {$kind eq "flop" && $owner eq "hierarchy"} {
             set bound $hierarchy_bound
@@ -115,16 +123,17 @@ foreach clock [get_clocks *] {
             if {$skew > $bound} {
                 set passed 0
             }
-            lappend summary [format "%s %s skew %.1f ps %s %d" $name $owner $skew \
+            lappend summary [format "%s %s%s skew %.1f ps %s %d" $name $owner \
+                [expr {$kind eq "flop+memory" ? " with memories" : ""}] $skew \
                 [expr {$skew <= $bound ? "within" : "over"}] $bound]
         }
-        lappend report [format "%-11s %-14s %-7s %6d %8.1f %8.1f %8.1f %7.1f %6s %s" \
+        lappend report [format "%-11s %-14s %-11s %6d %8.1f %8.1f %8.1f %7.1f %6s %s" \
             $name $owner $kind $count $low $high $mean $skew $bound $verdict]
     }
 }
 
 # Table
-set heading [format "%-11s %-14s %-7s %6s %8s %8s %8s %7s %6s" clock owner pins count min max mean skew bound]
+set heading [format "%-11s %-14s %-11s %6s %8s %8s %8s %7s %6s" clock owner pins count min max mean skew bound]
 puts $heading
 foreach line $report {
     puts $line

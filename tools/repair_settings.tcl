@@ -1,0 +1,10 @@
+# laypnr settings for the repair in the clock tree and routing stages
+
+# repair_design also buffers nets into and over hardened blocks against crosstalk. No limit asks
+# for that, since sign-off checks slew, capacitance and fanout but no noise, and on the top it
+# took some 3,400 buffers on nets that broke no limit.
+set_signoff_parts -noise_cures 0
+
+# Hold repair also pads ends that already meet the margin, against coupling and variation that
+# the constraints' hold uncertainty covers. With this option it mends only the ends that miss.
+set hold_repair_options {-hold_missed_only}

@@ -14,7 +14,7 @@ PARTITION_CONSTRAINTS ?= constraints/cpr_partition.sdc
 TOP_NETLIST ?= build/cpr_top/synth/cpr_top.v
 TOP_CONSTRAINTS ?= constraints/cpr_top.sdc
 
-FLOW_COMMON = flow/setup.tcl $(TECH_SETUP)
+FLOW_COMMON = flow/setup.tcl $(TECH_SETUP) $(PNR_REPAIR_SETTINGS)
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func
 
 # One flow session in the functional mode, unless the environment names another:

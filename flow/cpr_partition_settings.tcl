@@ -4,10 +4,10 @@
 set target_utilization 52
 set aspect_ratio 0.96
 set core_margin 1.08
-# Growth of the scan netlist's area, measured on the routed partition of commit 05cbf94: 91 um2
-# in placement and 77 um2 from the tree to routing, of 3,005 um2
-set placement_growth 0.030
-set routing_growth 0.025
+# Growth of the scan netlist's area, measured on the routed partition: 94 um2 in placement
+# and 55 um2 from the tree to routing, of 3,005 um2
+set placement_growth 0.031
+set routing_growth 0.018
 set placed_utilization_band 1.0
 set utilization_band 0.5
 set macro_halo 2.0

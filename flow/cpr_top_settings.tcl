@@ -83,19 +83,10 @@ set memory_masters {fakeregfile_* fakeram7_*}
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 
 # Repair after the tree and after global routing, at each corner of the session (ps, and
-# percent for slew). The hold margin covers the error of the estimated wires, which came to
-# 7.3 ps at most against the sign-off extraction at ends within 30 ps of the limit. The
-# constraints' 8 ps hold uncertainty already covers variation.
+# percent for slew)
 set setup_margin 5
-set hold_margin 10
+set hold_margin 20
 set slew_margin 10
-
-# Flat timing counts the input budgets from the mean clock arrival over all registers, the
-# partitions' own included, which comes about 18 ps earlier at FF than the mean of the top's own
-# registers that the repair sees. Hold repair therefore takes 18 ps of hold uncertainty, 10 ps
-# over the constraints', at the registers behind the dsp_clk inputs.
-set input_hold_ports {eq_* scan_in*}
-set input_hold_uncertainty 18
 
 # Fill, before detailed routing so that the router sees it. Decap cells take most of the room,
 # which keeps the instance count down, and fillers close the gaps between them.

@@ -65,8 +65,9 @@ def main():
     tap_area = 0.0
     for _ in range(3):
         core_area = (scan_netlist_area + placement_area + routing_area + macro_area + tap_area) / target
-        width = snap_up(math.sqrt(core_area / aspect), SITE_WIDTH)
-        rows = 2 * math.ceil(aspect * width / ROW_HEIGHT / 2)
+        # Rows come in pairs, so the height takes the aspect ratio and the width the area
+        rows = 2 * round(math.sqrt(core_area * aspect) / ROW_HEIGHT / 2)
+        width = snap_up(core_area / (rows * ROW_HEIGHT), SITE_WIDTH)
         taps_per_row = 2 + width / (2 * tap_distance)
         tap_area = rows * taps_per_row * masters["TAPCELL_ASAP7_75t_R"].area
     height = rows * ROW_HEIGHT

@@ -35,21 +35,7 @@ proc allow_eco_cells {} {
     unset_dont_use [get_lib_cells -quiet $freed]
 }
 
-# Hold repair. Where the settings name input_hold_ports, the registers behind them are repaired
-# against input_hold_uncertainty in place of the constraints' hold uncertainty, which is then
-# restored for the reports.
+# Hold repair of the ends that miss the margin
 proc repair_hold {} {
-    set pins {}
-    if {[info exists ::input_hold_ports]} {
-        foreach register [get_fanout -from [get_ports $::input_hold_ports] -endpoints_only -only_cells] {
-            if {![[[sta::sta_to_db_inst $register] getMaster] isBlock]} {
-                lappend pins {*}[get_pins -of_objects $register -filter "is_clock==1"]
-            }
-        }
-        set_clock_uncertainty -hold $::input_hold_uncertainty $pins
-    }
     repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
-    if {[llength $pins] > 0} {
-        unset_clock_uncertainty -hold $pins
-    }
 }

@@ -5,6 +5,25 @@ source flow/repair.tcl
 set report $::env(STAGE_DIR)/slack.txt
 file delete $report
 
+# Placement buffers. Where the settings ask for it, the buffers that timing-driven placement
+# left are taken out ahead of the tree, and the repair below puts back what slew and setup need.
+# Those on a port's net stay, since for some ports they are the only buffer before the logic,
+# and port buffering has already passed them by. An empty list must not reach remove_buffers,
+# which would then strip every buffer.
+if {[info exists remove_placement_buffers] && $remove_placement_buffers} {
+    set placement_buffers {}
+    foreach cell [get_cells -quiet -filter "is_buffer==1" rebuffer*] {
+        set nets [get_nets -of_objects [get_pins -of_objects $cell]]
+        if {[llength [get_ports -quiet -of_objects $nets]] == 0} {
+            lappend placement_buffers $cell
+        }
+    }
+    if {[llength $placement_buffers] > 0} {
+        remove_buffers $placement_buffers
+    }
+    puts "[llength $placement_buffers] placement buffers removed"
+}
+
 # Memory clock pins
 # The tree builder would give the memories a macro tree of their own, clocked well ahead of
 # the registers that read them. Their clock pins leave the clock net until the tree stands.
@@ -188,6 +207,8 @@ report_check_types -max_slew -max_capacitance -violators
 # Timing repair
 allow_eco_cells
 repair_timing -setup -setup_margin $setup_margin
+# Setup repair can take out the buffer that stood between an input port and its logic.
+buffer_ports -inputs
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,8 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 allow_eco_cells
 repair_timing -setup -setup_margin $setup_margin
+# Setup repair can take out the buffer that stood between an input port and its logic.
+buffer_ports -inputs
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -88,10 +88,12 @@ on the design as it now stands.
        buffers and repair add 8 to 24%, so the routed partition would reach 58
        to 65% against 52%, and the L is derived from it.
      - serious
-     - The core is sized from the area after scan, hold buffers and repair,
-       about 9,600 um^2 (100 x 96 um), which gives the 354 x 236 um box.
-     - trial placement (utilization), sign-off checks (routed utilization)
-     - done: 49.1% placed, 50.1% routed (sign-off placement)
+     - The core is sized from the area after scan, hold buffers and repair.
+       The first sizing assumed 8% repair and landed at 50.1%; at RTL freeze
+       the growth was measured on the routed partition (3.1% in placement,
+       1.8% after) and the core set to 86.994 x 83.160 um.
+     - own utilization check on the routed partition (52% within 0.5 points)
+     - done: 52.1% routed (release run)
    * - R8
      - A configuration taken when the marker enters the partition reaches the
        slicer about 60 cycles before the first symbol of its frame.
@@ -177,6 +179,47 @@ on the design as it now stands.
        reset length includes the synchronizer.
      - bench runs reset_dsp, reset_fabric and reset_min
      - partly: sign-off crossings passes; the race itself is not simulated
+
+Changes after RTL freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - F1
+     - The top's own flops were on three dsp_clk chains of 1,068 flops,
+       against 728 in a partition chain, so every pattern took 1,068 shift
+       cycles on the tester.
+     - minor
+     - Five dsp_clk chains and one fabric_clk chain for the top's own flops;
+       scan_in and scan_out widen to 22 bits, partition chains on 6 to 21.
+     - own scan shift check, which fails on an own chain longer than the
+       longest partition chain
+     - passes: 641 flops at most (release run)
+   * - F2
+     - The top's memories were clocked 168 ps apart at SS, each by the leaf
+       buffer nearest to it. No path needed the skew, and the late memories
+       took 290 hold buffers on their inputs.
+     - minor
+     - Each memory's clock buffer taps the tree buffer that brings it closest
+       to the mean arrival of the registers it talks to.
+     - own clock-tree check, memories held to the flops' window
+     - passes (release run)
+   * - F3
+     - The partition's timing views were timed on the router's extraction,
+       which reads about 14% more wire capacitance than sign-off's; the
+       pilot_ clock-to-output arcs hid 5.6 ps of hold at the top.
+     - serious
+     - The views are timed on a SPEF extracted as sign-off extracts it.
+     - own view check against flat timing, 3 ps bound
+     - passes (release run)
 
 Weaknesses found later
 ======================

@@ -828,11 +828,12 @@ synthesized netlist:
      - 9,600 (51.6%)
 
 At RTL freeze the core was derived again from measured growth, because the
-estimate above assumed more repair than the routed partition needed. The routed
-run of commit 05cbf94 grew the scan netlist's 3,005 um^2 by 91 um^2 in placement
-(port buffers, rebuffering and the scan-enable tree) and by 77 um^2 from the
-clock tree to routing (60 um^2 of it hold buffers), and landed at 50.1%. With
-those growths, 3.0% and 2.5%, the sizing script now gives:
+estimate above assumed more repair than the routed partition needed (it landed
+at 50.1% in the run of commit 05cbf94). Once the router no longer pads hold
+ends that meet their margin, the scan netlist's 3,005 um^2 grows by 94 um^2 in
+placement (port buffers, rebuffering and the scan-enable tree) and by 55 um^2
+from the clock tree to routing (clock buffers, hold buffers and repair). With
+those growths, 3.1% and 1.8%, the sizing script gives:
 
 .. list-table::
    :header-rows: 1
@@ -844,21 +845,23 @@ those growths, 3.0% and 2.5%, the sizing script now gives:
      - 2,793
    * - Scan swap of 2,909 flops
      - 212
-   * - Placement buffers, 3.0%
-     - 90
-   * - Taps
+   * - Placement buffers, 3.1%
+     - 93
+   * - Taps (estimate; the routed partition has 43)
      - 38
    * - Macros
      - 570
-   * - Clock tree, hold buffers and repair, 2.5%
-     - 75
+   * - Clock tree, hold buffers and repair, 1.8%
+     - 54
    * - Routed total
-     - 3,779
-   * - Core at 52%, aspect 0.96, 87.048 x 83.700 um
-     - 7,286 (51.9%)
+     - 3,760
+   * - Core at 52%: 308 rows (83.160 um) for the 0.96 aspect ratio, 86.994 um wide
+     - 7,234 (52.0%)
 
-The die adds the 1.08 um core margin on every side, 89.208 x 85.860 um
-(7,659 um^2). The routed utilization is held to 52% within 0.5 points.
+The height is chosen in pairs of rows and the width then carries the area, so
+the core can be set to within 5 um^2. The die adds the 1.08 um core margin on
+every side, 89.154 x 85.320 um (7,607 um^2). The routed utilization is held to
+52% within 0.5 points.
 
 The outline is snapped to the row height (0.27 um) and the site width
 (0.054 um). The four partitions are identical and placed without rotation, so
@@ -918,6 +921,20 @@ The arm east of ``u_partition0`` is about 7,300 um^2. The top's own logic
 (about 13,000 instances and three macros) comes to about 3,000 um^2 after
 the same growth as the partition, so the region is about 40% used, with the
 spine and the south strip taking the registers that sit near the partitions.
+
+At RTL freeze the L was derived again from the resized partition (89.154 x
+85.320 um) by the same rules. Three partitions, two channels and two 15 um
+side margins need 321.5 um of width. The height must hold, in each half, the
+south strip or the arm gap, a partition and the spine or the north strip, and
+with the partition origins on their 2.16 um grid that takes 220.32 um. The
+3:2 ratio then sets the width to 330.912 um (on the 0.864 um grid), so the box
+is 330.912 x 220.320 um (72,907 um^2, the figure sign-off reports as the die
+area), the notch lies above y = 110.160 um and east of x = 165.456 um, and the
+L itself covers 54,680 um^2. The partitions stand 101.088 um apart, which leaves
+channels of 11.934 um. ``u_partition0`` sits at (19.872, 110.160), one channel
+above ``u_partition1``. The arm east of it is 43.4 um wide and 90.2 um tall
+below the north strip, about 3,900 um^2, and holds the three memories against
+the notch edge with the estimator logic between them and ``u_partition0``.
 
 =============================  ===============================================
 Edge                           Pins

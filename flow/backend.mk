@@ -345,3 +345,11 @@ $(T)/reports/congestion.png: flow/congestion_map.py $(T)/route_global/cpr_top.od
 
 .PHONY: congestion-maps
 congestion-maps: $(P)/reports/congestion.png $(T)/reports/congestion.png
+
+# Supply feed points of the top for sign-off's static drop: a bump every 50 um on each rail,
+# VDD from (25, 25) and VSS from (50, 50), rewritten into the sign-off configuration from the
+# final layout's M9 straps
+.PHONY: power-sources
+power-sources: flow/bump_points.py $(T)/final/cpr_top.def
+	$(PYTHON) flow/bump_points.py --def $(T)/final/cpr_top.def --net VDD:25:25 --net VSS:50:50 \
+	    --toml signoff/cpr_top.toml

@@ -49,9 +49,11 @@ def main():
     parser.add_argument("--step", type=float, default=4.0, help="spacing of the points along a strap, um")
     parser.add_argument("--net", action="append", required=True,
                         help="NET:X:Y, a rail and the offset of its first bump, um")
+    parser.add_argument("--toml", help="sign-off configuration whose sources lines are rewritten")
     args = parser.parse_args()
 
     stripes = read_stripes(args.def_file, args.layer)
+    lines = {}
     for entry in args.net:
         net, offset_x, offset_y = entry.split(":")
         if net not in stripes:
@@ -66,8 +68,22 @@ def main():
                 points += pad_points(stripes[net], x, y, args.pad, args.step)
                 x += args.pitch
             y += args.pitch
+        if not points:
+            sys.exit(f"bump_points: no bump of {net} lands on a strap")
         listed = ", ".join(f'["{args.layer}", {px:.3f}, {py:.3f}]' for px, py in points)
-        print(f"sources.{net} = [{listed}]")
+        lines[net] = f"sources.{net} = [{listed}]"
+        print(f"{net}: {len(points)} points")
+
+    if args.toml:
+        text = open(args.toml).read().splitlines()
+        for net, line in lines.items():
+            found = [index for index, old in enumerate(text) if old.startswith(f"sources.{net} = ")]
+            if len(found) != 1:
+                sys.exit(f"bump_points: {args.toml} has {len(found)} sources lines for {net}")
+            text[found[0]] = line
+        open(args.toml, "w").write("\n".join(text) + "\n")
+    else:
+        print("\n".join(lines.values()))
 
 
 if __name__ == "__main__":

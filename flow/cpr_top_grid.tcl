@@ -32,8 +32,19 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 # that the core straps still reach the first row beside a memory. The straps stand closer over
 # a memory than over the rows, since its current would otherwise run along the thin M4 bars of
 # its pins to two straps only, which made each memory a spot of extra drop.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_256x32 \
     -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.300
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# The register files between the M7 straps of the core grid fed their M6 straps only from far
+# away, and u_offset_x_ram read 3.2% of drop. They get M7 straps of their own, joined to the mesh.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+    -halo [expr {$macro_halo / 2}]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.300
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {$block_strap_pitch / 4}] -offset 1.0
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}

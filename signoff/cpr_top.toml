@@ -29,9 +29,9 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # Supply bumps 50 um apart on each rail, each a 16 um pad fed along the M9 straps under it
-# (flow/bump_points.py on the final DEF)
+# (written by make power-sources, flow/bump_points.py, from the final DEF)
 [power]
-sources.VDD = [["M9", 27.880, 17.000], ["M9", 27.880, 21.000], ["M9", 27.880, 25.000], ["M9", 27.880, 29.000], ["M9", 27.880, 33.000], ["M9", 17.080, 17.000], ["M9", 17.080, 21.000], ["M9", 17.080, 25.000], ["M9", 17.080, 29.000], ["M9", 17.080, 33.000], ["M9", 81.880, 17.000], ["M9", 81.880, 21.000], ["M9", 81.880, 25.000], ["M9", 81.880, 29.000], ["M9", 81.880, 33.000], ["M9", 71.080, 17.000], ["M9", 71.080, 21.000], ["M9", 71.080, 25.000], ["M9", 71.080, 29.000], ["M9", 71.080, 33.000], ["M9", 125.080, 17.000], ["M9", 125.080, 21.000], ["M9", 125.080, 25.000], ["M9", 125.080, 29.000], ["M9", 125.080, 33.000], ["M9", 179.080, 17.000], ["M9", 179.080, 21.000], ["M9", 179.080, 25.000], ["M9", 179.080, 29.000], ["M9", 179.080, 33.000], ["M9", 168.280, 17.000], ["M9", 168.280, 21.000], ["M9", 168.280, 25.000], ["M9", 168.280, 29.000], ["M9", 168.280, 33.000], ["M9", 233.080, 17.000], ["M9", 233.080, 21.000], ["M9", 233.080, 25.000], ["M9", 233.080, 29.000], ["M9", 233.080, 33.000], ["M9", 222.280, 17.000], ["M9", 222.280, 21.000], ["M9", 222.280, 25.000], ["M9", 222.280, 29.000], ["M9", 222.280, 33.000], ["M9", 276.280, 17.000], ["M9", 276.280, 21.000], ["M9", 276.280, 25.000], ["M9", 276.280, 29.000], ["M9", 276.280, 33.000], ["M9", 330.280, 17.000], ["M9", 330.280, 21.000], ["M9", 330.280, 25.000], ["M9", 330.280, 29.000], ["M9", 330.280, 33.000], ["M9", 319.480, 17.000], ["M9", 319.480, 21.000], ["M9", 319.480, 25.000], ["M9", 319.480, 29.000], ["M9", 319.480, 33.000], ["M9", 27.880, 67.000], ["M9", 27.880, 71.000], ["M9", 27.880, 75.000], ["M9", 27.880, 79.000], ["M9", 27.880, 83.000], ["M9", 17.080, 67.000], ["M9", 17.080, 71.000], ["M9", 17.080, 75.000], ["M9", 17.080, 79.000], ["M9", 17.080, 83.000], ["M9", 81.880, 67.000], ["M9", 81.880, 71.000], ["M9", 81.880, 75.000], ["M9", 81.880, 79.000], ["M9", 81.880, 83.000], ["M9", 71.080, 67.000], ["M9", 71.080, 71.000], ["M9", 71.080, 75.000], ["M9", 71.080, 79.000], ["M9", 71.080, 83.000], ["M9", 125.080, 67.000], ["M9", 125.080, 71.000], ["M9", 125.080, 75.000], ["M9", 125.080, 79.000], ["M9", 125.080, 83.000], ["M9", 179.080, 67.000], ["M9", 179.080, 71.000], ["M9", 179.080, 75.000], ["M9", 179.080, 79.000], ["M9", 179.080, 83.000], ["M9", 168.280, 67.000], ["M9", 168.280, 71.000], ["M9", 168.280, 75.000], ["M9", 168.280, 79.000], ["M9", 168.280, 83.000], ["M9", 233.080, 67.000], ["M9", 233.080, 71.000], ["M9", 233.080, 75.000], ["M9", 233.080, 79.000], ["M9", 233.080, 83.000], ["M9", 222.280, 67.000], ["M9", 222.280, 71.000], ["M9", 222.280, 75.000], ["M9", 222.280, 79.000], ["M9", 222.280, 83.000], ["M9", 276.280, 67.000], ["M9", 276.280, 71.000], ["M9", 276.280, 75.000], ["M9", 276.280, 79.000], ["M9", 276.280, 83.000], ["M9", 330.280, 67.000], ["M9", 330.280, 71.000], ["M9", 330.280, 75.000], ["M9", 330.280, 79.000], ["M9", 330.280, 83.000], ["M9", 319.480, 67.000], ["M9", 319.480, 71.000], ["M9", 319.480, 75.000], ["M9", 319.480, 79.000], ["M9", 319.480, 83.000], ["M9", 27.880, 117.000], ["M9", 27.880, 121.000], ["M9", 27.880, 125.000], ["M9", 27.880, 129.000], ["M9", 27.880, 133.000], ["M9", 17.080, 117.000], ["M9", 17.080, 121.000], ["M9", 17.080, 125.000], ["M9", 17.080, 129.000], ["M9", 17.080, 133.000], ["M9", 81.880, 117.000], ["M9", 81.880, 121.000], ["M9", 81.880, 125.000], ["M9", 81.880, 129.000], ["M9", 81.880, 133.000], ["M9", 71.080, 117.000], ["M9", 71.080, 121.000], ["M9", 71.080, 125.000], ["M9", 71.080, 129.000], ["M9", 71.080, 133.000], ["M9", 125.080, 117.000], ["M9", 125.080, 121.000], ["M9", 125.080, 125.000], ["M9", 125.080, 129.000], ["M9", 125.080, 133.000], ["M9", 27.880, 167.000], ["M9", 27.880, 171.000], ["M9", 27.880, 175.000], ["M9", 27.880, 179.000], ["M9", 27.880, 183.000], ["M9", 17.080, 167.000], ["M9", 17.080, 171.000], ["M9", 17.080, 175.000], ["M9", 17.080, 179.000], ["M9", 17.080, 183.000], ["M9", 81.880, 167.000], ["M9", 81.880, 171.000], ["M9", 81.880, 175.000], ["M9", 81.880, 179.000], ["M9", 81.880, 183.000], ["M9", 71.080, 167.000], ["M9", 71.080, 171.000], ["M9", 71.080, 175.000], ["M9", 71.080, 179.000], ["M9", 71.080, 183.000], ["M9", 125.080, 167.000], ["M9", 125.080, 171.000], ["M9", 125.080, 175.000], ["M9", 125.080, 179.000], ["M9", 125.080, 183.000]]
+sources.VDD = [["M9", 27.880, 17.000], ["M9", 27.880, 21.000], ["M9", 27.880, 25.000], ["M9", 27.880, 29.000], ["M9", 27.880, 33.000], ["M9", 17.080, 17.000], ["M9", 17.080, 21.000], ["M9", 17.080, 25.000], ["M9", 17.080, 29.000], ["M9", 17.080, 33.000], ["M9", 81.880, 17.000], ["M9", 81.880, 21.000], ["M9", 81.880, 25.000], ["M9", 81.880, 29.000], ["M9", 81.880, 33.000], ["M9", 71.080, 17.000], ["M9", 71.080, 21.000], ["M9", 71.080, 25.000], ["M9", 71.080, 29.000], ["M9", 71.080, 33.000], ["M9", 125.080, 17.000], ["M9", 125.080, 21.000], ["M9", 125.080, 25.000], ["M9", 125.080, 29.000], ["M9", 125.080, 33.000], ["M9", 179.080, 17.000], ["M9", 179.080, 21.000], ["M9", 179.080, 25.000], ["M9", 179.080, 29.000], ["M9", 179.080, 33.000], ["M9", 168.280, 17.000], ["M9", 168.280, 21.000], ["M9", 168.280, 25.000], ["M9", 168.280, 29.000], ["M9", 168.280, 33.000], ["M9", 233.080, 17.000], ["M9", 233.080, 21.000], ["M9", 233.080, 25.000], ["M9", 233.080, 29.000], ["M9", 233.080, 33.000], ["M9", 222.280, 17.000], ["M9", 222.280, 21.000], ["M9", 222.280, 25.000], ["M9", 222.280, 29.000], ["M9", 222.280, 33.000], ["M9", 276.280, 17.000], ["M9", 276.280, 21.000], ["M9", 276.280, 25.000], ["M9", 276.280, 29.000], ["M9", 276.280, 33.000], ["M9", 27.880, 67.000], ["M9", 27.880, 71.000], ["M9", 27.880, 75.000], ["M9", 27.880, 79.000], ["M9", 27.880, 83.000], ["M9", 17.080, 67.000], ["M9", 17.080, 71.000], ["M9", 17.080, 75.000], ["M9", 17.080, 79.000], ["M9", 17.080, 83.000], ["M9", 81.880, 67.000], ["M9", 81.880, 71.000], ["M9", 81.880, 75.000], ["M9", 81.880, 79.000], ["M9", 81.880, 83.000], ["M9", 71.080, 67.000], ["M9", 71.080, 71.000], ["M9", 71.080, 75.000], ["M9", 71.080, 79.000], ["M9", 71.080, 83.000], ["M9", 125.080, 67.000], ["M9", 125.080, 71.000], ["M9", 125.080, 75.000], ["M9", 125.080, 79.000], ["M9", 125.080, 83.000], ["M9", 179.080, 67.000], ["M9", 179.080, 71.000], ["M9", 179.080, 75.000], ["M9", 179.080, 79.000], ["M9", 179.080, 83.000], ["M9", 168.280, 67.000], ["M9", 168.280, 71.000], ["M9", 168.280, 75.000], ["M9", 168.280, 79.000], ["M9", 168.280, 83.000], ["M9", 233.080, 67.000], ["M9", 233.080, 71.000], ["M9", 233.080, 75.000], ["M9", 233.080, 79.000], ["M9", 233.080, 83.000], ["M9", 222.280, 67.000], ["M9", 222.280, 71.000], ["M9", 222.280, 75.000], ["M9", 222.280, 79.000], ["M9", 222.280, 83.000], ["M9", 276.280, 67.000], ["M9", 276.280, 71.000], ["M9", 276.280, 75.000], ["M9", 276.280, 79.000], ["M9", 276.280, 83.000], ["M9", 27.880, 117.000], ["M9", 27.880, 121.000], ["M9", 27.880, 125.000], ["M9", 27.880, 129.000], ["M9", 27.880, 133.000], ["M9", 17.080, 117.000], ["M9", 17.080, 121.000], ["M9", 17.080, 125.000], ["M9", 17.080, 129.000], ["M9", 17.080, 133.000], ["M9", 81.880, 117.000], ["M9", 81.880, 121.000], ["M9", 81.880, 125.000], ["M9", 81.880, 129.000], ["M9", 81.880, 133.000], ["M9", 71.080, 117.000], ["M9", 71.080, 121.000], ["M9", 71.080, 125.000], ["M9", 71.080, 129.000], ["M9", 71.080, 133.000], ["M9", 125.080, 117.000], ["M9", 125.080, 121.000], ["M9", 125.080, 125.000], ["M9", 125.080, 129.000], ["M9", 125.080, 133.000], ["M9", 27.880, 167.000], ["M9", 27.880, 171.000], ["M9", 27.880, 175.000], ["M9", 27.880, 179.000], ["M9", 27.880, 183.000], ["M9", 17.080, 167.000], ["M9", 17.080, 171.000], ["M9", 17.080, 175.000], ["M9", 17.080, 179.000], ["M9", 17.080, 183.000], ["M9", 81.880, 167.000], ["M9", 81.880, 171.000], ["M9", 81.880, 175.000], ["M9", 81.880, 179.000], ["M9", 81.880, 183.000], ["M9", 71.080, 167.000], ["M9", 71.080, 171.000], ["M9", 71.080, 175.000], ["M9", 71.080, 179.000], ["M9", 71.080, 183.000], ["M9", 125.080, 167.000], ["M9", 125.080, 171.000], ["M9", 125.080, 175.000], ["M9", 125.080, 179.000], ["M9", 125.080, 183.000]]
 sources.VSS = [["M9", 57.080, 42.000], ["M9", 57.080, 46.000], ["M9", 57.080, 50.000], ["M9", 57.080, 54.000], ["M9", 57.080, 58.000], ["M9", 46.280, 42.000], ["M9", 46.280, 46.000], ["M9", 46.280, 50.000], ["M9", 46.280, 54.000], ["M9", 46.280, 58.000], ["M9", 100.280, 42.000], ["M9", 100.280, 46.000], ["M9", 100.280, 50.000], ["M9", 100.280, 54.000], ["M9", 100.280, 58.000], ["M9", 154.280, 42.000], ["M9", 154.280, 46.000], ["M9", 154.280, 50.000], ["M9", 154.280, 54.000], ["M9", 154.280, 58.000], ["M9", 143.480, 42.000], ["M9", 143.480, 46.000], ["M9", 143.480, 50.000], ["M9", 143.480, 54.000], ["M9", 143.480, 58.000], ["M9", 208.280, 42.000], ["M9", 208.280, 46.000], ["M9", 208.280, 50.000], ["M9", 208.280, 54.000], ["M9", 208.280, 58.000], ["M9", 197.480, 42.000], ["M9", 197.480, 46.000], ["M9", 197.480, 50.000], ["M9", 197.480, 54.000], ["M9", 197.480, 58.000], ["M9", 251.480, 42.000], ["M9", 251.480, 46.000], ["M9", 251.480, 50.000], ["M9", 251.480, 54.000], ["M9", 251.480, 58.000], ["M9", 305.480, 42.000], ["M9", 305.480, 46.000], ["M9", 305.480, 50.000], ["M9", 305.480, 54.000], ["M9", 305.480, 58.000], ["M9", 294.680, 42.000], ["M9", 294.680, 46.000], ["M9", 294.680, 50.000], ["M9", 294.680, 54.000], ["M9", 294.680, 58.000], ["M9", 57.080, 92.000], ["M9", 57.080, 96.000], ["M9", 57.080, 100.000], ["M9", 57.080, 104.000], ["M9", 57.080, 108.000], ["M9", 46.280, 92.000], ["M9", 46.280, 96.000], ["M9", 46.280, 100.000], ["M9", 46.280, 104.000], ["M9", 46.280, 108.000], ["M9", 100.280, 92.000], ["M9", 100.280, 96.000], ["M9", 100.280, 100.000], ["M9", 100.280, 104.000], ["M9", 100.280, 108.000], ["M9", 154.280, 92.000], ["M9", 154.280, 96.000], ["M9", 154.280, 100.000], ["M9", 154.280, 104.000], ["M9", 154.280, 108.000], ["M9", 143.480, 92.000], ["M9", 143.480, 96.000], ["M9", 143.480, 100.000], ["M9", 143.480, 104.000], ["M9", 143.480, 108.000], ["M9", 208.280, 92.000], ["M9", 208.280, 96.000], ["M9", 208.280, 100.000], ["M9", 208.280, 104.000], ["M9", 208.280, 108.000], ["M9", 197.480, 92.000], ["M9", 197.480, 96.000], ["M9", 197.480, 100.000], ["M9", 197.480, 104.000], ["M9", 197.480, 108.000], ["M9", 251.480, 92.000], ["M9", 251.480, 96.000], ["M9", 251.480, 100.000], ["M9", 251.480, 104.000], ["M9", 251.480, 108.000], ["M9", 305.480, 92.000], ["M9", 305.480, 96.000], ["M9", 305.480, 100.000], ["M9", 305.480, 104.000], ["M9", 305.480, 108.000], ["M9", 294.680, 92.000], ["M9", 294.680, 96.000], ["M9", 294.680, 100.000], ["M9", 294.680, 104.000], ["M9", 294.680, 108.000], ["M9", 57.080, 142.000], ["M9", 57.080, 146.000], ["M9", 57.080, 150.000], ["M9", 57.080, 154.000], ["M9", 57.080, 158.000], ["M9", 46.280, 142.000], ["M9", 46.280, 146.000], ["M9", 46.280, 150.000], ["M9", 46.280, 154.000], ["M9", 46.280, 158.000], ["M9", 100.280, 142.000], ["M9", 100.280, 146.000], ["M9", 100.280, 150.000], ["M9", 100.280, 154.000], ["M9", 100.280, 158.000], ["M9", 154.280, 142.000], ["M9", 154.280, 146.000], ["M9", 154.280, 150.000], ["M9", 154.280, 154.000], ["M9", 154.280, 158.000], ["M9", 143.480, 142.000], ["M9", 143.480, 146.000], ["M9", 143.480, 150.000], ["M9", 143.480, 154.000], ["M9", 143.480, 158.000], ["M9", 57.080, 192.000], ["M9", 57.080, 196.000], ["M9", 57.080, 200.000], ["M9", 57.080, 204.000], ["M9", 57.080, 208.000], ["M9", 46.280, 192.000], ["M9", 46.280, 196.000], ["M9", 46.280, 200.000], ["M9", 46.280, 204.000], ["M9", 46.280, 208.000], ["M9", 100.280, 192.000], ["M9", 100.280, 196.000], ["M9", 100.280, 200.000], ["M9", 100.280, 204.000], ["M9", 100.280, 208.000], ["M9", 154.280, 192.000], ["M9", 154.280, 196.000], ["M9", 154.280, 200.000], ["M9", 154.280, 204.000], ["M9", 154.280, 208.000], ["M9", 143.480, 192.000], ["M9", 143.480, 196.000], ["M9", 143.480, 200.000], ["M9", 143.480, 204.000], ["M9", 143.480, 208.000]]
 
 # AHB-Lite bus bits that a slave of single transfers does not need

@@ -45,7 +45,7 @@ checks: check-flat-timing check-scan-shift check-four-state check-vt check-utili
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
 # checks. Every part runs even when one before it fails, and its exit status is kept beside the
 # runs. The recursive make stands on a line of its own, because make -n runs such a line.
-SIGNOFF_LAYOUT_TARGETS ?= partition-gds top-gds power-sources
+SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds power-sources
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=

@@ -98,7 +98,9 @@ TOP_SDC := constraints/cpr_top.sdc
 TOP_SYNTH := $(BUILD)/cpr_top/synth
 TOP_NETLIST := $(TOP_SYNTH)/cpr_top.v
 PARTITION_LIB_SS ?= $(BUILD)/cpr_partition/abstract/cpr_partition_ss.lib
-PARTITION_LIB_USED := $(wildcard $(PARTITION_LIB_SS))
+# The top is synthesized against the routed partition's timing view, which is built first, so
+# that a clean build and a later make see the same inputs.
+PARTITION_LIB_USED := $(PARTITION_LIB_SS)
 TOP_SETTINGS := SYNTH_BLACKBOXES=cpr_partition SYNTH_MACRO_LIBS="$(TECH_MACRO_LIBS) $(PARTITION_LIB_USED)"
 
 # Back-end stages, which read one constraint file per level and name the mode in SIGNOFF_MODE
@@ -110,7 +112,7 @@ TOP_SDC_shift := $(TOP_SDC)
 -include flow/checks.mk
 -include flow/handoff.mk
 
-$(TOP_SYNTH)/inputs.sha1: FORCE
+$(TOP_SYNTH)/inputs.sha1: FORCE $(PARTITION_LIB_USED)
 	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS) $(PARTITION_LIB_USED),$(TOP_SETTINGS) $(SYNTH_THREADS) $(SYNTH_EFFORT))
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha1

@@ -175,7 +175,7 @@ endif
 early-partition: $(PARTITION_EARLY_INPUT)
 	$(SIGNOFF) run signoff/cpr_partition.toml --early $< --out $(SIGNOFF_RUNS)/cpr_partition_early
 
-early-top: $(TOP_NETLIST)
+early-top: $(TOP_NETLIST) partition-views
 	$(SIGNOFF) run signoff/cpr_top.toml --early $< --out $(SIGNOFF_RUNS)/cpr_top_early
 
 # Continuous integration

@@ -242,3 +242,14 @@ each is a limit of what the tests show.
   RTL than in the reference model. The cases read them at least 60 cycles away from a change.
 * The AHB slave holds HREADYOUT low during a fabric reset, against the usual convention, so that
   a transfer in the first cycle after the reset is held and not lost.
+* The router's timer reads hold about 5.5 ps better than sign-off on the worst FF end of the top,
+  even on parasitics identical to sign-off's, and its own extraction adds some more. The top's
+  20 ps hold margin therefore leaves under 10 ps at sign-off on the eq_ input registers. The
+  cause of the timer gap was not found; a post-route hold repair on sign-off's parasitics was
+  tried on a working build and gained only 0.7 ps, so it is not part of the flow.
+* The kit's extraction rules hold one RC corner, so SS, TT and FF time on the same parasitics.
+  Minimum and maximum RC are not modelled.
+* The top's timing models read its reset inputs 40 to 70 ps optimistic against the routed
+  block, because their bound ignores clock latency, which a model's check arc cannot express.
+* The partition's sizing script estimates its taps about 10% low, because it does not count the
+  end caps of the row pieces beside the memories. The growth figures absorb the difference.

@@ -1017,10 +1017,11 @@ Known limits
 Status
 ======
 
-The RTL is frozen as it stands since commit ce932cf, on which both levels were routed and
-passed sign-off. From now on an RTL change names its reason in the commit message: a
-report, a review finding or a failing test. The trial synthesis and placement replaced the
-floorplan estimates above: the partition core is 88.668 by 85.320 um (50.1% utilization
-after routing), and the top's bounding box is 336.96 by 224.64 um with the notch above
-y = 112.32 um and east of x = 168.48 um. The run records give the figures and the runs that
-made them.
+The RTL is frozen as it stands since commit ce932cf, on which both levels were first routed
+and passed sign-off. From then on an RTL change names its reason in the commit message: a
+report, a review finding or a failing test. The only one so far widened the scan ports to 22
+chains, so that no chain of the top's own is longer than a partition chain. Release 1.0
+(commit 23f72c6) replaced the floorplan estimates above with the figures derived at RTL freeze
+in Floorplan: the partition core is 86.994 by 83.160 um (52.1% utilization after routing), and
+the top's bounding box is 330.912 by 220.320 um with the notch above y = 110.160 um and east of
+x = 165.456 um. The run records give the figures and the runs that made them.

@@ -99,7 +99,47 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - 48.2%, box 75,695 um2
+   * - closure trial
+     - da9d83b (working tree)
+     - partition
+     - sign-off FAIL (ir 0.73%)
+     - +32.0
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 52.1%, die 7,607 um2
+   * - closure trial
+     - da9d83b (working tree)
+     - top
+     - sign-off FAIL (ir, port buffer)
+     - +42.2
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - box 72,907 um2
+   * - release 1.0
+     - 23f72c6
+     - partition
+     - sign-off PASS
+     - +41.4
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 52.1%, die 7,607 um2
+   * - release 1.0
+     - 23f72c6
+     - top
+     - sign-off PASS
+     - +36.0
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - box 72,907 um2
 
-Records: `Trial netlist and placement <trial_netlist.rst>`_ and
-`Routing and sign-off <signoff.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+Records: `Trial netlist and placement <trial_netlist.rst>`_,
+`Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

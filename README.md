@@ -17,49 +17,59 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 [design review](doc/design_review.rst) with the test that covers each finding, and the
 [integration notes](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-Both levels pass the sign-off command (SIGNOFF PASS for `cpr_partition` and `cpr_top`)
-and every own check of that run, in one run of `make signoff SIGNOFF_ARGS=--record` on
-commit 05cbf94, recorded in the run record [Routing and sign-off](runs/signoff.rst). The
-clock-tree check was added afterwards and passed on the netlists and parasitics of the same
-sign-off runs. The RTL is frozen as it
-stands since commit ce932cf. The figures below come from that run unless the last column says
-otherwise; figures that rest on the typical-only memory views are estimates.
+Release 1.0 is commit 23f72c6. From a clean checkout with an empty build folder, one run of
+`make signoff SIGNOFF_ARGS=--record` followed by `make handoff` (4 flow threads, 8 routing
+threads, 8 sign-off jobs) gave SIGNOFF PASS for `cpr_partition` and for `cpr_top`, and every
+own check passed. The run record [Closure at RTL freeze](runs/closure.rst) gives the run and
+how the design got there; the figures below come from it. The RTL is frozen since commit
+ce932cf; the only change since is the width of the scan ports. Figures that rest on the
+typical-only memory views are estimates.
 
-| Target (requirements, section Targets) | Measured | Where |
-|---|---|---|
-| dsp_clk 800 MHz, setup at SS 0.63 V 100 C | WNS +28.3 ps partition, +53.4 ps top, +28.2 ps flat | sign-off slack, own flat timing |
-| fabric_clk 400 MHz, asynchronous | met (inside the top's WNS above); crossings bounded at 1.25 ns | sign-off slack, crossings |
-| scan shift 100 MHz | WNS +8.78 ns partition, +0.77 ns top | sign-off slack (shift) |
-| hold at SS and FF | +17.2 ps partition, +18.7 ps top, +3.6 ps flat at FF | sign-off slack, own flat timing |
-| uncertainty 35 / 75 / 8 ps, port budgets 500 / 625 / 1,250 ps | as specified | sign-off sdc |
-| clock trees (own check, bound 5% of the period per level, 10% across levels) | dsp_clk skew 11.9 ps partition, 19.3 ps top, 52.0 ps over all 14,839 flops at SS | own clock-tree check, on the sign-off netlists and parasitics |
-| full scan, synchronous reset, clock gating | 4 chains per partition, 20 at the top pins, all shifted clean | own scan shift simulation |
-| partition utilization 52% | 50.1% after routing | sign-off placement, own utilization check |
-| channels between partitions at most 12 um | 11.88 to 11.99 um | own channel check |
-| RVT at least 25% of instances | 82.1% partition, 81.1% top | own Vt-mix check |
-| no SLVT master | 0 in both routed databases and GDS | own SLVT check |
-| static IR drop at most 3% per rail (0.5% partition, 2.5% top) | 0.32% partition, 2.36% top | sign-off ir |
-| slice-to-estimate loop at most 6 cycles | 6 cycles | unit testbench assertion (fine tracker) |
-| output latency fixed and equal | 95 cycles on all four subcarriers | testbench, own latency check |
-| 16 symbols per cycle, no stalls | 16.00 | testbench workload run |
-| about 121,000 instances plus 15 macros | 113,629 cells plus 15 macros | own instance count |
-| partition about 27,000 cells, top about 13,000 | 20,286 and 15,514 at synthesis | run record Trial netlist and placement |
+| Target (requirements, section Targets) | Measured in the release run |
+|---|---|
+| dsp_clk 800 MHz, setup at SS 0.63 V 100 C | WNS +41.4 ps partition, +36.0 ps top, +35.6 ps flat; TNS 0 |
+| fabric_clk 400 MHz, asynchronous to dsp_clk | setup WNS +596.6 ps at SS, hold +19.7 ps at FF; crossings bounded at 1.25 ns (+837.2 ps slack) |
+| scan shift 100 MHz | setup WNS +8.79 ns partition, +0.84 ns (the 1.25 ns crossing bound) top |
+| hold at SS and FF | partition +48.8 / +17.7 ps, top +30.5 / +13.9 ps, flat +30.4 / +13.9 ps (SS / FF) |
+| uncertainty 35 / 75 / 8 ps, port budgets 500 / 625 / 1,250 ps | as specified, in both sign-off runs |
+| full scan, synchronous reset, clock gating | 22 chains at the top pins, at most 728 flops, all shifted clean |
+| partition utilization 52% | 52.1% after routing, core 86.994 x 83.160 um, die 89.154 x 85.320 um (7,607 um2, goal 7,700) |
+| top outline: L in a 3:2 box | box 330.912 x 220.320 um (72,907 um2, goal 73,500), L 54,680 um2, notch above y = 110.160 and east of x = 165.456 |
+| channels between partitions at most 12 um | 11.880 to 11.934 um |
+| RVT at least 25% of instances | 78.5% partition, 80.3% top |
+| no SLVT master | 0 in both routed databases and GDS |
+| static IR drop at most 3% per rail (0.5% partition, 2.5% top) | 0.31% (VDD and VSS) partition, 2.03% VDD, 2.35% VSS top |
+| slice-to-estimate loop at most 6 cycles | 6 cycles (unit testbench assertion) |
+| output latency fixed and equal | 95 cycles on all four subcarriers |
+| 16 symbols per cycle, no stalls | 16 (testbench workload run) |
+| about 121,000 instances plus 15 macros | 107,416 plus 15 macros |
+| clock trees (own check: 5% of the period per level, 10% across levels) | dsp_clk skew 9.8 ps partition, 23.6 ps top (25.2 ps with memories), 23.6 ps across the hierarchy at SS |
+
+The hand-off views (`make handoff`) are the GDS, LEF, Liberty per corner, SPEF, netlists and SDC
+per mode of both levels; the [integration notes](doc/integration.rst) describe them. Their
+figures come from the attempt of the release run at commit 1c167b0, whose layouts match the
+release except for the top's synthesis.
 
 Open items and limits:
 
-- Flat hold at FF across the hierarchy is only +3.6 ps. It passes, but the partition views
-  read about 15 ps more hold than flat timing does.
-- The top's static drop is 2.36% against its 2.5% share, with the memories' power taken as
-  the specification's fixed loads.
-- The partition is 25% under its planned size and the top 19% over; LANES stays at 2
-  (the LANES = 3 count is in the trial run record).
-- Three mutants survive (two in the crossings, one in a pointer reset), which no test can
-  tell from the design; the design review lists them with other known weaknesses.
-- The routed partition sits at 50.1% utilization, 1.9 points under the 52% target, because
-  repair grew the cells less than the 8% the core was sized for.
-- The kit has no antenna rules, and its DRC deck is the flow's.
+- In the release run `make handoff` stopped (exit 2) at its scan-chain table, whose script does
+  not read the scan shift check's new report format. The model comparison, the notch placement
+  check, the power tables and the manifest were therefore not made in that run.
+
+- The design has 107,416 instances, 11% under the planned 121,000, because the
+  partition synthesizes to 20,300 cells against 27,000 planned and the top sheds the buffers
+  that no rule needs. LANES stays at 2.
+- Top hold at FF is +13.9 ps at sign-off and +13.9 ps flat, under the flow's
+  20 ps margin, because the router's timer reads hold about 5 ps better than sign-off on the
+  same parasitics. A hold repair on sign-off's parasitics gained only 0.7 ps and is not part of
+  the flow.
+- The memories have typical views only; paths through them and their power are estimates.
+- The kit has one RC corner, so the SPEF of every corner is the same extraction, and it has no
+  antenna rules; its DRC deck is the flow's.
+- Three mutants survive (two in the crossings, one in a pointer reset), which no test can tell
+  from the design; the design review lists them with other known weaknesses.
 
 ## Building and testing
 
@@ -72,7 +82,8 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 |---|---|
 | `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
 | `make partition-routed top-routed` | both levels from RTL to routed databases, GDS and partition views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the partition and then the top, and the project's own checks (flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
+| `make signoff` | every level from a clean checkout to GDS, the top's feed points written into its sign-off configuration, the sign-off command on the partition and then the top, and the project's own checks (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
+| `make congestion-maps` | routing demand maps of both levels from their global routes, read before detailed routing |
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
 | `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator |
 | `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check and the model-against-layout table, with a SHA-256 manifest, in build/handoff |

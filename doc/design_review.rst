@@ -249,7 +249,7 @@ each is a limit of what the tests show.
   tried on a working build and gained only 0.7 ps, so it is not part of the flow.
 * The kit's extraction rules hold one RC corner, so SS, TT and FF time on the same parasitics.
   Minimum and maximum RC are not modelled.
-* The top's timing models read its reset inputs 40 to 70 ps optimistic against the routed
+* The top's timing models read its reset inputs 62 to 119 ps optimistic against the routed
   block, because their bound ignores clock latency, which a model's check arc cannot express.
 * The partition's sizing script estimates its taps about 10% low, because it does not count the
   end caps of the row pieces beside the memories. The growth figures absorb the difference.

@@ -230,5 +230,10 @@ the second ``make handoff`` synthesized and laid out the top again, because a cl
 synthesized it before the partition's timing view existed. Both causes are fixed in the
 commits named. In the release run ``make handoff`` stopped (exit 2) at its scan-chain table,
 whose script does not read the scan shift check's new report; the views it had written by then
-are the partition's and the top's netlists, LEF, Liberty, SPEF and SDC, and the model
-comparison, notch check, power tables and manifest were not made.
+are the partition's and the top's netlists, LEF, Liberty, SPEF and SDC. With the script fixed
+it ran again on the release build, without rebuilding any layout, and completed (51 files,
+310.1 MB)::
+
+    notch_placement cpr_top: PASS: 400 cells legal in the notch beside cpr_top, no obstruction over it
+    FF      eq_            747.7        747.5        -0.2       -167.5      -167.2        +0.3
+    SS      resets        1123.3       1241.8      +118.5            -           -           -

@@ -7,6 +7,7 @@ from collections import defaultdict
 from pathlib import Path
 
 CHAIN = re.compile(r"^chain (\d+): (\d+) flops, (not inverting|inverting)")
+TABLE = re.compile(r"^\s*(\d+)\s+\w+\s+(\d+)\s+(yes|no)\s+(\S+) own")
 SUMMARY = re.compile(r"^scan_shift (\S+): (PASS|FAIL)")
 
 
@@ -16,6 +17,8 @@ def read_check(path, level):
     for line in Path(path).read_text().splitlines():
         if match := CHAIN.match(line):
             chains[int(match.group(1))] = (int(match.group(2)), match.group(3) == "inverting")
+        elif (match := TABLE.match(line)) and match.group(4) == level:
+            chains[int(match.group(1))] = (int(match.group(2)), match.group(3) == "yes")
         elif (match := SUMMARY.match(line)) and match.group(1) == level:
             verdict = match.group(2)
     if verdict != "PASS" or not chains:

@@ -54,9 +54,11 @@ release except for the top's synthesis.
 
 Open items and limits:
 
-- In the release run `make handoff` stopped (exit 2) at its scan-chain table, whose script does
-  not read the scan shift check's new report format. The model comparison, the notch placement
-  check, the power tables and the manifest were therefore not made in that run.
+- In the release run `make handoff` first stopped (exit 2) at its scan-chain table, whose script
+  did not read the scan shift check's new report. With the script fixed (commit after 23f72c6)
+  it ran again on the release build and completed: 51 files, 310.1 MB, the notch placement check
+  passes, and the top's models track the routed block within 0.8 ps on every data port group
+  but read the resets 62 to 119 ps optimistic (their bound ignores clock latency).
 
 - The design has 107,416 instances, 11% under the planned 121,000, because the
   partition synthesizes to 20,300 cells against 27,000 planned and the top sheds the buffers

@@ -114,9 +114,10 @@ check-view-timing: $(addprefix check-view-paths-,$(VIEW_TIMING_RUNS))
 check-view-paths-%:
 	$(call view_session,$*,$(CHECKS)/view_timing)
 
-# Clock insertion delay and skew of each level at SS and FF, from the same netlists and
-# parasitics as the flat timing. The top's run holds the four partition copies.
-CLOCK_TREE_RUNS := cpr_partition-SS cpr_partition-FF cpr_top-SS cpr_top-FF
+# Clock insertion delay and skew of each level at every corner, from the same netlists and
+# parasitics as the flat timing. The top's run holds the four partition copies. TT is not a
+# sign-off corner, but the integration notes give its insertion delay.
+CLOCK_TREE_RUNS := $(foreach level,cpr_partition cpr_top,$(foreach corner,SS TT FF,$(level)-$(corner)))
 clock_tree = CLOCK_TREE_LEVEL=$(1) CLOCK_TREE_CORNER=$(2) \
 	CLOCK_TREE_SDC=$(if $(filter cpr_top,$(1)),$(TOP_SDC),$(PARTITION_SDC)) \
 	CLOCK_TREE_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) CLOCK_TREE_TOP_NETLIST=$(FLAT_TOP_NETLIST) \

@@ -77,10 +77,14 @@ $(foreach level,cpr_partition cpr_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval
     $(call handoff_copy,$(HANDOFF)/$(level)/$(level)_$(corner).spef,$(call signoff_spef,$(level),$(corner))))))
 
 # Timing models of the top in the functional mode, one corner a session, from the constraints
-# without the ports' driving cell and loads, which the model would otherwise fold into its arcs
-$(HANDOFF_WORK)/cpr_top_views.sdc: $(HANDOFF)/cpr_top/cpr_top.func.sdc
+# without the ports' driving cell and loads, which the model would otherwise fold into its arcs.
+# The resets get no arc: their bound ignores clock latency, which an arc from the clock pin
+# cannot express, so the reset bounds table states it instead.
+RESET_PORTS := dsp_rst_n fabric_rst_n
+
+$(HANDOFF_WORK)/cpr_top_views.sdc: flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell\|^set_load' $< > $@
+	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.func.sdc --resets $(RESET_PORTS) --out $@
 
 $(HANDOFF)/cpr_top/cpr_top_%.lib: flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
         $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF_WORK)/cpr_top_views.sdc $(PARTITION_VIEW_SS) \
@@ -111,11 +115,41 @@ $(HANDOFF_WORK)/compare/model_%.tsv: flow/handoff/port_timing.tcl $(HANDOFF)/cpr
 	    LIBERTY="$(PARTITION_VIEW_$(call upper,$*)) $(HANDOFF)/cpr_top/cpr_top_$*.lib" \
 	    NETLIST=$(HANDOFF_WORK)/cpr_top_wrapper.v SPEF= SDC=$(HANDOFF_WORK)/cpr_top_boundary.sdc TABLE=$@)
 
-$(HANDOFF)/reports/model_against_layout.txt: flow/handoff/compare_models.py \
-        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv)
+# Each reset port's delay to its synchronizer's first stage on the layout, against its bound
+$(HANDOFF_WORK)/reset/reset_bounds_%.tsv: flow/handoff/reset_paths.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.func.sdc
 	@mkdir -p $(@D)
-	$(PYTHON) $< $(foreach corner,$(HANDOFF_CORNERS),--corner $(call upper,$(corner)) \
-	    $(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv) --out $@
+	$(call handoff_session,reset_paths_$*,$<,CORNER=$* LIBERTY=$(PARTITION_VIEW_$(call upper,$*)) \
+	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
+	    SDC=$(HANDOFF)/cpr_top/cpr_top.func.sdc TABLE=$@)
+
+compare_models = $(PYTHON) flow/handoff/compare_models.py $(foreach corner,$(1),--corner $(call upper,$(corner)) \
+	$(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv \
+	--liberty $(call upper,$(corner)) $(2)/cpr_top_$(corner).lib) \
+	--asynchronous resets $(HANDOFF_WORK)/reset/reset_bounds_CORNER.tsv --out $(3)
+
+$(HANDOFF)/reports/model_against_layout.txt: flow/handoff/compare_models.py \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv \
+            $(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv $(HANDOFF)/cpr_top/cpr_top_$(corner).lib)
+	@mkdir -p $(@D)
+	$(call run_check,model_against_layout,$(call compare_models,$(HANDOFF_CORNERS),$(HANDOFF)/cpr_top,$@.partial),$(HANDOFF_WORK)/logs/model_against_layout.log)
+	@mv $@.partial $@
+
+# A model written as release 1.0 wrote it, with an arc for each reset, must be rejected
+$(HANDOFF_WORK)/negative/cpr_top_views.sdc: $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell\|^set_load' $< > $@
+
+$(HANDOFF_WORK)/negative/cpr_top_ss.lib: flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_ss.spef $(HANDOFF_WORK)/negative/cpr_top_views.sdc $(PARTITION_VIEW_SS)
+	$(call handoff_session,views_negative_ss,$<,CORNER=ss PARTITION_LIB=$(PARTITION_VIEW_SS) \
+	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_ss.spef \
+	    SDC=$(HANDOFF_WORK)/negative/cpr_top_views.sdc LIBERTY=$@)
+
+.PHONY: check-model-negative
+check-model-negative: flow/handoff/compare_models.py $(HANDOFF_WORK)/negative/cpr_top_ss.lib \
+        $(HANDOFF_WORK)/compare/layout_ss.tsv $(HANDOFF_WORK)/compare/model_ss.tsv $(HANDOFF_WORK)/reset/reset_bounds_ss.tsv
+	$(call expect_failure,model_against_layout,$(call compare_models,ss,$(HANDOFF_WORK)/negative,$(HANDOFF_WORK)/negative/compare.txt),$(HANDOFF_WORK)/logs/model_negative.log)
 
 # The partition's own views and both levels' layouts, as sign-off read them
 $(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition.lef,$(PARTITION_VIEW_LEF)))
@@ -148,11 +182,15 @@ $(HANDOFF_WORK)/power/%.rpt: flow/handoff/power.tcl $(HANDOFF)/cpr_partition/cpr
 # top and 3.2 mW in each partition.
 MEMORY_LOADS_MW := 16.2
 
-$(HANDOFF)/reports/power.txt: flow/handoff/power_table.py $(foreach run,$(POWER_RUNS),$(HANDOFF_WORK)/power/$(run).rpt)
-	@mkdir -p $(@D)
+NOTES_TABLES := $(HANDOFF)/reports/notes
+
+$(HANDOFF)/reports/power.txt $(NOTES_TABLES)/power.rst &: flow/handoff/power_table.py \
+        $(foreach run,$(POWER_RUNS),$(HANDOFF_WORK)/power/$(run).rpt)
+	@mkdir -p $(@D) $(NOTES_TABLES)
 	$(PYTHON) $< $(foreach run,$(POWER_RUNS),--report $(call power_part,$(run),1) $(call power_part,$(run),2) \
 	    $(call upper,$(call power_part,$(run),3)) $(HANDOFF_WORK)/power/$(run).rpt) \
-	    --voltage SS 0.63 --voltage TT 0.70 --voltage FF 0.77 --copies 4 --memory-loads $(MEMORY_LOADS_MW) --out $@
+	    --voltage SS 0.63 --voltage TT 0.70 --voltage FF 0.77 --copies 4 --memory-loads $(MEMORY_LOADS_MW) \
+	    --out $(HANDOFF)/reports/power.txt --rst $(NOTES_TABLES)/power.rst
 
 # Technology set-up: the scripts and the cell lists they derived from the kit
 HANDOFF_TECH_FILES := $(wildcard flow/tech/*.py) $(TECH)/tech.tcl $(TECH)/tech.mk $(TECH)/cells.tsv $(wildcard $(TECH)/*.txt)
@@ -187,16 +225,60 @@ $(HANDOFF)/reports/notch_placement.txt: flow/handoff/check_notch.tcl $(HANDOFF)/
 check-notch-negative: flow/handoff/check_notch.tcl $(HANDOFF_WORK)/cpr_top_box.lef
 	$(call expect_failure,notch_placement,$(call notch_check,$(HANDOFF_WORK)/cpr_top_box.lef,$(HANDOFF_WORK)/notch_box.txt),$(HANDOFF_WORK)/logs/notch_box.log)
 
+# Tables of the integration notes. The notes hold them between markers, and the hand-off fails
+# when they differ from the build's. 'make integration-notes' writes them in.
+NOTES_FIGURES := block_figures insertion_delays port_arrivals reset_bounds model_against_layout notch
+
+$(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES))) &: flow/handoff/notes_tables.py \
+        $(SIGNOFF_FULL)/cpr_top/report.json $(SIGNOFF_FULL)/cpr_partition/report.json \
+        $(foreach corner,SS TT FF,$(CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv) \
+        $(HANDOFF)/cpr_top/cpr_top.func.sdc $(HANDOFF)/reports/model_against_layout.txt $(T)/floorplan/size.json \
+        $(CHECKS)/cpr_top/channels.txt $(HANDOFF)/reports/notch_placement.txt
+	$(PYTHON) $< --top-report $(SIGNOFF_FULL)/cpr_top/report.json --partition-report $(SIGNOFF_FULL)/cpr_partition/report.json \
+	    $(foreach corner,SS TT FF,--clock-tree $(corner) $(CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--reset-bounds $(call upper,$(corner)) $(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv) \
+	    --sdc $(HANDOFF)/cpr_top/cpr_top.func.sdc --model-compare $(HANDOFF)/reports/model_against_layout.txt \
+	    --floorplan $(T)/floorplan/size.json --channels $(CHECKS)/cpr_top/channels.txt \
+	    --notch $(HANDOFF)/reports/notch_placement.txt --out $(NOTES_TABLES)
+
+$(NOTES_TABLES)/pins.rst: $(HANDOFF)/reports/cpr_top_pins.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(NOTES_TABLES)/scan_chains.rst: $(HANDOFF)/reports/scan_chains.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains))
+integration_tables = $(PYTHON) flow/handoff/notes_sync.py $(1) --tables $(NOTES_TABLES) --out $(2)
+
+$(HANDOFF)/reports/integration_tables.txt: flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
+	$(call run_check,integration_tables,$(call integration_tables,doc/integration.rst,$@.partial),$(HANDOFF_WORK)/logs/integration_tables.log)
+	@mv $@.partial $@
+
+# The notes with one figure of a table changed must be rejected
+.PHONY: check-integration-tables-negative integration-notes
+check-integration-tables-negative: flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
+	@mkdir -p $(HANDOFF_WORK)/negative
+	sed '/^\.\. generated table: block_figures$$/,/^\.\. end of generated table$$/s/ um²/ um2/' doc/integration.rst \
+	    > $(HANDOFF_WORK)/negative/integration.rst
+	$(call expect_failure,integration_tables,$(call integration_tables,$(HANDOFF_WORK)/negative/integration.rst,$(HANDOFF_WORK)/negative/integration_tables.txt),$(HANDOFF_WORK)/logs/integration_tables_negative.log)
+
+integration-notes: flow/handoff/notes_sync.py $(NOTES_TABLE_FILES)
+	$(PYTHON) $< doc/integration.rst --tables $(NOTES_TABLES) --update
+
 HANDOFF_VIEWS := \
 	$(foreach level,cpr_partition cpr_top,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).lvs.v \
 	    $(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level).gds \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
 	    $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
 	$(HANDOFF)/tech/tech.tcl $(HANDOFF)/reports/cpr_top_pins.rst $(HANDOFF)/reports/scan_chains.rst $(HANDOFF)/reports/model_against_layout.txt \
-	$(HANDOFF)/reports/notch_placement.txt $(HANDOFF)/reports/power.txt \
+	$(HANDOFF)/reports/notch_placement.txt $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/integration_tables.txt \
 	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
 
-$(HANDOFF)/MANIFEST.tsv: flow/handoff/manifest.py $(HANDOFF_VIEWS) check-notch-negative
+$(HANDOFF)/MANIFEST.tsv: flow/handoff/manifest.py $(HANDOFF_VIEWS) check-notch-negative check-model-negative \
+        check-integration-tables-negative
 	$(PYTHON) $< $(HANDOFF) --out $@
 
 .PHONY: handoff

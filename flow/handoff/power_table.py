@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--memory-loads", type=float, required=True,
                         help="stated memory power of the whole block (mW), beyond the memories' Liberty")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rst", help="the budget table for the integration notes")
     args = parser.parse_args()
 
     volts = {corner: float(value) for corner, value in args.voltage}
@@ -41,6 +42,7 @@ def main():
              "supply current",
              "                   (mW)     (mW)         (mW)      (mW)     (mW)               (mW)"
              "    (mA at rail)"]
+    rows = []
     for mode, corner in sorted({(mode, corner) for _, mode, corner in reports},
                                key=lambda key: (key[0] != "func", "SS TT FF".split().index(key[1]))):
         partition = reports.get(("cpr_partition", mode, corner))
@@ -55,8 +57,30 @@ def main():
         lines.append(f"{mode:<6} {corner:<6} {partition['Total'][3]:>10.2f} {top['Total'][3]:>8.2f} "
                      f"{total:>12.2f} {memories:>9.2f} {leakage:>8.3f} {stated:>18.2f} "
                      f"{current:>9.1f} at {volts[corner]:.2f} V")
+
+        # The chip's budget takes the memories at their stated power alone, in place of their
+        # views' figure, which sign-off counts as well
+        cells = total - memories
+        budget = cells + args.memory_loads
+        rows.append([mode, corner, f"{cells:.2f}", f"{args.memory_loads:.2f}", f"{budget:.2f}",
+                     f"{budget / volts[corner]:.1f} at {volts[corner]:.2f} V", f"{memories:.2f}",
+                     f"{stated:.2f}", f"{leakage:.3f}"])
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if args.rst:
+        header = ["Mode", "Corner", "Standard cells (mW)", "Memories, stated (mW)", "Budget (mW)",
+                  "Budget current per rail (mA)", "Memory views (mW)", "Sign-off method (mW)", "Leakage (mW)"]
+        Path(args.rst).write_text(rst_table(header, rows))
+
+
+def rst_table(header, rows):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    def line(cells, left):
+        return "  ".join(cell.ljust(width) if index < left else cell.rjust(width)
+                         for index, (cell, width) in enumerate(zip(cells, widths))).rstrip()
+    body = [line(row, 2) for row in rows]
+    return "\n".join([rule, line(header, len(header)), rule, *body, rule]) + "\n"
 
 
 if __name__ == "__main__":

@@ -139,7 +139,17 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - box 72,907 um2
+   * - release 1.0.1
+     - d9fe4a7
+     - both
+     - sign-off PASS, hand-off
+     - +41.4 / +36.0
+     - 0
+     - +17.7 / +13.9
+     - 0
+     - 0
+     - as release 1.0
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
-`Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+`Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ and `Release 1.0.1 <release_1_0_1.rst>`_. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

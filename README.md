@@ -17,6 +17,26 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 [design review](doc/design_review.rst) with the test that covers each finding, and the
 [integration notes](doc/integration.rst).
 
+## Release 1.0.1
+
+Release 1.0.1 is commit d9fe4a7. It changes no RTL and no layout, only the hand-off. From a
+clean checkout with an empty build folder, one run of `make signoff SIGNOFF_ARGS=--record`
+followed by `make handoff` (4 flow threads, 8 routing threads, 8 sign-off jobs, 29 minutes)
+gave SIGNOFF PASS for `cpr_partition` (28 passed) and `cpr_top` (29 passed), every own check
+and every hand-off check passed, and every figure equals release 1.0's, so the targets table
+below stands for both. The run record is [Release 1.0.1](runs/release_1_0_1.rst).
+
+- The [integration notes](doc/integration.rst) take every table from that build. `make
+  integration-notes` writes them from the sign-off reports, own checks and hand-off reports, and
+  `make handoff` fails when the notes differ from the build. New tables give the insertion delay
+  per clock, corner and group of sinks (the clock-tree check now also runs at TT), the chip's
+  power budget (standard cells plus the specification's memory figures: 56.0 mW in func mode at
+  TT, beside sign-off's 120.5 mW, which counts the memories twice), and the notch check's result.
+- The top's Liberty models carry no arc for `dsp_rst_n` and `fabric_rst_n`, which are
+  asynchronous. Each reset's bound (1,250 ps, `set_max_delay` in the hand-off SDC) and its delay
+  to its synchronizer's first stage (74.9 and 42.1 ps at SS) stand in the notes. The
+  model-against-layout check fails on a model that gives a reset an arc, as the 1.0 models did.
+
 ## Release 1.0
 
 Release 1.0 is commit 23f72c6. From a clean checkout with an empty build folder, one run of
@@ -48,25 +68,19 @@ typical-only memory views are estimates.
 | clock trees (own check: 5% of the period per level, 10% across levels) | dsp_clk skew 9.8 ps partition, 23.6 ps top (25.2 ps with memories), 23.6 ps across the hierarchy at SS |
 
 The hand-off views (`make handoff`) are the GDS, LEF, Liberty per corner, SPEF, netlists and SDC
-per mode of both levels; the [integration notes](doc/integration.rst) describe them. Their
-figures come from the attempt of the release run at commit 1c167b0, whose layouts match the
-release except for the top's synthesis.
+per mode of both levels; the [integration notes](doc/integration.rst) describe them, with
+figures from the release 1.0.1 build.
 
 Open items and limits:
-
-- In the release run `make handoff` first stopped (exit 2) at its scan-chain table, whose script
-  did not read the scan shift check's new report. With the script fixed (commit after 23f72c6)
-  it ran again on the release build and completed: 51 files, 310.1 MB, the notch placement check
-  passes, and the top's models track the routed block within 0.8 ps on every data port group
-  but read the resets 62 to 119 ps optimistic (their bound ignores clock latency).
 
 - The design has 107,416 instances, 11% under the planned 121,000, because the
   partition synthesizes to 20,300 cells against 27,000 planned and the top sheds the buffers
   that no rule needs. LANES stays at 2.
-- Top hold at FF is +13.9 ps at sign-off and +13.9 ps flat, under the flow's
-  20 ps margin, because the router's timer reads hold about 5 ps better than sign-off on the
-  same parasitics. A hold repair on sign-off's parasitics gained only 0.7 ps and is not part of
-  the flow.
+- Top hold at FF is +13.9 ps at sign-off and +13.9 ps flat, under the flow's 20 ps margin.
+  The flow's routed timing reads it 2 to 3 ps better at the worst ends (up to 9 ps at an input
+  register), because it times the router's own extraction where sign-off extracts with
+  OpenROAD; on the same parasitics both timers agree within 0.1 ps. The flow's own timing
+  reports keep that extraction.
 - The memories have typical views only; paths through them and their power are estimates.
 - The kit has one RC corner, so the SPEF of every corner is the same extraction, and it has no
   antenna rules; its DRC deck is the flow's.

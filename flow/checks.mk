@@ -14,6 +14,11 @@ CHECK_THREADS ?= 4
 CHECK_STAGE_cpr_partition ?= final
 CHECK_STAGE_cpr_top ?= final
 check_file = $(BUILD)/$(1)/$(CHECK_STAGE_$(1))/$(1).$(2)
+
+# Constraints, sources and synthesized netlist of the top under check; an ECO names its own
+CHECK_TOP_SDC ?= $(TOP_SDC)
+CHECK_TOP_FILES ?= $(TOP_FILES)
+CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 check_netlist = $(if $(filter final,$(CHECK_STAGE_$(1))),$(call check_file,$(1),v),$(CHECKS)/$(1)/$(CHECK_STAGE_$(1)).v)
 write_check_netlist = $(if $(filter final,$(CHECK_STAGE_$(1))),,@mkdir -p $(CHECKS)/$(1) && $(call database_netlist,$(call check_file,$(1),odb),$(call check_netlist,$(1))))
 
@@ -35,17 +40,19 @@ if [ $$status -eq 0 ] || ! echo "$$summary" | grep -q ': FAIL'; then \
 echo "rejected as it must: $$summary"
 endef
 
-.PHONY: signoff checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
+.PHONY: signoff signoff-release-top checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
 	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
 	check-view-timing bench-simulator
 
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
 	check-instance-count check-output-latency check-clock-tree check-view-timing
 
-# Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
-# checks. Every part runs even when one before it fails, and its exit status is kept beside the
-# runs. The recursive make stands on a line of its own, because make -n runs such a line.
-SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds power-sources
+# Full sign-off of release 1.1: both levels to GDS as released, the ECO on the routed top, the
+# command on the partition and then the ECO's top, and the own checks on the ECO's layout. Every
+# part runs even when one before it fails, and its exit status is kept beside the runs. The
+# recursive make stands on a line of its own, because make -n runs such a line. The released top
+# keeps its own target, signoff-release-top.
+SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds power-sources eco-frozen eco-layout eco-power-sources
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
@@ -54,11 +61,21 @@ signoff: $(SIGNOFF_LAYOUT_TARGETS)
 	@mkdir -p $(SIGNOFF_FULL)
 	$(SIGNOFF) run signoff/cpr_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status
-	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top; \
+	$(SIGNOFF) run signoff/cpr_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top_eco; \
+	    echo $$? > $(SIGNOFF_FULL)/cpr_top_eco.status
+	$(MAKE) --no-print-directory checks-eco; echo $$? > $(SIGNOFF_FULL)/checks_eco.status
+	@grep -H . $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top_eco.status $(SIGNOFF_FULL)/checks_eco.status
+	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top_eco.status $(SIGNOFF_FULL)/checks_eco.status
+
+# The released top of release 1.0.1, with the own checks on its layout, after make signoff or
+# on its own
+signoff-release-top: partition-gds partition-views top-gds power-sources
+	@mkdir -p $(SIGNOFF_FULL)
+	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)/cpr_top; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_top.status
 	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_FULL)/checks.status
-	@grep -H . $(SIGNOFF_FULL)/*.status
-	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
+	@grep -H . $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
+	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
 
 # Flat timing of the top with the partition copies inside, from the sign-off runs' netlists and
 # parasitics. FLAT_PARASITICS=none times netlists from before routing with ideal clocks.
@@ -69,7 +86,7 @@ FLAT_TOP_NETLIST ?= $(SIGNOFF_FULL)/cpr_top/layout/final.v
 FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_FULL)/cpr_partition/parasitics
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_FULL)/cpr_top/parasitics
 flat_timing = FLAT_MODE=$(firstword $(subst -, ,$(1))) FLAT_CORNER=$(lastword $(subst -, ,$(1))) \
-	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_SDC=$(TOP_SDC) \
+	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_SDC=$(CHECK_TOP_SDC) \
 	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(lastword $(subst -, ,$(1))).spef \
 	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(lastword $(subst -, ,$(1))).spef $(2) \
@@ -89,7 +106,7 @@ VIEW_BOUND_PS ?= 3
 VIEW_LIBS ?= $(BUILD)/cpr_partition/abstract
 VIEW_LEF ?= $(VIEW_LIBS)/cpr_partition.lef
 lower_corner = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
-view_paths = VIEW_KIND=$(word 1,$(1)) SIGNOFF_MODE=$(word 2,$(1)) VIEW_CORNER=$(word 3,$(1)) VIEW_SDC=$(TOP_SDC) \
+view_paths = VIEW_KIND=$(word 1,$(1)) SIGNOFF_MODE=$(word 2,$(1)) VIEW_CORNER=$(word 3,$(1)) VIEW_SDC=$(CHECK_TOP_SDC) \
 	VIEW_PARTITION_LIB=$(VIEW_LIBS)/cpr_partition_$(call lower_corner,$(word 3,$(1))).lib VIEW_PARTITION_LEF=$(VIEW_LEF) \
 	VIEW_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) VIEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	VIEW_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(word 3,$(1)).spef \
@@ -119,7 +136,7 @@ check-view-paths-%:
 # sign-off corner, but the integration notes give its insertion delay.
 CLOCK_TREE_RUNS := $(foreach level,cpr_partition cpr_top,$(foreach corner,SS TT FF,$(level)-$(corner)))
 clock_tree = CLOCK_TREE_LEVEL=$(1) CLOCK_TREE_CORNER=$(2) \
-	CLOCK_TREE_SDC=$(if $(filter cpr_top,$(1)),$(TOP_SDC),$(PARTITION_SDC)) \
+	CLOCK_TREE_SDC=$(if $(filter cpr_top,$(1)),$(CHECK_TOP_SDC),$(PARTITION_SDC)) \
 	CLOCK_TREE_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) CLOCK_TREE_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	CLOCK_TREE_PARTITION_SPEF=$(FLAT_PARTITION_PARASITICS)/$(2).spef \
 	CLOCK_TREE_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef $(3) \
@@ -169,11 +186,11 @@ check-four-state: check-four-state-rtl check-four-state-netlist
 
 $(CHECKS)/four_state/rtl.f: $(TOP_DESIGN) flow/checks.mk
 	@mkdir -p $(@D)
-	printf '%s\n' $(TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) flow/checks/four_state_tb.sv > $@
+	printf '%s\n' $(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) flow/checks/four_state_tb.sv > $@
 
 $(CHECKS)/four_state/netlist.f: flow/checks.mk $(CHECKS)/models/kit_lvt.v
 	@mkdir -p $(@D)
-	printf '%s\n' $(TOP_NETLIST) $(PARTITION_NETLIST) $(KIT_CELLS) $(CHECKS)/models/kit_lvt.v $(MEMORY_MODELS) \
+	printf '%s\n' $(CHECK_TOP_NETLIST) $(PARTITION_NETLIST) $(KIT_CELLS) $(CHECKS)/models/kit_lvt.v $(MEMORY_MODELS) \
 	    flow/checks/four_state_tb.sv > $@
 
 check-four-state-rtl: $(CHECKS)/four_state/rtl.f
@@ -193,7 +210,7 @@ BENCH_SIMULATOR := $(CHECKS)/bench_simulator
 
 $(BENCH_SIMULATOR)/files.f: $(TOP_DESIGN) flow/checks.mk
 	@mkdir -p $(@D)
-	printf '%s\n' $(TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(BENCH_FILES) > $@
+	printf '%s\n' $(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(BENCH_FILES) > $@
 
 bench-simulator: $(BENCH_SIMULATOR)/files.f
 	@failed=0; for plusarg in $(BENCH_PLUSARGS); do \

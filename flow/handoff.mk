@@ -11,8 +11,15 @@ HANDOFF_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
 NOTCH_PLACER ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 upper = $(shell echo $(1) | tr a-z A-Z)
-layout_def = $(SIGNOFF_FULL)/$(1)/layout/final.def
-signoff_spef = $(SIGNOFF_FULL)/$(1)/parasitics/$(call upper,$(2)).spef
+# The top's sign-off run, constraints, GDS and own checks, which a release after an ECO names
+HANDOFF_TOP_RUN ?= cpr_top
+HANDOFF_TOP_SDC ?= $(TOP_SDC)
+HANDOFF_TOP_GDS ?= $(T)/final/cpr_top.gds
+HANDOFF_CHECKS ?= $(CHECKS)
+signoff_run = $(if $(filter cpr_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
+
+layout_def = $(SIGNOFF_FULL)/$(call signoff_run,$(1))/layout/final.def
+signoff_spef = $(SIGNOFF_FULL)/$(call signoff_run,$(1))/parasitics/$(call upper,$(2)).spef
 
 # $(call handoff_session,NAME,SCRIPT,ENVIRONMENT): one session of the place-and-route tool
 define handoff_session
@@ -53,9 +60,9 @@ $(HANDOFF)/cpr_partition/cpr_partition.%.sdc: flow/handoff/mode_sdc.py $(PARTITI
 	@mkdir -p $(@D)
 	$(PYTHON) $< $(PARTITION_SDC_$*) --mode $* --out $@
 
-$(HANDOFF)/cpr_top/cpr_top.%.sdc: flow/handoff/mode_sdc.py $(TOP_SDC_func) $(TOP_SDC_shift)
+$(HANDOFF)/cpr_top/cpr_top.%.sdc: flow/handoff/mode_sdc.py $(HANDOFF_TOP_SDC)
 	@mkdir -p $(@D)
-	$(PYTHON) $< $(TOP_SDC_$*) --mode $* --out $@
+	$(PYTHON) $< $(HANDOFF_TOP_SDC) --mode $* --out $@
 
 # Each mode's file must read as the committed constraints do with the mode named.
 sdc_written = $(call handoff_session,sdc_$(1)_$(2)_$(3),flow/handoff/sdc_written.tcl,LEVEL=$(1) \
@@ -67,7 +74,7 @@ $(HANDOFF_WORK)/sdc/%.same: flow/handoff/sdc_written.tcl $(HANDOFF)/cpr_partitio
         $(HANDOFF)/cpr_partition/cpr_partition.shift.sdc $(HANDOFF)/cpr_top/cpr_top.func.sdc \
         $(HANDOFF)/cpr_top/cpr_top.shift.sdc
 	@mkdir -p $(@D)
-	$(call sdc_written,$(basename $*),$(subst .,,$(suffix $*)),committed,$(subst .,,$(suffix $*)),$(if $(filter cpr_top,$(basename $*)),$(TOP_SDC),$(PARTITION_SDC)))
+	$(call sdc_written,$(basename $*),$(subst .,,$(suffix $*)),committed,$(subst .,,$(suffix $*)),$(if $(filter cpr_top,$(basename $*)),$(HANDOFF_TOP_SDC),$(PARTITION_SDC)))
 	$(call sdc_written,$(basename $*),$(subst .,,$(suffix $*)),generated,,$(HANDOFF)/$(basename $*)/$*.sdc)
 	diff $(HANDOFF_WORK)/sdc/$*.committed.sdc $(HANDOFF_WORK)/sdc/$*.generated.sdc > $@
 
@@ -155,7 +162,7 @@ check-model-negative: flow/handoff/compare_models.py $(HANDOFF_WORK)/negative/cp
 $(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition.lef,$(PARTITION_VIEW_LEF)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition_$(corner).lib,$(PARTITION_VIEW_$(call upper,$(corner))))))
 $(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition.gds,$(P)/final/cpr_partition.gds))
-$(eval $(call handoff_copy,$(HANDOFF)/cpr_top/cpr_top.gds,$(T)/final/cpr_top.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/cpr_top/cpr_top.gds,$(HANDOFF_TOP_GDS)))
 
 # Power of each level per mode and corner. The functional mode takes the switching activity of
 # the sign-off run's workload, and scan shift has every signal toggling in half the cycles, as
@@ -167,14 +174,14 @@ power_part = $(word $(2),$(subst -, ,$(1)))
 $(HANDOFF_WORK)/power/%.rpt: flow/handoff/power.tcl $(HANDOFF)/cpr_partition/cpr_partition.v $(HANDOFF)/cpr_top/cpr_top.v \
         $(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc) \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
-        $(SIGNOFF_FULL)/$(level)/activity/activity.tcl) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
+        $(SIGNOFF_FULL)/$(call signoff_run,$(level))/activity/activity.tcl) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
 	@mkdir -p $(@D)
 	$(call handoff_session,power_$*,$<,LEVEL=$(call power_part,$*,1) CORNER=$(call power_part,$*,3) \
 	    LIBERTY="$(if $(filter cpr_top,$(call power_part,$*,1)),$(PARTITION_VIEW_$(call upper,$(call power_part,$*,3))))" \
 	    NETLIST=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1).v \
 	    SPEF=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1)_$(call power_part,$*,3).spef \
 	    SDC=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1).$(call power_part,$*,2).sdc \
-	    ACTIVITY=$(if $(filter func,$(call power_part,$*,2)),$(SIGNOFF_FULL)/$(call power_part,$*,1)/activity/activity.tcl) \
+	    ACTIVITY=$(if $(filter func,$(call power_part,$*,2)),$(SIGNOFF_FULL)/$(call signoff_run,$(call power_part,$*,1))/activity/activity.tcl) \
 	    ACTIVITY_RATE=$(SHIFT_ACTIVITY) REPORT=$@)
 
 # The sign-off figures add the requirements' memory loads for IR (1.2 mW for each 64x64, 0.8 mW
@@ -206,10 +213,10 @@ $(HANDOFF)/reports/cpr_top_pins.rst: flow/handoff/pin_table.py $(HANDOFF)/cpr_to
 
 # Scan chains of the block from each level's scan shift check (make checks), for the
 # integration notes
-$(HANDOFF)/reports/scan_chains.rst: flow/handoff/scan_table.py $(CHECKS)/cpr_top/scan_shift.txt \
-        $(CHECKS)/cpr_partition/scan_shift.txt $(HANDOFF)/cpr_top/cpr_top.v
+$(HANDOFF)/reports/scan_chains.rst: flow/handoff/scan_table.py $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt \
+        $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt $(HANDOFF)/cpr_top/cpr_top.v
 	@mkdir -p $(@D)
-	$(PYTHON) $< --top-check $(CHECKS)/cpr_top/scan_shift.txt --partition-check $(CHECKS)/cpr_partition/scan_shift.txt \
+	$(PYTHON) $< --top-check $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt --partition-check $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt \
 	    --top-settings $(T_SETTINGS) --partition-settings $(P_SETTINGS) --top-netlist $(HANDOFF)/cpr_top/cpr_top.v --out $@
 
 # The abstract in a chip with cells legalized in the notch, and the abstract that obstructs its
@@ -230,16 +237,16 @@ check-notch-negative: flow/handoff/check_notch.tcl $(HANDOFF_WORK)/cpr_top_box.l
 NOTES_FIGURES := block_figures insertion_delays port_arrivals reset_bounds model_against_layout notch
 
 $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES))) &: flow/handoff/notes_tables.py \
-        $(SIGNOFF_FULL)/cpr_top/report.json $(SIGNOFF_FULL)/cpr_partition/report.json \
-        $(foreach corner,SS TT FF,$(CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
+        $(SIGNOFF_FULL)/$(HANDOFF_TOP_RUN)/report.json $(SIGNOFF_FULL)/cpr_partition/report.json \
+        $(foreach corner,SS TT FF,$(HANDOFF_CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv) \
         $(HANDOFF)/cpr_top/cpr_top.func.sdc $(HANDOFF)/reports/model_against_layout.txt $(T)/floorplan/size.json \
-        $(CHECKS)/cpr_top/channels.txt $(HANDOFF)/reports/notch_placement.txt
-	$(PYTHON) $< --top-report $(SIGNOFF_FULL)/cpr_top/report.json --partition-report $(SIGNOFF_FULL)/cpr_partition/report.json \
-	    $(foreach corner,SS TT FF,--clock-tree $(corner) $(CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
+        $(HANDOFF_CHECKS)/cpr_top/channels.txt $(HANDOFF)/reports/notch_placement.txt
+	$(PYTHON) $< --top-report $(SIGNOFF_FULL)/$(HANDOFF_TOP_RUN)/report.json --partition-report $(SIGNOFF_FULL)/cpr_partition/report.json \
+	    $(foreach corner,SS TT FF,--clock-tree $(corner) $(HANDOFF_CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--reset-bounds $(call upper,$(corner)) $(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv) \
 	    --sdc $(HANDOFF)/cpr_top/cpr_top.func.sdc --model-compare $(HANDOFF)/reports/model_against_layout.txt \
-	    --floorplan $(T)/floorplan/size.json --channels $(CHECKS)/cpr_top/channels.txt \
+	    --floorplan $(T)/floorplan/size.json --channels $(HANDOFF_CHECKS)/cpr_top/channels.txt \
 	    --notch $(HANDOFF)/reports/notch_placement.txt --out $(NOTES_TABLES)
 
 $(NOTES_TABLES)/pins.rst: $(HANDOFF)/reports/cpr_top_pins.rst

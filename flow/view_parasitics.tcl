@@ -1,8 +1,10 @@
-# Parasitics of the routed partition for its timing views, extracted as sign-off extracts them
+# Parasitics of a routed level, extracted as sign-off extracts them: for the partition's timing
+# views, and for the repair of the top's ECO
 
 source build/tech/tech.tcl
 read_lef $::tech_lef
-foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] {
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
+foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs $block_lefs] {
     read_lef $lef
 }
 

@@ -215,7 +215,7 @@ Changes after RTL freeze
    * - F3
      - The partition's timing views were timed on the router's extraction,
        which reads about 14% more wire capacitance than sign-off's; the
-       pilot_ clock-to-output arcs hid 5.6 ps of hold at the top.
+       ``pilot_`` clock-to-output arcs hid 5.6 ps of hold at the top.
      - serious
      - The views are timed on a SPEF extracted as sign-off extracts it.
      - own view check against flat timing, 3 ps bound
@@ -242,14 +242,249 @@ each is a limit of what the tests show.
   RTL than in the reference model. The cases read them at least 60 cycles away from a change.
 * The AHB slave holds HREADYOUT low during a fabric reset, against the usual convention, so that
   a transfer in the first cycle after the reset is held and not lost.
-* The router's timer reads hold about 5.5 ps better than sign-off on the worst FF end of the top,
-  even on parasitics identical to sign-off's, and its own extraction adds some more. The top's
-  20 ps hold margin therefore leaves under 10 ps at sign-off on the eq_ input registers. The
-  cause of the timer gap was not found; a post-route hold repair on sign-off's parasitics was
-  tried on a working build and gained only 0.7 ps, so it is not part of the flow.
+* The flow's routed timing reads the top's hold at FF 2 to 3 ps better than sign-off at the
+  worst ends, and up to 9 ps at an ``eq_`` input register, so the top's 20 ps hold margin leaves
+  about 14 ps at sign-off. Release 1.0 put this down to the router's timer on identical
+  parasitics. Measured for release 1.1, both timers agree within 0.1 ps on the same SPEF: the
+  gap is the router's own extraction, which the flow's routed timing uses where sign-off
+  extracts in OpenROAD, and the port budgets' reference register, which the flow picks before
+  any parasitics are loaded (Release 1.1 ECO plan, section The hold gap). The ECO's repair
+  times sign-off's extraction; the released flow still reports on its own.
 * The kit's extraction rules hold one RC corner, so SS, TT and FF time on the same parasitics.
   Minimum and maximum RC are not modelled.
 * The top's timing models read its reset inputs 62 to 119 ps optimistic against the routed
   block, because their bound ignores clock latency, which a model's check arc cannot express.
 * The partition's sizing script estimates its taps about 10% low, because it does not count the
   end caps of the row pieces beside the memories. The growth figures absorb the difference.
+
+Release 1.1: STATUS write-one-to-clear
+======================================
+
+Release 1.1 makes the STATUS sticky bits write-one-to-clear as an ECO on the released top
+(interface specification, sections STATUS, Requests that meet and Changes from release 1.0, and
+the Release 1.1 ECO plan). The change was reviewed against the released cpr_control,
+cpr_status_crossing, cpr_ahb_slave and reset modules, the top constraints, the sign-off
+configuration and the testbench. The handshake cases were also simulated on cpr_control with the
+plan's equations, at the bench's nominal clocks and with the dsp period at 2.2 times: a STATUS
+write with a dsp reset or a fabric reset started in each cycle of its handshake, a write in the
+first cycle after each reset, an event in the capture cycle and reads with HWDATA at all ones.
+Every outcome was one that the interface specification allows. The planned logic keeps the rule
+that no port accepts a transfer while the logic behind it is in reset, and it changes no
+released register beyond those that the plan lists. The findings are about what the plan
+leaves out. The IDs count within this section.
+
+Findings E1 to E5 come from the review of the ECO plan before it was written down here, and
+R1 to R9 from the review of the change and the plan. The results name the ECO's sign-off and
+own checks of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - The bench, the model and the cases still describe release 1.0, and the plan names
+       patches for the RTL, the testbench and the model only. On the patched RTL the
+       ``ahb_protocol`` run fails at its STATUS write, which it expects answered OKAY with no
+       wait state. Case ``marker`` reads STATUS at cycle 1200 expecting 0x300 and at cycle 2000
+       expecting 0x280 under mask 0x3FF, so bit 8 must have been cleared by the first read.
+       Case ``idle_gap`` expects 0x20F at cycle 3619 and 0x200 at 4119. Both fail once a read
+       clears nothing. The model's register side opens a new clearing window after every STATUS
+       read, so the STATUS masks of every other case were also computed for clear-on-read.
+     - serious
+     - The ECO's patches also cover the model's register side (a read clears nothing, and a
+       STATUS write clears the bits written 1 whose events all lie before its access window and
+       masks a bit with an event inside it), the case generator and every case file regenerated
+       from it. The plan lists them beside the RTL patch.
+     - ``ahb_protocol`` with the STATUS write expected OKAY after 1 to 12 wait states.
+       Regenerated ``marker`` and ``idle_gap`` cases that hold two reads with no write between
+       them, where a bit set before the first read must still read 1 in the second, and one
+       write of a single bit out of several set. Each regenerated case must fail on the
+       released RTL and pass on the patched RTL.
+     - passes: the regenerated ``marker``, ``idle_gap``, ``reset_dsp``, ``reset_fabric``, ``reset_min`` and ``frame_restart`` cases and ``ahb_protocol`` fail on the released RTL and pass on the patched RTL (bench, ECO sign-off)
+   * - R2
+     - The requirements ask for each reset alone and both together at the minimum length, in
+       each cycle of a transfer between clocks, from a random start, and for an access in the
+       first cycle after each reset ends. The STATUS write is a new transfer of that kind, and
+       the interface specification gives its outcome in nine rows on resets. The bench sweeps
+       a dsp reset over COMMIT (8 offsets) and PILOT (16) and a fabric reset over COMMIT only,
+       and its access in the first cycle after a dsp reset is a STATUS read that may answer OKAY
+       or ERROR. A clear applied after the dsp reset has ended, or applied in part after a
+       fabric reset, would pass.
+     - serious
+     - None in the design. The cases in the next column go into the ECO's bench patch.
+     - ``ahb_protocol``, with all nine sticky bits set before each write by forcing the status
+       inputs of ``u_control`` for one dsp cycle. (a) A dsp reset of ``DSP_RESET_MIN`` started
+       0 to 15 dsp cycles after the address phase of a write of 0x0F0, at the nominal clocks and
+       at 2.2 times the dsp period: OKAY or ERROR, bits 8:0 read 0 once COMMIT reads 0, and
+       events forced after that read 1 forty dsp cycles later. (b) A fabric reset of
+       ``FABRIC_RESET_MIN`` started 0 to 9 fabric cycles after the address phase of a write of
+       0x0F0: bits 8 and 3:0 still read 1, bits 7:4 read all 0 or all 1, all 0 when the first
+       data-phase cycle ended three or more edges before the edge at which the reset takes
+       effect (found from ``fabric_rst_seen``), and all 1 when it ended at that edge or later.
+       (c) Both resets at their shared minimum at the same offsets: OKAY, ERROR or an abort, and
+       bits 8:0 read 0 afterwards. (d) A write of 0x1FF issued with ``issue_now`` in the fabric
+       cycle in which ``dsp_rst_n`` rises: ERROR. (e) A write of 0x100 issued with
+       ``issue_now`` as a fabric reset alone is released: the address phase held as in
+       ``fabric_resets_in_commits``, then OKAY, bit 8 reads 0 and bits 7:0 read 1. (f) Cases
+       (a) to (c) again after ``random_start`` with a seed.
+     - partly: the sweeps of (a) to (f) are in ``ahb_protocol`` and pass, but the bench cannot see the capture cycle, so a dsp reset between the request and the clear accepts OKAY or ERROR at every offset, and a clear that lands in the first cycles after a dsp reset is hidden by the reset (weaknesses below)
+   * - R3
+     - The bench drives HWDATA to 0 in every read data phase and cannot place an event in a
+       given dsp cycle. A patch that leaves out ``{9{phase_write}}``, so that a STATUS or THETA
+       read clears whatever HWDATA holds, passes every test. AHB-Lite lets a master leave the
+       last write data on HWDATA during a read, so after a CONFIG write of 0x000F20F1 such a
+       read would clear bits 7:4 and 0. A mask bit wired to the wrong sticky bit, and an event
+       moved inside the clear term so that the clear wins, also pass. Each survives as a mutant.
+     - minor
+     - None in the logic, which masks reads correctly. The bench gets the cases in the next
+       column.
+     - (a) Every STATUS and THETA read in ``ahb_protocol`` with HWDATA at 0xFFFFFFFF in its data
+       phase, after all sticky bits are set, and all of them still read 1. (b) For each bit i,
+       all bits set, a write of 1 << i, and a read that gives 0x1FF without bit i. (c) For each
+       bit i, a write of 1 << i with the event of bit i forced in the dsp cycle in which
+       ``u_control.u_status_crossing.capture`` is 1: bit i reads 1. With the event one cycle
+       earlier it reads 0, and one cycle later 1.
+     - passes: (a) and (b) in ``ahb_protocol``; (c) as a sweep of the event one dsp cycle at a time against a read and a write, per group of bits (7:4, 8, 3:0) and not per bit; mutants of the ECO sign-off
+   * - R4
+     - The interface specification (section Changes from release 1.0) says the ports are as
+       released, but chain 5 grows from 175 to 184 flops and stops inverting. A tester program
+       built from the integration notes (section Test, chain 5 with 175 flops, inverting)
+       expects ``scan_out[5]`` complemented and 9 cycles early, and fails every pattern on the
+       chain. The plan's rule that a chain inverts exactly when its length is odd holds only if
+       the new scan connections get no inverter, because the scan shift check counts inverters.
+     - minor
+     - Add chain 5 (184 flops, not inverting) to the Changes section and to the integration
+       notes' chain table, from the scan shift check of the ECO run. The plan gives where the
+       nine flops enter the chain, and the stitch and its repair use non-inverting cells only.
+     - Scan shift check on the ECO netlist reporting chain 5 with 184 flops, not inverting, and
+       the hand-off's scan-chain table equal to the integration notes' table.
+     - passes: scan shift check of the ECO layout, chain 5 with 184 flops, not inverting; chain table of the integration notes
+   * - R5
+     - The plan puts the ``request_clear`` bound into "the ECO's copy of the top constraints"
+       in one section and into a constraints file of its own in another. The hand-off builds
+       each mode's top SDC from one constraints file. With a separate file, the 1.1 hand-off SDC
+       has no bound and no hold exception from ``request_clear`` to ``dsp_clk``, so timing at
+       integration takes the nine paths into ``sticky`` as ordinary paths between the two
+       clocks with a hold check. The top's timing views and the written-SDC comparison are
+       built from the same file.
+     - minor
+     - The plan settles on one form. The ECO's hand-off and its sign-off configuration (both
+       modes) read every constraints file of the ECO, and the top's views are rebuilt from the
+       ECO database.
+     - The hand-off of the ECO build: both mode SDCs hold the ``request_clear`` bound and its
+       hold exception, the written-SDC comparison passes, and timing of the ECO netlist with the
+       hand-off func SDC reports the nine paths under the 1.25 ns bound with no hold check.
+     - passes: the ECO's constraints stay a file of their own, and the hand-off and the own checks read both files as one; the written-SDC comparison of the 1.1 hand-off passes
+   * - R6
+     - Detailed routing fills every row before it routes, so the routed top has no free site.
+       With every released cell locked, the new cells can only use the sites of removed cells,
+       and the patch removes fewer cells than it adds, because ``request_clear`` and its logic
+       are new. The new scan flops also need their scan enable on the ``scan_en`` tree, the
+       chain is cut at one released flop's scan input or at ``scan_out[5]``, and the clock pins
+       join released leaf nets. The ``[frozen]`` exceptions name only the removed cells and the
+       new flops, so the frozen check fails on the other changed connections.
+     - minor
+     - Remove the filler cells before legalization and fill again after it. The exceptions also
+       name the fillers if the check counts them, the re-stitched flop or port, and the scan
+       enable and clock nets that gain pins, each with its reason.
+     - The ECO's sign-off frozen and placement checks pass with ``cells_moved`` at 0 and
+       ``cells_added`` within the goal.
+     - passes: fillers are removed and placed again and the frozen check does not count them; ``cells_moved`` 0, ``cells_added`` 131 within 245 (ECO sign-off)
+   * - R7
+     - Step 4 of the plan's definition copies the logic into the database "under new names".
+       If the nine flops take new names too, the constraints pattern ``request_clear*``, the
+       qualified crossing entry and the equivalence checker's register matching find nothing,
+       and sign-off fails on a name that matches nothing.
+     - minor
+     - New gates and nets get new names. The new flops keep the register names of the patched
+       synthesis under ``u_control.u_status_crossing``.
+     - The crossings check of the ECO sign-off lists the nine ``request_clear`` flops under the
+       qualified entry, and the equivalence check matches them by name.
+     - passes: crossings check lists ``request_clear*`` under the qualified entry, equivalence matches the nine flops by name
+   * - R8
+     - The new flops are placed at the mean position of their connections, all near the status
+       crossing, so "the leaf net of the nearest fabric_clk flop" is likely one net for all
+       nine. The released fabric tree has 175 sinks within 1.4 ps at SS. Nine more sinks on one
+       leaf delay every released flop on it, which can include AHB port registers with a 0 ns
+       minimum input delay, while the plan repairs only paths through ECO cells. The new flops
+       are port registers themselves, fed from ``ahb_hwdata[8:0]``, and fall under the
+       port-register window.
+     - note
+     - Spread the new sinks over leaf nets by their remaining load, and time every path to and
+       from flops on a leaf net that gains sinks, with hold repair allowed there.
+     - ECO sign-off timing (clocks and slack), with the ``fabric_clk`` skew and the hold of the
+       AHB port registers compared with the release run.
+     - partly: the nine sinks share one leaf net, and the ``fabric_clk`` spread at the top's flops rose from 2.9 to 7.0 ps at SS (bound 125 ps); sign-off slack passes at every corner, and the sinks were not spread
+   * - R9
+     - The interface specification's row on a dsp reset after a write's request toggled rests
+       on the minimum dsp reset (specification, section Minimum reset lengths), whose
+       derivation has no step for a request that the fabric launches before it sees the reset.
+       In 1.1 such a request clears bits, so it must arrive while the reset is held. It does.
+       The fabric sees the reset at most 3 fabric cycles after ``dsp_reset_n`` falls, and the
+       last request is taken at most 4 dsp cycles later, 12.5 ns at the nominal clocks against
+       20 ns. 3 fabric plus 4 dsp cycles stays below the longer of 16 dsp and 8 fabric cycles
+       at any clock ratio.
+     - note
+     - Add the step to the derivation. The minimum stays.
+     - Case (a) of R2, whose later offsets launch the write after ``dsp_rst_n`` falls and
+       before COMMIT reads 1, with its check that events forced after the reset stay set.
+     - done: the step is in the specification, section Minimum reset lengths; case (a) of R2 passes
+   * - E1
+     - Keeping the clock tree fails on the ECO's own new flops, which are new sinks of the
+       tree.
+     - serious
+     - The ``except`` list of the ECO's frozen check names the nine new flops, which join an
+       existing ``fabric_clk`` leaf net as new sinks, and the cells the change removes.
+     - frozen check of the ECO sign-off, which also fails on a name that matches no change
+     - passes: ``clock_tree`` and ``placement`` with 9 and 28 changes allowed, 0 unmatched
+   * - E2
+     - A diff by module or cell name cannot define the change in a flat, repaired top.
+     - serious
+     - The change is defined by registers: both syntheses compared register by register, with
+       the new registers cut out, and the input logic of the changed ones traced in the routed
+       netlist.
+     - equivalence check of the ECO sign-off against the patched synthesis
+     - passes: 12 changed and 9 new registers; equiv and rtl checks of the ECO sign-off
+   * - E3
+     - New flops change chain lengths and, with SDFH, a chain's inversion, and the even-share
+       rule limits where they can go.
+     - minor
+     - The nine flops go on the single ``fabric_clk`` chain, right behind ``request_theta``.
+     - scan shift check on the ECO layout and the chain table of the integration notes
+     - passes: chain 5 with 184 flops, not inverting
+   * - E4
+     - An ECO configuration whose files point at the released layout would compare the release
+       with itself.
+     - minor
+     - The ECO configuration's ``files`` name the ECO's outputs under ``build/cpr_top/eco`` and
+       ``build/eco``, and its frozen start is the released layout.
+     - frozen check reporting the cells added
+     - passes: 131 cells added, 28 removed, 279 nets rerouted
+   * - E5
+     - A STATUS write changes from OKAY without wait to a handshake with ERROR in a dsp reset.
+     - minor
+     - Listed under Changes from release 1.0 in the interface specification and in the
+       integration notes.
+     - ``ahb_protocol`` (STATUS write waits and ends OKAY; ERROR during a dsp reset) and
+       ``reset_dsp``
+     - passes on the patched RTL, fails on the released RTL
+
+Weaknesses of the release 1.1 tests
+-----------------------------------
+
+* The bench sets STATUS events only from the pins, so a clear and an event meet in one dsp
+  cycle only where the sweep happens to place them. Set-wins is checked per group of bits, at
+  the nominal clocks only.
+* The bench cannot see the dsp side's capture cycle. A dsp reset between a write's request and
+  its clear is accepted with OKAY or ERROR, and a clear that lands in the first cycles after a
+  dsp reset cannot be seen, because the reset has already cleared every bit.
+* The fabric-reset sweep runs at the nominal clocks only; the sweep at 2.2 times the dsp period
+  covers the dsp reset alone.
+* A STATUS access cut off by a fabric reset is dropped by the bench master, so its response
+  once the reset ends is not checked, as in release 1.0.

@@ -8,13 +8,45 @@ copy is a hardened macro with its own clock trees, supply mesh and scan chains, 
 copies of the hardened ``cpr_partition``. What the ports do is specified in the interface
 specification.
 
-Every figure here comes from the release 1.0.1 build: one ``make signoff`` and one ``make
-handoff`` from a clean checkout of the release commit with an empty build folder, whose run
-record is Release 1.0.1 in the run table. The tables are written into this document by ``make
-integration-notes`` from that build's sign-off reports, own checks and hand-off reports
-(``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make handoff`` fails
-when a table here differs from the build's. Figures that rest on the memories' typical-only
-views are estimates (see Estimates).
+These notes describe release 1.1. Every figure here comes from the release 1.1 build: one ``make
+signoff`` and one ``make handoff`` from a clean checkout of the release commit with an empty
+build folder, whose run record is Release 1.1 in the run table. The tables are written into this
+document by ``make integration-notes`` from that build's sign-off reports, own checks and
+hand-off reports (``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make
+handoff`` fails when a table here differs from the build's. Figures that rest on the memories'
+typical-only views are estimates (see Estimates).
+
+Changes from release 1.0.1
+==========================
+
+Release 1.1 makes the STATUS sticky bits (bits 8:0) write-one-to-clear. A STATUS read returns
+them and clears nothing, and a STATUS write clears the bits written 1. The write now takes the
+dsp-side handshake like a PILOT access: it holds ``ahb_hreadyout`` low until its acknowledge and
+ends with ERROR while the dsp domain is in reset, where release 1.0 answered OKAY with no wait
+state. The interface specification gives the exact rules. Software written for 1.0 must write
+back the word it read to clear what it has seen.
+
+The change was made as an ECO on the released top. Its layout keeps every released cell in
+place, the ports, pins and outline, and the clock tree, to which nine new flops were added as
+sinks. The partitions, their views and the pin and port budget tables are those of release
+1.0.1. What changed in the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Registers
+     - Change
+   * - ``u_control.u_status_crossing.request_clear[8:0]``
+     - new, on ``fabric_clk``: the clear mask that a STATUS write sends with the request toggle
+   * - ``u_control.u_status_crossing.sticky[8:0]``
+     - cleared by the mask with set winning, no longer by a read
+   * - ``u_control.u_ahb_slave.state[0]``, ``state[2]`` and ``ahb_hreadyout``
+     - a STATUS write takes the dsp-side handshake
+
+The nine new flops are on scan chain 5, which now holds 184 flops and no longer inverts (table
+under Test). The top's own constraints gain a bound on ``request_clear`` (1.25 ns to
+``dsp_clk``, no hold check) in the hand-off SDC of each mode, as the other handshake data have.
 
 Hand-off views
 ==============
@@ -410,8 +442,8 @@ top's sign-off report).
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       328.0    242.4    193.4
-``fabric_clk``     94.3     66.6     51.3
+``dsp_clk``       328.1    242.5    193.5
+``fabric_clk``     95.1     67.2     51.8
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -432,21 +464,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3203     338.4     362.0      350.7         23.6
-``dsp_clk``     the top's own flops       TT       3203     251.4     266.3      258.9         14.9
-``dsp_clk``     the top's own flops       FF       3203     199.9     211.1      206.2         11.2
-``dsp_clk``     the top's memories        SS          3     348.2     363.6      357.1         15.4
-``dsp_clk``     the top's memories        TT          3     261.0     273.5      267.8         12.5
-``dsp_clk``     the top's memories        FF          3     210.8     222.4      216.9         11.6
-``dsp_clk``     the partitions' flops     SS      11636     338.9     357.8      349.7         18.9
-``dsp_clk``     the partitions' flops     TT      11636     250.7     268.3      260.2         17.6
-``dsp_clk``     the partitions' flops     FF      11636     200.1     216.8      208.8         16.7
-``dsp_clk``     the partitions' memories  SS         12     325.2     349.8      336.6         24.6
+``dsp_clk``     the top's own flops       SS       3203     338.4     361.7      350.8         23.3
+``dsp_clk``     the top's own flops       TT       3203     251.4     266.1      259.0         14.7
+``dsp_clk``     the top's own flops       FF       3203     199.9     211.2      206.3         11.3
+``dsp_clk``     the top's memories        SS          3     348.7     363.6      357.3         14.9
+``dsp_clk``     the top's memories        TT          3     261.3     273.5      267.9         12.2
+``dsp_clk``     the top's memories        FF          3     211.1     222.4      217.0         11.3
+``dsp_clk``     the partitions' flops     SS      11636     338.9     358.1      349.8         19.2
+``dsp_clk``     the partitions' flops     TT      11636     250.7     268.4      260.3         17.7
+``dsp_clk``     the partitions' flops     FF      11636     200.1     216.8      208.9         16.7
+``dsp_clk``     the partitions' memories  SS         12     325.2     350.1      336.7         24.9
 ``dsp_clk``     the partitions' memories  TT         12     242.1     266.7      252.5         24.6
 ``dsp_clk``     the partitions' memories  FF         12     195.3     219.3      204.8         24.0
-``fabric_clk``  the top's own flops       SS        175     100.0     102.9      101.9          2.9
-``fabric_clk``  the top's own flops       TT        175      69.8      72.9       71.9          3.1
-``fabric_clk``  the top's own flops       FF        175      53.1      56.3       55.2          3.2
+``fabric_clk``  the top's own flops       SS        184     100.3     107.2      102.8          6.9
+``fabric_clk``  the top's own flops       TT        184      70.0      76.1       72.5          6.1
+``fabric_clk``  the top's own flops       FF        184      53.2      58.8       55.7          5.6
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -476,18 +508,18 @@ Corner  Ports      Setup, layout  Setup, model  Diff  Hold, layout  Hold, model 
 ======  =========  =============  ============  ====  ============  ===========  ====
 SS      ``eq_``            688.9         688.7  -0.2        -274.2       -274.2  +0.0
 SS      ``dm_``           -158.9        -159.1  -0.2         442.6        442.7  +0.1
-SS      ``ahb_``           670.5         669.9  -0.6         -29.8        -30.2  -0.4
-SS      ``scan_``         -224.8        -225.2  -0.4        -248.0       -247.2  +0.8
+SS      ``ahb_``           647.2         647.4  +0.2         -30.0        -30.4  -0.4
+SS      ``scan_``         -224.9        -225.2  -0.3        -248.0       -247.2  +0.8
 SS      resets            1123.3        no arc                   -       no arc
 TT      ``eq_``            728.9         728.6  -0.3        -205.4       -205.0  +0.4
 TT      ``dm_``             66.7          66.2  -0.5         314.2        314.1  -0.1
-TT      ``ahb_``           837.3         836.8  -0.5         -27.5        -28.0  -0.5
+TT      ``ahb_``           823.7         824.0  +0.3         -27.6        -28.1  -0.5
 TT      ``scan_``           51.7          51.3  -0.4        -191.6       -190.8  +0.8
 TT      resets            1165.5        no arc                   -       no arc
 FF      ``eq_``            747.7         747.5  -0.2        -167.5       -167.2  +0.3
 FF      ``dm_``            195.1         194.9  -0.2         240.0        240.1  +0.1
-FF      ``ahb_``           929.1         928.4  -0.7         -26.5        -27.0  -0.5
-FF      ``scan_``          209.6         209.4  -0.2        -160.2       -159.5  +0.7
+FF      ``ahb_``           920.0         920.4  +0.4         -26.6        -27.1  -0.5
+FF      ``scan_``          209.7         209.4  -0.3        -160.2       -159.5  +0.7
 FF      resets            1190.2        no arc                   -       no arc
 ======  =========  =============  ============  ====  ============  ===========  ====
 
@@ -513,7 +545,7 @@ the block's own, with the chip's share taken as zero.
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
 ``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           74.9           50.9           37.5            1123.3
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           42.1           27.9           19.9            1170.5
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           42.1           27.9           19.9            1170.6
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -539,12 +571,12 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    31.88                  16.20        48.08                76.3 at 0.63 V              64.57                112.65         2.254
+func   SS                    31.88                  16.20        48.08                76.3 at 0.63 V              64.57                112.66         2.254
 func   TT                    39.80                  16.20        56.00                80.0 at 0.70 V              64.59                120.59         1.963
-func   FF                    51.81                  16.20        68.01                88.3 at 0.77 V              64.61                132.62         1.952
-shift  SS                     7.77                  16.20        23.97                38.1 at 0.63 V               9.80                 33.77         2.203
-shift  TT                     9.48                  16.20        25.68                36.7 at 0.70 V               9.81                 35.48         1.958
-shift  FF                    12.35                  16.20        28.55                37.1 at 0.77 V               9.81                 38.36         1.949
+func   FF                    51.82                  16.20        68.02                88.3 at 0.77 V              64.61                132.63         1.952
+shift  SS                     7.78                  16.20        23.98                38.1 at 0.63 V               9.80                 33.78         2.203
+shift  TT                     9.49                  16.20        25.69                36.7 at 0.70 V               9.81                 35.49         1.958
+shift  FF                    12.36                  16.20        28.56                37.1 at 0.77 V               9.81                 38.37         1.949
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -658,8 +690,8 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[5]``, ``scan_out[5]``
      - ``fabric_clk``
      - the top's own flops
-     - 175
-     - yes
+     - 184
+     - no
    * - top
      - ``scan_in[6]``, ``scan_out[6]``
      - ``dsp_clk``

@@ -7,7 +7,8 @@ streams, four demapper output streams, an AHB-Lite register port and the scan
 ports. ``cpr_partition`` is hardened separately and its ports are given here
 as well, because the top and the partition are verified and timed on their
 own. The numerics behind the ports are in the specification, and references
-to its sections are by title.
+to its sections are by title. This text describes release 1.1, and section
+Changes from release 1.0 lists what differs from the first release.
 
 Stream word
 ===========
@@ -369,14 +370,15 @@ Registers
 
 The registers are on AHB-Lite, 32 bits, on ``fabric_clk``. Only word
 transfers are accepted. Fabric-side registers answer with no wait state.
-Accesses to dsp-side resources hold ``ahb_hreadyout`` low until their
-handshake with ``dsp_clk`` completes, typically 6 to 9 fabric cycles and
-never more than 12 (twice that for a COMMIT that waits for a resend), and end
-with ERROR while the fabric sees the dsp domain
-in reset. A testbench must not rely on an exact count. ERROR takes the
-two-cycle AHB-Lite response. Reserved bits read 0 and ignore writes. A write
-to a read-only register is ignored and answered OKAY with no wait state.
-Addresses not listed answer ERROR.
+Accesses to dsp-side resources (PILOT reads and writes, STATUS reads and
+writes, THETA reads and COMMIT writes of 1) hold ``ahb_hreadyout`` low until
+their handshake with ``dsp_clk`` completes, typically 6 to 9 fabric cycles
+and never more than 12 (twice that for a COMMIT that waits for a resend), and
+end with ERROR while the fabric sees the dsp domain in reset. A testbench must
+not rely on an exact count. ERROR takes the two-cycle AHB-Lite response.
+Reserved bits read 0 and ignore writes. A write to a read-only register (ID,
+THETA, EPOCH) is ignored and answered OKAY with no wait state. Addresses not
+listed answer ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -404,9 +406,10 @@ Addresses not listed answer ERROR.
      - fabric for reads, dsp (handshake) for a write of 1 to bit 0
    * - 0x00C
      - STATUS
-     - RO
+     - RW1C
      - 0x00000000
-     - dsp (handshake), the read clears the sticky bits it returns
+     - dsp (handshake) for reads and writes, a write of 1 clears that sticky
+       bit
    * - 0x010
      - THETA
      - RO
@@ -465,11 +468,32 @@ STATUS
 ===========  ==============================================================
 Bits         Field
 ===========  ==============================================================
-3:0          extrapolated, per subcarrier, sticky
-7:4          marker error, per subcarrier, sticky
-8            valid mismatch, sticky
-9            phase valid: the estimator holds a valid θ (not sticky)
+3:0          extrapolated, per subcarrier, sticky, write 1 to clear
+7:4          marker error, per subcarrier, sticky, write 1 to clear
+8            valid mismatch, sticky, write 1 to clear
+9            phase valid: the estimator holds a valid θ (not sticky, ignores
+             writes)
 ===========  ==============================================================
+
+An event sets its sticky bit, and the bit stays set until software writes 1
+to it or a dsp reset clears it. Reading STATUS clears nothing. Writing 0 to a
+sticky bit leaves it as it is, and bit 9 and bits 31:10 ignore writes. Every
+STATUS write is a dsp-side access, so a write with bits 8:0 all 0 also waits
+for the handshake, and it clears nothing.
+
+The dsp side serves each STATUS or THETA access in a single ``dsp_clk``
+cycle, the capture cycle, which falls inside the access's wait states. A
+read returns each sticky bit as the OR of the bit held at the start of the
+capture cycle and the event of that cycle, and bit 9 as it is in that cycle.
+A write clears the bits written 1 at the end of its capture cycle, but an
+event in that cycle keeps its bit set. The write ends only after the clear,
+so the next access on the bus sees its result.
+
+Software clears what it has seen by writing back the word it read. For
+example, a read of 0x00000211 (phase valid, marker error and extrapolated on
+subcarrier 0) followed by a write of 0x00000211 clears bits 4 and 0 and
+leaves bit 9 alone. A bit that read 0 is written 0, so an event that sets it
+after the read is kept for the next read.
 
 The sticky bits are kept on the dsp side and survive a fabric reset. A
 dsp reset clears them.
@@ -537,11 +561,78 @@ Requests that meet
      - The snapshot holds CONFIG as it was in the COMMIT's data phase.
        Later writes wait for the next commit.
    * - STATUS read while a sticky bit is being set
-     - The dsp side takes the snapshot in one cycle and clears exactly the
-       bits it returns. A bit set by an event in the snapshot cycle or later
-       is not in the snapshot, stays set and is returned by the next read.
-   * - STATUS read cut off by a fabric reset
-     - The bits the dsp side had already taken may be lost.
+     - The read returns the bits set before its capture cycle together with
+       the events of that cycle. It clears nothing, so every bit it returns
+       stays set. An event after the capture cycle is not in the word
+       returned, sets its bit and is returned by the next read.
+   * - STATUS write while an event sets a bit written 1
+     - Set wins. An event in the write's capture cycle leaves its bit set
+       after the clear, and so does any later event. An event before the
+       capture cycle is cleared with the bit.
+   * - Events between a STATUS read and the write of the word it returned
+     - A bit that read 0 is written 0 and keeps an event that came after the
+       read's capture cycle. A bit that read 1 is cleared, and events on it
+       between the two capture cycles are cleared with it, as repeats of the
+       event already reported.
+   * - STATUS write and a STATUS or THETA read
+     - Cannot overlap on the bus. Each holds ``ahb_hreadyout`` low until its
+       acknowledge, and AHB-Lite has one transfer in its data phase, so they
+       take effect in bus order. A read that ends before the write returns
+       the bits before the clear, and a read that starts after the write has
+       ended returns them after it, with any event since the write's capture
+       cycle.
+   * - STATUS write while the fabric sees the dsp domain in reset
+     - ERROR. No request is sent and the write clears nothing. The dsp reset
+       itself clears every sticky bit.
+   * - dsp reset after a STATUS write's request toggled, before the dsp side
+       applied the clear
+     - The dsp side is in reset when the request reaches it and drops it.
+       The request toggled before the fabric saw the reset, so it arrives
+       within 4 cycles of each clock after the reset took effect, well inside
+       the minimum dsp reset (specification, section Minimum reset lengths),
+       and the clear is never applied after the reset ends. The write ends
+       with ERROR, and the reset clears every sticky bit.
+   * - dsp reset after the dsp side applied a clear, before the fabric saw
+       the acknowledge
+     - The write ends with OKAY if the acknowledge reaches the fabric before
+       the reset flag does, and with ERROR otherwise. Both are allowed. The
+       reset clears every sticky bit in either case.
+   * - STATUS write in the first cycle after the dsp reset ends
+     - A write whose address phase is in the ``fabric_clk`` cycle in which
+       ``dsp_rst_n`` rises ends with ERROR and clears nothing. Its data phase
+       starts at the next ``fabric_clk`` edge, and the fabric sees the end of
+       the reset no earlier than the second ``fabric_clk`` edge after the
+       port rises. A write whose data phase starts once COMMIT reads 0 is
+       carried out.
+   * - Fabric reset before a STATUS write's request toggled
+     - The request toggles at the end of the write's first data-phase cycle.
+       If that cycle ends at the edge at which the fabric reset takes effect
+       or later, nothing is sent and nothing is cleared.
+   * - Fabric reset after a STATUS write's request toggled, before the dsp
+       side applied the clear
+     - The dsp side applies the clear if the request reaches it before the
+       fabric reset flag does. With the nominal clocks this is certain for a
+       request that toggled three or more ``fabric_clk`` edges before the
+       edge at which the reset takes effect. A request that toggled at one of
+       the two edges after that may be applied or dropped. The clear is
+       applied whole or not at all.
+   * - Fabric reset after the dsp side applied a clear
+     - The clear stands, because the sticky bits survive a fabric reset, and
+       the acknowledge is absorbed.
+   * - STATUS access cut off by a fabric reset
+     - A read loses nothing, because it clears nothing. The data phase of a
+       cut-off access ends with OKAY once the reset has ended, and that
+       response carries no STATUS value and does not tell whether a write's
+       clear was applied. Software reads STATUS to find out.
+   * - STATUS write in the first cycle after the fabric reset ends
+     - The write is held in its address phase until the synchronized reset
+       has ended (section Ports of cpr_top) and is then carried out. The dsp
+       side sees the end of the fabric reset before the request reaches it,
+       so the write clears its bits and ends with OKAY, or with ERROR while
+       the fabric sees the dsp domain in reset.
+   * - STATUS write during both resets
+     - The dsp reset clears every sticky bit, so whether the clear was
+       applied cannot be seen.
    * - Commits during traffic
      - Every partition takes the snapshot that is current at its next frame
        start, whole, with its epoch. The top applies the mask and W_o at pilot
@@ -573,3 +664,36 @@ Requests that meet
      - The interval runs on the last slope and the extrapolated bit is set.
        The next interval gets its interpolated phase again if it has at most
        6 idle cycles. The latency stays 95 cycles in both cases.
+
+Changes from release 1.0
+========================
+
+Release 1.1 changes the STATUS register only. The ports, the other registers
+and the partitions are as released. The nine new flops of the STATUS logic
+join scan chain 5 on ``fabric_clk``, which grows from 175 to 184 flops and no
+longer inverts, and the scan chain table of the integration notes (section
+Test) gives the chains of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - STATUS read
+     - Returns the sticky bits and clears those it returns, events of the
+       capture cycle included
+     - Returns the sticky bits and events of the capture cycle, clears
+       nothing
+   * - STATUS write
+     - Ignored, answered OKAY with no wait state, also during a dsp reset
+     - Clears the sticky bits written 1, holds ``ahb_hreadyout`` low until
+       its acknowledge and ends with ERROR, clearing nothing, while the
+       fabric sees the dsp domain in reset
+   * - STATUS read cut off by a fabric reset
+     - Could lose the bits the dsp side had taken
+     - Loses nothing
+
+Software written for release 1.0 that counts on the read to clear must write
+the word it read back to STATUS.

@@ -724,6 +724,14 @@ handshake in flight has settled. With the nominal clocks:
      - 20 ns
      - 40 ns
 
+A request that the fabric launched before it saw a dsp reset must also reach
+the dsp side while that reset is still held, since from release 1.1 a STATUS
+write's request clears sticky bits. The fabric sees the reset at most 3
+``fabric_clk`` cycles after ``dsp_rst_n`` falls, and the dsp side takes the
+last request at most 4 ``dsp_clk`` cycles later, 12.5 ns at the nominal clocks.
+That stays inside the dsp minimum of 16 ``dsp_clk`` and 8 ``fabric_clk``
+cycles at any clock ratio, so the minimum does not change.
+
 Both minimums are given in the cycles of both clocks, so that they still hold
 when one clock runs slower (for example in a testbench). The dsp datapath
 itself is cleared by one cycle of synchronous reset, so the pipelines add

@@ -32,3 +32,20 @@ cpr_top,setup_slack_ns,0.03602
 cpr_top,synth_cells,15543
 cpr_top,timed_endpoints,15840
 cpr_top,wire_length_um,197403
+cpr_top_eco,bench_cycles,16900
+cpr_top_eco,bench_steady_end_ns,26958.8
+cpr_top_eco,bench_steady_start_ns,5982.5
+cpr_top_eco,bench_symbols_per_cycle,16
+cpr_top_eco,cell_area_um2,2708.79
+cpr_top_eco,core_area_um2,71720.5
+cpr_top_eco,die_area_um2,72906.5
+cpr_top_eco,excepted_endpoints,540
+cpr_top_eco,exceptions,14
+cpr_top_eco,hold_slack_ns,0.01297
+cpr_top_eco,max_delays_ns,1.25
+cpr_top_eco,period_ns,1.25
+cpr_top_eco,power_mw,120.514
+cpr_top_eco,setup_slack_ns,0.035978
+cpr_top_eco,synth_cells,15596
+cpr_top_eco,timed_endpoints,15876
+cpr_top_eco,wire_length_um,200144

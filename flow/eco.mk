@@ -104,7 +104,7 @@ eco-frozen: flow/eco/frozen_except.py $(ECO)/plan/summary.json
 ECO_CHECKS := $(BUILD)/checks_eco
 
 .PHONY: checks-eco
-checks-eco:
+checks-eco: $(ECO_TOP_SDC)
 	$(MAKE) --no-print-directory -k checks CHECKS=$(ECO_CHECKS) CHECK_STAGE_cpr_top=eco CHECK_TOP_SDC=$(ECO_TOP_SDC) \
 	    CHECK_TOP_NETLIST=$(ECO_SYNTH)/cpr_top.v CHECK_TOP_FILES="$(addprefix $(ECO_TREE)/,$(TOP_FILES))" \
 	    FLAT_TOP_NETLIST=$(SIGNOFF_FULL)/cpr_top_eco/layout/final.v \

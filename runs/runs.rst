@@ -150,6 +150,48 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - as release 1.0
 
+   * - release 1.1 ECO, run 1
+     - working tree
+     - top ECO
+     - partial sign-off FAIL
+     - +35.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 141 cells added
+   * - release 1.1 ECO, run 2
+     - working tree
+     - top ECO
+     - sign-off FAIL
+     - +36.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 131 cells added
+   * - release 1.1 candidate
+     - fe2fad0
+     - both
+     - sign-off PASS, own checks FAIL
+     - +41.4 / +36.0
+     - 0
+     - +17.7 / +13.0
+     - 0
+     - 0
+     - 131 cells added
+   * - release 1.1
+     - 20b9869
+     - both
+     - sign-off PASS, hand-off
+     - +41.4 / +36.0
+     - 0
+     - +17.7 / +13.0
+     - 0
+     - 0
+     - 131 added, 28 removed, 0 moved
+
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
-`Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ and `Release 1.0.1 <release_1_0_1.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+`Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
+`Release 1.1 <release_1_1.rst>`_. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -17,14 +17,88 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 [design review](doc/design_review.rst) with the test that covers each finding, and the
 [integration notes](doc/integration.rst).
 
+## Release 1.1
+
+Release 1.1 is commit 20b9869. It makes the STATUS sticky bits write-one-to-clear: a read
+clears nothing, a write clears the bits written 1, and a STATUS write now takes the dsp-side
+handshake and ends with ERROR during a dsp reset (interface specification, section Changes from
+release 1.0). The change is an ECO on the routed top of release 1.0.1 ([ECO plan](doc/eco.rst)):
+the released RTL, testbench, model, constraints and scripts stay as they are and `make` still
+builds the 1.0.1 databases, while the patches in eco/ apply to a copy and a scripted stage edits
+a copy of the routed top. Every released cell keeps its place and the clock tree, ports, pins,
+outline and partitions are the release's.
+
+From a clean checkout with an empty build folder, one run of `make signoff SIGNOFF_ARGS=--record`
+followed by `make handoff` (4 flow threads, 8 routing threads, 8 sign-off jobs, 31 minutes)
+gave SIGNOFF PASS for `cpr_partition` (28 passed) and `cpr_top_eco` (30 passed, the frozen check
+among them), and every own check on the ECO's layout and every hand-off check passed. The run
+records are [Release 1.1 ECO](runs/eco_1_1.rst) and [Release 1.1](runs/release_1_1.rst); the
+figures below come from the release run. A first candidate at fe2fad0 signed off both levels
+but its own checks stopped at a missing constraints file (fixed in the release commit).
+
+| ECO figure | Plan, before layout | Goal | Release 1.1 |
+|---|---|---|---|
+| cells added | 114 logic cells and 9 scan flops, up to 40 repair buffers | at most 245 | 131 (8 by repair) |
+| cells removed | 28 | at most 42 | 28 |
+| nets rerouted | 228 | at most 462 | 279 |
+| cells moved | 0 | 0 | 0 |
+
+| Target (requirements, section Targets) | Measured in the release 1.1 run |
+|---|---|
+| dsp_clk 800 MHz, setup at SS 0.63 V 100 C | WNS +41.4 ps partition, +36.0 ps top (+36.0 before the ECO), +35.6 ps flat; TNS 0 |
+| fabric_clk 400 MHz, asynchronous to dsp_clk | met at every corner; crossings bounded at 1.25 ns, the new `request_clear` paths with +900.8 ps at SS |
+| scan shift 100 MHz | setup WNS +8.79 ns partition, +0.84 ns (the 1.25 ns crossing bound) top |
+| hold at SS and FF | partition +48.8 / +17.7 ps, top +30.5 / +13.0 ps (+30.5 / +13.9 before the ECO), flat +30.4 / +13.0 ps |
+| uncertainty 35 / 75 / 8 ps, port budgets 500 / 625 / 1,250 ps | as specified, in both sign-off runs |
+| full scan, synchronous reset, clock gating | 22 chains at the top pins, at most 728 flops, all shifted clean; chain 5 now 184 flops, not inverting |
+| partition utilization 52% | 52.1% after routing, core 86.994 x 83.160 um, die 89.154 x 85.320 um (7,607 um2, goal 7,700) |
+| top outline: L in a 3:2 box | box 330.912 x 220.320 um (72,907 um2, goal 73,500), L 54,680 um2, notch above y = 110.160 and east of x = 165.456 |
+| channels between partitions at most 12 um | 11.880 to 11.934 um |
+| RVT at least 25% of instances | 78.5% partition, 80.4% top |
+| no SLVT master | 0 in both routed databases and GDS |
+| static IR drop at most 3% per rail (0.5% partition, 2.5% top) | 0.31% (VDD and VSS) partition, 2.03% VDD, 2.35% VSS top (as before the ECO) |
+| slice-to-estimate loop at most 6 cycles | 6 cycles (unit testbench assertion) |
+| output latency fixed and equal | 95 cycles on all four subcarriers |
+| 16 symbols per cycle, no stalls | 16 (testbench workload run) |
+| about 121,000 instances plus 15 macros | 107,519 plus 15 macros |
+| clock trees (own check: 5% of the period per level, 10% across levels) | dsp_clk skew 9.8 ps partition, 23.3 ps top (25.2 ps with memories), 23.3 ps across the hierarchy at SS; fabric_clk 7.0 ps (2.9 before the ECO) |
+
+The power at TT in func mode is 120.5 mW at sign-off before and after the ECO; the chip's
+budget in the integration notes is 56.0 mW. `make signoff-release-top` signs off the released
+top of release 1.0.1 on its own.
+
+The hand-off views (`make handoff`) are the GDS, LEF, Liberty per corner, SPEF, netlists and SDC
+per mode of both levels, the top's from the ECO layout; the [integration notes](doc/integration.rst)
+describe them, with every table from the release 1.1 build.
+
+Open items and limits:
+
+- The nine new flops share one `fabric_clk` leaf net, which widened that clock's spread from 2.9
+  to 7.0 ps; they were not spread over leaf nets.
+- Top hold at FF is +13.0 ps at sign-off and flat, under the flow's 20 ps margin, on an input
+  path the ECO did not touch: the port budgets' reference register moved by 1 ps. The flow's own
+  routed timing reads hold 2 to 3 ps better than sign-off, because it times the router's own
+  extraction; on the same parasitics both timers agree within 0.1 ps. The ECO's repair times
+  sign-off's extraction, the released flow's reports keep their own.
+- The STATUS tests set events only from the pins: set-wins is checked per group of bits at the
+  nominal clocks, and a dsp reset inside a clear's handshake accepts OKAY or ERROR (design
+  review, Weaknesses of the release 1.1 tests).
+- The design has 107,519 instances, 11% under the planned 121,000, because the
+  partition synthesizes to 20,300 cells against 27,000 planned and the top sheds the buffers
+  that no rule needs. LANES stays at 2.
+- The memories have typical views only; paths through them and their power are estimates.
+- The kit has one RC corner, so the SPEF of every corner is the same extraction, and it has no
+  antenna rules; its DRC deck is the flow's.
+- Two mutants survive in the release 1.1 draw, both in the crossings' toggles, which no test can
+  tell from the design; the design review lists them with other known weaknesses.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit d9fe4a7. It changes no RTL and no layout, only the hand-off. From a
 clean checkout with an empty build folder, one run of `make signoff SIGNOFF_ARGS=--record`
 followed by `make handoff` (4 flow threads, 8 routing threads, 8 sign-off jobs, 29 minutes)
 gave SIGNOFF PASS for `cpr_partition` (28 passed) and `cpr_top` (29 passed), every own check
-and every hand-off check passed, and every figure equals release 1.0's, so the targets table
-below stands for both. The run record is [Release 1.0.1](runs/release_1_0_1.rst).
+and every hand-off check passed, and every figure equals release 1.0's. The run record is [Release 1.0.1](runs/release_1_0_1.rst).
 
 - The [integration notes](doc/integration.rst) take every table from that build. `make
   integration-notes` writes them from the sign-off reports, own checks and hand-off reports, and
@@ -39,53 +113,8 @@ below stands for both. The run record is [Release 1.0.1](runs/release_1_0_1.rst)
 
 ## Release 1.0
 
-Release 1.0 is commit 23f72c6. From a clean checkout with an empty build folder, one run of
-`make signoff SIGNOFF_ARGS=--record` followed by `make handoff` (4 flow threads, 8 routing
-threads, 8 sign-off jobs) gave SIGNOFF PASS for `cpr_partition` and for `cpr_top`, and every
-own check passed. The run record [Closure at RTL freeze](runs/closure.rst) gives the run and
-how the design got there; the figures below come from it. The RTL is frozen since commit
-ce932cf; the only change since is the width of the scan ports. Figures that rest on the
-typical-only memory views are estimates.
-
-| Target (requirements, section Targets) | Measured in the release run |
-|---|---|
-| dsp_clk 800 MHz, setup at SS 0.63 V 100 C | WNS +41.4 ps partition, +36.0 ps top, +35.6 ps flat; TNS 0 |
-| fabric_clk 400 MHz, asynchronous to dsp_clk | setup WNS +596.6 ps at SS, hold +19.7 ps at FF; crossings bounded at 1.25 ns (+837.2 ps slack) |
-| scan shift 100 MHz | setup WNS +8.79 ns partition, +0.84 ns (the 1.25 ns crossing bound) top |
-| hold at SS and FF | partition +48.8 / +17.7 ps, top +30.5 / +13.9 ps, flat +30.4 / +13.9 ps (SS / FF) |
-| uncertainty 35 / 75 / 8 ps, port budgets 500 / 625 / 1,250 ps | as specified, in both sign-off runs |
-| full scan, synchronous reset, clock gating | 22 chains at the top pins, at most 728 flops, all shifted clean |
-| partition utilization 52% | 52.1% after routing, core 86.994 x 83.160 um, die 89.154 x 85.320 um (7,607 um2, goal 7,700) |
-| top outline: L in a 3:2 box | box 330.912 x 220.320 um (72,907 um2, goal 73,500), L 54,680 um2, notch above y = 110.160 and east of x = 165.456 |
-| channels between partitions at most 12 um | 11.880 to 11.934 um |
-| RVT at least 25% of instances | 78.5% partition, 80.3% top |
-| no SLVT master | 0 in both routed databases and GDS |
-| static IR drop at most 3% per rail (0.5% partition, 2.5% top) | 0.31% (VDD and VSS) partition, 2.03% VDD, 2.35% VSS top |
-| slice-to-estimate loop at most 6 cycles | 6 cycles (unit testbench assertion) |
-| output latency fixed and equal | 95 cycles on all four subcarriers |
-| 16 symbols per cycle, no stalls | 16 (testbench workload run) |
-| about 121,000 instances plus 15 macros | 107,416 plus 15 macros |
-| clock trees (own check: 5% of the period per level, 10% across levels) | dsp_clk skew 9.8 ps partition, 23.6 ps top (25.2 ps with memories), 23.6 ps across the hierarchy at SS |
-
-The hand-off views (`make handoff`) are the GDS, LEF, Liberty per corner, SPEF, netlists and SDC
-per mode of both levels; the [integration notes](doc/integration.rst) describe them, with
-figures from the release 1.0.1 build.
-
-Open items and limits:
-
-- The design has 107,416 instances, 11% under the planned 121,000, because the
-  partition synthesizes to 20,300 cells against 27,000 planned and the top sheds the buffers
-  that no rule needs. LANES stays at 2.
-- Top hold at FF is +13.9 ps at sign-off and +13.9 ps flat, under the flow's 20 ps margin.
-  The flow's routed timing reads it 2 to 3 ps better at the worst ends (up to 9 ps at an input
-  register), because it times the router's own extraction where sign-off extracts with
-  OpenROAD; on the same parasitics both timers agree within 0.1 ps. The flow's own timing
-  reports keep that extraction.
-- The memories have typical views only; paths through them and their power are estimates.
-- The kit has one RC corner, so the SPEF of every corner is the same extraction, and it has no
-  antenna rules; its DRC deck is the flow's.
-- Three mutants survive (two in the crossings, one in a pointer reset), which no test can tell
-  from the design; the design review lists them with other known weaknesses.
+Release 1.0 is commit 23f72c6, signed off from a clean build as the run record
+[Closure at RTL freeze](runs/closure.rst) describes. Its layouts are those of release 1.0.1.
 
 ## Building and testing
 
@@ -96,13 +125,15 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
+| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels and of the patched release 1.1 copy (without mutants), synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
 | `make partition-routed top-routed` | both levels from RTL to routed databases, GDS and partition views |
-| `make signoff` | every level from a clean checkout to GDS, the top's feed points written into its sign-off configuration, the sign-off command on the partition and then the top, and the project's own checks (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
+| `make signoff` | every level from a clean checkout to GDS as released, the release 1.1 ECO on the routed top (`make eco-layout`, with its plan written into `signoff/cpr_top_eco.toml` by `make eco-frozen`), the feed points of both top configurations, the sign-off command on the partition and then the ECO's top, and the project's own checks on the ECO's layout (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
+| `make signoff-release-top` | after the layouts: the sign-off command on the released top of release 1.0.1 and the own checks on its layout |
 | `make congestion-maps` | routing demand maps of both levels from their global routes, read before detailed routing |
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
 | `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator |
-| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check and the model-against-layout table, with a SHA-256 manifest, in build/handoff |
+| `make handoff` | after `make signoff`: the partition's and the ECO top's GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check, the model-against-layout table and the check that the integration notes hold the build's tables, with a SHA-256 manifest, in build/handoff |
+| `make integration-notes` | after `make handoff`: writes the build's tables into the integration notes |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
 `build/` holds every result and is not committed; it may be a link to a cache folder. Stages
@@ -119,6 +150,8 @@ are rebuilt when the content of their inputs changes. The flow runs at a fixed t
 | constraints/ | SDC of both levels, func and shift modes |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, GDS and check stages |
 | flow/tech/ | cell lists without SLVT derived from the kit, and the SLVT and Vt-mix checks |
+| eco/, constraints/eco/ | the release 1.1 patches of the RTL, model and testbench, and the ECO's own constraints |
+| flow/eco/ | the ECO's plan, edit and repair stages |
 | tools/ | everything that names a particular tool |
 | signoff/, designs/ | sign-off configuration, the locked limits and the design descriptions |
 | doc/ | specification, interface, review table and integration notes |

@@ -35,6 +35,10 @@ name left unmatched), and its goals gave 131 cells added (at most 245), 28 remov
 279 nets rerouted (at most 462) and 0 moved. The partition's GDS, LEF and Liberty views and the
 released top's DEF of this build have the same SHA-256 as those of the release 1.0.1 build.
 
+After the release run, ``make signoff-release-top`` on the same build signed off the released top
+of release 1.0.1 on its own (``SIGNOFF PASS cpr_top: 30 passed``, 19.5 minutes), and every own
+check on its layout passed.
+
 Mutants and coverage ran on the patched RTL: 28 of 30 mutants caught and 20 of 20 in control
 logic, 99.8% of lines and 99.7% of branches. The two survivors invert a toggle of the config
 crossing and a synchronizer stage of the status crossing, as in release 1.0.

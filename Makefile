@@ -26,7 +26,7 @@ json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 include tools/tools.mk
 
 .PHONY: all tech check-tech synth synth-partition synth-top synth-lanes3 check-synth \
-	equivalence-partition bench bench-partition bench-top bench-top-eco early-partition early-top ci clean FORCE
+	equivalence-partition bench bench-partition bench-top early-partition early-top ci clean FORCE
 
 all: synth
 
@@ -110,7 +110,6 @@ TOP_SDC_func := $(TOP_SDC)
 TOP_SDC_shift := $(TOP_SDC)
 -include flow/backend.mk
 -include flow/checks.mk
--include flow/eco.mk
 -include flow/handoff.mk
 
 $(TOP_SYNTH)/inputs.sha1: FORCE $(PARTITION_LIB_USED)
@@ -165,10 +164,6 @@ bench-partition:
 bench-top:
 	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_bench
 
-# The patched copy of release 1.1 against its own bench and cases (mutants run in make signoff)
-bench-top-eco: $(ECO)/cpr_top_eco.json
-	$(SIGNOFF) run signoff/cpr_top_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/cpr_top_eco_bench
-
 # Early sign-off: the partition on its placed DEF, or on the synthesized netlist where the
 # back-end stages are absent; the top on its synthesized netlist.
 PARTITION_EARLY_INPUT := $(if $(PARTITION_PLACED_DB),$(PARTITION_PLACED_DB:.odb=.def),$(PARTITION_NETLIST))
@@ -186,7 +181,7 @@ early-top: $(TOP_NETLIST) partition-views
 # Continuous integration
 BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-floorplan-negative)
 
-CI_STEPS = bench-partition bench-top bench-top-eco check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
+CI_STEPS = bench-partition bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
 	early-partition early-top
 
 # Each step runs even when an earlier one failed, and the last line counts them

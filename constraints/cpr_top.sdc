@@ -140,3 +140,11 @@ set_max_delay 1250 -ignore_clock_latency -from $dsp_data -to [get_clocks fabric_
 set_false_path -hold -from $fabric_data -to [get_clocks dsp_clk]
 # The same holds in the other direction.
 set_false_path -hold -from $dsp_data -to [get_clocks fabric_clk]
+
+# The clear mask of a STATUS write (write-one-to-clear, release 1.1) is handshake data like
+# request_theta: held still from before the request toggle moves until the acknowledge returns,
+# and taken on dsp_clk only once the toggle is synchronized. The bound keeps it ahead of the toggle.
+set clear_data [get_cells u_control.u_status_crossing.request_clear*]
+set_max_delay 1250 -ignore_clock_latency -from $clear_data -to [get_clocks dsp_clk]
+# Held data has no hold relation across the crossing.
+set_false_path -hold -from $clear_data -to [get_clocks dsp_clk]

@@ -2,6 +2,10 @@
 Release 1.1 ECO plan
 ====================
 
+This plan is the record of release 1.1 (commit 20b9869), whose scripts, patches and
+configuration it names. Later commits hold the change in the sources and build both levels from
+them; the ECO's files are in the history at that commit.
+
 Release 1.1 makes the STATUS sticky bits write-one-to-clear. A read returns
 them and clears nothing, and a write clears the bits written 1 through the
 same handshake as a read (interface specification, sections STATUS, Requests

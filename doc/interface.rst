@@ -7,8 +7,9 @@ streams, four demapper output streams, an AHB-Lite register port and the scan
 ports. ``cpr_partition`` is hardened separately and its ports are given here
 as well, because the top and the partition are verified and timed on their
 own. The numerics behind the ports are in the specification, and references
-to its sections are by title. This text describes release 1.1, and section
-Changes from release 1.0 lists what differs from the first release.
+to its sections are by title. This text describes release 1.1 and later releases, whose
+ports and registers are the same, and section Changes from release 1.0 lists what differs from
+the first release.
 
 Stream word
 ===========

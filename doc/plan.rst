@@ -1032,6 +1032,7 @@ chains, so that no chain of the top's own is longer than a partition chain. Rele
 (commit 23f72c6) replaced the floorplan estimates above with the figures derived at RTL freeze
 in Floorplan: the partition core is 86.994 by 83.160 um (52.1% utilization after routing), and
 the top's bounding box is 330.912 by 220.320 um with the notch above y = 110.160 um and east of
-x = 165.456 um. Release 1.1 changes STATUS to write-one-to-clear. The released RTL stays as it
-is, and the change is a patch in eco/ that goes onto the routed top as an ECO (Release 1.1 ECO
-plan). The run records give the figures and the runs that made them.
+x = 165.456 um. Release 1.1 changed STATUS to write-one-to-clear as an ECO on the routed top
+(Release 1.1 ECO plan). After release 1.1 the change is part of the RTL, the reference model, the
+testbench and the top's constraints, and both levels are built from them by the released flow.
+The run records give the figures and the runs that made them.

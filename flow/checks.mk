@@ -15,7 +15,7 @@ CHECK_STAGE_cpr_partition ?= final
 CHECK_STAGE_cpr_top ?= final
 check_file = $(BUILD)/$(1)/$(CHECK_STAGE_$(1))/$(1).$(2)
 
-# Constraints, sources and synthesized netlist of the top under check; an ECO names its own
+# Constraints, sources and synthesized netlist of the top under check; a variant names its own
 CHECK_TOP_SDC ?= $(TOP_SDC)
 CHECK_TOP_FILES ?= $(TOP_FILES)
 CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
@@ -40,19 +40,18 @@ if [ $$status -eq 0 ] || ! echo "$$summary" | grep -q ': FAIL'; then \
 echo "rejected as it must: $$summary"
 endef
 
-.PHONY: signoff signoff-release-top checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
+.PHONY: signoff checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
 	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
 	check-view-timing bench-simulator
 
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
 	check-instance-count check-output-latency check-clock-tree check-view-timing
 
-# Full sign-off of release 1.1: both levels to GDS as released, the ECO on the routed top, the
-# command on the partition and then the ECO's top, and the own checks on the ECO's layout. Every
-# part runs even when one before it fails, and its exit status is kept beside the runs. The
-# recursive make stands on a line of its own, because make -n runs such a line. The released top
-# keeps its own target, signoff-release-top.
-SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds power-sources eco-frozen eco-layout eco-power-sources
+# Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
+# checks on the layouts. Every part runs even when one before it fails, and its exit status is
+# kept beside the runs. The recursive make stands on a line of its own, because make -n runs
+# such a line.
+SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds power-sources
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
@@ -61,21 +60,11 @@ signoff: $(SIGNOFF_LAYOUT_TARGETS)
 	@mkdir -p $(SIGNOFF_FULL)
 	$(SIGNOFF) run signoff/cpr_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status
-	$(SIGNOFF) run signoff/cpr_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top_eco; \
-	    echo $$? > $(SIGNOFF_FULL)/cpr_top_eco.status
-	$(MAKE) --no-print-directory checks-eco; echo $$? > $(SIGNOFF_FULL)/checks_eco.status
-	@grep -H . $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top_eco.status $(SIGNOFF_FULL)/checks_eco.status
-	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top_eco.status $(SIGNOFF_FULL)/checks_eco.status
-
-# The released top of release 1.0.1, with the own checks on its layout, after make signoff or
-# on its own
-signoff-release-top: partition-gds partition-views top-gds power-sources
-	@mkdir -p $(SIGNOFF_FULL)
-	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_FULL)/cpr_top; \
+	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_top.status
 	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_FULL)/checks.status
-	@grep -H . $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
-	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
+	@grep -H . $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
+	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
 
 # Flat timing of the top with the partition copies inside, from the sign-off runs' netlists and
 # parasitics. FLAT_PARASITICS=none times netlists from before routing with ideal clocks.

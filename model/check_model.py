@@ -5,12 +5,14 @@ import argparse
 import math
 import os
 import sys
+from types import SimpleNamespace
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
+from control import ADDR_STATUS, Control  # noqa: E402
 from cpr_model import (COS_TABLE, OUTPUT_LATENCY, cordic_atan2, derotate,  # noqa: E402
                        fine_tracker_trace, phase_error, slice_level)
 
@@ -106,13 +108,42 @@ def check_latency(name, result, tx, is_pilot, breaking):
           f"({hits} of {total})")
 
 
+def check_status(breaking):
+    # Events on bits 0, 4 and 8 and a dsp reset, against reads and STATUS writes
+    events = {bit: [] for bit in range(9)}
+    events[0] = [100]
+    events[4] = [1000]
+    events[8] = [3050]
+    top = SimpleNamespace(phase_valid=[(-1, 0), (50, 1)], theta=[(-1, 0)])
+    result = SimpleNamespace(status_events=lambda: events, top=top,
+                             timeline=SimpleNamespace(resets=[(2000, 2100)]))
+    control = Control()
+    control.read(500, ADDR_STATUS)
+    control.read(600, ADDR_STATUS)
+    control.write(700, ADDR_STATUS, 0x002 if breaking else 0x001)
+    control.read(900, ADDR_STATUS)
+    control.read(1200, ADDR_STATUS)
+    control.write(1300, ADDR_STATUS, 0xFFFFFFEF)
+    control.read(1500, ADDR_STATUS)
+    control.read(2300, ADDR_STATUS)
+    control.write(3000, ADDR_STATUS, 0x100)
+    control.read(3200, ADDR_STATUS)
+    control.resolve(result)
+    reads = [(c.data & c.mask, c.mask) for c in control.ordered() if c.op == "rd"]
+    expected = [(0x201, 0x3FF), (0x201, 0x3FF), (0x200, 0x3FF), (0x210, 0x3FF), (0x210, 0x3FF),
+                (0x200, 0x3FF), (0x200, 0x2FF)]
+    check(reads == expected, "STATUS reads clear nothing, writes clear the bits written 1, a dsp "
+          "reset clears every bit, and an event in a write's window leaves its bit open")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--break", dest="breaking", action="store_true",
-                        help="perturb one window sum and the latency, which must fail")
+                        help="perturb one window sum, the latency and a STATUS write, which must fail")
     args = parser.parse_args()
 
     check_numerics()
+    check_status(args.breaking)
     for name in ("workload", "qam16_noise", "qam64_noise", "config_change"):
         case = gen_cases.CASES[name]()
         result, tx, is_pilot = gen_cases.run_case(case)

@@ -146,6 +146,9 @@ class Control:
                     fabric_epoch = (fabric_epoch + 1) & 3
                     edge = -1 if command.cycle == "init" else cycle + COMMIT_LATENCY
                     snapshots.append((edge, Config.from_register(config, dsp_epoch)))
+                elif command.address == ADDR_STATUS:
+                    assert command.cycle != "init", command.line()
+                    assert self.dsp_in_reset(cycle, cycle + SAMPLE_WINDOW) is False, command.line()
                 elif is_pilot_address(command.address):
                     word = (command.address - ADDR_PILOT) >> 2
                     if command.cycle == "init":
@@ -161,7 +164,8 @@ class Control:
                 # a defined address only answers ERROR when the dsp domain behind it is in reset
                 defined = command.address in (ADDR_ID, ADDR_CONFIG, ADDR_COMMIT, ADDR_EPOCH) \
                     or command.address in DSP_SIDE or is_pilot_address(command.address)
-                dsp_access = command.address in DSP_SIDE or is_pilot_address(command.address) \
+                dsp_access = command.address == ADDR_STATUS or is_pilot_address(command.address) \
+                    or (command.op == "rderr" and command.address == ADDR_THETA) \
                     or (command.op == "wrerr" and command.address == ADDR_COMMIT)
                 if defined:
                     assert dsp_access and self.dsp_in_reset(cycle, cycle + 8) is True, command.line()
@@ -204,24 +208,37 @@ class Control:
         return Timeline(snapshots=snapshots, resets=resets, pilot_memory=initial_memory,
                         pilot_writes=pilot_writes)
 
-    # dsp-side reads, once the datapath has run
+    # dsp-side reads and STATUS writes, once the datapath has run
 
     def resolve(self, result):
+        """Fills in STATUS and THETA reads.
+
+        A read clears nothing. A STATUS write clears the bits written 1 in a capture cycle
+        somewhere in its window, so an event inside that window leaves the bit open.
+        """
         events = result.status_events()
         resets = result.timeline.resets
-        last_clear = (-10 ** 9, -10 ** 9)
+        cleared = {bit: (-10 ** 9, -10 ** 9) for bit in events}
         for command in self.ordered():
-            if command.cycle == "init" or command.op != "rd":
+            if command.cycle == "init" or command.op not in ("rd", "wr"):
                 continue
             first, last = command.cycle - 4, command.cycle + SAMPLE_WINDOW + 4
-            for reset_first, reset_last in resets:
-                if last_clear[1] < reset_last < first:
-                    last_clear = (reset_last, reset_last)
-            if command.address == ADDR_STATUS:
+            for _, reset_last in resets:
+                if reset_last < first:
+                    for bit, window in cleared.items():
+                        if window[1] < reset_last:
+                            cleared[bit] = (reset_last, reset_last)
+            if command.op == "wr":
+                if command.address == ADDR_STATUS:
+                    for bit in cleared:
+                        if (command.data >> bit) & 1:
+                            cleared[bit] = (first, last)
+            elif command.address == ADDR_STATUS:
                 value = mask = 0
                 for bit, edges in events.items():
-                    definite = any(last_clear[1] < e < first for e in edges)
-                    maybe = any(last_clear[0] <= e <= last_clear[1] or first <= e <= last for e in edges)
+                    low, high = cleared[bit]
+                    definite = any(high < e < first for e in edges)
+                    maybe = any(low <= e <= high or first <= e <= last for e in edges)
                     if definite:
                         value |= 1 << bit
                         mask |= 1 << bit
@@ -232,7 +249,6 @@ class Control:
                     value |= level.pop() << 9
                     mask |= 1 << 9
                 command.data, command.mask = value, mask
-                last_clear = (first, last)
             elif command.address == ADDR_THETA:
                 values = self._levels(result.top.theta, first, last)
                 reference = min(values)

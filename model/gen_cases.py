@@ -82,6 +82,12 @@ def idle_cycles_per_interval(traffic, subcarrier):
     return int((spacing[same_frame] - 16).max(initial=0))
 
 
+def marker_on_idle(traffic, cycle, subcarrier):
+    """An idle cycle on every subcarrier, with a marker on one of them that sets its marker error bit."""
+    traffic.valid[cycle, :] = 0
+    traffic.extra_markers.add((cycle, subcarrier))
+
+
 def word_cycle(traffic, subcarrier, start, words):
     """The cycle of the valid word that lies `words` valid words after the one at `start`."""
     valid = np.nonzero(traffic.valid[start:, subcarrier])[0]
@@ -197,14 +203,21 @@ def case_marker():
 
     case.notes["events"] = {"valid_mismatch": mismatch, "marker_on_idle": idle, "early": early,
                             "missing": missing, "misaligned": misaligned}
+    # Reads clear nothing, so bit 8 is read twice before bit 7 joins it, and a write of
+    # bit 8 alone leaves bit 7. The last write clears what is left.
     control = case.control
     control.read(400, ADDR_STATUS)
     control.read(1200, ADDR_STATUS)
+    control.read(1300, ADDR_STATUS)
     control.read(2000, ADDR_STATUS)
+    control.write(2100, ADDR_STATUS, 0x100)
+    control.read(2200, ADDR_STATUS)
     control.read(early + 400, ADDR_STATUS)
     control.read(missing + 400, ADDR_STATUS)
     control.read(misaligned + 400, ADDR_STATUS)
     control.read(misaligned + 1200, ADDR_STATUS)
+    control.write(misaligned + 1300, ADDR_STATUS, 0x1FF)
+    control.read(misaligned + 1400, ADDR_STATUS)
     control.end(case.cycles - 1)
     return case
 
@@ -231,10 +244,16 @@ def case_idle_gap():
     traffic.valid[case.cycles - DRAIN:, :] = 0
 
     case.notes["gaps"] = {"six": six, "seven": seven}
+    # The extrapolated bits stay set through two reads. A write of bit 0 clears sc0's bit
+    # alone, and bit 9 and the reserved bits of the last write are ignored.
     control = case.control
     control.read(six + 500, ADDR_STATUS)
     control.read(seven + 400, ADDR_STATUS)
+    control.read(seven + 500, ADDR_STATUS)
+    control.write(seven + 600, ADDR_STATUS, 0x001)
     control.read(seven + 900, ADDR_STATUS)
+    control.write(seven + 1000, ADDR_STATUS, 0xFFFFFC0E)
+    control.read(seven + 1100, ADDR_STATUS)
     control.end(case.cycles - 1)
     return case
 
@@ -254,12 +273,20 @@ def case_reset_dsp():
     rejected = config_word(qam64=0b1000)
     case = new_case("reset_dsp", 7, 11800, first, "A dsp reset of 200 cycles in mid-traffic. The "
                     "commit attempted during it ends with ERROR, so the fabric resends the old "
-                    "configuration and the partitions take it at the next marker.",
+                    "configuration and the partitions take it at the next marker. A STATUS write "
+                    "clears sc0's marker error before the reset, the reset clears sc1's, and a "
+                    "STATUS write during the reset ends with ERROR.",
                     snr_db=24, linewidth_symbol=2e-5, frequency_offset=5e-5)
     case.traffic.run(8, case.cycles - DRAIN)
     case.traffic.start_frame(8)
+    marker_on_idle(case.traffic, 8 + 16 * 140 + 7, 0)
+    marker_on_idle(case.traffic, 8 + 16 * 165 + 7, 1)
+    case.notes["markers_on_idle"] = [8 + 16 * 140 + 7, 8 + 16 * 165 + 7]
     control = case.control
     control.read(2500, ADDR_STATUS)
+    control.write(2600, ADDR_STATUS, 0x010)
+    control.read(2700, ADDR_STATUS)
+    control.read(2900, ADDR_STATUS)
     reset_edge(control, 3000, 200)
     control.read_error(3050, ADDR_STATUS)
     control.read(3070, ADDR_COMMIT)
@@ -267,6 +294,7 @@ def case_reset_dsp():
     control.write_error(3110, ADDR_COMMIT, 1)
     control.read_error(3130, ADDR_PILOT + 4)
     control.read_error(3150, ADDR_THETA)
+    control.write_error(3170, ADDR_STATUS, 0x1FF)
     control.read(3200, ADDR_ID)
     control.read(3210, ADDR_CONFIG)
     control.read(3400, ADDR_COMMIT)
@@ -287,6 +315,10 @@ def case_reset_fabric():
     case.traffic.modulation[(1, None)] = "64qam"
     case.traffic.run(8, case.cycles - DRAIN)
     case.traffic.start_frame(8)
+
+    # sc2's marker error is read before the fabric reset, survives it, and is then cleared
+    marker_on_idle(case.traffic, 8 + 16 * 140 + 7, 2)
+    case.notes["markers_on_idle"] = [8 + 16 * 140 + 7]
     control = case.control
     control.read(2500, ADDR_EPOCH)
     control.read(2600, ADDR_STATUS)
@@ -297,6 +329,8 @@ def case_reset_fabric():
     control.write(3200, ADDR_CONFIG, config)
     control.write(3250, ADDR_COMMIT, 1)
     control.read(3400, ADDR_CONFIG)
+    control.write(3450, ADDR_STATUS, 0x040)
+    control.read(3550, ADDR_STATUS)
     control.read(9000, ADDR_STATUS)
     control.end(case.cycles - 1)
     return case
@@ -306,21 +340,35 @@ def case_reset_min():
     config = config_word()
     case = new_case("reset_min", 9, 17300, config, "Resets at their minimum length: dsp alone (16 "
                     "dsp cycles), fabric alone (16 fabric cycles) and both together (the longer of "
-                    "the two), each with an access in the first cycle after it ends.",
+                    "the two), each with an access in the first cycle after it ends. Each reset "
+                    "meets a marker error bit that was set and read before it. The dsp resets "
+                    "clear it, the fabric reset leaves it to a STATUS write.",
                     snr_db=24, linewidth_symbol=2e-5, frequency_offset=5e-5)
     case.traffic.run(8, case.cycles - DRAIN)
     case.traffic.start_frame(8)
+    markers = [(8 + 16 * 105 + 7, 0), (8 + 16 * 280 + 7, 1), (8 + 16 * 600 + 7, 3)]
+    for cycle, subcarrier in markers:
+        marker_on_idle(case.traffic, cycle, subcarrier)
+    case.notes["markers_on_idle"] = [cycle for cycle, _ in markers]
     control = case.control
 
+    control.read(1900, ADDR_STATUS)
     reset_edge(control, 2000, 16)
     control.read(2016, ADDR_ID)
     control.read(2200, ADDR_COMMIT)
+    control.read(2300, ADDR_STATUS)
+    control.write(2400, ADDR_STATUS, 0x1FF)
 
+    control.read(4800, ADDR_STATUS)
     control.fabric_reset(5000, 16)
     control.read(5032, ADDR_CONFIG)
+    control.read(5060, ADDR_STATUS)
     control.write(5100, ADDR_CONFIG, config)
     control.write(5150, ADDR_COMMIT, 1)
+    control.write(5250, ADDR_STATUS, 0x020)
+    control.read(5350, ADDR_STATUS)
 
+    control.read(9800, ADDR_STATUS)
     reset_edge(control, 10000, 32)
     control.fabric_reset(10000, 16)
     control.read(10032, ADDR_CONFIG)

@@ -106,7 +106,7 @@ reason = "acknowledge toggles, one change per transfer, into cpr_sync on fabric_
 # Handshake data
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_config_crossing.snapshot*", "u_control.u_status_crossing.request_theta*", "u_control.u_pilot_access_crossing.request_write*", "u_control.u_pilot_access_crossing.request_address*", "u_control.u_pilot_access_crossing.request_wdata*"]
+from = ["u_control.u_config_crossing.snapshot*", "u_control.u_status_crossing.request_theta*", "u_control.u_status_crossing.request_clear*", "u_control.u_pilot_access_crossing.request_write*", "u_control.u_pilot_access_crossing.request_address*", "u_control.u_pilot_access_crossing.request_wdata*"]
 reason = "held from before the request toggle moves until the acknowledge returns, taken on dsp_clk once the toggle is synchronized"
 
 [[crossing]]

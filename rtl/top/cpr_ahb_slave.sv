@@ -1,7 +1,8 @@
 // AHB-Lite slave and register file of the control block, on fabric_clk.
-// ID, CONFIG, EPOCH and the COMMIT read answer with no wait state. COMMIT writes, STATUS and THETA
-// reads and the pilot window go to the dsp side through the crossings, with HREADYOUT low until they
-// finish. Any size other than a word, and any undefined address, get the two-cycle ERROR response.
+// ID, CONFIG, EPOCH and the COMMIT read answer with no wait state. COMMIT writes, STATUS reads and
+// writes, THETA reads and the pilot window go to the dsp side through the crossings, with HREADYOUT
+// low until they finish. Any size other than a word, and any undefined address, get the two-cycle
+// ERROR response.
 module cpr_ahb_slave #(
     parameter logic [16:0] CONFIG_RESET = '0
 ) (
@@ -30,6 +31,7 @@ module cpr_ahb_slave #(
 
     output logic                    status_start,
     output logic                    status_theta,
+    output logic [8:0]              status_clear,
     input  logic                    status_done,
     input  logic                    status_error,
     input  logic [31:0]             status_data,
@@ -103,7 +105,7 @@ module cpr_ahb_slave #(
         case (address_kind)
             KIND_PILOT:  address_dsp = 1'b1;
             KIND_COMMIT: address_dsp = ahb_hwrite;
-            KIND_STATUS: address_dsp = ~ahb_hwrite;
+            KIND_STATUS: address_dsp = 1'b1;
             KIND_THETA:  address_dsp = ~ahb_hwrite;
             default:     address_dsp = 1'b0;
         endcase
@@ -192,6 +194,7 @@ module cpr_ahb_slave #(
     assign commit_start = dsp_start_cycle & phase_kind == KIND_COMMIT & ahb_hwdata[0];
     assign status_start = dsp_start_cycle & (phase_kind == KIND_STATUS || phase_kind == KIND_THETA);
     assign status_theta = phase_kind == KIND_THETA;
+    assign status_clear = {9{phase_write}} & ahb_hwdata[8:0];
     assign pilot_start = dsp_start_cycle & phase_kind == KIND_PILOT;
     assign pilot_write = phase_write;
     assign pilot_address = phase_address;

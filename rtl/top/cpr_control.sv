@@ -96,6 +96,7 @@ module cpr_control (
     logic        commit_error;
     logic        status_start;
     logic        status_theta;
+    logic [8:0]  status_clear;
     logic        status_done;
     logic        status_error;
     logic [31:0] status_data;
@@ -131,6 +132,7 @@ module cpr_control (
         .commit_error  (commit_error),
         .status_start  (status_start),
         .status_theta  (status_theta),
+        .status_clear  (status_clear),
         .status_done   (status_done),
         .status_error  (status_error),
         .status_data   (status_data),
@@ -182,6 +184,7 @@ module cpr_control (
         .dsp_in_reset        (dsp_in_reset),
         .read_start          (status_start),
         .read_theta          (status_theta),
+        .clear_mask          (status_clear),
         .read_done           (status_done),
         .read_error          (status_error),
         .read_data           (status_data),

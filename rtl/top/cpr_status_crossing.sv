@@ -1,7 +1,8 @@
 // STATUS and THETA readback from dsp_clk to fabric_clk by a request and acknowledge toggle pair.
 // The dsp side keeps the status pulses as sticky bits and, on a request, captures the word that was
-// asked for into a return register that stays unchanged until the next request. A STATUS capture
-// clears exactly the sticky bits it returned, and pulses of the capture cycle are returned with them.
+// asked for into a return register that stays unchanged until the next request. Each request also
+// carries a clear mask, empty for reads and the written bits 8:0 for a STATUS write, and the capture
+// clears the sticky bits set in it. A pulse in the capture cycle keeps its bit set.
 module cpr_status_crossing (
     input  logic        fabric_clk,
     input  logic        fabric_reset_n,
@@ -9,6 +10,7 @@ module cpr_status_crossing (
     input  logic        dsp_in_reset,
     input  logic        read_start,
     input  logic        read_theta,
+    input  logic [8:0]  clear_mask,
     output logic        read_done,
     output logic        read_error,
     output logic [31:0] read_data,
@@ -27,6 +29,7 @@ module cpr_status_crossing (
     // Fabric side
     logic        request_toggle;
     logic        request_theta;
+    logic [8:0]  request_clear;
     logic        waiting;
     logic        ack_toggle;
     logic [31:0] return_data;
@@ -69,9 +72,11 @@ module cpr_status_crossing (
         if (!fabric_clear_n) begin
             request_toggle <= 1'b0;
             request_theta <= 1'b0;
+            request_clear <= '0;
         end else if (fabric_reset_n & launch) begin
             request_toggle <= ~request_toggle;
             request_theta <= read_theta;
+            request_clear <= clear_mask;
         end
     end
 
@@ -97,14 +102,13 @@ module cpr_status_crossing (
     assign status_now = {stat_phase_valid, stat_valid_mismatch | sticky[8], stat_marker_error | sticky[7:4],
                          stat_extrapolated | sticky[3:0]};
 
-    // Sticky bits
+    // Sticky bits, set wins over a clear
     always_ff @(posedge dsp_clk) begin
         if (!dsp_reset_n)
             sticky <= '0;
-        else if (capture & ~request_theta)
-            sticky <= '0;
         else
-            sticky <= status_now[8:0];
+            sticky <= {stat_valid_mismatch, stat_marker_error, stat_extrapolated}
+                      | (sticky & ~({9{capture}} & request_clear));
     end
 
     always_ff @(posedge dsp_clk) begin

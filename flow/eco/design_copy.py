@@ -1,40 +1,0 @@
-"""The design description of the patched copy: sources, bench and model from the copy, the rest as released."""
-
-import argparse
-import json
-import sys
-from pathlib import Path
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("design")
-    parser.add_argument("--root", required=True, help="folder of the patched copy")
-    parser.add_argument("--name", required=True)
-    parser.add_argument("--cases", required=True, help="folder of the test cases of the patched model")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    design = json.loads(Path(args.design).read_text())
-    root = Path(args.root)
-
-    def copied(path):
-        if not (root / path).is_file():
-            sys.exit(f"design_copy: {root / path} is missing")
-        return str(root / path)
-
-    design["files"] = [copied(path) for path in design["files"]]
-    design["bench"]["files"] = [copied(path) for path in design["bench"]["files"]]
-    design["model"] = copied(design["model"])
-
-    # The patched model's cases, which the patched bench reads from the folder its plusarg names
-    if not Path(args.cases).is_dir():
-        sys.exit(f"design_copy: {args.cases} is missing")
-    design["bench"]["data"] = [args.cases]
-    design["bench"]["plusargs"] = [f"{plusarg} +cases={args.cases}" for plusarg in design["bench"]["plusargs"]]
-    Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
-    print(f"design_copy: {args.out} names {len(design['files'])} sources of {root}")
-
-
-if __name__ == "__main__":
-    main()

@@ -17,6 +17,17 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 [design review](doc/design_review.rst) with the test that covers each finding, and the
 [integration notes](doc/integration.rst).
 
+## State of main
+
+Main holds the release 1.1 function in its sources: the STATUS write-one-to-clear change, which
+release 1.1 added as an ECO, is folded into the RTL, the reference model, the testbench, the
+test cases and the top's constraints (the `request_clear` bound and hold exception beside the
+other handshake data, 14 exceptions at the top as in release 1.1, and `request_clear*` in the
+qualified crossing of `signoff/cpr_top.toml`). The ECO's patches, constraints file, sign-off
+configuration and make stages are gone; `make signoff` builds and signs off `cpr_partition` and
+`cpr_top` from the sources by the released flow. Release 1.2, power recovery on this function,
+is in progress; its targets are the power section of the specification.
+
 ## Release 1.1
 
 Release 1.1 is commit 20b9869. It makes the STATUS sticky bits write-one-to-clear: a read
@@ -64,8 +75,12 @@ but its own checks stopped at a missing constraints file (fixed in the release c
 | clock trees (own check: 5% of the period per level, 10% across levels) | dsp_clk skew 9.8 ps partition, 23.3 ps top (25.2 ps with memories), 23.3 ps across the hierarchy at SS; fabric_clk 7.0 ps (2.9 before the ECO) |
 
 The power at TT in func mode is 120.5 mW at sign-off before and after the ECO; the chip's
-budget in the integration notes is 56.0 mW. `make signoff-release-top` signs off the released
-top of release 1.0.1 on its own.
+budget in the integration notes is 56.0 mW. At that commit, `make signoff-release-top` signs off
+the released top of release 1.0.1 on its own.
+
+Release 1.1 is rebuilt from its commit: `git checkout 20b9869`, an empty build folder, then
+`make signoff` and `make handoff`. At that commit `make` builds the 1.0.1 databases and the ECO
+stages apply eco/ to copies; later commits hold the change in the sources and no ECO stages.
 
 The hand-off views (`make handoff`) are the GDS, LEF, Liberty per corner, SPEF, netlists and SDC
 per mode of both levels, the top's from the ECO layout; the [integration notes](doc/integration.rst)
@@ -94,7 +109,7 @@ Open items and limits:
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit d9fe4a7. It changes no RTL and no layout, only the hand-off. From a
+Release 1.0.1 is commit d9fe4a7 (rebuilt by `make signoff` and `make handoff` at that commit). It changes no RTL and no layout, only the hand-off. From a
 clean checkout with an empty build folder, one run of `make signoff SIGNOFF_ARGS=--record`
 followed by `make handoff` (4 flow threads, 8 routing threads, 8 sign-off jobs, 29 minutes)
 gave SIGNOFF PASS for `cpr_partition` (28 passed) and `cpr_top` (29 passed), every own check
@@ -125,14 +140,13 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels and of the patched release 1.1 copy (without mutants), synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
+| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
 | `make partition-routed top-routed` | both levels from RTL to routed databases, GDS and partition views |
-| `make signoff` | every level from a clean checkout to GDS as released, the release 1.1 ECO on the routed top (`make eco-layout`, with its plan written into `signoff/cpr_top_eco.toml` by `make eco-frozen`), the feed points of both top configurations, the sign-off command on the partition and then the ECO's top, and the project's own checks on the ECO's layout (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
-| `make signoff-release-top` | after the layouts: the sign-off command on the released top of release 1.0.1 and the own checks on its layout |
+| `make signoff` | every level from a clean checkout to GDS, the feed points of the top, the sign-off command on the partition and then the top, and the project's own checks on the layouts (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
 | `make congestion-maps` | routing demand maps of both levels from their global routes, read before detailed routing |
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
 | `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator |
-| `make handoff` | after `make signoff`: the partition's and the ECO top's GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check, the model-against-layout table and the check that the integration notes hold the build's tables, with a SHA-256 manifest, in build/handoff |
+| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check, the model-against-layout table and the check that the integration notes hold the build's tables, with a SHA-256 manifest, in build/handoff |
 | `make integration-notes` | after `make handoff`: writes the build's tables into the integration notes |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
@@ -150,8 +164,6 @@ are rebuilt when the content of their inputs changes. The flow runs at a fixed t
 | constraints/ | SDC of both levels, func and shift modes |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, GDS and check stages |
 | flow/tech/ | cell lists without SLVT derived from the kit, and the SLVT and Vt-mix checks |
-| eco/, constraints/eco/ | the release 1.1 patches of the RTL, model and testbench, and the ECO's own constraints |
-| flow/eco/ | the ECO's plan, edit and repair stages |
 | tools/ | everything that names a particular tool |
 | signoff/, designs/ | sign-off configuration, the locked limits and the design descriptions |
 | doc/ | specification, interface, review table and integration notes |

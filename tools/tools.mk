@@ -45,16 +45,3 @@ PNR ?= $(PNR_TOOL) -no_init -no_splash -exit
 
 # $(call database_netlist,DATABASE,NETLIST): a placed .odb or .def written out as Verilog
 database_netlist = DESIGN_IN=$(1) NETLIST_OUT=$(2) $(PNR) tools/db_netlist.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
-
-# $(call register_comparison,FOLDER,RELEASED,PATCHED): the equivalence checker compares two
-# syntheses of the top register by register, with the patch's new registers cut out. Exit 1 (not
-# equivalent) is the expected answer; no answer or a refusal stops make.
-define register_comparison
-@rm -rf $(1) && mkdir -p $(1)/in
-$(PYTHON) flow/eco/cut_registers.py --released $(2) --patched $(3) --out $(1)/in
-cd "$$(realpath $(1))" && eqcheck in/released.v in/patched.v --top cpr_top --paired \
-	$(foreach lib,$(SYNTH_LIBERTY) $(PARTITION_LIB_USED),--lib $(realpath $(lib))) \
-	--clock dsp_clk --clock fabric_clk --const scan_en=0 --const test_mode=0 --report report.json \
-	--log compare.log --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_BUDGET_S) > run.log 2>&1; \
-	status=$$?; grep -h "EQUIVALENT\|points that differ" run.log; [ $$status -le 1 ] || { tail -n 20 run.log; exit 1; }
-endef

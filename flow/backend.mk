@@ -218,9 +218,28 @@ $(P)/route_detail/cpr_partition.odb: flow/route_detail.tcl $(P)/route_global/cpr
         $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
 	$(call flow_session,cpr_partition,route_detail,$<,$(P)/route_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
 
+# Hold repair on the detailed routes. The repair after global routing times estimated wires, and
+# the port budgets take their reference register when the constraints are read, before any
+# parasitics. This stage times sign-off's extraction of the routed layout at every corner, reads
+# the constraints again on it, repairs hold, routes the changed nets again and extracts once more.
+ROUTE_REPAIR_CORNERS ?= ss tt ff
+ROUTE_REPAIR_ENV = FLOW_THREADS=$(ROUTE_THREADS) CORNERS="$(ROUTE_REPAIR_CORNERS)" PARASITICS_EXTRACTOR="$(VIEW_EXTRACTOR)"
+
+$(P)/route_detail/cpr_partition.spef: flow/view_parasitics.tcl $(P)/route_detail/cpr_partition.odb $(TECH_SETUP)
+	@mkdir -p $(P)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$(P)/route_detail/cpr_partition.def SPEF_OUT=$@ \
+	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(P)/logs/route_detail_parasitics.log 2>&1 \
+	    || { tail -n 20 $(P)/logs/route_detail_parasitics.log; rm -f $@; exit 1; }
+
+$(P)/route_repair/cpr_partition.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl \
+        $(P)/route_detail/cpr_partition.odb $(P)/route_detail/cpr_partition.spef $(FLOW_COMMON) $(P_SETTINGS) \
+        $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,route_repair,$<,$(P)/route_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_REPAIR_ENV) REPAIR_PARASITICS=$(P)/route_detail/cpr_partition.spef)
+	@grep '^route_repair:' $(P)/logs/route_repair.log
+
 $(P)/final/cpr_partition.odb $(P)/final/cpr_partition.def $(P)/final/cpr_partition.v &: flow/finish.tcl \
-        $(P)/route_detail/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,final,$<,$(P)/route_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+        $(P)/route_repair/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
+	$(call flow_session,cpr_partition,final,$<,$(P)/route_repair/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
 
 $(P)/reports/routed_%.rpt: flow/routed_timing.tcl flow/repair.tcl $(P)/final/cpr_partition.odb \
         $(FLOW_COMMON) $(PARTITION_CONSTRAINTS)
@@ -291,9 +310,22 @@ $(T)/route_detail/cpr_top.odb: flow/route_detail.tcl $(T)/route_global/cpr_top.o
         $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
 	$(call flow_session,cpr_top,route_detail,$<,$(T)/route_global/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
 
+$(T)/route_detail/cpr_top.spef: flow/view_parasitics.tcl $(T)/route_detail/cpr_top.odb $(TECH_SETUP) \
+        $(PARTITION_VIEW_LEF)
+	@mkdir -p $(T)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$(T)/route_detail/cpr_top.def BLOCK_LEFS=$(PARTITION_VIEW_LEF) SPEF_OUT=$@ \
+	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(T)/logs/route_detail_parasitics.log 2>&1 \
+	    || { tail -n 20 $(T)/logs/route_detail_parasitics.log; rm -f $@; exit 1; }
+
+$(T)/route_repair/cpr_top.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl \
+        $(T)/route_detail/cpr_top.odb $(T)/route_detail/cpr_top.spef $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS) \
+        $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
+	$(call flow_session,cpr_top,route_repair,$<,$(T)/route_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(ROUTE_REPAIR_ENV) $(T_BLOCKS) REPAIR_PARASITICS=$(T)/route_detail/cpr_top.spef)
+	@grep '^route_repair:' $(T)/logs/route_repair.log
+
 $(T)/final/cpr_top.odb $(T)/final/cpr_top.def $(T)/final/cpr_top.v &: flow/finish.tcl \
-        $(T)/route_detail/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
-	$(call flow_session,cpr_top,final,$<,$(T)/route_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+        $(T)/route_repair/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
+	$(call flow_session,cpr_top,final,$<,$(T)/route_repair/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
 
 $(T)/reports/routed_%.rpt: flow/routed_timing.tcl flow/repair.tcl $(T)/final/cpr_top.odb \
         $(FLOW_COMMON) $(TOP_CONSTRAINTS)

@@ -1,0 +1,147 @@
+# Hold repair on the detailed routes, timed on sign-off's extraction at every corner of the session
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/repair.tcl
+set report $::env(STAGE_DIR)/slack.txt
+file delete $report
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_min_layer-$route_max_layer
+set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_layer_adjustment
+
+# Sign-off's parasitics. The port budgets count from the register nearest the mean clock
+# arrival, which the constraints pick when they are read, so they are read again once the
+# extraction is loaded, and the extraction once more after them.
+proc read_signoff_parasitics {spef} {
+    foreach each $::corners {
+        read_spef -corner $each $spef
+    }
+    read_constraints $::env(SDC)
+    foreach each $::corners {
+        read_spef -corner $each $spef
+    }
+}
+
+proc hold_slack {} {
+    lmap each $::corners { worst_slack -min -corner $each }
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+read_signoff_parasitics $::env(REPAIR_PARASITICS)
+report_corner_slack "$::env(LEVEL) detail routed, sign-off extraction, before repair" $report
+set hold_before [hold_slack]
+
+# Rounds of repair. The new routes and the port budgets' reference register, which the constraints
+# take again from each extraction, move hold by a picosecond or two, so a round that leaves an end
+# under the margin on the fresh extraction is followed by another.
+allow_eco_cells
+set repair_rounds 3
+set round 0
+set new_cells 0
+set rerouted {}
+while {[tcl::mathfunc::min {*}[hold_slack]] < $hold_margin && $round < $repair_rounds} {
+    incr round
+
+    # Cells and connections before the repair
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins_before [$net getName] [net_pins $net]
+        }
+    }
+
+    # Repair
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
+    report_corner_slack "round $round, after repair, before legalization" $report
+
+    # Only new and changed cells are legalized, among the others locked in place
+    set changed_cells {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} {
+            incr new_cells
+            lappend changed_cells $inst
+        } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]
+                  || [lrange [dict get $cells_before $name] 1 end] ne [$inst getLocation]} {
+            lappend changed_cells $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "round $round: [llength $changed_cells] cells legalized"
+
+    # Fill before routing, as in the first detailed routing, so that the router sees the decap
+    # cells' M1 obstructions
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+
+    # Nets whose pins the repair changed, or whose cells moved or changed size, lose their wires
+    set round_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            dict set round_nets $name $net
+        }
+    }
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set round_nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $round_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted $name 1
+    }
+    global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+
+    # Route
+    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "route_repair: detailed routing left $violations violations, see $::env(STAGE_DIR)/drc.rpt"
+    }
+    check_supply_connections
+    save_stage
+
+    # Slack on a fresh extraction of the saved DEF
+    set ::env(DEF_IN) $::env(STAGE_DIR)/$::env(LEVEL).def
+    set ::env(SPEF_OUT) $::env(STAGE_DIR)/$::env(LEVEL).spef
+    exec {*}$::env(PARASITICS_EXTRACTOR) flow/view_parasitics.tcl >& $::env(STAGE_DIR)/parasitics.log
+    read_signoff_parasitics $::env(SPEF_OUT)
+    report_corner_slack "$::env(LEVEL) after round $round of repair and routing, sign-off extraction" $report
+}
+if {$round == 0} {
+    save_stage
+}
+set hold_after [hold_slack]
+
+set summary {}
+foreach each $corners before $hold_before after $hold_after {
+    lappend summary [format "%s %.1f/%.1f" $each $before $after]
+}
+puts "route_repair: $new_cells hold buffers added, [dict size $rerouted] nets rerouted,\
+    hold WNS before/after [join $summary {, }] ps, repair rounds $round"

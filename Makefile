@@ -111,6 +111,7 @@ TOP_SDC_shift := $(TOP_SDC)
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/power.mk
 
 $(TOP_SYNTH)/inputs.sha1: FORCE $(PARTITION_LIB_USED)
 	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS) $(PARTITION_LIB_USED),$(TOP_SETTINGS) $(SYNTH_THREADS) $(SYNTH_EFFORT))

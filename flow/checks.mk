@@ -45,7 +45,7 @@ endef
 	check-view-timing bench-simulator
 
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
-	check-instance-count check-output-latency check-clock-tree check-view-timing
+	check-instance-count check-output-latency check-clock-tree check-view-timing power-targets
 
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
 # checks on the layouts. Every part runs even when one before it fails, and its exit status is

@@ -26,6 +26,11 @@ proc hold_slack {} {
     lmap each $::corners { worst_slack -min -corner $each }
 }
 
+# Slew over the Liberty and SDC limits, as sign-off reads it on the same extraction
+proc slew_violations {} {
+    sta::max_slew_violation_count
+}
+
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -33,6 +38,7 @@ proc net_pins {net} {
 read_signoff_parasitics $::env(REPAIR_PARASITICS)
 report_corner_slack "$::env(LEVEL) detail routed, sign-off extraction, before repair" $report
 set hold_before [hold_slack]
+set slew_before [slew_violations]
 
 # Rounds of repair. The new routes and the port budgets' reference register, which the constraints
 # take again from each extraction, move hold by a picosecond or two, so a round that leaves an end
@@ -42,7 +48,7 @@ set repair_rounds 3
 set round 0
 set new_cells 0
 set rerouted {}
-while {[tcl::mathfunc::min {*}[hold_slack]] < $hold_margin && $round < $repair_rounds} {
+while {([tcl::mathfunc::min {*}[hold_slack]] < $hold_margin || [slew_violations] > 0) && $round < $repair_rounds} {
     incr round
 
     # Cells and connections before the repair
@@ -60,6 +66,9 @@ while {[tcl::mathfunc::min {*}[hold_slack]] < $hold_margin && $round < $repair_r
     # Repair
     remove_fillers
     global_route -start_incremental
+    # Slew first: a hold buffer from the repair after global routing read 326 ps on sign-off's
+    # extraction against the 320 ps limit, where the estimate had kept it under.
+    repair_design -slew_margin 5
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_repair_options
     report_corner_slack "round $round, after repair, before legalization" $report
 
@@ -143,5 +152,5 @@ set summary {}
 foreach each $corners before $hold_before after $hold_after {
     lappend summary [format "%s %.1f/%.1f" $each $before $after]
 }
-puts "route_repair: $new_cells hold buffers added, [dict size $rerouted] nets rerouted,\
-    hold WNS before/after [join $summary {, }] ps, repair rounds $round"
+puts "route_repair: $new_cells cells added, [dict size $rerouted] nets rerouted,\
+    hold WNS before/after [join $summary {, }] ps, slew violations $slew_before/[slew_violations], repair rounds $round"

@@ -154,9 +154,13 @@ $(CHECKS)/models/kit_lvt.v: flow/checks/cell_models.py
 
 # The chains expected are those of the level's flow settings. In the top's run the partitions
 # stand as stubs, since their chains are shifted at their own level, and their stitched netlist
-# gives the length and inversion of each partition chain at the top's pins.
+# gives the length and inversion of each partition chain at the top's pins. Every chain is shifted
+# twice, with the level's resets held released and then asserted.
+SCAN_RESETS_cpr_partition := dsp_rst_n
+SCAN_RESETS_cpr_top := dsp_rst_n fabric_rst_n
+
 # $(call scan_shift,NETLIST,LEVEL,WORK,SETTINGS,MORE OPTIONS)
-scan_shift = $(PYTHON) flow/checks/scan_shift.py $(1) --top $(2) --settings $(4) $(5) \
+scan_shift = $(PYTHON) flow/checks/scan_shift.py $(1) --top $(2) --settings $(4) --resets $(SCAN_RESETS_$(2)) $(5) \
 	--cells $(SHIFT_CELLS) --models $(MEMORY_MODELS) --threads $(CHECK_THREADS) --work $(3)
 
 check-scan-shift: check-scan-shift-cpr_partition check-scan-shift-cpr_top
@@ -276,6 +280,10 @@ checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f
 	sed 's/^set scan_chains {dsp_clk 5 /set scan_chains {dsp_clk 4 /' flow/cpr_top_settings.tcl > $(NEGATIVE)/top_settings.tcl
 	$(call write_check_netlist,cpr_top)
 	$(call expect_failure,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,$(NEGATIVE)/scan_plan,$(NEGATIVE)/top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(NEGATIVE)/scan_plan.txt)
+	$(PYTHON) flow/checks/spoil.py clock-gate-test-enable $(call check_netlist,cpr_partition) $(NEGATIVE)/gate_test_enable_partition.v
+	$(call expect_failure,scan_shift,$(call scan_shift,$(NEGATIVE)/gate_test_enable_partition.v,cpr_partition,$(NEGATIVE)/gate_test_enable_partition,flow/cpr_partition_settings.tcl),$(NEGATIVE)/gate_test_enable_partition.txt)
+	$(PYTHON) flow/checks/spoil.py clock-gate-test-enable $(call check_netlist,cpr_top) $(NEGATIVE)/gate_test_enable_top.v
+	$(call expect_failure,scan_shift,$(call scan_shift,$(NEGATIVE)/gate_test_enable_top.v,cpr_top,$(NEGATIVE)/gate_test_enable_top,flow/cpr_top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(NEGATIVE)/gate_test_enable_top.txt)
 	$(call expect_failure,four_state,$(call four_state_run,$(CHECKS)/four_state/rtl.f,+reset_cycles=0),$(NEGATIVE)/four_state.log)
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_L /' $(call check_file,cpr_partition,def) > $(NEGATIVE)/all_lvt.def
 	$(call expect_failure,vt_mix,$(PYTHON) flow/tech/vt_mix.py $(NEGATIVE)/all_lvt.def,$(NEGATIVE)/vt_mix.txt)

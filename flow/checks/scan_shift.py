@@ -137,7 +137,7 @@ def stub(module):
     return "\n".join(lines) + "\n"
 
 
-def bench(module, ports, chains, lengths, inverted, clocks, patterns, cycles):
+def bench(module, ports, resets, chains, lengths, inverted, clocks, patterns, cycles):
     lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
     lines.append(f"    localparam int CHAINS = {len(chains)};")
     lines.append(f"    localparam int CYCLES = {cycles};")
@@ -157,6 +157,8 @@ def bench(module, ports, chains, lengths, inverted, clocks, patterns, cycles):
         elif name in clocks:
             lines.append(f"    wire {name};")
             lines.append(f"    assign {name} = clock;")
+        elif name in resets:
+            lines.append(f"    logic {name};")
         else:
             value = "'1" if name in (ports["enable"], "test_mode") else "'0"
             lines.append(f"    logic {span}{name} = {value};")
@@ -167,7 +169,16 @@ def bench(module, ports, chains, lengths, inverted, clocks, patterns, cycles):
     lines += [
         "    int checked [CHAINS];",
         "    int mismatches [CHAINS];",
+        "    bit reset_level;",
         "    initial begin",
+        "        if (!$value$plusargs(\"reset_level=%b\", reset_level)) begin",
+        "            $display(\"no +reset_level given\");",
+        "            $fatal;",
+        "        end",
+    ]
+    lines += [f"        {name} = reset_level;" for name in resets]
+    lines += [
+        "        $display(\"resets held at %0d\", reset_level);",
         "        for (int chain = 0; chain < CHAINS; chain++) begin",
         "            checked[chain] = 0;",
         "            mismatches[chain] = 0;",
@@ -219,6 +230,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
     parser.add_argument("--settings", required=True, help="the level's flow settings, which plan its own chains")
+    parser.add_argument("--resets", nargs="+", required=True,
+                        help="active-low reset inputs, shifted once held at 1 and once at 0")
     parser.add_argument("--block", action="append", default=[],
                         help="stitched netlist of a hardened block, simulated as a stub")
     parser.add_argument("--cells", nargs="+", required=True, help="cell models")
@@ -242,6 +255,9 @@ def main():
     drivers = clock_drivers(module)
     block_loads, block_drivers = block_pins(module, blocks, ports["in"], ports["out"])
     problems = []
+    for name in args.resets:
+        if module.ports.get(name, ("", None)) != ("input", None):
+            problems.append(f"reset {name} is not a one-bit input of {args.top}")
 
     # Port width against the planned chains and the blocks' own
     instances = sorted(name for name, (master, _) in module.instances.items() if master in blocks)
@@ -352,8 +368,8 @@ def main():
     generator = random.Random(args.seed)
     patterns = [[str(generator.randint(0, 1)) for _ in range(cycles)] for _ in chains]
     (work / "scan_shift_tb.sv").write_text(
-        bench(module, ports, chains, lengths, [traced[chain][1] for chain in chains], sorted(set(plan)), patterns,
-              cycles))
+        bench(module, ports, args.resets, chains, lengths, [traced[chain][1] for chain in chains], sorted(set(plan)),
+              patterns, cycles))
     stubs = work / "blocks.v"
     stubs.write_text("".join(stub(block) for block in blocks.values()))
 
@@ -370,21 +386,34 @@ def main():
         print(log_text[-3000:])
         print(f"scan_shift {args.top}: FAIL: the bench did not build (log in {work / 'build.log'})")
         return 1
-    with open(work / "run.log", "w") as log:
-        ran = subprocess.run([str(build / "Vscan_shift_tb"), f"+verilator+seed+{args.seed}", "+verilator+rand+reset+2"],
-                             stdout=log, stderr=subprocess.STDOUT)
-    results = re.findall(r"chain (\d+): (\d+) bits checked, (\d+) mismatches", (work / "run.log").read_text())
-    checked = sum(int(count) for _, count, _ in results)
-    mismatches = sum(int(count) for _, _, count in results)
-    for chain, count, wrong in results:
-        print(f"chain {chain}: {count} bits out, {wrong} wrong")
 
-    passed = ran.returncode == 0 and len(results) == len(chains) and mismatches == 0 and all(lengths)
+    # Shift once with the resets released and once asserted. A clock gate that takes a reset among
+    # its enables hides a lost test enable while that reset is asserted, and on a tester the
+    # partition's reset is shift data from a flop of the top.
+    runs = []
+    for level, state in ((1, "released"), (0, "asserted")):
+        run_log = work / f"run_resets_{state}.log"
+        with open(run_log, "w") as log:
+            ran = subprocess.run([str(build / "Vscan_shift_tb"), f"+verilator+seed+{args.seed}",
+                                  "+verilator+rand+reset+2", f"+reset_level={level}"],
+                                 stdout=log, stderr=subprocess.STDOUT)
+        run_text = run_log.read_text()
+        results = re.findall(r"chain (\d+): (\d+) bits checked, (\d+) mismatches", run_text)
+        checked = sum(int(count) for _, count, _ in results)
+        mismatches = sum(int(count) for _, _, count in results)
+        for chain, count, wrong in results:
+            print(f"resets {state}, chain {chain}: {count} bits out, {wrong} wrong")
+        passed = (ran.returncode == 0 and f"resets held at {level}" in run_text and len(results) == len(chains)
+                  and mismatches == 0)
+        runs.append((state, passed, mismatches, checked))
+
+    passed = all(run[1] for run in runs) and all(lengths)
     block_note = f", {len(through)} block chains of at most {block_longest} flops wired through" if through else ""
+    shifted = " and ".join(f"{wrong} wrong of {checked} bits with the resets {state}" for state, _, wrong, checked in runs)
     print(f"scan_shift {args.top}: {'PASS' if passed else 'FAIL'}: {len(chains)} chains of "
           f"{', '.join(str(length) for length in lengths)} flops as planned ({settings['scan_chains'].strip()})"
-          f"{block_note}, {len(chained)} of {len(scan_flops)} scan flops chained, {mismatches} wrong of {checked} "
-          "bits shifted out")
+          f"{block_note}, {len(chained)} of {len(scan_flops)} scan flops chained, {shifted} "
+          f"({' '.join(args.resets)})")
     return 0 if passed else 1
 
 

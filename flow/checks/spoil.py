@@ -18,6 +18,22 @@ def scan_enable(text):
     return text[:match.start(1)] + "1'b0" + text[match.end(1):]
 
 
+def clock_gate_test_enable(text):
+    """Every clock gate loses its test enable, so in shift it opens only when its enable is on."""
+    count = 0
+
+    def tie(match):
+        nonlocal count
+        count += 1
+        return re.sub(r"\.SE\(\s*[^()]*?\s*\)", ".SE(1'b0)", match.group(0))
+    gates = len(re.findall(r"^\s*ICG\w+_ASAP7_75t_\w+\s", text, re.M))
+    text = re.sub(r"\bICG\w+_ASAP7_75t_\w+\s+[^;]*?\.SE\([^()]*\)[^;]*;", tie, text, flags=re.S)
+    if not count or count != gates:
+        raise ValueError(f"SE found on {count} of {gates} clock gates")
+    print(f"spoil: {count} clock gates with SE tied to 1'b0")
+    return text
+
+
 def components(text, edit):
     """Applies EDIT to each component statement of a DEF; one that gives None is dropped."""
     start = re.search(r"^COMPONENTS\s+\d+\s*;", text, re.M).end()
@@ -58,7 +74,8 @@ def slow_view(text, delay):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("how", choices=["scan-enable", "thin", "move", "unplace", "slvt", "slow-view"])
+    parser.add_argument("how", choices=["scan-enable", "clock-gate-test-enable", "thin", "move", "unplace", "slvt",
+                                        "slow-view"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--instance", help="component to move")
@@ -69,6 +86,8 @@ def main():
     text = Path(args.source).read_text()
     if args.how == "scan-enable":
         text = scan_enable(strip_comments(text))
+    elif args.how == "clock-gate-test-enable":
+        text = clock_gate_test_enable(strip_comments(text))
     elif args.how == "slow-view":
         text = slow_view(text, args.delay)
     elif args.how == "thin":

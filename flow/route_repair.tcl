@@ -143,9 +143,82 @@ while {([tcl::mathfunc::min {*}[hold_slack]] < $hold_margin || [slew_violations]
     read_signoff_parasitics $::env(SPEF_OUT)
     report_corner_slack "$::env(LEVEL) after round $round of repair and routing, sign-off extraction" $report
 }
-if {$round == 0} {
-    save_stage
+
+# Vt recovery. An LVT cell off the clock network whose pins keep setup slack beyond the margin
+# takes its RVT twin, which has the same footprint and pins, so no wire moves. Leakage at SS and
+# internal power fall, and hold only gains. The cells go in batches, from the most slack down; a
+# batch that takes setup under the margin, hold under it or a slew over its limit is undone and
+# tried again in halves.
+proc rvt_twin {name} {
+    string map {_ASAP7_75t_L _ASAP7_75t_R} $name
 }
+proc vt_state_ok {} {
+    expr {[worst_slack -max] >= $::setup_margin && [tcl::mathfunc::min {*}[hold_slack]] >= $::hold_margin
+          && [slew_violations] == 0}
+}
+proc vt_try {batch} {
+    foreach {cell from to} $batch {
+        replace_cell $cell $to
+    }
+    if {[vt_state_ok]} {
+        return [expr {[llength $batch] / 3}]
+    }
+    foreach {cell from to} $batch {
+        replace_cell $cell $from
+    }
+    set count [expr {[llength $batch] / 3}]
+    if {$count == 1} {
+        return 0
+    }
+    set half [expr {($count / 2) * 3}]
+    return [expr {[vt_try [lrange $batch 0 [expr {$half - 1}]]] + [vt_try [lrange $batch $half end]]}]
+}
+
+set vt_candidates {}
+set vt_checked 0
+if {[vt_state_ok]} {
+    foreach cell [get_cells *] {
+        set name [get_property $cell ref_name]
+        if {![string match *_ASAP7_75t_L $name] || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+        set twin [lindex [get_lib_cells -quiet */[rvt_twin $name]] 0]
+        if {$twin eq ""} {
+            continue
+        }
+        set slack 1e9
+        set on_clock 0
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_clock]} {
+                set on_clock 1
+            }
+            set pin_slack [get_property $pin slack_max]
+            if {$pin_slack ne "INF" && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        incr vt_checked
+        if {$on_clock || $slack < $setup_margin + 10} {
+            continue
+        }
+        lappend vt_candidates [list $slack $cell $lib_cell $twin]
+    }
+}
+set vt_swapped 0
+set vt_batch_size 256
+set ordered [lsort -real -decreasing -index 0 $vt_candidates]
+for {set first 0} {$first < [llength $ordered]} {incr first $vt_batch_size} {
+    set batch {}
+    foreach entry [lrange $ordered $first [expr {$first + $vt_batch_size - 1}]] {
+        lappend batch [lindex $entry 1] [lindex $entry 2] [lindex $entry 3]
+    }
+    incr vt_swapped [vt_try $batch]
+}
+puts "route_repair: Vt recovery: $vt_swapped of [llength $vt_candidates] LVT cells with slack to RVT\
+    ($vt_checked LVT cells off the clock gates looked at), setup WNS [format %.1f [worst_slack -max]] ps"
+report_corner_slack "$::env(LEVEL) after Vt recovery, sign-off extraction" $report
+save_stage
 set hold_after [hold_slack]
 
 set summary {}

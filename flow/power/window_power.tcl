@@ -152,7 +152,13 @@ if {[info exists ::env(CONNECTIONS)] && $::env(CONNECTIONS) ne ""} {
     set stream [open $::env(CONNECTIONS) w]
     puts $stream "kind\tname\tpin\tdirection\tnet"
     foreach port [get_ports *] {
-        puts $stream "port\t[get_full_name $port]\t\t[get_property $port direction]\t[get_full_name [get_nets -of_objects $port]]"
+        # A port that no net reaches in the netlist (one held constant) joins no unit
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} {
+            puts "window_power: port [get_full_name $port] has no net"
+            continue
+        }
+        puts $stream "port\t[get_full_name $port]\t\t[get_property $port direction]\t[get_full_name $net]"
     }
     foreach instance [get_cells *] {
         set name [get_full_name $instance]
@@ -161,7 +167,17 @@ if {[info exists ::env(CONNECTIONS)] && $::env(CONNECTIONS) ne ""} {
             if {$net eq ""} {
                 continue
             }
-            puts $stream "cell\t$name\t[get_property $pin lib_pin_name]\t[get_property $pin direction]\t[get_full_name $net]"
+            # A pin without a library pin (a partition view's pin that the netlist names but the
+            # view leaves out) joins no unit; the tables still require the units to add up.
+            if {[catch {get_property $pin lib_pin_name} lib_pin]} {
+                puts "window_power: $name pin [get_full_name $pin] has no library pin"
+                continue
+            }
+            if {[catch {list [get_property $pin direction] [get_full_name $net]} words]} {
+                puts "window_power: $name pin [get_full_name $pin] not read: $words"
+                continue
+            }
+            puts $stream "cell\t$name\t$lib_pin\t[lindex $words 0]\t[lindex $words 1]"
         }
     }
     close $stream

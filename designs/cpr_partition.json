@@ -2,6 +2,7 @@
   "top": "cpr_partition",
   "files": [
     "rtl/common/cpr_clock_gate.sv",
+    "rtl/common/cpr_gated_line.sv",
     "rtl/common/cpr_ram_64x64.sv",
     "rtl/common/cpr_ram_32x46.sv",
     "rtl/partition/cpr_cos_sin_table.sv",

@@ -2,6 +2,7 @@
   "top": "cpr_top",
   "files": [
     "rtl/common/cpr_clock_gate.sv",
+    "rtl/common/cpr_gated_line.sv",
     "rtl/common/cpr_sync.sv",
     "rtl/common/cpr_reset_sync.sv",
     "rtl/common/cpr_ram_64x64.sv",

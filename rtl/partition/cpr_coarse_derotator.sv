@@ -96,6 +96,16 @@ module cpr_coarse_derotator #(
   // per polarization phase accumulators
   logic [15:0] phase [2*LANES];
 
+  // theta and delta change only at an interval start
+  logic interval_clk;
+
+  cpr_clock_gate u_interval_gate (
+    .clk         (dsp_clk),
+    .enable      (interval_start | !dsp_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (interval_clk)
+  );
+
   for (genvar p = 0; p < 2; p++) begin : g_polarization
     logic [15:0] theta;
     logic [20:0] delta;
@@ -122,11 +132,11 @@ module cpr_coarse_derotator #(
     assign first_start = {theta_start, 5'b10000};
     assign step = 21'(LANES) * delta;
 
-    always_ff @(posedge dsp_clk) begin
+    always_ff @(posedge interval_clk) begin
       if (!dsp_rst_n) begin
         theta <= 16'd0;
         delta <= 21'd0;
-      end else if (interval_start) begin
+      end else begin
         theta <= theta_start;
         delta <= delta_start;
       end

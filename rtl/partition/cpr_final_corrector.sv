@@ -8,6 +8,7 @@ module cpr_final_corrector #(
 ) (
   input  logic               dsp_clk,
   input  logic               dsp_rst_n,
+  input  logic               test_mode,
 
   input  logic [32*LANES-1:0] coarse_data,
   input  logic               coarse_valid,
@@ -83,37 +84,64 @@ module cpr_final_corrector #(
   logic word_valid;
   logic word_start;
 
-  always_ff @(posedge dsp_clk) begin
-    if (!dsp_rst_n) begin
-      tag_line <= {TagStages{TagReset}};
-    end else begin
-      tag_line <= {tag_line[TagStages-2:0], {coarse_window, coarse_start, coarse_valid}};
-    end
-  end
+  cpr_gated_line #(
+    .WIDTH   (TagWidth),
+    .STAGES  (TagStages),
+    .RESET   (TagReset)
+  ) u_tag_line (
+    .clk       (dsp_clk),
+    .rst_n     (dsp_rst_n),
+    .test_mode (test_mode),
+    .line_in   ({coarse_window, coarse_start, coarse_valid}),
+    .line      (tag_line)
+  );
 
   assign word_window = tag_line[WindowStage][3:2];
   assign {word_start, word_valid} = tag_line[TagStages-1][1:0];
 
-  // centered estimate delay line, taps at 0, 8 and 12 cycles
+  // centered estimate delay line, taps at 0, 8 and 12 cycles. The taps are read only for
+  // W = 8 and 16 (window codes 0 and 1), when the word's window tag reaches the tap select
+  // 22 edges after it enters the tag line, and the line needs 12 shifts to hold what they read.
+  // So the line is clocked from a word with such a window entering until 22 cycles after the
+  // last one; every tap that is read holds the same estimate as a free-running line.
+  logic [11:0][19:0] estimate_line;
   logic signed [9:0] cos_line [12];
   logic signed [9:0] sin_line [12];
   logic signed [9:0] cos_value;
   logic signed [9:0] sin_value;
+  logic              short_window;
+  logic        [4:0] short_left;
+  logic              estimate_clk;
+
+  assign short_window = coarse_window < 2'd2;
 
   always_ff @(posedge dsp_clk) begin
     if (!dsp_rst_n) begin
-      for (int i = 0; i < 12; i++) begin
-        cos_line[i] <= 10'sd256;
-        sin_line[i] <= 10'sd0;
-      end
-    end else begin
-      cos_line[0] <= estimate_cos;
-      sin_line[0] <= estimate_sin;
-      for (int i = 1; i < 12; i++) begin
-        cos_line[i] <= cos_line[i-1];
-        sin_line[i] <= sin_line[i-1];
-      end
+      short_left <= 5'd0;
+    end else if (short_window) begin
+      short_left <= 5'd22;
+    end else if (short_left != 5'd0) begin
+      short_left <= short_left - 5'd1;
     end
+  end
+
+  cpr_clock_gate u_estimate_gate (
+    .clk         (dsp_clk),
+    .enable      (short_window || short_left != 5'd0 || !dsp_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    if (!dsp_rst_n) begin
+      estimate_line <= {12{10'sd256, 10'sd0}};
+    end else begin
+      estimate_line <= {estimate_line[10:0], estimate_cos, estimate_sin};
+    end
+  end
+
+  for (genvar i = 0; i < 12; i++) begin : g_estimate_tap
+    assign {cos_line[i], sin_line[i]} = estimate_line[i];
   end
 
   always_ff @(posedge dsp_clk) begin

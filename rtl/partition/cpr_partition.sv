@@ -94,6 +94,7 @@ module cpr_partition #(
   ) u_pilot_wait (
     .dsp_clk     (dsp_clk),
     .dsp_rst_n   (dsp_rst_n),
+    .test_mode     (test_mode),
     .word_data   (word_data),
     .tag_valid   (tag_valid),
     .tag_start   (tag_start),
@@ -172,6 +173,7 @@ module cpr_partition #(
   ) u_final_corrector (
     .dsp_clk       (dsp_clk),
     .dsp_rst_n     (dsp_rst_n),
+    .test_mode     (test_mode),
     .coarse_data   (coarse_data),
     .coarse_valid  (coarse_valid),
     .coarse_start  (coarse_start),

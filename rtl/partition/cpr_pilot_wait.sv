@@ -9,6 +9,7 @@ module cpr_pilot_wait #(
 ) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
+  input  logic        test_mode,
 
   input  logic [32*LANES-1:0] word_data,
   input  logic        tag_valid,
@@ -87,13 +88,18 @@ module cpr_pilot_wait #(
   assign tag_in = {tag_window, tag_qam64, tag_enable, tag_start, tag_valid};
   assign tag_out = tag_line[TagStages-1];
 
-  always_ff @(posedge dsp_clk) begin
-    if (!dsp_rst_n) begin
-      tag_line <= {TagStages{TagReset}};
-    end else begin
-      tag_line <= {tag_line[TagStages-2:0], tag_in};
-    end
-  end
+  // The tags hold still for most of a frame, so the line is clocked only where they move
+  cpr_gated_line #(
+    .WIDTH   (TagWidth),
+    .STAGES  (TagStages),
+    .RESET   (TagReset)
+  ) u_tag_line (
+    .clk       (dsp_clk),
+    .rst_n     (dsp_rst_n),
+    .test_mode (test_mode),
+    .line_in   (tag_in),
+    .line      (tag_line)
+  );
 
   // rebuilt count
   always_ff @(posedge dsp_clk) begin

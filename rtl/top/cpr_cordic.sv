@@ -4,8 +4,16 @@
 // half-plane over, then the sixteen micro-rotations run one per stage while the words are wide and
 // two per stage after that. The stages only record the direction of each micro-rotation, and the
 // last one adds up the matching arctangents in 18-bit angle units (2*pi = 2^18).
+//
+// A vector marked valid moves the pipeline on; each stage's clock runs only when a valid vector
+// enters it, so the stages hold between the vectors whose angles are used. The angle of a valid
+// vector is the same as with a free-running pipeline. The gates open during reset and in test
+// mode.
 module cpr_cordic (
     input  logic               clk,
+    input  logic               rst_n,
+    input  logic               test_mode,
+    input  logic               in_valid,
     input  logic signed [27:0] in_x,
     input  logic signed [27:0] in_y,
     output logic [15:0]        angle
@@ -90,12 +98,49 @@ module cpr_cordic (
         end
     end
 
-    // Micro-rotations
+    // Valid of each stage's vector
+    logic [STAGES:0] valid;
+
     always_ff @(posedge clk) begin
-        stage[0] <= start;
-        for (int s = 1; s <= STAGES; s++) begin
-            stage[s] <= run_stage(stage[s-1], s - 1);
+        if (!rst_n)
+            valid <= '0;
+        else
+            valid <= {valid[STAGES-1:0], in_valid};
+    end
+
+    // Micro-rotations, each stage behind a gate that opens as a valid vector enters it
+    logic [STAGES:0] stage_clk;
+
+    cpr_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (in_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (stage_clk[0])
+    );
+
+    vector_t first;
+
+    always_ff @(posedge stage_clk[0]) begin
+        first <= start;
+    end
+
+    assign stage[0] = first;
+
+    for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+        cpr_clock_gate u_stage_gate (
+            .clk         (clk),
+            .enable      (valid[s-1] | ~rst_n),
+            .test_enable (test_mode),
+            .gated_clk   (stage_clk[s])
+        );
+
+        vector_t rotated;
+
+        always_ff @(posedge stage_clk[s]) begin
+            rotated <= run_stage(stage[s-1], s - 1);
         end
+
+        assign stage[s] = rotated;
     end
 
     // Angle
@@ -112,7 +157,16 @@ module cpr_cordic (
 
     assign angle_full = ANGLE_BASE + (stage[STAGES].folded ? ANGLE_HALF_TURN : 18'd0) + (added_sum << 1);
 
-    always_ff @(posedge clk) begin
+    logic angle_clk;
+
+    cpr_clock_gate u_angle_gate (
+        .clk         (clk),
+        .enable      (valid[STAGES] | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (angle_clk)
+    );
+
+    always_ff @(posedge angle_clk) begin
         angle <= 16'(angle_full >> 2);
     end
 

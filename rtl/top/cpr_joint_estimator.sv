@@ -199,23 +199,32 @@ module cpr_joint_estimator (
     logic        event_subtract;
     logic        event_theta_valid;
 
+    // The event registers move only when an event is accepted, which opens the event clock too,
+    // so they have a gate of their own on the free clock.
+    logic accept_clk;
+
+    cpr_clock_gate u_accept_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (test_mode),
+        .gated_clk   (accept_clk)
+    );
+
     // Subcarriers without a matching report enter as zero, so their products vanish.
-    always_ff @(posedge event_clk) begin
-        if (accept) begin
-            for (int s = 0; s < 4; s++) begin
-                event_x[s] <= used[s] ? report_x[s] : 16'd0;
-                event_x[4+s] <= used[s] ? report_y[s] : 16'd0;
-            end
-            event_x_ref <= report_x[event_ref];
-            event_ref_q <= event_ref;
-            event_index_q <= event_index;
-            event_mask_q <= event_mask;
-            event_read_address <= write_pointer - window[5:0];
-            event_write_address <= write_pointer;
-            event_restart <= restart;
-            event_subtract <= fill_before >= window;
-            event_theta_valid <= fill_before != 7'd0;
+    always_ff @(posedge accept_clk) begin
+        for (int s = 0; s < 4; s++) begin
+            event_x[s] <= used[s] ? report_x[s] : 16'd0;
+            event_x[4+s] <= used[s] ? report_y[s] : 16'd0;
         end
+        event_x_ref <= report_x[event_ref];
+        event_ref_q <= event_ref;
+        event_index_q <= event_index;
+        event_mask_q <= event_mask;
+        event_read_address <= write_pointer - window[5:0];
+        event_write_address <= write_pointer;
+        event_restart <= restart;
+        event_subtract <= fill_before >= window;
+        event_theta_valid <= fill_before != 7'd0;
     end
 
     // Late copies of the event flags, for the steps after the next event may have started
@@ -398,11 +407,19 @@ module cpr_joint_estimator (
     assign history_x_write_data = {q8[3], q8[2], q8[1], q8[0]};
     assign history_y_write_data = {q8[7], q8[6], q8[5], q8[4]};
 
-    always_ff @(posedge event_clk) begin
-        if (step[HISTORY_READ_STEP+1]) begin
-            history_x_old <= history_x_read_data;
-            history_y_old <= history_y_read_data;
-        end
+    // Taken in one step of an event, which opens the event clock too
+    logic history_clk;
+
+    cpr_clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      (step[HISTORY_READ_STEP+1]),
+        .test_enable (test_mode),
+        .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+        history_x_old <= history_x_read_data;
+        history_y_old <= history_y_read_data;
     end
 
     // Offset update, one slot per step, in the step where the CORDIC takes the previous value
@@ -436,13 +453,27 @@ module cpr_joint_estimator (
     assign updated_re = late_restart ? new_re : update_re + new_re - old_re;
     assign updated_im = late_restart ? new_im : update_im + new_im - old_im;
 
-    always_ff @(posedge event_clk) begin
-        for (int k = 0; k < SLOTS; k++) begin
-            if (step[OFFSET_STEP+k]) begin
-                offset_re[k] <= updated_re;
-                offset_im[k] <= updated_im;
-            end
+    // One slot is updated in each offset step, so each slot has a gate of its own on the free
+    // clock; its step opens the event clock too.
+    for (genvar k = 0; k < SLOTS; k++) begin : g_offset_slot
+        logic               slot_clk;
+        logic signed [13:0] slot_re;
+        logic signed [13:0] slot_im;
+
+        cpr_clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (step[OFFSET_STEP+k]),
+            .test_enable (test_mode),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_re <= updated_re;
+            slot_im <= updated_im;
         end
+
+        assign offset_re[k] = slot_re;
+        assign offset_im[k] = slot_im;
     end
 
     // CORDIC feed: C_n first, then the previous offsets scaled by 2^14
@@ -460,11 +491,20 @@ module cpr_joint_estimator (
         end
     end
 
+    // Only the joint vector and the eight offsets give angles that are used, at the theta step and
+    // the anchor steps; the CORDIC holds in the other slots. Those steps open the event clock too.
+    logic cordic_valid;
+
+    assign cordic_valid = step[THETA_INPUT_STEP] || (step[OFFSET_STEP+SLOTS-1:OFFSET_STEP] != '0);
+
     cpr_cordic u_cordic (
-        .clk   (event_clk),
-        .in_x  (cordic_x),
-        .in_y  (cordic_y),
-        .angle (cordic_angle)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .in_valid  (cordic_valid),
+        .in_x      (cordic_x),
+        .in_y      (cordic_y),
+        .angle     (cordic_angle)
     );
 
     // Unwrap and message decision
@@ -517,13 +557,24 @@ module cpr_joint_estimator (
 
     assign anchor_new = theta[15:0] + cordic_angle;
 
-    always_ff @(posedge event_clk) begin
-        if (anchor_update && (step[ANCHOR_STEP+SLOTS-1:ANCHOR_STEP] != '0)) begin
-            for (int k = 0; k < SLOTS - 1; k++) begin
-                anchor[k] <= anchor[k+1];
-            end
-            anchor[SLOTS-1] <= anchor_new;
+    // The anchors move in half of an event's steps at most
+    logic anchor_shift;
+    logic anchor_clk;
+
+    assign anchor_shift = anchor_update && (step[ANCHOR_STEP+SLOTS-1:ANCHOR_STEP] != '0);
+
+    cpr_clock_gate u_anchor_gate (
+        .clk         (clk),
+        .enable      (anchor_shift),
+        .test_enable (test_mode),
+        .gated_clk   (anchor_clk)
+    );
+
+    always_ff @(posedge anchor_clk) begin
+        for (int k = 0; k < SLOTS - 1; k++) begin
+            anchor[k] <= anchor[k+1];
         end
+        anchor[SLOTS-1] <= anchor_new;
     end
 
     // Message, sent only when the previous anchors belong to the previous pilot

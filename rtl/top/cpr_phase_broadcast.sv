@@ -6,6 +6,7 @@
 module cpr_phase_broadcast (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
 
     input  logic [7:0]       message_load,
     input  logic [15:0]      message_anchor,
@@ -22,23 +23,61 @@ module cpr_phase_broadcast (
     output logic [3:0][20:0] phase_slope_y
 );
 
-    // Per-partition registers, slot k = 4*p + s
+    // Per-partition registers, slot k = 4*p + s. Each slot is loaded once in an estimator event,
+    // so its registers sit behind a gate of their own; so does the index, which moves only with
+    // the valid.
     logic [3:0][15:0] slope_x;
     logic [3:0][15:0] slope_y;
 
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 4; s++) begin
-            if (message_load[s]) begin
-                phase_anchor_x[s] <= message_anchor;
-                slope_x[s] <= message_slope;
-            end
-            if (message_load[4+s]) begin
-                phase_anchor_y[s] <= message_anchor;
-                slope_y[s] <= message_slope;
-            end
-            if (message_valid)
-                phase_index[s] <= message_index;
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+        logic x_clk;
+        logic y_clk;
+        logic [15:0] anchor_x_q;
+        logic [15:0] anchor_y_q;
+        logic [15:0] slope_x_q;
+        logic [15:0] slope_y_q;
+
+        cpr_clock_gate u_x_gate (
+            .clk         (clk),
+            .enable      (message_load[s]),
+            .test_enable (test_mode),
+            .gated_clk   (x_clk)
+        );
+
+        cpr_clock_gate u_y_gate (
+            .clk         (clk),
+            .enable      (message_load[4+s]),
+            .test_enable (test_mode),
+            .gated_clk   (y_clk)
+        );
+
+        always_ff @(posedge x_clk) begin
+            anchor_x_q <= message_anchor;
+            slope_x_q <= message_slope;
         end
+
+        always_ff @(posedge y_clk) begin
+            anchor_y_q <= message_anchor;
+            slope_y_q <= message_slope;
+        end
+
+        assign phase_anchor_x[s] = anchor_x_q;
+        assign phase_anchor_y[s] = anchor_y_q;
+        assign slope_x[s] = slope_x_q;
+        assign slope_y[s] = slope_y_q;
+    end
+
+    logic index_clk;
+
+    cpr_clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (message_valid),
+        .test_enable (test_mode),
+        .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+        phase_index <= {4{message_index}};
     end
 
     always_ff @(posedge clk) begin

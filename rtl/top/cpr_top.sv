@@ -538,6 +538,7 @@ module cpr_top #(
     cpr_phase_broadcast u_phase_broadcast (
         .clk            (dsp_clk),
         .rst_n          (dsp_reset_n),
+        .test_mode      (test_mode),
         .message_load   (message_load),
         .message_anchor (message_anchor),
         .message_slope  (message_slope),

@@ -56,3 +56,33 @@ reason = "the table is only addressed with 0 to 256 (the offset and 256 minus th
 module = "cpr_slicer"
 text = ["default: scale_magnitude = 18'd0;"]
 reason = "16QAM levels fold to magnitude codes 0 and 1 only, so the default covers 16QAM codes 2 and 3, which the level clamp never gives"
+
+# Clock gates of the delay lines, held to their rule in every cycle, and early markers read
+# back one at a time, through the top as the design's bench does
+[[extra_bench]]
+top = "cpr_power_tb"
+files = [
+    "rtl/common/cpr_sync.sv",
+    "rtl/common/cpr_reset_sync.sv",
+    "rtl/common/cpr_ram_256x32.sv",
+    "rtl/top/cpr_stream_input.sv",
+    "rtl/top/cpr_stream_output.sv",
+    "rtl/top/cpr_complex_multiplier.sv",
+    "rtl/top/cpr_cordic.sv",
+    "rtl/top/cpr_pilot_demod.sv",
+    "rtl/top/cpr_joint_estimator.sv",
+    "rtl/top/cpr_phase_broadcast.sv",
+    "rtl/top/cpr_control_reset.sv",
+    "rtl/top/cpr_ahb_slave.sv",
+    "rtl/top/cpr_config_crossing.sv",
+    "rtl/top/cpr_status_crossing.sv",
+    "rtl/top/cpr_pilot_access_crossing.sv",
+    "rtl/top/cpr_control.sv",
+    "rtl/top/cpr_top.sv",
+    "tb/cpr_ahb_monitor.sv",
+    "tb/cpr_top_tb.sv",
+    "tb/power/cpr_power_checks.sv",
+    "tb/power/cpr_power_tb.sv",
+]
+plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp", "+test=config_change", "+test=ahb_protocol"]
+timescale = "1ns/1ps"

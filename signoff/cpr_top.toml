@@ -129,3 +129,11 @@ reason = "16QAM levels fold to magnitude codes 0 and 1 only, so the default cove
 module = "cpr_ahb_slave"
 text = ["else if (config_write)"]
 reason = "CONFIG sits behind a clock gate that opens only for a write or in reset, so the hold arm needs test_mode, which is 0 in functional mode"
+
+# Clock gates of the delay lines, held to their rule in every cycle, and early markers read
+# back one at a time
+[[extra_bench]]
+top = "cpr_power_tb"
+files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/power/cpr_power_checks.sv", "tb/power/cpr_power_tb.sv"]
+plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp", "+test=config_change", "+test=ahb_protocol"]
+timescale = "1ns/1ps"

@@ -488,3 +488,141 @@ Weaknesses of the release 1.1 tests
   covers the dsp reset alone.
 * A STATUS access cut off by a fabric reset is dropped by the bench master, so its response
   once the reset ends is not checked, as in release 1.0.
+
+Release 1.2: power recovery
+===========================
+
+Release 1.2 recovers standard-cell power on the release 1.1 function (specification, section
+Power recovery). Findings P1 to P8 come from the review of the release plan before it was
+written down; Q1 to Q7 from a review of the Power recovery section and its RTL by an engineer
+outside the change, who worked each reset, scan shift and capture, the change between func and
+shift, the crossings and the gated lines cycle by cycle. That review ran the locked bench on the
+release 1.1 and 1.2 RTL with probes on every gated register group (all twelve runs equal cycle
+for cycle), formal proofs of the gated line against a free-running line (20x12, 4x25 and 1x59
+words by stages, each first seen failing on a wrong count; 6x59 did not finish in 25 minutes),
+four-state runs from X, unit benches of the phase broadcast (100,000 cycles) and the joint
+estimator (400,000 cycles, 7,067 messages) against release 1.1, and nine mutants. It found no
+functional difference. The results name the release 1.2 run (run record Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - P1
+     - Removing the ECO's files drops the ``request_clear`` bound and its crossing entry.
+     - serious
+     - The bound and hold exception move into the top's SDC beside the other handshake data,
+       and ``request_clear*`` joins the qualified crossing of the top's configuration.
+     - Sign-off's crossings, timing and exceptions on the baseline and the release
+     - passes (baseline: SIGNOFF PASS at both levels, 14 exceptions at the top)
+   * - P2
+     - Sign-off's activity hides every gating saving on a new netlist: a new gate has no entry
+       in another netlist's activity file.
+     - serious
+     - Each measure is judged on activity simulated on its own netlist (``make power-window``).
+     - Run records of each attempt
+     - done: every attempt measured on its own netlists
+   * - P3
+     - The hold margin needs a post-route repair on sign-off's extraction.
+     - serious
+     - Stage ``route_repair`` at both levels: sign-off's extraction, constraints read again on
+       it, hold and slew repair, incremental routing, again until clean (at most 3 rounds).
+     - FF hold at both levels in the release run
+     - see run record Release 1.2
+   * - P4
+     - Whole-run power counts set-up time without traffic.
+     - serious
+     - The project measures the steady window itself, release 1.1 restated in it.
+     - ``make power-window`` on the 1.1 build and on the release
+     - release 1.1: 46.25 mW in the window against 39.80 mW over the whole run
+   * - P5
+     - Area changes break 52% utilization and move the top.
+     - serious
+     - The floorplan sizes the partition core from the netlist; gated lines use one comparison
+       of the input and a count, not a comparison of every stage (a first cut with per-stage
+       comparators grew the partition die to 7,892 um2, over the 7,700 um2 goal).
+     - Utilization, channel, outline and IR checks in the release run
+     - see run record Release 1.2
+   * - P6
+     - The power table cannot fail.
+     - minor
+     - ``power-targets`` holds the figures to the release's targets and is one of the own
+       checks.
+     - ``check-power-targets-negative`` (release 1.1 measured against itself must fail)
+     - rejects as it must
+   * - P7
+     - The locked bench is full.
+     - minor
+     - New tests in a bench file of their own (tb/power).
+     - ``[[extra_bench]]`` of both configurations
+     - see Q5
+   * - P8
+     - Group change shares need a simulation, not a per-pin activity file.
+     - minor
+     - ``make gating-table`` counts them with a monitor on the RTL run.
+     - Gating table
+     - done; its estimate-line row was wrong (Q1)
+   * - Q1
+     - G2 gated the final corrector's estimate line on changes, but its 240 registers change in
+       95.8% of the window's cycles (the gating table gave 0.1%), so the gate saved about
+       0.05 mW.
+     - serious
+     - The taps are read only for W = 8 and 16. The line is clocked from a word with such a
+       window entering until 22 cycles after the last one; at W = 32 it holds still. Every tap
+       that is read equals release 1.1's.
+     - Bench runs ``qam16_noise`` (W = 16) and ``config_change``; window power
+     - passes; the gate stays shut in the workload window
+   * - Q2
+     - The planned measures did not reach 10%: 4.2 mW by the plan's figures, about 3.3 mW by
+       the measured shares, against 4.63 mW needed. The offset-slot, anchor and CORDIC gates had
+       no plan row.
+     - serious
+     - Q1's fix; G7 and G8 in the plan with their reasons; the enable multiplexers behind every
+       new gate removed (fewer cells, less shift power).
+     - ``power-targets`` in the release run
+     - see run record Release 1.2
+   * - Q3
+     - The scan shift check held the resets asserted, and every new gate opens in reset, so a
+       gate with its test enable tied low passed.
+     - serious
+     - The check shifts with the resets released and asserted, both must pass; a netlist with
+       every ICG's SE tied low must be rejected.
+     - ``check-scan-shift``, ``checks-negative``
+     - passes; with one partition gate spoiled the check now fails (736 wrong bits)
+   * - Q4
+     - Tag-line savings vanish on legal traffic with idle words: in ``qam16_noise`` the
+       pilot-wait tag gate is open 70.7% of the window.
+     - minor
+     - None: the release targets are measured on the workload, which has none. The dependence
+       is stated in the specification; a separate ungated valid line would keep the saving.
+     - Specification, section Power recovery
+     - stated
+   * - Q5
+     - The locked bench cannot show the gate rules (it ties ``test_mode`` low), and mutants that
+       only keep a gate open longer survive.
+     - minor
+     - A bench of its own (tb/power) checks each gated line's gate against an independent model
+       of when it must be open or shut, and adds a marker case.
+     - ``[[extra_bench]]`` runs and mutants in the release run
+     - see run record Release 1.2
+   * - Q6
+     - The new gates' enables are not observed by scan: ``test_mode`` opens every gate in
+       capture, where the load enables they replace were observed.
+     - minor
+     - None in the design; the loss (about 40 enable terms at the top, 5 in each partition)
+       stands in the specification, section Scan.
+     - Specification
+     - stated
+   * - Q7
+     - Nothing told the integrator to reset after scan; a gated line that scan leaves uneven
+       keeps its contents in func mode until its input changes.
+     - minor
+     - The interface specification requires both resets after scan before func traffic.
+     - Interface specification, section Ports of cpr_top
+     - stated

@@ -553,11 +553,14 @@ Port              First stage, pin D                                       Bound
 Power and supply
 ================
 
-Power is computed on the routed netlists and sign-off parasitics by ``flow/handoff/power.tcl``,
-and ``flow/handoff/power_table.py`` sums the block from the top's own logic and memories and
-four partitions. The functional mode takes the switching activity of the sign-off run's workload
-test, with both clocks at their functional periods. Scan shift has no such run, so there every
-signal toggles in half the cycles at 10 ns, as random patterns do.
+Power is computed on the routed netlists and sign-off parasitics, and
+``flow/handoff/power_table.py`` sums the block from the top's own logic and memories and four
+partitions. The functional mode takes the activity of the workload's steady traffic window
+(5,982.5 to 26,958.75 ns), simulated on the routed netlists of both levels (``make
+power-window``, specification section Power recovery), with both clocks at their functional
+periods; the run's first fifth, reset and set-up without traffic, is left out. Scan shift has no
+such run, so there every signal toggles in half the cycles at 10 ns, as random patterns do
+(``flow/handoff/power.tcl``).
 
 The chip's budget is the standard cells' power plus the memories at the specification's figures
 (1.2 mW for each 64x64, 0.8 mW for the 32x46 and 1.0 mW for the 256x32, 16.2 mW for the block),
@@ -581,10 +584,12 @@ shift  FF                    12.36                  16.20        28.56          
 
 .. end of generated table
 
-The static drop was computed by sign-off from its own figure, with each instance's power from
-the workload at TT and the memories' stated loads added to their views' power. That current is
-about twice the budget's, so the drop in the block figures is an upper bound for a chip that
-stays within the budget. The memories' view power, and every total that contains it, is an
+The static drop was computed by sign-off from its own figure, with each instance's power
+averaged over the whole workload run at TT and the memories' stated loads added to their views'
+power (the sign-off power in the block figures). The standard cells draw more in the window
+than over the whole run, but that current is still about twice the window's budget in func mode
+at TT (the budget column above), because it counts the memories twice, so the drop in the block
+figures is an upper bound for a chip that stays within the budget. The memories' view power, and every total that contains it, is an
 estimate.
 
 Supply enters through bumps on a 50 um grid for each rail, VDD from (25, 25) um and VSS from

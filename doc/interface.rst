@@ -227,6 +227,12 @@ After a dsp reset the partitions have no lock and the reset configuration
 committed configuration has arrived and a frame marker has followed it, and
 then for the 95 cycles of the pipeline.
 
+After scan (``scan_en`` or ``test_mode`` high) every register holds shift
+data. Both resets are asserted for at least their minimum length, with
+``scan_en`` and ``test_mode`` at 0, before func traffic; from release 1.2 the
+clock-gated delay lines keep scan data until a reset or their next input
+change, so a block not reset after scan can send false frame starts.
+
 Ports of cpr_partition
 ======================
 

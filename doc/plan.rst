@@ -753,8 +753,11 @@ only now and then:
   a pilot report until its message has gone out), the dsp configuration
   snapshot, and the AHB register writes on the fabric side.
 
-The buffers, derotators and the fine tracker run every cycle and are not
-gated.
+Release 1.2 adds gates to the partition's tag and estimate delay lines and to
+the coarse derotator's interval registers, and at the top to the phase
+broadcast's slots and the joint estimator's event and history registers
+(section Power recovery). The derotators' and the fine tracker's datapaths run
+every cycle and are not gated.
 
 Scan
 ====
@@ -796,6 +799,13 @@ In shift mode ``scan_en = 1`` and ``test_mode = 1``, and both clocks run at
 10 ns. In func mode both are held at 0 by case analysis. The synchronous
 resets need no special handling in shift, because the scan mux bypasses the
 reset logic.
+
+``test_mode`` opens every clock gate in shift and capture. The enables of the
+gates that release 1.2 adds (section Power recovery) are therefore not
+observed in capture, where the load enables that they replace were: about 40
+enable terms at the top and 5 in each partition lose their stuck-at coverage.
+The block is reset after scan before func mode (interface specification,
+section Resets).
 
 Floorplan
 =========
@@ -1021,6 +1031,152 @@ Known limits
   whose report is missing uses zero phasors for that event. The equalizer must
   give identical valids to the enabled subcarriers.
 * Timing through the fakeregfile macros rests on typical-only views.
+
+Power recovery
+==============
+
+Release 1.2 is a new implementation of the release 1.1 function that spends less standard-cell
+power, with every other target of this specification kept. The memories' power is fixed by
+their stated figures (section Power), so the standard cells are where power is recovered.
+
+Measure
+-------
+
+Power is measured in the workload's steady traffic window, between the testbench's
+``steady_start_ns`` and ``steady_end_ns`` figures (5,982.5 to 26,958.75 ns: 16,781 ``dsp_clk``
+cycles), because the run's first fifth is reset and register set-up with no traffic, which the
+block never sees in service. The workload runs on the routed netlists of both levels together,
+and the activity of the window alone is written for each level (the top, and the partition as
+``u_partition0``, the copy that sign-off's partition run takes). The power of each level then
+comes from that activity with sign-off's parasitics at each corner. The block is the top's own
+standard cells and four partitions. Scan shift has no simulation: every net toggles at the
+rate that the integration notes use. Sign-off's own figure averages the whole run and adds the
+memories' views to their stated loads; its static drop is computed from that larger current.
+
+Targets of release 1.2, against release 1.1 restated by the same method from its own build:
+
+* the block's standard cells in func mode at TT, in the window: at most 90% of release 1.1;
+* neither level's own standard cells (func, TT, window) above release 1.1;
+* scan shift at TT and leakage at SS not above release 1.1;
+* every other target of this specification at both levels, with power recovered only from
+  slack beyond the flow's setup (5 ps) and hold (20 ps) margins.
+
+These are the release's own targets, not limits of the specification. An own check holds the
+figures to them; a missed target stands in the pending list with its figure.
+
+Where the power goes
+--------------------
+
+Release 1.1 restated in the window at TT in func mode: a partition's standard cells take
+9.51 mW (registers' clock pins 2.55, their data and state 1.34, the clock tree 1.24, logic
+4.37), the top's own 8.22 mW, of which the joint estimator takes 4.80, and the block 46.25 mW
+(run record Release 1.2 power recovery). Every flip-flop costs about 1.2 uW at TT in each
+cycle its clock runs, whether its data moves or not, and its share of the leaf net about
+0.4 uW more. The gating table, from the workload on the RTL in the window, counts for each
+register group the share of cycles in which any of its bits changes against the share in which
+its clock runs. Groups that run every cycle and change seldom are:
+
+=============================================  ====  =======  ======  ==========================
+Group                                          Bits  Changes  Clock   Reason
+=============================================  ====  =======  ======  ==========================
+pilot-wait tag line (``tag_line``)             354   1.1%     100%    gating table, row 1
+final corrector tag line (``tag_line``)        100   0.5%     100%    gating table, row 3
+final corrector estimate line (``cos_line``,   240   96%      100%    read only for W = 8 and
+``sin_line``)                                                         16 (design review Q1)
+coarse derotator ``theta``, ``delta``          74    6.2%     100%    gating table, rows 4 and 5
+top phase broadcast anchors, slopes, index     292   6.2%     100%    gating table, rows 18 to
+                                                     to 25%           21 and 24
+joint estimator event and history registers    ~360  6.2%     99.6%   gating table, rows 6, 12
+                                                                      and 13
+joint estimator offsets and anchors            352   6.2%     99.6%   gating table, rows 8, 10
+                                                     each             and 11, one slot a step
+joint estimator CORDIC stages                  743   99.6%    99.6%   7 of 16 slots feed vectors
+                                                                      whose angles nobody reads
+=============================================  ====  =======  ======  ==========================
+
+The first four are per partition. The estimate line's registers change in most cycles, but its
+taps are read only when a word's window is 8 or 16, never at W = 32, the reset value and the
+workload's. The slack table (cells on LVT or above the smallest drive whose paths keep slack
+beyond the margins at SS) saves under 0.2 mW over the block: every LVT cell's leakage is about
+4 uW a partition, and swaps that keep timing touch mostly small inverters. The clock trees are
+lean already (30 sinks a leaf buffer in the partition, 25 at the top).
+
+Measures
+--------
+
+=====  ==================================================  ===============  ========================
+Item   Measure                                             Expected saving  Reason
+=====  ==================================================  ===============  ========================
+G1     Pilot-wait tag line behind one clock gate that       1.7 mW           gating table, row 1
+       opens while a change is on its way through
+       (``cpr_gated_line``)
+G2     Final corrector estimate line clocked from a word    1.2 mW           design review Q1
+       with W = 8 or 16 entering until 22 cycles after
+       the last one
+G3     Final corrector tag line, as G1                      0.5 mW           gating table, row 3
+G4     Coarse derotator ``theta`` and ``delta`` behind a    0.3 mW           gating table, rows 4, 5
+       gate on the interval start, in place of their
+       load enable
+G5     Phase broadcast: a gate for each slot's anchor and   0.3 mW           gating table, rows 18
+       slope on its load, and one for the index on the                       to 21, 24
+       valid, in place of their load enables
+G6     Joint estimator: gates on the free clock for the     0.4 mW           gating table, rows 6,
+       event registers (on an accepted event) and the                        12, 13; the event
+       old offsets (on their history step), in place of                      gate is open in 99.6%
+       their load enables                                                    of cycles
+G7     Joint estimator: a gate for each offset slot on     0.3 mW           gating table, rows 8,
+       its offset step, and one for the anchors on their                    10, 11
+       shift, in place of their load enables
+G8     CORDIC: each stage clocked only when a vector       0.4 mW           the angle is read at
+       whose angle is read enters it (the joint vector                      the theta step and the
+       and the eight offsets of an event)                                   eight anchor steps only
+F1     Post-route hold repair on sign-off's extraction at   costs about      hold at FF +17.7 ps
+       both levels, after which the constraints are read    0.1 mW           (partition) and +13.0 ps
+       again                                                                 (top) in release 1.1
+=====  ==================================================  ===============  ========================
+
+Expected figures count 1.2 uW a cycle for each gated flip-flop's clock pin at TT, scaled by the
+share of cycles its gate stays shut, and leave out the leaf nets. Each measure is judged on
+activity simulated on its own netlist, against the baseline measured the same way, and recorded
+in the run records. The flow reaches a routed layout of both levels in three to four minutes,
+so the measures were judged on routed layouts with sign-off's parasitics; the flow's own power
+report after the clock tree stands beside them.
+
+The savings of G1 and G3 rest on the workload, which has no idle words: each idle word toggles
+the valid tag and keeps the tag lines clocked for their length (70% and 45% of the cycles in the
+``qam16_noise`` run, with up to four idle cycles an interval). G2 saves nothing for W = 8 or 16.
+
+Not taken: Vt swaps and downsizing (slack table, under 0.2 mW); clock trees of RVT buffers
+(tried: 0.02 mW less in the partition, with a longer insertion delay); gates inferred by
+synthesis, which ties their test enable low and does not gate registers kept by name.
+
+Rules for every gate
+--------------------
+
+* A gate is a ``cpr_clock_gate`` with ``test_enable`` on ``test_mode``, so scan shift and
+  capture open every gate, and shift power does not rise.
+* A gated register with a synchronous reset has ``!dsp_rst_n`` among its gate's enables, so it
+  sees its reset; a gated delay line's count of stages in flight is cleared by the reset too.
+* A delay line's gate opens when its input differs from its first stage and stays open until
+  that value has reached the last stage. While it is shut, every stage equals the one before it,
+  so holding equals shifting and the outputs are those of release 1.1 cycle for cycle. The
+  estimate line and the CORDIC hold values that nobody reads; every tap and angle that is read
+  equals release 1.1's.
+* A register behind a new gate takes its next value at every edge of the gated clock, so in func
+  mode the gate is its load enable; in test mode it loads every cycle.
+* No register of a crossing (``cpr_sync``, ``cpr_reset_sync``, the request, acknowledge and
+  data registers of the three handshakes) is gated, so no crossing changes its structure or
+  constraints.
+* After scan, every register holds scan data, the gated lines and their counts too, and both
+  resets are asserted for at least their minimum length before func traffic, as every other
+  register needs (interface specification, section Ports of cpr_top). A gated line that scan leaves
+  uneven with its count at zero would otherwise keep its contents until its input changes.
+* In scan capture ``test_mode`` opens every gate, so the enables of the release 1.2 gates are
+  not observed by scan, where the load enables that they replace were: about 40 enable terms
+  at the top and 5 in each partition. The loss stands in section Scan.
+* Each gate's enable is timed at SS to the gate's clock edge by sign-off; the partition's die
+  stays within its outline goal (7,700 um2), so a gated line costs one comparison of its input,
+  a count of 4 to 6 bits and one gate, not a comparison of every stage.
 
 Status
 ======

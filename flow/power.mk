@@ -147,3 +147,13 @@ check-power-targets-negative: $(POWER_REFERENCE)
 .PHONY: gating-table
 gating-table:
 	$(MAKE) --no-print-directory -f flow/power/gating_monitor.mk GATING_OUT=$(BUILD)/power/gating
+
+# The integration notes' power table takes its functional-mode reports from the window's
+# sessions, so the chip's budget counts the block in service; scan shift keeps the hand-off's
+# own sessions at the same toggle rate.
+define window_report
+$(HANDOFF_WORK)/power/$(1)-func-$(2).rpt: $(POWER_WORK)/sessions/$(1)-func-$(call upper,$(2))/done
+	@mkdir -p $$(@D)
+	cp $(POWER_WORK)/sessions/$(1)-func-$(call upper,$(2))/power.rpt $$@
+endef
+$(foreach level,$(POWER_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call window_report,$(level),$(corner)))))

@@ -1097,8 +1097,9 @@ joint estimator CORDIC stages                  743   99.6%    99.6%   7 of 16 sl
 The first four are per partition. The estimate line's registers change in most cycles, but its
 taps are read only when a word's window is 8 or 16, never at W = 32, the reset value and the
 workload's. The slack table (cells on LVT or above the smallest drive whose paths keep slack
-beyond the margins at SS) saves under 0.2 mW over the block: every LVT cell's leakage is about
-4 uW a partition, and swaps that keep timing touch mostly small inverters. The clock trees are
+beyond the margins at SS) saves under 0.2 mW over the block at TT: every LVT cell's leakage is
+about 4 uW a partition at TT, ten times that at SS, and swaps that keep timing touch mostly small
+inverters. The clock trees are
 lean already (30 sinks a leaf buffer in the partition, 25 at the top).
 
 Measures
@@ -1133,6 +1134,11 @@ G8     CORDIC: each stage clocked only when a vector       0.4 mW           the 
 F1     Post-route hold repair on sign-off's extraction at   costs about      hold at FF +17.7 ps
        both levels, after which the constraints are read    0.1 mW           (partition) and +13.0 ps
        again                                                                 (top) in release 1.1
+F2     Vt recovery at the end of the post-route repair:    leakage at SS,   the gated trial missed
+       LVT cells off the clock network whose paths keep    shift power      the SS leakage target
+       setup slack beyond the 5 ps margin take their RVT                    (1.047 of release 1.1)
+       twin, in batches undone where setup, hold or slew                    and shift (1.004)
+       would break a margin
 =====  ==================================================  ===============  ========================
 
 Expected figures count 1.2 uW a cycle for each gated flip-flop's clock pin at TT, scaled by the
@@ -1146,7 +1152,10 @@ The savings of G1 and G3 rest on the workload, which has no idle words: each idl
 the valid tag and keeps the tag lines clocked for their length (70% and 45% of the cycles in the
 ``qam16_noise`` run, with up to four idle cycles an interval). G2 saves nothing for W = 8 or 16.
 
-Not taken: Vt swaps and downsizing (slack table, under 0.2 mW); clock trees of RVT buffers
+F2 saves little in func mode (the slack table's estimate for the leakage and pin capacitance of
+the swapped cells is under 0.2 mW at TT), but the gates, their counts and the hold buffers add
+cells, and the targets for SS leakage and shift power allow no rise. Not taken: downsizing;
+clock trees of RVT buffers
 (tried: 0.02 mW less in the partition, with a longer insertion delay); gates inferred by
 synthesis, which ties their test enable low and does not gate registers kept by name.
 

@@ -152,8 +152,11 @@ while {([tcl::mathfunc::min {*}[hold_slack]] < $hold_margin || [slew_violations]
 proc rvt_twin {name} {
     string map {_ASAP7_75t_L _ASAP7_75t_R} $name
 }
+# A swap may not take setup or hold under its margin plus half a picosecond, or under what it
+# was before the swaps where that is less: sign-off read hold 0.3 ps under this timer on a trial
+# build.
 proc vt_state_ok {} {
-    expr {[worst_slack -max] >= $::setup_margin && [tcl::mathfunc::min {*}[hold_slack]] >= $::hold_margin
+    expr {[worst_slack -max] >= $::vt_setup_floor && [tcl::mathfunc::min {*}[hold_slack]] >= $::vt_hold_floor
           && [slew_violations] == 0}
 }
 proc vt_try {batch} {
@@ -176,7 +179,9 @@ proc vt_try {batch} {
 
 set vt_candidates {}
 set vt_checked 0
-if {[vt_state_ok]} {
+set vt_setup_floor [tcl::mathfunc::min [expr {$setup_margin + 0.5}] [worst_slack -max]]
+set vt_hold_floor [tcl::mathfunc::min [expr {$hold_margin + 0.5}] [tcl::mathfunc::min {*}[hold_slack]]]
+if {$vt_setup_floor >= $setup_margin && $vt_hold_floor >= $hold_margin && [slew_violations] == 0} {
     foreach cell [get_cells *] {
         set name [get_property $cell ref_name]
         if {![string match *_ASAP7_75t_L $name] || [get_property $cell is_clock_gate]} {

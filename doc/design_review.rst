@@ -534,7 +534,7 @@ functional difference. The results name the release 1.2 run (run record Release 
      - Stage ``route_repair`` at both levels: sign-off's extraction, constraints read again on
        it, hold and slew repair, incremental routing, again until clean (at most 3 rounds).
      - FF hold at both levels in the release run
-     - see run record Release 1.2
+     - partition +20.1 ps; top +16.6 ps at sign-off (stage read +20.1): open, see Weaknesses
    * - P4
      - Whole-run power counts set-up time without traffic.
      - serious
@@ -548,7 +548,7 @@ functional difference. The results name the release 1.2 run (run record Release 
        of the input and a count, not a comparison of every stage (a first cut with per-stage
        comparators grew the partition die to 7,892 um2, over the 7,700 um2 goal).
      - Utilization, channel, outline and IR checks in the release run
-     - see run record Release 1.2
+     - passes: 52.2%, die 7,593 um2, channels 11.664 to 11.880 um, IR 0.31% / 2.24%
    * - P6
      - The power table cannot fail.
      - minor
@@ -586,7 +586,7 @@ functional difference. The results name the release 1.2 run (run record Release 
      - Q1's fix; G7 and G8 in the plan with their reasons; the enable multiplexers behind every
        new gate removed (fewer cells, less shift power).
      - ``power-targets`` in the release run
-     - see run record Release 1.2
+     - passes: 0.873 of release 1.1, all five targets met
    * - Q3
      - The scan shift check held the resets asserted, and every new gate opens in reset, so a
        gate with its test enable tied low passed.
@@ -610,7 +610,7 @@ functional difference. The results name the release 1.2 run (run record Release 
      - A bench of its own (tb/power) checks each gated line's gate against an independent model
        of when it must be open or shut, and adds a marker case.
      - ``[[extra_bench]]`` runs and mutants in the release run
-     - see run record Release 1.2
+     - passes for the gated lines; the estimate line's window gate keeps survivors (Weaknesses)
    * - Q6
      - The new gates' enables are not observed by scan: ``test_mode`` opens every gate in
        capture, where the load enables they replace were observed.
@@ -626,3 +626,18 @@ functional difference. The results name the release 1.2 run (run record Release 
      - The interface specification requires both resets after scan before func traffic.
      - Interface specification, section Ports of cpr_top
      - stated
+
+Weaknesses of the release 1.2 tests
+-----------------------------------
+
+* Mutants of the estimate line's window gate survive in the release run (its reset term, the
+  count's nonzero term in partition 2, two bits of its count). Some only keep the gate open; the
+  others would change outputs only for W = 8 or 16 on a subcarrier that the benches do not run at
+  that window. A run of each short window on every subcarrier is missing from tb/power.
+* A bit of the tag lines' count (``in_flight - 1``, bit 2) survives because it only reorders the
+  count; the gate opens and shuts in the same cycles.
+* The top's FF hold on the stream input ports reads 3.5 ps better in the post-route repair's
+  session of three corners than at sign-off, so that repair left +16.6 ps there against its 20 ps
+  margin.
+* The gating table misread the estimate line's change share (0.1% against 95.8%); its other rows
+  agree with the review's probes.

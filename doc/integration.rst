@@ -8,45 +8,38 @@ copy is a hardened macro with its own clock trees, supply mesh and scan chains, 
 copies of the hardened ``cpr_partition``. What the ports do is specified in the interface
 specification.
 
-These notes describe release 1.1. Every figure here comes from the release 1.1 build: one ``make
+These notes describe release 1.2. Every figure here comes from the release 1.2 build: one ``make
 signoff`` and one ``make handoff`` from a clean checkout of the release commit with an empty
-build folder, whose run record is Release 1.1 in the run table. The tables are written into this
+build folder, whose run record is Release 1.2 in the run table. The tables are written into this
 document by ``make integration-notes`` from that build's sign-off reports, own checks and
 hand-off reports (``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make
 handoff`` fails when a table here differs from the build's. Figures that rest on the memories'
 typical-only views are estimates (see Estimates).
 
-Changes from release 1.0.1
-==========================
+Changes from release 1.1
+========================
 
-Release 1.1 makes the STATUS sticky bits (bits 8:0) write-one-to-clear. A STATUS read returns
-them and clears nothing, and a STATUS write clears the bits written 1. The write now takes the
-dsp-side handshake like a PILOT access: it holds ``ahb_hreadyout`` low until its acknowledge and
-ends with ERROR while the dsp domain is in reset, where release 1.0 answered OKAY with no wait
-state. The interface specification gives the exact rules. Software written for 1.0 must write
-back the word it read to clear what it has seen.
+Release 1.2 keeps the function, ports, registers and outline of release 1.1 and spends less
+standard-cell power (specification, section Power recovery). Both levels are synthesized and
+laid out anew from sources that hold the release 1.1 change:
 
-The change was made as an ECO on the released top. Its layout keeps every released cell in
-place, the ports, pins and outline, and the clock tree, to which nine new flops were added as
-sinks. The partitions, their views and the pin and port budget tables are those of release
-1.0.1. What changed in the top:
+* clock gates on registers that change seldom: the partitions' tag and estimate delay lines and
+  interval registers, the top's phase broadcast, the joint estimator's event, history, offset
+  and anchor registers and its CORDIC stages;
+* a repair after detailed routing on sign-off's extraction at both levels (hold and slew), and
+  a Vt recovery there that gives LVT cells with setup slack beyond the margin their RVT twin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 55
+For the chip: the block's standard cells draw 40.37 mW in func mode at TT in the workload's
+steady traffic window, against 46.25 mW for release 1.1 measured the same way (the budget table
+under Power and supply). The partition's outline is 88.992 x 85.320 um (89.154 x 85.320 um in
+release 1.1), inside the same top outline, so the channels are 11.664 to 11.880 um. The scan
+chains are longer by the new count registers (tables under Test). Both resets must be asserted
+after scan before func traffic (interface specification), since a gated delay line keeps scan
+data until its input changes. The top's outline and pin edges are release 1.1's; the pin,
+timing model and insertion delay tables below are the new layouts'.
 
-   * - Registers
-     - Change
-   * - ``u_control.u_status_crossing.request_clear[8:0]``
-     - new, on ``fabric_clk``: the clear mask that a STATUS write sends with the request toggle
-   * - ``u_control.u_status_crossing.sticky[8:0]``
-     - cleared by the mask with set winning, no longer by a read
-   * - ``u_control.u_ahb_slave.state[0]``, ``state[2]`` and ``ahb_hreadyout``
-     - a STATUS write takes the dsp-side handshake
-
-The nine new flops are on scan chain 5, which now holds 184 flops and no longer inverts (table
-under Test). The top's own constraints gain a bound on ``request_clear`` (1.25 ns to
-``dsp_clk``, no hold check) in the hand-off SDC of each mode, as the other handshake data have.
+Release 1.1 made the STATUS sticky bits write-one-to-clear as an ECO on the release 1.0.1 top;
+the interface specification's section Changes from release 1.0 gives the rules.
 
 Hand-off views
 ==============
@@ -95,14 +88,14 @@ Figure                           Value
 Bounding box of the top          330.912 x 220.320 um
 Notch                            above y = 110.160 um and east of x = 165.456 um
 Area of the L                    54,680 um²
-Partition die                    89.154 x 85.320 um
-Partition core                   86.994 x 83.160 um
-Channels between partitions      11.880 to 11.934 um
-Sign-off power, func mode at TT  120.5 mW for the block, 24.8 mW for each partition
+Partition die                    88.992 x 85.320 um
+Partition core                   86.832 x 83.160 um
+Channels between partitions      11.664 to 11.880 um
+Sign-off power, func mode at TT  115.0 mW for the block, 23.7 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
-Static drop, top                 2.03% VDD, 2.35% VSS
+Static drop, top                 1.92% VDD, 2.24% VSS
 Static drop, partition           0.31% VDD, 0.31% VSS
-Static drop, both levels         2.67% at most
+Static drop, both levels         2.55% at most
 ===============================  ==================================================
 
 .. end of generated table
@@ -244,73 +237,73 @@ row. The supply pins are the M9 straps of the mesh.
      - ``ahb_haddr[11:0]``
      - input
      - 12
-     - 132.40 to 134.51
+     - 132.54 to 134.65
    * - north
      - M5
      - ``ahb_hrdata[31:0]``
      - output
      - 32
-     - 134.70 to 140.65
+     - 134.84 to 140.80
    * - north
      - M5
      - ``ahb_hready``
      - input
      - 1
-     - 140.84
+     - 140.99
    * - north
      - M5
      - ``ahb_hreadyout``
      - output
      - 1
-     - 141.04
+     - 141.18
    * - north
      - M5
      - ``ahb_hresp``
      - output
      - 1
-     - 141.23
+     - 141.37
    * - north
      - M5
      - ``ahb_hsel``
      - input
      - 1
-     - 141.42
+     - 141.56
    * - north
      - M5
      - ``ahb_hsize[2:0]``
      - input
      - 3
-     - 141.61 to 142.00
+     - 141.76 to 142.14
    * - north
      - M5
      - ``ahb_htrans[1:0]``
      - input
      - 2
-     - 142.19 to 142.38
+     - 142.33 to 142.52
    * - north
      - M5
      - ``ahb_hwdata[31:0]``
      - input
      - 32
-     - 142.57 to 148.52
+     - 142.72 to 148.67
    * - north
      - M5
      - ``ahb_hwrite``
      - input
      - 1
-     - 148.72
+     - 148.86
    * - north
      - M5
      - ``fabric_clk``
      - input
      - 1
-     - 148.91
+     - 149.05
    * - north
      - M5
      - ``fabric_rst_n``
      - input
      - 1
-     - 149.10
+     - 149.24
    * - east
      - M4
      - ``test_mode``
@@ -442,8 +435,8 @@ top's sign-off report).
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       328.1    242.5    193.5
-``fabric_clk``     95.1     67.2     51.8
+``dsp_clk``       314.6    233.2    186.9
+``fabric_clk``     95.3     66.8     50.7
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -464,21 +457,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3203     338.4     361.7      350.8         23.3
-``dsp_clk``     the top's own flops       TT       3203     251.4     266.1      259.0         14.7
-``dsp_clk``     the top's own flops       FF       3203     199.9     211.2      206.3         11.3
-``dsp_clk``     the top's memories        SS          3     348.7     363.6      357.3         14.9
-``dsp_clk``     the top's memories        TT          3     261.3     273.5      267.9         12.2
-``dsp_clk``     the top's memories        FF          3     211.1     222.4      217.0         11.3
-``dsp_clk``     the partitions' flops     SS      11636     338.9     358.1      349.8         19.2
-``dsp_clk``     the partitions' flops     TT      11636     250.7     268.4      260.3         17.7
-``dsp_clk``     the partitions' flops     FF      11636     200.1     216.8      208.9         16.7
-``dsp_clk``     the partitions' memories  SS         12     325.2     350.1      336.7         24.9
-``dsp_clk``     the partitions' memories  TT         12     242.1     266.7      252.5         24.6
-``dsp_clk``     the partitions' memories  FF         12     195.3     219.3      204.8         24.0
-``fabric_clk``  the top's own flops       SS        184     100.3     107.2      102.8          6.9
-``fabric_clk``  the top's own flops       TT        184      70.0      76.1       72.5          6.1
-``fabric_clk``  the top's own flops       FF        184      53.2      58.8       55.7          5.6
+``dsp_clk``     the top's own flops       SS       3215     316.2     365.0      337.6         48.8
+``dsp_clk``     the top's own flops       TT       3215     236.1     265.9      249.7         29.8
+``dsp_clk``     the top's own flops       FF       3215     188.1     213.4      199.9         25.3
+``dsp_clk``     the top's memories        SS          3     333.9     347.0      339.1         13.1
+``dsp_clk``     the top's memories        TT          3     249.6     254.5      252.1          4.9
+``dsp_clk``     the top's memories        FF          3     202.0     205.5      203.4          3.5
+``dsp_clk``     the partitions' flops     SS      11700     331.0     366.0      346.1         35.0
+``dsp_clk``     the partitions' flops     TT      11700     244.3     272.7      257.1         28.4
+``dsp_clk``     the partitions' flops     FF      11700     194.7     218.8      206.0         24.1
+``dsp_clk``     the partitions' memories  SS         12     330.3     350.1      342.2         19.8
+``dsp_clk``     the partitions' memories  TT         12     245.4     265.4      256.4         20.0
+``dsp_clk``     the partitions' memories  FF         12     197.7     217.0      208.1         19.3
+``fabric_clk``  the top's own flops       SS        184     100.4     111.6      103.6         11.2
+``fabric_clk``  the top's own flops       TT        184      70.0      77.9       72.4          7.9
+``fabric_clk``  the top's own flops       FF        184      52.6      59.0       54.8          6.4
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -506,21 +499,21 @@ launch it from the balanced clock that the budgets assume.
 ======  =========  =============  ============  ====  ============  ===========  ====
 Corner  Ports      Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
 ======  =========  =============  ============  ====  ============  ===========  ====
-SS      ``eq_``            688.9         688.7  -0.2        -274.2       -274.2  +0.0
-SS      ``dm_``           -158.9        -159.1  -0.2         442.6        442.7  +0.1
-SS      ``ahb_``           647.2         647.4  +0.2         -30.0        -30.4  -0.4
-SS      ``scan_``         -224.9        -225.2  -0.3        -248.0       -247.2  +0.8
-SS      resets            1123.3        no arc                   -       no arc
-TT      ``eq_``            728.9         728.6  -0.3        -205.4       -205.0  +0.4
-TT      ``dm_``             66.7          66.2  -0.5         314.2        314.1  -0.1
-TT      ``ahb_``           823.7         824.0  +0.3         -27.6        -28.1  -0.5
-TT      ``scan_``           51.7          51.3  -0.4        -191.6       -190.8  +0.8
-TT      resets            1165.5        no arc                   -       no arc
-FF      ``eq_``            747.7         747.5  -0.2        -167.5       -167.2  +0.3
-FF      ``dm_``            195.1         194.9  -0.2         240.0        240.1  +0.1
-FF      ``ahb_``           920.0         920.4  +0.4         -26.6        -27.1  -0.5
-FF      ``scan_``          209.7         209.4  -0.3        -160.2       -159.5  +0.7
-FF      resets            1190.2        no arc                   -       no arc
+SS      ``eq_``            693.6         693.5  -0.1        -247.5       -247.3  +0.2
+SS      ``dm_``           -244.9        -245.2  -0.3         422.5        422.5  +0.0
+SS      ``ahb_``           658.9         658.3  -0.6         -31.9        -32.3  -0.4
+SS      ``scan_``         -287.1        -287.4  -0.3        -260.7       -259.9  +0.8
+SS      resets            1039.1        no arc                   -       no arc
+TT      ``eq_``            729.0         728.9  -0.1        -185.5       -185.2  +0.3
+TT      ``dm_``             17.5          17.1  -0.4         301.7        301.5  -0.2
+TT      ``ahb_``           831.0         830.4  -0.6         -27.0        -27.5  -0.5
+TT      ``scan_``           30.4          29.9  -0.5        -192.5       -191.7  +0.8
+TT      resets            1117.2        no arc                   -       no arc
+FF      ``eq_``            748.2         748.1  -0.1        -157.2       -157.3  -0.1
+FF      ``dm_``            167.7         167.5  -0.2         232.4        232.2  -0.2
+FF      ``ahb_``           924.2         923.7  -0.5         -24.4        -24.9  -0.5
+FF      ``scan_``          209.4         209.3  -0.1        -153.3       -152.4  +0.9
+FF      resets            1158.5        no arc                   -       no arc
 ======  =========  =============  ============  ====  ============  ===========  ====
 
 .. end of generated table
@@ -544,8 +537,8 @@ the block's own, with the chip's share taken as zero.
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           74.9           50.9           37.5            1123.3
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           42.1           27.9           19.9            1170.6
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250          139.7           90.5           63.8            1039.1
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           40.6           26.9           19.3            1172.3
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -574,12 +567,12 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    31.88                  16.20        48.08                76.3 at 0.63 V              64.57                112.66         2.254
-func   TT                    39.80                  16.20        56.00                80.0 at 0.70 V              64.59                120.59         1.963
-func   FF                    51.82                  16.20        68.02                88.3 at 0.77 V              64.61                132.63         1.952
-shift  SS                     7.78                  16.20        23.98                38.1 at 0.63 V               9.80                 33.78         2.203
-shift  TT                     9.49                  16.20        25.69                36.7 at 0.70 V               9.81                 35.49         1.958
-shift  FF                    12.36                  16.20        28.56                37.1 at 0.77 V               9.81                 38.37         1.949
+func   SS                    32.14                  16.20        48.34                76.7 at 0.63 V              64.63                112.97         2.171
+func   TT                    40.37                  16.20        56.57                80.8 at 0.70 V              64.65                121.23         1.954
+func   FF                    52.58                  16.20        68.78                89.3 at 0.77 V              64.68                133.46         1.947
+shift  SS                     7.64                  16.20        23.84                37.8 at 0.63 V               9.80                 33.63         2.137
+shift  TT                     9.43                  16.20        25.63                36.6 at 0.70 V               9.80                 35.43         1.951
+shift  FF                    12.27                  16.20        28.47                37.0 at 0.77 V               9.81                 38.27         1.946
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -665,31 +658,31 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[0]``, ``scan_out[0]``
      - ``dsp_clk``
      - the top's own flops
-     - 641
+     - 643
      - yes
    * - top
      - ``scan_in[1]``, ``scan_out[1]``
      - ``dsp_clk``
      - the top's own flops
-     - 641
+     - 643
      - yes
    * - top
      - ``scan_in[2]``, ``scan_out[2]``
      - ``dsp_clk``
      - the top's own flops
-     - 641
+     - 643
      - yes
    * - top
      - ``scan_in[3]``, ``scan_out[3]``
      - ``dsp_clk``
      - the top's own flops
-     - 641
+     - 643
      - yes
    * - top
      - ``scan_in[4]``, ``scan_out[4]``
      - ``dsp_clk``
      - the top's own flops
-     - 639
+     - 643
      - yes
    * - top
      - ``scan_in[5]``, ``scan_out[5]``
@@ -701,121 +694,121 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[6]``, ``scan_out[6]``
      - ``dsp_clk``
      - u_partition0 chain 0
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[7]``, ``scan_out[7]``
      - ``dsp_clk``
      - u_partition0 chain 1
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[8]``, ``scan_out[8]``
      - ``dsp_clk``
      - u_partition0 chain 2
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[9]``, ``scan_out[9]``
      - ``dsp_clk``
      - u_partition0 chain 3
-     - 725
+     - 729
      - yes
    * - top
      - ``scan_in[10]``, ``scan_out[10]``
      - ``dsp_clk``
      - u_partition1 chain 0
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[11]``, ``scan_out[11]``
      - ``dsp_clk``
      - u_partition1 chain 1
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[12]``, ``scan_out[12]``
      - ``dsp_clk``
      - u_partition1 chain 2
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[13]``, ``scan_out[13]``
      - ``dsp_clk``
      - u_partition1 chain 3
-     - 725
+     - 729
      - yes
    * - top
      - ``scan_in[14]``, ``scan_out[14]``
      - ``dsp_clk``
      - u_partition2 chain 0
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[15]``, ``scan_out[15]``
      - ``dsp_clk``
      - u_partition2 chain 1
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[16]``, ``scan_out[16]``
      - ``dsp_clk``
      - u_partition2 chain 2
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[17]``, ``scan_out[17]``
      - ``dsp_clk``
      - u_partition2 chain 3
-     - 725
+     - 729
      - yes
    * - top
      - ``scan_in[18]``, ``scan_out[18]``
      - ``dsp_clk``
      - u_partition3 chain 0
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[19]``, ``scan_out[19]``
      - ``dsp_clk``
      - u_partition3 chain 1
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[20]``, ``scan_out[20]``
      - ``dsp_clk``
      - u_partition3 chain 2
-     - 728
+     - 732
      - no
    * - top
      - ``scan_in[21]``, ``scan_out[21]``
      - ``dsp_clk``
      - u_partition3 chain 3
-     - 725
+     - 729
      - yes
    * - partition
      - ``scan_in[0]``, ``scan_out[0]``
      - ``dsp_clk``
      - the partition's flops
-     - 728
+     - 732
      - no
    * - partition
      - ``scan_in[1]``, ``scan_out[1]``
      - ``dsp_clk``
      - the partition's flops
-     - 728
+     - 732
      - no
    * - partition
      - ``scan_in[2]``, ``scan_out[2]``
      - ``dsp_clk``
      - the partition's flops
-     - 728
+     - 732
      - no
    * - partition
      - ``scan_in[3]``, ``scan_out[3]``
      - ``dsp_clk``
      - the partition's flops
-     - 725
+     - 729
      - yes
 
 .. end of generated table

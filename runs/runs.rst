@@ -190,8 +190,59 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - 131 added, 28 removed, 0 moved
+   * - baseline 1.2 (release 1.1 folded)
+     - b2b1608
+     - both
+     - sign-off PASS, own checks
+     - +41.4 / +50.2
+     - 0
+     - +17.7 / +16.2
+     - 0
+     - 0
+     - 46.39 mW block (window, func TT)
+   * - power trial C (gates G1, G3 to G8)
+     - working tree
+     - both
+     - routed, sign-off slack, power
+     - n/a
+     - 0
+     - +20.0
+     - 0
+     - n/a
+     - 42.30 mW block; shift 1.013 of 1.1
+   * - power trial E (G2 on short windows, no load muxes)
+     - working tree
+     - both
+     - routed, sign-off slack, power
+     - +29.3 / +48.3
+     - 0
+     - +20.1 / +20.1
+     - 0
+     - n/a
+     - 40.82 mW; SS leakage 1.047 of 1.1
+   * - power trial F (E with Vt recovery)
+     - working tree
+     - both
+     - routed, sign-off slack, power
+     - +5.1 / +5.4
+     - 0
+     - +19.7 / +19.9
+     - 0
+     - n/a
+     - 40.57 mW; all five targets met
+   * - release 1.2
+     - 3c3ca9d
+     - both
+     - sign-off PASS, own checks, hand-off
+     - +5.6 / +6.2
+     - 0
+     - +20.1 / +16.6
+     - 0
+     - 0
+     - 40.37 mW block (window, func TT), 0.873 of 1.1
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
-`Release 1.1 <release_1_1.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+`Release 1.1 <release_1_1.rst>`_, `Release 1.2 power recovery <power_1_2.rst>`_ and
+`Release 1.2 <release_1_2.rst>`_. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -3,35 +3,35 @@ cpr_partition,bench_cycles,16900
 cpr_partition,bench_steady_end_ns,26958.8
 cpr_partition,bench_steady_start_ns,5982.5
 cpr_partition,bench_symbols_per_cycle,16
-cpr_partition,cell_area_um2,3155.94
-cpr_partition,core_area_um2,7234.42
-cpr_partition,die_area_um2,7606.62
+cpr_partition,cell_area_um2,3157.28
+cpr_partition,core_area_um2,7220.95
+cpr_partition,die_area_um2,7592.8
 cpr_partition,excepted_endpoints,0
 cpr_partition,exceptions,2
-cpr_partition,hold_slack_ns,0.017651
+cpr_partition,hold_slack_ns,0.02013
 cpr_partition,period_ns,1.25
-cpr_partition,power_mw,24.7871
-cpr_partition,setup_slack_ns,0.041416
-cpr_partition,synth_cells,20283
-cpr_partition,timed_endpoints,12228
-cpr_partition,wire_length_um,97356
+cpr_partition,power_mw,23.7164
+cpr_partition,setup_slack_ns,0.005563
+cpr_partition,synth_cells,20152
+cpr_partition,timed_endpoints,12300
+cpr_partition,wire_length_um,96842.1
 cpr_top,bench_cycles,16900
 cpr_top,bench_steady_end_ns,26958.8
 cpr_top,bench_steady_start_ns,5982.5
 cpr_top,bench_symbols_per_cycle,16
-cpr_top,cell_area_um2,2698.03
+cpr_top,cell_area_um2,2617.26
 cpr_top,core_area_um2,71720.5
 cpr_top,die_area_um2,72906.5
 cpr_top,excepted_endpoints,540
-cpr_top,exceptions,12
-cpr_top,hold_slack_ns,0.013923
+cpr_top,exceptions,14
+cpr_top,hold_slack_ns,0.016633
 cpr_top,max_delays_ns,1.25
 cpr_top,period_ns,1.25
-cpr_top,power_mw,120.507
-cpr_top,setup_slack_ns,0.03602
-cpr_top,synth_cells,15543
-cpr_top,timed_endpoints,15840
-cpr_top,wire_length_um,197403
+cpr_top,power_mw,115.008
+cpr_top,setup_slack_ns,0.006204
+cpr_top,synth_cells,14153
+cpr_top,timed_endpoints,15990
+cpr_top,wire_length_um,190950
 cpr_top_eco,bench_cycles,16900
 cpr_top_eco,bench_steady_end_ns,26958.8
 cpr_top_eco,bench_steady_start_ns,5982.5

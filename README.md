@@ -19,14 +19,120 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 
 ## State of main
 
-Main holds the release 1.1 function in its sources: the STATUS write-one-to-clear change, which
-release 1.1 added as an ECO, is folded into the RTL, the reference model, the testbench, the
-test cases and the top's constraints (the `request_clear` bound and hold exception beside the
-other handshake data, 14 exceptions at the top as in release 1.1, and `request_clear*` in the
-qualified crossing of `signoff/cpr_top.toml`). The ECO's patches, constraints file, sign-off
-configuration and make stages are gone; `make signoff` builds and signs off `cpr_partition` and
-`cpr_top` from the sources by the released flow. Release 1.2, power recovery on this function,
-is in progress; its targets are the power section of the specification.
+Main is release 1.2 and its records. Release 1.2 is signed off (SIGNOFF PASS at both levels,
+every own check and hand-off check passing) and meets its power targets; what is open is listed
+at the end of its section.
+
+## Release 1.2
+
+Release 1.2 is commit 3c3ca9d. It implements the release 1.1 function with 12.7% less
+standard-cell power in service, every target of the specification kept. The release 1.1 change
+is folded into the sources (RTL, reference model, testbench, cases, the top's `request_clear`
+bound and crossing entry), so both levels are built from them by the flow; release 1.1's ECO
+stages are gone. The [specification](doc/plan.rst), section Power recovery, gives the method,
+the targets and the measures; the [design review](doc/design_review.rst) the findings P1 to P8
+and Q1 to Q7; the run records [Release 1.2 power recovery](runs/power_1_2.rst) and
+[Release 1.2](runs/release_1_2.rst) each attempt and the release run.
+
+What changed:
+
+- Clock gates on registers that change seldom (the gating table, `make gating-table`): the
+  partitions' tag lines, the final corrector's estimate line (clocked only when W = 8 or 16
+  reads it), the coarse derotator's interval registers; at the top the phase broadcast, the
+  joint estimator's event, history, offset and anchor registers and its CORDIC stages. Every gate
+  opens in reset and in test mode; no crossing register is gated; the outputs equal release 1.1
+  cycle for cycle.
+- A repair after detailed routing at both levels on sign-off's extraction, with the constraints
+  read again on it: hold at the 20 ps margin and slew, then a Vt recovery that gives LVT cells
+  with setup slack beyond the 5 ps margin their RVT twin (3,608 in the partition, 2,771 at the
+  top).
+- `make power-window` measures each level's power in the workload's steady traffic window from
+  a simulation of the routed netlists with sign-off's parasitics; `power-targets` (an own check)
+  holds the build to the release targets; the integration notes' power table uses the window.
+- The scan shift check shifts with the resets released and asserted; a bench of its own
+  (tb/power) checks every gated line against an independent model.
+
+From a clean checkout with an empty build folder, `make signoff SIGNOFF_ARGS=--record` (4 flow
+threads, 8 routing threads, 8 sign-off jobs, 45 minutes) gave SIGNOFF PASS for `cpr_partition`
+(28 passed) and `cpr_top` (29 passed) and every own check passed, the power targets among them.
+The first `make handoff` then stopped only at the check that the integration notes hold the
+build's tables; `make integration-notes` wrote them and a second `make handoff` passed every
+hand-off check (61 files, 300.2 MB).
+
+Power in the steady window, func mode at TT, mW (`flow/power/compare_table.py` on the three
+builds' `power_window.json`, kept in runs/power):
+
+| Level | Group (mW) | release 1.1 (20b9869) | baseline (b2b1608) | release 1.2 (3c3ca9d) |
+|---|---|---|---|---|
+| partition | clock tree buffers and inverters | 1.241 | 1.241 | 0.940 |
+| partition | clock gates | 0.002 | 0.002 | 0.004 |
+| partition | registers, clock pins | 2.546 | 2.546 | 1.842 |
+| partition | registers, data and state | 1.344 | 1.344 | 1.337 |
+| partition | combinational | 4.369 | 4.369 | 4.280 |
+| partition | leakage | 0.006 | 0.006 | 0.004 |
+| partition | **standard cells** | 9.508 | 9.508 | 8.407 |
+| top own | clock tree buffers and inverters | 1.626 | 1.636 | 1.210 |
+| top own | clock gates | 0.004 | 0.003 | 0.083 |
+| top own | registers, clock pins | 2.826 | 2.828 | 1.796 |
+| top own | registers, data and state | 1.021 | 1.022 | 1.056 |
+| top own | combinational | 2.741 | 2.862 | 2.599 |
+| top own | leakage | 0.006 | 0.006 | 0.005 |
+| top own | **standard cells** | 8.223 | 8.357 | 6.748 |
+| block | clock tree buffers and inverters | 6.591 | 6.600 | 4.971 |
+| block | clock gates | 0.011 | 0.010 | 0.098 |
+| block | registers, clock pins | 13.011 | 13.014 | 9.163 |
+| block | registers, data and state | 6.395 | 6.397 | 6.402 |
+| block | combinational | 20.217 | 20.338 | 19.720 |
+| block | leakage | 0.029 | 0.029 | 0.020 |
+| block | **standard cells** | 46.254 | 46.388 | 40.374 |
+
+| Target of release 1.2 (specification, section Power recovery) | Release 1.1 | Release 1.2 | Ratio |
+|---|---|---|---|
+| block standard cells, func TT, at most 90% | 46.254 | 40.374 | 0.873 |
+| partition standard cells, func TT, not above | 9.508 | 8.407 | 0.884 |
+| top standard cells, func TT, not above | 8.223 | 6.748 | 0.821 |
+| block standard cells, scan shift TT, not above | 9.487 | 9.427 | 0.994 |
+| block leakage, func SS, not above | 0.313 | 0.238 | 0.758 |
+
+Over SS/TT/FF the block's standard cells draw 32.14/40.37/52.58 mW in func mode and
+7.64/9.43/12.27 mW in scan shift.
+
+| Target (requirements, section Targets) | Measured in the release 1.2 run |
+|---|---|
+| dsp_clk 800 MHz, setup at SS | WNS +5.6 ps partition, +6.2 ps top (release 1.1: +41.4 / +36.0), +5.5 ps flat; TNS 0. The Vt recovery spends setup slack down to the 5 ps flow margin |
+| setup at TT / FF | partition +329.2 / +433.5 ps, top +267.6 / +367.8 ps |
+| hold at SS / TT / FF | partition +46.3 / +30.9 / +20.1 ps, top +30.6 / +23.9 / +16.6 ps (release 1.1: +17.7 and +13.0 at FF), flat +15.9 ps at FF |
+| scan shift 100 MHz | setup WNS +8.76 ns partition, +0.61 ns top; 22 chains shifted clean with the resets released and asserted (partition chains of 732, the top's own of 643) |
+| partition utilization 52% | 52.2% after routing, die 88.992 x 85.320 um (7,593 um2, goal 7,700) |
+| top outline | box 330.912 x 220.320 um (72,907 um2, goal 73,500), channels 11.664 to 11.880 um (at most 12) |
+| RVT at least 25% of instances, no SLVT | RVT 93.1% partition, 91.0% top; SLVT 0 in both DEFs and GDS |
+| static IR drop 0.5% partition, 2.5% top | 0.31% partition, 2.24% top (release 1.1: 2.35%), at sign-off's whole-run figure (top 115.0 mW) |
+| clock trees | dsp_clk skew 21.5 ps partition, 48.8 ps top, 49.8 ps across the hierarchy at SS (limits 62 / 125 ps) |
+| output latency, throughput | 95 cycles on all four subcarriers; 16 symbols per cycle |
+| instances | 106,075 plus 15 macros (0.88 of 121,000) |
+| function | bench, coverage and mutants pass at both levels; equivalence, crossings, gate-level runs pass |
+
+Open items and limits:
+
+- Top hold at FF is +16.6 ps at sign-off (+15.9 ps flat) on the input port path
+  `eq_sc0_data[51]` to `u_stream_input0.in_data[51]`, under the flow's 20 ps margin, while the
+  post-route repair's own session read +20.1 ps on the same extraction. That session times three
+  corners at once, and the port budgets' reference latency is likely taken across them; the flat
+  check, one corner a session, agrees with sign-off. Better than release 1.1 (+13.0 ps), not
+  mended.
+- Setup at SS is at the 5 ps flow margin at both levels after the Vt recovery; the partition
+  views against flat timing stay within +0.6 ps.
+- The savings of the tag-line gates rest on the workload, which has no idle words; with idle
+  words (qam16_noise) those gates stay open most of the time (design review Q4).
+- Mutants: partition 29 of 30 and 16 of 20 control, top 27 of 30 and 20 of 20. The extra bench
+  (tb/power) kills the gated lines' count mutants; four mutants of the estimate line's window
+  gate survive, some of which would change outputs for W = 8 or 16 on subcarriers no bench runs
+  at those windows (a missing test, listed in the design review), and one count bit that only
+  reorders the count. The extra bench does not count at a release.
+- The new gates' enables are not observed by scan capture (specification, section Scan).
+- The flow's own power report after the clock tree was not added; every measure was judged on
+  routed layouts, which the flow reaches in three to four minutes.
+- The memories have typical views only; one RC corner; instances 12% under 121,000.
 
 ## Release 1.1
 
@@ -142,7 +248,10 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 |---|---|
 | `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
 | `make partition-routed top-routed` | both levels from RTL to routed databases, GDS and partition views |
-| `make signoff` | every level from a clean checkout to GDS, the feed points of the top, the sign-off command on the partition and then the top, and the project's own checks on the layouts (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency) |
+| `make signoff` | every level from a clean checkout to GDS, the feed points of the top, the sign-off command on the partition and then the top, and the project's own checks on the layouts (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency, and the release's power targets in the steady window) |
+| `make power-window` | after the sign-off runs: the workload on both routed netlists, the steady window's activity and each level's power per mode and corner by group and unit (build/power_window) |
+| `make power-targets` | the release's power targets against release 1.1 restated (runs/power/release_1_1_window.json) |
+| `make gating-table` | the register groups' change and clock shares in the steady window, from the RTL run |
 | `make congestion-maps` | routing demand maps of both levels from their global routes, read before detailed routing |
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
 | `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator |
@@ -150,8 +259,9 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make integration-notes` | after `make handoff`: writes the build's tables into the integration notes |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
-`build/` holds every result and is not committed; it may be a link to a cache folder. Stages
-are rebuilt when the content of their inputs changes. The flow runs at a fixed thread count
+`build/` holds every result and is not committed; it may be a link to a cache folder.
+Synthesis, the power window and the checks are rebuilt when the content of their inputs
+changes; the back-end stages follow make's file dates. The flow runs at a fixed thread count
 (4 by default), so a rebuild repeats its results.
 
 ## Layout of the repository
@@ -159,11 +269,12 @@ are rebuilt when the content of their inputs changes. The flow runs at a fixed t
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of both levels, memory and clock-gate wrappers, simulation models of the memories |
-| tb/ | the top-level testbench and the fine-tracker unit testbench |
+| tb/ | the top-level testbench and the fine-tracker unit testbench (locked), and tb/power, the gating bench |
 | model/, tests/cases/ | the bit-accurate reference model and the cases it generates |
 | constraints/ | SDC of both levels, func and shift modes |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, GDS and check stages |
 | flow/tech/ | cell lists without SLVT derived from the kit, and the SLVT and Vt-mix checks |
+| flow/power/ | window power, gating and slack tables, power targets |
 | tools/ | everything that names a particular tool |
 | signoff/, designs/ | sign-off configuration, the locked limits and the design descriptions |
 | doc/ | specification, interface, review table and integration notes |

@@ -6,8 +6,21 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
-BUILD := build
-TECH := $(BUILD)/tech
+# Speed grade, by dsp_clk in MHz. Each grade builds in a folder of its own from the same sources,
+# with its own design description and sign-off configuration. The constraints and the flow's
+# settings read the grade from CPR_GRADE.
+GRADE ?= 800
+GRADES := 800 900
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+GRADE_SUFFIX := $(if $(filter 800,$(GRADE)),,_$(GRADE))
+export CPR_GRADE := $(GRADE)
+
+BUILD := build$(if $(GRADE_SUFFIX),/grade$(GRADE_SUFFIX))
+TECH := build/tech
+PARTITION_CONFIG := signoff/cpr_partition$(GRADE_SUFFIX).toml
+TOP_CONFIG := signoff/cpr_top$(GRADE_SUFFIX).toml
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
@@ -63,7 +76,7 @@ check-tech: $(TECH)/tech.mk
 	$(PYTHON) flow/tech/check_no_slvt.py --allowed $(TECH)/allowed_cells.txt $(TECH)/selftest/good.v
 
 # Synthesis of the partition
-PARTITION_DESIGN := designs/cpr_partition.json
+PARTITION_DESIGN := designs/cpr_partition$(GRADE_SUFFIX).json
 PARTITION_FILES := $(call json_list,$(PARTITION_DESIGN),["files"])
 PARTITION_SDC := constraints/cpr_partition.sdc
 PARTITION_UNITS := cpr_framer cpr_pilot_wait cpr_coarse_derotator cpr_fine_tracker cpr_final_corrector
@@ -73,7 +86,7 @@ PARTITION_SETTINGS := SYNTH_KEEP="$(PARTITION_UNITS)" SYNTH_RESETS=dsp_rst_n
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk $(TECH)/tech.mk $(TECH)/synth_dont_use.txt flow/tech/vt_mix.py
 
 $(PARTITION_SYNTH)/inputs.sha1: FORCE
-	$(call content_stamp,$@,$(PARTITION_FILES) $(PARTITION_SDC) $(SYNTH_INPUTS),$(PARTITION_SETTINGS) $(SYNTH_THREADS) $(SYNTH_EFFORT))
+	$(call content_stamp,$@,$(PARTITION_FILES) $(PARTITION_SDC) $(SYNTH_INPUTS),$(PARTITION_SETTINGS) GRADE=$(GRADE) $(SYNTH_THREADS) $(SYNTH_EFFORT))
 
 $(PARTITION_NETLIST): $(PARTITION_SYNTH)/inputs.sha1
 	$(call synthesize,cpr_partition,$(@D),$(PARTITION_FILES),$(PARTITION_SDC),$(PARTITION_SETTINGS))
@@ -92,7 +105,7 @@ $(LANES3_SYNTH)/cpr_partition.v: $(LANES3_SYNTH)/inputs.sha1
 	$(call synthesize,cpr_partition,$(@D),$(PARTITION_FILES),$(PARTITION_SDC),$(PARTITION_SETTINGS) SYNTH_PARAMETERS=LANES=3)
 
 # Synthesis of the top, with the partition as a hardened block
-TOP_DESIGN := designs/cpr_top.json
+TOP_DESIGN := designs/cpr_top$(GRADE_SUFFIX).json
 TOP_FILES := $(call json_list,$(TOP_DESIGN),["files"])
 TOP_SDC := constraints/cpr_top.sdc
 TOP_SYNTH := $(BUILD)/cpr_top/synth
@@ -112,9 +125,10 @@ TOP_SDC_shift := $(TOP_SDC)
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/power.mk
+-include flow/grade.mk
 
 $(TOP_SYNTH)/inputs.sha1: FORCE $(PARTITION_LIB_USED)
-	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS) $(PARTITION_LIB_USED),$(TOP_SETTINGS) $(SYNTH_THREADS) $(SYNTH_EFFORT))
+	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS) $(PARTITION_LIB_USED),$(TOP_SETTINGS) GRADE=$(GRADE) $(SYNTH_THREADS) $(SYNTH_EFFORT))
 
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha1
 	$(call synthesize,cpr_top,$(@D),$(TOP_FILES),$(TOP_SDC),$(TOP_SETTINGS))
@@ -160,10 +174,10 @@ equivalence-partition: $(EQUIVALENCE_NETLIST) $(PARTITION_NETLIST)
 bench: bench-partition bench-top
 
 bench-partition:
-	$(SIGNOFF) run signoff/cpr_partition.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_partition_bench
+	$(SIGNOFF) run $(PARTITION_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_partition_bench
 
 bench-top:
-	$(SIGNOFF) run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_bench
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_bench
 
 # Early sign-off: the partition on its placed DEF, or on the synthesized netlist where the
 # back-end stages are absent; the top on its synthesized netlist.
@@ -174,16 +188,16 @@ $(PARTITION_PLACED_DB:.odb=.def): $(PARTITION_PLACED_DB) ;
 endif
 
 early-partition: $(PARTITION_EARLY_INPUT)
-	$(SIGNOFF) run signoff/cpr_partition.toml --early $< --out $(SIGNOFF_RUNS)/cpr_partition_early
+	$(SIGNOFF) run $(PARTITION_CONFIG) --early $< --out $(SIGNOFF_RUNS)/cpr_partition_early
 
 early-top: $(TOP_NETLIST) partition-views
-	$(SIGNOFF) run signoff/cpr_top.toml --early $< --out $(SIGNOFF_RUNS)/cpr_top_early
+	$(SIGNOFF) run $(TOP_CONFIG) --early $< --out $(SIGNOFF_RUNS)/cpr_top_early
 
 # Continuous integration
 BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-floorplan-negative)
 
 CI_STEPS = bench-partition bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
-	early-partition early-top
+	early-partition early-top $(if $(wildcard flow/grade.mk),ci-grade)
 
 # Each step runs even when an earlier one failed, and the last line counts them
 ci:

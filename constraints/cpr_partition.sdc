@@ -8,9 +8,22 @@ if {[info exists ::SIGNOFF_MODE]} {
     set timing_mode $::env(SIGNOFF_MODE)
 }
 
+# Speed grade: 800 unless CPR_GRADE names 900, as a Tcl or an environment variable
+set grade 800
+if {[info exists ::CPR_GRADE]} {
+    set grade $::CPR_GRADE
+} elseif {[info exists ::env(CPR_GRADE)]} {
+    set grade $::env(CPR_GRADE)
+}
+switch -- $grade {
+    800 { set dsp_period 1250 }
+    900 { set dsp_period 1111 }
+    default { error "unknown speed grade $grade" }
+}
+
 # dsp_clk
 set shift [expr {$timing_mode eq "shift"}]
-create_clock -name dsp_clk -period [expr {$shift ? 10000 : 1250}] [get_ports dsp_clk]
+create_clock -name dsp_clk -period [expr {$shift ? 10000 : $dsp_period}] [get_ports dsp_clk]
 set_clock_uncertainty -setup 35 [get_clocks dsp_clk]
 set_clock_uncertainty -hold 8 [get_clocks dsp_clk]
 
@@ -42,20 +55,21 @@ source /opt/signoff/sdc.tcl
 set dsp [at_mean_arrival dsp_clk]
 
 # Port budgets
-# Every partition port meets a top register, which keeps 500 ps of the cycle for its side and
-# the wire between them. That leaves 750 ps inside the partition for an input (60% of the cycle)
-# and for the clock-to-output and buffering of an output.
+# Every partition port meets a top register, which keeps 40% of the dsp_clk cycle for its side
+# and the wire between them (500 ps at 800 MHz, 445 ps at 900 MHz). That leaves 60% inside the
+# partition for an input and for the clock-to-output and buffering of an output.
+set outside [expr {$grade == 900 ? 445 : 500}]
 # in_* come from the top's input registers, phase_* from its broadcast registers, cfg_* and
 # dsp_rst_n from a configuration and reset register kept for each partition.
-set_input_delay {*}$dsp -max 500 [get_ports {dsp_rst_n in_* phase_* cfg_*}]
+set_input_delay {*}$dsp -max $outside [get_ports {dsp_rst_n in_* phase_* cfg_*}]
 set_input_delay {*}$dsp -min 0 [get_ports {dsp_rst_n in_* phase_* cfg_*}]
 
 # out_* go to the top's output registers, pilot_* to its demodulator, stat_* to the status registers.
-set_output_delay {*}$dsp -max 500 [get_ports {out_* pilot_* stat_*}]
+set_output_delay {*}$dsp -max $outside [get_ports {out_* pilot_* stat_*}]
 set_output_delay {*}$dsp -min 0 [get_ports {out_* pilot_* stat_*}]
 
 # Scan chains
-set_input_delay {*}$dsp -max 500 [get_ports scan_in*]
+set_input_delay {*}$dsp -max $outside [get_ports scan_in*]
 set_input_delay {*}$dsp -min 0 [get_ports scan_in*]
-set_output_delay {*}$dsp -max 500 [get_ports scan_out*]
+set_output_delay {*}$dsp -max $outside [get_ports scan_out*]
 set_output_delay {*}$dsp -min 0 [get_ports scan_out*]

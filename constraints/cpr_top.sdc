@@ -9,10 +9,25 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set shift [expr {$timing_mode eq "shift"}]
 
+# Speed grade: 800 unless CPR_GRADE names 900, as a Tcl or an environment variable
+set grade 800
+if {[info exists ::CPR_GRADE]} {
+    set grade $::CPR_GRADE
+} elseif {[info exists ::env(CPR_GRADE)]} {
+    set grade $::env(CPR_GRADE)
+}
+# The 900 MHz part runs its fabric at 400 MHz (2.5 ns), but the design's bench clocks the fabric
+# at twice the dsp_clk period, so fabric_clk is timed at 2.222 ns, which also covers 2.5 ns.
+switch -- $grade {
+    800 { set dsp_period 1250; set fabric_period 2500 }
+    900 { set dsp_period 1111; set fabric_period 2222 }
+    default { error "unknown speed grade $grade" }
+}
+
 # Clocks
 # The two clocks are asynchronous. Their crossings are bounded one by one at the end of this file.
-create_clock -name dsp_clk -period [expr {$shift ? 10000 : 1250}] [get_ports dsp_clk]
-create_clock -name fabric_clk -period [expr {$shift ? 10000 : 2500}] [get_ports fabric_clk]
+create_clock -name dsp_clk -period [expr {$shift ? 10000 : $dsp_period}] [get_ports dsp_clk]
+create_clock -name fabric_clk -period [expr {$shift ? 10000 : $fabric_period}] [get_ports fabric_clk]
 set_clock_uncertainty -setup 35 [get_clocks dsp_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {dsp_clk fabric_clk}]
@@ -92,7 +107,7 @@ set_output_delay {*}$dsp -min 0 $partition_scan_out
 # Both reset ports are asynchronous and reach only the first stage of their synchronizer.
 # The path is held to one dsp_clk period so that a release lands in a known cycle, and hold is
 # not checked because the synchronizer absorbs any arrival.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {dsp_rst_n fabric_rst_n}]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports {dsp_rst_n fabric_rst_n}]
 # Hold is meaningless from an asynchronous port.
 set_false_path -hold -from [get_ports {dsp_rst_n fabric_rst_n}]
 
@@ -112,8 +127,8 @@ set dsp_toggles [get_cells {
     u_control.u_status_crossing.ack_toggle*
     u_control.u_pilot_access_crossing.ack_toggle*
 }]
-set_max_delay 1250 -ignore_clock_latency -from $fabric_toggles -to [get_clocks dsp_clk]
-set_max_delay 1250 -ignore_clock_latency -from $dsp_toggles -to [get_clocks fabric_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from $fabric_toggles -to [get_clocks dsp_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from $dsp_toggles -to [get_clocks fabric_clk]
 # A synchronizer's first stage has no hold relation to the launching clock.
 set_false_path -hold -from $fabric_toggles -to [get_clocks dsp_clk]
 # The same holds in the other direction.
@@ -134,8 +149,8 @@ set dsp_data [get_cells {
     u_control.u_status_crossing.return_data*
     u_control.u_pilot_access_crossing.return_data*
 }]
-set_max_delay 1250 -ignore_clock_latency -from $fabric_data -to [get_clocks dsp_clk]
-set_max_delay 1250 -ignore_clock_latency -from $dsp_data -to [get_clocks fabric_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from $fabric_data -to [get_clocks dsp_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from $dsp_data -to [get_clocks fabric_clk]
 # Held data has no hold relation across the crossing.
 set_false_path -hold -from $fabric_data -to [get_clocks dsp_clk]
 # The same holds in the other direction.
@@ -145,6 +160,6 @@ set_false_path -hold -from $dsp_data -to [get_clocks fabric_clk]
 # request_theta: held still from before the request toggle moves until the acknowledge returns,
 # and taken on dsp_clk only once the toggle is synchronized. The bound keeps it ahead of the toggle.
 set clear_data [get_cells u_control.u_status_crossing.request_clear*]
-set_max_delay 1250 -ignore_clock_latency -from $clear_data -to [get_clocks dsp_clk]
+set_max_delay $dsp_period -ignore_clock_latency -from $clear_data -to [get_clocks dsp_clk]
 # Held data has no hold relation across the crossing.
 set_false_path -hold -from $clear_data -to [get_clocks dsp_clk]

@@ -9,9 +9,9 @@ PYTHON ?= python3
 PICTURE_TOOL ?= openroad -no_init -no_splash -exit
 TECH_SETUP ?= build/tech/tech.tcl
 
-PARTITION_NETLIST ?= build/cpr_partition/synth/cpr_partition.v
+PARTITION_NETLIST ?= $(BUILD)/cpr_partition/synth/cpr_partition.v
 PARTITION_CONSTRAINTS ?= constraints/cpr_partition.sdc
-TOP_NETLIST ?= build/cpr_top/synth/cpr_top.v
+TOP_NETLIST ?= $(BUILD)/cpr_top/synth/cpr_top.v
 TOP_CONSTRAINTS ?= constraints/cpr_top.sdc
 
 FLOW_COMMON = flow/setup.tcl $(TECH_SETUP) $(PNR_REPAIR_SETTINGS)
@@ -20,17 +20,17 @@ FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MOD
 # One flow session in the functional mode, unless the environment names another:
 # $(call flow_session,level,stage,script,design,sdc,more environment)
 define flow_session
-	@mkdir -p build/$(1)/logs
+	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); \
-	$(FLOW_ENV) LEVEL=$(1) STAGE=$(2) STAGE_DIR=build/$(1)/$(2) DESIGN_IN=$(4) SDC=$(5) $(6) \
-	    $(PNR) $(3) > build/$(1)/logs/$(2).log 2>&1 \
-	    || { tail -n 40 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed, log in build/$(1)/logs/$(2).log"; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/runtime.txt
+	$(FLOW_ENV) LEVEL=$(1) STAGE=$(2) STAGE_DIR=$(BUILD)/$(1)/$(2) DESIGN_IN=$(4) SDC=$(5) $(6) \
+	    $(PNR) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -n 40 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, log in $(BUILD)/$(1)/logs/$(2).log"; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/runtime.txt
 endef
 
 # Partition
-P = build/cpr_partition
+P = $(BUILD)/cpr_partition
 P_SETTINGS = flow/cpr_partition_settings.tcl
 
 $(P)/floorplan/size.tcl $(P)/floorplan/macros.tcl $(P)/floorplan/size.json &: flow/partition_floorplan.py flow/lefdef.py \
@@ -130,7 +130,7 @@ check-floorplan-negative: $(P)/place_global/cpr_partition.odb $(P)/floorplan/siz
 	fi
 
 # Top
-T = build/cpr_top
+T = $(BUILD)/cpr_top
 T_SETTINGS = flow/cpr_top_settings.tcl
 # The partition's routed views; PARTITION_VIEW_LEF and PARTITION_VIEW_SS, _TT and _FF may name
 # the placed ones in $(P)/abstract_placed for an early start.
@@ -384,4 +384,4 @@ congestion-maps: $(P)/reports/congestion.png $(T)/reports/congestion.png
 .PHONY: power-sources
 power-sources: flow/bump_points.py $(T)/final/cpr_top.def
 	$(PYTHON) flow/bump_points.py --def $(T)/final/cpr_top.def --net VDD:25:25 --net VSS:50:50 \
-	    --toml signoff/cpr_top.toml
+	    --toml $(TOP_CONFIG)

@@ -58,9 +58,9 @@ SIGNOFF_ARGS ?=
 
 signoff: $(SIGNOFF_LAYOUT_TARGETS)
 	@mkdir -p $(SIGNOFF_FULL)
-	$(SIGNOFF) run signoff/cpr_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
+	$(SIGNOFF) run $(PARTITION_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status
-	$(SIGNOFF) run signoff/cpr_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top; \
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_top.status
 	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_FULL)/checks.status
 	@grep -H . $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status

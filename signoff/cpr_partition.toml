@@ -11,10 +11,12 @@ gds = "build/cpr_partition/final/cpr_partition.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cpr_partition.sdc"]
+vars = { CPR_GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cpr_partition.sdc"]
+vars = { CPR_GRADE = "800" }
 
 # Port budgets of the partition: every port meets a top register, which keeps 500 ps of the
 # dsp_clk cycle for its own side and the wire between them.

@@ -14,10 +14,12 @@ gds = "build/cpr_top/final/cpr_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cpr_top.sdc"]
+vars = { CPR_GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cpr_top.sdc"]
+vars = { CPR_GRADE = "800" }
 
 # Ports that the specification leaves to us: clocks, resets and scan in every mode, and the
 # stream and bus ports in scan shift, where they keep their functional budgets.

@@ -1,0 +1,98 @@
+{
+  "top": "cpr_partition",
+  "files": [
+    "rtl/common/cpr_clock_gate.sv",
+    "rtl/common/cpr_gated_line.sv",
+    "rtl/common/cpr_ram_64x64.sv",
+    "rtl/common/cpr_ram_32x46.sv",
+    "rtl/partition/cpr_cos_sin_table.sv",
+    "rtl/partition/cpr_derotate.sv",
+    "rtl/partition/cpr_slicer.sv",
+    "rtl/partition/cpr_residual.sv",
+    "rtl/partition/cpr_framer.sv",
+    "rtl/partition/cpr_pilot_wait.sv",
+    "rtl/partition/cpr_coarse_derotator.sv",
+    "rtl/partition/cpr_fine_tracker.sv",
+    "rtl/partition/cpr_final_corrector.sv",
+    "rtl/partition/cpr_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "dsp_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "dsp_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cpr_top_tb",
+    "files": [
+      "rtl/common/cpr_sync.sv",
+      "rtl/common/cpr_reset_sync.sv",
+      "rtl/common/cpr_ram_256x32.sv",
+      "rtl/top/cpr_stream_input.sv",
+      "rtl/top/cpr_stream_output.sv",
+      "rtl/top/cpr_complex_multiplier.sv",
+      "rtl/top/cpr_cordic.sv",
+      "rtl/top/cpr_pilot_demod.sv",
+      "rtl/top/cpr_joint_estimator.sv",
+      "rtl/top/cpr_phase_broadcast.sv",
+      "rtl/top/cpr_control_reset.sv",
+      "rtl/top/cpr_ahb_slave.sv",
+      "rtl/top/cpr_config_crossing.sv",
+      "rtl/top/cpr_status_crossing.sv",
+      "rtl/top/cpr_pilot_access_crossing.sv",
+      "rtl/top/cpr_control.sv",
+      "rtl/top/cpr_top.sv",
+      "tb/cpr_ahb_monitor.sv",
+      "tb/cpr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload",
+      "+test=qam16_noise",
+      "+test=qam64_noise",
+      "+test=config_change",
+      "+test=marker",
+      "+test=idle_gap",
+      "+test=reset_dsp",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=ahb_pilot",
+      "+test=ahb_protocol",
+      "+test=frame_restart"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cpr_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cpr_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

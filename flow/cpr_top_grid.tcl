@@ -43,7 +43,7 @@ add_pdn_connect -grid memories -layers {M5 M6}
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 \
     -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.300
-add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {$block_strap_pitch / 4}] -offset 1.0
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.544 -pitch $register_file_strap_pitch -offset 1.0
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -41,7 +41,10 @@ set tap_distance 20
 set rail_pitch 0.54
 set strap_pitch 5.4
 set memory_strap_pitch 0.54
-set block_strap_pitch 10.8
+# The M7 straps that reach the partitions' M6 pins stand 5.4 um apart. At 10.8 um the top's
+# drop (2.24% at 800 MHz, highest on VSS over u_partition3) would scale to 2.52% at 900 MHz.
+set block_strap_pitch 5.4
+set register_file_strap_pitch 2.7
 # The supply comes in at bumps 50 um apart on each rail. At this pitch every 16 um bump pad
 # lands on a mesh strap of its own net. The straps are nearly as wide as M8 and M9 allow
 # (2 um), since the arm east of u_partition0, furthest from the bumps, is where the drop peaks.

@@ -40,12 +40,17 @@ if [ $$status -eq 0 ] || ! echo "$$summary" | grep -q ': FAIL'; then \
 echo "rejected as it must: $$summary"
 endef
 
-.PHONY: signoff checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
+.PHONY: signoff signoff-grade signoff-layouts checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
 	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
 	check-view-timing bench-simulator
 
+# The 800 MHz grade is held to the power targets of release 1.2; the 900 MHz grade has none, and
+# its window table is only reported.
+GRADE_POWER_CHECK_800 := power-targets
+GRADE_POWER_CHECK_900 := power-window
+
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
-	check-instance-count check-output-latency check-clock-tree check-view-timing power-targets
+	check-instance-count check-output-latency check-clock-tree check-view-timing $(GRADE_POWER_CHECK_$(GRADE))
 
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
 # checks on the layouts. Every part runs even when one before it fails, and its exit status is
@@ -56,7 +61,7 @@ SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds power-sources
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
 
-signoff: $(SIGNOFF_LAYOUT_TARGETS)
+signoff-grade: $(SIGNOFF_LAYOUT_TARGETS)
 	@mkdir -p $(SIGNOFF_FULL)
 	$(SIGNOFF) run $(PARTITION_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status
@@ -65,6 +70,23 @@ signoff: $(SIGNOFF_LAYOUT_TARGETS)
 	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_FULL)/checks.status
 	@grep -H . $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
 	@! grep -qv '^0$$' $(SIGNOFF_FULL)/cpr_partition.status $(SIGNOFF_FULL)/cpr_top.status $(SIGNOFF_FULL)/checks.status
+
+# Both grades: their layouts side by side, then the sign-off of each grade in turn, one run of
+# the command at a time. Each grade's exit status is kept beside its runs.
+SIGNOFF_STATUS := $(foreach grade,$(GRADES),build$(if $(filter 800,$(grade)),,/grade_$(grade))/signoff_full/grade.status)
+
+signoff: tech
+	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(addprefix signoff-layouts-,$(GRADES))
+	@for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-grade; status=$$?; \
+	    folder=build$$([ $$grade = 800 ] || echo /grade_$$grade)/signoff_full; \
+	    mkdir -p $$folder && echo $$status > $$folder/grade.status; \
+	done
+	@grep -H . $(SIGNOFF_STATUS)
+	@! grep -qv '^0$$' $(SIGNOFF_STATUS)
+
+signoff-layouts-%:
+	$(MAKE) --no-print-directory GRADE=$* $(SIGNOFF_LAYOUT_TARGETS)
 
 # Flat timing of the top with the partition copies inside, from the sign-off runs' netlists and
 # parasitics. FLAT_PARASITICS=none times netlists from before routing with ideal clocks.
@@ -198,7 +220,8 @@ BENCH_TOP := $(call json_list,$(TOP_DESIGN),["bench"]["top"].split())
 BENCH_FILES := $(call json_list,$(TOP_DESIGN),["bench"]["files"])
 BENCH_PLUSARGS := $(call json_list,$(TOP_DESIGN),["bench"]["plusargs"])
 BENCH_TIMESCALE := $(call json_list,$(TOP_DESIGN),["bench"]["timescale"].split())
-BENCH_PERIOD_NS ?= 1.25
+# The bench runs at the grade's dsp_clk period, as sign-off runs it
+BENCH_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_DESIGN))
 BENCH_SIMULATOR := $(CHECKS)/bench_simulator
 
 $(BENCH_SIMULATOR)/files.f: $(TOP_DESIGN) flow/checks.mk

@@ -258,7 +258,10 @@ $(NOTES_TABLES)/scan_chains.rst: $(HANDOFF)/reports/scan_chains.rst
 	cp $< $@
 
 NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains))
-integration_tables = $(PYTHON) flow/handoff/notes_sync.py $(1) --tables $(NOTES_TABLES) --out $(2)
+# The 900 MHz grade has a section of its own in the notes, with the tables that differ by grade
+NOTES_GRADE_900 := --prefix grade_900_ --names block_figures insertion_delays port_arrivals reset_bounds power pins
+NOTES_FIRST_TABLE := $(if $(GRADE_SUFFIX),grade$(GRADE_SUFFIX)_)block_figures
+integration_tables = $(PYTHON) flow/handoff/notes_sync.py $(1) --tables $(NOTES_TABLES) $(NOTES_GRADE_$(GRADE)) --out $(2)
 
 $(HANDOFF)/reports/integration_tables.txt: flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
 	$(call run_check,integration_tables,$(call integration_tables,doc/integration.rst,$@.partial),$(HANDOFF_WORK)/logs/integration_tables.log)
@@ -268,12 +271,12 @@ $(HANDOFF)/reports/integration_tables.txt: flow/handoff/notes_sync.py doc/integr
 .PHONY: check-integration-tables-negative integration-notes
 check-integration-tables-negative: flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
 	@mkdir -p $(HANDOFF_WORK)/negative
-	sed '/^\.\. generated table: block_figures$$/,/^\.\. end of generated table$$/s/ um²/ um2/' doc/integration.rst \
+	sed '/^\.\. generated table: $(NOTES_FIRST_TABLE)$$/,/^\.\. end of generated table$$/s/ um²/ um2/' doc/integration.rst \
 	    > $(HANDOFF_WORK)/negative/integration.rst
 	$(call expect_failure,integration_tables,$(call integration_tables,$(HANDOFF_WORK)/negative/integration.rst,$(HANDOFF_WORK)/negative/integration_tables.txt),$(HANDOFF_WORK)/logs/integration_tables_negative.log)
 
 integration-notes: flow/handoff/notes_sync.py $(NOTES_TABLE_FILES)
-	$(PYTHON) $< doc/integration.rst --tables $(NOTES_TABLES) --update
+	$(PYTHON) $< doc/integration.rst --tables $(NOTES_TABLES) $(NOTES_GRADE_$(GRADE)) --update
 
 HANDOFF_VIEWS := \
 	$(foreach level,cpr_partition cpr_top,$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).lvs.v \
@@ -288,5 +291,11 @@ $(HANDOFF)/MANIFEST.tsv: flow/handoff/manifest.py $(HANDOFF_VIEWS) check-notch-n
         check-integration-tables-negative
 	$(PYTHON) $< $(HANDOFF) --out $@
 
-.PHONY: handoff
-handoff: $(HANDOFF)/MANIFEST.tsv
+# Each grade's views in its own folder: build/handoff, and build/grade_900/handoff
+.PHONY: handoff handoff-grade
+handoff-grade: $(HANDOFF)/MANIFEST.tsv
+
+handoff:
+	@failed=0; for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade handoff-grade || failed=1; \
+	done; exit $$failed

@@ -8,6 +8,7 @@ from pathlib import Path
 
 BEGIN = re.compile(r"^\.\. generated table: (\w+)$")
 END = ".. end of generated table"
+GRADE_PREFIX = "grade_"
 
 
 def main():
@@ -16,9 +17,14 @@ def main():
     parser.add_argument("--tables", required=True, help="folder of NAME.rst tables")
     parser.add_argument("--update", action="store_true", help="write the tables into the document")
     parser.add_argument("--out", help="report of the check")
+    parser.add_argument("--prefix", default="", help="the document names these tables with this prefix (a grade's)")
+    parser.add_argument("--names", nargs="*", help="only these tables of the folder")
     args = parser.parse_args()
 
-    tables = {path.stem: path.read_text() for path in sorted(Path(args.tables).glob("*.rst"))}
+    tables = {args.prefix + path.stem: path.read_text() for path in sorted(Path(args.tables).glob("*.rst"))
+              if args.names is None or path.stem in args.names}
+    if args.names is not None and len(tables) != len(set(args.names)):
+        sys.exit(f"integration_tables: FAIL: {args.tables} lacks some of {' '.join(args.names)}")
     lines = Path(args.document).read_text().splitlines(keepends=True)
     written = []
     seen = []
@@ -30,6 +36,9 @@ def main():
         if not match:
             continue
         name = match.group(1)
+        # another grade's tables, or the main ones while a grade's are written
+        if not name.startswith(args.prefix) or (not args.prefix and name.startswith(GRADE_PREFIX)):
+            continue
         if name not in tables:
             sys.exit(f"integration_tables: FAIL: {args.document} asks for table {name}, which {args.tables} lacks")
         end = next((position for position in range(index, len(lines)) if lines[position].rstrip("\n") == END), None)

@@ -220,10 +220,12 @@ $(P)/route_detail/cpr_partition.odb: flow/route_detail.tcl $(P)/route_global/cpr
 
 # Hold repair on the detailed routes. The repair after global routing times estimated wires, and
 # the port budgets take their reference register when the constraints are read, before any
-# parasitics. This stage times sign-off's extraction of the routed layout at every corner, reads
-# the constraints again on it, repairs hold, routes the changed nets again and extracts once more.
+# parasitics. This stage times sign-off's extraction of the routed layout at every corner, with
+# each corner's constraints taken on it in a session of that corner alone, as sign-off takes them.
+# It repairs hold, routes the changed nets again and extracts once more.
 ROUTE_REPAIR_CORNERS ?= ss tt ff
-ROUTE_REPAIR_ENV = FLOW_THREADS=$(ROUTE_THREADS) CORNERS="$(ROUTE_REPAIR_CORNERS)" PARASITICS_EXTRACTOR="$(VIEW_EXTRACTOR)"
+ROUTE_REPAIR_ENV = FLOW_THREADS=$(ROUTE_THREADS) CORNERS="$(ROUTE_REPAIR_CORNERS)" PARASITICS_EXTRACTOR="$(VIEW_EXTRACTOR)" \
+    CORNER_SESSION="$(PNR)"
 
 $(P)/route_detail/cpr_partition.spef: flow/view_parasitics.tcl $(P)/route_detail/cpr_partition.odb $(TECH_SETUP)
 	@mkdir -p $(P)/logs
@@ -231,7 +233,7 @@ $(P)/route_detail/cpr_partition.spef: flow/view_parasitics.tcl $(P)/route_detail
 	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(P)/logs/route_detail_parasitics.log 2>&1 \
 	    || { tail -n 20 $(P)/logs/route_detail_parasitics.log; rm -f $@; exit 1; }
 
-$(P)/route_repair/cpr_partition.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl \
+$(P)/route_repair/cpr_partition.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl flow/corner_constraints.tcl \
         $(P)/route_detail/cpr_partition.odb $(P)/route_detail/cpr_partition.spef $(FLOW_COMMON) $(P_SETTINGS) \
         $(PARTITION_CONSTRAINTS)
 	$(call flow_session,cpr_partition,route_repair,$<,$(P)/route_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_REPAIR_ENV) REPAIR_PARASITICS=$(P)/route_detail/cpr_partition.spef)
@@ -317,7 +319,7 @@ $(T)/route_detail/cpr_top.spef: flow/view_parasitics.tcl $(T)/route_detail/cpr_t
 	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(T)/logs/route_detail_parasitics.log 2>&1 \
 	    || { tail -n 20 $(T)/logs/route_detail_parasitics.log; rm -f $@; exit 1; }
 
-$(T)/route_repair/cpr_top.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl \
+$(T)/route_repair/cpr_top.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl flow/corner_constraints.tcl \
         $(T)/route_detail/cpr_top.odb $(T)/route_detail/cpr_top.spef $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS) \
         $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
 	$(call flow_session,cpr_top,route_repair,$<,$(T)/route_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(ROUTE_REPAIR_ENV) $(T_BLOCKS) REPAIR_PARASITICS=$(T)/route_detail/cpr_top.spef)

@@ -1,6 +1,7 @@
 # Hold repair on the detailed routes, timed on sign-off's extraction at every corner of the session
 
 set ::clock_tree_built 1
+set constraints_by_corner 1
 source flow/setup.tcl
 source flow/repair.tcl
 set report $::env(STAGE_DIR)/slack.txt
@@ -9,14 +10,20 @@ file delete $report
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_min_layer-$route_max_layer
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_layer_adjustment
 
-# Sign-off's parasitics. The port budgets count from the register nearest the mean clock
-# arrival, which the constraints pick when they are read, so they are read again once the
-# extraction is loaded, and the extraction once more after them.
-proc read_signoff_parasitics {spef} {
+# Sign-off's parasitics and constraints. The port budgets count from the register nearest the
+# mean clock arrival, which the constraints pick when they are read. Sign-off reads them in a
+# session of one corner, where a session of several corners takes one register for all of them,
+# and on the top that read hold on the eq_* inputs up to 2.5 ps above sign-off's. So each corner's
+# constraints are taken in a session of that corner alone, on the saved database and its
+# extraction, and read into the corner's own mode here.
+proc read_signoff_parasitics {design spef} {
+    file mkdir $::env(STAGE_DIR)
     foreach each $::corners {
-        read_spef -corner $each $spef
+        set constraints $::env(STAGE_DIR)/constraints_$each.sdc
+        exec env -u CORNERS CORNER=$each DESIGN_IN=$design CORNER_PARASITICS=$spef CONSTRAINTS_OUT=$constraints \
+            {*}$::env(CORNER_SESSION) flow/corner_constraints.tcl >& $::env(STAGE_DIR)/constraints_$each.log
+        read_constraints $constraints $each
     }
-    read_constraints $::env(SDC)
     foreach each $::corners {
         read_spef -corner $each $spef
     }
@@ -35,7 +42,8 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
-read_signoff_parasitics $::env(REPAIR_PARASITICS)
+set parasitics $::env(REPAIR_PARASITICS)
+read_signoff_parasitics $::env(DESIGN_IN) $parasitics
 report_corner_slack "$::env(LEVEL) detail routed, sign-off extraction, before repair" $report
 set hold_before [hold_slack]
 set slew_before [slew_violations]
@@ -140,7 +148,8 @@ while {([tcl::mathfunc::min {*}[hold_slack]] < $hold_margin || [slew_violations]
     set ::env(DEF_IN) $::env(STAGE_DIR)/$::env(LEVEL).def
     set ::env(SPEF_OUT) $::env(STAGE_DIR)/$::env(LEVEL).spef
     exec {*}$::env(PARASITICS_EXTRACTOR) flow/view_parasitics.tcl >& $::env(STAGE_DIR)/parasitics.log
-    read_signoff_parasitics $::env(SPEF_OUT)
+    set parasitics $::env(SPEF_OUT)
+    read_signoff_parasitics $::env(STAGE_DIR)/$::env(LEVEL).odb $parasitics
     report_corner_slack "$::env(LEVEL) after round $round of repair and routing, sign-off extraction" $report
 }
 
@@ -193,9 +202,12 @@ if {$vt_setup_floor >= $setup_margin && $vt_hold_floor >= $hold_margin && [slew_
             continue
         }
         set slack 1e9
+        # The pin property is_clock marks only a library's clock pins, not the buffers of the tree,
+        # and a swap there would move the port budgets' reference register after the constraints
+        # took it.
         set on_clock 0
         foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin is_clock]} {
+            if {[sta::is_clock $pin]} {
                 set on_clock 1
             }
             set pin_slack [get_property $pin slack_max]
@@ -222,8 +234,12 @@ for {set first 0} {$first < [llength $ordered]} {incr first $vt_batch_size} {
 }
 puts "route_repair: Vt recovery: $vt_swapped of [llength $vt_candidates] LVT cells with slack to RVT\
     ($vt_checked LVT cells off the clock gates looked at), setup WNS [format %.1f [worst_slack -max]] ps"
-report_corner_slack "$::env(LEVEL) after Vt recovery, sign-off extraction" $report
+
 save_stage
+
+# Final slack on the saved database, with the constraints taken again
+read_signoff_parasitics $::env(STAGE_DIR)/$::env(LEVEL).odb $parasitics
+report_corner_slack "$::env(LEVEL) after Vt recovery, sign-off extraction" $report
 set hold_after [hold_slack]
 
 set summary {}

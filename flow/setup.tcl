@@ -8,21 +8,35 @@ set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) :
 set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
 set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
 
-# Libraries, of one corner, or of each corner that CORNERS names for repair at several. A block's
-# view of a corner comes from BLOCK_LIBS_<CORNER> where that is given.
+# Libraries of a corner. A block's view of the corner comes from BLOCK_LIBS_<CORNER> where that
+# is given.
+proc corner_libs {corner} {
+    set name BLOCK_LIBS_[string toupper $corner]
+    set blocks [expr {[info exists ::env($name)] ? $::env($name) : $::block_libs}]
+    concat [set ::tech_libs_$corner] $::tech_macro_libs $blocks
+}
+
+# Libraries, of one corner, or of each corner that CORNERS names for repair at several. A stage
+# that sets constraints_by_corner times each corner in a mode of its own and reads the
+# constraints of each itself.
+set by_corner [expr {[info exists ::constraints_by_corner] && $::constraints_by_corner}]
 if {[info exists ::env(CORNERS)]} {
     set corners [string tolower $::env(CORNERS)]
     set corner [lindex $corners 0]
-    define_corners {*}$corners
+    if {!$by_corner} {
+        define_corners {*}$corners
+    }
     foreach each $corners {
-        set name BLOCK_LIBS_[string toupper $each]
-        set libs_of_blocks [expr {[info exists ::env($name)] ? $::env($name) : $block_libs}]
-        foreach lib [concat [set ::tech_libs_$each] $::tech_macro_libs $libs_of_blocks] {
-            read_liberty -corner $each $lib
+        foreach lib [corner_libs $each] {
+            if {$by_corner} {
+                read_liberty $lib
+            } else {
+                read_liberty -corner $each $lib
+            }
         }
     }
 } else {
-    foreach lib [concat [set ::tech_libs_$corner] $::tech_macro_libs $block_libs] {
+    foreach lib [corner_libs $corner] {
         read_liberty $lib
     }
 }
@@ -45,8 +59,9 @@ set block [ord::get_db_block]
 # Behind a clock tree the budgets time the design while the file is read. The warnings of that
 # timing are no fault of the constraints: the FF libraries lack some XNOR and XOR arcs
 # (STA-1122), and a block's timing model can't tell pins that one net drives (STA-3792).
-proc read_constraints {sdc} {
-    with_output_to_variable messages { read_sdc $sdc }
+proc read_constraints {sdc {mode ""}} {
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    with_output_to_variable messages { read_sdc {*}$options $sdc }
     puts -nonewline $messages
     foreach line [split $messages \n] {
         if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1122|STA-3792} $line]} {
@@ -54,7 +69,14 @@ proc read_constraints {sdc} {
         }
     }
 }
-read_constraints $::env(SDC)
+if {$by_corner && [info exists ::env(CORNERS)]} {
+    foreach each $corners {
+        set_mode $each
+        define_scene $each -mode $each -liberty [corner_libs $each]
+    }
+} else {
+    read_constraints $::env(SDC)
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [get_lib_cells -quiet $::tech_dont_use_place]

@@ -1,0 +1,11 @@
+# Constraints of one corner on a routed database and its extraction, written out for the
+# post-route repair, which times each corner in a mode of its own
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+# The port budgets take their reference register when the constraints are read, so they are read
+# again once the extraction is loaded.
+read_spef $::env(CORNER_PARASITICS)
+read_constraints $::env(SDC)
+write_sdc -digits 6 $::env(CONSTRAINTS_OUT)

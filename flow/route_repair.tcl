@@ -7,6 +7,11 @@ source flow/repair.tcl
 set report $::env(STAGE_DIR)/slack.txt
 file delete $report
 
+# The repair's timer and sign-off's can take different near-tied reference registers for the
+# port budgets, which moves port hold by up to half a picosecond, so hold is repaired to that much
+# above the flow's margin.
+set hold_margin [expr {$hold_margin + 0.5}]
+
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_min_layer-$route_max_layer
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_layer_adjustment
 

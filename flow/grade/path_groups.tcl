@@ -16,11 +16,11 @@ if {[info exists ::env(PATH_GROUP_SPEF)]} {
 # is matched against the pin name, or "port" for a port of the level.
 if {$::env(LEVEL) eq "cpr_partition"} {
     set groups {
-        {partition_input   port                      *}
-        {partition_output  *                         port}
+        {clock_gate_enable *                         *u_icg/ENA}
         {memory_read       *u_macro/*                *}
         {memory_write      *                         *u_macro/*}
-        {clock_gate_enable *                         *u_icg/ENA}
+        {partition_input   port                      *}
+        {partition_output  *                         port}
         {tracker_loop      u_fine_tracker.*          u_fine_tracker.*}
         {coarse            u_coarse_derotator.*      *}
         {final_corrector   u_final_corrector.*       *}
@@ -28,14 +28,14 @@ if {$::env(LEVEL) eq "cpr_partition"} {
     }
 } else {
     set groups {
+        {clock_gate_enable *                         *u_icg/ENA}
         {crossing          *u_control.*             *u_control.*}
+        {memory_read       *u_macro/*                *}
+        {memory_write      *                         *u_macro/*}
         {top_input         port                      *}
         {top_output        *                         port}
         {partition_pins    u_partition*              *}
         {to_partition      *                         u_partition*}
-        {memory_read       *u_macro/*                *}
-        {memory_write      *                         *u_macro/*}
-        {clock_gate_enable *                         *u_icg/ENA}
         {estimator         *u_joint_estimator.*      *}
         {to_estimator      *                         *u_joint_estimator.*}
         {broadcast         *u_phase_broadcast.*      *}

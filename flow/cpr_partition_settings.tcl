@@ -10,6 +10,13 @@ set placement_growth 0.031
 set routing_growth 0.018
 set placed_utilization_band 1.0
 set utilization_band 0.5
+# The 900 MHz grade keeps release 1.2's 308 rows, so that the partition's height and the top's
+# west pins stay where they were, and takes its width from the area. Its netlist grows more from
+# scan to routing (177 um2 of 3,025 um2, against 148 um2 planned at 800 MHz, which routed at 52.5%),
+# and the slot of 7,700 um2 leaves no die for 52.0% at that height, so it is sized for 52.2%.
+set core_rows_900 308
+set routing_growth_900 0.0275
+set sizing_utilization_900 52.2
 set macro_halo 2.0
 set macro_pin_keepout 6.0
 

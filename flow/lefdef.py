@@ -1,6 +1,7 @@
 """Small readers for the LEF, DEF, netlist and settings files that the floorplan scripts use."""
 
 import math
+import os
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -93,6 +94,12 @@ def read_settings(path):
             end = text.find("\n", start)
             values[match.group(1)] = text[start:end].strip()
             position = end
+
+    # A speed grade's own value, NAME_900 for the 900 MHz grade, stands in for NAME
+    grade = os.environ.get("CPR_GRADE", "800")
+    suffix = f"_{grade}"
+    for name in [name for name in values if name.endswith(suffix)]:
+        values[name[:-len(suffix)]] = values[name]
     return values
 
 

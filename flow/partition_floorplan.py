@@ -59,14 +59,15 @@ def main():
     routing_area = float(settings["routing_growth"]) * scan_netlist_area
 
     # Core from the routed target, taps counted on a first guess of the core
-    target = float(settings["target_utilization"]) / 100
+    target = float(settings.get("sizing_utilization", settings["target_utilization"])) / 100
     aspect = float(settings["aspect_ratio"])
+    fixed_rows = int(settings["core_rows"]) if "core_rows" in settings else None
     tap_distance = float(settings["tap_distance"])
     tap_area = 0.0
     for _ in range(3):
         core_area = (scan_netlist_area + placement_area + routing_area + macro_area + tap_area) / target
         # Rows come in pairs, so the height takes the aspect ratio and the width the area
-        rows = 2 * round(math.sqrt(core_area * aspect) / ROW_HEIGHT / 2)
+        rows = fixed_rows or 2 * round(math.sqrt(core_area * aspect) / ROW_HEIGHT / 2)
         width = snap_up(core_area / (rows * ROW_HEIGHT), SITE_WIDTH)
         taps_per_row = 2 + width / (2 * tap_distance)
         tap_area = rows * taps_per_row * masters["TAPCELL_ASAP7_75t_R"].area
@@ -135,7 +136,8 @@ def main():
         ("Clock tree, hold buffers and repair", routing_area),
         ("Routed total", routed_area),
     ]
-    report = [f"Partition core from a routed target of {100 * target:.0f}% utilization", ""]
+    report = [f"Partition core from a routed target of {100 * target:.1f}% utilization"
+              + (f", {fixed_rows} rows" if fixed_rows else ""), ""]
     report += [f"{label:<40} {value:10.1f} um2" for label, value in rows_text]
     report += [
         "",

@@ -88,3 +88,32 @@ files = [
 ]
 plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp", "+test=config_change", "+test=ahb_protocol"]
 timescale = "1ns/1ps"
+
+# The estimate line's window gate against the model's open and shut edges, and W = 8 and 16
+# on every subcarrier with steps between all three windows, through the top
+[[extra_bench]]
+top = "cpr_window_tb"
+files = [
+    "rtl/common/cpr_sync.sv",
+    "rtl/common/cpr_reset_sync.sv",
+    "rtl/common/cpr_ram_256x32.sv",
+    "rtl/top/cpr_stream_input.sv",
+    "rtl/top/cpr_stream_output.sv",
+    "rtl/top/cpr_complex_multiplier.sv",
+    "rtl/top/cpr_cordic.sv",
+    "rtl/top/cpr_pilot_demod.sv",
+    "rtl/top/cpr_joint_estimator.sv",
+    "rtl/top/cpr_phase_broadcast.sv",
+    "rtl/top/cpr_control_reset.sv",
+    "rtl/top/cpr_ahb_slave.sv",
+    "rtl/top/cpr_config_crossing.sv",
+    "rtl/top/cpr_status_crossing.sv",
+    "rtl/top/cpr_pilot_access_crossing.sv",
+    "rtl/top/cpr_control.sv",
+    "rtl/top/cpr_top.sv",
+    "tb/cpr_ahb_monitor.sv",
+    "tb/cpr_top_tb.sv",
+    "tb/window/cpr_window_tb.sv",
+]
+plusargs = ["+test=window_steps +cases=tb/window/cases"]
+timescale = "1ns/1ps"

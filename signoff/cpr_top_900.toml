@@ -139,3 +139,11 @@ top = "cpr_power_tb"
 files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/power/cpr_power_checks.sv", "tb/power/cpr_power_tb.sv"]
 plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp", "+test=config_change", "+test=ahb_protocol"]
 timescale = "1ns/1ps"
+
+# The estimate line's window gate against the model's open and shut edges, and W = 8 and 16
+# on every subcarrier with steps between all three windows
+[[extra_bench]]
+top = "cpr_window_tb"
+files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/window/cpr_window_tb.sv"]
+plusargs = ["+test=window_steps +cases=tb/window/cases"]
+timescale = "1ns/1ps"

@@ -147,3 +147,10 @@ top = "cpr_window_tb"
 files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/window/cpr_window_tb.sv"]
 plusargs = ["+test=window_steps +cases=tb/window/cases"]
 timescale = "1ns/1ps"
+
+# Crossings at the product's clock ratio, fabric_clk at 2.5 ns beside the grade's dsp_clk
+[[extra_bench]]
+top = "cpr_ratio_tb"
+files = ["tb/cpr_ahb_monitor.sv", "tb/ratio/cpr_ratio_tb.sv"]
+plusargs = ["+case=config_change", "+case=ahb_pilot", "+case=reset_dsp", "+case=reset_fabric", "+test=status_clear", "+test=pilot_window", "+test=dsp_reset", "+test=fabric_reset"]
+timescale = "1ns/1ps"

@@ -61,7 +61,7 @@ the logic behind it is in reset (specification, section Resets).
      - in
      - 1
      -
-     - datapath clock, 1.25 ns (10 ns in shift)
+     - datapath clock, 1.25 ns, or 1.111 ns in the 900 MHz grade (10 ns in shift)
      - must run
    * - ``dsp_rst_n``
      - in

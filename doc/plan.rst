@@ -555,6 +555,9 @@ Clock              func        shift      setup          hold
 ``fabric_clk``     2.5 ns      10 ns      75 ps          8 ps
 =================  ==========  =========  =============  =============
 
+The 900 MHz grade runs ``dsp_clk`` at 1.111 ns and times ``fabric_clk`` at 2.222 ns, with the
+same uncertainties; its bounds below are one ``dsp_clk`` period, 1.111 ns (section Speed grade).
+
 The two clocks are asynchronous and are constrained as separate clock groups.
 Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with 5% on-chip
 variation at sign-off. The fakeregfile views are typical-only, so every timing
@@ -604,7 +607,8 @@ side.
      - from the pin to the top register, including setup and uncertainty
 
 So the partition constraints use 500 ps input and output delays, and the
-top's own paths to and from the partition pins must fit in 500 ps. The delays
+top's own paths to and from the partition pins must fit in 500 ps (445 ps in the
+900 MHz grade, whose split is the same). The delays
 refer to the clock edge as it arrives at the port registers. For hold, the
 top side is taken as at least one register's clock-to-output and the partition
 side closes against the 8 ps hold uncertainty on its own. The longest top
@@ -633,6 +637,9 @@ be taken. The side going into reset sends its flag first and holds its
 handshake toggles (and, on the fabric side, the committed copy) unchanged for
 10 ns more, which is 4 ``fabric_clk`` cycles or 8 ``dsp_clk`` cycles, before
 clearing them. The other side has then seen the flag before the toggles move.
+In the 900 MHz grade the dsp side's 8 cycles last 8.9 ns. Worked at the product's ratio (1.111
+ns against a 2.5 ns fabric), a dsp reset then needs 18.6 ns and a fabric reset 28.3 ns, inside the
+stated minimums of 20 ns and 40 ns below.
 
 dsp reset alone
 ---------------
@@ -1186,6 +1193,120 @@ Rules for every gate
 * Each gate's enable is timed at SS to the gate's clock edge by sign-off; the partition's die
   stays within its outline goal (7,700 um2), so a gated line costs one comparison of its input,
   a count of 4 to 6 bits and one gate, not a comparison of every stage.
+
+Speed grade
+===========
+
+A 900 MHz grade runs each subcarrier at 1.8 GBd with the same two lanes per polarization. It is
+built from the same sources as the 800 MHz grade and keeps its function cycle for cycle at every
+port, so the DSP's cycle alignment, the latency of 95 cycles and the estimate loop of 6 cycles do
+not change. It fills the same slot in the DSP floorplan. Only timing, the top's supply grid and
+the post-route repair were changed for it; the RTL is shared and unchanged.
+
+Targets and budgets
+-------------------
+
+=======================================  ===============================  ==============================
+Item                                     800 MHz grade                    900 MHz grade
+=======================================  ===============================  ==============================
+``dsp_clk``, func                        1.25 ns                          1.111 ns
+``fabric_clk``, timed                    2.5 ns                           2.222 ns
+Scan shift, both clocks                  10 ns                            10 ns
+Setup and hold uncertainty               35 ps and 8 ps                   35 ps and 8 ps
+Crossings, ``request_clear``, resets     1.25 ns                          1.111 ns
+``eq_`` input delay                      500 ps                           500 ps
+``dm_`` output delay                     625 ps                           625 ps
+AHB-Lite in and out                      1.25 ns                          1.25 ns
+Partition ports, outside / inside        500 / 750 ps                     445 / 666 ps
+Static drop, partition / top             0.5% / 2.5%                      0.5% / 2.5%
+Memory loads (64x64, 32x46, 256x32)      1.2, 0.8, 1.0 mW                 1.35, 0.9, 1.125 mW
+Partition die / top box                  7,700 / 73,500 um2 at most       the same slot
+=======================================  ===============================  ==============================
+
+The product runs the fabric at 400 MHz beside a 900 MHz ``dsp_clk``, but the design's testbench
+clocks the fabric at twice the ``dsp_clk`` period. The grade therefore times ``fabric_clk`` at
+2.222 ns, which is stricter than 2.5 ns and covers the bench. A bench of its own (``tb/ratio``)
+runs the crossings' tests at the product's ratio, 1.111 ns against 2.5 ns.
+
+The top's port budgets belong to the abutting blocks, so they stay absolute: 500 ps into the
+``eq_`` ports leaves the top 611 ps of the 1,111 ps cycle to its input registers, and 625 ps
+after the ``dm_`` ports leaves 486 ps from the clock edge to the pin. The partition budget keeps
+its split of 40% outside and 60% inside (section Partition port budget): 445 ps outside for the
+top register's clock-to-output and the top's wire, 666 ps inside. At the tree, the partition's
+inputs kept 179 ps of slack inside and the top's paths to the partition pins 246 ps, so the
+split needs no change.
+
+The top's static drop scales with its current. Release 1.2 read 2.24% on VSS over
+``u_partition3``, which would give 2.52% at 900 MHz, so the M7 straps that carry the supply down
+to the partitions' M6 pins were doubled to one pair every 5.4 um (section Power). That grid
+serves both grades.
+
+Building each grade
+-------------------
+
+``make GRADE=900 TARGET`` builds a target of the 900 MHz grade in ``build/grade_900`` with the
+sign-off configurations ``signoff/cpr_partition_900.toml`` and ``signoff/cpr_top_900.toml``, which
+include the grade's limits, and the design descriptions ``designs/*_900.json``, which
+``make grade-designs`` writes from the 800 MHz ones. The constraints and the flow's settings take
+the grade from ``CPR_GRADE``, which make exports and the sign-off configurations set for each mode.
+Without ``GRADE`` make builds the 800 MHz grade in ``build``. ``make signoff`` builds both grades'
+layouts side by side and signs off each grade in turn; ``make handoff`` writes each grade's views
+into its own folder.
+
+Where the grade stood
+---------------------
+
+Release 1.2's sources with the grade's constraints, without the Vt recovery, after the clock
+tree, at SS with the tree's clocks and estimated wires (``make GRADE=900 path-groups``):
+
+=====================  =========  =========  ==========================  =========  =========
+Partition group        WNS (ps)   TNS (ps)   Top group                   WNS (ps)   TNS (ps)
+=====================  =========  =========  ==========================  =========  =========
+tracker loop           16.5       0          estimator                   24.7       0
+coarse derotator       25.4       0          into the estimator          38.7       0
+final corrector        39.7       0          broadcast                   794.2      0
+other registers        22.1       0          into the broadcast          535.1      0
+memory read            760.9      0          memory read                 738.9      0
+memory write           416.3      0          memory write                520.9      0
+clock gate enables     186.7      0          clock gate enables          89.2       0
+partition inputs       179.4      0          control and crossings       252.0      0
+partition outputs      370.1      0          top inputs                  -36.5      -36.5
+                                             top outputs                 -27.6      -86.5
+                                             partition pins, both ways   246.3      0
+=====================  =========  =========  ==========================  =========  =========
+
+The partition's worst paths are the fine tracker's error products (14 to 22 cells, 890 to 940 ps
+of cell delay and under 15 ps of wire); the top's are the CORDIC and the estimator's multipliers.
+The only misses are the partitions' scan chains that cross the top in func mode, from a top scan
+port with its 500 ps budget to a partition scan pin, which the repair after the tree closes. LVT
+cells were 30.3% of the partition's and 32.0% of the top's instances. The partition die grew by
+one site and two rows to 89.046 by 85.860 um (7,645 um2, 55 um2 left in the slot) and the top's
+box stayed at 330.912 by 220.320 um (594 um2 left), with channels of 11.610 um.
+
+Measures
+--------
+
+=====  ======================================================  =======================================
+Item   Measure                                                 Reason (report line)
+=====  ======================================================  =======================================
+S-G1   Constraints by grade: 1.111 ns, the fabric at 2.222     the grade's limits
+       ns, crossing and reset bounds of one period, partition
+       budgets of 40% of the period outside
+S-G2   M7 straps to the partitions every 5.4 um                ``fail drop/VSS: 2.5269 % (at most
+                                                               2.5), 17.7 mV at u_partition3``
+S-G3   Post-route repair and sign-off agree at every corner    release 1.2's top read FF hold
+       (see Status)                                            +20.1 ps in the repair, +16.6 ps at
+                                                               sign-off on ``eq_sc0_data[51]``
+S-G4   No RTL change                                           ``tracker_loop 962 16.5 0.0`` and
+                                                               ``estimator 3821 24.7 0.0`` after the
+                                                               tree
+S-G5   Vt recovery kept at both grades                         ``Vt recovery: 4418 of 6265 LVT cells
+                                                               with slack to RVT ... setup WNS 5.5
+                                                               ps`` (partition, 900 MHz)
+=====  ======================================================  =======================================
+
+With no RTL change the 800 MHz grade keeps its register count, its scan shift power and its
+power targets; ``power-targets`` runs on it in every release run.
 
 Status
 ======

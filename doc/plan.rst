@@ -565,7 +565,11 @@ arc through them carries an extra 10% derate, and figures that rest on them
 are estimates.
 
 Every crossing is a toggle handshake with two-flop ``cpr_sync`` synchronizers,
-and the data it qualifies is held stable while the toggle is in flight. Each
+and the data it qualifies is held stable while the toggle is in flight. The library gives no
+metastability figures, so the settling time is held instead: the path from each
+synchronizer's first stage to its second must keep at least half the receiving
+clock's period of setup slack at SS, which an own check (``check-settling``) reads
+from sign-off's timing at both grades. Each
 crossing is bounded by ``set_max_delay 1.25`` (ignoring clock latency) with
 hold false paths. The bound keeps the qualified data well inside the two
 synchronizer cycles of the receiving side.

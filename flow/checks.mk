@@ -42,7 +42,7 @@ endef
 
 .PHONY: signoff signoff-grade signoff-layouts checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
 	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
-	check-view-timing bench-simulator
+	check-view-timing check-settling check-settling-negative bench-simulator
 
 # The 800 MHz grade is held to the power targets of release 1.2; the 900 MHz grade has none, and
 # its window table is only reported.
@@ -50,7 +50,7 @@ GRADE_POWER_CHECK_800 := power-targets
 GRADE_POWER_CHECK_900 := power-window
 
 checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
-	check-instance-count check-output-latency check-clock-tree check-view-timing $(GRADE_POWER_CHECK_$(GRADE))
+	check-instance-count check-output-latency check-clock-tree check-view-timing check-settling $(GRADE_POWER_CHECK_$(GRADE))
 
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
 # checks on the layouts. Every part runs even when one before it fails, and its exit status is
@@ -272,10 +272,34 @@ LATENCY_LOGS ?= $(wildcard $(SIGNOFF_FULL)/cpr_top/bench/run.*.log)
 check-output-latency:
 	$(call run_check,output_latency,$(PYTHON) flow/checks/output_latency.py $(LATENCY_LOGS),$(CHECKS)/output_latency.txt)
 
+# Settling time of every synchronizer: the setup slack from its first stage to its second stage
+# in func mode at SS, as the sign-off run of each level timed it, against a share of the period of
+# the receiving clock. The top holds ten synchronizers in its control block (four for the resets,
+# two for each of the three handshakes) and the partition none.
+SETTLING_SHARE ?= 0.5
+SETTLING_TOP ?= $(SIGNOFF_FULL)/cpr_top
+SETTLING_PARTITION ?= $(SIGNOFF_FULL)/cpr_partition
+SETTLING_COUNT_cpr_top ?= 10
+SETTLING_COUNT_cpr_partition ?= 0
+settling = $(PYTHON) flow/checks/settling.py --share $(1) --run cpr_top $(2) $(SETTLING_COUNT_cpr_top) \
+	--run cpr_partition $(SETTLING_PARTITION) $(SETTLING_COUNT_cpr_partition)
+
+check-settling:
+	$(call run_check,settling,$(call settling,$(SETTLING_SHARE),$(SETTLING_TOP)),$(CHECKS)/settling.txt)
+
+# A limit above every slack, and a copy of the top's results without the path of one synchronizer
+check-settling-negative:
+	@mkdir -p $(NEGATIVE)/settling/timing/func/SS
+	$(call expect_failure,settling,$(call settling,0.95,$(SETTLING_TOP)),$(NEGATIVE)/settling_share.txt)
+	ln -sfn $(abspath $(SETTLING_TOP))/layout $(NEGATIVE)/settling/layout
+	grep -v -P '^slack.*u_config_crossing\.u_request_sync\.second_stage[^/]*/D\t' $(SETTLING_TOP)/timing/func/SS/sta.tsv \
+	    > $(NEGATIVE)/settling/timing/func/SS/sta.tsv
+	$(call expect_failure,settling,$(call settling,$(SETTLING_SHARE),$(NEGATIVE)/settling),$(NEGATIVE)/settling_path.txt)
+
 # Each check on a bad input, where it must fail. The late clocks of the clock tree check are
 # wire delays set on the net, because the timer drops a set_clock_latency on a pin once the clock
 # is propagated.
-checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f
+checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f check-settling-negative
 	@mkdir -p $(NEGATIVE)
 	@printf '%s\n' 'set_clock_uncertainty -setup 1250 [get_clocks dsp_clk]' > $(NEGATIVE)/late_clock.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func-SS,FLAT_EXTRA_SDC=$(NEGATIVE)/late_clock.sdc),$(NEGATIVE)/flat_timing.log)

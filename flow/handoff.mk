@@ -257,9 +257,27 @@ $(NOTES_TABLES)/scan_chains.rst: $(HANDOFF)/reports/scan_chains.rst
 	@mkdir -p $(@D)
 	cp $< $@
 
-NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains))
+# The 900 MHz grade's pins against the 800 MHz grade's hand-off abstract, which make handoff writes
+# first: each pin on its edge and layer, in order, and how far it moved
+REFERENCE_TOP_LEF := build/handoff/cpr_top/cpr_top.lef
+
+$(NOTES_TABLES)/pin_moves.rst: flow/handoff/pin_moves.py $(HANDOFF)/cpr_top/cpr_top.lef $(REFERENCE_TOP_LEF)
+	@mkdir -p $(@D)
+	$(call run_check,pin_moves,$(PYTHON) $< $(REFERENCE_TOP_LEF) $(HANDOFF)/cpr_top/cpr_top.lef --out $@.partial,$(HANDOFF_WORK)/logs/pin_moves.log)
+	@mv $@.partial $@
+
+# The comparison must reject an abstract whose first west pin was moved past the others
+.PHONY: check-pin-moves-negative
+check-pin-moves-negative: flow/handoff/pin_moves.py $(REFERENCE_TOP_LEF)
+	@mkdir -p $(HANDOFF_WORK)/negative
+	awk '/^ *PIN eq_sc0_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 = 1; $$5 = 1.024; pin = 0 } { print }' \
+	    $(REFERENCE_TOP_LEF) > $(HANDOFF_WORK)/negative/cpr_top_moved.lef
+	$(call expect_failure,pin_moves,$(PYTHON) $< $(REFERENCE_TOP_LEF) $(HANDOFF_WORK)/negative/cpr_top_moved.lef --out $(HANDOFF_WORK)/negative/pin_moves.rst,$(HANDOFF_WORK)/negative/pin_moves.log)
+
+NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains \
+	$(if $(GRADE_SUFFIX),pin_moves)))
 # The 900 MHz grade has a section of its own in the notes, with the tables that differ by grade
-NOTES_GRADE_900 := --prefix grade_900_ --names block_figures insertion_delays port_arrivals reset_bounds power pins
+NOTES_GRADE_900 := --prefix grade_900_ --names block_figures insertion_delays port_arrivals reset_bounds power pins pin_moves
 NOTES_FIRST_TABLE := $(if $(GRADE_SUFFIX),grade$(GRADE_SUFFIX)_)block_figures
 integration_tables = $(PYTHON) flow/handoff/notes_sync.py $(1) --tables $(NOTES_TABLES) $(NOTES_GRADE_$(GRADE)) --out $(2)
 
@@ -288,7 +306,7 @@ HANDOFF_VIEWS := \
 	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
 
 $(HANDOFF)/MANIFEST.tsv: flow/handoff/manifest.py $(HANDOFF_VIEWS) check-notch-negative check-model-negative \
-        check-integration-tables-negative
+        check-integration-tables-negative $(if $(GRADE_SUFFIX),check-pin-moves-negative)
 	$(PYTHON) $< $(HANDOFF) --out $@
 
 # Each grade's views in its own folder: build/handoff, and build/grade_900/handoff

@@ -117,3 +117,32 @@ files = [
 ]
 plusargs = ["+test=window_steps +cases=tb/window/cases"]
 timescale = "1ns/1ps"
+
+# STATUS after a lone word on sc1 to sc3, at a pilot and off the pilot grid, against the values
+# of the specification and the model, each cleared by a write of 1, through the top
+[[extra_bench]]
+top = "cpr_status_tb"
+files = [
+    "rtl/common/cpr_sync.sv",
+    "rtl/common/cpr_reset_sync.sv",
+    "rtl/common/cpr_ram_256x32.sv",
+    "rtl/top/cpr_stream_input.sv",
+    "rtl/top/cpr_stream_output.sv",
+    "rtl/top/cpr_complex_multiplier.sv",
+    "rtl/top/cpr_cordic.sv",
+    "rtl/top/cpr_pilot_demod.sv",
+    "rtl/top/cpr_joint_estimator.sv",
+    "rtl/top/cpr_phase_broadcast.sv",
+    "rtl/top/cpr_control_reset.sv",
+    "rtl/top/cpr_ahb_slave.sv",
+    "rtl/top/cpr_config_crossing.sv",
+    "rtl/top/cpr_status_crossing.sv",
+    "rtl/top/cpr_pilot_access_crossing.sv",
+    "rtl/top/cpr_control.sv",
+    "rtl/top/cpr_top.sv",
+    "tb/cpr_ahb_monitor.sv",
+    "tb/cpr_top_tb.sv",
+    "tb/status/cpr_status_tb.sv",
+]
+plusargs = ["+test=status_words +cases=tb/status/cases"]
+timescale = "1ns/1ps"

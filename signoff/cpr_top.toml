@@ -147,3 +147,11 @@ top = "cpr_window_tb"
 files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/window/cpr_window_tb.sv"]
 plusargs = ["+test=window_steps +cases=tb/window/cases"]
 timescale = "1ns/1ps"
+
+# STATUS after a lone word on sc1 to sc3, at a pilot and off the pilot grid, against the values
+# of the specification and the model, each cleared by a write of 1
+[[extra_bench]]
+top = "cpr_status_tb"
+files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/status/cpr_status_tb.sv"]
+plusargs = ["+test=status_words +cases=tb/status/cases"]
+timescale = "1ns/1ps"

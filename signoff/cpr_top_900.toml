@@ -154,3 +154,11 @@ top = "cpr_ratio_tb"
 files = ["tb/cpr_ahb_monitor.sv", "tb/ratio/cpr_ratio_tb.sv"]
 plusargs = ["+case=config_change", "+case=ahb_pilot", "+case=reset_dsp", "+case=reset_fabric", "+test=status_clear", "+test=pilot_window", "+test=dsp_reset", "+test=fabric_reset"]
 timescale = "1ns/1ps"
+
+# STATUS after a lone word on sc1 to sc3, at a pilot and off the pilot grid, against the values
+# of the specification and the model, each cleared by a write of 1
+[[extra_bench]]
+top = "cpr_status_tb"
+files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/status/cpr_status_tb.sv"]
+plusargs = ["+test=status_words +cases=tb/status/cases"]
+timescale = "1ns/1ps"

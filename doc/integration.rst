@@ -813,6 +813,55 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
 
 .. end of generated table
 
+900 MHz grade
+=============
+
+The 900 MHz grade is built from the same sources and has the same function, ports, registers,
+scan chains and outline; it differs in the figures of this section. Its views are in
+``build/grade_900/handoff``, written by the same ``make handoff`` from the grade's own sign-off
+run, and the tables below come from that build. ``dsp_clk`` runs at 1.111 ns. The product's
+fabric runs at 2.5 ns, as in the 800 MHz grade, but the grade's constraints, and so the hand-off
+SDC, time ``fabric_clk`` at 2.222 ns, because the design's testbench clocks the fabric at twice
+the ``dsp_clk`` period. The chip can time its side of the AHB-Lite ports at 2.5 ns.
+
+The port budgets are the 800 MHz grade's: 500 ps into the ``eq_`` ports, 625 ps after the ``dm_``
+ports and 1,250 ps on AHB-Lite. The reset ports are bounded by one ``dsp_clk`` period, 1,111 ps.
+
+.. generated table: grade_900_block_figures
+.. end of generated table
+
+Mean clock arrival at the port registers (``clock_arrival`` figures of the grade's top sign-off):
+
+.. generated table: grade_900_port_arrivals
+.. end of generated table
+
+Insertion delay, as in section Insertion delay:
+
+.. generated table: grade_900_insertion_delays
+.. end of generated table
+
+Reset paths, as in section Resets, against the grade's bound:
+
+.. generated table: grade_900_reset_bounds
+.. end of generated table
+
+Power of the grade's standard cells, as in section Power and supply. The memories' stated loads
+are scaled by 900/800:
+
+.. generated table: grade_900_power
+.. end of generated table
+
+Pins, as in section Pins:
+
+.. generated table: grade_900_pins
+.. end of generated table
+
+Pins that sit elsewhere than in the 800 MHz grade (``flow/handoff/pin_moves.py``, from both
+grades' abstracts). Each keeps its edge, layer and order:
+
+.. generated table: grade_900_pin_moves
+.. end of generated table
+
 Estimates
 =========
 

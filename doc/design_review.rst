@@ -641,3 +641,183 @@ Weaknesses of the release 1.2 tests
   margin.
 * The gating table misread the estimate line's change share (0.1% against 95.8%); its other rows
   agree with the review's probes.
+
+Release 1.3: 900 MHz speed grade
+================================
+
+Release 1.3 adds a 900 MHz grade built from the same sources (specification, section Speed
+grade) and closes two open items of release 1.2. The plan was reviewed once before it was written
+down, which gave S1 to S5 (numbered within this release). The Speed grade section was then
+reviewed by an engineer outside it, who worked FF hold with more LVT cells, scan shift, the
+change between func and shift, the crossings at the new period, the static drop and the slot on
+the grade's first build and trial sign-off; that review gave T1 to T8. The results name the
+release 1.3 run (run record Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - The locked bench runs ``fabric_clk`` at twice the dsp period, so a grade that describes
+       the fabric at 2.5 ns fails its bench and power checks.
+     - serious
+     - The grade's design description and SDC time ``fabric_clk`` at 2.222 ns, with the reason
+       beside the constraint; a bench of its own runs the crossings at the product's ratio.
+     - ``tb/ratio`` as an extra bench of the grade's top; the locked bench at 1.111 ns
+     - passes: the locked bench 16 of 16 at 1.111 ns; tb/ratio 8 of 8
+   * - S2
+     - The grade's targets in unlocked files fail the lock check, and scaled port budgets give
+       away the neighbours' margins.
+     - serious
+     - The grade's limits are locked; the top's port budgets stay absolute (500, 625 and
+       1,250 ps).
+     - ``lock`` and ``sdc`` at both grade levels
+     - passes
+   * - S3
+     - The floorplan scripts redraw the outline, and release 1.2's exact outline leaves about
+       21.6 um2 per partition.
+     - serious
+     - The slot of the locked goals; the area left is measured at every attempt (run record
+       900 MHz grade). The partition keeps release 1.2's height and takes its width from the
+       area (T3).
+     - ``goals`` at both grade levels; utilization and channel checks
+     - passes: partition die 7,676 um2 (24 left), top box 72,907 um2 (594 left)
+   * - S4
+     - A shared RTL change can break the 800 MHz grade's scan shift target (60 uW of margin).
+     - serious
+     - No RTL change was needed: the grade met 1.111 ns after the tree on release 1.2's RTL.
+     - ``power-targets`` on the 800 MHz grade in the release run
+     - passes: 5 of 5 targets, block 0.876 of release 1.1
+   * - S5
+     - The clock tree check leaves the top about 7 ps of skew room at 1.111 ns.
+     - minor
+     - No useful skew was used at either level; the trees are built as at 800 MHz.
+     - ``clocks`` at sign-off; ``check-clock-tree`` at both grades
+     - passes: top skew 37.5 ps at SS (bound 55)
+   * - T1
+     - The ratio bench the plan named did not exist, so the product's 9 to 4 ratio was never
+       simulated; the locked bench cannot stand in for it, since its resets count only their
+       own clock (16 dsp edges are 17.8 ns at 1.111 ns against the 20 ns minimum).
+     - serious
+     - ``tb/ratio``: both periods free (1.111 and 2.5 ns by default), edges never shared, each
+       reset held for its minimum in both clocks, the locked cases and directed crossing tests.
+     - Extra bench of ``cpr_top_900``, in its coverage and mutant runs
+     - passes: 8 of 8 runs; kills the config crossing toggle mutant at the grade's top
+   * - T2
+     - At 1.111 ns the bench's dsp half period (0.5555 ns) rounds to 0.556 ns under its 1 ps
+       precision while the fabric's 1.111 ns is exact, so the clocks drift 2 ps a fabric cycle
+       and share an edge every 618 ns.
+     - serious
+     - None in the design: the bench is locked. The drift was shown not to cause the gate-level
+       failure of ``ahb_protocol`` at seed 2 (see U1), which also fails at exact ratios.
+       ``tb/ratio`` places its edges on whole picoseconds.
+     - Weaknesses below
+     - listed
+   * - T3
+     - The grade's partition grew two rows (85.86 um), which moved 266 of the top's west-edge
+       pins by 0.144 to 0.288 um, and it routed at 52.43% to 52.5% against the 52% +/- 0.5 band.
+     - serious
+     - The partition keeps release 1.2's 308 rows and takes its width from the area, with the
+       grade's measured growth, sized for 52.2% to stay in the slot.
+     - ``pin_moves`` in the grade's hand-off; ``check-utilization``, ``check-channels``
+     - passes: 52.1%, channels 11.880 to 11.988 um, no west pin moved
+   * - T4
+     - The grid with M7 straps 5.4 um apart had been tried only under an existing route, with no
+       record, and release 1.2's records no longer describe what the sources build.
+     - serious
+     - Both grades are rebuilt and signed off with the new grid in the release run, and the
+       drop is recorded.
+     - ``ir``, ``routing``, ``drc``, ``slack`` at all four levels
+     - passes: drop 2.06% (VDD) and 1.78% (VSS) at 900 MHz, 1.83% and 1.57% at 800 MHz
+   * - T5
+     - The post-route repair and sign-off disagreed on port hold: 30.0/24.8/20.0 ps in the
+       repair against 21.1/19.5/17.4 ps at sign-off on ``eq_sc2_data[3]`` (SS/TT/FF).
+     - minor
+     - The Vt recovery leaves the clock network alone, each corner's constraints are taken in
+       a session of that corner alone, and hold is repaired to 20.5 ps.
+     - The release run's repair log against sign-off at every corner
+     - passes: top FF 20.6 / 20.6 ps at 900 MHz, 20.6 / 20.5 ps at 800 MHz
+   * - T6
+     - The partitions' scan chains cross the top and are timed in func mode at 1.111 ns with
+       the 500 ps port budget; in and out they were the grade's only misses after the tree
+       (-36.5 and -27.6 ps).
+     - minor
+     - None: the repair closes them and sign-off times them; an exception would need its own
+       proof. The specification states both directions.
+     - ``slack`` at the grade's top
+     - passes
+   * - T7
+     - The synchronizers' settling slack has no stated minimum, and it fell from 1,038 ps to
+       797 ps on the dsp side, more than the period did.
+     - minor
+     - A minimum of half the receiving clock's period at SS, held by an own check at both grades.
+     - ``check-settling``
+     - passes: worst 819 ps (0.737) at 900 MHz, 971 ps (0.777) at 800 MHz
+   * - T8
+     - The grade's figures were missing outside section Speed grade (clocking, budgets, resets,
+       the interface, the integration notes), and the hand-off SDC times the fabric at 2.222 ns.
+     - minor
+     - Each section names the grade's figures; the integration notes have a section of the
+       grade with its generated tables and a note on the fabric clock.
+     - ``integration_tables`` in the grade's hand-off
+     - passes after ``make integration-notes``
+   * - U1
+     - Sign-off's gate-level run of the grade fails ``ahb_protocol`` at seed 2: the locked
+       STATUS test sends one word on subcarriers 1 to 3 after its random traffic stops and
+       expects no event, but when the traffic stops on a pilot position (one stop in 16) that
+       word is a pilot, and the specification makes each partition extrapolate and set its
+       STATUS bit. Release 1.2's bench fails the same way at 1.25 ns with seed 4, which
+       sign-off does not run.
+     - serious
+     - None in the design, which follows the specification. The bench is locked, so the item
+       stands in the pending list; a directed test checks both cases.
+     - ``tb/status``; ``signoff/pending``
+     - open (pending); tb/status passes
+   * - U2
+     - Release 1.2's top read FF hold +20.1 ps on ``eq_sc0_data[51]`` in the post-route repair
+       and +16.6 ps at sign-off. The Vt recovery had swapped 83 clock-tree buffers of the top to
+       RVT after the constraints took their reference register, and a session of three corners
+       takes one reference register for all of them.
+     - serious
+     - As T5.
+     - The release run's repair log against sign-off
+     - passes, as T5
+   * - U3
+     - Mutants of the estimate line's window gate survived release 1.2 (its reset term, two bits
+       of its count, its count's nonzero term in partition 2).
+     - minor
+     - ``tb/window`` runs W = 8, 16 and 32 in steps on every subcarrier and holds each gate to
+       the model's open and shut edges.
+     - Mutants in the release run
+     - passes: partition 29 of 30 and 19 of 20 control at both grades
+   * - U4
+     - Bit 2 of the tag lines' ``in_flight - 1`` survives as a mutant.
+     - minor
+     - None: the count is loaded with 24 or 58 and read only as nonzero. With the bit inverted a
+       count of 8q + r steps r through 3, 6, 1, 4, 7, 2, 5, 0 within its block of eight and
+       still reaches zero after exactly as many cycles from any even r; both loads are even, so
+       the gate opens and shuts in the same cycles and no output can change.
+     - Argument, stepped for both loads
+     - cannot be killed
+
+Weaknesses of the release 1.3 tests
+-----------------------------------
+
+* The locked bench's STATUS test fails whenever its random traffic stops on a pilot position
+  (U1). Sign-off runs seeds 1 to 3, so the 800 MHz grade passes by its draw and the 900 MHz
+  grade fails at seed 2.
+* At 1.111 ns the locked bench's clocks drift against each other (T2), so its 2:1 runs of the
+  crossings see changing phases; tb/ratio covers the product's ratio on whole picoseconds.
+* The reference model's EPOCH register counts commits since the last fabric reset and ignores
+  resends, where the interface specification returns the dsp side's epoch; tb/ratio expects the
+  specification's value and no locked case reads EPOCH after a fabric reset and a resend.
+* Extra benches count for mutants in these runs but not at a release, where the design's own
+  bench binds: 93.3% and 75% (partition), 90.0% or 93.3% and 95% (top).
+* Two crossing toggles survive at the 800 MHz top; no zero-delay simulation can show them, and
+  the crossings check covers their structure.

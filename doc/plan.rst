@@ -1204,8 +1204,9 @@ Speed grade
 A 900 MHz grade runs each subcarrier at 1.8 GBd with the same two lanes per polarization. It is
 built from the same sources as the 800 MHz grade and keeps its function cycle for cycle at every
 port, so the DSP's cycle alignment, the latency of 95 cycles and the estimate loop of 6 cycles do
-not change. It fills the same slot in the DSP floorplan. Only timing, the top's supply grid and
-the post-route repair were changed for it; the RTL is shared and unchanged.
+not change. It fills the same slot in the DSP floorplan. Only timing, the top's supply grid, the
+partition's outline and the post-route repair were changed for it; the RTL is shared and
+unchanged.
 
 Targets and budgets
 -------------------
@@ -1281,11 +1282,15 @@ partition outputs      370.1      0          top inputs                  -36.5  
 
 The partition's worst paths are the fine tracker's error products (14 to 22 cells, 890 to 940 ps
 of cell delay and under 15 ps of wire); the top's are the CORDIC and the estimator's multipliers.
-The only misses are the partitions' scan chains that cross the top in func mode, from a top scan
-port with its 500 ps budget to a partition scan pin, which the repair after the tree closes. LVT
+The only misses are the partitions' scan chains that cross the top in func mode, in from a top
+scan port with its 500 ps budget to a partition scan pin (-36.5 ps) and out from a partition scan
+pin to a top scan port (-27.6 ps), which the repair after the tree closes. They carry no data in
+func mode, but they stay timed, since an exception would need its own proof. LVT
 cells were 30.3% of the partition's and 32.0% of the top's instances. The partition die grew by
 one site and two rows to 89.046 by 85.860 um (7,645 um2, 55 um2 left in the slot) and the top's
-box stayed at 330.912 by 220.320 um (594 um2 left), with channels of 11.610 um.
+box stayed at 330.912 by 220.320 um (594 um2 left), with channels of 11.610 um. Measure S-G4 then
+returned the partition to release 1.2's height: 89.964 by 85.320 um (7,676 um2, 24 um2 left),
+with channels of 11.988 um and no pin of the top's west edge moved.
 
 Measures
 --------
@@ -1296,17 +1301,22 @@ Item   Measure                                                 Reason (report li
 S-G1   Constraints by grade: 1.111 ns, the fabric at 2.222     the grade's limits
        ns, crossing and reset bounds of one period, partition
        budgets of 40% of the period outside
-S-G2   M7 straps to the partitions every 5.4 um                ``fail drop/VSS: 2.5269 % (at most
-                                                               2.5), 17.7 mV at u_partition3``
-S-G3   Post-route repair and sign-off agree at every corner    release 1.2's top read FF hold
-       (see Status)                                            +20.1 ps in the repair, +16.6 ps at
-                                                               sign-off on ``eq_sc0_data[51]``
-S-G4   No RTL change                                           ``tracker_loop 962 16.5 0.0`` and
+S-G2   M7 straps to the partitions every 5.4 um, at both       ``fail drop/VSS: 2.5269 % (at most
+       grades                                                  2.5), 17.7 mV at u_partition3``
+S-G3   Post-route repair: each corner's constraints taken in   release 1.2's top read FF hold +20.1 ps
+       a session of that corner alone, the clock network left  in the repair and +16.6 ps at sign-off
+       out of the Vt recovery, hold repaired to 20.5 ps        on ``eq_sc0_data[51]``
+S-G4   Partition of 308 rows, its width from the area at the   ``Utilization 52.5%`` and 266 top pins
+       grade's measured growth, sized for 52.2%                moved with the partition sized as at
+                                                               800 MHz
+S-G5   No RTL change                                           ``tracker_loop 962 16.5 0.0`` and
                                                                ``estimator 3821 24.7 0.0`` after the
                                                                tree
-S-G5   Vt recovery kept at both grades                         ``Vt recovery: 4418 of 6265 LVT cells
+S-G6   Vt recovery kept at both grades                         ``Vt recovery: 4418 of 6265 LVT cells
                                                                with slack to RVT ... setup WNS 5.5
                                                                ps`` (partition, 900 MHz)
+S-G7   Settling of every synchronizer held to half the         design review T7: 1,038 to 797 ps on
+       receiving period at SS                                  the dsp side
 =====  ======================================================  =======================================
 
 With no RTL change the 800 MHz grade keeps its register count, its scan shift power and its
@@ -1324,5 +1334,6 @@ in Floorplan: the partition core is 86.994 by 83.160 um (52.1% utilization after
 the top's bounding box is 330.912 by 220.320 um with the notch above y = 110.160 um and east of
 x = 165.456 um. Release 1.1 changed STATUS to write-one-to-clear as an ECO on the routed top
 (Release 1.1 ECO plan). After release 1.1 the change is part of the RTL, the reference model, the
-testbench and the top's constraints, and both levels are built from them by the released flow.
+testbench and the top's constraints, and both levels are built from them by the released flow. Release 1.3 adds
+the 900 MHz grade (section Speed grade) without an RTL change.
 The run records give the figures and the runs that made them.

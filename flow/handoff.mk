@@ -58,11 +58,11 @@ $(HANDOFF)/cpr_top/cpr_top.lef: flow/handoff/outline_lef.py $(HANDOFF_WORK)/cpr_
 # Constraints, one file for each mode
 $(HANDOFF)/cpr_partition/cpr_partition.%.sdc: flow/handoff/mode_sdc.py $(PARTITION_SDC_func) $(PARTITION_SDC_shift)
 	@mkdir -p $(@D)
-	$(PYTHON) $< $(PARTITION_SDC_$*) --mode $* --out $@
+	$(PYTHON) $< $(PARTITION_SDC_$*) --mode $* --grade $(GRADE) --out $@
 
 $(HANDOFF)/cpr_top/cpr_top.%.sdc: flow/handoff/mode_sdc.py $(HANDOFF_TOP_SDC)
 	@mkdir -p $(@D)
-	$(PYTHON) $< $(HANDOFF_TOP_SDC) --mode $* --out $@
+	$(PYTHON) $< $(HANDOFF_TOP_SDC) --mode $* --grade $(GRADE) --out $@
 
 # Each mode's file must read as the committed constraints do with the mode named.
 sdc_written = $(call handoff_session,sdc_$(1)_$(2)_$(3),flow/handoff/sdc_written.tcl,LEVEL=$(1) \

@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc")
     parser.add_argument("--mode", required=True, choices=sorted(MODES))
+    parser.add_argument("--grade", default="800", help="speed grade, which the constraints read from CPR_GRADE")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -19,8 +20,46 @@ def main():
     lines = Path(args.sdc).read_text().splitlines()
     out = []
     in_choice = False
+    in_grade = False
+    in_switch = False
+    grade_values = {}
+    grades_seen = []
     for number, line in enumerate(lines, 1):
         text = line.strip()
+
+        # The block that picks the speed grade, and the figures of each grade
+        if text == "set grade 800":
+            in_grade = True
+            continue
+        if in_grade:
+            if text == "}":
+                in_grade = False
+            continue
+        if text == "switch -- $grade {":
+            in_switch = True
+            continue
+        if in_switch:
+            if text == "}":
+                in_switch = False
+                continue
+            entry = re.fullmatch(r"(\d+) \{ (.*) \}", text)
+            if entry:
+                grades_seen.append(entry.group(1))
+                if entry.group(1) == args.grade:
+                    for name, value in re.findall(r"set (\w+) (\S+?);?(?=\s|$)", entry.group(2)):
+                        grade_values[name] = value
+            elif not text.startswith("default"):
+                sys.exit(f"{args.sdc}:{number}: unread speed grade entry: {text}")
+            continue
+        if text.startswith("# Speed grade:"):
+            out.append(f"# Speed grade: {args.grade}")
+            continue
+        for name, value in grade_values.items():
+            line = re.sub(rf"\${name}\b", value, line)
+        line = re.sub(r"\[expr \{\$grade == (\d+) \? (\S+) : (\S+)\}\]",
+                      lambda match: match.group(2) if match.group(1) == args.grade else match.group(3), line)
+        if re.search(r"\$grade\b|CPR_GRADE", line) and not text.startswith("#"):
+            sys.exit(f"{args.sdc}:{number}: speed grade left unresolved: {text}")
 
         # The block that picks the mode from a Tcl or environment variable, and the flag made of it
         if text == "set timing_mode func":
@@ -45,6 +84,10 @@ def main():
 
     if in_choice:
         sys.exit(f"{args.sdc}: the mode choice never ends")
+    if in_grade or in_switch:
+        sys.exit(f"{args.sdc}: the speed grade choice never ends")
+    if grades_seen and args.grade not in grades_seen:
+        sys.exit(f"{args.sdc}: no figures for speed grade {args.grade}")
     if not any(line.startswith("# Mode:") for line in out):
         sys.exit(f"{args.sdc}: no mode choice found")
     Path(args.out).write_text("\n".join(out) + "\n")

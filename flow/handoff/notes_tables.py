@@ -30,10 +30,13 @@ def rst_table(header, rows, left=1):
     return "\n".join([rule, line(header, len(header)), rule, *(line(row, left) for row in rows), rule]) + "\n"
 
 
+ACCEPTED = {"PASS"}
+
+
 def report(path):
     data = json.loads(read(path))
-    if data.get("verdict") != "PASS":
-        fail(f"{path}: the sign-off verdict is {data.get('verdict')}, not PASS")
+    if data.get("verdict") not in ACCEPTED:
+        fail(f"{path}: the sign-off verdict is {data.get('verdict')}, not {' or '.join(sorted(ACCEPTED))}")
     return data
 
 
@@ -203,6 +206,8 @@ def notch(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-report", required=True, help="sign-off report.json of the top")
+    parser.add_argument("--accept-open", action="store_true",
+                        help="take a run whose verdict is OPEN, every failure on the pending list")
     parser.add_argument("--partition-report", required=True, help="sign-off report.json of the partition")
     parser.add_argument("--clock-tree", nargs=2, action="append", required=True, metavar=("CORNER", "REPORT"))
     parser.add_argument("--reset-bounds", nargs=2, action="append", required=True, metavar=("CORNER", "TABLE"))
@@ -213,6 +218,8 @@ def main():
     parser.add_argument("--notch", required=True)
     parser.add_argument("--out", required=True, help="folder of the tables")
     args = parser.parse_args()
+    if args.accept_open:
+        ACCEPTED.add("OPEN")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

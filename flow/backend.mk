@@ -348,21 +348,21 @@ top-routed-timing: $(T)/reports/routed_func.rpt $(T)/reports/routed_shift.rpt
 top-gds: $(T)/final/cpr_top.gds
 top-routed: top-routed-timing top-gds
 
-# Pictures of the routed levels for the documents (committed, made by make pictures)
-doc/images/cpr_partition.png: flow/picture.tcl $(P)/final/cpr_partition.def
+# Pictures of the routed levels for the documents, one pair a grade (committed, made by make pictures)
+doc/images/cpr_partition$(GRADE_SUFFIX).png: flow/picture.tcl $(P)/final/cpr_partition.def
 	@mkdir -p doc/images
 	DEF_IN=$(P)/final/cpr_partition.def PICTURE=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_TOOL) flow/picture.tcl > $(P)/logs/final_picture.log 2>&1 \
 	    || { tail -n 20 $(P)/logs/final_picture.log; exit 1; }
 
-doc/images/cpr_top.png: flow/picture.tcl $(T)/final/cpr_top.def
+doc/images/cpr_top$(GRADE_SUFFIX).png: flow/picture.tcl $(T)/final/cpr_top.def
 	@mkdir -p doc/images
 	DEF_IN=$(T)/final/cpr_top.def PICTURE=$@ PICTURE_WIDTH=1200 BLOCK_LEFS=$(PARTITION_VIEW_LEF) \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(T)/logs/final_picture.log 2>&1 \
 	    || { tail -n 20 $(T)/logs/final_picture.log; exit 1; }
 
 .PHONY: pictures
-pictures: doc/images/cpr_partition.png doc/images/cpr_top.png
+pictures: doc/images/cpr_partition$(GRADE_SUFFIX).png doc/images/cpr_top$(GRADE_SUFFIX).png
 
 # Routing demand maps from the global routes, read before detailed routing
 $(P)/reports/congestion.png: flow/congestion_map.py $(P)/route_global/cpr_partition.odb

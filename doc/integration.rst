@@ -8,13 +8,24 @@ copy is a hardened macro with its own clock trees, supply mesh and scan chains, 
 copies of the hardened ``cpr_partition``. What the ports do is specified in the interface
 specification.
 
-These notes describe release 1.2. Every figure here comes from the release 1.2 build: one ``make
-signoff`` and one ``make handoff`` from a clean checkout of the release commit with an empty
-build folder, whose run record is Release 1.2 in the run table. The tables are written into this
+These notes describe release 1.3, which has two speed grades. Every figure here comes from the
+release 1.3 build: ``make signoff`` and ``make handoff`` from a clean checkout of the release
+commit with an empty build folder, whose run record is Release 1.3 in the run table. The
+sections before 900 MHz grade give the 800 MHz grade. The tables are written into this
 document by ``make integration-notes`` from that build's sign-off reports, own checks and
 hand-off reports (``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make
 handoff`` fails when a table here differs from the build's. Figures that rest on the memories'
 typical-only views are estimates (see Estimates).
+
+Changes from release 1.2
+========================
+
+Release 1.3 adds a 900 MHz grade (section 900 MHz grade) and keeps the 800 MHz grade's function,
+ports, registers, outline and pin places. For the 800 MHz grade the top's M7 straps to the
+partitions stand twice as close (static drop 1.83% against 2.24%), and the clock trees keep
+their LVT buffers: the block's standard cells draw 40.53 mW in func mode at TT in the window
+(40.37 mW in release 1.2), and the insertion delay and timing model tables below are the new
+layouts'.
 
 Changes from release 1.1
 ========================
@@ -91,11 +102,11 @@ Area of the L                    54,680 um²
 Partition die                    88.992 x 85.320 um
 Partition core                   86.832 x 83.160 um
 Channels between partitions      11.664 to 11.880 um
-Sign-off power, func mode at TT  115.0 mW for the block, 23.7 mW for each partition
+Sign-off power, func mode at TT  115.2 mW for the block, 23.7 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
-Static drop, top                 1.92% VDD, 2.24% VSS
+Static drop, top                 1.83% VDD, 1.57% VSS
 Static drop, partition           0.31% VDD, 0.31% VSS
-Static drop, both levels         2.55% at most
+Static drop, both levels         2.14% at most
 ===============================  ==================================================
 
 .. end of generated table
@@ -435,8 +446,8 @@ top's sign-off report).
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       314.6    233.2    186.9
-``fabric_clk``     95.3     66.8     50.7
+``dsp_clk``       355.3    261.4    207.7
+``fabric_clk``    100.3     70.8     54.5
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -457,21 +468,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3215     316.2     365.0      337.6         48.8
-``dsp_clk``     the top's own flops       TT       3215     236.1     265.9      249.7         29.8
-``dsp_clk``     the top's own flops       FF       3215     188.1     213.4      199.9         25.3
-``dsp_clk``     the top's memories        SS          3     333.9     347.0      339.1         13.1
-``dsp_clk``     the top's memories        TT          3     249.6     254.5      252.1          4.9
-``dsp_clk``     the top's memories        FF          3     202.0     205.5      203.4          3.5
-``dsp_clk``     the partitions' flops     SS      11700     331.0     366.0      346.1         35.0
-``dsp_clk``     the partitions' flops     TT      11700     244.3     272.7      257.1         28.4
-``dsp_clk``     the partitions' flops     FF      11700     194.7     218.8      206.0         24.1
-``dsp_clk``     the partitions' memories  SS         12     330.3     350.1      342.2         19.8
-``dsp_clk``     the partitions' memories  TT         12     245.4     265.4      256.4         20.0
-``dsp_clk``     the partitions' memories  FF         12     197.7     217.0      208.1         19.3
-``fabric_clk``  the top's own flops       SS        184     100.4     111.6      103.6         11.2
-``fabric_clk``  the top's own flops       TT        184      70.0      77.9       72.4          7.9
-``fabric_clk``  the top's own flops       FF        184      52.6      59.0       54.8          6.4
+``dsp_clk``     the top's own flops       SS       3215     364.0     388.7      379.8         24.7
+``dsp_clk``     the top's own flops       TT       3215     270.1     286.4      279.2         16.3
+``dsp_clk``     the top's own flops       FF       3215     216.0     227.6      221.5         11.6
+``dsp_clk``     the top's memories        SS          3     372.2     386.3      379.0         14.1
+``dsp_clk``     the top's memories        TT          3     276.1     289.1      281.6         13.0
+``dsp_clk``     the top's memories        FF          3     221.0     234.0      226.3         13.0
+``dsp_clk``     the partitions' flops     SS      11700     366.3     393.0      381.6         26.7
+``dsp_clk``     the partitions' flops     TT      11700     267.8     289.3      280.5         21.5
+``dsp_clk``     the partitions' flops     FF      11700     211.2     230.3      222.7         19.1
+``dsp_clk``     the partitions' memories  SS         12     365.7     386.6      379.0         20.9
+``dsp_clk``     the partitions' memories  TT         12     268.9     287.3      280.6         18.4
+``dsp_clk``     the partitions' memories  FF         12     214.2     231.7      225.2         17.5
+``fabric_clk``  the top's own flops       SS        184     106.9     109.2      108.2          2.3
+``fabric_clk``  the top's own flops       TT        184      74.7      77.2       76.3          2.5
+``fabric_clk``  the top's own flops       FF        184      56.9      59.5       58.6          2.6
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -499,21 +510,21 @@ launch it from the balanced clock that the budgets assume.
 ======  =========  =============  ============  ====  ============  ===========  ====
 Corner  Ports      Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
 ======  =========  =============  ============  ====  ============  ===========  ====
-SS      ``eq_``            693.6         693.5  -0.1        -247.5       -247.3  +0.2
-SS      ``dm_``           -244.9        -245.2  -0.3         422.5        422.5  +0.0
-SS      ``ahb_``           658.9         658.3  -0.6         -31.9        -32.3  -0.4
-SS      ``scan_``         -287.1        -287.4  -0.3        -260.7       -259.9  +0.8
-SS      resets            1039.1        no arc                   -       no arc
-TT      ``eq_``            729.0         728.9  -0.1        -185.5       -185.2  +0.3
-TT      ``dm_``             17.5          17.1  -0.4         301.7        301.5  -0.2
-TT      ``ahb_``           831.0         830.4  -0.6         -27.0        -27.5  -0.5
-TT      ``scan_``           30.4          29.9  -0.5        -192.5       -191.7  +0.8
-TT      resets            1117.2        no arc                   -       no arc
-FF      ``eq_``            748.2         748.1  -0.1        -157.2       -157.3  -0.1
-FF      ``dm_``            167.7         167.5  -0.2         232.4        232.2  -0.2
-FF      ``ahb_``           924.2         923.7  -0.5         -24.4        -24.9  -0.5
-FF      ``scan_``          209.4         209.3  -0.1        -153.3       -152.4  +0.9
-FF      resets            1158.5        no arc                   -       no arc
+SS      ``eq_``            704.2         704.0  -0.2        -297.0       -297.0  +0.0
+SS      ``dm_``           -193.9        -194.9  -1.0         463.5        463.6  +0.1
+SS      ``ahb_``           604.8         604.0  -0.8         -38.2        -38.7  -0.5
+SS      ``scan_``         -325.4        -325.8  -0.4        -298.2       -297.8  +0.4
+SS      resets            1153.8        no arc                   -       no arc
+TT      ``eq_``            736.8         736.5  -0.3        -216.0       -215.9  +0.1
+TT      ``dm_``             52.1          51.3  -0.8         332.2        332.1  -0.1
+TT      ``ahb_``           791.4         790.4  -1.0         -31.9        -32.5  -0.6
+TT      ``scan_``           10.8          10.4  -0.4        -211.5       -210.9  +0.6
+TT      resets            1186.9        no arc                   -       no arc
+FF      ``eq_``            748.9         748.6  -0.3        -172.7       -172.9  -0.2
+FF      ``dm_``            190.4         189.8  -0.6         256.7        256.7  +0.0
+FF      ``ahb_``           891.2         890.2  -1.0         -29.2        -29.9  -0.7
+FF      ``scan_``          193.4         193.0  -0.4        -171.1       -170.8  +0.3
+FF      resets            1204.3        no arc                   -       no arc
 ======  =========  =============  ============  ====  ============  ===========  ====
 
 .. end of generated table
@@ -537,8 +548,8 @@ the block's own, with the chip's share taken as zero.
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250          139.7           90.5           63.8            1039.1
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           40.6           26.9           19.3            1172.3
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           56.0           38.0           27.8            1153.8
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           45.2           29.8           21.3            1165.6
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -567,12 +578,12 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    32.14                  16.20        48.34                76.7 at 0.63 V              64.63                112.97         2.171
-func   TT                    40.37                  16.20        56.57                80.8 at 0.70 V              64.65                121.23         1.954
-func   FF                    52.58                  16.20        68.78                89.3 at 0.77 V              64.68                133.46         1.947
-shift  SS                     7.64                  16.20        23.84                37.8 at 0.63 V               9.80                 33.63         2.137
-shift  TT                     9.43                  16.20        25.63                36.6 at 0.70 V               9.80                 35.43         1.951
-shift  FF                    12.27                  16.20        28.47                37.0 at 0.77 V               9.81                 38.27         1.946
+func   SS                    32.27                  16.20        48.47                76.9 at 0.63 V              64.65                113.12         2.176
+func   TT                    40.53                  16.20        56.73                81.0 at 0.70 V              64.67                121.39         1.954
+func   FF                    52.80                  16.20        69.00                89.6 at 0.77 V              64.70                133.69         1.948
+shift  SS                     7.67                  16.20        23.87                37.9 at 0.63 V               9.80                 33.67         2.140
+shift  TT                     9.47                  16.20        25.67                36.7 at 0.70 V               9.81                 35.47         1.951
+shift  FF                    12.32                  16.20        28.52                37.0 at 0.77 V               9.81                 38.33         1.946
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -827,39 +838,396 @@ the ``dsp_clk`` period. The chip can time its side of the AHB-Lite ports at 2.5 
 The port budgets are the 800 MHz grade's: 500 ps into the ``eq_`` ports, 625 ps after the ``dm_``
 ports and 1,250 ps on AHB-Lite. The reset ports are bounded by one ``dsp_clk`` period, 1,111 ps.
 
+The grade's sign-off is open, not passed, on one item: a gate-level run of the locked testbench
+whose STATUS test expects no event where the specification requires one (design review U1). Its
+figures otherwise meet every limit of the grade, and the tables below take them from that run.
+The AHB-Lite and fabric pins on the north edge sit 0.384 um from the 800 MHz grade's places, because
+the grade's partitions are 0.972 um wider and the memory region beside ``u_partition0`` moved
+with them; every other pin is where the 800 MHz grade has it.
+
 .. generated table: grade_900_block_figures
+
+===============================  ==================================================
+Figure                           Value
+===============================  ==================================================
+Bounding box of the top          330.912 x 220.320 um
+Notch                            above y = 110.160 um and east of x = 165.456 um
+Area of the L                    54,680 um²
+Partition die                    89.964 x 85.320 um
+Partition core                   87.804 x 83.160 um
+Channels between partitions      11.880 to 11.988 um
+Sign-off power, func mode at TT  130.0 mW for the block, 26.8 mW for each partition
+Feed points per rail             150 (VDD), 150 (VSS)
+Static drop, top                 2.06% VDD, 1.78% VSS
+Static drop, partition           0.35% VDD, 0.35% VSS
+Static drop, both levels         2.40% at most
+===============================  ==================================================
+
 .. end of generated table
 
 Mean clock arrival at the port registers (``clock_arrival`` figures of the grade's top sign-off):
 
 .. generated table: grade_900_port_arrivals
+
+==============  =======  =======  =======
+Clock           SS (ps)  TT (ps)  FF (ps)
+==============  =======  =======  =======
+``dsp_clk``       327.9    241.5    191.6
+``fabric_clk``     90.0     64.5     50.1
+==============  =======  =======  =======
+
 .. end of generated table
 
 Insertion delay, as in section Insertion delay:
 
 .. generated table: grade_900_insertion_delays
+
+==============  ========================  ======  =====  ========  ========  =========  ===========
+Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
+==============  ========================  ======  =====  ========  ========  =========  ===========
+``dsp_clk``     the top's own flops       SS       3215     326.4     363.9      350.5         37.5
+``dsp_clk``     the top's own flops       TT       3215     241.0     267.7      257.7         26.7
+``dsp_clk``     the top's own flops       FF       3215     188.6     212.7      204.2         24.1
+``dsp_clk``     the top's memories        SS          3     347.2     349.5      348.7          2.3
+``dsp_clk``     the top's memories        TT          3     257.1     259.0      258.3          1.9
+``dsp_clk``     the top's memories        FF          3     205.5     207.9      207.1          2.4
+``dsp_clk``     the partitions' flops     SS      11700     336.3     357.4      346.9         21.1
+``dsp_clk``     the partitions' flops     TT      11700     247.3     264.3      256.5         17.0
+``dsp_clk``     the partitions' flops     FF      11700     196.3     211.7      204.3         15.4
+``dsp_clk``     the partitions' memories  SS         12     344.2     356.0      350.0         11.8
+``dsp_clk``     the partitions' memories  TT         12     252.6     263.2      257.8         10.6
+``dsp_clk``     the partitions' memories  FF         12     200.0     211.8      205.2         11.8
+``fabric_clk``  the top's own flops       SS        184      96.0      99.0       97.5          3.0
+``fabric_clk``  the top's own flops       TT        184      68.5      70.7       69.6          2.2
+``fabric_clk``  the top's own flops       FF        184      52.3      55.4       54.0          3.1
+==============  ========================  ======  =====  ========  ========  =========  ===========
+
 .. end of generated table
 
 Reset paths, as in section Resets, against the grade's bound:
 
 .. generated table: grade_900_reset_bounds
+
+================  =======================================================  ==========  =============  =============  =============  ================
+Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
+================  =======================================================  ==========  =============  =============  =============  ================
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           87.6           57.0           40.4             966.8
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.9           27.1           19.4            1033.8
+================  =======================================================  ==========  =============  =============  =============  ================
+
 .. end of generated table
 
 Power of the grade's standard cells, as in section Power and supply. The memories' stated loads
 are scaled by 900/800:
 
 .. generated table: grade_900_power
+
+=====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
+Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
+=====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
+func   SS                    37.07                  16.20        53.27                84.6 at 0.63 V              72.48                125.75         2.211
+func   TT                    46.47                  16.20        62.67                89.5 at 0.70 V              72.50                135.17         1.958
+func   FF                    60.56                  16.20        76.76                99.7 at 0.77 V              72.52                149.28         1.949
+shift  SS                     7.82                  16.20        24.02                38.1 at 0.63 V               9.80                 33.82         2.172
+shift  TT                     9.60                  16.20        25.80                36.9 at 0.70 V               9.80                 35.60         1.955
+shift  FF                    12.50                  16.20        28.70                37.3 at 0.77 V               9.81                 38.50         1.948
+=====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
+
 .. end of generated table
 
 Pins, as in section Pins:
 
 .. generated table: grade_900_pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 8 8 32
+
+   * - Edge
+     - Layer
+     - Pins
+     - Dir
+     - Count
+     - Span along the edge (um)
+   * - west
+     - M4
+     - ``eq_sc3_valid``
+     - input
+     - 1
+     - 14.51
+   * - west
+     - M4
+     - ``eq_sc3_frame``
+     - input
+     - 1
+     - 14.70
+   * - west
+     - M4
+     - ``eq_sc3_data[63:0]``
+     - input
+     - 64
+     - 14.89 to 26.99
+   * - west
+     - M4
+     - ``eq_sc2_valid``
+     - input
+     - 1
+     - 27.18
+   * - west
+     - M4
+     - ``eq_sc2_frame``
+     - input
+     - 1
+     - 27.37
+   * - west
+     - M4
+     - ``eq_sc2_data[63:0]``
+     - input
+     - 64
+     - 27.56 to 39.66
+   * - west
+     - M4
+     - ``eq_sc1_valid``
+     - input
+     - 1
+     - 49.36
+   * - west
+     - M4
+     - ``eq_sc1_frame``
+     - input
+     - 1
+     - 49.55
+   * - west
+     - M4
+     - ``eq_sc1_data[63:0]``
+     - input
+     - 64
+     - 49.74 to 61.84
+   * - west
+     - M4
+     - ``dsp_rst_n``
+     - input
+     - 1
+     - 104.12
+   * - west
+     - M4
+     - ``dsp_clk``
+     - input
+     - 1
+     - 104.32
+   * - west
+     - M4
+     - ``eq_sc0_valid``
+     - input
+     - 1
+     - 146.56
+   * - west
+     - M4
+     - ``eq_sc0_frame``
+     - input
+     - 1
+     - 146.75
+   * - west
+     - M4
+     - ``eq_sc0_data[63:0]``
+     - input
+     - 64
+     - 146.94 to 159.04
+   * - north
+     - M5
+     - ``ahb_haddr[11:0]``
+     - input
+     - 12
+     - 132.16 to 134.27
+   * - north
+     - M5
+     - ``ahb_hrdata[31:0]``
+     - output
+     - 32
+     - 134.46 to 140.41
+   * - north
+     - M5
+     - ``ahb_hready``
+     - input
+     - 1
+     - 140.60
+   * - north
+     - M5
+     - ``ahb_hreadyout``
+     - output
+     - 1
+     - 140.80
+   * - north
+     - M5
+     - ``ahb_hresp``
+     - output
+     - 1
+     - 140.99
+   * - north
+     - M5
+     - ``ahb_hsel``
+     - input
+     - 1
+     - 141.18
+   * - north
+     - M5
+     - ``ahb_hsize[2:0]``
+     - input
+     - 3
+     - 141.37 to 141.76
+   * - north
+     - M5
+     - ``ahb_htrans[1:0]``
+     - input
+     - 2
+     - 141.95 to 142.14
+   * - north
+     - M5
+     - ``ahb_hwdata[31:0]``
+     - input
+     - 32
+     - 142.33 to 148.28
+   * - north
+     - M5
+     - ``ahb_hwrite``
+     - input
+     - 1
+     - 148.48
+   * - north
+     - M5
+     - ``fabric_clk``
+     - input
+     - 1
+     - 148.67
+   * - north
+     - M5
+     - ``fabric_rst_n``
+     - input
+     - 1
+     - 148.86
+   * - east
+     - M4
+     - ``test_mode``
+     - input
+     - 1
+     - 50.75
+   * - east
+     - M4
+     - ``scan_out[21:0]``
+     - output
+     - 22
+     - 50.94 to 54.97
+   * - east
+     - M4
+     - ``scan_in[21:0]``
+     - input
+     - 22
+     - 55.16 to 59.20
+   * - east
+     - M4
+     - ``scan_en``
+     - input
+     - 1
+     - 59.39
+   * - south
+     - M5
+     - ``dm_sc0_data[63:0]``
+     - output
+     - 64
+     - 35.10 to 47.24
+   * - south
+     - M5
+     - ``dm_sc0_frame``
+     - output
+     - 1
+     - 47.39
+   * - south
+     - M5
+     - ``dm_sc0_valid``
+     - output
+     - 1
+     - 47.63
+   * - south
+     - M5
+     - ``dm_sc1_data[63:0]``
+     - output
+     - 64
+     - 117.85 to 129.95
+   * - south
+     - M5
+     - ``dm_sc1_frame``
+     - output
+     - 1
+     - 130.14
+   * - south
+     - M5
+     - ``dm_sc1_valid``
+     - output
+     - 1
+     - 130.33
+   * - south
+     - M5
+     - ``dm_sc2_data[63:0]``
+     - output
+     - 64
+     - 200.56 to 212.65
+   * - south
+     - M5
+     - ``dm_sc2_frame``
+     - output
+     - 1
+     - 212.84
+   * - south
+     - M5
+     - ``dm_sc2_valid``
+     - output
+     - 1
+     - 213.04
+   * - south
+     - M5
+     - ``dm_sc3_data[63:0]``
+     - output
+     - 64
+     - 283.31 to 295.40
+   * - south
+     - M5
+     - ``dm_sc3_frame``
+     - output
+     - 1
+     - 295.60
+   * - south
+     - M5
+     - ``dm_sc3_valid``
+     - output
+     - 1
+     - 295.79
+
 .. end of generated table
 
 Pins that sit elsewhere than in the 800 MHz grade (``flow/handoff/pin_moves.py``, from both
 grades' abstracts). Each keeps its edge, layer and order:
 
 .. generated table: grade_900_pin_moves
+
+=====  =================  =====  =====  =================
+Edge   Pins               Count  Moved  Largest move (um)
+=====  =================  =====  =====  =================
+north  ``ahb_haddr``      12     12     0.384
+north  ``ahb_hrdata``     32     32     0.384
+north  ``ahb_hready``     1      1      0.384
+north  ``ahb_hreadyout``  1      1      0.384
+north  ``ahb_hresp``      1      1      0.384
+north  ``ahb_hsel``       1      1      0.384
+north  ``ahb_hsize``      3      3      0.384
+north  ``ahb_htrans``     2      2      0.384
+north  ``ahb_hwdata``     32     32     0.384
+north  ``ahb_hwrite``     1      1      0.384
+north  ``fabric_clk``     1      1      0.384
+north  ``fabric_rst_n``   1      1      0.384
+=====  =================  =====  =====  =================
+
+88 of 664 pins moved, each on its edge and layer, in order.
+
 .. end of generated table
 
 Estimates

@@ -240,9 +240,69 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - 40.37 mW block (window, func TT), 0.873 of 1.1
+   * - 900 MHz grade, where it stood
+     - 2ac4d56
+     - both, 900 MHz
+     - clock tree
+     - +16.5 / -36.5
+     - 0 / -123.0
+     - n/a
+     - n/a
+     - n/a
+     - LVT 30.3% / 32.0%; die 7,645 um2, box 72,907 um2
+   * - 900 MHz grade, trial sign-off
+     - 2ac4d56
+     - both, 900 MHz
+     - sign-off
+     - +5.6 / pass
+     - 0
+     - +20.1 / pass
+     - 0
+     - 0
+     - top drop 2.53% (fail); gatesim seed 2 (bench)
+   * - 900 MHz grade, M7 straps 5.4 um
+     - 87673fa
+     - top, 900 MHz
+     - power, ir
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - drop 1.94% VDD, 1.28% VSS
+   * - 900 MHz grade, outline of 308 rows
+     - e6759f9
+     - both, 900 MHz
+     - routed
+     - +5.6 / +5.5
+     - 0
+     - +20.6 / +20.6
+     - 0
+     - 0
+     - partition 52.1%, die 7,676 um2
+   * - release 1.3, 800 MHz
+     - 7a9d7d4
+     - both
+     - sign-off PASS, own checks, hand-off
+     - +5.7 / +5.7
+     - 0
+     - +20.4 / +20.5
+     - 0
+     - 0
+     - 40.53 mW block (window, func TT), 0.876 of 1.1
+   * - release 1.3, 900 MHz
+     - 7a9d7d4
+     - both
+     - sign-off OPEN (gatesim, locked bench), own checks, hand-off
+     - +5.8 / +5.8
+     - 0
+     - +20.5 / +20.6
+     - 0
+     - 0
+     - 46.47 mW block (window, func TT)
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 power recovery <power_1_2.rst>`_ and
-`Release 1.2 <release_1_2.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+`Release 1.2 <release_1_2.rst>`_, `900 MHz grade <grade_900.rst>`_ and `Release 1.3 <release_1_3.rst>`_. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

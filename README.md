@@ -8,7 +8,8 @@ subcarrier) rotate every symbol by the pilot-interpolated phase and track the re
 decision-directed loop of six cycles. The top (`cpr_top`) demodulates the pilots, estimates
 the common laser phase of all four subcarriers jointly and broadcasts per-subcarrier anchors
 and slopes. Registers sit on a 32-bit AHB-Lite port. The block runs at 800 MHz on ASAP7 with
-RVT and LVT cells only, 16 symbols per cycle with no stalls, and has 15 SRAM macros.
+RVT and LVT cells only, 16 symbols per cycle with no stalls, and has 15 SRAM macros; a 900 MHz
+grade is built from the same sources.
 
 ![Routed top level](doc/images/cpr_top.png)
 
@@ -19,9 +20,125 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 
 ## State of main
 
-Main is release 1.2 and its records. Release 1.2 is signed off (SIGNOFF PASS at both levels,
-every own check and hand-off check passing) and meets its power targets; what is open is listed
-at the end of its section.
+Main is release 1.3 and its records. Release 1.3 adds a 900 MHz grade beside the 800 MHz one,
+from the same sources. The 800 MHz grade is signed off (SIGNOFF PASS at both levels, every own
+check passing, the release 1.2 power targets met). The 900 MHz grade meets every limit of its
+own and every own check, but its two levels stand at SIGNOFF OPEN, not PASS, on one item of the
+locked testbench (listed in `signoff/pending` and under Open items below), so it is not signed
+off.
+
+## Release 1.3
+
+Release 1.3 is commit 7a9d7d4 (sign-off inputs), with the hand-off fixes of 8e569d3 and e317dd2. It builds and signs off two speed grades from the same sources: the
+800 MHz grade of release 1.2, and a 900 MHz grade (`dsp_clk` 1.111 ns) for a faster part of the
+same DSP, with release 1.2's function cycle for cycle at every port and the same slot in the
+DSP floorplan. No RTL changed. The [specification](doc/plan.rst), section Speed grade, gives the
+grade's targets, budgets and measures; the [design review](doc/design_review.rst), section
+Release 1.3, the findings S1 to S5, T1 to T8 and U1 to U4; the run records
+[900 MHz grade](runs/grade_900.rst) each attempt and [Release 1.3](runs/release_1_3.rst) the
+release run.
+
+What changed:
+
+- `make GRADE=900` builds the grade in build/grade_900 with its locked limits
+  (`signoff/*_900.limits.toml`), its configurations and design descriptions. The constraints
+  take the grade from `CPR_GRADE`: `dsp_clk` 1.111 ns, `fabric_clk` timed at 2.222 ns because
+  the locked bench clocks the fabric at twice the dsp period, crossing and reset bounds of one
+  period, the top's port budgets unchanged, the partition's 40% outside (445 ps).
+- The top's M7 straps to the partitions stand 5.4 um apart (were 10.8): the grade's top read
+  2.53% of drop on VSS with the old grid against its 2.5% limit. Both grades use the new grid.
+- The post-route repair reads each corner's constraints in a session of that corner alone and
+  its Vt recovery leaves the clock network alone; the repair and sign-off now agree on hold
+  within 0.5 ps (release 1.2's top read +20.1 ps in the repair and +16.6 ps at sign-off).
+- The grade's partition keeps release 1.2's height (308 rows) and takes its width from the
+  area, sized for 52.2% with its own measured growth, so no top pin on the west edge moved.
+- New benches of our own: tb/window (W = 8 and 16 on every subcarrier; kills the estimate
+  line's window-gate mutants), tb/status (STATUS after a lone word at a pilot and off it),
+  tb/ratio (the crossings at the product's 9 to 4 clock ratio, for the grade).
+- New own checks: synchronizer settling (`check-settling`, at least half the receiving period
+  at SS), the grade's pins against the 800 MHz grade's (`pin_moves`), and the path-group report
+  (`make path-groups`).
+
+From a clean checkout of 7a9d7d4 with an empty build folder, `make signoff SIGNOFF_ARGS=--record`
+(4 flow threads, 8 routing threads, 8 sign-off jobs, 89.6 minutes for both grades) gave
+SIGNOFF PASS for `cpr_partition` (28 passed) and `cpr_top` (29 passed), and SIGNOFF OPEN for
+`cpr_partition_900` (27 passed, open: gatesim) and `cpr_top_900` (27 passed, open: gatesim and
+levels, the partition's verdict); every own check passed at both grades, the 800 MHz grade's
+power targets among them. The hand-off first stopped at a constraint that still held the grade's
+period as a variable and then, for the 900 MHz grade, at the notes' refusal of an open run; with
+those two fixes (8e569d3, e317dd2, hand-off scripts only) and `make integration-notes` for each
+grade, `make handoff-grade` passed every hand-off check at both grades (61 files, 301.3 MB, and
+62 files, 305.4 MB). The figures below come from that run ([Release 1.3](runs/release_1_3.rst)).
+
+Layouts of the 900 MHz grade: [top](doc/images/cpr_top_900.png) and
+[partition](doc/images/cpr_partition_900.png) (the 800 MHz ones are doc/images/cpr_top.png and
+cpr_partition.png).
+
+| Target | 800 MHz grade | 900 MHz grade |
+|---|---|---|
+| dsp_clk, setup at SS | 1.25 ns: WNS +5.7 ps partition, +5.7 ps top, +5.5 ps flat; TNS 0 | 1.111 ns: WNS +5.8 ps partition, +5.8 ps top, +5.5 ps flat; TNS 0 |
+| setup at TT / FF | partition +330.0 / +433.7 ps, top +259.9 / +389.6 ps | partition +232.6 / +340.8 ps, top +190.4 / +265.8 ps |
+| hold at SS / TT / FF | partition +49.9 / +31.2 / +20.4 ps, top +32.2 / +27.9 / +20.5 ps, flat +20.6 ps at FF | partition +46.4 / +31.1 / +20.5 ps, top +32.4 / +26.0 / +20.6 ps, flat +20.6 ps at FF |
+| scan shift 100 MHz | setup WNS +8.76 ns partition, +0.82 ns top; 22 chains shifted clean | +8.90 ns partition, +0.73 ns top; 22 chains shifted clean |
+| static drop, partition 0.5%, top 2.5% | 0.31% partition; top 1.83% VDD, 1.57% VSS | 0.35% partition; top 2.06% VDD, 1.78% VSS |
+| partition utilization 52% within 0.5 | 52.2%, die 88.992 x 85.320 um (7,593 um2, slot 7,700) | 52.1%, die 89.964 x 85.320 um (7,676 um2) |
+| top outline | box 330.912 x 220.320 um (72,907 um2, slot 73,500), channels 11.664 to 11.880 um | the same box, channels 11.880 to 11.988 um; no west pin moved |
+| RVT at least 25%, no SLVT | RVT 93.1% partition, 91.0% top; SLVT 0 | RVT 89.3% partition, 89.4% top; SLVT 0 |
+| clock trees (skew at SS) | partition 11.9 ps, top 24.7 ps, hierarchy 29.0 ps (bounds 62 / 125) | partition 12.7 ps, top 37.5 ps, hierarchy 37.5 ps (bounds 55 / 111) |
+| synchronizer settling, at least half a period | worst 971 ps (0.777) | worst 819 ps (0.737) |
+| instances | 106,092 plus 15 macros | 108,368 plus 15 macros |
+| output latency, throughput | 95 cycles on all four subcarriers; 16 symbols per cycle | the same |
+| function | bench, coverage, mutants, equivalence, crossings, gate-level runs pass | the same but the gate-level runs of `ahb_protocol` at seed 2 (open, below) |
+| power, func TT, steady window | block 40.53 mW (0.876 of release 1.1; partition 0.884, top 0.838, shift 0.998, SS leakage 0.772: the release 1.2 targets met) | block 46.47 mW (no target) |
+
+Power in the steady window, func mode at TT, mW (`flow/power/compare_table.py` on both grades'
+`power_window.json`, kept in runs/power); the 900 MHz grade has no power target:
+
+| Level | Group (mW) | 800 MHz | 900 MHz |
+|---|---|---|---|
+| partition | clock tree buffers and inverters | 0.942 | 1.132 |
+| partition | clock gates | 0.004 | 0.004 |
+| partition | registers, clock pins | 1.842 | 2.082 |
+| partition | registers, data and state | 1.336 | 1.479 |
+| partition | combinational | 4.282 | 4.962 |
+| partition | leakage | 0.004 | 0.005 |
+| partition | **standard cells** | 8.409 | 9.663 |
+| top own | clock tree buffers and inverters | 1.406 | 1.483 |
+| top own | clock gates | 0.090 | 0.082 |
+| top own | registers, clock pins | 1.800 | 2.022 |
+| top own | registers, data and state | 1.070 | 1.205 |
+| top own | combinational | 2.519 | 3.021 |
+| top own | leakage | 0.005 | 0.005 |
+| top own | **standard cells** | 6.889 | 7.819 |
+| block | clock tree buffers and inverters | 5.172 | 6.010 |
+| block | clock gates | 0.105 | 0.100 |
+| block | registers, clock pins | 9.168 | 10.349 |
+| block | registers, data and state | 6.415 | 7.122 |
+| block | combinational | 19.646 | 22.868 |
+| block | leakage | 0.021 | 0.025 |
+| block | **standard cells** | 40.526 | 46.473 |
+
+Open items and limits:
+
+- The 900 MHz grade's gate-level runs fail the locked bench's `ahb_protocol` at seed 2: its
+  STATUS test sends one word on subcarriers 1 to 3 after its random traffic stops and expects no
+  event, but at 1.111 ns the traffic stops on a pilot position, where the specification makes
+  each partition extrapolate and set its STATUS bit (design review U1). Release 1.2's bench
+  fails the same way at 1.25 ns with seed 4, which sign-off does not run. The design follows the
+  specification and tb/status checks both cases; the locked bench cannot change, so the item
+  stands in `signoff/pending` and both grade levels end SIGNOFF OPEN.
+- At 1.111 ns the locked bench's 1 ps time step rounds the dsp half period, so its clocks drift
+  2 ps a fabric cycle and share an edge every 618 ns (design review T2); this played no part in
+  the failure above.
+- Mutants that survive: the pilot-wait pointer's reset value (known), bit 2 of the tag lines'
+  count, which only reorders the count (argued in the design review, U4), and at the 800 MHz top
+  two crossing toggles that no zero-delay simulation can show (at the 900 MHz top tb/ratio kills
+  one of them).
+- The reference model counts the EPOCH register's commits since the last fabric reset and
+  ignores resends, where the interface specification and the RTL return the dsp side's epoch; no
+  locked case reads EPOCH there.
+- The new gates' enables of release 1.2 are not observed by scan capture; the memories have
+  typical views only; one RC corner; instances 10 to 12% under 121,000.
 
 ## Release 1.2
 
@@ -246,17 +363,20 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels; it ends with a passed and failed count |
+| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, the early sign-off of both levels, and for the 900 MHz grade its design descriptions, the bench of both levels at 1.111 ns and its partition through global placement; it ends with a passed and failed count |
+| `make GRADE=900 TARGET` | any target below for the 900 MHz grade, in build/grade_900 (the 800 MHz grade, in build/, is the default) |
 | `make partition-routed top-routed` | both levels from RTL to routed databases, GDS and partition views |
-| `make signoff` | every level from a clean checkout to GDS, the feed points of the top, the sign-off command on the partition and then the top, and the project's own checks on the layouts (flat timing, partition views against flat timing, clock trees, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency, and the release's power targets in the steady window) |
+| `make signoff` | both grades from a clean checkout: every level to GDS (the grades side by side), the feed points of the top, then for each grade in turn the sign-off command on the partition and the top and the project's own checks on the layouts (flat timing, partition views against flat timing, clock trees, synchronizer settling, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency, and the steady-window power: the release 1.2 targets at 800 MHz, the table at 900 MHz); `make signoff-grade` does one grade |
+| `make path-groups` | setup slack at SS by path group with the 20 worst endpoints and the Vt shares, after the tree (`PATH_GROUP_STAGE` names another stage) |
 | `make power-window` | after the sign-off runs: the workload on both routed netlists, the steady window's activity and each level's power per mode and corner by group and unit (build/power_window) |
 | `make power-targets` | the release's power targets against release 1.1 restated (runs/power/release_1_1_window.json) |
 | `make gating-table` | the register groups' change and clock shares in the steady window, from the RTL run |
 | `make congestion-maps` | routing demand maps of both levels from their global routes, read before detailed routing |
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
-| `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator |
-| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check, the model-against-layout table and the check that the integration notes hold the build's tables, with a SHA-256 manifest, in build/handoff |
-| `make integration-notes` | after `make handoff`: writes the build's tables into the integration notes |
+| `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator, at the grade's period |
+| `make grade-designs` | writes the 900 MHz design descriptions from the 800 MHz ones (`check-grade-designs` compares them) |
+| `make handoff` | after `make signoff`, for each grade: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check, the model-against-layout table, for 900 MHz the pins against the 800 MHz grade's, and the check that the integration notes hold the build's tables, with a SHA-256 manifest, in build/handoff and build/grade_900/handoff |
+| `make integration-notes` | after `make handoff`: writes the build's tables into the integration notes (`GRADE=900` for the grade's section) |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 
 `build/` holds every result and is not committed; it may be a link to a cache folder.
@@ -269,13 +389,14 @@ changes; the back-end stages follow make's file dates. The flow runs at a fixed 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of both levels, memory and clock-gate wrappers, simulation models of the memories |
-| tb/ | the top-level testbench and the fine-tracker unit testbench (locked), and tb/power, the gating bench |
+| tb/ | the top-level testbench and the fine-tracker unit testbench (locked); benches of our own: tb/power (gated lines), tb/window (the estimate line's window gate), tb/status (STATUS after a lone word), tb/ratio (crossings at the product's clock ratio) |
 | model/, tests/cases/ | the bit-accurate reference model and the cases it generates |
 | constraints/ | SDC of both levels, func and shift modes |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, GDS and check stages |
 | flow/tech/ | cell lists without SLVT derived from the kit, and the SLVT and Vt-mix checks |
 | flow/power/ | window power, gating and slack tables, power targets |
 | tools/ | everything that names a particular tool |
-| signoff/, designs/ | sign-off configuration, the locked limits and the design descriptions |
+| signoff/, designs/ | sign-off configurations of both grades, the locked limits, the pending list and the design descriptions |
+| flow/grade/ | the grade's design descriptions and the path-group report |
 | doc/ | specification, interface, review table and integration notes |
 | runs/ | the run table and the records of runs that decided something |

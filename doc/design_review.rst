@@ -742,7 +742,7 @@ release 1.3 run (run record Release 1.3).
      - The Vt recovery leaves the clock network alone, each corner's constraints are taken in
        a session of that corner alone, and hold is repaired to 20.5 ps.
      - The release run's repair log against sign-off at every corner
-     - passes: top FF 20.6 / 20.6 ps at 900 MHz, 20.6 / 20.5 ps at 800 MHz
+     - passes at FF (top 20.6 / 20.6 ps at 900 MHz, 20.6 / 20.5 ps at 800 MHz) and within 0.5 ps elsewhere, but the 900 MHz top at SS, where the repair reads 2.3 ps less than sign-off
    * - T6
      - The partitions' scan chains cross the top and are timed in func mode at 1.111 ns with
        the 500 ps port budget; in and out they were the grade's only misses after the tree

@@ -130,6 +130,11 @@ Open items and limits:
 - At 1.111 ns the locked bench's 1 ps time step rounds the dsp half period, so its clocks drift
   2 ps a fabric cycle and share an edge every 618 ns (design review T2); this played no part in
   the failure above.
+- The post-route repair and sign-off agree on hold within 0.5 ps at every corner of both levels
+  and grades but one: at the 900 MHz top at SS the repair reads 30.1 ps against sign-off's
+  32.4 ps (the repair is the pessimistic side; hold at FF is 20.6 ps in both).
+- The 900 MHz grade's AHB-Lite and fabric pins on the north edge sit 0.384 um from the 800 MHz
+  grade's (its partitions are 0.972 um wider); every other pin is where the 800 MHz grade has it.
 - Mutants that survive: the pilot-wait pointer's reset value (known), bit 2 of the tag lines'
   count, which only reorders the count (argued in the design review, U4), and at the 800 MHz top
   two crossing toggles that no zero-delay simulation can show (at the 900 MHz top tb/ratio kills

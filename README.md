@@ -68,7 +68,8 @@ power targets among them. The hand-off first stopped at a constraint that still 
 period as a variable and then, for the 900 MHz grade, at the notes' refusal of an open run; with
 those two fixes (8e569d3, e317dd2, hand-off scripts only) and `make integration-notes` for each
 grade, `make handoff-grade` passed every hand-off check at both grades (61 files, 301.3 MB, and
-62 files, 305.4 MB). The figures below come from that run ([Release 1.3](runs/release_1_3.rst)).
+62 files, 305.4 MB). The figures below come from that run ([Release 1.3](runs/release_1_3.rst)). `bash .ci/run` on a clean
+clone of 24515cd, with an empty home folder, passed 8 of 8 steps in 10 min 12 s.
 
 Layouts of the 900 MHz grade: [top](doc/images/cpr_top_900.png) and
 [partition](doc/images/cpr_partition_900.png) (the 800 MHz ones are doc/images/cpr_top.png and

@@ -222,10 +222,12 @@ $(P)/route_detail/cpr_partition.odb: flow/route_detail.tcl $(P)/route_global/cpr
 # the port budgets take their reference register when the constraints are read, before any
 # parasitics. This stage times sign-off's extraction of the routed layout at every corner, with
 # each corner's constraints taken on it in a session of that corner alone, as sign-off takes them.
-# It repairs hold, routes the changed nets again and extracts once more.
+# It repairs hold, routes the changed nets again and extracts once more. The corner sessions run
+# in sign-off's timer, whose clock arrivals pick the reference register.
 ROUTE_REPAIR_CORNERS ?= ss tt ff
+SIGNOFF_TIMER ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 ROUTE_REPAIR_ENV = FLOW_THREADS=$(ROUTE_THREADS) CORNERS="$(ROUTE_REPAIR_CORNERS)" PARASITICS_EXTRACTOR="$(VIEW_EXTRACTOR)" \
-    CORNER_SESSION="$(PNR)"
+    CORNER_SESSION="$(SIGNOFF_TIMER)"
 
 $(P)/route_detail/cpr_partition.spef: flow/view_parasitics.tcl $(P)/route_detail/cpr_partition.odb $(TECH_SETUP)
 	@mkdir -p $(P)/logs

@@ -1,5 +1,6 @@
-# Constraints of one corner on a routed database and its extraction, written out for the
-# post-route repair, which times each corner in a mode of its own
+# Constraints of one corner on a routed layout and its extraction, written out for the
+# post-route repair, which times each corner in a mode of its own. It runs in sign-off's timer,
+# so that the port budgets take the reference register that sign-off takes.
 
 set ::clock_tree_built 1
 source flow/setup.tcl

@@ -7,9 +7,8 @@ source flow/repair.tcl
 set report $::env(STAGE_DIR)/slack.txt
 file delete $report
 
-# The repair's timer and sign-off's can take different near-tied reference registers for the
-# port budgets, which moves port hold by up to half a picosecond, so hold is repaired to that much
-# above the flow's margin.
+# The repair's timer reads clock arrivals a few hundredths of a picosecond off sign-off's, so
+# hold is repaired to half a picosecond above the flow's margin.
 set hold_margin [expr {$hold_margin + 0.5}]
 
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_route_min_layer-$route_max_layer
@@ -19,19 +18,42 @@ set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_lay
 # mean clock arrival, which the constraints pick when they are read. Sign-off reads them in a
 # session of one corner, where a session of several corners takes one register for all of them,
 # and on the top that read hold on the eq_* inputs up to 2.5 ps above sign-off's. So each corner's
-# constraints are taken in a session of that corner alone, on the saved database and its
+# constraints are taken in a session of that corner alone, on the saved layout and its
 # extraction, and read into the corner's own mode here.
-proc read_signoff_parasitics {design spef} {
+# That session runs in sign-off's own timer (CORNER_SESSION), which reads the layout as DEF.
+# Registers within a hundredth of a picosecond of the mean can differ by picoseconds in early
+# latency, and this stage's timer, whose arrivals differ from sign-off's by a few hundredths,
+# took another register than sign-off at the 900 MHz top's slow corner and read its port hold
+# 2.3 ps low.
+proc read_signoff_parasitics {layout spef} {
     file mkdir $::env(STAGE_DIR)
     foreach each $::corners {
         set constraints $::env(STAGE_DIR)/constraints_$each.sdc
-        exec env -u CORNERS CORNER=$each DESIGN_IN=$design CORNER_PARASITICS=$spef CONSTRAINTS_OUT=$constraints \
+        exec env -u CORNERS CORNER=$each DESIGN_IN=$layout CORNER_PARASITICS=$spef CONSTRAINTS_OUT=$constraints \
             {*}$::env(CORNER_SESSION) flow/corner_constraints.tcl >& $::env(STAGE_DIR)/constraints_$each.log
+        clear_port_delays $each
         read_constraints $constraints $each
     }
     foreach each $::corners {
         read_spef -corner $each $spef
     }
+}
+
+# A mode's port delays go before its constraints are read again. Each read adds its delays to
+# the earlier ones, each against its own reference register, and hold would then count from the
+# earliest register that any read had taken.
+set modes_read {}
+proc clear_port_delays {mode} {
+    if {$mode ni $::modes_read} {
+        lappend ::modes_read $mode
+        return
+    }
+    set_mode $mode
+    foreach clock [all_clocks] {
+        unset_input_delay -clock $clock [all_inputs]
+        unset_output_delay -clock $clock [all_outputs]
+    }
+    set_mode [lindex $::corners end]
 }
 
 proc hold_slack {} {
@@ -48,7 +70,7 @@ proc net_pins {net} {
 }
 
 set parasitics $::env(REPAIR_PARASITICS)
-read_signoff_parasitics $::env(DESIGN_IN) $parasitics
+read_signoff_parasitics [file rootname $::env(DESIGN_IN)].def $parasitics
 report_corner_slack "$::env(LEVEL) detail routed, sign-off extraction, before repair" $report
 set hold_before [hold_slack]
 set slew_before [slew_violations]
@@ -154,7 +176,7 @@ while {([tcl::mathfunc::min {*}[hold_slack]] < $hold_margin || [slew_violations]
     set ::env(SPEF_OUT) $::env(STAGE_DIR)/$::env(LEVEL).spef
     exec {*}$::env(PARASITICS_EXTRACTOR) flow/view_parasitics.tcl >& $::env(STAGE_DIR)/parasitics.log
     set parasitics $::env(SPEF_OUT)
-    read_signoff_parasitics $::env(STAGE_DIR)/$::env(LEVEL).odb $parasitics
+    read_signoff_parasitics $::env(STAGE_DIR)/$::env(LEVEL).def $parasitics
     report_corner_slack "$::env(LEVEL) after round $round of repair and routing, sign-off extraction" $report
 }
 
@@ -243,7 +265,7 @@ puts "route_repair: Vt recovery: $vt_swapped of [llength $vt_candidates] LVT cel
 save_stage
 
 # Final slack on the saved database, with the constraints taken again
-read_signoff_parasitics $::env(STAGE_DIR)/$::env(LEVEL).odb $parasitics
+read_signoff_parasitics $::env(STAGE_DIR)/$::env(LEVEL).def $parasitics
 report_corner_slack "$::env(LEVEL) after Vt recovery, sign-off extraction" $report
 set hold_after [hold_slack]
 

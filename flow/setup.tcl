@@ -41,7 +41,7 @@ if {[info exists ::env(CORNERS)]} {
     }
 }
 
-# Design, from the netlist or from the previous stage
+# Design, from the netlist or from the previous stage, as a database or as DEF
 set design_in $::env(DESIGN_IN)
 if {[file extension $design_in] eq ".odb"} {
     read_db $design_in
@@ -50,8 +50,12 @@ if {[file extension $design_in] eq ".odb"} {
     foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs $block_lefs] {
         read_lef $lef
     }
-    read_verilog $design_in
-    link_design $::env(LEVEL)
+    if {[file extension $design_in] eq ".def"} {
+        read_def $design_in
+    } else {
+        read_verilog $design_in
+        link_design $::env(LEVEL)
+    }
 }
 set block [ord::get_db_block]
 
@@ -59,9 +63,11 @@ set block [ord::get_db_block]
 # Behind a clock tree the budgets time the design while the file is read. The warnings of that
 # timing are no fault of the constraints: the FF libraries lack some XNOR and XOR arcs
 # (STA-1122), and a block's timing model can't tell pins that one net drives (STA-3792).
+# The command goes to tee as a list: OpenROAD's with_output_to_variable runs a script body in
+# a scope of its own and drops its errors, so the file would be read as nothing.
 proc read_constraints {sdc {mode ""}} {
     set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
-    with_output_to_variable messages { read_sdc {*}$options $sdc }
+    tee -quiet -variable messages [list read_sdc {*}$options $sdc]
     puts -nonewline $messages
     foreach line [split $messages \n] {
         if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1122|STA-3792} $line]} {

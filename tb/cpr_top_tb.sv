@@ -70,18 +70,150 @@ module cpr_top_tb;
   // Fabric edges sit 0.24 of a dsp period after dsp edges, so no edge of one
   // clock meets an edge of the other at any period. A stretched dsp period
   // must keep its half period a multiple of 0.1 dsp periods for the same reason.
+  //
+  // Both clocks step on a grid of hundredths of the dsp period, and every edge
+  // is placed at its grid time rounded to a whole picosecond. A half period in
+  // the simulator's 1 ps precision would round the same way each time and
+  // drift against the other clock (0.5555 ns becomes 556 ps at 1.111 ns), so
+  // the rounding is never carried from one edge to the next. High and low then
+  // add up to the period exactly (556 + 555 ps), and fabric_clk is exactly
+  // twice it.
+  localparam int GRID_STEPS = 100;
+  localparam int DSP_HALF_STEPS = GRID_STEPS / 2;
+  localparam int FABRIC_OFFSET_STEPS = 24;
+  longint period_ps = 1250;
+  int dsp_stretched_halves = 0;
+
+  // $realtime is copied first because the simulator takes whole ns for it inside a product.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // delay from now to a grid step
+  function automatic real delay_to_step(input longint step);
+    return real'((step * period_ps + GRID_STEPS / 2) / GRID_STEPS - now_ps()) / 1000.0;
+  endfunction
+
   initial begin : clocks
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
+    period_ps = longint'(period_ns * 1000.0);
     dsp_period_ns = period_ns;
     fabric_period_ns = 2.0 * period_ns;
     fork
-      forever #(dsp_period_ns / 2.0) dsp_clk = ~dsp_clk;
-      begin
-        #(0.24 * period_ns);
-        forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+      begin : dsp_edges
+        longint step;
+        int half;
+        bit stretched;
+        step = 0;
+        forever begin
+          half = dsp_period_ns == period_ns ? DSP_HALF_STEPS
+                                            : int'(DSP_HALF_STEPS * dsp_period_ns / period_ns);
+          stretched = half != DSP_HALF_STEPS;
+          if (half % (GRID_STEPS / 10) != 0)
+            clock_fail($sformatf("dsp_clk half period %0.4f ns is not a multiple of 0.1 nominal periods",
+                                 dsp_period_ns / 2.0));
+          if (stretched)
+            dsp_stretched_halves++;
+          step += half;
+          #(delay_to_step(step));
+          if (stretched)
+            dsp_stretched_halves++;
+          dsp_clk = ~dsp_clk;
+        end
+      end
+      begin : fabric_edges
+        longint step;
+        step = FABRIC_OFFSET_STEPS;
+        forever begin
+          step += GRID_STEPS;
+          #(delay_to_step(step));
+          fabric_clk = ~fabric_clk;
+        end
       end
     join
+  end
+
+  // Clock check. No edge of one clock comes within 0.04 of a dsp period (less
+  // 1 ps of rounding) of an edge of the other, and while the dsp period is
+  // nominal every dsp period and every fabric period has its exact length and
+  // each fabric period holds two dsp periods at an unchanged phase.
+  longint dsp_edge_ps = -1;
+  longint fabric_edge_ps = -1;
+  longint dsp_rise_ps = -1;
+  longint fabric_rise_ps = -1;
+  longint fabric_phase_ps = -1;
+  int dsp_rises = 0;
+  int dsp_stretch_seen = 0;
+  int fabric_stretch_seen = 0;
+  longint clock_edges_checked = 0;
+  longint closest_edges_ps = -1;
+  longint fabric_periods_checked = 0;
+  bit clock_check_failed = 1'b0;
+
+  function automatic void clock_fail(input string text);
+    if (!clock_check_failed)
+      fail(text);
+    else
+      error_count++;
+    clock_check_failed = 1'b1;
+  endfunction
+
+  function automatic longint edge_margin_ps();
+    return 4 * period_ps / GRID_STEPS - 1;
+  endfunction
+
+  function automatic void check_edge_distance(input longint distance, input string clock, input string other);
+    if (distance < edge_margin_ps())
+      clock_fail($sformatf("%s edge %0d ps after a %s edge", clock, distance, other));
+    if (closest_edges_ps < 0 || distance < closest_edges_ps)
+      closest_edges_ps = distance;
+    clock_edges_checked++;
+  endfunction
+
+  // The value changes at time 0 are not edges.
+  always @(dsp_clk) begin : dsp_clock_check
+    longint now;
+    now = now_ps();
+    if (now > 0) begin
+      if (fabric_edge_ps >= 0)
+        check_edge_distance(now - fabric_edge_ps, "dsp_clk", "fabric_clk");
+      dsp_edge_ps = now;
+      if (dsp_clk === 1'b1) begin
+        if (dsp_rise_ps >= 0 && dsp_stretch_seen == dsp_stretched_halves && now - dsp_rise_ps != period_ps)
+          clock_fail($sformatf("dsp_clk period %0d ps, expected %0d", now - dsp_rise_ps, period_ps));
+        dsp_rise_ps = now;
+        dsp_stretch_seen = dsp_stretched_halves;
+        dsp_rises++;
+      end
+    end
+  end
+
+  always @(fabric_clk) begin : fabric_clock_check
+    longint now;
+    now = now_ps();
+    if (now > 0) begin
+      if (dsp_edge_ps >= 0)
+        check_edge_distance(now - dsp_edge_ps, "fabric_clk", "dsp_clk");
+      fabric_edge_ps = now;
+      if (fabric_clk === 1'b1) begin
+        if (fabric_rise_ps >= 0 && fabric_stretch_seen == dsp_stretched_halves) begin
+          if (now - fabric_rise_ps != 2 * period_ps || dsp_rises != 2
+              || (fabric_phase_ps >= 0 && now - dsp_rise_ps != fabric_phase_ps))
+            clock_fail($sformatf("fabric_clk period %0d ps with %0d dsp_clk periods, %0d ps after dsp_clk, expected %0d ps, 2 and %0d ps",
+                                 now - fabric_rise_ps, dsp_rises, now - dsp_rise_ps, 2 * period_ps, fabric_phase_ps));
+          fabric_phase_ps = now - dsp_rise_ps;
+          fabric_periods_checked++;
+        end else begin
+          fabric_phase_ps = -1;
+        end
+        fabric_rise_ps = now;
+        fabric_stretch_seen = dsp_stretched_halves;
+        dsp_rises = 0;
+      end
+    end
   end
 
   // Each reset is asserted between edges and held for the given number of
@@ -1110,6 +1242,50 @@ module cpr_top_tb;
   // accesses unless the bench drives a stimulus.
 
   localparam int STATUS_SETTLE = 200;
+  localparam int FRAME_WORDS = 8192;
+  localparam int PILOT_SPACING = 16;
+
+  // Frame count of each framer, from the words that the bench sends. A dsp reset
+  // unlocks the framers, and a marker that comes within a few edges of its release
+  // may or may not be taken, so a count is known again only from the first marker
+  // after that.
+  localparam int RESET_EDGES_UNSURE = 8;
+
+  logic [3:0] framer_known = '0;
+  logic [3:0] framer_locked = '0;
+  int framer_count [4] = '{default: 0};
+  int edges_after_reset = 0;
+
+  always @(posedge dsp_clk) begin : framer_counts
+    edges_after_reset = dsp_rst_n ? edges_after_reset + 1 : 0;
+    for (int s = 0; s < 4; s++)
+      if (edges_after_reset <= RESET_EDGES_UNSURE) begin
+        framer_known[s] = 1'b0;
+      end else if (eq_valid[s] === 1'b1) begin
+        if (eq_frame[s] === 1'b1) begin
+          framer_known[s] = 1'b1;
+          framer_locked[s] = 1'b1;
+          framer_count[s] = 0;
+        end else if (framer_locked[s]) begin
+          framer_count[s] = (framer_count[s] + 1) % FRAME_WORDS;
+        end
+      end
+  end
+
+  // Bits that a word on sc1 to sc3 alone sets. Where it lands on a pilot, the reference
+  // sc0 sends no report, so no phase message comes for its interval and that partition
+  // extrapolates. The callers have seen bits 3:0 set since the last dsp reset, so every
+  // partition holds a phase.
+  function automatic logic [31:0] lone_word_bits(input string what);
+    logic [31:0] bits;
+    bits = 32'h100;
+    for (int s = 1; s < 4; s++)
+      if (!framer_known[s])
+        fail($sformatf("%s: the frame count of sc%0d is not known", what, s));
+      else if (framer_locked[s] && (framer_count[s] + 1) % PILOT_SPACING == 0)
+        bits = bits | (32'h1 << s);
+    return bits;
+  endfunction
 
   task automatic commit_all_on(input string what);
     check_write(ADDR_CONFIG, CONFIG_ALL_ON, what);
@@ -1136,11 +1312,14 @@ module cpr_top_tb;
     dsp_cycles(40);
   endtask
 
-  // A word on sc1 to sc3 alone sets the valid mismatch bit. The reference sc0 sends no
-  // pilot report, so no other event follows.
-  task automatic status_valid_mismatch();
+  // A word on sc1 to sc3 alone, with the bits it sets. Extrapolation comes when the
+  // word leaves the pilot-wait buffer, so the wait covers the latency.
+  task automatic status_valid_mismatch(input string what, output logic [31:0] bits);
+    bits = lone_word_bits(what);
+    $display("note: %s: a word on sc1 to sc3 after %0d %0d %0d words of the frame sets %03h", what,
+             framer_count[1] + 1, framer_count[2] + 1, framer_count[3] + 1, bits);
     schedule_pulse(edge_count + 2, edge_count + 2, 4'b1110, 4'b0000);
-    dsp_cycles(40);
+    dsp_cycles(LATENCY);
   endtask
 
   // After a dsp reset every sticky bit reads 0, and bits that events set afterwards
@@ -1159,6 +1338,7 @@ module cpr_top_tb;
     logic [31:0] value;
     logic [31:0] phase;
     logic [31:0] expected;
+    logic [31:0] lone;
 
     status_set_all("STATUS");
     ahb_read(ADDR_STATUS, value, resp);
@@ -1218,11 +1398,52 @@ module cpr_top_tb;
     if (resp != RESP_OKAY || (value & STICKY) !== 32'h010)
       fail($sformatf("STATUS after a marker on an idle word of sc0: %s %08h", resp_name(resp), value));
     status_markers_on_idle(4'b0001);
-    status_valid_mismatch();
+    status_valid_mismatch("lone word after the traffic", lone);
     check_dsp_write(ADDR_STATUS, value, "STATUS write of the word read");
-    check_read(ADDR_STATUS, 32'h100, STICKY, "STATUS after the write of the word read");
-    check_dsp_write(ADDR_STATUS, 32'h100, "STATUS write of bit 8");
-    check_read(ADDR_STATUS, 32'h0, STICKY, "STATUS after the write of bit 8");
+    check_read(ADDR_STATUS, lone, STICKY, "STATUS after the write of the word read");
+    check_dsp_write(ADDR_STATUS, lone, "STATUS write of the lone word's bits");
+    check_read(ADDR_STATUS, 32'h0, STICKY, "STATUS after the write of the lone word's bits");
+  endtask
+
+  // A lone word on sc1 to sc3 off the pilot grid and at a pilot. A burst from a marker
+  // on every subcarrier places it 69 or 64 words into the frame. The interval of the
+  // burst's last pilot gets no message, so the burst sets bits 3:0 itself, and its
+  // marker may set bits 7:4.
+  task automatic status_lone_words();
+    for (int at_pilot = 0; at_pilot < 2; at_pilot++) begin
+      int words;
+      int resp;
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [31:0] lone;
+      string what;
+      if (at_pilot) begin
+        words = 4 * PILOT_SPACING;
+        expected = 32'h10E;
+        what = "lone word at a pilot";
+      end else begin
+        words = 4 * PILOT_SPACING + 5;
+        expected = 32'h100;
+        what = "lone word off the pilot grid";
+      end
+
+      schedule_pulse(edge_count + 2, edge_count + 1 + words, 4'hF, 4'hF);
+      dsp_cycles(words + STATUS_SETTLE);
+      ahb_read(ADDR_STATUS, value, resp);
+      if (resp != RESP_OKAY || (value & 32'h10F) !== 32'h00F)
+        fail($sformatf("%s: STATUS after the burst %s %08h, expected bits 3:0 set and bit 8 clear", what,
+                       resp_name(resp), value));
+      check_dsp_write(ADDR_STATUS, value, what);
+      check_read(ADDR_STATUS, 32'h0, STICKY, {what, ": cleared before the word"});
+
+      status_valid_mismatch(what, lone);
+      if (lone !== expected)
+        fail($sformatf("%s: frame counts %0d %0d %0d on sc1 to sc3 give %03h", what, framer_count[1],
+                       framer_count[2], framer_count[3], lone));
+      check_read(ADDR_STATUS, expected, STICKY, what);
+      check_dsp_write(ADDR_STATUS, expected, what);
+      check_read(ADDR_STATUS, 32'h0, STICKY, {what, ": cleared"});
+    end
   endtask
 
   // One STATUS access whose stimulus ends `lead` dsp edges after the edge at which the
@@ -1455,6 +1676,7 @@ module cpr_top_tb;
     logic [31:0] value;
 
     status_register();
+    status_lone_words();
 
     // set wins, for bits 7:4 (markers on idle words), 8 (a word on sc1 to sc3 alone) and
     // 3:0 (a burst of 65 words that ends on a pilot)
@@ -1888,6 +2110,11 @@ module cpr_top_tb;
 
   task automatic report_verdict();
     int failures;
+    if (fabric_periods_checked == 0)
+      fail("clock check: no fabric_clk period was checked at the nominal dsp period");
+    $display("clocks: dsp_clk %0d ps, fabric_clk %0d ps, %0d fabric periods of two dsp periods, %0d edges, the closest %0d ps from the other clock (at least %0d)",
+             period_ps, 2 * period_ps, fabric_periods_checked, clock_edges_checked, closest_edges_ps,
+             edge_margin_ps());
     failures = error_count + mismatch_count + monitor_errors;
 
     // latency of the first frame marker on each subcarrier

@@ -247,7 +247,7 @@ $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES))) &: flow/handoff
 	    $(foreach corner,$(HANDOFF_CORNERS),--reset-bounds $(call upper,$(corner)) $(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv) \
 	    --sdc $(HANDOFF)/cpr_top/cpr_top.func.sdc --model-compare $(HANDOFF)/reports/model_against_layout.txt \
 	    --floorplan $(T)/floorplan/size.json --channels $(HANDOFF_CHECKS)/cpr_top/channels.txt \
-	    --notch $(HANDOFF)/reports/notch_placement.txt $(NOTES_ACCEPT_$(GRADE)) --out $(NOTES_TABLES)
+	    --notch $(HANDOFF)/reports/notch_placement.txt --out $(NOTES_TABLES)
 
 $(NOTES_TABLES)/pins.rst: $(HANDOFF)/reports/cpr_top_pins.rst
 	@mkdir -p $(@D)
@@ -276,10 +276,6 @@ check-pin-moves-negative: flow/handoff/pin_moves.py $(REFERENCE_TOP_LEF)
 
 NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains \
 	$(if $(GRADE_SUFFIX),pin_moves)))
-# The 900 MHz grade's sign-off is open on the locked bench's item of signoff/pending alone, and its
-# notes take the figures of that run.
-NOTES_ACCEPT_900 := --accept-open
-
 # The 900 MHz grade has a section of its own in the notes, with the tables that differ by grade
 NOTES_GRADE_900 := --prefix grade_900_ --names block_figures insertion_delays port_arrivals reset_bounds power pins pin_moves
 NOTES_FIRST_TABLE := $(if $(GRADE_SUFFIX),grade$(GRADE_SUFFIX)_)block_figures

@@ -516,7 +516,10 @@ EPOCH
 -----
 
 Bits 1:0 hold the epoch that the dsp side returned with the last acknowledge,
-of a commit or a resend. A fabric reset clears it.
+of a commit or a resend. A fabric reset clears it. After both resets EPOCH
+reads 0 in either release order and 1 after the first commit, because a
+fabric reset that overlaps a dsp reset cancels the resend (specification,
+section Both resets).
 
 PILOT
 -----

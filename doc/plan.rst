@@ -679,11 +679,19 @@ Both resets
 -----------
 
 With both resets asserted, both domains return to their reset values and the
-datapath holds the reset configuration (all disabled). Whether the fabric
-side sends its (reset value) copy once more depends on which reset is
-released last: if ``fabric_rst_n`` is released first, the fabric sees the dsp
-side leave reset and resends, and EPOCH reads 1 afterwards, otherwise it
-reads 0. The datapath configuration is the same in both cases.
+datapath holds the reset configuration (all disabled). A fabric reset that
+overlaps a dsp reset cancels the resend, since the fabric side's committed
+copy is then the reset value too. The fabric side resends only when it has
+seen the dsp side enter reset while its own logic was out of reset, and its
+own reset clears a resend that is still waiting. EPOCH therefore reads 0
+after both resets in either release order, and the first commit afterwards
+gets epoch 1. The datapath configuration is the same in both orders.
+
+When the two resets overlap by only a few cycles, or the fabric reset begins
+as the dsp reset ends and the resend is in flight, the synchronizers decide
+whether the resend is made. Either outcome is allowed, and the dsp side's
+epoch count, and with it EPOCH, is then not defined until the next dsp reset
+restarts the count.
 
 Minimum reset lengths
 ---------------------

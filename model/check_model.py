@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases  # noqa: E402
-from control import ADDR_STATUS, Control  # noqa: E402
+from control import ADDR_COMMIT, ADDR_EPOCH, ADDR_STATUS, Control  # noqa: E402
 from cpr_model import (COS_TABLE, OUTPUT_LATENCY, cordic_atan2, derotate,  # noqa: E402
                        fine_tracker_trace, phase_error, slice_level)
 
@@ -136,14 +136,53 @@ def check_status(breaking):
           "reset clears every bit, and an event in a write's window leaves its bit open")
 
 
+def check_epoch(breaking):
+    control = Control()
+    control.init_write(ADDR_COMMIT, 1)
+
+    # fabric reset well before a dsp reset, which then resends
+    control.fabric_reset(1000, 16)
+    control.dsp_reset(1200, 16)
+    control.read(1400, ADDR_EPOCH)
+
+    # both resets, fabric_rst_n released first and then last
+    control.dsp_reset(2000, 80)
+    control.fabric_reset(1900 if breaking else 2020, 16)
+    control.read(2200, ADDR_EPOCH)
+    control.write(2300, ADDR_COMMIT, 1)
+    control.read(2400, ADDR_EPOCH)
+    control.fabric_reset(3000, 32)
+    control.dsp_reset(3008, 32)
+    control.read(3200, ADDR_EPOCH)
+    control.write(3300, ADDR_COMMIT, 1)
+    control.read(3400, ADDR_EPOCH)
+
+    # a fabric reset that ends as a dsp reset begins leaves the count open until the next dsp reset
+    control.fabric_reset(4000, 16)
+    control.dsp_reset(4040, 16)
+    control.read(4200, ADDR_EPOCH)
+    control.write(4300, ADDR_COMMIT, 1)
+    control.read(4400, ADDR_EPOCH)
+    control.dsp_reset(5000, 16)
+    control.read(5200, ADDR_EPOCH)
+
+    control.timeline()
+    reads = [(c.data & c.mask, c.mask) for c in control.ordered() if c.op == "rd"]
+    expected = [(1, 3), (0, 3), (1, 3), (0, 3), (1, 3), (0, 0), (0, 0), (1, 3)]
+    check(reads == expected, "EPOCH: a resend after a separate fabric reset, none after overlapping "
+          "resets in either release order, and unknown near a reset edge until the next dsp reset")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--break", dest="breaking", action="store_true",
-                        help="perturb one window sum, the latency and a STATUS write, which must fail")
+                        help="perturb one window sum, the latency, a STATUS write and a fabric reset, "
+                        "which must fail")
     args = parser.parse_args()
 
     check_numerics()
     check_status(args.breaking)
+    check_epoch(args.breaking)
     for name in ("workload", "qam16_noise", "qam64_noise", "config_change"):
         case = gen_cases.CASES[name]()
         result, tx, is_pilot = gen_cases.run_case(case)

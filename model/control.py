@@ -110,6 +110,17 @@ class Control:
                 return None
         return False
 
+    # resend after a dsp reset, against the fabric resets
+
+    @staticmethod
+    def resend_fate(dsp_start, dsp_length, resend_edge, fabric_start, fabric_end):
+        """Returns "sent", "cancelled", or None when the reset edges are too close to tell."""
+        if fabric_end + RESET_VIEW <= dsp_start or fabric_start > resend_edge:
+            return "sent"
+        if min(dsp_start + dsp_length, fabric_end) - max(dsp_start, fabric_start) >= RESET_VIEW:
+            return "cancelled"
+        return None
+
     # dsp-side events
 
     def timeline(self):
@@ -117,24 +128,36 @@ class Control:
         config = CONFIG_RESET
         committed = [(-10 ** 9, CONFIG_RESET)]
         dsp_epoch = 0
-        # EPOCH counts the commits acknowledged since the last fabric reset
-        fabric_epoch = 0
+        # EPOCH holds the epoch that the dsp side returned with the last acknowledge, of a
+        # commit or a resend, and a fabric reset clears it. A fabric reset that overlaps a dsp
+        # reset cancels the resend. Where a fabric reset edge comes too close to a dsp reset
+        # to tell, the dsp side's count is unknown until the next dsp reset.
+        epoch = 0
+        epoch_known = True
+        count_known = True
+        # the length counts fabric cycles, two dsp cycles each
+        fabric_resets = [(c.cycle, c.cycle + 2 * c.length)
+                         for c in self.commands if c.op == "fabric_reset"]
         initial_memory = [0] * PILOT_WORDS
         memory = initial_memory
         snapshots = []
         pilot_writes = []
-        resends = []
+        resends = []            # (edge, last cycle of the dsp reset, fate unknown)
 
         for command in self.ordered():
             cycle = -1000 if command.cycle == "init" else command.cycle
 
             # a dsp reset ends with the fabric's committed copy sent again, which is the
             # reset value after a fabric reset
-            while resends and resends[0] <= cycle:
-                edge = resends.pop(0)
+            while resends and resends[0][0] <= cycle:
+                edge, _, unknown = resends.pop(0)
                 dsp_epoch = (dsp_epoch + 1) & 3
                 copy = [value for when, value in committed if when <= edge][-1]
                 snapshots.append((edge, Config.from_register(copy, dsp_epoch)))
+                if unknown:
+                    count_known = False
+                epoch = dsp_epoch
+                epoch_known = count_known
 
             if command.op == "wr":
                 if command.address == ADDR_CONFIG:
@@ -143,7 +166,8 @@ class Control:
                     assert self.dsp_in_reset(cycle, cycle + SAMPLE_WINDOW) is False, command.line()
                     committed.append((cycle, config))
                     dsp_epoch = (dsp_epoch + 1) & 3
-                    fabric_epoch = (fabric_epoch + 1) & 3
+                    epoch = dsp_epoch
+                    epoch_known = count_known
                     edge = -1 if command.cycle == "init" else cycle + COMMIT_LATENCY
                     snapshots.append((edge, Config.from_register(config, dsp_epoch)))
                 elif command.address == ADDR_STATUS:
@@ -176,7 +200,10 @@ class Control:
                 elif command.address == ADDR_CONFIG:
                     command.data, command.mask = config, CONFIG_FIELDS
                 elif command.address == ADDR_EPOCH:
-                    command.data, command.mask = fabric_epoch, 0x3
+                    # a read that may end after a dsp reset has ended can meet the resend
+                    settling = any(cycle + SAMPLE_WINDOW >= last for _, _, last in resends)
+                    known = epoch_known and not settling
+                    command.data, command.mask = (epoch, 0x3) if known else (0, 0)
                 elif command.address == ADDR_COMMIT:
                     state = self.dsp_in_reset(cycle, cycle + 8)
                     command.data, command.mask = int(bool(state)), (0 if state is None else 1)
@@ -190,15 +217,21 @@ class Control:
                 last = cycle + command.length + RESET_SYNC - 1
                 snapshots.append((first, RESET_CONFIG))
                 dsp_epoch = 0
-                resends.append(last + 1 + RESEND_LATENCY)
-                resends.sort()
+                count_known = True
+                edge = last + 1 + RESEND_LATENCY
+                fates = {self.resend_fate(cycle, command.length, edge, begin, end)
+                         for begin, end in fabric_resets}
+                if "cancelled" not in fates:
+                    resends.append((edge, last, None in fates))
+                    resends.sort()
 
             elif command.op == "fabric_reset":
                 config = CONFIG_RESET
                 committed.append((cycle, CONFIG_RESET))
-                fabric_epoch = 0
+                epoch = 0
+                epoch_known = True
 
-        for edge in resends:
+        for edge, _, _ in resends:
             dsp_epoch = (dsp_epoch + 1) & 3
             copy = [value for when, value in committed if when <= edge][-1]
             snapshots.append((edge, Config.from_register(copy, dsp_epoch)))

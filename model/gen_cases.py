@@ -491,6 +491,146 @@ def case_frame_restart():
     return case
 
 
+def case_epoch_resend():
+    config = config_word()
+    case = new_case("epoch_resend", 12, 5600, config, "EPOCH through fabric resets, commits and the "
+                    "resend after a dsp reset. A fabric reset clears EPOCH, the next commit returns "
+                    "the dsp side's next epoch, and the resend returns the epoch that the dsp reset "
+                    "restarted. The resend carries the copy that the fabric reset set back, so the "
+                    "frame that starts after it stays off, and output resumes at the marker after a "
+                    "new commit. Then both resets overlap twice, with fabric_rst_n released first "
+                    "and then last. Neither pair resends, so EPOCH reads 0 and the next commit "
+                    "returns epoch 1.",
+                    snr_db=24, linewidth_symbol=2e-5, frequency_offset=5e-5)
+    traffic = case.traffic
+    traffic.run(8, case.cycles - DRAIN)
+    traffic.start_frame(8)
+    control = case.control
+
+    # a fabric reset, then a commit
+    control.read(200, ADDR_EPOCH)
+    control.fabric_reset(400, 16)
+    control.read(480, ADDR_EPOCH)
+    control.read(490, ADDR_CONFIG)
+    control.write(520, ADDR_CONFIG, config)
+    control.write(560, ADDR_COMMIT, 1)
+    control.read(700, ADDR_EPOCH)
+
+    # a fabric reset, then a dsp reset and its resend
+    control.fabric_reset(900, 16)
+    control.read(980, ADDR_EPOCH)
+    reset_edge(control, 1200, 16)
+    control.read(1400, ADDR_EPOCH)
+    control.read(1410, ADDR_CONFIG)
+
+    # the framers lock on the first marker under the resent copy, and take the commit at the next
+    lock = 1600
+    restart = word_cycle(traffic, 0, lock, 512)
+    traffic.start_frame(lock)
+    traffic.start_frame(restart)
+    control.write(1800, ADDR_CONFIG, config)
+    control.write(1850, ADDR_COMMIT, 1)
+    control.read(1950, ADDR_EPOCH)
+    control.read(3200, ADDR_STATUS)
+    markers = [8, lock, restart]
+
+    # Both resets at least 40 ns, the dsp reset first with the fabric's released 28 cycles
+    # before it, then the fabric reset first with the dsp's released 24 cycles before it.
+    # The fabric reset meets the dsp reset either way, so no resend follows.
+    pairs = [(3400, 80, 3420, 16), (4508, 32, 4500, 32)]
+    for dsp_start, dsp_length, fabric_start, fabric_length in pairs:
+        reset_edge(control, dsp_start, dsp_length)
+        control.fabric_reset(fabric_start, fabric_length)
+        settled = max(dsp_start + dsp_length, fabric_start + 2 * fabric_length) + 120
+        control.read(settled, ADDR_EPOCH)
+        control.read(settled + 10, ADDR_CONFIG)
+        control.write(settled + 80, ADDR_CONFIG, config)
+        control.write(settled + 100, ADDR_COMMIT, 1)
+        control.read(settled + 200, ADDR_EPOCH)
+        # the marker that brings lock back also takes the commit
+        markers.append(settled + 350)
+        traffic.start_frame(markers[-1])
+
+    case.notes["markers"] = markers
+    case.notes["both_resets"] = [list(pair) for pair in pairs]
+    control.end(case.cycles - 1)
+    return case
+
+
+# Window steps. Frames restart on the pilot grid, so every window step is taken at a marker
+# that the transmitter gives early. The commit comes between two markers, GUARD cycles from
+# both.
+SEGMENT_WORDS = 512
+LAST_SEGMENT_WORDS = 400
+COMMIT_AFTER_MARKER = 250
+RESET_AFTER_MARKER = 200
+COMMIT_AFTER_RESET = 300
+QAM64_MASK = 0b1010
+
+
+def case_window_steps():
+    # W of each frame. A dsp reset cuts frames 4 and 6, after which the fabric sends its
+    # committed copy again and the next marker takes it, so frame 7 needs no commit.
+    windows = [8, 16, 32, 8, 32, 16, 8, 8, 16, 32]
+    reset_frames = (4, 6)
+    # the first marker, the frames, room for the idle stretches and the drain
+    cycles = 8 + SEGMENT_WORDS * (len(windows) - 1) + LAST_SEGMENT_WORDS + 60 + DRAIN
+
+    first = config_word(qam64=QAM64_MASK, window=windows[0])
+    case = new_case("window_steps", 30, cycles, first, "W steps on every subcarrier at early "
+                    "markers, 8 to 16 to 32 to 8 to 32 to 16 to 8 to 8 to 16 to 32. A dsp reset of "
+                    "the minimum length cuts the second W = 32 frame and the third W = 8 frame, "
+                    "and the resent copy comes in at the next marker. Idle stretches of 30 and 3 "
+                    "cycles sit in a W = 16 and a W = 8 frame.",
+                    snr_db=24, linewidth_symbol=1e-4, frequency_offset=2e-4)
+    for s in range(SUBCARRIERS):
+        if QAM64_MASK >> s & 1:
+            case.traffic.modulation[(s, None)] = "64qam"
+
+    traffic = case.traffic
+    traffic.run(8, cycles - DRAIN)
+
+    # idle words keep their frame's window tag, so the gate must stay open across them
+    markers = [8]
+    for _ in windows[1:]:
+        markers.append(word_cycle(traffic, 0, markers[-1], SEGMENT_WORDS))
+    stop_16 = markers[5] + 100
+    traffic.valid[stop_16:, :] = np.roll(traffic.valid[stop_16:, :], 30, axis=0)
+    traffic.valid[stop_16:stop_16 + 30, :] = 0
+    stop_8 = markers[3] + 300
+    traffic.valid[stop_8:, :] = np.roll(traffic.valid[stop_8:, :], 3, axis=0)
+    traffic.valid[stop_8:stop_8 + 3, :] = 0
+    traffic.valid[cycles - DRAIN:, :] = 0
+
+    # markers again, counted in valid words past the idle stretches
+    markers = [8]
+    for _ in windows[1:]:
+        markers.append(word_cycle(traffic, 0, markers[-1], SEGMENT_WORDS))
+    for cycle in markers:
+        traffic.start_frame(cycle)
+
+    control = case.control
+    control.read(markers[0] + 100, ADDR_EPOCH)
+    committed = windows[0]
+    for index, window in enumerate(windows[1:], start=1):
+        commit = markers[index - 1] + COMMIT_AFTER_MARKER
+        if index - 1 in reset_frames:
+            reset_edge(control, markers[index - 1] + RESET_AFTER_MARKER, 16)
+            commit = markers[index - 1] + COMMIT_AFTER_RESET
+        if window == committed:
+            continue
+        control.write(commit - 20, ADDR_CONFIG, config_word(qam64=QAM64_MASK, window=window))
+        control.write(commit, ADDR_COMMIT, 1)
+        committed = window
+    control.end(cycles - 1)
+
+    case.notes["windows"] = windows
+    case.notes["dsp_resets"] = [[markers[f] + RESET_AFTER_MARKER, 16] for f in reset_frames]
+    case.notes["markers"] = markers
+    case.notes["stops"] = {"16": [stop_16, 30], "8": [stop_8, 3]}
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "qam16_noise": case_qam16_noise,
@@ -503,6 +643,8 @@ CASES = {
     "reset_min": case_reset_min,
     "ahb_pilot": case_ahb_pilot,
     "frame_restart": case_frame_restart,
+    "epoch_resend": case_epoch_resend,
+    "window_steps": case_window_steps,
 }
 
 

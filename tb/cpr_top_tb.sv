@@ -327,6 +327,7 @@ module cpr_top_tb;
   int case_cycle = 0;
 
   string test_name = "";
+  string case_name = "";
   string cases_folder = "tests/cases";
   int seed = 0;
   bit seed_given = 1'b0;
@@ -876,11 +877,11 @@ module cpr_top_tb;
 
   task automatic load_case(output bit ok);
     string folder;
-    folder = {cases_folder, "/", test_name, "/"};
+    folder = {cases_folder, "/", case_name, "/"};
     ok = 1'b0;
     if (!file_exists({folder, "stim.hex"}) || !file_exists({folder, "expect.hex"})
         || !file_exists({folder, "ctrl.txt"})) begin
-      fail($sformatf("case %s: stim.hex, expect.hex or ctrl.txt missing under %s", test_name, folder));
+      fail($sformatf("case %s: stim.hex, expect.hex or ctrl.txt missing under %s", case_name, folder));
       return;
     end
 
@@ -894,12 +895,12 @@ module cpr_top_tb;
     read_ctrl({folder, "ctrl.txt"});
 
     if (case_end < 0 || case_end >= CASE_LINES) begin
-      fail($sformatf("case %s: no end command, or end beyond %0d lines", test_name, CASE_LINES));
+      fail($sformatf("case %s: no end command, or end beyond %0d lines", case_name, CASE_LINES));
       return;
     end
     for (int i = 0; i <= case_end; i++)
       if (stim_lines[i][271:256] & 16'hCCCC || expect_lines[i][271:256] & 16'hCCCC) begin
-        fail($sformatf("case %s: line %0d of stim.hex or expect.hex missing or malformed", test_name, i));
+        fail($sformatf("case %s: line %0d of stim.hex or expect.hex missing or malformed", case_name, i));
         return;
       end
     ok = 1'b1;
@@ -1124,7 +1125,7 @@ module cpr_top_tb;
     if (!ok)
       return;
     // reset, random start, init accesses, the case and a margin for the last accesses
-    watchdog_limit = 200 + (seed_given ? 1500 : 0) + 40 * init_count + case_end + 2000;
+    watchdog_limit = edge_count + 200 + (seed_given ? 1500 : 0) + 40 * init_count + case_end + 2000;
 
     power_on_reset();
     if (seed_given)
@@ -1156,7 +1157,8 @@ module cpr_top_tb;
     dsp_cycles(4);
 
     figure_cycles = case_end + 1;
-    $display("FIGURE cycles %0d", figure_cycles);
+    if (case_name == test_name)
+      $display("FIGURE cycles %0d", figure_cycles);
     if (test_name == "workload" && last_valid_edge > first_valid_edge) begin
       real rate;
       rate = 4.0 * valid_words / real'(last_valid_edge - first_valid_edge + 1);
@@ -1167,6 +1169,30 @@ module cpr_top_tb;
     if (mismatch_count > 0)
       $display("mismatches per subcarrier: %0d %0d %0d %0d", mismatch_per_sc[0], mismatch_per_sc[1],
                mismatch_per_sc[2], mismatch_per_sc[3]);
+  endtask
+
+  // A second case after the run's own, from both resets again. Sign-off takes no more than
+  // the twelve runs we have, so window steps on every subcarrier follow config_change, and
+  // EPOCH through fabric resets and a resend follows reset_fabric.
+  task automatic run_next_case();
+    case (test_name)
+      "config_change": case_name = "window_steps";
+      "reset_fabric":  case_name = "epoch_resend";
+      default:         return;
+    endcase
+    $display("case %s follows in the same run", case_name);
+
+    command_count = 0;
+    init_count = 0;
+    case_end = -1;
+    command_next = 0;
+    queue_read = 0;
+    queue_write = 0;
+    case_cycle = 0;
+    case_done = 1'b0;
+    nocompare_until = 0;
+    @(negedge dsp_clk);
+    run_case();
   endtask
 
   // Bench-only run: AHB-Lite corner cases, resets against the register
@@ -2144,6 +2170,7 @@ module cpr_top_tb;
       period_ns = 1.25;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    case_name = test_name;
     void'($value$plusargs("cases=%s", cases_folder));
     if ($value$plusargs("print_limit=%d", print_limit))
       $display("printing the first %0d errors", print_limit);
@@ -2153,10 +2180,12 @@ module cpr_top_tb;
     end
     $display("test %s, dsp_clk period %0.3f ns", test_name, period_ns);
 
-    if (test_name == "ahb_protocol")
+    if (test_name == "ahb_protocol") begin
       run_protocol();
-    else
+    end else begin
       run_case();
+      run_next_case();
+    end
     report_verdict();
   end
 

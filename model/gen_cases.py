@@ -631,6 +631,14 @@ def case_window_steps():
     return case
 
 
+def case_marker_drain():
+    # The clock-gating bench's case, taken from its own generator so that both copies stay the
+    # same. It is imported here because that generator imports this module.
+    sys.path.insert(0, os.path.join(REPOSITORY, "tb", "power"))
+    from gen_power_cases import case_marker_drain as power_case
+    return power_case()
+
+
 CASES = {
     "workload": case_workload,
     "qam16_noise": case_qam16_noise,
@@ -645,6 +653,7 @@ CASES = {
     "frame_restart": case_frame_restart,
     "epoch_resend": case_epoch_resend,
     "window_steps": case_window_steps,
+    "marker_drain": case_marker_drain,
 }
 
 

@@ -985,8 +985,23 @@ module cpr_top_tb;
     pulse_frame = frame;
   endfunction
 
+  // EPOCH as the case's last EPOCH read expects it, while no commit or reset has followed that read
+  logic [1:0] case_epoch = '0;
+  bit case_epoch_known = 1'b0;
+
+  function automatic void follow_epoch(input int index);
+    if (command_op[index] == OP_RD && command_addr[index][11:0] == ADDR_EPOCH) begin
+      case_epoch = command_data[index][1:0];
+      case_epoch_known = command_mask[index][1:0] == 2'b11;
+    end else if ((command_op[index] == OP_WR && command_addr[index][11:0] == ADDR_COMMIT)
+                 || command_op[index] == OP_DSP_RESET || command_op[index] == OP_FABRIC_RESET) begin
+      case_epoch_known = 1'b0;
+    end
+  endfunction
+
   function automatic void run_commands(input int cycle);
     while (command_next < command_count && command_cycle[command_next] <= cycle) begin
+      follow_epoch(command_next);
       case (command_op[command_next])
         OP_WR, OP_RD, OP_WRERR, OP_RDERR:
           if (command_cycle[command_next] >= 0) begin
@@ -1144,6 +1159,7 @@ module cpr_top_tb;
       check_write(ADDR_COMMIT, 32'h1, "init commit");
     while (command_next < command_count && command_cycle[command_next] < 0)
       command_next++;
+    case_epoch_known = 1'b0;
 
     // figures and markers count from cycle 0
     @(posedge dsp_clk);
@@ -1172,12 +1188,14 @@ module cpr_top_tb;
   endtask
 
   // A second case after the run's own, from both resets again. Sign-off takes no more than
-  // the twelve runs we have, so window steps on every subcarrier follow config_change, and
-  // EPOCH through fabric resets and a resend follows reset_fabric.
+  // the twelve runs we have, so window steps on every subcarrier follow config_change, EPOCH
+  // through fabric resets and a resend follows reset_fabric, and early markers 128 to 2048
+  // words apart, each read back in STATUS and cleared, follow marker.
   task automatic run_next_case();
     case (test_name)
       "config_change": case_name = "window_steps";
       "reset_fabric":  case_name = "epoch_resend";
+      "marker":        case_name = "marker_drain";
       default:         return;
     endcase
     $display("case %s follows in the same run", case_name);
@@ -1193,6 +1211,37 @@ module cpr_top_tb;
     nocompare_until = 0;
     @(negedge dsp_clk);
     run_case();
+  endtask
+
+  // Commits with dsp_clk at 2.2 times its period, counted on from the EPOCH that the case's
+  // last read expects. At the nominal 2:1 ratio the fabric samples the acknowledge toggle at
+  // the same phase in every cycle, so a toggle that also moves between acknowledges can go
+  // unseen there.
+  task automatic commits_at_slow_dsp();
+    logic [1:0] epoch;
+    if (!case_epoch_known) begin
+      fail($sformatf("case %s leaves no known EPOCH for the commits at a slow dsp_clk", case_name));
+      return;
+    end
+    $display("commits at a slow dsp_clk follow in the same run, from EPOCH %0d", case_epoch);
+    watchdog_limit = edge_count + 2000;
+    epoch = case_epoch;
+    check_read(ADDR_EPOCH, 32'(epoch), 32'h3, "EPOCH before the commits at a slow dsp_clk");
+
+    dsp_period_ns = 2.2 * period_ns;
+    dsp_cycles(4);
+    for (int i = 0; i < 4; i++) begin
+      epoch++;
+      check_dsp_write(ADDR_COMMIT, 32'h1, "commit with dsp_clk at 2.2 times");
+      check_read(ADDR_EPOCH, 32'(epoch), 32'h3, "EPOCH after a commit with dsp_clk at 2.2 times");
+    end
+
+    // back at the nominal period
+    dsp_period_ns = period_ns;
+    dsp_cycles(4);
+    epoch++;
+    check_dsp_write(ADDR_COMMIT, 32'h1, "commit at the nominal dsp_clk");
+    check_read(ADDR_EPOCH, 32'(epoch), 32'h3, "EPOCH after the commit at the nominal dsp_clk");
   endtask
 
   // Bench-only run: AHB-Lite corner cases, resets against the register
@@ -2185,6 +2234,8 @@ module cpr_top_tb;
     end else begin
       run_case();
       run_next_case();
+      if (test_name == "ahb_pilot")
+        commits_at_slow_dsp();
     end
     report_verdict();
   end

@@ -102,7 +102,7 @@ Area of the L                    54,680 um²
 Partition die                    88.992 x 85.320 um
 Partition core                   86.832 x 83.160 um
 Channels between partitions      11.664 to 11.880 um
-Sign-off power, func mode at TT  115.2 mW for the block, 23.7 mW for each partition
+Sign-off power, func mode at TT  115.3 mW for the block, 23.7 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
 Static drop, top                 1.83% VDD, 1.57% VSS
 Static drop, partition           0.31% VDD, 0.31% VSS
@@ -446,8 +446,8 @@ top's sign-off report).
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       355.3    261.4    207.7
-``fabric_clk``    100.3     70.8     54.5
+``dsp_clk``       354.5    260.4    206.7
+``fabric_clk``     98.5     69.5     53.3
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -468,21 +468,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3215     364.0     388.7      379.8         24.7
-``dsp_clk``     the top's own flops       TT       3215     270.1     286.4      279.2         16.3
-``dsp_clk``     the top's own flops       FF       3215     216.0     227.6      221.5         11.6
-``dsp_clk``     the top's memories        SS          3     372.2     386.3      379.0         14.1
-``dsp_clk``     the top's memories        TT          3     276.1     289.1      281.6         13.0
-``dsp_clk``     the top's memories        FF          3     221.0     234.0      226.3         13.0
-``dsp_clk``     the partitions' flops     SS      11700     366.3     393.0      381.6         26.7
-``dsp_clk``     the partitions' flops     TT      11700     267.8     289.3      280.5         21.5
-``dsp_clk``     the partitions' flops     FF      11700     211.2     230.3      222.7         19.1
-``dsp_clk``     the partitions' memories  SS         12     365.7     386.6      379.0         20.9
-``dsp_clk``     the partitions' memories  TT         12     268.9     287.3      280.6         18.4
-``dsp_clk``     the partitions' memories  FF         12     214.2     231.7      225.2         17.5
-``fabric_clk``  the top's own flops       SS        184     106.9     109.2      108.2          2.3
-``fabric_clk``  the top's own flops       TT        184      74.7      77.2       76.3          2.5
-``fabric_clk``  the top's own flops       FF        184      56.9      59.5       58.6          2.6
+``dsp_clk``     the top's own flops       SS       3215     364.0     389.0      379.0         25.0
+``dsp_clk``     the top's own flops       TT       3215     269.1     284.9      278.0         15.8
+``dsp_clk``     the top's own flops       FF       3215     212.6     225.9      220.5         13.3
+``dsp_clk``     the top's memories        SS          3     373.6     387.5      381.0         13.9
+``dsp_clk``     the top's memories        TT          3     277.1     287.1      281.3         10.0
+``dsp_clk``     the top's memories        FF          3     221.7     230.7      225.0          9.0
+``dsp_clk``     the partitions' flops     SS      11700     359.4     381.9      368.8         22.5
+``dsp_clk``     the partitions' flops     TT      11700     263.6     280.8      272.1         17.2
+``dsp_clk``     the partitions' flops     FF      11700     207.7     223.4      216.6         15.7
+``dsp_clk``     the partitions' memories  SS         12     358.8     375.5      366.1         16.7
+``dsp_clk``     the partitions' memories  TT         12     264.7     278.8      272.1         14.1
+``dsp_clk``     the partitions' memories  FF         12     210.7     224.9      219.2         14.2
+``fabric_clk``  the top's own flops       SS        184     105.5     107.3      106.4          1.8
+``fabric_clk``  the top's own flops       TT        184      73.8      76.0       75.0          2.2
+``fabric_clk``  the top's own flops       FF        184      56.1      58.4       57.3          2.3
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -510,21 +510,21 @@ launch it from the balanced clock that the budgets assume.
 ======  =========  =============  ============  ====  ============  ===========  ====
 Corner  Ports      Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
 ======  =========  =============  ============  ====  ============  ===========  ====
-SS      ``eq_``            704.2         704.0  -0.2        -297.0       -297.0  +0.0
-SS      ``dm_``           -193.9        -194.9  -1.0         463.5        463.6  +0.1
-SS      ``ahb_``           604.8         604.0  -0.8         -38.2        -38.7  -0.5
-SS      ``scan_``         -325.4        -325.8  -0.4        -298.2       -297.8  +0.4
-SS      resets            1153.8        no arc                   -       no arc
-TT      ``eq_``            736.8         736.5  -0.3        -216.0       -215.9  +0.1
-TT      ``dm_``             52.1          51.3  -0.8         332.2        332.1  -0.1
-TT      ``ahb_``           791.4         790.4  -1.0         -31.9        -32.5  -0.6
-TT      ``scan_``           10.8          10.4  -0.4        -211.5       -210.9  +0.6
-TT      resets            1186.9        no arc                   -       no arc
-FF      ``eq_``            748.9         748.6  -0.3        -172.7       -172.9  -0.2
-FF      ``dm_``            190.4         189.8  -0.6         256.7        256.7  +0.0
-FF      ``ahb_``           891.2         890.2  -1.0         -29.2        -29.9  -0.7
-FF      ``scan_``          193.4         193.0  -0.4        -171.1       -170.8  +0.3
-FF      resets            1204.3        no arc                   -       no arc
+SS      ``eq_``            738.2         738.3  +0.1        -294.4       -294.6  -0.2
+SS      ``dm_``           -279.3        -279.8  -0.5         462.2        462.3  +0.1
+SS      ``ahb_``           612.6         611.7  -0.9         -33.3        -33.8  -0.5
+SS      ``scan_``         -291.8        -292.3  -0.5        -273.0       -272.5  +0.5
+SS      resets            1053.3        no arc                   -       no arc
+TT      ``eq_``            757.8         758.1  +0.3        -215.0       -215.1  -0.1
+TT      ``dm_``             -6.2          -6.8  -0.6         330.5        330.6  +0.1
+TT      ``ahb_``           801.8         801.0  -0.8         -30.0        -30.5  -0.5
+TT      ``scan_``           14.7          14.2  -0.5        -198.4       -198.1  +0.3
+TT      resets            1126.3        no arc                   -       no arc
+FF      ``eq_``            766.9         767.2  +0.3        -171.8       -171.9  -0.1
+FF      ``dm_``            149.4         148.8  -0.6         254.5        254.6  +0.1
+FF      ``ahb_``           902.5         901.6  -0.9         -28.7        -29.4  -0.7
+FF      ``scan_``          190.9         190.3  -0.6        -169.6       -169.3  +0.3
+FF      resets            1163.8        no arc                   -       no arc
 ======  =========  =============  ============  ====  ============  ===========  ====
 
 .. end of generated table
@@ -548,8 +548,8 @@ the block's own, with the chip's share taken as zero.
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           56.0           38.0           27.8            1153.8
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           45.2           29.8           21.3            1165.6
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250          126.7           81.9           57.6            1053.3
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           51.6           33.9           24.2            1156.5
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -578,12 +578,12 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    32.27                  16.20        48.47                76.9 at 0.63 V              64.65                113.12         2.176
-func   TT                    40.53                  16.20        56.73                81.0 at 0.70 V              64.67                121.39         1.954
-func   FF                    52.80                  16.20        69.00                89.6 at 0.77 V              64.70                133.69         1.948
-shift  SS                     7.67                  16.20        23.87                37.9 at 0.63 V               9.80                 33.67         2.140
-shift  TT                     9.47                  16.20        25.67                36.7 at 0.70 V               9.81                 35.47         1.951
-shift  FF                    12.32                  16.20        28.52                37.0 at 0.77 V               9.81                 38.33         1.946
+func   SS                    32.39                  16.20        48.59                77.1 at 0.63 V              64.63                113.22         2.174
+func   TT                    40.68                  16.20        56.88                81.3 at 0.70 V              64.65                121.53         1.954
+func   FF                    52.98                  16.20        69.18                89.8 at 0.77 V              64.68                133.86         1.947
+shift  SS                     7.70                  16.20        23.90                37.9 at 0.63 V               9.80                 33.70         2.139
+shift  TT                     9.50                  16.20        25.70                36.7 at 0.70 V               9.81                 35.50         1.951
+shift  FF                    12.36                  16.20        28.56                37.1 at 0.77 V               9.81                 38.37         1.946
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -858,9 +858,9 @@ Partition core                   87.804 x 83.160 um
 Channels between partitions      11.880 to 11.988 um
 Sign-off power, func mode at TT  130.0 mW for the block, 26.8 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
-Static drop, top                 2.06% VDD, 1.78% VSS
+Static drop, top                 2.04% VDD, 1.79% VSS
 Static drop, partition           0.35% VDD, 0.35% VSS
-Static drop, both levels         2.40% at most
+Static drop, both levels         2.39% at most
 ===============================  ==================================================
 
 .. end of generated table
@@ -872,8 +872,8 @@ Mean clock arrival at the port registers (``clock_arrival`` figures of the grade
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       327.9    241.5    191.6
-``fabric_clk``     90.0     64.5     50.1
+``dsp_clk``       320.3    233.8    184.3
+``fabric_clk``     81.7     59.1     46.2
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -885,21 +885,21 @@ Insertion delay, as in section Insertion delay:
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3215     326.4     363.9      350.5         37.5
-``dsp_clk``     the top's own flops       TT       3215     241.0     267.7      257.7         26.7
-``dsp_clk``     the top's own flops       FF       3215     188.6     212.7      204.2         24.1
-``dsp_clk``     the top's memories        SS          3     347.2     349.5      348.7          2.3
-``dsp_clk``     the top's memories        TT          3     257.1     259.0      258.3          1.9
-``dsp_clk``     the top's memories        FF          3     205.5     207.9      207.1          2.4
-``dsp_clk``     the partitions' flops     SS      11700     336.3     357.4      346.9         21.1
-``dsp_clk``     the partitions' flops     TT      11700     247.3     264.3      256.5         17.0
-``dsp_clk``     the partitions' flops     FF      11700     196.3     211.7      204.3         15.4
-``dsp_clk``     the partitions' memories  SS         12     344.2     356.0      350.0         11.8
-``dsp_clk``     the partitions' memories  TT         12     252.6     263.2      257.8         10.6
-``dsp_clk``     the partitions' memories  FF         12     200.0     211.8      205.2         11.8
-``fabric_clk``  the top's own flops       SS        184      96.0      99.0       97.5          3.0
-``fabric_clk``  the top's own flops       TT        184      68.5      70.7       69.6          2.2
-``fabric_clk``  the top's own flops       FF        184      52.3      55.4       54.0          3.1
+``dsp_clk``     the top's own flops       SS       3215     324.0     355.3      343.3         31.3
+``dsp_clk``     the top's own flops       TT       3215     236.0     258.2      250.2         22.2
+``dsp_clk``     the top's own flops       FF       3215     185.5     204.1      196.9         18.6
+``dsp_clk``     the top's memories        SS          3     331.0     345.9      337.2         14.9
+``dsp_clk``     the top's memories        TT          3     244.7     251.1      248.2          6.4
+``dsp_clk``     the top's memories        FF          3     196.2     200.4      197.8          4.2
+``dsp_clk``     the partitions' flops     SS      11700     335.6     357.8      346.6         22.2
+``dsp_clk``     the partitions' flops     TT      11700     246.4     261.3      255.7         14.9
+``dsp_clk``     the partitions' flops     FF      11700     195.4     208.5      203.5         13.1
+``dsp_clk``     the partitions' memories  SS         12     343.4     356.3      349.7         12.9
+``dsp_clk``     the partitions' memories  TT         12     251.7     260.2      257.1          8.5
+``dsp_clk``     the partitions' memories  FF         12     199.2     208.6      204.4          9.4
+``fabric_clk``  the top's own flops       SS        184      88.1      89.5       88.8          1.4
+``fabric_clk``  the top's own flops       TT        184      63.1      64.7       64.1          1.6
+``fabric_clk``  the top's own flops       FF        184      48.8      50.5       49.9          1.7
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -911,8 +911,8 @@ Reset paths, as in section Resets, against the grade's bound:
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           87.6           57.0           40.4             966.8
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.9           27.1           19.4            1033.8
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           84.0           54.2           37.9             970.4
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.6           26.9           19.2            1033.9
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -925,12 +925,12 @@ are scaled by 900/800:
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    37.07                  16.20        53.27                84.6 at 0.63 V              72.48                125.75         2.211
-func   TT                    46.47                  16.20        62.67                89.5 at 0.70 V              72.50                135.17         1.958
-func   FF                    60.56                  16.20        76.76                99.7 at 0.77 V              72.52                149.28         1.949
-shift  SS                     7.82                  16.20        24.02                38.1 at 0.63 V               9.80                 33.82         2.172
-shift  TT                     9.60                  16.20        25.80                36.9 at 0.70 V               9.80                 35.60         1.955
-shift  FF                    12.50                  16.20        28.70                37.3 at 0.77 V               9.81                 38.50         1.948
+func   SS                    37.01                  16.20        53.21                84.5 at 0.63 V              72.49                125.70         2.212
+func   TT                    46.40                  16.20        62.60                89.4 at 0.70 V              72.51                135.11         1.958
+func   FF                    60.47                  16.20        76.67                99.6 at 0.77 V              72.54                149.21         1.950
+shift  SS                     7.80                  16.20        24.00                38.1 at 0.63 V               9.80                 33.80         2.174
+shift  TT                     9.57                  16.20        25.77                36.8 at 0.70 V               9.80                 35.58         1.955
+shift  FF                    12.46                  16.20        28.66                37.2 at 0.77 V               9.81                 38.47         1.948
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table

@@ -821,3 +821,128 @@ Weaknesses of the release 1.3 tests
   bench binds: 93.3% and 75% (partition), 90.0% or 93.3% and 95% (top).
 * Two crossing toggles survive at the 800 MHz top; no zero-delay simulation can show them, and
   the crossings check covers their structure.
+
+Release 1.3.1: the bench corrected, the 900 MHz grade signed off
+================================================================
+
+Release 1.3.1 corrects the top bench, whose STATUS test left the 900 MHz grade open in release
+1.3, and closes the open items of that release. The RTL did not change. The findings below come
+from the release's own work (run records Top bench corrections for release 1.3.1 and Post-route
+repair against sign-off); the results name the release 1.3.1 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - V1
+     - The bench's STATUS test expected only the valid mismatch bit after its lone word on
+       subcarriers 1 to 3 (U1). One traffic stop in 16 puts that word on a pilot, where the
+       partitions extrapolate; 7 of 1,656 runs of a seed sweep failed so.
+     - serious
+     - The bench follows each subcarrier's frame count from the words it sends and expects
+       0x10E on a pilot and 0x100 off it; a directed case sends both in every ``ahb_protocol``
+       run.
+     - ``ahb_protocol`` at every start of ``bench`` and ``gatesim``; ``runs/seed_sweep.py``
+     - passes: bench and gate-level runs (24 of 24) at all four levels in the release run;
+       1,656 runs of the sweep, none failing
+   * - V2
+     - At 1.111 ns the bench's dsp half period rounded to 556 ps, so ``dsp_clk`` ran at
+       1112 ps against a 2222 ps ``fabric_clk`` and their edges met (T2).
+     - serious
+     - Both clocks step on a grid of hundredths of the dsp period, each edge rounded on its own
+       (1111 ps as 556 + 555); a clock check in the bench fails any run whose periods or phase
+       move or whose edges come closer than 0.04 of a dsp period.
+     - The clock check in every run, at both grades
+     - passes: 1111 and 2222 ps exact over 50,993 fabric periods of ``ahb_protocol``
+   * - V3
+     - The reference model's EPOCH counted commits since the fabric reset and ignored resends,
+       where the interface specification returns the epoch of the dsp side's last acknowledge.
+     - minor
+     - The model follows the specification and the RTL; every locked case regenerates
+       byte-identical. A new case reads EPOCH after commits, a fabric reset and a resend.
+     - ``epoch_resend`` after ``reset_fabric``; ``check_model.py`` (its EPOCH check fails on the
+       old model)
+     - passes at all four levels in the release run
+   * - V4
+     - The specification's section Both resets said the fabric resends when ``fabric_rst_n``
+       is released first (EPOCH 1). The RTL cancels the resend whenever a fabric reset overlaps
+       a dsp reset, so EPOCH reads 0 in either order.
+     - minor
+     - The specification follows the RTL: the resend would carry the reset value that the
+       datapath already holds, and the locked cases had checked the RTL's behaviour at
+       power-on all along. An RTL built to the old text fails the new case.
+     - ``epoch_resend``: both resets in either release order, EPOCH read before and after a
+       commit
+     - passes at all four levels in the release run
+   * - V5
+     - Extra benches do not count at a release, and the window steps, the STATUS cases at a
+       pilot, the early markers 512 words apart and commits off the 2:1 phase ran only in them.
+       The bench alone left 28 and 15 of 30 and 20 at the partition, 27 and 19 at the top.
+     - serious
+     - A run may load a second case after its own (the bench has the twelve runs sign-off
+       allows): ``window_steps`` after ``config_change``, ``epoch_resend`` after
+       ``reset_fabric``, ``marker_drain`` after ``marker``; commits at a 2.2 times dsp period
+       after ``ahb_pilot``; the STATUS cases in ``ahb_protocol``. The twelve runs take 5 to 7 s.
+     - Coverage and mutants of the bench alone at all four levels; ``--release`` on the build
+     - passes: the bench alone catches 29 of 30 and 17 of 20 at the partition, 29 and 19 at the
+       top, at both grades
+   * - V6
+     - The post-route repair took its corner constraints in the place-and-route tool, whose clock
+       arrivals differ from sign-off's timer by hundredths of a picosecond, and took another
+       near-tied reference register for the port budgets at the 900 MHz top (hold 30.1 against
+       32.4 ps at SS). Re-reading a corner's constraints also kept the earlier port delays, which
+       hid a 1.9 ps optimistic TT figure (T5, U2).
+     - minor
+     - The corner sessions run in sign-off's timer, and a mode's port delays are removed before
+       its constraints are read again.
+     - The release run's repair log against sign-off at every corner of both grades
+     - passes: hold repair / sign-off at SS, TT and FF within 0.1 ps at every level and grade
+       (900 MHz top 36.6 / 36.5, 28.3 / 28.4, 20.6 / 20.6 ps)
+   * - V7
+     - Survivors of the bench alone: the pilot-wait buffer's write pointer reset to 4 (1), the
+       estimate gate's reset term (95), the tag lines' nonzero term (97, 103), a count bit of the
+       tag lines (98, U4), the status request's second synchronizer stage inverted (21).
+     - minor
+     - None. The read pointer is the write pointer plus 3, so any start gives the same delay,
+       and rows not yet written travel with invalid tags (1). The estimate line is shifted at
+       least 12 times before a tap is read, so a gate shut in reset changes no output (95);
+       ``tb/window`` holds the gate to the model's edges. A gate held open reloads equal values
+       and costs only power (97, 103); ``tb/power``'s drain check sees it. U4 stands for 98.
+       The request is detected as a difference between the synchronizer and its delayed copy,
+       which an inversion of both leaves alone once reset has acted (21).
+     - Arguments; the extra benches named
+     - cannot be killed by a bench that watches only the ports
+   * - V8
+     - The 800 MHz grade's block power in scan shift at TT came out at 9.499 mW, 1.001 of release
+       1.1 against the bound of 1.00 (release 1.3: 0.998). The top's placement, fed by a
+       partition view that changed with V6, has 7.4% more wire and 258 more setup buffers.
+     - serious
+     - None in this release. Downsizing by slack in the post-route repair recovered 8 of the
+       33 uW; a fix has to bring the top's wire back, and any change that moves the partition
+       view can move the top's placement by this much.
+     - ``power-targets`` on the 800 MHz grade
+     - fails: 9.499 mW (bound 9.487 mW); the other four targets met
+
+Weaknesses of the release 1.3.1 tests
+-------------------------------------
+
+* The STATUS set-wins table in ``ahb_protocol`` assumes a fixed phase between the clocks. At a
+  period that is not a grade's (1.2505 ns) the unmutated design fails it ("the read returned
+  events up to -59 cycles on, the write kept them from -60"). Sign-off runs only the grades'
+  exact periods, where the phase is fixed.
+* At the bench's exact 2:1 ratio crossing faults can hide; only the commits at 2.2 times the
+  dsp period and ``tb/ratio`` (the product's 9 to 4 ratio, an extra bench) move the phase.
+* The simulator takes ``$realtime`` as whole nanoseconds inside a product; the clock generator
+  copies it into a variable first, and any new product with ``$realtime`` in the benches would
+  be wrong.
+* ``epoch_resend`` does not place resets in the synchronizers' window, where the specification
+  leaves the resend to them and the model masks EPOCH.
+* Two branches of the top stay uncovered by the bench alone: the AHB slave's ``default`` state
+  (reached only by unused state codes) and the hold arm of the configuration snapshot (behind a
+  clock gate). Coverage passes at 99.8% of lines and 99.7% of branches.

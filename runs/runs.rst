@@ -300,9 +300,41 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - 46.47 mW block (window, func TT)
+   * - repair reference, trial
+     - a9a6c93
+     - both, both grades
+     - layouts, sign-off slack
+     - +5.7 / +5.8 (800), +5.8 / +5.8 (900)
+     - 0
+     - +20.6 / +20.6 both grades; repair within 0.1 ps of sign-off
+     - 0
+     - n/a
+     - n/a
+   * - release 1.3.1, 800 MHz
+     - 7fbc926
+     - both
+     - sign-off PASS, release PASS, own checks but power target, hand-off
+     - +5.7 / +5.8
+     - 0
+     - +20.6 / +20.6
+     - 0
+     - 0
+     - 40.68 mW block (window, func TT), 0.879 of 1.1; shift 1.001 (missed)
+   * - release 1.3.1, 900 MHz
+     - 7fbc926
+     - both
+     - sign-off PASS, release PASS, own checks, hand-off
+     - +5.8 / +5.8
+     - 0
+     - +20.6 / +20.6
+     - 0
+     - 0
+     - 46.40 mW block (window, func TT)
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 power recovery <power_1_2.rst>`_ and
-`Release 1.2 <release_1_2.rst>`_, `900 MHz grade <grade_900.rst>`_ and `Release 1.3 <release_1_3.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+`Release 1.2 <release_1_2.rst>`_, `900 MHz grade <grade_900.rst>`_, `Release 1.3 <release_1_3.rst>`_,
+`Top bench corrections for release 1.3.1 <bench_1_3_1.rst>`_, `Post-route repair against sign-off
+<repair_reference.rst>`_ and `Release 1.3.1 <release_1_3_1.rst>`_. ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -20,12 +20,133 @@ The documents are in doc/: the [specification](doc/plan.rst), the
 
 ## State of main
 
-Main is release 1.3 and its records. Release 1.3 adds a 900 MHz grade beside the 800 MHz one,
-from the same sources. The 800 MHz grade is signed off (SIGNOFF PASS at both levels, every own
-check passing, the release 1.2 power targets met). The 900 MHz grade meets every limit of its
-own and every own check, but its two levels stand at SIGNOFF OPEN, not PASS, on one item of the
-locked testbench (listed in `signoff/pending` and under Open items below), so it is not signed
-off.
+Main is release 1.3.1 and its records. Both speed grades, 800 MHz and 900 MHz, end SIGNOFF PASS
+at both levels in one run from a clean checkout, and `signoff run --release` passes at all four
+levels (section Release 1.3.1). Every own check passes at both grades but one: the 800 MHz
+grade's scan shift power target, which the block misses by 0.1% (9.499 mW against 9.487 mW),
+so that target of release 1.2 is not met in this build (Open items below).
+
+## Release 1.3.1
+
+Release 1.3.1 is commit 7fbc926 (sign-off inputs). It corrects the top testbench, whose STATUS
+test had left the 900 MHz grade open in release 1.3, and closes that release's open items. No
+RTL changed. The run records are [Top bench corrections](runs/bench_1_3_1.rst),
+[Post-route repair against sign-off](runs/repair_reference.rst) and
+[Release 1.3.1](runs/release_1_3_1.rst); the [design review](doc/design_review.rst), section
+Release 1.3.1, has the findings V1 to V8.
+
+What changed:
+
+- The testbench's STATUS test follows each subcarrier's frame count from the words it sends and
+  expects the extrapolated bits when its lone word lands on a pilot, as the specification
+  (section Coarse derotator) requires; a directed case sends a lone word at a pilot (0x10E) and
+  off it (0x100). Over every run at seeds 1 to 64 and sign-off's gate-level starts, at both
+  periods, release 1.3's bench failed 7 of 1,656 runs and this one none (`runs/seed_sweep.py`).
+- The testbench's clocks are exact at 1.111 ns (1111 ps as 556 + 555, the fabric at 2222 ps),
+  and a clock check in every run fails on any drift of period or phase.
+- The reference model's EPOCH register returns the epoch of the dsp side's last acknowledge, as
+  the interface specification says. The specification's section Both resets now says what the
+  RTL does: a fabric reset that overlaps a dsp reset cancels the resend, so EPOCH reads 0 in
+  either release order.
+- The testbench runs a second case in three of its twelve runs (window steps after
+  `config_change`, EPOCH through fabric resets and resends after `reset_fabric`, early markers
+  up to 2048 words apart after `marker`) and commits at a slow `dsp_clk` after `ahb_pilot`, so
+  that the checks of the window, STATUS and power benches count at a release. The twelve runs
+  take 5 to 7 s.
+- The post-route repair takes each corner's constraints in sign-off's timer and clears a mode's
+  port delays before reading them again. It had taken another near-tied reference register for
+  the port budgets at the 900 MHz top (hold 30.1 ps against sign-off's 32.4 ps at SS); repair
+  and sign-off now agree within 0.1 ps at every corner of both levels and grades.
+
+From a clean checkout of 7fbc926 with an empty build folder, `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=8` (4 flow threads, 8 routing threads, 95.3 minutes for both grades) gave
+SIGNOFF PASS for `cpr_partition` (28 passed), `cpr_top` (29), `cpr_partition_900` (28) and
+`cpr_top_900` (29). Every own check passed at the 900 MHz grade; at the 800 MHz grade every one
+passed but `power-targets` (below). `make integration-notes` for each grade wrote this build's
+tables into the integration notes, and one `make handoff` then wrote both grades' views, each in
+its own folder, and passed every hand-off check (61 files, 306.0 MB, and 62 files, 302.3 MB).
+`signoff run --release` on each level of that build then gave SIGNOFF PASS at all four (29, 30, 29
+and 30 passed), with mutants counted by the design's own testbench alone. The figures below come from that run.
+`bash .ci/run` on a clean clone of 93c471a (sign-off inputs of 7fbc926 and the first records), with
+an empty home folder, passed 8 of 8 steps in 17 min 15 s on a loaded machine.
+
+| Target | 800 MHz grade | 900 MHz grade |
+|---|---|---|
+| dsp_clk, setup at SS | 1.25 ns: WNS +5.7 ps partition, +5.8 ps top, +5.6 ps flat; TNS 0 | 1.111 ns: WNS +5.8 ps partition, +5.8 ps top, +5.6 ps flat; TNS 0 |
+| setup at TT / FF | partition +330.1 / +433.7 ps, top +315.7 / +425.0 ps | partition +232.6 / +340.8 ps, top +209.3 / +318.5 ps |
+| hold at SS / TT / FF | partition +49.9 / +31.2 / +20.6 ps, top +35.2 / +28.8 / +20.6 ps, flat +20.1 ps at FF | partition +46.4 / +31.1 / +20.6 ps, top +36.5 / +28.4 / +20.6 ps, flat +19.6 ps at FF |
+| scan shift 100 MHz | setup WNS +8.76 ns partition, +0.78 ns top; 22 chains shifted clean | +8.89 ns partition, +0.67 ns top; 22 chains shifted clean |
+| static drop, partition 0.5%, top 2.5% | 0.31% partition; top 1.83% VDD, 1.57% VSS | 0.35% partition; top 2.04% VDD, 1.79% VSS |
+| partition utilization 52% within 0.5 | 52.2%, die 88.992 x 85.320 um (7,593 um2, slot 7,700) | 52.1%, die 89.964 x 85.320 um (7,676 um2) |
+| top outline | box 330.912 x 220.320 um (72,907 um2, slot 73,500), channels 11.664 to 11.880 um | the same box, channels 11.880 to 11.988 um |
+| RVT at least 25%, no SLVT | RVT 93.1% partition, 91.4% top; SLVT 0 | RVT 89.3% partition, 88.3% top; SLVT 0 |
+| clock trees (skew at SS) | partition 11.9 ps, top 25.0 ps, hierarchy 29.6 ps (bounds 62 / 125) | partition 12.8 ps, top 31.4 ps, hierarchy 33.9 ps (bounds 55 / 111) |
+| synchronizer settling, at least half a period | worst 1,056 ps (0.845) | worst 798 ps (0.718) |
+| instances | 106,355 plus 15 macros | 108,302 plus 15 macros |
+| output latency, throughput | 95 cycles on all four subcarriers; 16 symbols per cycle | the same |
+| function | bench, gate-level runs, coverage, mutants, equivalence, crossings pass | the same |
+| power, func TT, steady window | block 40.68 mW (0.879 of release 1.1; partition 0.885, top 0.856, SS leakage 0.767: met; scan shift 1.001, bound 1.00: missed) | block 46.40 mW (no target) |
+
+Mutants and coverage of the design's own testbench alone, as a release counts them (copies of
+the configurations without their extra benches, `signoff run --only coverage,mutants`):
+
+| Level | Release 1.3 testbench | This testbench | Lines / branches |
+|---|---|---|---|
+| cpr_partition, cpr_partition_900 | 28 of 30, 15 of 20 control | 29 of 30, 17 of 20 | 100% / 100% |
+| cpr_top | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | 99.8% / 99.7% |
+| cpr_top_900 | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | 99.8% / 99.7% |
+
+With the extra benches, as the sign-off runs count them: partition 29 of 30 and 19 of 20, top
+29 of 30 and 20 of 20, at both grades. The survivors are argued in the design review (V7).
+
+Power in the steady window, func mode at TT, mW (`flow/power/compare_table.py` on both grades'
+`power_window.json`, kept in runs/power):
+
+| Level | Group (mW) | 800 MHz | 900 MHz |
+|---|---|---|---|
+| partition | clock tree buffers and inverters | 0.942 | 1.132 |
+| partition | clock gates | 0.004 | 0.004 |
+| partition | registers, clock pins | 1.842 | 2.082 |
+| partition | registers, data and state | 1.336 | 1.481 |
+| partition | combinational | 4.282 | 4.966 |
+| partition | leakage | 0.004 | 0.005 |
+| partition | **standard cells** | 8.410 | 9.669 |
+| top own | clock tree buffers and inverters | 1.402 | 1.468 |
+| top own | clock gates | 0.076 | 0.084 |
+| top own | registers, clock pins | 1.805 | 2.023 |
+| top own | registers, data and state | 1.104 | 1.178 |
+| top own | combinational | 2.649 | 2.960 |
+| top own | leakage | 0.005 | 0.005 |
+| top own | **standard cells** | 7.041 | 7.719 |
+| block | clock tree buffers and inverters | 5.168 | 5.995 |
+| block | clock gates | 0.091 | 0.101 |
+| block | registers, clock pins | 9.173 | 10.350 |
+| block | registers, data and state | 6.449 | 7.101 |
+| block | combinational | 19.777 | 22.825 |
+| block | leakage | 0.021 | 0.025 |
+| block | **standard cells** | 40.679 | 46.397 |
+
+Layouts: [800 MHz top](doc/images/cpr_top.png), [partition](doc/images/cpr_partition.png);
+[900 MHz top](doc/images/cpr_top_900.png), [partition](doc/images/cpr_partition_900.png).
+
+Open items and limits:
+
+- The 800 MHz grade's block power in scan shift at TT is 9.499 mW, 1.001 of release 1.1's
+  9.487 mW against a bound of 1.00 (release 1.3: 0.998), so that power target is missed by
+  12 uW. The partitions are unchanged; the top's own cells rose from 1.928 to 1.962 mW, almost
+  all of it switching of 7.4% more wire (extracted 28.8 against 26.8 pF). The top's synthesis
+  reads the partition's routed timing view, which changed with the repair fix, and the top's
+  placement then came out with 8% more wire (HPWL 183.5 against 169.7 mm) and needed 258 more
+  setup buffers after the clock tree. A trial downsizing of cells with setup slack in the
+  post-route repair recovered 8 uW (9.491 mW), not enough; a fix has to bring the top's wire
+  back (design review V8, run record Release 1.3.1).
+- Flat timing reads FF hold of +20.1 ps (800 MHz) and +19.6 ps (900 MHz), under the flow's
+  20 ps margin though above sign-off's bound; each level alone reads +20.6 ps.
+- The testbench's STATUS set-wins table assumes the fixed clock phase of the grades' exact
+  periods (design review, weaknesses of release 1.3.1).
+- The memories have typical views only; one RC corner; instances 10 to 12% under 121,000; the
+  new gates' enables of release 1.2 are not observed by scan capture; back-end make stages go by
+  file dates.
 
 ## Release 1.3
 
@@ -382,8 +503,9 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make bench-simulator` | the twelve testbench runs in the simulator as well as in Verilator, at the grade's period |
 | `make grade-designs` | writes the 900 MHz design descriptions from the 800 MHz ones (`check-grade-designs` compares them) |
 | `make handoff` | after `make signoff`, for each grade: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check, the model-against-layout table, for 900 MHz the pins against the 800 MHz grade's, and the check that the integration notes hold the build's tables, with a SHA-256 manifest, in build/handoff and build/grade_900/handoff |
-| `make integration-notes` | after `make handoff`: writes the build's tables into the integration notes (`GRADE=900` for the grade's section) |
+| `make integration-notes` | after `make signoff` (it builds the hand-off views it needs): writes the build's tables into the integration notes (`GRADE=900` for the grade's section) |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
+| `python3 runs/seed_sweep.py . DIR` | every testbench run on RTL at seeds 1 to 64 and sign-off's gate-level starts, at 1.25 and 1.111 ns, in DIR outside the checkout; fails on any failing run |
 
 `build/` holds every result and is not committed; it may be a link to a cache folder.
 Synthesis, the power window and the checks are rebuilt when the content of their inputs
@@ -402,7 +524,7 @@ changes; the back-end stages follow make's file dates. The flow runs at a fixed 
 | flow/tech/ | cell lists without SLVT derived from the kit, and the SLVT and Vt-mix checks |
 | flow/power/ | window power, gating and slack tables, power targets |
 | tools/ | everything that names a particular tool |
-| signoff/, designs/ | sign-off configurations of both grades, the locked limits, the pending list and the design descriptions |
+| signoff/, designs/ | sign-off configurations of both grades, the locked limits and the design descriptions |
 | flow/grade/ | the grade's design descriptions and the path-group report |
 | doc/ | specification, interface, review table and integration notes |
 | runs/ | the run table and the records of runs that decided something |

@@ -64,45 +64,45 @@ earlier at FF (27 ps at SS). The flat check now takes the reference from the top
 registers, as the top's sign-off does (218.9 ps at FF over 3,206 registers).
 
 The views had a defect of their own. They were timed on the router's extraction, which reads
-about 14% more wire capacitance than sign-off's, so the pilot_ clock-to-output arcs were 5.6 ps
+about 14% more wire capacitance than sign-off's, so the ``pilot_`` clock-to-output arcs were 5.6 ps
 slow and hid that much hold. They are now timed on a SPEF extracted as sign-off extracts it. The
 new view check times every partition pin group through the views and flat, on the same paths,
 and allows the views 3 ps of optimism. Difference views minus flat in ps (positive is
 optimistic), func mode, before on the views of 05cbf94 and after on the release run:
 
-=========  ======  ============  ===========  ===========  ==========
-Group      Corner  Setup before  Setup after  Hold before  Hold after
-=========  ======  ============  ===========  ===========  ==========
-in_        SS      -1.8          +0.3         -2.2         -0.5      
-out_       SS      -2.3          -1.7         +2.3         +0.2      
-pilot_     SS      -2.3          -0.6         +5.6         +0.5      
-phase_     SS      -1.4          +0.4         +0.0         -0.5      
-cfg_       SS      -1.2          +0.4         -0.4         -0.5      
-stat_      SS      -4.8          -1.6         +1.6         +0.3      
-scan_      SS      -3.6          -0.6         +2.7         -0.4      
-dsp_rst_n  SS      -6.4          +0.3         +0.7         -0.5      
-in_        TT      -1.0          +0.2         -1.4         -0.4      
-out_       TT      -1.3          -1.1         +1.3         +0.2      
-pilot_     TT      -1.7          -0.6         +3.6         +0.3      
-phase_     TT      -1.0          +0.3         +0.3         -0.4      
-cfg_       TT      -0.7          +0.3         -0.2         -0.4      
-stat_      TT      -3.1          -0.6         +1.1         +0.2      
-scan_      TT      -2.2          -0.6         +2.2         -0.4      
-dsp_rst_n  TT      -4.2          +0.2         +0.5         -0.4      
-in_        FF      -0.7          +0.2         -1.3         -0.4      
-out_       FF      -0.8          -0.4         +0.8         +0.1      
-pilot_     FF      -1.2          -0.4         +2.4         +0.2      
-phase_     FF      -0.9          +0.2         +0.3         -0.4      
-cfg_       FF      -0.5          +0.2         -0.2         -0.4      
-stat_      FF      -2.1          -0.5         +0.7         +0.2      
-scan_      FF      -1.6          -0.4         +1.8         -0.3      
-dsp_rst_n  FF      -2.8          +0.2         +0.3         -0.4      
-=========  ======  ============  ===========  ===========  ==========
+=============  ======  ============  ===========  ===========  ==========
+Group          Corner  Setup before  Setup after  Hold before  Hold after
+=============  ======  ============  ===========  ===========  ==========
+``in_``        SS      -1.8          +0.3         -2.2         -0.5      
+``out_``       SS      -2.3          -1.7         +2.3         +0.2      
+``pilot_``     SS      -2.3          -0.6         +5.6         +0.5      
+``phase_``     SS      -1.4          +0.4         +0.0         -0.5      
+``cfg_``       SS      -1.2          +0.4         -0.4         -0.5      
+``stat_``      SS      -4.8          -1.6         +1.6         +0.3      
+``scan_``      SS      -3.6          -0.6         +2.7         -0.4      
+dsp_rst_n      SS      -6.4          +0.3         +0.7         -0.5      
+``in_``        TT      -1.0          +0.2         -1.4         -0.4      
+``out_``       TT      -1.3          -1.1         +1.3         +0.2      
+``pilot_``     TT      -1.7          -0.6         +3.6         +0.3      
+``phase_``     TT      -1.0          +0.3         +0.3         -0.4      
+``cfg_``       TT      -0.7          +0.3         -0.2         -0.4      
+``stat_``      TT      -3.1          -0.6         +1.1         +0.2      
+``scan_``      TT      -2.2          -0.6         +2.2         -0.4      
+dsp_rst_n      TT      -4.2          +0.2         +0.5         -0.4      
+``in_``        FF      -0.7          +0.2         -1.3         -0.4      
+``out_``       FF      -0.8          -0.4         +0.8         +0.1      
+``pilot_``     FF      -1.2          -0.4         +2.4         +0.2      
+``phase_``     FF      -0.9          +0.2         +0.3         -0.4      
+``cfg_``       FF      -0.5          +0.2         -0.2         -0.4      
+``stat_``      FF      -2.1          -0.5         +0.7         +0.2      
+``scan_``      FF      -1.6          -0.4         +1.8         -0.3      
+dsp_rst_n      FF      -2.8          +0.2         +0.3         -0.4      
+=============  ======  ============  ===========  ===========  ==========
 
 Shift mode gives the same differences in the router's timer. Derates, the clock latency inside
 the block and CRPR were ruled out: clock-to-output arcs are written nominal and derated once at
 the top, and the check arcs carry the block's 5% and are not derated again. Flat hold at FF is
-now +13.9 ps; the top repairs with a 20 ps margin, and the router reads about 5 ps more hold than sign-off on the eq_ input registers (design review, weaknesses).
+now +13.9 ps; the top repairs with a 20 ps margin, and the router reads about 5 ps more hold than sign-off on the ``eq_`` input registers (design review, weaknesses).
 
 Memory clocks
 -------------

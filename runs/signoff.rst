@@ -85,7 +85,7 @@ What these figures rest on, and what was not checked:
 * Hold across the hierarchy is only +3.6 ps at FF in the flat run, against +18.7 ps at the top
   with the partition views. The run record Closure at RTL freeze traces this to the flat
   check's reference for the port budgets (16.8 ps) and to the views' parasitics (5.6 ps on the
-  pilot_ pins), and gives the fixes.
+  ``pilot_`` pins), and gives the fixes.
 * The kit has no antenna rules and no sign-off DRC deck beyond the flow's, which the sign-off
   command runs on a share of the die.
 * The instance count is 6% under the planned 121,000, because the partition synthesizes to

@@ -40,7 +40,8 @@ if [ $$status -eq 0 ] || ! echo "$$summary" | grep -q ': FAIL'; then \
 echo "rejected as it must: $$summary"
 endef
 
-.PHONY: signoff signoff-grade signoff-layouts checks checks-negative check-flat-timing check-scan-shift check-four-state check-vt \
+.PHONY: signoff signoff-grade signoff-layouts checks checks-negative check-flat-timing check-scan-shift check-scan-capture \
+	check-scan-capture-negative check-four-state check-vt \
 	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
 	check-view-timing check-settling check-settling-negative bench-simulator
 
@@ -49,7 +50,7 @@ endef
 GRADE_POWER_CHECK_800 := power-targets
 GRADE_POWER_CHECK_900 := power-window
 
-checks: check-flat-timing check-scan-shift check-four-state check-vt check-utilization check-channels \
+checks: check-flat-timing check-scan-shift check-scan-capture check-four-state check-vt check-utilization check-channels \
 	check-instance-count check-output-latency check-clock-tree check-view-timing check-settling $(GRADE_POWER_CHECK_$(GRADE))
 
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
@@ -196,6 +197,35 @@ check-scan-shift-cpr_top: $(CHECKS)/models/shift_lvt.v
 	$(call write_check_netlist,cpr_top)
 	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,$(CHECKS)/cpr_top/scan_shift,flow/cpr_top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(CHECKS)/cpr_top/scan_shift.txt)
 
+# One capture cycle between a load and an unload of the level's own chains, with scan_en low.
+# Every clock gate must be seen deciding what its flops capture, once open and once shut.
+CAPTURE_THREADS ?= 2
+
+# $(call scan_capture,NETLIST,LEVEL,WORK,SETTINGS,MORE OPTIONS)
+scan_capture = $(PYTHON) flow/checks/scan_capture.py $(1) --top $(2) --settings $(4) --resets $(SCAN_RESETS_$(2)) $(5) \
+	--cells $(SHIFT_CELLS) --models $(MEMORY_MODELS) --threads $(CAPTURE_THREADS) --work $(3)
+
+check-scan-capture: check-scan-capture-cpr_partition check-scan-capture-cpr_top
+
+check-scan-capture-cpr_partition: $(CHECKS)/models/shift_lvt.v
+	$(call write_check_netlist,cpr_partition)
+	$(call run_check,scan_capture,$(call scan_capture,$(call check_netlist,cpr_partition),cpr_partition,$(CHECKS)/cpr_partition/scan_capture,flow/cpr_partition_settings.tcl),$(CHECKS)/cpr_partition/scan_capture.txt)
+
+check-scan-capture-cpr_top: $(CHECKS)/models/shift_lvt.v
+	$(call write_check_netlist,cpr_partition)
+	$(call write_check_netlist,cpr_top)
+	$(call run_check,scan_capture,$(call scan_capture,$(call check_netlist,cpr_top),cpr_top,$(CHECKS)/cpr_top/scan_capture,flow/cpr_top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(CHECKS)/cpr_top/scan_capture.txt)
+
+# A gate whose test enable is stuck at 1 stays open in capture, so its flops take D where the
+# enable is 0. A gate whose enable is tied low never opens in capture.
+check-scan-capture-negative: $(CHECKS)/models/shift_lvt.v
+	$(call write_check_netlist,cpr_partition)
+	@mkdir -p $(NEGATIVE)
+	$(PYTHON) flow/checks/spoil.py clock-gate-pin $(call check_netlist,cpr_partition) $(NEGATIVE)/gate_open_partition.v --pin SE --value 1
+	$(call expect_failure,scan_capture,$(call scan_capture,$(NEGATIVE)/gate_open_partition.v,cpr_partition,$(NEGATIVE)/gate_open_partition,flow/cpr_partition_settings.tcl),$(NEGATIVE)/gate_open_partition.txt)
+	$(PYTHON) flow/checks/spoil.py clock-gate-pin $(call check_netlist,cpr_partition) $(NEGATIVE)/gate_shut_partition.v --pin ENA --value 0
+	$(call expect_failure,scan_capture,$(call scan_capture,$(NEGATIVE)/gate_shut_partition.v,cpr_partition,$(NEGATIVE)/gate_shut_partition,flow/cpr_partition_settings.tcl),$(NEGATIVE)/gate_shut_partition.txt)
+
 # Four-state run of the top from an unknown start, on the RTL and on the synthesized netlists
 check-four-state: check-four-state-rtl check-four-state-netlist
 
@@ -299,7 +329,7 @@ check-settling-negative:
 # Each check on a bad input, where it must fail. The late clocks of the clock tree check are
 # wire delays set on the net, because the timer drops a set_clock_latency on a pin once the clock
 # is propagated.
-checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f check-settling-negative
+checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f check-settling-negative check-scan-capture-negative
 	@mkdir -p $(NEGATIVE)
 	@printf '%s\n' 'set_clock_uncertainty -setup 1250 [get_clocks dsp_clk]' > $(NEGATIVE)/late_clock.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func-SS,FLAT_EXTRA_SDC=$(NEGATIVE)/late_clock.sdc),$(NEGATIVE)/flat_timing.log)

@@ -146,3 +146,18 @@ files = [
 ]
 plusargs = ["+test=status_words +cases=tb/status/cases"]
 timescale = "1ns/1ps"
+
+# Scan capture with one clock gate's enable tied, on a copy of the routed netlist
+[[fault]]
+name = "capture_gate_enable_high"
+build = "python3 flow/checks/spoil.py clock-gate-pin build/grade_900/cpr_partition/final/cpr_partition.v build/grade_900/cpr_partition/final/cpr_partition.v --pin ENA --value 1"
+command = "make GRADE=900 check-scan-capture-cpr_partition"
+says = "1 not with enable 0"
+needs = ["build/grade_900/cpr_partition/final/cpr_partition.v"]
+
+[[fault]]
+name = "capture_gate_enable_low"
+build = "python3 flow/checks/spoil.py clock-gate-pin build/grade_900/cpr_partition/final/cpr_partition.v build/grade_900/cpr_partition/final/cpr_partition.v --pin ENA --value 0"
+command = "make GRADE=900 check-scan-capture-cpr_partition"
+says = "1 not with enable 1"
+needs = ["build/grade_900/cpr_partition/final/cpr_partition.v"]

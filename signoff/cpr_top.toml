@@ -155,3 +155,18 @@ top = "cpr_status_tb"
 files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/status/cpr_status_tb.sv"]
 plusargs = ["+test=status_words +cases=tb/status/cases"]
 timescale = "1ns/1ps"
+
+# Scan capture with one clock gate's enable tied, on a copy of the routed netlist
+[[fault]]
+name = "capture_gate_enable_high"
+build = "python3 flow/checks/spoil.py clock-gate-pin build/cpr_top/final/cpr_top.v build/cpr_top/final/cpr_top.v --pin ENA --value 1"
+command = "make check-scan-capture-cpr_top"
+says = "1 not with enable 0"
+needs = ["build/cpr_partition/final/cpr_partition.v", "build/cpr_top/final/cpr_top.v"]
+
+[[fault]]
+name = "capture_gate_enable_low"
+build = "python3 flow/checks/spoil.py clock-gate-pin build/cpr_top/final/cpr_top.v build/cpr_top/final/cpr_top.v --pin ENA --value 0"
+command = "make check-scan-capture-cpr_top"
+says = "1 not with enable 1"
+needs = ["build/cpr_partition/final/cpr_partition.v", "build/cpr_top/final/cpr_top.v"]

@@ -34,6 +34,21 @@ def clock_gate_test_enable(text):
     return text
 
 
+def clock_gate_pin(text, pin, value, instance=None):
+    """One clock gate gets PIN tied to VALUE: the named gate, or else the first in the netlist."""
+    for match in re.finditer(r"\bICG\w+_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\(([^;]*)\)\s*;", text, re.S):
+        name = match.group(1).lstrip("\\")
+        if instance and name != instance:
+            continue
+        connection = re.search(rf"\.{pin}\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", match.group(2), re.S)
+        if not connection:
+            raise ValueError(f"clock gate {name} has no {pin}")
+        start = match.start(2) + connection.start(1)
+        print(f"spoil: {pin} of {name} tied to 1'b{value}, was {connection.group(1).strip()}")
+        return text[:start] + f"1'b{value} " + text[match.start(2) + connection.end(1):]
+    raise ValueError(f"no clock gate {instance or ''}".strip())
+
+
 def components(text, edit):
     """Applies EDIT to each component statement of a DEF; one that gives None is dropped."""
     start = re.search(r"^COMPONENTS\s+\d+\s*;", text, re.M).end()
@@ -74,11 +89,13 @@ def slow_view(text, delay):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("how", choices=["scan-enable", "clock-gate-test-enable", "thin", "move", "unplace", "slvt",
-                                        "slow-view"])
+    parser.add_argument("how", choices=["scan-enable", "clock-gate-test-enable", "clock-gate-pin", "thin", "move",
+                                        "unplace", "slvt", "slow-view"])
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--instance", help="component to move")
+    parser.add_argument("--instance", help="component to move, or clock gate to tie")
+    parser.add_argument("--pin", choices=["ENA", "SE"], default="ENA", help="clock-gate pin to tie")
+    parser.add_argument("--value", type=int, choices=[0, 1], default=1, help="level the clock-gate pin is tied to")
     parser.add_argument("--dx", type=float, default=10.0, help="move east by this, um")
     parser.add_argument("--delay", type=float, default=10.0, help="added to each clock-to-output arc, ps")
     args = parser.parse_args()
@@ -88,6 +105,8 @@ def main():
         text = scan_enable(strip_comments(text))
     elif args.how == "clock-gate-test-enable":
         text = clock_gate_test_enable(strip_comments(text))
+    elif args.how == "clock-gate-pin":
+        text = clock_gate_pin(strip_comments(text), args.pin, args.value, args.instance)
     elif args.how == "slow-view":
         text = slow_view(text, args.delay)
     elif args.how == "thin":

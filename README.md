@@ -493,7 +493,7 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) at both levels, synthesis checks, the partition flow through global placement with its checks, equivalence of that netlist to the RTL, the early sign-off of both levels, and for the 900 MHz grade its design descriptions, the bench of both levels at 1.111 ns and its partition through global placement; it ends with a passed and failed count |
 | `make GRADE=900 TARGET` | any target below for the 900 MHz grade, in build/grade_900 (the 800 MHz grade, in build/, is the default) |
 | `make partition-routed top-routed` | both levels from RTL to routed databases, GDS and partition views |
-| `make signoff` | both grades from a clean checkout: every level to GDS (the grades side by side), the feed points of the top, then for each grade in turn the sign-off command on the partition and the top and the project's own checks on the layouts (flat timing, partition views against flat timing, clock trees, synchronizer settling, scan shift, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency, and the steady-window power: the release 1.2 targets at 800 MHz, the table at 900 MHz); `make signoff-grade` does one grade |
+| `make signoff` | both grades from a clean checkout: every level to GDS (the grades side by side), the feed points of the top, then for each grade in turn the sign-off command on the partition and the top and the project's own checks on the layouts (flat timing, partition views against flat timing, clock trees, synchronizer settling, scan shift, scan capture, four-state simulation, Vt mix, SLVT, utilization, channels, instance count, latency, and the steady-window power: the release 1.2 targets at 800 MHz, the table at 900 MHz); `make signoff-grade` does one grade |
 | `make path-groups` | setup slack at SS by path group with the 20 worst endpoints and the Vt shares, after the tree (`PATH_GROUP_STAGE` names another stage) |
 | `make power-window` | after the sign-off runs: the workload on both routed netlists, the steady window's activity and each level's power per mode and corner by group and unit (build/power_window) |
 | `make power-targets` | the release's power targets against release 1.1 restated (runs/power/release_1_1_window.json) |

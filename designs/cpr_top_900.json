@@ -71,16 +71,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=qam16_noise",
-      "+test=qam64_noise",
+      "+test=qam16_noise +fabric_period_ns=2.5",
+      "+test=qam64_noise +fabric_period_ns=2.5",
       "+test=config_change",
       "+test=marker",
-      "+test=idle_gap",
+      "+test=idle_gap +fabric_period_ns=2.5",
       "+test=reset_dsp",
       "+test=reset_fabric",
-      "+test=reset_min",
+      "+test=reset_min +fabric_period_ns=2.5",
       "+test=ahb_pilot",
-      "+test=ahb_protocol",
+      "+test=ahb_protocol +fabric_period_ns=2.5",
       "+test=frame_restart"
     ],
     "timescale": "1ns/1ps"

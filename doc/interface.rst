@@ -534,6 +534,157 @@ means the pilot's I is -1 and bit 1 set means its Q is -1.
 Requests that meet
 ==================
 
+``fabric_clk`` and ``dsp_clk`` are asynchronous, so a request that crosses
+between them meets the other side's events at any phase. Every dsp-side access
+(STATUS, THETA, PILOT and a COMMIT of 1) is served in one ``dsp_clk`` cycle,
+its capture cycle. The request toggles at the ``fabric_clk`` edge that ends the
+access's first data-phase cycle, and its synchronizer makes the capture cycle
+start at the second or third ``dsp_clk`` rising edge after that edge, which is
+1 to 3 ``dsp_clk`` periods later depending on the phase of the clocks and on
+the synchronizer. A dsp-side event in that span may fall on either side of the
+capture cycle, and neither the bus nor software can tell which. Outside it the
+order is fixed. The same holds in the other direction for an acknowledge and
+for the reset flags, whose synchronizers take 2 or 3 edges of the receiving
+clock.
+
+Requests across the crossing
+----------------------------
+
+The table gives each request that meets an event of the other side, the
+outcome, and where the order of the two is free. Whichever order a free case
+takes, the outcome is one of the two that the table allows, whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Outcome
+     - Where the order is free
+   * - STATUS read while a sticky bit is being set
+     - The read returns the bits set before its capture cycle together with
+       the events of that cycle. It clears nothing, so every bit it returns
+       stays set. An event after the capture cycle is not in the word
+       returned, sets its bit and is returned by the next read.
+     - An event in the span after the request toggles is returned by this read
+       or by the next one. It is never lost.
+   * - STATUS write while an event sets a bit written 1
+     - Set wins. An event in the write's capture cycle leaves its bit set
+       after the clear, and so does any later event. An event before the
+       capture cycle is cleared with the bit.
+     - An event in the span after the request toggles is cleared or kept.
+       In a simulation without delays, a read and a write whose requests
+       toggle at the same phase of the clocks capture in the same cycle
+       counted from the toggle, so exactly one event time is both returned
+       by the read and kept by the write.
+   * - Events between a STATUS read and the write of the word it returned
+     - A bit that read 0 is written 0 and keeps an event that came after the
+       read's capture cycle. A bit that read 1 is cleared, and events on it
+       between the two capture cycles are cleared with it, as repeats of the
+       event already reported.
+     - As for each of the two accesses.
+   * - THETA read while the estimate moves
+     - The read returns θ as it is in the capture cycle.
+     - The θ of any cycle in the span after the request toggles.
+   * - PILOT write while the pilot reader uses the sequence
+     - The dsp side takes the request in its capture cycle and holds it
+       until the memory's arbiter serves it (section Requests on one side).
+       Pilots read after that use the new word.
+     - Which pilot is the first to use the new word. Sequences should be
+       changed while the subcarriers concerned are disabled.
+   * - Commits during traffic
+     - Every partition takes the snapshot that is current at its next frame
+       start, whole, with its epoch. The top applies the mask and W_o at pilot
+       0 only when the report's epoch matches the latest snapshot. If a second
+       commit lands between a frame start and that frame's pilot 0, the top
+       keeps the old values for that frame and applies the new ones one frame
+       later. More than three commits within one frame can alias the 2-bit
+       epoch and must be avoided.
+     - Whether a frame start in the span after the request toggles takes the
+       new snapshot or the old one.
+   * - COMMIT while the resend after a dsp reset is in flight
+     - The COMMIT waits until the resend is acknowledged, then sends its own
+       snapshot with the next epoch.
+     - The order between the resend and a PILOT, STATUS or THETA access.
+   * - EPOCH read while the resend after a dsp reset is in flight
+     - EPOCH returns the epoch of the last acknowledge that the fabric has
+       taken.
+     - Whether the resend's acknowledge has arrived. A COMMIT of 1 waits for
+       it, so a read after the COMMIT has ended returns the COMMIT's epoch.
+   * - COMMIT or PILOT access when the dsp domain goes into reset
+     - The access ends with ERROR. A commit restores the previous committed
+       copy. A PILOT write leaves its word undefined until it is rewritten,
+       and the other words keep their contents. A read returns undefined
+       data.
+     - An access whose acknowledge reaches the fabric before the reset flag
+       does ends with OKAY and has taken effect.
+   * - STATUS write while the fabric sees the dsp domain in reset
+     - ERROR. No request is sent and the write clears nothing. The dsp reset
+       itself clears every sticky bit.
+     - Nowhere.
+   * - dsp reset after a STATUS write's request toggled, before the dsp side
+       applied the clear
+     - The dsp side is in reset when the request reaches it and drops it.
+       The request toggled before the fabric saw the reset, so it arrives
+       within 4 cycles of each clock after the reset took effect, well inside
+       the minimum dsp reset (specification, section Minimum reset lengths),
+       and the clear is never applied after the reset ends. The write ends
+       with ERROR, and the reset clears every sticky bit.
+     - Nowhere.
+   * - dsp reset after the dsp side applied a clear, before the fabric saw
+       the acknowledge
+     - The write ends with OKAY if the acknowledge reaches the fabric before
+       the reset flag does, and with ERROR otherwise. The reset clears every
+       sticky bit in either case.
+     - OKAY or ERROR.
+   * - STATUS write in the first cycle after the dsp reset ends
+     - A write whose address phase is in the ``fabric_clk`` cycle in which
+       ``dsp_rst_n`` rises ends with ERROR and clears nothing. Its data phase
+       starts at the next ``fabric_clk`` edge, and the fabric sees the end of
+       the reset no earlier than the second ``fabric_clk`` edge after the
+       port rises. A write whose data phase starts once COMMIT reads 0 is
+       carried out.
+     - A write issued between those two ends with ERROR or is carried out.
+   * - Fabric reset before a STATUS write's request toggled
+     - The request toggles at the end of the write's first data-phase cycle.
+       If that cycle ends at the edge at which the fabric reset takes effect
+       or later, nothing is sent and nothing is cleared.
+     - Nowhere.
+   * - Fabric reset after a STATUS write's request toggled, before the dsp
+       side applied the clear
+     - The dsp side applies the clear if the request reaches it before the
+       fabric reset flag does. The clear is applied whole or not at all.
+     - A request that toggled at one of the two ``fabric_clk`` edges before
+       the edge at which the reset takes effect may be applied or dropped.
+       One that toggled three or more edges before it is applied, at both
+       grades' nominal clocks and at the product's 9 to 4 ratio.
+   * - Fabric reset after the dsp side applied a clear
+     - The clear stands, because the sticky bits survive a fabric reset, and
+       the acknowledge is absorbed.
+     - Nowhere.
+   * - STATUS access cut off by a fabric reset
+     - A read loses nothing, because it clears nothing. The data phase of a
+       cut-off access ends with OKAY once the reset has ended, and that
+       response carries no STATUS value and does not tell whether a write's
+       clear was applied. Software reads STATUS to find out.
+     - Whether a cut-off write's clear was applied, as in the rows above.
+   * - STATUS write in the first cycle after the fabric reset ends
+     - The write is held in its address phase until the synchronized reset
+       has ended (section Ports of cpr_top) and is then carried out. The dsp
+       side sees the end of the fabric reset before the request reaches it,
+       so the write clears its bits and ends with OKAY, or with ERROR while
+       the fabric sees the dsp domain in reset.
+     - Nowhere.
+   * - STATUS write during both resets
+     - The dsp reset clears every sticky bit, so whether the clear was
+       applied cannot be seen.
+     - Whether the clear was applied.
+
+Requests on one side
+--------------------
+
+These meet inside one clock domain or on the bus, so their order is fixed.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -545,21 +696,11 @@ Requests that meet
        reader does not use, which is at most one cycle later. When the reader
        reads a word that an AHB write is waiting to change, the reader gets
        the old word and the write follows. A write therefore affects only
-       pilots read after it completes. Sequences should be changed while the
-       subcarriers concerned are disabled.
+       pilots read after it completes.
    * - COMMIT while a commit handshake is in flight
      - Cannot happen from the bus. ``ahb_hreadyout`` stays low until the
        acknowledge, and AHB-Lite has one transfer in its data phase, so a
        second commit starts only after the first has ended.
-   * - COMMIT while the resend after a dsp reset is in flight
-     - The COMMIT waits until the resend is acknowledged, then sends its own
-       snapshot with the next epoch. The order between the resend and a
-       PILOT, STATUS or THETA access is free.
-   * - COMMIT or PILOT access when the dsp domain goes into reset
-     - The access ends with ERROR. A commit restores the previous committed
-       copy. A PILOT write leaves its word undefined until it is rewritten,
-       and the other words keep their contents. A read returns undefined
-       data.
    * - A register written and then read back
      - Accesses take effect in bus order. A write is taken at the end of its
        data phase and read data comes from the register in the read's own data
@@ -570,20 +711,6 @@ Requests that meet
    * - CONFIG written after a COMMIT
      - The snapshot holds CONFIG as it was in the COMMIT's data phase.
        Later writes wait for the next commit.
-   * - STATUS read while a sticky bit is being set
-     - The read returns the bits set before its capture cycle together with
-       the events of that cycle. It clears nothing, so every bit it returns
-       stays set. An event after the capture cycle is not in the word
-       returned, sets its bit and is returned by the next read.
-   * - STATUS write while an event sets a bit written 1
-     - Set wins. An event in the write's capture cycle leaves its bit set
-       after the clear, and so does any later event. An event before the
-       capture cycle is cleared with the bit.
-   * - Events between a STATUS read and the write of the word it returned
-     - A bit that read 0 is written 0 and keeps an event that came after the
-       read's capture cycle. A bit that read 1 is cleared, and events on it
-       between the two capture cycles are cleared with it, as repeats of the
-       event already reported.
    * - STATUS write and a STATUS or THETA read
      - Cannot overlap on the bus. Each holds ``ahb_hreadyout`` low until its
        acknowledge, and AHB-Lite has one transfer in its data phase, so they
@@ -591,66 +718,6 @@ Requests that meet
        the bits before the clear, and a read that starts after the write has
        ended returns them after it, with any event since the write's capture
        cycle.
-   * - STATUS write while the fabric sees the dsp domain in reset
-     - ERROR. No request is sent and the write clears nothing. The dsp reset
-       itself clears every sticky bit.
-   * - dsp reset after a STATUS write's request toggled, before the dsp side
-       applied the clear
-     - The dsp side is in reset when the request reaches it and drops it.
-       The request toggled before the fabric saw the reset, so it arrives
-       within 4 cycles of each clock after the reset took effect, well inside
-       the minimum dsp reset (specification, section Minimum reset lengths),
-       and the clear is never applied after the reset ends. The write ends
-       with ERROR, and the reset clears every sticky bit.
-   * - dsp reset after the dsp side applied a clear, before the fabric saw
-       the acknowledge
-     - The write ends with OKAY if the acknowledge reaches the fabric before
-       the reset flag does, and with ERROR otherwise. Both are allowed. The
-       reset clears every sticky bit in either case.
-   * - STATUS write in the first cycle after the dsp reset ends
-     - A write whose address phase is in the ``fabric_clk`` cycle in which
-       ``dsp_rst_n`` rises ends with ERROR and clears nothing. Its data phase
-       starts at the next ``fabric_clk`` edge, and the fabric sees the end of
-       the reset no earlier than the second ``fabric_clk`` edge after the
-       port rises. A write whose data phase starts once COMMIT reads 0 is
-       carried out.
-   * - Fabric reset before a STATUS write's request toggled
-     - The request toggles at the end of the write's first data-phase cycle.
-       If that cycle ends at the edge at which the fabric reset takes effect
-       or later, nothing is sent and nothing is cleared.
-   * - Fabric reset after a STATUS write's request toggled, before the dsp
-       side applied the clear
-     - The dsp side applies the clear if the request reaches it before the
-       fabric reset flag does. With the nominal clocks this is certain for a
-       request that toggled three or more ``fabric_clk`` edges before the
-       edge at which the reset takes effect. A request that toggled at one of
-       the two edges after that may be applied or dropped. The clear is
-       applied whole or not at all.
-   * - Fabric reset after the dsp side applied a clear
-     - The clear stands, because the sticky bits survive a fabric reset, and
-       the acknowledge is absorbed.
-   * - STATUS access cut off by a fabric reset
-     - A read loses nothing, because it clears nothing. The data phase of a
-       cut-off access ends with OKAY once the reset has ended, and that
-       response carries no STATUS value and does not tell whether a write's
-       clear was applied. Software reads STATUS to find out.
-   * - STATUS write in the first cycle after the fabric reset ends
-     - The write is held in its address phase until the synchronized reset
-       has ended (section Ports of cpr_top) and is then carried out. The dsp
-       side sees the end of the fabric reset before the request reaches it,
-       so the write clears its bits and ends with OKAY, or with ERROR while
-       the fabric sees the dsp domain in reset.
-   * - STATUS write during both resets
-     - The dsp reset clears every sticky bit, so whether the clear was
-       applied cannot be seen.
-   * - Commits during traffic
-     - Every partition takes the snapshot that is current at its next frame
-       start, whole, with its epoch. The top applies the mask and W_o at pilot
-       0 only when the report's epoch matches the latest snapshot. If a second
-       commit lands between a frame start and that frame's pilot 0, the top
-       keeps the old values for that frame and applies the new ones one frame
-       later. More than three commits within one frame can alias the 2-bit
-       epoch and must be avoided.
    * - Valids of enabled subcarriers differ
      - STATUS[8] is set. Every partition still processes its own stream, and
        each output repeats its own input's valids. At a pilot event, an

@@ -1237,9 +1237,10 @@ Partition die / top box                  7,700 / 73,500 um2 at most       the sa
 =======================================  ===============================  ==============================
 
 The product runs the fabric at 400 MHz beside a 900 MHz ``dsp_clk``, but the design's testbench
-clocks the fabric at twice the ``dsp_clk`` period. The grade therefore times ``fabric_clk`` at
-2.222 ns, which is stricter than 2.5 ns and covers the bench. A bench of its own (``tb/ratio``)
-runs the crossings' tests at the product's ratio, 1.111 ns against 2.5 ns.
+clocks the fabric at twice the ``dsp_clk`` period in the first case of every run. The grade
+therefore times ``fabric_clk`` at 2.222 ns, which is stricter than 2.5 ns and covers the bench.
+Five of the bench's runs then move ``fabric_clk`` to 2.5 ns for their second case, so the
+crossings' tests also run at the product's ratio, 1.111 ns against 2.5 ns.
 
 The top's port budgets belong to the abutting blocks, so they stay absolute: 500 ps into the
 ``eq_`` ports leaves the top 611 ps of the 1,111 ps cycle to its input registers, and 625 ps

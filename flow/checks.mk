@@ -248,7 +248,8 @@ check-four-state-netlist: $(CHECKS)/four_state/netlist.f
 # its last line is BENCH PASS.
 BENCH_TOP := $(call json_list,$(TOP_DESIGN),["bench"]["top"].split())
 BENCH_FILES := $(call json_list,$(TOP_DESIGN),["bench"]["files"])
-BENCH_PLUSARGS := $(call json_list,$(TOP_DESIGN),["bench"]["plusargs"])
+# A run's plusargs are joined by commas here, so that each run is one word of the list
+BENCH_PLUSARGS := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(TOP_DESIGN))
 BENCH_TIMESCALE := $(call json_list,$(TOP_DESIGN),["bench"]["timescale"].split())
 # The bench runs at the grade's dsp_clk period, as sign-off runs it
 BENCH_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_DESIGN))
@@ -261,7 +262,7 @@ $(BENCH_SIMULATOR)/files.f: $(TOP_DESIGN) flow/checks.mk
 bench-simulator: $(BENCH_SIMULATOR)/files.f
 	@failed=0; for plusarg in $(BENCH_PLUSARGS); do \
 		log=$(BENCH_SIMULATOR)/$${plusarg#+test=}.log; start=$$(date +%s.%N); \
-		$(call bench_simulator_run,$<,$(BENCH_TOP),$(BENCH_TIMESCALE),$$plusarg +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+		$(call bench_simulator_run,$<,$(BENCH_TOP),$(BENCH_TIMESCALE),$$(echo $$plusarg | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
 		status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); last=$$(tail -n 1 $$log); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
 		printf '%-22s %s  %6.1f s  exit %d  %s\n' "$$plusarg" $$result $$seconds $$status "$$last"; \

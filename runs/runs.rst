@@ -336,6 +336,7 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Release 1.1 <release_1_1.rst>`_, `Release 1.2 power recovery <power_1_2.rst>`_ and
 `Release 1.2 <release_1_2.rst>`_, `900 MHz grade <grade_900.rst>`_, `Release 1.3 <release_1_3.rst>`_,
 `Top bench corrections for release 1.3.1 <bench_1_3_1.rst>`_, `Post-route repair against sign-off
-<repair_reference.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_ and `Scan capture through the clock gates on release
-1.3.1 <scan_capture_1_3_1.rst>`_. ``signoff.csv`` holds the figures of the last recorded
+<repair_reference.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_, `Scan capture through the clock gates on release
+1.3.1 <scan_capture_1_3_1.rst>`_ and `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_.
+``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

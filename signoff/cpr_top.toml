@@ -170,3 +170,13 @@ build = "python3 flow/checks/spoil.py clock-gate-pin build/cpr_top/final/cpr_top
 command = "make check-scan-capture-cpr_top"
 says = "1 not with enable 1"
 needs = ["build/cpr_partition/final/cpr_partition.v", "build/cpr_top/final/cpr_top.v"]
+
+# Set wins in the status crossing: a clear that wins over an event of its capture cycle,
+# and one marker error event lost from the word that a capture returns
+[[fault]]
+patch = "tests/faults/status_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_marker_term_stuck.patch"
+fails = "bench"

@@ -148,13 +148,6 @@ files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/window/cpr_window_tb.s
 plusargs = ["+test=window_steps +cases=tb/window/cases"]
 timescale = "1ns/1ps"
 
-# Crossings at the product's clock ratio, fabric_clk at 2.5 ns beside the grade's dsp_clk
-[[extra_bench]]
-top = "cpr_ratio_tb"
-files = ["tb/cpr_ahb_monitor.sv", "tb/ratio/cpr_ratio_tb.sv"]
-plusargs = ["+case=config_change", "+case=ahb_pilot", "+case=reset_dsp", "+case=reset_fabric", "+test=status_clear", "+test=pilot_window", "+test=dsp_reset", "+test=fabric_reset"]
-timescale = "1ns/1ps"
-
 # STATUS after a lone word on sc1 to sc3, at a pilot and off the pilot grid, against the values
 # of the specification and the model, each cleared by a write of 1
 [[extra_bench]]
@@ -177,3 +170,13 @@ build = "python3 flow/checks/spoil.py clock-gate-pin build/grade_900/cpr_top/fin
 command = "make GRADE=900 check-scan-capture-cpr_top"
 says = "1 not with enable 1"
 needs = ["build/grade_900/cpr_partition/final/cpr_partition.v", "build/grade_900/cpr_top/final/cpr_top.v"]
+
+# Set wins in the status crossing: a clear that wins over an event of its capture cycle,
+# and one marker error event lost from the word that a capture returns
+[[fault]]
+patch = "tests/faults/status_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_marker_term_stuck.patch"
+fails = "bench"

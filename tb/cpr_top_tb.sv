@@ -84,6 +84,14 @@ module cpr_top_tb;
   longint period_ps = 1250;
   int dsp_stretched_halves = 0;
 
+  // A run's second case may move fabric_clk to its own period (+fabric_period_ns), off
+  // the exact ratio or to the product's ratio. From the edge after the switch, edge n
+  // is placed n half periods on, each rounded down to a whole picosecond on its own,
+  // and moved 1 ps later where it would meet a possible dsp_clk edge.
+  real free_fabric_ns = 0.0;
+  longint fabric_period_ps = 2500;
+  bit fabric_free = 1'b0;
+
   // $realtime is copied first because the simulator takes whole ns for it inside a product.
   function automatic longint now_ps();
     realtime now;
@@ -91,9 +99,23 @@ module cpr_top_tb;
     return longint'(now * 1000.0);
   endfunction
 
+  function automatic longint step_ps(input longint step);
+    return (step * period_ps + GRID_STEPS / 2) / GRID_STEPS;
+  endfunction
+
   // delay from now to a grid step
   function automatic real delay_to_step(input longint step);
-    return real'((step * period_ps + GRID_STEPS / 2) / GRID_STEPS - now_ps()) / 1000.0;
+    return real'(step_ps(step) - now_ps()) / 1000.0;
+  endfunction
+
+  // dsp_clk edges fall on grid steps that are multiples of a tenth of the period
+  function automatic bit on_dsp_grid(input longint time_ps);
+    longint tenth;
+    tenth = time_ps * GRID_STEPS / period_ps / 10;
+    for (longint step = 10 * (tenth - 1); step <= 10 * (tenth + 1); step += 10)
+      if (step_ps(step) == time_ps)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   initial begin : clocks
@@ -126,10 +148,20 @@ module cpr_top_tb;
       end
       begin : fabric_edges
         longint step;
+        longint origin;
+        longint next_edge;
         step = FABRIC_OFFSET_STEPS;
-        forever begin
+        while (!fabric_free) begin
           step += GRID_STEPS;
           #(delay_to_step(step));
+          fabric_clk = ~fabric_clk;
+        end
+        origin = now_ps();
+        for (longint n = 1; ; n++) begin
+          next_edge = origin + n * fabric_period_ps / 2;
+          if (on_dsp_grid(next_edge))
+            next_edge++;
+          #(real'(next_edge - now_ps()) / 1000.0);
           fabric_clk = ~fabric_clk;
         end
       end
@@ -153,6 +185,14 @@ module cpr_top_tb;
   longint fabric_periods_checked = 0;
   bit clock_check_failed = 1'b0;
 
+  // After the switch every fabric_clk period is its own within 1 ps of rounding, and the
+  // rising edges are binned by their phase to the last dsp_clk rising edge.
+  localparam int PHASE_BINS = 20;
+  bit fabric_free_seen = 1'b0;
+  longint free_periods_checked = 0;
+  longint free_period_sum_ps = 0;
+  bit [PHASE_BINS-1:0] phase_bins_hit = '0;
+
   function automatic void clock_fail(input string text);
     if (!clock_check_failed)
       fail(text);
@@ -166,7 +206,7 @@ module cpr_top_tb;
   endfunction
 
   function automatic void check_edge_distance(input longint distance, input string clock, input string other);
-    if (distance < edge_margin_ps())
+    if (distance < (fabric_free ? 1 : edge_margin_ps()))
       clock_fail($sformatf("%s edge %0d ps after a %s edge", clock, distance, other));
     if (closest_edges_ps < 0 || distance < closest_edges_ps)
       closest_edges_ps = distance;
@@ -198,7 +238,18 @@ module cpr_top_tb;
       if (dsp_edge_ps >= 0)
         check_edge_distance(now - dsp_edge_ps, "fabric_clk", "dsp_clk");
       fabric_edge_ps = now;
-      if (fabric_clk === 1'b1) begin
+      if (fabric_clk === 1'b1 && fabric_free) begin
+        if (fabric_free_seen) begin
+          if (now - fabric_rise_ps > fabric_period_ps + 1 || now - fabric_rise_ps < fabric_period_ps - 1)
+            clock_fail($sformatf("fabric_clk period %0d ps, expected %0d", now - fabric_rise_ps, fabric_period_ps));
+          free_period_sum_ps += now - fabric_rise_ps;
+          free_periods_checked++;
+          if (dsp_rise_ps >= 0 && dsp_stretch_seen == dsp_stretched_halves)
+            phase_bins_hit[((now - dsp_rise_ps) * PHASE_BINS / period_ps) % PHASE_BINS] = 1'b1;
+        end
+        fabric_free_seen = 1'b1;
+        fabric_rise_ps = now;
+      end else if (fabric_clk === 1'b1) begin
         if (fabric_rise_ps >= 0 && fabric_stretch_seen == dsp_stretched_halves) begin
           if (now - fabric_rise_ps != 2 * period_ps || dsp_rises != 2
               || (fabric_phase_ps >= 0 && now - dsp_rise_ps != fabric_phase_ps))
@@ -218,31 +269,48 @@ module cpr_top_tb;
 
   // Each reset is asserted between edges and held for the given number of
   // rising edges of its own clock, then released on a falling edge.
+  //
+  // The specification's minimum holds a reset for half its own count in cycles of the
+  // other clock as well (16 dsp_clk and 8 fabric_clk cycles). At the exact ratio the
+  // count of its own clock covers that. Once fabric_clk has its own period, a dsp reset
+  // of 16 cycles at 1.111 and 2.5 ns would end after 7 fabric cycles, so each reset
+  // then also waits for rising edges of the other clock.
+  int dsp_reset_other_left = 0;
+  int fabric_reset_other_left = 0;
+
   function automatic void start_dsp_reset(input int cycles);
     dsp_rst_n = 1'b0;
     dsp_reset_left = cycles;
+    dsp_reset_other_left = fabric_free ? (cycles + 1) / 2 : 0;
     dsp_reset_count++;
   endfunction
 
   function automatic void start_fabric_reset(input int cycles);
     fabric_rst_n = 1'b0;
     fabric_reset_left = cycles;
+    fabric_reset_other_left = fabric_free ? (cycles + 1) / 2 : 0;
   endfunction
 
-  always @(posedge dsp_clk)
+  always @(posedge dsp_clk) begin
     if (dsp_reset_left > 0)
       dsp_reset_left = dsp_reset_left - 1;
+    if (fabric_reset_other_left > 0)
+      fabric_reset_other_left = fabric_reset_other_left - 1;
+  end
 
   always @(negedge dsp_clk)
-    if (!dsp_rst_n && dsp_reset_left == 0)
+    if (!dsp_rst_n && dsp_reset_left == 0 && dsp_reset_other_left == 0)
       dsp_rst_n = 1'b1;
 
-  always @(posedge fabric_clk)
+  always @(posedge fabric_clk) begin
     if (fabric_reset_left > 0)
       fabric_reset_left = fabric_reset_left - 1;
+    if (dsp_reset_other_left > 0)
+      dsp_reset_other_left = dsp_reset_other_left - 1;
+  end
 
   always @(negedge fabric_clk)
-    if (!fabric_rst_n && fabric_reset_left == 0)
+    if (!fabric_rst_n && fabric_reset_left == 0 && fabric_reset_other_left == 0)
       fabric_rst_n = 1'b1;
 
   // fabric_rst_n at the last three fabric_clk edges, newest in bit 0. The
@@ -441,12 +509,12 @@ module cpr_top_tb;
 
   // Wait states of a dsp-side access are bounded unless a dsp reset came in
   // between. The bound is for the nominal clocks and grows with a stretched
-  // dsp period.
+  // dsp period or a faster fabric_clk.
   function automatic void check_waits(input int index, input bit no_reset);
     int limit;
     limit = (transfer_write[index] && transfer_addr[index] == ADDR_COMMIT) ? COMMIT_WAITS : DSP_SIDE_WAITS;
-    if (dsp_period_ns > period_ns)
-      limit = int'($ceil(limit * dsp_period_ns / period_ns));
+    if (2.0 * dsp_period_ns > fabric_period_ns)
+      limit = int'($ceil(limit * 2.0 * dsp_period_ns / fabric_period_ns));
     if (transfer_sel[index] && no_reset && transfer_waits[index] > limit + 1)
       fail($sformatf("%s %03h took %0d wait states, more than %0d", transfer_write[index] ? "write" : "read",
                      transfer_addr[index], transfer_waits[index], limit));
@@ -1130,6 +1198,19 @@ module cpr_top_tb;
     fabric_cycles(4 + $urandom % 4);
   endtask
 
+  // fabric_clk at +fabric_period_ns from its next edge on
+  task automatic free_fabric_clock();
+    longint ps;
+    ps = longint'(free_fabric_ns * 1000.0);
+    if (ps < 100 || free_fabric_ns * 1000.0 - real'(ps) > 0.001 || real'(ps) - free_fabric_ns * 1000.0 > 0.001)
+      fail($sformatf("fabric_period_ns %0.4f is not a whole number of picoseconds", free_fabric_ns));
+    fabric_period_ps = ps;
+    fabric_period_ns = real'(ps) / 1000.0;
+    fabric_free = 1'b1;
+    fabric_cycles(2);
+    $display("fabric_clk at %0d ps from here on, dsp_clk at %0d ps", fabric_period_ps, period_ps);
+  endtask
+
   // Case run
 
   task automatic run_case();
@@ -1191,13 +1272,31 @@ module cpr_top_tb;
   // the twelve runs we have, so window steps on every subcarrier follow config_change, EPOCH
   // through fabric resets and a resend follows reset_fabric, and early markers 128 to 2048
   // words apart, each read back in STATUS and cleared, follow marker.
+  //
+  // With +fabric_period_ns the second case runs with fabric_clk at that period, and four
+  // more runs take the cases whose register crossings matter most: config_change after
+  // qam16_noise, ahb_pilot after qam64_noise, reset_dsp after idle_gap and reset_fabric
+  // after reset_min.
   task automatic run_next_case();
+    bit free;
+    free = free_fabric_ns > 0.0;
     case (test_name)
       "config_change": case_name = "window_steps";
       "reset_fabric":  case_name = "epoch_resend";
       "marker":        case_name = "marker_drain";
-      default:         return;
+      "qam16_noise":   case_name = free ? "config_change" : "";
+      "qam64_noise":   case_name = free ? "ahb_pilot" : "";
+      "idle_gap":      case_name = free ? "reset_dsp" : "";
+      "reset_min":     case_name = free ? "reset_fabric" : "";
+      default:         case_name = "";
     endcase
+    if (case_name == "") begin
+      if (free)
+        fail($sformatf("fabric_period_ns given, but run %s has no second case", test_name));
+      return;
+    end
+    if (free)
+      free_fabric_clock();
     $display("case %s follows in the same run", case_name);
 
     command_count = 0;
@@ -1521,6 +1620,62 @@ module cpr_top_tb;
     end
   endtask
 
+  // Off the exact ratio every access of a set-wins sweep is issued at a falling fabric_clk
+  // edge whose next four rising edges each lie at least a tenth of a dsp period from a
+  // dsp_clk rising edge. The first such edge of the sweep sets the phase, measured from
+  // the last dsp_clk rising edge, and every later access waits for an edge within a
+  // thirtieth of a period of it. The four rising edges then fall in the same dsp cycles
+  // for every access, and stimuli count from the last dsp_clk rising edge before the
+  // first of them, so a read and a write capture in the same cycle as they do at the
+  // exact ratio.
+  longint issue_phase_ps = -1;
+  longint issue_waits_most = 0;
+
+  function automatic bit issue_phase_safe(input longint phase);
+    for (int k = 0; k < 4; k++) begin
+      longint rise;
+      rise = (phase + fabric_period_ps / 2 + k * fabric_period_ps) % period_ps;
+      if (rise < period_ps / 10 || rise > period_ps - period_ps / 10)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic longint phase_distance(input longint first, input longint second);
+    longint distance;
+    distance = first > second ? first - second : second - first;
+    return distance < period_ps - distance ? distance : period_ps - distance;
+  endfunction
+
+  // Waits for a falling fabric_clk edge `ahead` cycles before an issue at the sweep's
+  // phase, and returns the dsp_clk rising edges before the first rising fabric_clk edge
+  // after the issue.
+  task automatic wait_issue_phase(input int ahead, output longint issue_ps, output longint first_edge);
+    longint phase;
+    longint limit;
+    longint waited;
+    limit = 4 * period_ps;
+    waited = 0;
+    forever begin
+      @(negedge fabric_clk);
+      issue_ps = now_ps() + ahead * fabric_period_ps;
+      phase = (issue_ps - dsp_rise_ps) % period_ps;
+      if (issue_phase_ps < 0 && issue_phase_safe(phase))
+        issue_phase_ps = phase;
+      if (issue_phase_ps >= 0 && phase_distance(phase, issue_phase_ps) <= period_ps / 30)
+        break;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no falling fabric_clk edge at %0d ps after a dsp_clk edge within %0d cycles", issue_phase_ps,
+                       limit));
+        break;
+      end
+    end
+    if (waited > issue_waits_most)
+      issue_waits_most = waited;
+    first_edge = edge_count + (issue_ps + fabric_period_ps / 2 - dsp_rise_ps) / period_ps;
+  endtask
+
   // One STATUS access whose stimulus ends `lead` dsp edges after the edge at which the
   // access is issued, and a STATUS read once the event has settled
   task automatic status_access_with_pulse(input logic write, input logic [31:0] data, input int lead,
@@ -1530,11 +1685,19 @@ module cpr_top_tb;
     int resp;
     int waits;
     longint issue_edge;
+    longint issue_ps;
     ahead = (length - lead > 0 ? (length - lead) / 2 : 0) + 4;
-    @(negedge fabric_clk);
-    issue_edge = edge_count + 2 * ahead;
+    if (fabric_free) begin
+      ahead = (length - lead > 0 ? int'((length - lead) * period_ps / fabric_period_ps) : 0) + 4;
+      wait_issue_phase(ahead, issue_ps, issue_edge);
+    end else begin
+      @(negedge fabric_clk);
+      issue_edge = edge_count + 2 * ahead;
+    end
     schedule_pulse(issue_edge + lead - length + 1, issue_edge + lead, valid, frame);
     repeat (ahead) @(negedge fabric_clk);
+    if (fabric_free && (now_ps() > issue_ps + 1 || now_ps() < issue_ps - 1))
+      fail($sformatf("STATUS access issued at %0d ps, expected %0d", now_ps(), issue_ps));
     issue_now = 1'b1;
     ahb_single(write, ADDR_STATUS, 3'd2, write ? data : READ_HWDATA, resp, rdata, waits);
     if (resp != RESP_OKAY)
@@ -1564,6 +1727,8 @@ module cpr_top_tb;
     read_last = lead_first - 1;
     kept_first = lead_last + 1;
     ordered = 1'b1;
+    issue_phase_ps = -1;
+    issue_waits_most = 0;
     for (int lead = lead_first; lead <= lead_last; lead++) begin
       logic [31:0] unused;
       logic [31:0] seen;
@@ -1598,6 +1763,9 @@ module cpr_top_tb;
     else if (kept_first != read_last)
       fail($sformatf("%s: the read returned events up to %0d cycles on, the write kept them from %0d (read %s, write %s)",
                      what, read_last, kept_first, read_row, write_row));
+    else if (fabric_free)
+      $display("note: %s: read and write capture an event %0d cycles on, each issued %0d ps after a dsp_clk edge (within %0d ps, at most %0d fabric cycles of waiting)",
+               what, read_last, issue_phase_ps, period_ps / 30, issue_waits_most);
     else
       $display("note: %s: read and write capture an event %0d cycles on", what, read_last);
   endtask
@@ -1815,18 +1983,137 @@ module cpr_top_tb;
     end
   endtask
 
+  // Protocol run
+
+  logic [31:0] pilot_words [256];
+  bit pilot_known [256] = '{default: 1'b0};
+  logic [3:0] committed_mask = '0;
+
+  // dsp reset: dsp-side accesses answer ERROR, fabric-side ones go on, then the first
+  // access as it ends, COMMIT bit 0 after it and a commit behind the resend
+  task automatic dsp_reset_accesses(input int stream_settle);
+    int resp;
+    logic [31:0] data;
+    realtime release_time;
+    @(negedge fabric_clk);
+    start_dsp_reset(200);
+    wait_dsp_domain(1'b1, 8, "dsp reset seen by the fabric side");
+    check_error(1'b0, ADDR_STATUS, 3'd2, 1'b0, "STATUS read in dsp reset");
+    check_error(1'b1, ADDR_STATUS, 3'd2, 1'b0, "STATUS write in dsp reset");
+    check_error(1'b0, ADDR_THETA, 3'd2, 1'b0, "THETA read in dsp reset");
+    check_error(1'b0, ADDR_PILOT, 3'd2, 1'b0, "pilot read in dsp reset");
+    check_error(1'b1, ADDR_PILOT + 12'h07C, 3'd2, 1'b0, "pilot write in dsp reset");
+    pilot_known[31] = 1'b0;
+    check_error(1'b1, ADDR_COMMIT, 3'd2, 1'b0, "commit in dsp reset");
+    check_timed_write(ADDR_COMMIT, 32'h0, 1, "COMMIT of 0 in dsp reset");
+    check_read(ADDR_ID, ID_VALUE, '1, "ID in dsp reset");
+    check_read(ADDR_CONFIG, CONFIG_ALL_ON, '1, "CONFIG in dsp reset");
+    check_read(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT in dsp reset");
+
+    // first cycle after the dsp reset ends
+    wait (dsp_rst_n);
+    issue_now = 1'b1;
+    ahb_read(ADDR_STATUS, data, resp);
+    if (resp != RESP_OKAY && resp != RESP_ERROR)
+      fail($sformatf("STATUS read as the dsp reset ends: %s", resp_name(resp)));
+    wait_dsp_domain(1'b0, 64, "end of dsp reset");
+
+    // COMMIT bit 0 falls within 3 dsp_clk and 3 fabric_clk cycles of the
+    // release. A read ends one fabric cycle after it samples the bit.
+    start_dsp_reset(DSP_RESET_MIN);
+    wait (dsp_rst_n);
+    release_time = $realtime;
+    do begin
+      ahb_read(ADDR_COMMIT, data, resp);
+      if (data[0] === 1'b1 && $realtime - release_time > 3.0 * dsp_period_ns + 4.0 * fabric_period_ns) begin
+        fail($sformatf("COMMIT bit 0 still 1 at %0.3f ns after the dsp reset ended", $realtime - release_time));
+        break;
+      end
+    end while (data[0] !== 1'b0 && resp == RESP_OKAY);
+    check_read(ADDR_STATUS, 32'h0, 32'h0, "STATUS as soon as COMMIT reads 0");
+    stream_window(committed_mask, stream_settle, 128);
+
+    // a COMMIT as soon as COMMIT reads 0 waits for the resend, then takes the next epoch
+    start_dsp_reset(DSP_RESET_MIN);
+    wait (dsp_rst_n);
+    wait_dsp_domain(1'b0, 64, "before a commit behind the resend");
+    check_write(ADDR_COMMIT, 32'h1, "commit behind the resend");
+    check_read(ADDR_EPOCH, 32'h2, '1, "EPOCH after the resend and a commit");
+    stream_window(committed_mask, stream_settle, 96);
+  endtask
+
+  // dsp reset at its minimum length in each cycle of a commit
+  task automatic dsp_resets_in_commits(input int stream_settle);
+    int resp;
+    logic [3:0] new_mask;
+    for (int offset = 0; offset < 8; offset++) begin
+      new_mask = committed_mask ^ 4'b1000;
+      check_write(ADDR_CONFIG, {CONFIG_ALL_ON[31:8], new_mask, CONFIG_ALL_ON[3:0]}, "commit under dsp reset");
+      @(negedge fabric_clk);
+      issue_now = 1'b1;
+      fork
+        ahb_write(ADDR_COMMIT, 32'h1, resp);
+        begin
+          repeat (offset) @(negedge fabric_clk);
+          start_dsp_reset(DSP_RESET_MIN);
+        end
+      join
+      if (resp == RESP_OKAY)
+        committed_mask = new_mask;
+      else if (resp != RESP_ERROR)
+        fail($sformatf("commit with dsp reset after %0d cycles: %s", offset, resp_name(resp)));
+      wait (dsp_rst_n);
+      wait_dsp_domain(1'b0, 64, "end of dsp reset in a commit");
+      stream_window(committed_mask, stream_settle, 96);
+    end
+  endtask
+
+  // dsp reset at its minimum length in each cycle of a pilot access
+  task automatic dsp_resets_in_pilot_accesses();
+    int resp;
+    logic [31:0] data;
+    for (int offset = 0; offset < 16; offset++) begin
+      int word;
+      logic [31:0] value;
+      word = 16 + offset;
+      value = $urandom;
+      @(negedge fabric_clk);
+      issue_now = 1'b1;
+      fork
+        if (offset % 2 == 0)
+          ahb_write(ADDR_PILOT + 4 * word, value, resp);
+        else
+          ahb_read(ADDR_PILOT + 4 * word, data, resp);
+        begin
+          repeat (offset / 2) @(negedge fabric_clk);
+          start_dsp_reset(DSP_RESET_MIN);
+        end
+      join
+      if (resp != RESP_OKAY && resp != RESP_ERROR)
+        fail($sformatf("pilot access with dsp reset after %0d cycles: %s", offset / 2, resp_name(resp)));
+      else if (offset % 2 == 0) begin
+        pilot_known[word] = resp == RESP_OKAY;
+        pilot_words[word] = value;
+      end else if (resp == RESP_OKAY && pilot_known[word] && data !== pilot_words[word])
+        fail($sformatf("pilot read with dsp reset after %0d cycles gave %08h, expected %08h", offset / 2, data,
+                       pilot_words[word]));
+      wait (dsp_rst_n);
+      wait_dsp_domain(1'b0, 64, "end of dsp reset in a pilot access");
+    end
+    for (int i = 0; i < 32; i++)
+      if (pilot_known[i])
+        check_read(ADDR_PILOT + 4 * i, pilot_words[i], '1, "pilot word after dsp resets");
+    check_write(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, "pilot rewrite");
+    check_read(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, '1, "pilot rewrite");
+  endtask
+
   task automatic run_protocol();
     int resp;
     int waits;
     logic [31:0] data;
     logic [31:0] epoch;
     logic [31:0] held;
-    logic [31:0] pilot_words [32];
-    bit pilot_known [32];
-    logic [3:0] committed_mask;
-    logic [3:0] new_mask;
     int stream_settle;
-    realtime release_time;
 
     watchdog_limit = 200000;
     stream_settle = LATENCY + 2 * marker_period + 64;
@@ -2047,109 +2334,11 @@ module cpr_top_tb;
     committed_mask = 4'hF;
     stream_window(committed_mask, stream_settle, 96);
 
-    // dsp reset: dsp-side accesses answer ERROR, fabric-side ones go on
-    @(negedge fabric_clk);
-    start_dsp_reset(200);
-    wait_dsp_domain(1'b1, 8, "dsp reset seen by the fabric side");
-    check_error(1'b0, ADDR_STATUS, 3'd2, 1'b0, "STATUS read in dsp reset");
-    check_error(1'b1, ADDR_STATUS, 3'd2, 1'b0, "STATUS write in dsp reset");
-    check_error(1'b0, ADDR_THETA, 3'd2, 1'b0, "THETA read in dsp reset");
-    check_error(1'b0, ADDR_PILOT, 3'd2, 1'b0, "pilot read in dsp reset");
-    check_error(1'b1, ADDR_PILOT + 12'h07C, 3'd2, 1'b0, "pilot write in dsp reset");
-    pilot_known[31] = 1'b0;
-    check_error(1'b1, ADDR_COMMIT, 3'd2, 1'b0, "commit in dsp reset");
-    check_timed_write(ADDR_COMMIT, 32'h0, 1, "COMMIT of 0 in dsp reset");
-    check_read(ADDR_ID, ID_VALUE, '1, "ID in dsp reset");
-    check_read(ADDR_CONFIG, CONFIG_ALL_ON, '1, "CONFIG in dsp reset");
-    check_read(ADDR_COMMIT, 32'h1, 32'h1, "COMMIT in dsp reset");
+    dsp_reset_accesses(stream_settle);
 
-    // first cycle after the dsp reset ends
-    wait (dsp_rst_n);
-    issue_now = 1'b1;
-    ahb_read(ADDR_STATUS, data, resp);
-    if (resp != RESP_OKAY && resp != RESP_ERROR)
-      fail($sformatf("STATUS read as the dsp reset ends: %s", resp_name(resp)));
-    wait_dsp_domain(1'b0, 64, "end of dsp reset");
-
-    // COMMIT bit 0 falls within 3 dsp_clk and 3 fabric_clk cycles of the
-    // release. A read ends one fabric cycle after it samples the bit.
-    start_dsp_reset(DSP_RESET_MIN);
-    wait (dsp_rst_n);
-    release_time = $realtime;
-    do begin
-      ahb_read(ADDR_COMMIT, data, resp);
-      if (data[0] === 1'b1 && $realtime - release_time > 3.0 * dsp_period_ns + 4.0 * fabric_period_ns) begin
-        fail($sformatf("COMMIT bit 0 still 1 at %0.3f ns after the dsp reset ended", $realtime - release_time));
-        break;
-      end
-    end while (data[0] !== 1'b0 && resp == RESP_OKAY);
-    check_read(ADDR_STATUS, 32'h0, 32'h0, "STATUS as soon as COMMIT reads 0");
-    stream_window(committed_mask, stream_settle, 128);
-
-    // a COMMIT as soon as COMMIT reads 0 waits for the resend, then takes the next epoch
-    start_dsp_reset(DSP_RESET_MIN);
-    wait (dsp_rst_n);
-    wait_dsp_domain(1'b0, 64, "before a commit behind the resend");
-    check_write(ADDR_COMMIT, 32'h1, "commit behind the resend");
-    check_read(ADDR_EPOCH, 32'h2, '1, "EPOCH after the resend and a commit");
-    stream_window(committed_mask, stream_settle, 96);
-
-    // dsp reset at its minimum length in each cycle of a commit
-    for (int offset = 0; offset < 8; offset++) begin
-      new_mask = committed_mask ^ 4'b1000;
-      check_write(ADDR_CONFIG, {CONFIG_ALL_ON[31:8], new_mask, CONFIG_ALL_ON[3:0]}, "commit under dsp reset");
-      @(negedge fabric_clk);
-      issue_now = 1'b1;
-      fork
-        ahb_write(ADDR_COMMIT, 32'h1, resp);
-        begin
-          repeat (offset) @(negedge fabric_clk);
-          start_dsp_reset(DSP_RESET_MIN);
-        end
-      join
-      if (resp == RESP_OKAY)
-        committed_mask = new_mask;
-      else if (resp != RESP_ERROR)
-        fail($sformatf("commit with dsp reset after %0d cycles: %s", offset, resp_name(resp)));
-      wait (dsp_rst_n);
-      wait_dsp_domain(1'b0, 64, "end of dsp reset in a commit");
-      stream_window(committed_mask, stream_settle, 96);
-    end
-
-    // dsp reset at its minimum length in each cycle of a pilot access
-    for (int offset = 0; offset < 16; offset++) begin
-      int word;
-      logic [31:0] value;
-      word = 16 + offset;
-      value = $urandom;
-      @(negedge fabric_clk);
-      issue_now = 1'b1;
-      fork
-        if (offset % 2 == 0)
-          ahb_write(ADDR_PILOT + 4 * word, value, resp);
-        else
-          ahb_read(ADDR_PILOT + 4 * word, data, resp);
-        begin
-          repeat (offset / 2) @(negedge fabric_clk);
-          start_dsp_reset(DSP_RESET_MIN);
-        end
-      join
-      if (resp != RESP_OKAY && resp != RESP_ERROR)
-        fail($sformatf("pilot access with dsp reset after %0d cycles: %s", offset / 2, resp_name(resp)));
-      else if (offset % 2 == 0) begin
-        pilot_known[word] = resp == RESP_OKAY;
-        pilot_words[word] = value;
-      end else if (resp == RESP_OKAY && pilot_known[word] && data !== pilot_words[word])
-        fail($sformatf("pilot read with dsp reset after %0d cycles gave %08h, expected %08h", offset / 2, data,
-                       pilot_words[word]));
-      wait (dsp_rst_n);
-      wait_dsp_domain(1'b0, 64, "end of dsp reset in a pilot access");
-    end
-    for (int i = 0; i < 32; i++)
-      if (pilot_known[i])
-        check_read(ADDR_PILOT + 4 * i, pilot_words[i], '1, "pilot word after dsp resets");
-    check_write(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, "pilot rewrite");
-    check_read(ADDR_PILOT + 12'h07C, 32'h0F0F_F0F0, '1, "pilot rewrite");
+    // dsp reset at its minimum length in each cycle of a commit and of a pilot access
+    dsp_resets_in_commits(stream_settle);
+    dsp_resets_in_pilot_accesses();
 
     // fabric reset alone in each cycle of a commit, at the nominal clocks and
     // with dsp_clk slower than fabric_clk
@@ -2179,6 +2368,105 @@ module cpr_top_tb;
     run_status();
     check_read(ADDR_ID, ID_VALUE, '1, "ID at the end");
     $display("FIGURE cycles %0d", edge_count);
+    if (free_fabric_ns > 0.0)
+      run_crossings();
+  endtask
+
+  // Every pilot word written and read back in traffic, then lists in which a read
+  // follows the write of the same word
+  task automatic pilot_window_in_traffic();
+    for (int i = 0; i < 256; i++) begin
+      pilot_words[i] = $urandom;
+      pilot_known[i] = 1'b1;
+      check_write(ADDR_PILOT + 12'(4 * i), pilot_words[i], "pilot write in traffic");
+    end
+    for (int i = 0; i < 256; i++)
+      check_read(ADDR_PILOT + 12'(4 * i), pilot_words[i], '1, "pilot read-back in traffic");
+    for (int i = 0; i < 16; i++) begin
+      int word;
+      word = $urandom % 256;
+      pilot_words[word] = $urandom;
+      transfer_clear();
+      transfer_read(ADDR_PILOT + 12'(4 * word));
+      transfer_write_word(ADDR_PILOT + 12'(4 * word), pilot_words[word]);
+      transfer_read(ADDR_PILOT + 12'(4 * word));
+      transfer_read(ADDR_PILOT + 12'(4 * ((word + 1) % 256)));
+      ahb_execute();
+      if (transfer_resp[0] != RESP_OKAY || transfer_resp[1] != RESP_OKAY || transfer_resp[2] != RESP_OKAY
+          || transfer_resp[3] != RESP_OKAY || transfer_rdata[2] !== pilot_words[word]
+          || transfer_rdata[3] !== pilot_words[(word + 1) % 256])
+        fail($sformatf("pilot word %0d written between reads: %s %s %s, read %08h %08h, expected %08h %08h", word,
+                       resp_name(transfer_resp[0]), resp_name(transfer_resp[1]), resp_name(transfer_resp[2]),
+                       transfer_rdata[2], transfer_rdata[3], pilot_words[word], pilot_words[(word + 1) % 256]));
+    end
+  endtask
+
+  // The minimum fabric reset in each fabric cycle of a pilot write, which is carried out
+  // whole or not at all
+  task automatic fabric_resets_in_pilot_writes();
+    for (int offset = 0; offset < 12; offset++) begin
+      int resp;
+      logic [31:0] data;
+      logic [31:0] value;
+      value = ~pilot_words[offset];
+      @(negedge fabric_clk);
+      issue_now = 1'b1;
+      fork
+        ahb_write(ADDR_PILOT + 12'(4 * offset), value, resp);
+        begin
+          repeat (offset) @(negedge fabric_clk);
+          start_fabric_reset(FABRIC_RESET_MIN);
+        end
+      join
+      wait (fabric_rst_n);
+      fabric_cycles(4);
+      ahb_read(ADDR_PILOT + 12'(4 * offset), data, resp);
+      if (resp != RESP_OKAY || data !== value && data !== pilot_words[offset])
+        fail($sformatf("pilot write with a fabric reset %0d fabric cycles in: read %s %08h, expected %08h or %08h",
+                       offset, resp_name(resp), data, value, pilot_words[offset]));
+      pilot_words[offset] = data;
+    end
+    for (int i = 0; i < 12; i++)
+      check_read(ADDR_PILOT + 12'(4 * i), pilot_words[i], '1, "pilot word after the fabric resets");
+  endtask
+
+  // The register crossings again with fabric_clk at its own period: the pilot window,
+  // each reset in each cycle of a commit, a pilot access and a STATUS write, the STATUS
+  // register's rules and set wins. The dsp period stays nominal.
+  task automatic run_crossings();
+    int stream_settle;
+    string clocks;
+    clocks = $sformatf("fabric_clk at %0.3f ns", free_fabric_ns);
+    $display("crossings follow in the same run with %s", clocks);
+    free_fabric_clock();
+    watchdog_limit = edge_count + 400000;
+    stream_settle = LATENCY + 2 * marker_period + 64;
+
+    commit_all_on("crossings");
+    committed_mask = 4'hF;
+    traffic_on = 1'b1;
+    stream_window(committed_mask, stream_settle, 200);
+    pilot_window_in_traffic();
+    dsp_reset_accesses(stream_settle);
+    dsp_resets_in_commits(stream_settle);
+    dsp_resets_in_pilot_accesses();
+    fabric_resets_in_commits(stream_settle);
+    fabric_resets_in_pilot_writes();
+    traffic_on = 1'b0;
+    dsp_cycles(LATENCY + 8);
+
+    status_register();
+    commit_all_on("set wins");
+    status_set_wins("markers on an idle word", 32'h0F0, 4'b0000, 4'hF, 1, -8, 24);
+    status_set_wins("valid mismatch", 32'h100, 4'b1110, 4'b0000, 1, -8, 24);
+    status_set_wins("extrapolated", 32'h00F, 4'hF, 4'hF, 65, -80, -48);
+    status_write_as_fabric_reset_ends();
+    for (int which = RESET_DSP; which <= RESET_BOTH; which++) begin
+      resets_in_status_writes(which, clocks);
+      if (which != RESET_FABRIC)
+        status_write_as_resets_end(which, clocks);
+    end
+    check_read(ADDR_ID, ID_VALUE, '1, "ID at the end");
   endtask
 
   // Verdict
@@ -2187,9 +2475,22 @@ module cpr_top_tb;
     int failures;
     if (fabric_periods_checked == 0)
       fail("clock check: no fabric_clk period was checked at the nominal dsp period");
-    $display("clocks: dsp_clk %0d ps, fabric_clk %0d ps, %0d fabric periods of two dsp periods, %0d edges, the closest %0d ps from the other clock (at least %0d)",
-             period_ps, 2 * period_ps, fabric_periods_checked, clock_edges_checked, closest_edges_ps,
-             edge_margin_ps());
+    if (fabric_free) begin
+      if (free_periods_checked == 0 || free_period_sum_ps - free_periods_checked * fabric_period_ps > 1
+          || free_periods_checked * fabric_period_ps - free_period_sum_ps > 1)
+        fail($sformatf("clock check: %0d fabric_clk periods took %0d ps, expected %0d each", free_periods_checked,
+                       free_period_sum_ps, fabric_period_ps));
+      if (phase_bins_hit !== '1)
+        fail($sformatf("clock check: fabric_clk rose in only %0d of %0d twentieths of the dsp period (%b)",
+                       $countones(phase_bins_hit), PHASE_BINS, phase_bins_hit));
+      $display("clocks: dsp_clk %0d ps, fabric_clk %0d ps, %0d fabric periods of two dsp periods, then fabric_clk %0d ps for %0d periods, rising in %0d of %0d twentieths of the dsp period, %0d edges, the closest %0d ps from the other clock",
+               period_ps, 2 * period_ps, fabric_periods_checked, fabric_period_ps, free_periods_checked,
+               $countones(phase_bins_hit), PHASE_BINS, clock_edges_checked, closest_edges_ps);
+    end else begin
+      $display("clocks: dsp_clk %0d ps, fabric_clk %0d ps, %0d fabric periods of two dsp periods, %0d edges, the closest %0d ps from the other clock (at least %0d)",
+               period_ps, 2 * period_ps, fabric_periods_checked, clock_edges_checked, closest_edges_ps,
+               edge_margin_ps());
+    end
     failures = error_count + mismatch_count + monitor_errors;
 
     // latency of the first frame marker on each subcarrier
@@ -2223,6 +2524,8 @@ module cpr_top_tb;
     void'($value$plusargs("cases=%s", cases_folder));
     if ($value$plusargs("print_limit=%d", print_limit))
       $display("printing the first %0d errors", print_limit);
+    if ($value$plusargs("fabric_period_ns=%f", free_fabric_ns) && free_fabric_ns <= 0.0)
+      fail("fabric_period_ns must be positive");
     if ($value$plusargs("seed=%d", seed)) begin
       seed_given = 1'b1;
       void'($urandom(seed));

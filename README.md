@@ -505,7 +505,7 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `make handoff` | after `make signoff`, for each grade: both levels' GDS, LEF, Liberty per corner, simulation and LVS netlists, SPEF per corner and SDC per mode, the technology set-up, the notch placement check, the model-against-layout table, for 900 MHz the pins against the 800 MHz grade's, and the check that the integration notes hold the build's tables, with a SHA-256 manifest, in build/handoff and build/grade_900/handoff |
 | `make integration-notes` | after `make signoff` (it builds the hand-off views it needs): writes the build's tables into the integration notes (`GRADE=900` for the grade's section) |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
-| `python3 runs/seed_sweep.py . DIR` | every testbench run on RTL at seeds 1 to 64 and sign-off's gate-level starts, at 1.25 and 1.111 ns, in DIR outside the checkout; fails on any failing run |
+| `python3 runs/seed_sweep.py . DIR` | every testbench run on RTL at seeds 1 to 64 and sign-off's gate-level starts, at 1.25 and 1.111 ns, in DIR outside the checkout; fails on any failing run (`--design designs/cpr_top_900.json --signoff signoff/cpr_top_900.toml --periods 1.111` for the 900 MHz grade's runs, whose second cases take the product's fabric period) |
 
 `build/` holds every result and is not committed; it may be a link to a cache folder.
 Synthesis, the power window and the checks are rebuilt when the content of their inputs
@@ -517,7 +517,7 @@ changes; the back-end stages follow make's file dates. The flow runs at a fixed 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog of both levels, memory and clock-gate wrappers, simulation models of the memories |
-| tb/ | the top-level testbench and the fine-tracker unit testbench (locked); benches of our own: tb/power (gated lines), tb/window (the estimate line's window gate), tb/status (STATUS after a lone word), tb/ratio (crossings at the product's clock ratio) |
+| tb/ | the top-level testbench and the fine-tracker unit testbench (locked); benches of our own: tb/power (gated lines), tb/window (the estimate line's window gate), tb/status (STATUS after a lone word) |
 | model/, tests/cases/ | the bit-accurate reference model and the cases it generates |
 | constraints/ | SDC of both levels, func and shift modes |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, GDS and check stages |

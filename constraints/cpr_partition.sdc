@@ -27,11 +27,11 @@ create_clock -name dsp_clk -period [expr {$shift ? 10000 : $dsp_period}] [get_po
 set_clock_uncertainty -setup 35 [get_clocks dsp_clk]
 set_clock_uncertainty -hold 8 [get_clocks dsp_clk]
 
-# Test controls
-# Scan enable is held at 0 for functional timing and at 1 for scan shift.
-set_case_analysis $shift [get_ports scan_en]
-# Test mode follows it, and opens every clock gate while the chains shift.
-set_case_analysis $shift [get_ports test_mode]
+# Scan enable
+if {!$shift} {
+    # Functional timing holds scan enable at 0. Shift times it as an input instead (below).
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -69,6 +69,14 @@ set_output_delay {*}$dsp -max $outside [get_ports {out_* pilot_* stat_*}]
 set_output_delay {*}$dsp -min 0 [get_ports {out_* pilot_* stat_*}]
 
 # Scan chains
+# In shift, scan enable is an input of the shift clock with the budget of a scan input, and is
+# not held by case analysis. Its fall into capture and its rise back to shift are then timed to
+# every scan flop's SE pin and every clock gate's test enable, which decides in capture whether
+# the gated registers load.
+if {$shift} {
+    set_input_delay {*}$dsp -max $outside [get_ports scan_en]
+    set_input_delay {*}$dsp -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$dsp -max $outside [get_ports scan_in*]
 set_input_delay {*}$dsp -min 0 [get_ports scan_in*]
 set_output_delay {*}$dsp -max $outside [get_ports scan_out*]

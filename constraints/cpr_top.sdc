@@ -32,11 +32,11 @@ set_clock_uncertainty -setup 35 [get_clocks dsp_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {dsp_clk fabric_clk}]
 
-# Test controls
-# Scan enable is held at 0 for functional timing and at 1 for scan shift.
-set_case_analysis $shift [get_ports scan_en]
-# Test mode follows it, and opens every clock gate while the chains shift.
-set_case_analysis $shift [get_ports test_mode]
+# Scan enable
+if {!$shift} {
+    # Functional timing holds scan enable at 0. Shift times it as an input instead (below).
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -73,6 +73,18 @@ set_input_delay {*}$fabric -max 1250 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# Scan enable in shift
+# Scan enable is an input of dsp_clk with the budget of a scan input, and is not held by case
+# analysis. Its fall into capture and its rise back to shift are then timed to every scan flop's
+# SE pin and every clock gate's test enable. Both clocks run at 10 ns in phase in shift, so the
+# same input also times chain 5 and the AHB-Lite slave's gate on fabric_clk. A second delay on
+# fabric_clk is not used, because its budget counts from the fabric tree's mean arrival, about
+# 250 ps ahead of the dsp tree's at SS, and would fail hold at every dsp register.
+if {$shift} {
+    set_input_delay {*}$dsp -max 500 [get_ports scan_en]
+    set_input_delay {*}$dsp -min 0 [get_ports scan_en]
+}
 
 # Scan chains 0 to 4 shift on dsp_clk, chain 5 on fabric_clk
 set dsp_scan_in {}

@@ -421,8 +421,8 @@ Port budgets
 ------------
 
 The constraints give every port a budget against the clock of its interface. The chip's side of
-each path must fit in the delay given, with the driver or load below. ``scan_en`` and
-``test_mode`` are held constant in each mode and have no budget.
+each path must fit in the delay given, with the driver or load below. ``scan_en`` is held at 0
+in func mode and has a budget in shift mode only.
 
 =================================================  ==============  ==============  ===========================
 Ports                                              Clock           Max / min (ps)  Driver or load
@@ -433,6 +433,7 @@ Ports                                              Clock           Max / min (ps
 ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``   ``fabric_clk``  1,250 / 0       10 fF
 ``scan_in``, ``scan_out`` bits 0 to 4 and 6 to 21  ``dsp_clk``     500 / 0         ``BUFx2_ASAP7_75t_R``, 5 fF
 ``scan_in[5]``, ``scan_out[5]``                    ``fabric_clk``  500 / 0         ``BUFx2_ASAP7_75t_R``, 5 fF
+``scan_en`` (shift mode)                           ``dsp_clk``     500 / 0         ``BUFx2_ASAP7_75t_R``
 ``dsp_rst_n``, ``fabric_rst_n``                    none            see Resets      ``BUFx2_ASAP7_75t_R``
 =================================================  ==============  ==============  ===========================
 
@@ -637,14 +638,18 @@ Test
 
 Scan flops are SDFH cells, which have only an inverting output, so a chain can invert the
 pattern and then returns the complement of what was shifted in. Only the two modes below are
-timed at sign-off, and ``test_mode`` opens every clock gate, so all flops shift.
+timed at sign-off. ``scan_en`` is also the test enable of every clock gate, so all flops shift,
+and in capture (``scan_en`` at 0) each gate follows its own enable. In shift mode ``scan_en`` is
+timed as an input of ``dsp_clk``, so the chip must bring its fall before capture and its
+rise after it within the budget of section Port budgets. The block has no ``test_mode`` input
+from release 1.4 on.
 
-=====  ===========  =============  ==================  =====================
-Mode   ``scan_en``  ``test_mode``  ``dsp_clk`` period  ``fabric_clk`` period
-=====  ===========  =============  ==================  =====================
-func   0            0              1.25 ns             2.5 ns
-shift  1            1              10 ns               10 ns
-=====  ===========  =============  ==================  =====================
+=====  ===========  ==================  =====================
+Mode   ``scan_en``  ``dsp_clk`` period  ``fabric_clk`` period
+=====  ===========  ==================  =====================
+func   0            1.25 ns             2.5 ns
+shift  timed        10 ns               10 ns
+=====  ===========  ==================  =====================
 
 The top has 22 chains. Chains 0 to 5 hold the top's own flops, and chains 6 to 21 are the
 partitions' chains brought out to the top's pins unchanged, four for each copy in turn, so chain

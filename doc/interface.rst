@@ -7,9 +7,9 @@ streams, four demapper output streams, an AHB-Lite register port and the scan
 ports. ``cpr_partition`` is hardened separately and its ports are given here
 as well, because the top and the partition are verified and timed on their
 own. The numerics behind the ports are in the specification, and references
-to its sections are by title. This text describes release 1.1 and later releases, whose
-ports and registers are the same, and section Changes from release 1.0 lists what differs from
-the first release.
+to its sections are by title. This text describes release 1.4. Section Changes from release
+1.3.1 lists what differs from releases 1.1 to 1.3.1, whose ports and registers are the same, and
+section Changes from release 1.0 what differs from the first release.
 
 Stream word
 ===========
@@ -184,13 +184,8 @@ the logic behind it is in reset (specification, section Resets).
      - in
      - 1
      - both
-     - scan shift enable, 0 in func mode
-     - no effect
-   * - ``test_mode``
-     - in
-     - 1
-     - both
-     - test enable of the clock gates, 0 in func mode
+     - scan shift enable and test enable of every clock gate, 1 in shift,
+       0 in scan capture and in func mode
      - no effect
    * - ``scan_in``
      - in
@@ -227,9 +222,8 @@ After a dsp reset the partitions have no lock and the reset configuration
 committed configuration has arrived and a frame marker has followed it, and
 then for the 95 cycles of the pipeline.
 
-After scan (``scan_en`` or ``test_mode`` high) every register holds shift
-data. Both resets are asserted for at least their minimum length, with
-``scan_en`` and ``test_mode`` at 0, before func traffic; from release 1.2 the
+After scan every register holds shift data. Both resets are asserted for at
+least their minimum length, with ``scan_en`` at 0, before func traffic; from release 1.2 the
 clock-gated delay lines keep scan data until a reset or their next input
 change, so a block not reset after scan can send false frame starts.
 
@@ -350,7 +344,7 @@ edge.
      - 1
      - one-cycle pulse for a missing, early, misaligned or invalid marker
      - 0
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
      - as at the top
@@ -774,3 +768,37 @@ Test) gives the chains of release 1.1.
 
 Software written for release 1.0 that counts on the read to clear must write
 the word it read back to STATUS.
+
+Changes from release 1.3.1
+==========================
+
+Release 1.4 removes the ``test_mode`` input at both levels and drives the
+test enable of every clock gate from ``scan_en``. The function at every other
+port and the registers are those of release 1.3.1, cycle for cycle. The change
+is in the chip's test connections and in what a scan capture loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Release 1.3.1
+     - Release 1.4
+   * - ``test_mode``
+     - Input of ``cpr_top`` and of each ``cpr_partition``, test enable of
+       every clock gate, 1 in shift and in capture
+     - Removed, with its pin on the east edge of both levels
+   * - ``scan_en``
+     - Scan shift enable
+     - Scan shift enable and test enable of every clock gate
+   * - Gated register in scan capture
+     - Loads in every capture cycle, because ``test_mode`` holds its gate
+       open
+     - Loads only when its gate's enable is 1, as in func mode
+
+The chip no longer drives a ``test_mode`` net to the block, and ``scan_en``
+is 1 while the chains shift and 0 in capture, as before. Test patterns must
+model each clock gate with its enable in capture, so patterns made for release
+1.3.1 do not apply to release 1.4. The scan pins on the top's east edge are
+placed again without ``test_mode``, and the integration notes (section Pins)
+give their positions.

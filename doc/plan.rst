@@ -763,7 +763,7 @@ Clock gating
 ============
 
 Clock gates are ICG cells (RVT or LVT, never SLVT) behind ``cpr_clock_gate``,
-with the test enable driven by ``test_mode``. They gate registers that work
+with the test enable driven by ``scan_en``. They gate registers that work
 only now and then:
 
 * In the partition, the pilot report registers, the phase message registers
@@ -777,6 +777,20 @@ the coarse derotator's interval registers, and at the top to the phase
 broadcast's slots and the joint estimator's event and history registers
 (section Power recovery). The derotators' and the fine tracker's datapaths run
 every cycle and are not gated.
+
+``scan_en`` is high only while the chains shift, so every gate is open in shift
+and all flops shift. In scan capture ``scan_en`` is low and each gate's own
+enable decides whether its registers load, just as in func mode. A stuck-at
+fault on an enable term then shows in the captured values, so the tester
+observes the gate enables as it observed the load enables that they replaced.
+Up to release 1.3.1 the test enable came from a separate ``test_mode`` port,
+which held every gate open in capture too and left those enables unobserved.
+That port had no other load and is gone from both levels. Inside
+``cpr_gated_line`` the port that carries the test enable is ``test_enable``,
+as on ``cpr_clock_gate``.
+
+There are 6 gates in each partition and 37 at the top (``cpr_clock_gate``
+instances after elaboration).
 
 Scan
 ====
@@ -814,15 +828,29 @@ against the partition's 728. Five chains bring them to about 640 (641 in the
 routed layout). A pattern then takes 728 shift cycles in place of 1,068, set
 by the partition chains.
 
-In shift mode ``scan_en = 1`` and ``test_mode = 1``, and both clocks run at
-10 ns. In func mode both are held at 0 by case analysis. The synchronous
-resets need no special handling in shift, because the scan mux bypasses the
-reset logic.
+In shift mode ``scan_en = 1`` and both clocks run at 10 ns. In func mode
+``scan_en`` is held at 0 by case analysis. The synchronous resets need no
+special handling in shift, because the scan mux bypasses the reset logic.
 
-``test_mode`` opens every clock gate in shift and capture. The enables of the
-gates that release 1.2 adds (section Power recovery) are therefore not
-observed in capture, where the load enables that they replace were: about 40
-enable terms at the top and 5 in each partition lose their stuck-at coverage.
+``scan_en`` also drives the test enable of every clock gate (section Clock
+gating), so in capture the gates follow their own enables and those enables are
+observed. Because capture depends on when ``scan_en`` falls and rises, the shift
+mode does not hold it by case analysis. We time it as an input of the shift
+clock, with the budget of a scan input (500 ps, 445 ps at the 900 MHz
+partition), so its edges between shift and capture are timed to the SE pin of
+every scan flop and to every gate's test enable. At the top the delay is given
+on ``dsp_clk`` alone. Both clocks run at 10 ns in phase in shift, so the same
+input also times chain 5 and the AHB-Lite slave's gate on ``fabric_clk``. A
+second delay on ``fabric_clk`` would count from the fabric tree's mean arrival,
+about 250 ps ahead of the dsp tree's at SS, and would fail hold at every dsp
+register. The scan-enable tree, built after the stitch, takes the gates' test
+enables as loads like the SE pins (2,931 loads in a partition: 2,925 scan flops
+and 6 gates).
+
+With ``scan_en`` no longer held in shift, the reset ports reach their
+synchronizers in that mode too, so sign-off's crossing entries for the resets
+apply in both modes.
+
 The block is reset after scan before func mode (interface specification,
 section Resets).
 
@@ -911,7 +939,7 @@ west     ``in_`` (66)
 south    ``out_`` (66)
 north    ``pilot_``, ``phase_``, ``cfg_``, ``stat_``, ``dsp_clk``,
          ``dsp_rst_n`` (138)
-east     ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (10)
+east     ``scan_en``, ``scan_in``, ``scan_out`` (9)
 =======  ===============================================================
 
 Macros are placed by data flow: ``u_pilot_wait_ram`` near the west edge next
@@ -981,7 +1009,7 @@ west                           ``eq_sc0_`` to ``eq_sc3_`` in subcarrier order,
                                ``dsp_rst_n`` between subcarriers 0 and 1
 south                          ``dm_sc0_`` to ``dm_sc3_``, west to east
 north, west arm only           ``ahb_``, ``fabric_clk``, ``fabric_rst_n``
-east, lower half               ``scan_``, ``test_mode``
+east, lower half               ``scan_``
 notch edges                    none
 =============================  ===============================================
 
@@ -1181,8 +1209,8 @@ synthesis, which ties their test enable low and does not gate registers kept by 
 Rules for every gate
 --------------------
 
-* A gate is a ``cpr_clock_gate`` with ``test_enable`` on ``test_mode``, so scan shift and
-  capture open every gate, and shift power does not rise.
+* A gate is a ``cpr_clock_gate`` with ``test_enable`` on ``scan_en`` (``test_mode`` up to
+  release 1.3.1), so scan shift opens every gate, and shift power does not rise.
 * A gated register with a synchronous reset has ``!dsp_rst_n`` among its gate's enables, so it
   sees its reset; a gated delay line's count of stages in flight is cleared by the reset too.
 * A delay line's gate opens when its input differs from its first stage and stays open until
@@ -1191,7 +1219,7 @@ Rules for every gate
   estimate line and the CORDIC hold values that nobody reads; every tap and angle that is read
   equals release 1.1's.
 * A register behind a new gate takes its next value at every edge of the gated clock, so in func
-  mode the gate is its load enable; in test mode it loads every cycle.
+  mode and in scan capture the gate is its load enable; in shift it loads every cycle.
 * No register of a crossing (``cpr_sync``, ``cpr_reset_sync``, the request, acknowledge and
   data registers of the three handshakes) is gated, so no crossing changes its structure or
   constraints.
@@ -1199,9 +1227,10 @@ Rules for every gate
   resets are asserted for at least their minimum length before func traffic, as every other
   register needs (interface specification, section Ports of cpr_top). A gated line that scan leaves
   uneven with its count at zero would otherwise keep its contents until its input changes.
-* In scan capture ``test_mode`` opens every gate, so the enables of the release 1.2 gates are
-  not observed by scan, where the load enables that they replace were: about 40 enable terms
-  at the top and 5 in each partition. The loss stands in section Scan.
+* In scan capture the gates follow their enables, which are therefore observed by scan as the
+  load enables that they replace were (section Scan). Up to release 1.3.1 ``test_mode`` opened
+  every gate in capture, and about 40 enable terms at the top and 5 in each partition were not
+  observed.
 * Each gate's enable is timed at SS to the gate's clock edge by sign-off; the partition's die
   stays within its outline goal (7,700 um2), so a gated line costs one comparison of its input,
   a count of 4 to 6 bits and one gate, not a comparison of every stage.

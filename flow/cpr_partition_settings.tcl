@@ -34,7 +34,7 @@ set pin_edges {
     west  {in_}
     south {out_}
     north {pilot_ stat_ dsp_clk dsp_rst_n cfg_ phase_}
-    east  {scan_ test_mode}
+    east  {scan_}
 }
 set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M4

@@ -30,7 +30,7 @@ set pin_edges {
     west  {eq_sc0_ dsp_clk dsp_rst_n eq_sc1_ eq_sc2_ eq_sc3_}
     south {dm_sc0_ dm_sc1_ dm_sc2_ dm_sc3_}
     north {ahb_ fabric_clk fabric_rst_n}
-    east  {scan_ test_mode}
+    east  {scan_}
 }
 set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M4

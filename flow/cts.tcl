@@ -195,11 +195,11 @@ report_clock_latency
 report_corner_slack "after the clock tree" $report
 
 # Electrical repair. The scan enable tree was kept from repair through placement, and its
-# long nets still need buffers for slew. Case analysis holds scan enable still in both modes,
-# and repair leaves constant nets alone, so the case is lifted for this repair and then read
-# again with the constraints.
+# long nets still need buffers for slew. The functional mode holds scan enable at 0 by case
+# analysis, and repair leaves constant nets alone, so the case is lifted for this repair and
+# then read again with the constraints.
 unset_dont_touch [get_nets -quiet [concat $scan_enable_port scan_enable_tree_*]]
-unset_case_analysis [get_ports [list $scan_enable_port test_mode]]
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
 read_constraints $::env(SDC)
 report_check_types -max_slew -max_capacitance -violators

@@ -25,6 +25,14 @@ with_output_to_variable paths {
             -fields {slew cap fanout}
         report_checks -path_delay min -scenes $each -group_path_count 3 -format full_clock_expanded
     }
+    # Shift times scan enable as an input, through its tree to every SE pin of the scan flops
+    # and clock gates.
+    if {$::env(SIGNOFF_MODE) eq "shift"} {
+        foreach each $corners {
+            report_checks -from [get_ports $scan_enable_port] -path_delay max -scenes $each -fields {slew fanout}
+            report_checks -from [get_ports $scan_enable_port] -path_delay min -scenes $each
+        }
+    }
     report_clock_skew
     report_clock_latency
     report_check_types -max_slew -max_capacitance -max_fanout -violators

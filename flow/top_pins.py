@@ -81,7 +81,7 @@ def main():
     region = floorplan["memory_region"]
     lower.update(run(["ahb_", "fabric_clk", "fabric_rst_n"], (region[0] + half_x - CORNER_KEEPOUT) / 2))
     # East of the lower half
-    lower.update(run(["test_mode", "scan_"], half_y / 2))
+    lower.update(run(["scan_"], half_y / 2))
 
     commands = []
     limits = {"west": (CORNER_KEEPOUT, height - CORNER_KEEPOUT), "east": (CORNER_KEEPOUT, half_y - CORNER_KEEPOUT),

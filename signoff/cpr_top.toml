@@ -74,13 +74,11 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 [[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n"]
-modes = ["func"]
 reason = "asynchronous port, asserted and released through a two-flop synchronizer on dsp_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-modes = ["func"]
 reason = "asynchronous port, asserted and released through a two-flop synchronizer on fabric_clk"
 
 # Reset flags seen by the other domain
@@ -126,11 +124,6 @@ reason = "the table is only addressed with 0 to 256 (the offset and 256 minus th
 module = "cpr_slicer"
 text = ["default: scale_magnitude = 18'd0;"]
 reason = "16QAM levels fold to magnitude codes 0 and 1 only, so the default covers 16QAM codes 2 and 3, which the level clamp never gives"
-
-[[coverage.exclude]]
-module = "cpr_ahb_slave"
-text = ["else if (config_write)"]
-reason = "CONFIG sits behind a clock gate that opens only for a write or in reset, so the hold arm needs test_mode, which is 0 in functional mode"
 
 # Clock gates of the delay lines, held to their rule in every cycle, and early markers read
 # back one at a time

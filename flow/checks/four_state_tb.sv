@@ -81,7 +81,6 @@ module four_state_tb;
         .ahb_hresp      (ahb_hresp),
         .ahb_hrdata     (ahb_hrdata),
         .scan_en        (1'b0),
-        .test_mode      (1'b0),
         .scan_in        (22'd0),
         .scan_out       (scan_out)
     );

@@ -160,7 +160,7 @@ def bench(module, ports, resets, chains, lengths, inverted, clocks, patterns, cy
         elif name in resets:
             lines.append(f"    logic {name};")
         else:
-            value = "'1" if name in (ports["enable"], "test_mode") else "'0"
+            value = "'1" if name == ports["enable"] else "'0"
             lines.append(f"    logic {span}{name} = {value};")
     lines.append(f"    {module.name} dut (.*);")
     lines.append("")

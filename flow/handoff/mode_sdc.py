@@ -22,6 +22,9 @@ def main():
     in_choice = False
     in_grade = False
     in_switch = False
+    mode_block = None
+    block_indent = 0
+    block_depth = 0
     grade_values = {}
     grades_seen = []
     for number, line in enumerate(lines, 1):
@@ -75,6 +78,26 @@ def main():
             out.append(f"# Mode: {args.mode}")
             continue
 
+        # A block that only one mode reads, such as the scan enable's case analysis or its input delays
+        condition = re.fullmatch(r"if \{(!?)\$shift\} \{", text)
+        if condition:
+            if mode_block is not None:
+                sys.exit(f"{args.sdc}:{number}: mode block inside a mode block")
+            mode_block = (condition.group(1) == "") == bool(shift)
+            block_indent = len(line) - len(line.lstrip())
+            block_depth = 1
+            continue
+        if mode_block is not None:
+            block_depth += line.count("{") - line.count("}")
+            if block_depth == 0:
+                if text != "}":
+                    sys.exit(f"{args.sdc}:{number}: mode block ends inside a command: {text}")
+                mode_block = None
+                continue
+            if not mode_block:
+                continue
+            line = line[block_indent + 4:] if line.startswith(" " * (block_indent + 4)) else line.lstrip()
+
         line = re.sub(r"\[expr \{\$shift \? (\S+) : (\S+)\}\]",
                       lambda match: match.group(1) if shift else match.group(2), line)
         line = re.sub(r"(set_case_analysis) \$shift\b", rf"\g<1> {shift}", line)
@@ -84,6 +107,8 @@ def main():
 
     if in_choice:
         sys.exit(f"{args.sdc}: the mode choice never ends")
+    if mode_block is not None:
+        sys.exit(f"{args.sdc}: a mode block never ends")
     if in_grade or in_switch:
         sys.exit(f"{args.sdc}: the speed grade choice never ends")
     if grades_seen and args.grade not in grades_seen:

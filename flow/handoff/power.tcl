@@ -45,7 +45,9 @@ if {$::env(ACTIVITY) ne ""} {
     }
     puts "activity on $annotated pins and ports, $missing names not found"
 } else {
-    # Without a simulation run every signal toggles ACTIVITY_RATE times a clock cycle.
+    # Without a simulation run every signal toggles ACTIVITY_RATE times a clock cycle. This is
+    # scan shift, where scan enable stays high; the shift constraints leave it free for timing.
+    set_case_analysis 1 [get_ports scan_en]
     set_power_activity -global -activity $::env(ACTIVITY_RATE) -duty 0.5
     set_power_activity -input -activity $::env(ACTIVITY_RATE) -duty 0.5
 }

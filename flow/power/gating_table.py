@@ -174,7 +174,7 @@ def main():
           f"copies; saving is bits x copies x (clock share - change share).")
     print(f"A candidate is clocked in at least {100 * args.busy:.0f}% of cycles and changes in under "
           f"{100 * args.seldom:.0f}%, outside the crossings. Every flop is a scan flop after layout, so a new gate "
-          f"takes test_mode on its test enable.")
+          f"takes scan_en on its test enable.")
     print()
     header = f"{'rank':>4}  {'level':13}  {'unit':20}  {'bits':>5}  {'x':>1}  {'change':>7}  {'clock':>7}  " \
              f"{'saving':>7}  {'file:signal':60}  notes"

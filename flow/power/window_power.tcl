@@ -17,6 +17,11 @@ set ::env(SIGNOFF_MODE) $::env(MODE)
 foreach sdc $::env(SDC) {
     read_sdc $sdc
 }
+# Scan enable is high through every shift cycle. The shift constraints leave it free so that its
+# edges into capture are timed, so the session holds it here, as the constraints did before.
+if {$::env(MODE) eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 
 # Cells that carry power, and their classes as the power report groups them. A cell all of whose

@@ -1,7 +1,7 @@
 // Delay line whose clock runs only while a change is on its way through. A new value entering
 // the first stage restarts a count of the stages it has yet to pass; while the count is zero
 // and the input equals the first stage, every stage equals the one before it, so a closed gate
-// holds exactly what a shift would write. The gate opens during reset and in test mode.
+// holds exactly what a shift would write. The gate opens during reset and on the test enable.
 module cpr_gated_line #(
     parameter int               WIDTH  = 1,
     parameter int               STAGES = 2,
@@ -9,7 +9,7 @@ module cpr_gated_line #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
-    input  logic                         test_mode,
+    input  logic                         test_enable,
     input  logic [WIDTH-1:0]             line_in,
     output logic [STAGES-1:0][WIDTH-1:0] line
 );
@@ -35,7 +35,7 @@ module cpr_gated_line #(
     cpr_clock_gate u_gate (
         .clk         (clk),
         .enable      (entering | (in_flight != '0) | ~rst_n),
-        .test_enable (test_mode),
+        .test_enable (test_enable),
         .gated_clk   (line_clk)
     );
 

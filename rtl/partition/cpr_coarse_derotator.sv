@@ -9,7 +9,7 @@ module cpr_coarse_derotator #(
 ) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        wait_valid,
   input  logic        wait_start,
@@ -47,7 +47,7 @@ module cpr_coarse_derotator #(
   cpr_clock_gate u_message_gate (
     .clk         (dsp_clk),
     .enable      (phase_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (message_clk)
   );
 
@@ -102,7 +102,7 @@ module cpr_coarse_derotator #(
   cpr_clock_gate u_interval_gate (
     .clk         (dsp_clk),
     .enable      (interval_start | !dsp_rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (interval_clk)
   );
 

@@ -8,7 +8,7 @@ module cpr_final_corrector #(
 ) (
   input  logic               dsp_clk,
   input  logic               dsp_rst_n,
-  input  logic               test_mode,
+  input  logic               scan_en,
 
   input  logic [32*LANES-1:0] coarse_data,
   input  logic               coarse_valid,
@@ -89,11 +89,11 @@ module cpr_final_corrector #(
     .STAGES  (TagStages),
     .RESET   (TagReset)
   ) u_tag_line (
-    .clk       (dsp_clk),
-    .rst_n     (dsp_rst_n),
-    .test_mode (test_mode),
-    .line_in   ({coarse_window, coarse_start, coarse_valid}),
-    .line      (tag_line)
+    .clk         (dsp_clk),
+    .rst_n       (dsp_rst_n),
+    .test_enable (scan_en),
+    .line_in     ({coarse_window, coarse_start, coarse_valid}),
+    .line        (tag_line)
   );
 
   assign word_window = tag_line[WindowStage][3:2];
@@ -128,7 +128,7 @@ module cpr_final_corrector #(
   cpr_clock_gate u_estimate_gate (
     .clk         (dsp_clk),
     .enable      (short_window || short_left != 5'd0 || !dsp_rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
 

@@ -8,7 +8,7 @@ module cpr_framer #(
 ) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_frame,
@@ -159,7 +159,7 @@ module cpr_framer #(
   cpr_clock_gate u_pilot_gate (
     .clk         (dsp_clk),
     .enable      (pilot_load || !dsp_rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (pilot_clk)
   );
 

@@ -34,9 +34,8 @@ module cpr_partition #(
   output logic        stat_extrapolated,
   output logic        stat_marker_error,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
-  input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic  [3:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic  [3:0] scan_out
@@ -58,7 +57,7 @@ module cpr_partition #(
   ) u_framer (
     .dsp_clk           (dsp_clk),
     .dsp_rst_n         (dsp_rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .in_valid          (in_valid),
     .in_frame          (in_frame),
     .in_data           (in_data),
@@ -94,7 +93,7 @@ module cpr_partition #(
   ) u_pilot_wait (
     .dsp_clk     (dsp_clk),
     .dsp_rst_n   (dsp_rst_n),
-    .test_mode     (test_mode),
+    .scan_en     (scan_en),
     .word_data   (word_data),
     .tag_valid   (tag_valid),
     .tag_start   (tag_start),
@@ -124,7 +123,7 @@ module cpr_partition #(
   ) u_coarse_derotator (
     .dsp_clk           (dsp_clk),
     .dsp_rst_n         (dsp_rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .wait_valid        (wait_valid),
     .wait_start        (wait_start),
     .wait_enable       (wait_enable),
@@ -173,7 +172,7 @@ module cpr_partition #(
   ) u_final_corrector (
     .dsp_clk       (dsp_clk),
     .dsp_rst_n     (dsp_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .coarse_data   (coarse_data),
     .coarse_valid  (coarse_valid),
     .coarse_start  (coarse_start),

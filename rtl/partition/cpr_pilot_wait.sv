@@ -9,7 +9,7 @@ module cpr_pilot_wait #(
 ) (
   input  logic        dsp_clk,
   input  logic        dsp_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [32*LANES-1:0] word_data,
   input  logic        tag_valid,
@@ -94,11 +94,11 @@ module cpr_pilot_wait #(
     .STAGES  (TagStages),
     .RESET   (TagReset)
   ) u_tag_line (
-    .clk       (dsp_clk),
-    .rst_n     (dsp_rst_n),
-    .test_mode (test_mode),
-    .line_in   (tag_in),
-    .line      (tag_line)
+    .clk         (dsp_clk),
+    .rst_n       (dsp_rst_n),
+    .test_enable (scan_en),
+    .line_in     (tag_in),
+    .line        (tag_line)
   );
 
   // rebuilt count

@@ -8,7 +8,7 @@ module cpr_ahb_slave #(
 ) (
     input  logic                    clk,
     input  logic                    reset_n,
-    input  logic                    test_mode,
+    input  logic                    scan_en,
 
     input  logic                    ahb_hsel,
     input  logic                    ahb_hwrite,
@@ -211,14 +211,14 @@ module cpr_ahb_slave #(
     cpr_clock_gate u_config_gate (
         .clk         (clk),
         .enable      (config_write | ~reset_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (config_clock)
     );
 
     always_ff @(posedge config_clock) begin
         if (!reset_n)
             config_value <= CONFIG_RESET;
-        else if (config_write)
+        else
             config_value <= config_field;
     end
 

@@ -20,7 +20,7 @@ module cpr_config_crossing #(
     input  logic             dsp_reset_n,
     input  logic             dsp_clear_n,
     input  logic             fabric_in_reset,
-    input  logic             test_mode,
+    input  logic             scan_en,
     output logic [WIDTH-1:0] dsp_config,
     output logic [1:0]       dsp_epoch
 );
@@ -138,14 +138,14 @@ module cpr_config_crossing #(
     cpr_clock_gate u_config_gate (
         .clk         (dsp_clk),
         .enable      (take | ~dsp_reset_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (config_clock)
     );
 
     always_ff @(posedge config_clock) begin
         if (!dsp_reset_n)
             dsp_config <= RESET_VALUE;
-        else if (take)
+        else
             dsp_config <= snapshot;
     end
 

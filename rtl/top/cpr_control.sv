@@ -7,7 +7,7 @@ module cpr_control (
     input  logic        fabric_rst_n,
     input  logic        dsp_clk,
     input  logic        dsp_rst_n,
-    input  logic        test_mode,
+    input  logic        scan_en,
 
     input  logic        ahb_hsel,
     input  logic        ahb_hwrite,
@@ -113,7 +113,7 @@ module cpr_control (
     ) u_ahb_slave (
         .clk           (fabric_clk),
         .reset_n       (fabric_reset_n),
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .ahb_hsel      (ahb_hsel),
         .ahb_hwrite    (ahb_hwrite),
         .ahb_hready    (ahb_hready),
@@ -165,7 +165,7 @@ module cpr_control (
         .dsp_reset_n     (dsp_reset_n),
         .dsp_clear_n     (dsp_clear_n),
         .fabric_in_reset (fabric_in_reset),
-        .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .dsp_config      (dsp_config),
         .dsp_epoch       (cfg_epoch)
     );

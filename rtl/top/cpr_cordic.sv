@@ -12,7 +12,7 @@
 module cpr_cordic (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               test_mode,
+    input  logic               scan_en,
     input  logic               in_valid,
     input  logic signed [27:0] in_x,
     input  logic signed [27:0] in_y,
@@ -114,7 +114,7 @@ module cpr_cordic (
     cpr_clock_gate u_start_gate (
         .clk         (clk),
         .enable      (in_valid | ~rst_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (stage_clk[0])
     );
 
@@ -130,7 +130,7 @@ module cpr_cordic (
         cpr_clock_gate u_stage_gate (
             .clk         (clk),
             .enable      (valid[s-1] | ~rst_n),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (stage_clk[s])
         );
 
@@ -162,7 +162,7 @@ module cpr_cordic (
     cpr_clock_gate u_angle_gate (
         .clk         (clk),
         .enable      (valid[STAGES] | ~rst_n),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (angle_clk)
     );
 

@@ -8,7 +8,7 @@
 module cpr_joint_estimator (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
+    input  logic             scan_en,
 
     // Pilot reports
     input  logic [3:0]       report_valid,
@@ -144,7 +144,7 @@ module cpr_joint_estimator (
     cpr_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (gate_enable),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (event_clk)
     );
 
@@ -206,7 +206,7 @@ module cpr_joint_estimator (
     cpr_clock_gate u_accept_gate (
         .clk         (clk),
         .enable      (accept),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (accept_clk)
     );
 
@@ -413,7 +413,7 @@ module cpr_joint_estimator (
     cpr_clock_gate u_history_gate (
         .clk         (clk),
         .enable      (step[HISTORY_READ_STEP+1]),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (history_clk)
     );
 
@@ -463,7 +463,7 @@ module cpr_joint_estimator (
         cpr_clock_gate u_slot_gate (
             .clk         (clk),
             .enable      (step[OFFSET_STEP+k]),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (slot_clk)
         );
 
@@ -500,7 +500,7 @@ module cpr_joint_estimator (
     cpr_cordic u_cordic (
         .clk       (clk),
         .rst_n     (rst_n),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .in_valid  (cordic_valid),
         .in_x      (cordic_x),
         .in_y      (cordic_y),
@@ -566,7 +566,7 @@ module cpr_joint_estimator (
     cpr_clock_gate u_anchor_gate (
         .clk         (clk),
         .enable      (anchor_shift),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (anchor_clk)
     );
 

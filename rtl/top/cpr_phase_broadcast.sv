@@ -6,7 +6,7 @@
 module cpr_phase_broadcast (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
+    input  logic             scan_en,
 
     input  logic [7:0]       message_load,
     input  logic [15:0]      message_anchor,
@@ -40,14 +40,14 @@ module cpr_phase_broadcast (
         cpr_clock_gate u_x_gate (
             .clk         (clk),
             .enable      (message_load[s]),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (x_clk)
         );
 
         cpr_clock_gate u_y_gate (
             .clk         (clk),
             .enable      (message_load[4+s]),
-            .test_enable (test_mode),
+            .test_enable (scan_en),
             .gated_clk   (y_clk)
         );
 
@@ -72,7 +72,7 @@ module cpr_phase_broadcast (
     cpr_clock_gate u_index_gate (
         .clk         (clk),
         .enable      (message_valid),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (index_clk)
     );
 

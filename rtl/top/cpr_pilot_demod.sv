@@ -8,7 +8,7 @@
 module cpr_pilot_demod (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             test_mode,
+    input  logic             scan_en,
 
     // Partition pilot reports
     input  logic [3:0]       pilot_valid,
@@ -56,7 +56,7 @@ module cpr_pilot_demod (
     cpr_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (pilot_valid != 4'b0000),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (report_clk)
     );
 

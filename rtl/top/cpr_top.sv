@@ -57,7 +57,6 @@ module cpr_top #(
     output logic [31:0] ahb_hrdata,
 
     input  logic        scan_en,
-    input  logic        test_mode,
     // Chains 0 to 5 are the top's own (5 on dsp_clk, 1 on fabric_clk) and are
     // stitched after placement, so their scan_in bits have no load in the RTL.
     // Chains 6 to 21 are the partitions' own, four per partition.
@@ -94,7 +93,7 @@ module cpr_top #(
         .fabric_rst_n        (fabric_rst_n),
         .dsp_clk             (dsp_clk),
         .dsp_rst_n           (dsp_rst_n),
-        .test_mode           (test_mode),
+        .scan_en             (scan_en),
         .ahb_hsel            (ahb_hsel),
         .ahb_hwrite          (ahb_hwrite),
         .ahb_hready          (ahb_hready),
@@ -301,7 +300,6 @@ module cpr_top #(
         .stat_extrapolated (stat_extrapolated[0]),
         .stat_marker_error (stat_marker_error[0]),
         .scan_en           (scan_en),
-        .test_mode         (test_mode),
         .scan_in           (scan_in[9:6]),
         .scan_out          (partition_scan_out[0])
     );
@@ -333,7 +331,6 @@ module cpr_top #(
         .stat_extrapolated (stat_extrapolated[1]),
         .stat_marker_error (stat_marker_error[1]),
         .scan_en           (scan_en),
-        .test_mode         (test_mode),
         .scan_in           (scan_in[13:10]),
         .scan_out          (partition_scan_out[1])
     );
@@ -365,7 +362,6 @@ module cpr_top #(
         .stat_extrapolated (stat_extrapolated[2]),
         .stat_marker_error (stat_marker_error[2]),
         .scan_en           (scan_en),
-        .test_mode         (test_mode),
         .scan_in           (scan_in[17:14]),
         .scan_out          (partition_scan_out[2])
     );
@@ -397,7 +393,6 @@ module cpr_top #(
         .stat_extrapolated (stat_extrapolated[3]),
         .stat_marker_error (stat_marker_error[3]),
         .scan_en           (scan_en),
-        .test_mode         (test_mode),
         .scan_in           (scan_in[21:18]),
         .scan_out          (partition_scan_out[3])
     );
@@ -421,7 +416,7 @@ module cpr_top #(
     cpr_pilot_demod u_pilot_demod (
         .clk              (dsp_clk),
         .rst_n            (dsp_reset_n),
-        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .pilot_valid      (pilot_valid),
         .pilot_index      (pilot_index),
         .pilot_x          (pilot_x),
@@ -480,7 +475,7 @@ module cpr_top #(
     cpr_joint_estimator u_joint_estimator (
         .clk                   (dsp_clk),
         .rst_n                 (dsp_reset_n),
-        .test_mode             (test_mode),
+        .scan_en               (scan_en),
         .report_valid          (report_valid),
         .report_index          (report_index),
         .report_x              (report_x),
@@ -538,7 +533,7 @@ module cpr_top #(
     cpr_phase_broadcast u_phase_broadcast (
         .clk            (dsp_clk),
         .rst_n          (dsp_reset_n),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .message_load   (message_load),
         .message_anchor (message_anchor),
         .message_slope  (message_slope),

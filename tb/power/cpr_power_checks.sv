@@ -45,7 +45,7 @@ module cpr_gated_line_check #(
 ) (
   input logic                         clk,
   input logic                         rst_n,
-  input logic                         test_mode,
+  input logic                         test_enable,
   input logic [WIDTH-1:0]             line_in,
   input logic [STAGES-1:0][WIDTH-1:0] line,
   input logic                         gate_enable
@@ -68,7 +68,7 @@ module cpr_gated_line_check #(
     entering = line_in != line[0];
     problem = "";
 
-    if (test_mode) begin
+    if (test_enable) begin
       quiet = 0;
     end else if (!rst_n) begin
       if (!gate_enable)

@@ -82,7 +82,7 @@ bind cpr_gated_line cpr_gated_line_check #(
 ) u_gating_check (
   .clk         (clk),
   .rst_n       (rst_n),
-  .test_mode   (test_mode),
+  .test_enable   (test_enable),
   .line_in     (line_in),
   .line        (line),
   .gate_enable (u_gate.enable)

@@ -72,6 +72,7 @@ Parasitics                ``<level>/<level>_<corner>.spef``                     
 Constraints               ``<level>/<level>.<mode>.sdc``                                    ``constraints/<level>.sdc`` with the mode resolved
 Partition views           ``cpr_partition/cpr_partition.gds``, ``.lef``, ``_<corner>.lib``  the views the top was built and signed off with
 Technology set-up         ``tech/``                                                         the ``flow/tech`` scripts and the cell lists they derived
+Spare cell list           ``reports/spare_cells.tsv``                                       the sign-off layouts of both levels
 ========================  ================================================================  =========================================================
 
 The kit's extraction rules hold one RC corner, so the three SPEF files of a level are the same
@@ -829,6 +830,37 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
 
 .. end of generated table
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a metal-only change. A group stands in one row and
+holds two inverters, a buffer, a NAND2, a NOR2, an AOI21, an OAI21 and an AO22, all RVT, with a
+TIELO and a TIEHI that hold their inputs. The NAND2 and OAI21 inputs sit on the TIEHI and all
+other inputs on the TIELO, and every gate output is open. Some groups also hold a spare flop,
+the design's own flop swapped for an SDFH like every other, clocked from ``dsp_clk`` with its D
+on the group's TIELO. It sits in a scan chain, so a change that uses it keeps its ``SI``,
+``SE`` and ``QN`` wiring and moves only ``D``. The kit has no mux cell, so a mux is an AO22
+with one of the inverters on its select.
+
+A change takes a gate's inputs off the tie net and onto its signals and wires the output. Inputs
+that the new function does not need stay on the tie. Every spare cell is fixed in place, and the
+list ``reports/spare_cells.tsv`` gives each one's instance, master, location (lower left corner,
+um) and orientation, and the net and tie of every pin. Partition locations are inside
+``cpr_partition``, in its own coordinates, and hold for all four copies.
+
+.. generated table: spare_cells
+
+=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+Level              Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
+=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+``cpr_partition``  4       42     2      3.88        40.3        71.8             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        12      124    4      10.91       58.9        155.5            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+
+The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
+
+.. end of generated table
+
 900 MHz grade
 =============
 
@@ -1206,6 +1238,21 @@ Pins, as in section Pins:
      - output
      - 1
      - 295.79
+
+.. end of generated table
+
+Spare cells of the grade, in its own hand-off folder:
+
+.. generated table: grade_900_spare_cells
+
+=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+Level              Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
+=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+``cpr_partition``  4       42     2      3.88        40.7        72.8             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        12      124    4      10.91       59.9        127.2            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+
+The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
 
 .. end of generated table
 

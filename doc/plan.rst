@@ -854,6 +854,151 @@ apply in both modes.
 The block is reset after scan before func mode (interface specification,
 section Resets).
 
+Spare cells
+===========
+
+Release 1.4.1 is planned as a metal-only change on this release's base layers, so both levels
+carry spare cells that a fix can wire on the metal layers alone. They are ordinary placed cells:
+they count in the utilization, the instance count and the Vt mix, and they pass through scan,
+sign-off and the hand-off like every other cell.
+
+Mix
+---
+
+The mix follows from the fixes that a block of this kind can expect after tape-in. The flops
+have no reset pins and the resets are synchronous, so a changed reset value is a gate on D.
+
+==============================  ============================================================
+Fix                             Spare cells it takes
+==============================  ============================================================
+A register bit                  a flop, and an AO22 with an inverter as its load mux
+A gate in a control path        a NAND2, NOR2, AOI21 or OAI21, with an inverter where the
+                                polarity needs one
+A mux on a datapath bit         an AO22 with an inverter on the select (the kit has no mux
+                                cell)
+A changed reset value           a NOR2 and an inverter: D OR reset for a 1, and NOT D NOR
+                                reset for a 0
+A long new wire                 a buffer
+==============================  ============================================================
+
+A group therefore holds two ``INVx1``, a ``BUFx2``, a ``NAND2x1``, a ``NOR2x1``, an
+``AOI21x1``, an ``OAI21x1`` and an ``AO22x1``, with a ``TIELO`` and a ``TIEHI`` that hold their
+inputs (the NAND2 and OAI21 on the TIEHI, the others on the TIELO). One group serves a mux bit,
+a reset value and a control gate at once. Every gate output is left open. All are RVT, like
+most of the logic around them, and the smallest size of each function that the flow's cell
+lists allow.
+The ties also give a fix its constants.
+
+Some groups also hold a flop. It is the design's own flop master as synthesis leaves it
+(``DFFHQNx1_ASAP7_75t_R``, 2,855 of the partition's 2,925 flops), placed before the scan swap, so
+the swap turns it into an ``SDFHx1`` and the stitch puts it in a chain like every other flop, and
+the block stays full scan. Its D is on the group's TIELO and its clock on the level's
+``dsp_clk`` net, so the clock tree builder hangs it on the nearest leaf of its region's tree.
+Only its QN drives anything, the next flop's SI. A fix that uses it moves D to its new logic
+and keeps the scan wiring. There is no spare flop on ``fabric_clk``. A register bit in the top's
+AHB-Lite domain needs a new base layer.
+
+Count and spread
+----------------
+
+The groups are placed and fixed in the scan stage, before the swap and before global placement,
+by ``flow/spare_cells.tcl``. A group stands in one row with 1 um of rows all round it, so it
+keeps clear of the macro halos and the partition halos (the rows are cut there), and it keeps
+off the soft blockages beside the memory pins and off the taps. The positions are chosen over a grid of row points so that the farthest
+point from its nearest group is as close as it can be, by Manhattan distance, since that is how
+far a fix has to route. At the top the strips and channels hold groups of their own.
+
+=========  ======  =====  =====  ================  ==========================  ==========================
+Level      Groups  Flops  Cells  Area, after swap  Reach, 800 MHz              Reach, 900 MHz
+=========  ======  =====  =====  ================  ==========================  ==========================
+partition  4       2      42     3.88 um2          40.3 um (flops 71.8 um)     40.7 um (flops 72.8 um)
+top        12      4      124    10.91 um2         58.9 um (flops 155.5 um)    59.9 um (flops 127.2 um)
+block      28      12     292    26.42 um2
+=========  ======  =====  =====  ================  ==========================  ==========================
+
+The reach is the Manhattan distance from a register's centre to the nearest group's box (in
+parentheses, to the nearest spare flop), measured on the routed levels. The check
+``flow/checks/spare_cells.py`` (``make check-spare-cells``, and in CI on the placed partition)
+holds it to 45 um in the partition and 70 um at the top, and it checks every group's ties and
+open outputs.
+
+Four groups keep every partition register within about half the core's width of a group, and
+twelve at the top reach the south strip, the channels and the arm. The partition's 2 flops keep
+its dsp chains at 732 flops, the even share of 2,927 and the length of release 1.3.1, and the
+top's 4 bring its own dsp chains to 644, still shorter than a partition chain, so the shift time
+does not change. The spare flop count is kept
+this small by their shift power (below).
+
+Area
+----
+
+The top's box and channels stay, so each partition keeps release 1.3.1's die and core, and its
+spare area comes out of the utilization band of 52% within 0.5 points. The post-route repair
+added 69 cells (4.0 um2) to the 800 MHz partition in release 1.3.1 against 67 in release 1.3,
+and the room left below holds that whole repair several times over.
+
+======================================  =============  =============
+Partition                               800 MHz        900 MHz
+======================================  =============  =============
+Core                                    7,220.9 um2    7,301.8 um2
+Release 1.3.1, routed                   3,771.8 um2    3,807.8 um2
+                                        (52.23%)       (52.15%)
+Band's top, 52.5%                       3,791.0 um2    3,833.4 um2
+Room                                    19.2 um2       25.6 um2
+Spare cells                             3.88 um2       3.88 um2
+Room left for the repair's scatter      15.3 um2       21.8 um2
+Routed with the spare cells             52.21%         52.06%
+======================================  =============  =============
+
+The 900 MHz partition cannot use its 24 um2 of slot, because its die stays.
+
+Scan shift power
+----------------
+
+Scan shift is costed as release 1.2 costs it, at TT with every net toggling in half the 100 MHz
+shift cycles, on the routed netlists and their extraction. A spare flop costs what an average
+flop of its level costs in shift, its clock pin, its data and state and its share of the clock
+tree: 0.284 uW in the partition (the clock tree and both register groups, 831.6 uW of release
+1.3.1's 1,884.3 uW, over its 2,925 flops) and 0.320 uW at the top (1,089.5 uW over 3,399
+flops). The gates cost what the analysis charges for their tied inputs and the tie nets, which
+it toggles like every other net.
+
+=================  =======================  ===================  ========
+Spare cells        Partition, four copies   Top                  Block
+=================  =======================  ===================  ========
+Flops              2 x 4 x 0.284 uW         4 x 0.320 uW         3.55 uW
+                   = 2.27 uW                = 1.28 uW
+Gates and ties     4 x 1.15 uW = 4.58 uW    3.40 uW              7.99 uW
+Total              6.86 uW                  4.68 uW              11.54 uW
+=================  =======================  ===================  ========
+
+The gates' figures are the spare instances' own power in the shift session at TT on the routed
+800 MHz levels with the spare cells in (0.29 uW a group, two thirds of it the switching of the
+tie nets). The session reproduces release 1.3.1's partition figure exactly (1,884.3 uW) on that
+release's layout.
+
+The 800 MHz grade's shift target had no margin left in release 1.3.1 (9.499 mW against 9.487
+mW). Bringing the top's wire back to release 1.3's leaves about 21 uW, and a 2% spread of the
+top's HPWL between placements costs about 8 uW of it, so about 13 uW is left for the spare cells.
+They take 11.5 uW of it, of which the flops are 3.6 uW, two a partition copy and four at the top.
+The other 8.0 uW is charged to nets that tie cells hold constant, and an analysis that gave such
+nets no toggles would leave the gates little more than leakage. The routed levels that these
+figures come from read 9.414 mW for the block in shift at TT (partition 1,879.1 uW, top 1,897.8
+uW), but the top's share follows its placement and is no margin to spend.
+
+Sign-off and hand-off
+---------------------
+
+The spare flops are timed like every other flop, so ``check_setup`` stays clean with no
+exclusion. Sign-off's structure check finds no constant output in the spare cells, because
+their gate outputs drive no net and the ties are not counted, so the configurations list none
+(an ``[[allow]]`` that matches no finding fails the check). Equivalence runs with the spare
+flops in, since they hold no state that an output or a functional register reads while
+``scan_en`` is 0, and LVS passes with them in. Each grade's hand-off carries the list of every
+spare cell with its master, location and tie connections (``reports/spare_cells.tsv``, written
+by ``flow/handoff/spare_list.py``), and the integration notes, section Spare cells, say where
+it is.
+
 Floorplan
 =========
 

@@ -54,7 +54,7 @@ $(P)/power/cpr_partition.odb: flow/power.tcl flow/cpr_partition_grid.tcl $(P)/fl
         $(FLOW_COMMON) $(P_SETTINGS)
 	$(call flow_session,cpr_partition,power,$<,$(P)/floorplan/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
 
-$(P)/scan/cpr_partition.odb: flow/scan_swap.tcl $(P)/power/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS)
+$(P)/scan/cpr_partition.odb: flow/scan_swap.tcl flow/spare_cells.tcl $(P)/power/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS)
 	$(call flow_session,cpr_partition,scan,$<,$(P)/power/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
 
 $(P)/place_global/cpr_partition.odb: flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
@@ -116,8 +116,15 @@ partition: partition-timing partition-abstract-placed partition-check partition-
 # and the floorplan check seen to reject a spoiled layout
 BACKEND_CI_TARGETS += ci-partition-gpl
 
-ci-partition-gpl: $(P)/reports/ci_checks.txt $(P)/reports/check_floorplan_place_global.txt check-floorplan-negative
+ci-partition-gpl: $(P)/reports/ci_checks.txt $(P)/reports/check_floorplan_place_global.txt $(P)/reports/spare_cells_place_global.txt \
+        check-floorplan-negative
 	@cat $(P)/logs/runtime.txt
+
+$(P)/reports/spare_cells_place_global.txt: flow/checks/spare_cells.py flow/lefdef.py $(P)/place_global/cpr_partition.odb $(P_SETTINGS)
+	$(PYTHON) flow/checks/spare_cells.py --tech $(TECH_SETUP) --settings $(P_SETTINGS) \
+	    --def $(P)/place_global/cpr_partition.def > $@.partial || { cat $@.partial; exit 1; }
+	@mv $@.partial $@
+	@tail -n 1 $@
 
 check-floorplan-negative: $(P)/place_global/cpr_partition.odb $(P)/floorplan/size.json
 	@mkdir -p $(P)/negative
@@ -161,7 +168,7 @@ $(T)/floorplan/cpr_top.odb: flow/cpr_top_floorplan.tcl $(FLOW_COMMON) $(T_SETTIN
 $(T)/power/cpr_top.odb: flow/power.tcl flow/cpr_top_grid.tcl $(T)/floorplan/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
 	$(call flow_session,cpr_top,power,$<,$(T)/floorplan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
 
-$(T)/scan/cpr_top.odb: flow/scan_swap.tcl $(T)/power/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
+$(T)/scan/cpr_top.odb: flow/scan_swap.tcl flow/spare_cells.tcl $(T)/power/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
 	$(call flow_session,cpr_top,scan,$<,$(T)/power/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
 
 $(T)/place_global/cpr_top.odb: flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \

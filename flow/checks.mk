@@ -42,7 +42,7 @@ endef
 
 .PHONY: signoff signoff-grade signoff-layouts checks checks-negative check-flat-timing check-scan-shift check-scan-capture \
 	check-scan-capture-negative check-four-state check-vt \
-	check-utilization check-channels check-instance-count check-output-latency check-clock-tree \
+	check-utilization check-channels check-instance-count check-output-latency check-clock-tree check-spare-cells \
 	check-view-timing check-settling check-settling-negative bench-simulator
 
 # The 800 MHz grade is held to the power targets of release 1.2; the 900 MHz grade has none, and
@@ -51,7 +51,8 @@ GRADE_POWER_CHECK_800 := power-targets
 GRADE_POWER_CHECK_900 := power-window
 
 checks: check-flat-timing check-scan-shift check-scan-capture check-four-state check-vt check-utilization check-channels \
-	check-instance-count check-output-latency check-clock-tree check-view-timing check-settling $(GRADE_POWER_CHECK_$(GRADE))
+	check-instance-count check-output-latency check-clock-tree check-view-timing check-settling check-spare-cells \
+	$(GRADE_POWER_CHECK_$(GRADE))
 
 # Full sign-off: both levels to GDS, the command on the partition and then the top, and the own
 # checks on the layouts. Every part runs even when one before it fails, and its exit status is
@@ -293,6 +294,13 @@ check-channels:
 	$(call run_check,channels,$(PYTHON) flow/checks/channels.py --def $(call check_file,cpr_top,def) \
 	    --block-lef $(PARTITION_LEF),$(CHECKS)/cpr_top/channels.txt)
 
+# Spare cells of each layout: their ties, open outputs and reach to the registers
+check-spare-cells: check-spare-cells-cpr_partition check-spare-cells-cpr_top
+
+check-spare-cells-%:
+	$(call run_check,spare_cells,$(PYTHON) flow/checks/spare_cells.py --tech $(TECH)/tech.tcl --settings flow/$*_settings.tcl \
+	    --def $(call check_file,$*,def),$(CHECKS)/$*/spare_cells.txt)
+
 check-instance-count:
 	$(call run_check,instance_count,$(PYTHON) flow/checks/instance_count.py --partition $(call check_file,cpr_partition,def) \
 	    --top $(call check_file,cpr_top,def),$(CHECKS)/instance_count.txt)
@@ -374,6 +382,9 @@ checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f check-s
 	$(PYTHON) flow/checks/spoil.py move $(call check_file,cpr_top,def) $(NEGATIVE)/wide_channel.def --instance u_partition3 --dx 10
 	$(call expect_failure,channels,$(PYTHON) flow/checks/channels.py --def $(NEGATIVE)/wide_channel.def \
 	    --block-lef $(PARTITION_LEF),$(NEGATIVE)/channels.txt)
+	$(PYTHON) flow/checks/spoil.py spare-tie $(call check_file,cpr_partition,def) $(NEGATIVE)/spare_tie.def
+	$(call expect_failure,spare_cells,$(PYTHON) flow/checks/spare_cells.py --tech $(TECH)/tech.tcl \
+	    --settings flow/cpr_partition_settings.tcl --def $(NEGATIVE)/spare_tie.def,$(NEGATIVE)/spare_cells.txt)
 	$(PYTHON) flow/checks/spoil.py unplace $(call check_file,cpr_top,def) $(NEGATIVE)/unplaced.def
 	$(call expect_failure,instance_count,$(PYTHON) flow/checks/instance_count.py --partition $(call check_file,cpr_partition,def) \
 	    --top $(NEGATIVE)/unplaced.def,$(NEGATIVE)/instance_count.txt)

@@ -17,6 +17,11 @@ set utilization_band 0.5
 set core_rows_900 308
 set routing_growth_900 0.0275
 set sizing_utilization_900 52.2
+# From release 1.4 the core is frozen at release 1.3.1's at each grade, since the top's box and
+# channels are built around it. The area that the band leaves goes to spare cells.
+set core_rows 308
+set core_width 86.832
+set core_width_900 87.804
 set macro_halo 2.0
 set macro_pin_keepout 6.0
 
@@ -62,6 +67,14 @@ set scan_out_port scan_out
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set synchronizer_first_stage {*first_stage*}
+
+# Spare cells, per copy of the partition. Two flops keep the dsp chains at 732 flops, the even
+# share of 2,927. The reach bounds the Manhattan distance from any register to its nearest group.
+set spare_groups 4
+set spare_flops 2
+set spare_clock_port dsp_clk
+set spare_clearance 1.0
+set spare_reach 45
 
 # Placement
 set place_density 0.62

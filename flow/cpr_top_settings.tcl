@@ -73,6 +73,14 @@ set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set synchronizer_first_stage {*first_stage*}
 
+# Spare cells. Four flops leave the longest dsp chain at 644 flops, the even share of 3,219. The
+# reach bounds the Manhattan distance from any register to its nearest group.
+set spare_groups 12
+set spare_flops 4
+set spare_clock_port dsp_clk
+set spare_clearance 1.0
+set spare_reach 70
+
 # Placement
 set place_density 0.6
 

@@ -219,6 +219,14 @@ $(HANDOFF)/reports/scan_chains.rst: flow/handoff/scan_table.py $(HANDOFF_CHECKS)
 	$(PYTHON) $< --top-check $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt --partition-check $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt \
 	    --top-settings $(T_SETTINGS) --partition-settings $(P_SETTINGS) --top-netlist $(HANDOFF)/cpr_top/cpr_top.v --out $@
 
+# Spare cells of both levels' sign-off layouts for a metal-only change: the list, and its summary
+# for the integration notes
+$(HANDOFF)/reports/spare_cells.tsv $(NOTES_TABLES)/spare_cells.rst &: flow/handoff/spare_list.py flow/checks/spare_cells.py \
+        flow/lefdef.py $(call layout_def,cpr_partition) $(call layout_def,cpr_top)
+	$(call run_check,spare_list,$(PYTHON) $< --tech $(TECH)/tech.tcl --level cpr_partition $(call layout_def,cpr_partition) \
+	    --level cpr_top $(call layout_def,cpr_top) --list $(HANDOFF)/reports/spare_cells.tsv \
+	    --rst $(NOTES_TABLES)/spare_cells.rst --list-name reports/spare_cells.tsv,$(HANDOFF_WORK)/logs/spare_list.log)
+
 # The abstract in a chip with cells legalized in the notch, and the abstract that obstructs its
 # whole box, which the check must reject
 notch_check = NOTCH_BLOCK=cpr_top NOTCH_LEF=$(1) NOTCH_DEF=$(call layout_def,cpr_top) NOTCH_REPORT=$(2) \
@@ -274,10 +282,10 @@ check-pin-moves-negative: flow/handoff/pin_moves.py $(REFERENCE_TOP_LEF)
 	    $(REFERENCE_TOP_LEF) > $(HANDOFF_WORK)/negative/cpr_top_moved.lef
 	$(call expect_failure,pin_moves,$(PYTHON) $< $(REFERENCE_TOP_LEF) $(HANDOFF_WORK)/negative/cpr_top_moved.lef --out $(HANDOFF_WORK)/negative/pin_moves.rst,$(HANDOFF_WORK)/negative/pin_moves.log)
 
-NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains \
+NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains spare_cells \
 	$(if $(GRADE_SUFFIX),pin_moves)))
 # The 900 MHz grade has a section of its own in the notes, with the tables that differ by grade
-NOTES_GRADE_900 := --prefix grade_900_ --names block_figures insertion_delays port_arrivals reset_bounds power pins pin_moves
+NOTES_GRADE_900 := --prefix grade_900_ --names block_figures insertion_delays port_arrivals reset_bounds power pins pin_moves spare_cells
 NOTES_FIRST_TABLE := $(if $(GRADE_SUFFIX),grade$(GRADE_SUFFIX)_)block_figures
 integration_tables = $(PYTHON) flow/handoff/notes_sync.py $(1) --tables $(NOTES_TABLES) $(NOTES_GRADE_$(GRADE)) --out $(2)
 
@@ -303,6 +311,7 @@ HANDOFF_VIEWS := \
 	    $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
 	$(HANDOFF)/tech/tech.tcl $(HANDOFF)/reports/cpr_top_pins.rst $(HANDOFF)/reports/scan_chains.rst $(HANDOFF)/reports/model_against_layout.txt \
 	$(HANDOFF)/reports/notch_placement.txt $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/integration_tables.txt \
+	$(HANDOFF)/reports/spare_cells.tsv \
 	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
 
 $(HANDOFF)/MANIFEST.tsv: flow/handoff/manifest.py $(HANDOFF_VIEWS) check-notch-negative check-model-negative \

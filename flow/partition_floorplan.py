@@ -68,7 +68,7 @@ def main():
         core_area = (scan_netlist_area + placement_area + routing_area + macro_area + tap_area) / target
         # Rows come in pairs, so the height takes the aspect ratio and the width the area
         rows = fixed_rows or 2 * round(math.sqrt(core_area * aspect) / ROW_HEIGHT / 2)
-        width = snap_up(core_area / (rows * ROW_HEIGHT), SITE_WIDTH)
+        width = float(settings["core_width"]) if "core_width" in settings else snap_up(core_area / (rows * ROW_HEIGHT), SITE_WIDTH)
         taps_per_row = 2 + width / (2 * tap_distance)
         tap_area = rows * taps_per_row * masters["TAPCELL_ASAP7_75t_R"].area
     height = rows * ROW_HEIGHT

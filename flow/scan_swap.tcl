@@ -1,6 +1,7 @@
 # Scan swap: every DFFHQN becomes the SDFH of the same drive and flavour
 
 source flow/setup.tcl
+source flow/spare_cells.tcl
 
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set swapped 0

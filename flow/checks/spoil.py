@@ -59,6 +59,16 @@ def components(text, edit):
     return text[:start] + "".join(kept) + statements[-1] + text[end:]
 
 
+def spare_tie(text):
+    """The first spare gate's first input comes off its tie, as a metal change might leave it."""
+    match = re.search(r"\(\s*(spare_\d+_gate_\d+)\s+\w+\s*\)", text[text.index("\nNETS "):])
+    if not match:
+        raise ValueError("no spare gate on a net")
+    start = text.index("\nNETS ") + match.start()
+    print(f"spoil: {match.group(1)} taken off its tie")
+    return text[:start] + text[start + len(match.group(0)):]
+
+
 def slow_view(text, delay):
     """Every clock-to-output arc of a Liberty view gets DELAY more, as from too much wire capacitance."""
     found = 0
@@ -90,7 +100,7 @@ def slow_view(text, delay):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("how", choices=["scan-enable", "clock-gate-test-enable", "clock-gate-pin", "thin", "move",
-                                        "unplace", "slvt", "slow-view"])
+                                        "unplace", "slvt", "slow-view", "spare-tie"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--instance", help="component to move, or clock gate to tie")
@@ -107,6 +117,8 @@ def main():
         text = clock_gate_test_enable(strip_comments(text))
     elif args.how == "clock-gate-pin":
         text = clock_gate_pin(strip_comments(text), args.pin, args.value, args.instance)
+    elif args.how == "spare-tie":
+        text = spare_tie(text)
     elif args.how == "slow-view":
         text = slow_view(text, args.delay)
     elif args.how == "thin":

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Spare cell list of the signed-off layouts for a metal-only change, and its table in the notes."""
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from lefdef import read_def, read_lef, read_tech_setup  # noqa: E402
+from spare_cells import SPARE, measure  # noqa: E402
+
+COLUMNS = ("level", "group", "instance", "master", "x_um", "y_um", "orient", "connections")
+
+
+def rows_of(level, layout, masters):
+    """One row for each spare cell: its pins with their nets, a tied pin also with its tie."""
+    pins_of = {}
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            pins_of.setdefault(instance, []).append((pin, net))
+    rows = []
+    for name, component in sorted(layout.components.items()):
+        match = SPARE.match(name)
+        if not match:
+            continue
+        master = masters[component["master"]]
+        connections = []
+        for pin, net in sorted(pins_of.get(name, [])):
+            if master.pins[pin]["use"] in ("POWER", "GROUND"):
+                continue
+            ties = [instance for instance, _ in layout.nets[net]
+                    if SPARE.match(instance) and SPARE.match(instance).group(2).startswith("tie")]
+            tie = f" ({ties[0]})" if ties and ties[0] != name else ""
+            connections.append(f"{pin}={net}{tie}")
+        rows.append((level, match.group(1), name, component["master"], f"{component['x']:.3f}",
+                     f"{component['y']:.3f}", component["orient"], " ".join(connections) or "-"))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "DEF"))
+    parser.add_argument("--block-lef", action="append", default=[])
+    parser.add_argument("--list", required=True, help="the list, tab-separated")
+    parser.add_argument("--rst", required=True, help="the summary table of the notes")
+    parser.add_argument("--list-name", required=True, help="the list's path in the hand-off, for the notes")
+    args = parser.parse_args()
+
+    tech = read_tech_setup(args.tech)
+    masters = read_lef(tech["tech_cell_lefs"] + tech["tech_macro_lefs"] + args.block_lef)
+    rows = []
+    summary = []
+    failed = False
+    for level, def_path in args.level:
+        layout = read_def(def_path)
+        figures, problems = measure(layout, masters)
+        for problem in problems:
+            print(f"{level}: {problem}")
+        failed = failed or bool(problems) or figures["groups"] == 0
+        rows += rows_of(level, layout, masters)
+        mix = ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(figures["masters"].items()))
+        summary.append((f"``{level}``", str(figures["groups"]), str(figures["cells"]), str(figures["flops"]),
+                        f"{figures['area']:.2f}", f"{figures['reach']['group']:.1f}", f"{figures['reach']['flop']:.1f}", mix))
+
+    Path(args.list).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.list).write_text("\n".join("\t".join(row) for row in [COLUMNS] + rows) + "\n")
+
+    header = ("Level", "Groups", "Cells", "Flops", "Area (um2)", "Reach (um)", "Flop reach (um)", "Cells by master")
+    table = [header] + summary
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in summary]
+    lines += [rule, "", f"The list of every spare cell is ``{args.list_name}`` in the hand-off folder."]
+    Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.rst).write_text("\n".join(lines) + "\n")
+    print(f"spare_list: {'FAIL' if failed else 'PASS'}: {len(rows)} spare cells listed in {args.list}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1145,6 +1145,13 @@ channels of 11.934 um. ``u_partition0`` sits at (19.872, 110.160), one channel
 above ``u_partition1``. The arm east of it is 43.4 um wide and 90.2 um tall
 below the north strip, about 3,900 um^2, and holds the three memories against
 the notch edge with the estimator logic between them and ``u_partition0``.
+The first global placement keeps the joint estimator, the pilot demodulation
+and the AHB slave in that arm, down to the spine, and lets the timing-driven
+placement and the repairs go on from there without a region. Left free, the
+estimator once spread along the spine over ``u_partition2`` and
+``u_partition3`` after a change of two arcs in the partition's view, with 8%
+more wire (run record Top placement against small changes of the partition's
+view).
 
 =============================  ===============================================
 Edge                           Pins

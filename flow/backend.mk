@@ -195,7 +195,27 @@ $(T)/picture.png: flow/picture.tcl $(T)/place_detail/cpr_top.odb
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(T)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(T)/logs/picture.log; exit 1; }
 
-.PHONY: top-floorplan top-power top-scan top-place-global top-place top-timing top-check top-picture top
+# Wire length by net group and a map of the units, of one placed stage of the top
+$(T)/reports/net_groups_%.txt $(T)/reports/cells_%.txt: flow/net_groups.tcl flow/units.tcl $(T)/%/cpr_top.odb
+	DEF_IN=$(T)/$*/cpr_top.def BLOCK_LEFS=$(PARTITION_VIEW_LEF) REPORT=$(T)/reports/net_groups_$*.txt \
+	    CELLS_OUT=$(T)/reports/cells_$*.txt $(PICTURE_TOOL) flow/net_groups.tcl > $(T)/logs/net_groups_$*.log 2>&1 \
+	    || { tail -n 20 $(T)/logs/net_groups_$*.log; exit 1; }
+	@cat $(T)/reports/net_groups_$*.txt
+
+.PRECIOUS: $(T)/reports/net_groups_%.txt $(T)/reports/cells_%.txt
+
+$(T)/reports/placement_%.png: flow/placement_map.py flow/congestion_map.py $(T)/reports/cells_%.txt
+	$(PYTHON) flow/placement_map.py --cells $(T)/reports/cells_$*.txt --highlight rebuffer --out $@
+
+# Scan shift power of the top after the tree, an estimate on placement wires at TT with every
+# net toggling at the shift rate
+$(T)/reports/shift_power_cts.txt: flow/stage_power.tcl $(T)/cts/cpr_top.odb $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+        $(PARTITION_VIEW_TT)
+	$(call flow_session,cpr_top,shift_power_cts,$<,$(T)/cts/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) SIGNOFF_MODE=shift CORNER=TT ACTIVITY_RATE=$(SHIFT_ACTIVITY) REPORT=$@)
+	@cat $@
+
+.PHONY: top-floorplan top-power top-scan top-place-global top-place top-timing top-check top-picture top \
+        top-placement-report
 top-floorplan: $(T)/floorplan/cpr_top.odb
 top-power: $(T)/power/cpr_top.odb
 top-scan: $(T)/scan/cpr_top.odb
@@ -205,6 +225,8 @@ top-timing: $(T)/reports/place_func_ss.rpt $(T)/reports/place_shift_ss.rpt
 top-check: $(T)/reports/check_floorplan.txt
 top-picture: $(T)/picture.png
 top: top-timing top-check top-picture
+top-placement-report: $(T)/reports/net_groups_place_global.txt $(T)/reports/placement_cts.png \
+        $(T)/reports/shift_power_cts.txt
 
 # Clock tree, routing and GDS
 # These stages repair at the slow and the fast corner in one session, at a fixed thread count so

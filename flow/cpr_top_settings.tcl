@@ -83,6 +83,9 @@ set spare_reach 70
 
 # Placement
 set place_density 0.6
+# Units that the first placement keeps to the arm east of u_partition0, with the memories: the
+# joint estimator, the pilot demodulator that reads the pilot memory, and the AHB slave.
+set arm_units {u_joint_estimator u_pilot_demod u_control}
 
 # Clock tree. The memories' clock pins leave the clock net while the tree is built, and each
 # memory then gets a buffer of its own beside the nearest leaf buffer.
@@ -103,6 +106,11 @@ set remove_placement_buffers 1
 set setup_margin 5
 set hold_margin 20
 set slew_margin 10
+# After the tree, setup is repaired by sizing first, and buffered only if an end still misses
+# the margin. The full repair buffers whenever sizing leaves an end short of its own aim, which
+# is the margin plus an allowance for wires to come. An end 1.4 ps short of that aim, and 16 ps
+# over the margin, was enough for it to put in 287 buffers and take out 157.
+set setup_sizing_first 1
 
 # Fill, before detailed routing so that the router sees it. Decap cells take most of the room,
 # which keeps the instance count down, and fillers close the gaps between them.

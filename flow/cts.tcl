@@ -206,7 +206,7 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Timing repair
 allow_eco_cells
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 # Setup repair can take out the buffer that stood between an input port and its logic.
 buffer_ports -inputs
 repair_hold

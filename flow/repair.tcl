@@ -2,6 +2,7 @@
 
 # Repair settings of the tool layer
 set hold_repair_options {}
+set setup_sizing_options {}
 if {[info exists ::env(PNR_REPAIR_SETTINGS)]} {
     source $::env(PNR_REPAIR_SETTINGS)
 }
@@ -38,4 +39,18 @@ proc allow_eco_cells {} {
 # Hold repair of the ends that miss the margin
 proc repair_hold {} {
     repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+}
+
+# Setup repair. Where the level's settings ask for it, sizing and pin swaps go first, and the
+# full repair, which also buffers, runs only if an end is still under the margin.
+proc repair_setup {} {
+    if {[info exists ::setup_sizing_first] && $::setup_sizing_first && [llength $::setup_sizing_options] > 0} {
+        repair_timing -setup -setup_margin $::setup_margin {*}$::setup_sizing_options
+        set slack [worst_slack -max]
+        puts [format "setup after sizing: wns %.1f ps" $slack]
+        if {$slack >= $::setup_margin} {
+            return
+        }
+    }
+    repair_timing -setup -setup_margin $::setup_margin
 }

@@ -330,6 +330,16 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - 46.40 mW block (window, func TT)
+   * - top placement, three partition views
+     - working tree (1c4d705)
+     - top, 800 MHz
+     - routed and repaired; sign-off slack and electrical on the 1.3.1 view
+     - +5.6 (sign-off, 1.3.1 view); +5.5 to +5.6 (repair)
+     - 0
+     - +20.5 (sign-off, 1.3.1 view); +20.5 / +20.6 (repair)
+     - n/a
+     - n/a
+     - global placement 167.1 to 170.6 mm; top shift TT 1.898 mW on the 1.3.1 view
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -337,6 +347,7 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Release 1.2 <release_1_2.rst>`_, `900 MHz grade <grade_900.rst>`_, `Release 1.3 <release_1_3.rst>`_,
 `Top bench corrections for release 1.3.1 <bench_1_3_1.rst>`_, `Post-route repair against sign-off
 <repair_reference.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_, `Scan capture through the clock gates on release
-1.3.1 <scan_capture_1_3_1.rst>`_ and `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_.
+1.3.1 <scan_capture_1_3_1.rst>`_, `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_ and
+`Top placement against small changes of the partition's view <top_placement.rst>`_.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -8,3 +8,7 @@ set_signoff_parts -noise_cures 0
 # Hold repair also pads ends that already meet the margin, against coupling and variation that
 # the constraints' hold uncertainty covers. With this option it mends only the ends that miss.
 set hold_repair_options {-hold_missed_only}
+
+# Setup repair by sizing, pin swaps and threshold swaps alone, for levels that size before they
+# buffer (the moves by laypnr's own names)
+set setup_sizing_options {-sequence size,swap,vt_swap}

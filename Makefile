@@ -27,12 +27,22 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 
 # A stage reruns when the content of its inputs changes, not their dates: its stamp file is
 # rewritten only when the hash of the inputs and settings differs from the last run.
+# The line is marked '+' so that make -n and make -q compare the hashes too. A dry run keeps the
+# stamp that it replaces, and a later run whose hash is that of the kept stamp puts it back with
+# its date, so a dry run with other settings causes no rerun. A missing input (under make -n, one
+# not built yet) hashes as its error message, so the stage shows as to be made.
 # $(call content_stamp,STAMP,FILES,SETTINGS)
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))$(findstring q,$(firstword -$(MAKEFLAGS)))
 define content_stamp
-@mkdir -p $(dir $(1))
-@{ printf '%s\n' '$(strip $(3))'; sha1sum $(2); } | sha1sum > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
++@mkdir -p $(dir $(1)) && { printf '%s\n' '$(strip $(3))'; sha1sum $(2) 2>&1 < /dev/null; } | sha1sum > $(1).new; \
+	if cmp -s $(1).new $(1).kept; then mv $(1).kept $(1); rm $(1).new; \
+	elif cmp -s $(1).new $(1); then rm $(1).new; \
+	else $(if $(dry_run),[ -e $(1).kept ] || cp -p $(1) $(1).kept 2> /dev/null;) mv $(1).new $(1); fi; \
+	$(if $(dry_run),,rm -f $(1).kept)
 endef
+
+# The files a stamp hashes are its own prerequisites.
+stamp_inputs = $(filter-out FORCE,$^)
 
 json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1) 2>/dev/null)
 
@@ -162,8 +172,11 @@ EQUIVALENCE_NETLIST := $(if $(PARTITION_PLACED_DB),$(PARTITION_PLACED_DB:.odb=.v
 EQUIVALENCE_DIR := $(BUILD)/cpr_partition/equivalence
 
 ifneq ($(PARTITION_PLACED_DB),)
-$(PARTITION_PLACED_DB:.odb=.v): $(PARTITION_PLACED_DB) tools/db_netlist.tcl
-	$(call database_netlist,$<,$@)
+$(PARTITION_PLACED_DB:.odb=.inputs.sha1): FORCE $(PARTITION_PLACED_DB) tools/db_netlist.tcl
+	$(call content_stamp,$@,$(stamp_inputs),$(PNR))
+
+$(PARTITION_PLACED_DB:.odb=.v): $(PARTITION_PLACED_DB:.odb=.inputs.sha1)
+	$(call database_netlist,$(PARTITION_PLACED_DB),$@)
 endif
 
 equivalence-partition: $(EQUIVALENCE_NETLIST) $(PARTITION_NETLIST)

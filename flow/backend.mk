@@ -17,6 +17,12 @@ TOP_CONSTRAINTS ?= constraints/cpr_top.sdc
 FLOW_COMMON = flow/setup.tcl $(TECH_SETUP) $(PNR_REPAIR_SETTINGS)
 FLOW_ENV = FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func
 
+# Each stage reruns when the content of what it reads changes (its scripts, the settings, the
+# constraints, the database before it) or the settings below, through a stamp as in synthesis.
+# The thread counts are among the settings, because the placer, the tree builder and the router
+# give the same database again only at the same count.
+FLOW_SETTINGS = $(FLOW_ENV) $(PNR)
+
 # One flow session in the functional mode, unless the environment names another:
 # $(call flow_session,level,stage,script,design,sdc,more environment)
 define flow_session
@@ -32,70 +38,111 @@ endef
 # Partition
 P = $(BUILD)/cpr_partition
 P_SETTINGS = flow/cpr_partition_settings.tcl
+# Read by every session of the level
+P_INPUTS = $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
 
-$(P)/floorplan/size.tcl $(P)/floorplan/macros.tcl $(P)/floorplan/size.json &: flow/partition_floorplan.py flow/lefdef.py \
-        $(P_SETTINGS) $(PARTITION_NETLIST) $(TECH_SETUP)
+$(P)/floorplan/size.inputs.sha1: FORCE flow/partition_floorplan.py flow/lefdef.py $(P_SETTINGS) $(PARTITION_NETLIST) \
+        $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(P)/floorplan/size.tcl $(P)/floorplan/macros.tcl $(P)/floorplan/size.json &: $(P)/floorplan/size.inputs.sha1
 	@mkdir -p $(P)/floorplan $(P)/reports
 	$(PYTHON) flow/partition_floorplan.py --netlist $(PARTITION_NETLIST) --tech $(TECH_SETUP) \
 	    --settings $(P_SETTINGS) --out $(P)/floorplan --report $(P)/reports/floorplan.txt
 
-$(P)/floorplan/pins.tcl: flow/partition_pins.py flow/lefdef.py $(P_SETTINGS) $(PARTITION_NETLIST) \
+$(P)/floorplan/pins.inputs.sha1: FORCE flow/partition_pins.py flow/lefdef.py $(P_SETTINGS) $(PARTITION_NETLIST) \
         $(P)/floorplan/size.tcl
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(P)/floorplan/pins.tcl: $(P)/floorplan/pins.inputs.sha1
 	$(PYTHON) flow/partition_pins.py --netlist $(PARTITION_NETLIST) --settings $(P_SETTINGS) \
 	    --size $(P)/floorplan/size.tcl --out $@
 
-$(P)/floorplan/cpr_partition.odb: flow/cpr_partition_floorplan.tcl $(FLOW_COMMON) $(P_SETTINGS) \
-        $(P)/floorplan/size.tcl $(P)/floorplan/macros.tcl $(P)/floorplan/pins.tcl \
-        $(PARTITION_NETLIST) $(PARTITION_CONSTRAINTS)
+$(P)/floorplan/inputs.sha1: FORCE flow/cpr_partition_floorplan.tcl $(P)/floorplan/size.tcl $(P)/floorplan/macros.tcl \
+        $(P)/floorplan/pins.tcl $(PARTITION_NETLIST) $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+
+$(P)/floorplan/cpr_partition.odb: $(P)/floorplan/inputs.sha1
 	@rm -f $(P)/logs/runtime.txt
-	$(call flow_session,cpr_partition,floorplan,$<,$(PARTITION_NETLIST),$(PARTITION_CONSTRAINTS),FLOORPLAN_DIR=$(P)/floorplan)
+	$(call flow_session,cpr_partition,floorplan,flow/cpr_partition_floorplan.tcl,$(PARTITION_NETLIST),$(PARTITION_CONSTRAINTS),FLOORPLAN_DIR=$(P)/floorplan)
 
-$(P)/power/cpr_partition.odb: flow/power.tcl flow/cpr_partition_grid.tcl $(P)/floorplan/cpr_partition.odb \
-        $(FLOW_COMMON) $(P_SETTINGS)
-	$(call flow_session,cpr_partition,power,$<,$(P)/floorplan/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+$(P)/power/inputs.sha1: FORCE flow/power.tcl flow/cpr_partition_grid.tcl $(P)/floorplan/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
 
-$(P)/scan/cpr_partition.odb: flow/scan_swap.tcl flow/spare_cells.tcl $(P)/power/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS)
-	$(call flow_session,cpr_partition,scan,$<,$(P)/power/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+$(P)/power/cpr_partition.odb: $(P)/power/inputs.sha1
+	$(call flow_session,cpr_partition,power,flow/power.tcl,$(P)/floorplan/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
 
-$(P)/place_global/cpr_partition.odb: flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
-        $(P)/scan/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS)
-	$(call flow_session,cpr_partition,place_global,$<,$(P)/scan/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+$(P)/scan/inputs.sha1: FORCE flow/scan_swap.tcl flow/spare_cells.tcl $(P)/power/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
 
-$(P)/place_detail/cpr_partition.odb: flow/place_detail.tcl $(P)/place_global/cpr_partition.odb \
-        $(FLOW_COMMON) $(P_SETTINGS)
-	$(call flow_session,cpr_partition,place_detail,$<,$(P)/place_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+$(P)/scan/cpr_partition.odb: $(P)/scan/inputs.sha1
+	$(call flow_session,cpr_partition,scan,flow/scan_swap.tcl,$(P)/power/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
 
-$(P)/reports/place_%_ss.rpt: flow/timing.tcl $(P)/place_detail/cpr_partition.odb $(FLOW_COMMON) \
-        $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,timing_$*,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),SIGNOFF_MODE=$* REPORT=$@)
+$(P)/place_global/inputs.sha1: FORCE flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+        $(P)/scan/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
 
-$(P)/reports/ci_checks.txt: flow/ci_checks.tcl $(P)/place_global/cpr_partition.odb $(FLOW_COMMON)
-	$(call flow_session,cpr_partition,ci_checks,$<,$(P)/place_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),REPORT=$@)
+$(P)/place_global/cpr_partition.odb: $(P)/place_global/inputs.sha1
+	$(call flow_session,cpr_partition,place_global,flow/place_global.tcl,$(P)/scan/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+
+$(P)/place_detail/inputs.sha1: FORCE flow/place_detail.tcl $(P)/place_global/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+
+$(P)/place_detail/cpr_partition.odb: $(P)/place_detail/inputs.sha1
+	$(call flow_session,cpr_partition,place_detail,flow/place_detail.tcl,$(P)/place_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS))
+
+$(P)/reports/place_%_ss.inputs.sha1: FORCE flow/timing.tcl $(P)/place_detail/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) SIGNOFF_MODE=$*)
+
+$(P)/reports/place_%_ss.rpt: $(P)/reports/place_%_ss.inputs.sha1
+	$(call flow_session,cpr_partition,timing_$*,flow/timing.tcl,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),SIGNOFF_MODE=$* REPORT=$@)
+
+$(P)/reports/ci_checks.inputs.sha1: FORCE flow/ci_checks.tcl $(P)/place_global/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+
+$(P)/reports/ci_checks.txt: $(P)/reports/ci_checks.inputs.sha1
+	$(call flow_session,cpr_partition,ci_checks,flow/ci_checks.tcl,$(P)/place_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),REPORT=$@)
 
 # Placed abstract, one corner a session. The views are written without the ports' driving
 # cell, which the timing model would otherwise count into every arc of the block. They let the
 # top start before the partition is routed; the routed views below go to the top by default.
-$(P)/abstract_placed/cpr_partition_%.lib: flow/abstract.tcl $(P)/place_detail/cpr_partition.odb $(FLOW_COMMON) \
-        $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,abstract_$*,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),CORNER=$* ABSTRACT_DIR=$(P)/abstract_placed)
+$(P)/abstract_placed/cpr_partition_%.inputs.sha1: FORCE flow/abstract.tcl $(P)/place_detail/cpr_partition.odb \
+        $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) CORNER=$*)
+
+$(P)/abstract_placed/cpr_partition_%.lib: $(P)/abstract_placed/cpr_partition_%.inputs.sha1
+	$(call flow_session,cpr_partition,abstract_$*,flow/abstract.tcl,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),CORNER=$* ABSTRACT_DIR=$(P)/abstract_placed)
 
 $(P)/abstract_placed/cpr_partition.lef: $(P)/abstract_placed/cpr_partition_SS.lib
 
 # Checks and picture
-$(P)/reports/utilization.txt: flow/utilization.py flow/lefdef.py $(P)/place_detail/cpr_partition.odb
+$(P)/reports/utilization.inputs.sha1: FORCE flow/utilization.py flow/lefdef.py $(P)/place_detail/cpr_partition.odb \
+        $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(P)/reports/utilization.txt: $(P)/reports/utilization.inputs.sha1
 	$(PYTHON) flow/utilization.py --tech $(TECH_SETUP) --def $(P)/place_detail/cpr_partition.def > $@
 	@cat $@
 
-$(P)/reports/check_floorplan_%.txt: flow/check_floorplan.py flow/lefdef.py flow/utilization.py \
-        $(P)/%/cpr_partition.odb $(P_SETTINGS) $(P)/floorplan/size.json
+$(P)/reports/check_floorplan_%.inputs.sha1: FORCE flow/check_floorplan.py flow/lefdef.py flow/utilization.py \
+        $(P)/%/cpr_partition.odb $(P_SETTINGS) $(P)/floorplan/size.json $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(P)/reports/check_floorplan_%.txt: $(P)/reports/check_floorplan_%.inputs.sha1
 	$(PYTHON) flow/check_floorplan.py --level cpr_partition --tech $(TECH_SETUP) --settings $(P_SETTINGS) \
 	    --floorplan $(P)/floorplan --def $(P)/$*/cpr_partition.def > $@.partial || { cat $@.partial; exit 1; }
 	@mv $@.partial $@
 	@cat $@
 
-$(P)/picture.png: flow/picture.tcl $(P)/place_detail/cpr_partition.odb
+$(P)/picture.inputs.sha1: FORCE flow/picture.tcl $(P)/place_detail/cpr_partition.odb $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(PICTURE_TOOL))
+
+$(P)/picture.png: $(P)/picture.inputs.sha1
 	DEF_IN=$(P)/place_detail/cpr_partition.def PICTURE=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_TOOL) flow/picture.tcl > $(P)/logs/picture.log 2>&1 || { tail -n 20 $(P)/logs/picture.log; exit 1; }
+
+.PRECIOUS: $(P)/reports/place_%_ss.inputs.sha1 $(P)/abstract_placed/cpr_partition_%.inputs.sha1 \
+        $(P)/reports/check_floorplan_%.inputs.sha1
 
 .PHONY: partition-floorplan partition-power partition-scan partition-place-global partition-place \
         partition-timing partition-abstract-placed partition-check partition-picture partition \
@@ -147,53 +194,86 @@ PARTITION_VIEW_TT ?= $(P)/abstract/cpr_partition_tt.lib
 PARTITION_VIEW_FF ?= $(P)/abstract/cpr_partition_ff.lib
 T_BLOCKS = BLOCK_LEFS=$(PARTITION_VIEW_LEF) BLOCK_LIBS=$(PARTITION_VIEW_SS) BLOCK_LIBS_SS=$(PARTITION_VIEW_SS) \
     BLOCK_LIBS_TT=$(PARTITION_VIEW_TT) BLOCK_LIBS_FF=$(PARTITION_VIEW_FF)
+# Read by every session of the top, the partition's views included
+T_INPUTS = $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS) $(PARTITION_VIEW_LEF) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) \
+    $(PARTITION_VIEW_FF)
 
-$(T)/floorplan/size.tcl $(T)/floorplan/macros.tcl $(T)/floorplan/size.json &: flow/top_floorplan.py \
-        flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) $(TECH_SETUP) $(PARTITION_VIEW_LEF)
+$(T)/floorplan/size.inputs.sha1: FORCE flow/top_floorplan.py flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) $(TECH_SETUP) \
+        $(PARTITION_VIEW_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(T)/floorplan/size.tcl $(T)/floorplan/macros.tcl $(T)/floorplan/size.json &: $(T)/floorplan/size.inputs.sha1
 	@mkdir -p $(T)/floorplan $(T)/reports
 	$(PYTHON) flow/top_floorplan.py --netlist $(TOP_NETLIST) --tech $(TECH_SETUP) --settings $(T_SETTINGS) \
 	    --block-lef $(PARTITION_VIEW_LEF) --out $(T)/floorplan --report $(T)/reports/floorplan.txt
 
-$(T)/floorplan/pins.tcl: flow/top_pins.py flow/partition_pins.py flow/lefdef.py $(T_SETTINGS) $(TOP_NETLIST) \
-        $(T)/floorplan/size.json
+$(T)/floorplan/pins.inputs.sha1: FORCE flow/top_pins.py flow/partition_pins.py flow/lefdef.py $(T_SETTINGS) \
+        $(TOP_NETLIST) $(T)/floorplan/size.json
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(T)/floorplan/pins.tcl: $(T)/floorplan/pins.inputs.sha1
 	$(PYTHON) flow/top_pins.py --netlist $(TOP_NETLIST) --settings $(T_SETTINGS) \
 	    --floorplan $(T)/floorplan/size.json --out $@
 
-$(T)/floorplan/cpr_top.odb: flow/cpr_top_floorplan.tcl $(FLOW_COMMON) $(T_SETTINGS) $(T)/floorplan/size.tcl \
-        $(T)/floorplan/macros.tcl $(T)/floorplan/pins.tcl $(TOP_NETLIST) $(TOP_CONSTRAINTS) \
-        $(PARTITION_VIEW_SS)
+$(T)/floorplan/inputs.sha1: FORCE flow/cpr_top_floorplan.tcl $(T)/floorplan/size.tcl $(T)/floorplan/macros.tcl \
+        $(T)/floorplan/pins.tcl $(TOP_NETLIST) $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+
+$(T)/floorplan/cpr_top.odb: $(T)/floorplan/inputs.sha1
 	@rm -f $(T)/logs/runtime.txt
-	$(call flow_session,cpr_top,floorplan,$<,$(TOP_NETLIST),$(TOP_CONSTRAINTS),$(T_BLOCKS) FLOORPLAN_DIR=$(T)/floorplan)
+	$(call flow_session,cpr_top,floorplan,flow/cpr_top_floorplan.tcl,$(TOP_NETLIST),$(TOP_CONSTRAINTS),$(T_BLOCKS) FLOORPLAN_DIR=$(T)/floorplan)
 
-$(T)/power/cpr_top.odb: flow/power.tcl flow/cpr_top_grid.tcl $(T)/floorplan/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
-	$(call flow_session,cpr_top,power,$<,$(T)/floorplan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+$(T)/power/inputs.sha1: FORCE flow/power.tcl flow/cpr_top_grid.tcl $(T)/floorplan/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
 
-$(T)/scan/cpr_top.odb: flow/scan_swap.tcl flow/spare_cells.tcl $(T)/power/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
-	$(call flow_session,cpr_top,scan,$<,$(T)/power/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+$(T)/power/cpr_top.odb: $(T)/power/inputs.sha1
+	$(call flow_session,cpr_top,power,flow/power.tcl,$(T)/floorplan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
 
-$(T)/place_global/cpr_top.odb: flow/place_global.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
-        $(T)/scan/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
-	$(call flow_session,cpr_top,place_global,$<,$(T)/scan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+$(T)/scan/inputs.sha1: FORCE flow/scan_swap.tcl flow/spare_cells.tcl $(T)/power/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
 
-$(T)/place_detail/cpr_top.odb: flow/place_detail.tcl $(T)/place_global/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS)
-	$(call flow_session,cpr_top,place_detail,$<,$(T)/place_global/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+$(T)/scan/cpr_top.odb: $(T)/scan/inputs.sha1
+	$(call flow_session,cpr_top,scan,flow/scan_swap.tcl,$(T)/power/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
 
-$(T)/reports/place_%_ss.rpt: flow/timing.tcl $(T)/place_detail/cpr_top.odb $(FLOW_COMMON) \
-        $(TOP_CONSTRAINTS)
-	$(call flow_session,cpr_top,timing_$*,$<,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) SIGNOFF_MODE=$* REPORT=$@)
+$(T)/place_global/inputs.sha1: FORCE flow/place_global.tcl flow/units.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
+        $(T)/scan/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
 
-$(T)/reports/check_floorplan.txt: flow/check_floorplan.py flow/lefdef.py $(T)/place_detail/cpr_top.odb \
-        $(T_SETTINGS) $(T)/floorplan/size.json
+$(T)/place_global/cpr_top.odb: $(T)/place_global/inputs.sha1
+	$(call flow_session,cpr_top,place_global,flow/place_global.tcl,$(T)/scan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+
+$(T)/place_detail/inputs.sha1: FORCE flow/place_detail.tcl $(T)/place_global/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+
+$(T)/place_detail/cpr_top.odb: $(T)/place_detail/inputs.sha1
+	$(call flow_session,cpr_top,place_detail,flow/place_detail.tcl,$(T)/place_global/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+
+$(T)/reports/place_%_ss.inputs.sha1: FORCE flow/timing.tcl $(T)/place_detail/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) SIGNOFF_MODE=$*)
+
+$(T)/reports/place_%_ss.rpt: $(T)/reports/place_%_ss.inputs.sha1
+	$(call flow_session,cpr_top,timing_$*,flow/timing.tcl,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) SIGNOFF_MODE=$* REPORT=$@)
+
+$(T)/reports/check_floorplan.inputs.sha1: FORCE flow/check_floorplan.py flow/lefdef.py $(T)/place_detail/cpr_top.odb \
+        $(T_SETTINGS) $(T)/floorplan/size.json $(TECH_SETUP) $(PARTITION_VIEW_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(T)/reports/check_floorplan.txt: $(T)/reports/check_floorplan.inputs.sha1
 	$(PYTHON) flow/check_floorplan.py --level cpr_top --tech $(TECH_SETUP) --settings $(T_SETTINGS) \
 	    --floorplan $(T)/floorplan --def $(T)/place_detail/cpr_top.def \
 	    --block-lef $(PARTITION_VIEW_LEF) > $@.partial || { cat $@.partial; exit 1; }
 	@mv $@.partial $@
 	@cat $@
 
-$(T)/picture.png: flow/picture.tcl $(T)/place_detail/cpr_top.odb
+$(T)/picture.inputs.sha1: FORCE flow/picture.tcl $(T)/place_detail/cpr_top.odb $(TECH_SETUP) $(PARTITION_VIEW_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),$(PICTURE_TOOL))
+
+$(T)/picture.png: $(T)/picture.inputs.sha1
 	DEF_IN=$(T)/place_detail/cpr_top.def PICTURE=$@ PICTURE_WIDTH=2000 BLOCK_LEFS=$(PARTITION_VIEW_LEF) \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(T)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(T)/logs/picture.log; exit 1; }
+
+.PRECIOUS: $(T)/reports/place_%_ss.inputs.sha1
 
 # Wire length by net group and a map of the units, of one placed stage of the top
 $(T)/reports/net_groups_%.txt $(T)/reports/cells_%.txt: flow/net_groups.tcl flow/units.tcl $(T)/%/cpr_top.odb
@@ -235,17 +315,23 @@ REPAIR_CORNERS ?= ss ff
 ROUTE_THREADS ?= 8
 ROUTE_ENV = FLOW_THREADS=$(ROUTE_THREADS) CORNERS="$(REPAIR_CORNERS)"
 
-$(P)/cts/cpr_partition.odb: flow/cts.tcl flow/repair.tcl $(P)/place_detail/cpr_partition.odb \
-        $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,cts,$<,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+$(P)/cts/inputs.sha1: FORCE flow/cts.tcl flow/repair.tcl $(P)/place_detail/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
 
-$(P)/route_global/cpr_partition.odb: flow/route_global.tcl flow/repair.tcl $(P)/cts/cpr_partition.odb \
-        $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,route_global,$<,$(P)/cts/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+$(P)/cts/cpr_partition.odb: $(P)/cts/inputs.sha1
+	$(call flow_session,cpr_partition,cts,flow/cts.tcl,$(P)/place_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
 
-$(P)/route_detail/cpr_partition.odb: flow/route_detail.tcl $(P)/route_global/cpr_partition.odb \
-        $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,route_detail,$<,$(P)/route_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+$(P)/route_global/inputs.sha1: FORCE flow/route_global.tcl flow/repair.tcl $(P)/cts/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
+
+$(P)/route_global/cpr_partition.odb: $(P)/route_global/inputs.sha1
+	$(call flow_session,cpr_partition,route_global,flow/route_global.tcl,$(P)/cts/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+
+$(P)/route_detail/inputs.sha1: FORCE flow/route_detail.tcl $(P)/route_global/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
+
+$(P)/route_detail/cpr_partition.odb: $(P)/route_detail/inputs.sha1
+	$(call flow_session,cpr_partition,route_detail,flow/route_detail.tcl,$(P)/route_global/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
 
 # Hold repair on the detailed routes. The repair after global routing times estimated wires, and
 # the port budgets take their reference register when the constraints are read, before any
@@ -258,25 +344,37 @@ SIGNOFF_TIMER ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 ROUTE_REPAIR_ENV = FLOW_THREADS=$(ROUTE_THREADS) CORNERS="$(ROUTE_REPAIR_CORNERS)" PARASITICS_EXTRACTOR="$(VIEW_EXTRACTOR)" \
     CORNER_SESSION="$(SIGNOFF_TIMER)"
 
-$(P)/route_detail/cpr_partition.spef: flow/view_parasitics.tcl $(P)/route_detail/cpr_partition.odb $(TECH_SETUP)
+$(P)/route_detail/cpr_partition.inputs.sha1: FORCE flow/view_parasitics.tcl $(P)/route_detail/cpr_partition.odb \
+        $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(PLATFORM_DIR) $(VIEW_EXTRACTOR))
+
+$(P)/route_detail/cpr_partition.spef: $(P)/route_detail/cpr_partition.inputs.sha1
 	@mkdir -p $(P)/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$(P)/route_detail/cpr_partition.def SPEF_OUT=$@ \
 	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(P)/logs/route_detail_parasitics.log 2>&1 \
 	    || { tail -n 20 $(P)/logs/route_detail_parasitics.log; rm -f $@; exit 1; }
 
-$(P)/route_repair/cpr_partition.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl flow/corner_constraints.tcl \
-        $(P)/route_detail/cpr_partition.odb $(P)/route_detail/cpr_partition.spef $(FLOW_COMMON) $(P_SETTINGS) \
-        $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,route_repair,$<,$(P)/route_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_REPAIR_ENV) REPAIR_PARASITICS=$(P)/route_detail/cpr_partition.spef)
+$(P)/route_repair/inputs.sha1: FORCE flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl \
+        flow/corner_constraints.tcl $(P)/route_detail/cpr_partition.odb $(P)/route_detail/cpr_partition.spef \
+        $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_REPAIR_ENV))
+
+$(P)/route_repair/cpr_partition.odb: $(P)/route_repair/inputs.sha1
+	$(call flow_session,cpr_partition,route_repair,flow/route_repair.tcl,$(P)/route_detail/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_REPAIR_ENV) REPAIR_PARASITICS=$(P)/route_detail/cpr_partition.spef)
 	@grep '^route_repair:' $(P)/logs/route_repair.log
 
-$(P)/final/cpr_partition.odb $(P)/final/cpr_partition.def $(P)/final/cpr_partition.v &: flow/finish.tcl \
-        $(P)/route_repair/cpr_partition.odb $(FLOW_COMMON) $(P_SETTINGS) $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,final,$<,$(P)/route_repair/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+$(P)/final/inputs.sha1: FORCE flow/finish.tcl $(P)/route_repair/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
 
-$(P)/reports/routed_%.rpt: flow/routed_timing.tcl flow/repair.tcl $(P)/final/cpr_partition.odb \
-        $(FLOW_COMMON) $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,routed_$*,$<,$(P)/final/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV) SIGNOFF_MODE=$* REPORT=$@)
+$(P)/final/cpr_partition.odb $(P)/final/cpr_partition.def $(P)/final/cpr_partition.v &: $(P)/final/inputs.sha1
+	$(call flow_session,cpr_partition,final,flow/finish.tcl,$(P)/route_repair/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV))
+
+$(P)/reports/routed_%.inputs.sha1: FORCE flow/routed_timing.tcl flow/repair.tcl $(P)/final/cpr_partition.odb \
+        $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV) SIGNOFF_MODE=$*)
+
+$(P)/reports/routed_%.rpt: $(P)/reports/routed_%.inputs.sha1
+	$(call flow_session,cpr_partition,routed_$*,flow/routed_timing.tcl,$(P)/final/cpr_partition.odb,$(PARTITION_CONSTRAINTS),$(ROUTE_ENV) SIGNOFF_MODE=$* REPORT=$@)
 
 # GDS: the routed DEF with the kit's cell layouts. The register files ship no layout and stay
 # empty, as black boxes.
@@ -287,33 +385,47 @@ stream_gds = $(PYTHON_EXE) flow/gds.py --def $(1) --top $(2) --tech $(GDS_TECH) 
     $(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(4),--lef $(lef)) \
     $(foreach gds,$(TECH_CELL_GDS) $(5),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(3)
 
-$(P)/final/cpr_partition.gds: flow/gds.py $(P)/final/cpr_partition.def
+$(P)/final/cpr_partition.gds.inputs.sha1: FORCE flow/gds.py $(P)/final/cpr_partition.def
+	$(call content_stamp,$@,$(stamp_inputs),$(call stream_gds,,cpr_partition,))
+
+$(P)/final/cpr_partition.gds: $(P)/final/cpr_partition.gds.inputs.sha1
 	$(call stream_gds,$(P)/final/cpr_partition.def,cpr_partition,$@) > $(P)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(P)/logs/gds.log; exit 1; }
 	@cat $(P)/logs/gds.log
 
 # Routed abstract for the top, one corner a session, from a copy of the constraints without the
 # ports' driving cell
-$(P)/abstract/views.sdc: $(PARTITION_CONSTRAINTS)
+$(P)/abstract/views.sdc.inputs.sha1: FORCE $(PARTITION_CONSTRAINTS)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(P)/abstract/views.sdc: $(P)/abstract/views.sdc.inputs.sha1
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(PARTITION_CONSTRAINTS) > $@
 
 # The models are timed on parasitics from sign-off's extractor, because the router's own
 # extraction reads about 14% more wire capacitance and made clock-to-output arcs up to 6 ps slow
 # against flat timing. The kit has one set of extraction rules, so the corners share the file.
 VIEW_EXTRACTOR ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-$(P)/abstract/cpr_partition.spef: flow/view_parasitics.tcl $(P)/final/cpr_partition.def $(TECH_SETUP)
+$(P)/abstract/cpr_partition.spef.inputs.sha1: FORCE flow/view_parasitics.tcl $(P)/final/cpr_partition.def $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(PLATFORM_DIR) $(VIEW_EXTRACTOR))
+
+$(P)/abstract/cpr_partition.spef: $(P)/abstract/cpr_partition.spef.inputs.sha1
 	@mkdir -p $(@D) $(P)/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$(P)/final/cpr_partition.def SPEF_OUT=$@ \
 	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(P)/logs/view_parasitics.log 2>&1 \
 	    || { tail -n 20 $(P)/logs/view_parasitics.log; rm -f $@; exit 1; }
 
-$(P)/abstract/cpr_partition_%.lib: flow/abstract_routed.tcl $(P)/final/cpr_partition.odb $(FLOW_COMMON) \
-        $(P)/abstract/views.sdc $(P)/abstract/cpr_partition.spef
-	$(call flow_session,cpr_partition,view_$*,$<,$(P)/final/cpr_partition.odb,$(P)/abstract/views.sdc,FLOW_THREADS=$(ROUTE_THREADS) CORNER=$* ABSTRACT_DIR=$(P)/abstract VIEW_PARASITICS=$(P)/abstract/cpr_partition.spef)
+$(P)/abstract/cpr_partition_%.inputs.sha1: FORCE flow/abstract_routed.tcl $(P)/final/cpr_partition.odb $(FLOW_COMMON) \
+        $(P_SETTINGS) $(P)/abstract/views.sdc $(P)/abstract/cpr_partition.spef
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) FLOW_THREADS=$(ROUTE_THREADS) CORNER=$*)
+
+$(P)/abstract/cpr_partition_%.lib: $(P)/abstract/cpr_partition_%.inputs.sha1
+	$(call flow_session,cpr_partition,view_$*,flow/abstract_routed.tcl,$(P)/final/cpr_partition.odb,$(P)/abstract/views.sdc,FLOW_THREADS=$(ROUTE_THREADS) CORNER=$* ABSTRACT_DIR=$(P)/abstract VIEW_PARASITICS=$(P)/abstract/cpr_partition.spef)
 
 $(P)/abstract/cpr_partition.lef: $(P)/abstract/cpr_partition_ss.lib
+
+.PRECIOUS: $(P)/reports/routed_%.inputs.sha1 $(P)/abstract/cpr_partition_%.inputs.sha1
 
 # Partition stages from the tree on
 .PHONY: partition-cts partition-route-global partition-route partition-final partition-routed-timing \
@@ -331,44 +443,64 @@ partition-routed: partition-routed-timing partition-gds partition-views
 # Top stages from the tree on, with the partitions' routed views at each corner
 TOP_ROUTE_ENV = $(ROUTE_ENV) $(T_BLOCKS)
 
-$(T)/cts/cpr_top.odb: flow/cts.tcl flow/repair.tcl $(T)/place_detail/cpr_top.odb \
-        $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_FF)
-	$(call flow_session,cpr_top,cts,$<,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+$(T)/cts/inputs.sha1: FORCE flow/cts.tcl flow/repair.tcl $(T)/place_detail/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
 
-$(T)/route_global/cpr_top.odb: flow/route_global.tcl flow/repair.tcl $(T)/cts/cpr_top.odb \
-        $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
-	$(call flow_session,cpr_top,route_global,$<,$(T)/cts/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+$(T)/cts/cpr_top.odb: $(T)/cts/inputs.sha1
+	$(call flow_session,cpr_top,cts,flow/cts.tcl,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
 
-$(T)/route_detail/cpr_top.odb: flow/route_detail.tcl $(T)/route_global/cpr_top.odb \
-        $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
-	$(call flow_session,cpr_top,route_detail,$<,$(T)/route_global/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+$(T)/route_global/inputs.sha1: FORCE flow/route_global.tcl flow/repair.tcl $(T)/cts/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
 
-$(T)/route_detail/cpr_top.spef: flow/view_parasitics.tcl $(T)/route_detail/cpr_top.odb $(TECH_SETUP) \
+$(T)/route_global/cpr_top.odb: $(T)/route_global/inputs.sha1
+	$(call flow_session,cpr_top,route_global,flow/route_global.tcl,$(T)/cts/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+
+$(T)/route_detail/inputs.sha1: FORCE flow/route_detail.tcl $(T)/route_global/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
+
+$(T)/route_detail/cpr_top.odb: $(T)/route_detail/inputs.sha1
+	$(call flow_session,cpr_top,route_detail,flow/route_detail.tcl,$(T)/route_global/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+
+$(T)/route_detail/cpr_top.inputs.sha1: FORCE flow/view_parasitics.tcl $(T)/route_detail/cpr_top.odb $(TECH_SETUP) \
         $(PARTITION_VIEW_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),$(PLATFORM_DIR) $(VIEW_EXTRACTOR))
+
+$(T)/route_detail/cpr_top.spef: $(T)/route_detail/cpr_top.inputs.sha1
 	@mkdir -p $(T)/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF_IN=$(T)/route_detail/cpr_top.def BLOCK_LEFS=$(PARTITION_VIEW_LEF) SPEF_OUT=$@ \
 	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(T)/logs/route_detail_parasitics.log 2>&1 \
 	    || { tail -n 20 $(T)/logs/route_detail_parasitics.log; rm -f $@; exit 1; }
 
-$(T)/route_repair/cpr_top.odb: flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl flow/corner_constraints.tcl \
-        $(T)/route_detail/cpr_top.odb $(T)/route_detail/cpr_top.spef $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS) \
-        $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
-	$(call flow_session,cpr_top,route_repair,$<,$(T)/route_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(ROUTE_REPAIR_ENV) $(T_BLOCKS) REPAIR_PARASITICS=$(T)/route_detail/cpr_top.spef)
+$(T)/route_repair/inputs.sha1: FORCE flow/route_repair.tcl flow/repair.tcl flow/view_parasitics.tcl \
+        flow/corner_constraints.tcl $(T)/route_detail/cpr_top.odb $(T)/route_detail/cpr_top.spef $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_REPAIR_ENV))
+
+$(T)/route_repair/cpr_top.odb: $(T)/route_repair/inputs.sha1
+	$(call flow_session,cpr_top,route_repair,flow/route_repair.tcl,$(T)/route_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(ROUTE_REPAIR_ENV) $(T_BLOCKS) REPAIR_PARASITICS=$(T)/route_detail/cpr_top.spef)
 	@grep '^route_repair:' $(T)/logs/route_repair.log
 
-$(T)/final/cpr_top.odb $(T)/final/cpr_top.def $(T)/final/cpr_top.v &: flow/finish.tcl \
-        $(T)/route_repair/cpr_top.odb $(FLOW_COMMON) $(T_SETTINGS) $(TOP_CONSTRAINTS)
-	$(call flow_session,cpr_top,final,$<,$(T)/route_repair/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+$(T)/final/inputs.sha1: FORCE flow/finish.tcl $(T)/route_repair/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
 
-$(T)/reports/routed_%.rpt: flow/routed_timing.tcl flow/repair.tcl $(T)/final/cpr_top.odb \
-        $(FLOW_COMMON) $(TOP_CONSTRAINTS)
-	$(call flow_session,cpr_top,routed_$*,$<,$(T)/final/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV) SIGNOFF_MODE=$* REPORT=$@)
+$(T)/final/cpr_top.odb $(T)/final/cpr_top.def $(T)/final/cpr_top.v &: $(T)/final/inputs.sha1
+	$(call flow_session,cpr_top,final,flow/finish.tcl,$(T)/route_repair/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+
+$(T)/reports/routed_%.inputs.sha1: FORCE flow/routed_timing.tcl flow/repair.tcl $(T)/final/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV) SIGNOFF_MODE=$*)
+
+$(T)/reports/routed_%.rpt: $(T)/reports/routed_%.inputs.sha1
+	$(call flow_session,cpr_top,routed_$*,flow/routed_timing.tcl,$(T)/final/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV) SIGNOFF_MODE=$* REPORT=$@)
 
 # The top's GDS takes the partition's layout whole, in place of its abstract.
-$(T)/final/cpr_top.gds: flow/gds.py $(T)/final/cpr_top.def $(P)/final/cpr_partition.gds $(PARTITION_VIEW_LEF)
+$(T)/final/cpr_top.gds.inputs.sha1: FORCE flow/gds.py $(T)/final/cpr_top.def $(P)/final/cpr_partition.gds $(PARTITION_VIEW_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),$(call stream_gds,,cpr_top,))
+
+$(T)/final/cpr_top.gds: $(T)/final/cpr_top.gds.inputs.sha1
 	$(call stream_gds,$(T)/final/cpr_top.def,cpr_top,$@,$(PARTITION_VIEW_LEF),$(P)/final/cpr_partition.gds) \
 	    > $(T)/logs/gds.log 2>&1 || { tail -n 20 $(T)/logs/gds.log; exit 1; }
 	@cat $(T)/logs/gds.log
+
+.PRECIOUS: $(T)/reports/routed_%.inputs.sha1
 
 .PHONY: top-cts top-route-global top-route top-final top-routed-timing top-gds top-routed
 top-cts: $(T)/cts/cpr_top.odb
@@ -380,13 +512,19 @@ top-gds: $(T)/final/cpr_top.gds
 top-routed: top-routed-timing top-gds
 
 # Pictures of the routed levels for the documents, one pair a grade (committed, made by make pictures)
-doc/images/cpr_partition$(GRADE_SUFFIX).png: flow/picture.tcl $(P)/final/cpr_partition.def
+$(P)/final/picture.inputs.sha1: FORCE flow/picture.tcl $(P)/final/cpr_partition.def $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(PICTURE_TOOL))
+
+doc/images/cpr_partition$(GRADE_SUFFIX).png: $(P)/final/picture.inputs.sha1
 	@mkdir -p doc/images
 	DEF_IN=$(P)/final/cpr_partition.def PICTURE=$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    $(PICTURE_TOOL) flow/picture.tcl > $(P)/logs/final_picture.log 2>&1 \
 	    || { tail -n 20 $(P)/logs/final_picture.log; exit 1; }
 
-doc/images/cpr_top$(GRADE_SUFFIX).png: flow/picture.tcl $(T)/final/cpr_top.def
+$(T)/final/picture.inputs.sha1: FORCE flow/picture.tcl $(T)/final/cpr_top.def $(TECH_SETUP) $(PARTITION_VIEW_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),$(PICTURE_TOOL))
+
+doc/images/cpr_top$(GRADE_SUFFIX).png: $(T)/final/picture.inputs.sha1
 	@mkdir -p doc/images
 	DEF_IN=$(T)/final/cpr_top.def PICTURE=$@ PICTURE_WIDTH=1200 BLOCK_LEFS=$(PARTITION_VIEW_LEF) \
 	    QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(T)/logs/final_picture.log 2>&1 \
@@ -396,13 +534,19 @@ doc/images/cpr_top$(GRADE_SUFFIX).png: flow/picture.tcl $(T)/final/cpr_top.def
 pictures: doc/images/cpr_partition$(GRADE_SUFFIX).png doc/images/cpr_top$(GRADE_SUFFIX).png
 
 # Routing demand maps from the global routes, read before detailed routing
-$(P)/reports/congestion.png: flow/congestion_map.py $(P)/route_global/cpr_partition.odb
+$(P)/reports/congestion.inputs.sha1: FORCE flow/congestion_map.py $(P)/route_global/cpr_partition.odb $(P_SETTINGS)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(P)/reports/congestion.png: $(P)/reports/congestion.inputs.sha1
 	$(PYTHON) flow/congestion_map.py --guide $(P)/route_global/cpr_partition.guide --def $(P)/route_global/cpr_partition.def \
 	    --adjustment $(shell sed -n 's/^set route_layer_adjustment //p' $(P_SETTINGS)) --tile 2.5 --scale 8 --out $@ \
 	    > $(P)/reports/congestion.txt
 	@cat $(P)/reports/congestion.txt
 
-$(T)/reports/congestion.png: flow/congestion_map.py $(T)/route_global/cpr_top.odb
+$(T)/reports/congestion.inputs.sha1: FORCE flow/congestion_map.py $(T)/route_global/cpr_top.odb $(T_SETTINGS)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(T)/reports/congestion.png: $(T)/reports/congestion.inputs.sha1
 	$(PYTHON) flow/congestion_map.py --guide $(T)/route_global/cpr_top.guide --def $(T)/route_global/cpr_top.def \
 	    --adjustment $(shell sed -n 's/^set route_layer_adjustment //p' $(T_SETTINGS)) --tile 5 --out $@ \
 	    > $(T)/reports/congestion.txt

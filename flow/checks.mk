@@ -168,12 +168,18 @@ SHIFT_CELLS := rtl/models/ICGx1_ASAP7_75t_R.v $(CHECKS)/models/clock_gates.v $(C
 	$(filter-out $(KIT_SEQUENTIAL),$(KIT_CELLS)) $(CHECKS)/models/shift_lvt.v
 MEMORY_MODELS := $(wildcard rtl/models/fake*.v)
 
-$(CHECKS)/models/shift_lvt.v $(CHECKS)/models/scan_flops.v $(CHECKS)/models/clock_gates.v &: flow/checks/cell_models.py
+$(CHECKS)/models/shift_lvt.inputs.sha1: FORCE flow/checks/cell_models.py rtl/models/ICGx1_ASAP7_75t_R.v $(KIT_CELLS)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(CHECKS)/models/shift_lvt.v $(CHECKS)/models/scan_flops.v $(CHECKS)/models/clock_gates.v &: $(CHECKS)/models/shift_lvt.inputs.sha1
 	$(PYTHON) flow/checks/cell_models.py rtl/models/ICGx1_ASAP7_75t_R.v $(filter-out $(KIT_SEQUENTIAL),$(KIT_CELLS)) \
 	    --scan-flops $(CHECKS)/models/scan_flops.v --clock-gates $(CHECKS)/models/clock_gates.v \
 	    --kit-sequential $(KIT_SEQUENTIAL) --out $(CHECKS)/models/shift_lvt.v
 
-$(CHECKS)/models/kit_lvt.v: flow/checks/cell_models.py
+$(CHECKS)/models/kit_lvt.inputs.sha1: FORCE flow/checks/cell_models.py $(KIT_CELLS)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(CHECKS)/models/kit_lvt.v: $(CHECKS)/models/kit_lvt.inputs.sha1
 	$(PYTHON) flow/checks/cell_models.py $(KIT_CELLS) --out $@
 
 # The chains expected are those of the level's flow settings. In the top's run the partitions
@@ -230,11 +236,18 @@ check-scan-capture-negative: $(CHECKS)/models/shift_lvt.v
 # Four-state run of the top from an unknown start, on the RTL and on the synthesized netlists
 check-four-state: check-four-state-rtl check-four-state-netlist
 
-$(CHECKS)/four_state/rtl.f: $(TOP_DESIGN) flow/checks.mk
+$(CHECKS)/four_state/rtl.inputs.sha1: FORCE
+	$(call content_stamp,$@,$(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) flow/checks/four_state_tb.sv,)
+
+$(CHECKS)/four_state/rtl.f: $(CHECKS)/four_state/rtl.inputs.sha1
 	@mkdir -p $(@D)
 	printf '%s\n' $(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) flow/checks/four_state_tb.sv > $@
 
-$(CHECKS)/four_state/netlist.f: flow/checks.mk $(CHECKS)/models/kit_lvt.v
+$(CHECKS)/four_state/netlist.inputs.sha1: FORCE $(CHECKS)/models/kit_lvt.v
+	$(call content_stamp,$@,$(CHECK_TOP_NETLIST) $(PARTITION_NETLIST) $(KIT_CELLS) $(CHECKS)/models/kit_lvt.v $(MEMORY_MODELS) \
+	    flow/checks/four_state_tb.sv,)
+
+$(CHECKS)/four_state/netlist.f: $(CHECKS)/four_state/netlist.inputs.sha1
 	@mkdir -p $(@D)
 	printf '%s\n' $(CHECK_TOP_NETLIST) $(PARTITION_NETLIST) $(KIT_CELLS) $(CHECKS)/models/kit_lvt.v $(MEMORY_MODELS) \
 	    flow/checks/four_state_tb.sv > $@
@@ -256,7 +269,10 @@ BENCH_TIMESCALE := $(call json_list,$(TOP_DESIGN),["bench"]["timescale"].split()
 BENCH_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_DESIGN))
 BENCH_SIMULATOR := $(CHECKS)/bench_simulator
 
-$(BENCH_SIMULATOR)/files.f: $(TOP_DESIGN) flow/checks.mk
+$(BENCH_SIMULATOR)/files.inputs.sha1: FORCE
+	$(call content_stamp,$@,$(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(BENCH_FILES),)
+
+$(BENCH_SIMULATOR)/files.f: $(BENCH_SIMULATOR)/files.inputs.sha1
 	@mkdir -p $(@D)
 	printf '%s\n' $(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(BENCH_FILES) > $@
 

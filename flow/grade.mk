@@ -21,14 +21,20 @@ check-grade-designs:
 # (PATH_GROUP_STAGE, the tree by default)
 PATH_GROUP_STAGE ?= cts
 
-$(P)/reports/path_groups_$(PATH_GROUP_STAGE).txt: flow/grade/path_groups.tcl $(P)/$(PATH_GROUP_STAGE)/cpr_partition.odb \
-        $(PARTITION_CONSTRAINTS)
-	$(call flow_session,cpr_partition,path_groups_$(PATH_GROUP_STAGE),$<,$(P)/$(PATH_GROUP_STAGE)/cpr_partition.odb,$(PARTITION_CONSTRAINTS),STAGE_NAME=$(PATH_GROUP_STAGE) REPORT=$@)
+$(P)/reports/path_groups_$(PATH_GROUP_STAGE).inputs.sha1: FORCE flow/grade/path_groups.tcl \
+        $(P)/$(PATH_GROUP_STAGE)/cpr_partition.odb $(P_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+
+$(P)/reports/path_groups_$(PATH_GROUP_STAGE).txt: $(P)/reports/path_groups_$(PATH_GROUP_STAGE).inputs.sha1
+	$(call flow_session,cpr_partition,path_groups_$(PATH_GROUP_STAGE),flow/grade/path_groups.tcl,$(P)/$(PATH_GROUP_STAGE)/cpr_partition.odb,$(PARTITION_CONSTRAINTS),STAGE_NAME=$(PATH_GROUP_STAGE) REPORT=$@)
 	@cat $@
 
-$(T)/reports/path_groups_$(PATH_GROUP_STAGE).txt: flow/grade/path_groups.tcl $(T)/$(PATH_GROUP_STAGE)/cpr_top.odb \
-        $(TOP_CONSTRAINTS)
-	$(call flow_session,cpr_top,path_groups_$(PATH_GROUP_STAGE),$<,$(T)/$(PATH_GROUP_STAGE)/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) STAGE_NAME=$(PATH_GROUP_STAGE) REPORT=$@)
+$(T)/reports/path_groups_$(PATH_GROUP_STAGE).inputs.sha1: FORCE flow/grade/path_groups.tcl \
+        $(T)/$(PATH_GROUP_STAGE)/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+
+$(T)/reports/path_groups_$(PATH_GROUP_STAGE).txt: $(T)/reports/path_groups_$(PATH_GROUP_STAGE).inputs.sha1
+	$(call flow_session,cpr_top,path_groups_$(PATH_GROUP_STAGE),flow/grade/path_groups.tcl,$(T)/$(PATH_GROUP_STAGE)/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) STAGE_NAME=$(PATH_GROUP_STAGE) REPORT=$@)
 	@cat $@
 
 path-groups: $(P)/reports/path_groups_$(PATH_GROUP_STAGE).txt $(T)/reports/path_groups_$(PATH_GROUP_STAGE).txt
@@ -44,12 +50,20 @@ bench-grade:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench --out $(SIGNOFF_RUNS)/cpr_top_bench
 
 # Threshold voltage shares after the same stage
-$(P)/reports/vt_$(PATH_GROUP_STAGE).txt: flow/tech/vt_mix.py $(P)/$(PATH_GROUP_STAGE)/cpr_partition.odb
+$(P)/reports/vt_$(PATH_GROUP_STAGE).inputs.sha1: FORCE flow/tech/vt_mix.py tools/db_netlist.tcl \
+        $(P)/$(PATH_GROUP_STAGE)/cpr_partition.odb
+	$(call content_stamp,$@,$(stamp_inputs),$(PNR))
+
+$(P)/reports/vt_$(PATH_GROUP_STAGE).txt: $(P)/reports/vt_$(PATH_GROUP_STAGE).inputs.sha1
 	$(call database_netlist,$(P)/$(PATH_GROUP_STAGE)/cpr_partition.odb,$(P)/reports/$(PATH_GROUP_STAGE).v)
 	$(PYTHON) flow/tech/vt_mix.py --by-unit $(P)/reports/$(PATH_GROUP_STAGE).v > $@ || { cat $@; exit 1; }
 	@cat $@
 
-$(T)/reports/vt_$(PATH_GROUP_STAGE).txt: flow/tech/vt_mix.py $(T)/$(PATH_GROUP_STAGE)/cpr_top.odb
+$(T)/reports/vt_$(PATH_GROUP_STAGE).inputs.sha1: FORCE flow/tech/vt_mix.py tools/db_netlist.tcl \
+        $(T)/$(PATH_GROUP_STAGE)/cpr_top.odb
+	$(call content_stamp,$@,$(stamp_inputs),$(PNR))
+
+$(T)/reports/vt_$(PATH_GROUP_STAGE).txt: $(T)/reports/vt_$(PATH_GROUP_STAGE).inputs.sha1
 	$(call database_netlist,$(T)/$(PATH_GROUP_STAGE)/cpr_top.odb,$(T)/reports/$(PATH_GROUP_STAGE).v)
 	$(PYTHON) flow/tech/vt_mix.py $(T)/reports/$(PATH_GROUP_STAGE).v > $@ || { cat $@; exit 1; }
 	@cat $@

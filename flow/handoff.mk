@@ -29,50 +29,75 @@ define handoff_session
     || { tail -n 30 $(HANDOFF_WORK)/logs/$(1).log; echo "handoff: $(1) failed, log in $(HANDOFF_WORK)/logs/$(1).log"; exit 1; }
 endef
 
+# Each step reruns when the content of its inputs changes, through a stamp as in the flow. The
+# stamps stand in the work folder, because the manifest takes every file of the views' folder.
+STAMPS := $(HANDOFF_WORK)/inputs
+HANDOFF_SETTINGS = $(PNR)
+
 # $(call handoff_copy,TARGET,SOURCE)
 define handoff_copy
-$(1): $(2)
+$(STAMPS)/$(notdir $(1)).sha1: FORCE $(2)
+	$$(call content_stamp,$$@,$$(stamp_inputs),)
+
+$(1): $(STAMPS)/$(notdir $(1)).sha1
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(2) $$@
 endef
 
 # Netlists of both levels, and the top's abstract before its outline is cut
-$(HANDOFF)/cpr_partition/cpr_partition.v $(HANDOFF)/cpr_partition/cpr_partition.lvs.v &: \
-        flow/handoff/layout_views.tcl $(call layout_def,cpr_partition)
+$(STAMPS)/layout_cpr_partition.sha1: FORCE flow/handoff/layout_views.tcl $(call layout_def,cpr_partition) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS))
+
+$(HANDOFF)/cpr_partition/cpr_partition.v $(HANDOFF)/cpr_partition/cpr_partition.lvs.v &: $(STAMPS)/layout_cpr_partition.sha1
 	@mkdir -p $(@D)
-	$(call handoff_session,layout_cpr_partition,$<,LEVEL=cpr_partition LAYOUT_DEF=$(call layout_def,cpr_partition) \
+	$(call handoff_session,layout_cpr_partition,flow/handoff/layout_views.tcl,LEVEL=cpr_partition LAYOUT_DEF=$(call layout_def,cpr_partition) \
 	    BLOCK_LEFS= NETLIST_SIMULATION=$(@D)/cpr_partition.v NETLIST_LVS=$(@D)/cpr_partition.lvs.v)
 
-$(HANDOFF)/cpr_top/cpr_top.v $(HANDOFF)/cpr_top/cpr_top.lvs.v $(HANDOFF_WORK)/cpr_top_box.lef &: \
-        flow/handoff/layout_views.tcl $(call layout_def,cpr_top) $(PARTITION_VIEW_LEF)
+$(STAMPS)/layout_cpr_top.sha1: FORCE flow/handoff/layout_views.tcl $(call layout_def,cpr_top) $(PARTITION_VIEW_LEF) \
+        $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS))
+
+$(HANDOFF)/cpr_top/cpr_top.v $(HANDOFF)/cpr_top/cpr_top.lvs.v $(HANDOFF_WORK)/cpr_top_box.lef &: $(STAMPS)/layout_cpr_top.sha1
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call handoff_session,layout_cpr_top,$<,LEVEL=cpr_top LAYOUT_DEF=$(call layout_def,cpr_top) \
+	$(call handoff_session,layout_cpr_top,flow/handoff/layout_views.tcl,LEVEL=cpr_top LAYOUT_DEF=$(call layout_def,cpr_top) \
 	    BLOCK_LEFS=$(PARTITION_VIEW_LEF) NETLIST_SIMULATION=$(@D)/cpr_top.v NETLIST_LVS=$(@D)/cpr_top.lvs.v \
 	    ABSTRACT_LEF=$(HANDOFF_WORK)/cpr_top_box.lef)
 
 # The top's abstract on its L outline
-$(HANDOFF)/cpr_top/cpr_top.lef: flow/handoff/outline_lef.py $(HANDOFF_WORK)/cpr_top_box.lef $(call layout_def,cpr_top)
-	$(PYTHON) $< --lef $(HANDOFF_WORK)/cpr_top_box.lef --def $(call layout_def,cpr_top) \
+$(STAMPS)/cpr_top.lef.sha1: FORCE flow/handoff/outline_lef.py $(HANDOFF_WORK)/cpr_top_box.lef $(call layout_def,cpr_top)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_LAYERS))
+
+$(HANDOFF)/cpr_top/cpr_top.lef: $(STAMPS)/cpr_top.lef.sha1
+	$(PYTHON) flow/handoff/outline_lef.py --lef $(HANDOFF_WORK)/cpr_top_box.lef --def $(call layout_def,cpr_top) \
 	    --layers $(HANDOFF_LAYERS) --out $@
 
 # Constraints, one file for each mode
-$(HANDOFF)/cpr_partition/cpr_partition.%.sdc: flow/handoff/mode_sdc.py $(PARTITION_SDC_func) $(PARTITION_SDC_shift)
-	@mkdir -p $(@D)
-	$(PYTHON) $< $(PARTITION_SDC_$*) --mode $* --grade $(GRADE) --out $@
+$(STAMPS)/cpr_partition.%.sdc.sha1: FORCE flow/handoff/mode_sdc.py $(PARTITION_SDC_func) $(PARTITION_SDC_shift)
+	$(call content_stamp,$@,$(stamp_inputs),$* $(GRADE))
 
-$(HANDOFF)/cpr_top/cpr_top.%.sdc: flow/handoff/mode_sdc.py $(HANDOFF_TOP_SDC)
+$(HANDOFF)/cpr_partition/cpr_partition.%.sdc: $(STAMPS)/cpr_partition.%.sdc.sha1
 	@mkdir -p $(@D)
-	$(PYTHON) $< $(HANDOFF_TOP_SDC) --mode $* --grade $(GRADE) --out $@
+	$(PYTHON) flow/handoff/mode_sdc.py $(PARTITION_SDC_$*) --mode $* --grade $(GRADE) --out $@
+
+$(STAMPS)/cpr_top.%.sdc.sha1: FORCE flow/handoff/mode_sdc.py $(HANDOFF_TOP_SDC)
+	$(call content_stamp,$@,$(stamp_inputs),$* $(GRADE))
+
+$(HANDOFF)/cpr_top/cpr_top.%.sdc: $(STAMPS)/cpr_top.%.sdc.sha1
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff/mode_sdc.py $(HANDOFF_TOP_SDC) --mode $* --grade $(GRADE) --out $@
 
 # Each mode's file must read as the committed constraints do with the mode named.
 sdc_written = $(call handoff_session,sdc_$(1)_$(2)_$(3),flow/handoff/sdc_written.tcl,LEVEL=$(1) \
 	LIBERTY="$(if $(filter cpr_top,$(1)),$(PARTITION_VIEW_SS))" NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	MODE=$(4) SDC=$(5) WRITTEN=$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc)
 
-$(HANDOFF_WORK)/sdc/%.same: flow/handoff/sdc_written.tcl $(HANDOFF)/cpr_partition/cpr_partition.v \
+$(STAMPS)/%.same.sha1: FORCE flow/handoff/sdc_written.tcl $(HANDOFF)/cpr_partition/cpr_partition.v \
         $(HANDOFF)/cpr_top/cpr_top.v $(HANDOFF)/cpr_partition/cpr_partition.func.sdc \
         $(HANDOFF)/cpr_partition/cpr_partition.shift.sdc $(HANDOFF)/cpr_top/cpr_top.func.sdc \
-        $(HANDOFF)/cpr_top/cpr_top.shift.sdc
+        $(HANDOFF)/cpr_top/cpr_top.shift.sdc $(PARTITION_SDC) $(HANDOFF_TOP_SDC) $(PARTITION_VIEW_SS) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS))
+
+$(HANDOFF_WORK)/sdc/%.same: $(STAMPS)/%.same.sha1
 	@mkdir -p $(@D)
 	$(call sdc_written,$(basename $*),$(subst .,,$(suffix $*)),committed,$(subst .,,$(suffix $*)),$(if $(filter cpr_top,$(basename $*)),$(HANDOFF_TOP_SDC),$(PARTITION_SDC)))
 	$(call sdc_written,$(basename $*),$(subst .,,$(suffix $*)),generated,,$(HANDOFF)/$(basename $*)/$*.sdc)
@@ -89,44 +114,68 @@ $(foreach level,cpr_partition cpr_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval
 # cannot express, so the reset bounds table states it instead.
 RESET_PORTS := dsp_rst_n fabric_rst_n
 
-$(HANDOFF_WORK)/cpr_top_views.sdc: flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
-	@mkdir -p $(@D)
-	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.func.sdc --resets $(RESET_PORTS) --out $@
+$(STAMPS)/cpr_top_views.sdc.sha1: FORCE flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	$(call content_stamp,$@,$(stamp_inputs),$(RESET_PORTS))
 
-$(HANDOFF)/cpr_top/cpr_top_%.lib: flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+$(HANDOFF_WORK)/cpr_top_views.sdc: $(STAMPS)/cpr_top_views.sdc.sha1
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc --resets $(RESET_PORTS) --out $@
+
+$(STAMPS)/cpr_top_%.lib.sha1: FORCE flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
         $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF_WORK)/cpr_top_views.sdc $(PARTITION_VIEW_SS) \
-        $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
-	$(call handoff_session,views_$*,$<,CORNER=$* PARTITION_LIB=$(PARTITION_VIEW_$(call upper,$*)) \
+        $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $*)
+
+$(HANDOFF)/cpr_top/cpr_top_%.lib: $(STAMPS)/cpr_top_%.lib.sha1
+	$(call handoff_session,views_$*,flow/handoff/top_views.tcl,CORNER=$* PARTITION_LIB=$(PARTITION_VIEW_$(call upper,$*)) \
 	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
 	    SDC=$(HANDOFF_WORK)/cpr_top_views.sdc LIBERTY=$@)
 
 # Each model against the layout: worst slack of each port group, the model in a wrapper with
 # the same port budgets
-$(HANDOFF_WORK)/cpr_top_wrapper.v: flow/handoff/wrapper.py $(HANDOFF)/cpr_top/cpr_top.v
-	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.v --module cpr_top --out $@
+$(STAMPS)/cpr_top_wrapper.v.sha1: FORCE flow/handoff/wrapper.py $(HANDOFF)/cpr_top/cpr_top.v
+	$(call content_stamp,$@,$(stamp_inputs),)
 
-$(HANDOFF_WORK)/cpr_top_boundary.sdc: flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
-	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.func.sdc --out $@
+$(HANDOFF_WORK)/cpr_top_wrapper.v: $(STAMPS)/cpr_top_wrapper.v.sha1
+	$(PYTHON) flow/handoff/wrapper.py $(HANDOFF)/cpr_top/cpr_top.v --module cpr_top --out $@
 
-$(HANDOFF_WORK)/compare/layout_%.tsv: flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top.v \
-        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.func.sdc
+$(STAMPS)/cpr_top_boundary.sdc.sha1: FORCE flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF_WORK)/cpr_top_boundary.sdc: $(STAMPS)/cpr_top_boundary.sdc.sha1
+	$(PYTHON) flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc --out $@
+
+$(STAMPS)/layout_%.tsv.sha1: FORCE flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.func.sdc $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) \
+        $(PARTITION_VIEW_FF) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $*)
+
+$(HANDOFF_WORK)/compare/layout_%.tsv: $(STAMPS)/layout_%.tsv.sha1
 	@mkdir -p $(@D)
-	$(call handoff_session,layout_timing_$*,$<,CORNER=$* DESIGN=cpr_top LIBERTY=$(PARTITION_VIEW_$(call upper,$*)) \
+	$(call handoff_session,layout_timing_$*,flow/handoff/port_timing.tcl,CORNER=$* DESIGN=cpr_top LIBERTY=$(PARTITION_VIEW_$(call upper,$*)) \
 	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
 	    SDC=$(HANDOFF)/cpr_top/cpr_top.func.sdc TABLE=$@)
 
-$(HANDOFF_WORK)/compare/model_%.tsv: flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top_%.lib \
-        $(HANDOFF_WORK)/cpr_top_wrapper.v $(HANDOFF_WORK)/cpr_top_boundary.sdc
+$(STAMPS)/model_%.tsv.sha1: FORCE flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top_%.lib \
+        $(HANDOFF_WORK)/cpr_top_wrapper.v $(HANDOFF_WORK)/cpr_top_boundary.sdc $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) \
+        $(PARTITION_VIEW_FF) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $*)
+
+$(HANDOFF_WORK)/compare/model_%.tsv: $(STAMPS)/model_%.tsv.sha1
 	@mkdir -p $(@D)
-	$(call handoff_session,model_timing_$*,$<,CORNER=$* DESIGN=cpr_top_wrapper \
+	$(call handoff_session,model_timing_$*,flow/handoff/port_timing.tcl,CORNER=$* DESIGN=cpr_top_wrapper \
 	    LIBERTY="$(PARTITION_VIEW_$(call upper,$*)) $(HANDOFF)/cpr_top/cpr_top_$*.lib" \
 	    NETLIST=$(HANDOFF_WORK)/cpr_top_wrapper.v SPEF= SDC=$(HANDOFF_WORK)/cpr_top_boundary.sdc TABLE=$@)
 
 # Each reset port's delay to its synchronizer's first stage on the layout, against its bound
-$(HANDOFF_WORK)/reset/reset_bounds_%.tsv: flow/handoff/reset_paths.tcl $(HANDOFF)/cpr_top/cpr_top.v \
-        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.func.sdc
+$(STAMPS)/reset_bounds_%.tsv.sha1: FORCE flow/handoff/reset_paths.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.func.sdc $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) \
+        $(PARTITION_VIEW_FF) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $*)
+
+$(HANDOFF_WORK)/reset/reset_bounds_%.tsv: $(STAMPS)/reset_bounds_%.tsv.sha1
 	@mkdir -p $(@D)
-	$(call handoff_session,reset_paths_$*,$<,CORNER=$* LIBERTY=$(PARTITION_VIEW_$(call upper,$*)) \
+	$(call handoff_session,reset_paths_$*,flow/handoff/reset_paths.tcl,CORNER=$* LIBERTY=$(PARTITION_VIEW_$(call upper,$*)) \
 	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
 	    SDC=$(HANDOFF)/cpr_top/cpr_top.func.sdc TABLE=$@)
 
@@ -135,28 +184,45 @@ compare_models = $(PYTHON) flow/handoff/compare_models.py $(foreach corner,$(1),
 	--liberty $(call upper,$(corner)) $(2)/cpr_top_$(corner).lib) \
 	--asynchronous resets $(HANDOFF_WORK)/reset/reset_bounds_CORNER.tsv --out $(3)
 
-$(HANDOFF)/reports/model_against_layout.txt: flow/handoff/compare_models.py \
+$(STAMPS)/model_against_layout.txt.sha1: FORCE flow/handoff/compare_models.py \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv \
             $(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv $(HANDOFF)/cpr_top/cpr_top_$(corner).lib)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF)/reports/model_against_layout.txt: $(STAMPS)/model_against_layout.txt.sha1
 	@mkdir -p $(@D)
 	$(call run_check,model_against_layout,$(call compare_models,$(HANDOFF_CORNERS),$(HANDOFF)/cpr_top,$@.partial),$(HANDOFF_WORK)/logs/model_against_layout.log)
 	@mv $@.partial $@
 
 # A model written as release 1.0 wrote it, with an arc for each reset, must be rejected
-$(HANDOFF_WORK)/negative/cpr_top_views.sdc: $(HANDOFF)/cpr_top/cpr_top.func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell\|^set_load' $< > $@
+$(STAMPS)/negative_cpr_top_views.sdc.sha1: FORCE $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	$(call content_stamp,$@,$(stamp_inputs),)
 
-$(HANDOFF_WORK)/negative/cpr_top_ss.lib: flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
-        $(HANDOFF)/cpr_top/cpr_top_ss.spef $(HANDOFF_WORK)/negative/cpr_top_views.sdc $(PARTITION_VIEW_SS)
-	$(call handoff_session,views_negative_ss,$<,CORNER=ss PARTITION_LIB=$(PARTITION_VIEW_SS) \
+$(HANDOFF_WORK)/negative/cpr_top_views.sdc: $(STAMPS)/negative_cpr_top_views.sdc.sha1
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell\|^set_load' $(HANDOFF)/cpr_top/cpr_top.func.sdc > $@
+
+$(STAMPS)/negative_cpr_top_ss.lib.sha1: FORCE flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_ss.spef $(HANDOFF_WORK)/negative/cpr_top_views.sdc $(PARTITION_VIEW_SS) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS))
+
+$(HANDOFF_WORK)/negative/cpr_top_ss.lib: $(STAMPS)/negative_cpr_top_ss.lib.sha1
+	$(call handoff_session,views_negative_ss,flow/handoff/top_views.tcl,CORNER=ss PARTITION_LIB=$(PARTITION_VIEW_SS) \
 	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_ss.spef \
 	    SDC=$(HANDOFF_WORK)/negative/cpr_top_views.sdc LIBERTY=$@)
 
-.PHONY: check-model-negative
-check-model-negative: flow/handoff/compare_models.py $(HANDOFF_WORK)/negative/cpr_top_ss.lib \
+# A check on a bad input reruns, like any step, when the content of its inputs changes. Its
+# file holds the log of the run that was rejected.
+$(STAMPS)/model_rejected.sha1: FORCE flow/handoff/compare_models.py $(HANDOFF_WORK)/negative/cpr_top_ss.lib \
         $(HANDOFF_WORK)/compare/layout_ss.tsv $(HANDOFF_WORK)/compare/model_ss.tsv $(HANDOFF_WORK)/reset/reset_bounds_ss.tsv
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF_WORK)/negative/model_rejected.log: $(STAMPS)/model_rejected.sha1
 	$(call expect_failure,model_against_layout,$(call compare_models,ss,$(HANDOFF_WORK)/negative,$(HANDOFF_WORK)/negative/compare.txt),$(HANDOFF_WORK)/logs/model_negative.log)
+	@cp $(HANDOFF_WORK)/logs/model_negative.log $@
+
+.PHONY: check-model-negative
+check-model-negative: $(HANDOFF_WORK)/negative/model_rejected.log
 
 # The partition's own views and both levels' layouts, as sign-off read them
 $(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition.lef,$(PARTITION_VIEW_LEF)))
@@ -171,12 +237,16 @@ SHIFT_ACTIVITY ?= 0.5
 POWER_RUNS := $(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level)-$(mode)-$(corner))))
 power_part = $(word $(2),$(subst -, ,$(1)))
 
-$(HANDOFF_WORK)/power/%.rpt: flow/handoff/power.tcl $(HANDOFF)/cpr_partition/cpr_partition.v $(HANDOFF)/cpr_top/cpr_top.v \
+$(STAMPS)/power_%.rpt.sha1: FORCE flow/handoff/power.tcl $(HANDOFF)/cpr_partition/cpr_partition.v $(HANDOFF)/cpr_top/cpr_top.v \
         $(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc) \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
-        $(SIGNOFF_FULL)/$(call signoff_run,$(level))/activity/activity.tcl) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF)
+        $(SIGNOFF_FULL)/$(call signoff_run,$(level))/activity/activity.tcl) $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF) \
+        $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $* $(SHIFT_ACTIVITY))
+
+$(HANDOFF_WORK)/power/%.rpt: $(STAMPS)/power_%.rpt.sha1
 	@mkdir -p $(@D)
-	$(call handoff_session,power_$*,$<,LEVEL=$(call power_part,$*,1) CORNER=$(call power_part,$*,3) \
+	$(call handoff_session,power_$*,flow/handoff/power.tcl,LEVEL=$(call power_part,$*,1) CORNER=$(call power_part,$*,3) \
 	    LIBERTY="$(if $(filter cpr_top,$(call power_part,$*,1)),$(PARTITION_VIEW_$(call upper,$(call power_part,$*,3))))" \
 	    NETLIST=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1).v \
 	    SPEF=$(HANDOFF)/$(call power_part,$*,1)/$(call power_part,$*,1)_$(call power_part,$*,3).spef \
@@ -191,10 +261,12 @@ MEMORY_LOADS_MW := 16.2
 
 NOTES_TABLES := $(HANDOFF)/reports/notes
 
-$(HANDOFF)/reports/power.txt $(NOTES_TABLES)/power.rst &: flow/handoff/power_table.py \
-        $(foreach run,$(POWER_RUNS),$(HANDOFF_WORK)/power/$(run).rpt)
+$(STAMPS)/power.txt.sha1: FORCE flow/handoff/power_table.py $(foreach run,$(POWER_RUNS),$(HANDOFF_WORK)/power/$(run).rpt)
+	$(call content_stamp,$@,$(stamp_inputs),$(MEMORY_LOADS_MW))
+
+$(HANDOFF)/reports/power.txt $(NOTES_TABLES)/power.rst &: $(STAMPS)/power.txt.sha1
 	@mkdir -p $(@D) $(NOTES_TABLES)
-	$(PYTHON) $< $(foreach run,$(POWER_RUNS),--report $(call power_part,$(run),1) $(call power_part,$(run),2) \
+	$(PYTHON) flow/handoff/power_table.py $(foreach run,$(POWER_RUNS),--report $(call power_part,$(run),1) $(call power_part,$(run),2) \
 	    $(call upper,$(call power_part,$(run),3)) $(HANDOFF_WORK)/power/$(run).rpt) \
 	    --voltage SS 0.63 --voltage TT 0.70 --voltage FF 0.77 --copies 4 --memory-loads $(MEMORY_LOADS_MW) \
 	    --out $(HANDOFF)/reports/power.txt --rst $(NOTES_TABLES)/power.rst
@@ -202,28 +274,41 @@ $(HANDOFF)/reports/power.txt $(NOTES_TABLES)/power.rst &: flow/handoff/power_tab
 # Technology set-up: the scripts and the cell lists they derived from the kit
 HANDOFF_TECH_FILES := $(wildcard flow/tech/*.py) $(TECH)/tech.tcl $(TECH)/tech.mk $(TECH)/cells.tsv $(wildcard $(TECH)/*.txt)
 
-$(HANDOFF)/tech/tech.tcl: $(HANDOFF_TECH_FILES)
+$(STAMPS)/tech.sha1: FORCE $(HANDOFF_TECH_FILES)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF)/tech/tech.tcl: $(STAMPS)/tech.sha1
 	@mkdir -p $(@D)
 	cp $(HANDOFF_TECH_FILES) $(@D)/
 
 # Pins of the top by edge and layer, for the integration notes
-$(HANDOFF)/reports/cpr_top_pins.rst: flow/handoff/pin_table.py $(HANDOFF)/cpr_top/cpr_top.lef
+$(STAMPS)/cpr_top_pins.rst.sha1: FORCE flow/handoff/pin_table.py $(HANDOFF)/cpr_top/cpr_top.lef
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF)/reports/cpr_top_pins.rst: $(STAMPS)/cpr_top_pins.rst.sha1
 	@mkdir -p $(@D)
-	$(PYTHON) $< $(HANDOFF)/cpr_top/cpr_top.lef --out $@
+	$(PYTHON) flow/handoff/pin_table.py $(HANDOFF)/cpr_top/cpr_top.lef --out $@
 
 # Scan chains of the block from each level's scan shift check (make checks), for the
 # integration notes
-$(HANDOFF)/reports/scan_chains.rst: flow/handoff/scan_table.py $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt \
-        $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt $(HANDOFF)/cpr_top/cpr_top.v
+$(STAMPS)/scan_table.sha1: FORCE flow/handoff/scan_table.py $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt \
+        $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt $(HANDOFF)/cpr_top/cpr_top.v $(T_SETTINGS) $(P_SETTINGS)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF)/reports/scan_chains.rst: $(STAMPS)/scan_table.sha1
 	@mkdir -p $(@D)
-	$(PYTHON) $< --top-check $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt --partition-check $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt \
+	$(PYTHON) flow/handoff/scan_table.py --top-check $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt --partition-check $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt \
 	    --top-settings $(T_SETTINGS) --partition-settings $(P_SETTINGS) --top-netlist $(HANDOFF)/cpr_top/cpr_top.v --out $@
 
 # Spare cells of both levels' sign-off layouts for a metal-only change: the list, and its summary
 # for the integration notes
-$(HANDOFF)/reports/spare_cells.tsv $(NOTES_TABLES)/spare_cells.rst &: flow/handoff/spare_list.py flow/checks/spare_cells.py \
-        flow/lefdef.py $(call layout_def,cpr_partition) $(call layout_def,cpr_top)
-	$(call run_check,spare_list,$(PYTHON) $< --tech $(TECH)/tech.tcl --level cpr_partition $(call layout_def,cpr_partition) \
+$(STAMPS)/spare_cells.sha1: FORCE flow/handoff/spare_list.py flow/checks/spare_cells.py flow/lefdef.py \
+        $(call layout_def,cpr_partition) $(call layout_def,cpr_top) $(TECH)/tech.tcl
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF)/reports/spare_cells.tsv $(NOTES_TABLES)/spare_cells.rst &: $(STAMPS)/spare_cells.sha1
+	@mkdir -p $(HANDOFF)/reports $(NOTES_TABLES)
+	$(call run_check,spare_list,$(PYTHON) flow/handoff/spare_list.py --tech $(TECH)/tech.tcl --level cpr_partition $(call layout_def,cpr_partition) \
 	    --level cpr_top $(call layout_def,cpr_top) --list $(HANDOFF)/reports/spare_cells.tsv \
 	    --rst $(NOTES_TABLES)/spare_cells.rst --list-name reports/spare_cells.tsv,$(HANDOFF_WORK)/logs/spare_list.log)
 
@@ -232,55 +317,74 @@ $(HANDOFF)/reports/spare_cells.tsv $(NOTES_TABLES)/spare_cells.rst &: flow/hando
 notch_check = NOTCH_BLOCK=cpr_top NOTCH_LEF=$(1) NOTCH_DEF=$(call layout_def,cpr_top) NOTCH_REPORT=$(2) \
 	$(NOTCH_PLACER) flow/handoff/check_notch.tcl
 
-$(HANDOFF)/reports/notch_placement.txt: flow/handoff/check_notch.tcl $(HANDOFF)/cpr_top/cpr_top.lef
+$(STAMPS)/notch_placement.txt.sha1: FORCE flow/handoff/check_notch.tcl $(HANDOFF)/cpr_top/cpr_top.lef \
+        $(call layout_def,cpr_top) $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(NOTCH_PLACER))
+
+$(HANDOFF)/reports/notch_placement.txt: $(STAMPS)/notch_placement.txt.sha1
 	$(call run_check,notch_placement,$(call notch_check,$(HANDOFF)/cpr_top/cpr_top.lef,$@.partial),$(HANDOFF_WORK)/logs/notch_placement.log)
 	@mv $@.partial $@
 
-.PHONY: check-notch-negative
-check-notch-negative: flow/handoff/check_notch.tcl $(HANDOFF_WORK)/cpr_top_box.lef
+$(STAMPS)/notch_rejected.sha1: FORCE flow/handoff/check_notch.tcl $(HANDOFF_WORK)/cpr_top_box.lef $(call layout_def,cpr_top) \
+        $(TECH_SETUP)
+	$(call content_stamp,$@,$(stamp_inputs),$(NOTCH_PLACER))
+
+$(HANDOFF_WORK)/negative/notch_rejected.log: $(STAMPS)/notch_rejected.sha1
+	@mkdir -p $(@D)
 	$(call expect_failure,notch_placement,$(call notch_check,$(HANDOFF_WORK)/cpr_top_box.lef,$(HANDOFF_WORK)/notch_box.txt),$(HANDOFF_WORK)/logs/notch_box.log)
+	@cp $(HANDOFF_WORK)/logs/notch_box.log $@
+
+.PHONY: check-notch-negative
+check-notch-negative: $(HANDOFF_WORK)/negative/notch_rejected.log
 
 # Tables of the integration notes. The notes hold them between markers, and the hand-off fails
 # when they differ from the build's. 'make integration-notes' writes them in.
 NOTES_FIGURES := block_figures insertion_delays port_arrivals reset_bounds model_against_layout notch
 
-$(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES))) &: flow/handoff/notes_tables.py \
+$(STAMPS)/notes_tables.sha1: FORCE flow/handoff/notes_tables.py \
         $(SIGNOFF_FULL)/$(HANDOFF_TOP_RUN)/report.json $(SIGNOFF_FULL)/cpr_partition/report.json \
         $(foreach corner,SS TT FF,$(HANDOFF_CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv) \
         $(HANDOFF)/cpr_top/cpr_top.func.sdc $(HANDOFF)/reports/model_against_layout.txt $(T)/floorplan/size.json \
         $(HANDOFF_CHECKS)/cpr_top/channels.txt $(HANDOFF)/reports/notch_placement.txt
-	$(PYTHON) $< --top-report $(SIGNOFF_FULL)/$(HANDOFF_TOP_RUN)/report.json --partition-report $(SIGNOFF_FULL)/cpr_partition/report.json \
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES))) &: $(STAMPS)/notes_tables.sha1
+	$(PYTHON) flow/handoff/notes_tables.py --top-report $(SIGNOFF_FULL)/$(HANDOFF_TOP_RUN)/report.json --partition-report $(SIGNOFF_FULL)/cpr_partition/report.json \
 	    $(foreach corner,SS TT FF,--clock-tree $(corner) $(HANDOFF_CHECKS)/clock_tree/cpr_top-$(corner).rpt) \
 	    $(foreach corner,$(HANDOFF_CORNERS),--reset-bounds $(call upper,$(corner)) $(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv) \
 	    --sdc $(HANDOFF)/cpr_top/cpr_top.func.sdc --model-compare $(HANDOFF)/reports/model_against_layout.txt \
 	    --floorplan $(T)/floorplan/size.json --channels $(HANDOFF_CHECKS)/cpr_top/channels.txt \
 	    --notch $(HANDOFF)/reports/notch_placement.txt --out $(NOTES_TABLES)
 
-$(NOTES_TABLES)/pins.rst: $(HANDOFF)/reports/cpr_top_pins.rst
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(NOTES_TABLES)/scan_chains.rst: $(HANDOFF)/reports/scan_chains.rst
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call handoff_copy,$(NOTES_TABLES)/pins.rst,$(HANDOFF)/reports/cpr_top_pins.rst))
+$(eval $(call handoff_copy,$(NOTES_TABLES)/scan_chains.rst,$(HANDOFF)/reports/scan_chains.rst))
 
 # The 900 MHz grade's pins against the 800 MHz grade's hand-off abstract, which make handoff writes
 # first: each pin on its edge and layer, in order, and how far it moved
 REFERENCE_TOP_LEF := build/handoff/cpr_top/cpr_top.lef
 
-$(NOTES_TABLES)/pin_moves.rst: flow/handoff/pin_moves.py $(HANDOFF)/cpr_top/cpr_top.lef $(REFERENCE_TOP_LEF)
+$(STAMPS)/pin_moves.rst.sha1: FORCE flow/handoff/pin_moves.py $(HANDOFF)/cpr_top/cpr_top.lef $(REFERENCE_TOP_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(NOTES_TABLES)/pin_moves.rst: $(STAMPS)/pin_moves.rst.sha1
 	@mkdir -p $(@D)
-	$(call run_check,pin_moves,$(PYTHON) $< $(REFERENCE_TOP_LEF) $(HANDOFF)/cpr_top/cpr_top.lef --out $@.partial,$(HANDOFF_WORK)/logs/pin_moves.log)
+	$(call run_check,pin_moves,$(PYTHON) flow/handoff/pin_moves.py $(REFERENCE_TOP_LEF) $(HANDOFF)/cpr_top/cpr_top.lef --out $@.partial,$(HANDOFF_WORK)/logs/pin_moves.log)
 	@mv $@.partial $@
 
 # The comparison must reject an abstract whose first west pin was moved past the others
-.PHONY: check-pin-moves-negative
-check-pin-moves-negative: flow/handoff/pin_moves.py $(REFERENCE_TOP_LEF)
+$(STAMPS)/pin_moves_rejected.sha1: FORCE flow/handoff/pin_moves.py $(REFERENCE_TOP_LEF)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF_WORK)/negative/pin_moves_rejected.log: $(STAMPS)/pin_moves_rejected.sha1
 	@mkdir -p $(HANDOFF_WORK)/negative
 	awk '/^ *PIN eq_sc0_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 = 1; $$5 = 1.024; pin = 0 } { print }' \
 	    $(REFERENCE_TOP_LEF) > $(HANDOFF_WORK)/negative/cpr_top_moved.lef
-	$(call expect_failure,pin_moves,$(PYTHON) $< $(REFERENCE_TOP_LEF) $(HANDOFF_WORK)/negative/cpr_top_moved.lef --out $(HANDOFF_WORK)/negative/pin_moves.rst,$(HANDOFF_WORK)/negative/pin_moves.log)
+	$(call expect_failure,pin_moves,$(PYTHON) flow/handoff/pin_moves.py $(REFERENCE_TOP_LEF) $(HANDOFF_WORK)/negative/cpr_top_moved.lef --out $(HANDOFF_WORK)/negative/pin_moves.rst,$(HANDOFF_WORK)/negative/pin_moves.log)
+	@cp $(HANDOFF_WORK)/negative/pin_moves.log $@
+
+.PHONY: check-pin-moves-negative
+check-pin-moves-negative: $(HANDOFF_WORK)/negative/pin_moves_rejected.log
 
 NOTES_TABLE_FILES := $(addprefix $(NOTES_TABLES)/,$(addsuffix .rst,$(NOTES_FIGURES) power pins scan_chains spare_cells \
 	$(if $(GRADE_SUFFIX),pin_moves)))
@@ -289,17 +393,26 @@ NOTES_GRADE_900 := --prefix grade_900_ --names block_figures insertion_delays po
 NOTES_FIRST_TABLE := $(if $(GRADE_SUFFIX),grade$(GRADE_SUFFIX)_)block_figures
 integration_tables = $(PYTHON) flow/handoff/notes_sync.py $(1) --tables $(NOTES_TABLES) $(NOTES_GRADE_$(GRADE)) --out $(2)
 
-$(HANDOFF)/reports/integration_tables.txt: flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
+$(STAMPS)/integration_tables.sha1: FORCE flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
+	$(call content_stamp,$@,$(stamp_inputs),$(NOTES_GRADE_$(GRADE)))
+
+$(HANDOFF)/reports/integration_tables.txt: $(STAMPS)/integration_tables.sha1
 	$(call run_check,integration_tables,$(call integration_tables,doc/integration.rst,$@.partial),$(HANDOFF_WORK)/logs/integration_tables.log)
 	@mv $@.partial $@
 
 # The notes with one figure of a table changed must be rejected
-.PHONY: check-integration-tables-negative integration-notes
-check-integration-tables-negative: flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
+$(STAMPS)/integration_tables_rejected.sha1: FORCE flow/handoff/notes_sync.py doc/integration.rst $(NOTES_TABLE_FILES)
+	$(call content_stamp,$@,$(stamp_inputs),$(NOTES_GRADE_$(GRADE)) $(NOTES_FIRST_TABLE))
+
+$(HANDOFF_WORK)/negative/integration_tables_rejected.log: $(STAMPS)/integration_tables_rejected.sha1
 	@mkdir -p $(HANDOFF_WORK)/negative
 	sed '/^\.\. generated table: $(NOTES_FIRST_TABLE)$$/,/^\.\. end of generated table$$/s/ um²/ um2/' doc/integration.rst \
 	    > $(HANDOFF_WORK)/negative/integration.rst
 	$(call expect_failure,integration_tables,$(call integration_tables,$(HANDOFF_WORK)/negative/integration.rst,$(HANDOFF_WORK)/negative/integration_tables.txt),$(HANDOFF_WORK)/logs/integration_tables_negative.log)
+	@cp $(HANDOFF_WORK)/logs/integration_tables_negative.log $@
+
+.PHONY: check-integration-tables-negative integration-notes
+check-integration-tables-negative: $(HANDOFF_WORK)/negative/integration_tables_rejected.log
 
 integration-notes: flow/handoff/notes_sync.py $(NOTES_TABLE_FILES)
 	$(PYTHON) $< doc/integration.rst --tables $(NOTES_TABLES) $(NOTES_GRADE_$(GRADE)) --update
@@ -314,9 +427,17 @@ HANDOFF_VIEWS := \
 	$(HANDOFF)/reports/spare_cells.tsv \
 	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
 
-$(HANDOFF)/MANIFEST.tsv: flow/handoff/manifest.py $(HANDOFF_VIEWS) check-notch-negative check-model-negative \
-        check-integration-tables-negative $(if $(GRADE_SUFFIX),check-pin-moves-negative)
-	$(PYTHON) $< $(HANDOFF) --out $@
+HANDOFF_REJECTED := $(addprefix $(HANDOFF_WORK)/negative/,notch_rejected.log model_rejected.log \
+	integration_tables_rejected.log $(if $(GRADE_SUFFIX),pin_moves_rejected.log))
+
+$(STAMPS)/MANIFEST.sha1: FORCE flow/handoff/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_REJECTED)
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF)/MANIFEST.tsv: $(STAMPS)/MANIFEST.sha1
+	$(PYTHON) flow/handoff/manifest.py $(HANDOFF) --out $@
+
+.PRECIOUS: $(STAMPS)/cpr_partition.%.sdc.sha1 $(STAMPS)/cpr_top.%.sdc.sha1 $(STAMPS)/%.same.sha1 $(STAMPS)/cpr_top_%.lib.sha1 \
+	$(STAMPS)/layout_%.tsv.sha1 $(STAMPS)/model_%.tsv.sha1 $(STAMPS)/reset_bounds_%.tsv.sha1 $(STAMPS)/power_%.rpt.sha1
 
 # Each grade's views in its own folder: build/handoff, and build/grade_900/handoff
 .PHONY: handoff handoff-grade

@@ -43,7 +43,10 @@ $(POWER_WORK)/rtl/workload.log: $(POWER_WORK)/rtl/inputs.sha1
 	    && grep -qx 'BENCH PASS' $@.partial || { tail -n 20 $@.partial; echo "power-window: the RTL run failed"; exit 1; }
 	mv $@.partial $@
 
-$(POWER_WORK)/window.txt: $(POWER_WORK)/rtl/workload.log
+$(POWER_WORK)/window.inputs.sha1: FORCE $(POWER_WORK)/rtl/workload.log
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(POWER_WORK)/window.txt: $(POWER_WORK)/window.inputs.sha1
 	@start=$$(sed -n 's/^FIGURE steady_start_ns //p' $<); end=$$(sed -n 's/^FIGURE steady_end_ns //p' $<); \
 	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power-window: $< gives no steady window"; exit 1; fi; \
 	echo "$$start $$end" > $@
@@ -54,12 +57,12 @@ $(POWER_WORK)/window.txt: $(POWER_WORK)/rtl/workload.log
 POWER_SIMULATION := $(POWER_WORK)/simulation
 POWER_NETLIST_FILES = $(BENCH_FILES) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(SHIFT_CELLS) $(MEMORY_MODELS)
 
-$(POWER_SIMULATION)/inputs.sha1: FORCE
+$(POWER_SIMULATION)/inputs.sha1: FORCE $(POWER_WORK)/window.txt $(CHECKS)/models/shift_lvt.v
 	$(call content_stamp,$@,$(BENCH_FILES) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(MEMORY_MODELS) \
 	    rtl/models/ICGx1_ASAP7_75t_R.v flow/checks/cell_models.py flow/power/window_bench.cpp flow/power/saif_window.py tools/power_tools.mk \
-	    $(wildcard tests/cases/workload/*),$(POWER_PLUSARGS) $(POWER_SEED) $(CELL_MODELS))
+	    $(wildcard tests/cases/workload/*) $(stamp_inputs),$(POWER_PLUSARGS) $(POWER_SEED) $(CELL_MODELS))
 
-$(POWER_SIMULATION)/steady.saif: $(POWER_SIMULATION)/inputs.sha1 $(POWER_WORK)/window.txt $(CHECKS)/models/shift_lvt.v
+$(POWER_SIMULATION)/steady.saif: $(POWER_SIMULATION)/inputs.sha1
 	@rm -rf $(@D)/model && mkdir -p $(@D)
 	printf '%s\n' $(POWER_NETLIST_FILES) > $(@D)/files.f
 	$(call power_netlist_build,$(@D)/files.f,flow/power/window_bench.cpp,$(BENCH_TOP),$(BENCH_TIMESCALE),$(@D)/model) \
@@ -109,8 +112,13 @@ power_tables = $(PYTHON) flow/power/power_groups.py \
 	    --signoff-report $(level) $(POWER_SIGNOFF)/$(call power_run,$(level))/report.json) \
 	--copies $(POWER_COPIES) --window $(POWER_WORK)/window.txt --shift-rate $(POWER_SHIFT_ACTIVITY) --out $(2).txt --json $(2).json
 
-$(POWER_WORK)/power_window.txt $(POWER_WORK)/power_window.json &: flow/power/power_groups.py \
-        $(foreach run,$(POWER_SESSIONS),$(POWER_WORK)/sessions/$(run)/done)
+# The sessions' done files say little, so the tables hash every result the sessions wrote.
+$(POWER_WORK)/power_window.inputs.sha1: FORCE flow/power/power_groups.py $(POWER_WORK)/window.txt \
+        $(foreach run,$(POWER_SESSIONS),$(POWER_WORK)/sessions/$(run)/done) \
+        $(foreach level,$(POWER_LEVELS),$(POWER_SIGNOFF)/$(call power_run,$(level))/report.json)
+	$(call content_stamp,$@,$(stamp_inputs) $(foreach run,$(POWER_SESSIONS),$(wildcard $(addprefix $(POWER_WORK)/sessions/$(run)/,*.rpt *.tsv *.json))),$(POWER_COPIES) $(POWER_SHIFT_ACTIVITY))
+
+$(POWER_WORK)/power_window.txt $(POWER_WORK)/power_window.json &: $(POWER_WORK)/power_window.inputs.sha1
 	$(call run_check,power_groups,$(call power_tables,$(POWER_WORK)/sessions,$(POWER_WORK)/power_window.partial),$(POWER_WORK)/power_groups.log)
 	@mv $(POWER_WORK)/power_window.partial.json $(POWER_WORK)/power_window.json
 	@mv $(POWER_WORK)/power_window.partial.txt $(POWER_WORK)/power_window.txt
@@ -152,7 +160,10 @@ gating-table:
 # sessions, so the chip's budget counts the block in service; scan shift keeps the hand-off's
 # own sessions at the same toggle rate.
 define window_report
-$(HANDOFF_WORK)/power/$(1)-func-$(2).rpt: $(POWER_WORK)/sessions/$(1)-func-$(call upper,$(2))/done
+$(STAMPS)/window_$(1)-func-$(2).rpt.sha1: FORCE $(POWER_WORK)/sessions/$(1)-func-$(call upper,$(2))/done
+	$$(call content_stamp,$$@,$(POWER_WORK)/sessions/$(1)-func-$(call upper,$(2))/power.rpt,)
+
+$(HANDOFF_WORK)/power/$(1)-func-$(2).rpt: $(STAMPS)/window_$(1)-func-$(2).rpt.sha1
 	@mkdir -p $$(@D)
 	cp $(POWER_WORK)/sessions/$(1)-func-$(call upper,$(2))/power.rpt $$@
 endef

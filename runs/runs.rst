@@ -340,6 +340,26 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - n/a
      - n/a
      - global placement 167.1 to 170.6 mm; top shift TT 1.898 mW on the 1.3.1 view
+   * - build by content, 4 routing threads
+     - working tree (1c4d705)
+     - partition
+     - GDS and views, no sign-off run
+     - +5.7 (route repair's timing)
+     - 0
+     - +20.6 (FF)
+     - 1 track
+     - 0 (router)
+     - 3772 um², 52%
+   * - build by content, 4 routing threads
+     - working tree (1c4d705)
+     - top
+     - GDS, no sign-off run
+     - +5.6 (route repair's timing)
+     - 0
+     - +20.6 (FF)
+     - 2 tracks
+     - 0 (router)
+     - 33999 um², 47%
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -347,7 +367,8 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Release 1.2 <release_1_2.rst>`_, `900 MHz grade <grade_900.rst>`_, `Release 1.3 <release_1_3.rst>`_,
 `Top bench corrections for release 1.3.1 <bench_1_3_1.rst>`_, `Post-route repair against sign-off
 <repair_reference.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_, `Scan capture through the clock gates on release
-1.3.1 <scan_capture_1_3_1.rst>`_, `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_ and
-`Top placement against small changes of the partition's view <top_placement.rst>`_.
+1.3.1 <scan_capture_1_3_1.rst>`_, `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_,
+`Top placement against small changes of the partition's view <top_placement.rst>`_ and `Back-end stages rebuilt by
+content <build_by_content.rst>`_.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

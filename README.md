@@ -508,9 +508,13 @@ the step each one runs. The ASAP7 platform is read from `$FLOW_HOME/platforms/as
 | `python3 runs/seed_sweep.py . DIR` | every testbench run on RTL at seeds 1 to 64 and sign-off's gate-level starts, at 1.25 and 1.111 ns, in DIR outside the checkout; fails on any failing run (`--design designs/cpr_top_900.json --signoff signoff/cpr_top_900.toml --periods 1.111` for the 900 MHz grade's runs, whose second cases take the product's fabric period) |
 
 `build/` holds every result and is not committed; it may be a link to a cache folder.
-Synthesis, the power window and the checks are rebuilt when the content of their inputs
-changes; the back-end stages follow make's file dates. The flow runs at a fixed thread count
-(4 by default), so a rebuild repeats its results.
+Every stage, from synthesis through the layout, the partition views, the power window and the
+hand-off, is rebuilt when the content of its inputs changes, not their dates: its scripts,
+settings and constraints, the results of the stages before it, and the settings variables with
+the thread counts. A fresh checkout over a kept build folder rebuilds nothing, and
+`make -q TARGET` tells whether anything would run. The tools' versions are not among the
+inputs, so the build folder is removed after a tool update. The flow runs at a fixed thread
+count (4 by default), so a rebuild repeats its results.
 
 ## Layout of the repository
 

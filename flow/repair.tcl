@@ -3,6 +3,7 @@
 # Repair settings of the tool layer
 set hold_repair_options {}
 set setup_sizing_options {}
+set setup_fallback_options {}
 if {[info exists ::env(PNR_REPAIR_SETTINGS)]} {
     source $::env(PNR_REPAIR_SETTINGS)
 }
@@ -50,6 +51,14 @@ proc repair_setup {} {
         puts [format "setup after sizing: wns %.1f ps" $slack]
         if {$slack >= $::setup_margin} {
             return
+        }
+        if {[llength $::setup_fallback_options] > 0} {
+            repair_timing -setup -setup_margin $::setup_margin {*}$::setup_fallback_options
+            set slack [worst_slack -max]
+            puts [format "setup after the few-cell repair: wns %.1f ps" $slack]
+            if {$slack >= $::setup_margin} {
+                return
+            }
         }
     }
     repair_timing -setup -setup_margin $::setup_margin

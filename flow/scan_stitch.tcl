@@ -47,6 +47,29 @@ foreach {clock chains} $scan_chains {
             }
         }
 
+        # The chain ends on its ordinary flop nearest the scan output pin. Functional timing sees
+        # the path from the last flop to the pin too, and the serpentine's end lay up to 45 um
+        # from it, which put 140 ps on a partition's scan output.
+        set pin_box [[$block findBTerm "$scan_out_port\[$chain\]"] getBBox]
+        set nearest -1
+        set nearest_distance 0
+        for {set index 0} {$index < [llength $order]} {incr index} {
+            set flop [lindex $order $index]
+            if {[string match $synchronizer_first_stage [$flop getName]]} {
+                continue
+            }
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+            if {$nearest < 0 || $distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest >= 0} {
+            set flop [lindex $order $nearest]
+            set order [concat [lreplace $order $nearest $nearest] [list $flop]]
+        }
+
         # A chain that ends on a synchronizer's first stage would put a metastable flop on the
         # scan output, so such a flop trades places with the nearest ordinary flop before it.
         set last [expr {[llength $order] - 1}]

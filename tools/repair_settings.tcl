@@ -12,3 +12,7 @@ set hold_repair_options {-hold_missed_only}
 # Setup repair by sizing, pin swaps and threshold swaps alone, for levels that size before they
 # buffer (the moves by laypnr's own names)
 set setup_sizing_options {-sequence size,swap,vt_swap}
+
+# Ends that sizing leaves under the margin are then mended by the steps that change a few cells
+# at a time. The full repair would resize and buffer the whole level for one near miss.
+set setup_fallback_options {-few_cells}

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -10,6 +11,12 @@ GRADES = {
     # dsp_clk and fabric_clk in ns. The fabric follows the bench, which clocks it at twice the
     # dsp_clk period; the 900 MHz part's own fabric runs at 2.5 ns, which this covers.
     "900": {"dsp_clk": 1.111, "fabric_clk": 2.222},
+}
+
+# The bench's second cases move the fabric clock off the exact ratio. At 800 MHz they take
+# 2.513 ns, so that the phase walks, and the faster grade takes its product's 2.5 ns (9 to 4).
+FABRIC_CASE_PERIODS = {
+    "900": {"2.513": "2.5"},
 }
 
 
@@ -26,7 +33,16 @@ def grade_design(base, grade):
         seen.add(port)
     if "dsp_clk" not in seen:
         raise ValueError("design has no dsp_clk")
+    design = json.loads(re.sub(r"\+fabric_period_ns=([0-9.]+)", lambda m: "+fabric_period_ns="
+                               + fabric_case_period(m.group(1), grade), json.dumps(design)))
     return design
+
+
+def fabric_case_period(period, grade):
+    periods = FABRIC_CASE_PERIODS[grade]
+    if period not in periods:
+        raise ValueError(f"no {grade} fabric period for a bench case at {period} ns")
+    return periods[period]
 
 
 def main():

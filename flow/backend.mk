@@ -395,12 +395,19 @@ $(P)/final/cpr_partition.gds: $(P)/final/cpr_partition.gds.inputs.sha1
 
 # Routed abstract for the top, one corner a session, from a copy of the constraints without the
 # ports' driving cell
-$(P)/abstract/views.sdc.inputs.sha1: FORCE $(PARTITION_CONSTRAINTS)
-	$(call content_stamp,$@,$(stamp_inputs),)
+VIEWS_SDC_DROPPED := -e '^set_driving_cell' -e 'set_case_analysis 0 \[get_ports scan_en\]'
 
+$(P)/abstract/views.sdc.inputs.sha1: FORCE $(PARTITION_CONSTRAINTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(VIEWS_SDC_DROPPED))
+
+# The views also leave scan_en free, so that they carry its checks to the scan flops and clock
+# gates. Written with scan_en held at 0 they had none, and the top's shift timing then missed
+# scan_en into the partitions (218 ps optimistic at SS against flat timing). The top's func mode
+# holds scan_en at 0 at its port, which turns those checks off again there.
 $(P)/abstract/views.sdc: $(P)/abstract/views.sdc.inputs.sha1
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(PARTITION_CONSTRAINTS) > $@
+	grep -v $(VIEWS_SDC_DROPPED) $(PARTITION_CONSTRAINTS) > $@
+	@! grep -q 'set_case_analysis.*scan_en' $@
 
 # The models are timed on parasitics from sign-off's extractor, because the router's own
 # extraction reads about 14% more wire capacitance and made clock-to-output arcs up to 6 ps slow

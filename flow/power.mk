@@ -47,8 +47,8 @@ $(POWER_WORK)/window.inputs.sha1: FORCE $(POWER_WORK)/rtl/workload.log
 	$(call content_stamp,$@,$(stamp_inputs),)
 
 $(POWER_WORK)/window.txt: $(POWER_WORK)/window.inputs.sha1
-	@start=$$(sed -n 's/^FIGURE steady_start_ns //p' $<); end=$$(sed -n 's/^FIGURE steady_end_ns //p' $<); \
-	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power-window: $< gives no steady window"; exit 1; fi; \
+	@start=$$(sed -n 's/^FIGURE steady_start_ns //p' $(POWER_WORK)/rtl/workload.log); end=$$(sed -n 's/^FIGURE steady_end_ns //p' $(POWER_WORK)/rtl/workload.log); \
+	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power-window: $(POWER_WORK)/rtl/workload.log gives no steady window"; exit 1; fi; \
 	echo "$$start $$end" > $@
 	@echo "power-window: steady window $$(cat $@) ns"
 

@@ -62,7 +62,9 @@ set block [ord::get_db_block]
 # Constraints are read strictly, so that a constraint which matches nothing stops the flow.
 # Behind a clock tree the budgets time the design while the file is read. The warnings of that
 # timing are no fault of the constraints: the FF libraries lack some XNOR and XOR arcs
-# (STA-1122), and a block's timing model can't tell pins that one net drives (STA-3792).
+# (STA-1122), and a block's timing model can't tell pins that one net drives (STA-3792). A block
+# pin held constant is reported too (STA-3793), which func mode's scan_en gives every partition,
+# so that one is passed over for scan_en pins alone.
 # The command goes to tee as a list: OpenROAD's with_output_to_variable runs a script body in
 # a scope of its own and drops its errors, so the file would be read as nothing.
 proc read_constraints {sdc {mode ""}} {
@@ -70,6 +72,10 @@ proc read_constraints {sdc {mode ""}} {
     tee -quiet -variable messages [list read_sdc {*}$options $sdc]
     puts -nonewline $messages
     foreach line [split $messages \n] {
+        if {[regexp {STA-3793.*: (.*)$} $line -> pins]
+            && [llength [lsearch -all -inline -not -glob [split [string map {" " ""} [string trimright $pins .]] ,] */scan_en]] == 0} {
+            continue
+        }
         if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1122|STA-3792} $line]} {
             error "constraints $sdc: $line"
         }

@@ -103,7 +103,7 @@ Area of the L                    54,680 um²
 Partition die                    88.992 x 85.320 um
 Partition core                   86.832 x 83.160 um
 Channels between partitions      11.664 to 11.880 um
-Sign-off power, func mode at TT  115.3 mW for the block, 23.7 mW for each partition
+Sign-off power, func mode at TT  114.8 mW for the block, 23.7 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
 Static drop, top                 1.83% VDD, 1.57% VSS
 Static drop, partition           0.31% VDD, 0.31% VSS
@@ -318,28 +318,22 @@ row. The supply pins are the M9 straps of the mesh.
      - 149.24
    * - east
      - M4
-     - ``test_mode``
-     - input
-     - 1
-     - 50.75
-   * - east
-     - M4
      - ``scan_out[21:0]``
      - output
      - 22
-     - 50.94 to 54.97
+     - 50.84 to 54.88
    * - east
      - M4
      - ``scan_in[21:0]``
      - input
      - 22
-     - 55.16 to 59.20
+     - 55.07 to 59.10
    * - east
      - M4
      - ``scan_en``
      - input
      - 1
-     - 59.39
+     - 59.29
    * - south
      - M5
      - ``dm_sc0_data[63:0]``
@@ -448,8 +442,8 @@ top's sign-off report).
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       354.5    260.4    206.7
-``fabric_clk``     98.5     69.5     53.3
+``dsp_clk``       326.7    239.5    190.0
+``fabric_clk``     95.8     67.9     52.4
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -470,21 +464,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3215     364.0     389.0      379.0         25.0
-``dsp_clk``     the top's own flops       TT       3215     269.1     284.9      278.0         15.8
-``dsp_clk``     the top's own flops       FF       3215     212.6     225.9      220.5         13.3
-``dsp_clk``     the top's memories        SS          3     373.6     387.5      381.0         13.9
-``dsp_clk``     the top's memories        TT          3     277.1     287.1      281.3         10.0
-``dsp_clk``     the top's memories        FF          3     221.7     230.7      225.0          9.0
-``dsp_clk``     the partitions' flops     SS      11700     359.4     381.9      368.8         22.5
-``dsp_clk``     the partitions' flops     TT      11700     263.6     280.8      272.1         17.2
-``dsp_clk``     the partitions' flops     FF      11700     207.7     223.4      216.6         15.7
-``dsp_clk``     the partitions' memories  SS         12     358.8     375.5      366.1         16.7
-``dsp_clk``     the partitions' memories  TT         12     264.7     278.8      272.1         14.1
-``dsp_clk``     the partitions' memories  FF         12     210.7     224.9      219.2         14.2
-``fabric_clk``  the top's own flops       SS        184     105.5     107.3      106.4          1.8
-``fabric_clk``  the top's own flops       TT        184      73.8      76.0       75.0          2.2
-``fabric_clk``  the top's own flops       FF        184      56.1      58.4       57.3          2.3
+``dsp_clk``     the top's own flops       SS       3219     331.3     364.7      350.2         33.4
+``dsp_clk``     the top's own flops       TT       3219     242.6     267.6      256.2         25.0
+``dsp_clk``     the top's own flops       FF       3219     190.8     212.1      202.8         21.3
+``dsp_clk``     the top's memories        SS          3     344.5     368.3      352.7         23.8
+``dsp_clk``     the top's memories        TT          3     252.2     273.1      260.4         20.9
+``dsp_clk``     the top's memories        FF          3     200.5     219.9      208.9         19.4
+``dsp_clk``     the partitions' flops     SS      11708     337.9     367.1      351.7         29.2
+``dsp_clk``     the partitions' flops     TT      11708     246.9     268.8      259.4         21.9
+``dsp_clk``     the partitions' flops     FF      11708     193.9     215.9      206.9         22.0
+``dsp_clk``     the partitions' memories  SS         12     332.5     356.4      344.1         23.9
+``dsp_clk``     the partitions' memories  TT         12     245.1     269.8      258.3         24.7
+``dsp_clk``     the partitions' memories  FF         12     196.2     223.6      210.1         27.4
+``fabric_clk``  the top's own flops       SS        184     100.6     104.9      103.5          4.3
+``fabric_clk``  the top's own flops       TT        184      70.5      74.7       73.2          4.2
+``fabric_clk``  the top's own flops       FF        184      53.9      58.1       56.4          4.2
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -512,21 +506,21 @@ launch it from the balanced clock that the budgets assume.
 ======  =========  =============  ============  ====  ============  ===========  ====
 Corner  Ports      Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
 ======  =========  =============  ============  ====  ============  ===========  ====
-SS      ``eq_``            738.2         738.3  +0.1        -294.4       -294.6  -0.2
-SS      ``dm_``           -279.3        -279.8  -0.5         462.2        462.3  +0.1
-SS      ``ahb_``           612.6         611.7  -0.9         -33.3        -33.8  -0.5
-SS      ``scan_``         -291.8        -292.3  -0.5        -273.0       -272.5  +0.5
-SS      resets            1053.3        no arc                   -       no arc
-TT      ``eq_``            757.8         758.1  +0.3        -215.0       -215.1  -0.1
-TT      ``dm_``             -6.2          -6.8  -0.6         330.5        330.6  +0.1
-TT      ``ahb_``           801.8         801.0  -0.8         -30.0        -30.5  -0.5
-TT      ``scan_``           14.7          14.2  -0.5        -198.4       -198.1  +0.3
-TT      resets            1126.3        no arc                   -       no arc
-FF      ``eq_``            766.9         767.2  +0.3        -171.8       -171.9  -0.1
-FF      ``dm_``            149.4         148.8  -0.6         254.5        254.6  +0.1
-FF      ``ahb_``           902.5         901.6  -0.9         -28.7        -29.4  -0.7
-FF      ``scan_``          190.9         190.3  -0.6        -169.6       -169.3  +0.3
-FF      resets            1163.8        no arc                   -       no arc
+SS      ``eq_``            481.5         481.3  -0.2        -267.4       -267.4  +0.0
+SS      ``dm_``           -126.7        -127.4  -0.7         434.3        434.3  +0.0
+SS      ``ahb_``           580.8         580.0  -0.8         -29.0        -29.3  -0.3
+SS      ``scan_``         -305.2        -305.5  -0.3        -267.0       -266.3  +0.7
+SS      resets            1141.7        no arc                   -       no arc
+TT      ``eq_``            603.0         602.8  -0.2        -194.4       -194.4  +0.0
+TT      ``dm_``            103.4         102.9  -0.5         306.6        306.5  -0.1
+TT      ``ahb_``           775.8         775.1  -0.7         -27.0        -27.3  -0.3
+TT      ``scan_``           13.7          13.3  -0.4        -195.7       -194.9  +0.8
+TT      resets            1177.1        no arc                   -       no arc
+FF      ``eq_``            666.3         666.1  -0.2        -156.3       -156.3  +0.0
+FF      ``dm_``            232.4         232.2  -0.2         233.3        233.1  -0.2
+FF      ``ahb_``           884.2         883.7  -0.5         -27.8        -28.2  -0.4
+FF      ``scan_``          189.7         189.4  -0.3        -154.2       -153.5  +0.7
+FF      resets            1195.0        no arc                   -       no arc
 ======  =========  =============  ============  ====  ============  ===========  ====
 
 .. end of generated table
@@ -550,8 +544,8 @@ the block's own, with the chip's share taken as zero.
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250          126.7           81.9           57.6            1053.3
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           51.6           33.9           24.2            1156.5
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           63.4           43.4           32.7            1141.7
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           38.7           25.7           18.4            1176.1
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -580,12 +574,12 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    32.39                  16.20        48.59                77.1 at 0.63 V              64.63                113.22         2.174
-func   TT                    40.68                  16.20        56.88                81.3 at 0.70 V              64.65                121.53         1.954
-func   FF                    52.98                  16.20        69.18                89.8 at 0.77 V              64.68                133.86         1.947
-shift  SS                     7.70                  16.20        23.90                37.9 at 0.63 V               9.80                 33.70         2.139
-shift  TT                     9.50                  16.20        25.70                36.7 at 0.70 V               9.81                 35.50         1.951
-shift  FF                    12.36                  16.20        28.56                37.1 at 0.77 V               9.81                 38.37         1.946
+func   SS                    31.95                  16.20        48.15                76.4 at 0.63 V              64.65                112.79         2.170
+func   TT                    40.15                  16.20        56.35                80.5 at 0.70 V              64.67                121.02         1.954
+func   FF                    52.29                  16.20        68.49                88.9 at 0.77 V              64.70                133.18         1.947
+shift  SS                     7.62                  16.20        23.82                37.8 at 0.63 V               9.80                 33.62         2.137
+shift  TT                     9.41                  16.20        25.61                36.6 at 0.70 V               9.80                 35.41         1.951
+shift  FF                    12.24                  16.20        28.44                36.9 at 0.77 V               9.81                 38.25         1.946
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -675,26 +669,26 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[0]``, ``scan_out[0]``
      - ``dsp_clk``
      - the top's own flops
-     - 643
-     - yes
+     - 644
+     - no
    * - top
      - ``scan_in[1]``, ``scan_out[1]``
      - ``dsp_clk``
      - the top's own flops
-     - 643
-     - yes
+     - 644
+     - no
    * - top
      - ``scan_in[2]``, ``scan_out[2]``
      - ``dsp_clk``
      - the top's own flops
-     - 643
-     - yes
+     - 644
+     - no
    * - top
      - ``scan_in[3]``, ``scan_out[3]``
      - ``dsp_clk``
      - the top's own flops
-     - 643
-     - yes
+     - 644
+     - no
    * - top
      - ``scan_in[4]``, ``scan_out[4]``
      - ``dsp_clk``
@@ -729,7 +723,7 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[9]``, ``scan_out[9]``
      - ``dsp_clk``
      - u_partition0 chain 3
-     - 729
+     - 731
      - yes
    * - top
      - ``scan_in[10]``, ``scan_out[10]``
@@ -753,7 +747,7 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[13]``, ``scan_out[13]``
      - ``dsp_clk``
      - u_partition1 chain 3
-     - 729
+     - 731
      - yes
    * - top
      - ``scan_in[14]``, ``scan_out[14]``
@@ -777,7 +771,7 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[17]``, ``scan_out[17]``
      - ``dsp_clk``
      - u_partition2 chain 3
-     - 729
+     - 731
      - yes
    * - top
      - ``scan_in[18]``, ``scan_out[18]``
@@ -801,7 +795,7 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[21]``, ``scan_out[21]``
      - ``dsp_clk``
      - u_partition3 chain 3
-     - 729
+     - 731
      - yes
    * - partition
      - ``scan_in[0]``, ``scan_out[0]``
@@ -825,7 +819,7 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[3]``, ``scan_out[3]``
      - ``dsp_clk``
      - the partition's flops
-     - 729
+     - 731
      - yes
 
 .. end of generated table
@@ -853,8 +847,8 @@ um) and orientation, and the net and tie of every pin. Partition locations are i
 =================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
 Level              Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
 =================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-``cpr_partition``  4       42     2      3.88        40.3        71.8             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        12      124    4      10.91       58.9        155.5            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_partition``  4       42     2      3.88        40.7        70.4             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        12      124    4      10.91       58.2        159.5            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
 =================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
 
 The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
@@ -893,9 +887,9 @@ Area of the L                    54,680 um²
 Partition die                    89.964 x 85.320 um
 Partition core                   87.804 x 83.160 um
 Channels between partitions      11.880 to 11.988 um
-Sign-off power, func mode at TT  130.0 mW for the block, 26.8 mW for each partition
+Sign-off power, func mode at TT  129.9 mW for the block, 26.8 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
-Static drop, top                 2.04% VDD, 1.79% VSS
+Static drop, top                 2.05% VDD, 1.78% VSS
 Static drop, partition           0.35% VDD, 0.35% VSS
 Static drop, both levels         2.39% at most
 ===============================  ==================================================
@@ -909,8 +903,8 @@ Mean clock arrival at the port registers (``clock_arrival`` figures of the grade
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       320.3    233.8    184.3
-``fabric_clk``     81.7     59.1     46.2
+``dsp_clk``       317.9    234.0    186.0
+``fabric_clk``     96.4     68.3     52.7
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -922,21 +916,21 @@ Insertion delay, as in section Insertion delay:
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3215     324.0     355.3      343.3         31.3
-``dsp_clk``     the top's own flops       TT       3215     236.0     258.2      250.2         22.2
-``dsp_clk``     the top's own flops       FF       3215     185.5     204.1      196.9         18.6
-``dsp_clk``     the top's memories        SS          3     331.0     345.9      337.2         14.9
-``dsp_clk``     the top's memories        TT          3     244.7     251.1      248.2          6.4
-``dsp_clk``     the top's memories        FF          3     196.2     200.4      197.8          4.2
-``dsp_clk``     the partitions' flops     SS      11700     335.6     357.8      346.6         22.2
-``dsp_clk``     the partitions' flops     TT      11700     246.4     261.3      255.7         14.9
-``dsp_clk``     the partitions' flops     FF      11700     195.4     208.5      203.5         13.1
-``dsp_clk``     the partitions' memories  SS         12     343.4     356.3      349.7         12.9
-``dsp_clk``     the partitions' memories  TT         12     251.7     260.2      257.1          8.5
-``dsp_clk``     the partitions' memories  FF         12     199.2     208.6      204.4          9.4
-``fabric_clk``  the top's own flops       SS        184      88.1      89.5       88.8          1.4
-``fabric_clk``  the top's own flops       TT        184      63.1      64.7       64.1          1.6
-``fabric_clk``  the top's own flops       FF        184      48.8      50.5       49.9          1.7
+``dsp_clk``     the top's own flops       SS       3219     320.5     355.6      340.3         35.1
+``dsp_clk``     the top's own flops       TT       3219     235.6     260.1      250.1         24.5
+``dsp_clk``     the top's own flops       FF       3219     186.6     208.0      198.6         21.4
+``dsp_clk``     the top's memories        SS          3     326.4     343.3      337.7         16.9
+``dsp_clk``     the top's memories        TT          3     243.0     255.4      250.7         12.4
+``dsp_clk``     the top's memories        FF          3     195.7     206.0      201.7         10.3
+``dsp_clk``     the partitions' flops     SS      11708     332.4     350.8      342.6         18.4
+``dsp_clk``     the partitions' flops     TT      11708     244.9     256.4      251.4         11.5
+``dsp_clk``     the partitions' flops     FF      11708     194.6     205.5      199.4         10.9
+``dsp_clk``     the partitions' memories  SS         12     327.4     342.3      335.9         14.9
+``dsp_clk``     the partitions' memories  TT         12     239.7     254.9      247.9         15.2
+``dsp_clk``     the partitions' memories  FF         12     190.2     208.1      198.6         17.9
+``fabric_clk``  the top's own flops       SS        184     102.7     105.1      104.1          2.4
+``fabric_clk``  the top's own flops       TT        184      72.3      74.7       73.6          2.4
+``fabric_clk``  the top's own flops       FF        184      55.4      57.8       56.7          2.4
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -948,8 +942,8 @@ Reset paths, as in section Resets, against the grade's bound:
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           84.0           54.2           37.9             970.4
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.6           26.9           19.2            1033.9
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111          111.0           73.9           54.0             937.5
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           45.7           30.1           21.4            1026.3
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -962,12 +956,12 @@ are scaled by 900/800:
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    37.01                  16.20        53.21                84.5 at 0.63 V              72.49                125.70         2.212
-func   TT                    46.40                  16.20        62.60                89.4 at 0.70 V              72.51                135.11         1.958
-func   FF                    60.47                  16.20        76.67                99.6 at 0.77 V              72.54                149.21         1.950
-shift  SS                     7.80                  16.20        24.00                38.1 at 0.63 V               9.80                 33.80         2.174
-shift  TT                     9.57                  16.20        25.77                36.8 at 0.70 V               9.80                 35.58         1.955
-shift  FF                    12.46                  16.20        28.66                37.2 at 0.77 V               9.81                 38.47         1.948
+func   SS                    36.86                  16.20        53.06                84.2 at 0.63 V              72.47                125.52         2.196
+func   TT                    46.24                  16.20        62.44                89.2 at 0.70 V              72.48                134.93         1.956
+func   FF                    60.28                  16.20        76.48                99.3 at 0.77 V              72.50                148.99         1.949
+shift  SS                     7.80                  16.20        24.00                38.1 at 0.63 V               9.80                 33.79         2.156
+shift  TT                     9.60                  16.20        25.80                36.9 at 0.70 V               9.80                 35.60         1.953
+shift  FF                    12.49                  16.20        28.69                37.3 at 0.77 V               9.80                 38.50         1.947
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -1144,28 +1138,22 @@ Pins, as in section Pins:
      - 148.86
    * - east
      - M4
-     - ``test_mode``
-     - input
-     - 1
-     - 50.75
-   * - east
-     - M4
      - ``scan_out[21:0]``
      - output
      - 22
-     - 50.94 to 54.97
+     - 50.84 to 54.88
    * - east
      - M4
      - ``scan_in[21:0]``
      - input
      - 22
-     - 55.16 to 59.20
+     - 55.07 to 59.10
    * - east
      - M4
      - ``scan_en``
      - input
      - 1
-     - 59.39
+     - 59.29
    * - south
      - M5
      - ``dm_sc0_data[63:0]``
@@ -1248,8 +1236,8 @@ Spare cells of the grade, in its own hand-off folder:
 =================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
 Level              Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
 =================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-``cpr_partition``  4       42     2      3.88        40.7        72.8             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        12      124    4      10.91       59.9        127.2            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_partition``  4       42     2      3.88        40.7        70.1             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        12      124    4      10.91       59.9        126.1            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
 =================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
 
 The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
@@ -1278,7 +1266,7 @@ north  ``fabric_clk``     1      1      0.384
 north  ``fabric_rst_n``   1      1      0.384
 =====  =================  =====  =====  =================
 
-88 of 664 pins moved, each on its edge and layer, in order.
+88 of 663 pins moved, each on its edge and layer, in order.
 
 .. end of generated table
 

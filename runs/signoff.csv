@@ -3,68 +3,68 @@ cpr_partition,bench_cycles,16900
 cpr_partition,bench_steady_end_ns,26958.8
 cpr_partition,bench_steady_start_ns,5982.5
 cpr_partition,bench_symbols_per_cycle,16
-cpr_partition,cell_area_um2,3159.03
+cpr_partition,cell_area_um2,3159.89
 cpr_partition,core_area_um2,7220.95
 cpr_partition,die_area_um2,7592.8
 cpr_partition,excepted_endpoints,0
-cpr_partition,exceptions,2
-cpr_partition,hold_slack_ns,0.020568
+cpr_partition,exceptions,1
+cpr_partition,hold_slack_ns,0.020548
 cpr_partition,period_ns,1.25
-cpr_partition,power_mw,23.7191
-cpr_partition,setup_slack_ns,0.005681
-cpr_partition,synth_cells,20152
-cpr_partition,timed_endpoints,12300
-cpr_partition,wire_length_um,96855.3
+cpr_partition,power_mw,23.6647
+cpr_partition,setup_slack_ns,0.005585
+cpr_partition,synth_cells,20164
+cpr_partition,timed_endpoints,15237
+cpr_partition,wire_length_um,97072.9
 cpr_partition_900,bench_cycles,16900
 cpr_partition_900,bench_steady_end_ns,23960.9
 cpr_partition_900,bench_steady_start_ns,5317.25
 cpr_partition_900,bench_symbols_per_cycle,16
-cpr_partition_900,cell_area_um2,3195.05
+cpr_partition_900,cell_area_um2,3199.3
 cpr_partition_900,core_area_um2,7301.78
 cpr_partition_900,die_area_um2,7675.73
 cpr_partition_900,excepted_endpoints,0
-cpr_partition_900,exceptions,2
-cpr_partition_900,hold_slack_ns,0.020555
+cpr_partition_900,exceptions,1
+cpr_partition_900,hold_slack_ns,0.020546
 cpr_partition_900,period_ns,1.111
-cpr_partition_900,power_mw,26.8216
-cpr_partition_900,setup_slack_ns,0.005767
-cpr_partition_900,synth_cells,20323
-cpr_partition_900,timed_endpoints,12300
-cpr_partition_900,wire_length_um,98750.4
+cpr_partition_900,power_mw,26.7852
+cpr_partition_900,setup_slack_ns,0.005593
+cpr_partition_900,synth_cells,20354
+cpr_partition_900,timed_endpoints,15237
+cpr_partition_900,wire_length_um,98295.5
 cpr_top,bench_cycles,16900
 cpr_top,bench_steady_end_ns,26958.8
 cpr_top,bench_steady_start_ns,5982.5
 cpr_top,bench_symbols_per_cycle,16
-cpr_top,cell_area_um2,2644.72
+cpr_top,cell_area_um2,2643.86
 cpr_top,core_area_um2,71720.5
 cpr_top,die_area_um2,72906.5
 cpr_top,excepted_endpoints,540
-cpr_top,exceptions,14
-cpr_top,hold_slack_ns,0.020555
+cpr_top,exceptions,13
+cpr_top,hold_slack_ns,0.020536
 cpr_top,max_delays_ns,1.25
 cpr_top,period_ns,1.25
-cpr_top,power_mw,115.273
-cpr_top,setup_slack_ns,0.005823
-cpr_top,synth_cells,14173
-cpr_top,timed_endpoints,15990
-cpr_top,wire_length_um,205897
+cpr_top,power_mw,114.816
+cpr_top,setup_slack_ns,0.005602
+cpr_top,synth_cells,14449
+cpr_top,timed_endpoints,19438
+cpr_top,wire_length_um,195186
 cpr_top_900,bench_cycles,16900
 cpr_top_900,bench_steady_end_ns,23960.9
 cpr_top_900,bench_steady_start_ns,5317.25
 cpr_top_900,bench_symbols_per_cycle,16
-cpr_top_900,cell_area_um2,2670.68
+cpr_top_900,cell_area_um2,2722.58
 cpr_top_900,core_area_um2,71720.5
 cpr_top_900,die_area_um2,72906.5
 cpr_top_900,excepted_endpoints,540
-cpr_top_900,exceptions,14
+cpr_top_900,exceptions,13
 cpr_top_900,hold_slack_ns,0.020555
 cpr_top_900,max_delays_ns,1.111
 cpr_top_900,period_ns,1.111
-cpr_top_900,power_mw,130.013
-cpr_top_900,setup_slack_ns,0.005817
-cpr_top_900,synth_cells,14680
-cpr_top_900,timed_endpoints,15990
-cpr_top_900,wire_length_um,190634
+cpr_top_900,power_mw,129.873
+cpr_top_900,setup_slack_ns,0.005624
+cpr_top_900,synth_cells,14767
+cpr_top_900,timed_endpoints,19438
+cpr_top_900,wire_length_um,200259
 cpr_top_eco,bench_cycles,16900
 cpr_top_eco,bench_steady_end_ns,26958.8
 cpr_top_eco,bench_steady_start_ns,5982.5

@@ -615,10 +615,11 @@ functional difference. The results name the release 1.2 run (run record Release 
      - The new gates' enables are not observed by scan: ``test_mode`` opens every gate in
        capture, where the load enables they replace were observed.
      - minor
-     - None in the design; the loss (about 40 enable terms at the top, 5 in each partition)
-       stands in the specification, section Scan.
-     - Specification
-     - stated
+     - None in release 1.2; the loss (about 40 enable terms at the top, 5 in each partition)
+       stood in the specification, section Scan. Release 1.4 takes the gates' test enable
+       from ``scan_en`` (section Release 1.4, B4 and W4).
+     - Specification; from release 1.4 the scan capture check
+     - closed in release 1.4
    * - Q7
      - Nothing told the integrator to reset after scan; a gated line that scan leaves uneven
        keeps its contents in func mode until its input changes.
@@ -946,3 +947,199 @@ Weaknesses of the release 1.3.1 tests
 * Two branches of the top stay uncovered by the bench alone: the AHB slave's ``default`` state
   (reached only by unused state codes) and the hold arm of the configuration snapshot (behind a
   clock gate). Coverage passes at 99.8% of lines and 99.7% of branches.
+
+Release 1.4: spare cells, gate enables under scan, the shift target
+===================================================================
+
+Release 1.4 is the last base-layer release before tape-out. It adds spare cells for
+metal-only changes, takes every clock gate's test enable from ``scan_en`` so that the gates'
+enables are observed in scan capture, brings the top's placement back so that the 800 MHz
+grade's shift power target is met again, rebuilds the back end by content, and lets the top
+bench's fabric clock walk through every phase. The function at every port is release 1.3.1's.
+B1 to B9 are the findings of the plan review, the others come from the release's own work (run
+records Top placement against small changes of the partition's view, Scan capture through the
+clock gates, Top bench clocks off the exact ratio, Back-end stages rebuilt by content and
+Release 1.4); the results name the release 1.4 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - B1
+     - The 800 MHz shift target had no room for spare cells: 9.499 mW against 9.487 mW, and a
+       clocked spare flop costs about 0.3 uW in shift, four times over in the partitions.
+     - serious
+     - The top's wire is brought back (W1, W2), the spare flops are kept to 2 a partition and
+       4 at the top, and the specification, section Spare cells, gives their cost by the
+       release 1.2 method (11.5 uW, of which the flops are 3.6 uW). The analysis was not
+       corrected for constant nets, so release 1.1's baseline stands.
+     - ``power-targets`` on the 800 MHz grade
+     - met: 9.408 mW (0.992 of 9.487); func block 0.868, partition 0.879, top 0.820, SS leakage 0.756
+   * - B2
+     - Spare flops with tied clocks break the scan swap and stitch, a scan flop added later
+       fails the shift check, a plain flop leaves the block short of full scan, and a CI-only
+       exclusion of ``constrained`` would pass CI while the levels fail.
+     - serious
+     - Spare flops are the design's own flop master, placed before the swap with their clock
+       on ``dsp_clk``, so they are swapped, stitched and clocked from their region's tree. No
+       exclusion; a changed reset value is a gate on D.
+     - Sign-off's constrained, structure, equiv and lvs; ``check-scan-shift``,
+       ``check-spare-cells``; CI's early runs
+     - passes at all four levels; chains 732, 732, 732, 731 in the partition and 644 at most at the top, every scan flop chained; CI's early runs pass
+   * - B3
+     - The set-wins check catches a clear-wins update only at a fixed phase, and a stuck-0 on
+       one event term slips through a check that accepts any outcome in a free window.
+     - serious
+     - Off the exact ratio the bench issues the read and the write at one measured phase, so
+       the check stays exact. Two faults: a clear-wins patch and a stuck marker-error term.
+     - ``[[fault]]`` entries of both tops; ``ahb_protocol``'s set-wins sweeps
+     - both faults caught at both tops (``ahb_protocol`` at 2.513 and 2.5 ns)
+   * - B4
+     - Moving the gates' test enable to ``scan_en`` leaves ``test_mode`` unread, its case
+       analysis matching nothing, and the locked power bench binding it.
+     - serious
+     - ``test_mode`` is removed at both levels (interface specification, Changes from release
+       1.3.1); the power bench's check and bind call the wrapper port ``test_enable``, their
+       only change.
+     - Sign-off's lock, structure and exceptions
+     - passes at all four levels; LOCK PASS with the power bench released
+   * - B5
+     - The frozen partition die leaves only the utilization band for spare cells: about 19 um2
+       at 800 MHz and 26 um2 at 900 MHz.
+     - serious
+     - The core is frozen at release 1.3.1's in the partition's settings, and the spare cells
+       take 3.9 um2 of the band, which leaves room for the repair's scatter.
+     - ``check-utilization`` of the release run
+     - 52.2% at both grades (band 51.5 to 52.5%)
+   * - B6
+     - With ``scan_en`` held in both modes no path from it is timed, so the shift-to-capture
+       edges at the scan-enable pins are timed nowhere.
+     - minor
+     - In shift ``scan_en`` is an input of ``dsp_clk`` with the scan inputs' budget and no
+       case analysis; the power sessions hold it at 1, as scan shift does.
+     - Sign-off's slack in shift mode; the routed shift report's ``scan_en`` section
+     - passes: shift setup at SS +8.76 ns partition, +0.82 ns top; flat ``scan_en`` to a partition gate +8.23 ns
+   * - B7
+     - One pair of placements within 2% shows no stability: a 0.02% change of the top's
+       netlist had moved HPWL by 8.1%.
+     - minor
+     - Three placements of this release's top against the routed views of releases 1.3, 1.3.1
+       and 1.2, judged by HPWL, setup after the tree, repair buffers and shift power.
+     - Run record Top placement against small changes of the partition's view
+     - 167.1, 168.0 and 170.6 mm (2.1% apart, the release 1.2 view 0.1 point over); no setup
+       buffers after the tree in any; shift power of the release 1.2 view's top 58 to 63 uW
+       above the others, from its clock tree (W3)
+   * - B8
+     - A recording run does not compare, and ``--release`` compares against the table just
+       written, so the 900 MHz grade's figures were never held to release 1.3.1's.
+     - minor
+     - The release run's figures of both grades are compared with release 1.3.1's run table
+       before the table is committed, and each difference beyond its 2% is explained.
+     - Run record Release 1.4
+     - ten figures beyond 2%, each explained in the run record (exceptions, endpoints, top wire); every slack, area and power figure within
+   * - B9
+     - The kit has no mux cell.
+     - minor
+     - A spare group holds an AO22 and inverters, which make a 2:1 mux with its select.
+     - Specification, section Spare cells
+     - stated
+   * - W1
+     - The top's placement followed small changes of the partition view: the first placement
+       put the joint estimator beside its memories in one build and spread it over the lower
+       partitions in the next.
+     - serious
+     - The first placement keeps the joint estimator, pilot demodulation and AHB slave to the
+       arm east of ``u_partition0``; the region goes before the timing-driven pass.
+     - Run record Top placement; the release run's HPWL
+     - global placement 169.2 mm (800 MHz) and 172.4 mm (900 MHz)
+   * - W2
+     - After the tree the setup repair buffered the whole top (about 280 buffers in, 150 out)
+       when sizing left one end short of its own aim, 16 ps over the margin, in 3 of 6 runs.
+       In the first integrated build one scan output 5 ps under the margin did the same
+       (399 buffers).
+     - serious
+     - The top sizes first, mends what is left a few cells at a time, and runs the full repair
+       only for what that leaves. Each chain ends on its flop nearest the scan output pin,
+       which took the partition's worst scan output arc from 477 to 374 ps.
+     - The release run's clock-tree log
+     - no setup buffers after the tree at either grade (sizing left +29.9 and +10.7 ps)
+   * - W3
+     - The clock tree builder's own scatter: the top's tree took 249 to 387 ``dsp_clk``
+       buffers over six placements, and the largest cost 50 uW of shift power.
+     - minor
+     - None in this release. A skew bound that let the builder use fewer buffers would clash
+       with the 5% skew check at 900 MHz.
+     - Run record Top placement
+     - open
+   * - W4
+     - Two gates of the top could not be seen shut in capture: their registers repeated the
+       gate's condition (``else if (config_write)``, ``else if (take)``), so with the enable at
+       0 every D equalled its flop, and a stuck-at-1 enable was untestable.
+     - serious
+     - The configuration registers behind those gates load on every gated edge; the outputs are
+       unchanged cycle for cycle, and the coverage exclusion of the hold arm went with it.
+     - ``check-scan-capture`` at the top; bench
+     - 37 of 37 gates at the top and 6 of 6 in the partition exercised both ways, at both grades; bench passes
+   * - W5
+     - With ``scan_en`` free in shift, a second input delay on ``fabric_clk`` counts from the
+       fabric tree's arrival, about 250 ps ahead of ``dsp_clk``'s, and failed shift hold by
+       126 ps; the reset crossings, entered for func mode only, failed in shift.
+     - minor
+     - One delay on ``dsp_clk``, since both clocks run at 10 ns in phase in shift. The reset
+       crossing entries hold in every mode.
+     - Sign-off's slack and crossings in shift mode
+     - passes at all four levels
+   * - W6
+     - Sign-off's structure check reads no constant output in the spare cells, because their
+       gate outputs drive no net, and an ``[[allow]]`` that matches no finding fails.
+     - minor
+     - No ``[[allow]]`` entry; ``check-spare-cells`` checks every group's ties and open
+       outputs.
+     - Sign-off's structure; ``check-spare-cells``
+     - passes at all four levels; ``check-spare-cells`` passes and rejects an untied input
+   * - W7
+     - The partition's views were written with ``scan_en`` held at 0 and carried no check on it,
+       so the top's shift timing through them stopped at the partition pin; the view check read
+       them 218 ps optimistic at SS on the scan pins (281 ps at 900 MHz).
+     - serious
+     - The views are written with ``scan_en`` free; the top's func mode holds it at 0 at its port.
+       Fixed after the release run (b5b4285, 14e2842).
+     - ``check-view-timing``
+     - fails in the release run at both grades; passes (+0.8 ps at most) on the 800 MHz release
+       layout with the fixed views, which leave both layouts byte for byte the same
+   * - W8
+     - The content rule of the power window left its recipe reading ``$<``, now the input stamp,
+       so ``power-window`` found no steady window and the power targets did not run.
+     - serious
+     - The recipe reads the workload log by name (0ab0e09).
+     - ``power-targets``, ``power-window``
+     - failed in the release run; with the fix alone on the release build, both grades' power
+       window passes and the five targets are met
+
+Q6 of release 1.2 (the gates' enables not observed by scan) is closed by W4 and the scan
+capture check: at both levels of both grades every clock gate is seen deciding its flops'
+capture with its enable at 1 and at 0.
+
+Weaknesses of the release 1.4 tests
+-----------------------------------
+
+* The scan capture and shift checks run the netlists in zero delay, so the edges of ``scan_en``
+  between shift and capture rest on sign-off's timing in shift mode. They run in Verilator with
+  the kit's cells, as the shift check always has, not in the simulator of the Tools table.
+* Memory outputs are free in the capture check's solver and take what the simulation gives;
+  the partitions' outputs at the top are loaded freely, which holds because each comes from a
+  flop (the script checks it).
+* The partition configurations run the bench at the exact ratio only; the phase walks only in
+  the top configurations' second cases.
+* Two checks of the bench's new code were not seen to fail: the issue at the measured phase
+  and the bound on the wait for it.
+* The shift analysis charges the spare gates' tied nets at the shift rate (8.0 uW of the spare
+  cells' 11.5 uW), which a tester's patterns would not toggle.
+* There is no spare flop on ``fabric_clk``: a register bit in the AHB-Lite domain needs new base
+  layers.

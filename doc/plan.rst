@@ -947,7 +947,7 @@ Band's top, 52.5%                       3,791.0 um2    3,833.4 um2
 Room                                    19.2 um2       25.6 um2
 Spare cells                             3.88 um2       3.88 um2
 Room left for the repair's scatter      15.3 um2       21.8 um2
-Routed with the spare cells             52.21%         52.06%
+Release 1.4, routed                     52.2%          52.2%
 ======================================  =============  =============
 
 The 900 MHz partition cannot use its 24 um2 of slot, because its die stays.
@@ -982,9 +982,9 @@ mW). Bringing the top's wire back to release 1.3's leaves about 21 uW, and a 2% 
 top's HPWL between placements costs about 8 uW of it, so about 13 uW is left for the spare cells.
 They take 11.5 uW of it, of which the flops are 3.6 uW, two a partition copy and four at the top.
 The other 8.0 uW is charged to nets that tie cells hold constant, and an analysis that gave such
-nets no toggles would leave the gates little more than leakage. The routed levels that these
-figures come from read 9.414 mW for the block in shift at TT (partition 1,879.1 uW, top 1,897.8
-uW), but the top's share follows its placement and is no margin to spend.
+nets no toggles would leave the gates little more than leakage. The analysis was not
+corrected, so release 1.1's baseline stands. In the release 1.4 run the block reads 9.408 mW in
+shift at TT (partition 1,874.1 uW, top 1,911.5 uW), 0.992 of the bound, with the spare cells in.
 
 Sign-off and hand-off
 ---------------------

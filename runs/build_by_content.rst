@@ -154,3 +154,12 @@ steps were checked with ``bash -n .ci/run`` and ``make -n ci`` on an empty build
 steps listed as passed). The CI steps that read the back end, ``make ROUTE_THREADS=4
 ci-partition-gpl equivalence-partition``, passed on the partition build: the floorplan check
 rejected the spoiled layout as it must, and equivalence gave EQUIVALENT.
+
+A miss found later
+------------------
+
+The release run found one rule whose recipe still read ``$<`` after its first prerequisite had
+become the content stamp: the power window's rule read the stamp for the workload log and found
+no steady window, so ``power-window`` and ``power-targets`` failed at both grades. A search of
+every make file for recipes that read ``$<`` behind a stamp found no other. Commit 0ab0e09 reads
+the log by name.

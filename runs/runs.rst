@@ -360,6 +360,37 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 2 tracks
      - 0 (router)
      - 33999 um², 47%
+   * - release 1.4 integration trial
+     - 4470a7c
+     - both, both grades
+     - layouts; 800 MHz sign-off equiv, structure, crossings, slack, clocks, electrical, sdc,
+       constrained, exceptions
+     - +5.7 / +6.2 (800)
+     - 0
+     - +20.6 / +20.5 (800)
+     - 0
+     - n/a
+     - top setup repair after the tree buffered 399 cells on one scan output (chain end fix)
+   * - release 1.4, 800 MHz
+     - d642623
+     - both
+     - sign-off PASS, own checks but view timing and the power window (both fixed after), hand-off
+     - +5.6 / +5.6
+     - 0
+     - +20.5 / +20.5
+     - 0
+     - 0
+     - 40.15 mW block (window, func TT, rule fix applied), 0.868 of 1.1; shift 0.992 (met)
+   * - release 1.4, 900 MHz
+     - d642623
+     - both
+     - sign-off PASS, own checks but view timing and the power window, hand-off
+     - +5.6 / +5.6
+     - 0
+     - +20.5 / +20.6
+     - 0
+     - 0
+     - 46.25 mW block (window, func TT, rule fix applied)
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -368,7 +399,7 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Top bench corrections for release 1.3.1 <bench_1_3_1.rst>`_, `Post-route repair against sign-off
 <repair_reference.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_, `Scan capture through the clock gates on release
 1.3.1 <scan_capture_1_3_1.rst>`_, `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_,
-`Top placement against small changes of the partition's view <top_placement.rst>`_ and `Back-end stages rebuilt by
-content <build_by_content.rst>`_.
+`Top placement against small changes of the partition's view <top_placement.rst>`_, `Back-end stages rebuilt by
+content <build_by_content.rst>`_ and `Release 1.4 <release_1_4.rst>`_.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

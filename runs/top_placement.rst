@@ -239,3 +239,23 @@ release 1.2's routed partition, a larger change than the one between releases 1.
 and it was chosen before the runs. Its run misses the 2% on global placement by 0.1 point and
 the shift power by the clock tree's scatter, which is open: about 100 tree buffers, worth 50 uW
 in shift, move with small changes of the sinks and of the partition's insertion delay.
+
+In the release
+--------------
+
+The first build of the integrated release showed one more way for the repair to run away. The
+spare flops and the new pin order let the partition's chain 0 end on a flop 45 um from its
+scan output pin, and that output's arc grew from 340 to 477 ps. The top's sizing then left
+``scan_out[10]`` at -5.2 ps, and the full repair buffered the top again (399 buffers in, 154
+out). Each chain now ends on its flop nearest the pin (374 ps), and the ends that sizing leaves
+under the margin go first to the repair's steps that change a few cells at a time. In the
+release run neither grade's top needed a setup buffer after the tree:
+
+=========================  =============  =============
+Release run                800 MHz        900 MHz
+=========================  =============  =============
+global placement HPWL      169.2 mm       172.4 mm
+setup after sizing         +29.9 ps       +10.7 ps
+top shift TT, routed       1.912 mW       n/a
+block shift TT             9.408 mW       n/a
+=========================  =============  =============

@@ -1111,8 +1111,9 @@ Release 1.4); the results name the release 1.4 run.
      - The views are written with ``scan_en`` free; the top's func mode holds it at 0 at its port.
        Fixed after the release run (b5b4285, 14e2842).
      - ``check-view-timing``
-     - fails in the release run at both grades; passes (+0.8 ps at most) on the 800 MHz release
-       layout with the fixed views, which leave both layouts byte for byte the same
+     - fails in the release run at both grades; passes with the fixed views on both grades'
+       release layouts (+0.8 and +0.3 ps at most), which leave the 800 MHz layouts byte for
+       byte the same
    * - W8
      - The content rule of the power window left its recipe reading ``$<``, now the input stamp,
        so ``power-window`` found no steady window and the power targets did not run.

@@ -57,8 +57,8 @@ both grades and every other passed. ``view_timing`` found the partition views 21
 ``power-window`` stopped on a rule that read its input stamp for the workload log. Both are fixed
 in later commits (b5b4285 and 14e2842 for the views, 0ab0e09 for the rule). With the rule fix
 alone, the power window of both grades ran on the release build and met every target; with the
-view fix, the 800 MHz views passed the view check (+0.8 ps at most) and both layouts came out
-byte for byte the same. ``make integration-notes`` for each grade and one ``make handoff`` then
+view fix, the views of both grades passed the view check (+0.8 and +0.3 ps at most) and the
+800 MHz layouts came out byte for byte the same. ``make integration-notes`` for each grade and one ``make handoff`` then
 passed every hand-off check (63 files, 304.5 MB, and 64 files, 309.5 MB), each grade's spare cell
 list among them. ``signoff run --release`` on each level of that build gave SIGNOFF PASS at all four levels (30, 31, 30 and 31 passed).
 The figures below come from that run (`Release 1.4 <../runs/release_1_4.rst>`__).

@@ -59,8 +59,10 @@ the release's, as did the partition's. The checks on that copy::
 
     view_timing: PASS: views at most +0.8 ps against flat timing (bound 3.0 ps), 8 groups, func SS, func TT, func FF, shift SS, shift TT, shift FF
 
-The release's own views, hand-off Liberty included, are the ones without ``scan_en`` checks; the
-900 MHz grade was not run again with the fix.
+On a copy of the 900 MHz build the fixed views gave the same: the partition came out byte for
+byte the release's, and ``view_timing: PASS: views at most +0.3 ps against flat timing``. The
+900 MHz top was not laid out again with them. The release's own views, hand-off Liberty
+included, are the ones without ``scan_en`` checks.
 
 Release bars and hand-off
 -------------------------
@@ -174,5 +176,5 @@ RVT, partition / top                    93.5% / 91.0%                90.1% / 90.
 instances                               106,572 plus 15 macros       108,736 plus 15 macros
 ======================================  ===========================  ===========================
 
-Not run: the 900 MHz grade with the view fix, a release run of the commits after d642623, and
+Not run: the 900 MHz top laid out with the fixed views, a release run of the commits after d642623, and
 gate-level runs at seeds other than sign-off's.

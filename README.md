@@ -47,8 +47,8 @@ failed in that run at both grades and were fixed in the commits after it. The po
 its input stamp in place of the workload log (fixed in 0ab0e09); with that fix alone the power
 window of both grades ran on the release build and met every target. The view check found the
 partition's timing views optimistic on `scan_en` in shift, since they carried no check on it
-(fixed in b5b4285 and 14e2842); on the 800 MHz release build the fixed views pass it and leave
-both layouts byte for byte the same. No release run has been made of the fixed commits, so the
+(fixed in b5b4285 and 14e2842); on both grades' release builds the fixed views pass it (+0.8 and
++0.3 ps at most), and the 800 MHz layouts built with them come out byte for byte the same. No release run has been made of the fixed commits, so the
 release's hand-off views lack the `scan_en` checks. Every other own check passed at both grades.
 The run record is [Release 1.4](runs/release_1_4.rst); `bash .ci/run` on a clean clone with an
 empty home folder (63aca6b) passed 8 of 8 steps in 17 min 22 s, with the release bars running beside it.
@@ -82,7 +82,7 @@ tool update, since tool versions are not among the inputs.
 ## Open items
 
 - A release run of the commits after d642623, with the fixed views and power window, has not
-  been made; the 900 MHz grade's views were not checked again with the fix.
+  been made; the 900 MHz top was not laid out again with the fixed views.
 - The top's clock tree builder scatters between placements (249 to 387 `dsp_clk` buffers, up to
   50 uW of shift power); the shift target has 79 uW of margin in this build.
 - No spare flop on `fabric_clk`; the shift analysis charges the spare gates' tied nets (8 uW).

@@ -417,7 +417,8 @@ Port budgets
 
 The constraints give every port a budget against the clock of its interface. The chip's side of
 each path must fit in the delay given, with the driver or load below. ``scan_en`` is held at 0
-in func mode and has a budget in shift mode only.
+in func mode and has a budget in shift mode only. The timing models leave it free (see Timing
+models), so the chip's functional constraints must apply that constant at the block's pin.
 
 =================================================  ==============  ==============  ===========================
 Ports                                              Clock           Max / min (ps)  Driver or load
@@ -493,35 +494,54 @@ model's setup, hold and clock-to-output arcs count from the ``dsp_clk`` and ``fa
 with the insertion delay inside, so a chip that times the block by its model sets its budgets
 against the clock at the pins.
 
+Func mode holds ``scan_en`` at 0, and a model written with that constant has no arc on the pin.
+The models of both levels are therefore written with ``scan_en`` free, and carry its setup and
+hold checks at every corner: against ``dsp_clk`` in the partition's views, and against both
+clocks in the top's model, since chain 5 and the AHB-Lite slave's clock gate run on
+``fabric_clk``. The chip's functional constraints apply the constant, and its shift constraints
+time ``scan_en`` against these checks. The top's minimum clock periods come from a second model
+written with ``scan_en`` at 0, because with ``scan_en`` free the timer lengthens some func-mode
+paths (``dsp_clk`` at SS read 1,264.7 ps instead of 1,244.3 ps in the 800 MHz grade). Every
+other arc of the two models is the same.
+
 ``make handoff`` compares each model with the layout it came from. Both are timed with the same
 constraints, the model as the only cell of a wrapper, and with the port budgets counted from the
-clock pins on both sides, which is how the model's arcs are written. The table gives the worst
-slack of each port group in ps, as ``flow/handoff/compare_models.py`` writes it. The negative
-figures are the insertion delay seen from the pins. A word at the ``eq_`` pins that changes at
-the clock edge reaches registers whose clock arrives about 300 ps later at SS, so the chip must
-launch it from the balanced clock that the budgets assume.
+clock pins on both sides, which is how the model's arcs are written. Func mode covers every port
+group, and shift mode the scan ports with ``scan_en``. The table gives the worst slack of each
+port group in ps, as ``flow/handoff/compare_models.py`` writes it. The comparison fails where
+the model reads more than 3 ps better than the layout, and where either level's model lacks a
+setup or hold check on ``scan_en`` at any corner. The negative figures are the insertion delay
+seen from the pins. A word at the ``eq_`` pins that changes at the clock edge reaches registers
+whose clock arrives about 300 ps later at SS, so the chip must launch it from the balanced clock
+that the budgets assume.
 
 .. generated table: model_against_layout
 
-======  =========  =============  ============  ====  ============  ===========  ====
-Corner  Ports      Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
-======  =========  =============  ============  ====  ============  ===========  ====
-SS      ``eq_``            481.5         481.3  -0.2        -267.4       -267.4  +0.0
-SS      ``dm_``           -126.7        -127.4  -0.7         434.3        434.3  +0.0
-SS      ``ahb_``           580.8         580.0  -0.8         -29.0        -29.3  -0.3
-SS      ``scan_``         -305.2        -305.5  -0.3        -267.0       -266.3  +0.7
-SS      resets            1141.7        no arc                   -       no arc
-TT      ``eq_``            603.0         602.8  -0.2        -194.4       -194.4  +0.0
-TT      ``dm_``            103.4         102.9  -0.5         306.6        306.5  -0.1
-TT      ``ahb_``           775.8         775.1  -0.7         -27.0        -27.3  -0.3
-TT      ``scan_``           13.7          13.3  -0.4        -195.7       -194.9  +0.8
-TT      resets            1177.1        no arc                   -       no arc
-FF      ``eq_``            666.3         666.1  -0.2        -156.3       -156.3  +0.0
-FF      ``dm_``            232.4         232.2  -0.2         233.3        233.1  -0.2
-FF      ``ahb_``           884.2         883.7  -0.5         -27.8        -28.2  -0.4
-FF      ``scan_``          189.7         189.4  -0.3        -154.2       -153.5  +0.7
-FF      resets            1195.0        no arc                   -       no arc
-======  =========  =============  ============  ====  ============  ===========  ====
+======  =====  ===========  =============  ============  ====  ============  ===========  ====
+Corner  Mode   Ports        Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
+======  =====  ===========  =============  ============  ====  ============  ===========  ====
+SS      func   ``eq_``              481.5         481.3  -0.2        -267.4       -267.4  +0.0
+SS      func   ``dm_``             -126.7        -127.4  -0.7         434.3        434.3  +0.0
+SS      func   ``ahb_``             580.8         580.0  -0.8         -29.0        -29.3  -0.3
+SS      func   ``scan_``           -305.2        -305.5  -0.3        -267.0       -266.3  +0.7
+SS      func   resets              1141.7        no arc                   -       no arc
+TT      func   ``eq_``              603.0         602.8  -0.2        -194.4       -194.4  +0.0
+TT      func   ``dm_``              103.4         102.9  -0.5         306.6        306.5  -0.1
+TT      func   ``ahb_``             775.8         775.1  -0.7         -27.0        -27.3  -0.3
+TT      func   ``scan_``             13.7          13.3  -0.4        -195.7       -194.9  +0.8
+TT      func   resets              1177.1        no arc                   -       no arc
+FF      func   ``eq_``              666.3         666.1  -0.2        -156.3       -156.3  +0.0
+FF      func   ``dm_``              232.4         232.2  -0.2         233.3        233.1  -0.2
+FF      func   ``ahb_``             884.2         883.7  -0.5         -27.8        -28.2  -0.4
+FF      func   ``scan_``            189.7         189.4  -0.3        -154.2       -153.5  +0.7
+FF      func   resets              1195.0        no arc                   -       no arc
+SS      shift  ``scan_``           8444.8        8444.5  -0.3        -267.0       -266.3  +0.7
+SS      shift  ``scan_en``         8214.4        8213.9  -0.5          15.8         16.2  +0.4
+TT      shift  ``scan_``           8763.7        8763.3  -0.4        -195.7       -194.9  +0.8
+TT      shift  ``scan_en``         8656.6        8655.9  -0.7          -3.9         -3.4  +0.5
+FF      shift  ``scan_``           8939.7        8939.4  -0.3        -154.2       -153.5  +0.7
+FF      shift  ``scan_en``         8881.6        8881.0  -0.6         -19.8        -19.3  +0.5
+======  =====  ===========  =============  ============  ====  ============  ===========  ====
 
 .. end of generated table
 

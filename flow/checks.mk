@@ -363,6 +363,9 @@ checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f check-s
 	$(call view_session,flat-func-FF,$(NEGATIVE)/view_timing)
 	$(call expect_failure,view_timing,$(call view_compare,$(NEGATIVE)/view_timing/views-func-FF.tsv \
 	    $(NEGATIVE)/view_timing/flat-func-FF.tsv),$(NEGATIVE)/view_timing.log)
+	$(PYTHON) flow/checks/spoil.py unchecked-scan-enable $(VIEW_LIBS)/cpr_partition_ss.lib $(NEGATIVE)/view_timing/cpr_partition_ss.lib
+	$(call expect_failure,view_paths,$(call view_paths,views shift SS,$(NEGATIVE)/view_timing/views-shift-SS,\
+	    VIEW_PARTITION_LIB=$(NEGATIVE)/view_timing/cpr_partition_ss.lib),$(NEGATIVE)/view_paths_scan_enable.log)
 	@printf '%s\n' 'set copy_clock [get_nets u_partition3/dsp_clk]' \
 		'set driver [get_pins -of_objects [get_nets -of_objects [get_pins u_partition3/dsp_clk]] -filter "direction == output"]' \
 		'set_assigned_delay -net -from $$driver -to [get_pins -of_objects $$copy_clock -filter "direction == input"] 200' \

@@ -114,58 +114,99 @@ $(foreach level,cpr_partition cpr_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval
 # cannot express, so the reset bounds table states it instead.
 RESET_PORTS := dsp_rst_n fabric_rst_n
 
-$(STAMPS)/cpr_top_views.sdc.sha1: FORCE flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
-	$(call content_stamp,$@,$(stamp_inputs),$(RESET_PORTS))
+# scan_en is left free, as in the partition's views, so that the model carries its checks to the
+# scan flops and clock gates of both clocks. Func mode holds it at 0, and a model written so has
+# no arc on it. With scan_en free the timer also adds delay for inputs that switch together on
+# some func-mode paths, and dsp_clk's minimum period at SS read 1264.7 ps against 1244.3 ps in
+# the 800 MHz grade. Each clock's minimum period is therefore taken from a second model written
+# with scan_en at 0, and every other arc of the two models must agree.
+MODEL_FREE_PORTS := scan_en
+MODEL_CLOCKS := dsp_clk fabric_clk
+views_sdc_options_free := --free $(MODEL_FREE_PORTS)
 
-$(HANDOFF_WORK)/cpr_top_views.sdc: $(STAMPS)/cpr_top_views.sdc.sha1
+$(STAMPS)/cpr_top_views_%.sdc.sha1: FORCE flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
+	$(call content_stamp,$@,$(stamp_inputs),$(RESET_PORTS) $(views_sdc_options_$*))
+
+$(HANDOFF_WORK)/cpr_top_views_%.sdc: $(STAMPS)/cpr_top_views_%.sdc.sha1
 	@mkdir -p $(@D)
-	$(PYTHON) flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc --resets $(RESET_PORTS) --out $@
+	$(PYTHON) flow/handoff/views_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc --resets $(RESET_PORTS) \
+	    $(views_sdc_options_$*) --out $@
 
-$(STAMPS)/cpr_top_%.lib.sha1: FORCE flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
-        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF_WORK)/cpr_top_views.sdc $(PARTITION_VIEW_SS) \
+# $(call top_model_rules,KIND): the model of each corner from the constraints of that kind
+define top_model_rules
+$(STAMPS)/cpr_top_%.$(1).lib.sha1: FORCE flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF_WORK)/cpr_top_views_$(1).sdc $(PARTITION_VIEW_SS) \
         $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF) $(TECH_SETUP)
-	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $*)
+	$$(call content_stamp,$$@,$$(stamp_inputs),$$(HANDOFF_SETTINGS) $$*)
+
+$(HANDOFF_WORK)/models/cpr_top_%.$(1).lib: $(STAMPS)/cpr_top_%.$(1).lib.sha1
+	@mkdir -p $$(@D)
+	$$(call handoff_session,views_$$*_$(1),flow/handoff/top_views.tcl,CORNER=$$* \
+	    PARTITION_LIB=$$(PARTITION_VIEW_$$(call upper,$$*)) NETLIST=$(HANDOFF)/cpr_top/cpr_top.v \
+	    SPEF=$(HANDOFF)/cpr_top/cpr_top_$$*.spef SDC=$(HANDOFF_WORK)/cpr_top_views_$(1).sdc LIBERTY=$$@)
+
+.PRECIOUS: $(STAMPS)/cpr_top_%.$(1).lib.sha1 $(HANDOFF_WORK)/models/cpr_top_%.$(1).lib
+endef
+$(foreach kind,free held,$(eval $(call top_model_rules,$(kind))))
+
+$(STAMPS)/cpr_top_%.lib.sha1: FORCE flow/handoff/model_periods.py $(HANDOFF_WORK)/models/cpr_top_%.free.lib \
+        $(HANDOFF_WORK)/models/cpr_top_%.held.lib
+	$(call content_stamp,$@,$(stamp_inputs),$(MODEL_FREE_PORTS) $(MODEL_CLOCKS))
 
 $(HANDOFF)/cpr_top/cpr_top_%.lib: $(STAMPS)/cpr_top_%.lib.sha1
-	$(call handoff_session,views_$*,flow/handoff/top_views.tcl,CORNER=$* PARTITION_LIB=$(PARTITION_VIEW_$(call upper,$*)) \
-	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
-	    SDC=$(HANDOFF_WORK)/cpr_top_views.sdc LIBERTY=$@)
+	@mkdir -p $(@D)
+	$(call run_check,model_periods,$(PYTHON) flow/handoff/model_periods.py --free $(HANDOFF_WORK)/models/cpr_top_$*.free.lib \
+	    --held $(HANDOFF_WORK)/models/cpr_top_$*.held.lib --pin $(MODEL_FREE_PORTS) --clocks $(MODEL_CLOCKS) \
+	    --out $@.partial,$(HANDOFF_WORK)/logs/model_periods_$*.log)
+	@mv $@.partial $@
 
 # Each model against the layout: worst slack of each port group, the model in a wrapper with
-# the same port budgets
+# the same port budgets, in func mode and in shift. Shift times scan_en, which func mode holds.
+HANDOFF_MODES := func shift
+COMPARE_GROUPS_func := eq_ dm_ ahb_ scan_ resets
+COMPARE_GROUPS_shift := scan_ scan_en
+
 $(STAMPS)/cpr_top_wrapper.v.sha1: FORCE flow/handoff/wrapper.py $(HANDOFF)/cpr_top/cpr_top.v
 	$(call content_stamp,$@,$(stamp_inputs),)
 
 $(HANDOFF_WORK)/cpr_top_wrapper.v: $(STAMPS)/cpr_top_wrapper.v.sha1
 	$(PYTHON) flow/handoff/wrapper.py $(HANDOFF)/cpr_top/cpr_top.v --module cpr_top --out $@
 
-$(STAMPS)/cpr_top_boundary.sdc.sha1: FORCE flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc
+$(STAMPS)/cpr_top_boundary.%.sdc.sha1: FORCE flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.%.sdc
 	$(call content_stamp,$@,$(stamp_inputs),)
 
-$(HANDOFF_WORK)/cpr_top_boundary.sdc: $(STAMPS)/cpr_top_boundary.sdc.sha1
-	$(PYTHON) flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.func.sdc --out $@
+$(HANDOFF_WORK)/cpr_top_boundary.%.sdc: $(STAMPS)/cpr_top_boundary.%.sdc.sha1
+	$(PYTHON) flow/handoff/boundary_sdc.py $(HANDOFF)/cpr_top/cpr_top.$*.sdc --out $@
 
-$(STAMPS)/layout_%.tsv.sha1: FORCE flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top.v \
-        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.func.sdc $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) \
+# $(call port_timing_rules,MODE): the layout's and the model's table of the mode, one corner a session
+define port_timing_rules
+$(STAMPS)/layout_$(1)_%.tsv.sha1: FORCE flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_%.spef $(HANDOFF)/cpr_top/cpr_top.$(1).sdc $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) \
         $(PARTITION_VIEW_FF) $(TECH_SETUP)
-	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $*)
+	$$(call content_stamp,$$@,$$(stamp_inputs),$$(HANDOFF_SETTINGS) $$* $(COMPARE_GROUPS_$(1)))
 
-$(HANDOFF_WORK)/compare/layout_%.tsv: $(STAMPS)/layout_%.tsv.sha1
-	@mkdir -p $(@D)
-	$(call handoff_session,layout_timing_$*,flow/handoff/port_timing.tcl,CORNER=$* DESIGN=cpr_top LIBERTY=$(PARTITION_VIEW_$(call upper,$*)) \
-	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
-	    SDC=$(HANDOFF)/cpr_top/cpr_top.func.sdc TABLE=$@)
+$(HANDOFF_WORK)/compare/layout_$(1)_%.tsv: $(STAMPS)/layout_$(1)_%.tsv.sha1
+	@mkdir -p $$(@D)
+	$$(call handoff_session,layout_timing_$(1)_$$*,flow/handoff/port_timing.tcl,CORNER=$$* DESIGN=cpr_top \
+	    LIBERTY=$$(PARTITION_VIEW_$$(call upper,$$*)) NETLIST=$(HANDOFF)/cpr_top/cpr_top.v \
+	    SPEF=$(HANDOFF)/cpr_top/cpr_top_$$*.spef SDC=$(HANDOFF)/cpr_top/cpr_top.$(1).sdc \
+	    PORT_GROUPS="$(COMPARE_GROUPS_$(1))" TABLE=$$@)
 
-$(STAMPS)/model_%.tsv.sha1: FORCE flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top_%.lib \
-        $(HANDOFF_WORK)/cpr_top_wrapper.v $(HANDOFF_WORK)/cpr_top_boundary.sdc $(PARTITION_VIEW_SS) $(PARTITION_VIEW_TT) \
-        $(PARTITION_VIEW_FF) $(TECH_SETUP)
-	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS) $*)
+$(STAMPS)/model_$(1)_%.tsv.sha1: FORCE flow/handoff/port_timing.tcl $(HANDOFF)/cpr_top/cpr_top_%.lib \
+        $(HANDOFF_WORK)/cpr_top_wrapper.v $(HANDOFF_WORK)/cpr_top_boundary.$(1).sdc $(PARTITION_VIEW_SS) \
+        $(PARTITION_VIEW_TT) $(PARTITION_VIEW_FF) $(TECH_SETUP)
+	$$(call content_stamp,$$@,$$(stamp_inputs),$$(HANDOFF_SETTINGS) $$* $(COMPARE_GROUPS_$(1)))
 
-$(HANDOFF_WORK)/compare/model_%.tsv: $(STAMPS)/model_%.tsv.sha1
-	@mkdir -p $(@D)
-	$(call handoff_session,model_timing_$*,flow/handoff/port_timing.tcl,CORNER=$* DESIGN=cpr_top_wrapper \
-	    LIBERTY="$(PARTITION_VIEW_$(call upper,$*)) $(HANDOFF)/cpr_top/cpr_top_$*.lib" \
-	    NETLIST=$(HANDOFF_WORK)/cpr_top_wrapper.v SPEF= SDC=$(HANDOFF_WORK)/cpr_top_boundary.sdc TABLE=$@)
+$(HANDOFF_WORK)/compare/model_$(1)_%.tsv: $(STAMPS)/model_$(1)_%.tsv.sha1
+	@mkdir -p $$(@D)
+	$$(call handoff_session,model_timing_$(1)_$$*,flow/handoff/port_timing.tcl,CORNER=$$* DESIGN=cpr_top_wrapper \
+	    LIBERTY="$$(PARTITION_VIEW_$$(call upper,$$*)) $(HANDOFF)/cpr_top/cpr_top_$$*.lib" \
+	    NETLIST=$(HANDOFF_WORK)/cpr_top_wrapper.v SPEF= SDC=$(HANDOFF_WORK)/cpr_top_boundary.$(1).sdc \
+	    PORT_GROUPS="$(COMPARE_GROUPS_$(1))" TABLE=$$@)
+
+.PRECIOUS: $(STAMPS)/layout_$(1)_%.tsv.sha1 $(STAMPS)/model_$(1)_%.tsv.sha1
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call port_timing_rules,$(mode))))
 
 # Each reset port's delay to its synchronizer's first stage on the layout, against its bound
 $(STAMPS)/reset_bounds_%.tsv.sha1: FORCE flow/handoff/reset_paths.tcl $(HANDOFF)/cpr_top/cpr_top.v \
@@ -179,50 +220,76 @@ $(HANDOFF_WORK)/reset/reset_bounds_%.tsv: $(STAMPS)/reset_bounds_%.tsv.sha1
 	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_$*.spef \
 	    SDC=$(HANDOFF)/cpr_top/cpr_top.func.sdc TABLE=$@)
 
-compare_models = $(PYTHON) flow/handoff/compare_models.py $(foreach corner,$(1),--corner $(call upper,$(corner)) \
-	$(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv \
-	--liberty $(call upper,$(corner)) $(2)/cpr_top_$(corner).lib) \
-	--asynchronous resets $(HANDOFF_WORK)/reset/reset_bounds_CORNER.tsv --out $(3)
+# The model may read at most MODEL_BOUND_PS better than the layout, as the partition's views
+# against flat timing. Both levels' models must check scan_en at every corner, the partition's
+# against dsp_clk and the top's against both clocks.
+MODEL_BOUND_PS ?= 3
+SCAN_ENABLE_CLOCKS_cpr_partition := dsp_clk
+SCAN_ENABLE_CLOCKS_cpr_top := dsp_clk,fabric_clk
+model_tables = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(1),$(HANDOFF_WORK)/compare/layout_$(mode)_$(corner).tsv \
+	$(HANDOFF_WORK)/compare/model_$(mode)_$(corner).tsv))
 
-$(STAMPS)/model_against_layout.txt.sha1: FORCE flow/handoff/compare_models.py \
-        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/layout_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(corner).tsv \
-            $(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv $(HANDOFF)/cpr_top/cpr_top_$(corner).lib)
-	$(call content_stamp,$@,$(stamp_inputs),)
+# $(call compare_models,CORNERS,FOLDER OF THE TOP'S MODELS,REPORT)
+compare_models = $(PYTHON) flow/handoff/compare_models.py \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(1),--timing $(mode) $(call upper,$(corner)) \
+	    $(HANDOFF_WORK)/compare/layout_$(mode)_$(corner).tsv $(HANDOFF_WORK)/compare/model_$(mode)_$(corner).tsv)) \
+	$(foreach corner,$(1),--liberty $(call upper,$(corner)) $(2)/cpr_top_$(corner).lib \
+	    --scan-enable cpr_partition $(call upper,$(corner)) $(HANDOFF)/cpr_partition/cpr_partition_$(corner).lib \
+	    $(SCAN_ENABLE_CLOCKS_cpr_partition) \
+	    --scan-enable cpr_top $(call upper,$(corner)) $(2)/cpr_top_$(corner).lib $(SCAN_ENABLE_CLOCKS_cpr_top)) \
+	--asynchronous resets $(HANDOFF_WORK)/reset/reset_bounds_CORNER.tsv --timed scan_en --bound $(MODEL_BOUND_PS) --out $(3)
+
+$(STAMPS)/model_against_layout.txt.sha1: FORCE flow/handoff/compare_models.py $(call model_tables,$(HANDOFF_CORNERS)) \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/reset/reset_bounds_$(corner).tsv \
+            $(HANDOFF)/cpr_top/cpr_top_$(corner).lib $(HANDOFF)/cpr_partition/cpr_partition_$(corner).lib)
+	$(call content_stamp,$@,$(stamp_inputs),$(SCAN_ENABLE_CLOCKS_cpr_partition) $(SCAN_ENABLE_CLOCKS_cpr_top) $(MODEL_BOUND_PS))
 
 $(HANDOFF)/reports/model_against_layout.txt: $(STAMPS)/model_against_layout.txt.sha1
 	@mkdir -p $(@D)
 	$(call run_check,model_against_layout,$(call compare_models,$(HANDOFF_CORNERS),$(HANDOFF)/cpr_top,$@.partial),$(HANDOFF_WORK)/logs/model_against_layout.log)
 	@mv $@.partial $@
 
-# A model written as release 1.0 wrote it, with an arc for each reset, must be rejected
-$(STAMPS)/negative_cpr_top_views.sdc.sha1: FORCE $(HANDOFF)/cpr_top/cpr_top.func.sdc
+# Models that the comparison must reject: one written with an arc for each reset, as release 1.0
+# wrote them, and the model written with scan_en held at 0, as release 1.4 wrote it
+NEGATIVE_MODELS := resets scan_en
+
+$(STAMPS)/negative_resets.sdc.sha1: FORCE $(HANDOFF)/cpr_top/cpr_top.func.sdc
 	$(call content_stamp,$@,$(stamp_inputs),)
 
-$(HANDOFF_WORK)/negative/cpr_top_views.sdc: $(STAMPS)/negative_cpr_top_views.sdc.sha1
+$(HANDOFF_WORK)/negative/resets.sdc: $(STAMPS)/negative_resets.sdc.sha1
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell\|^set_load' $(HANDOFF)/cpr_top/cpr_top.func.sdc > $@
+	grep -v -e '^set_driving_cell' -e '^set_load' -e '^set_case_analysis 0 \[get_ports scan_en\]' \
+	    $(HANDOFF)/cpr_top/cpr_top.func.sdc > $@
 
-$(STAMPS)/negative_cpr_top_ss.lib.sha1: FORCE flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
-        $(HANDOFF)/cpr_top/cpr_top_ss.spef $(HANDOFF_WORK)/negative/cpr_top_views.sdc $(PARTITION_VIEW_SS) $(TECH_SETUP)
+$(STAMPS)/negative_resets/cpr_top_ss.lib.sha1: FORCE flow/handoff/top_views.tcl $(HANDOFF)/cpr_top/cpr_top.v \
+        $(HANDOFF)/cpr_top/cpr_top_ss.spef $(HANDOFF_WORK)/negative/resets.sdc $(PARTITION_VIEW_SS) $(TECH_SETUP)
 	$(call content_stamp,$@,$(stamp_inputs),$(HANDOFF_SETTINGS))
 
-$(HANDOFF_WORK)/negative/cpr_top_ss.lib: $(STAMPS)/negative_cpr_top_ss.lib.sha1
-	$(call handoff_session,views_negative_ss,flow/handoff/top_views.tcl,CORNER=ss PARTITION_LIB=$(PARTITION_VIEW_SS) \
+$(HANDOFF_WORK)/negative/resets/cpr_top_ss.lib: $(STAMPS)/negative_resets/cpr_top_ss.lib.sha1
+	@mkdir -p $(@D)
+	$(call handoff_session,views_negative_resets_ss,flow/handoff/top_views.tcl,CORNER=ss PARTITION_LIB=$(PARTITION_VIEW_SS) \
 	    NETLIST=$(HANDOFF)/cpr_top/cpr_top.v SPEF=$(HANDOFF)/cpr_top/cpr_top_ss.spef \
-	    SDC=$(HANDOFF_WORK)/negative/cpr_top_views.sdc LIBERTY=$@)
+	    SDC=$(HANDOFF_WORK)/negative/resets.sdc LIBERTY=$@)
+
+$(STAMPS)/negative_scan_en/cpr_top_ss.lib.sha1: FORCE $(HANDOFF_WORK)/models/cpr_top_ss.held.lib
+	$(call content_stamp,$@,$(stamp_inputs),)
+
+$(HANDOFF_WORK)/negative/scan_en/cpr_top_ss.lib: $(STAMPS)/negative_scan_en/cpr_top_ss.lib.sha1
+	@mkdir -p $(@D)
+	cp $(HANDOFF_WORK)/models/cpr_top_ss.held.lib $@
 
 # A check on a bad input reruns, like any step, when the content of its inputs changes. Its
 # file holds the log of the run that was rejected.
-$(STAMPS)/model_rejected.sha1: FORCE flow/handoff/compare_models.py $(HANDOFF_WORK)/negative/cpr_top_ss.lib \
-        $(HANDOFF_WORK)/compare/layout_ss.tsv $(HANDOFF_WORK)/compare/model_ss.tsv $(HANDOFF_WORK)/reset/reset_bounds_ss.tsv
+$(STAMPS)/model_rejected_%.sha1: FORCE flow/handoff/compare_models.py $(HANDOFF_WORK)/negative/%/cpr_top_ss.lib \
+        $(call model_tables,ss) $(HANDOFF_WORK)/reset/reset_bounds_ss.tsv $(HANDOFF)/cpr_partition/cpr_partition_ss.lib
 	$(call content_stamp,$@,$(stamp_inputs),)
 
-$(HANDOFF_WORK)/negative/model_rejected.log: $(STAMPS)/model_rejected.sha1
-	$(call expect_failure,model_against_layout,$(call compare_models,ss,$(HANDOFF_WORK)/negative,$(HANDOFF_WORK)/negative/compare.txt),$(HANDOFF_WORK)/logs/model_negative.log)
-	@cp $(HANDOFF_WORK)/logs/model_negative.log $@
+$(HANDOFF_WORK)/negative/model_rejected_%.log: $(STAMPS)/model_rejected_%.sha1
+	$(call expect_failure,model_against_layout,$(call compare_models,ss,$(HANDOFF_WORK)/negative/$*,$(HANDOFF_WORK)/negative/$*/compare.txt),$(HANDOFF_WORK)/logs/model_negative_$*.log)
+	@cp $(HANDOFF_WORK)/logs/model_negative_$*.log $@
 
 .PHONY: check-model-negative
-check-model-negative: $(HANDOFF_WORK)/negative/model_rejected.log
+check-model-negative: $(foreach fault,$(NEGATIVE_MODELS),$(HANDOFF_WORK)/negative/model_rejected_$(fault).log)
 
 # The partition's own views and both levels' layouts, as sign-off read them
 $(eval $(call handoff_copy,$(HANDOFF)/cpr_partition/cpr_partition.lef,$(PARTITION_VIEW_LEF)))
@@ -427,7 +494,8 @@ HANDOFF_VIEWS := \
 	$(HANDOFF)/reports/spare_cells.tsv \
 	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
 
-HANDOFF_REJECTED := $(addprefix $(HANDOFF_WORK)/negative/,notch_rejected.log model_rejected.log \
+HANDOFF_REJECTED := $(addprefix $(HANDOFF_WORK)/negative/,notch_rejected.log \
+	$(foreach fault,$(NEGATIVE_MODELS),model_rejected_$(fault).log) \
 	integration_tables_rejected.log $(if $(GRADE_SUFFIX),pin_moves_rejected.log))
 
 $(STAMPS)/MANIFEST.sha1: FORCE flow/handoff/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_REJECTED)
@@ -437,7 +505,8 @@ $(HANDOFF)/MANIFEST.tsv: $(STAMPS)/MANIFEST.sha1
 	$(PYTHON) flow/handoff/manifest.py $(HANDOFF) --out $@
 
 .PRECIOUS: $(STAMPS)/cpr_partition.%.sdc.sha1 $(STAMPS)/cpr_top.%.sdc.sha1 $(STAMPS)/%.same.sha1 $(STAMPS)/cpr_top_%.lib.sha1 \
-	$(STAMPS)/layout_%.tsv.sha1 $(STAMPS)/model_%.tsv.sha1 $(STAMPS)/reset_bounds_%.tsv.sha1 $(STAMPS)/power_%.rpt.sha1
+	$(STAMPS)/reset_bounds_%.tsv.sha1 $(STAMPS)/power_%.rpt.sha1 \
+	$(STAMPS)/cpr_top_boundary.%.sdc.sha1 $(STAMPS)/cpr_top_views_%.sdc.sha1 $(STAMPS)/model_rejected_%.sha1
 
 # Each grade's views in its own folder: build/handoff, and build/grade_900/handoff
 .PHONY: handoff handoff-grade

@@ -97,10 +97,27 @@ def slow_view(text, delay):
     return "".join(pieces) + text[position:]
 
 
+def unchecked_scan_enable(text):
+    """The scan_en pin of a Liberty view loses its timing groups, as in a view written with scan_en held at 0."""
+    match = re.search(r'\bpin\s*\(\s*"?scan_en"?\s*\)\s*\{', text)
+    if not match:
+        raise ValueError("no pin scan_en")
+    depth = 1
+    end = match.end()
+    while depth:
+        end = re.compile(r"[{}]").search(text, end).end()
+        depth += 1 if text[end - 1] == "{" else -1
+    body = text[match.end():end - 1]
+    first = re.search(r"\btiming\s*\(\s*\)", body)
+    if not first:
+        raise ValueError("scan_en has no timing group")
+    return text[:match.end()] + body[:first.start()] + "\n    " + text[end - 1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("how", choices=["scan-enable", "clock-gate-test-enable", "clock-gate-pin", "thin", "move",
-                                        "unplace", "slvt", "slow-view", "spare-tie"])
+                                        "unplace", "slvt", "slow-view", "unchecked-scan-enable", "spare-tie"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--instance", help="component to move, or clock gate to tie")
@@ -121,6 +138,8 @@ def main():
         text = spare_tie(text)
     elif args.how == "slow-view":
         text = slow_view(text, args.delay)
+    elif args.how == "unchecked-scan-enable":
+        text = unchecked_scan_enable(text)
     elif args.how == "thin":
         # Every second standard cell goes, which halves the utilization.
         def thin(index, statement):

@@ -5,7 +5,9 @@ import argparse
 import csv
 import sys
 
-GROUPS = ["in_", "out_", "pilot_", "phase_", "cfg_", "stat_", "scan_", "dsp_rst_n"]
+GROUPS = ["in_", "out_", "pilot_", "phase_", "cfg_", "stat_", "scan_in", "scan_out", "dsp_rst_n"]
+# Func mode holds scan_en at 0, so only shift times it.
+MODE_GROUPS = {"func": GROUPS, "shift": GROUPS + ["scan_en"]}
 CHECKS = ["setup", "hold"]
 
 
@@ -47,7 +49,10 @@ def main():
     pessimistic = []
     worst = None
     for mode, corner in runs:
-        for group in GROUPS:
+        if mode not in MODE_GROUPS:
+            print(f"view_timing: FAIL: unknown mode {mode}")
+            return 1
+        for group in MODE_GROUPS[mode]:
             for check in CHECKS:
                 views = slacks.get(("views", mode, corner, group, check))
                 flat = slacks.get(("flat", mode, corner, group, check))
@@ -88,7 +93,7 @@ def main():
         print(f"view_timing: FAIL: {'; '.join(reasons)} (bound {args.bound:.1f} ps)")
         return 1
     print(f"view_timing: PASS: views at most {worst:+.1f} ps against flat timing (bound {args.bound:.1f} ps), "
-          f"{len(GROUPS)} groups, {runs_text}")
+          f"{len(GROUPS)} groups and scan_en in shift, {runs_text}")
     return 0
 
 

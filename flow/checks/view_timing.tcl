@@ -5,7 +5,12 @@ set kind $::env(VIEW_KIND)
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(VIEW_CORNER)
 set label "view_paths $kind $mode $corner"
-set groups {in_ out_ pilot_ phase_ cfg_ stat_ scan_ dsp_rst_n}
+# scan_en has a group of its own, so that scan_in's paths do not hide its hold. Func mode holds it
+# at 0, so it is timed in shift alone.
+set groups {in_ out_ pilot_ phase_ cfg_ stat_ scan_in scan_out dsp_rst_n}
+if {$mode eq "shift"} {
+    lappend groups scan_en
+}
 
 proc fail {message} {
     puts "$::label: FAIL: $message"

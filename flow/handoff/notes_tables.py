@@ -138,15 +138,17 @@ def model_comparison(args):
     if not lines or not lines[0].startswith("corner"):
         fail(f"{args.model_compare} is not a model comparison")
     for line in lines[1:]:
+        if not line.strip():
+            break
         words = line.split()
-        if len(words) >= 7 and words[3] == "no":
-            rows.append([words[0], words[1], words[2], "no arc", "", "-", "no arc", ""])
-        elif len(words) == 8:
-            rows.append([words[0], words[1] if words[1] == "resets" else f"``{words[1]}``", *words[2:]])
+        if len(words) >= 8 and words[4] == "no":
+            rows.append([words[0], words[1], words[2], words[3], "no arc", "", "-", "no arc", ""])
+        elif len(words) == 9:
+            rows.append([words[0], words[1], words[2] if words[2] == "resets" else f"``{words[2]}``", *words[3:]])
         else:
             fail(f"{args.model_compare}: unreadable line: {line}")
-    return rst_table(["Corner", "Ports", "Setup, layout", "Setup, model", "Diff", "Hold, layout", "Hold, model",
-                      "Diff"], rows, left=2)
+    return rst_table(["Corner", "Mode", "Ports", "Setup, layout", "Setup, model", "Diff", "Hold, layout",
+                      "Hold, model", "Diff"], rows, left=3)
 
 
 def block(args):

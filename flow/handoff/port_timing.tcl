@@ -33,16 +33,25 @@ proc worst_slack_of {direction ports delay} {
     return $worst
 }
 
+# Port groups, of which PORT_GROUPS picks those of the mode
 set groups {
-    eq_    {eq_*}                     {}
-    dm_    {}                         {dm_*}
-    ahb_   {ahb_*}                    {ahb_*}
-    scan_  {scan_in* scan_en}         {scan_out*}
-    resets {dsp_rst_n fabric_rst_n}   {}
+    eq_     {eq_*}                    {}
+    dm_     {}                        {dm_*}
+    ahb_    {ahb_*}                   {ahb_*}
+    scan_   {scan_in*}                {scan_out*}
+    scan_en {scan_en}                 {}
+    resets  {dsp_rst_n fabric_rst_n}  {}
+}
+foreach {group inputs outputs} $groups {
+    dict set ports $group [list $inputs $outputs]
 }
 set table [open $::env(TABLE) w]
 puts $table "group\tsetup_ps\thold_ps"
-foreach {group inputs outputs} $groups {
+foreach group $::env(PORT_GROUPS) {
+    if {![dict exists $ports $group]} {
+        error "no port group $group"
+    }
+    lassign [dict get $ports $group] inputs outputs
     set from [get_ports -quiet $inputs -filter "direction == input"]
     set to [get_ports -quiet $outputs -filter "direction == output"]
     set row $group

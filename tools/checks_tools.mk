@@ -23,3 +23,10 @@ VIEW_TIMER = $(FLAT_TIMER)
 # one thread, which compiles and runs in one call
 BENCH_SEED ?= 1
 bench_simulator_run = poppy sim -f $(1) --top $(2) --timescale $(3) --seed $(BENCH_SEED) --threads 1 $(4)
+
+# Scan shift and capture benches in poppy, four states and one thread, on the netlist with the
+# kit's cell models and no specify blocks. flow/checks/scan_shift.py and scan_capture.py fill in
+# {files} and {top} and add their plusargs. -Werror fails a module declared twice, which poppy
+# would otherwise take from the last file with a warning.
+SCAN_SEED ?= 1
+SCAN_SIMULATOR = poppy sim -f {files} --top {top} --seed $(SCAN_SEED) --threads 1 -nospecify -Werror

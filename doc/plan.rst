@@ -851,6 +851,25 @@ With ``scan_en`` no longer held in shift, the reset ports reach their
 synchronizers in that mode too, so sign-off's crossing entries for the resets
 apply in both modes.
 
+Two own checks simulate each level's routed netlist in zero delay, in the
+simulator of the tools table (Tools, section Versions and steps), with the
+kit's cell models. The scan shift check traces every chain against the table
+above and shifts a random pattern through it, once with the resets released and
+once asserted. The scan capture check loads the chains, gives one capture cycle
+with ``scan_en`` low and unloads them, and every clock gate must be seen
+deciding its flops' capture with its enable at 1 and at 0. Random loads come
+first, and a solver finds a load for each case they miss. At the top the
+partitions stand as stubs, since their chains are checked at their own level.
+
+Both checks run in four states, so every flop starts at X. The shift check
+compares a chain's output only once the pattern has filled the chain, and the
+capture check's first load fills every flop, so an X that reaches a compared
+bit fails the check. The memories are the one state that no chain reaches. On a
+tester they hold some definite value, so the checks simulate them with
+two-state storage that starts at 0. Without it, the first two loads at the top
+capture X from the read data of the offset memories, which nothing has written
+yet.
+
 The block is reset after scan before func mode (interface specification,
 section Resets).
 

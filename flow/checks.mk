@@ -7,7 +7,6 @@ CHECKS := $(BUILD)/checks
 NEGATIVE := $(CHECKS)/negative
 SIGNOFF_FULL := $(BUILD)/signoff_full
 SIGNOFF_CORES ?= 4
-CHECK_THREADS ?= 4
 
 # Layouts under check: each level's final folder, or another stage's folder by name, such as
 # CHECK_STAGE_cpr_top=place_detail. A stage that writes no netlist gets one from its database.
@@ -160,7 +159,8 @@ check-clock-tree: $(addprefix check-clock-tree-,$(CLOCK_TREE_RUNS))
 check-clock-tree-%:
 	$(call run_check,clock_tree,$(call clock_tree,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),CLOCK_TREE_REPORT=$(CHECKS)/clock_tree/$*.rpt),$(CHECKS)/clock_tree/$*.log)
 
-# Scan shift through every chain of each level's own, in Verilator with the kit's cell models
+# Cell models. The window power's netlist model takes plain scan flops and clock gates in place of
+# the kit's sequential cells (SHIFT_CELLS); the scan and four-state checks take the kit's own.
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELLS := $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) $(CELL_MODELS)/empty.v
 KIT_SEQUENTIAL := $(filter %SEQ_RVT_TT_220101.v,$(KIT_CELLS))
@@ -182,6 +182,21 @@ $(CHECKS)/models/kit_lvt.inputs.sha1: FORCE flow/checks/cell_models.py $(KIT_CEL
 $(CHECKS)/models/kit_lvt.v: $(CHECKS)/models/kit_lvt.inputs.sha1
 	$(PYTHON) flow/checks/cell_models.py $(KIT_CELLS) --out $@
 
+# The memories are on no chain, and on a tester they hold some definite value. The scan benches
+# take them with two-state storage, which starts at 0 and stores an unknown write as 0, while the
+# netlist around them runs in four states from X.
+MEMORY_TWO_STATE := sed -E 's/\breg\b/bit/g'
+
+$(CHECKS)/models/memories_two_state.inputs.sha1: FORCE $(MEMORY_MODELS)
+	$(call content_stamp,$@,$(stamp_inputs),$(MEMORY_TWO_STATE))
+
+$(CHECKS)/models/memories_two_state.v: $(CHECKS)/models/memories_two_state.inputs.sha1
+	$(MEMORY_TWO_STATE) $(MEMORY_MODELS) > $@
+
+SCAN_CELLS := $(KIT_CELLS) $(CHECKS)/models/kit_lvt.v
+SCAN_MEMORY_MODELS := $(CHECKS)/models/memories_two_state.v
+SCAN_MODEL_FILES := $(CHECKS)/models/kit_lvt.v $(SCAN_MEMORY_MODELS)
+
 # The chains expected are those of the level's flow settings. In the top's run the partitions
 # stand as stubs, since their chains are shifted at their own level, and their stitched netlist
 # gives the length and inversion of each partition chain at the top's pins. Every chain is shifted
@@ -191,41 +206,40 @@ SCAN_RESETS_cpr_top := dsp_rst_n fabric_rst_n
 
 # $(call scan_shift,NETLIST,LEVEL,WORK,SETTINGS,MORE OPTIONS)
 scan_shift = $(PYTHON) flow/checks/scan_shift.py $(1) --top $(2) --settings $(4) --resets $(SCAN_RESETS_$(2)) $(5) \
-	--cells $(SHIFT_CELLS) --models $(MEMORY_MODELS) --threads $(CHECK_THREADS) --work $(3)
+	--cells $(SCAN_CELLS) --models $(SCAN_MEMORY_MODELS) --simulator '$(SCAN_SIMULATOR)' --work $(3)
 
 check-scan-shift: check-scan-shift-cpr_partition check-scan-shift-cpr_top
 
-check-scan-shift-cpr_partition: $(CHECKS)/models/shift_lvt.v
+check-scan-shift-cpr_partition: $(SCAN_MODEL_FILES)
 	$(call write_check_netlist,cpr_partition)
 	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_partition),cpr_partition,$(CHECKS)/cpr_partition/scan_shift,flow/cpr_partition_settings.tcl),$(CHECKS)/cpr_partition/scan_shift.txt)
 
-check-scan-shift-cpr_top: $(CHECKS)/models/shift_lvt.v
+check-scan-shift-cpr_top: $(SCAN_MODEL_FILES)
 	$(call write_check_netlist,cpr_partition)
 	$(call write_check_netlist,cpr_top)
 	$(call run_check,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,$(CHECKS)/cpr_top/scan_shift,flow/cpr_top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(CHECKS)/cpr_top/scan_shift.txt)
 
 # One capture cycle between a load and an unload of the level's own chains, with scan_en low.
 # Every clock gate must be seen deciding what its flops capture, once open and once shut.
-CAPTURE_THREADS ?= 2
 
 # $(call scan_capture,NETLIST,LEVEL,WORK,SETTINGS,MORE OPTIONS)
 scan_capture = $(PYTHON) flow/checks/scan_capture.py $(1) --top $(2) --settings $(4) --resets $(SCAN_RESETS_$(2)) $(5) \
-	--cells $(SHIFT_CELLS) --models $(MEMORY_MODELS) --threads $(CAPTURE_THREADS) --work $(3)
+	--cells $(SCAN_CELLS) --models $(SCAN_MEMORY_MODELS) --simulator '$(SCAN_SIMULATOR)' --work $(3)
 
 check-scan-capture: check-scan-capture-cpr_partition check-scan-capture-cpr_top
 
-check-scan-capture-cpr_partition: $(CHECKS)/models/shift_lvt.v
+check-scan-capture-cpr_partition: $(SCAN_MODEL_FILES)
 	$(call write_check_netlist,cpr_partition)
 	$(call run_check,scan_capture,$(call scan_capture,$(call check_netlist,cpr_partition),cpr_partition,$(CHECKS)/cpr_partition/scan_capture,flow/cpr_partition_settings.tcl),$(CHECKS)/cpr_partition/scan_capture.txt)
 
-check-scan-capture-cpr_top: $(CHECKS)/models/shift_lvt.v
+check-scan-capture-cpr_top: $(SCAN_MODEL_FILES)
 	$(call write_check_netlist,cpr_partition)
 	$(call write_check_netlist,cpr_top)
 	$(call run_check,scan_capture,$(call scan_capture,$(call check_netlist,cpr_top),cpr_top,$(CHECKS)/cpr_top/scan_capture,flow/cpr_top_settings.tcl,--block $(call check_netlist,cpr_partition)),$(CHECKS)/cpr_top/scan_capture.txt)
 
 # A gate whose test enable is stuck at 1 stays open in capture, so its flops take D where the
 # enable is 0. A gate whose enable is tied low never opens in capture.
-check-scan-capture-negative: $(CHECKS)/models/shift_lvt.v
+check-scan-capture-negative: $(SCAN_MODEL_FILES)
 	$(call write_check_netlist,cpr_partition)
 	@mkdir -p $(NEGATIVE)
 	$(PYTHON) flow/checks/spoil.py clock-gate-pin $(call check_netlist,cpr_partition) $(NEGATIVE)/gate_open_partition.v --pin SE --value 1
@@ -354,7 +368,7 @@ check-settling-negative:
 # Each check on a bad input, where it must fail. The late clocks of the clock tree check are
 # wire delays set on the net, because the timer drops a set_clock_latency on a pin once the clock
 # is propagated.
-checks-negative: $(CHECKS)/models/shift_lvt.v $(CHECKS)/four_state/rtl.f check-settling-negative check-scan-capture-negative
+checks-negative: $(SCAN_MODEL_FILES) $(CHECKS)/four_state/rtl.f check-settling-negative check-scan-capture-negative
 	@mkdir -p $(NEGATIVE)
 	@printf '%s\n' 'set_clock_uncertainty -setup 1250 [get_clocks dsp_clk]' > $(NEGATIVE)/late_clock.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func-SS,FLAT_EXTRA_SDC=$(NEGATIVE)/late_clock.sdc),$(NEGATIVE)/flat_timing.log)

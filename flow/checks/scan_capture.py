@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan capture through every clock gate of a placed or routed netlist, in Verilator."""
+"""Scan capture through every clock gate of a placed or routed netlist, in the simulator."""
 
 import argparse
 import random
@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from lefdef import read_settings  # noqa: E402
 from netlist import port_bits, read_module, read_modules  # noqa: E402
-from scan_shift import CLOCK_GATE, INVERTING, PASS_THROUGH, chain_plan, connection_bits, next_stage  # noqa: E402
+from scan_shift import CLOCK_GATE, INVERTING, PASS_THROUGH, chain_plan, connection_bits, next_stage, simulate  # noqa: E402
 
 CONSTANT = re.compile(r"^\d*'[bh]([01])$")
 PLAIN = re.compile(r"^[A-Za-z_][\w$]*$")
@@ -124,11 +124,14 @@ def capture_stub(block, registered):
 
 
 def cell_functions(paths):
-    """Output pins and primitive gates of every combinational cell model."""
+    """Output pins and primitive gates of every combinational cell model. A model that declares a
+    reg holds state and is left out."""
     functions = {}
     for path in paths:
         text = Path(path).read_text()
         for name, body in re.findall(r"\bmodule\s+(\w+)\s*\([^)]*\)\s*;(.*?)\bendmodule", text, re.S):
+            if re.search(r"^\s*reg\b", body, re.M):
+                continue
             gates = [(kind, [word.strip() for word in pins.split(",")]) for kind, pins in PRIMITIVE.findall(body)]
             if gates:
                 outputs = [word.strip() for line in re.findall(r"^\s*output\s+([^;]+);", body, re.M)
@@ -144,7 +147,7 @@ def model_outputs(paths):
         text = Path(path).read_text()
         for name, header in re.findall(r"\bmodule\s+(\w+)\s*(\(.*?\))\s*;", text, re.S):
             ports = {}
-            for high, low, port in re.findall(r"output\s+(?:reg\s+|logic\s+|wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)", header):
+            for high, low, port in re.findall(r"output\s+(?:reg\s+|logic\s+|wire\s+|bit\s+)?(?:\[(\d+):(\d+)\]\s*)?(\w+)", header):
                 ports[port] = (int(high), int(low)) if high else None
             outputs[name] = ports
     return outputs
@@ -382,7 +385,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--patterns", type=int, default=96, help="random loads before the solver's")
     parser.add_argument("--solver-timeout", type=int, default=120, help="seconds for each solver query")
-    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command line, with {files} for the file list and {top} for the bench")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -471,20 +475,11 @@ def main():
     stubs = work / "blocks.v"
     stubs.write_text("".join(capture_stub(block, registered[name]) for name, block in blocks.items()))
 
-    build = work / "obj"
-    command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
-               "--top-module", "scan_capture_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "-Wno-TIMESCALEMOD", "-CFLAGS", "-O1", "--x-assign", "unique", "--x-initial", "unique",
-               str(work / "scan_capture_tb.sv"), args.netlist, str(stubs), *args.cells, *args.models]
-    with open(work / "build.log", "w") as log:
-        built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    log_text = (work / "build.log").read_text()
-    if built.returncode != 0 or re.search(r"Duplicate declaration of module", log_text):
-        print(log_text[-3000:])
-        print(f"scan_capture {args.top}: FAIL: the bench did not build (log in {work / 'build.log'})")
-        return 1
+    files = work / "files.f"
+    files.write_text("\n".join([str(work / "scan_capture_tb.sv"), args.netlist, str(stubs), *args.cells, *args.models])
+                     + "\n")
 
-    def simulate(label, patterns):
+    def load_and_capture(label, patterns):
         """Loads, captures and unloads PATTERNS; the captures and unloads, or the reason for none."""
         words = []
         for value, _, _ in patterns:
@@ -501,22 +496,27 @@ def main():
             "".join(str(inputs[bit]) for bit in reversed(drive_bits)) + str(reset) + "\n"
             for _, inputs, reset in patterns))
         run_log = work / f"{label}.log"
-        with open(run_log, "w") as log:
-            ran = subprocess.run([str(build / "Vscan_capture_tb"), f"+verilator+seed+{args.seed}",
-                                  "+verilator+rand+reset+2", f"+load={work / f'{label}.load'}",
-                                  f"+drive={work / f'{label}.drive'}", f"+patterns={len(patterns)}"],
-                                 stdout=log, stderr=subprocess.STDOUT)
-        run_text = run_log.read_text()
+        status, run_text = simulate(args.simulator, files, "scan_capture_tb",
+                                    [f"+load={work / f'{label}.load'}", f"+drive={work / f'{label}.drive'}",
+                                     f"+patterns={len(patterns)}"], run_log)
         captures = {int(pattern): (enable[::-1], datum[::-1], hold[::-1]) for pattern, enable, datum, hold
-                    in re.findall(r"^capture (\d+) ([01]+) ([01]+) ([01]+)$", run_text, re.M)}
+                    in re.findall(r"^capture (\d+) ([01xzXZ]+) ([01xzXZ]+) ([01xzXZ]+)$", run_text, re.M)}
         unloads = {(int(pattern), int(chain)): bits for pattern, chain, bits
-                   in re.findall(r"^unload (\d+) (\d+) ([01]+)$", run_text, re.M)}
+                   in re.findall(r"^unload (\d+) (\d+) ([01xzXZ]+)$", run_text, re.M)}
         lines = len(patterns) * (1 + len(chains))
         widths = {len(text) for capture in captures.values() for text in capture[1:]} | {len(flops)}
-        if (ran.returncode != 0 or not re.search(r"^done$", run_text, re.M) or len(captures) + len(unloads) != lines
+        if (status != 0 or not re.search(r"^done$", run_text, re.M) or len(captures) + len(unloads) != lines
                 or widths != {len(flops)}):
-            return None, f"the run gave {len(captures) + len(unloads)} of {lines} result lines, exit {ran.returncode} " \
+            print(run_text[-3000:])
+            return None, f"the run gave {len(captures) + len(unloads)} of {lines} result lines, exit {status} " \
                          f"(log in {run_log})"
+
+        # Every flop starts at X and the first load fills it, so an X that reaches a sampled or an
+        # unloaded bit comes from the netlist or a model, and fails the run.
+        unknown = sum(len(re.sub("[01]", "", text)) for capture in captures.values() for text in capture)
+        unknown += sum(len(re.sub("[01]", "", bits)) for bits in unloads.values())
+        if unknown:
+            return None, f"{unknown} sampled or unloaded bits are X or Z (log in {run_log})"
         return (captures, unloads), None
 
     # Each unloaded bit against the gate's enable and the flop's D, both taken before the edge
@@ -557,7 +557,7 @@ def main():
 
     # Random loads first
     patterns = [random_pattern(DENSITIES[pattern % len(DENSITIES)]) for pattern in range(args.patterns)]
-    results, problem = simulate("random", patterns)
+    results, problem = load_and_capture("random", patterns)
     if problem:
         print(f"scan_capture {args.top}: FAIL: {problem}")
         return 1
@@ -603,7 +603,7 @@ def main():
                         inputs[name] = bit
                 targeted.append((value, inputs, reset))
     if targeted:
-        results, problem = simulate("solved", targeted)
+        results, problem = load_and_capture("solved", targeted)
         if problem:
             print(f"scan_capture {args.top}: FAIL: {problem}")
             return 1

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Holds the scan chains of a placed or routed netlist to the flow's plan and shifts a pattern
-through each of them in Verilator."""
+through each of them in the simulator."""
 
 import argparse
 import random
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -225,6 +226,15 @@ def bit_of(pin):
     return int(pin[pin.index("[") + 1:-1])
 
 
+def simulate(template, files, top, plusargs, log_path):
+    """One compile and run of a bench. TEMPLATE is the simulator's command line from the make
+    include, with {files} and {top} in place of the file list and the bench's top."""
+    command = [word.format(files=files, top=top) for word in shlex.split(template)] + plusargs
+    with open(log_path, "w") as log:
+        ran = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    return ran.returncode, Path(log_path).read_text()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -236,8 +246,9 @@ def main():
                         help="stitched netlist of a hardened block, simulated as a stub")
     parser.add_argument("--cells", nargs="+", required=True, help="cell models")
     parser.add_argument("--models", nargs="*", default=[], help="memory models")
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command line, with {files} for the file list and {top} for the bench")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -373,37 +384,28 @@ def main():
     stubs = work / "blocks.v"
     stubs.write_text("".join(stub(block) for block in blocks.values()))
 
-    build = work / "obj"
-    command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--Mdir", str(build),
-               "--top-module", "scan_shift_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "-Wno-TIMESCALEMOD", "-CFLAGS", "-O1", "--x-assign", "unique", "--x-initial", "unique",
-               str(work / "scan_shift_tb.sv"), args.netlist, str(stubs), *args.cells, *args.models]
-    with open(work / "build.log", "w") as log:
-        built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    log_text = (work / "build.log").read_text()
-    duplicates = re.findall(r"Duplicate declaration of module: '(\w+)'", log_text)
-    if built.returncode != 0 or duplicates:
-        print(log_text[-3000:])
-        print(f"scan_shift {args.top}: FAIL: the bench did not build (log in {work / 'build.log'})")
-        return 1
+    files = work / "files.f"
+    files.write_text("\n".join([str(work / "scan_shift_tb.sv"), args.netlist, str(stubs), *args.cells, *args.models])
+                     + "\n")
 
     # Shift once with the resets released and once asserted. A clock gate that takes a reset among
     # its enables hides a lost test enable while that reset is asserted, and on a tester the
-    # partition's reset is shift data from a flop of the top.
+    # partition's reset is shift data from a flop of the top. Every flop starts at X, and a chain's
+    # output is compared only once the pattern has filled the chain, so an X left there is a mismatch.
     runs = []
     for level, state in ((1, "released"), (0, "asserted")):
         run_log = work / f"run_resets_{state}.log"
-        with open(run_log, "w") as log:
-            ran = subprocess.run([str(build / "Vscan_shift_tb"), f"+verilator+seed+{args.seed}",
-                                  "+verilator+rand+reset+2", f"+reset_level={level}"],
-                                 stdout=log, stderr=subprocess.STDOUT)
-        run_text = run_log.read_text()
+        status, run_text = simulate(args.simulator, files, "scan_shift_tb", [f"+reset_level={level}"], run_log)
         results = re.findall(r"chain (\d+): (\d+) bits checked, (\d+) mismatches", run_text)
+        if status != 0 or len(results) != len(chains):
+            print(run_text[-3000:])
+            print(f"resets {state}: the simulation ended with exit {status} and {len(results)} of {len(chains)} "
+                  f"chain results (log in {run_log})")
         checked = sum(int(count) for _, count, _ in results)
         mismatches = sum(int(count) for _, _, count in results)
         for chain, count, wrong in results:
             print(f"resets {state}, chain {chain}: {count} bits out, {wrong} wrong")
-        passed = (ran.returncode == 0 and f"resets held at {level}" in run_text and len(results) == len(chains)
+        passed = (status == 0 and f"resets held at {level}" in run_text and len(results) == len(chains)
                   and mismatches == 0)
         runs.append((state, passed, mismatches, checked))
 

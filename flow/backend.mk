@@ -423,12 +423,20 @@ $(P)/abstract/cpr_partition.spef: $(P)/abstract/cpr_partition.spef.inputs.sha1
 	    $(VIEW_EXTRACTOR) flow/view_parasitics.tcl > $(P)/logs/view_parasitics.log 2>&1 \
 	    || { tail -n 20 $(P)/logs/view_parasitics.log; rm -f $@; exit 1; }
 
-$(P)/abstract/cpr_partition_%.inputs.sha1: FORCE flow/abstract_routed.tcl $(P)/final/cpr_partition.odb $(FLOW_COMMON) \
-        $(P_SETTINGS) $(P)/abstract/views.sdc $(P)/abstract/cpr_partition.spef
+$(P)/abstract/cpr_partition_%.inputs.sha1: FORCE flow/abstract_routed.tcl flow/view_pin_loads.py $(P)/final/cpr_partition.odb \
+        $(FLOW_COMMON) $(P_SETTINGS) $(P)/abstract/views.sdc $(P)/abstract/cpr_partition.spef
 	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) FLOW_THREADS=$(ROUTE_THREADS) CORNER=$*)
 
+# A model lumps each input pin's net at the pin, so a driver of scan_en, whose net runs across
+# the partition behind 1.3 kohm, read about 9 ps late against flat timing and its hold 7 to 9 ps
+# optimistic. Such a pin keeps its whole load for late delays, and for early ones gets the part
+# of it that no driver can avoid, the near capacitance of the net's pi model.
 $(P)/abstract/cpr_partition_%.lib: $(P)/abstract/cpr_partition_%.inputs.sha1
 	$(call flow_session,cpr_partition,view_$*,flow/abstract_routed.tcl,$(P)/final/cpr_partition.odb,$(P)/abstract/views.sdc,FLOW_THREADS=$(ROUTE_THREADS) CORNER=$* ABSTRACT_DIR=$(P)/abstract VIEW_PARASITICS=$(P)/abstract/cpr_partition.spef)
+	$(PYTHON) flow/view_pin_loads.py --lib $@ --spef $(P)/abstract/cpr_partition.spef --out $@.partial \
+	    --report $(P)/reports/view_pin_loads_$*.txt > $(P)/logs/view_pin_loads_$*.log 2>&1 \
+	    || { cat $(P)/logs/view_pin_loads_$*.log; rm -f $@ $@.partial; exit 1; }
+	@mv $@.partial $@
 
 $(P)/abstract/cpr_partition.lef: $(P)/abstract/cpr_partition_ss.lib
 

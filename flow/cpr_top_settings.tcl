@@ -71,6 +71,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_block_buffer BUFx24_ASAP7_75t_R
 set synchronizer_first_stage {*first_stage*}
 
 # Spare cells. Four flops leave the longest dsp chain at 644 flops, the even share of 3,219. The

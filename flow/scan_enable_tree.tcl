@@ -16,6 +16,35 @@ proc split_by_location {pins limit} {
 
 set dbu [$block getDbUnitsPerMicron]
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+# Block pins. Each partition's scan enable pin gets a strong driver of its own at the pin, which
+# the tree below then takes as one of its loads. Inside the partition the pin feeds a long net,
+# whose far capacitance sits behind about 1.3 kohm, and its timing view can only lump that load.
+# A weak driver far from the pin reads about 9 ps later in the view than in the flat hierarchy;
+# a strong one at the pin keeps the two within a few picoseconds. Repair must leave it as built.
+if {[info exists scan_enable_block_buffer]} {
+    set index 0
+    foreach iterm [$scan_enable_net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $scan_enable_block_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name scan_enable_block_$index -net_name scan_enable_block_$index
+        set pin_net [$iterm getNet]
+        foreach each [$pin_net getITerms] {
+            if {[$each isOutputSignal]} {
+                set driver [$each getInst]
+            }
+        }
+        set_dont_touch [get_nets [$pin_net getName]]
+        set_dont_touch [get_cells [$driver getName]]
+        puts "scan enable of [[$iterm getInst] getName]: driver [$driver getName]"
+        incr index
+    }
+}
+
 set level 0
 while {1} {
     set loads {}

@@ -851,16 +851,21 @@ Both levels carry groups of spare cells for a metal-only change. A group stands 
 holds two inverters, a buffer, a NAND2, a NOR2, an AOI21, an OAI21 and an AO22, all RVT, with a
 TIELO and a TIEHI that hold their inputs. The NAND2 and OAI21 inputs sit on the TIEHI and all
 other inputs on the TIELO, and every gate output is open. Some groups also hold a spare flop,
-the design's own flop swapped for an SDFH like every other, clocked from ``dsp_clk`` with its D
-on the group's TIELO. It sits in a scan chain, so a change that uses it keeps its ``SI``,
-``SE`` and ``QN`` wiring and moves only ``D``. The kit has no mux cell, so a mux is an AO22
-with one of the inverters on its select.
+the design's own flop swapped for an SDFH like every other, with its D on the group's TIELO. It
+sits in a scan chain, so a change that uses it keeps its ``SI``, ``SE`` and ``QN`` wiring and
+moves only ``D``. The kit has no mux cell, so a mux is an AO22 with one of the inverters on its
+select.
+
+Most groups serve ``dsp_clk``, and their flops hang on its tree. From release 1.5 the top also
+has three groups below the AHB-Lite pins (``spare_fabric_00`` to ``spare_fabric_02``), each with
+a flop on the ``fabric_clk`` tree in scan chain 5, for a register bit fix in the AHB-Lite
+domain.
 
 A change takes a gate's inputs off the tie net and onto its signals and wires the output. Inputs
 that the new function does not need stay on the tie. Every spare cell is fixed in place, and the
 list ``reports/spare_cells.tsv`` gives each one's instance, master, location (lower left corner,
-um) and orientation, and the net and tie of every pin. Partition locations are inside
-``cpr_partition``, in its own coordinates, and hold for all four copies.
+um) and orientation, the clock of a flop, and the net and tie of every pin. Partition locations
+are inside ``cpr_partition``, in its own coordinates, and hold for all four copies.
 
 .. generated table: spare_cells
 

@@ -198,7 +198,8 @@ the logic behind it is in reset (specification, section Resets).
      - out
      - 22
      - both
-     - chain outputs, same order
+     - chain outputs, same order; the integration notes (section Test) give
+       each chain's length and whether it inverts
      - last flop of each chain
 
 During a dsp reset alone the AHB port keeps working for the fabric-side
@@ -802,3 +803,32 @@ model each clock gate with its enable in capture, so patterns made for release
 1.3.1 do not apply to release 1.4. The scan pins on the top's east edge are
 placed again without ``test_mode``, and the integration notes (section Pins)
 give their positions.
+
+Changes from release 1.4
+========================
+
+Release 1.5 adds three spare flops on ``fabric_clk`` at the top for metal-only register fixes in
+the AHB-Lite domain (specification, section Spare cells). They are scan flops, so they join scan
+chain 5. The function at every port in func mode and the registers are those of release 1.4,
+cycle for cycle, and every other chain keeps its length and inversion. The change is in what
+``scan_out[5]`` shows in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Release 1.4
+     - Release 1.5
+   * - Length of chain 5 (``scan_in[5]`` to ``scan_out[5]``)
+     - 184 flops
+     - 187 flops
+   * - ``scan_out[5]`` in shift
+     - The bit shifted in at ``scan_in[5]`` 184 cycles before
+     - The complement of the bit shifted in at ``scan_in[5]`` 187 cycles before
+   * - Pattern length
+     - 732 shift cycles, set by the partition chains
+     - The same
+
+Test patterns made for release 1.4 must be generated again for chain 5. The scan chain table of
+the integration notes (section Test) gives every chain of release 1.5.

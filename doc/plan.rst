@@ -828,6 +828,10 @@ against the partition's 728. Five chains bring them to about 640 (641 in the
 routed layout). A pattern then takes 728 shift cycles in place of 1,068, set
 by the partition chains.
 
+Chain 5 holds the 184 ``fabric_clk`` registers and, from release 1.5, the three ``fabric_clk``
+spare flops (section Spare cells), 187 flops in all. An SDFH chain of odd length inverts, so
+``scan_out[5]`` gives the complement of the bit that entered 187 shift cycles before.
+
 In shift mode ``scan_en = 1`` and both clocks run at 10 ns. In func mode
 ``scan_en`` is held at 0 by case analysis. The synchronous resets need no
 special handling in shift, because the scan mux bypasses the reset logic.
@@ -914,8 +918,12 @@ the swap turns it into an ``SDFHx1`` and the stitch puts it in a chain like ever
 the block stays full scan. Its D is on the group's TIELO and its clock on the level's
 ``dsp_clk`` net, so the clock tree builder hangs it on the nearest leaf of its region's tree.
 Only its QN drives anything, the next flop's SI. A fix that uses it moves D to its new logic
-and keeps the scan wiring. There is no spare flop on ``fabric_clk``. A register bit in the top's
-AHB-Lite domain needs a new base layer.
+and keeps the scan wiring.
+
+From release 1.5 the top also has spare groups of its own on ``fabric_clk``, with the same gate
+mix and a flop in every group. The flop is again the design's own master before the swap, but its
+clock is on the ``fabric_clk`` net, so it hangs on the fabric tree and the stitch puts it in the
+fabric chain (chain 5). A register bit fix in the AHB-Lite domain then needs metal only.
 
 Count and spread
 ----------------
@@ -927,19 +935,24 @@ off the soft blockages beside the memory pins and off the taps. The positions ar
 point from its nearest group is as close as it can be, by Manhattan distance, since that is how
 far a fix has to route. At the top the strips and channels hold groups of their own.
 
-=========  ======  =====  =====  ================  ==========================  ==========================
-Level      Groups  Flops  Cells  Area, after swap  Reach, 800 MHz              Reach, 900 MHz
-=========  ======  =====  =====  ================  ==========================  ==========================
-partition  4       2      42     3.88 um2          40.3 um (flops 71.8 um)     40.7 um (flops 72.8 um)
-top        12      4      124    10.91 um2         58.9 um (flops 155.5 um)    59.9 um (flops 127.2 um)
-block      28      12     292    26.42 um2
-=========  ======  =====  =====  ================  ==========================  ==========================
+=====================  ======  =====  =====  ================  ========================  ========================
+Level and clock        Groups  Flops  Cells  Area, after swap  Reach, 800 MHz            Reach, 900 MHz
+=====================  ======  =====  =====  ================  ========================  ========================
+partition, dsp_clk     4       2      42     3.88 um2          40.7 um (flops 70.4 um)   40.7 um (flops 70.1 um)
+top, dsp_clk           12      4      124    10.91 um2         58.4 um (flops 160.4 um)  59.7 um (flops 125.8 um)
+top, fabric_clk        3       3      33     3.46 um2          19.0 um (flops 21.9 um)   19.6 um (flops 22.5 um)
+block                  31      15     325    29.87 um2
+=====================  ======  =====  =====  ================  ========================  ========================
 
 The reach is the Manhattan distance from a register's centre to the nearest group's box (in
-parentheses, to the nearest spare flop), measured on the routed levels. The check
+parentheses, from a register of that clock to the nearest spare flop of the same clock), measured
+on the routed levels of release 1.5. A ``dsp_clk`` register counts against the ``dsp_clk``
+groups, and a ``fabric_clk`` register against every group. The check
 ``flow/checks/spare_cells.py`` (``make check-spare-cells``, and in CI on the placed partition)
-holds it to 45 um in the partition and 70 um at the top, and it checks every group's ties and
-open outputs.
+holds the group reach to 45 um in the partition and 70 um at the top, and the reach from every
+``fabric_clk`` register to a ``fabric_clk`` spare flop to 30 um. It traces the clock of every
+spare flop back to its port and fails on a flop of the wrong tree, and it checks every group's
+ties and open outputs.
 
 Four groups keep every partition register within about half the core's width of a group, and
 twelve at the top reach the south strip, the channels and the arm. The partition's 2 flops keep
@@ -947,6 +960,35 @@ its dsp chains at 732 flops, the even share of 2,927 and the length of release 1
 top's 4 bring its own dsp chains to 644, still shorter than a partition chain, so the shift time
 does not change. The spare flop count is kept
 this small by their shift power (below).
+
+The fabric groups follow from the registers of their domain. ``fabric_clk`` clocks 184
+registers, all in ``u_control``:
+
+==================================  =========  ==============================================
+Unit                                Registers  Of which
+==================================  =========  ==============================================
+``u_ahb_slave``                     67         CONFIG value (17), read data (31), address
+                                               phase and response
+``u_config_crossing``               46         snapshot (17), committed copy (17), handshake
+``u_pilot_access_crossing``         47         write data (32), address (8), handshake
+``u_status_crossing``               16         clear mask (9), handshake
+resets                              8          fabric reset counter and both synchronizers
+==================================  =========  ==============================================
+
+The largest register bit fix in this domain is a new or changed CONFIG bit. It passes through
+three fabric registers, the CONFIG value in the slave, the snapshot and the committed copy,
+before it crosses to ``dsp_clk``, so it takes three flops, each with an AO22 and an inverter as
+its load mux. Every fabric group therefore holds one flop, and there are three groups. A fix of
+a single bit elsewhere (a read data bit, a handshake flag or a reset value) takes one group. The
+domain has no macro and all its ports sit on the north edge of the arm, so the first placement
+gathers its registers just below the AHB-Lite pins, within about 30 by 26 um at both grades of
+release 1.4. The groups are spread, as above, over a box of 32 by 36 um hung centrally below
+those pins (``spare_fabric_box``), which also covers the 900 MHz grade's slightly different pin
+places. Every fabric register then lies within 23 um of a fabric spare flop. The three flops
+make the fabric chain 187 flops long, which is still far shorter than a partition chain, so the
+shift time stays set by the partition chains. Because an SDFH chain of odd length inverts, chain
+5 now returns the complement of what was shifted in (interface specification, section Changes
+from release 1.4).
 
 Area
 ----
@@ -982,19 +1024,22 @@ tree: 0.284 uW in the partition (the clock tree and both register groups, 831.6 
 flops). The gates cost what the analysis charges for their tied inputs and the tie nets, which
 it toggles like every other net.
 
-=================  =======================  ===================  ========
-Spare cells        Partition, four copies   Top                  Block
-=================  =======================  ===================  ========
-Flops              2 x 4 x 0.284 uW         4 x 0.320 uW         3.55 uW
-                   = 2.27 uW                = 1.28 uW
-Gates and ties     4 x 1.15 uW = 4.58 uW    3.40 uW              7.99 uW
-Total              6.86 uW                  4.68 uW              11.54 uW
-=================  =======================  ===================  ========
+=================  =======================  ===================  ===================  ========
+Spare cells        Partition, four copies   Top, ``dsp_clk``     Top, ``fabric_clk``  Block
+=================  =======================  ===================  ===================  ========
+Flops              2 x 4 x 0.284 uW         4 x 0.320 uW         3 x 0.320 uW         4.51 uW
+                   = 2.27 uW                = 1.28 uW            = 0.96 uW
+Gates and ties     4 x 1.15 uW = 4.58 uW    3.40 uW              0.87 uW              8.85 uW
+Total              6.86 uW                  4.68 uW              1.83 uW              13.37 uW
+=================  =======================  ===================  ===================  ========
 
 The gates' figures are the spare instances' own power in the shift session at TT on the routed
 800 MHz levels with the spare cells in (0.29 uW a group, two thirds of it the switching of the
 tie nets). The session reproduces release 1.3.1's partition figure exactly (1,884.3 uW) on that
-release's layout.
+release's layout. The fabric column is release 1.5's: its three groups draw 0.87 uW of their own
+in the same session on the release 1.5 top, and its flops are charged at the top's average like
+the ``dsp_clk`` ones. The fabric tree is a small share of that average (9.6 uW over 187 flops in
+release 1.5), so the figure errs high.
 
 The 800 MHz grade's shift target had no margin left in release 1.3.1 (9.499 mW against 9.487
 mW). Bringing the top's wire back to release 1.3's leaves about 21 uW, and a 2% spread of the
@@ -1004,6 +1049,8 @@ The other 8.0 uW is charged to nets that tie cells hold constant, and an analysi
 nets no toggles would leave the gates little more than leakage. The analysis was not
 corrected, so release 1.1's baseline stands. In the release 1.4 run the block reads 9.408 mW in
 shift at TT (partition 1,874.1 uW, top 1,911.5 uW), 0.992 of the bound, with the spare cells in.
+The fabric spare cells of release 1.5 add 1.8 uW to that, and the fabric chain's three extra
+shift cycles do not lengthen a pattern, which the partition chains set at 732 cycles.
 
 Sign-off and hand-off
 ---------------------
@@ -1014,9 +1061,9 @@ their gate outputs drive no net and the ties are not counted, so the configurati
 (an ``[[allow]]`` that matches no finding fails the check). Equivalence runs with the spare
 flops in, since they hold no state that an output or a functional register reads while
 ``scan_en`` is 0, and LVS passes with them in. Each grade's hand-off carries the list of every
-spare cell with its master, location and tie connections (``reports/spare_cells.tsv``, written
-by ``flow/handoff/spare_list.py``), and the integration notes, section Spare cells, say where
-it is.
+spare cell with its master, location, tie connections and, for a flop, the clock port whose tree
+drives it (``reports/spare_cells.tsv``, written by ``flow/handoff/spare_list.py``), and the
+integration notes, section Spare cells, say where it is.
 
 Floorplan
 =========

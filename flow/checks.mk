@@ -324,7 +324,7 @@ check-channels:
 	$(call run_check,channels,$(PYTHON) flow/checks/channels.py --def $(call check_file,cpr_top,def) \
 	    --block-lef $(PARTITION_LEF),$(CHECKS)/cpr_top/channels.txt)
 
-# Spare cells of each layout: their ties, open outputs and reach to the registers
+# Spare cells of each layout: their ties, open outputs, clocks and reach to the registers
 check-spare-cells: check-spare-cells-cpr_partition check-spare-cells-cpr_top
 
 check-spare-cells-%:
@@ -418,6 +418,12 @@ checks-negative: $(SCAN_MODEL_FILES) $(CHECKS)/four_state/rtl.f check-settling-n
 	$(PYTHON) flow/checks/spoil.py spare-tie $(call check_file,cpr_partition,def) $(NEGATIVE)/spare_tie.def
 	$(call expect_failure,spare_cells,$(PYTHON) flow/checks/spare_cells.py --tech $(TECH)/tech.tcl \
 	    --settings flow/cpr_partition_settings.tcl --def $(NEGATIVE)/spare_tie.def,$(NEGATIVE)/spare_cells.txt)
+	$(PYTHON) flow/checks/spoil.py spare-clock $(call check_file,cpr_top,def) $(NEGATIVE)/spare_clock.def
+	$(call expect_failure,spare_cells,$(PYTHON) flow/checks/spare_cells.py --tech $(TECH)/tech.tcl \
+	    --settings flow/cpr_top_settings.tcl --def $(NEGATIVE)/spare_clock.def,$(NEGATIVE)/spare_clock.txt)
+	sed 's/^set spare_fabric_reach .*/set spare_fabric_reach 10/' flow/cpr_top_settings.tcl > $(NEGATIVE)/spare_reach_settings.tcl
+	$(call expect_failure,spare_cells,$(PYTHON) flow/checks/spare_cells.py --tech $(TECH)/tech.tcl \
+	    --settings $(NEGATIVE)/spare_reach_settings.tcl --def $(call check_file,cpr_top,def),$(NEGATIVE)/spare_reach.txt)
 	$(PYTHON) flow/checks/spoil.py unplace $(call check_file,cpr_top,def) $(NEGATIVE)/unplaced.def
 	$(call expect_failure,instance_count,$(PYTHON) flow/checks/instance_count.py --partition $(call check_file,cpr_partition,def) \
 	    --top $(NEGATIVE)/unplaced.def,$(NEGATIVE)/instance_count.txt)

@@ -82,6 +82,19 @@ set spare_clock_port dsp_clk
 set spare_clearance 1.0
 set spare_reach 70
 
+# Fabric spare cells. A new configuration bit takes a flop in each of the three fabric registers
+# that carry it (the CONFIG value, the snapshot and the committed copy), so each of three groups
+# holds a flop on the fabric clock. The 184 fabric registers sit within about 30 by 26 um below
+# the AHB-Lite pins, and the groups spread over a box a little larger (width and depth) hung
+# centrally below those pins. The reach bounds the distance from any fabric register to its
+# nearest fabric spare flop.
+set spare_fabric_groups 3
+set spare_fabric_flops 3
+set spare_fabric_clock_port fabric_clk
+set spare_fabric_pins {ahb_* fabric_clk fabric_rst_n}
+set spare_fabric_box {32 36}
+set spare_fabric_reach 30
+
 # Placement
 set place_density 0.6
 # Units that the first placement keeps to the arm east of u_partition0, with the memories: the

@@ -357,20 +357,26 @@ $(HANDOFF)/reports/cpr_top_pins.rst: $(STAMPS)/cpr_top_pins.rst.sha1
 	$(PYTHON) flow/handoff/pin_table.py $(HANDOFF)/cpr_top/cpr_top.lef --out $@
 
 # Scan chains of the block from each level's scan shift check (make checks), for the
-# integration notes
+# integration notes. SCAN_EARLIER gives the chains as release 1.4 handed them off, a length for
+# each row of the table in its order with i where the chain inverts, and the table names every
+# chain that differs from them.
+SCAN_EARLIER := 1.4 644 644 644 644 643i 184 $(foreach copy,0 1 2 3 partition,732 732 732 731i)
+
 $(STAMPS)/scan_table.sha1: FORCE flow/handoff/scan_table.py $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt \
         $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt $(HANDOFF)/cpr_top/cpr_top.v $(T_SETTINGS) $(P_SETTINGS)
-	$(call content_stamp,$@,$(stamp_inputs),)
+	$(call content_stamp,$@,$(stamp_inputs),$(SCAN_EARLIER))
 
 $(HANDOFF)/reports/scan_chains.rst: $(STAMPS)/scan_table.sha1
 	@mkdir -p $(@D)
 	$(PYTHON) flow/handoff/scan_table.py --top-check $(HANDOFF_CHECKS)/cpr_top/scan_shift.txt --partition-check $(HANDOFF_CHECKS)/cpr_partition/scan_shift.txt \
-	    --top-settings $(T_SETTINGS) --partition-settings $(P_SETTINGS) --top-netlist $(HANDOFF)/cpr_top/cpr_top.v --out $@
+	    --top-settings $(T_SETTINGS) --partition-settings $(P_SETTINGS) --top-netlist $(HANDOFF)/cpr_top/cpr_top.v \
+	    --earlier $(SCAN_EARLIER) --out $@
 
 # Spare cells of both levels' sign-off layouts for a metal-only change: the list, and its summary
 # for the integration notes
 $(STAMPS)/spare_cells.sha1: FORCE flow/handoff/spare_list.py flow/checks/spare_cells.py flow/lefdef.py \
-        $(call layout_def,cpr_partition) $(call layout_def,cpr_top) $(TECH)/tech.tcl
+        flow/cpr_partition_settings.tcl flow/cpr_top_settings.tcl $(call layout_def,cpr_partition) \
+        $(call layout_def,cpr_top) $(TECH)/tech.tcl
 	$(call content_stamp,$@,$(stamp_inputs),)
 
 $(HANDOFF)/reports/spare_cells.tsv $(NOTES_TABLES)/spare_cells.rst &: $(STAMPS)/spare_cells.sha1

@@ -37,7 +37,6 @@ if {$spare_flop_master eq ""} {
 }
 regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} $spare_flop_master -> drive flavour
 set scan_twin [$db findMaster SDFH${drive}_ASAP7_75t_$flavour]
-set spare_clock [[$block findBTerm $spare_clock_port] getNet]
 
 # Row pieces by height
 set site_width 0
@@ -152,12 +151,9 @@ proc nearest_fit {tx ty width} {
     return $best
 }
 
-# Group centres over a grid of points on the rows. The centres start spread by distance, and then
-# each moves to the row point nearest the middle of the points closest to it, by Manhattan
-# distance, which is how far a change has to route. The set with the shortest reach to its
-# farthest point is kept.
+# Grid of points on the rows
 set sample_pitch [expr {round(2.0 * $dbu)}]
-set samples {}
+set all_samples {}
 set last_y ""
 foreach y $row_ys {
     if {$last_y ne "" && $y - $last_y < $sample_pitch} {
@@ -166,17 +162,12 @@ foreach y $row_ys {
     set last_y $y
     foreach piece [dict get $rows_at $y] {
         for {set x [lindex $piece 0]} {$x < [lindex $piece 1]} {incr x $sample_pitch} {
-            lappend samples [list $x [expr {$y + $row_height / 2}]]
+            lappend all_samples [list $x [expr {$y + $row_height / 2}]]
         }
     }
 }
-set sum_x 0.0
-set sum_y 0.0
-foreach point $samples {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-}
-set centre [list [expr {$sum_x / [llength $samples]}] [expr {$sum_y / [llength $samples]}]]
+
+# Nearest centre to a point, by Manhattan distance
 proc nearest_index {point centres} {
     set best 0
     set best_distance inf
@@ -191,83 +182,8 @@ proc nearest_index {point centres} {
     }
     list $best $best_distance
 }
-set centres [list [lindex $samples [lindex [nearest_index $centre $samples] 0]]]
-while {[llength $centres] < $spare_groups} {
-    set farthest {}
-    set farthest_distance -1
-    foreach point $samples {
-        set distance [lindex [nearest_index $point $centres] 1]
-        if {$distance > $farthest_distance} {
-            set farthest_distance $distance
-            set farthest $point
-        }
-    }
-    lappend centres $farthest
-}
-set best_centres $centres
-set best_reach inf
-for {set iteration 0} {$iteration < 40} {incr iteration} {
-    set bounds [lrepeat [llength $centres] {}]
-    set reach 0
-    foreach point $samples {
-        lassign [nearest_index $point $centres] index distance
-        set reach [expr {max($reach, $distance)}]
-        lassign $point x y
-        set u [expr {$x + $y}]
-        set v [expr {$x - $y}]
-        set bound [lindex $bounds $index]
-        if {$bound eq ""} {
-            lset bounds $index [list $u $u $v $v]
-        } else {
-            lassign $bound u1 u2 v1 v2
-            lset bounds $index [list [expr {min($u1, $u)}] [expr {max($u2, $u)}] [expr {min($v1, $v)}] [expr {max($v2, $v)}]]
-        }
-    }
-    if {$reach < $best_reach} {
-        set best_reach $reach
-        set best_centres $centres
-    }
-    set moved {}
-    foreach bound $bounds centre $centres {
-        if {$bound eq ""} {
-            lappend moved $centre
-            continue
-        }
-        lassign $bound u1 u2 v1 v2
-        set u [expr {($u1 + $u2) / 2.0}]
-        set v [expr {($v1 + $v2) / 2.0}]
-        set middle [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
-        lappend moved [lindex $samples [lindex [nearest_index $middle $samples] 0]]
-    }
-    if {$moved eq $centres} {
-        break
-    }
-    set centres $moved
-}
-set centres $best_centres
 
-# Flops go to the groups farthest apart, the first of them nearest the core's centre
-set flop_groups [list [lindex [nearest_index $centre $centres] 0]]
-while {[llength $flop_groups] < min($spare_flops, $spare_groups)} {
-    set farthest -1
-    set farthest_distance -1
-    set index 0
-    foreach candidate $centres {
-        set distance inf
-        foreach chosen $flop_groups {
-            set other [lindex $centres $chosen]
-            set distance [expr {min($distance, abs([lindex $candidate 0] - [lindex $other 0]) + abs([lindex $candidate 1] - [lindex $other 1]))}]
-        }
-        if {[lsearch $flop_groups $index] < 0 && $distance > $farthest_distance} {
-            set farthest_distance $distance
-            set farthest $index
-        }
-        incr index
-    }
-    lappend flop_groups $farthest
-}
-
-# Groups, in rows of abutted cells, the ties first
+# A spare cell, placed and held there
 proc spare_inst {master_name name x y orient} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
     $inst setOrient $orient
@@ -275,70 +191,202 @@ proc spare_inst {master_name name x y orient} {
     $inst setPlacementStatus FIRM
     return $inst
 }
-set spare_area 0
-set spare_count 0
-set group 0
-foreach centre $centres {
-    set has_flop [expr {[lsearch $flop_groups $group] >= 0}]
-    set width [expr {$gate_width + ($has_flop ? $flop_width : 0)}]
-    set spot [nearest_fit [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}] $width]
-    if {$spot eq ""} {
-        error "spare cells: no room for group $group near ([lindex $centre 0], [lindex $centre 1])"
-    }
-    lassign $spot x y orient
-    set prefix [format spare_%02d $group]
-    set ties {}
-    set cells {}
-    dict for {level master_name} $spare_ties {
-        set tie [spare_inst $master_name ${prefix}_tie_$level $x $y $orient]
-        set net [odb::dbNet_create $block ${prefix}_$level]
-        foreach iterm [$tie getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm connect $net
+
+# Groups of each clock. The level's own clock has its groups spread over the whole core. The
+# fabric clock's groups stand in a box hung below its pins, where the AHB slave and the fabric
+# side of the crossings are placed.
+set spare_domains [list [list spare $spare_groups $spare_flops $spare_clock_port {}]]
+if {[info exists spare_fabric_groups]} {
+    set pin_xs {}
+    set pin_ys {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $spare_fabric_pins {
+            if {[string match $pattern [$bterm getName]]} {
+                set box [$bterm getBBox]
+                lappend pin_xs [$box xMin] [$box xMax]
+                lappend pin_ys [$box yMin]
+                break
             }
         }
-        dict set ties $level $net
-        lappend cells $tie
-        incr x [[$tie getMaster] getWidth]
     }
-    set index 0
-    foreach {master_name level} $spare_gates {
-        set gate [spare_inst $master_name ${prefix}_gate_$index $x $y $orient]
-        foreach iterm [$gate getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm connect [dict get $ties $level]
-            }
-        }
-        lappend cells $gate
-        incr x [[$gate getMaster] getWidth]
-        incr index
+    if {[llength $pin_xs] == 0} {
+        error "spare cells: no pin matches $spare_fabric_pins"
     }
-
-    # The flop loads from the low tie and is clocked from the level's tree. Its output is left
-    # to the scan stitch.
-    if {$has_flop} {
-        set flop [spare_inst $spare_flop_master ${prefix}_flop $x $y $orient]
-        [$flop findITerm D] connect [dict get $ties low]
-        [$flop findITerm CLK] connect $spare_clock
-        lappend cells $flop
-    }
-
-    # The repair and the buffer removal must leave the gates and ties alone. The flop stays open
-    # to the swap and the stitch, which rebuild and rewire it.
-    foreach inst $cells {
-        if {![[$inst getMaster] isSequential]} {
-            $inst setDoNotTouch 1
-        }
-    }
-
-    take [lindex $spot 0] $y [expr {[lindex $spot 0] + $width}] [expr {$y + $row_height}]
-    foreach inst $cells {
-        set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
-        incr spare_count
-    }
-    puts [format "spare group %s at (%.3f, %.3f) um, %d cells%s" $prefix [expr {[lindex $spot 0] / double($dbu)}] \
-        [expr {$y / double($dbu)}] [llength $cells] [expr {$has_flop ? ", flop $spare_flop_master" : ""}]]
-    incr group
+    lassign $spare_fabric_box box_width box_depth
+    set pin_middle [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+    set box_top [tcl::mathfunc::min {*}$pin_ys]
+    set fabric_box [list [expr {$pin_middle - round($box_width * $dbu / 2)}] [expr {$box_top - round($box_depth * $dbu)}] \
+        [expr {$pin_middle + round($box_width * $dbu / 2)}] $box_top]
+    lappend spare_domains [list spare_fabric $spare_fabric_groups $spare_fabric_flops $spare_fabric_clock_port $fabric_box]
 }
-puts [format "spare cells: %d groups, %d cells, %d flops, %.3f um2 before the scan swap" $spare_groups $spare_count \
-    [llength $flop_groups] [expr {$spare_area / double($dbu * $dbu)}]]
+
+foreach domain $spare_domains {
+    lassign $domain prefix_base domain_groups domain_flops domain_clock_port domain_box
+    set spare_clock [[$block findBTerm $domain_clock_port] getNet]
+    set samples {}
+    foreach point $all_samples {
+        lassign $point x y
+        if {$domain_box eq "" || ([lindex $domain_box 0] <= $x && $x <= [lindex $domain_box 2]
+                && [lindex $domain_box 1] <= $y && $y <= [lindex $domain_box 3])} {
+            lappend samples $point
+        }
+    }
+    if {[llength $samples] == 0} {
+        error "spare cells: no row inside the box of the $domain_clock_port groups"
+    }
+
+    # Group centres. The centres start spread by distance, and then each moves to the row point
+    # nearest the middle of the points closest to it, by Manhattan distance, which is how far a
+    # change has to route. The set with the shortest reach to its farthest point is kept.
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $samples {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set centre [list [expr {$sum_x / [llength $samples]}] [expr {$sum_y / [llength $samples]}]]
+    set centres [list [lindex $samples [lindex [nearest_index $centre $samples] 0]]]
+    while {[llength $centres] < $domain_groups} {
+        set farthest {}
+        set farthest_distance -1
+        foreach point $samples {
+            set distance [lindex [nearest_index $point $centres] 1]
+            if {$distance > $farthest_distance} {
+                set farthest_distance $distance
+                set farthest $point
+            }
+        }
+        lappend centres $farthest
+    }
+    set best_centres $centres
+    set best_reach inf
+    for {set iteration 0} {$iteration < 40} {incr iteration} {
+        set bounds [lrepeat [llength $centres] {}]
+        set reach 0
+        foreach point $samples {
+            lassign [nearest_index $point $centres] index distance
+            set reach [expr {max($reach, $distance)}]
+            lassign $point x y
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            set bound [lindex $bounds $index]
+            if {$bound eq ""} {
+                lset bounds $index [list $u $u $v $v]
+            } else {
+                lassign $bound u1 u2 v1 v2
+                lset bounds $index [list [expr {min($u1, $u)}] [expr {max($u2, $u)}] [expr {min($v1, $v)}] [expr {max($v2, $v)}]]
+            }
+        }
+        if {$reach < $best_reach} {
+            set best_reach $reach
+            set best_centres $centres
+        }
+        set moved {}
+        foreach bound $bounds centre $centres {
+            if {$bound eq ""} {
+                lappend moved $centre
+                continue
+            }
+            lassign $bound u1 u2 v1 v2
+            set u [expr {($u1 + $u2) / 2.0}]
+            set v [expr {($v1 + $v2) / 2.0}]
+            set middle [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
+            lappend moved [lindex $samples [lindex [nearest_index $middle $samples] 0]]
+        }
+        if {$moved eq $centres} {
+            break
+        }
+        set centres $moved
+    }
+    set centres $best_centres
+
+    # Flops go to the groups farthest apart, the first of them nearest the core's centre
+    set flop_groups [list [lindex [nearest_index $centre $centres] 0]]
+    while {[llength $flop_groups] < min($domain_flops, $domain_groups)} {
+        set farthest -1
+        set farthest_distance -1
+        set index 0
+        foreach candidate $centres {
+            set distance inf
+            foreach chosen $flop_groups {
+                set other [lindex $centres $chosen]
+                set distance [expr {min($distance, abs([lindex $candidate 0] - [lindex $other 0]) + abs([lindex $candidate 1] - [lindex $other 1]))}]
+            }
+            if {[lsearch $flop_groups $index] < 0 && $distance > $farthest_distance} {
+                set farthest_distance $distance
+                set farthest $index
+            }
+            incr index
+        }
+        lappend flop_groups $farthest
+    }
+
+    # Groups, in rows of abutted cells, the ties first
+    set spare_area 0
+    set spare_count 0
+    set group 0
+    foreach centre $centres {
+        set has_flop [expr {[lsearch $flop_groups $group] >= 0}]
+        set width [expr {$gate_width + ($has_flop ? $flop_width : 0)}]
+        set spot [nearest_fit [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}] $width]
+        if {$spot eq ""} {
+            error "spare cells: no room for group $group near ([lindex $centre 0], [lindex $centre 1])"
+        }
+        lassign $spot x y orient
+        set prefix [format %s_%02d $prefix_base $group]
+        set ties {}
+        set cells {}
+        dict for {level master_name} $spare_ties {
+            set tie [spare_inst $master_name ${prefix}_tie_$level $x $y $orient]
+            set net [odb::dbNet_create $block ${prefix}_$level]
+            foreach iterm [$tie getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $net
+                }
+            }
+            dict set ties $level $net
+            lappend cells $tie
+            incr x [[$tie getMaster] getWidth]
+        }
+        set index 0
+        foreach {master_name level} $spare_gates {
+            set gate [spare_inst $master_name ${prefix}_gate_$index $x $y $orient]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect [dict get $ties $level]
+                }
+            }
+            lappend cells $gate
+            incr x [[$gate getMaster] getWidth]
+            incr index
+        }
+
+        # The flop loads from the low tie and hangs on its clock's tree. Its output is left to the
+        # scan stitch.
+        if {$has_flop} {
+            set flop [spare_inst $spare_flop_master ${prefix}_flop $x $y $orient]
+            [$flop findITerm D] connect [dict get $ties low]
+            [$flop findITerm CLK] connect $spare_clock
+            lappend cells $flop
+        }
+
+        # The repair and the buffer removal must leave the gates and ties alone. The flop stays open
+        # to the swap and the stitch, which rebuild and rewire it.
+        foreach inst $cells {
+            if {![[$inst getMaster] isSequential]} {
+                $inst setDoNotTouch 1
+            }
+        }
+
+        take [lindex $spot 0] $y [expr {[lindex $spot 0] + $width}] [expr {$y + $row_height}]
+        foreach inst $cells {
+            set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+            incr spare_count
+        }
+        puts [format "spare group %s at (%.3f, %.3f) um, %d cells%s" $prefix [expr {[lindex $spot 0] / double($dbu)}] \
+            [expr {$y / double($dbu)}] [llength $cells] [expr {$has_flop ? ", flop $spare_flop_master" : ""}]]
+        incr group
+    }
+    puts [format "spare cells on %s: %d groups, %d cells, %d flops, %.3f um2 before the scan swap" $domain_clock_port \
+        $domain_groups $spare_count [llength $flop_groups] [expr {$spare_area / double($dbu * $dbu)}]]
+}

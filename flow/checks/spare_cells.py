@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell groups of a placed level: population, ties, open outputs and reach to the registers."""
+"""Spare cell groups of a placed level: population, ties, open outputs, clocks and reach to the registers."""
 
 import argparse
 import math
@@ -11,18 +11,61 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from lefdef import read_def, read_lef, read_settings, read_tech_setup  # noqa: E402
 
-SPARE = re.compile(r"^spare_(\d+)_(tie_low|tie_high|gate_\d+|flop)$")
+SPARE = re.compile(r"^spare_((?:fabric_)?\d+)_(tie_low|tie_high|gate_\d+|flop)$")
 REGISTER = re.compile(r"^(SDFH|DFF)")
 
 
+def domain_of(group):
+    """Groups named spare_fabric_NN serve the fabric clock, the others the level's own."""
+    return "fabric" if group.startswith("fabric_") else "main"
+
+
 def spare_groups(layout):
-    """Spare cells by group number."""
+    """Spare cells by group name."""
     groups = defaultdict(dict)
     for name, component in layout.components.items():
         match = SPARE.match(name)
         if match:
-            groups[int(match.group(1))][match.group(2)] = name
+            groups[match.group(1)][match.group(2)] = name
     return groups
+
+
+def clock_roots(layout, masters):
+    """A function that gives the port at the root of the clock tree driving a net, through
+    buffers, inverters and clock gates, or None where the tree has another cell."""
+    driver = {}
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                if layout.pins.get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = (instance, pin)
+                continue
+            master = masters.get(layout.components[instance]["master"])
+            if master is not None and master.pins.get(pin, {}).get("direction") == "OUTPUT":
+                driver[net] = (instance, pin)
+    pins_of = defaultdict(dict)
+    for net, pins in layout.nets.items():
+        for instance, pin in pins:
+            pins_of[instance][pin] = net
+
+    def root(net):
+        for _ in range(100):
+            if net not in driver:
+                return None
+            instance, pin = driver[net]
+            if instance == "PIN":
+                return pin
+            master = masters[layout.components[instance]["master"]]
+            if master.name.startswith("ICG"):
+                net = pins_of[instance].get("CLK")
+                continue
+            inputs = [name for name, info in master.pins.items()
+                      if info["direction"] == "INPUT" and info.get("use", "SIGNAL") == "SIGNAL"]
+            if len(inputs) != 1:
+                return None
+            net = pins_of[instance].get(inputs[0])
+        return None
+    return root
 
 
 def box_of(component, master):
@@ -38,12 +81,14 @@ def distance_to_box(x, y, box):
     return max(x1 - x, 0, x - x2) + max(y1 - y, 0, y - y2)
 
 
-def measure(layout, masters):
-    """Figures and problems of the spare groups of a layout."""
+def measure(layout, masters, clocks):
+    """Figures and problems of the spare groups of a layout. CLOCKS gives the clock port that each
+    domain's spare flops hang on and whose registers the domain serves."""
     net_of_pin = {}
     for net, pins in layout.nets.items():
         for instance, pin in pins:
             net_of_pin[(instance, pin)] = net
+    root = clock_roots(layout, masters)
 
     def driver_of(net):
         for instance, pin in layout.nets.get(net, []):
@@ -53,17 +98,22 @@ def measure(layout, masters):
 
     problems = []
     groups = spare_groups(layout)
-    figures = {"groups": len(groups), "cells": 0, "flops": 0, "area": 0.0, "masters": defaultdict(int)}
-    group_boxes = {}
-    flop_boxes = []
-    for number, members in sorted(groups.items()):
+    figures = {domain: {"clock": clock, "groups": 0, "cells": 0, "flops": 0, "area": 0.0, "masters": defaultdict(int),
+                        "boxes": {}, "flop_boxes": []} for domain, clock in clocks.items()}
+    for group, members in sorted(groups.items()):
+        domain = domain_of(group)
+        if domain not in figures:
+            problems.append(f"group {group} serves no clock of the settings")
+            continue
+        entry = figures[domain]
+        entry["groups"] += 1
         boxes = []
         for role, name in members.items():
             component = layout.components[name]
             master = masters[component["master"]]
-            figures["cells"] += 1
-            figures["area"] += master.area
-            figures["masters"][master.name] += 1
+            entry["cells"] += 1
+            entry["area"] += master.area
+            entry["masters"][master.name] += 1
             if component["status"] != "FIXED":
                 problems.append(f"{name} is {component['status']}, not fixed")
             if not re.search(r"_ASAP7_75t_[RL]$", master.name):
@@ -84,35 +134,61 @@ def measure(layout, masters):
                     if net is not None and len(layout.nets[net]) > 1:
                         problems.append(f"{name}/{pin} drives {net}")
             elif role == "flop":
-                figures["flops"] += 1
-                flop_boxes.append(boxes[-1])
+                entry["flops"] += 1
                 if not master.name.startswith("SDFH"):
                     problems.append(f"{name} is {master.name}, not a scan flop")
                 if driver_of(net_of_pin.get((name, "D"))) != members.get("tie_low"):
                     problems.append(f"{name}/D is not held by its group's low tie")
-                clock = net_of_pin.get((name, "CLK"))
-                if clock is None or driver_of(clock) in members.values():
-                    problems.append(f"{name}/CLK has no clock")
-        if not {"tie_low", "tie_high"} <= set(members):
-            problems.append(f"group {number} lacks a tie")
-        group_boxes[number] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
-                               max(b[2] for b in boxes), max(b[3] for b in boxes))
 
-    # Each register's distance to the nearest group and to the nearest spare flop
-    reach = {"group": 0.0, "flop": 0.0, "register": None, "registers": 0}
+                # A flop on another tree would need its clock rewired, which a metal change
+                # cannot do for a flop in the wrong place.
+                clock = root(net_of_pin.get((name, "CLK")))
+                if clock != entry["clock"]:
+                    problems.append(f"{name} is clocked from {clock or 'no clock port'}, not {entry['clock']}")
+                else:
+                    entry["flop_boxes"].append(boxes[-1])
+        if not {"tie_low", "tie_high"} <= set(members):
+            problems.append(f"group {group} lacks a tie")
+        entry["boxes"][group] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                 max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+    # Each register's distance to the nearest group and to the nearest spare flop of its clock.
+    # The level's own groups serve every register, since their gates have no clock.
+    for entry in figures.values():
+        entry["reach"] = {"group": 0.0, "flop": 0.0, "register": None, "flop_register": None, "registers": 0}
+    main = figures["main"]
+    unclocked = 0
     for name, component in layout.components.items():
         if SPARE.match(name) or not REGISTER.match(component["master"]) or component["x"] is None:
             continue
+        clock = root(net_of_pin.get((name, "CLK")))
+        serving = [entry for entry in figures.values() if entry["clock"] == clock]
+        if not serving:
+            unclocked += 1
+            serving = [main]
         x1, y1, x2, y2 = box_of(component, masters[component["master"]])
         x, y = (x1 + x2) / 2, (y1 + y2) / 2
-        reach["registers"] += 1
-        nearest = min((distance_to_box(x, y, box) for box in group_boxes.values()), default=math.inf)
-        if nearest > reach["group"]:
-            reach["group"], reach["register"] = nearest, name
-        reach["flop"] = max(reach["flop"], min((distance_to_box(x, y, box) for box in flop_boxes), default=math.inf))
-    figures["reach"] = reach
-    figures["boxes"] = group_boxes
+        for entry in serving:
+            reach = entry["reach"]
+            reach["registers"] += 1
+            group_boxes = list(entry["boxes"].values()) + ([] if entry is main else list(main["boxes"].values()))
+            nearest = min((distance_to_box(x, y, box) for box in group_boxes), default=math.inf)
+            if nearest > reach["group"]:
+                reach["group"], reach["register"] = nearest, name
+            nearest = min((distance_to_box(x, y, box) for box in entry["flop_boxes"]), default=math.inf)
+            if nearest > reach["flop"]:
+                reach["flop"], reach["flop_register"] = nearest, name
+    if unclocked:
+        problems.append(f"{unclocked} registers hang on no clock of the settings")
     return figures, problems
+
+
+def domain_clocks(settings):
+    """Clock port of each spare domain of a level's settings."""
+    clocks = {"main": settings["spare_clock_port"]}
+    if "spare_fabric_groups" in settings:
+        clocks["fabric"] = settings["spare_fabric_clock_port"]
+    return clocks
 
 
 def main():
@@ -126,30 +202,41 @@ def main():
     settings = read_settings(args.settings)
     tech = read_tech_setup(args.tech)
     masters = read_lef(tech["tech_cell_lefs"] + tech["tech_macro_lefs"] + args.block_lef)
-    figures, problems = measure(read_def(args.def_file), masters)
+    figures, problems = measure(read_def(args.def_file), masters, domain_clocks(settings))
 
-    groups, flops = int(settings["spare_groups"]), int(settings["spare_flops"])
-    bound = float(settings["spare_reach"])
-    reach = figures["reach"]
-    if figures["groups"] != groups:
-        problems.append(f"{figures['groups']} groups, the settings ask for {groups}")
-    if figures["flops"] != flops:
-        problems.append(f"{figures['flops']} flops, the settings ask for {flops}")
-    if reach["registers"] == 0:
-        problems.append("no placed register")
-    elif reach["group"] > bound:
-        problems.append(f"{reach['register']} lies {reach['group']:.1f} um from the nearest group, over {bound:g} um")
+    # Each domain against its settings. The level's own groups are held to a reach from every
+    # register, the fabric groups to a reach from every fabric register to a fabric spare flop.
+    bounds = {"main": ("spare_groups", "spare_flops", "spare_reach", "group"),
+              "fabric": ("spare_fabric_groups", "spare_fabric_flops", "spare_fabric_reach", "flop")}
+    summary = []
+    for domain, entry in figures.items():
+        groups_key, flops_key, reach_key, kind = bounds[domain]
+        groups, flops, bound = int(settings[groups_key]), int(settings[flops_key]), float(settings[reach_key])
+        reach = entry["reach"]
+        clock = entry["clock"]
+        if entry["groups"] != groups:
+            problems.append(f"{entry['groups']} groups on {clock}, the settings ask for {groups}")
+        if entry["flops"] != flops:
+            problems.append(f"{entry['flops']} flops in the {clock} groups, the settings ask for {flops}")
+        if reach["registers"] == 0:
+            problems.append(f"no placed register on {clock}")
+        elif reach[kind] > bound:
+            register = reach["register" if kind == "group" else "flop_register"]
+            target = "group" if kind == "group" else f"{clock} spare flop"
+            problems.append(f"{register} lies {reach[kind]:.1f} um from the nearest {target}, over {bound:g} um")
+        summary.append(f"{clock}: {entry['groups']} groups, {entry['cells']} cells, {entry['flops']} flops, "
+                       f"{entry['area']:.3f} um2, {reach['registers']} registers within {reach['group']:.1f} um of a "
+                       f"group and {reach['flop']:.1f} um of a spare flop on {clock} (bound {bound:g} um, "
+                       f"{'to a group' if kind == 'group' else 'to a flop'})")
 
-    for number, box in sorted(figures["boxes"].items()):
-        print(f"group {number:2d}  ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um")
-    for master, count in sorted(figures["masters"].items()):
-        print(f"{master:24s} {count}")
+        for group, box in sorted(entry["boxes"].items()):
+            print(f"group {group:>9s}  ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um")
+        for master, count in sorted(entry["masters"].items()):
+            print(f"{clock:10s} {master:24s} {count}")
     for problem in problems[:20]:
         print(f"problem: {problem}")
     passed = not problems
-    print(f"spare_cells: {'PASS' if passed else 'FAIL'}: {figures['groups']} groups, {figures['cells']} cells, "
-          f"{figures['flops']} flops, {figures['area']:.3f} um2; every one of {reach['registers']} registers within "
-          f"{reach['group']:.1f} um of a group (bound {bound:g} um) and {reach['flop']:.1f} um of a spare flop"
+    print(f"spare_cells: {'PASS' if passed else 'FAIL'}: " + "; ".join(summary)
           + (f"; {len(problems)} problems" if problems else ""))
     return 0 if passed else 1
 

@@ -69,6 +69,22 @@ def spare_tie(text):
     return text[:start] + text[start + len(match.group(0)):]
 
 
+def spare_clock(text):
+    """The first fabric spare flop is clocked from the net of the first spare flop of the level's
+    own clock, as a flop of the wrong tree would be."""
+    nets = text.index("\nNETS ")
+    fabric = re.search(r"\(\s*(spare_fabric_\d+_flop)\s+CLK\s*\)", text[nets:])
+    own = re.search(r"\(\s*(spare_\d+_flop)\s+CLK\s*\)", text[nets:])
+    if not fabric or not own:
+        raise ValueError("no fabric spare flop, or no spare flop of the level's own clock")
+    name = fabric.group(1)
+    start, end = nets + fabric.start(), nets + fabric.end()
+    text = text[:start] + text[end:]
+    position = text.index(own.group(0), nets) + len(own.group(0))
+    print(f"spoil: {name} clocked from the net of {own.group(1)}")
+    return text[:position] + f" ( {name} CLK )" + text[position:]
+
+
 def slow_view(text, delay):
     """Every clock-to-output arc of a Liberty view gets DELAY more, as from too much wire capacitance."""
     found = 0
@@ -117,7 +133,8 @@ def unchecked_scan_enable(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("how", choices=["scan-enable", "clock-gate-test-enable", "clock-gate-pin", "thin", "move",
-                                        "unplace", "slvt", "slow-view", "unchecked-scan-enable", "spare-tie"])
+                                        "unplace", "slvt", "slow-view", "unchecked-scan-enable", "spare-tie",
+                                        "spare-clock"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--instance", help="component to move, or clock gate to tie")
@@ -136,6 +153,8 @@ def main():
         text = clock_gate_pin(strip_comments(text), args.pin, args.value, args.instance)
     elif args.how == "spare-tie":
         text = spare_tie(text)
+    elif args.how == "spare-clock":
+        text = spare_clock(text)
     elif args.how == "slow-view":
         text = slow_view(text, args.delay)
     elif args.how == "unchecked-scan-enable":

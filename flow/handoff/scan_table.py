@@ -77,6 +77,9 @@ def main():
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--partition-settings", required=True)
     parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--earlier", nargs="+", metavar="RELEASE LENGTH",
+                        help="an earlier release and the length of each chain of the table in its order, "
+                             "with i where the chain inverts")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -110,6 +113,27 @@ def main():
     for level, index, clock, owner, flops, inverting in rows:
         lines += [f"   * - {level}", f"     - ``scan_in[{index}]``, ``scan_out[{index}]``", f"     - ``{clock}``",
                   f"     - {owner}", f"     - {flops}", f"     - {'yes' if inverting else 'no'}"]
+
+    # Chains whose length or inversion differs from the earlier release
+    if args.earlier:
+        release, lengths = args.earlier[0], args.earlier[1:]
+        if len(lengths) != len(rows):
+            sys.exit(f"scan_table: {len(lengths)} chains of release {release} against {len(rows)} in the table")
+        changes = []
+        for (level, index, clock, owner, flops, inverting), earlier in zip(rows, lengths):
+            earlier_flops, earlier_inverting = int(earlier.rstrip("i")), earlier.endswith("i")
+            if (flops, inverting) == (earlier_flops, earlier_inverting):
+                continue
+            pins = f"``scan_in[{index}]``, ``scan_out[{index}]``"
+            name = f"Chain {index} of the top ({pins})" if level == "top" else f"Chain {index} of the partition"
+            changes.append(f"{name} has {flops} flops and {'inverts' if inverting else 'does not invert'}, where "
+                           f"release {release} had {earlier_flops} flops and "
+                           f"{'inverted' if earlier_inverting else 'did not invert'}.")
+        lines.append("")
+        if changes:
+            lines += [" ".join(changes) + f" Every other chain keeps its length and inversion of release {release}."]
+        else:
+            lines += [f"Every chain keeps its length and inversion of release {release}."]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"{args.out}: {len(rows)} chains")
 

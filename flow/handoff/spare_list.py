@@ -7,18 +7,20 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
-from lefdef import read_def, read_lef, read_tech_setup  # noqa: E402
-from spare_cells import SPARE, measure  # noqa: E402
+from lefdef import read_def, read_lef, read_settings, read_tech_setup  # noqa: E402
+from spare_cells import SPARE, clock_roots, domain_clocks, measure  # noqa: E402
 
-COLUMNS = ("level", "group", "instance", "master", "x_um", "y_um", "orient", "connections")
+COLUMNS = ("level", "group", "instance", "master", "x_um", "y_um", "orient", "clock", "connections")
 
 
 def rows_of(level, layout, masters):
-    """One row for each spare cell: its pins with their nets, a tied pin also with its tie."""
+    """One row for each spare cell: the clock port whose tree drives a flop, and its pins with
+    their nets, a tied pin also with its tie."""
     pins_of = {}
     for net, pins in layout.nets.items():
         for instance, pin in pins:
             pins_of.setdefault(instance, []).append((pin, net))
+    root = clock_roots(layout, masters)
     rows = []
     for name, component in sorted(layout.components.items()):
         match = SPARE.match(name)
@@ -33,8 +35,11 @@ def rows_of(level, layout, masters):
                     if SPARE.match(instance) and SPARE.match(instance).group(2).startswith("tie")]
             tie = f" ({ties[0]})" if ties and ties[0] != name else ""
             connections.append(f"{pin}={net}{tie}")
+        clock = "-"
+        if match.group(2) == "flop":
+            clock = root(dict(pins_of.get(name, [])).get("CLK")) or "none"
         rows.append((level, match.group(1), name, component["master"], f"{component['x']:.3f}",
-                     f"{component['y']:.3f}", component["orient"], " ".join(connections) or "-"))
+                     f"{component['y']:.3f}", component["orient"], clock, " ".join(connections) or "-"))
     return rows
 
 
@@ -55,19 +60,22 @@ def main():
     failed = False
     for level, def_path in args.level:
         layout = read_def(def_path)
-        figures, problems = measure(layout, masters)
+        settings = read_settings(Path(__file__).resolve().parent.parent / f"{level}_settings.tcl")
+        figures, problems = measure(layout, masters, domain_clocks(settings))
         for problem in problems:
             print(f"{level}: {problem}")
-        failed = failed or bool(problems) or figures["groups"] == 0
+        failed = failed or bool(problems) or any(entry["groups"] == 0 for entry in figures.values())
         rows += rows_of(level, layout, masters)
-        mix = ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(figures["masters"].items()))
-        summary.append((f"``{level}``", str(figures["groups"]), str(figures["cells"]), str(figures["flops"]),
-                        f"{figures['area']:.2f}", f"{figures['reach']['group']:.1f}", f"{figures['reach']['flop']:.1f}", mix))
+        for entry in figures.values():
+            mix = ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(entry["masters"].items()))
+            summary.append((f"``{level}``", f"``{entry['clock']}``", str(entry["groups"]), str(entry["cells"]),
+                            str(entry["flops"]), f"{entry['area']:.2f}", f"{entry['reach']['group']:.1f}",
+                            f"{entry['reach']['flop']:.1f}", mix))
 
     Path(args.list).parent.mkdir(parents=True, exist_ok=True)
     Path(args.list).write_text("\n".join("\t".join(row) for row in [COLUMNS] + rows) + "\n")
 
-    header = ("Level", "Groups", "Cells", "Flops", "Area (um2)", "Reach (um)", "Flop reach (um)", "Cells by master")
+    header = ("Level", "Clock", "Groups", "Cells", "Flops", "Area (um2)", "Reach (um)", "Flop reach (um)", "Cells by master")
     table = [header] + summary
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)

@@ -586,6 +586,44 @@ then see the same edge, and sign-off checks the skew between them.
 ``fabric_clk`` enters on the north edge of the west arm and serves only the
 AHB slave and the fabric side of the crossings, which sit below those pins.
 
+Top clock tree
+--------------
+
+About three quarters of the top's ``dsp_clk`` registers sit behind its 36 clock gates (2,435 of
+3,219 at 800 MHz), mostly in the arm east of ``u_partition0``, and the rest are free registers
+along the spine, the south strip, the west margin and the channels. The tree is built by the
+clock tree stage (``flow/cts.tcl``), which takes the memories' clock pins off the net first and
+gives the builder the levels below. The builder finds every sink on the clock net itself, so the
+structure follows the netlist and its spare flops without a list of names.
+
+==============  ======================================  =======================================  =======================
+Level           Sinks                                   Built to (SS)                            Cells
+==============  ======================================  =======================================  =======================
+root            the ``dsp_clk`` port on the west edge   the trunk below                          BUFx12
+trunk           leaves, clock gates, partition pins     the registers' common insertion L        BUFx4 to BUFx12 by load
+leaves          up to 32 registers of one clock gate,   L, about 305 to 345 ps, at a slew        BUFx12
+                or of the free registers, within 80 um  of 50 ps
+partition pins  the four ``dsp_clk`` pins               L less the view's clock tree arc         trunk cells
+                                                        (about 145 ps), so that the partition's
+                                                        registers meet the top's within 15 ps
+memories        the three memories' clock pins          the mean arrival of the registers        BUFx8 of its own beside
+                                                        that read and write each                 a tree buffer
+==============  ======================================  =======================================  =======================
+
+The leaves are bounded by their count and not by their span. Bounded by the span and the slew,
+as the builder leaves them, their number followed how the placement spread each gate's registers
+(a phase broadcast gate's 32 registers took two to five leaves), and the tree came out with 264
+to 434 buffers over placer seeds and partition views. With the count binding, the number of
+leaves follows the gates' register counts, about 165, and the tree holds 176 to 191 buffers.
+
+The builder's skew limit is 55 ps, the 900 MHz grade's 5% of the period. The builder keeps back
+about 49 ps of it for legalizing and routing, and under a limit below that reserve it balances
+every sink as closely as it can, which cost 136 more buffers in one placement. The larger leaves
+and the limit leave the routed top with 41 to 44 ps of skew at sign-off, within the clock tree
+check's 62 ps (800 MHz) and 55 ps (900 MHz). ``fabric_clk`` is built to the same leaf rule (184
+registers, seven buffers). The run record Top clock tree over seeds and views shows the tree
+over the placer's seed (``TOP_PLACE_SEED``, default 1) and five partition views.
+
 Partition port budget
 ---------------------
 

@@ -235,12 +235,17 @@ $(T)/scan/inputs.sha1: FORCE flow/scan_swap.tcl flow/spare_cells.tcl $(T)/power/
 $(T)/scan/cpr_top.odb: $(T)/scan/inputs.sha1
 	$(call flow_session,cpr_top,scan,flow/scan_swap.tcl,$(T)/power/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
 
+# The top's placer seed. Seed 1 is the placer's own default, and other seeds show how the
+# layout depends on the draw.
+TOP_PLACE_SEED ?= 1
+T_PLACE_ENV = PLACE_SEED=$(TOP_PLACE_SEED) PNR_PLACEMENT_SETTINGS=$(PNR_PLACEMENT_SETTINGS)
+
 $(T)/place_global/inputs.sha1: FORCE flow/place_global.tcl flow/units.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl \
-        $(T)/scan/cpr_top.odb $(T_INPUTS)
-	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
+        $(PNR_PLACEMENT_SETTINGS) $(T)/scan/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(T_PLACE_ENV))
 
 $(T)/place_global/cpr_top.odb: $(T)/place_global/inputs.sha1
-	$(call flow_session,cpr_top,place_global,flow/place_global.tcl,$(T)/scan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS))
+	$(call flow_session,cpr_top,place_global,flow/place_global.tcl,$(T)/scan/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) $(T_PLACE_ENV))
 
 $(T)/place_detail/inputs.sha1: FORCE flow/place_detail.tcl $(T)/place_global/cpr_top.odb $(T_INPUTS)
 	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS))
@@ -294,6 +299,11 @@ $(T)/reports/shift_power_cts.txt: flow/stage_power.tcl $(T)/cts/cpr_top.odb $(FL
 	$(call flow_session,cpr_top,shift_power_cts,$<,$(T)/cts/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) SIGNOFF_MODE=shift CORNER=TT ACTIVITY_RATE=$(SHIFT_ACTIVITY) REPORT=$@)
 	@cat $@
 
+# The top's clock trees after the tree stage at SS: buffers, levels and arrivals by group of sinks
+$(T)/reports/clock_tree_cts.txt: flow/clock_tree_report.tcl $(T)/cts/cpr_top.odb $(FLOW_COMMON) $(TOP_CONSTRAINTS) \
+        $(PARTITION_VIEW_SS)
+	$(call flow_session,cpr_top,clock_tree_cts,$<,$(T)/cts/cpr_top.odb,$(TOP_CONSTRAINTS),$(T_BLOCKS) REPORT=$@)
+
 .PHONY: top-floorplan top-power top-scan top-place-global top-place top-timing top-check top-picture top \
         top-placement-report
 top-floorplan: $(T)/floorplan/cpr_top.odb
@@ -306,7 +316,7 @@ top-check: $(T)/reports/check_floorplan.txt
 top-picture: $(T)/picture.png
 top: top-timing top-check top-picture
 top-placement-report: $(T)/reports/net_groups_place_global.txt $(T)/reports/placement_cts.png \
-        $(T)/reports/shift_power_cts.txt
+        $(T)/reports/shift_power_cts.txt $(T)/reports/clock_tree_cts.txt
 
 # Clock tree, routing and GDS
 # These stages repair at the slow and the fast corner in one session, at a fixed thread count so
@@ -458,11 +468,11 @@ partition-routed: partition-routed-timing partition-gds partition-views
 # Top stages from the tree on, with the partitions' routed views at each corner
 TOP_ROUTE_ENV = $(ROUTE_ENV) $(T_BLOCKS)
 
-$(T)/cts/inputs.sha1: FORCE flow/cts.tcl flow/repair.tcl $(T)/place_detail/cpr_top.odb $(T_INPUTS)
-	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))
+$(T)/cts/inputs.sha1: FORCE flow/cts.tcl flow/repair.tcl $(PNR_CLOCK_TREE_SETTINGS) $(T)/place_detail/cpr_top.odb $(T_INPUTS)
+	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV) PNR_CLOCK_TREE_SETTINGS=$(PNR_CLOCK_TREE_SETTINGS))
 
 $(T)/cts/cpr_top.odb: $(T)/cts/inputs.sha1
-	$(call flow_session,cpr_top,cts,flow/cts.tcl,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV))
+	$(call flow_session,cpr_top,cts,flow/cts.tcl,$(T)/place_detail/cpr_top.odb,$(TOP_CONSTRAINTS),$(TOP_ROUTE_ENV) PNR_CLOCK_TREE_SETTINGS=$(PNR_CLOCK_TREE_SETTINGS))
 
 $(T)/route_global/inputs.sha1: FORCE flow/route_global.tcl flow/repair.tcl $(T)/cts/cpr_top.odb $(T_INPUTS)
 	$(call content_stamp,$@,$(stamp_inputs),$(FLOW_SETTINGS) $(ROUTE_ENV))

@@ -106,7 +106,16 @@ set arm_units {u_joint_estimator u_pilot_demod u_control}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
-set clock_max_skew 30
+# Leaves hold up to 32 registers of one clock gate, or of the free registers, within 80 um, and
+# are driven by BUFx12 at a slew of 50 ps at SS. The count binds before the span, so the number of
+# leaves follows the netlist and not where the placement spreads a group. The skew limit is the
+# 900 MHz grade's 5% of the period, above what the builder keeps back for legalizing and routing
+# (about 49 ps), so that it no longer pads every sink towards one arrival.
+set clock_leaf_size 32
+set clock_leaf_span 80
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_slew 50
+set clock_max_skew 55
 set memory_masters {fakeregfile_* fakeram7_*}
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 

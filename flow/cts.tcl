@@ -52,9 +52,17 @@ foreach inst [$block getInsts] {
 puts "[dict size $memory_pins] memories held off the tree"
 
 # Tree. At the top a partition's clock pin is a sink whose insertion delay comes from the
-# clock tree arcs of the partition's own view, so its registers line up with the top's.
+# clock tree arcs of the partition's own view, so its registers line up with the top's. Where
+# the level's settings give the leaves a size, a span, a cell and a slew, the tree is built to
+# them; the partition leaves them to the builder.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+set tree_options {}
+if {[info exists clock_leaf_size]} {
+    source $::env(PNR_CLOCK_TREE_SETTINGS)
+    set tree_options [concat -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_span \
+        -sink_clustering_buffer $clock_leaf_buffer $clock_slew_options]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$tree_options
 
 # Each memory gets a clock buffer of its own, driven from the input net of a buffer of its own
 # clock's tree and placed beside that buffer. The memories' clock pins load as much as a hundred

@@ -45,8 +45,15 @@ if {[info exists arm_units]} {
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
 }
 
+# Placer seed, where the session names one
+set seed_options {}
+if {[info exists ::env(PLACE_SEED)]} {
+    source $::env(PNR_PLACEMENT_SETTINGS)
+    set seed_options $placement_seed_options
+}
+
 # First placement, by wire length only, so that no repair buffers scan enable ahead of its tree
-global_placement -density $place_density
+global_placement -density $place_density {*}$seed_options
 
 # The region has set where the units lie. It goes before the timing-driven placement, whose
 # buffers and those of every later repair would otherwise be kept out of it.
@@ -61,7 +68,7 @@ source flow/scan_enable_tree.tcl
 # Timing-driven placement from there. The tree is kept as built, since the repair in this
 # placement would otherwise buffer scan enable for fanout all over again.
 set_dont_touch [get_nets [concat $scan_enable_port scan_enable_tree_*]]
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$seed_options
 
 global_connect
 check_supply_connections

@@ -402,6 +402,16 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 2 tracks / 1 track
      - 0 / 0
      - 3 fabric groups, 3 flops, 3.46 um2; chain 5 187 flops; top 17,891 cells (800)
+   * - top clock tree over seeds 1 to 3 and five views
+     - working tree on c630a00
+     - top, both grades
+     - clock tree (15 runs); routed, sign-off slack and clocks (2 runs)
+     - +5.7 / +5.7
+     - 0
+     - +20.5 / +20.6
+     - n/a
+     - n/a
+     - 176 to 191 and 176 to 181 ``dsp_clk`` buffers; routed shift 1.9252 / 1.9500 mW
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -411,7 +421,7 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 <repair_reference.rst>`_, `Release 1.3.1 <release_1_3_1.rst>`_, `Scan capture through the clock gates on release
 1.3.1 <scan_capture_1_3_1.rst>`_, `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_,
 `Top placement against small changes of the partition's view <top_placement.rst>`_, `Back-end stages rebuilt by
-content <build_by_content.rst>`_, `Release 1.4 <release_1_4.rst>`_ and `Spare flops on fabric_clk for
-release 1.5 <fabric_spares_1_5.rst>`_.
+content <build_by_content.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Spare flops on fabric_clk for
+release 1.5 <fabric_spares_1_5.rst>`_ and `Top clock tree over seeds and views <top_clock_tree.rst>`_.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -21,7 +21,10 @@ set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 # the tree below then takes as one of its loads. Inside the partition the pin feeds a long net,
 # whose far capacitance sits behind about 1.3 kohm, and its timing view can only lump that load.
 # A weak driver far from the pin reads about 9 ps later in the view than in the flat hierarchy;
-# a strong one at the pin keeps the two within a few picoseconds. Repair must leave it as built.
+# a strong one at the pin keeps the two within a few picoseconds. Repair must leave it as built,
+# but the drivers are marked only once the tree stands, since the tree cannot buffer the input of
+# a cell under dont_touch.
+set block_drivers {}
 if {[info exists scan_enable_block_buffer]} {
     set index 0
     foreach iterm [$scan_enable_net getITerms] {
@@ -39,7 +42,7 @@ if {[info exists scan_enable_block_buffer]} {
             }
         }
         set_dont_touch [get_nets [$pin_net getName]]
-        set_dont_touch [get_cells [$driver getName]]
+        lappend block_drivers [$driver getName]
         puts "scan enable of [[$iterm getInst] getName]: driver [$driver getName]"
         incr index
     }
@@ -69,4 +72,8 @@ while {1} {
     }
     puts "scan enable tree level $level: [llength $groups] buffers over [llength $loads] loads"
     incr level
+}
+
+foreach driver $block_drivers {
+    set_dont_touch [get_cells $driver]
 }

@@ -613,16 +613,21 @@ memories        the three memories' clock pins          the mean arrival of the 
 The leaves are bounded by their count and not by their span. Bounded by the span and the slew,
 as the builder leaves them, their number followed how the placement spread each gate's registers
 (a phase broadcast gate's 32 registers took two to five leaves), and the tree came out with 264
-to 434 buffers over placer seeds and partition views. With the count binding, the number of
-leaves follows the gates' register counts, about 165, and the tree holds 176 to 191 buffers.
+to 434 buffers over placer seeds and partition views. With the count binding, the tree holds
+165 to 209 buffers (800 MHz) and 187 to 209 (900 MHz) over the same seeds and views, of which 137
+to 154 are leaves. The rest balance the free registers and the clock gates with short branches
+against the latest gated branch, and their number still follows the placement, so the tree
+spreads by more than the 10% of the mean that it is meant to hold to (run record Top clock tree
+over seeds and views).
 
 The builder's skew limit is 55 ps, the 900 MHz grade's 5% of the period. The builder keeps back
 about 49 ps of it for legalizing and routing, and under a limit below that reserve it balances
 every sink as closely as it can, which cost 136 more buffers in one placement. The larger leaves
-and the limit leave the routed top with 41 to 44 ps of skew at sign-off, within the clock tree
-check's 62 ps (800 MHz) and 55 ps (900 MHz). ``fabric_clk`` is built to the same leaf rule (184
-registers, seven buffers). The run record Top clock tree over seeds and views shows the tree
-over the placer's seed (``TOP_PLACE_SEED``, default 1) and five partition views.
+and the limit leave the routed top with 33 to 35 ps of skew at sign-off, within the clock tree
+check's 62 ps (800 MHz) and 55 ps (900 MHz). ``fabric_clk`` is built to the same leaf rule (187
+registers with its spare flops, seven or eight buffers). The run record Top clock tree over seeds
+and views shows the tree over the placer's seed (``TOP_PLACE_SEED``, default 1) and five partition
+views.
 
 Partition port budget
 ---------------------

@@ -50,8 +50,9 @@ def figures(build):
     row = {}
     for line in (build / "cpr_top/reports/clock_tree_cts.txt").read_text().splitlines():
         words = line.split()
-        if len(words) >= 4 and words[0] == "clock" and words[2] == "buffers":
+        if len(words) >= 6 and words[0] == "clock" and words[2] == "buffers":
             row[f"{words[1]} buffers"] = int(words[3])
+            row[f"{words[1]} leaves"] = int(words[5])
         match = re.match(r"clock (\S+) group (\S+) count \d+ min \S+ mean (\S+) max \S+ spread (\S+)", line)
         if match:
             clock, group, mean, spread = match.groups()
@@ -74,6 +75,7 @@ COLUMNS = [
     ("view", "{view}"),
     ("seed", "{seed}"),
     ("dsp_clk|buffers", "{dsp_clk buffers}"),
+    ("dsp_clk|leaves", "{dsp_clk leaves}"),
     ("dsp_clk|insertion", "{dsp_clk own mean:.1f}"),
     ("dsp_clk|skew", "{dsp_clk own spread:.1f}"),
     ("partitions|less top", "{partition offset:+.1f}"),

@@ -4,176 +4,276 @@ Top clock tree over seeds and views
 The top placement study of release 1.4 (run record Top placement against small changes of the
 partition's view) found the top's ``dsp_clk`` tree between 249 and 387 buffers for placements
 of the same design, worth up to 50 uW of the 800 MHz grade's shift power. We ran the top to its
-tree over the placer's seeds 1 to 3 on five partition views, found which part of the tree moves
-and why, and changed the tree so that its size follows the netlist and not the draw.
+tree over the placer's seeds 1 to 3 on five partition views, found which part of the tree moves,
+changed the leaves, and then ran the whole study again on the integrated commit c41293d, which
+adds the spare flops on ``fabric_clk``, the ``scan_en`` drivers at the partition pins and the
+views' lower load bound on ``scan_en``. On that commit the tree does not hold still within the
+bounds, and this record gives the figures and what moves.
 
 Every run is a build folder of its own, made by ``python3 runs/top_clock_tree.py`` (default
 ``build/top_clock_tree``), which synthesizes the top against the view, places it with
 ``TOP_PLACE_SEED``, builds the tree and writes the table below. The views are those of releases
-1.3, 1.3.1 and 1.2 (800 MHz views without the ``scan_en`` checks) and this release's own views of
-both grades. Seed 1 is the placer's default, so the own views at seed 1 are the default builds.
-Figures after the tree come from ``flow/clock_tree_report.tcl`` (placement parasitics, SS, late
-rising arrival) and the shift power from ``flow/stage_power.tcl`` (TT, every net at 0.5).
+1.3, 1.3.1 and 1.2 (800 MHz views without the ``scan_en`` checks, taken as they are) and this
+release's own views of both grades, rebuilt with ``make partition-views`` and
+``make GRADE=900 partition-views``. Seed 1 is the placer's default, so the own views at seed 1
+are the default builds (the same tree database, byte for byte). Figures after the tree come from
+``flow/clock_tree_report.tcl`` (placement parasitics, SS, late rising arrival) and the shift power
+from ``flow/stage_power.tcl`` (TT, every net at 0.5).
 
-Where the buffers went
-----------------------
+First pass
+----------
 
-The top's ``dsp_clk`` net has 3,223 sinks: 3,215 registers, the four spare flops and the four
-partition clock pins, with the memories held off the tree until it stands. 2,435 of the
-registers sit behind the 36 clock gates, and the builder builds a subtree behind each gate and
-balances it against the rest. With the flow of release 1.4 the 15 runs gave 264 to 434 buffers
-at 800 MHz and 299 to 424 at 900 MHz (the memories' three buffers included).
+The top's ``dsp_clk`` net has 3,223 sinks: the registers, the spare flops and the four partition
+clock pins, with the memories held off the tree until it stands. About three quarters of the
+registers sit behind the 36 clock gates. With the flow of release 1.4 the leaves were closed by
+the builder's slew aim and span, so their number followed how the placement spread each gate's
+registers, and 15 runs on c630a00 gave 264 to 434 buffers at 800 MHz and 299 to 424 at 900 MHz.
+Holding the partition pins or the spare flops off the tree did not narrow that range. We bounded
+the leaves by count (32 registers of one gate or of the free registers, within 80 um, BUFx12 at
+50 ps) and set the builder's skew limit to 55 ps, the 900 MHz grade's 5% of the period
+(specification, Clocking, Top clock tree). On c630a00 with that change the same 15 placements
+gave 176 to 191 buffers (8.1% of the mean) and 176 to 181 (2.8%). The 900 MHz shift power still
+spread by 25.6 uW against the 20 uW allowed.
 
-We walked each tree from the port and counted buffers by level and by the sinks below them. Both
-the leaves (201 to 315) and the levels above them (54 to 143) moved. A leaf could drive 64
-registers, but the leaves held 10 to 15 on average, because the builder closes a cluster at its
-slew aim (35.7 ps at SS) and at its span. How the placement spread a gate's registers
-then set the number of leaves. A phase broadcast gate's 32 registers, laid along up to 100 um of
-the spine, took two to five leaves, and in the 424-buffer run 182 of the arm's 191 leaves were
-BUFx6f with at most 21 registers each, against 127 leaves of mixed sizes with up to 35
-registers at seed 1. By sinks, the buffers that served only the arm's registers ranged from 112
-to 214, the spine's from 45 to 92 and the south strip's from 10 to 37, while the partition pins
-took 4 to 8 and the spare flops 1 to 4. Holding the partition pins off the tree left the range
-at 243 to 444, and holding the spare flops off left it at 264 to 426, so neither the
-partitions' insertion delays nor the spare flops cause the scatter.
+Integrated commit
+-----------------
 
-The second input that responds is the skew limit. The builder keeps back 48 to 51 ps of its
-limit for legalizing and routing, and its log said that this reserve took up the whole of the
-30 ps limit and that about 58 ps would leave room (the lines are in tools/README.rst). It then balances every sink as closely as it can and pads the near ones. With a limit of 45 or
-60 ps on the same placements, the two largest trees (431 and 421 buffers) came down to 295 and
-322 and the rest stayed as they were. Bounding the leaves by count needs the span out of the
-way: with 32 registers a leaf, the same 15 placements gave 192 to 226 buffers within 40 um and
-173 to 188 within 80 um (trees alone, before the memories' buffers).
+On c41293d the top re-synthesizes, so every run places anew. The spread over a grade's runs is
+taken as in the plan: the largest less the smallest, against 10% of the mean in buffers and
+20 uW in the top's shift power.
 
-Fix
----
+============================  ==================  ==================  ==================  ==================
+Runs of a grade               800 MHz,            800 MHz,            900 MHz,            900 MHz,
+                              first pass          c41293d             first pass          c41293d
+============================  ==================  ==================  ==================  ==================
+runs (views x seeds)          4 x 3               4 x 3               1 x 3               1 x 3
+``dsp_clk`` buffers           176 to 191          165 to 209          176 to 181          187 to 209
+spread, of the mean           8.1%                23.6%               2.8%                11.1%
+skew at SS, ps                34.2 to 54.4        28.4 to 62.6        41.3 to 47.9        27.3 to 37.0
+``fabric_clk`` buffers        7 to 8              7 to 8              7                   7 to 8
+top shift power, mW           1.9334 to 1.9524    1.9316 to 1.9586    1.9726 to 1.9982    1.9828 to 1.9890
+spread, uW                    19.0                27.0                25.6                6.2
+of which clock network, mW    0.2719 to 0.2839    0.2681 to 0.2888    0.2746 to 0.2823    0.2813 to 0.2876
+SS setup after repair, ps     23.2 to 44.1        19.0 to 42.9        2.7 to 13.6         5.7 to 17.8
+============================  ==================  ==================  ==================  ==================
 
-The top's settings now give the leaves their size: at most 32 registers of one gate, or of the
-free registers, within 80 um, driven by BUFx12 and aimed at 50 ps of slew at SS, so that the
-count binds before the span. The builder's skew limit is 55 ps, the 900 MHz grade's 5% of the
-period, which is above its reserve. ``flow/cts.tcl`` passes these only where a level's settings
-give them, so the partition's tree is built as before. The structure and the insertion each
-branch is built to are in the specification (Clocking, Top clock tree). The placer's seed is a
-make variable, ``TOP_PLACE_SEED``, whose default of 1 is the placer's own, and it gives the
-top's placement of release 1.4 exactly (the same database, byte for byte). In the default
-800 MHz build the builder now reports leaves of 32 registers at most aimed at 50 ps, 188
-buffers of which 166 are leaves, and at most 49.2 ps of slew at a register.
+The script's verdicts::
 
-===============================  ===================  ===================  ===================  ===================
-Runs of a grade                  800 MHz, before      800 MHz, after       900 MHz, before      900 MHz, after
-===============================  ===================  ===================  ===================  ===================
-runs (views x seeds)             4 x 3                4 x 3                1 x 3                1 x 3
-``dsp_clk`` buffers              264 to 434           176 to 191           299 to 424           176 to 181
-spread, of the mean              54.0%                8.1%                 35.0%                2.8%
-insertion at SS, ps              321.9 to 382.0       307.5 to 341.4       325.1 to 369.8       306.8 to 312.7
-skew at SS, ps                   20.0 to 46.1         34.2 to 54.4         23.7 to 37.9         41.3 to 47.9
-partitions less top, ps          -7.9 to +13.5        -14.8 to +7.1        -7.6 to +4.3         -11.2 to +0.6
-``fabric_clk`` buffers           7 to 23              7 to 8               8 to 17              7
-top shift power, mW              1.9212 to 2.0056     1.9334 to 1.9524     1.9835 to 2.0410     1.9726 to 1.9982
-spread, uW                       84.4                 19.0                 57.5                 25.6
-of which clock network, mW       0.2623 to 0.3399     0.2719 to 0.2839     0.2756 to 0.3364     0.2746 to 0.2823
-SS setup after the repair, ps    19.7 to 41.3         23.2 to 44.1         10.7 to 21.9         2.7 to 13.6
-===============================  ===================  ===================  ===================  ===================
+    800 MHz dsp_clk buffers 165 to 209, spread 44 (23.6% of 186.5): MISSED (10%)
+    800 MHz fabric_clk buffers 7 to 8, spread 1 (14.0% of 7.2)
+    800 MHz top shift power 1.9316 to 1.9586 mW, spread 27.0 uW: MISSED (20 uW)
+    800 MHz dsp_clk skew at SS at most 62.6 ps: MISSED (62.5 ps)
+    900 MHz dsp_clk buffers 187 to 209, spread 22 (11.1% of 198.0): MISSED (10%)
+    900 MHz fabric_clk buffers 7 to 8, spread 1 (13.0% of 7.7)
+    900 MHz top shift power 1.9828 to 1.9890 mW, spread 6.2 uW: met (20 uW)
+    900 MHz dsp_clk skew at SS at most 37.0 ps: met (55.6 ps)
 
-Skew is the spread of the top's own registers and memories, as the clock tree check takes it,
-and "partitions less top" is the mean arrival of the partition pins plus the view's clock tree
-arc less that of the top's registers. The tree now holds still within 8.1% at 800 MHz and 2.8%
-at 900 MHz, and its clock network within 12 and 8 uW. It costs skew, which the 55 ps limit
-allows: up to 54.4 ps at 800 MHz against the check's 62.5 ps and up to 47.9 ps at 900 MHz against
-55.6 ps. Its larger leaves are slower at the registers, so the tree after repair leaves setup
-lower at 900 MHz, which the repair after routing makes up (below).
-
-The 900 MHz grade's shift power still spreads by 25.6 uW, 5.6 uW over the 20 uW asked. The clock
-network accounts for 7.7 uW of it. Between seeds 2 and 3 the clock network differs by 0.8 uW,
-and the registers by 9.7 and the logic by 15.1 uW, from the placement and the repair of the
-data paths, which this change does not touch.
+Both grades miss the buffer bound, and the 800 MHz grade misses the shift power bound. The
+worst 800 MHz run (release 1.2's view, seed 3) also reads 62.6 ps of skew after the tree, 0.1 ps
+over the clock tree check's 62.5 ps, on placement parasitics and before the repair and routing.
+The 900 MHz runs keep their skew within 37.0 ps against 55.6 ps and their shift power within
+6.2 uW.
 
 Every run
 ---------
 
-Insertion, skew and setup are in ps at SS, the shift power in mW at TT.
+Insertion, skew and setup are in ps at SS, the shift power in mW at TT. Leaves are the buffers
+that drive a register, a memory or a partition pin.
 
-=====  ======  ====  =======  =========  =======  ==========  ==========  ==========  ==========  ==========  ============  ======  =========
-grade  view    seed  dsp_clk  dsp_clk    dsp_clk  partitions  fabric_clk  fabric_clk  fabric_clk  setup WNS   setup WNS     shift   of which
-                     buffers  insertion  skew     less top    buffers     insertion   skew        after tree  after repair  mW      clock, mW
-=====  ======  ====  =======  =========  =======  ==========  ==========  ==========  ==========  ==========  ============  ======  =========
-800    rel13   1     184      320.8      44.5     -1.1        7           88.9        1.9         -1535.7     35.2          1.9453  0.2781
-800    rel13   2     176      311.7      52.3     +1.3        7           91.6        1.3         -1525.7     29.3          1.9475  0.2736
-800    rel13   3     191      314.1      37.4     -3.2        7           103.7       3.2         -1446.9     35.6          1.9470  0.2773
-800    rel131  1     188      326.3      34.2     +7.1        7           103.8       2.4         -839.7      39.2          1.9473  0.2806
-800    rel131  2     179      324.0      43.0     -14.8       7           96.3        2.2         -1299.4     35.4          1.9338  0.2719
-800    rel131  3     184      341.4      37.5     -14.2       7           87.7        1.9         -1292.0     32.7          1.9334  0.2742
-800    rel12   1     191      327.1      35.5     -4.2        8           105.4       2.1         -1538.4     34.5          1.9438  0.2791
-800    rel12   2     185      328.5      45.6     -14.1       7           90.2        2.0         -910.8      23.2          1.9493  0.2804
-800    rel12   3     178      323.1      54.4     -10.6       8           105.8       4.4         -937.2      31.7          1.9447  0.2751
-800    own     1     191      310.3      47.9     -2.1        7           103.3       1.7         -919.2      44.1          1.9524  0.2839
-800    own     2     183      314.9      45.7     +6.2        7           103.3       2.4         -834.4      30.1          1.9399  0.2750
-800    own     3     181      307.5      47.3     +2.2        7           87.6        1.7         -1499.1     33.9          1.9414  0.2780
-900    own     1     181      306.8      41.3     +0.6        7           104.6       2.7         -2315.5     2.7           1.9838  0.2746
-900    own     2     176      309.2      44.0     -5.5        7           105.3       2.7         -1035.0     3.4           1.9726  0.2815
-900    own     3     178      312.7      47.9     -11.2       7           91.4        3.0         -2301.6     13.6          1.9982  0.2823
-=====  ======  ====  =======  =========  =======  ==========  ==========  ==========  ==========  ==========  ============  ======  =========
+=====  ======  ====  =======  =======  =========  =======  ==========  ==========  ==========  ==========  ==========  ============  ======  =========
+grade  view    seed  dsp_clk  dsp_clk  dsp_clk    dsp_clk  partitions  fabric_clk  fabric_clk  fabric_clk  setup WNS   setup WNS     shift   of which
+                     buffers  leaves   insertion  skew     less top    buffers     insertion   skew        after tree  after repair  mW      clock, mW
+=====  ======  ====  =======  =======  =========  =======  ==========  ==========  ==========  ==========  ==========  ============  ======  =========
+800    rel13   1     209      154      330.7      32.9     +7.6        7           89.5        1.7         -1596.5     31.1          1.9586  0.2888
+800    rel13   2     174      143      323.9      55.8     -12.1       7           92.8        1.9         -1110.7     42.9          1.9316  0.2681
+800    rel13   3     203      150      338.1      28.4     -1.3        7           103.5       3.4         -1172.9     29.3          1.9437  0.2817
+800    rel131  1     203      146      322.4      37.5     +14.0       7           103.2       2.1         -938.1      38.1          1.9516  0.2872
+800    rel131  2     188      148      336.3      40.9     -6.9        7           94.8        2.5         -1664.3     32.4          1.9492  0.2799
+800    rel131  3     188      146      333.8      37.3     +4.1        7           88.9        1.4         -837.2      19.0          1.9375  0.2789
+800    rel12   1     168      137      309.3      37.3     +5.1        8           106.4       2.7         -1285.6     26.1          1.9455  0.2763
+800    rel12   2     165      138      314.4      38.9     -0.3        7           89.1        2.3         -1244.9     27.1          1.9455  0.2775
+800    rel12   3     171      138      317.3      62.6     +12.2       8           106.9       3.2         -677.5      26.7          1.9536  0.2800
+800    own     1     182      149      328.9      40.4     -6.1        7           104.2       3.0         -967.5      42.0          1.9391  0.2749
+800    own     2     202      149      324.2      33.2     +2.4        7           105.6       2.0         -1407.0     39.9          1.9580  0.2863
+800    own     3     185      145      313.0      46.1     +0.2        7           88.8        1.8         -1156.8     36.2          1.9488  0.2768
+900    own     1     187      144      339.3      37.0     -15.0       8           103.9       1.9         -1479.7     17.8          1.9828  0.2813
+900    own     2     209      147      321.3      36.0     -1.6        8           102.9       2.4         -1024.8     5.7           1.9874  0.2861
+900    own     3     198      145      314.6      27.3     -5.2        7           93.1        2.8         -2525.3     7.8           1.9890  0.2876
+=====  ======  ====  =======  =======  =========  =======  ==========  ==========  ==========  ==========  ==========  ============  ======  =========
+
+What moves
+----------
+
+We walked every tree from the port and sorted its buffers by what they drive. The leaves still
+move, by 17 buffers at 800 MHz in both passes, and most of that follows the view (release 1.2's
+runs have 129 or 130 leaves, the others 135 to 146). The larger and newer part is the balancing
+above the leaves. The builder brings the free registers and the clock gates with short branches
+to the insertion of the latest gated branch, with buffers that drive clock gates and no register
+and with chains of single BUFx4 and BUFx6f cells above the free registers' leaves. In the first
+pass these came to 29 to 50 buffers at 800 MHz and 33 to 39 at 900 MHz, and on c41293d to 27 to
+57 and 43 to 62.
+
+===================================  ==============  ==============  ==============  ==============
+``dsp_clk`` buffers by what they     800 MHz,        800 MHz,        900 MHz,        900 MHz,
+drive                                first pass      c41293d         first pass      c41293d
+===================================  ==============  ==============  ==============  ==============
+registers (leaves)                   130 to 147      129 to 146      135 to 138      137 to 140
+clock gates, no register             10 to 17        8 to 25         10 to 15        15 to 19
+other buffers (above the leaves)     19 to 36        13 to 33        18 to 26        28 to 44
+memories, partition pins, spares     7 to 8          8               7               7
+all                                  176 to 191      165 to 209      176 to 181      187 to 209
+===================================  ==============  ==============  ==============  ==============
+
+The balancing depends on where the placement puts the gates and their registers at large. In
+release 1.3's view at seed 1 (209 buffers) 25 buffers drive clock gates and no register, and the
+CORDIC's stage gates sit on nine of them, one or two gates each, three of them within 20 um of
+each other. At seed 2 (174 buffers) the same stage gates share three buffers with other gates, up
+to nine gates on one. A phase broadcast gate's 32 registers (16 anchor and 16 slope registers)
+still take up to five leaves, as the placement puts the two halves some 30 um apart. Moving one
+register by one site left the tree of release 1.3's view at seed 2 unchanged (174 buffers, two
+registers, both directions), so the count does not jump with small moves but follows the placement
+as a whole. The first pass's 15 placements came out narrower by the draw, and its 8.1% was not a
+bound that a new draw keeps.
+
+Builder inputs tried
+--------------------
+
+We rebuilt the tree on the 15 placements of c41293d with one input changed at a time, from the
+placed databases of the runs above, and took the same reports.
+
+==========================================  ==============  ==============  ===========  ===========
+Change to the tree stage                    800 MHz         900 MHz         worst skew,  shift
+                                            buffers         buffers         ps           spread, uW
+==========================================  ==============  ==============  ===========  ===========
+none                                        165 to 209,     187 to 209,     62.6 / 37.0  27.0 / 6.2
+                                            23.6%           11.1%
+skew limit 45 or 64 ps in place of 55       same counts     same counts     62.6 / 37.0  27.0 / 10.4
+tree built without the data paths' timing   184 to 220,     192 to 227,     43.7 / 36.9  20.2 / 25.2
+                                            18.0%           16.6%
+leaves within 120 um                        181 to 203,     184 to 199,     47.1 / 58.5  17.3 / 8.0
+                                            11.4%           7.9%
+leaves aimed at 60 ps                       168 to 185,     172 to 184,     55.4 / 62.0  24.2 / 12.8
+                                            9.7%            6.7%
+leaves of 16 registers                      239 to 272,     254 to 274,     52.8 / 46.7  19.2 / 16.8
+                                            12.9%           7.6%
+leaves of 40 registers within 120 um        175 to 197,     176 to 191,     51.3 / 46.6  24.1 / 46.6
+                                            11.8%           8.3%
+BUFx16f leaves                              173 to 203,     188 to 194,     42.3 / 40.5  22.5 / 4.6
+                                            15.8%           3.2%
+BUFx2 added to the tree's cells             169 to 195,     182 to 197,     54.8 / 40.0  18.6 / 12.9
+                                            14.1%           8.0%
+BUFx4 taken from the tree's cells           170 to 197,     177 to 186,     54.8 / 51.5  30.8 / 61.0
+                                            14.9%           4.9%
+tree cells at most 60 um apart              240 to 290,     253 to 272,     45.4 / 30.0  28.5 / 20.9
+                                            19.1%           7.3%
+tree cells at most 150 um apart             166 to 209,     188 to 207,     58.8 / 37.1  32.3 / 89.4
+                                            23.2%           9.6%
+==========================================  ==============  ==============  ===========  ===========
+
+The skew limit leaves the buffer counts and the skew as they are anywhere between 45 and 64 ps, so
+the reserve that the first pass found is not what moves the tree now. A second pass that evens out
+the standing tree changed no buffer count on the two placements we tried it on. No setting meets
+every bound at both grades. The ones that come closest at 800 MHz widen the 900 MHz skew past 55.6
+ps (span 120 um, slew 60 ps) or move the spread to the shift power, and we kept none of them,
+since none removes the balancing that moves.
+
+Shift power
+-----------
+
+At 800 MHz the two extremes are release 1.3's view at seeds 1 and 2, and the clock network makes
+up 20.7 of their 27.0 uW. We split the top's shift power after the tree by cell group, on the
+same estimate (TT, rate 0.5).
+
+==================================  ==================  ==================  ==========
+Top shift power after the tree, uW  rel13, seed 2       rel13, seed 1       difference
+==================================  ==================  ==================  ==========
+clock tree buffers                  244.5               262.1               +17.6
+clock gates                         15.6                18.5                +2.9
+registers (3,406)                   820.0               819.3               -0.7
+other logic                         657.0               662.5               +5.6
+repair buffers                      69.9                70.8                +0.9
+hold buffers                        29.3 (925 cells)    30.2 (947 cells)    +0.9
+``scan_en`` tree                    76.9                76.7                -0.2
+tie cells                           2.7                 2.7                 0.0
+==================================  ==================  ==================  ==========
+
+The first pass's 900 MHz miss came from the repair of the data paths, which this rerun does not
+repeat. Between its seeds 2 and 3 the registers differed by 9.7 uW with the same 3,403 registers,
+because the setup repair after the tree had upsized 45 more of them to SDFHx4 (about 0.43 uW each
+in shift against 0.23 uW for SDFHx1) and 29 more to SDFHx2. Registers of the same cell drew the
+same power in both runs (0.232 uW for SDFHx1 RVT), so the leaves' slew at the clock pins plays no
+part. The logic differed by 12.9 uW, with 27 more cells and about 480 more resized by the same
+repair, and the 130 more hold buffers of seed 3 cost only 2.7 uW. The ``scan_en`` tree and the tie
+cells are held constant in shift, yet take 77 and 2.7 uW in the estimate, which toggles every net
+at 0.5. They are the same in every run, so they add to the level but not to the spread. On c41293d
+the three 900 MHz runs upsize about as many registers (47 to 51 SDFHx4 on ``dsp_clk``) and spread
+by 6.2 uW. None of this is a fault of the flow, so we changed neither the repair nor the estimate.
 
 Routed runs
 -----------
 
 The default build of each grade, on this release's own views at seed 1, was routed by the flow
-and extracted as sign-off extracts it (``flow/view_parasitics.tcl``), and the power window's
-shift session (``flow/power/window_power.tcl``, TT, rate 0.5) gave the top's shift power.
+(``make top-routed``, ``make GRADE=900 top-routed``) and extracted as sign-off extracts it
+(``flow/view_parasitics.tcl``), and the power window's shift session
+(``flow/power/window_power.tcl``, TT, rate 0.5) gave the top's shift power.
 
 =========================================  ================  ================  ================  ================
-Routed top, own views, seed 1              800 MHz           900 MHz           release 1.4,      release 1.4,
-                                                                               800 MHz           900 MHz
+Routed top, own views, seed 1              800 MHz,          900 MHz,          800 MHz,          900 MHz,
+                                           c41293d           c41293d           first pass        first pass
 =========================================  ================  ================  ================  ================
-``dsp_clk`` buffers after the tree         191               181               318               n/a
-post-route repair cells                    126               95                133               119
-shift power after the tree, estimate, mW   1.9524            1.9838            1.9412            n/a
-shift power routed, top cells, mW          1.9252            1.9500            1.9115            n/a
-of which clock network, mW                 0.2806            0.2710            n/a               n/a
-sign-off setup / hold, ps                  +5.7 / +20.5      +5.7 / +20.6      +5.6 / +20.5      +5.6 / +20.6
-sign-off clock latency, ps                 288.7             293.2             326.7             317.9
-sign-off clock skew, ps                    44.4              40.8              29.6              30.0
-sign-off clock slew at TT, ps              33.4              31.1              25.9              24.6
-clock tree check at SS / FF, ps            50.7 / 24.9       44.6 / 26.6       n/a               n/a
+``dsp_clk`` buffers after the tree         182               187               191               181
+post-route repair cells                    156               221               126               95
+shift power after the tree, estimate, mW   1.9391            1.9828            1.9524            1.9838
+shift power routed, top cells, mW          1.9165            1.9535            1.9252            1.9500
+of which clock network, mW                 0.2713            0.2786            0.2806            0.2710
+sign-off setup / hold, ps                  +6.1 / +20.6      +6.0 / +20.6      +5.7 / +20.5      +5.7 / +20.6
+sign-off clock latency, ps                 308.7             329.8             288.7             293.2
+sign-off clock skew, ps                    33.4              35.1              44.4              40.8
+sign-off clock slew, ps                    33.6              34.9              33.4              31.1
+clock tree check at SS / TT / FF, ps       39.4 / 28.1 /     37.9 / 29.7 /     50.7 / n/a /      44.6 / n/a /
+                                           21.6              26.0              24.9              26.6
 clock tree check bound, ps                 62                55                62                55
 =========================================  ================  ================  ================  ================
 
-``signoff run signoff/cpr_top.toml --only clocks,slack --out build/so_tree``, and the same on
-``signoff/cpr_top_900.toml`` into ``build/so_tree_900``::
+``signoff run signoff/cpr_top.toml --only clocks,slack -j 4 --out build/so_tree2``, and the same on
+``signoff/cpr_top_900.toml`` into ``build/so_tree2_900``::
 
-    PASS  slack        36 of 36 items passed, 96 s
-    PASS  clocks       16 of 16 items passed, 238 s
-    figures: period_ns=1.25 setup_slack_ns=0.005738 hold_slack_ns=0.020544
     PASS  slack        36 of 36 items passed, 98 s
-    PASS  clocks       16 of 16 items passed, 261 s
-    figures: period_ns=1.111 setup_slack_ns=0.005739 hold_slack_ns=0.020583
+    PASS  clocks       16 of 16 items passed, 228 s
+    figures: period_ns=1.25 setup_slack_ns=0.006102 hold_slack_ns=0.02057
+    PASS  slack        36 of 36 items passed, 108 s
+    PASS  clocks       16 of 16 items passed, 273 s
+    figures: period_ns=1.111 setup_slack_ns=0.00604 hold_slack_ns=0.020561
 
-The clock tree check ran at SS and FF on those runs' netlists and parasitics, with the partition
-from the release's sign-off extraction (800 MHz) and from the view's extraction, which equals it
-but for its date line (900 MHz)::
+The clock tree check ran at SS, TT and FF on those runs' netlists and parasitics, with the
+partition from each grade's sign-off extraction::
 
-    clock_tree cpr_top SS: PASS: dsp_clk cpr_top skew 50.7 ps within 62, ...
-    clock_tree cpr_top SS: PASS: dsp_clk cpr_top skew 44.6 ps within 55, ...
+    clock_tree cpr_top SS: PASS: dsp_clk cpr_top skew 39.4 ps within 62, ...
+    clock_tree cpr_top SS: PASS: dsp_clk cpr_top skew 37.9 ps within 55, ...
 
-The flow's own routed report (``build/cpr_top/reports/routed_func.rpt``) reads -13.9 ps of setup
-at SS at 800 MHz and -11.4 ps at 900 MHz, against -10.6 and -12.5 ps on release 1.4's layouts.
-That report times the router's extraction and reads below sign-off on both releases alike.
+The flow's own routed report (``build/cpr_top/reports/routed_func.rpt``) reads -11.7 ps of setup
+at SS at both grades. That report times the router's extraction and reads below sign-off, as it
+did on release 1.4's layouts (-10.6 and -12.5 ps).
 
-With the partitions at release 1.4's 1,874.1 uW each, the 800 MHz block comes to 9.422 mW in
-shift, 0.993 of release 1.1's 9.487 mW. The estimate after the tree reads 27 uW (800 MHz) and
-34 uW (900 MHz) over the routed figure. The worst 800 MHz run after the tree is the default
-build itself, so every run leaves the block within its bound by this margin.
+The estimate after the tree reads 22.6 uW (800 MHz) and 29.3 uW (900 MHz) over the routed figure.
+With the partitions at release 1.4's 1,874.1 uW each, the routed 800 MHz block comes to 9.413 mW
+in shift, 0.992 of release 1.1's 9.487 mW. The worst 800 MHz run after the tree (1.9586 mW)
+comes to 9.455 mW even on the estimate, 0.997 of it, so every run leaves the block within its
+bound.
 
-The partition is not changed: its databases after global placement, detailed placement, the
-tree and the final stage, and its final DEF, come out byte for byte those of release 1.4 at both
-grades after this change.
+The partition is not changed: its databases after global placement, detailed placement, the tree
+and the final stage, and its final DEF, are byte for byte those of release 1.4 at both grades.
+Only its views were rebuilt, with the lower load bound on ``scan_en``.
 
-What was not run
-----------------
+What is open
+------------
 
-The study stops at the tree, and only the default build of each grade was routed. The old views
-carry no ``scan_en`` checks and are 800 MHz views, so they were run at 800 MHz only. Sign-off ran
-its slack and clock checks alone, the clock tree check ran at SS and FF but not TT (the release's
-partition extraction has no TT file), and the power window ran its shift session alone, not its
-simulation. Spare flops on ``fabric_clk`` were not in these builds, so the study is to be run
-again on the integrated commit.
+The tree misses the buffer bound at both grades (23.6% and 11.1% of the mean against 10%) and
+the 800 MHz grade misses the shift power bound (27.0 against 20 uW), with one 800 MHz run 0.1 ps
+over the skew bound after the tree. What moves is the builder's balancing above the leaves, and
+no input of the builder that we tried holds it, so this stays a miss. Holding it would need a
+trunk whose balancing the flow sets itself (branches to the gates and to the free registers'
+regions, each built to a fixed insertion), which we did not try. The old views are 800 MHz views
+and were run at 800 MHz only. Only the default build of each grade was routed, sign-off ran its
+slack and clock checks alone, and the power window ran its shift session alone, not its
+simulation.

@@ -423,6 +423,17 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - n/a
      - 165 to 209 and 187 to 209 ``dsp_clk`` buffers (10% missed at both grades, 800 MHz shift
        spread 27.0 uW missed); routed shift 1.9165 / 1.9535 mW
+   * - top trunk built by the flow, tried and not kept
+     - working tree on c41293d
+     - top, both grades
+     - clock tree (15 runs); routed, sign-off slack and clocks, clock tree check (2 runs)
+     - +5.9 / +6.0
+     - 0
+     - +20.6 / +20.6
+     - n/a
+     - n/a
+     - 213 to 232 and 223 to 252 ``dsp_clk`` buffers (900 MHz 12.4% missed, shift spread 21.4 /
+       67.8 uW missed); clock network +25 uW; routed shift 1.9555 / 1.9897 mW
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and

@@ -265,15 +265,50 @@ The partition is not changed: its databases after global placement, detailed pla
 and the final stage, and its final DEF, are byte for byte those of release 1.4 at both grades.
 Only its views were rebuilt, with the lower load bound on ``scan_en``.
 
+A trunk built by the flow
+-------------------------
+
+We then tried the structure that the paragraph above asks for, on the same 15 placements of
+c41293d, in a working tree that was not kept. A script found the branches on each clock port's
+net by query (every clock gate, the free registers, the four partition pins and each memory,
+every group but the gates behind a buffer of its own), the builder built the leaves of each
+branch on its own (``-clk_nets``, same leaf settings), and the script hung the latest branch (the
+partition pins, with some 150 ps of the partitions' own insertion) on a BUFx12 root at the port
+and gave every other branch a driver beside a line of BUFx4 stages at the centre of the gates, at
+the stage and in the size that brought its sinks closest to the latest branch. Drivers on one
+stage within 30 um of each other were merged. A first version that drove the gates from the line
+itself gave 120 to 200 ps of skew, since each stage slowed by 40 to 60 ps with its loads.
+
+::
+
+    800 MHz dsp_clk buffers 213 to 232, spread 19 (8.4% of 225.3): met (10%)
+    800 MHz top shift power 1.9707 to 1.9921 mW, spread 21.4 uW: MISSED (20 uW)
+    800 MHz dsp_clk skew at SS at most 57.8 ps: met (62.5 ps)
+    900 MHz dsp_clk buffers 223 to 252, spread 29 (12.4% of 234.7): MISSED (10%)
+    900 MHz top shift power 2.0146 to 2.0824 mW, spread 67.8 uW: MISSED (20 uW)
+    900 MHz dsp_clk skew at SS at most 40.0 ps: met (55.6 ps)
+
+The trunk held the skew and the partitions' registers within 6 ps of the top's, and setup after
+the tree's repair was met in every run. The buffers still spread, by the leaves (146 to 163 at
+800 MHz) and the levels that the builder adds within a branch, which follow where the placement
+spreads a branch's registers. It also cost clock power: on the default 800 MHz placement the
+clock network drew 299.7 uW against 274.9 uW with the builder's tree (213 buffers against 182,
+insertion 437 ps against 329 ps), and its worst 800 MHz run came to 9.4885 mW for the block on
+the estimate, 1.5 uW over the bound. Routed, the default builds passed sign-off's clocks and slack
+at both grades (setup +5.9 and +6.0 ps, hold +20.6 ps, skew 41.2 and 39.4 ps) and drew 1.9555 and
+1.9897 mW in shift, 39 and 36 uW more than with the builder's tree. We kept the builder's tree,
+since the trunk missed two of the bounds that the builder's tree misses and took most of the
+800 MHz shift margin.
+
 What is open
 ------------
 
 The tree misses the buffer bound at both grades (23.6% and 11.1% of the mean against 10%) and
 the 800 MHz grade misses the shift power bound (27.0 against 20 uW), with one 800 MHz run 0.1 ps
-over the skew bound after the tree. What moves is the builder's balancing above the leaves, and
-no input of the builder that we tried holds it, so this stays a miss. Holding it would need a
-trunk whose balancing the flow sets itself (branches to the gates and to the free registers'
-regions, each built to a fixed insertion), which we did not try. The old views are 800 MHz views
-and were run at 800 MHz only. Only the default build of each grade was routed, sign-off ran its
-slack and clock checks alone, and the power window ran its shift session alone, not its
-simulation.
+over the skew bound after the tree. What moves is the builder's work above and within the
+branches, which follows the placement, and neither the builder's inputs nor a trunk set by the
+flow held it within every bound. Holding it would need the flow to place the leaves too (each
+branch clustered into its netlist count of leaves, with a fixed fanout above), which we did not
+try. The old views are 800 MHz views and were run at 800 MHz only. Only the default build of each
+grade was routed, sign-off ran its slack and clock checks alone, and the power window ran its
+shift session alone, not its simulation.

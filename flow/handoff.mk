@@ -149,15 +149,22 @@ $(HANDOFF_WORK)/models/cpr_top_%.$(1).lib: $(STAMPS)/cpr_top_%.$(1).lib.sha1
 endef
 $(foreach kind,free held,$(eval $(call top_model_rules,$(kind))))
 
-$(STAMPS)/cpr_top_%.lib.sha1: FORCE flow/handoff/model_periods.py $(HANDOFF_WORK)/models/cpr_top_%.free.lib \
-        $(HANDOFF_WORK)/models/cpr_top_%.held.lib
+# The top's scan_en port feeds the top of its tree across the die, and the model lumps that net
+# at the port, which read the 900 MHz model's scan_en hold 4 to 5 ps better than the layout. The
+# model's ports get the lower load bound of the partition's views (flow/view_pin_loads.py).
+$(STAMPS)/cpr_top_%.lib.sha1: FORCE flow/handoff/model_periods.py flow/view_pin_loads.py \
+        $(HANDOFF_WORK)/models/cpr_top_%.free.lib $(HANDOFF_WORK)/models/cpr_top_%.held.lib $(HANDOFF)/cpr_top/cpr_top_%.spef
 	$(call content_stamp,$@,$(stamp_inputs),$(MODEL_FREE_PORTS) $(MODEL_CLOCKS))
 
 $(HANDOFF)/cpr_top/cpr_top_%.lib: $(STAMPS)/cpr_top_%.lib.sha1
 	@mkdir -p $(@D)
 	$(call run_check,model_periods,$(PYTHON) flow/handoff/model_periods.py --free $(HANDOFF_WORK)/models/cpr_top_$*.free.lib \
 	    --held $(HANDOFF_WORK)/models/cpr_top_$*.held.lib --pin $(MODEL_FREE_PORTS) --clocks $(MODEL_CLOCKS) \
-	    --out $@.partial,$(HANDOFF_WORK)/logs/model_periods_$*.log)
+	    --out $@.periods,$(HANDOFF_WORK)/logs/model_periods_$*.log)
+	$(PYTHON) flow/view_pin_loads.py --lib $@.periods --spef $(HANDOFF)/cpr_top/cpr_top_$*.spef --out $@.partial \
+	    --report $(HANDOFF_WORK)/logs/model_pin_loads_$*.txt > $(HANDOFF_WORK)/logs/model_pin_loads_$*.log 2>&1 \
+	    || { cat $(HANDOFF_WORK)/logs/model_pin_loads_$*.log; rm -f $@.periods $@.partial; exit 1; }
+	@rm -f $@.periods
 	@mv $@.partial $@
 
 # Each model against the layout: worst slack of each port group, the model in a wrapper with

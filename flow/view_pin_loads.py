@@ -145,6 +145,9 @@ def main():
     edits = []
     for pin, (start, end) in sorted(pins.items(), key=lambda item: item[1][0]):
         if pin not in nets:
+            # A port that drives nothing has no net in the parasitics and no load in the model.
+            if re.findall(r"capacitance_range \(([\d.]+), ([\d.]+)\)", text[start:end]) == [("0.000000", "0.000000")] * 2:
+                continue
             print(f"view_pin_loads: FAIL: no parasitics for pin {pin} in {args.spef}")
             return 1
         body, farads, ohms = nets[pin]

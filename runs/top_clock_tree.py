@@ -134,7 +134,8 @@ def verdicts(rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/top_clock_tree", help="folder of the runs and the table")
-    parser.add_argument("--old-views", default="/var/cache/cpr_views", help="folder of the earlier releases' views")
+    parser.add_argument("--old-views", default="build/earlier_views",
+                        help="folder of the earlier releases' routed views, one subfolder each (rel13, rel131, rel12)")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--views", nargs="+", help="run only these views, as grade_view (800_rel13, 900_own)")
     parser.add_argument("--make", default="make")

@@ -13,7 +13,9 @@ bounds, and this record gives the figures and what moves.
 Every run is a build folder of its own, made by ``python3 runs/top_clock_tree.py`` (default
 ``build/top_clock_tree``), which synthesizes the top against the view, places it with
 ``TOP_PLACE_SEED``, builds the tree and writes the table below. The views are those of releases
-1.3, 1.3.1 and 1.2 (800 MHz views without the ``scan_en`` checks, taken as they are) and this
+1.3, 1.3.1 and 1.2, 800 MHz views without the ``scan_en`` checks, taken as they are (each
+release build's partition abstract folder, kept under ``build/earlier_views/rel13``, ``rel131``
+and ``rel12``, or where ``--old-views`` names), and this
 release's own views of both grades, rebuilt with ``make partition-views`` and
 ``make GRADE=900 partition-views``. Seed 1 is the placer's default, so the own views at seed 1
 are the default builds (the same tree database, byte for byte). Figures after the tree come from

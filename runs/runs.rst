@@ -434,6 +434,18 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - n/a
      - 213 to 232 and 223 to 252 ``dsp_clk`` buffers (900 MHz 12.4% missed, shift spread 21.4 /
        67.8 uW missed); clock network +25 uW; routed shift 1.9555 / 1.9897 mW
+   * - top leaves placed by the flow, tried and not kept
+     - working tree on d3c7f8d
+     - top, both grades
+     - clock tree (30 runs, leaves at 50 and 70 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 207 to 237 and 207 to 233 ``dsp_clk`` buffers at 50 ps (10% and 20 uW missed at both
+       grades); at 70 ps 174 to 192 and 187 to 194, 900 MHz shift spread 82.5 uW missed; clock
+       network +10 to +30 uW
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and

@@ -302,6 +302,110 @@ at both grades (setup +5.9 and +6.0 ps, hold +20.6 ps, skew 41.2 and 39.4 ps) an
 since the trunk missed two of the bounds that the builder's tree misses and took most of the
 800 MHz shift margin.
 
+Leaves placed by the flow
+-------------------------
+
+Finally we let the flow place the leaves itself, in a working tree on d3c7f8d that was not kept.
+In the top's tree stage, behind a setting of the level, a script walked each clock from its port
+through the clock gates and split the registers of every net (the port's own and each gate's) by
+recursive bisection on location, as the ``scan_en`` tree does, into ceil(n/32) groups for its n
+registers. Each group got a BUFx12 at its centre. The spare flops stayed on the port's net, as
+did the gates and the partition pins, and the builder was then left to build the levels above. ``dsp_clk`` got 112 such leaves in every run (87 behind the 36 gates and 25 over
+780 free registers) and ``fabric_clk`` got 7. The memories were hung on afterwards as before.
+
+The builder does not stop at our leaves. It takes their nets as clock nets of its own, and where a
+group is wider than its span or misses the slew aim, it splits it, with copies of our leaf buffer
+(by default) or with leaves of its own below ours (with gate copies turned off). With the span
+lifted to 400 um and no copies it still put 48 to 73 buffers below our leaves to reach 50 ps, and
+that number follows the placement as the leaves did before. The groups that a fixed count gives
+are wider than those the builder closes by span, so the leaves drive more wire and the clock
+network draws more. We ran all 15 placements of c41293d twice, with the leaf settings as they
+stand (BUFx12, 50 ps) and with the leaves aimed at 70 ps.
+
+============================  ==================  ==================  ==================  ==================
+Runs of a grade               800 MHz,            800 MHz,            900 MHz,            900 MHz,
+                              leaves at 50 ps     leaves at 70 ps     leaves at 50 ps     leaves at 70 ps
+============================  ==================  ==================  ==================  ==================
+``dsp_clk`` buffers           207 to 237          174 to 192          207 to 233          187 to 194
+spread, of the mean           13.3%               9.8%                11.8%               3.7%
+leaves (112 placed)           155 to 170          140 to 150          163 to 167          143 to 145
+skew at SS, ps                29.0 to 47.3        33.6 to 51.6        36.1 to 55.4        47.8 to 51.2
+``fabric_clk`` buffers        9 to 17             9                   9 to 16             9
+top shift power, mW           1.9626 to 1.9838    1.9435 to 1.9610    1.9943 to 2.0374    1.9806 to 2.0631
+spread, uW                    21.2                17.5                43.1                82.5
+of which clock network, mW    0.2993 to 0.3137    0.2789 to 0.2883    0.3038 to 0.3136    0.2818 to 0.2903
+SS setup after repair, ps     7.7 to 46.6         18.4 to 43.1        15.5 to 30.0        14.4 to 29.5
+============================  ==================  ==================  ==================  ==================
+
+The script's verdicts for the leaf settings as they stand::
+
+    800 MHz dsp_clk buffers 207 to 237, spread 30 (13.3% of 225.4): MISSED (10%)
+    800 MHz top shift power 1.9626 to 1.9838 mW, spread 21.2 uW: MISSED (20 uW)
+    800 MHz dsp_clk skew at SS at most 47.3 ps: met (62.5 ps)
+    900 MHz dsp_clk buffers 207 to 233, spread 26 (11.8% of 220.3): MISSED (10%)
+    900 MHz top shift power 1.9943 to 2.0374 mW, spread 43.1 uW: MISSED (20 uW)
+    900 MHz dsp_clk skew at SS at most 55.4 ps: met (55.6 ps)
+
+and for the leaves aimed at 70 ps::
+
+    800 MHz dsp_clk buffers 174 to 192, spread 18 (9.8% of 183.8): met (10%)
+    800 MHz top shift power 1.9435 to 1.9610 mW, spread 17.5 uW: met (20 uW)
+    800 MHz dsp_clk skew at SS at most 51.6 ps: met (62.5 ps)
+    900 MHz dsp_clk buffers 187 to 194, spread 7 (3.7% of 189.7): met (10%)
+    900 MHz top shift power 1.9806 to 2.0631 mW, spread 82.5 uW: MISSED (20 uW)
+    900 MHz dsp_clk skew at SS at most 51.2 ps: met (55.6 ps)
+
+At 50 ps the placed leaves miss the buffer bound at both grades and the shift power bound at
+both, and the clock network on the default 800 MHz placement draws 304.8 uW against 274.9 uW
+with the builder's own tree. At 70 ps the 800 MHz grade meets every bound, with 9.8% against 10%
+by the draw of these placements, but the default placement's clock network still draws 284.5 uW,
+9.6 uW over the builder's tree. The worst 800 MHz runs leave the block at 9.480 mW (50 ps) and
+9.457 mW (70 ps) in shift on the estimate, within the 9.487 mW bound.
+
+The 900 MHz shift spread does not come from the tree. Setup at 900 MHz is repaired after the tree
+from some 1,000 to 2,500 ps of negative slack in func mode, and the repair ends in one of two
+states: about 40 SDFHx4 registers on ``dsp_clk``, or about 210. The second costs 50 to 80 uW of
+shift power, most of it in the registers. It turned up in one of the three 900 MHz runs with the
+leaves at 60 ps (42, 39 and 218 SDFHx4) and at 70 ps (46 uW more in the registers alone), and in
+two of the three with the trunk above (33, 203 and 213), while the builder's own tree on c41293d
+happened to give 47 to 51 in all three. At 50 ps the runs fell between (80, 30 and 104). A tree that moves the 900 MHz arrivals at all can therefore flip the repair, and the
+20 uW bound at 900 MHz rests on the repair as much as on the tree.
+
+We also tried the smaller changes below on a few placements each. Each row changes the setup of
+the full runs (no copies, span 400 um, spare flops on the port's net, 50 ps) as it names.
+
+==========================================  ===============  ==============  ===========  ===========  ==============
+Placed leaves, change                       runs             ``dsp_clk``     worst skew,  shift        clock network,
+                                                             buffers         ps           spread, uW   mW
+==========================================  ===============  ==============  ===========  ===========  ==============
+copies allowed, span 80 um, spares in       800 rel13 x 3    206 to 210      39.3         9.4          0.2930 to
+leaves                                                                                                 0.2951
+no copies, span 80 um, spares in leaves     800 rel13 x 3    223 to 243      53.0         17.9         0.3031 to
+                                                                                                       0.3104
+no copies, span 80 um                       800 rel13 x 3    208 to 223      57.6         13.8         0.2996 to
+                                                                                                       0.3096
+BUFx16f leaves, 50 ps                       900 own x 3      213 to 240      40.6         33.3         0.3476 to
+                                                                                                       0.3594
+leaves aimed at 60 ps                       900 own x 3      202 to 204      56.7         60.5         0.2916 to
+                                                                                                       0.3009
+leaves aimed at 70 ps, copies allowed       800 own x 3      188 to 192      56.0         16.0         0.2800 to
+                                                                                                       0.2852
+                                            900 own x 3      194 to 206      61.1         22.5         0.2827 to
+                                                                                                       0.2979
+==========================================  ===============  ==============  ===========  ===========  ==============
+
+The copies look steady on release 1.3's view alone and were not tried further, since its three
+runs added 32 to 49 copies of our leaf buffers and so split the leaves by the placement in another
+way. We kept none of it, and the flow is as it was. Placing the leaves fixes our own
+count, but the builder takes the leaves apart again to its span and slew, and a fixed count
+costs 10 to 30 uW of clock power at 800 MHz. Holding the leaves would need the builder to build
+above them and leave their nets alone, which none of its options did, or the levels above built
+by script too, which the trunk above showed to cost more than the margin allows.
+
+These runs built the tree at 6 threads in place of the flow's 8, because the machine was shared,
+so their figures set beside the earlier tables carry the builder's draw at another thread count
+as well. Nothing was routed, and sign-off was not run.
+
 What is open
 ------------
 
@@ -309,8 +413,8 @@ The tree misses the buffer bound at both grades (23.6% and 11.1% of the mean aga
 the 800 MHz grade misses the shift power bound (27.0 against 20 uW), with one 800 MHz run 0.1 ps
 over the skew bound after the tree. What moves is the builder's work above and within the
 branches, which follows the placement, and neither the builder's inputs nor a trunk set by the
-flow held it within every bound. Holding it would need the flow to place the leaves too (each
-branch clustered into its netlist count of leaves, with a fixed fanout above), which we did not
-try. The old views are 800 MHz views and were run at 800 MHz only. Only the default build of each
+flow held it within every bound. Leaves placed by the flow held our count, but the builder split
+them again by the placement and the clock network drew 10 to 30 uW more, and at 900 MHz the
+setup repair after the tree moves the shift power by up to 60 uW on its own. The old views are 800 MHz views and were run at 800 MHz only. Only the default build of each
 grade was routed, sign-off ran its slack and clock checks alone, and the power window ran its
 shift session alone, not its simulation.

@@ -8,14 +8,27 @@ copy is a hardened macro with its own clock trees, supply mesh and scan chains, 
 copies of the hardened ``cpr_partition``. What the ports do is specified in the interface
 specification.
 
-These notes describe release 1.3, which has two speed grades. Every figure here comes from the
-release 1.3 build: ``make signoff`` and ``make handoff`` from a clean checkout of the release
-commit with an empty build folder, whose run record is Release 1.3 in the run table. The
-sections before 900 MHz grade give the 800 MHz grade. The tables are written into this
-document by ``make integration-notes`` from that build's sign-off reports, own checks and
-hand-off reports (``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make
-handoff`` fails when a table here differs from the build's. Figures that rest on the memories'
-typical-only views are estimates (see Estimates).
+These notes describe release 1.5, which has two speed grades. Its release run from an empty
+build folder has not been made yet, so every figure here comes from the release sequence
+rehearsed on the candidate commit c41293d, with the hand-off fix of 25c29ef, in a build folder
+kept from release 1.4 (run record Release 1.5 rehearsal); the release run writes them again. The
+sections before 900 MHz grade give the 800 MHz grade. The tables are written into this document
+by ``make integration-notes`` from the build's sign-off reports, own checks and hand-off reports
+(``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make handoff`` fails
+when a table here differs from the build's. Figures that rest on the memories' typical-only
+views are estimates (see Estimates).
+
+Changes from release 1.4
+========================
+
+Release 1.5 keeps the function at every port in func mode, the registers, the outline and the
+pin places of release 1.4. The top has three spare flops on ``fabric_clk`` (section Spare
+cells), which make scan chain 5 187 flops long and inverting (section Test). The timing models
+of both levels carry setup and hold checks on ``scan_en`` at every corner, and the chip's
+functional constraints must hold ``scan_en`` at 0 (section Timing models). The top drives each
+partition's ``scan_en`` pin from a buffer of its own, and its ``dsp_clk`` tree is built to fixed
+leaves, which took its insertion at SS from 326.7 to 308.7 ps at 800 MHz (section Insertion
+delay). The spare cell list gives the clock of each spare flop.
 
 Changes from release 1.2
 ========================
@@ -443,8 +456,8 @@ top's sign-off report).
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       326.7    239.5    190.0
-``fabric_clk``     95.8     67.9     52.4
+``dsp_clk``       308.7    228.8    183.5
+``fabric_clk``     95.4     67.9     52.7
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -465,21 +478,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3219     331.3     364.7      350.2         33.4
-``dsp_clk``     the top's own flops       TT       3219     242.6     267.6      256.2         25.0
-``dsp_clk``     the top's own flops       FF       3219     190.8     212.1      202.8         21.3
-``dsp_clk``     the top's memories        SS          3     344.5     368.3      352.7         23.8
-``dsp_clk``     the top's memories        TT          3     252.2     273.1      260.4         20.9
-``dsp_clk``     the top's memories        FF          3     200.5     219.9      208.9         19.4
-``dsp_clk``     the partitions' flops     SS      11708     337.9     367.1      351.7         29.2
-``dsp_clk``     the partitions' flops     TT      11708     246.9     268.8      259.4         21.9
-``dsp_clk``     the partitions' flops     FF      11708     193.9     215.9      206.9         22.0
-``dsp_clk``     the partitions' memories  SS         12     332.5     356.4      344.1         23.9
-``dsp_clk``     the partitions' memories  TT         12     245.1     269.8      258.3         24.7
-``dsp_clk``     the partitions' memories  FF         12     196.2     223.6      210.1         27.4
-``fabric_clk``  the top's own flops       SS        184     100.6     104.9      103.5          4.3
-``fabric_clk``  the top's own flops       TT        184      70.5      74.7       73.2          4.2
-``fabric_clk``  the top's own flops       FF        184      53.9      58.1       56.4          4.2
+``dsp_clk``     the top's own flops       SS       3219     305.3     344.8      331.3         39.5
+``dsp_clk``     the top's own flops       TT       3219     227.9     256.0      245.0         28.1
+``dsp_clk``     the top's own flops       FF       3219     184.3     205.9      196.2         21.6
+``dsp_clk``     the top's memories        SS          3     323.4     339.4      329.8         16.0
+``dsp_clk``     the top's memories        TT          3     244.8     250.1      247.8          5.3
+``dsp_clk``     the top's memories        FF          3     199.6     204.7      201.8          5.1
+``dsp_clk``     the partitions' flops     SS      11708     309.9     340.3      322.7         30.4
+``dsp_clk``     the partitions' flops     TT      11708     232.5     257.0      243.7         24.5
+``dsp_clk``     the partitions' flops     FF      11708     187.6     209.8      198.8         22.2
+``dsp_clk``     the partitions' memories  SS         12     304.4     329.6      315.1         25.2
+``dsp_clk``     the partitions' memories  TT         12     230.7     258.0      242.6         27.3
+``dsp_clk``     the partitions' memories  FF         12     189.9     217.5      202.0         27.6
+``fabric_clk``  the top's own flops       SS        187     101.6     104.7      103.1          3.1
+``fabric_clk``  the top's own flops       TT        187      71.3      74.7       73.2          3.4
+``fabric_clk``  the top's own flops       FF        187      54.7      58.2       56.7          3.5
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -517,31 +530,31 @@ that the budgets assume.
 
 .. generated table: model_against_layout
 
-======  =====  ===========  =============  ============  ====  ============  ===========  ====
+======  =====  ===========  =============  ============  ====  ============  ===========  =====
 Corner  Mode   Ports        Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
-======  =====  ===========  =============  ============  ====  ============  ===========  ====
-SS      func   ``eq_``              481.5         481.3  -0.2        -267.4       -267.4  +0.0
-SS      func   ``dm_``             -126.7        -127.4  -0.7         434.3        434.3  +0.0
-SS      func   ``ahb_``             580.8         580.0  -0.8         -29.0        -29.3  -0.3
-SS      func   ``scan_``           -305.2        -305.5  -0.3        -267.0       -266.3  +0.7
-SS      func   resets              1141.7        no arc                   -       no arc
-TT      func   ``eq_``              603.0         602.8  -0.2        -194.4       -194.4  +0.0
-TT      func   ``dm_``              103.4         102.9  -0.5         306.6        306.5  -0.1
-TT      func   ``ahb_``             775.8         775.1  -0.7         -27.0        -27.3  -0.3
-TT      func   ``scan_``             13.7          13.3  -0.4        -195.7       -194.9  +0.8
-TT      func   resets              1177.1        no arc                   -       no arc
-FF      func   ``eq_``              666.3         666.1  -0.2        -156.3       -156.3  +0.0
-FF      func   ``dm_``              232.4         232.2  -0.2         233.3        233.1  -0.2
-FF      func   ``ahb_``             884.2         883.7  -0.5         -27.8        -28.2  -0.4
-FF      func   ``scan_``            189.7         189.4  -0.3        -154.2       -153.5  +0.7
-FF      func   resets              1195.0        no arc                   -       no arc
-SS      shift  ``scan_``           8444.8        8444.5  -0.3        -267.0       -266.3  +0.7
-SS      shift  ``scan_en``         8214.4        8213.9  -0.5          15.8         16.2  +0.4
-TT      shift  ``scan_``           8763.7        8763.3  -0.4        -195.7       -194.9  +0.8
-TT      shift  ``scan_en``         8656.6        8655.9  -0.7          -3.9         -3.4  +0.5
-FF      shift  ``scan_``           8939.7        8939.4  -0.3        -154.2       -153.5  +0.7
-FF      shift  ``scan_en``         8881.6        8881.0  -0.6         -19.8        -19.3  +0.5
-======  =====  ===========  =============  ============  ====  ============  ===========  ====
+======  =====  ===========  =============  ============  ====  ============  ===========  =====
+SS      func   ``eq_``              526.9         526.6  -0.3        -228.8       -228.7   +0.1
+SS      func   ``dm_``             -129.9        -130.6  -0.7         409.3        409.4   +0.1
+SS      func   ``ahb_``             558.6         557.7  -0.9         -31.7        -32.1   -0.4
+SS      func   ``scan_``           -290.5        -291.4  -0.9        -203.7       -215.3  -11.6
+SS      func   resets              1125.0        no arc                   -       no arc
+TT      func   ``eq_``              633.0         632.7  -0.3        -175.2       -175.1   +0.1
+TT      func   ``dm_``               96.6          96.0  -0.6         292.1        292.0   -0.1
+TT      func   ``ahb_``             756.3         755.7  -0.6         -28.3        -28.9   -0.6
+TT      func   ``scan_``             25.0          24.3  -0.7        -162.8       -168.6   -5.8
+TT      func   resets              1167.3        no arc                   -       no arc
+FF      func   ``eq_``              689.7         689.4  -0.3        -149.4       -149.5   -0.1
+FF      func   ``dm_``              224.0         223.7  -0.3         225.2        225.3   +0.1
+FF      func   ``ahb_``             867.8         867.1  -0.7         -27.6        -28.1   -0.5
+FF      func   ``scan_``            198.3         197.8  -0.5        -147.1       -149.2   -2.1
+FF      func   resets              1189.9        no arc                   -       no arc
+SS      shift  ``scan_``           8459.5        8458.6  -0.9        -203.7       -215.3  -11.6
+SS      shift  ``scan_en``         8628.8        8628.1  -0.7           4.2        -11.1  -15.3
+TT      shift  ``scan_``           8775.0        8774.3  -0.7        -162.8       -168.6   -5.8
+TT      shift  ``scan_en``         8931.1        8930.4  -0.7         -14.3        -24.2   -9.9
+FF      shift  ``scan_``           8948.3        8947.8  -0.5        -147.1       -149.2   -2.1
+FF      shift  ``scan_en``         9083.3        9082.4  -0.9         -30.4        -37.2   -6.8
+======  =====  ===========  =============  ============  ====  ============  ===========  =====
 
 .. end of generated table
 
@@ -564,8 +577,8 @@ the block's own, with the chip's share taken as zero.
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           63.4           43.4           32.7            1141.7
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           38.7           25.7           18.4            1176.1
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           74.9           50.4           36.9            1125.0
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           40.8           27.1           19.4            1172.4
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -594,12 +607,12 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    31.95                  16.20        48.15                76.4 at 0.63 V              64.65                112.79         2.170
-func   TT                    40.15                  16.20        56.35                80.5 at 0.70 V              64.67                121.02         1.954
-func   FF                    52.29                  16.20        68.49                88.9 at 0.77 V              64.70                133.18         1.947
-shift  SS                     7.62                  16.20        23.82                37.8 at 0.63 V               9.80                 33.62         2.137
-shift  TT                     9.41                  16.20        25.61                36.6 at 0.70 V               9.80                 35.41         1.951
-shift  FF                    12.24                  16.20        28.44                36.9 at 0.77 V               9.81                 38.25         1.946
+func   SS                    31.97                  16.20        48.17                76.5 at 0.63 V              64.64                112.81         2.170
+func   TT                    40.19                  16.20        56.39                80.6 at 0.70 V              64.66                121.04         1.954
+func   FF                    52.34                  16.20        68.54                89.0 at 0.77 V              64.68                133.22         1.947
+shift  SS                     7.62                  16.20        23.82                37.8 at 0.63 V               9.80                 33.62         2.136
+shift  TT                     9.41                  16.20        25.61                36.6 at 0.70 V               9.80                 35.42         1.951
+shift  FF                    12.25                  16.20        28.45                36.9 at 0.77 V               9.81                 38.26         1.946
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -719,8 +732,8 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[5]``, ``scan_out[5]``
      - ``fabric_clk``
      - the top's own flops
-     - 184
-     - no
+     - 187
+     - yes
    * - top
      - ``scan_in[6]``, ``scan_out[6]``
      - ``dsp_clk``
@@ -842,6 +855,8 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - 731
      - yes
 
+Chain 5 of the top (``scan_in[5]``, ``scan_out[5]``) has 187 flops and inverts, where release 1.4 had 184 flops and did not invert. Every other chain keeps its length and inversion of release 1.4.
+
 .. end of generated table
 
 Spare cells
@@ -869,12 +884,13 @@ are inside ``cpr_partition``, in its own coordinates, and hold for all four copi
 
 .. generated table: spare_cells
 
-=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-Level              Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
-=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-``cpr_partition``  4       42     2      3.88        40.7        70.4             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        12      124    4      10.91       58.2        159.5            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
-=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+Level              Clock           Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
+=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+``cpr_partition``  ``dsp_clk``     4       42     2      3.88        40.7        70.4             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        ``dsp_clk``     12      124    4      10.91       58.8        159.7            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_top``        ``fabric_clk``  3       33     3      3.46        19.4        22.4             3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
+=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
 
 The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
 
@@ -928,8 +944,8 @@ Mean clock arrival at the port registers (``clock_arrival`` figures of the grade
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       317.9    234.0    186.0
-``fabric_clk``     96.4     68.3     52.7
+``dsp_clk``       329.8    245.2    196.9
+``fabric_clk``     95.2     67.6     52.4
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -941,21 +957,21 @@ Insertion delay, as in section Insertion delay:
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3219     320.5     355.6      340.3         35.1
-``dsp_clk``     the top's own flops       TT       3219     235.6     260.1      250.1         24.5
-``dsp_clk``     the top's own flops       FF       3219     186.6     208.0      198.6         21.4
-``dsp_clk``     the top's memories        SS          3     326.4     343.3      337.7         16.9
-``dsp_clk``     the top's memories        TT          3     243.0     255.4      250.7         12.4
-``dsp_clk``     the top's memories        FF          3     195.7     206.0      201.7         10.3
-``dsp_clk``     the partitions' flops     SS      11708     332.4     350.8      342.6         18.4
-``dsp_clk``     the partitions' flops     TT      11708     244.9     256.4      251.4         11.5
-``dsp_clk``     the partitions' flops     FF      11708     194.6     205.5      199.4         10.9
-``dsp_clk``     the partitions' memories  SS         12     327.4     342.3      335.9         14.9
-``dsp_clk``     the partitions' memories  TT         12     239.7     254.9      247.9         15.2
-``dsp_clk``     the partitions' memories  FF         12     190.2     208.1      198.6         17.9
-``fabric_clk``  the top's own flops       SS        184     102.7     105.1      104.1          2.4
-``fabric_clk``  the top's own flops       TT        184      72.3      74.7       73.6          2.4
-``fabric_clk``  the top's own flops       FF        184      55.4      57.8       56.7          2.4
+``dsp_clk``     the top's own flops       SS       3219     328.7     366.6      353.6         37.9
+``dsp_clk``     the top's own flops       TT       3219     244.1     273.8      262.5         29.7
+``dsp_clk``     the top's own flops       FF       3219     196.2     222.3      210.5         26.1
+``dsp_clk``     the top's memories        SS          3     340.4     365.1      354.3         24.7
+``dsp_clk``     the top's memories        TT          3     252.2     272.8      263.1         20.6
+``dsp_clk``     the top's memories        FF          3     202.0     220.9      211.5         18.9
+``dsp_clk``     the partitions' flops     SS      11708     323.6     350.2      338.0         26.6
+``dsp_clk``     the partitions' flops     TT      11708     241.5     263.5      253.4         22.0
+``dsp_clk``     the partitions' flops     FF      11708     194.5     214.6      205.0         20.1
+``dsp_clk``     the partitions' memories  SS         12     318.6     341.8      331.3         23.2
+``dsp_clk``     the partitions' memories  TT         12     236.2     261.9      249.9         25.7
+``dsp_clk``     the partitions' memories  FF         12     190.0     217.3      204.2         27.3
+``fabric_clk``  the top's own flops       SS        187     101.6     103.9      102.9          2.3
+``fabric_clk``  the top's own flops       TT        187      71.7      74.0       72.9          2.3
+``fabric_clk``  the top's own flops       FF        187      55.1      57.7       56.5          2.6
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -967,8 +983,8 @@ Reset paths, as in section Resets, against the grade's bound:
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111          111.0           73.9           54.0             937.5
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           45.7           30.1           21.4            1026.3
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           88.3           61.5           47.7             963.3
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.5           26.9           19.2            1033.4
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -981,12 +997,12 @@ are scaled by 900/800:
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    36.86                  16.20        53.06                84.2 at 0.63 V              72.47                125.52         2.196
-func   TT                    46.24                  16.20        62.44                89.2 at 0.70 V              72.48                134.93         1.956
-func   FF                    60.28                  16.20        76.48                99.3 at 0.77 V              72.50                148.99         1.949
-shift  SS                     7.80                  16.20        24.00                38.1 at 0.63 V               9.80                 33.79         2.156
-shift  TT                     9.60                  16.20        25.80                36.9 at 0.70 V               9.80                 35.60         1.953
-shift  FF                    12.49                  16.20        28.69                37.3 at 0.77 V               9.80                 38.50         1.947
+func   SS                    36.87                  16.20        53.07                84.2 at 0.63 V              72.50                125.56         2.203
+func   TT                    46.23                  16.20        62.43                89.2 at 0.70 V              72.52                134.95         1.957
+func   FF                    60.29                  16.20        76.49                99.3 at 0.77 V              72.55                149.04         1.949
+shift  SS                     7.80                  16.20        24.00                38.1 at 0.63 V               9.80                 33.81         2.162
+shift  TT                     9.60                  16.20        25.80                36.9 at 0.70 V               9.81                 35.60         1.954
+shift  FF                    12.50                  16.20        28.70                37.3 at 0.77 V               9.81                 38.51         1.947
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -1258,12 +1274,13 @@ Spare cells of the grade, in its own hand-off folder:
 
 .. generated table: grade_900_spare_cells
 
-=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-Level              Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
-=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-``cpr_partition``  4       42     2      3.88        40.7        70.1             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        12      124    4      10.91       59.9        126.1            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
-=================  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+Level              Clock           Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
+=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+``cpr_partition``  ``dsp_clk``     4       42     2      3.88        40.7        70.1             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        ``dsp_clk``     12      124    4      10.91       59.8        127.6            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_top``        ``fabric_clk``  3       33     3      3.46        19.3        22.2             3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
+=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
 
 The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
 

@@ -446,6 +446,16 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 207 to 237 and 207 to 233 ``dsp_clk`` buffers at 50 ps (10% and 20 uW missed at both
        grades); at 70 ps 174 to 192 and 187 to 194, 900 MHz shift spread 82.5 uW missed; clock
        network +10 to +30 uW
+   * - release 1.5 rehearsal
+     - c41293d (hand-off 25c29ef), kept build
+     - both levels, both grades
+     - sign-off PASS at four levels, ``--release`` PASS at four levels, every own check, hand-off
+     - +5.6 / +6.1 (800), +5.6 / +6.0 (900)
+     - 0
+     - +20.5 / +20.6
+     - 0
+     - 0
+     - block shift 9.413 mW (0.992); 900 MHz hand-off failed once on ``scan_en`` hold (+4.9 ps), passed after 25c29ef
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -456,6 +466,7 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 1.3.1 <scan_capture_1_3_1.rst>`_, `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_,
 `Top placement against small changes of the partition's view <top_placement.rst>`_, `Back-end stages rebuilt by
 content <build_by_content.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Spare flops on fabric_clk for
-release 1.5 <fabric_spares_1_5.rst>`_ and `Top clock tree over seeds and views <top_clock_tree.rst>`_.
+release 1.5 <fabric_spares_1_5.rst>`_, `Top clock tree over seeds and views <top_clock_tree.rst>`_ and `Release 1.5 rehearsal
+<release_1_5.rst>`_.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -1144,3 +1144,145 @@ Weaknesses of the release 1.4 tests
   cells' 11.5 uW), which a tester's patterns would not toggle.
 * There is no spare flop on ``fabric_clk``: a register bit in the AHB-Lite domain needs new base
   layers.
+
+Release 1.5: the tape-out base
+==============================
+
+Release 1.5 is the base that tape-out takes its base layers from. It adds spare flops on
+``fabric_clk``, moves the scan shift and capture checks into the simulator of the tools table,
+builds the top's ``dsp_clk`` tree to a fixed leaf structure so that it holds still between
+placements, and gives the top's hand-off models the ``scan_en`` checks that the partition's
+views gained after release 1.4. The function at every port in func mode is release 1.4's. C1 to
+C4 are the findings of the plan review, the others come from the release's own work (run records
+Spare flops on fabric_clk for release 1.5, Top clock tree over seeds and views, and Release 1.5
+rehearsal); the results name the rehearsal on c41293d unless they say otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - C1
+     - One pass of the release sequence takes 2.6 to 3.2 hours, so a plan that repeats it after
+       any failure needs more than the six hours in which work must land, and a first pass
+       fails more often than not.
+     - serious
+     - Sections 1 to 3 land first with their records. The sequence is rehearsed on the
+       candidate commit in a kept build folder until every check passes, and the clean recorded
+       run starts a session with nothing else running.
+     - Run record Release 1.5: the rehearsal and the clean run
+     - rehearsal on c41293d: SIGNOFF PASS at all four levels and every own check passed at both grades (``--release`` PASS at all four levels after it); the clean run is not made yet
+   * - C2
+     - One placement per view passes the tree test with nothing fixed: the builder gave 323,
+       297 and 309 buffers on three views, but 249 to 314 over seeds on two of them, and the
+       900 MHz top was not tested although its skew bound is 55.6 ps.
+     - serious
+     - The top's leaves hold at most 32 registers of one gate within 80 um, driven by BUFx12
+       at 50 ps slew, under a skew limit of 55 ps (specification, section Clocking). Placer
+       seeds 1 to 3 on five views, both grades, with bounds on the spread of buffers and of
+       shift power.
+     - Run record Top clock tree over seeds and views
+     - missed: 165 to 209 ``dsp_clk`` buffers at 800 MHz (23.6% of the mean) and 187 to 209 at 900 MHz (11.1%), 800 MHz shift spread 27.0 uW; skew and 900 MHz shift spread met; a trunk and leaves placed by the flow were tried and not kept
+   * - C3
+     - The fabric chain grows with the fabric spare flops, and an odd count makes it invert, so
+       ``scan_out[5]`` changes in shift.
+     - minor
+     - Chain 5's length (187 flops) and inversion are listed in the interface specification,
+       section Changes from release 1.4, and under the integration notes' scan table; the other
+       21 chains keep their lengths.
+     - ``check-scan-shift``; interface specification
+     - ``check-scan-shift`` passes at both grades in the rehearsal with chain 5 at 187 flops, inverting, and every other chain at its release 1.4 length
+   * - C4
+     - The top's hand-off models were written from func-mode constraints that hold ``scan_en``
+       at 0, so chip integration saw no check on it at the top.
+     - minor
+     - The top's models are written with ``scan_en`` free; the integration notes say that the
+       chip's functional constraints apply the constant. The hand-off's model comparison times
+       shift mode and fails on a model without the checks.
+     - Hand-off model comparison; ``make handoff``
+     - both levels carry ``scan_en`` setup and hold at SS, TT and FF; the comparison passes (model at most 3.0 ps better) and rejects a model without the checks
+   * - D1
+     - The view check put ``scan_in``, ``scan_out`` and ``scan_en`` in one group, so a
+       ``scan_in`` path hid ``scan_en``'s: split out, the partition views read ``scan_en``'s
+       hold in shift 6.4 to 9.2 ps optimistic against flat timing, over the 3 ps bound. The
+       pin's net runs across the partition behind about 1.3 kohm, and the view lumps its 21.4
+       fF at the pin, so the top's driver read about 9 ps late.
+     - serious
+     - The view check times ``scan_en`` as a group of its own. Each view gives the pin its
+       net's near capacitance as the lower bound of its load, so early delays cannot read
+       late, and the top drives each partition's ``scan_en`` from a BUFx24 of its own at the
+       pin. The partition's layout is unchanged.
+     - ``check-view-timing``; ``make checks-negative`` (a view without the ``scan_en`` arcs)
+     - passes in the rehearsal: views at most +0.6 ps (800 MHz) and +0.2 ps (900 MHz) against flat timing
+   * - D2
+     - With ``scan_en`` free, the timer lengthened some func-mode paths of the top's model
+       (inputs that switch together), and ``dsp_clk``'s minimum period at SS read 1,264.7 ps
+       against 1,250 ps at 800 MHz.
+     - serious
+     - Each corner gets a second model written with ``scan_en`` at 0, which gives the minimum
+       periods; every other arc of the two models must agree, or the hand-off stops.
+     - ``make handoff`` (model periods)
+     - passes at every corner of both grades in the rehearsal
+   * - D3
+     - In four states the capture check's first two loads at the top captured X from the read
+       data of the offset memories, which no chain reaches.
+     - minor
+     - The scan checks simulate the memories with two-state storage that starts at 0, as a
+       tester finds them holding some value; any X or Z on a compared bit fails the check.
+     - ``check-scan-capture``
+     - passes at both levels and grades in the rehearsal (37 of 37 and 6 of 6 gates)
+   * - D4
+     - The scan-enable drivers at the partition pins were marked ``dont_touch`` before the
+       scan-enable tree was built, and the tree could not buffer their inputs (RSZ-3006): the
+       top's placement stopped in the first rehearsal.
+     - minor
+     - The drivers are marked once the tree stands.
+     - The rehearsal's layouts
+     - both grades' tops laid out
+   * - D5
+     - The top's hand-off model lumps the ``scan_en`` port's net, which reaches the first level of
+       its tree across the die behind 1.4 kohm, and in the rehearsal the 900 MHz model read its
+       hold in shift 3.9 to 4.9 ps better than the layout, over the comparison's 3 ps.
+     - serious
+     - The top's models get the same lower load bound on their ports as the partition's views
+       (25c29ef); a port that drives nothing is left as written.
+     - Hand-off model comparison
+     - failed in the rehearsal at 900 MHz (+3.9 to +4.9 ps); passes at both grades after 25c29ef, the model's ``scan_en`` hold now 7 to 25 ps pessimistic
+   * - D6
+     - The fabric spare groups are placed before global placement, in a box sized from where
+       release 1.4's placement put the fabric registers; a placement that moved them would
+       leave the groups behind.
+     - minor
+     - None beyond the check: the spare cell check bounds the fabric reach at 30 um.
+     - ``check-spare-cells``
+     - passes in the rehearsal: 22.4 um (800 MHz) and 22.2 um (900 MHz)
+
+Release 1.4's W3 (the tree's scatter) stays open, since C2 is missed. Its W7 and W8 passed at
+both grades in the rehearsal (the view check and the power window), which the clean run is to
+confirm. Of the weaknesses of the release 1.4 tests, the scan checks now run in the simulator of
+the tools table, and the top has spare flops on ``fabric_clk``.
+
+Weaknesses of the release 1.5 tests
+-----------------------------------
+
+* The scan checks simulate in zero delay with the kit's flop models, which update without
+  delay, so a race between flops at different depths of the tree would not show. Every report
+  matched Verilator's on the release 1.4 layouts.
+* The memories' two-state copies come from a text swap of ``reg`` to ``bit``; a memory model
+  written with ``logic`` would stay four-state, and the capture check would then fail on X.
+* The flow's own routed timing reads the top's setup at SS 10 to 14 ps short, where sign-off's
+  extraction reads +5.6 ps. The router's extraction differs from sign-off's, and only sign-off's
+  figures count.
+* Hold through ``scan_en`` in the partition views now reads 5 to 8 ps pessimistic against flat
+  timing, in place of the 6 to 9 ps of optimism before, and the top's models read it 7 to 25 ps
+  pessimistic against the layout, so a chip may see hold misses on ``scan_en`` that the layout
+  does not have.
+* The 900 MHz shift power after the tree rests on the setup repair as much as on the tree: the
+  repair ends with about 40 or about 210 registers upsized to SDFHx4, 50 to 80 uW apart, and a
+  tree that moves the arrivals can flip it.
+* The shift analysis still charges the spare gates' tied nets at the shift rate.

@@ -41,17 +41,22 @@ Release 1.4 run: a clean checkout of d642623 (sign-off inputs) with an empty bui
 
 ## State of main
 
-Main is release 1.4 and its records. The release run gave SIGNOFF PASS at all four levels, and
-`signoff run --release` on its build gave SIGNOFF PASS at all four levels (30, 31, 30 and 31 passed). Two of the project's own checks
-failed in that run at both grades and were fixed in the commits after it. The power window read
-its input stamp in place of the workload log (fixed in 0ab0e09); with that fix alone the power
-window of both grades ran on the release build and met every target. The view check found the
-partition's timing views optimistic on `scan_en` in shift, since they carried no check on it
-(fixed in b5b4285 and 14e2842); on both grades' release builds the fixed views pass it (+0.8 and
-+0.3 ps at most), and the 800 MHz layouts built with them come out byte for byte the same. No release run has been made of the fixed commits, so the
-release's hand-off views lack the `scan_en` checks. Every other own check passed at both grades.
-The run record is [Release 1.4](runs/release_1_4.rst); `bash .ci/run` on a clean clone with an
-empty home folder (63aca6b) passed 8 of 8 steps in 17 min 22 s, with the release bars running beside it.
+Main is release 1.4 with the changes of release 1.5, which has not been released yet: spare
+flops on `fabric_clk` at the top (chain 5 now 187 flops, inverting), the scan shift and capture
+checks in the simulator of the tools table, the top's `dsp_clk` tree built to fixed leaves, and
+`scan_en` checks in the hand-off models of both levels, with a lower load bound on the ports of
+the partition views and the top models. The targets table above is still release 1.4's.
+
+The release sequence was rehearsed on c41293d in a kept build folder
+([Release 1.5 rehearsal](runs/release_1_5.rst)). `make signoff SIGNOFF_ARGS=--record` gave
+SIGNOFF PASS at all four levels (29, 30, 29 and 30 passed), every own check passed at both
+grades and every power target was met (block shift 9.413 mW, 0.992). `signoff run --release`
+passed at all four levels (30, 31, 30 and 31), and the figures lie within 2% of release 1.4's
+table. The 900 MHz hand-off failed its model comparison on `scan_en` hold (+4.9 ps against 3 ps)
+and passed after 25c29ef. The top's clock tree still moves between placements beyond the bounds
+asked of it, after three tries ([Top clock tree over seeds and views](runs/top_clock_tree.rst)).
+The clean release run from an empty build folder has not been made. `bash .ci/run` on a clean
+clone of 8a202b3 with an empty home folder passed 8 of 8 steps in 17 min 32 s.
 
 ## Building, testing and signing off
 
@@ -71,6 +76,7 @@ result and may be a link to a cache folder.
 | `make checks-negative` | each own check on a spoiled input, which it must reject |
 | `make power-window`, `make power-targets` | window power of both levels by group and unit, and the 800 MHz grade's power targets |
 | `python3 runs/seed_sweep.py . DIR` | every testbench run on RTL at seeds 1 to 64 and sign-off's gate-level starts |
+| `python3 runs/top_clock_tree.py` | the top to its clock tree over placer seeds 1 to 3 on this release's partition views and those of releases 1.3, 1.3.1 and 1.2 (kept in build/earlier_views), with the spread of buffers and shift power against their bounds |
 | `python3 model/gen_cases.py` | regenerates the test cases from the reference model |
 
 Every stage, from synthesis through the layout, the partition views, the power window and the
@@ -81,13 +87,14 @@ tool update, since tool versions are not among the inputs.
 
 ## Open items
 
-- A release run of the commits after d642623, with the fixed views and power window, has not
-  been made; the 900 MHz top was not laid out again with the fixed views.
-- The top's clock tree builder scatters between placements (249 to 387 `dsp_clk` buffers, up to
-  50 uW of shift power); the shift target has 79 uW of margin in this build.
-- No spare flop on `fabric_clk`; the shift analysis charges the spare gates' tied nets (8 uW).
-- The scan capture and shift checks run in zero delay, in Verilator rather than the team's
-  simulator.
-- The memories have typical views only; one RC corner; instances 10 to 12% under 121,000.
+- Release 1.5 is not released: the clean run from an empty build folder, the hand-off and the
+  `--release` runs of that build are still to be made.
+- The top's `dsp_clk` tree moves between placements: over placer seeds 1 to 3 on five partition
+  views, 165 to 209 buffers at 800 MHz and 187 to 209 at 900 MHz (bound 10% of the mean), and
+  the 800 MHz top's shift power after the tree by 27.0 uW (bound 20 uW). Every run keeps the
+  800 MHz block within its shift bound.
+- The shift analysis charges the spare gates' tied nets (8 uW).
+- The scan checks simulate in zero delay.
+- The memories have typical views only; one RC corner; instances 11 to 12% under 121,000.
 
 Earlier releases, their commits and figures are in [doc/releases.rst](doc/releases.rst).

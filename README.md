@@ -56,7 +56,7 @@ table. The 900 MHz hand-off failed its model comparison on `scan_en` hold (+4.9 
 and passed after 25c29ef. The top's clock tree still moves between placements beyond the bounds
 asked of it, after three tries ([Top clock tree over seeds and views](runs/top_clock_tree.rst)).
 The clean release run from an empty build folder has not been made. `bash .ci/run` on a clean
-clone of 8a202b3 with an empty home folder passed 8 of 8 steps in 17 min 32 s.
+clone of 7fd6725 with an empty home folder passed 8 of 8 steps in 16 min 42 s.
 
 ## Building, testing and signing off
 

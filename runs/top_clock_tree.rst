@@ -406,6 +406,64 @@ These runs built the tree at 6 threads in place of the flow's 8, because the mac
 so their figures set beside the earlier tables carry the builder's draw at another thread count
 as well. Nothing was routed, and sign-off was not run.
 
+A tree built whole by the flow
+------------------------------
+
+Last, we let the flow build the whole ``dsp_clk`` and ``fabric_clk`` trees of the top itself, so
+that the builder only takes them as they stand (its option that keeps a standing tree, rules its
+nets and propagates the clocks), in a working tree on 8c3e222 that was not kept. A script found
+the sinks on each clock's net by query and built bottom up: the registers of each net (the
+port's own and each gate's) in ceil(n/32) groups by recursive bisection on location with a BUFx12
+leaf at each group's centre, the leaves behind a gate in levels of at most four up to the gate,
+and a trunk of levels of at most four (BUFx24 and BUFx16f at the first two levels, BUFx12 below,
+a BUFx24 root at the port). Each sink of the trunk (a gate, a free registers' leaf, a partition
+pin) entered the trunk at the level that its delay below called for, estimated from the netlist
+alone (35 ps a leaf, 40 ps a level, 45 ps a gate, and a partition pin's insertion from its view),
+so the number of buffers follows the netlist and the views and not the placement. The clock
+gates were sized up to ICGx5 of their own threshold, as an ICGx1 gave 230 to 260 ps of slew on
+the long wires to its leaves. All runs are on one placement, the default 800 MHz build of
+c41293d (own views, seed 1), whose builder tree is the first row of the study's own-view runs
+above; figures after the tree as there (SS, placement parasitics; shift power at TT, rate 0.5).
+
+==============================================  ===============  ===============  ===============  ===============
+Tree on the default 800 MHz placement           builder (kept)   whole tree by    same, leaves     leaves and gate
+                                                                 the flow, no     halved to 80 um  branches by the
+                                                                 balancing        span, sinks      flow, trunk by
+                                                                                  moved by timing  the builder
+==============================================  ===============  ===============  ===============  ===============
+``dsp_clk`` buffers (leaves)                    182 (149)        150 (117)        215 (150)        185 (119)
+top registers at SS, ps                         mean 328.9       285.6 to 409.9   288.5 to 457.1   259.3 to 328.7
+spread of the top's registers, ps               40.4             124.3            168.6            69.5
+partitions' registers at SS, ps                 \-               302.6 to 315.3   364.3 to 398.3   315.9 to 339.0
+clock network in shift, mW                      0.2749           0.2758           0.3393           0.3017
+top shift power, mW                             1.9391           1.9440           2.0278           1.9595
+SS setup after the tree's repair, ps            42.0             32.6             24.8             28.1
+==============================================  ===============  ===============  ===============  ===============
+
+The whole tree by the flow holds its count by construction: 147 ``dsp_clk`` buffers and the three
+memory buffers, whatever the placement, with the clock network at the builder's power. It does
+not hold the skew. Without balancing by the timer the top's registers spread over 124.3 ps against
+the 62.5 ps of the clock tree check. The late ones are the free registers' leaves that bisection
+by count gathers from far apart (31 registers over some 100 by 100 um, arriving at 380 to 410
+ps), the gate of the anchor registers, which the placement put some 70 um from them, the south
+strip at the far end of the longest trunk paths (366 to 378 ps), and the phase broadcast gates,
+whose 32 registers each spread over 100 um; the early ones are the CORDIC's stage gates with short
+branches (286 to 298 ps). We then halved any leaf group wider than 80 um in half its perimeter,
+which adds leaves where the placement scatters registers (150 in place of 117), made each gate with
+more than one leaf drive a single buffer at its registers' centre, and moved the trunk's sinks by
+the timer, one level up where late against the median and one down where early, each move kept
+only where it brought the sink's registers closer and left no buffer without loads. The moves did
+not converge: over four rounds the median rose from 348 to 383 ps, since each sink moved down
+loaded the deeper nets, and the registers spread further (168.6 ps). With the leaves and gate
+branches built by the flow and the trunk left to the builder on the port's net alone, the skew
+came to 69.5 ps and the clock network drew 27 uW more than the builder's own tree, with 45 trunk
+buffers that the builder sets by the placement.
+
+So a structure that the netlist fixes holds the count, and the skew then needs a balancing that
+the builder does by adding buffers where the placement asks for them, which is what moves the
+count. We kept the builder's tree. The working tree's script is not in the repository, and none of
+these trees was routed or signed off.
+
 What is open
 ------------
 
@@ -415,6 +473,8 @@ over the skew bound after the tree. What moves is the builder's work above and w
 branches, which follows the placement, and neither the builder's inputs nor a trunk set by the
 flow held it within every bound. Leaves placed by the flow held our count, but the builder split
 them again by the placement and the clock network drew 10 to 30 uW more, and at 900 MHz the
-setup repair after the tree moves the shift power by up to 60 uW on its own. The old views are 800 MHz views and were run at 800 MHz only. Only the default build of each
+setup repair after the tree moves the shift power by up to 60 uW on its own. A tree built whole by
+the flow held its count by construction but spread the registers over 124 ps unbalanced, and
+balancing it by moving sinks between levels did not converge. The old views are 800 MHz views and were run at 800 MHz only. Only the default build of each
 grade was routed, sign-off ran its slack and clock checks alone, and the power window ran its
 shift session alone, not its simulation.

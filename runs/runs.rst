@@ -456,6 +456,28 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - block shift 9.413 mW (0.992); 900 MHz hand-off failed once on ``scan_en`` hold (+4.9 ps), passed after 25c29ef
+   * - top tree built whole by the flow, tried and not kept
+     - working tree on 8c3e222
+     - top, 800 MHz, default placement
+     - clock tree (3 runs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 147 ``dsp_clk`` buffers fixed by the netlist (builder 182), registers spread 124.3 ps
+       unbalanced; balanced by moving sinks 168.6 ps; builder's trunk over the flow's branches
+       69.5 ps, clock network +27 uW
+   * - release 1.5
+     - 8c3e222, empty build folder
+     - both levels, both grades
+     - sign-off PASS at four levels, every own check, hand-off, ``--release`` PASS at four levels
+     - +5.6 / +6.1 (800), +5.6 / +6.0 (900)
+     - 0
+     - +20.5 / +20.6
+     - 0
+     - 0
+     - record and layouts equal to the rehearsal's; block shift 9.413 mW (0.992); 106,570 / 108,257 instances
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -466,7 +488,7 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 1.3.1 <scan_capture_1_3_1.rst>`_, `Top bench clocks off the exact ratio for release 1.4 <bench_1_4.rst>`_,
 `Top placement against small changes of the partition's view <top_placement.rst>`_, `Back-end stages rebuilt by
 content <build_by_content.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Spare flops on fabric_clk for
-release 1.5 <fabric_spares_1_5.rst>`_, `Top clock tree over seeds and views <top_clock_tree.rst>`_ and `Release 1.5 rehearsal
-<release_1_5.rst>`_.
+release 1.5 <fabric_spares_1_5.rst>`_, `Top clock tree over seeds and views <top_clock_tree.rst>`_ and `Release 1.5
+<release_1_5.rst>`_, with its rehearsal.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -35,36 +35,36 @@ cpr_top,bench_cycles,16900
 cpr_top,bench_steady_end_ns,26958.8
 cpr_top,bench_steady_start_ns,5982.5
 cpr_top,bench_symbols_per_cycle,16
-cpr_top,cell_area_um2,2643.86
+cpr_top,cell_area_um2,2652.34
 cpr_top,core_area_um2,71720.5
 cpr_top,die_area_um2,72906.5
 cpr_top,excepted_endpoints,540
 cpr_top,exceptions,13
-cpr_top,hold_slack_ns,0.020536
+cpr_top,hold_slack_ns,0.02057
 cpr_top,max_delays_ns,1.25
 cpr_top,period_ns,1.25
-cpr_top,power_mw,114.816
-cpr_top,setup_slack_ns,0.005602
+cpr_top,power_mw,114.83
+cpr_top,setup_slack_ns,0.006102
 cpr_top,synth_cells,14449
-cpr_top,timed_endpoints,19438
-cpr_top,wire_length_um,195186
+cpr_top,timed_endpoints,19451
+cpr_top,wire_length_um,191831
 cpr_top_900,bench_cycles,16900
 cpr_top_900,bench_steady_end_ns,23960.9
 cpr_top_900,bench_steady_start_ns,5317.25
 cpr_top_900,bench_symbols_per_cycle,16
-cpr_top_900,cell_area_um2,2722.58
+cpr_top_900,cell_area_um2,2702.8
 cpr_top_900,core_area_um2,71720.5
 cpr_top_900,die_area_um2,72906.5
 cpr_top_900,excepted_endpoints,540
 cpr_top_900,exceptions,13
-cpr_top_900,hold_slack_ns,0.020555
+cpr_top_900,hold_slack_ns,0.020561
 cpr_top_900,max_delays_ns,1.111
 cpr_top_900,period_ns,1.111
-cpr_top_900,power_mw,129.873
-cpr_top_900,setup_slack_ns,0.005624
+cpr_top_900,power_mw,129.867
+cpr_top_900,setup_slack_ns,0.00604
 cpr_top_900,synth_cells,14767
-cpr_top_900,timed_endpoints,19438
-cpr_top_900,wire_length_um,200259
+cpr_top_900,timed_endpoints,19451
+cpr_top_900,wire_length_um,197922
 cpr_top_eco,bench_cycles,16900
 cpr_top_eco,bench_steady_end_ns,26958.8
 cpr_top_eco,bench_steady_start_ns,5982.5

@@ -8,10 +8,9 @@ copy is a hardened macro with its own clock trees, supply mesh and scan chains, 
 copies of the hardened ``cpr_partition``. What the ports do is specified in the interface
 specification.
 
-These notes describe release 1.5, which has two speed grades. Its release run from an empty
-build folder has not been made yet, so every figure here comes from the release sequence
-rehearsed on the candidate commit c41293d, with the hand-off fix of 25c29ef, in a build folder
-kept from release 1.4 (run record Release 1.5 rehearsal); the release run writes them again. The
+These notes describe release 1.5, which has two speed grades. Every figure here comes from its
+release run: commit 8c3e222 from an empty build folder (run record Release 1.5), whose ``make
+integration-notes`` found every table equal to those written from the rehearsal before it. The
 sections before 900 MHz grade give the 800 MHz grade. The tables are written into this document
 by ``make integration-notes`` from the build's sign-off reports, own checks and hand-off reports
 (``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make handoff`` fails

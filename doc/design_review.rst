@@ -1113,7 +1113,8 @@ Release 1.4); the results name the release 1.4 run.
      - ``check-view-timing``
      - fails in the release run at both grades; passes with the fixed views on both grades'
        release layouts (+0.8 and +0.3 ps at most), which leave the 800 MHz layouts byte for
-       byte the same
+       byte the same; closed by the release 1.5 run on 8c3e222, which passes at both grades
+       (+0.6 and +0.2 ps, ``scan_en`` timed as a group of its own)
    * - W8
      - The content rule of the power window left its recipe reading ``$<``, now the input stamp,
        so ``power-window`` found no steady window and the power targets did not run.
@@ -1121,7 +1122,8 @@ Release 1.4); the results name the release 1.4 run.
      - The recipe reads the workload log by name (0ab0e09).
      - ``power-targets``, ``power-window``
      - failed in the release run; with the fix alone on the release build, both grades' power
-       window passes and the five targets are met
+       window passes and the five targets are met; closed by the release 1.5 run on 8c3e222, in
+       which the power window passes at both grades and the five targets are met
 
 Q6 of release 1.2 (the gates' enables not observed by scan) is closed by W4 and the scan
 capture check: at both levels of both grades every clock gate is seen deciding its flops'
@@ -1154,8 +1156,10 @@ builds the top's ``dsp_clk`` tree to a fixed leaf structure so that it holds sti
 placements, and gives the top's hand-off models the ``scan_en`` checks that the partition's
 views gained after release 1.4. The function at every port in func mode is release 1.4's. C1 to
 C4 are the findings of the plan review, the others come from the release's own work (run records
-Spare flops on fabric_clk for release 1.5, Top clock tree over seeds and views, and Release 1.5
-rehearsal); the results name the rehearsal on c41293d unless they say otherwise.
+Spare flops on fabric_clk for release 1.5, Top clock tree over seeds and views, and Release 1.5,
+which holds the rehearsal); the results name the release run on 8c3e222 where they say so, and
+the rehearsal on c41293d otherwise. The release run's layouts and record are the rehearsal's,
+byte for byte and digit for digit.
 
 .. list-table::
    :header-rows: 1
@@ -1176,7 +1180,7 @@ rehearsal); the results name the rehearsal on c41293d unless they say otherwise.
        candidate commit in a kept build folder until every check passes, and the clean recorded
        run starts a session with nothing else running.
      - Run record Release 1.5: the rehearsal and the clean run
-     - rehearsal on c41293d: SIGNOFF PASS at all four levels and every own check passed at both grades (``--release`` PASS at all four levels after it); the clean run is not made yet
+     - release run on 8c3e222 from an empty build folder at the start of a session: SIGNOFF PASS at all four levels, every own check passed at both grades, ``make handoff`` passed, ``--release`` PASS at all four levels (30, 31, 30 and 31 passed); the rehearsal on c41293d had passed before it
    * - C2
      - One placement per view passes the tree test with nothing fixed: the builder gave 323,
        297 and 309 buffers on three views, but 249 to 314 over seeds on two of them, and the
@@ -1187,7 +1191,7 @@ rehearsal); the results name the rehearsal on c41293d unless they say otherwise.
        seeds 1 to 3 on five views, both grades, with bounds on the spread of buffers and of
        shift power.
      - Run record Top clock tree over seeds and views
-     - missed: 165 to 209 ``dsp_clk`` buffers at 800 MHz (23.6% of the mean) and 187 to 209 at 900 MHz (11.1%), 800 MHz shift spread 27.0 uW; skew and 900 MHz shift spread met; a trunk and leaves placed by the flow were tried and not kept
+     - missed: 165 to 209 ``dsp_clk`` buffers at 800 MHz (23.6% of the mean) and 187 to 209 at 900 MHz (11.1%), 800 MHz shift spread 27.0 uW; skew and 900 MHz shift spread met; a trunk set by the flow, leaves placed by the flow and a tree built whole by the flow were tried and not kept; the release keeps the builder's tree to fixed leaves
    * - C3
      - The fabric chain grows with the fabric spare flops, and an odd count makes it invert, so
        ``scan_out[5]`` changes in shift.
@@ -1262,9 +1266,9 @@ rehearsal); the results name the rehearsal on c41293d unless they say otherwise.
      - ``check-spare-cells``
      - passes in the rehearsal: 22.4 um (800 MHz) and 22.2 um (900 MHz)
 
-Release 1.4's W3 (the tree's scatter) stays open, since C2 is missed. Its W7 and W8 passed at
-both grades in the rehearsal (the view check and the power window), which the clean run is to
-confirm. Of the weaknesses of the release 1.4 tests, the scan checks now run in the simulator of
+Release 1.4's W3 (the tree's scatter) stays open, since C2 is missed. Its W7 and W8 are closed
+by the release 1.5 run on 8c3e222, in which the view check and the power window passed at both
+grades, as they had in the rehearsal. Of the weaknesses of the release 1.4 tests, the scan checks now run in the simulator of
 the tools table, and the top has spare flops on ``fabric_clk``.
 
 Weaknesses of the release 1.5 tests

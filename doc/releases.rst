@@ -6,6 +6,119 @@ Each release is built and signed off from one commit with an empty build folder,
 section says; the figures of a section come from that release's run. The newest release is
 first.
 
+Release 1.5
+===========
+
+Release 1.5 is commit 8c3e222 (sign-off inputs). It is the tape-out base: the base layers of
+both grades come from one clean build in which sign-off and every own check passed, and release
+1.5.1 is to be a metal-only change on its database. The function at every port in func mode is
+release 1.4's, cycle for cycle, and every limit stays; in shift, ``scan_out[5]`` now follows a
+chain of 187 flops that inverts. The run records are `Spare flops on fabric_clk for release 1.5
+<../runs/fabric_spares_1_5.rst>`__, `Top clock tree over seeds and views
+<../runs/top_clock_tree.rst>`__ and `Release 1.5 <../runs/release_1_5.rst>`__, which holds the
+rehearsal too; the `design review <design_review.rst>`__, section Release 1.5, has the findings
+C1 to C4 and D1 to D6.
+
+What changed:
+
+- The top has spare flops on ``fabric_clk``: three spare groups of their own (``spare_fabric_00``
+  to ``02``, 33 cells, 3 flops) below the AHB-Lite pins, among the AHB slave's and the
+  crossings' fabric-side registers, clocked from the fabric tree and stitched into the fabric
+  chain (specification, section Spare cells). Chain 5 grows from 184 flops, not inverting, to
+  187, inverting (interface specification, Changes from release 1.4); every other chain keeps
+  its length. The spare cell check bounds the reach from every ``fabric_clk`` register to a
+  fabric spare flop (30 um) and fails on a spare flop clocked from the wrong tree; the hand-off
+  spare list has a clock column. The partition's spare cells are release 1.4's.
+- The scan shift and scan capture checks simulate in the simulator of the tools table, as the
+  four-state and window power simulations do; the memories run as two-state copies, and an X on
+  a compared bit fails.
+- The top's ``dsp_clk`` tree is built to fixed leaves: at most 32 registers of one clock gate,
+  or of the free registers, within 80 um, driven by BUFx12 at 50 ps, under a skew limit of
+  55 ps (specification, section Clocking).
+- The partition views and the top's hand-off models carry setup and hold checks on ``scan_en``
+  at every corner: both are written with ``scan_en`` free, and the top's minimum periods come
+  from a second model with ``scan_en`` held at 0. Each view and model port gets its net's near
+  capacitance as the lower bound of its load, and the top drives each partition's ``scan_en``
+  pin from a BUFx24 of its own. The view check times ``scan_en`` as a group of its own, and the
+  hand-off's model comparison times shift mode too.
+
+From a clean checkout of 8c3e222 with an empty build folder, at the start of a session with
+nothing else running, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` (4 flow threads, 8
+routing threads, 96.5 minutes for both grades) gave SIGNOFF PASS for ``cpr_partition`` (29
+passed), ``cpr_top`` (30), ``cpr_partition_900`` (29) and ``cpr_top_900`` (30), and every own check
+passed at both grades: flat timing, the views against flat timing (scan_en included), clock
+trees, synchronizer settling, scan shift, scan capture, spare cells, four-state simulation, Vt
+mix and SLVT, utilization, channels, instance count, latency, the power window and the 800 MHz
+power targets. ``make integration-notes`` for each grade and one ``make handoff`` then passed
+every hand-off check (63 files, 303.3 MB, and 64 files, 307.0 MB), the model comparison on
+``scan_en`` among them. ``signoff run --release`` on each level of that build gave SIGNOFF PASS at all four levels (30, 31, 30 and 31 passed). No file changed between the steps, and ``signoff/pending`` holds
+no row. The figures below come from that run (`Release 1.5 <../runs/release_1_5.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 800 MHz grade
+     - 900 MHz grade
+   * - ``dsp_clk``, setup at SS
+     - 1.25 ns: WNS +5.6 ps partition, +6.1 ps top, +5.5 ps flat; TNS 0
+     - 1.111 ns: WNS +5.6 ps partition, +6.0 ps top, +5.5 ps flat; TNS 0
+   * - hold at SS / TT / FF
+     - partition +46.0 / +31.3 / +20.5 ps, top +36.3 / +29.2 / +20.6 ps, flat +20.5 ps at FF
+     - partition +50.0 / +31.7 / +20.5 ps, top +29.7 / +27.2 / +20.6 ps, flat +20.6 ps at FF
+   * - scan shift 100 MHz
+     - setup +8.76 ns partition, +0.86 ns top; 22 chains shifted clean, chain 5 187 flops
+       inverting
+     - +8.89 ns partition, +0.66 ns top; the same chains
+   * - scan capture
+     - 6 of 6 gates in the partition, 37 of 37 at the top exercised both ways
+     - the same
+   * - spare cells
+     - 4 groups (42 cells, 2 flops) a partition; 12 groups (124 cells, 4 flops) and 3 fabric
+       groups (33 cells, 3 flops) at the top; every register within 40.7 um (partition) and
+       58.8 um (top) of a group, every fabric register within 22.4 um of a fabric spare flop
+     - the same cells; within 40.7 and 59.8 um, fabric 22.2 um
+   * - static drop, partition 0.5%, top 2.5%
+     - 0.31% partition; top 1.83%
+     - 0.35% partition; top 2.05%
+   * - partition utilization 52% within 0.5
+     - 52.2%, core 86.83 x 83.16 um (release 1.3.1's)
+     - 52.2%, core 87.80 x 83.16 um (release 1.3.1's)
+   * - RVT at least 25%, no SLVT
+     - RVT 93.5% partition, 92.0% top; SLVT 0
+     - RVT 90.1% partition, 88.6% top; SLVT 0
+   * - clock trees (skew at SS, clock tree check)
+     - partition 16.9 ps, top 39.4 ps, hierarchy 39.4 ps (bounds 62 / 125)
+     - partition 10.5 ps, top 37.9 ps, hierarchy 43.0 ps (bounds 55 / 111)
+   * - synchronizer settling
+     - worst 1,053 ps (0.843)
+     - worst 891 ps (0.802)
+   * - instances
+     - 106,570 plus 15 macros
+     - 108,257 plus 15 macros
+   * - power, steady window, TT
+     - block func 40.186 mW (0.869 of release 1.1), partition 0.879, top 0.824, SS leakage
+       0.755, scan shift 9.413 mW (0.992): every release 1.2 target met
+     - block func 46.234 mW, scan shift 9.596 mW (no target)
+
+Against release 1.4's table no figure moved beyond the record's 2%: the partitions are release
+1.4's exactly, and at the tops timed endpoints rose by 13 and wire fell by 1.7% and 1.2%. Mutants
+and coverage of the design's own testbench alone were not run on 8c3e222; on c630a00, whose RTL
+and benches are this release's, they are release 1.4's: 29 of 30 and 17 of 20 in the partition,
+29 of 30 and 19 of 20 at the top, with the same survivors, and coverage of 100% and 99.83%.
+
+Open items and limits:
+
+- The top's ``dsp_clk`` tree moves between placements beyond the bounds asked of it: 165 to 209
+  buffers at 800 MHz and 187 to 209 at 900 MHz over seeds and views (bound 10% of the mean), and
+  the 800 MHz top's shift power after the tree by 27.0 uW (bound 20 uW). Four approaches were
+  tried; the builder's tree to fixed leaves is kept. This build's shift target has 74 uW of
+  margin.
+- The top's hand-off models read ``scan_en``'s hold 7 to 25 ps pessimistic in shift; the flow's
+  own routed timing reads the top's setup 10 to 14 ps below sign-off.
+- The shift analysis charges the spare gates' tied nets; the scan checks run in zero delay.
+- The memories have typical views only; one RC corner; instances 11 to 12% under 121,000.
+
 Release 1.4
 ===========
 

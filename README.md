@@ -20,43 +20,35 @@ release's commit, changes and tables. runs/ holds the run table and the run reco
 
 ## Targets and results
 
-Release 1.4 run: a clean checkout of d642623 (sign-off inputs) with an empty build folder,
-`make signoff SIGNOFF_ARGS=--record`; power and view figures as the state below says.
+Release 1.5 run: a clean checkout of 8c3e222 (sign-off inputs) with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record`, then `make handoff` and `signoff run --release` on each
+level of that build ([Release 1.5](runs/release_1_5.rst)).
 
 | Target | 800 MHz grade | 900 MHz grade |
 |---|---|---|
-| sign-off (`signoff run`) | SIGNOFF PASS `cpr_partition` (29 passed), `cpr_top` (30) | SIGNOFF PASS `cpr_partition_900` (29), `cpr_top_900` (30) |
-| `dsp_clk` setup at SS, TNS 0 | 1.25 ns: +5.6 ps partition, +5.6 ps top, +5.5 ps flat | 1.111 ns: +5.6, +5.6, +5.5 ps |
-| hold at FF (SS / TT as well at each level) | +20.5 ps partition, +20.5 ps top, +20.5 ps flat | +20.5 ps, +20.6 ps, +20.0 ps flat |
-| scan shift 100 MHz, full scan | 22 chains shifted clean; setup +8.76 ns partition, +0.82 ns top | the same chains; +8.89 / +0.72 ns |
+| sign-off (`signoff run`) | SIGNOFF PASS `cpr_partition` (29 passed), `cpr_top` (30); `--release` PASS (30, 31) | SIGNOFF PASS `cpr_partition_900` (29), `cpr_top_900` (30); `--release` PASS (30, 31) |
+| `dsp_clk` setup at SS, TNS 0 | 1.25 ns: +5.6 ps partition, +6.1 ps top, +5.5 ps flat | 1.111 ns: +5.6, +6.0, +5.5 ps |
+| hold at FF (SS / TT as well at each level) | +20.5 ps partition, +20.6 ps top, +20.5 ps flat | +20.5 ps, +20.6 ps, +20.6 ps flat |
+| scan shift 100 MHz, full scan | 22 chains shifted clean (chain 5 187 flops, inverting); setup +8.76 ns partition, +0.86 ns top | the same chains; +8.89 / +0.66 ns |
 | scan capture: every clock gate's enable observed | 6 of 6 (partition), 37 of 37 (top) | the same |
-| spare cells | 42 cells and 2 flops a partition, 124 cells and 4 flops at the top | the same |
+| spare cells | 42 cells and 2 flops a partition; 124 cells and 4 flops on `dsp_clk`, 33 cells and 3 flops on `fabric_clk` at the top | the same |
 | static IR drop, 0.5% partition / 2.5% top | 0.31% / 1.83% | 0.35% / 2.05% |
 | partition utilization 52% within 0.5 | 52.2% in release 1.3.1's core | 52.2% |
-| RVT at least 25%, no SLVT | 93.5% partition, 91.0% top; SLVT 0 | 90.1%, 90.0%; SLVT 0 |
-| clock skew at SS (5% of the period per level) | 16.9 ps partition, 33.4 ps top | 10.5 ps, 35.1 ps |
-| instances (about 121,000 planned) | 106,572 plus 15 macros | 108,736 plus 15 macros |
+| RVT at least 25%, no SLVT | 93.5% partition, 92.0% top; SLVT 0 | 90.1%, 88.6%; SLVT 0 |
+| clock skew at SS (5% of the period per level) | 16.9 ps partition, 39.4 ps top (clock tree check) | 10.5 ps, 37.9 ps |
+| instances (about 121,000 planned) | 106,570 plus 15 macros | 108,257 plus 15 macros |
 | output latency, throughput | 95 cycles on all subcarriers, 16 symbols per cycle | the same |
-| power targets of release 1.2 (against release 1.1) | func block 0.868 (at most 0.90), partition 0.879, top 0.820, SS leakage 0.756, scan shift 0.992 (9.408 mW, at most 1.00): all met | func block 46.25 mW, no target |
+| power targets of release 1.2 (against release 1.1) | func block 0.869 (at most 0.90), partition 0.879, top 0.824, SS leakage 0.755, scan shift 0.992 (9.413 mW, at most 1.00): all met | func block 46.23 mW, shift 9.60 mW, no target |
 
 ## State of main
 
-Main is release 1.4 with the changes of release 1.5, which has not been released yet: spare
-flops on `fabric_clk` at the top (chain 5 now 187 flops, inverting), the scan shift and capture
-checks in the simulator of the tools table, the top's `dsp_clk` tree built to fixed leaves, and
-`scan_en` checks in the hand-off models of both levels, with a lower load bound on the ports of
-the partition views and the top models. The targets table above is still release 1.4's.
-
-The release sequence was rehearsed on c41293d in a kept build folder
-([Release 1.5 rehearsal](runs/release_1_5.rst)). `make signoff SIGNOFF_ARGS=--record` gave
-SIGNOFF PASS at all four levels (29, 30, 29 and 30 passed), every own check passed at both
-grades and every power target was met (block shift 9.413 mW, 0.992). `signoff run --release`
-passed at all four levels (30, 31, 30 and 31), and the figures lie within 2% of release 1.4's
-table. The 900 MHz hand-off failed its model comparison on `scan_en` hold (+4.9 ps against 3 ps)
-and passed after 25c29ef. The top's clock tree still moves between placements beyond the bounds
-asked of it, after three tries ([Top clock tree over seeds and views](runs/top_clock_tree.rst)).
-The clean release run from an empty build folder has not been made. `bash .ci/run` on a clean
-clone of 7fd6725 with an empty home folder passed 8 of 8 steps in 16 min 42 s.
+Main is release 1.5 (8c3e222) with its records. From an empty build folder, `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS at all four levels and every own check passed at both
+grades, `make handoff` passed with `scan_en` checks in the models of both levels, and `signoff
+run --release` passed at all four levels; the record lies within 2% of release 1.4's and equals
+the rehearsal's. The top's `dsp_clk` tree still moves between placements beyond the bounds asked
+of it, after four tries ([Top clock tree over seeds and views](runs/top_clock_tree.rst)); the
+release keeps the builder's tree to fixed leaves.
 
 ## Building, testing and signing off
 
@@ -87,14 +79,17 @@ tool update, since tool versions are not among the inputs.
 
 ## Open items
 
-- Release 1.5 is not released: the clean run from an empty build folder, the hand-off and the
-  `--release` runs of that build are still to be made.
 - The top's `dsp_clk` tree moves between placements: over placer seeds 1 to 3 on five partition
   views, 165 to 209 buffers at 800 MHz and 187 to 209 at 900 MHz (bound 10% of the mean), and
   the 800 MHz top's shift power after the tree by 27.0 uW (bound 20 uW). Every run keeps the
-  800 MHz block within its shift bound.
-- The shift analysis charges the spare gates' tied nets (8 uW).
-- The scan checks simulate in zero delay.
+  800 MHz block within its shift bound. A trunk, leaves and a whole tree built by the flow were
+  tried and not kept.
+- The top's hand-off models read `scan_en`'s hold 7 to 25 ps pessimistic in shift; the flow's own
+  routed timing reads the top's setup 10 to 14 ps below sign-off.
+- The shift analysis charges the spare gates' tied nets (8 uW); the scan checks simulate in zero
+  delay.
+- Mutants and coverage were run on c630a00, whose RTL and benches are this release's, not on
+  8c3e222 itself.
 - The memories have typical views only; one RC corner; instances 11 to 12% under 121,000.
 
 Earlier releases, their commits and figures are in [doc/releases.rst](doc/releases.rst).

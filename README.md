@@ -48,7 +48,8 @@ grades, `make handoff` passed with `scan_en` checks in the models of both levels
 run --release` passed at all four levels; the record lies within 2% of release 1.4's and equals
 the rehearsal's. The top's `dsp_clk` tree still moves between placements beyond the bounds asked
 of it, after four tries ([Top clock tree over seeds and views](runs/top_clock_tree.rst)); the
-release keeps the builder's tree to fixed leaves.
+release keeps the builder's tree to fixed leaves. `bash .ci/run` on a clean clone of 039caf3 with an
+empty home folder passed 8 of 8 steps in 14 min 48 s.
 
 ## Building, testing and signing off
 

@@ -103,9 +103,9 @@ no row. The figures below come from that run (`Release 1.5 <../runs/release_1_5.
 
 Against release 1.4's table no figure moved beyond the record's 2%: the partitions are release
 1.4's exactly, and at the tops timed endpoints rose by 13 and wire fell by 1.7% and 1.2%. Mutants
-and coverage of the design's own testbench alone were not run on 8c3e222; on c630a00, whose RTL
-and benches are this release's, they are release 1.4's: 29 of 30 and 17 of 20 in the partition,
-29 of 30 and 19 of 20 at the top, with the same survivors, and coverage of 100% and 99.83%.
+and coverage of the design's own testbench alone, run on the release checkout after the sequence,
+are release 1.4's at all four levels: 29 of 30 and 17 of 20 in the partition, 29 of 30 and 19 of
+20 at the top, with the same survivors, and line coverage of 100% and 99.83%.
 
 Open items and limits:
 

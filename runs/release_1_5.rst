@@ -159,13 +159,19 @@ the tree by 27.0 uW (bound 20 uW); the 900 MHz shift spread (6.2 uW) and skew (a
 against 55.6 ps) were met. Every run keeps the 800 MHz block within its shift bound. This
 release's layouts are the default placement (seed 1), whose tree has 182 and 187 buffers.
 
+Mutants and coverage
+--------------------
+
+After the sequence, mutants and coverage of the design's own bench alone ran on the release
+checkout at all four levels (``signoff run`` with ``--only coverage,mutants -j 4`` on copies of
+the configurations without their extra benches, two levels at a time, 13 min 47 s): 29 of 30 and
+17 of 20 in the partition, 29 of 30 and 19 of 20 at the top, at both grades, with release 1.4's
+survivors, and coverage of 100% of lines and branches (partition) and 99.83% of lines and 99.84%
+of branches (top), as on c630a00.
+
 Not run
 -------
 
-Mutants and coverage of the design's own bench alone were not run on this commit: they were run
-on c630a00, and ``git diff c630a00 8c3e222 -- rtl tb tests model`` is empty. There: 29 of 30 and
-17 of 20 in the partition, 29 of 30 and 19 of 20 at the top, at both grades, with release 1.4's
-survivors, and coverage of 100% (partition) and 99.83% of lines and 99.84% of branches (top).
 Gate-level runs at seeds other than sign-off's were not run.
 
 Rehearsal

@@ -89,8 +89,6 @@ tool update, since tool versions are not among the inputs.
   routed timing reads the top's setup 10 to 14 ps below sign-off.
 - The shift analysis charges the spare gates' tied nets (8 uW); the scan checks simulate in zero
   delay.
-- Mutants and coverage were run on c630a00, whose RTL and benches are this release's, not on
-  8c3e222 itself.
 - The memories have typical views only; one RC corner; instances 11 to 12% under 121,000.
 
 Earlier releases, their commits and figures are in [doc/releases.rst](doc/releases.rst).

@@ -7,9 +7,10 @@ streams, four demapper output streams, an AHB-Lite register port and the scan
 ports. ``cpr_partition`` is hardened separately and its ports are given here
 as well, because the top and the partition are verified and timed on their
 own. The numerics behind the ports are in the specification, and references
-to its sections are by title. This text describes release 1.4. Section Changes from release
-1.3.1 lists what differs from releases 1.1 to 1.3.1, whose ports and registers are the same, and
-section Changes from release 1.0 what differs from the first release.
+to its sections are by title. This text describes release 1.5.1. Section Changes from release
+1.5 lists what it adds to the STATUS register. Sections Changes from release 1.4 and Changes
+from release 1.3.1 give the scan changes of releases 1.5 and 1.4, and section Changes from
+release 1.0 what differs from the first release.
 
 Stream word
 ===========
@@ -475,13 +476,27 @@ Bits         Field
 8            valid mismatch, sticky, write 1 to clear
 9            phase valid: the estimator holds a valid θ (not sticky, ignores
              writes)
+10           phase lost: phase valid has fallen, sticky, write 1 to clear
+31:11        reserved, read 0, ignore writes
 ===========  ==============================================================
 
 An event sets its sticky bit, and the bit stays set until software writes 1
 to it or a dsp reset clears it. Reading STATUS clears nothing. Writing 0 to a
-sticky bit leaves it as it is, and bit 9 and bits 31:10 ignore writes. Every
-STATUS write is a dsp-side access, so a write with bits 8:0 all 0 also waits
-for the handshake, and it clears nothing.
+sticky bit leaves it as it is, and bit 9 and bits 31:11 ignore writes. Every
+STATUS write is a dsp-side access, so a write with bits 10 and 8:0 all 0 also
+waits for the handshake, and it clears nothing.
+
+Bit 9 is a level, so a poll cannot tell that the estimator dropped θ and took
+it up again between two reads. Bit 10 records each such loss. Its event is the
+last ``dsp_clk`` cycle in which bit 9 is 1 before it falls, so bit 10 is set
+at the same edge at which bit 9 falls, and no read sees bit 9 at 0 after a
+fall with bit 10 still clear unless software has cleared it since. A read
+whose capture cycle is the event cycle returns both bits at 1. The estimator
+drops θ at the first pilot event after a new configuration (mask or W_o)
+takes effect, because its window restarts and that event carries no θ, and
+takes it up again at the next event (specification, section Joint estimator).
+A dsp reset also takes bit 9 to 0, but it clears bit 10 as well, so a reset
+alone never leaves bit 10 set.
 
 The dsp side serves each STATUS or THETA access in a single ``dsp_clk``
 cycle, the capture cycle, which falls inside the access's wait states. A
@@ -497,8 +512,8 @@ subcarrier 0) followed by a write of 0x00000211 clears bits 4 and 0 and
 leaves bit 9 alone. A bit that read 0 is written 0, so an event that sets it
 after the read is kept for the next read.
 
-The sticky bits are kept on the dsp side and survive a fabric reset. A
-dsp reset clears them.
+The sticky bits, bit 10 included, are kept on the dsp side and survive a
+fabric reset. A dsp reset clears them.
 
 THETA
 -----
@@ -572,6 +587,16 @@ takes, the outcome is one of the two that the table allows, whole.
        toggle at the same phase of the clocks capture in the same cycle
        counted from the toggle, so exactly one event time is both returned
        by the read and kept by the write.
+   * - STATUS write of bit 10 while phase valid falls
+     - Set wins. A write whose capture cycle is the event cycle of a fall
+       (the last cycle with bit 9 at 1) leaves bit 10 set, and so does any
+       later fall. A fall before the capture cycle is cleared with the bit.
+     - A fall in the span after the request toggles is cleared or kept.
+   * - STATUS read while phase valid falls
+     - A read whose capture cycle is the event cycle returns bit 9 and bit 10
+       at 1. A read one cycle later returns bit 9 at 0 and bit 10 at 1.
+     - A fall in the span after the request toggles is seen by this read or
+       by the next one, and bit 10 is never missed.
    * - Events between a STATUS read and the write of the word it returned
      - A bit that read 0 is written 0 and keeps an event that came after the
        read's capture cycle. A bit that read 1 is cleared, and events on it
@@ -674,6 +699,26 @@ takes, the outcome is one of the two that the table allows, whole.
      - The dsp reset clears every sticky bit, so whether the clear was
        applied cannot be seen.
      - Whether the clear was applied.
+   * - Phase valid falls during a fabric reset
+     - Bit 10 is set as in traffic, because the estimator and the sticky
+       bits are on the dsp side, and the first read after the fabric reset
+       returns it.
+     - Nowhere.
+   * - First fall of phase valid after a dsp reset
+     - The reset clears bits 9 and 10. The first accepted pilot event after
+       the reset restarts the window and carries no θ, so bit 9 first rises
+       at the THETA step of the second event, and it can fall only at a
+       later event that restarts the window. That fall sets bit 10 as any
+       other does.
+     - Nowhere.
+   * - Fall of phase valid in the first cycle after a dsp reset ends
+     - Cannot happen. Bit 9 is 0 through the reset and stays 0 until the
+       second accepted pilot event after it, at least 16 cycles later, so
+       bit 10 reads 0 to a STATUS access in the first cycles after the reset
+       ends. The testbench covers the first fall after a dsp reset and a
+       STATUS read and write in the first cycle after each reset ends
+       instead.
+     - Nowhere.
 
 Requests on one side
 --------------------
@@ -832,3 +877,33 @@ cycle for cycle, and every other chain keeps its length and inversion. The chang
 
 Test patterns made for release 1.4 must be generated again for chain 5. The scan chain table of
 the integration notes (section Test) gives every chain of release 1.5.
+
+Changes from release 1.5
+========================
+
+Release 1.5.1 adds bit 10 of STATUS, phase lost. The function at every other port in func mode,
+the other registers and the scan chains are those of release 1.5, cycle for cycle. The change is
+made on the metal layers of the release 1.5 base with the spare cells of the top (specification,
+section Spare cells), so the chains keep their lengths, order and inversion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Release 1.5
+     - Release 1.5.1
+   * - STATUS bit 10 on a read
+     - Reserved, reads 0
+     - Phase lost: set at each fall of bit 9 and held until written 1 or a
+       dsp reset
+   * - STATUS write with bit 10 set
+     - Bit 10 ignored
+     - Clears bit 10 at the write's capture cycle, except a fall in that
+       cycle, which keeps it set
+   * - Reserved bits
+     - 31:10
+     - 31:11
+
+Software that polls bit 9 can read bit 10 to learn of a loss between two polls, and write back the
+word it read to clear it, as for bits 8:0.

@@ -923,8 +923,9 @@ section Resets).
 Spare cells
 ===========
 
-Release 1.4.1 is planned as a metal-only change on this release's base layers, so both levels
-carry spare cells that a fix can wire on the metal layers alone. They are ordinary placed cells:
+Both levels carry spare cells that a fix can wire on the metal layers alone. The first such fix
+is release 1.5.1 (STATUS bit 10, interface specification, section Changes from release 1.5),
+made on the release 1.5 base layers as the ECO plan describes. Spare cells are ordinary placed cells:
 they count in the utilization, the instance count and the Vt mix, and they pass through scan,
 sign-off and the hand-off like every other cell.
 

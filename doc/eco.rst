@@ -1,4 +1,187 @@
-====================
+=========
+ECO plans
+=========
+
+A change after tape-in goes onto a released routed database as an ECO. Release 1.5.1 is made on
+the metal layers alone with the spare cells of release 1.5. Release 1.1 was a gate-level patch
+on release 1.0.1, and its plan is kept below as its record.
+
+Release 1.5.1 ECO
+=================
+
+Release 1.5.1 adds STATUS bit 10, phase lost (interface specification, section Changes from
+release 1.5), to both grades' release 1.5 tops. Their base layers are frozen, so every cell of
+the change is a spare cell that release 1.5 placed (specification, section Spare cells), and only
+wires change. The partitions are not touched.
+
+The released RTL, testbench, model, constraints and scripts stay as they are, so ``make`` still
+rebuilds the release 1.5 databases. ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``
+hold the change, and make applies them to a copy of the sources in the build folder. The copy is
+the ECO's design and bench in sign-off.
+
+Changed lines
+-------------
+
+The patch touches three places:
+
+- The joint estimator gives the event ``stat_phase_lost = step[25] & theta_have &
+  ~late_theta_valid``. Step 25 is the THETA step, at which ``theta_have`` takes
+  ``late_theta_valid``, so the event is the last cycle in which phase valid reads 1 before it
+  falls.
+- The status crossing widens ``sticky``, ``request_clear`` and the clear mask by one bit (index 9,
+  STATUS bit 10). ``sticky[9]`` follows the rule of bits 8:0 with the new event, and a STATUS
+  capture returns ``stat_phase_lost | sticky[9]`` in bit 10 of ``return_data``.
+- The AHB slave sends ``ahb_hwdata[10]`` in the clear mask of a STATUS write.
+
+Registers and flops
+-------------------
+
+The change adds two registers and changes the next state of one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Register
+     - Clock
+     - Next state
+   * - ``sticky[9]``, new
+     - ``dsp_clk``
+     - ``dsp_reset_n & (lost | (sticky[9] & ~(capture & request_clear[9])))``
+   * - ``request_clear[9]``, new
+     - ``fabric_clk``
+     - ``fabric_clear_n & (load ? phase_write & ahb_hwdata[10] : request_clear[9])``
+   * - ``return_data[10]``, changed
+     - ``dsp_clk``
+     - in a STATUS capture ``lost | sticky[9]`` in place of 0, otherwise as released
+
+Each new register takes a free spare flop of its clock: a ``dsp_clk`` flop of the top's spare
+groups for ``sticky[9]`` and a ``fabric_clk`` flop of the groups below the AHB-Lite pins for
+``request_clear[9]``. A spare flop keeps its name, its clock pin on the tree leaf it hangs on, its
+scan input and enable and the scan net on its ``QN``, and only its ``D`` leaves the tie, so the
+clock tree and the chains keep their sinks, lengths, order and inversion. The flops have no reset
+pin, and the synchronous resets of the RTL become gates on ``D``, as the Spare cells section
+plans. An SDFH has only ``QN``, so each flop holds the register's true value and the gates take
+the complement from ``QN``.
+
+Logic as spare cells
+--------------------
+
+The signals that the new logic reads are nets of the release 1.5 netlist. We name them by their
+function over registers and ports, because the routed netlist of each grade has its own cells and
+net names:
+
+- ``capture``, the status crossing's capture condition, and ``load``, the load or clear condition
+  of ``request_clear[8]``, which the new bit shares;
+- ``~fabric_clear_n``, ``dsp_reset_n``, ``phase_write`` and the buffered ``ahb_hwdata[10]``;
+- ``step[25]``, ``theta_have`` and ``late_theta_valid`` of the estimator;
+- ``capture & ~request_theta``, the load of a STATUS word into ``return_data``;
+- the net that drives ``return_data[10]``'s ``D`` in the release, called ``d10`` below.
+
+With ``r`` for ``request_clear[9]``, ``s`` for ``sticky[9]`` and ``lost`` for the event, the
+gates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - Gate
+     - Spare cell
+     - Inputs
+     - Output
+   * - f1
+     - NAND2
+     - ``phase_write``, ``ahb_hwdata[10]``
+     - ``~(phase_write & ahb_hwdata[10])``
+   * - f2
+     - AO22
+     - ``load`` and f1, ``~load`` and ``~r`` (the flop's ``QN``)
+     - ``load ? f1 : ~r``
+   * - f3
+     - NOR2
+     - ``~fabric_clear_n``, f2
+     - ``D`` of the ``fabric_clk`` flop
+   * - f4
+     - INV
+     - ``~r``
+     - ``r``, to the dsp side
+   * - e1
+     - NAND2
+     - ``step[25]``, ``theta_have``
+     - ``~(step[25] & theta_have)``
+   * - e2
+     - NOR2
+     - e1, ``late_theta_valid``
+     - ``lost``
+   * - e3
+     - OAI21
+     - e1 or ``late_theta_valid``, and ``~s``
+     - ``lost | s``
+   * - e4
+     - AOI21
+     - ``capture`` and ``r``, or ``~s``
+     - ``s & ~(capture & r)``
+   * - e5
+     - AO22
+     - ``dsp_reset_n`` and e2, ``dsp_reset_n`` and e4
+     - ``D`` of the ``dsp_clk`` flop
+   * - e6
+     - AO22
+     - ``capture & ~request_theta`` and e3, ``d10`` and the group's TIEHI
+     - ``D`` of ``return_data[10]``
+
+e6 keeps the released function of ``return_data[10]`` in every cycle but a STATUS capture, where
+``d10`` is 0 and e3 gives bit 10. A capture implies ``dsp_reset_n``, and so the dsp clear too, so
+the reset of ``return_data`` needs no gate of its own. Where a grade's netlist has a signal only
+in the other polarity, a spare inverter of the nearest group makes it. Unused inputs of the
+chosen gates stay on their ties.
+
+The change takes 2 flops, 2 NAND2, 2 NOR2, 1 OAI21, 1 AOI21, 3 AO22 and 1 INV, with up to two more
+inverters where a polarity is missing, out of 15 spare flops and 325 spare cells at the top. No
+base-layer cell is needed, because every function is one of the group's gates and every signal
+already exists as a net. It joins or changes 10 gate output nets and about 15 nets of the
+release netlist, and every chosen gate leaves one or two tie nets. The run record gives each
+grade's count.
+
+The mapping script
+------------------
+
+``flow/eco/eco_map.py`` maps the plan onto each grade's routed release 1.5 top. It finds the
+free spare cells by query (a spare whose pins are all on its group's ties and whose output is
+open, and for a flop the port its clock traces to), and it finds each signal as a net whose
+function over registers and ports equals the plan's, checked on the cell functions of the
+Liberty. It then picks for each gate and flop the free spare of its kind that keeps the new
+wires shortest, releases ``dont_touch`` on the chosen spares alone, reconnects their pins, sets
+``dont_touch`` again and writes the ECO netlist. The same script serves both grades, and each
+grade gets its own choice from its own layout.
+
+Before routing, the equivalence checker proves the ECO netlist equal to the patched RTL in func
+mode with ``scan_en`` held at 0, and a failed or undecided proof stops the stage. The routing
+stage then routes only the touched nets on the flow's signal layers, M2 to M7, with their old
+wires removed, by incremental global routing and detailed routing.
+
+Constraints
+-----------
+
+The top's constraints bound the clear mask by instance name (``request_clear*``: one
+``dsp_clk`` period without clock latency, and no hold check). The new clear bit lives in a spare
+flop with its own name, so the mapping script writes a constraints file for each grade that reads
+the release constraints and bounds the chosen flop in the same way. Without it the path from
+that flop to the sticky logic would be timed as synchronous and fail hold by the 250 ps or so by
+which the ``dsp_clk`` tree arrives after the ``fabric_clk`` tree. The ECO's sign-off modes, flat
+timing, the views check and the hand-off constraints read it, and the release constraints stay
+unchanged.
+
+Sign-off
+--------
+
+``signoff/cpr_top_eco.toml`` and ``signoff/cpr_top_900_eco.toml`` include their grade's limits,
+take the patched copy as design and bench, and keep the base layers, ports, pins, pin order,
+outline and clock tree of the grade's routed release 1.5 top in their ``[frozen]`` table. Their
+goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, and
+``nets_rerouted`` at the figure of a trial routing with a margin, since sign-off counts every net
+whose wiring changed, the tie nets and the neighbours that the router moves included.
+
 Release 1.1 ECO plan
 ====================
 
@@ -17,10 +200,10 @@ released design has no such register. Every other register keeps its name and
 its function, and the partitions are not touched.
 
 Functional part
-===============
+---------------
 
 Requests of the status crossing
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_control.u_status_crossing`` already carries two kinds of request over one
 request and acknowledge toggle pair, a STATUS read and a THETA read, told
@@ -60,7 +243,7 @@ does not move again until the next launch or the fabric clear, which comes 4
 flag. It is handshake data of the same kind as ``request_theta``.
 
 Dsp side
---------
+~~~~~~~~
 
 The capture condition and the event inputs are the released ones::
 
@@ -81,7 +264,7 @@ with ``{stat_phase_valid, event | sticky}``, or with θ for a THETA read, and
 flips ``ack_toggle``.
 
 Fabric side of the crossing
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossing gets a new input, ``clear_mask[8:0]``. The new register follows
 ``request_theta`` line for line::
@@ -94,7 +277,7 @@ with the released ``launch = read_start & ~dsp_in_reset``. ``request_toggle``,
 ``request_theta``, ``waiting`` and ``read_error`` are unchanged.
 
 AHB slave
----------
+~~~~~~~~~
 
 The address phase decides whether an access goes to the dsp side before the
 write data exist, so every STATUS write must take the handshake. In the
@@ -116,7 +299,7 @@ STATUS write, with the word the capture returned. Its next-state function is
 unchanged, and a write's data phase never drives it onto the bus.
 
 Registers
----------
+~~~~~~~~~
 
 Changed registers:
 
@@ -169,7 +352,7 @@ qualified crossings of the ECO's sign-off configuration, beside
 ``request_theta``. The only new crossing path ends at the ``sticky`` flops.
 
 Logic estimate
---------------
+~~~~~~~~~~~~~~
 
 The counts below rebuild each changed or new register's input logic from
 registers and ports, as the patch will. A two-input cell (AND, OR, NAND, NOR,
@@ -215,7 +398,7 @@ three registers, 8 of them shared), and the trace in the routed top finds 28
 cells that feed the changed registers alone.
 
 Physical ECO
-============
+------------
 
 The released RTL, testbench, model, constraints and scripts stay as they are, and ``make`` still
 rebuilds the release 1.0.1 databases. The RTL, testbench and model changes are patches in
@@ -223,7 +406,7 @@ rebuilds the release 1.0.1 databases. The RTL, testbench and model changes are p
 touched: their GDS, LEF and Liberty views are the release's.
 
 Definition of the change
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top is synthesized flat, and the routed netlist is not the synthesized one, since setup
 repair rebuilt logic and hold and port buffers were added. A diff by module or by cell name is
@@ -246,7 +429,7 @@ database, and give the estimate below. The estimate is written into the ECO's si
 configuration as goals before the layout run.
 
 Layout
-------
+~~~~~~
 
 The ECO is a scripted stage on the routed top database of the release build:
 
@@ -265,7 +448,7 @@ The ECO is a scripted stage on the routed top database of the release build:
   names. The start database is never written over.
 
 Constraints and sign-off
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``request_clear`` is handshake data of the status crossing, so its paths to ``dsp_clk`` get the
 same 1.25 ns bound and no hold check as ``request_theta``, and the sign-off configuration lists it
@@ -280,7 +463,7 @@ which join existing leaf nets of the tree as new sinks. Its goals bound ``cells_
 ``cells_added``, ``cells_removed`` and ``nets_rerouted`` at the estimate with its margin.
 
 Estimate and outcome
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make eco-frozen`` writes the plan's estimate into the ECO's sign-off configuration as goals,
 before the layout runs: the cells that the trace adds and removes, up to 40 repair buffers, and
@@ -299,7 +482,7 @@ cells moved    0                              0                  0
 The run record of release 1.1 gives the timing before and after the ECO.
 
 The hold gap
-------------
+~~~~~~~~~~~~
 
 The release's run record says the router's timer reads hold at FF about 5 ps better than sign-off
 on the same parasitics. Before the ECO's repair we compared the two on the release's top at its

@@ -17,6 +17,18 @@ by ``make integration-notes`` from the build's sign-off reports, own checks and 
 when a table here differs from the build's. Figures that rest on the memories' typical-only
 views are estimates (see Estimates).
 
+Changes from release 1.5
+========================
+
+Release 1.5.1 adds STATUS bit 10, phase lost (interface specification, section Changes from
+release 1.5). It is a metal-only change of the top at both grades: the base layers, the
+partitions, the outline, the pins and their places, the clock trees and the scan chains are
+release 1.5's, and the LEF views are unchanged. Two spare flops and nine spare gates of the top
+carry the new logic (section Spare cells, whose list marks the cells in use), so the spare
+population left for a later fix is smaller by those cells. The top's timing models, netlists,
+SPEF, constraints and GDS are the ECO's. The chip's functional constraints need no change: the
+top's constraints per mode bound the new clear bit across the crossing as they bound the others.
+
 Changes from release 1.4
 ========================
 

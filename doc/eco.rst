@@ -74,9 +74,13 @@ net names:
 - ``capture``, the status crossing's capture condition, and ``load``, the load or clear condition
   of ``request_clear[8]``, which the new bit shares;
 - ``~fabric_clear_n``, ``dsp_reset_n``, ``phase_write`` and the buffered ``ahb_hwdata[10]``;
-- ``step[25]``, ``theta_have`` and ``late_theta_valid`` of the estimator;
-- ``capture & ~request_theta``, the load of a STATUS word into ``return_data``;
+- ``step[25]``, ``theta_have`` and ``late_theta_valid`` of the estimator, and
+  ``request_theta``;
 - the net that drives ``return_data[10]``'s ``D`` in the release, called ``d10`` below.
+
+Neither grade's netlist has a net for the load of a STATUS word into ``return_data``
+(``capture & ~request_theta``), because synthesis merged it into the cells of each bit, so a
+spare NOR2 of ``~capture`` and ``request_theta`` makes it.
 
 With ``r`` for ``request_clear[9]``, ``s`` for ``sticky[9]`` and ``lost`` for the event, the
 gates are:
@@ -129,19 +133,26 @@ gates are:
      - AO22
      - ``capture & ~request_theta`` and e3, ``d10`` and the group's TIEHI
      - ``D`` of ``return_data[10]``
+   * - e7
+     - NOR2
+     - ``~capture``, ``request_theta``
+     - ``capture & ~request_theta``, to e6
 
 e6 keeps the released function of ``return_data[10]`` in every cycle but a STATUS capture, where
 ``d10`` is 0 and e3 gives bit 10. A capture implies ``dsp_reset_n``, and so the dsp clear too, so
 the reset of ``return_data`` needs no gate of its own. Where a grade's netlist has a signal only
-in the other polarity, a spare inverter of the nearest group makes it. Unused inputs of the
+in the other polarity, a spare inverter of the nearest group makes it: at both grades
+``late_theta_valid`` exists only as its flop's ``QN``. A new wire longer than 60 um goes
+through a spare BUFx2, so that an x1 spare gate does not drive it alone. Unused inputs of the
 chosen gates stay on their ties.
 
-The change takes 2 flops, 2 NAND2, 2 NOR2, 1 OAI21, 1 AOI21, 3 AO22 and 1 INV, with up to two more
-inverters where a polarity is missing, out of 15 spare flops and 325 spare cells at the top. No
-base-layer cell is needed, because every function is one of the group's gates and every signal
-already exists as a net. It joins or changes 10 gate output nets and about 15 nets of the
-release netlist, and every chosen gate leaves one or two tie nets. The run record gives each
-grade's count.
+The change takes 2 flops, 2 NAND2, 3 NOR2, 1 OAI21, 1 AOI21, 3 AO22 and 2 INV, and 2 to 4 BUFx2
+by grade, out of the top's 7 spare flops and 150 other spare cells. Spare gates serve
+either clock, since only a flop has one. No base-layer cell is needed, because every function
+is one of the groups' gates and every other signal already exists as a net. The change touches
+39 nets at 800 MHz and 37 at 900 MHz: the new gate outputs, the nets of the release that gain or
+lose a pin, and the tie nets that the chosen gates leave. The run record gives each grade's
+spares, distances and slack.
 
 The mapping script
 ------------------

@@ -8,14 +8,14 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
 from lefdef import read_def, read_lef, read_settings, read_tech_setup  # noqa: E402
-from spare_cells import SPARE, clock_roots, domain_clocks, measure  # noqa: E402
+from spare_cells import SPARE, clock_roots, domain_clocks, mapped_spares, measure, used_against_map  # noqa: E402
 
-COLUMNS = ("level", "group", "instance", "master", "x_um", "y_um", "orient", "clock", "connections")
+COLUMNS = ("level", "group", "instance", "master", "x_um", "y_um", "orient", "clock", "used", "connections")
 
 
-def rows_of(level, layout, masters):
-    """One row for each spare cell: the clock port whose tree drives a flop, and its pins with
-    their nets, a tied pin also with its tie."""
+def rows_of(level, layout, masters, used):
+    """One row for each spare cell: the clock port whose tree drives a flop, whether a metal
+    change has put it to use, and its pins with their nets, a tied pin also with its tie."""
     pins_of = {}
     for net, pins in layout.nets.items():
         for instance, pin in pins:
@@ -39,7 +39,8 @@ def rows_of(level, layout, masters):
         if match.group(2) == "flop":
             clock = root(dict(pins_of.get(name, [])).get("CLK")) or "none"
         rows.append((level, match.group(1), name, component["master"], f"{component['x']:.3f}",
-                     f"{component['y']:.3f}", component["orient"], clock, " ".join(connections) or "-"))
+                     f"{component['y']:.3f}", component["orient"], clock, "yes" if name in used else "no",
+                     " ".join(connections) or "-"))
     return rows
 
 
@@ -51,6 +52,8 @@ def main():
     parser.add_argument("--list", required=True, help="the list, tab-separated")
     parser.add_argument("--rst", required=True, help="the summary table of the notes")
     parser.add_argument("--list-name", required=True, help="the list's path in the hand-off, for the notes")
+    parser.add_argument("--map", nargs=2, action="append", default=[], metavar=("LEVEL", "MAP"),
+                        help="an ECO's map of a level, which names every spare in use there")
     args = parser.parse_args()
 
     tech = read_tech_setup(args.tech)
@@ -62,26 +65,32 @@ def main():
         layout = read_def(def_path)
         settings = read_settings(Path(__file__).resolve().parent.parent / f"{level}_settings.tcl")
         figures, problems = measure(layout, masters, domain_clocks(settings))
+        maps = [path for name, path in args.map if name == level]
+        problems += used_against_map(figures, set().union(*(mapped_spares(path) for path in maps)))
+        used = {name for entry in figures.values() for name, _ in entry["used"]}
         for problem in problems:
             print(f"{level}: {problem}")
         failed = failed or bool(problems) or any(entry["groups"] == 0 for entry in figures.values())
-        rows += rows_of(level, layout, masters)
+        rows += rows_of(level, layout, masters, used)
         for entry in figures.values():
             mix = ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(entry["masters"].items()))
             summary.append((f"``{level}``", f"``{entry['clock']}``", str(entry["groups"]), str(entry["cells"]),
-                            str(entry["flops"]), f"{entry['area']:.2f}", f"{entry['reach']['group']:.1f}",
-                            f"{entry['reach']['flop']:.1f}", mix))
+                            str(entry["flops"]), str(len(entry["used"])), f"{entry['area']:.2f}",
+                            f"{entry['reach']['group']:.1f}", f"{entry['reach']['flop']:.1f}",
+                            f"{entry['reach']['free_group']:.1f}", f"{entry['reach']['free_flop']:.1f}", mix))
 
     Path(args.list).parent.mkdir(parents=True, exist_ok=True)
     Path(args.list).write_text("\n".join("\t".join(row) for row in [COLUMNS] + rows) + "\n")
 
-    header = ("Level", "Clock", "Groups", "Cells", "Flops", "Area (um2)", "Reach (um)", "Flop reach (um)", "Cells by master")
+    header = ("Level", "Clock", "Groups", "Cells", "Flops", "In use", "Area (um2)", "Reach (um)", "Flop reach (um)",
+              "Free reach (um)", "Free flop reach (um)", "Cells by master")
     table = [header] + summary
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in summary]
-    lines += [rule, "", f"The list of every spare cell is ``{args.list_name}`` in the hand-off folder."]
+    lines += [rule, "", f"The list of every spare cell is ``{args.list_name}`` in the hand-off folder, with the cells in "
+              "use marked."]
     Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
     Path(args.rst).write_text("\n".join(lines) + "\n")
     print(f"spare_list: {'FAIL' if failed else 'PASS'}: {len(rows)} spare cells listed in {args.list}")

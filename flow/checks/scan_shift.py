@@ -250,6 +250,8 @@ def main():
                         help="simulator command line, with {files} for the file list and {top} for the bench")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reference", help="netlist of the same level whose own chains each chain must equal, "
+                                            "flop for flop, as after a metal-only change")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -291,6 +293,25 @@ def main():
         if found != {clock}:
             problems.append(f"chain {chain} is planned on {clock} and has flops on {sorted(map(str, found))}")
         traced[chain] = (flops, inverted, " ".join(sorted(map(str, found))))
+
+    # Each chain as the reference layout stitched it: the same flops in the same order
+    if args.reference:
+        reference = read_module(args.reference, args.top)
+        reference_loads = reference.loads()
+        for chain in sorted(traced):
+            try:
+                flops, inverted = trace_chain(reference, reference_loads, chain, ports["in"], ports["out"])
+            except ValueError as error:
+                problems.append(f"reference: {error}")
+                continue
+            found, found_inverted, _ = traced[chain]
+            if found == flops and found_inverted == inverted:
+                continue
+            position = next((index for index, (a, b) in enumerate(zip(found, flops)) if a != b), min(len(found), len(flops)))
+            problems.append(f"chain {chain} holds {len(found)} flops against the reference's {len(flops)}, first "
+                            f"differing at position {position} ({found[position] if position < len(found) else 'end'} "
+                            f"against {flops[position] if position < len(flops) else 'end'})")
+        print(f"reference: {len(traced)} own chains compared with {args.reference}")
 
     # A clock's flops are shared out evenly over its chains.
     for clock in sorted(set(plan)):
@@ -414,6 +435,7 @@ def main():
     shifted = " and ".join(f"{wrong} wrong of {checked} bits with the resets {state}" for state, _, wrong, checked in runs)
     print(f"scan_shift {args.top}: {'PASS' if passed else 'FAIL'}: {len(chains)} chains of "
           f"{', '.join(str(length) for length in lengths)} flops as planned ({settings['scan_chains'].strip()})"
+          f"{', each as in the reference' if args.reference else ''}"
           f"{block_note}, {len(chained)} of {len(scan_flops)} scan flops chained, {shifted} "
           f"({' '.join(args.resets)})")
     return 0 if passed else 1

@@ -60,9 +60,24 @@ proc flat_port_reference {clock} {
 # clocks, since its clock nets still have thousands of loads on one driver.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built [expr {$parasitics eq "spef"}]
-set constraints [open $::env(FLAT_SDC)]
-set text [read $constraints]
-close $constraints
+
+# A project file that the constraints source by a path from the project's root, such as the
+# release constraints under an ECO's, is written in place so that its budgets are rewritten too.
+proc constraints_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*source\s+([^/\s]\S*)\s*$} $line -> sourced]} {
+            lappend lines [constraints_text $sourced]
+        } else {
+            lappend lines $line
+        }
+    }
+    return [join $lines "\n"]
+}
+set text [constraints_text $::env(FLAT_SDC)]
 if {[string first {[at_mean_arrival } $text] < 0} {
     puts "flat_timing $mode $corner: FAIL: $::env(FLAT_SDC) sets no port budget from the mean clock arrival"
     exit 1

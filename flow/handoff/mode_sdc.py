@@ -8,6 +8,22 @@ from pathlib import Path
 MODES = {"func": 0, "shift": 1}
 
 
+def read_lines(path, depth=0):
+    """The constraints' lines, with each project file that they source, by a path from the project's
+    root, written in its place, so that the mode's file stands alone. A tool's own file, sourced by
+    its full path, is left as a source line."""
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        sourced = re.fullmatch(r"\s*source\s+([^/\s]\S*)\s*", line)
+        if sourced and depth < 4:
+            lines += read_lines(sourced.group(1), depth + 1)
+        elif sourced:
+            sys.exit(f"{path}: sources nested too deep at {sourced.group(1)}")
+        else:
+            lines.append(line)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc")
@@ -17,7 +33,7 @@ def main():
     args = parser.parse_args()
 
     shift = MODES[args.mode]
-    lines = Path(args.sdc).read_text().splitlines()
+    lines = read_lines(args.sdc)
     out = []
     in_choice = False
     in_grade = False

@@ -49,7 +49,7 @@ json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 include tools/tools.mk
 
 .PHONY: all tech check-tech synth synth-partition synth-top synth-lanes3 check-synth \
-	equivalence-partition bench bench-partition bench-top early-partition early-top ci clean FORCE
+	equivalence-partition bench bench-partition bench-top bench-eco early-partition early-top ci clean FORCE
 
 all: synth
 
@@ -132,6 +132,8 @@ PARTITION_SDC_shift := $(PARTITION_SDC)
 TOP_SDC_func := $(TOP_SDC)
 TOP_SDC_shift := $(TOP_SDC)
 -include flow/backend.mk
+# The release 1.5.1 ECO, whose files the sign-off, hand-off and power rules below name
+-include flow/eco.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/power.mk
@@ -193,6 +195,11 @@ bench-partition:
 bench-top:
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_bench
 
+# Function sign-off of the release 1.5.1 top on the patched copy, which make builds first. The
+# patched RTL and bench are the same at both grades, so CI takes the 800 MHz grade.
+bench-eco: $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/cpr_top_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_eco_bench
+
 # Early sign-off: the partition on its placed DEF, or on the synthesized netlist where the
 # back-end stages are absent; the top on its synthesized netlist.
 PARTITION_EARLY_INPUT := $(if $(PARTITION_PLACED_DB),$(PARTITION_PLACED_DB:.odb=.def),$(PARTITION_NETLIST))
@@ -210,7 +217,7 @@ early-top: $(TOP_NETLIST) partition-views
 # Continuous integration
 BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-floorplan-negative)
 
-CI_STEPS = bench-partition bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
+CI_STEPS = bench-partition bench-top bench-eco check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
 	early-partition early-top $(if $(wildcard flow/grade.mk),ci-grade)
 
 # Each step runs even when an earlier one failed, and the last line counts them

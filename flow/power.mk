@@ -3,16 +3,16 @@
 include tools/power_tools.mk
 
 # Build under measure: its routed netlists, the partition's timing views, and the sign-off runs
-# whose parasitics the sessions read. A release after an ECO names its top netlist and run.
+# whose parasitics the sessions read. Release 1.5.1 measures the top's ECO (flow/eco.mk).
 POWER_BUILD ?= $(BUILD)
 POWER_WORK ?= $(POWER_BUILD)/power_window
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff_full
 POWER_TOP_RUN ?= $(HANDOFF_TOP_RUN)
 POWER_PARTITION_NETLIST ?= $(POWER_BUILD)/cpr_partition/final/cpr_partition.v
-POWER_TOP_NETLIST ?= $(POWER_BUILD)/cpr_top/final/cpr_top.v
+POWER_TOP_NETLIST ?= $(POWER_BUILD)/cpr_top/eco/cpr_top.v
 POWER_PARTITION_VIEWS ?= $(POWER_BUILD)/cpr_partition/abstract
 POWER_PARTITION_SDC ?= $(PARTITION_SDC)
-POWER_TOP_SDC ?= $(TOP_SDC)
+POWER_TOP_SDC ?= $(ECO_TOP_SDC)
 POWER_TECH_TCL ?= $(TECH)/tech.tcl
 POWER_SHIFT_ACTIVITY ?= $(if $(SHIFT_ACTIVITY),$(SHIFT_ACTIVITY),0.5)
 POWER_COPIES := 4
@@ -30,12 +30,17 @@ power_block_lib = $(if $(filter cpr_top,$(1)),$(POWER_PARTITION_VIEWS)/cpr_parti
 power_spef = $(POWER_SIGNOFF)/$(call power_run,$(1))/parasitics/$(2).spef
 power_scope = TOP/$(BENCH_TOP)/dut$(if $(filter cpr_partition,$(1)),/u_partition0)
 
-# The window from the bench on the RTL, which prints its first and last valid output time
-POWER_RTL_FILES := $(TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(BENCH_FILES)
-POWER_PLUSARGS := +test=workload +period_ns=$(BENCH_PERIOD_NS)
+# The window from the bench on the RTL, which prints its first and last valid output time: the
+# patched copy of the sources, the bench and its cases
+POWER_TOP_FILES ?= $(ECO_TOP_FILES)
+POWER_BENCH_FILES ?= $(addprefix $(ECO_TREE)/,$(BENCH_FILES))
+POWER_CASES ?= $(ECO_TREE)/tests/cases
+POWER_RTL_FILES := $(POWER_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(POWER_BENCH_FILES)
+POWER_PLUSARGS := +test=workload +period_ns=$(BENCH_PERIOD_NS) $(if $(POWER_CASES),+cases=$(POWER_CASES))
+POWER_CASE_FILES = $(wildcard $(or $(POWER_CASES),tests/cases)/workload/*)
 
 $(POWER_WORK)/rtl/inputs.sha1: FORCE
-	$(call content_stamp,$@,$(POWER_RTL_FILES) $(wildcard tests/cases/workload/*) tools/power_tools.mk,$(POWER_PLUSARGS) $(POWER_SEED))
+	$(call content_stamp,$@,$(POWER_RTL_FILES) $(POWER_CASE_FILES) tools/power_tools.mk,$(POWER_PLUSARGS) $(POWER_SEED))
 
 $(POWER_WORK)/rtl/workload.log: $(POWER_WORK)/rtl/inputs.sha1
 	printf '%s\n' $(POWER_RTL_FILES) > $(@D)/files.f
@@ -55,12 +60,12 @@ $(POWER_WORK)/window.txt: $(POWER_WORK)/window.inputs.sha1
 # The bench on both routed netlists. The harness traces from the window's start to its end, and
 # the activity of the window is what the trace gained in between.
 POWER_SIMULATION := $(POWER_WORK)/simulation
-POWER_NETLIST_FILES = $(BENCH_FILES) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(SHIFT_CELLS) $(MEMORY_MODELS)
+POWER_NETLIST_FILES = $(POWER_BENCH_FILES) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(SHIFT_CELLS) $(MEMORY_MODELS)
 
 $(POWER_SIMULATION)/inputs.sha1: FORCE $(POWER_WORK)/window.txt $(CHECKS)/models/shift_lvt.v
-	$(call content_stamp,$@,$(BENCH_FILES) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(MEMORY_MODELS) \
+	$(call content_stamp,$@,$(POWER_BENCH_FILES) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST) $(MEMORY_MODELS) \
 	    rtl/models/ICGx1_ASAP7_75t_R.v flow/checks/cell_models.py flow/power/window_bench.cpp flow/power/saif_window.py tools/power_tools.mk \
-	    $(wildcard tests/cases/workload/*) $(stamp_inputs),$(POWER_PLUSARGS) $(POWER_SEED) $(CELL_MODELS))
+	    $(POWER_CASE_FILES) $(stamp_inputs),$(POWER_PLUSARGS) $(POWER_SEED) $(CELL_MODELS))
 
 $(POWER_SIMULATION)/steady.saif: $(POWER_SIMULATION)/inputs.sha1
 	@rm -rf $(@D)/model && mkdir -p $(@D)

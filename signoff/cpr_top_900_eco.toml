@@ -7,9 +7,45 @@ design = "build/grade_900/eco/cpr_top_eco.json"
 [vars]
 partition = "build/grade_900/cpr_partition"
 
-# Layout part, added with the ECO's layout: [files], [frozen], [[mode]]s with the ECO's
-# constraints file, [[timing.port]], [power] sources, the [[goal]]s of the ECO's figures, and
-# the qualified [[crossing]] of the spare flop that carries bit 10 of the clear mask.
+[files]
+synth = "build/grade_900/eco/synth/cpr_top.v"
+def = "build/grade_900/cpr_top/eco/cpr_top.def"
+gds = "build/grade_900/cpr_top/eco/cpr_top.gds"
+
+# A metal-only change: every cell of the routed release top stays where it is, fill included, and
+# so do the ports, pin shapes and order, outline and clock tree. The spare cells that the change
+# takes keep their names, so nothing is excepted.
+[frozen]
+start = "build/grade_900/cpr_top/final/cpr_top.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.5.1 rewires spare cells of the routed release 1.5 top, whose base layers are frozen at tape-out"
+
+# Modes, from the ECO's constraints, which read the release constraints and bound the spare flop
+# of the new clear bit as the release bounds the other clear bits (written by the mapping script)
+[[mode]]
+name = "func"
+sdc = ["build/grade_900/eco/cpr_top_eco.sdc"]
+vars = { CPR_GRADE = "900" }
+
+[[mode]]
+name = "shift"
+sdc = ["build/grade_900/eco/cpr_top_eco.sdc"]
+vars = { CPR_GRADE = "900" }
+
+# Ports that the specification leaves to us: clocks, resets and scan in every mode, and the
+# stream and bus ports in scan shift, where they keep their functional budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Supply bumps 50 um apart on each rail, each a 16 um pad fed along the M9 straps under it
+# (written by make eco-power-sources, flow/bump_points.py, from the ECO's DEF)
+[power]
+sources.VDD = [["M9", 27.880, 17.000], ["M9", 27.880, 21.000], ["M9", 27.880, 25.000], ["M9", 27.880, 29.000], ["M9", 27.880, 33.000], ["M9", 17.080, 17.000], ["M9", 17.080, 21.000], ["M9", 17.080, 25.000], ["M9", 17.080, 29.000], ["M9", 17.080, 33.000], ["M9", 81.880, 17.000], ["M9", 81.880, 21.000], ["M9", 81.880, 25.000], ["M9", 81.880, 29.000], ["M9", 81.880, 33.000], ["M9", 71.080, 17.000], ["M9", 71.080, 21.000], ["M9", 71.080, 25.000], ["M9", 71.080, 29.000], ["M9", 71.080, 33.000], ["M9", 125.080, 17.000], ["M9", 125.080, 21.000], ["M9", 125.080, 25.000], ["M9", 125.080, 29.000], ["M9", 125.080, 33.000], ["M9", 179.080, 17.000], ["M9", 179.080, 21.000], ["M9", 179.080, 25.000], ["M9", 179.080, 29.000], ["M9", 179.080, 33.000], ["M9", 168.280, 17.000], ["M9", 168.280, 21.000], ["M9", 168.280, 25.000], ["M9", 168.280, 29.000], ["M9", 168.280, 33.000], ["M9", 233.080, 17.000], ["M9", 233.080, 21.000], ["M9", 233.080, 25.000], ["M9", 233.080, 29.000], ["M9", 233.080, 33.000], ["M9", 222.280, 17.000], ["M9", 222.280, 21.000], ["M9", 222.280, 25.000], ["M9", 222.280, 29.000], ["M9", 222.280, 33.000], ["M9", 276.280, 17.000], ["M9", 276.280, 21.000], ["M9", 276.280, 25.000], ["M9", 276.280, 29.000], ["M9", 276.280, 33.000], ["M9", 27.880, 67.000], ["M9", 27.880, 71.000], ["M9", 27.880, 75.000], ["M9", 27.880, 79.000], ["M9", 27.880, 83.000], ["M9", 17.080, 67.000], ["M9", 17.080, 71.000], ["M9", 17.080, 75.000], ["M9", 17.080, 79.000], ["M9", 17.080, 83.000], ["M9", 81.880, 67.000], ["M9", 81.880, 71.000], ["M9", 81.880, 75.000], ["M9", 81.880, 79.000], ["M9", 81.880, 83.000], ["M9", 71.080, 67.000], ["M9", 71.080, 71.000], ["M9", 71.080, 75.000], ["M9", 71.080, 79.000], ["M9", 71.080, 83.000], ["M9", 125.080, 67.000], ["M9", 125.080, 71.000], ["M9", 125.080, 75.000], ["M9", 125.080, 79.000], ["M9", 125.080, 83.000], ["M9", 179.080, 67.000], ["M9", 179.080, 71.000], ["M9", 179.080, 75.000], ["M9", 179.080, 79.000], ["M9", 179.080, 83.000], ["M9", 168.280, 67.000], ["M9", 168.280, 71.000], ["M9", 168.280, 75.000], ["M9", 168.280, 79.000], ["M9", 168.280, 83.000], ["M9", 233.080, 67.000], ["M9", 233.080, 71.000], ["M9", 233.080, 75.000], ["M9", 233.080, 79.000], ["M9", 233.080, 83.000], ["M9", 222.280, 67.000], ["M9", 222.280, 71.000], ["M9", 222.280, 75.000], ["M9", 222.280, 79.000], ["M9", 222.280, 83.000], ["M9", 276.280, 67.000], ["M9", 276.280, 71.000], ["M9", 276.280, 75.000], ["M9", 276.280, 79.000], ["M9", 276.280, 83.000], ["M9", 27.880, 117.000], ["M9", 27.880, 121.000], ["M9", 27.880, 125.000], ["M9", 27.880, 129.000], ["M9", 27.880, 133.000], ["M9", 17.080, 117.000], ["M9", 17.080, 121.000], ["M9", 17.080, 125.000], ["M9", 17.080, 129.000], ["M9", 17.080, 133.000], ["M9", 81.880, 117.000], ["M9", 81.880, 121.000], ["M9", 81.880, 125.000], ["M9", 81.880, 129.000], ["M9", 81.880, 133.000], ["M9", 71.080, 117.000], ["M9", 71.080, 121.000], ["M9", 71.080, 125.000], ["M9", 71.080, 129.000], ["M9", 71.080, 133.000], ["M9", 125.080, 117.000], ["M9", 125.080, 121.000], ["M9", 125.080, 125.000], ["M9", 125.080, 129.000], ["M9", 125.080, 133.000], ["M9", 27.880, 167.000], ["M9", 27.880, 171.000], ["M9", 27.880, 175.000], ["M9", 27.880, 179.000], ["M9", 27.880, 183.000], ["M9", 17.080, 167.000], ["M9", 17.080, 171.000], ["M9", 17.080, 175.000], ["M9", 17.080, 179.000], ["M9", 17.080, 183.000], ["M9", 81.880, 167.000], ["M9", 81.880, 171.000], ["M9", 81.880, 175.000], ["M9", 81.880, 179.000], ["M9", 81.880, 183.000], ["M9", 71.080, 167.000], ["M9", 71.080, 171.000], ["M9", 71.080, 175.000], ["M9", 71.080, 179.000], ["M9", 71.080, 183.000], ["M9", 125.080, 167.000], ["M9", 125.080, 171.000], ["M9", 125.080, 175.000], ["M9", 125.080, 179.000], ["M9", 125.080, 183.000]]
+sources.VSS = [["M9", 57.080, 42.000], ["M9", 57.080, 46.000], ["M9", 57.080, 50.000], ["M9", 57.080, 54.000], ["M9", 57.080, 58.000], ["M9", 46.280, 42.000], ["M9", 46.280, 46.000], ["M9", 46.280, 50.000], ["M9", 46.280, 54.000], ["M9", 46.280, 58.000], ["M9", 100.280, 42.000], ["M9", 100.280, 46.000], ["M9", 100.280, 50.000], ["M9", 100.280, 54.000], ["M9", 100.280, 58.000], ["M9", 154.280, 42.000], ["M9", 154.280, 46.000], ["M9", 154.280, 50.000], ["M9", 154.280, 54.000], ["M9", 154.280, 58.000], ["M9", 143.480, 42.000], ["M9", 143.480, 46.000], ["M9", 143.480, 50.000], ["M9", 143.480, 54.000], ["M9", 143.480, 58.000], ["M9", 208.280, 42.000], ["M9", 208.280, 46.000], ["M9", 208.280, 50.000], ["M9", 208.280, 54.000], ["M9", 208.280, 58.000], ["M9", 197.480, 42.000], ["M9", 197.480, 46.000], ["M9", 197.480, 50.000], ["M9", 197.480, 54.000], ["M9", 197.480, 58.000], ["M9", 251.480, 42.000], ["M9", 251.480, 46.000], ["M9", 251.480, 50.000], ["M9", 251.480, 54.000], ["M9", 251.480, 58.000], ["M9", 305.480, 42.000], ["M9", 305.480, 46.000], ["M9", 305.480, 50.000], ["M9", 305.480, 54.000], ["M9", 305.480, 58.000], ["M9", 294.680, 42.000], ["M9", 294.680, 46.000], ["M9", 294.680, 50.000], ["M9", 294.680, 54.000], ["M9", 294.680, 58.000], ["M9", 57.080, 92.000], ["M9", 57.080, 96.000], ["M9", 57.080, 100.000], ["M9", 57.080, 104.000], ["M9", 57.080, 108.000], ["M9", 46.280, 92.000], ["M9", 46.280, 96.000], ["M9", 46.280, 100.000], ["M9", 46.280, 104.000], ["M9", 46.280, 108.000], ["M9", 100.280, 92.000], ["M9", 100.280, 96.000], ["M9", 100.280, 100.000], ["M9", 100.280, 104.000], ["M9", 100.280, 108.000], ["M9", 154.280, 92.000], ["M9", 154.280, 96.000], ["M9", 154.280, 100.000], ["M9", 154.280, 104.000], ["M9", 154.280, 108.000], ["M9", 143.480, 92.000], ["M9", 143.480, 96.000], ["M9", 143.480, 100.000], ["M9", 143.480, 104.000], ["M9", 143.480, 108.000], ["M9", 208.280, 92.000], ["M9", 208.280, 96.000], ["M9", 208.280, 100.000], ["M9", 208.280, 104.000], ["M9", 208.280, 108.000], ["M9", 197.480, 92.000], ["M9", 197.480, 96.000], ["M9", 197.480, 100.000], ["M9", 197.480, 104.000], ["M9", 197.480, 108.000], ["M9", 251.480, 92.000], ["M9", 251.480, 96.000], ["M9", 251.480, 100.000], ["M9", 251.480, 104.000], ["M9", 251.480, 108.000], ["M9", 305.480, 92.000], ["M9", 305.480, 96.000], ["M9", 305.480, 100.000], ["M9", 305.480, 104.000], ["M9", 305.480, 108.000], ["M9", 294.680, 92.000], ["M9", 294.680, 96.000], ["M9", 294.680, 100.000], ["M9", 294.680, 104.000], ["M9", 294.680, 108.000], ["M9", 57.080, 142.000], ["M9", 57.080, 146.000], ["M9", 57.080, 150.000], ["M9", 57.080, 154.000], ["M9", 57.080, 158.000], ["M9", 46.280, 142.000], ["M9", 46.280, 146.000], ["M9", 46.280, 150.000], ["M9", 46.280, 154.000], ["M9", 46.280, 158.000], ["M9", 100.280, 142.000], ["M9", 100.280, 146.000], ["M9", 100.280, 150.000], ["M9", 100.280, 154.000], ["M9", 100.280, 158.000], ["M9", 154.280, 142.000], ["M9", 154.280, 146.000], ["M9", 154.280, 150.000], ["M9", 154.280, 154.000], ["M9", 154.280, 158.000], ["M9", 143.480, 142.000], ["M9", 143.480, 146.000], ["M9", 143.480, 150.000], ["M9", 143.480, 154.000], ["M9", 143.480, 158.000], ["M9", 57.080, 192.000], ["M9", 57.080, 196.000], ["M9", 57.080, 200.000], ["M9", 57.080, 204.000], ["M9", 57.080, 208.000], ["M9", 46.280, 192.000], ["M9", 46.280, 196.000], ["M9", 46.280, 200.000], ["M9", 46.280, 204.000], ["M9", 46.280, 208.000], ["M9", 100.280, 192.000], ["M9", 100.280, 196.000], ["M9", 100.280, 200.000], ["M9", 100.280, 204.000], ["M9", 100.280, 208.000], ["M9", 154.280, 192.000], ["M9", 154.280, 196.000], ["M9", 154.280, 200.000], ["M9", 154.280, 204.000], ["M9", 154.280, 208.000], ["M9", 143.480, 192.000], ["M9", 143.480, 196.000], ["M9", 143.480, 200.000], ["M9", 143.480, 204.000], ["M9", 143.480, 208.000]]
 
 # AHB-Lite bus bits that a slave of single transfers does not need
 [[allow]]
@@ -81,8 +117,8 @@ reason = "acknowledge toggles, one change per transfer, into cpr_sync on fabric_
 # Handshake data
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_config_crossing.snapshot*", "u_control.u_status_crossing.request_theta*", "u_control.u_status_crossing.request_clear*", "u_control.u_pilot_access_crossing.request_write*", "u_control.u_pilot_access_crossing.request_address*", "u_control.u_pilot_access_crossing.request_wdata*"]
-reason = "held from before the request toggle moves until the acknowledge returns, taken on dsp_clk once the toggle is synchronized"
+from = ["u_control.u_config_crossing.snapshot*", "u_control.u_status_crossing.request_theta*", "u_control.u_status_crossing.request_clear*", "spare_fabric_02_flop", "u_control.u_pilot_access_crossing.request_write*", "u_control.u_pilot_access_crossing.request_address*", "u_control.u_pilot_access_crossing.request_wdata*"]
+reason = "held from before the request toggle moves until the acknowledge returns, taken on dsp_clk once the toggle is synchronized; the clear bit of STATUS bit 10 is held the same way in spare_fabric_02_flop, the fabric spare flop that the metal-only change took for it, which keeps its name"
 
 [[crossing]]
 scheme = "qualified"
@@ -134,3 +170,42 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/eco_900_phase_lost_on_rise.patch"
 fails = "bench"
+
+# Scan capture with one clock gate's enable tied, on a copy of the ECO's routed netlist
+[[fault]]
+name = "capture_gate_enable_high"
+build = "python3 flow/checks/spoil.py clock-gate-pin build/grade_900/cpr_top/eco/cpr_top.v build/grade_900/cpr_top/eco/cpr_top.v --pin ENA --value 1"
+command = "make GRADE=900 check-scan-capture-cpr_top"
+says = "1 not with enable 0"
+needs = ["build/grade_900/cpr_partition/final/cpr_partition.v", "build/grade_900/cpr_top/eco/cpr_top.v"]
+
+[[fault]]
+name = "capture_gate_enable_low"
+build = "python3 flow/checks/spoil.py clock-gate-pin build/grade_900/cpr_top/eco/cpr_top.v build/grade_900/cpr_top/eco/cpr_top.v --pin ENA --value 0"
+command = "make GRADE=900 check-scan-capture-cpr_top"
+says = "1 not with enable 1"
+needs = ["build/grade_900/cpr_partition/final/cpr_partition.v", "build/grade_900/cpr_top/eco/cpr_top.v"]
+
+# Figures of the metal-only change. No cell may be added, removed, resized or moved. A routed
+# trial of this grade's ECO rerouted 38 nets: the new gate outputs, the spare ties that lose
+# pins and the nets that gain or lose one. The bound allows a quarter more, for neighbours that
+# another routing of the same edit may move.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 48

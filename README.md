@@ -61,12 +61,13 @@ result and may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) of both levels and grades, synthesis checks, each grade's partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels |
-| `make signoff` | both grades from a clean checkout: every level to GDS, then for each grade the sign-off command on the partition and the top and the project's own checks (flat timing, views against flat timing, clock trees, synchronizer settling, scan shift, scan capture, spare cells, four-state simulation, Vt mix, utilization, channels, instance count, latency, window power); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make handoff` | after `make signoff`: each grade's GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, spare cell list and reports, with a manifest, in build/handoff and build/grade_900/handoff |
+| `bash .ci/run` | the test command: function sign-off (lock, design, bench, coverage, mutants) of both levels and grades and of the release 1.5.1 top on its patched copy at 800 MHz, synthesis checks, each grade's partition flow through global placement with its checks, equivalence of that netlist to the RTL, and the early sign-off of both levels |
+| `make signoff` | both grades from a clean checkout: the release 1.5 databases of both levels and the release 1.5.1 ECO on each routed top, then for each grade the release databases against their checksums (runs/release_1_5_layouts.sha256), the ECO configuration against its map, the sign-off command on the partition and the ECO top, and the project's own checks on the partition and the ECO top (flat timing, views against flat timing, clock trees, synchronizer settling, scan shift with every chain as in release 1.5, scan capture, spare cells in use against the map, four-state simulation, Vt mix, utilization, channels, instance count, latency, window power); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make handoff` | after `make signoff`: each grade's GDS, LEF (held to release 1.5's), Liberty per corner, netlists, SPEF, SDC per mode, spare cell list with the cells in use and reports, with a manifest, in build/handoff and build/grade_900/handoff |
+| `make eco-config` | writes the clear-bit spare flop of the grade's ECO map into its sign-off configuration (`GRADE=900` for the grade), which is then committed |
 | `make integration-notes` | writes the build's tables into the integration notes (`GRADE=900` for the grade's section) |
 | `make GRADE=900 TARGET` | any target for the 900 MHz grade, in build/grade_900 |
-| `make checks-negative` | each own check on a spoiled input, which it must reject |
+| `make checks-negative` | each own check on a spoiled input, which it must reject, the ECO's checks among them |
 | `make power-window`, `make power-targets` | window power of both levels by group and unit, and the 800 MHz grade's power targets |
 | `python3 runs/seed_sweep.py . DIR` | every testbench run on RTL at seeds 1 to 64 and sign-off's gate-level starts |
 | `python3 runs/top_clock_tree.py` | the top to its clock tree over placer seeds 1 to 3 on this release's partition views and those of releases 1.3, 1.3.1 and 1.2 (kept in build/earlier_views), with the spread of buffers and shift power against their bounds |

@@ -489,6 +489,6 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Top placement against small changes of the partition's view <top_placement.rst>`_, `Back-end stages rebuilt by
 content <build_by_content.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Spare flops on fabric_clk for
 release 1.5 <fabric_spares_1_5.rst>`_, `Top clock tree over seeds and views <top_clock_tree.rst>`_ and `Release 1.5
-<release_1_5.rst>`_, with its rehearsal.
+<release_1_5.rst>`_, with its rehearsal, and `Release 1.5.1 sign-off trial <eco_1_5_1_signoff.rst>`_.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

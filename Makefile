@@ -138,7 +138,6 @@ TOP_SDC_shift := $(TOP_SDC)
 -include flow/handoff.mk
 -include flow/power.mk
 -include flow/grade.mk
--include flow/eco.mk
 
 $(TOP_SYNTH)/inputs.sha1: FORCE $(PARTITION_LIB_USED)
 	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(SYNTH_INPUTS) $(PARTITION_LIB_USED),$(TOP_SETTINGS) GRADE=$(GRADE) $(SYNTH_THREADS) $(SYNTH_EFFORT))

@@ -171,6 +171,16 @@ fails = "bench"
 patch = "tests/faults/eco_phase_lost_on_rise.patch"
 fails = "bench"
 
+# The release's set-wins faults of bits 8:0, on the patched copy: a clear that wins over an event
+# of its capture cycle, and one marker error event lost from the word that a capture returns
+[[fault]]
+patch = "tests/faults/eco_status_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_status_marker_term_stuck.patch"
+fails = "bench"
+
 # Scan capture with one clock gate's enable tied, on a copy of the ECO's routed netlist
 [[fault]]
 name = "capture_gate_enable_high"

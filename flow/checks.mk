@@ -124,13 +124,17 @@ release-layouts-list:
 	    --grade 900 $(RELEASE_BUILD)/grade_900
 
 # The ECO's configuration takes the name of the spare flop that holds the new clear bit from the
-# map (make eco-config writes it in, and the configuration is then committed). The check holds
-# the committed configuration and the ECO's constraints to the map.
-eco_config = $(PYTHON) flow/eco_config.py --map $(ECO_MAP)/map.json --toml $(1) --sdc $(ECO_TOP_SDC)
+# map, and its constraints are a copy of those the mapping script wrote (make eco-config writes
+# both, and they are then committed). The check holds the committed configuration and
+# constraints to the map and to the build's constraints.
+eco_config = $(PYTHON) flow/eco_config.py --map $(ECO_MAP)/map.json --toml $(1) --sdc $(ECO_TOP_SDC) \
+	--committed-sdc $(ECO_COMMITTED_SDC)
 
 .PHONY: eco-config check-eco-config eco-power-sources
 eco-config: $(ECO_MAP)/map.json
 	$(PYTHON) flow/eco_config.py --map $(ECO_MAP)/map.json --toml $(ECO_CONFIG) --write
+	@mkdir -p $(dir $(ECO_COMMITTED_SDC))
+	cp $(ECO_TOP_SDC) $(ECO_COMMITTED_SDC)
 
 check-eco-config:
 	$(call run_check,eco_config,$(call eco_config,$(ECO_CONFIG)),$(SIGNOFF_FULL)/eco_config.txt)
@@ -142,7 +146,7 @@ eco-power-sources: flow/bump_points.py $(ECO_LAYOUT)/cpr_top.def
 
 # The ECO's own checks on bad inputs: the ECO top's spares with no map, its chains against the
 # other grade's release top, the release list with one checksum changed, and a configuration
-# that names another fabric spare flop
+# that names another fabric spare flop, and committed constraints that differ from the built ones
 OTHER_GRADE := $(firstword $(filter-out $(GRADE),$(GRADES)))
 ECO_REJECTED := $(NEGATIVE)/eco
 
@@ -157,6 +161,9 @@ checks-eco-negative: $(SCAN_MODEL_FILES)
 	$(call expect_failure,release_layouts,$(call release_layouts,$(ECO_REJECTED)/release_layouts.sha256),$(ECO_REJECTED)/release_layouts.txt)
 	sed -E 's/"spare_fabric_([0-9]+)_flop"/"spare_fabric_9\1_flop"/' $(ECO_CONFIG) > $(ECO_REJECTED)/eco_config.toml
 	$(call expect_failure,eco_config,$(call eco_config,$(ECO_REJECTED)/eco_config.toml),$(ECO_REJECTED)/eco_config.txt)
+	sed 's/^source /# source /' $(ECO_COMMITTED_SDC) > $(ECO_REJECTED)/committed.sdc
+	$(call expect_failure,eco_config,$(PYTHON) flow/eco_config.py --map $(ECO_MAP)/map.json --toml $(ECO_CONFIG) \
+	    --sdc $(ECO_TOP_SDC) --committed-sdc $(ECO_REJECTED)/committed.sdc,$(ECO_REJECTED)/eco_config_sdc.txt)
 
 # Flat timing of the top with the partition copies inside, from the sign-off runs' netlists and
 # parasitics. FLAT_PARASITICS=none times netlists from before routing with ideal clocks.

@@ -10,6 +10,9 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model designs tests
 ECO_DESIGN := $(ECO)/cpr_top_eco.json
 ECO_TOP_SDC := $(ECO)/cpr_top_eco.sdc
+# The committed copy of the grade's ECO constraints, which the sign-off modes and the design
+# description name, so that the ECO's function sign-off needs no layout (make eco-config)
+ECO_COMMITTED_SDC := constraints/eco/cpr_top$(GRADE_SUFFIX)_eco.sdc
 ECO_SYNTH := $(ECO)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH)/cpr_top.v
 ECO_MAP := $(ECO)/map
@@ -30,9 +33,9 @@ $(ECO_TREE)/applied: $(ECO)/src.inputs.sha1
 	cd $(ECO_TREE) && $(PYTHON) model/gen_cases.py > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
 	@touch $@
 
-$(ECO_DESIGN): flow/eco/design_copy.py $(TOP_DESIGN) $(ECO_TREE)/applied $(ECO_TOP_SDC)
+$(ECO_DESIGN): flow/eco/design_copy.py $(TOP_DESIGN) $(ECO_TREE)/applied
 	$(PYTHON) flow/eco/design_copy.py $(TOP_DESIGN) --root $(ECO_TREE) --cases $(ECO_TREE)/tests/cases \
-	    --sdc $(ECO_TOP_SDC) --out $@
+	    --sdc $(ECO_COMMITTED_SDC) --out $@
 
 # The patched RTL, synthesized by the release's script and settings
 $(ECO_SYNTH)/inputs.sha1: FORCE $(ECO_TREE)/applied $(PARTITION_LIB_USED)

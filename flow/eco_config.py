@@ -46,7 +46,7 @@ def write(toml_path, flop):
     print(f"eco_config: {toml_path} names {flop} beside {CLEAR_DATA}")
 
 
-def check(toml_path, flop, sdc_path):
+def check(toml_path, flop, sdc_path, committed_sdc=None):
     problems = []
     configuration = tomllib.loads(Path(toml_path).read_text())
     crossings = configuration.get("crossing", [])
@@ -73,6 +73,11 @@ def check(toml_path, flop, sdc_path):
         for command in ("set_max_delay", "set_false_path -hold"):
             if not re.search(rf"^\s*{command}\b.*\b{re.escape(flop)}\b", text, re.M):
                 problems.append(f"{sdc_path} has no {command} from {flop}")
+    if committed_sdc:
+        if not Path(committed_sdc).is_file():
+            problems.append(f"{committed_sdc} is missing")
+        elif not sdc_path or not Path(sdc_path).is_file() or Path(committed_sdc).read_bytes() != Path(sdc_path).read_bytes():
+            problems.append(f"{committed_sdc} differs from {sdc_path}")
     for problem in problems:
         print(f"problem: {problem}")
     print(f"eco_config: {'FAIL' if problems else 'PASS'}: {toml_path} and "
@@ -86,6 +91,7 @@ def main():
     parser.add_argument("--map", required=True)
     parser.add_argument("--toml", required=True)
     parser.add_argument("--sdc", help="the ECO's constraints file, checked too")
+    parser.add_argument("--committed-sdc", help="the committed copy of the constraints, which must equal --sdc")
     parser.add_argument("--write", action="store_true")
     args = parser.parse_args()
 
@@ -97,7 +103,7 @@ def main():
     if args.write:
         write(args.toml, flop)
         return 0
-    return check(args.toml, flop, args.sdc)
+    return check(args.toml, flop, args.sdc, args.committed_sdc)
 
 
 if __name__ == "__main__":

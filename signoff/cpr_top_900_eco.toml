@@ -21,15 +21,16 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.5.1 rewires spare cells of the routed release 1.5 top, whose base layers are frozen at tape-out"
 
 # Modes, from the ECO's constraints, which read the release constraints and bound the spare flop
-# of the new clear bit as the release bounds the other clear bits (written by the mapping script)
+# of the new clear bit as the release bounds the other clear bits (written by the mapping script
+# and committed by make eco-config)
 [[mode]]
 name = "func"
-sdc = ["build/grade_900/eco/cpr_top_eco.sdc"]
+sdc = ["constraints/eco/cpr_top_900_eco.sdc"]
 vars = { CPR_GRADE = "900" }
 
 [[mode]]
 name = "shift"
-sdc = ["build/grade_900/eco/cpr_top_eco.sdc"]
+sdc = ["constraints/eco/cpr_top_900_eco.sdc"]
 vars = { CPR_GRADE = "900" }
 
 # Ports that the specification leaves to us: clocks, resets and scan in every mode, and the

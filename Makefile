@@ -216,16 +216,24 @@ early-top: $(TOP_NETLIST) partition-views
 # Continuous integration
 BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-floorplan-negative)
 
-CI_STEPS = bench-partition bench-top bench-eco check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
+CI_STEPS = bench-partition bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
 	early-partition early-top $(if $(wildcard flow/grade.mk),ci-grade)
+
+# The ECO's function sign-off runs beside the other steps, which leave most cores idle, to keep
+# CI within 20 minutes; its log follows theirs.
+CI_SIDE_STEP = bench-eco
+CI_SIDE_LOG = $(SIGNOFF_RUNS)/ci_$(CI_SIDE_STEP).log
 
 # Each step runs even when an earlier one failed, and the last line counts them
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(SIGNOFF_RUNS); passed=0; failed=0; \
+	$(MAKE) --no-print-directory $(CI_SIDE_STEP) > $(CI_SIDE_LOG) 2>&1 & side=$$!; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
+	if wait $$side; then status=passed; passed=$$((passed + 1)); else status=FAILED; failed=$$((failed + 1)); fi; \
+	cat $(CI_SIDE_LOG); echo "ci: $(CI_SIDE_STEP) $$status"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

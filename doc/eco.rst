@@ -181,7 +181,10 @@ the release constraints and bounds the chosen flop in the same way. Without it t
 that flop to the sticky logic would be timed as synchronous and fail hold by the 250 ps or so by
 which the ``dsp_clk`` tree arrives after the ``fabric_clk`` tree. The ECO's sign-off modes, flat
 timing, the views check and the hand-off constraints read it, and the release constraints stay
-unchanged.
+unchanged. A copy of each grade's file is committed (``constraints/eco``, written by ``make
+eco-config``), because the sign-off configuration and the design description name it and the
+function sign-off in CI has no layout. ``make signoff`` fails when the copy differs from the file
+that the mapping script wrote, or when the configuration's crossing names another flop.
 
 Sign-off
 --------

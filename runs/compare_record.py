@@ -17,9 +17,17 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--share", type=float, default=0.02)
+    parser.add_argument("--renamed", nargs="*", default=[], metavar="OLD=NEW",
+                        help="a level of the first record that the second holds under another name")
     args = parser.parse_args()
 
     before, after = read(args.before), read(args.after)
+    for pair in args.renamed:
+        old_name, _, new_name = pair.partition("=")
+        if not new_name:
+            sys.exit(f"--renamed {pair}: give OLD=NEW")
+        before = {(new_name if name == old_name else name, figure): value for (name, figure), value in before.items()
+                  if name != new_name}
     beyond = 0
     for level in args.levels:
         keys = sorted({figure for name, figure in before if name == level} | {figure for name, figure in after if name == level})

@@ -33,7 +33,10 @@ $(ECO_TREE)/applied: $(ECO)/src.inputs.sha1
 	cd $(ECO_TREE) && $(PYTHON) model/gen_cases.py > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
 	@touch $@
 
-$(ECO_DESIGN): flow/eco/design_copy.py $(TOP_DESIGN) $(ECO_TREE)/applied
+$(ECO)/design.inputs.sha1: FORCE flow/eco/design_copy.py $(TOP_DESIGN) $(ECO_TREE)/applied
+	$(call content_stamp,$@,$(stamp_inputs),$(ECO_COMMITTED_SDC))
+
+$(ECO_DESIGN): $(ECO)/design.inputs.sha1
 	$(PYTHON) flow/eco/design_copy.py $(TOP_DESIGN) --root $(ECO_TREE) --cases $(ECO_TREE)/tests/cases \
 	    --sdc $(ECO_COMMITTED_SDC) --out $@
 

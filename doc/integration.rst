@@ -8,10 +8,11 @@ copy is a hardened macro with its own clock trees, supply mesh and scan chains, 
 copies of the hardened ``cpr_partition``. What the ports do is specified in the interface
 specification.
 
-These notes describe release 1.5, which has two speed grades. Every figure here comes from its
-release run: commit 8c3e222 from an empty build folder (run record Release 1.5), whose ``make
-integration-notes`` found every table equal to those written from the rehearsal before it. The
-sections before 900 MHz grade give the 800 MHz grade. The tables are written into this document
+These notes describe release 1.5.1, which has two speed grades. Every figure here comes from the
+rehearsal of its release sequence on 6a9d49a in a kept build folder (run record Release 1.5.1),
+whose layouts below the top's metal are release 1.5's. The release run from an empty build
+folder is still to be made, and its ``make handoff`` checks these tables again. The sections
+before 900 MHz grade give the 800 MHz grade. The tables are written into this document
 by ``make integration-notes`` from the build's sign-off reports, own checks and hand-off reports
 (``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make handoff`` fails
 when a table here differs from the build's. Figures that rest on the memories' typical-only
@@ -468,7 +469,7 @@ top's sign-off report).
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
 ``dsp_clk``       308.7    228.8    183.5
-``fabric_clk``     95.4     67.9     52.7
+``fabric_clk``     95.6     68.0     52.8
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -489,21 +490,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3219     305.3     344.8      331.3         39.5
+``dsp_clk``     the top's own flops       SS       3219     305.4     344.8      331.3         39.4
 ``dsp_clk``     the top's own flops       TT       3219     227.9     256.0      245.0         28.1
-``dsp_clk``     the top's own flops       FF       3219     184.3     205.9      196.2         21.6
-``dsp_clk``     the top's memories        SS          3     323.4     339.4      329.8         16.0
-``dsp_clk``     the top's memories        TT          3     244.8     250.1      247.8          5.3
-``dsp_clk``     the top's memories        FF          3     199.6     204.7      201.8          5.1
-``dsp_clk``     the partitions' flops     SS      11708     309.9     340.3      322.7         30.4
-``dsp_clk``     the partitions' flops     TT      11708     232.5     257.0      243.7         24.5
+``dsp_clk``     the top's own flops       FF       3219     184.4     206.0      196.2         21.6
+``dsp_clk``     the top's memories        SS          3     323.5     339.5      329.9         16.0
+``dsp_clk``     the top's memories        TT          3     244.8     250.2      247.8          5.4
+``dsp_clk``     the top's memories        FF          3     199.6     204.8      201.8          5.2
+``dsp_clk``     the partitions' flops     SS      11708     309.9     340.3      322.8         30.4
+``dsp_clk``     the partitions' flops     TT      11708     232.6     257.0      243.7         24.4
 ``dsp_clk``     the partitions' flops     FF      11708     187.6     209.8      198.8         22.2
-``dsp_clk``     the partitions' memories  SS         12     304.4     329.6      315.1         25.2
-``dsp_clk``     the partitions' memories  TT         12     230.7     258.0      242.6         27.3
-``dsp_clk``     the partitions' memories  FF         12     189.9     217.5      202.0         27.6
-``fabric_clk``  the top's own flops       SS        187     101.6     104.7      103.1          3.1
-``fabric_clk``  the top's own flops       TT        187      71.3      74.7       73.2          3.4
-``fabric_clk``  the top's own flops       FF        187      54.7      58.2       56.7          3.5
+``dsp_clk``     the partitions' memories  SS         12     304.5     329.7      315.1         25.2
+``dsp_clk``     the partitions' memories  TT         12     230.8     258.0      242.6         27.2
+``dsp_clk``     the partitions' memories  FF         12     189.9     217.6      202.1         27.7
+``fabric_clk``  the top's own flops       SS        187     101.7     104.8      103.3          3.1
+``fabric_clk``  the top's own flops       TT        187      71.4      74.8       73.4          3.4
+``fabric_clk``  the top's own flops       FF        187      54.8      58.3       56.9          3.5
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -545,26 +546,26 @@ that the budgets assume.
 Corner  Mode   Ports        Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
 ======  =====  ===========  =============  ============  ====  ============  ===========  =====
 SS      func   ``eq_``              526.9         526.6  -0.3        -228.8       -228.7   +0.1
-SS      func   ``dm_``             -129.9        -130.6  -0.7         409.3        409.4   +0.1
-SS      func   ``ahb_``             558.6         557.7  -0.9         -31.7        -32.1   -0.4
-SS      func   ``scan_``           -290.5        -291.4  -0.9        -203.7       -215.3  -11.6
+SS      func   ``dm_``             -130.0        -130.7  -0.7         409.4        409.5   +0.1
+SS      func   ``ahb_``             558.0         557.0  -1.0         -31.8        -32.3   -0.5
+SS      func   ``scan_``           -290.6        -291.4  -0.8        -203.8       -215.3  -11.5
 SS      func   resets              1125.0        no arc                   -       no arc
-TT      func   ``eq_``              633.0         632.7  -0.3        -175.2       -175.1   +0.1
-TT      func   ``dm_``               96.6          96.0  -0.6         292.1        292.0   -0.1
-TT      func   ``ahb_``             756.3         755.7  -0.6         -28.3        -28.9   -0.6
-TT      func   ``scan_``             25.0          24.3  -0.7        -162.8       -168.6   -5.8
+TT      func   ``eq_``              633.1         632.8  -0.3        -175.2       -175.1   +0.1
+TT      func   ``dm_``               96.5          96.0  -0.5         292.2        292.0   -0.2
+TT      func   ``ahb_``             755.9         755.2  -0.7         -28.5        -29.0   -0.5
+TT      func   ``scan_``             24.9          24.2  -0.7        -162.9       -168.6   -5.7
 TT      func   resets              1167.3        no arc                   -       no arc
 FF      func   ``eq_``              689.7         689.4  -0.3        -149.4       -149.5   -0.1
-FF      func   ``dm_``              224.0         223.7  -0.3         225.2        225.3   +0.1
-FF      func   ``ahb_``             867.8         867.1  -0.7         -27.6        -28.1   -0.5
-FF      func   ``scan_``            198.3         197.8  -0.5        -147.1       -149.2   -2.1
+FF      func   ``dm_``              224.0         223.7  -0.3         225.3        225.3   +0.0
+FF      func   ``ahb_``             867.5         866.8  -0.7         -27.6        -28.2   -0.6
+FF      func   ``scan_``            198.3         197.8  -0.5        -147.1       -149.3   -2.2
 FF      func   resets              1189.9        no arc                   -       no arc
-SS      shift  ``scan_``           8459.5        8458.6  -0.9        -203.7       -215.3  -11.6
-SS      shift  ``scan_en``         8628.8        8628.1  -0.7           4.2        -11.1  -15.3
-TT      shift  ``scan_``           8775.0        8774.3  -0.7        -162.8       -168.6   -5.8
-TT      shift  ``scan_en``         8931.1        8930.4  -0.7         -14.3        -24.2   -9.9
-FF      shift  ``scan_``           8948.3        8947.8  -0.5        -147.1       -149.2   -2.1
-FF      shift  ``scan_en``         9083.3        9082.4  -0.9         -30.4        -37.2   -6.8
+SS      shift  ``scan_``           8459.4        8458.6  -0.8        -203.8       -215.3  -11.5
+SS      shift  ``scan_en``         8626.8        8626.1  -0.7           4.3        -11.0  -15.3
+TT      shift  ``scan_``           8774.9        8774.2  -0.7        -162.9       -168.6   -5.7
+TT      shift  ``scan_en``         8929.7        8929.0  -0.7         -14.3        -24.2   -9.9
+FF      shift  ``scan_``           8948.3        8947.8  -0.5        -147.1       -149.3   -2.2
+FF      shift  ``scan_en``         9082.3        9081.4  -0.9         -30.4        -37.2   -6.8
 ======  =====  ===========  =============  ============  ====  ============  ===========  =====
 
 .. end of generated table
@@ -589,7 +590,7 @@ the block's own, with the chip's share taken as zero.
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
 ``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           74.9           50.4           36.9            1125.0
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           40.8           27.1           19.4            1172.4
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           40.8           27.1           19.4            1172.5
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -618,7 +619,7 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    31.97                  16.20        48.17                76.5 at 0.63 V              64.64                112.81         2.170
+func   SS                    31.98                  16.20        48.18                76.5 at 0.63 V              64.64                112.81         2.170
 func   TT                    40.19                  16.20        56.39                80.6 at 0.70 V              64.66                121.04         1.954
 func   FF                    52.34                  16.20        68.54                89.0 at 0.77 V              64.68                133.22         1.947
 shift  SS                     7.62                  16.20        23.82                37.8 at 0.63 V               9.80                 33.62         2.136
@@ -866,7 +867,7 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - 731
      - yes
 
-Chain 5 of the top (``scan_in[5]``, ``scan_out[5]``) has 187 flops and inverts, where release 1.4 had 184 flops and did not invert. Every other chain keeps its length and inversion of release 1.4.
+Every chain keeps its length and inversion of release 1.5.
 
 .. end of generated table
 
@@ -895,15 +896,15 @@ are inside ``cpr_partition``, in its own coordinates, and hold for all four copi
 
 .. generated table: spare_cells
 
-=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-Level              Clock           Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
-=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-``cpr_partition``  ``dsp_clk``     4       42     2      3.88        40.7        70.4             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        ``dsp_clk``     12      124    4      10.91       58.8        159.7            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
-``cpr_top``        ``fabric_clk``  3       33     3      3.46        19.4        22.4             3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
-=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+=================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
+Level              Clock           Groups  Cells  Flops  In use  Area (um2)  Reach (um)  Flop reach (um)  Free reach (um)  Free flop reach (um)  Cells by master
+=================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
+``cpr_partition``  ``dsp_clk``     4       42     2      0       3.88        40.7        70.4             40.7             70.4                  4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        ``dsp_clk``     12      124    4      10      10.91       58.8        159.7            59.4             204.0                 12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_top``        ``fabric_clk``  3       33     3      8       3.46        19.4        22.4             19.4             34.6                  3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
+=================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
 
-The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
+The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder, with the cells in use marked.
 
 .. end of generated table
 
@@ -955,8 +956,8 @@ Mean clock arrival at the port registers (``clock_arrival`` figures of the grade
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       329.8    245.2    196.9
-``fabric_clk``     95.2     67.6     52.4
+``dsp_clk``       329.8    245.3    197.0
+``fabric_clk``     95.4     67.7     52.5
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -968,21 +969,21 @@ Insertion delay, as in section Insertion delay:
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3219     328.7     366.6      353.6         37.9
+``dsp_clk``     the top's own flops       SS       3219     328.7     366.6      353.7         37.9
 ``dsp_clk``     the top's own flops       TT       3219     244.1     273.8      262.5         29.7
 ``dsp_clk``     the top's own flops       FF       3219     196.2     222.3      210.5         26.1
-``dsp_clk``     the top's memories        SS          3     340.4     365.1      354.3         24.7
-``dsp_clk``     the top's memories        TT          3     252.2     272.8      263.1         20.6
-``dsp_clk``     the top's memories        FF          3     202.0     220.9      211.5         18.9
+``dsp_clk``     the top's memories        SS          3     340.4     365.1      354.4         24.7
+``dsp_clk``     the top's memories        TT          3     252.2     272.9      263.1         20.7
+``dsp_clk``     the top's memories        FF          3     202.0     220.9      211.6         18.9
 ``dsp_clk``     the partitions' flops     SS      11708     323.6     350.2      338.0         26.6
 ``dsp_clk``     the partitions' flops     TT      11708     241.5     263.5      253.4         22.0
 ``dsp_clk``     the partitions' flops     FF      11708     194.5     214.6      205.0         20.1
 ``dsp_clk``     the partitions' memories  SS         12     318.6     341.8      331.3         23.2
-``dsp_clk``     the partitions' memories  TT         12     236.2     261.9      249.9         25.7
+``dsp_clk``     the partitions' memories  TT         12     236.2     262.0      249.9         25.8
 ``dsp_clk``     the partitions' memories  FF         12     190.0     217.3      204.2         27.3
-``fabric_clk``  the top's own flops       SS        187     101.6     103.9      102.9          2.3
-``fabric_clk``  the top's own flops       TT        187      71.7      74.0       72.9          2.3
-``fabric_clk``  the top's own flops       FF        187      55.1      57.7       56.5          2.6
+``fabric_clk``  the top's own flops       SS        187     101.8     104.1      103.1          2.3
+``fabric_clk``  the top's own flops       TT        187      71.8      74.1       73.0          2.3
+``fabric_clk``  the top's own flops       FF        187      55.1      57.8       56.6          2.7
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -995,7 +996,7 @@ Reset paths, as in section Resets, against the grade's bound:
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
 ``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           88.3           61.5           47.7             963.3
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.5           26.9           19.2            1033.4
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.5           26.9           19.3            1033.4
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -1285,15 +1286,15 @@ Spare cells of the grade, in its own hand-off folder:
 
 .. generated table: grade_900_spare_cells
 
-=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-Level              Clock           Groups  Cells  Flops  Area (um2)  Reach (um)  Flop reach (um)  Cells by master
-=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
-``cpr_partition``  ``dsp_clk``     4       42     2      3.88        40.7        70.1             4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        ``dsp_clk``     12      124    4      10.91       59.8        127.6            12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
-``cpr_top``        ``fabric_clk``  3       33     3      3.46        19.3        22.2             3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
-=================  ==============  ======  =====  =====  ==========  ==========  ===============  ==============================================================================================================
+=================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
+Level              Clock           Groups  Cells  Flops  In use  Area (um2)  Reach (um)  Flop reach (um)  Free reach (um)  Free flop reach (um)  Cells by master
+=================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
+``cpr_partition``  ``dsp_clk``     4       42     2      0       3.88        40.7        70.1             40.7             70.1                  4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        ``dsp_clk``     12      124    4      10      10.91       59.8        127.6            92.9             208.7                 12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_top``        ``fabric_clk``  3       33     3      6       3.46        19.3        22.2             19.3             22.2                  3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
+=================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
 
-The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder.
+The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder, with the cells in use marked.
 
 .. end of generated table
 

@@ -65,20 +65,37 @@ cpr_top_900,setup_slack_ns,0.00604
 cpr_top_900,synth_cells,14767
 cpr_top_900,timed_endpoints,19451
 cpr_top_900,wire_length_um,197922
+cpr_top_900_eco,bench_cycles,16900
+cpr_top_900_eco,bench_steady_end_ns,23960.9
+cpr_top_900_eco,bench_steady_start_ns,5317.25
+cpr_top_900_eco,bench_symbols_per_cycle,16
+cpr_top_900_eco,cell_area_um2,2702.8
+cpr_top_900_eco,core_area_um2,71720.5
+cpr_top_900_eco,die_area_um2,72906.5
+cpr_top_900_eco,excepted_endpoints,544
+cpr_top_900_eco,exceptions,15
+cpr_top_900_eco,hold_slack_ns,0.020561
+cpr_top_900_eco,max_delays_ns,1.111
+cpr_top_900_eco,period_ns,1.111
+cpr_top_900_eco,power_mw,129.868
+cpr_top_900_eco,setup_slack_ns,0.003472
+cpr_top_900_eco,synth_cells,14799
+cpr_top_900_eco,timed_endpoints,19455
+cpr_top_900_eco,wire_length_um,198466
 cpr_top_eco,bench_cycles,16900
 cpr_top_eco,bench_steady_end_ns,26958.8
 cpr_top_eco,bench_steady_start_ns,5982.5
 cpr_top_eco,bench_symbols_per_cycle,16
-cpr_top_eco,cell_area_um2,2708.79
+cpr_top_eco,cell_area_um2,2652.34
 cpr_top_eco,core_area_um2,71720.5
 cpr_top_eco,die_area_um2,72906.5
-cpr_top_eco,excepted_endpoints,540
-cpr_top_eco,exceptions,14
-cpr_top_eco,hold_slack_ns,0.01297
+cpr_top_eco,excepted_endpoints,544
+cpr_top_eco,exceptions,15
+cpr_top_eco,hold_slack_ns,0.020517
 cpr_top_eco,max_delays_ns,1.25
 cpr_top_eco,period_ns,1.25
-cpr_top_eco,power_mw,120.514
-cpr_top_eco,setup_slack_ns,0.035978
-cpr_top_eco,synth_cells,15596
-cpr_top_eco,timed_endpoints,15876
-cpr_top_eco,wire_length_um,200144
+cpr_top_eco,power_mw,114.83
+cpr_top_eco,setup_slack_ns,0.005106
+cpr_top_eco,synth_cells,14406
+cpr_top_eco,timed_endpoints,19455
+cpr_top_eco,wire_length_um,192572

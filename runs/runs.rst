@@ -478,6 +478,26 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - record and layouts equal to the rehearsal's; block shift 9.413 mW (0.992); 106,570 / 108,257 instances
+   * - release 1.5.1 ECO trial
+     - working tree, on the release 1.5 build
+     - top, both grades
+     - metal-only ECO routed, equivalence proved, ``--only`` sign-off
+     - +5.1 (800), +3.5 (900)
+     - 0
+     - +20.5 / +20.6
+     - 0
+     - 0
+     - 0 cells added, removed, resized or moved; 39 / 38 nets rerouted
+   * - release 1.5.1 rehearsal
+     - 6a9d49a, kept build
+     - both levels, both grades
+     - sign-off PASS at four levels (ECO tops), every own check, hand-off, ``--release`` of the ECO tops
+     - +5.6 / +5.1 (800), +5.6 / +3.5 (900)
+     - 0
+     - +20.5 / +20.6
+     - 0
+     - 0
+     - ECO layouts byte for byte the trial's; block func 40.187 mW (0.869), shift 9.414 mW (0.992)
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -489,6 +509,7 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Top placement against small changes of the partition's view <top_placement.rst>`_, `Back-end stages rebuilt by
 content <build_by_content.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Spare flops on fabric_clk for
 release 1.5 <fabric_spares_1_5.rst>`_, `Top clock tree over seeds and views <top_clock_tree.rst>`_ and `Release 1.5
-<release_1_5.rst>`_, with its rehearsal, and `Release 1.5.1 sign-off trial <eco_1_5_1_signoff.rst>`_.
+<release_1_5.rst>`_, with its rehearsal, `Release 1.5.1 sign-off trial <eco_1_5_1_signoff.rst>`_ and
+`Release 1.5.1 <release_1_5_1.rst>`_, which holds the rehearsal.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

@@ -1290,3 +1290,96 @@ Weaknesses of the release 1.5 tests
   repair ends with about 40 or about 210 registers upsized to SDFHx4, 50 to 80 uW apart, and a
   tree that moves the arrivals can flip it.
 * The shift analysis still charges the spare gates' tied nets at the shift rate.
+
+Release 1.5.1: STATUS bit 10 on metal only
+==========================================
+
+Release 1.5.1 adds STATUS bit 10, phase lost, to both grades' release 1.5 tops as a change of
+the metal layers alone, with the spare cells that releases 1.4 and 1.5 placed (ECO plans,
+section Release 1.5.1 ECO). E1 to E6 are the findings of the plan review. The results name the
+rehearsal in a kept build (run record Release 1.5.1) unless they say otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - The new clear bit sits in a ``fabric_clk`` spare flop that keeps its own name, while the
+       top's constraints bound the clear mask by name only (``request_clear*``) and declare no
+       clock groups. The path from that flop to the ``dsp_clk`` sticky logic would be timed as
+       synchronous and fail hold by about 250 ps, at both grades and in both modes.
+     - serious
+     - The mapping script writes for each grade a constraints file that sources the release
+       constraints and bounds the chosen flop as ``request_clear`` is bounded. A copy is
+       committed, and the sign-off modes, flat timing, the view check and the hand-off
+       constraints read it. The crossing entry of the sign-off configuration names the same
+       flop, and a check fails when either disagrees with the map.
+     - Sign-off's slack, crossings and exceptions checks on both ECO tops; flat timing;
+       ``check-eco-config``
+     - both ECO tops SIGNOFF PASS with slack, crossings and exceptions passing (15 exceptions against the release's 13, the two bounds of the clear-bit flop); the clear-bit flop's ``D`` at +948 ps setup and +108 ps hold (800 MHz, func SS, eco-timing); flat timing passes at both grades; ``check-eco-config`` passes and rejects a configuration that names another flop and a spoiled copy of the constraints
+   * - E2
+     - A goal of ``nets_rerouted`` at the plan's count fails, because sign-off counts every net
+       whose wiring changed, the tie nets and the neighbours that the router moves included
+       (release 1.1 traced 228 nets and sign-off counted 279).
+     - serious
+     - The plan counts the new output nets, the nets that gain or lose a pin and the tie nets.
+       A trial ECO was routed in a kept build first, and the goal is its figure with a quarter
+       more.
+     - Frozen check and goals of both ECO tops
+     - 0 cells added, removed, resized and moved; 39 nets rerouted at 800 MHz (goal at most 49) and 38 at 900 MHz (at most 48), against the plan's 39 and 37 touched nets; the one more net at 900 MHz is a neighbour that the router moved
+   * - E3
+     - The spare gates and ties are ``dont_touch``, so connecting their pins stops the
+       rewiring.
+     - minor
+     - The edit releases ``dont_touch`` on the chosen spares alone, reconnects them and sets it
+       again.
+     - The edit stage's log
+     - the edit logs release and set ``dont_touch`` again on the 16 spare gates used at 800 MHz and the 14 at 900 MHz, and on no other cell (the spare flops carry none, since the scan swap and stitch rebuild them); 0 cells added, removed, moved or resized
+   * - E4
+     - The plan routed the touched nets on M1 to M7, but the flow's signal layers are M2 to M7.
+     - minor
+     - The routing stage uses the flow's signal layers, M2 to M7.
+     - Sign-off's routing check
+     - sign-off's routing check passes at both grades; the router reported 0 violations, and no wire on M1
+   * - E5
+     - A fall of phase valid in the first cycle after a dsp reset ends cannot happen, so a bench
+       row for it tests nothing.
+     - minor
+     - The interface specification says that the case cannot happen and why. The bench tests
+       the first fall after a dsp reset and a STATUS read and write in the first cycle after
+       each reset ends.
+     - The ECO's bench
+     - the interface specification's row says the case cannot happen; the bench's first-fall case (bit 9 still 0 after the first event, bit 10 set only at a later restart) and the first-cycle accesses after each reset pass at both grades, and three faults of bit 10 (clear wins, stuck at 0, set on a rise) fail the bench
+   * - E6
+     - CI adds only lock, design and bench of the patched copy, and both grades' mutants and
+       coverage could take it past 20 minutes.
+     - minor
+     - CI runs the function sign-off of the ECO configuration at one grade with mutants and
+       coverage, since the patched RTL and bench are the same at both. The ECO's constraints
+       are committed, so this needs no layout.
+     - CI's time in the README
+     - CI runs the ECO's lock, design, bench, coverage and mutants at 800 MHz beside its other steps: 9 of 9 steps passed on a clean clone in 19 min 9 s, measured while a sign-off run used 8 of the 15 cores; the ECO's function sign-off alone took 10 min 20 s at ``-j 4``
+
+Weaknesses of the release 1.5.1 tests
+-------------------------------------
+
+* No mutant of the sign-off's draw falls in the logic of bit 10, since the draw is release 1.5's.
+  The bit is tested by the directed cases and the bench's tracker, and three faults (clear wins,
+  stuck at 0, set on a rise) show that they fail on a wrong bit.
+* The model leaves bits 9 and 10 undecided on reads captured up to 40 cycles after a pilot
+  event, because the specification does not fix the cycle in which θ changes after it. This
+  loosens the checks of bit 9 as well.
+* When the spacing rule drops the event that applies a new configuration, the model drops θ at
+  that event and the RTL at the next accepted one. The specification does not say which, and no
+  case depends on it.
+* The equivalence proof before routing needs the patched synthesis's stages as hints: without
+  them the 900 MHz proof ended undecided after 200 s.
+* The spare check bounds the reach of the spares as placed. After the change the free
+  ``fabric_clk`` spare flops at 800 MHz lie up to 34.6 um from a fabric register, beyond that
+  bound, and it is only reported.

@@ -6,6 +6,32 @@ Each release is built and signed off from one commit with an empty build folder,
 section says; the figures of a section come from that release's run. The newest release is
 first.
 
+Release 1.5.1 (rehearsed)
+=========================
+
+Release 1.5.1 adds STATUS bit 10, phase lost, as a change of the metal layers alone on both
+grades' release 1.5 tops, with the spare cells of release 1.5 (interface specification, section
+Changes from release 1.5; ECO plans, section Release 1.5.1 ECO). Main holds release 1.5's
+sources with the change as patches in ``eco/``, so ``make`` still rebuilds the release 1.5
+databases, and ``make signoff`` builds the ECO on them. The sequence was rehearsed in a kept
+build folder (run record `Release 1.5.1 <../runs/release_1_5_1.rst>`__), and the release run
+from a clean checkout with an empty build folder is still to be made; until it is, release 1.5
+below is the last release. The `design review <design_review.rst>`__, section Release 1.5.1,
+has the findings E1 to E6.
+
+What changes:
+
+- STATUS bit 10 is set at each fall of bit 9 (phase valid) and cleared by a write of 1 or a dsp
+  reset, by the rules of bits 8:0. A STATUS write carries bit 10 in its clear mask.
+- The logic takes 2 spare flops and 16 spare gates at 800 MHz (14 at 900 MHz) of the top: the
+  ``fabric_clk`` spare flop ``spare_fabric_00_flop`` (900 MHz: ``spare_fabric_02_flop``) holds
+  the clear bit, and the ``dsp_clk`` spare flop ``spare_11_flop`` (``spare_00_flop``) the sticky
+  bit. No cell is added, removed, moved or resized; 39 nets (38) are rerouted on M2 to M7.
+- The top's constraints per grade (``constraints/eco``) read the release constraints and bound
+  the clear-bit flop as handshake data, as the release bounds the other clear bits.
+- The partitions, the base layers, the outline, the pins, the clock trees and the scan chains
+  are release 1.5's; the hand-off LEF views are unchanged.
+
 Release 1.5
 ===========
 

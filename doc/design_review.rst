@@ -1364,7 +1364,7 @@ rehearsal in a kept build (run record Release 1.5.1) unless they say otherwise.
        coverage, since the patched RTL and bench are the same at both. The ECO's constraints
        are committed, so this needs no layout.
      - CI's time in the README
-     - CI runs the ECO's lock, design, bench, coverage and mutants at 800 MHz beside its other steps: 9 of 9 steps passed on a clean clone in 19 min 9 s, measured while a sign-off run used 8 of the 15 cores; the ECO's function sign-off alone took 10 min 20 s at ``-j 4``
+     - CI runs the ECO's lock, design, bench, coverage and mutants at 800 MHz beside its other steps: 9 of 9 steps passed on a clean clone of f114033 with an empty home folder in 18 min 19 s with nothing else running (19 min 9 s and 21 min 9 s on earlier commits while sign-off runs used 8 of the 15 cores); the ECO's function sign-off alone took 10 min 20 s at ``-j 4``
 
 Weaknesses of the release 1.5.1 tests
 -------------------------------------

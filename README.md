@@ -20,36 +20,38 @@ release's commit, changes and tables. runs/ holds the run table and the run reco
 
 ## Targets and results
 
-Release 1.5 run: a clean checkout of 8c3e222 (sign-off inputs) with an empty build folder,
-`make signoff SIGNOFF_ARGS=--record`, then `make handoff` and `signoff run --release` on each
-level of that build ([Release 1.5](runs/release_1_5.rst)).
+Release 1.5.1 rehearsal: 6a9d49a in a kept build folder whose release 1.5 layouts are the release
+run's, `make signoff SIGNOFF_ARGS=--record`, `make handoff` and `signoff run --release` on the
+levels that ship ([Release 1.5.1](runs/release_1_5_1.rst)). The release run from a clean checkout
+is still to be made; release 1.5's own run is in [doc/releases.rst](doc/releases.rst).
 
 | Target | 800 MHz grade | 900 MHz grade |
 |---|---|---|
-| sign-off (`signoff run`) | SIGNOFF PASS `cpr_partition` (29 passed), `cpr_top` (30); `--release` PASS (30, 31) | SIGNOFF PASS `cpr_partition_900` (29), `cpr_top_900` (30); `--release` PASS (30, 31) |
-| `dsp_clk` setup at SS, TNS 0 | 1.25 ns: +5.6 ps partition, +6.1 ps top, +5.5 ps flat | 1.111 ns: +5.6, +6.0, +5.5 ps |
-| hold at FF (SS / TT as well at each level) | +20.5 ps partition, +20.6 ps top, +20.5 ps flat | +20.5 ps, +20.6 ps, +20.6 ps flat |
-| scan shift 100 MHz, full scan | 22 chains shifted clean (chain 5 187 flops, inverting); setup +8.76 ns partition, +0.86 ns top | the same chains; +8.89 / +0.66 ns |
+| sign-off (`signoff run`) | SIGNOFF PASS `cpr_partition` (29 passed), `cpr_top_eco` (31); `--release` PASS (30, 32) | SIGNOFF PASS `cpr_partition_900` (29), `cpr_top_900_eco` (31); `--release` PASS (30, 32) |
+| metal-only change on release 1.5 | 0 cells added, removed, resized or moved; 39 nets rerouted (goal at most 49); 18 spare cells used | 0; 38 nets (at most 48); 16 spare cells |
+| `dsp_clk` setup at SS, TNS 0 | 1.25 ns: +5.6 ps partition, +5.1 ps top, +5.2 ps flat | 1.111 ns: +5.6, +3.5, +3.5 ps |
+| hold at FF (SS / TT as well at each level) | +20.5 ps partition, +20.5 ps top, +20.5 ps flat | +20.5 ps, +20.6 ps, +20.6 ps flat |
+| scan shift 100 MHz, full scan | 22 chains shifted clean, each as in release 1.5 (chain 5 187 flops, inverting); setup +8.76 ns partition, +0.81 ns top | the same chains; +8.89 / +0.65 ns |
 | scan capture: every clock gate's enable observed | 6 of 6 (partition), 37 of 37 (top) | the same |
-| spare cells | 42 cells and 2 flops a partition; 124 cells and 4 flops on `dsp_clk`, 33 cells and 3 flops on `fabric_clk` at the top | the same |
 | static IR drop, 0.5% partition / 2.5% top | 0.31% / 1.83% | 0.35% / 2.05% |
 | partition utilization 52% within 0.5 | 52.2% in release 1.3.1's core | 52.2% |
 | RVT at least 25%, no SLVT | 93.5% partition, 92.0% top; SLVT 0 | 90.1%, 88.6%; SLVT 0 |
 | clock skew at SS (5% of the period per level) | 16.9 ps partition, 39.4 ps top (clock tree check) | 10.5 ps, 37.9 ps |
 | instances (about 121,000 planned) | 106,570 plus 15 macros | 108,257 plus 15 macros |
 | output latency, throughput | 95 cycles on all subcarriers, 16 symbols per cycle | the same |
-| power targets of release 1.2 (against release 1.1) | func block 0.869 (at most 0.90), partition 0.879, top 0.824, SS leakage 0.755, scan shift 0.992 (9.413 mW, at most 1.00): all met | func block 46.23 mW, shift 9.60 mW, no target |
+| power targets of release 1.2 (against release 1.1) | func block 0.869 (at most 0.90), partition 0.879, top 0.824, SS leakage 0.755, scan shift 0.992 (9.414 mW, at most 1.00): all met | func block 46.24 mW, shift 9.60 mW, no target |
 
 ## State of main
 
-Main is release 1.5 (8c3e222) with its records. From an empty build folder, `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS at all four levels and every own check passed at both
-grades, `make handoff` passed with `scan_en` checks in the models of both levels, and `signoff
-run --release` passed at all four levels; the record lies within 2% of release 1.4's and equals
-the rehearsal's. The top's `dsp_clk` tree still moves between placements beyond the bounds asked
-of it, after four tries ([Top clock tree over seeds and views](runs/top_clock_tree.rst)); the
-release keeps the builder's tree to fixed leaves. `bash .ci/run` on a clean clone of 039caf3 with an
-empty home folder passed 8 of 8 steps in 14 min 48 s.
+Main holds release 1.5's sources (8c3e222), which `make` still builds into the release 1.5
+databases, with release 1.5.1, STATUS bit 10 (phase lost), as patches in `eco/` that the build
+applies to a copy and lays onto each grade's routed release 1.5 top with spare cells alone
+([ECO plans](doc/eco.rst)). The rehearsal of the release sequence passed: SIGNOFF PASS at the
+four levels that ship, every own check at both grades, `make handoff`, and `--release` at all four (30 and 32 passed at each grade).
+Its record lies within 2% of release 1.5's but for the two new exceptions of the clear-bit
+flop. The release run from a clean checkout with an empty build folder has not been made, so
+release 1.5 remains the last release. `bash .ci/run` on a clean clone of f114033 with an empty
+home folder passed 9 of 9 steps in 18 min 19 s, with nothing else running.
 
 ## Building, testing and signing off
 
@@ -91,5 +93,10 @@ tool update, since tool versions are not among the inputs.
 - The shift analysis charges the spare gates' tied nets (8 uW); the scan checks simulate in zero
   delay.
 - The memories have typical views only; one RC corner; instances 11 to 12% under 121,000.
+- Release 1.5.1: the release run from a clean checkout is not made yet. The 900 MHz top's setup
+  margin is +3.5 ps after the change (coupling on ends that it does not reach), below the flow's
+  5 ps. The free spares reach farther after the change: the free `fabric_clk` spare flops lie up
+  to 34.6 um from a fabric register at 800 MHz (30 um bound on the placed population), and the
+  top has three free `dsp_clk` spare flops left.
 
 Earlier releases, their commits and figures are in [doc/releases.rst](doc/releases.rst).

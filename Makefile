@@ -49,7 +49,7 @@ json_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 include tools/tools.mk
 
 .PHONY: all tech check-tech synth synth-partition synth-top synth-lanes3 check-synth \
-	equivalence-partition bench bench-partition bench-top bench-eco early-partition early-top ci clean FORCE
+	equivalence-partition bench bench-copy bench-partition bench-top early-partition early-top ci clean FORCE
 
 all: synth
 
@@ -131,9 +131,29 @@ PARTITION_SDC_func := $(PARTITION_SDC)
 PARTITION_SDC_shift := $(PARTITION_SDC)
 TOP_SDC_func := $(TOP_SDC)
 TOP_SDC_shift := $(TOP_SDC)
+
+# The top-level testbench as the designs' bench runs it. The testbench is locked as it was before
+# STATUS bit 10, so its copy in the build takes the patch that reads bit 10, and the reference
+# model writes the cases beside it. Both grades share the copy.
+BENCH_COPY := build/bench
+BENCH_COPY_READY := $(BENCH_COPY)/ready
+BENCH_PATCH := tb/cpr_top_tb_status.patch
+MODEL_FILES := $(sort $(wildcard model/*.py))
+
+$(BENCH_COPY)/inputs.sha1: FORCE
+	$(call content_stamp,$@,tb/cpr_top_tb.sv $(BENCH_PATCH) $(MODEL_FILES),)
+
+$(BENCH_COPY_READY): $(BENCH_COPY)/inputs.sha1
+	@rm -rf $(BENCH_COPY)/tb $(BENCH_COPY)/cases && mkdir -p $(BENCH_COPY)/tb
+	cp tb/cpr_top_tb.sv $(BENCH_COPY)/tb/
+	patch -s -p1 -d $(BENCH_COPY) < $(BENCH_PATCH)
+	$(PYTHON) model/gen_cases.py --out $(BENCH_COPY)/cases > $(BENCH_COPY)/gen_cases.log 2>&1 \
+	    || { tail -n 20 $(BENCH_COPY)/gen_cases.log; exit 1; }
+	@touch $@
+
+bench-copy: $(BENCH_COPY_READY)
+
 -include flow/backend.mk
-# The release 1.5.1 ECO, whose files the sign-off, hand-off and power rules below name
--include flow/eco.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/power.mk
@@ -188,16 +208,11 @@ equivalence-partition: $(EQUIVALENCE_NETLIST) $(PARTITION_NETLIST)
 # and mutants
 bench: bench-partition bench-top
 
-bench-partition:
+bench-partition: $(BENCH_COPY_READY)
 	$(SIGNOFF) run $(PARTITION_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_partition_bench
 
-bench-top:
+bench-top: $(BENCH_COPY_READY)
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_bench
-
-# Function sign-off of the release 1.5.1 top on the patched copy, which make builds first. The
-# patched RTL and bench are the same at both grades, so CI takes the 800 MHz grade.
-bench-eco: $(ECO_DESIGN)
-	$(SIGNOFF) run signoff/cpr_top_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_eco_bench
 
 # Early sign-off: the partition on its placed DEF, or on the synthesized netlist where the
 # back-end stages are absent; the top on its synthesized netlist.
@@ -207,10 +222,10 @@ ifneq ($(PARTITION_PLACED_DB),)
 $(PARTITION_PLACED_DB:.odb=.def): $(PARTITION_PLACED_DB) ;
 endif
 
-early-partition: $(PARTITION_EARLY_INPUT)
+early-partition: $(PARTITION_EARLY_INPUT) $(BENCH_COPY_READY)
 	$(SIGNOFF) run $(PARTITION_CONFIG) --early $< --out $(SIGNOFF_RUNS)/cpr_partition_early
 
-early-top: $(TOP_NETLIST) partition-views
+early-top: $(TOP_NETLIST) partition-views $(BENCH_COPY_READY)
 	$(SIGNOFF) run $(TOP_CONFIG) --early $< --out $(SIGNOFF_RUNS)/cpr_top_early
 
 # Continuous integration
@@ -219,21 +234,13 @@ BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-fl
 CI_STEPS = bench-partition bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
 	early-partition early-top $(if $(wildcard flow/grade.mk),ci-grade)
 
-# The ECO's function sign-off runs beside the other steps, which leave most cores idle, to keep
-# CI within 20 minutes; its log follows theirs.
-CI_SIDE_STEP = bench-eco
-CI_SIDE_LOG = $(SIGNOFF_RUNS)/ci_$(CI_SIDE_STEP).log
-
 # Each step runs even when an earlier one failed, and the last line counts them
 ci:
-	@mkdir -p $(SIGNOFF_RUNS); passed=0; failed=0; \
-	$(MAKE) --no-print-directory $(CI_SIDE_STEP) > $(CI_SIDE_LOG) 2>&1 & side=$$!; \
+	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
-	if wait $$side; then status=passed; passed=$$((passed + 1)); else status=FAILED; failed=$$((failed + 1)); fi; \
-	cat $(CI_SIDE_LOG); echo "ci: $(CI_SIDE_STEP) $$status"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -50,27 +50,27 @@
       "rtl/top/cpr_control.sv",
       "rtl/top/cpr_top.sv",
       "tb/cpr_ahb_monitor.sv",
-      "tb/cpr_top_tb.sv"
+      "build/bench/tb/cpr_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload",
-      "+test=qam16_noise",
-      "+test=qam64_noise",
-      "+test=config_change",
-      "+test=marker",
-      "+test=idle_gap",
-      "+test=reset_dsp",
-      "+test=reset_fabric",
-      "+test=reset_min",
-      "+test=ahb_pilot",
-      "+test=ahb_protocol",
-      "+test=frame_restart"
+      "+test=workload +cases=build/bench/cases",
+      "+test=qam16_noise +cases=build/bench/cases",
+      "+test=qam64_noise +cases=build/bench/cases",
+      "+test=config_change +cases=build/bench/cases",
+      "+test=marker +cases=build/bench/cases",
+      "+test=idle_gap +cases=build/bench/cases",
+      "+test=reset_dsp +cases=build/bench/cases",
+      "+test=reset_fabric +cases=build/bench/cases",
+      "+test=reset_min +cases=build/bench/cases",
+      "+test=ahb_pilot +cases=build/bench/cases",
+      "+test=ahb_protocol +cases=build/bench/cases",
+      "+test=frame_restart +cases=build/bench/cases"
     ],
     "timescale": "1ns/1ps"
   },

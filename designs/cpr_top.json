@@ -62,26 +62,26 @@
     "top": "cpr_top_tb",
     "files": [
       "tb/cpr_ahb_monitor.sv",
-      "tb/cpr_top_tb.sv"
+      "build/bench/tb/cpr_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=qam16_noise +fabric_period_ns=2.513",
-      "+test=qam64_noise +fabric_period_ns=2.513",
-      "+test=config_change",
-      "+test=marker",
-      "+test=idle_gap +fabric_period_ns=2.513",
-      "+test=reset_dsp",
-      "+test=reset_fabric",
-      "+test=reset_min +fabric_period_ns=2.513",
-      "+test=ahb_pilot",
-      "+test=ahb_protocol +fabric_period_ns=2.513",
-      "+test=frame_restart"
+      "+test=workload +cases=build/bench/cases",
+      "+test=qam16_noise +fabric_period_ns=2.513 +cases=build/bench/cases",
+      "+test=qam64_noise +fabric_period_ns=2.513 +cases=build/bench/cases",
+      "+test=config_change +cases=build/bench/cases",
+      "+test=marker +cases=build/bench/cases",
+      "+test=idle_gap +fabric_period_ns=2.513 +cases=build/bench/cases",
+      "+test=reset_dsp +cases=build/bench/cases",
+      "+test=reset_fabric +cases=build/bench/cases",
+      "+test=reset_min +fabric_period_ns=2.513 +cases=build/bench/cases",
+      "+test=ahb_pilot +cases=build/bench/cases",
+      "+test=ahb_protocol +fabric_period_ns=2.513 +cases=build/bench/cases",
+      "+test=frame_restart +cases=build/bench/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,17 +10,15 @@ SIGNOFF_CORES ?= 4
 
 # Layouts under check: each level's final folder, or another stage's folder by name, such as
 # CHECK_STAGE_cpr_top=place_detail. A stage that writes no netlist gets one from its database.
-# Release 1.5.1 checks the top's metal-only ECO on the routed release 1.5 top (flow/eco.mk).
 CHECK_STAGE_cpr_partition ?= final
-CHECK_STAGE_cpr_top ?= eco
+CHECK_STAGE_cpr_top ?= final
 check_file = $(BUILD)/$(1)/$(CHECK_STAGE_$(1))/$(1).$(2)
-NETLIST_STAGES := final eco
+NETLIST_STAGES := final
 
-# Constraints, sources and synthesized netlist of the top under check: the ECO's constraints, the
-# patched copy of the sources and its synthesis
-CHECK_TOP_SDC ?= $(ECO_TOP_SDC)
-CHECK_TOP_FILES ?= $(ECO_TOP_FILES)
-CHECK_TOP_NETLIST ?= $(ECO_SYNTH_NETLIST)
+# Constraints, sources and synthesized netlist of the top under check; a variant names its own
+CHECK_TOP_SDC ?= $(TOP_SDC)
+CHECK_TOP_FILES ?= $(TOP_FILES)
+CHECK_TOP_NETLIST ?= $(TOP_NETLIST)
 check_netlist = $(if $(filter $(NETLIST_STAGES),$(CHECK_STAGE_$(1))),$(call check_file,$(1),v),$(CHECKS)/$(1)/$(CHECK_STAGE_$(1)).v)
 write_check_netlist = $(if $(filter $(NETLIST_STAGES),$(CHECK_STAGE_$(1))),,@mkdir -p $(CHECKS)/$(1) && $(call database_netlist,$(call check_file,$(1),odb),$(call check_netlist,$(1))))
 
@@ -56,42 +54,34 @@ checks: check-flat-timing check-scan-shift check-scan-capture check-four-state c
 	check-instance-count check-output-latency check-clock-tree check-view-timing check-settling check-spare-cells \
 	$(GRADE_POWER_CHECK_$(GRADE))
 
-# Full sign-off of release 1.5.1: both levels of release 1.5 to GDS, the metal-only ECO on each
-# grade's routed release top (flow/eco.mk), then per grade the release databases against the
-# checksums of the release run, the ECO's configuration against its map, the command on the
-# partition and on the ECO top, and the own checks on the partition and the ECO top. The release
-# top gets no run of its own. Every part runs even when one before it fails, and its exit status
-# is kept beside the runs. A recursive make stands on a line of its own, because make -n runs such
-# a line.
-SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds eco-layout eco-power-sources
+# Full sign-off: both levels to GDS, then per grade the command on the partition and then the
+# top, and the own checks on the layouts. Every part runs even when one before it fails, and its
+# exit status is kept beside the runs. A recursive make stands on a line of its own, because
+# make -n runs such a line.
+SIGNOFF_LAYOUT_TARGETS ?= partition-gds partition-views top-gds power-sources
 grade_build = build$(if $(filter 800,$(1)),,/grade_$(1))
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
 
-ECO_RUN := cpr_top_eco
-ECO_CONFIG := signoff/cpr_top$(GRADE_SUFFIX)_eco.toml
-ECO_SIGNOFF := $(SIGNOFF_FULL)/$(ECO_RUN)
-SIGNOFF_PARTS := layouts release_layouts eco_config cpr_partition $(ECO_RUN) checks
+SIGNOFF_PARTS := layouts cpr_partition cpr_top checks
 
 signoff-grade:
 	$(MAKE) --no-print-directory signoff-layouts-$(GRADE)
 	$(MAKE) --no-print-directory signoff-parts
 
-signoff-parts:
+signoff-parts: $(BENCH_COPY_READY)
 	@mkdir -p $(SIGNOFF_FULL)
-	$(MAKE) --no-print-directory check-release-layouts; echo $$? > $(SIGNOFF_FULL)/release_layouts.status
-	$(MAKE) --no-print-directory check-eco-config; echo $$? > $(SIGNOFF_FULL)/eco_config.status
 	$(SIGNOFF) run $(PARTITION_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/$(ECO_RUN); \
-	    echo $$? > $(SIGNOFF_FULL)/$(ECO_RUN).status
+	$(SIGNOFF) run $(TOP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_top; \
+	    echo $$? > $(SIGNOFF_FULL)/cpr_top.status
 	$(MAKE) --no-print-directory -k checks; echo $$? > $(SIGNOFF_FULL)/checks.status
 	@grep -H . $(foreach part,$(SIGNOFF_PARTS),$(SIGNOFF_FULL)/$(part).status)
 	@! grep -qv '^0$$' $(foreach part,$(SIGNOFF_PARTS),$(SIGNOFF_FULL)/$(part).status)
 
-# Both grades: their layouts and ECOs side by side, then the parts of each grade in turn, one run
-# of the command at a time. Each grade's exit status is kept beside its runs.
+# Both grades: their layouts side by side, then the parts of each grade in turn, one run of the
+# command at a time. Each grade's exit status is kept beside its runs.
 SIGNOFF_STATUS := $(foreach grade,$(GRADES),$(call grade_build,$(grade))/signoff_full/grade.status)
 
 signoff: tech
@@ -108,71 +98,16 @@ signoff-layouts-%:
 	@mkdir -p $(call grade_build,$*)/signoff_full
 	$(MAKE) --no-print-directory GRADE=$* $(SIGNOFF_LAYOUT_TARGETS); echo $$? > $(call grade_build,$*)/signoff_full/layouts.status
 
-# The release databases under the ECO, byte for byte as the release run built them. The list is
-# written by make release-layouts-list from a build of the release commit (RELEASE_BUILD) and
-# committed.
-RELEASE_LAYOUTS := runs/release_1_5_layouts.sha256
-RELEASE_BUILD ?= build
-release_layouts = $(PYTHON) flow/checks/release_layouts.py --list $(1) --grade $(GRADE) $(BUILD) $(2)
-
-.PHONY: check-release-layouts release-layouts-list signoff-parts
-check-release-layouts:
-	$(call run_check,release_layouts,$(call release_layouts,$(RELEASE_LAYOUTS)),$(SIGNOFF_FULL)/release_layouts.txt)
-
-release-layouts-list:
-	$(PYTHON) flow/checks/release_layouts.py --write --list $(RELEASE_LAYOUTS) --grade 800 $(RELEASE_BUILD) \
-	    --grade 900 $(RELEASE_BUILD)/grade_900
-
-# The ECO's configuration takes the name of the spare flop that holds the new clear bit from the
-# map, and its constraints are a copy of those the mapping script wrote (make eco-config writes
-# both, and they are then committed). The check holds the committed configuration and
-# constraints to the map and to the build's constraints.
-eco_config = $(PYTHON) flow/eco_config.py --map $(ECO_MAP)/map.json --toml $(1) --sdc $(ECO_TOP_SDC) \
-	--committed-sdc $(ECO_COMMITTED_SDC)
-
-.PHONY: eco-config check-eco-config eco-power-sources
-eco-config: $(ECO_MAP)/map.json
-	$(PYTHON) flow/eco_config.py --map $(ECO_MAP)/map.json --toml $(ECO_CONFIG) --write
-	@mkdir -p $(dir $(ECO_COMMITTED_SDC))
-	cp $(ECO_TOP_SDC) $(ECO_COMMITTED_SDC)
-
-check-eco-config:
-	$(call run_check,eco_config,$(call eco_config,$(ECO_CONFIG)),$(SIGNOFF_FULL)/eco_config.txt)
-
-# Feed points of the ECO top, whose mesh is the release's, in its sign-off configuration
-eco-power-sources: flow/bump_points.py $(ECO_LAYOUT)/cpr_top.def
-	$(PYTHON) flow/bump_points.py --def $(ECO_LAYOUT)/cpr_top.def --net VDD:25:25 --net VSS:50:50 \
-	    --toml $(ECO_CONFIG)
-
-# The ECO's own checks on bad inputs: the ECO top's spares with no map, its chains against the
-# other grade's release top, the release list with one checksum changed, and a configuration
-# that names another fabric spare flop, and committed constraints that differ from the built ones
-OTHER_GRADE := $(firstword $(filter-out $(GRADE),$(GRADES)))
-ECO_REJECTED := $(NEGATIVE)/eco
-
-.PHONY: checks-eco-negative
-checks-eco-negative: $(SCAN_MODEL_FILES)
-	@mkdir -p $(ECO_REJECTED)
-	$(call expect_failure,spare_cells,$(PYTHON) flow/checks/spare_cells.py --tech $(TECH)/tech.tcl \
-	    --settings flow/cpr_top_settings.tcl --def $(call check_file,cpr_top,def),$(ECO_REJECTED)/spare_cells_no_map.txt)
-	$(call expect_failure,scan_shift,$(call scan_shift,$(call check_netlist,cpr_top),cpr_top,$(ECO_REJECTED)/scan_order,flow/cpr_top_settings.tcl,\
-	    --block $(P)/final/cpr_partition.v --reference $(call grade_build,$(OTHER_GRADE))/cpr_top/final/cpr_top.v),$(ECO_REJECTED)/scan_order.txt)
-	awk '!done && $$1 == "$(GRADE)" { $$2 = (substr($$2, 1, 1) == "0" ? "1" : "0") substr($$2, 2); done = 1 } { print }' $(RELEASE_LAYOUTS) > $(ECO_REJECTED)/release_layouts.sha256
-	$(call expect_failure,release_layouts,$(call release_layouts,$(ECO_REJECTED)/release_layouts.sha256),$(ECO_REJECTED)/release_layouts.txt)
-	sed -E 's/"spare_fabric_([0-9]+)_flop"/"spare_fabric_9\1_flop"/' $(ECO_CONFIG) > $(ECO_REJECTED)/eco_config.toml
-	$(call expect_failure,eco_config,$(call eco_config,$(ECO_REJECTED)/eco_config.toml),$(ECO_REJECTED)/eco_config.txt)
-	sed 's/^source /# source /' $(ECO_COMMITTED_SDC) > $(ECO_REJECTED)/committed.sdc
-	$(call expect_failure,eco_config,$(PYTHON) flow/eco_config.py --map $(ECO_MAP)/map.json --toml $(ECO_CONFIG) \
-	    --sdc $(ECO_TOP_SDC) --committed-sdc $(ECO_REJECTED)/committed.sdc,$(ECO_REJECTED)/eco_config_sdc.txt)
+.PHONY: signoff-parts
 
 # Flat timing of the top with the partition copies inside, from the sign-off runs' netlists and
 # parasitics. FLAT_PARASITICS=none times netlists from before routing with ideal clocks.
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 FLAT_PARASITICS ?= spef
 FLAT_PARTITION_NETLIST ?= $(SIGNOFF_FULL)/cpr_partition/layout/final.v
-FLAT_TOP_NETLIST ?= $(ECO_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_FULL)/cpr_top/layout/final.v
 FLAT_PARTITION_PARASITICS ?= $(SIGNOFF_FULL)/cpr_partition/parasitics
-FLAT_TOP_PARASITICS ?= $(ECO_SIGNOFF)/parasitics
+FLAT_TOP_PARASITICS ?= $(SIGNOFF_FULL)/cpr_top/parasitics
 flat_timing = FLAT_MODE=$(firstword $(subst -, ,$(1))) FLAT_CORNER=$(lastword $(subst -, ,$(1))) \
 	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_SDC=$(CHECK_TOP_SDC) \
 	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -281,10 +216,9 @@ SCAN_RESETS_cpr_partition := dsp_rst_n
 SCAN_RESETS_cpr_top := dsp_rst_n fabric_rst_n
 
 # After a metal-only change every own chain must hold the flops of the reference layout's chain,
-# in its order (SCAN_REFERENCE_LEVEL, a netlist of that level): the ECO top's are the release
-# top's.
+# in its order (SCAN_REFERENCE_LEVEL, a netlist of that level). A new layout has none.
 SCAN_REFERENCE_cpr_partition ?=
-SCAN_REFERENCE_cpr_top ?= $(if $(filter eco,$(CHECK_STAGE_cpr_top)),$(T)/final/cpr_top.v)
+SCAN_REFERENCE_cpr_top ?=
 
 # $(call scan_shift,NETLIST,LEVEL,WORK,SETTINGS,MORE OPTIONS)
 scan_shift = $(PYTHON) flow/checks/scan_shift.py $(1) --top $(2) --settings $(4) --resets $(SCAN_RESETS_$(2)) \
@@ -408,9 +342,10 @@ check-channels:
 	    --block-lef $(PARTITION_LEF),$(CHECKS)/cpr_top/channels.txt)
 
 # Spare cells of each layout: their ties, open outputs, clocks and reach to the registers. A spare
-# may be in use only where a metal-only change's map names it (SPARE_MAP_LEVEL).
+# may be in use only where a metal-only change's map names it (SPARE_MAP_LEVEL); a new layout has
+# every spare free.
 SPARE_MAP_cpr_partition ?=
-SPARE_MAP_cpr_top ?= $(if $(filter eco,$(CHECK_STAGE_cpr_top)),$(ECO_MAP)/map.json)
+SPARE_MAP_cpr_top ?=
 
 check-spare-cells: check-spare-cells-cpr_partition check-spare-cells-cpr_top
 
@@ -423,7 +358,7 @@ check-instance-count:
 	    --top $(call check_file,cpr_top,def),$(CHECKS)/instance_count.txt)
 
 # Output latency of the four subcarriers, as the testbench printed it in the sign-off run
-LATENCY_LOGS ?= $(wildcard $(ECO_SIGNOFF)/bench/run.*.log)
+LATENCY_LOGS ?= $(wildcard $(SIGNOFF_FULL)/cpr_top/bench/run.*.log)
 
 check-output-latency:
 	$(call run_check,output_latency,$(PYTHON) flow/checks/output_latency.py $(LATENCY_LOGS),$(CHECKS)/output_latency.txt)
@@ -433,7 +368,7 @@ check-output-latency:
 # the receiving clock. The top holds ten synchronizers in its control block (four for the resets,
 # two for each of the three handshakes) and the partition none.
 SETTLING_SHARE ?= 0.5
-SETTLING_TOP ?= $(ECO_SIGNOFF)
+SETTLING_TOP ?= $(SIGNOFF_FULL)/cpr_top
 SETTLING_PARTITION ?= $(SIGNOFF_FULL)/cpr_partition
 SETTLING_COUNT_cpr_top ?= 10
 SETTLING_COUNT_cpr_partition ?= 0
@@ -455,8 +390,7 @@ check-settling-negative:
 # Each check on a bad input, where it must fail. The late clocks of the clock tree check are
 # wire delays set on the net, because the timer drops a set_clock_latency on a pin once the clock
 # is propagated.
-checks-negative: $(SCAN_MODEL_FILES) $(CHECKS)/four_state/rtl.f check-settling-negative check-scan-capture-negative \
-        checks-eco-negative
+checks-negative: $(SCAN_MODEL_FILES) $(CHECKS)/four_state/rtl.f check-settling-negative check-scan-capture-negative
 	@mkdir -p $(NEGATIVE)
 	@printf '%s\n' 'set_clock_uncertainty -setup 1250 [get_clocks dsp_clk]' > $(NEGATIVE)/late_clock.sdc
 	$(call expect_failure,flat_timing,$(call flat_timing,func-SS,FLAT_EXTRA_SDC=$(NEGATIVE)/late_clock.sdc),$(NEGATIVE)/flat_timing.log)

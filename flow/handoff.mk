@@ -11,11 +11,10 @@ HANDOFF_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
 NOTCH_PLACER ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 upper = $(shell echo $(1) | tr a-z A-Z)
-# The top's sign-off run, constraints, GDS and own checks: release 1.5.1 hands off each grade's
-# metal-only ECO on the routed release 1.5 top (flow/eco.mk)
-HANDOFF_TOP_RUN ?= cpr_top_eco
-HANDOFF_TOP_SDC ?= $(ECO_TOP_SDC)
-HANDOFF_TOP_GDS ?= $(ECO_LAYOUT)/cpr_top.gds
+# The top's sign-off run, constraints, GDS and own checks, which a release after an ECO names
+HANDOFF_TOP_RUN ?= cpr_top
+HANDOFF_TOP_SDC ?= $(TOP_SDC)
+HANDOFF_TOP_GDS ?= $(T)/final/cpr_top.gds
 HANDOFF_CHECKS ?= $(CHECKS)
 signoff_run = $(if $(filter cpr_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
 
@@ -382,8 +381,8 @@ $(HANDOFF)/reports/scan_chains.rst: $(STAMPS)/scan_table.sha1
 
 # Spare cells of both levels' sign-off layouts for a metal-only change: the list, and its summary
 # for the integration notes. After an ECO the top's spares in use must be exactly those of its map
-# (HANDOFF_SPARE_MAP).
-HANDOFF_SPARE_MAP ?= $(ECO_MAP)/map.json
+# (HANDOFF_SPARE_MAP); a new layout has none in use.
+HANDOFF_SPARE_MAP ?=
 
 $(STAMPS)/spare_cells.sha1: FORCE flow/handoff/spare_list.py flow/checks/spare_cells.py flow/lefdef.py \
         flow/cpr_partition_settings.tcl flow/cpr_top_settings.tcl $(call layout_def,cpr_partition) \
@@ -395,16 +394,6 @@ $(HANDOFF)/reports/spare_cells.tsv $(NOTES_TABLES)/spare_cells.rst &: $(STAMPS)/
 	$(call run_check,spare_list,$(PYTHON) flow/handoff/spare_list.py --tech $(TECH)/tech.tcl --level cpr_partition $(call layout_def,cpr_partition) \
 	    --level cpr_top $(call layout_def,cpr_top) $(if $(HANDOFF_SPARE_MAP),--map cpr_top $(HANDOFF_SPARE_MAP)) \
 	    --list $(HANDOFF)/reports/spare_cells.tsv --rst $(NOTES_TABLES)/spare_cells.rst --list-name reports/spare_cells.tsv,$(HANDOFF_WORK)/logs/spare_list.log)
-
-# Both levels' abstracts against the checksums of the release 1.5 hand-off, which a metal-only
-# change must leave as they were (runs/release_1_5_layouts.sha256)
-$(STAMPS)/abstracts_release.sha1: FORCE flow/checks/release_layouts.py $(RELEASE_LAYOUTS) \
-        $(HANDOFF)/cpr_partition/cpr_partition.lef $(HANDOFF)/cpr_top/cpr_top.lef
-	$(call content_stamp,$@,$(stamp_inputs),$(GRADE))
-
-$(HANDOFF)/reports/abstracts_release.txt: $(STAMPS)/abstracts_release.sha1
-	$(call run_check,release_layouts,$(call release_layouts,$(RELEASE_LAYOUTS),--set abstracts),$(HANDOFF_WORK)/logs/abstracts_release.log)
-	@cp $(HANDOFF_WORK)/logs/abstracts_release.log $@
 
 # The abstract in a chip with cells legalized in the notch, and the abstract that obstructs its
 # whole box, which the check must reject
@@ -518,7 +507,7 @@ HANDOFF_VIEWS := \
 	    $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
 	$(HANDOFF)/tech/tech.tcl $(HANDOFF)/reports/cpr_top_pins.rst $(HANDOFF)/reports/scan_chains.rst $(HANDOFF)/reports/model_against_layout.txt \
 	$(HANDOFF)/reports/notch_placement.txt $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/integration_tables.txt \
-	$(HANDOFF)/reports/spare_cells.tsv $(HANDOFF)/reports/abstracts_release.txt \
+	$(HANDOFF)/reports/spare_cells.tsv \
 	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
 
 HANDOFF_REJECTED := $(addprefix $(HANDOFF_WORK)/negative/,notch_rejected.log \

@@ -3,16 +3,16 @@
 include tools/power_tools.mk
 
 # Build under measure: its routed netlists, the partition's timing views, and the sign-off runs
-# whose parasitics the sessions read. Release 1.5.1 measures the top's ECO (flow/eco.mk).
+# whose parasitics the sessions read. A release after an ECO names its top netlist and run.
 POWER_BUILD ?= $(BUILD)
 POWER_WORK ?= $(POWER_BUILD)/power_window
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff_full
 POWER_TOP_RUN ?= $(HANDOFF_TOP_RUN)
 POWER_PARTITION_NETLIST ?= $(POWER_BUILD)/cpr_partition/final/cpr_partition.v
-POWER_TOP_NETLIST ?= $(POWER_BUILD)/cpr_top/eco/cpr_top.v
+POWER_TOP_NETLIST ?= $(POWER_BUILD)/cpr_top/final/cpr_top.v
 POWER_PARTITION_VIEWS ?= $(POWER_BUILD)/cpr_partition/abstract
 POWER_PARTITION_SDC ?= $(PARTITION_SDC)
-POWER_TOP_SDC ?= $(ECO_TOP_SDC)
+POWER_TOP_SDC ?= $(TOP_SDC)
 POWER_TECH_TCL ?= $(TECH)/tech.tcl
 POWER_SHIFT_ACTIVITY ?= $(if $(SHIFT_ACTIVITY),$(SHIFT_ACTIVITY),0.5)
 POWER_COPIES := 4
@@ -30,11 +30,11 @@ power_block_lib = $(if $(filter cpr_top,$(1)),$(POWER_PARTITION_VIEWS)/cpr_parti
 power_spef = $(POWER_SIGNOFF)/$(call power_run,$(1))/parasitics/$(2).spef
 power_scope = TOP/$(BENCH_TOP)/dut$(if $(filter cpr_partition,$(1)),/u_partition0)
 
-# The window from the bench on the RTL, which prints its first and last valid output time: the
-# patched copy of the sources, the bench and its cases
-POWER_TOP_FILES ?= $(ECO_TOP_FILES)
-POWER_BENCH_FILES ?= $(addprefix $(ECO_TREE)/,$(BENCH_FILES))
-POWER_CASES ?= $(ECO_TREE)/tests/cases
+# The window from the bench on the RTL, which prints its first and last valid output time, with
+# the cases that the model writes beside the bench's copy
+POWER_TOP_FILES ?= $(TOP_FILES)
+POWER_BENCH_FILES ?= $(BENCH_FILES)
+POWER_CASES ?= $(BENCH_COPY)/cases
 POWER_RTL_FILES := $(POWER_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(POWER_BENCH_FILES)
 POWER_PLUSARGS := +test=workload +period_ns=$(BENCH_PERIOD_NS) $(if $(POWER_CASES),+cases=$(POWER_CASES))
 POWER_CASE_FILES = $(wildcard $(or $(POWER_CASES),tests/cases)/workload/*)
@@ -42,7 +42,7 @@ POWER_CASE_FILES = $(wildcard $(or $(POWER_CASES),tests/cases)/workload/*)
 $(POWER_WORK)/rtl/inputs.sha1: FORCE
 	$(call content_stamp,$@,$(POWER_RTL_FILES) $(POWER_CASE_FILES) tools/power_tools.mk,$(POWER_PLUSARGS) $(POWER_SEED))
 
-$(POWER_WORK)/rtl/workload.log: $(POWER_WORK)/rtl/inputs.sha1
+$(POWER_WORK)/rtl/workload.log: $(POWER_WORK)/rtl/inputs.sha1 $(BENCH_COPY_READY)
 	printf '%s\n' $(POWER_RTL_FILES) > $(@D)/files.f
 	$(call power_rtl_run,$(@D)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),$(POWER_PLUSARGS)) > $@.partial 2>&1 \
 	    && grep -qx 'BENCH PASS' $@.partial || { tail -n 20 $@.partial; echo "power-window: the RTL run failed"; exit 1; }

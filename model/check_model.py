@@ -136,6 +136,38 @@ def check_status(breaking):
           "reset clears every bit, and an event in a write's window leaves its bit open")
 
 
+def check_phase_lost(breaking):
+    # Falls of phase valid at 1000, 3000 and 6000 and a dsp reset between them
+    events = {bit: [] for bit in range(9)}
+    events[10] = [999, 2999, 5999]
+    levels = [(-1, 0), (50, 1), (1000, 0), (1017, 1), (3000, 0), (3017, 1), (4000, 0), (4300, 1),
+              (6000, 0), (6017, 1)]
+    top = SimpleNamespace(phase_valid=levels, theta=[(-1, 0)])
+    result = SimpleNamespace(status_events=lambda: events, top=top,
+                             timeline=SimpleNamespace(resets=[(4000, 4100)]))
+    control = Control()
+    control.read(500, ADDR_STATUS)
+    control.read(1200, ADDR_STATUS)
+    control.write(1300, ADDR_STATUS, 0x000)
+    control.read(1500, ADDR_STATUS)
+    control.write(1600, ADDR_STATUS, 0x3FF)
+    control.read(1800, ADDR_STATUS)
+    control.write(1900, ADDR_STATUS, 0x200 if breaking else 0x400)
+    control.read(2100, ADDR_STATUS)
+    control.read(2980, ADDR_STATUS)
+    control.read(3200, ADDR_STATUS)
+    control.read(3900, ADDR_STATUS)
+    control.read(4200, ADDR_STATUS)
+    control.write(5990, ADDR_STATUS, 0x400)
+    control.read(6300, ADDR_STATUS)
+    control.resolve(result)
+    reads = [(c.data & c.mask, c.mask) for c in control.ordered() if c.op == "rd"]
+    expected = [(0x200, 0x7FF), (0x600, 0x7FF), (0x600, 0x7FF), (0x600, 0x7FF), (0x200, 0x7FF),
+                (0x000, 0x1FF), (0x600, 0x7FF), (0x600, 0x7FF), (0x000, 0x7FF), (0x200, 0x3FF)]
+    check(reads == expected, "STATUS bit 10: set by a fall and seen with bit 9 back at 1, kept by "
+          "writes of 0, cleared by a write of 1 and by a dsp reset, open near a fall")
+
+
 def check_epoch(breaking):
     control = Control()
     control.init_write(ADDR_COMMIT, 1)
@@ -176,12 +208,13 @@ def check_epoch(breaking):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--break", dest="breaking", action="store_true",
-                        help="perturb one window sum, the latency, a STATUS write and a fabric reset, "
-                        "which must fail")
+                        help="perturb one window sum, the latency, two STATUS writes and a fabric "
+                        "reset, which must fail")
     args = parser.parse_args()
 
     check_numerics()
     check_status(args.breaking)
+    check_phase_lost(args.breaking)
     check_epoch(args.breaking)
     for name in ("workload", "qam16_noise", "qam64_noise", "config_change"):
         case = gen_cases.CASES[name]()

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-from cpr_model import PILOT_WORDS, RESET_CONFIG, Config, Timeline
+from cpr_model import PHASE_LATENCY, PILOT_WORDS, RESET_CONFIG, Config, Timeline
 
 ID_VALUE = 0x43505232
 CONFIG_RESET = RESET_CONFIG.register()
@@ -24,6 +24,10 @@ COMMIT_LATENCY = 12
 ACCESS_LATENCY = 12
 RESEND_LATENCY = 40
 SAMPLE_WINDOW = 80
+# Phase valid changes at the estimator's theta step, which the specification places only
+# before the message of the pilot, so bits 9 and 10 move up to PHASE_LATENCY after the model's
+# pilot event.
+PHASE_SPREAD = PHASE_LATENCY
 GUARD = 200
 RESET_SYNC = 2
 RESET_VIEW = 16          # a dsp reset is seen by the fabric side within this many cycles
@@ -270,14 +274,16 @@ class Control:
                 value = mask = 0
                 for bit, edges in events.items():
                     low, high = cleared[bit]
-                    definite = any(high < e < first for e in edges)
-                    maybe = any(low <= e <= high or first <= e <= last for e in edges)
+                    spread = PHASE_SPREAD if bit == 10 else 0
+                    definite = any(high < e and e + spread < first for e in edges)
+                    maybe = any(low <= e + spread and e <= high or first <= e + spread and e <= last
+                                for e in edges)
                     if definite:
                         value |= 1 << bit
                         mask |= 1 << bit
                     elif not maybe:
                         mask |= 1 << bit
-                level = self._levels(result.top.phase_valid, first, last)
+                level = self._levels(result.top.phase_valid, first - PHASE_SPREAD, last)
                 if len(level) == 1:
                     value |= level.pop() << 9
                     mask |= 1 << 9

@@ -490,6 +490,7 @@ class TopTrace:
     valid_mismatch: list            # edges
     phase_valid: list               # (edge, level)
     theta: list                     # (edge, unwrapped theta)
+    phase_lost: list                # edges, the last cycle of phase valid before a fall
 
 
 def run_top(framers, stimulus, timeline, resets):
@@ -518,7 +519,14 @@ def run_top(framers, stimulus, timeline, resets):
     messages = [[] for _ in range(SUBCARRIERS)]
     phase_valid = [(-1, 0)]
     theta = [(-1, 0)]
+    phase_lost = []
     last_edge = -1
+
+    # A fall that no reset causes is a phase lost event, in the last cycle that still reads 1
+    def set_phase_valid(edge, level):
+        if phase_valid[-1][1] and not level:
+            phase_lost.append(edge - 1)
+        phase_valid.append((edge, level))
 
     for edge in sorted(by_edge):
         if resets.any_between(last_edge + 1, edge):
@@ -549,13 +557,13 @@ def run_top(framers, stimulus, timeline, resets):
         reference = estimator.active[1]
         if reference is None or reference not in reports:
             if restarted:
-                phase_valid.append((edge, 0))
+                set_phase_valid(edge, 0)
             continue
         if estimator.last_edge is not None and edge - estimator.last_edge < ESTIMATOR_SPACING:
             events.append(EstimatorEvent(edge, reports[reference].index, dropped=True,
                                          restarted=restarted))
             if restarted:
-                phase_valid.append((edge, 0))
+                set_phase_valid(edge, 0)
             continue
         estimator.last_edge = edge
 
@@ -564,7 +572,7 @@ def run_top(framers, stimulus, timeline, resets):
         events.append(record)
         if mismatch:
             mismatch_edges.append(edge + 1)
-        phase_valid.append((edge + 1, int(estimator.phase_valid)))
+        set_phase_valid(edge + 1, int(estimator.phase_valid))
         if record.theta is not None:
             theta.append((edge + 1, estimator.theta_unwrapped))
 
@@ -574,7 +582,7 @@ def run_top(framers, stimulus, timeline, resets):
         for s, index, anchors, slopes in sent:
             messages[s].append(PhaseMessage(message_edge, index, anchors, slopes))
 
-    return TopTrace(events, messages, sorted(mismatch_edges), phase_valid, theta)
+    return TopTrace(events, messages, sorted(mismatch_edges), phase_valid, theta, phase_lost)
 
 
 # Partition datapath
@@ -806,6 +814,7 @@ class Result:
             events[s] = self.partitions[s].extrapolated
             events[4 + s] = self.framers[s].marker_errors
         events[8] = self.top.valid_mismatch
+        events[10] = self.top.phase_lost
         return events
 
 

@@ -159,13 +159,22 @@ def case_config_change():
     control.write(5100, ADDR_COMMIT, 1)
     control.read(5300, ADDR_EPOCH)
     control.read(7000, ADDR_STATUS)
+
+    # Each commit takes effect at the next frame's pilot 0, where the estimator restarts and
+    # drops theta for one event, so a poll after it sees bit 9 back and bit 10 set.
     control.read(10000, ADDR_STATUS)
+    control.write(10100, ADDR_STATUS, 0x400)
+    control.read(10200, ADDR_STATUS)
     control.write(13000, ADDR_CONFIG, third)
     control.write(13100, ADDR_COMMIT, 1)
     control.read(13300, ADDR_EPOCH)
     control.read(13400, ADDR_CONFIG)
     control.read(17500, ADDR_STATUS)
+    control.write(17600, ADDR_STATUS, 0x3FF)
     control.read(17700, ADDR_THETA)
+    control.read(17800, ADDR_STATUS)
+    control.write(17900, ADDR_STATUS, 0x400)
+    control.read(18000, ADDR_STATUS)
     control.end(case.cycles - 1)
     return case
 

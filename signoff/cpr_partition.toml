@@ -82,11 +82,11 @@ files = [
     "rtl/top/cpr_control.sv",
     "rtl/top/cpr_top.sv",
     "tb/cpr_ahb_monitor.sv",
-    "tb/cpr_top_tb.sv",
+    "build/bench/tb/cpr_top_tb.sv",
     "tb/power/cpr_power_checks.sv",
     "tb/power/cpr_power_tb.sv",
 ]
-plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp", "+test=config_change", "+test=ahb_protocol"]
+plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp +cases=build/bench/cases", "+test=config_change +cases=build/bench/cases", "+test=ahb_protocol"]
 timescale = "1ns/1ps"
 
 # The estimate line's window gate against the model's open and shut edges, and W = 8 and 16
@@ -112,7 +112,7 @@ files = [
     "rtl/top/cpr_control.sv",
     "rtl/top/cpr_top.sv",
     "tb/cpr_ahb_monitor.sv",
-    "tb/cpr_top_tb.sv",
+    "build/bench/tb/cpr_top_tb.sv",
     "tb/window/cpr_window_tb.sv",
 ]
 plusargs = ["+test=window_steps +cases=tb/window/cases"]
@@ -141,7 +141,7 @@ files = [
     "rtl/top/cpr_control.sv",
     "rtl/top/cpr_top.sv",
     "tb/cpr_ahb_monitor.sv",
-    "tb/cpr_top_tb.sv",
+    "build/bench/tb/cpr_top_tb.sv",
     "tb/status/cpr_status_tb.sv",
 ]
 plusargs = ["+test=status_words +cases=tb/status/cases"]

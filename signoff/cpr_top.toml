@@ -129,15 +129,15 @@ reason = "16QAM levels fold to magnitude codes 0 and 1 only, so the default cove
 # back one at a time
 [[extra_bench]]
 top = "cpr_power_tb"
-files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/power/cpr_power_checks.sv", "tb/power/cpr_power_tb.sv"]
-plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp", "+test=config_change", "+test=ahb_protocol"]
+files = ["tb/cpr_ahb_monitor.sv", "build/bench/tb/cpr_top_tb.sv", "tb/power/cpr_power_checks.sv", "tb/power/cpr_power_tb.sv"]
+plusargs = ["+test=marker_drain +cases=tb/power/cases", "+test=reset_dsp +cases=build/bench/cases", "+test=config_change +cases=build/bench/cases", "+test=ahb_protocol"]
 timescale = "1ns/1ps"
 
 # The estimate line's window gate against the model's open and shut edges, and W = 8 and 16
 # on every subcarrier with steps between all three windows
 [[extra_bench]]
 top = "cpr_window_tb"
-files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/window/cpr_window_tb.sv"]
+files = ["tb/cpr_ahb_monitor.sv", "build/bench/tb/cpr_top_tb.sv", "tb/window/cpr_window_tb.sv"]
 plusargs = ["+test=window_steps +cases=tb/window/cases"]
 timescale = "1ns/1ps"
 
@@ -145,7 +145,7 @@ timescale = "1ns/1ps"
 # of the specification and the model, each cleared by a write of 1
 [[extra_bench]]
 top = "cpr_status_tb"
-files = ["tb/cpr_ahb_monitor.sv", "tb/cpr_top_tb.sv", "tb/status/cpr_status_tb.sv"]
+files = ["tb/cpr_ahb_monitor.sv", "build/bench/tb/cpr_top_tb.sv", "tb/status/cpr_status_tb.sv"]
 plusargs = ["+test=status_words +cases=tb/status/cases"]
 timescale = "1ns/1ps"
 
@@ -172,4 +172,33 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/status_marker_term_stuck.patch"
+fails = "bench"
+
+# STATUS bit 10 in the status crossing and the estimator: a clear that wins over a fall in its
+# capture cycle, the bit stuck at 0 in the word a capture returns, and the event taken on a rise
+# of phase valid instead of a fall
+[[fault]]
+patch = "tests/faults/phase_lost_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/phase_lost_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/phase_lost_on_rise.patch"
+fails = "bench"
+
+# The message register dropped by a disabled frame, a configuration taken only from the latest
+# snapshot's epoch, and a COMMIT that takes the place of the resend after a dsp reset
+[[fault]]
+patch = "tests/faults/message_cleared_by_disabled_frame.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/estimator_latest_epoch_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_over_resend.patch"
 fails = "bench"

@@ -31,7 +31,7 @@ module cpr_ahb_slave #(
 
     output logic                    status_start,
     output logic                    status_theta,
-    output logic [8:0]              status_clear,
+    output logic [9:0]              status_clear,
     input  logic                    status_done,
     input  logic                    status_error,
     input  logic [31:0]             status_data,
@@ -194,7 +194,8 @@ module cpr_ahb_slave #(
     assign commit_start = dsp_start_cycle & phase_kind == KIND_COMMIT & ahb_hwdata[0];
     assign status_start = dsp_start_cycle & (phase_kind == KIND_STATUS || phase_kind == KIND_THETA);
     assign status_theta = phase_kind == KIND_THETA;
-    assign status_clear = {9{phase_write}} & ahb_hwdata[8:0];
+    // Clear mask of the sticky STATUS bits 10 and 8:0
+    assign status_clear = {10{phase_write}} & {ahb_hwdata[10], ahb_hwdata[8:0]};
     assign pilot_start = dsp_start_cycle & phase_kind == KIND_PILOT;
     assign pilot_write = phase_write;
     assign pilot_address = phase_address;

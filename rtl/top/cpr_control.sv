@@ -32,6 +32,7 @@ module cpr_control (
     input  logic [3:0]  stat_marker_error,
     input  logic        stat_valid_mismatch,
     input  logic        stat_phase_valid,
+    input  logic        stat_phase_lost,
     input  logic [23:0] stat_theta,
 
     output logic        pilot_req,
@@ -96,7 +97,7 @@ module cpr_control (
     logic        commit_error;
     logic        status_start;
     logic        status_theta;
-    logic [8:0]  status_clear;
+    logic [9:0]  status_clear;
     logic        status_done;
     logic        status_error;
     logic [31:0] status_data;
@@ -196,6 +197,7 @@ module cpr_control (
         .stat_marker_error   (stat_marker_error),
         .stat_valid_mismatch (stat_valid_mismatch),
         .stat_phase_valid    (stat_phase_valid),
+        .stat_phase_lost     (stat_phase_lost),
         .stat_theta          (stat_theta)
     );
 

@@ -40,6 +40,7 @@ module cpr_joint_estimator (
 
     // Status
     output logic             stat_phase_valid,
+    output logic             stat_phase_lost,
     output logic [23:0]      stat_theta,
     output logic             stat_pilot_mismatch,
 
@@ -550,6 +551,8 @@ module cpr_joint_estimator (
 
     assign stat_theta = theta;
     assign stat_phase_valid = theta_have;
+    // Release 1.5.1: the cycle before phase valid falls, the last in which it reads 1
+    assign stat_phase_lost = step[THETA_STEP] & theta_have & ~late_theta_valid;
 
     // Anchors rotate through the head once per event, the new anchor entering at the tail.
     logic [15:0] anchor [SLOTS];

@@ -1,8 +1,9 @@
 // STATUS and THETA readback from dsp_clk to fabric_clk by a request and acknowledge toggle pair.
 // The dsp side keeps the status pulses as sticky bits and, on a request, captures the word that was
 // asked for into a return register that stays unchanged until the next request. Each request also
-// carries a clear mask, empty for reads and the written bits 8:0 for a STATUS write, and the capture
-// clears the sticky bits set in it. A pulse in the capture cycle keeps its bit set.
+// carries a clear mask, empty for reads and the written bits 10 and 8:0 for a STATUS write, and the
+// capture clears the sticky bits set in it. A pulse in the capture cycle keeps its bit set.
+// Release 1.5.1: sticky bit 10 (mask and sticky index 9) records each fall of phase valid.
 module cpr_status_crossing (
     input  logic        fabric_clk,
     input  logic        fabric_reset_n,
@@ -10,7 +11,7 @@ module cpr_status_crossing (
     input  logic        dsp_in_reset,
     input  logic        read_start,
     input  logic        read_theta,
-    input  logic [8:0]  clear_mask,
+    input  logic [9:0]  clear_mask,
     output logic        read_done,
     output logic        read_error,
     output logic [31:0] read_data,
@@ -23,13 +24,14 @@ module cpr_status_crossing (
     input  logic [3:0]  stat_marker_error,
     input  logic        stat_valid_mismatch,
     input  logic        stat_phase_valid,
+    input  logic        stat_phase_lost,
     input  logic [23:0] stat_theta
 );
 
     // Fabric side
     logic        request_toggle;
     logic        request_theta;
-    logic [8:0]  request_clear;
+    logic [9:0]  request_clear;
     logic        waiting;
     logic        ack_toggle;
     logic [31:0] return_data;
@@ -84,8 +86,8 @@ module cpr_status_crossing (
     logic        request_sync;
     logic        request_seen;
     logic        capture;
-    logic [8:0]  sticky;
-    logic [9:0]  status_now;
+    logic [9:0]  sticky;
+    logic [10:0] status_now;
 
     cpr_sync u_request_sync (
         .clk      (dsp_clk),
@@ -99,16 +101,16 @@ module cpr_status_crossing (
     end
 
     assign capture = (request_sync != request_seen) & dsp_reset_n & ~fabric_in_reset;
-    assign status_now = {stat_phase_valid, stat_valid_mismatch | sticky[8], stat_marker_error | sticky[7:4],
-                         stat_extrapolated | sticky[3:0]};
+    assign status_now = {stat_phase_lost | sticky[9], stat_phase_valid, stat_valid_mismatch | sticky[8],
+                         stat_marker_error | sticky[7:4], stat_extrapolated | sticky[3:0]};
 
     // Sticky bits, set wins over a clear
     always_ff @(posedge dsp_clk) begin
         if (!dsp_reset_n)
             sticky <= '0;
         else
-            sticky <= {stat_valid_mismatch, stat_marker_error, stat_extrapolated}
-                      | (sticky & ~({9{capture}} & request_clear));
+            sticky <= {stat_phase_lost, stat_valid_mismatch, stat_marker_error, stat_extrapolated}
+                      | (sticky & ~({10{capture}} & request_clear));
     end
 
     always_ff @(posedge dsp_clk) begin
@@ -120,7 +122,7 @@ module cpr_status_crossing (
             if (request_theta)
                 return_data <= {8'd0, stat_theta};
             else
-                return_data <= {22'd0, status_now};
+                return_data <= {21'd0, status_now};
         end
     end
 

@@ -80,6 +80,7 @@ module cpr_top #(
     logic [3:0]  stat_marker_error;
     logic        stat_valid_mismatch;
     logic        stat_phase_valid;
+    logic        stat_phase_lost;
     logic [23:0] stat_theta;
     logic        pilot_req;
     logic        pilot_write;
@@ -115,6 +116,7 @@ module cpr_top #(
         .stat_marker_error   (stat_marker_error),
         .stat_valid_mismatch (stat_valid_mismatch),
         .stat_phase_valid    (stat_phase_valid),
+        .stat_phase_lost     (stat_phase_lost),
         .stat_theta          (stat_theta),
         .pilot_req           (pilot_req),
         .pilot_write         (pilot_write),
@@ -497,6 +499,7 @@ module cpr_top #(
         .history_x_write_data  (history_x_write_data),
         .history_y_write_data  (history_y_write_data),
         .stat_phase_valid      (stat_phase_valid),
+        .stat_phase_lost       (stat_phase_lost),
         .stat_theta            (stat_theta),
         .stat_pilot_mismatch   (pilot_mismatch),
         .message_load          (message_load),

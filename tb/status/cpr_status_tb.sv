@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// STATUS testbench: the top-level testbench on our case, with every STATUS read held to the
-// value that the specification gives for its step
+// STATUS testbench: the top-level testbench on our case, with the sticky bits of every STATUS
+// read held to the value that the specification gives for its step
 module cpr_status_tb;
 
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
@@ -9,16 +9,18 @@ module cpr_status_tb;
 
   cpr_top_tb u_bench ();
 
-  // bits 8:0 of each STATUS read of the case, in bus order
-  localparam logic [8:0] EXPECTED [STEPS] = '{
-    9'h00F,
-    9'h000,
-    9'h100,
-    9'h000,
-    9'h10F,
-    9'h000,
-    9'h10E,
-    9'h000
+  // The sticky bits 10 and 8:0 of each STATUS read of the case, in bus order. The case
+  // changes no configuration, so phase lost stays clear throughout.
+  localparam logic [31:0] STICKY = 32'h0000_05FF;
+  localparam logic [31:0] EXPECTED [STEPS] = '{
+    32'h00F,
+    32'h000,
+    32'h100,
+    32'h000,
+    32'h10F,
+    32'h000,
+    32'h10E,
+    32'h000
   };
 
   string step_names [STEPS] = '{
@@ -27,7 +29,7 @@ module cpr_status_tb;
     "after a word on sc1 to sc3 off the pilot grid",
     "after the clear of bit 8",
     "after a word on sc0 alone and the second stop",
-    "after the clear of bits 8:0",
+    "after the clear of bits 10 and 8:0",
     "after a word on sc1 to sc3 at a pilot",
     "after the clear of bits 8 and 3:1"
   };
@@ -65,11 +67,11 @@ module cpr_status_tb;
     if (reads.size() != STEPS)
       u_bench.fail($sformatf("status: %0d STATUS reads completed, expected %0d", reads.size(), STEPS));
     for (int i = 0; i < STEPS && i < reads.size(); i++) begin
-      if (reads[i][8:0] !== EXPECTED[i])
-        u_bench.fail($sformatf("status: STATUS %s read %03h in bits 8:0, expected %03h", step_names[i],
-                               reads[i][8:0], EXPECTED[i]));
+      if ((reads[i] & STICKY) !== EXPECTED[i])
+        u_bench.fail($sformatf("status: STATUS %s read %03h in bits 10 and 8:0, expected %03h", step_names[i],
+                               reads[i] & STICKY, EXPECTED[i]));
       else
-        $display("status: STATUS %s reads %03h as expected", step_names[i], reads[i][8:0]);
+        $display("status: STATUS %s reads %03h as expected", step_names[i], reads[i] & STICKY);
     end
   end
 

@@ -17,7 +17,7 @@ CASES_DIRECTORY = os.path.join(HERE, "cases")
 
 FIRST_MARKER = 8
 WORDS_PER_INTERVAL = 16
-STICKY = 0x1FF
+STICKY = 0x5FF
 
 # Each event is read 300 cycles on, cleared, and read again, before the next event comes
 EVENT_SPACING = 700
@@ -27,18 +27,19 @@ EVENT_SPACING = 700
 DATA_WORD_POSITION = 40 * WORDS_PER_INTERVAL + 5
 PILOT_WORD_POSITION = 60 * WORDS_PER_INTERVAL
 
-# Every STATUS read in order, with the bits 8:0 that the specification gives for it (section
-# Coarse derotator, and the interface's section STATUS). A stop leaves the interval of its last
-# pilot without a message, so all four partitions extrapolate there. A word on sc1 to sc3 alone
-# sets the valid mismatch bit. When it is a pilot, the reference sc0 sends no report, no message
-# follows, and the three partitions extrapolate.
+# Every STATUS read in order, with the bits 10 and 8:0 that the specification gives for it
+# (section Coarse derotator, and the interface's section STATUS). A stop leaves the interval of
+# its last pilot without a message, so all four partitions extrapolate there. A word on sc1 to
+# sc3 alone sets the valid mismatch bit. When it is a pilot, the reference sc0 sends no report,
+# no message follows, and the three partitions extrapolate. No configuration changes, so phase
+# lost stays clear.
 STEPS = [
     ("first stop", 0x00F),
     ("clear of bits 3:0", 0x000),
     ("word on sc1 to sc3 off the pilot grid", 0x100),
     ("clear of bit 8", 0x000),
     ("word on sc0 alone and the second stop", 0x10F),
-    ("clear of bits 8:0", 0x000),
+    ("clear of bits 10 and 8:0", 0x000),
     ("word on sc1 to sc3 at a pilot", 0x10E),
     ("clear of bits 8 and 3:1", 0x000),
 ]

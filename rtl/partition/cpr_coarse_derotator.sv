@@ -66,8 +66,9 @@ module cpr_coarse_derotator #(
   assign interval_start = wait_valid && (wait_count[3:0] == 4'd0);
   assign usable = message_valid && (message_index == wait_count[12:4]);
 
-  // The message register keeps the last message until a newer one arrives. Every word
-  // of a disabled frame drops it together with the phase.
+  // The message register keeps the last message until a newer one arrives or a dsp reset,
+  // also across a disabled frame, whose words drop only the phase: a message that arrives
+  // while the last words of a disabled frame leave still serves the next frame.
   logic have_phase;
   logic extrapolated;
 
@@ -80,8 +81,6 @@ module cpr_coarse_derotator #(
     end else begin
       if (phase_valid) begin
         message_valid <= 1'b1;
-      end else if (!wait_enable) begin
-        message_valid <= 1'b0;
       end
       if (!wait_enable) begin
         have_phase <= 1'b0;

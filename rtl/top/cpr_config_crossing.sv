@@ -1,7 +1,8 @@
 // Configuration snapshot from fabric_clk to dsp_clk with commit acknowledge and resend after a dsp reset.
 // A commit copies CONFIG into a snapshot, flips the request toggle and waits for the dsp side to flip
 // its acknowledge toggle. The committed copy changes only on that acknowledge, so a commit refused by
-// a dsp reset leaves the previous copy, and that copy is sent again once the dsp reset has ended.
+// a dsp reset leaves the previous copy, and that copy is sent again once the dsp reset has ended. The
+// resend goes first: a commit that asks in the same cycle waits for its acknowledge.
 module cpr_config_crossing #(
     parameter int WIDTH = 17,
     parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -41,6 +42,7 @@ module cpr_config_crossing #(
     logic             ack_event;
     logic             want_commit;
     logic             launch;
+    logic             launch_commit;
 
     cpr_sync u_ack_sync (
         .clk      (fabric_clk),
@@ -56,6 +58,7 @@ module cpr_config_crossing #(
     assign ack_event = (ack_sync != ack_seen) & fabric_reset_n & ~dsp_in_reset;
     assign want_commit = commit_start | commit_pending;
     assign launch = ~in_flight & ~dsp_in_reset & (want_commit | resend_pending);
+    assign launch_commit = want_commit & ~resend_pending;
 
     assign commit_done = in_flight & flight_commit & ack_event;
 
@@ -79,8 +82,8 @@ module cpr_config_crossing #(
                     resend_pending <= 1'b1;
             end else if (launch) begin
                 in_flight <= 1'b1;
-                flight_commit <= want_commit;
-                commit_pending <= 1'b0;
+                flight_commit <= launch_commit;
+                commit_pending <= want_commit & resend_pending;
                 resend_pending <= 1'b0;
             end else begin
                 if (ack_event)
@@ -100,7 +103,7 @@ module cpr_config_crossing #(
         end else if (fabric_reset_n) begin
             if (launch) begin
                 request_toggle <= ~request_toggle;
-                snapshot <= want_commit ? config_value : committed;
+                snapshot <= launch_commit ? config_value : committed;
             end
             if (in_flight & ack_event)
                 committed <= snapshot;

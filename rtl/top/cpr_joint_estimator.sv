@@ -93,7 +93,14 @@ module cpr_joint_estimator (
     logic [4:0] spacing;
 
     logic [3:0] pending_mask;
-    logic [1:0] pending_ref;
+    logic [3:0] epoch_mask [4];
+    logic [5:0] epoch_wo_minus1 [4];
+    logic [3:0] epoch_is_ref [4];
+    logic [3:0] epoch_changed;
+    logic [3:0] candidate;
+    logic [1:0] frame_epoch;
+    logic [3:0] frame_mask;
+    logic [5:0] frame_wo_minus1;
     logic       apply;
     logic [3:0] event_mask;
     logic [5:0] event_wo_minus1;
@@ -108,17 +115,57 @@ module cpr_joint_estimator (
     logic [6:0] window;
 
     assign pending_mask = cfg_enable ? cfg_mask : 4'b0000;
-    assign pending_ref = lowest(pending_mask[2:0]);
 
-    // A new configuration takes effect at pilot 0 of the first frame that carries its epoch.
-    assign apply = (pending_mask != 4'b0000)
-                 && report_valid[pending_ref]
-                 && (report_index[pending_ref] == 9'd0)
-                 && (report_epoch[pending_ref] == cfg_epoch)
-                 && ((pending_mask != active_mask) || (cfg_wo_minus1 != active_wo_minus1));
+    // The partitions take the latest snapshot at each frame start and carry its epoch in their
+    // reports, so a frame may run on an older snapshot than the latest. The estimator keeps the
+    // mask and W_o of the last snapshot of each epoch, entered one cycle after the snapshot, as
+    // the partitions' copy is, and cleared by a dsp reset.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int e = 0; e < 4; e++) begin
+                epoch_mask[e] <= 4'b0000;
+                epoch_wo_minus1[e] <= 6'd0;
+            end
+        end else begin
+            epoch_mask[cfg_epoch] <= pending_mask;
+            epoch_wo_minus1[cfg_epoch] <= cfg_wo_minus1;
+        end
+    end
 
-    assign event_mask = apply ? pending_mask : active_mask;
-    assign event_wo_minus1 = apply ? cfg_wo_minus1 : active_wo_minus1;
+    // Per epoch, from registers alone: which subcarrier is the reference of that snapshot, and
+    // whether the snapshot differs from the active configuration
+    always_comb begin
+        for (int e = 0; e < 4; e++) begin
+            for (int s = 0; s < 4; s++) begin
+                epoch_is_ref[e][s] = (epoch_mask[e] != 4'b0000) && (lowest(epoch_mask[e][2:0]) == 2'(s));
+            end
+            epoch_changed[e] = (epoch_mask[e] != active_mask) || (epoch_wo_minus1[e] != active_wo_minus1);
+        end
+    end
+
+    // A configuration takes effect at pilot 0 of each frame that runs on it: at a report of index
+    // 0 from the subcarrier that is the reference of the snapshot named by the report's epoch. The
+    // partitions of one frame carry one epoch; should they differ, the lowest such subcarrier wins.
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            candidate[s] = report_valid[s] && (report_index[s] == 9'd0) && epoch_is_ref[report_epoch[s]][s];
+        end
+        if (candidate[0])
+            frame_epoch = report_epoch[0];
+        else if (candidate[1])
+            frame_epoch = report_epoch[1];
+        else if (candidate[2])
+            frame_epoch = report_epoch[2];
+        else
+            frame_epoch = report_epoch[3];
+    end
+
+    assign frame_mask = epoch_mask[frame_epoch];
+    assign frame_wo_minus1 = epoch_wo_minus1[frame_epoch];
+    assign apply = (candidate != 4'b0000) && epoch_changed[frame_epoch];
+
+    assign event_mask = apply ? frame_mask : active_mask;
+    assign event_wo_minus1 = apply ? frame_wo_minus1 : active_wo_minus1;
     assign event_ref = lowest(event_mask[2:0]);
     assign event_index = report_index[event_ref];
     assign trigger = (event_mask != 4'b0000) && report_valid[event_ref];
@@ -175,8 +222,8 @@ module cpr_joint_estimator (
         end else begin
             step <= {step[STEPS-2:0], accept};
             if (apply) begin
-                active_mask <= pending_mask;
-                active_wo_minus1 <= cfg_wo_minus1;
+                active_mask <= frame_mask;
+                active_wo_minus1 <= frame_wo_minus1;
             end
             if (accept) begin
                 clear_pending <= 1'b0;
@@ -551,7 +598,7 @@ module cpr_joint_estimator (
 
     assign stat_theta = theta;
     assign stat_phase_valid = theta_have;
-    // Release 1.5.1: the cycle before phase valid falls, the last in which it reads 1
+    // STATUS bit 10: the cycle before phase valid falls, the last in which it reads 1
     assign stat_phase_lost = step[THETA_STEP] & theta_have & ~late_theta_valid;
 
     // Anchors rotate through the head once per event, the new anchor entering at the tail.

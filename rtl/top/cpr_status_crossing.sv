@@ -3,7 +3,7 @@
 // asked for into a return register that stays unchanged until the next request. Each request also
 // carries a clear mask, empty for reads and the written bits 10 and 8:0 for a STATUS write, and the
 // capture clears the sticky bits set in it. A pulse in the capture cycle keeps its bit set.
-// Release 1.5.1: sticky bit 10 (mask and sticky index 9) records each fall of phase valid.
+// Sticky bit 10 (mask and sticky index 9) records each fall of phase valid.
 module cpr_status_crossing (
     input  logic        fabric_clk,
     input  logic        fabric_reset_n,

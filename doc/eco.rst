@@ -2,8 +2,11 @@
 ECO plans
 =========
 
-A change after tape-in goes onto a released routed database as an ECO. Release 1.5.1 is made on
-the metal layers alone with the spare cells of release 1.5. Release 1.1 was a gate-level patch
+A change after tape-in goes onto a released routed database as an ECO. Release 1.5.1 was made
+on the metal layers alone with the spare cells of release 1.5. Release 1.6 carries its change,
+STATUS bit 10, in the RTL and is laid out anew, so the ECO's patches in ``eco/`` and its scripts
+in ``flow/eco/`` (with ``flow/eco.mk`` and ``flow/eco_config.py``) are kept as the record of that
+change and run at commit 8a400c4, outside the build and CI. Release 1.1 was a gate-level patch
 on release 1.0.1, and its plan is kept below as its record.
 
 Release 1.5.1 ECO

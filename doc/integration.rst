@@ -669,6 +669,13 @@ registers to their reset values while the datapath keeps running on the configur
 took, until software commits again. The specification gives the details in section Resets, and
 the interface specification the edges at which each reset takes effect.
 
+The block must not be given an AHB-Lite transfer from the fall of ``fabric_rst_n`` until the
+synchronized reset has ended unless ``ahb_hready`` follows ``ahb_hreadyout`` in those cycles. A
+transfer taken otherwise is ignored, and its data phase ends with OKAY once the reset has ended.
+
+A chip-level constraint must keep the block's crossing bounds; declaring ``dsp_clk`` and
+``fabric_clk`` as asynchronous clock groups would remove them.
+
 The equalizer must deliver the frame markers of all enabled subcarriers in the same cycle and
 with identical valids. A valid mismatch sets STATUS bit 8 and degrades the joint estimate, and a
 missing or misaligned marker sets the subcarrier's marker error bit (STATUS bits 7:4).
@@ -922,9 +929,6 @@ the ``dsp_clk`` period. The chip can time its side of the AHB-Lite ports at 2.5 
 The port budgets are the 800 MHz grade's: 500 ps into the ``eq_`` ports, 625 ps after the ``dm_``
 ports and 1,250 ps on AHB-Lite. The reset ports are bounded by one ``dsp_clk`` period, 1,111 ps.
 
-The grade's sign-off is open, not passed, on one item: a gate-level run of the locked testbench
-whose STATUS test expects no event where the specification requires one (design review U1). Its
-figures otherwise meet every limit of the grade, and the tables below take them from that run.
 The AHB-Lite and fabric pins on the north edge sit 0.384 um from the 800 MHz grade's places, because
 the grade's partitions are 0.972 um wider and the memory region beside ``u_partition0`` moved
 with them; every other pin is where the 800 MHz grade has it.

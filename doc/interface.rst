@@ -7,10 +7,10 @@ streams, four demapper output streams, an AHB-Lite register port and the scan
 ports. ``cpr_partition`` is hardened separately and its ports are given here
 as well, because the top and the partition are verified and timed on their
 own. The numerics behind the ports are in the specification, and references
-to its sections are by title. This text describes release 1.5.1. Section Changes from release
-1.5 lists what it adds to the STATUS register. Sections Changes from release 1.4 and Changes
-from release 1.3.1 give the scan changes of releases 1.5 and 1.4, and section Changes from
-release 1.0 what differs from the first release.
+to its sections are by title. This text describes release 1.6. Section Changes from release
+1.5 lists what it adds to the STATUS register and the three faults it mends. Sections Changes
+from release 1.4 and Changes from release 1.3.1 give the scan changes of releases 1.5 and 1.4,
+and section Changes from release 1.0 what differs from the first release.
 
 Stream word
 ===========
@@ -218,6 +218,15 @@ out. This departs from the usual AHB convention of HREADYOUT high in reset,
 because the release is synchronized and a transfer in those cycles would
 otherwise be lost. ``ahb_hrdata`` is not defined during the reset, because
 no read data phase can end while ``ahb_hreadyout`` is low.
+
+Holding ``ahb_hreadyout`` low keeps a transfer in its address phase only while
+the bus's ``ahb_hready`` follows this slave's ``ahb_hreadyout``. With HREADY
+from another slave, or from a default slave after the bus reset, a transfer
+can be taken while the fabric logic is in reset. The block must not be given a
+transfer from the fall of ``fabric_rst_n`` until the synchronized reset has
+ended unless ``ahb_hready`` follows ``ahb_hreadyout`` in those cycles. A
+transfer taken otherwise is ignored, and its data phase ends with OKAY once the
+reset has ended.
 
 After a dsp reset the partitions have no lock and the reset configuration
 (all disabled), so the ``dm_`` valids stay 0 until the fabric's resend of the
@@ -520,7 +529,8 @@ THETA
 
 Bits 23:0 hold the unwrapped θ, 8 bits of whole turns and 16 bits of phase
 (2π = 2^16). The value is the one in the dsp domain in the cycle the read
-request is taken.
+request is taken. After an estimator restart THETA keeps its last value until
+the first valid θ loads it. A dsp reset clears it.
 
 EPOCH
 -----
@@ -614,12 +624,12 @@ takes, the outcome is one of the two that the table allows, whole.
        changed while the subcarriers concerned are disabled.
    * - Commits during traffic
      - Every partition takes the snapshot that is current at its next frame
-       start, whole, with its epoch. The top applies the mask and W_o at pilot
-       0 only when the report's epoch matches the latest snapshot. If a second
-       commit lands between a frame start and that frame's pilot 0, the top
-       keeps the old values for that frame and applies the new ones one frame
-       later. More than three commits within one frame can alias the 2-bit
-       epoch and must be avoided.
+       start, whole, with its epoch. The top runs each frame on the mask and
+       W_o of the snapshot that the frame's pilot-0 reports name by their
+       epoch, so a second commit that lands between a frame start and that
+       frame's pilot 0 changes nothing in that frame, and the top applies it
+       one frame later, with the partitions. More than three commits within
+       one frame can alias the 2-bit epoch and must be avoided.
      - Whether a frame start in the span after the request toggles takes the
        new snapshot or the old one.
    * - COMMIT while the resend after a dsp reset is in flight
@@ -759,20 +769,22 @@ These meet inside one clock domain or on the bus, so their order is fixed.
        ended returns them after it, with any event since the write's capture
        cycle.
    * - Valids of enabled subcarriers differ
-     - STATUS[8] is set. Every partition still processes its own stream, and
-       each output repeats its own input's valids. At a pilot event, an
-       enabled subcarrier without a report matching the reference's (same
-       cycle, same index) contributes zero phasors to that event.
-       Disabled subcarriers are not compared.
+     - STATUS[8] is set. Valids are compared over the subcarriers that the
+       latest snapshot enables. The bit is also set at an accepted pilot event
+       at which a subcarrier of the estimator's active mask has no report
+       matching the reference's (same cycle, same index), and that subcarrier
+       contributes zero phasors to the event. Every partition still processes
+       its own stream, and each output repeats its own input's valids.
    * - Frame marker missing
      - The flywheel wraps after 8,192 valid cycles and starts a new frame
        there, taking the configuration, and the marker error bit is set.
        The output frame marker is still set on the frame's first word.
    * - Frame marker early or misaligned
      - The new marker wins and the count restarts from it, and the marker
-       error bit is set. A pilot event that follows the previous one by less
-       than 16 cycles is dropped, and intervals without a message run on the
-       extrapolated phase (extrapolated bit set).
+       error bit is set. A pilot event less than 16 cycles after the previous
+       report of the reference, whether that event was used or dropped, is
+       dropped, and intervals without a message run on the extrapolated phase
+       (extrapolated bit set).
    * - Frame marker on a word without valid
      - Ignored, and the marker error bit is set.
    * - 6 idle cycles in one pilot interval
@@ -881,10 +893,12 @@ the integration notes (section Test) gives every chain of release 1.5.
 Changes from release 1.5
 ========================
 
-Release 1.5.1 adds bit 10 of STATUS, phase lost. The function at every other port in func mode,
-the other registers and the scan chains are those of release 1.5, cycle for cycle. The change is
-made on the metal layers of the release 1.5 base with the spare cells of the top (specification,
-section Spare cells), so the chains keep their lengths, order and inversion.
+Release 1.6 adds bit 10 of STATUS, phase lost, and mends three faults of release 1.5 that legal
+input can reach: a phase message lost to a disabled frame, a frame without phase messages after a
+second commit, and a COMMIT that took the place of the resend after a dsp reset. Both levels are
+laid out anew, so the scan chains are those of the new layout (integration notes, section Scan
+chains). The ports, the other registers, the latency and every figure of the specification are
+those of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +906,7 @@ section Spare cells), so the chains keep their lengths, order and inversion.
 
    * - Case
      - Release 1.5
-     - Release 1.5.1
+     - Release 1.6
    * - STATUS bit 10 on a read
      - Reserved, reads 0
      - Phase lost: set at each fall of bit 9 and held until written 1 or a
@@ -904,6 +918,22 @@ section Spare cells), so the chains keep their lengths, order and inversion.
    * - Reserved bits
      - 31:10
      - 31:11
+   * - Phase message that arrives while the last words of a disabled frame
+       pass the coarse derotator
+     - Dropped, so interval 0 of the next frame is rotated by phase 0 where
+       the estimator resumes without a restart
+     - Kept, and interval 0 gets its interpolated phase
+   * - Second commit between a frame start and that frame's pilot 0
+     - The estimator keeps its old configuration for the frame. Where the
+       old reference is disabled in the frame, no phase message is sent for
+       the whole frame
+     - The estimator runs the frame on the snapshot that its partitions run,
+       and the later snapshot one frame later
+   * - COMMIT whose data phase starts in the first fabric cycle that sees the
+       dsp domain out of reset
+     - The COMMIT's snapshot takes the place of the resend, and EPOCH reads 1
+     - The resend goes first with epoch 1, then the COMMIT with epoch 2, and
+       EPOCH reads 2 after the COMMIT
 
 Software that polls bit 9 can read bit 10 to learn of a loss between two polls, and write back the
 word it read to clear it, as for bits 8:0.

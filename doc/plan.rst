@@ -190,8 +190,12 @@ tag and it was registered in the partition at or before edge 62 counted from
 the capture of pilot ``n`` in the top's input register. The partition keeps
 only the last message it received. This is enough, because the next message
 cannot arrive before that deadline has passed (see section Latency budget).
-``have_phase`` is cleared by reset and by a frame whose configuration is
-disabled.
+A message stays usable for an interval of its index until the next message or
+a dsp reset replaces it, also in a later frame. ``have_phase`` is cleared by
+reset and by a frame whose configuration is disabled, but a disabled frame
+leaves the message register alone. The message for interval 0 of a frame that
+follows a disabled one arrives while the derotator still handles the last
+words of the disabled frame, since the pilot-wait buffer delays by 62 cycles.
 
 Symbol ``k`` of the interval (lane 0 has even ``k``) is rotated by::
 
@@ -248,9 +252,9 @@ The details of each step:
   [-π/4, π/4). Square QAM looks the same after a quarter turn, so without
   this reduction an estimate pushed past π/4 would lock a quarter turn away
   and stay there.
-* A lane carries a data symbol when its word is valid and the lane is not a
-  pilot. Before lock there are no pilots, so every lane of a valid word is a
-  data lane.
+* A lane carries a data symbol when its word is valid in an enabled frame and
+  the lane is not a pilot. Words before lock and words of a disabled frame
+  carry none.
 * ``SUM(t)`` is 16-bit signed and S is 21-bit signed:
   ``S(t) = S(t-1) + SUM(t) - H(t)``, where ``H(t) = SUM(t - W)`` read from the
   history memory once the window is full, and ``4·φ0`` while it fills (see
@@ -345,8 +349,10 @@ subcarrier. A pilot event is triggered by the reference partition's pilot
 report. For every other enabled subcarrier, its report from the same cycle
 with the same index is used. If there is none, its ``z`` are taken as 0 for
 this event and the valid mismatch status is set. A pilot event that comes
-less than 16 cycles after the previous one (possible after a marker resync)
-is dropped and gives no anchors.
+less than 16 cycles after the previous report of the reference, whether that
+event was used or dropped (possible after a marker resync), is dropped and
+gives no anchors. So of three markers 10 words apart, the third event is
+dropped too.
 
 For each pilot event:
 
@@ -422,8 +428,8 @@ Each enabled partition receives ``phase_valid``, ``phase_index`` (``n - 1``),
 both anchors and both slopes of the message. The message is in the
 partition's phase register exactly 40 cycles after the pilot word of pilot
 ``n`` was captured in the top's input register, for every subcarrier however
-far its partition sits from the top logic. Disabled partitions see
-``phase_valid = 0``.
+far its partition sits from the top logic. Partitions outside the
+estimator's active mask see ``phase_valid = 0``.
 
 Configuration
 -------------
@@ -436,14 +442,25 @@ subcarrier's mask bit), ``cfg_qam64``, ``cfg_window`` and ``cfg_epoch`` from
 the snapshot register, all changing in one cycle.
 
 A partition takes the snapshot at its next frame start, so one frame has one
-modulation and one W, and sends the frame's epoch with each pilot report. The
-top applies a new (mask, ref, W_o) at the pilot report with index 0 that
-comes from the reference of the new snapshot (its lowest enabled subcarrier)
-and carries the new epoch, and only if the values differ from the active
-ones. The new configuration is applied before that event is processed, so
-pilot 0 of the frame is the first event under it. This keeps the top and the
-partitions on the same frame. A partition that is disabled by the new
-snapshot sends no reports, which is why the new reference is used.
+modulation and one W, and sends the frame's epoch with each pilot report. A
+later commit can land before the frame's pilot 0 reaches the estimator, so the
+frame may run on an older snapshot than the latest. The estimator therefore
+keeps the mask and W_o of the last snapshot of each epoch value (four
+entries, cleared by a dsp reset) and runs each frame on the snapshot that its
+partitions run. At a pilot report with index 0, it looks up the entry named by
+the report's epoch. If the reporting subcarrier is that snapshot's reference
+(its lowest enabled subcarrier) and the snapshot's mask or W_o differs from
+the active one, the top applies it (a restart) before the event is processed,
+so pilot 0 of the frame is the first event under it. A partition that is
+disabled by the new snapshot sends no reports, which is why the new reference
+is used. Should the reports of one cycle carry different epochs, the lowest
+subcarrier that is its snapshot's reference decides.
+
+For example, with subcarriers 0 to 3 active, a commit of subcarriers 1 to 3
+that the partitions take at frame start F, followed by a commit of W_o 17
+that lands between F and pilot 0, gives frame F with subcarriers 1 to 3 and
+the old W_o (reference 1), and frame F + 1 with W_o 17. Each change restarts
+the estimator once.
 
 Pipeline and latency
 ====================
@@ -558,7 +575,8 @@ Clock              func        shift      setup          hold
 The 900 MHz grade runs ``dsp_clk`` at 1.111 ns and times ``fabric_clk`` at 2.222 ns, with the
 same uncertainties; its bounds below are one ``dsp_clk`` period, 1.111 ns (section Speed grade).
 
-The two clocks are asynchronous and are constrained as separate clock groups.
+The two clocks are asynchronous. They are not declared as clock groups, because each crossing is
+bounded on its own (below).
 Setup is checked at SS (0.63 V, 100 C), hold at SS and FF, with 5% on-chip
 variation at sign-off. The fakeregfile views are typical-only, so every timing
 arc through them carries an extra 10% derate, and figures that rest on them
@@ -923,9 +941,9 @@ section Resets).
 Spare cells
 ===========
 
-Both levels carry spare cells that a fix can wire on the metal layers alone. The first such fix
-is release 1.5.1 (STATUS bit 10, interface specification, section Changes from release 1.5),
-made on the release 1.5 base layers as the ECO plan describes. Spare cells are ordinary placed cells:
+Both levels carry spare cells that a fix can wire on the metal layers alone. They served once, for
+STATUS bit 10 on the release 1.5 base layers (ECO plans, section Release 1.5.1 ECO). Release 1.6
+carries bit 10 in its RTL and is laid out anew, so every spare cell is free again. Spare cells are ordinary placed cells:
 they count in the utilization, the instance count and the Vt mix, and they pass through scan,
 sign-off and the hand-off like every other cell.
 
@@ -1329,7 +1347,8 @@ Known limits
   the mean is pulled towards 0. The coarse correction keeps the residual well
   inside this range in normal operation.
 * After a marker resync, a pilot event less than 16 cycles after the previous
-  one is dropped, and the intervals around it run on the extrapolated phase.
+  report of the reference, whether that event was used or dropped, is
+  dropped, and the intervals around it run on the extrapolated phase.
 * A message needs consecutive pilot indices, so a resync that skips indices
   costs at least one extrapolated interval.
 * A snapshot that enables no subcarrier is never applied by the estimator,

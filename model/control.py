@@ -29,6 +29,14 @@ SAMPLE_WINDOW = 80
 # pilot event.
 PHASE_SPREAD = PHASE_LATENCY
 GUARD = 200
+# At the bench's nominal ratio, with fabric_clk exactly twice the dsp period and its edges 0.24
+# of a dsp period after those of dsp_clk, the fabric side keeps one phase to the case cycles. A
+# commit issued in an even case cycle C then loads the dsp side's snapshot register at edge
+# C + 6, so the framers take it at frame starts from edge C + 8 on. A case that times a commit
+# against a frame start issues it with timed_commit, clear of other accesses, and the guard
+# leaves that snapshot alone.
+TIMED_COMMIT_LATENCY = 8
+TIMED_COMMIT_CLEARANCE = 100
 RESET_SYNC = 2
 RESET_VIEW = 16          # a dsp reset is seen by the fabric side within this many cycles
 
@@ -45,6 +53,7 @@ class Command:
     data: object = None
     mask: object = None
     length: int = 0
+    timed: bool = False
 
     def line(self):
         cycle = self.cycle if self.cycle == "init" else str(self.cycle)
@@ -72,6 +81,10 @@ class Control:
 
     def write(self, cycle, address, data):
         self.commands.append(Command(cycle, "wr", address, data))
+
+    def timed_commit(self, cycle):
+        assert cycle % 2 == 0, f"timed commit in odd case cycle {cycle}"
+        self.commands.append(Command(cycle, "wr", ADDR_COMMIT, 1, timed=True))
 
     def write_error(self, cycle, address, data):
         self.commands.append(Command(cycle, "wrerr", address, data))
@@ -145,6 +158,7 @@ class Control:
         initial_memory = [0] * PILOT_WORDS
         memory = initial_memory
         snapshots = []
+        exact_edges = []
         pilot_writes = []
         resends = []            # (edge, last cycle of the dsp reset, fate unknown)
 
@@ -172,7 +186,16 @@ class Control:
                     dsp_epoch = (dsp_epoch + 1) & 3
                     epoch = dsp_epoch
                     epoch_known = count_known
-                    edge = -1 if command.cycle == "init" else cycle + COMMIT_LATENCY
+                    if command.timed:
+                        edge = cycle + TIMED_COMMIT_LATENCY
+                        exact_edges.append(edge)
+                        first = cycle - TIMED_COMMIT_CLEARANCE
+                        earlier = [c.cycle for c in self.commands
+                                   if c.op in ("wr", "rd", "wrerr", "rderr") and c is not command
+                                   and c.cycle != "init" and first <= c.cycle <= cycle]
+                        assert not earlier, f"{command.line()}: accesses at {earlier} may delay it"
+                    else:
+                        edge = -1 if command.cycle == "init" else cycle + COMMIT_LATENCY
                     snapshots.append((edge, Config.from_register(config, dsp_epoch)))
                 elif command.address == ADDR_STATUS:
                     assert command.cycle != "init", command.line()
@@ -243,7 +266,7 @@ class Control:
         snapshots.sort(key=lambda item: item[0])
         resets = [(start + RESET_SYNC, start + length + RESET_SYNC - 1) for start, length in self.dsp_resets]
         return Timeline(snapshots=snapshots, resets=resets, pilot_memory=initial_memory,
-                        pilot_writes=pilot_writes)
+                        pilot_writes=pilot_writes, exact_edges=exact_edges)
 
     # dsp-side reads and STATUS writes, once the datapath has run
 

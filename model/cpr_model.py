@@ -16,6 +16,7 @@ PILOT_WORDS = 256
 # register stages in dsp edges after the top input register (edge 0)
 STAGE_FRAMER = 1
 STAGE_REPORT = 2
+STAGE_DECISION = 4
 STAGE_COARSE = 63
 STAGE_FINE = 67
 STAGE_WINDOW_SUM = 72
@@ -210,17 +211,32 @@ class Stimulus:
 
 @dataclass
 class Timeline:
-    """What the control block hands the datapath, in dsp edges."""
+    """What the control block hands the datapath, in dsp edges.
+
+    A snapshot's edge is the first at which a framer takes it at a frame start.
+    """
     snapshots: list                 # (edge, Config), sorted, the first one before edge 0
     resets: list                    # (first_edge, last_edge) of the synchronized dsp reset
     pilot_memory: list              # 256 words before edge 0
     pilot_writes: list = field(default_factory=list)   # (edge, word, value)
+    exact_edges: list = field(default_factory=list)    # snapshots timed to the cycle
 
     def __post_init__(self):
         self._snapshot_edges = [edge for edge, _ in self.snapshots]
 
     def snapshot(self, edge):
         return self.snapshots[bisect.bisect_right(self._snapshot_edges, edge) - 1][1]
+
+    def epoch_table(self, edge):
+        """The last snapshot of each epoch up to `edge`, none from before a dsp reset."""
+        start = max((first for first, _ in self.resets if first <= edge), default=None)
+        table = {}
+        for when, config in self.snapshots:
+            if when > edge:
+                break
+            if start is None or when >= start:
+                table[config.epoch] = config
+        return table
 
 
 class ResetMap:
@@ -543,14 +559,19 @@ def run_top(framers, stimulus, timeline, resets):
         reports = by_edge[edge]
         restarted = False
 
-        # Configuration is applied at pilot 0 of the new reference, which is the lowest
-        # subcarrier of the latest snapshot, because the old reference may be disabled
-        # in the new frame and would never report.
-        snapshot = timeline.snapshot(edge)
-        new_reference = snapshot.reference
-        candidate = reports.get(new_reference) if new_reference is not None else None
-        if candidate is not None and candidate.index == 0 and candidate.epoch == snapshot.epoch:
-            restarted = estimator.apply(snapshot)
+        # A frame runs on the snapshot that its partitions took at its start, which may be older
+        # than the latest, and its reports carry that snapshot's epoch. The estimator applies the
+        # last snapshot of that epoch at pilot 0 of the snapshot's own reference, since the old
+        # reference may be disabled in the new frame and never report, and the lowest such
+        # report wins. Its table takes a snapshot one edge before the framers can, and the
+        # decision at edge 4 reads it as it stood after edge 3.
+        table = timeline.epoch_table(edge - STAGE_REPORT + STAGE_DECISION)
+        for s in sorted(reports):
+            report = reports[s]
+            frame_config = table.get(report.epoch)
+            if report.index == 0 and frame_config is not None and frame_config.reference == s:
+                restarted = estimator.apply(frame_config)
+                break
 
         # the spacing rule drops the estimate only, so a configuration still applies at a
         # pilot 0 that comes too early
@@ -635,13 +656,14 @@ def run_coarse(framer, stimulus, subcarrier, messages, resets):
             message = messages[position]
             position += 1
 
-        # The message register keeps the last message and is used only when its index is
-        # the interval that starts. A disabled frame clears it together with the phase.
+        # The message register keeps the last message until a newer one or a reset, and is
+        # used only when its index is the interval that starts. A disabled frame clears the
+        # phase alone, so a message that comes in while its last words leave serves the next
+        # frame.
         alive = resets.alive(slot, STAGE_COARSE)
         config = framer.config[slot] if alive else RESET_PARTITION
         if not config.enable:
             have_phase = False
-            message = None
             continue
         if not (alive and framer.valid[slot]):
             continue

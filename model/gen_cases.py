@@ -671,6 +671,8 @@ CASES = {
 def check_guards(case, result, timeline, starts):
     start_cycles = sorted({cycle for cycle, _ in starts} | {c for c, _ in case.traffic.extra_markers})
     for edge, _ in timeline.snapshots[1:]:
+        if edge in timeline.exact_edges:
+            continue
         near = [c for c in start_cycles if abs(c - edge) < GUARD]
         assert not near, f"{case.name}: configuration snapshot at {edge} near frame start {near}"
 

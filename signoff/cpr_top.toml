@@ -149,6 +149,23 @@ files = ["tb/cpr_ahb_monitor.sv", "build/bench/tb/cpr_top_tb.sv", "tb/status/cpr
 plusargs = ["+test=status_words +cases=tb/status/cases"]
 timescale = "1ns/1ps"
 
+# A frame resumed after a disabled one, whose message for interval 0 comes in while the disabled
+# frame's last words pass the coarse derotator, and commits captured 0 and 3 cycles after a frame
+# marker, against the model and the gate edges of each case
+[[extra_bench]]
+top = "cpr_repair_tb"
+files = ["tb/cpr_ahb_monitor.sv", "build/bench/tb/cpr_top_tb.sv", "tb/repair/cpr_repair_tb.sv"]
+plusargs = ["+test=disabled_resume +cases=tb/repair/cases", "+test=late_commit +cases=tb/repair/cases"]
+timescale = "1ns/1ps"
+
+# A COMMIT in every fabric cycle from four before to nine after the end of a dsp reset, at both
+# release phases, against the resend of the committed copy
+[[extra_bench]]
+top = "cpr_commit_tb"
+files = ["tb/cpr_ahb_monitor.sv", "tb/commit/cpr_commit_tb.sv"]
+plusargs = ["+test=commit_sweep", "+test=commit_sweep +fabric_period_ns=2.513"]
+timescale = "1ns/1ps"
+
 # Scan capture with one clock gate's enable tied, on a copy of the routed netlist
 [[fault]]
 name = "capture_gate_enable_high"
@@ -190,15 +207,16 @@ patch = "tests/faults/phase_lost_on_rise.patch"
 fails = "bench"
 
 # The message register dropped by a disabled frame, a configuration taken only from the latest
-# snapshot's epoch, and a COMMIT that takes the place of the resend after a dsp reset
+# snapshot's epoch, and a COMMIT that takes the place of the resend after a dsp reset. The repair
+# and COMMIT benches show them; they are extra benches, whose runs the coverage check makes.
 [[fault]]
 patch = "tests/faults/message_cleared_by_disabled_frame.patch"
-fails = "bench"
+fails = "coverage"
 
 [[fault]]
 patch = "tests/faults/estimator_latest_epoch_only.patch"
-fails = "bench"
+fails = "coverage"
 
 [[fault]]
 patch = "tests/faults/commit_over_resend.patch"
-fails = "bench"
+fails = "coverage"

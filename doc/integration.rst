@@ -8,11 +8,9 @@ copy is a hardened macro with its own clock trees, supply mesh and scan chains, 
 copies of the hardened ``cpr_partition``. What the ports do is specified in the interface
 specification.
 
-These notes describe release 1.5.1, which has two speed grades. Every figure here comes from the
-rehearsal of its release sequence on 6a9d49a in a kept build folder (run record Release 1.5.1),
-whose layouts below the top's metal are release 1.5's. The release run from an empty build
-folder is still to be made, and its ``make handoff`` checks these tables again. The sections
-before 900 MHz grade give the 800 MHz grade. The tables are written into this document
+These notes describe release 1.6, which has two speed grades. Every figure here comes from the
+release run of its sign-off inputs with an empty build folder (run record Release 1.6). The
+sections before 900 MHz grade give the 800 MHz grade. The tables are written into this document
 by ``make integration-notes`` from the build's sign-off reports, own checks and hand-off reports
 (``flow/handoff/notes_tables.py`` and the table scripts beside it), and ``make handoff`` fails
 when a table here differs from the build's. Figures that rest on the memories' typical-only
@@ -21,14 +19,14 @@ views are estimates (see Estimates).
 Changes from release 1.5
 ========================
 
-Release 1.5.1 adds STATUS bit 10, phase lost (interface specification, section Changes from
-release 1.5). It is a metal-only change of the top at both grades: the base layers, the
-partitions, the outline, the pins and their places, the clock trees and the scan chains are
-release 1.5's, and the LEF views are unchanged. Two spare flops and nine spare gates of the top
-carry the new logic (section Spare cells, whose list marks the cells in use), so the spare
-population left for a later fix is smaller by those cells. The top's timing models, netlists,
-SPEF, constraints and GDS are the ECO's. The chip's functional constraints need no change: the
-top's constraints per mode bound the new clear bit across the crossing as they bound the others.
+Release 1.6 adds STATUS bit 10, phase lost, and mends three faults that legal input reached: a
+phase message lost to a disabled frame, a frame without phase messages after a second commit
+just after its start, and a COMMIT that took the place of the resend after a dsp reset
+(interface specification, section Changes from release 1.5). Both levels are laid out anew from
+the release's RTL at both grades. The outline, the pin places, the supply mesh and the spare
+cell population are those of release 1.5, and every spare cell is free. The scan chains of the
+top are longer by the new registers (section Scan chains), so a chip's test patterns must be
+regenerated. The top's constraints and the chip's functional constraints are unchanged.
 
 Changes from release 1.4
 ========================

@@ -395,6 +395,29 @@ $(HANDOFF)/reports/spare_cells.tsv $(NOTES_TABLES)/spare_cells.rst &: $(STAMPS)/
 	    --level cpr_top $(call layout_def,cpr_top) $(if $(HANDOFF_SPARE_MAP),--map cpr_top $(HANDOFF_SPARE_MAP)) \
 	    --list $(HANDOFF)/reports/spare_cells.tsv --rst $(NOTES_TABLES)/spare_cells.rst --list-name reports/spare_cells.tsv,$(HANDOFF_WORK)/logs/spare_list.log)
 
+# Both levels' abstracts against the checksums of the release 1.5 hand-off. The layouts are new,
+# but the outline, pins and obstructions must stay as the chip placed them
+# (runs/release_1_5_layouts.sha256).
+RELEASE_LAYOUTS := runs/release_1_5_layouts.sha256
+release_layouts = $(PYTHON) flow/checks/release_layouts.py --list $(1) --grade $(GRADE) $(BUILD) $(2)
+
+$(STAMPS)/abstracts_release.sha1: FORCE flow/checks/release_layouts.py $(RELEASE_LAYOUTS) \
+        $(HANDOFF)/cpr_partition/cpr_partition.lef $(HANDOFF)/cpr_top/cpr_top.lef
+	$(call content_stamp,$@,$(stamp_inputs),$(GRADE))
+
+$(HANDOFF)/reports/abstracts_release.txt: $(STAMPS)/abstracts_release.sha1
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(call run_check,release_layouts,$(call release_layouts,$(RELEASE_LAYOUTS),--set abstracts),$(HANDOFF_WORK)/logs/abstracts_release.log)
+	@cp $(HANDOFF_WORK)/logs/abstracts_release.log $@
+
+# The same list with the grade's first checksum spoiled, which the check must reject
+$(HANDOFF_WORK)/negative/abstracts_rejected.log: $(STAMPS)/abstracts_release.sha1
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	awk '!done && $$1 == "$(GRADE)" && $$3 ~ /^handoff\// { $$2 = (substr($$2, 1, 1) == "0" ? "1" : "0") substr($$2, 2); done = 1 } { print }' \
+	    $(RELEASE_LAYOUTS) > $(@D)/release_layouts.sha256
+	$(call expect_failure,release_layouts,$(call release_layouts,$(@D)/release_layouts.sha256,--set abstracts),$(HANDOFF_WORK)/logs/abstracts_rejected.log)
+	@cp $(HANDOFF_WORK)/logs/abstracts_rejected.log $@
+
 # The abstract in a chip with cells legalized in the notch, and the abstract that obstructs its
 # whole box, which the check must reject
 notch_check = NOTCH_BLOCK=cpr_top NOTCH_LEF=$(1) NOTCH_DEF=$(call layout_def,cpr_top) NOTCH_REPORT=$(2) \
@@ -507,12 +530,12 @@ HANDOFF_VIEWS := \
 	    $(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
 	$(HANDOFF)/tech/tech.tcl $(HANDOFF)/reports/cpr_top_pins.rst $(HANDOFF)/reports/scan_chains.rst $(HANDOFF)/reports/model_against_layout.txt \
 	$(HANDOFF)/reports/notch_placement.txt $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/integration_tables.txt \
-	$(HANDOFF)/reports/spare_cells.tsv \
+	$(HANDOFF)/reports/spare_cells.tsv $(HANDOFF)/reports/abstracts_release.txt \
 	$(foreach level,cpr_partition cpr_top,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level).$(mode).same))
 
 HANDOFF_REJECTED := $(addprefix $(HANDOFF_WORK)/negative/,notch_rejected.log \
 	$(foreach fault,$(NEGATIVE_MODELS),model_rejected_$(fault).log) \
-	integration_tables_rejected.log $(if $(GRADE_SUFFIX),pin_moves_rejected.log))
+	integration_tables_rejected.log abstracts_rejected.log $(if $(GRADE_SUFFIX),pin_moves_rejected.log))
 
 $(STAMPS)/MANIFEST.sha1: FORCE flow/handoff/manifest.py $(HANDOFF_VIEWS) $(HANDOFF_REJECTED)
 	$(call content_stamp,$@,$(stamp_inputs),)

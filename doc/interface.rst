@@ -897,7 +897,7 @@ Release 1.6 adds bit 10 of STATUS, phase lost, and mends three faults of release
 input can reach: a phase message lost to a disabled frame, a frame without phase messages after a
 second commit, and a COMMIT that took the place of the resend after a dsp reset. Both levels are
 laid out anew, so the scan chains are those of the new layout (integration notes, section Scan
-chains). The ports, the other registers, the latency and every figure of the specification are
+chains), and the partitions' chains keep their lengths. The ports, the other registers, the latency and every figure of the specification are
 those of release 1.5.
 
 .. list-table::
@@ -918,6 +918,14 @@ those of release 1.5.
    * - Reserved bits
      - 31:10
      - 31:11
+   * - Scan chains 0 to 4 (``dsp_clk``)
+     - 644, 644, 644, 644 and 643 flops
+     - 652 flops each, none inverting
+   * - Scan chain 5 (``fabric_clk``)
+     - 187 flops, inverting: ``scan_out[5]`` gives the complement of the bit
+       shifted in 187 cycles before
+     - 188 flops, not inverting: ``scan_out[5]`` gives the bit shifted in 188
+       cycles before
    * - Phase message that arrives while the last words of a disabled frame
        pass the coarse derotator
      - Dropped, so interval 0 of the next frame is rotated by phase 0 where

@@ -883,15 +883,16 @@ straight from the top's pins to the partition pins. Every chain therefore
 keeps the length it has at its own level.
 
 The longest chain at the top's pins sets the shift time on the tester, so no
-chain of the top's own may be longer than a partition chain. The top has about
-3,200 flops on ``dsp_clk``, and with three chains each would hold about 1,070
-against the partition's 728. Five chains bring them to about 640 (641 in the
-routed layout). A pattern then takes 728 shift cycles in place of 1,068, set
-by the partition chains.
+chain of the top's own may be longer than a partition chain. The top has 3,260
+flops on ``dsp_clk``, and with three chains each would hold about 1,090
+against the partition's 732 (one of its chains has 731). Five chains bring
+them to 652 in the routed layout. A pattern then takes 732 shift cycles in
+place of 1,087, set by the partition chains.
 
-Chain 5 holds the 184 ``fabric_clk`` registers and, from release 1.5, the three ``fabric_clk``
-spare flops (section Spare cells), 187 flops in all. An SDFH chain of odd length inverts, so
-``scan_out[5]`` gives the complement of the bit that entered 187 shift cycles before.
+Chain 5 holds the 185 ``fabric_clk`` registers (the clear bit of STATUS bit 10 among them from
+release 1.6) and the three ``fabric_clk`` spare flops (section Spare cells), 188 flops in all.
+An SDFH chain of odd length inverts, so chain 5 inverted at its 187 flops of release 1.5 and
+does not at 188: ``scan_out[5]`` gives the bit that entered 188 shift cycles before.
 
 In shift mode ``scan_en = 1`` and both clocks run at 10 ns. In func mode
 ``scan_en`` is held at 0 by case analysis. The synchronous resets need no
@@ -1019,11 +1020,11 @@ ties and open outputs.
 Four groups keep every partition register within about half the core's width of a group, and
 twelve at the top reach the south strip, the channels and the arm. The partition's 2 flops keep
 its dsp chains at 732 flops, the even share of 2,927 and the length of release 1.3.1, and the
-top's 4 bring its own dsp chains to 644, still shorter than a partition chain, so the shift time
-does not change. The spare flop count is kept
+top's 4 bring its own dsp chains to 652 (release 1.6), still shorter than a partition chain, so
+the shift time does not change. The spare flop count is kept
 this small by their shift power (below).
 
-The fabric groups follow from the registers of their domain. ``fabric_clk`` clocks 184
+The fabric groups follow from the registers of their domain. ``fabric_clk`` clocks 185 (184 before release 1.6)
 registers, all in ``u_control``:
 
 ==================================  =========  ==============================================
@@ -1047,10 +1048,10 @@ gathers its registers just below the AHB-Lite pins, within about 30 by 26 um at 
 release 1.4. The groups are spread, as above, over a box of 32 by 36 um hung centrally below
 those pins (``spare_fabric_box``), which also covers the 900 MHz grade's slightly different pin
 places. Every fabric register then lies within 23 um of a fabric spare flop. The three flops
-make the fabric chain 187 flops long, which is still far shorter than a partition chain, so the
-shift time stays set by the partition chains. Because an SDFH chain of odd length inverts, chain
-5 now returns the complement of what was shifted in (interface specification, section Changes
-from release 1.4).
+make the fabric chain 188 flops long (187 in release 1.5), which is still far shorter than a
+partition chain, so the shift time stays set by the partition chains. Because an SDFH chain of
+odd length inverts, chain 5 inverted in release 1.5 and does not in release 1.6 (interface
+specification, sections Changes from release 1.4 and Changes from release 1.5).
 
 Area
 ----

@@ -150,12 +150,13 @@ plusargs = ["+test=status_words +cases=tb/status/cases"]
 timescale = "1ns/1ps"
 
 # A frame resumed after a disabled one, whose message for interval 0 comes in while the disabled
-# frame's last words pass the coarse derotator, and commits captured 0 and 3 cycles after a frame
-# marker, against the model and the gate edges of each case
+# frame's last words pass the coarse derotator, commits captured 0 and 3 cycles after a frame
+# marker, and W_o changes in frames without sc3, whose last report names an older epoch, against
+# the model and the gate edges of each case
 [[extra_bench]]
 top = "cpr_repair_tb"
 files = ["tb/cpr_ahb_monitor.sv", "build/bench/tb/cpr_top_tb.sv", "tb/repair/cpr_repair_tb.sv"]
-plusargs = ["+test=disabled_resume +cases=tb/repair/cases", "+test=late_commit +cases=tb/repair/cases"]
+plusargs = ["+test=disabled_resume +cases=tb/repair/cases", "+test=late_commit +cases=tb/repair/cases", "+test=sc3_off +cases=tb/repair/cases"]
 timescale = "1ns/1ps"
 
 # A COMMIT in every fabric cycle from four before to nine after the end of a dsp reset, at both

@@ -145,6 +145,44 @@ def case_late_commit():
     return case
 
 
+def case_sc3_off():
+    # Frames F0 to F4 on a, b, b, c and a. b and c leave sc3 out, so its last report keeps the
+    # epoch of a through F1 to F3, and each changes W_o, to 8 and then to 1.
+    cycles = FIRST_MARKER + 4 * FRAME_WORDS + LAST_FRAME_WORDS + DRAIN
+    a = config_word()
+    b = config_word(mask=0b0111, wo=8)
+    c = config_word(mask=0b0111, wo=1)
+    case = new_case("sc3_off", 52, cycles, a, "sc0 to sc3 with W_o 16, then sc0 to sc2 with W_o 8 "
+                    "for two frames, sc0 to sc2 with W_o 1, and all four with W_o 16 again. The "
+                    "estimator restarts on each new configuration at pilot 0 and runs the frame on "
+                    "its W_o, although sc3 sends no report while it is disabled and its last report "
+                    "still carries the epoch of the first configuration. The second frame on W_o 8 "
+                    "runs on without a restart.",
+                    snr_db=24, linewidth_symbol=2e-5, frequency_offset=5e-5)
+    traffic = case.traffic
+    traffic.run(FIRST_MARKER, cycles - DRAIN)
+    markers = markers_of(traffic, 5)
+    for cycle in markers:
+        traffic.start_frame(cycle)
+
+    control = case.control
+    for marker, value in ((markers[0], b), (markers[2], c), (markers[3], a)):
+        commit = marker + COMMIT_AFTER_MARKER
+        control.write(commit - CONFIG_BEFORE_COMMIT, ADDR_CONFIG, value)
+        control.write(commit, ADDR_COMMIT, 1)
+    for first, last in zip(markers[1:], markers[2:]):
+        status_round(control, first, last)
+    control.read(markers[-1] + FIRST_READ, ADDR_STATUS)
+    control.end(cycles - 1)
+
+    case.notes["markers"] = markers
+    case.notes["configurations"] = {"a": f"{a:08x}", "b": f"{b:08x}", "c": f"{c:08x}"}
+    case.notes["restarted_frames"] = [markers[1], markers[3], markers[4]]
+    case.notes["resumed_frames"] = [markers[2]]
+    case.notes["sc3_off_frames"] = markers[1:4]
+    return case
+
+
 # What each case must exercise, checked on the model's result
 
 def message_for_interval_zero(result, frame_start):
@@ -198,9 +236,50 @@ def check_late_commit(case, result):
     return expected
 
 
+def check_sc3_off(case, result):
+    expected = []
+    markers = case.notes["markers"]
+    restarts = {event.edge for event in result.top.events if event.restarted}
+
+    def restarted_in(start):
+        return any(start <= edge < start + PILOT_CYCLES for edge in restarts)
+
+    # sc3 only in the first and last frames, and silent in between
+    for start in markers:
+        sc3_on = start not in case.notes["sc3_off_frames"]
+        for s in range(SUBCARRIERS):
+            enable = result.framers[s].config[start].enable
+            want = 1 if s < 3 or sc3_on else 0
+            assert enable == want, f"sc{s}: enable {enable} in the frame at {start}"
+    off_first = case.notes["sc3_off_frames"][0]
+    off_end = case.notes["sc3_off_frames"][-1] + FRAME_WORDS
+    silent = [report.edge for report in result.framers[3].reports if off_first <= report.edge < off_end]
+    assert not silent, f"sc3 reports at {silent[:4]} while disabled"
+
+    # The last report of sc3 names an epoch whose W_o differs from that of each frame without it.
+    last_sc3 = [report for report in result.framers[3].reports if report.edge < off_first][-1]
+    for start in case.notes["sc3_off_frames"]:
+        table = result.timeline.epoch_table(start)
+        stale = table[last_sc3.epoch].wo
+        current = table[result.framers[0].config[start].epoch].wo
+        assert stale != current, f"sc3's last epoch has W_o {stale}, as the frame at {start}"
+
+    for start in case.notes["restarted_frames"]:
+        assert restarted_in(start), f"no restart at pilot 0 of the frame at {start}"
+    for start in case.notes["resumed_frames"]:
+        assert not restarted_in(start), f"estimator restarts at the frame at {start}"
+        edges = message_for_interval_zero(result, start)
+        want = start + PILOT_CYCLES + PHASE_LATENCY
+        assert edges == {s: want for s in range(3)}, \
+            f"messages for interval 0 of the frame at {start} at {edges}, not at {want}"
+        expected += [(f"message{s}", edge) for s, edge in sorted(edges.items())]
+    return expected
+
+
 CASES = {
     "disabled_resume": (case_disabled_resume, check_disabled_resume),
     "late_commit": (case_late_commit, check_late_commit),
+    "sc3_off": (case_sc3_off, check_sc3_off),
 }
 
 

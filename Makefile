@@ -137,6 +137,9 @@ TOP_SDC_shift := $(TOP_SDC)
 # model writes the cases beside it. Both grades share the copy.
 BENCH_COPY := build/bench
 BENCH_COPY_READY := $(BENCH_COPY)/ready
+# What the bench steps wait for. CI makes the copy once and clears this, so that its steps, which
+# run side by side, never write the copy at once.
+BENCH_COPY_NEED ?= $(BENCH_COPY_READY)
 BENCH_PATCH := tb/cpr_top_tb_status.patch
 MODEL_FILES := $(sort $(wildcard model/*.py))
 
@@ -208,10 +211,10 @@ equivalence-partition: $(EQUIVALENCE_NETLIST) $(PARTITION_NETLIST)
 # and mutants
 bench: bench-partition bench-top
 
-bench-partition: $(BENCH_COPY_READY)
+bench-partition: $(BENCH_COPY_NEED)
 	$(SIGNOFF) run $(PARTITION_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_partition_bench
 
-bench-top: $(BENCH_COPY_READY)
+bench-top: $(BENCH_COPY_NEED)
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUNS)/cpr_top_bench
 
 # Early sign-off: the partition on its placed DEF, or on the synthesized netlist where the
@@ -222,25 +225,34 @@ ifneq ($(PARTITION_PLACED_DB),)
 $(PARTITION_PLACED_DB:.odb=.def): $(PARTITION_PLACED_DB) ;
 endif
 
-early-partition: $(PARTITION_EARLY_INPUT) $(BENCH_COPY_READY)
+early-partition: $(PARTITION_EARLY_INPUT) $(BENCH_COPY_NEED)
 	$(SIGNOFF) run $(PARTITION_CONFIG) --early $< --out $(SIGNOFF_RUNS)/cpr_partition_early
 
-early-top: $(TOP_NETLIST) partition-views $(BENCH_COPY_READY)
+early-top: $(TOP_NETLIST) partition-views $(BENCH_COPY_NEED)
 	$(SIGNOFF) run $(TOP_CONFIG) --early $< --out $(SIGNOFF_RUNS)/cpr_top_early
 
 # Continuous integration
 BACKEND_CI_TARGETS ?= $(if $(wildcard flow/backend.mk),ci-partition-gpl check-floorplan-negative)
 
-CI_STEPS = bench-partition bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
+CI_STEPS = bench-top check-synth $(BACKEND_CI_TARGETS) equivalence-partition \
 	early-partition early-top $(if $(wildcard flow/grade.mk),ci-grade)
 
-# Each step runs even when an earlier one failed, and the last line counts them
-ci:
-	@passed=0; failed=0; \
+# The partition's function sign-off runs beside the other steps, which leave most cores idle, to
+# keep CI within 20 minutes; its log follows theirs.
+CI_SIDE_STEP = bench-partition
+CI_SIDE_LOG = $(SIGNOFF_RUNS)/ci_$(CI_SIDE_STEP).log
+
+# Each step runs even when an earlier one failed, and the last line counts them. The bench copy
+# is made first, and the steps run without the rule that writes it.
+ci: $(BENCH_COPY_READY)
+	@mkdir -p $(SIGNOFF_RUNS); passed=0; failed=0; \
+	$(MAKE) --no-print-directory BENCH_COPY_NEED= $(CI_SIDE_STEP) > $(CI_SIDE_LOG) 2>&1 & side=$$!; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    if $(MAKE) --no-print-directory BENCH_COPY_NEED= $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
+	if wait $$side; then status=passed; passed=$$((passed + 1)); else status=FAILED; failed=$$((failed + 1)); fi; \
+	cat $(CI_SIDE_LOG); echo "ci: $(CI_SIDE_STEP) $$status"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

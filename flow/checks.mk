@@ -70,7 +70,7 @@ signoff-grade:
 	$(MAKE) --no-print-directory signoff-layouts-$(GRADE)
 	$(MAKE) --no-print-directory signoff-parts
 
-signoff-parts: $(BENCH_COPY_READY)
+signoff-parts: $(BENCH_COPY_NEED)
 	@mkdir -p $(SIGNOFF_FULL)
 	$(SIGNOFF) run $(PARTITION_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_FULL)/cpr_partition; \
 	    echo $$? > $(SIGNOFF_FULL)/cpr_partition.status

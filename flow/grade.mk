@@ -45,7 +45,7 @@ path-groups: $(P)/reports/path_groups_$(PATH_GROUP_STAGE).txt $(T)/reports/path_
 ci-grade: check-grade-designs
 	$(MAKE) --no-print-directory GRADE=900 bench-grade ci-partition-gpl
 
-bench-grade: $(BENCH_COPY_READY)
+bench-grade: $(BENCH_COPY_NEED)
 	$(SIGNOFF) run $(PARTITION_CONFIG) --only lock,design,bench --out $(SIGNOFF_RUNS)/cpr_partition_bench
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench --out $(SIGNOFF_RUNS)/cpr_top_bench
 

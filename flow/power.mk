@@ -42,7 +42,7 @@ POWER_CASE_FILES = $(wildcard $(or $(POWER_CASES),tests/cases)/workload/*)
 $(POWER_WORK)/rtl/inputs.sha1: FORCE
 	$(call content_stamp,$@,$(POWER_RTL_FILES) $(POWER_CASE_FILES) tools/power_tools.mk,$(POWER_PLUSARGS) $(POWER_SEED))
 
-$(POWER_WORK)/rtl/workload.log: $(POWER_WORK)/rtl/inputs.sha1 $(BENCH_COPY_READY)
+$(POWER_WORK)/rtl/workload.log: $(POWER_WORK)/rtl/inputs.sha1 $(BENCH_COPY_NEED)
 	printf '%s\n' $(POWER_RTL_FILES) > $(@D)/files.f
 	$(call power_rtl_run,$(@D)/files.f,$(BENCH_TOP),$(BENCH_TIMESCALE),$(POWER_PLUSARGS)) > $@.partial 2>&1 \
 	    && grep -qx 'BENCH PASS' $@.partial || { tail -n 20 $@.partial; echo "power-window: the RTL run failed"; exit 1; }

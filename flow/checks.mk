@@ -318,6 +318,26 @@ bench-simulator: $(BENCH_SIMULATOR)/files.f
 	if [ $$failed -eq 0 ]; then echo "bench_simulator: PASS: $(words $(BENCH_PLUSARGS)) runs"; \
 	else echo "bench_simulator: FAIL: logs in $(BENCH_SIMULATOR)"; exit 1; fi
 
+# The COMMIT bench in the simulator at the grade's period, at the bench's fabric ratio and at a
+# fabric period off it. The tops' fault that puts a COMMIT in place of the resend runs it.
+COMMIT_BENCH_FILES := tb/cpr_ahb_monitor.sv tb/commit/cpr_commit_tb.sv
+COMMIT_BENCH_PLUSARGS := +test=commit_sweep +test=commit_sweep,+fabric_period_ns=2.513
+COMMIT_BENCH := $(CHECKS)/bench_commit
+
+.PHONY: bench-commit
+bench-commit:
+	@mkdir -p $(COMMIT_BENCH)
+	@printf '%s\n' $(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(COMMIT_BENCH_FILES) > $(COMMIT_BENCH)/files.f
+	@failed=0; run=0; for plusarg in $(COMMIT_BENCH_PLUSARGS); do \
+		run=$$((run + 1)); log=$(COMMIT_BENCH)/run$$run.log; \
+		$(call bench_simulator_run,$(COMMIT_BENCH)/files.f,cpr_commit_tb,1ns/1ps,$$(echo $$plusarg | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+		status=$$?; last=$$(tail -n 1 $$log); grep -h ': MISS$$' $$log; \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
+		printf '%-44s %s  exit %d  %s\n' "$$plusarg" $$result $$status "$$last"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "bench_commit: PASS: $(words $(COMMIT_BENCH_PLUSARGS)) runs"; \
+	else echo "bench_commit: FAIL: logs in $(COMMIT_BENCH)"; exit 1; fi
+
 # Vt mix on each level's DEF, and no SLVT master in its DEF or GDS
 check-vt: $(foreach level,cpr_partition cpr_top,check-vt-mix-$(level) check-slvt-def-$(level) check-slvt-gds-$(level))
 

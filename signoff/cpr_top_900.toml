@@ -207,17 +207,19 @@ fails = "bench"
 patch = "tests/faults/phase_lost_on_rise.patch"
 fails = "bench"
 
-# The message register dropped by a disabled frame, a configuration taken only from the latest
-# snapshot's epoch, and a COMMIT that takes the place of the resend after a dsp reset. The repair
-# and COMMIT benches show them; they are extra benches, whose runs the coverage check makes.
+# The message register dropped by a disabled frame and a configuration taken only from the latest
+# snapshot's epoch, which the repair cases in the design's bench show, and a COMMIT that takes the
+# place of the resend after a dsp reset, which the COMMIT bench shows in the simulator
 [[fault]]
 patch = "tests/faults/message_cleared_by_disabled_frame.patch"
-fails = "coverage"
+fails = "bench"
 
 [[fault]]
 patch = "tests/faults/estimator_latest_epoch_only.patch"
-fails = "coverage"
+fails = "bench"
 
 [[fault]]
+name = "commit_over_resend"
 patch = "tests/faults/commit_over_resend.patch"
-fails = "coverage"
+command = "make GRADE=900 bench-commit"
+says = ": MISS"

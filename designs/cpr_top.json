@@ -66,8 +66,7 @@
     ],
     "inc": [],
     "data": [
-      "build/bench/cases",
-      "tb/repair/cases"
+      "build/bench/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -82,10 +81,7 @@
       "+test=reset_min +fabric_period_ns=2.513 +cases=build/bench/cases",
       "+test=ahb_pilot +cases=build/bench/cases",
       "+test=ahb_protocol +fabric_period_ns=2.513 +cases=build/bench/cases",
-      "+test=frame_restart +cases=build/bench/cases",
-      "+test=disabled_resume +cases=tb/repair/cases",
-      "+test=late_commit +cases=tb/repair/cases",
-      "+test=sc3_off +cases=tb/repair/cases"
+      "+test=frame_restart +cases=build/bench/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -318,25 +318,35 @@ bench-simulator: $(BENCH_SIMULATOR)/files.f
 	if [ $$failed -eq 0 ]; then echo "bench_simulator: PASS: $(words $(BENCH_PLUSARGS)) runs"; \
 	else echo "bench_simulator: FAIL: logs in $(BENCH_SIMULATOR)"; exit 1; fi
 
-# The COMMIT bench in the simulator at the grade's period, at the bench's fabric ratio and at a
-# fabric period off it. The tops' fault that puts a COMMIT in place of the resend runs it.
+# The repair and COMMIT benches in the simulator at the grade's period. They are extra benches of
+# the tops, which sign-off's bench check does not run, so the tops' faults that undo the three
+# repairs run these targets. A run passes only when its last line is BENCH PASS.
+# $(call extra_bench_run,NAME,TOP,FILES,PLUSARGS,LINES TO SHOW)
+define extra_bench_run
+@mkdir -p $(CHECKS)/bench_$(1)
+@printf '%s\n' $(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(3) > $(CHECKS)/bench_$(1)/files.f
+@failed=0; run=0; for plusarg in $(4); do \
+	run=$$((run + 1)); log=$(CHECKS)/bench_$(1)/run$$run.log; \
+	$(call bench_simulator_run,$(CHECKS)/bench_$(1)/files.f,$(2),1ns/1ps,$$(echo $$plusarg | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+	status=$$?; last=$$(tail -n 1 $$log); grep -h -m 3 -E '$(5)' $$log; \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
+	printf '%-44s %s  exit %d  %s\n' "$$plusarg" $$result $$status "$$last"; \
+done; \
+if [ $$failed -eq 0 ]; then echo "bench_$(1): PASS: $(words $(4)) runs"; \
+else echo "bench_$(1): FAIL: logs in $(CHECKS)/bench_$(1)"; exit 1; fi
+endef
+
+REPAIR_BENCH_FILES := tb/cpr_ahb_monitor.sv $(BENCH_COPY)/tb/cpr_top_tb.sv tb/repair/cpr_repair_tb.sv
+REPAIR_BENCH_PLUSARGS := $(foreach case,disabled_resume late_commit sc3_off,+test=$(case),+cases=tb/repair/cases)
 COMMIT_BENCH_FILES := tb/cpr_ahb_monitor.sv tb/commit/cpr_commit_tb.sv
 COMMIT_BENCH_PLUSARGS := +test=commit_sweep +test=commit_sweep,+fabric_period_ns=2.513
-COMMIT_BENCH := $(CHECKS)/bench_commit
 
-.PHONY: bench-commit
+.PHONY: bench-repair bench-commit
+bench-repair: $(BENCH_COPY_NEED)
+	$(call extra_bench_run,repair,cpr_repair_tb,$(REPAIR_BENCH_FILES),$(REPAIR_BENCH_PLUSARGS),^MISMATCH)
+
 bench-commit:
-	@mkdir -p $(COMMIT_BENCH)
-	@printf '%s\n' $(CHECK_TOP_FILES) rtl/models/ICGx1_ASAP7_75t_R.v $(MEMORY_MODELS) $(COMMIT_BENCH_FILES) > $(COMMIT_BENCH)/files.f
-	@failed=0; run=0; for plusarg in $(COMMIT_BENCH_PLUSARGS); do \
-		run=$$((run + 1)); log=$(COMMIT_BENCH)/run$$run.log; \
-		$(call bench_simulator_run,$(COMMIT_BENCH)/files.f,cpr_commit_tb,1ns/1ps,$$(echo $$plusarg | tr , ' ') +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
-		status=$$?; last=$$(tail -n 1 $$log); grep -h ': MISS$$' $$log; \
-		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then result=PASS; else result=FAIL; failed=1; fi; \
-		printf '%-44s %s  exit %d  %s\n' "$$plusarg" $$result $$status "$$last"; \
-	done; \
-	if [ $$failed -eq 0 ]; then echo "bench_commit: PASS: $(words $(COMMIT_BENCH_PLUSARGS)) runs"; \
-	else echo "bench_commit: FAIL: logs in $(COMMIT_BENCH)"; exit 1; fi
+	$(call extra_bench_run,commit,cpr_commit_tb,$(COMMIT_BENCH_FILES),$(COMMIT_BENCH_PLUSARGS),: MISS$$)
 
 # Vt mix on each level's DEF, and no SLVT master in its DEF or GDS
 check-vt: $(foreach level,cpr_partition cpr_top,check-vt-mix-$(level) check-slvt-def-$(level) check-slvt-gds-$(level))

@@ -207,16 +207,21 @@ fails = "bench"
 patch = "tests/faults/phase_lost_on_rise.patch"
 fails = "bench"
 
-# The message register dropped by a disabled frame and a configuration taken only from the latest
-# snapshot's epoch, which the repair cases in the design's bench show, and a COMMIT that takes the
-# place of the resend after a dsp reset, which the COMMIT bench shows in the simulator
+# The message register dropped by a disabled frame, a configuration taken only from the latest
+# snapshot's epoch, and a COMMIT that takes the place of the resend after a dsp reset. The repair
+# and COMMIT benches show them; they are extra benches, which the bench check does not run, so
+# each fault runs its bench in the simulator.
 [[fault]]
+name = "message_cleared_by_disabled_frame"
 patch = "tests/faults/message_cleared_by_disabled_frame.patch"
-fails = "bench"
+command = "make GRADE=900 bench-repair"
+says = "MISMATCH"
 
 [[fault]]
+name = "estimator_latest_epoch_only"
 patch = "tests/faults/estimator_latest_epoch_only.patch"
-fails = "bench"
+command = "make GRADE=900 bench-repair"
+says = "MISMATCH"
 
 [[fault]]
 name = "commit_over_resend"

@@ -126,7 +126,7 @@ Area of the L                    54,680 um²
 Partition die                    88.992 x 85.320 um
 Partition core                   86.832 x 83.160 um
 Channels between partitions      11.664 to 11.880 um
-Sign-off power, func mode at TT  114.8 mW for the block, 23.7 mW for each partition
+Sign-off power, func mode at TT  115.0 mW for the block, 23.7 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
 Static drop, top                 1.83% VDD, 1.57% VSS
 Static drop, partition           0.31% VDD, 0.31% VSS
@@ -466,8 +466,8 @@ top's sign-off report).
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       308.7    228.8    183.5
-``fabric_clk``     95.6     68.0     52.8
+``dsp_clk``       300.4    222.5    178.6
+``fabric_clk``     99.5     70.4     54.2
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -488,21 +488,21 @@ feed, so they fall inside the spread of the flops. The partitions' rows cover al
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3219     305.4     344.8      331.3         39.4
-``dsp_clk``     the top's own flops       TT       3219     227.9     256.0      245.0         28.1
-``dsp_clk``     the top's own flops       FF       3219     184.4     206.0      196.2         21.6
-``dsp_clk``     the top's memories        SS          3     323.5     339.5      329.9         16.0
-``dsp_clk``     the top's memories        TT          3     244.8     250.2      247.8          5.4
-``dsp_clk``     the top's memories        FF          3     199.6     204.8      201.8          5.2
-``dsp_clk``     the partitions' flops     SS      11708     309.9     340.3      322.8         30.4
-``dsp_clk``     the partitions' flops     TT      11708     232.6     257.0      243.7         24.4
-``dsp_clk``     the partitions' flops     FF      11708     187.6     209.8      198.8         22.2
-``dsp_clk``     the partitions' memories  SS         12     304.5     329.7      315.1         25.2
-``dsp_clk``     the partitions' memories  TT         12     230.8     258.0      242.6         27.2
-``dsp_clk``     the partitions' memories  FF         12     189.9     217.6      202.1         27.7
-``fabric_clk``  the top's own flops       SS        187     101.7     104.8      103.3          3.1
-``fabric_clk``  the top's own flops       TT        187      71.4      74.8       73.4          3.4
-``fabric_clk``  the top's own flops       FF        187      54.8      58.3       56.9          3.5
+``dsp_clk``     the top's own flops       SS       3260     302.5     335.0      323.0         32.5
+``dsp_clk``     the top's own flops       TT       3260     226.3     250.6      238.8         24.3
+``dsp_clk``     the top's own flops       FF       3260     178.0     204.4      191.5         26.4
+``dsp_clk``     the top's memories        SS          3     303.8     351.4      327.7         47.6
+``dsp_clk``     the top's memories        TT          3     230.6     265.1      246.2         34.5
+``dsp_clk``     the top's memories        FF          3     190.0     217.3      200.5         27.3
+``dsp_clk``     the partitions' flops     SS      11708     300.3     329.5      312.4         29.2
+``dsp_clk``     the partitions' flops     TT      11708     222.8     247.1      234.0         24.3
+``dsp_clk``     the partitions' flops     FF      11708     178.8     200.3      189.3         21.5
+``dsp_clk``     the partitions' memories  SS         12     298.4     317.4      308.2         19.0
+``dsp_clk``     the partitions' memories  TT         12     222.2     241.9      232.4         19.7
+``dsp_clk``     the partitions' memories  FF         12     179.8     199.8      190.2         20.0
+``fabric_clk``  the top's own flops       SS        188     105.9     108.4      107.4          2.5
+``fabric_clk``  the top's own flops       TT        188      74.2      76.8       75.9          2.6
+``fabric_clk``  the top's own flops       FF        188      56.5      59.2       58.3          2.7
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -543,27 +543,27 @@ that the budgets assume.
 ======  =====  ===========  =============  ============  ====  ============  ===========  =====
 Corner  Mode   Ports        Setup, layout  Setup, model  Diff  Hold, layout  Hold, model  Diff
 ======  =====  ===========  =============  ============  ====  ============  ===========  =====
-SS      func   ``eq_``              526.9         526.6  -0.3        -228.8       -228.7   +0.1
-SS      func   ``dm_``             -130.0        -130.7  -0.7         409.4        409.5   +0.1
-SS      func   ``ahb_``             558.0         557.0  -1.0         -31.8        -32.3   -0.5
-SS      func   ``scan_``           -290.6        -291.4  -0.8        -203.8       -215.3  -11.5
-SS      func   resets              1125.0        no arc                   -       no arc
-TT      func   ``eq_``              633.1         632.8  -0.3        -175.2       -175.1   +0.1
-TT      func   ``dm_``               96.5          96.0  -0.5         292.2        292.0   -0.2
-TT      func   ``ahb_``             755.9         755.2  -0.7         -28.5        -29.0   -0.5
-TT      func   ``scan_``             24.9          24.2  -0.7        -162.9       -168.6   -5.7
-TT      func   resets              1167.3        no arc                   -       no arc
-FF      func   ``eq_``              689.7         689.4  -0.3        -149.4       -149.5   -0.1
-FF      func   ``dm_``              224.0         223.7  -0.3         225.3        225.3   +0.0
-FF      func   ``ahb_``             867.5         866.8  -0.7         -27.6        -28.2   -0.6
-FF      func   ``scan_``            198.3         197.8  -0.5        -147.1       -149.3   -2.2
-FF      func   resets              1189.9        no arc                   -       no arc
-SS      shift  ``scan_``           8459.4        8458.6  -0.8        -203.8       -215.3  -11.5
-SS      shift  ``scan_en``         8626.8        8626.1  -0.7           4.3        -11.0  -15.3
-TT      shift  ``scan_``           8774.9        8774.2  -0.7        -162.9       -168.6   -5.7
-TT      shift  ``scan_en``         8929.7        8929.0  -0.7         -14.3        -24.2   -9.9
-FF      shift  ``scan_``           8948.3        8947.8  -0.5        -147.1       -149.3   -2.2
-FF      shift  ``scan_en``         9082.3        9081.4  -0.9         -30.4        -37.2   -6.8
+SS      func   ``eq_``              646.3         646.2  -0.1        -251.8       -251.7   +0.1
+SS      func   ``dm_``              -94.8         -95.5  -0.7         407.2        407.3   +0.1
+SS      func   ``ahb_``             600.0         599.4  -0.6         -37.3        -37.8   -0.5
+SS      func   ``scan_``           -284.3        -284.6  -0.3        -216.7       -216.6   +0.1
+SS      func   resets              1155.3        no arc                   -       no arc
+TT      func   ``eq_``              696.5         696.4  -0.1        -181.5       -181.5   +0.0
+TT      func   ``dm_``              109.8         109.4  -0.4         291.7        291.5   -0.2
+TT      func   ``ahb_``             787.0         786.2  -0.8         -31.3        -31.7   -0.4
+TT      func   ``scan_``             30.1          29.4  -0.7        -166.7       -166.6   +0.1
+TT      func   resets              1187.6        no arc                   -       no arc
+FF      func   ``eq_``              722.3         722.2  -0.1        -145.0       -145.0   +0.0
+FF      func   ``dm_``              223.7         223.4  -0.3         224.7        224.6   -0.1
+FF      func   ``ahb_``             888.0         887.2  -0.8         -29.5        -30.1   -0.6
+FF      func   ``scan_``            205.2         204.9  -0.3        -139.6       -139.6   +0.0
+FF      func   resets              1203.6        no arc                   -       no arc
+SS      shift  ``scan_``           8465.7        8465.4  -0.3        -216.7       -216.6   +0.1
+SS      shift  ``scan_en``         8704.6        8701.0  -3.6         -33.5        -57.4  -23.9
+TT      shift  ``scan_``           8780.1        8779.4  -0.7        -166.7       -166.6   +0.1
+TT      shift  ``scan_en``         8974.9        8970.6  -4.3         -41.5        -55.6  -14.1
+FF      shift  ``scan_``           8955.2        8954.9  -0.3        -139.6       -139.6   +0.0
+FF      shift  ``scan_en``         9109.5        9105.4  -4.1         -52.2        -61.3   -9.1
 ======  =====  ===========  =============  ============  ====  ============  ===========  =====
 
 .. end of generated table
@@ -587,8 +587,8 @@ the block's own, with the chip's share taken as zero.
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           74.9           50.4           36.9            1125.0
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           40.8           27.1           19.4            1172.5
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,250           54.1           36.6           26.6            1155.3
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,250           42.0           27.8           19.9            1171.0
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -617,12 +617,12 @@ block figures above).
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    31.98                  16.20        48.18                76.5 at 0.63 V              64.64                112.81         2.170
-func   TT                    40.19                  16.20        56.39                80.6 at 0.70 V              64.66                121.04         1.954
-func   FF                    52.34                  16.20        68.54                89.0 at 0.77 V              64.68                133.22         1.947
-shift  SS                     7.62                  16.20        23.82                37.8 at 0.63 V               9.80                 33.62         2.136
-shift  TT                     9.41                  16.20        25.61                36.6 at 0.70 V               9.80                 35.42         1.951
-shift  FF                    12.25                  16.20        28.45                36.9 at 0.77 V               9.81                 38.26         1.946
+func   SS                    32.09                  16.20        48.29                76.7 at 0.63 V              64.66                112.96         2.173
+func   TT                    40.33                  16.20        56.53                80.8 at 0.70 V              64.68                121.21         1.954
+func   FF                    52.53                  16.20        68.73                89.3 at 0.77 V              64.71                133.44         1.947
+shift  SS                     7.66                  16.20        23.86                37.9 at 0.63 V               9.80                 33.66         2.137
+shift  TT                     9.46                  16.20        25.66                36.7 at 0.70 V               9.81                 35.47         1.951
+shift  FF                    12.31                  16.20        28.51                37.0 at 0.77 V               9.81                 38.32         1.946
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -719,38 +719,38 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - ``scan_in[0]``, ``scan_out[0]``
      - ``dsp_clk``
      - the top's own flops
-     - 644
+     - 652
      - no
    * - top
      - ``scan_in[1]``, ``scan_out[1]``
      - ``dsp_clk``
      - the top's own flops
-     - 644
+     - 652
      - no
    * - top
      - ``scan_in[2]``, ``scan_out[2]``
      - ``dsp_clk``
      - the top's own flops
-     - 644
+     - 652
      - no
    * - top
      - ``scan_in[3]``, ``scan_out[3]``
      - ``dsp_clk``
      - the top's own flops
-     - 644
+     - 652
      - no
    * - top
      - ``scan_in[4]``, ``scan_out[4]``
      - ``dsp_clk``
      - the top's own flops
-     - 643
-     - yes
+     - 652
+     - no
    * - top
      - ``scan_in[5]``, ``scan_out[5]``
      - ``fabric_clk``
      - the top's own flops
-     - 187
-     - yes
+     - 188
+     - no
    * - top
      - ``scan_in[6]``, ``scan_out[6]``
      - ``dsp_clk``
@@ -872,7 +872,7 @@ partition the same four chains are ``scan_in[3:0]`` and ``scan_out[3:0]`` of ``c
      - 731
      - yes
 
-Every chain keeps its length and inversion of release 1.5.
+Chain 0 of the top (``scan_in[0]``, ``scan_out[0]``) has 652 flops and does not invert, where release 1.5 had 644 flops and did not invert. Chain 1 of the top (``scan_in[1]``, ``scan_out[1]``) has 652 flops and does not invert, where release 1.5 had 644 flops and did not invert. Chain 2 of the top (``scan_in[2]``, ``scan_out[2]``) has 652 flops and does not invert, where release 1.5 had 644 flops and did not invert. Chain 3 of the top (``scan_in[3]``, ``scan_out[3]``) has 652 flops and does not invert, where release 1.5 had 644 flops and did not invert. Chain 4 of the top (``scan_in[4]``, ``scan_out[4]``) has 652 flops and does not invert, where release 1.5 had 643 flops and inverted. Chain 5 of the top (``scan_in[5]``, ``scan_out[5]``) has 188 flops and does not invert, where release 1.5 had 187 flops and inverted. Every other chain keeps its length and inversion of release 1.5.
 
 .. end of generated table
 
@@ -904,9 +904,9 @@ are inside ``cpr_partition``, in its own coordinates, and hold for all four copi
 =================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
 Level              Clock           Groups  Cells  Flops  In use  Area (um2)  Reach (um)  Flop reach (um)  Free reach (um)  Free flop reach (um)  Cells by master
 =================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
-``cpr_partition``  ``dsp_clk``     4       42     2      0       3.88        40.7        70.4             40.7             70.4                  4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        ``dsp_clk``     12      124    4      10      10.91       58.8        159.7            59.4             204.0                 12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
-``cpr_top``        ``fabric_clk``  3       33     3      8       3.46        19.4        22.4             19.4             34.6                  3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
+``cpr_partition``  ``dsp_clk``     4       42     2      0       3.88        40.7        69.6             40.7             69.6                  4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        ``dsp_clk``     12      124    4      0       10.91       58.8        160.7            58.8             160.7                 12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_top``        ``fabric_clk``  3       33     3      0       3.46        19.1        22.0             19.1             22.0                  3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
 =================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
 
 The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder, with the cells in use marked.
@@ -942,7 +942,7 @@ Area of the L                    54,680 um²
 Partition die                    89.964 x 85.320 um
 Partition core                   87.804 x 83.160 um
 Channels between partitions      11.880 to 11.988 um
-Sign-off power, func mode at TT  129.9 mW for the block, 26.8 mW for each partition
+Sign-off power, func mode at TT  129.7 mW for the block, 26.7 mW for each partition
 Feed points per rail             150 (VDD), 150 (VSS)
 Static drop, top                 2.05% VDD, 1.78% VSS
 Static drop, partition           0.35% VDD, 0.35% VSS
@@ -958,8 +958,8 @@ Mean clock arrival at the port registers (``clock_arrival`` figures of the grade
 ==============  =======  =======  =======
 Clock           SS (ps)  TT (ps)  FF (ps)
 ==============  =======  =======  =======
-``dsp_clk``       329.8    245.3    197.0
-``fabric_clk``     95.4     67.7     52.5
+``dsp_clk``       295.3    218.8    175.3
+``fabric_clk``     85.0     61.3     47.9
 ==============  =======  =======  =======
 
 .. end of generated table
@@ -971,21 +971,21 @@ Insertion delay, as in section Insertion delay:
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 Clock           Clock pins                Corner  Pins   Min (ps)  Max (ps)  Mean (ps)  Spread (ps)
 ==============  ========================  ======  =====  ========  ========  =========  ===========
-``dsp_clk``     the top's own flops       SS       3219     328.7     366.6      353.7         37.9
-``dsp_clk``     the top's own flops       TT       3219     244.1     273.8      262.5         29.7
-``dsp_clk``     the top's own flops       FF       3219     196.2     222.3      210.5         26.1
-``dsp_clk``     the top's memories        SS          3     340.4     365.1      354.4         24.7
-``dsp_clk``     the top's memories        TT          3     252.2     272.9      263.1         20.7
-``dsp_clk``     the top's memories        FF          3     202.0     220.9      211.6         18.9
-``dsp_clk``     the partitions' flops     SS      11708     323.6     350.2      338.0         26.6
-``dsp_clk``     the partitions' flops     TT      11708     241.5     263.5      253.4         22.0
-``dsp_clk``     the partitions' flops     FF      11708     194.5     214.6      205.0         20.1
-``dsp_clk``     the partitions' memories  SS         12     318.6     341.8      331.3         23.2
-``dsp_clk``     the partitions' memories  TT         12     236.2     262.0      249.9         25.8
-``dsp_clk``     the partitions' memories  FF         12     190.0     217.3      204.2         27.3
-``fabric_clk``  the top's own flops       SS        187     101.8     104.1      103.1          2.3
-``fabric_clk``  the top's own flops       TT        187      71.8      74.1       73.0          2.3
-``fabric_clk``  the top's own flops       FF        187      55.1      57.8       56.6          2.7
+``dsp_clk``     the top's own flops       SS       3260     292.5     334.3      316.7         41.8
+``dsp_clk``     the top's own flops       TT       3260     218.5     248.1      234.3         29.6
+``dsp_clk``     the top's own flops       FF       3260     176.8     199.5      187.5         22.7
+``dsp_clk``     the top's memories        SS          3     305.0     333.8      316.5         28.8
+``dsp_clk``     the top's memories        TT          3     226.8     248.1      236.7         21.3
+``dsp_clk``     the top's memories        FF          3     183.0     199.7      192.0         16.7
+``dsp_clk``     the partitions' flops     SS      11708     294.7     327.9      309.3         33.2
+``dsp_clk``     the partitions' flops     TT      11708     219.1     246.5      231.4         27.4
+``dsp_clk``     the partitions' flops     FF      11708     175.6     201.5      187.0         25.9
+``dsp_clk``     the partitions' memories  SS         12     291.0     319.3      304.5         28.3
+``dsp_clk``     the partitions' memories  TT         12     217.9     245.1      230.4         27.2
+``dsp_clk``     the partitions' memories  FF         12     177.7     203.7      189.2         26.0
+``fabric_clk``  the top's own flops       SS        188      91.4      93.4       92.3          2.0
+``fabric_clk``  the top's own flops       TT        188      65.5      67.1       66.4          1.6
+``fabric_clk``  the top's own flops       FF        188      50.3      52.5       51.7          2.2
 ==============  ========================  ======  =====  ========  ========  =========  ===========
 
 .. end of generated table
@@ -997,8 +997,8 @@ Reset paths, as in section Resets, against the grade's bound:
 ================  =======================================================  ==========  =============  =============  =============  ================
 Port              First stage, pin D                                       Bound (ps)  Delay SS (ps)  Delay TT (ps)  Delay FF (ps)  Worst slack (ps)
 ================  =======================================================  ==========  =============  =============  =============  ================
-``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           88.3           61.5           47.7             963.3
-``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           40.5           26.9           19.3            1033.4
+``dsp_rst_n``     ``u_control.u_dsp_reset.u_reset_sync.first_stage/D``          1,111           67.7           44.1           31.0             995.6
+``fabric_rst_n``  ``u_control.u_fabric_reset.u_reset_sync.first_stage/D``       1,111           52.7           34.4           24.4            1015.8
 ================  =======================================================  ==========  =============  =============  =============  ================
 
 .. end of generated table
@@ -1011,12 +1011,12 @@ are scaled by 900/800:
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 Mode   Corner  Standard cells (mW)  Memories, stated (mW)  Budget (mW)  Budget current per rail (mA)  Memory views (mW)  Sign-off method (mW)  Leakage (mW)
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
-func   SS                    36.87                  16.20        53.07                84.2 at 0.63 V              72.50                125.56         2.203
-func   TT                    46.23                  16.20        62.43                89.2 at 0.70 V              72.52                134.95         1.957
-func   FF                    60.29                  16.20        76.49                99.3 at 0.77 V              72.55                149.04         1.949
-shift  SS                     7.80                  16.20        24.00                38.1 at 0.63 V               9.80                 33.81         2.162
-shift  TT                     9.60                  16.20        25.80                36.9 at 0.70 V               9.81                 35.60         1.954
-shift  FF                    12.50                  16.20        28.70                37.3 at 0.77 V               9.81                 38.51         1.947
+func   SS                    36.80                  16.20        53.00                84.1 at 0.63 V              72.51                125.51         2.224
+func   TT                    46.10                  16.20        62.30                89.0 at 0.70 V              72.53                134.83         1.960
+func   FF                    60.13                  16.20        76.33                99.1 at 0.77 V              72.56                148.90         1.950
+shift  SS                     7.83                  16.20        24.03                38.1 at 0.63 V               9.80                 33.83         2.186
+shift  TT                     9.59                  16.20        25.79                36.8 at 0.70 V               9.81                 35.60         1.956
+shift  FF                    12.49                  16.20        28.69                37.3 at 0.77 V               9.81                 38.51         1.949
 =====  ======  ===================  =====================  ===========  ============================  =================  ====================  ============
 
 .. end of generated table
@@ -1291,9 +1291,9 @@ Spare cells of the grade, in its own hand-off folder:
 =================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
 Level              Clock           Groups  Cells  Flops  In use  Area (um2)  Reach (um)  Flop reach (um)  Free reach (um)  Free flop reach (um)  Cells by master
 =================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
-``cpr_partition``  ``dsp_clk``     4       42     2      0       3.88        40.7        70.1             40.7             70.1                  4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
-``cpr_top``        ``dsp_clk``     12      124    4      10      10.91       59.8        127.6            92.9             208.7                 12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
-``cpr_top``        ``fabric_clk``  3       33     3      6       3.46        19.3        22.2             19.3             22.2                  3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
+``cpr_partition``  ``dsp_clk``     4       42     2      0       3.88        40.7        72.1             40.7             72.1                  4 AO22x1, 4 AOI21x1, 4 BUFx2, 8 INVx1, 4 NAND2x1, 4 NOR2x1, 4 OAI21x1, 2 SDFHx1, 4 TIEHIx1, 4 TIELOx1
+``cpr_top``        ``dsp_clk``     12      124    4      0       10.91       59.8        125.9            59.8             125.9                 12 AO22x1, 12 AOI21x1, 12 BUFx2, 24 INVx1, 12 NAND2x1, 12 NOR2x1, 12 OAI21x1, 4 SDFHx1, 12 TIEHIx1, 12 TIELOx1
+``cpr_top``        ``fabric_clk``  3       33     3      0       3.46        13.3        15.2             13.3             15.2                  3 AO22x1, 3 AOI21x1, 3 BUFx2, 6 INVx1, 3 NAND2x1, 3 NOR2x1, 3 OAI21x1, 3 SDFHx1, 3 TIEHIx1, 3 TIELOx1
 =================  ==============  ======  =====  =====  ======  ==========  ==========  ===============  ===============  ====================  ==============================================================================================================
 
 The list of every spare cell is ``reports/spare_cells.tsv`` in the hand-off folder, with the cells in use marked.

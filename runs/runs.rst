@@ -498,6 +498,36 @@ and the specification's uncertainty; hold is the worst of SS and FF. A commit ma
      - 0
      - 0
      - ECO layouts byte for byte the trial's; block func 40.187 mW (0.869), shift 9.414 mW (0.992)
+   * - release 1.6 layouts
+     - working tree on 8a400c4 (RTL of da20668)
+     - both levels, both grades
+     - GDS and views, ``--only slack,electrical`` on the tops
+     - +5.9 (800 top), +5.7 (900 top)
+     - 0
+     - +20.6 / +20.6
+     - 0
+     - 0
+     - 15 and 16 min for both grades side by side; no closure step needed
+   * - release 1.6 rehearsal, 800 MHz
+     - f5d96e4, kept build
+     - both levels, 800 MHz
+     - sign-off PASS partition; top failed faults (no repair benches yet) and record; every own check
+     - +5.8 / +5.9, flat +5.5
+     - 0
+     - +20.6 / +20.6
+     - 0
+     - 0
+     - block func 40.330 mW (0.872), shift 9.458 mW (0.997): all five power targets met
+   * - release 1.6
+     - 03e6b22 and b804b9a, one clone, empty build folder
+     - both levels, both grades
+     - sign-off PASS at four levels (tops at b804b9a), every own check, hand-off
+     - +5.8 / +5.9 (800), +5.8 / +5.7 (900)
+     - 0
+     - +20.6 / +20.6
+     - 0
+     - 0
+     - first part's tops failed faults (repair faults named the coverage check); LEF views equal release 1.5's; block func 40.330 mW (0.872), shift 9.458 mW (0.997)
 
 Records: `Trial netlist and placement <trial_netlist.rst>`_,
 `Routing and sign-off <signoff.rst>`_ and `Closure at RTL freeze <closure.rst>`_ `Release 1.0.1 <release_1_0_1.rst>`_, `Release 1.1 ECO <eco_1_1.rst>`_ and
@@ -510,6 +540,6 @@ Records: `Trial netlist and placement <trial_netlist.rst>`_,
 content <build_by_content.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Spare flops on fabric_clk for
 release 1.5 <fabric_spares_1_5.rst>`_, `Top clock tree over seeds and views <top_clock_tree.rst>`_ and `Release 1.5
 <release_1_5.rst>`_, with its rehearsal, `Release 1.5.1 sign-off trial <eco_1_5_1_signoff.rst>`_ and
-`Release 1.5.1 <release_1_5_1.rst>`_, which holds the rehearsal.
+`Release 1.5.1 <release_1_5_1.rst>`_, which holds the rehearsal, and `Release 1.6 <release_1_6.rst>`_.
 ``signoff.csv`` holds the figures of the last recorded
 sign-off run, which the sign-off command's record check compares against.

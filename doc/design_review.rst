@@ -1383,3 +1383,99 @@ Weaknesses of the release 1.5.1 tests
 * The spare check bounds the reach of the spares as placed. After the change the free
   ``fabric_clk`` spare flops at 800 MHz lie up to 34.6 um from a fabric register, beyond that
   bound, and it is only reported.
+
+Release 1.6: STATUS bit 10 in the RTL and three repairs
+=======================================================
+
+Release 1.6 takes STATUS bit 10 into the RTL and mends three faults that simulation of the
+release 1.5.1 sources showed with legal input (interface specification, section Changes from
+release 1.5). Both levels are laid out anew at both grades. F1 to F3 are those faults, F4 to F6
+what the change itself brought up. The results name the release 1.6 run (run record Release 1.6)
+unless they say otherwise. The rows of the earlier sections keep the result of the run they name;
+the release 1.6 run passed every check and bench that they cite.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 28 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - F1
+     - A frame resumes after a disabled one with the same mask and W_o, so the estimator does
+       not restart. The message for interval 0 is registered at T(0) + 56, while the last six
+       words of the disabled frame still pass the coarse derotator, and each of them cleared
+       the message register. Interval 0 of every resumed subcarrier was rotated by phase 0.
+     - serious
+     - A disabled frame clears ``have_phase`` alone. The message register keeps its message
+       until the next one or a dsp reset, and the specification says how long a message stays
+       usable.
+     - ``tb/repair`` case ``disabled_resume`` (global enable 0, and mask 0), with checkers on
+       the gate edges; fault ``message_cleared_by_disabled_frame``, which runs the bench in the
+       simulator (``make bench-repair``)
+     - passes: ``disabled_resume`` passes at both grades (the tops' coverage and mutant runs, and ``make bench-repair``); the fault fails it with ``MISMATCH`` (fault check 10 of 10 at both tops); the RTL before the repair gave 379 mismatches
+   * - F2
+     - A second commit captured 0 to 5 cycles after a frame marker, after the partitions took
+       the first. The estimator applied a configuration only when the pilot-0 report carried
+       the latest epoch, so it kept the old one for the frame. Where the old reference was
+       disabled in that frame, no event and no phase message came for all 512 intervals.
+     - serious
+     - The estimator keeps the mask and W_o of the last snapshot of each epoch and runs each
+       frame on the snapshot that its reference's pilot-0 report names.
+     - ``tb/repair`` case ``late_commit`` (c different from b, and c equal to b); fault
+       ``estimator_latest_epoch_only`` (``make bench-repair``)
+     - passes: ``late_commit`` passes at both grades; the fault fails it; the RTL before the repair gave 7,042 mismatches and STATUS 0x20E where 0x200 was due
+   * - F3
+     - A COMMIT whose data phase starts in the first fabric cycle that sees the dsp domain out
+       of reset took the resend's launch. The resend was lost and EPOCH read 1.
+     - serious
+     - The resend launches first, and the COMMIT stays pending until its acknowledge.
+     - ``tb/commit``: a COMMIT in every fabric cycle from 4 before to 9 after the end of a dsp
+       reset, at two release phases and two fabric periods; fault ``commit_over_resend``
+       (``make bench-commit``)
+     - passes: 28 of 28 starts at both fabric periods and both grades; the fault and the RTL before the repair miss two starts (EPOCH 1 after the COMMIT)
+   * - F4
+     - The locked top-level testbench and its cases predate bit 10. Run unchanged on the new
+       RTL, its ``ahb_protocol`` run fails (``STATUS expected 000003ff``, read ``000007ff``).
+     - serious
+     - The locked files stay as they are. make copies the testbench into the build, applies
+       ``tb/cpr_top_tb_status.patch`` (bit 10 in its STICKY mask and a tracker of bit 10 on
+       every read) and has the model write the cases beside it. The designs' bench and every
+       extra bench run that copy.
+     - Sign-off's lock, bench and gate-level checks at all four levels
+     - passes: lock 3 of 3 at all four levels (the locked files unchanged); the copy's 12 runs pass bench and gate level (24 of 24) at both tops
+   * - F5
+     - The estimator's epoch table adds 40 flops on the free clock, and the 800 MHz block's
+       shift power had 0.8% of margin in release 1.5 (S4).
+     - minor
+     - None in the design. The table is written in every cycle; a gate would cost a clock gate
+       that the capture check must exercise, and shift toggles every flop whether gated or not.
+     - ``power-targets``
+     - met: block shift 9.458 mW, 0.997 of release 1.1 (at most 1.00); func block 0.872 (at most 0.90)
+   * - F6
+     - The mutant draw leaves a survivor in the new logic: the active W_o update with its
+       condition inverted. It shows only when subcarrier 3 falls silent with an older epoch.
+     - minor
+     - A third repair case, ``sc3_off``, with subcarrier 3 off across W_o changes of 16, 8 and 1.
+     - Mutants of the top
+     - passes: mutants at both tops 29 of 30 (one proved equivalent) and control 20 of 20 with the extra benches; mutant 91 is caught by ``sc3_off``; the design's bench alone catches 90% of the control draw
+
+Weaknesses of the release 1.6 tests
+-----------------------------------
+
+* The repair and COMMIT benches are extra benches, so sign-off's bench and gate-level checks do
+  not run them and a release does not count them, and the design's bench is at its limit of 12
+  runs. Their faults are shown by own targets that run them in the simulator (``make
+  bench-repair``, ``make bench-commit``), and mutant 91 is caught only by ``sc3_off``.
+* The model does not follow the crossing repair to the cycle: its cases keep commits away from
+  the resend, and ``tb/commit`` checks that case against the specification alone.
+* The timed commits of the repair cases rest on the bench's nominal clock phase (a commit in an
+  even case cycle C loads the snapshot register at edge C + 6). Checkers on the gate edges stop
+  the cases when the timing moves, but the cases then need regenerating.
+* A kept message now serves an interval of its index in a later frame when no fresh message
+  comes (very short frames, or dropped events). The specification says so, and no case checks
+  it beyond ``disabled_resume``.
+* The survivor of the status request's second synchronizer stage stays (V7).

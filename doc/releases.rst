@@ -6,17 +6,53 @@ Each release is built and signed off from one commit with an empty build folder,
 section says; the figures of a section come from that release's run. The newest release is
 first.
 
-Release 1.5.1 (rehearsed)
-=========================
+Release 1.6
+===========
+
+Release 1.6 is commit b804b9a (sign-off inputs), signed off from one clone with an empty build
+folder in two parts: the layouts, the partitions and the 800 MHz own checks at 03e6b22, and the
+tops and the own checks of both grades at b804b9a, which changes only the tops' fault entries. It takes STATUS bit 10, phase lost, into the
+RTL, mends three faults that legal input reached, and lays both levels out anew at both grades
+(interface specification, section Changes from release 1.5). The run record is `Release 1.6
+<../runs/release_1_6.rst>`__; the `design review <design_review.rst>`__, section Release 1.6, has
+the findings F1 to F6.
+
+What changed:
+
+- STATUS bit 10 is set at each fall of bit 9 (phase valid) and cleared by a write of 1 or a dsp
+  reset, by the rules of bits 8:0. A STATUS write carries bit 10 in its clear mask.
+- The coarse derotator keeps its phase message through a disabled frame, so interval 0 of a
+  frame resumed without an estimator restart gets its interpolated phase.
+- The joint estimator keeps the mask and W_o of the last snapshot of each epoch and runs each
+  frame on the snapshot that its partitions run, so a second commit just after a frame start no
+  longer leaves the frame without phase messages.
+- The resend after a dsp reset goes before a COMMIT that asks in the same fabric cycle.
+- The top's own ``dsp_clk`` chains have 652 flops each, and chain 5 has 188 flops and no longer
+  inverts. The outline, pins and obstructions are release 1.5's (both LEF views are byte for byte
+  release 1.5's), and every spare cell is free.
+- The locked top-level testbench cannot read bit 10, so the build runs a patched copy of it on the
+  model's cases (``make bench-copy``). Two extra benches, ``tb/repair`` and ``tb/commit``, test the
+  three repairs at the top's ports.
+
+From one clone with an empty build folder, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8``
+at 03e6b22 built both grades' layouts and signed off both partitions (29 passed each), but the
+tops failed their fault check, whose repair faults named a check that errors instead of failing.
+At b804b9a, which changes only those fault entries, the tops were signed off again in the same
+build (30 passed each), every own check passed at both grades, and ``make integration-notes``
+and ``make handoff`` passed every hand-off check (64 files, 306.1 MB, and 65 files, 307.6 MB).
+``signoff run --release`` was not run.
+
+Release 1.5.1 (rehearsed, not released)
+=======================================
 
 Release 1.5.1 adds STATUS bit 10, phase lost, as a change of the metal layers alone on both
 grades' release 1.5 tops, with the spare cells of release 1.5 (interface specification, section
 Changes from release 1.5; ECO plans, section Release 1.5.1 ECO). Main holds release 1.5's
 sources with the change as patches in ``eco/``, so ``make`` still rebuilds the release 1.5
 databases, and ``make signoff`` builds the ECO on them. The sequence was rehearsed in a kept
-build folder (run record `Release 1.5.1 <../runs/release_1_5_1.rst>`__), and the release run
-from a clean checkout with an empty build folder is still to be made; until it is, release 1.5
-below is the last release. The `design review <design_review.rst>`__, section Release 1.5.1,
+build folder (run record `Release 1.5.1 <../runs/release_1_5_1.rst>`__). Its release run was never
+made: release 1.6 carries the same bit in its RTL on a new layout, and the ECO's patches and
+scripts stay in the tree as its record, running at commit 8a400c4. The `design review <design_review.rst>`__, section Release 1.5.1,
 has the findings E1 to E6.
 
 What changes:

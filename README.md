@@ -93,7 +93,7 @@ tool update, since tool versions are not among the inputs.
   routed timing reads the top's setup 10 to 14 ps below sign-off (both measured on release 1.5).
 - The shift analysis charges the spare gates' tied nets (8 uW); the scan checks simulate in zero
   delay.
-- The memories have typical views only; one RC corner; instances 11 to 12% under 121,000.
+- The memories have typical views only; one RC corner; instances 10 to 11% under 121,000.
 - The repair and COMMIT benches are extra benches: sign-off's bench and gate-level checks and a
   `--release` run do not include them, and their faults are shown by own targets (`make
   bench-repair`, `make bench-commit`) that the fault entries run.

@@ -51,8 +51,9 @@ locked top-level testbench cannot read bit 10, so the build runs a patched copy 
 that the model writes (`make bench-copy`). Release 1.5.1, the same bit as a metal-only ECO on
 release 1.5, was rehearsed but not released; its patches (`eco/`) and scripts (`flow/eco.mk`,
 `flow/eco/`, `flow/eco_config.py`) stay in the tree as its record and run at commit 8a400c4,
-outside the build and CI. `bash .ci/run` on a clean clone of b804b9a with an empty home folder
-passed 8 of 8 steps in 18 min (1,078 s) while the release run's sign-off used 8 of the 15 cores.
+outside the build and CI. `bash .ci/run` on a clean clone of 6f801cc with an empty home folder
+passed 8 of 8 steps in 15 min 42 s with nothing else running (18 min on b804b9a beside the release
+run's sign-off).
 
 ## Building, testing and signing off
 
